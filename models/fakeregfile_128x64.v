@@ -1,0 +1,30 @@
+// ==========================================================================
+// fakeregfile_128x64.v    Simulation model of the 128x64 register file
+// ==========================================================================
+
+module fakeregfile_128x64 (
+    output reg  [63:0] rdata_out,
+    input  wire [6:0]  raddr_in,
+    input  wire        ren_in,
+    input  wire [63:0] wdata_in,
+    input  wire [6:0]  waddr_in,
+    input  wire        wen_in,
+    input  wire [63:0] wmask_in,
+    input  wire        rclk,
+    input  wire        wclk
+);
+
+    reg [63:0] mem [0:127];
+
+    // A read of the word written in the same cycle returns the old word
+    always @(posedge rclk) begin
+        if (ren_in)
+            rdata_out <= mem[raddr_in];
+    end
+
+    always @(posedge wclk) begin
+        if (wen_in)
+            mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+    end
+
+endmodule

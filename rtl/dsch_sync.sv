@@ -1,0 +1,30 @@
+// ==========================================================================
+// dsch_sync.sv    Two-flop synchronizer
+// ==========================================================================
+
+module dsch_sync #(
+    parameter int   WIDTH = 1,
+    parameter logic RESET = 1'b0
+) (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic [WIDTH-1:0] d,
+    output logic [WIDTH-1:0] q
+);
+
+    logic [WIDTH-1:0] stage1;
+    logic [WIDTH-1:0] stage2;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            stage1 <= {WIDTH{RESET}};
+            stage2 <= {WIDTH{RESET}};
+        end else begin
+            stage1 <= d;
+            stage2 <= stage1;
+        end
+    end
+
+    assign q = stage2;
+
+endmodule
