@@ -1,0 +1,33 @@
+{
+  "top": "ouzel_dsch",
+  "files": [
+    "rtl/dsch_sync.sv",
+    "rtl/dsch_clock_gate.sv",
+    "rtl/dsch_sram_1p.sv",
+    "rtl/dsch_sram_2p.sv",
+    "rtl/dsch_burst_pipe.sv",
+    "rtl/ouzel_dsch.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": true}],
+  "bench": {
+    "top": "ouzel_dsch_tb",
+    "files": ["tb/ouzel_dsch_tb.sv"],
+    "inc": ["tb"],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/dsch_ref_model.sv",
+  "macros": ["fakeram_256x64", "fakeregfile_32x46", "fakeregfile_64x64", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "goal": {"figure": "bench_mdesc_per_s", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
