@@ -1,0 +1,910 @@
+.. ==========================================================================
+.. spec.rst    Ouzel-DSCH block specification
+.. ==========================================================================
+
+==================================
+Ouzel-DSCH block specification
+==================================
+
+1 Design overview
+=================
+
+Ouzel-DSCH schedules the downstream traffic of one 50G-PON port.
+Descriptors from the packet buffer manager are queued per flow, and a
+pipelined deadline heap picks the flow to grant next. Fronthaul flows are
+granted by deadline inside protected windows, which are compiled from the
+DU's timing messages. Residential flows are shaped by per-ONU token
+buckets and are held while any protected window is open. The upstream PON
+MAC's 528-bit burst bus passes through the block in exactly two cycles.
+
+The block is one flat level, ``ouzel_dsch``, in ASAP7, signed off at
+900 MHz at the SS corner (0.63 V, 100 C). The base revision lacks early
+window release. The final revision adds it on the same outline, pins and
+macro placement (section 12). The main figures are given in the
+following table.
+
+==========================  ==================================================
+Figure                      Value
+==========================  ==================================================
+Core clock                  900 MHz, 1.111 ns
+APB clock                   100 MHz, asynchronous to the core
+Flows                       1,024, four for each of 256 ONUs
+Descriptors                 2,048 in eight banks
+Heap entries                1,024, of which 1,023 in the tree
+Open windows                at most 32
+Throughput                  225 M descriptors/s
+Cells                       about 48,000 in the base, 52,000 in the final
+Macros                      15 fakeram_256x64, 1 fakeregfile_32x46,
+                            1 fakeregfile_64x64, 3 fakeregfile_128x64
+Die                         about 195 x 122 um
+==========================  ==================================================
+
+The units are listed in data-flow order in the following table.
+
+==============================  ===========================  ===============================
+Unit                            Module                       Macros
+==============================  ===========================  ===============================
+APB slave and bridge            ``dsch_apb``,
+                                ``dsch_cfg_bridge``
+Registers                       ``dsch_regs``
+Descriptor intake and queues    ``dsch_queue``               8 descriptor banks,
+                                                             4 queue-state banks
+Timing intake and compiler      ``dsch_tmsg``                2 window tables
+Boundary engine and counters    ``dsch_boundary``
+Heap issue arbiter              ``dsch_heap_issue``
+Deadline heap                   ``dsch_heap``,               5 two-port
+                                ``dsch_heap_flop_level``,
+                                ``dsch_heap_ram_level``
+Shaper                          ``dsch_shaper``              1 shaper table
+Grant stage                     ``dsch_grant``
+Burst bus pipeline              ``dsch_burst_pipe``
+==============================  ===========================  ===============================
+
+SRAMs sit behind ``dsch_sram_1p`` or ``dsch_sram_2p``, clock gates behind
+``dsch_clock_gate`` and synchronizers behind ``dsch_sync``.
+
+2 Flows, descriptors and keys
+=============================
+
+2.1 Flows and descriptors
+-------------------------
+
+A flow identifier is ``{onu[7:0], class[1:0]}``, so each of the 256 ONUs
+has four flows. Class 0 is the ONU's fronthaul flow, and classes 1 to 3
+are its residential flows, which share the ONU's token bucket.
+
+The 2,048 descriptor slots form one pool. Each flow may hold up to the
+limit of its class, and RESERVE slots are kept for fronthaul. A
+descriptor over its flow's limit, and a residential descriptor that finds
+no unreserved slot, is taken and returned at once with the dropped bit.
+The limits keep one flow from taking the whole pool, and because such a
+descriptor does not wait at the port for a slot, no residential
+descriptor can block a fronthaul descriptor behind it. The formats and the exact rules are in
+the interface specification, sections 2 and 4.
+
+2.2 Time
+--------
+
+A tick is 16 ``clk`` cycles (17.78 ns). The frame time counter ``ftc``
+counts ticks in 24 bits and wraps every 298.3 ms. Windows are compiled
+against it and open and close at its tick edges. APB can load it. The
+free-running tick counter ``timebase`` counts the same ticks and is never
+loaded. Residential keys and the shaper's timestamps are taken from it,
+so a load of the counter does not move them. The tick edge is the cycle
+in which ``tick_phase`` is 0 and both counters have just incremented.
+
+2.3 Keys
+--------
+
+A heap key is 13 bits and is compared modulo 2^13 within its class: key
+``a`` is earlier than key ``b`` when ``(a - b) mod 2^13 >= 2^12``.
+Fronthaul entries order ahead of residential entries, and within a class
+the earlier key wins. Equal keys may leave in either order. The units of
+the two classes are given in the following table.
+
+===========  ===================  ==========  =========  =============
+Class        Key                  Unit        Range      Half range
+===========  ===================  ==========  =========  =============
+Fronthaul    ``end[14:2]``        4 ticks,    582.5 us   291.3 us
+                                  71.1 ns
+Residential  ``timebase[18:6]``   64 ticks,   9.32 ms    4.66 ms
+             at eligibility       1.138 us
+===========  ===================  ==========  =========  =============
+
+A compare is right while the live keys of a class span less than half the
+range, 2^12 units.
+
+Fronthaul keys are window ends. A window lasts at most 8,191 ticks, that
+is 2,048 units, so the ends of open windows lie within 2,048 units ahead
+of the counter. Entries of closed windows are removed as they reach the
+root, which is soon because fronthaul orders first. The fronthaul span
+stays well within 4,096 units.
+
+Residential keys are the residential time ``rtime = timebase[18:6]`` at
+which a flow may next be granted. The shaper never sets one more than
+2^11 units (2.33 ms) ahead of ``rtime``, and a flow whose bucket still
+does not allow its descriptor when it reaches the root is given a new key
+(section 7). While protection holds, residential entries are not granted
+and age. An entry that became due when protection began is 2.33 ms old
+when a stretch of the limit's length ends, while a new key can be 2.33 ms
+ahead, so the span just reaches 2^12 units. The specification's limit on
+protection is therefore 2.33 ms at a stretch.
+
+The rule that holds in the base revision is this. Protection lasts at
+most 2.33 ms at a stretch, and residential entries are then ordered
+right while no live residential key is 2^11 units (2.33 ms) or more
+older than ``rtime``, that is while each residential entry leaves the
+heap within 2.33 ms of its key. A stretch of protection together with
+the time that the residential backlog due at its start takes to drain
+after it must therefore stay under 2.33 ms. Repeated stretches with gaps
+too short to drain that backlog break the bound, and the base revision
+does not prevent them (section 13).
+
+3 Formats and registers
+=======================
+
+The formats of the descriptor, the stored word, the grant, the timing
+message and the window table word, the window compile rules, the register
+map, the indirect access, the shaper word and the queue-state word are
+given once, in the interface specification, sections 2 to 4. The
+internal formats are the following.
+
+The heap entry is ``{flow[9:0], key[12:0]}``, 23 bits, and its class is
+``flow[1:0]``. The opening buffer holds eight entries of flow, key and
+head descriptor (the stored word). The signals between the units are
+fixed by the unit and format contract.
+
+4 Units
+=======
+
+4.1 APB slave and bridge
+------------------------
+
+``dsch_apb`` holds one APB3 access on ``pclk`` and starts it in its setup
+phase. When the core is up it raises a request, and ``dsch_cfg_bridge``
+carries the access to ``clk`` with a four-phase request and acknowledge,
+each through a two-flop ``dsch_sync``. The address and data are held
+stable from the request to the acknowledge, and the answer from the
+acknowledge until the request falls, so they cross without
+synchronizers. The bridge also carries ``core_up`` (``rst_n`` released
+and the initialization pass ended) to ``pclk``. While ``core_up`` is low,
+``dsch_apb`` answers every access itself with ``apb_slverr`` in the cycle
+after its setup phase.
+
+The request passes its synchronizer and the core access in about 6 ns,
+usually inside the ``pclk`` cycle in which it rose, and the acknowledge
+then takes two ``pclk`` edges through its synchronizer. A direct access
+therefore completes with 3 wait states. One that follows the previous
+access back to back waits in its setup phase for the acknowledge to fall
+and takes 3 to 5, and an indirect access up to 6.
+
+4.2 Registers
+-------------
+
+``dsch_regs`` decodes the access on ``clk`` and answers with an
+acknowledge, read data and an error bit. Every configuration register is
+a clock-gated field whose gate is also open during reset. The counters
+are 32 bits and a write clears them. A write of IND_CMD starts the
+indirect access, and its acknowledge is held until the target unit
+answers. A write of FTC pulses ``ftc_load`` one cycle later, with the
+written value.
+
+4.3 Queue manager
+-----------------
+
+``dsch_queue`` takes at most one descriptor every two cycles. It checks
+the flow's count against its class limit and the free slots against the
+reserve, then either commits the descriptor to its flow's queue or passes
+it to the grant stage as a drop. The queues are linked lists over the
+2,048 slots of the eight descriptor banks (``u_desc_ram0`` to
+``u_desc_ram7``). Each bank threads its free slots into a free list. The
+slot for the next descriptor is taken ahead of time from the banks in
+turn, skipping a bank whose free list is empty, and a slot that a dequeue
+frees goes back on the list of its bank. The banks have no write mask, so
+linking a new tail reads and writes the old tail.
+
+The queue state is kept in pair words. Two flows share two words, one in
+each bank of a couple of queue-state banks (``u_qstate_ram0`` and 1, or 2
+and 3). Word ``j`` holds the enqueue half of member ``j`` (tail and
+enqueue count) and the dequeue half of the other member (head, the slot
+after it and dequeue count), so a flow's enqueue and dequeue use
+different banks, and a queue's length is the difference of its two
+counts. A cache of four lines holds the pair words in use and writes them
+back when its free lines run short. Together these keep each flow and any
+set of flows within 75% of one bank's cycles (section 8).
+
+The request slot takes one peek, dequeue or boundary peek a cycle and
+answers exactly three cycles later. Requests of the grant stage go first,
+and a boundary peek is taken only in a cycle that follows no request. A
+dequeue removes the head and returns the new head. A queue that goes from
+empty to non-empty is reported to the grant stage, in the order in which
+the operations are applied.
+
+When an enqueue and a dequeue of one flow meet, the enqueue's commit
+waits while the dequeue is between its state read and its update, so
+both see the queue in one order. A dequeue that empties the queue is
+therefore followed by the enqueue's empty-to-non-empty event.
+
+4.4 Timing intake and window compiler
+-------------------------------------
+
+``dsch_tmsg`` compiles each timing message into a window and writes it
+into the table of its radio slot (``u_win_ram0``, ``u_win_ram1``), with
+the arithmetic and reject rules of the interface specification, section
+3. A slot takes a free table with its first message and closes it with
+the message that has ``last`` set. A closed table returns to free when
+the boundary engine reports that its last window has opened. Writes and
+boundary reads share each table, and the boundary read has priority. A
+counter load discards both tables and the slot being compiled.
+
+4.5 Boundary engine
+-------------------
+
+``dsch_boundary`` owns ``ftc``, ``timebase`` and ``tick_phase``, the
+open-window list, the per-ONU fronthaul eligibility ``fh_open[255:0]``,
+``any_open`` and the opening buffer. It works one tick ahead, and applies
+the changes for an edge in the edge cycle itself (section 7.2). During
+each tick it does the following:
+
+* reads from both tables the windows that start at or before the next
+  edge, in start order, into a staging buffer of eight,
+* admits each staged window into the open-window list, one a cycle, or
+  rejects it when 32 would be open or when its end has already passed,
+* scans the list's tail two entries a cycle for windows that end at the
+  edge,
+* peeks the queue of each staged window's fronthaul flow, and puts the
+  head of a non-empty queue into the opening buffer, sorted by window
+  end, when it can claim the flow's scheduled bit.
+
+The open-window list has 40 places, 32 for open windows and 8 for those
+that open at the next edge, and is sorted by window end, so the windows
+that close at an edge form its tail. Closing windows leave before opening
+windows are counted against the 32. ``fh_open[u]`` is set while ONU ``u``
+has at least one open window. The next edge's bits are built during the
+tick and copied in the edge cycle, so all changes appear at once, and a
+set wins over a clear of the same ONU. Two lookups give the earliest end
+among an ONU's open windows as a fronthaul key, one cycle after the ONU
+is presented.
+
+The opening buffer holds eight flows with their head descriptors, in end
+order. An entry stays hidden until the edge of its window. One whose
+window closes before it is taken is removed, and its scheduled bit is
+cleared.
+
+After the edge, each staged flow that was found empty, or whose peek had
+not been answered, is peeked again, and INSERTed with its window end as
+key if its queue is no longer empty. One that found the opening buffer
+full is INSERTed at once. The INSERT tests the scheduled bit, so a flow
+that has meanwhile been scheduled is not inserted twice. A descriptor that
+reaches an empty fronthaul queue between the peek and the edge is
+therefore scheduled in its window, although its empty-to-non-empty event
+came while its ONU was still closed.
+
+A counter load takes effect in the cycle after its pulse. It closes all
+open windows, clears ``fh_open`` and ``any_open``, empties the staging
+buffer and the late peeks, and marks all entries of the opening buffer
+for removal, which clears their scheduled bits one a cycle. The tick
+phase is not changed.
+
+4.6 Heap and issue arbiter
+--------------------------
+
+``dsch_heap_issue`` starts at most one heap operation every two cycles.
+An operation never issues in the cycle after another, and a POP never
+two cycles after a POP. The grant stage (INSERT or POP) goes first, then
+the boundary engine's INSERT, then the enqueue INSERT, and no INSERT
+issues while the tree holds 1,023 entries. The arbiter also holds the
+scheduled bits (section 5.1). A boundary or enqueue INSERT of a flow
+whose bit is set is taken as a duplicate and not issued. A claim for the
+opening buffer and an INSERT of the same flow in one cycle go to the
+claim, and the INSERT leaves as a duplicate. A clear in the same cycle is
+seen by both tests, and a set wins over a clear of the same flow.
+``dsch_heap`` holds the tree (section 5).
+
+4.7 Shaper
+----------
+
+``dsch_shaper`` keeps one token bucket for each ONU in ``u_shaper_ram``,
+in the shaper word of the interface specification, section 4.2. The grant
+stage opens one check at a time for a residential candidate. The check
+reads the word, refills it to ``rtime`` in three pipeline stages and
+reports whether the descriptor may be granted four cycles after the
+request. Every check ends with a commit, which debits the length when a
+grant was made and writes the word back through a one-word write buffer.
+The next key follows three cycles after the commit. A read of a word that
+is still in the write buffer takes it from there. An indirect access
+waits for the table port, after check reads and write-backs. An indirect
+write to the ONU of an open check cancels that check's write-back, so the
+written word stands whole.
+
+4.8 Grant stage
+---------------
+
+``dsch_grant`` owns the holding register, the root lane, the return
+queue, the candidate choice, the grant output register, the merge of
+drops and the enqueue INSERT. Section 7 gives its rules.
+
+4.9 Burst bus pipeline
+----------------------
+
+``dsch_burst_pipe`` passes ``burst_in`` to ``burst_out`` through two
+rows of 528 flops, without reset or enable. The first row sits at the top
+of the middle band and the second at its bottom (section 10).
+
+5 Deadline heap
+===============
+
+5.1 Levels
+----------
+
+The heap holds 1,024 entries: 1,023 in a tree of ten levels and one in
+the grant stage's holding register. Each node also has a count of free
+slots in its subtree, which steers inserts. The levels are stored as in
+the following table, one sibling pair a word in the macros.
+
+=======  =====  ====================================  ==============================
+Level    Nodes  Storage                               Word
+=======  =====  ====================================  ==============================
+0 to 5   63     flops                                 one entry and its count
+6        64     ``u_level6``, fakeregfile_32x46       a pair, counts in flops
+7        128    ``u_level7``, fakeregfile_64x64       a pair and their counts
+8        256    ``u_level8``, fakeregfile_128x64      a pair and their counts
+9        512    ``u_level9a``, ``u_level9b``,         a pair and their valid bits
+                fakeregfile_128x64
+=======  =====  ====================================  ==============================
+
+Level 9 is split by the top bit of the pair index, pairs 0 to 127 in
+``u_level9a`` and 128 to 255 in ``u_level9b``. The initialization pass
+writes all counts of levels 7 and 8 full and all valid bits of level 9
+clear.
+
+A flow has at most one entry. A scheduled bit for each flow covers each
+place where a flow waits to be granted: the tree, the opening buffer and,
+in the grant stage, the holding register, the root lane and the return
+queue. A boundary or enqueue INSERT tests and sets it as it issues, and
+when it is already set the INSERT is dropped. The boundary engine sets it
+for a flow that it puts into the opening buffer. A grant-stage INSERT
+moves a flow that already holds its bit. The bit is cleared when the flow
+leaves scheduling. No descriptor can therefore be scheduled twice, by two
+sources or by two windows.
+
+5.2 Operations and spacing
+--------------------------
+
+INSERT and POP both run top-down, and each stage of the pipeline owns
+one level. In its first cycle a stage reads the child pair of the level
+below into registers. In its second it compares, writes its node and
+passes a carried entry (INSERT) or a hole (POP) down. An INSERT steers
+into the left child unless its subtree is full. Operations start at
+least two cycles apart and so run at least one level apart, and the later
+one must see what the earlier one writes into the pair that it reads.
+
+An INSERT's write depends only on its registered carried entry and node.
+An operation behind an INSERT therefore forms the three-way minimum of
+the other child, the carried entry and the node from those registers in
+its compare cycle. A POP's write depends on the level below it, so
+forwarding behind a POP would chain through all operations in flight and
+would not fit one cycle (three compares take about 1,050 ps at SS against
+880 ps). The arbiter therefore does not issue a POP in the slot right
+after a POP. A POP then forwards from an INSERT or from nothing, and the
+compare-and-select stays one cycle at each level.
+
+A macro read of the word written in the same cycle returns the old word.
+The level detects the match and takes the write data through a bypass
+ahead of its read register. After a macro read, about 240 ps of
+clock-to-output leaves room for 10 to 12 gate levels of compare and
+select.
+
+5.3 Capacity
+------------
+
+At most 768 residential entries are live. Fronthaul entries come from at
+most 32 open windows and from windows that have closed but whose entries
+have not yet reached the root. Every flow is in at most one of the tree,
+the opening buffer, the holding register, the root lane and the grant
+stage's return queue, so the tree can be full only when all flows are
+scheduled and almost none is outside it. The heap then shows
+``heap_full``, and all INSERTs, including the grant stage's, wait until a
+POP frees a place. The grant stage keeps issuing POPs while its INSERTs
+wait.
+
+6 Windows and eligibility
+=========================
+
+6.1 Tables
+----------
+
+A window gives an ONU, its expected bytes and its start and end ticks.
+The two tables hold the windows of the current and the next radio slot.
+Because a long window of the next slot can start before the current
+slot's last window, the boundary engine reads both tables and merges
+them by start, and a table returns to the compiler only after its last
+window has opened. While both tables are closed, ``tmsg_ready`` is low.
+
+6.2 Eligibility
+---------------
+
+The rules for candidates are these.
+
+1. A fronthaul flow is eligible while its ONU has an open window. A
+   fronthaul entry at the root whose ONU has an open window is eligible
+   whatever its key, since the key may be the end of an earlier window of
+   the same ONU.
+2. A fronthaul entry at the root whose ONU has no open window is POPped
+   without a grant and counted in CNT_EXPIRED, even while an offer waits
+   on ``gnt_ready``. The flow keeps its descriptors and waits for its
+   ONU's next window. The same holds for the head of the opening buffer.
+3. A residential flow is eligible when ``any_open`` is clear and its key
+   is not later than ``rtime``. A residential entry at the root whose
+   bucket does not yet allow its descriptor is POPped and INSERTed again
+   with the shaper's new key, without a grant.
+
+6.3 Counter load
+----------------
+
+A load of ``ftc`` closes all open windows and discards both tables and
+the slot being compiled, because windows compiled against the old value
+would open at the wrong ticks. Residential keys and bucket timestamps
+come from ``timebase`` and are not changed.
+
+7 Grant stage and boundary timing
+=================================
+
+7.1 Candidates
+--------------
+
+The grant stage chooses each grant among three candidates: the head of
+the opening buffer, the holding register, and the root lane. The root
+lane takes the heap root when it is eligible and ranks ahead of the
+holding flow and of the buffer's head. It POPs the root and peeks its
+queue, and the head descriptor arrives four cycles after the choice. A
+fronthaul root whose ONU has no open window is POPped without a peek,
+its scheduled bit is cleared and it is counted in CNT_EXPIRED.
+
+A grant is committed in one cycle from the candidates that are ready in
+that cycle, and eligibility (section 6.2) is tested at the commit, with
+that cycle's ``fh_open``, ``any_open`` and ``rtime``. The committed grant
+is loaded into the output register and offered in the next cycle, and at
+most one grant is committed every two cycles. Candidates rank by section
+2.3, and ties go to the opening buffer, then to the root lane. A root
+still being fetched that ranks at least as early as the holding flow, or
+a fronthaul root earlier than the buffer's head, holds them back, so
+grants keep the heap's order.
+
+The holding register keeps the flow granted last. The dequeue of its
+descriptor returns the flow's next head three cycles later, so the flow
+can be granted again at once without a heap operation. A flow granted
+again in a row therefore costs no heap operation, and one that alternates
+with others costs one INSERT and one POP a descriptor. A flow that loses
+the holding register, because another grant is committed before its next
+head arrives or because it loses to another candidate, goes to a return
+queue of eight entries. From there it is INSERTed into the heap whether
+or not it is eligible, with the shaper's next key for a residential flow
+and the earliest end among its ONU's open windows for a fronthaul flow. A
+fronthaul flow whose ONU has no open window leaves scheduling instead,
+and its scheduled bit is cleared. The prefetch of its ONU's next window
+finds it. Without these INSERTs a backlogged flow would not be scheduled
+again, since its queue does not go from empty to non-empty. A flow whose
+dequeue finds its queue empty also leaves scheduling.
+
+A residential candidate is checked by the shaper, one check at a time,
+and is granted only when its bucket allows it. A root fetched for a
+residential flow that is no longer due, because protection has begun,
+goes back to the heap with its key. One whose bucket does not allow its
+descriptor goes back with the shaper's new key, without a grant. A
+residential holding flow whose bucket does not allow waits in the holding
+register for its new key.
+
+On each empty-to-non-empty event the grant stage requests an enqueue
+INSERT, with key ``rtime`` for a residential flow and the ONU's earliest
+open end for a fronthaul flow whose ONU is open. The event of a fronthaul
+flow whose ONU is closed is dropped, and the boundary engine finds that
+flow at its next window. An event waits while a clear of its flow's
+scheduled bit may still be on the way, that is while a dequeue of the
+flow is in flight or its clear is being issued, since the INSERT would
+otherwise be taken as a duplicate and lost.
+
+The output register takes a dropped descriptor in a cycle with no commit.
+After a grant, a waiting drop goes first, so grants and drops alternate
+while both wait.
+
+7.2 Boundary cycle table
+------------------------
+
+A window boundary reaches the grant port within five cycles of the
+counter crossing it. Cycle 0 is the tick edge, in which ``tick_phase`` is
+0 and ``ftc`` shows the new value. The cycles are given in the following
+table, with the grant port free.
+
+=========  ====================================================  ======================
+Cycle      Boundary engine and grant stage                       Grant port
+=========  ====================================================  ======================
+-15 to -4  the windows that start at the edge are read from
+           both tables into a staging buffer of eight
+-15 to -2  staged windows join the open-window list unseen, one
+           a cycle, and the list's tail is scanned two a cycle
+           for windows that end at the edge
+-15 to -5  staged flows are peeked, and each non-empty one that
+           is not scheduled is claimed and put into the opening
+           buffer unseen, sorted by window end
+0          the changes are applied at the end of the cycle, and
+           a grant committed in this cycle uses the old
+           eligibility
+1          ``fh_open``, ``any_open`` and the buffer's head are   last grant under the
+           seen, and every commit from here on uses them. The    old eligibility
+           buffer's head is committed unless a grant was         offered
+           committed in cycle 0. Staged flows that were not
+           claimed are peeked again from here on.
+2          the buffer's head is committed after a commit in      first opening grant
+           cycle 0                                               when committed in
+                                                                 cycle 1
+3                                                                first opening grant
+                                                                 when committed in
+                                                                 cycle 2
+4                                                                latest first opening
+                                                                 grant
+=========  ====================================================  ======================
+
+The last residential grant, or grant of a closing window, is therefore
+offered in cycle 1. The first grant of an opening window whose queue was
+found non-empty is offered in cycle 2 or 3 while the port is free. A drop
+that takes its turn first, a request slot still busy with the previous
+grant's dequeue, or a full return queue can delay it, and the bound
+allows it no later than cycle 4. A grant already offered when a boundary
+passes is held until ``gnt_ready`` takes it, as the valid/ready rule
+requires, and the bound then counts from its transfer. The opening buffer
+is sorted by window end, so eight windows at one edge are granted in end
+order.
+
+At most eight windows open at one edge, from the two tables together. A
+ninth and later window with the same start opens at a later edge, since
+the reads of the next tick start from it. A window that has closed by the
+time it would open, and one that would be the 33rd open window, is
+counted in REJ_OPEN and not opened.
+
+8 Throughput budget
+===================
+
+The worst case for the heap is a descriptor that arrives at an empty
+queue and leaves at once. It costs one INSERT and one POP, that is two
+operation slots of two cycles, so four cycles a descriptor. At 900 MHz
+this gives 900 / 4 = 225 M descriptors/s. Since each descriptor has one
+INSERT between its POPs, the POPs keep the spacing of section 5.2. This
+is about 2.6 times the port's rate of minimum-size frames, which is about
+86 M/s at 49.77 Gb/s with 72 bytes on the line for each. The INSERT of a
+fronthaul flow at its window's opening replaces that flow's enqueue
+INSERT, so it is no extra cost.
+
+The accesses that each descriptor costs are given in the following table.
+
+=================  ===========  =============================  =============
+Resource           Empty queue  Backlogged queue               Capacity in
+                                                               4 cycles
+=================  ===========  =============================  =============
+Heap slots         2            0 (granted again in a row)     2
+                                to 2
+Descriptor banks   4            6 (the old tail's next         32 over 8
+                                pointer is read and written)   banks
+Queue-state banks  4            4                              16 over 4
+                                                               banks
+Shaper             2            2                              4
+Descriptor port    1            1                              2
+Grant port         1            1                              2
+=================  ===========  =============================  =============
+
+The descriptor banks have no write mask, so linking a new tail means a
+read and a write of the old tail. The four queue-state accesses are a
+read and a write on enqueue and on dequeue. A single flow at 225 M/s
+makes four in each four cycles, which would take all cycles of one bank
+if its state sat in one word. The queue state is therefore organized so
+that no flow and no set of flows uses more than three of any four cycles
+(75%) of one bank. A flow's enqueue and dequeue halves sit in the two
+banks of a couple (section 4.3), so each half takes two of each four
+cycles of its bank, and the cache of pair words saves the accesses of
+flows in use. The remaining quarter, four cycles in every tick of each
+bank, serves APB, the initialization pass and the boundary engine's
+peeks, so an APB access waits at most 16 cycles.
+
+The loads over one tick (16 cycles, four descriptors at 225 M/s) are
+given in the following table.
+
+=================  ========  ==============  ==============================  =====
+Resource           Capacity  Descriptors     Boundary engine                 APB
+=================  ========  ==============  ==============================  =====
+Heap slots         8         0 to 8          1 for each closed-window entry  0
+                                             removed, 2 for each re-key
+Descriptor banks   128       16 to 24        up to 8 peeks, and re-peeks     0
+Queue-state banks  64, at    16              up to 8 peeks, and re-peeks     1
+                   most 12
+                   per bank
+                   from
+                   traffic
+Shaper             16        up to 8         0                               2
+Window tables      16 each   0               up to 8 reads each              1
+Grant port         8         4               0                               0
+=================  ========  ==============  ==============================  =====
+
+The heap is the tight resource. When all descriptors arrive at empty
+queues, the descriptors take all eight slots of a tick, and each expiry
+or re-key then lowers the rate below 225 M/s for that tick. Each
+descriptor granted again in a row frees two slots, so a tick in which one
+of its four grants repeats its flow has room for two expiries or one
+re-key at full rate. The grant port's spare half carries drops. APB at
+100 MHz makes at most one access in about eight ``pclk`` cycles (72
+``clk`` cycles), which is under 2% of one bank.
+
+The sustained workload of the testbench prints ``FIGURE mdesc_per_s``
+over its steady window, with windows opening and closing at the rate of
+the timing profile. The signed-off figure must be at least 225.
+
+9 Clocks, resets and modes
+==========================
+
+9.1 Clocks and modes
+--------------------
+
+Two modes are signed off, as listed in the following table.
+
+=======  =============  =======  =========  =====================================
+Mode     Clock          Port     Period     Notes
+=======  =============  =======  =========  =====================================
+func     ``clk``        clk      1.111 ns   core
+func     ``pclk``       pclk     10 ns      APB, asynchronous to ``clk``
+shift    ``scan_clk``   clk      10 ns      ``scan_en`` is 1
+shift    ``scan_pclk``  pclk     10 ns      from the same source as ``scan_clk``
+=======  =============  =======  =========  =====================================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes, with
+5% OCV. The macros have a typical view only and get twice that derate on
+their own delays. Full scan runs in 24 balanced chains. A chain that
+passes from one clock domain to the other does so once, through a lock-up
+latch.
+
+The only crossings are in the bridge. Every path from ``pclk`` to ``clk``
+and back is bounded to one ``clk`` period (1.111 ns), which is shorter
+than the two cycles that the request or acknowledge takes through its
+synchronizer, so the held address, data and answer have settled when
+they are used.
+
+Clock gates sit behind ``dsch_clock_gate`` around the ASAP7 ICG, with
+``scan_en`` on the test enable. The heap's flop levels, the open-window
+list and the configuration registers are gated by their write enables,
+and each such enable is also asserted during reset, so that the
+synchronous reset reaches the gated flops.
+
+9.2 Resets
+----------
+
+Both resets are synchronous and active low. A reset of one domain alone
+leaves the other running.
+
+``rst_n`` alone clears the core. Every open window closes, the tables,
+queues, heap, holding register and opening buffer are emptied, and the
+registers return to their reset values. Queued descriptors are lost
+without a grant, and the buffer manager must reclaim their handles. The
+macros keep their contents, and the initialization pass rebuilds the
+state that the core needs. The shaper table is not rewritten. The APB
+side keeps running and answers each access with ``apb_slverr`` from the
+moment it sees the core down until the pass has ended.
+
+``apb_rst_n`` alone clears ``dsch_apb`` and the ``pclk`` half of the
+bridge. The core and its traffic continue, and the registers keep their
+values. An access that the reset cuts off gets no answer, and its effect
+in the core is free.
+
+9.3 Minimum reset lengths
+-------------------------
+
+The core's flops clear in one cycle of ``rst_n``, since all gate
+enables are asserted during reset. The length is set by the bridge, which
+must be idle on both sides when the reset ends. When the core goes into
+reset during an access, its acknowledge and ``core_live`` clear at the
+first ``clk`` edge. The first ``pclk`` edge after that may sample
+``core_live`` as it changes, so the low value is certain only at the
+second, and ``core_up`` is low at ``dsch_apb`` after the third. At the
+fourth the cut-off access is answered with ``apb_slverr`` and the request
+is dropped, and at the fifth the transfer completes. The handshake is
+therefore idle on both sides within about 50 ns. The specification allows
+six ``pclk`` cycles for it, 60 ns or 54 ``clk`` cycles, and ``rst_n``
+must be held for at least 64 ``clk`` cycles (71.1 ns), which leaves 10
+cycles more. The core side of the bridge starts from a request
+synchronizer that reads high and takes no request until it has seen the
+request low, so a request raised before the reset is not taken as new.
+The initialization pass keeps ``core_up`` low for 256 cycles more, which
+keeps a shorter reset safe for the bridge too, but the minimum does not
+rely on it.
+
+``apb_rst_n`` clears the APB side in its first cycle and drops the
+request. The core side can still start the access while the request's
+fall passes its synchronizer, three ``clk`` cycles, and an indirect
+access then takes up to 19 more to its acknowledge (16 in the target
+unit, and the request, acknowledge and answer flops), and one to drop it.
+The acknowledge can therefore rise for one cycle up to 23 ``clk`` cycles
+(25.6 ns) after the reset, within its third ``pclk`` cycle. The
+acknowledge synchronizer is held high during the reset, so the APB side
+cannot take that late acknowledge as the answer to a new access while the
+reset lasts. ``apb_rst_n`` must be held for at least 8 ``pclk`` cycles,
+more than twice the three that this needs. After it ends, the APB side
+waits two cycles for its synchronizers to hold real samples before it
+starts an access.
+
+9.4 Initialization pass
+-----------------------
+
+After ``rst_n`` ends, an initialization pass of 256 cycles writes all
+words of the descriptor banks, to thread each bank's free list through
+its 256 slots, all queue-state words, to empty the queues, and the heap
+occupancy words of levels 7 to 9, to mark all nodes free. The banks are
+written in parallel, so the pass takes one cycle for each of the 256
+words. The window tables need no pass, since only indices below a table's
+count are read. Until the pass finishes, ``init_done`` is low,
+``desc_ready`` and ``tmsg_ready`` stay low, and an APB access to a core
+register completes with ``apb_slverr`` and no effect.
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The die is a rectangle near 1.6:1, long side east-west, about 195 x 122
+um, with a core margin of 0.54 um. Its size is set at RTL freeze so that
+the standard-cell area of the scan netlist is 50% of the core area
+outside the macros. The height is fixed by the rows, two macro rows of
+42.0 um and a middle band of about 36.9 um, and the width then follows
+from the area. The figures are given in the following table.
+
+===================================  ==============================================
+Quantity                             Value
+===================================  ==============================================
+Core                                 193.92 x 120.92 um = 23,449 um^2
+Single-port macros                   15 x 16.72 x 42.0 um = 10,534 um^2
+Two-port macros                      6.08 x 16.8 + 8.36 x 28.0 + 3 x 8.36 x 33.6
+                                     = 1,179 um^2
+Core area outside the macros         11,736 um^2
+Standard cells at 50%                5,868 um^2, 0.122 um^2 a cell for 48,000
+After the final drop                 52,000 cells, 6,357 um^2, 54%
+===================================  ==============================================
+
+The mean of 0.122 um^2 a cell is the estimate behind the outline. At RTL
+freeze the width is recomputed as ``(10,534 + 1,179 + 2 x A) / 120.92 +
+1.08`` um, with ``A`` the cell area of the scan netlist.
+
+10.2 Macro rows and channels
+----------------------------
+
+The fifteen single-port macros stand in two rows flush with the north and
+south core edges. Their pins are on the west edge on M4, so they stand in
+facing pairs (``MY`` then ``R0``), and both pin edges of a pair face a
+channel of 6.0 um that holds the pair's registers. The rows are given in
+the following table, west to east.
+
+=====  ==================================================  =====================
+Row    Macros                                              Length
+=====  ==================================================  =====================
+North  ``u_win_ram0``, ``u_win_ram1``, ``u_desc_ram0`` to  4 pairs, 157.8 um,
+       ``u_desc_ram5``, then ``u_level9a`` and             then the heap macros
+       ``u_level9b``
+South  ``u_desc_ram6``, ``u_desc_ram7``,                   3 pairs and the
+       ``u_qstate_ram0`` to ``u_qstate_ram3``,             shaper, 141.0 um,
+       ``u_shaper_ram``, then ``u_level8``, ``u_level7``   then the heap macros
+       and ``u_level6``
+=====  ==================================================  =====================
+
+The five heap macros stand at the east end of the rows, pins facing west,
+beside the heap's flop levels. The rows leave about 36 um in the north and
+53 um in the south for them and their channels.
+
+The middle band, about 36.9 um high, carries the data path from west to
+east: intake and APB at the west edge, the queue manager under the
+descriptor banks, the boundary engine and the grant stage next to each
+other, the heap flop levels, and the grant port at the east edge.
+
+10.3 Pins
+---------
+
+The pins on each edge are given in the following table.
+
+=====  =====  ==================================================  ================
+Edge   Pins   Ports                                               Layers
+=====  =====  ==================================================  ================
+West   242    clocks and resets 4, descriptor 66, timing          M4, M6
+              message 66, APB 81, scan 25
+East   90     grant 66, scan 24                                   M4, M6
+North  528    ``burst_in``                                        M5, M7
+South  528    ``burst_out``                                       M5, M7
+=====  =====  ==================================================  ================
+
+The macros block M1 to M4, so the west and east pins lie within the
+height of the middle band. On the west edge 242 pins in 36.9 um give one
+pin every 0.153 um. They are split 121 to a layer, every sixth M4 track
+(0.288 um, 34.8 um in all) and every fourth M6 track (0.256 um, 31.0 um
+in all). On the east edge 90 pins give one every 0.41 um, so one layer
+at every eighth M4 track (0.384 um) would do, and two leave room.
+
+The burst bus pins are 264 on M5 and 264 on M7 on each of the north and
+south edges, at a pitch of 0.384 um on each layer, which is every eighth
+M5 track and every sixth M7 track. They span 101.4 um of the 195-um edge,
+and the pins of both edges lie over the same x range, so that each bit
+runs straight.
+
+10.4 Burst bus
+--------------
+
+The bus enters over the north row on M5 and M7, which the macros leave
+free apart from the power straps, which take at most a fifth of the M5
+tracks. Stage one sits at the top of the middle band and stage two at its
+bottom, and the bus leaves over the south row.
+
+The two external budgets of 610 ps add up to 1,220 ps, more than the
+1,111-ps cycle, so no bit can pass the block without a flop. With two
+stages each budget falls in a cycle of its own. From the north pin to
+stage one there remain 1,111 - 610 - 30 = 471 ps less the setup time, and
+from stage two to the south pin 471 ps less the clock-to-output time. The
+wire of about 43 um over a row on M5 has about 0.83 kohm and 7.4 fF, a
+few picoseconds, so each side keeps more than 400 ps of margin. The path
+from stage one to stage two crosses the 36.9-um band in a full cycle.
+The risk is routing rather than timing: the bus takes an eighth of the M5
+tracks and a sixth of the M7 tracks over its range, on top of the straps.
+
+10.5 Power grid
+---------------
+
+M1 and M2 carry the rails on each row. M5 and M6 straps run over the
+whole core, macros included, and reach the macros' M4 power pins. An M8
+and M9 mesh lies over them, and its M9 straps are the block's supply
+pins. Signals use M1 to M7, so M7 carries only the stacked vias from M6
+to M8. Static IR drop is at most 3% per rail, 18.9 mV at 0.63 V,
+counting 3 mW for each single-port macro and 2 mW for each two-port
+macro, 55 mW in all.
+
+10.6 Clock
+----------
+
+The clock enters on the west edge and is carried on M5 and M6 to the
+centre of the middle band, where the tree starts. ``pclk`` serves only
+the APB side of the bridge at the west edge. The 25 macro clock pins (one
+on each single-port macro, two on each two-port macro) are each 25 fF,
+about 625 fF in all. They are driven from the register tree beside their
+macros and balanced with the registers in their channels, rather than
+joined after the tree or on a separate tree, and their skew to those
+registers is measured.
+
+11 Sizing
+=========
+
+The number of heap levels in flops, ``HEAP_FLOP_LEVELS``, moves the size
+most. It is 6, and may be 5, which moves level 5 into another
+fakeregfile_32x46, adds two macro clock pins and 102 um^2 of macro area.
+The throughput does not change with it. It is set after the first
+synthesis to come nearest 48,000 cells.
+
+12 Final revision
+=================
+
+The final revision adds early window release. A window also closes when
+the bytes granted to its ONU's fronthaul flow reach its expected bytes,
+or at once when its expected bytes are 0, and residential shaping resumes
+when no window is open. The bytes of a grant count against the open
+window of its ONU that ends first, when the grant is committed. It adds
+byte counters to the 32 entries of the open-window list and a term to the
+eligibility update, about 4,000 cells. The outline, pins and macro
+placement stay, and utilization rises to 54%. The base therefore keeps at
+least 110 ps of setup slack at SS on the paths into the eligibility and
+grant registers, and the grant stage and the boundary engine sit next to
+each other in the middle band.
+
+13 Open cases
+=============
+
+Residential keys can outgrow half their range over repeated protection
+periods. Each stretch of protection is within the 2.33-ms limit, but
+when the gaps between stretches are too short to drain the residential
+backlog, the oldest live residential keys fall 2^11 units or more behind
+``rtime``. New keys up to 2^11 units ahead then span 2^12 units or more
+with them, the oldest compare as later than new ones, and they can be
+held back for up to half the range. The fix is a time base for
+residential keys that stops short of 2^11 units past the oldest live
+residential key. It is not built in the base revision, and the case
+stays open. Until then the timing profile must leave residential traffic
+enough unprotected time to drain between stretches.
