@@ -1,0 +1,377 @@
+.. ==========================================================================
+.. queue.rst    Unit note of the descriptor queue manager
+.. ==========================================================================
+
+================================================
+Descriptor intake and queue manager (dsch_queue)
+================================================
+
+``dsch_queue`` takes descriptors from the buffer manager, keeps the 1,024
+flow queues over 2,048 descriptor slots, and answers the peeks and
+dequeues of the grant stage and the boundary engine. It holds the eight
+descriptor banks ``u_desc_ram0`` to ``u_desc_ram7`` and the four
+queue-state macros ``u_qstate_ram0`` to ``u_qstate_ram3``. The submodules
+are ``dsch_queue_lines`` (the state cache) and ``dsch_queue_free`` (free
+lists and allocation).
+
+1 Queue state
+=============
+
+1.1 Flow pairs and words
+------------------------
+
+The state of a flow is split into an enqueue half and a dequeue half. The
+fields are given in the following table.
+
+=============  ====  ==============================================
+Half           Bits  Fields
+=============  ====  ==============================================
+Enqueue        25    double, single, tail slot, enqueued count
+Dequeue        34    head slot, second slot, dequeued count
+=============  ====  ==============================================
+
+The queue length is the enqueued count minus the dequeued count, modulo
+4,096, so each half keeps its own counter and neither side writes the
+other's. The flows ``{onu, c1, 0}`` and ``{onu, c1, 1}`` form a pair. A
+pair owns one word in each of the two macros of its couple, the couple
+being ``onu[0]`` (macros 0 and 1, or 2 and 3) and the word index
+``{onu[7:1], c1}``. Word j holds the enqueue half of member j and the
+dequeue half of the other member, so the two halves of every flow sit in
+different macros. A word uses 59 of its 64 bits. The macros have no write
+mask, and a pair is therefore always read and written as two whole words.
+
+The flag ``single`` is set by an arrival at an empty queue and means that
+the head is the tail. The flag ``double`` is set by an arrival at a queue
+of one and means that the second is the tail. Any other arrival clears
+both. A queue that grows by one between services is therefore never
+written on its dequeue side by an arrival.
+
+1.2 State cache
+---------------
+
+Eight lines in flops each hold the two words of one pair, with a dirty bit
+per word and an age matrix for replacement. Every operation works on a
+line, and the macros are read only on a miss and written only when a
+dirty line is written back. A write-back starts once five or fewer lines
+are free, the least recently used dirty line first. A line is free when it
+is clean, not being filled and held by no stage.
+
+The lines are shared out as follows, so that a dequeue always finds one.
+The intake takes a line only while more than three are free. A peek keeps
+the pair it read only while more than two are free, and otherwise reads
+through. A dequeue always keeps its pair.
+
+2 Descriptor banks and free lists
+=================================
+
+A slot is ``{bank[2:0], index[7:0]}``, and the stored word follows the
+contract, section 2.2. Free slots of each bank are linked through the next
+field, with the head and length of each list in flops. The initialization
+pass links every bank in index order and clears the state words, in the
+256 cycles after ``rst_n`` rises.
+
+One spare slot is prefetched. It is taken from the banks in turn, starting
+after the bank of the last one, and a bank whose list is empty is passed
+over. The choice is registered a cycle ahead, so a list that has just
+become non-empty may be passed over once. A freed slot waits in one of two
+return registers of its bank until the bank has a free cycle, and is then
+pushed on the list.
+
+Every tail except a queue's head is linked to its successor in the bank.
+An arrival at a queue of two or more reads the old tail and writes it back
+with the new next field. The head's successor is held in the state as
+``second``, so an arrival at a queue of one needs no link.
+
+3 Access budget
+===============
+
+3.1 Descriptor banks
+--------------------
+
+The bank accesses of one descriptor are listed in the following table.
+Eight banks give 32 accesses in four cycles.
+
+==========================================  ============  ==============
+Access                                      Empty queue   Backlogged
+==========================================  ============  ==============
+Allocation read of the spare slot           1             1
+Descriptor write                            1             1
+Read of the new head at dequeue             1             1
+Free-list write                             1             1
+Old tail read and write (two or more held)  0             2
+Total                                       4             6
+==========================================  ============  ==============
+
+A peek adds one read. The request slot's read has priority in its bank,
+and every other access waits for a free cycle.
+
+3.2 State macros
+----------------
+
+A visit is the time a pair spends in a cache line. A visit reads both
+words of the pair and writes back each word that changed. When the
+arrival and the departure of a descriptor fall in different visits of its
+flow, the two words of that flow see these accesses:
+
+* the word with the enqueue half: arrival read, arrival write, departure
+  read,
+* the word with the dequeue half: arrival read, departure read, departure
+  write.
+
+That makes three accesses per descriptor on each of the two macros. A flow
+uses only the macros of its couple, and on each macro either its enqueue
+half or its dequeue half. At one descriptor every four cycles, any set of
+flows therefore takes at most 3 of 4 cycles of a macro, which is 75 %.
+Arrival and departure in one visit cost two accesses per word instead, and
+a flow that stays in the cache costs nothing beyond its write-backs.
+
+The bound fails in one case. When a queue grows by two or more before its
+next service, the arrival that finds ``single`` set writes the head into
+the dequeue half, and the arrival that finds ``double`` set writes the
+second. That is at most two extra writes for a run of arrivals. The worst
+case is a run of three arrivals at an empty queue, each in its own visit,
+then three departures. The dequeue-half word then takes 3 + 2/3 accesses
+per descriptor, 11 of 12 cycles. A word of 64 bits has no room for a
+second tail pointer that would carry the head across such a run. APB
+reads and write-backs still get cycles at that load, but less than the
+specification's margin.
+
+4 Pipeline
+==========
+
+4.1 Request slot
+----------------
+
+Peeks, dequeues and boundary peeks share one slot and one pipeline. The
+stages are given in the following table, with cycle t as the request.
+
+=====  ========  =====================================================
+Cycle  Stage     Work
+=====  ========  =====================================================
+t      request   ``pk_*``, ``dq_*`` or a taken ``bpk_*`` registered
+t+1    look      tag compare, line choice, state read on a miss
+t+2    fetch     state from the line or the macros, descriptor read of
+                 the head (peek) or the second (dequeue)
+t+3    answer    response from the descriptor bank, dequeue applied
+=====  ========  =====================================================
+
+The response words leave the unit straight from the descriptor bank
+through an 8-to-1 select, so the receiving unit must register them. The
+worst path from a macro output in the synthesis of the unit alone has 14
+gate levels (state read, fetch address, bank decode, free-list push grant)
+and 96 ps of slack. A response word gives the true successor of the slot
+that it returns in the next field, and 0 when there is none.
+
+``bpk_ready`` is low during reset and initialization, in any cycle with
+``pk_req`` or ``dq_req``, and in the cycle after a request was taken. The
+last rule keeps free cycles in the slot for write-backs and returned
+slots.
+
+4.2 Intake
+----------
+
+The stages of a descriptor are given in the following table.
+
+=========  ============================================================
+Stage      Work
+=========  ============================================================
+buffer     two descriptors wait, and ``desc_ready`` is low when both
+           are held or a drop waits
+intake     pair lookup, and a fill of a new line when it misses
+check      count registered, then limit and pool decision one cycle
+           later
+commit     descriptor written to the spare slot, then the queue state
+           updated, ``ne_*`` set and the tail link started
+link       old tail read, then written in the next free cycle of its bank
+=========  ============================================================
+
+A descriptor is dropped when its flow holds at least its class limit, when
+no slot is free, or when it is residential and at most ``cfg_reserve``
+slots are free. The counts are those at the start of the decision cycle. A
+change of ``cfg_limit0..3`` or ``cfg_reserve`` reaches the decision one
+cycle later. The drop leaves in grant format with bit 39 set.
+``free_count`` counts the slots not given to an accepted descriptor, so it
+includes the spare slot and slots waiting to be returned.
+
+4.3 Indirect read
+-----------------
+
+A request is a one-cycle pulse on ``qs_ind_req`` while no read is pending.
+The state is taken from the line when the pair is cached, and otherwise
+read from the two macros in the next cycle in which the request slot does
+not read that couple. The word is formatted one cycle later, and
+``qs_ind_ack`` follows 3 cycles after the request on a hit and 4 on a
+miss, plus any cycles in which the slot reads the couple.
+
+5 Hazards
+=========
+
+The outcome of each hazard is given in the following table. Operations of
+one flow are applied in the order of their update cycles: the answer cycle
+for a dequeue and the commit cycle for a descriptor.
+
+====================  ==========================================================
+Case                  Outcome
+====================  ==========================================================
+Arrival and dequeue   A descriptor is taken in the cycle of a ``dq_req`` of its
+                      flow, which holds one. The dequeue is applied first,
+                      because a commit comes at least five cycles after the
+                      descriptor is taken. It answers empty, and the new
+                      descriptor then raises ``ne_valid``.
+Last departure        A commit finds a dequeue of its flow between state read
+                      and update. The commit waits until the dequeue is
+                      applied, and the queue goes empty and then non-empty,
+                      with ``ne_valid``.
+Link in flight        A peek or dequeue reads an old tail whose link is not
+                      yet written. The new next field comes from the link
+                      register, so the successor is always correct.
+Peek after dequeue    A peek in the cycle after a dequeue of its flow takes
+                      the new head from the dequeue before it is written.
+Dequeue twice         A dequeue in the cycle after a dequeue of its flow is
+                      not supported, and an assertion fires. The new head's
+                      successor is only read in the answer cycle.
+Tail leaves early     The old tail leaves before its link is written. The
+                      link is cancelled, and the slot goes to the free list.
+Push after read       A push to a bank in the cycle after an allocation read
+                      of it waits one cycle for the new list head.
+Check and dequeue     A limit check and a dequeue of its flow in one cycle.
+                      The check counts the descriptor still queued.
+====================  ==========================================================
+
+6 Limits of the request slot
+============================
+
+The response time is fixed for every request. The unit relies on free
+cycles in the slot for write-backs and returned slots, and two assertions
+mark a pattern that leaves too few: a dequeue that misses when no line is
+free, and a third returned slot in one bank. Both hold for the patterns of
+the testbench, which are bursts of up to three requests with an idle cycle
+after each, at up to 70 % of cycles. Denser use of the slot is not
+covered.
+
+7 Ports
+=======
+
+The ports are listed in the following table.
+
+=========================  =====  ===  ==========================================
+Port                       Width  Dir  Use
+=========================  =====  ===  ==========================================
+``clk``, ``rst_n``         1      in   core clock, synchronous reset
+``desc_valid``             1      in   descriptor offered
+``desc_data``              64     in   descriptor, contract 2.1
+``desc_ready``             1      out  taken, gated by ``rst_n``
+``init_done``              1      out  initialization pass over
+``ne_valid``               1      out  a queue became non-empty
+``ne_flow``                10     out  its flow
+``ne_ready``               1      in   event taken
+``pk_req``, ``pk_flow``    1, 10  in   peek
+``pk_rsp_valid``           1      out  answer, 3 cycles after the request
+``pk_rsp_empty``           1      out  queue empty
+``pk_rsp_word``            64     out  head word
+``dq_req``, ``dq_flow``    1, 10  in   dequeue
+``dq_rsp_valid``           1      out  answer, 3 cycles after the request
+``dq_rsp_empty``           1      out  no descriptor left
+``dq_rsp_word``            64     out  new head word
+``bpk_req``                1      in   boundary peek
+``bpk_flow``               10     in   its flow
+``bpk_ready``              1      out  boundary peek taken
+``bpk_rsp_valid``          1      out  answer, 3 cycles after it was taken
+``bpk_rsp_empty``          1      out  queue empty
+``bpk_rsp_word``           64     out  head word
+``drop_valid``             1      out  descriptor returned unsent
+``drop_data``              64     out  grant format, bit 39 set
+``drop_ready``             1      in   drop taken
+``qs_ind_req``             1      in   indirect read, one-cycle pulse
+``qs_ind_index``           10     in   flow
+``qs_ind_ack``             1      out  one-cycle pulse
+``qs_ind_rdata``           64     out  count, head, tail (contract 3)
+``cfg_limit0..3``          12     in   descriptor limit per class
+``cfg_reserve``            12     in   slots reserved for fronthaul
+``free_count``             12     out  free descriptor slots
+``ev_desc``                1      out  pulse a cycle after a descriptor is taken
+``ev_drop``                1      out  pulse a cycle after a drop is taken
+=========================  =====  ===  ==========================================
+
+8 Verification
+==============
+
+The testbench ``tests/unit/queue/tb_queue.sv`` holds its own model of the
+queues, and ``run.sh`` builds it with Verilator and runs each test. The
+model follows every accepted descriptor through the decision and the
+commit, and checks every response word, every drop, every ``ne_*`` event,
+``free_count`` in every cycle, each indirect read against the states seen
+while it waited, and that no slot is given while held or freed by a flow
+that does not hold it. A fill of all 2,048 slots and a drain back to
+2,048 free slots end every test. The tests are given in the following
+table.
+
+================  ===========================================================
+Test              Content
+================  ===========================================================
+``random``        eight rounds of random traffic over many or few flows,
+                  random ``ne_ready`` and ``drop_ready``, indirect reads, a
+                  class limit of 6 and a reserve of 1,900 in two rounds
+``single_flow``   one flow, a descriptor in and out every four cycles,
+                  an indirect read every 20 cycles
+``class1``        all 256 class-1 flows backlogged, served round robin with
+                  a peek and a dequeue, arrivals half a round ahead
+``couple``        as ``class1`` on the 128 flows of one couple
+``empty_flows``   each descriptor arrives at an empty queue and leaves at
+                  once
+``growth``        the worst case of section 3.2
+``limits``        class limits of 3 and 0, a reserve of 100, fronthaul
+                  taking the reserve, a stalled drop output holding the port
+``full_pool``     all 2,048 slots in use, drops with no slot, one flow
+                  holding bank 0 while the others drain and refill
+``same_cycle``    a descriptor and a dequeue of its flow at offsets from -6
+                  to 8 cycles with 1 to 3 queued, peeks right after, and
+                  peeks and dequeues around a tail link
+``reset``         reset of 64 cycles in mid-traffic, a descriptor in the
+                  first cycle of ``init_done``
+================  ===========================================================
+
+All ten tests pass on ten seeds in Verilator and on one seed in the
+four-state simulator, each in well under a second. The random test also catches each
+of eight single faults put into the unit by hand (link cancel, link and
+dequeue forwarding, commit hold, flag select, limit compare, reserve
+class, write-back). The duty of the busiest state macro, measured over
+8,000 cycles at one descriptor every four cycles, is given in the
+following table.
+
+================  ===================  =======
+Test              Busiest macro        Duty
+================  ===================  =======
+``single_flow``   any                  0.0 %
+``class1``        all four             37.5 %
+``couple``        ``u_qstate_ram0``    75.0 %
+``empty_flows``   all four             31.2 %
+``growth``        ``u_qstate_ram0``    91.7 %
+================  ===================  =======
+
+A synthesis of the unit alone at SS, with input and output budgets of the
+unit's own choosing, gives about 13,150 cells, 2,157 of them registers.
+Its layout estimate meets the 1.111 ns clock with 1 ps to spare, and its
+path report still shows two register paths 33 ps short, the check count
+compare and the answer count. No placement was run.
+
+9 Contract points
+=================
+
+The points in the following table either fill a gap in the contract or
+differ from what it states. Each needs to be carried into the contract.
+
+====================================  =========================================
+Point                                 Choice
+====================================  =========================================
+Next field of response words          true successor, 0 when none
+``dq_rsp_word`` with empty            not defined
+``qs_ind_req``                        one-cycle pulse, ignored while pending
+``bpk_ready``                         also low in the cycle after a request
+``desc_ready``                        gated by ``rst_n`` combinationally
+Limit and reserve changes             reach decisions one cycle later
+Request slot rate                     as in section 6, and no dequeue of
+                                      one flow in two consecutive cycles
+Response timing                       words straight from the bank macros
+Limit                                 drop when the flow holds at least it
+====================================  =========================================
