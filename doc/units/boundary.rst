@@ -1,0 +1,325 @@
+.. ==========================================================================
+.. boundary.rst    Unit note of the window compiler and boundary engine
+.. ==========================================================================
+
+=====================================================
+Ouzel-DSCH window compiler and boundary engine
+=====================================================
+
+``dsch_tmsg`` turns the DU's timing messages into protected windows and
+keeps them in two window tables, one per radio slot. ``dsch_boundary``
+owns the frame time counter and, one tick ahead of every tick edge, works
+out which windows open and close there, fetches the head descriptors of the
+fronthaul flows that open, and applies every change in the edge cycle. It
+also answers the grant stage's key lookups.
+
+1 Window compiler
+=================
+
+1.1 Pipeline
+------------
+
+One message is compiled at a time. ``tmsg_ready`` is high when
+``init_done`` is high, no message is compiling, at least one table is free
+or filling, and no counter load is asserted in that cycle. The stages are
+listed in the following table, counted from the cycle in which the message
+is taken.
+
+=======  ==============================================================
+Cycle    Work
+=======  ==============================================================
+0        message and the counter value registered
+1        four products of the byte count with a nibble of CPB
+2        two sums of products
+3        ``work = (bytes * CPB) >> 16``
+4        ``start = arrival - work - GUARD``, ``end = arrival - OFFSET``
+5        the five reject tests of the contract, section 2.4
+6        decision and table write; waits while the boundary engine reads
+         that table
+=======  ==============================================================
+
+The late test uses the counter value of cycle 0. The pipeline registers
+have no enables, since the message is held for the whole compile. A
+configuration register written during a compile can therefore mix old and
+new values in one window.
+
+1.2 Table life cycle
+--------------------
+
+A message goes to the filling table, or else to table 0 if it is free,
+else to table 1. Its table goes from free to filling with the first
+message of a slot, and to closed with the message that has ``last`` set. A
+slot closed with no window written goes straight back to free. A closed
+table returns to free when the boundary engine pulses ``win_release`` in
+the edge cycle in which the last of its windows is opened or rejected. A
+counter load frees both tables at once and discards the message being
+compiled, so ``tmsg_ready`` is high in the next cycle.
+
+Each macro serves the boundary read first, then the table write, then an
+indirect read. A boundary read in cycle 0 gives ``win_rd_valid`` and the
+word in cycle 2, from a register behind the macro. An indirect read is
+requested by a one-cycle ``win_ind_req``; the word is valid with the
+one-cycle ``win_ind_ack``, and a request made while one is waiting is
+ignored.
+
+2 Tick schedule
+===============
+
+The counter increments into phase 0, the edge cycle, and every change for
+that edge is applied in it, so ``fh_open``, ``any_open``, ``open_count``,
+the lookups and the opening buffer show the new state from phase 1. The
+work for the next edge runs during the tick before it, as the following
+table gives.
+
+=========  ==============================================================
+Phase      Work for the next edge
+=========  ==============================================================
+1 to 12    window reads, both tables at once, one a cycle each; a window
+           read in phase p is staged in phase p + 2
+1 to 14    admission of one staged window a cycle: rejected if its end has
+           passed, opened if fewer than 32 windows will be open after the
+           edge, rejected when the tail scan shows no room
+2 to 15    insert of the admitted window into the open-window list, and
+           its ONU set in the eligibility bits of the next edge
+1 to 0     tail scan of the open-window list, two slots a cycle, for
+           windows that end at the edge
+3 to 10    head peek of each staged window, the first port of the fetch
+           going straight to the peek register
+8 to 15    peek answers: a flow whose queue is not empty is claimed and
+           placed in the opening buffer, hidden until the edge
+0          the edge: pending windows shown, ending windows dropped,
+           eligibility bits copied, buffer entries shown, tables released,
+           staging buffer emptied into the late entries
+=========  ==============================================================
+
+A window staged after phase 10, or whose peek waits too long for
+``bpk_ready``, misses the head peek and is handled by the late entries
+after the edge. Eight windows from one table, read
+from phase 1, are answered by phase 15. At most eight windows are staged
+for one edge. The others, and a window written too late for the reads,
+open at the next edge, and one whose end has passed by then is rejected.
+
+3 Open-window list
+==================
+
+The list has 40 slots, sorted by window end with the latest in slot 0, so
+the windows that end at an edge are always its tail. It holds up to 32
+open windows and up to 8 that open at the next edge, which stay hidden
+from the lookups until the edge. An insert compares the new end with
+every slot and shifts the later part of the list by one slot. Each slot is
+clocked through its own gate, enabled by its write and by reset, with
+``scan_en`` on the test enable. ``fh_open`` is gated in the same way by the
+edge cycle and the counter load, and each word register of the opening
+buffer by its write.
+
+Each slot keeps a flag that marks the latest window of its ONU. When the
+tail scan finds an ending window with that flag set, every window of the
+ONU ends there, and the ONU is cleared in the eligibility bits of the next
+edge. An insert clears the flag of the earlier windows of its ONU. The
+next edge's bits build up during the tick in a copy, which is loaded into
+``fh_open`` in the edge cycle.
+
+A lookup matches the ONU against the shown slots and returns the end of the
+last match, which is the earliest, as ``end[14:2]`` one cycle later. A
+lookup asked in the edge cycle answers with the state before the edge.
+
+4 Opening buffer
+================
+
+The buffer holds 8 entries sorted by window end. The head is the first
+shown entry, and ``ob_take`` removes it. The head descriptors stay in 8
+word registers and the entries point to them. An entry whose window ends
+before it is taken is held back at that edge. Its ONU is looked up in the
+next cycle: if the ONU is closed the entry leaves and its scheduled bit is
+cleared through ``bd_sched_clear``, one a cycle, and if another window of
+the ONU is still open the entry is offered again with its old key. This
+keeps a backlogged flow scheduled across back-to-back windows of one ONU,
+where the next window's prefetch finds the bit set and skips the flow. A
+counter load holds back every entry, pending ones included, and the empty
+eligibility bits then drop them all.
+
+5 Late entries
+==============
+
+After the edge, each opened window whose flow was found empty, was not
+peeked in time, or was skipped because its bit was set, is peeked again;
+if the queue is no longer empty the flow is inserted with ``bd_*`` and the
+key of the window end. A flow that was not empty but found the buffer full
+is inserted without a peek. A skipped flow is included because an expiry
+pop can clear its bit just before the edge. The late entries are in two
+banks of 8 filled at alternate edges, so late work has two ticks before its
+slot is reused. Late peeks go ahead of staged peeks.
+
+6 Ports
+=======
+
+The ports of ``dsch_tmsg`` are listed in the following table.
+
+============================================  =====  ====  ====================================
+Port                                          Width  Dir   Use
+============================================  =====  ====  ====================================
+``clk``, ``rst_n``, ``init_done``             1      in    clock, reset, end of initialization
+``tmsg_valid``                                1      in    timing messages
+``tmsg_data``                                 64     in    timing messages
+``tmsg_ready``                                1      out   timing messages
+``ftc``                                       24     in    frame time counter
+``ftc_load``                                  1      in    counter load pulse
+``cfg_cpb``, ``cfg_guard``, ``cfg_offset``    16     in    configuration
+``win_rd_req``                                2      in    boundary read, one bit a table
+``win_rd_index_0``, ``win_rd_index_1``        8      in    boundary read index
+``win_rd_valid``                              2      out   boundary read data valid
+``win_rd_word_0``, ``win_rd_word_1``          64     out   boundary read data
+``win_count_0``, ``win_count_1``              9      out   windows written
+``win_closed``                                2      out   table closed
+``win_release``                               2      in    table returns to free
+``win_ind_req``, ``win_ind_table``            1      in    indirect read
+``win_ind_index``                             8      in    indirect read
+``win_ind_ack``                               1      out   indirect read done
+``win_ind_rdata``                             64     out   indirect read word
+``table_state0``, ``table_state1``            2      out   0 free, 1 filling, 2 closed
+``ev_win``, ``ev_rej_late``                   1      out   event pulses
+``ev_rej_length``, ``ev_rej_order``           1      out   event pulses
+``ev_rej_same``, ``ev_rej_full``              1      out   event pulses
+============================================  =====  ====  ====================================
+
+The ports of ``dsch_boundary`` are listed in the following table.
+
+============================================  =====  ====  ====================================
+Port                                          Width  Dir   Use
+============================================  =====  ====  ====================================
+``clk``, ``rst_n``, ``scan_en``               1      in    clock, reset, gate test enable
+``ftc_load``                                  1      in    counter load pulse
+``ftc_load_value``                            24     in    counter load value
+``win_rd_req``                                2      out   window reads
+``win_rd_index_0``, ``win_rd_index_1``        8      out   window reads
+``win_rd_valid``                              2      in    window reads
+``win_rd_word_0``, ``win_rd_word_1``          64     in    window reads
+``win_count_0``, ``win_count_1``              9      in    windows written
+``win_closed``                                2      in    table closed
+``win_release``                               2      out   pulse in the edge cycle
+``bpk_req``                                   1      out   head peek, held until taken
+``bpk_flow``                                  10     out   head peek
+``bpk_ready``                                 1      in    head peek
+``bpk_rsp_valid``, ``bpk_rsp_empty``          1      in    peek answer
+``bpk_rsp_word``                              64     in    peek answer
+``sched_claim``                               1      out   claim for the buffer
+``sched_claim_flow``                          10     out   claim for the buffer
+``sched_claim_ok``                            1      in    claim result, same cycle
+``bd_sched_clear``                            1      out   clear of a dropped entry
+``bd_sched_clear_flow``                       10     out   clear of a dropped entry
+``bd_valid``                                  1      out   late insert
+``bd_flow``                                   10     out   late insert
+``bd_key``                                    13     out   late insert
+``bd_ready``                                  1      in    late insert
+``ob_valid``                                  1      out   buffer head
+``ob_flow``                                   10     out   buffer head
+``ob_key``                                    13     out   buffer head
+``ob_word``                                   64     out   buffer head
+``ob_take``                                   1      in    buffer head taken
+``fh_open``                                   256    out   ONU has an open window
+``any_open``                                  1      out   a window is open
+``lka_onu``, ``lkb_onu``                      8      in    lookups
+``lka_open``, ``lkb_open``                    1      out   lookups, a cycle later
+``lka_key``, ``lkb_key``                      13     out   lookups, a cycle later
+``ftc``, ``timebase``                         24     out   counters
+``tick_phase``                                4      out   cycle inside the tick
+``rtime``                                     13     out   residential time
+``open_count``                                6      out   open windows
+``ev_rej_open``                               1      out   window not opened
+============================================  =====  ====  ====================================
+
+The ``ob_*`` outputs come from the buffer registers through the head pick
+and an 8-way select, about 7 gate levels for key and flow and 10 for the
+word, and ``win_release`` is decoded in the edge cycle. All other outputs
+come from registers or through a few gates.
+
+7 Points that differ from the contract
+======================================
+
+The following points change or settle the contract, sections 2.4, 4.2
+and 4.3, and need to be carried into it.
+
+* ``bd_sched_clear`` and ``bd_sched_clear_flow`` are a second clear port
+  of the scheduled bits. ``bd_dup`` is not used by the boundary engine.
+* A buffer entry whose window ends is dropped only if its ONU has no open
+  window; otherwise it is offered again with the key of the ended window.
+* ``REJ_OPEN`` also counts a window that opens late and whose end has
+  passed. At most eight windows open at one edge; the rest open at the
+  next one.
+* Openers that are skipped because their bit is set are also peeked again
+  after the edge.
+* A message with ``empty`` set and ``last`` clear is ignored.
+* ``tmsg_ready`` is low in a cycle with ``ftc_load`` high, so no message is
+  taken in the cycle of a load.
+* A counter load in phase 15 takes effect without the increment of that
+  edge.
+* The claim is made four cycles after the peek is taken. A grant-stage
+  clear must reach ``sched_claim_ok`` no earlier than the cycle after it is
+  issued, or a claim could take a head that a dequeue has just removed.
+  A peek must see every enqueue that the queue manager applied before it.
+* A late insert can meet a flow that a grant emptied between the peek and
+  the insert. The grant stage must pop such an entry and clear its bit.
+* The simulation of ``dsch_clock_gate`` needs a model of the ASAP7 clock
+  gate cell, which the unit testbench takes from the kit.
+
+8 Verification
+==============
+
+The unit testbench in ``tests/unit/boundary`` connects both units with
+simple models of the queue peek port (answers three cycles after the peek,
+of the queue as it was then), the scheduled bits (claim, insert with
+duplicate check, clears) and the grant stage (takes the buffer head,
+grants and pops scheduled flows, and inserts a fronthaul flow on a
+descriptor that arrives while its ONU is open). A reference model
+compiles each message from the contract's formulas, opens and closes the
+windows at each edge, and is compared every cycle with the counters,
+eligibility bits, open count, lookups, table states, window counts and
+event pulses. Every taken buffer entry must carry the queue's head word
+and the key of a window of its open ONU, every insert the key of an open
+window, and every flow of an ONU open for a full tick must be scheduled
+unless late work for it is pending. Offers on the peek and insert ports
+must hold until taken. The cases are listed in the following table.
+
+==================================================  =====================================
+Case                                                Checks beyond the model
+==================================================  =====================================
+several windows at one edge                         ended entry dropped with its clear,
+                                                    re-offered entry of an ONU still open,
+                                                    take order
+eight windows at one edge in end order              nothing offered before the edge, valid
+                                                    in cycle 1, eight takes in end order
+next slot starts before the current slot ends       the long window opens first,
+                                                    ``tmsg_ready`` low with both tables
+                                                    closed, next slot taken within 3
+                                                    cycles of the release, table word
+compile rejects and counters                        one late, two length, one order, one
+                                                    same-start and one full reject
+33rd open window                                    32 open, two rejects counted
+back-to-back windows, flow held                     one claim, fh_open never drops, no
+                                                    insert that is not a duplicate
+back-to-back windows, entry not taken               entry offered again, no clear
+counter load with windows pending                   all closed and tables free in the next
+                                                    cycle, ``tmsg_ready`` high, timebase
+                                                    kept, both claimed flows cleared
+descriptor after the prefetch found the queue       one insert with the window-end key
+empty                                               before the next edge
+more than eight windows at one edge                 8 open, 2 open a tick late, one
+                                                    rejected as passed
+full opening buffer                                 two inserts for the windows that found
+                                                    the buffer full
+random traffic, three mixes                         the model and the invariants above,
+                                                    with counter loads
+==================================================  =====================================
+
+``tests/unit/boundary/run.sh`` builds the testbench with Verilator and
+runs it; ``SEED`` selects the random seed and ``FLOW_HOME`` must point at
+the flow directory, for the clock gate model. With seed 1 all 14 cases
+pass, and seeds 2 to 120 pass as well. The build takes about 17 s and the
+run about 3 s on two threads. The same testbench also passes in the
+four-state simulator, which shows no unknown control output after reset.
+
+Synthesis at the slow corner and 1.111 ns, without placement, estimates
+``dsch_boundary`` at 17,650 cells with 3,250 registers, of which the
+open-window list takes 8,250, and ``dsch_tmsg`` at 2,800 cells beside its
+two macros. These figures are estimates and are large against the
+specification's 48,000 cells for the block.

@@ -1,0 +1,358 @@
+// ==========================================================================
+// dsch_boundary_obuf.sv    Opening buffer sorted by window end
+// ==========================================================================
+
+module dsch_boundary_obuf (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+
+    // Tick schedule
+    input  logic        apply,
+    input  logic        flush,
+    input  logic [14:0] edge_low,
+
+    // Claimed flow with its head descriptor
+    input  logic        put,
+    input  logic [7:0]  put_onu,
+    input  logic [14:0] put_end,
+    input  logic [63:0] put_word,
+    output logic        full,
+
+    // Eligibility after the edge
+    input  logic [255:0] fh_open,
+
+    // Head toward the grant stage
+    output logic        ob_valid,
+    output logic [9:0]  ob_flow,
+    output logic [12:0] ob_key,
+    output logic [63:0] ob_word,
+    input  logic        ob_take,
+
+    // Scheduled bit of a dropped entry
+    output logic        clear_valid,
+    output logic [9:0]  clear_flow
+);
+
+    // Entries are kept in end order and shift by one slot. An entry stays
+    // hidden until the edge of its window. One whose window closes before
+    // it is taken is held back at that edge: one a cycle, its ONU is looked
+    // up, and in a later cycle it leaves with its scheduled bit cleared if
+    // the ONU is closed, or is offered again if another window of the ONU
+    // is still open, since no other path would schedule that backlogged
+    // flow. The words stay in place and the entries point to them.
+
+    logic [7:0]  valid;
+    logic [7:0]  shown;
+    logic [7:0]  dead;
+    logic [7:0]  checked;
+    logic [7:0]  reopen;
+    logic [2:0]  pointer  [8];
+    logic [7:0]  slot_onu [8];
+    logic [14:0] slot_end [8];
+    logic [63:0] word     [8];
+    logic [7:0]  busy;
+
+    // ----------------------------------------------------------------------
+    // Head and removal
+    // ----------------------------------------------------------------------
+
+    logic [2:0]  head_pointer;
+    logic [7:0]  head_onu;
+    logic [14:0] head_end;
+    logic [2:0]  remove_pointer;
+    logic [7:0]  check_onu;
+    logic [7:0]  dead_onu;
+
+    logic [7:0] head;
+    logic       head_any;
+    logic [7:0] check_pick;
+    logic       check_any;
+    logic [7:0] dead_pick;
+    logic       dead_any;
+    logic       take;
+    logic       check;
+    logic       still_open;
+    logic       handle_dead;
+    logic       reopen_dead;
+    logic       remove_dead;
+    logic [7:0] revive;
+    logic [7:0] remove;
+    logic [7:0] removed_below;
+
+    dsch_boundary_pick #(.WIDTH(8)) u_head (
+        .request (valid & shown & ~dead),
+        .grant   (head),
+        .any     (head_any)
+    );
+
+    dsch_boundary_pick #(.WIDTH(8)) u_check (
+        .request (valid & dead & ~checked),
+        .grant   (check_pick),
+        .any     (check_any)
+    );
+
+    dsch_boundary_pick #(.WIDTH(8)) u_dead (
+        .request (valid & dead & checked),
+        .grant   (dead_pick),
+        .any     (dead_any)
+    );
+
+    // Look up the ONU of one held-back entry
+    assign check      = check_any & ~apply & ~flush;
+    assign still_open = fh_open[check_onu];
+
+    // Act on one looked-up entry when nothing is taken
+    assign take        = ob_take & head_any;
+    assign handle_dead = ~take & dead_any & ~apply & ~flush;
+    assign reopen_dead = |(dead_pick & reopen);
+    assign remove_dead = handle_dead & ~reopen_dead;
+    assign revive      = (handle_dead & reopen_dead) ? dead_pick : 8'd0;
+    assign remove      = take ? head : (remove_dead ? dead_pick : 8'd0);
+
+    for (genvar i = 0; i < 8; i++) begin : g_below
+        assign removed_below[i] = |remove[i:0];
+    end
+
+    // ----------------------------------------------------------------------
+    // Selected fields
+    // ----------------------------------------------------------------------
+
+    always_comb begin
+        head_pointer   = '0;
+        head_onu       = '0;
+        head_end       = '0;
+        remove_pointer = '0;
+        check_onu      = '0;
+        dead_onu       = '0;
+        for (int i = 0; i < 8; i++) begin
+            head_pointer   = head_pointer   | ({3{head[i]}}       & pointer[i]);
+            head_onu       = head_onu       | ({8{head[i]}}       & slot_onu[i]);
+            head_end       = head_end       | ({15{head[i]}}      & slot_end[i]);
+            remove_pointer = remove_pointer | ({3{remove[i]}}     & pointer[i]);
+            check_onu      = check_onu      | ({8{check_pick[i]}} & slot_onu[i]);
+            dead_onu       = dead_onu       | ({8{dead_pick[i]}}  & slot_onu[i]);
+        end
+    end
+
+    assign ob_valid = head_any;
+    assign ob_flow  = {head_onu, 2'b00};
+    assign ob_key   = head_end[14:2];
+    assign ob_word  = word[head_pointer];
+
+    assign clear_valid = remove_dead;
+    assign clear_flow  = {dead_onu, 2'b00};
+
+    assign full = valid[7];
+
+    // ----------------------------------------------------------------------
+    // Sorted insert
+    // ----------------------------------------------------------------------
+
+    logic [14:0] limit;
+    logic [7:0]  not_later;
+    logic [8:0]  stay;
+
+    // The edge cycle compares every entry with the edge instead
+    assign limit = apply ? edge_low : put_end;
+
+    for (genvar i = 0; i < 8; i++) begin : g_compare
+        logic [14:0] step;
+
+        assign step         = limit - slot_end[i];
+        assign not_later[i] = ~step[14];
+        assign stay[i]      = ~put | (valid[i] & (dead[i] | not_later[i]));
+    end
+
+    assign stay[8] = ~put;
+
+    // Word slot for the new entry
+    logic [7:0] free_pick;
+    logic [2:0] free_pointer;
+
+    dsch_boundary_pick #(.WIDTH(8)) u_free (
+        .request (~busy),
+        .grant   (free_pick),
+        .any     ()
+    );
+
+    always_comb begin
+        free_pointer = '0;
+        for (int i = 0; i < 8; i++) begin
+            free_pointer = free_pointer | ({3{free_pick[i]}} & 3'(i));
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Entry flags after the edge or a counter load
+    // ----------------------------------------------------------------------
+
+    logic [8:0]  now_valid;
+    logic [8:0]  now_shown;
+    logic [8:0]  now_dead;
+    logic [8:0]  now_checked;
+    logic [8:0]  now_reopen;
+    logic [2:0]  now_pointer [9];
+    logic [7:0]  now_onu     [9];
+    logic [14:0] now_end     [9];
+
+    for (genvar i = 0; i < 8; i++) begin : g_now
+        assign now_valid[i]   = valid[i];
+        assign now_shown[i]   = ~flush & (shown[i] | apply | revive[i]);
+        assign now_dead[i]    = (dead[i] & ~revive[i]) | (valid[i] & (flush | (apply & not_later[i])));
+        assign now_checked[i] = ~apply & ~flush & ~revive[i] & (checked[i] | (check & check_pick[i]));
+        assign now_reopen[i]  = (check & check_pick[i]) ? still_open : reopen[i];
+        assign now_pointer[i] = pointer[i];
+        assign now_onu[i]     = slot_onu[i];
+        assign now_end[i]     = slot_end[i];
+    end
+
+    assign now_valid[8]   = 1'b0;
+    assign now_shown[8]   = 1'b0;
+    assign now_dead[8]    = 1'b0;
+    assign now_checked[8] = 1'b0;
+    assign now_reopen[8]  = 1'b0;
+    assign now_pointer[8] = '0;
+    assign now_onu[8]     = '0;
+    assign now_end[8]     = '0;
+
+    // ----------------------------------------------------------------------
+    // Slot update: hold, from above, from below or the new entry
+    // ----------------------------------------------------------------------
+
+    for (genvar i = 0; i < 8; i++) begin : g_slot
+        logic        below_removed;
+        logic        below_stays;
+        logic        below_valid;
+        logic        below_shown;
+        logic        below_dead;
+        logic        below_checked;
+        logic        below_reopen;
+        logic [2:0]  below_pointer;
+        logic [7:0]  below_onu;
+        logic [14:0] below_end;
+        logic        from_above;
+        logic        from_below;
+        logic        from_put;
+
+        if (i == 0) begin : g_first
+            assign below_removed = 1'b0;
+            assign below_stays   = 1'b1;
+            assign below_valid   = 1'b0;
+            assign below_shown   = 1'b0;
+            assign below_dead    = 1'b0;
+            assign below_checked = 1'b0;
+            assign below_reopen  = 1'b0;
+            assign below_pointer = '0;
+            assign below_onu     = '0;
+            assign below_end     = '0;
+        end else begin : g_rest
+            assign below_removed = removed_below[i-1];
+            assign below_stays   = stay[i-1];
+            assign below_valid   = now_valid[i-1];
+            assign below_shown   = now_shown[i-1];
+            assign below_dead    = now_dead[i-1];
+            assign below_checked = now_checked[i-1];
+            assign below_reopen  = now_reopen[i-1];
+            assign below_pointer = now_pointer[i-1];
+            assign below_onu     = now_onu[i-1];
+            assign below_end     = now_end[i-1];
+        end
+
+        assign from_above = removed_below[i] & stay[i+1];
+        assign from_below = ~below_removed & ~below_stays;
+        assign from_put   = put & ((removed_below[i] & stay[i] & ~stay[i+1]) |
+                                   (~stay[i] & below_stays & ~below_removed));
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                valid[i]    <= 1'b0;
+                shown[i]    <= 1'b0;
+                dead[i]     <= 1'b0;
+                checked[i]  <= 1'b0;
+                reopen[i]   <= 1'b0;
+                pointer[i]  <= '0;
+                slot_onu[i] <= '0;
+                slot_end[i] <= '0;
+            end else if (from_put) begin
+                valid[i]    <= 1'b1;
+                shown[i]    <= 1'b0;
+                dead[i]     <= 1'b0;
+                checked[i]  <= 1'b0;
+                reopen[i]   <= 1'b0;
+                pointer[i]  <= free_pointer;
+                slot_onu[i] <= put_onu;
+                slot_end[i] <= put_end;
+            end else if (from_above) begin
+                valid[i]    <= now_valid[i+1];
+                shown[i]    <= now_shown[i+1];
+                dead[i]     <= now_dead[i+1];
+                checked[i]  <= now_checked[i+1];
+                reopen[i]   <= now_reopen[i+1];
+                pointer[i]  <= now_pointer[i+1];
+                slot_onu[i] <= now_onu[i+1];
+                slot_end[i] <= now_end[i+1];
+            end else if (from_below) begin
+                valid[i]    <= below_valid;
+                shown[i]    <= below_shown;
+                dead[i]     <= below_dead;
+                checked[i]  <= below_checked;
+                reopen[i]   <= below_reopen;
+                pointer[i]  <= below_pointer;
+                slot_onu[i] <= below_onu;
+                slot_end[i] <= below_end;
+            end else begin
+                valid[i]    <= now_valid[i];
+                shown[i]    <= now_shown[i];
+                dead[i]     <= now_dead[i];
+                checked[i]  <= now_checked[i];
+                reopen[i]   <= now_reopen[i];
+                pointer[i]  <= now_pointer[i];
+                slot_onu[i] <= now_onu[i];
+                slot_end[i] <= now_end[i];
+            end
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Words
+    // ----------------------------------------------------------------------
+
+    logic [7:0] word_write;
+    logic [7:0] word_free;
+
+    for (genvar i = 0; i < 8; i++) begin : g_word
+        logic word_clock;
+
+        assign word_write[i] = put & free_pick[i];
+        assign word_free[i]  = (remove != 8'd0) & (remove_pointer == 3'(i));
+
+        dsch_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (word_write[i] | ~rst_n),
+            .test_enable (scan_en),
+            .gclk        (word_clock)
+        );
+
+        logic [63:0] word_q;
+
+        always_ff @(posedge word_clock) begin
+            if (!rst_n) begin
+                word_q <= '0;
+            end else begin
+                word_q <= put_word;
+            end
+        end
+
+        assign word[i] = word_q;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            busy <= '0;
+        end else begin
+            busy <= (busy | word_write) & ~word_free;
+        end
+    end
+
+endmodule
