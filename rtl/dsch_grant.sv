@@ -1,0 +1,1102 @@
+// ==========================================================================
+// dsch_grant.sv    Candidate choice, holding register and grant port
+// ==========================================================================
+
+module dsch_grant (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         init_done,
+
+    // Grants to the framer
+    output logic         gnt_valid,
+    output logic [63:0]  gnt_data,
+    input  logic         gnt_ready,
+
+    // Drops from the queue manager
+    input  logic         drop_valid,
+    input  logic [63:0]  drop_data,
+    output logic         drop_ready,
+
+    // Queues that became backlogged
+    input  logic         ne_valid,
+    input  logic [9:0]   ne_flow,
+    output logic         ne_ready,
+
+    // Peek and dequeue
+    output logic         pk_req,
+    output logic [9:0]   pk_flow,
+    input  logic         pk_rsp_valid,
+    input  logic         pk_rsp_empty,
+    input  logic [63:0]  pk_rsp_word,
+    output logic         dq_req,
+    output logic [9:0]   dq_flow,
+    input  logic         dq_rsp_valid,
+    input  logic         dq_rsp_empty,
+    input  logic [63:0]  dq_rsp_word,
+
+    // Boundary engine
+    input  logic         ob_valid,
+    input  logic [9:0]   ob_flow,
+    input  logic [12:0]  ob_key,
+    input  logic [63:0]  ob_word,
+    output logic         ob_take,
+    input  logic [255:0] fh_open,
+    input  logic         any_open,
+    input  logic [12:0]  rtime,
+    output logic [7:0]   lka_onu,
+    input  logic         lka_open,
+    input  logic [12:0]  lka_key,
+    output logic [7:0]   lkb_onu,
+    input  logic         lkb_open,
+    input  logic [12:0]  lkb_key,
+
+    // Heap requests
+    output logic         gs_valid,
+    output logic         gs_pop,
+    output logic [9:0]   gs_flow,
+    output logic [12:0]  gs_key,
+    input  logic         gs_ready,
+    output logic         eq_valid,
+    output logic [9:0]   eq_flow,
+    output logic [12:0]  eq_key,
+    input  logic         eq_ready,
+    output logic         sched_clear,
+    output logic [9:0]   sched_clear_flow,
+
+    // Heap root
+    input  logic         root_valid,
+    input  logic [9:0]   root_flow,
+    input  logic [12:0]  root_key,
+    input  logic         heap_full,
+
+    // Shaper
+    output logic         sh_req,
+    output logic [7:0]   sh_onu,
+    output logic         sh_commit,
+    output logic [13:0]  sh_len,
+    input  logic         sh_done,
+    input  logic         sh_allow,
+    input  logic [12:0]  sh_key,
+
+    // Status
+    output logic         ev_grant,
+    output logic         ev_expired
+);
+
+    // ----------------------------------------------------------------------
+    // Constants and helpers
+    // ----------------------------------------------------------------------
+
+    // Lane states
+    localparam logic [2:0] LANE_IDLE  = 3'd0;
+    localparam logic [2:0] LANE_WAIT  = 3'd1;
+    localparam logic [2:0] LANE_HELD  = 3'd2;
+    localparam logic [2:0] LANE_REKEY = 3'd3;
+    localparam logic [2:0] LANE_BACK  = 3'd4;
+    localparam logic [2:0] LANE_GONE  = 3'd5;
+
+    // Check owners
+    localparam logic [1:0] OWNER_NONE = 2'd0;
+    localparam logic [1:0] OWNER_LANE = 2'd1;
+    localparam logic [1:0] OWNER_HOLD = 2'd2;
+
+    // Key destinations
+    localparam logic [1:0] KEY_NONE  = 2'd0;
+    localparam logic [1:0] KEY_GRANT = 2'd1;
+    localparam logic [1:0] KEY_LANE  = 2'd2;
+    localparam logic [1:0] KEY_HOLD  = 2'd3;
+
+    // a is earlier than b, modulo 2^13
+    function automatic logic earlier(input logic [12:0] a, input logic [12:0] b);
+        logic [12:0] difference;
+        difference = a - b;
+        earlier    = difference[12];
+    endfunction
+
+    // ----------------------------------------------------------------------
+    // Declarations
+    // ----------------------------------------------------------------------
+
+    logic         run;
+
+    // Window state one cycle old
+    logic         any_open_late;
+    logic         arrival_open;
+    logic         hold_reg_open;
+    logic         lane_open_late;
+    logic [9:0]   lane_open_flow;
+    logic         ob_open_late;
+    logic [9:0]   ob_open_flow;
+    logic         ob_open_seen;
+    logic         root_open_late;
+    logic [9:0]   root_open_flow;
+    logic         ob_known;
+    logic         root_known;
+    logic         lane_known;
+
+    // Output register
+    logic         last_grant;
+    logic         commit_last;
+    logic         output_free;
+    logic         drop_first;
+    logic         load_drop;
+    logic         grant_taken;
+
+    // Queue slot
+    logic         peek_pending;
+    logic [9:0]   peek_pending_flow;
+    logic         deq_pending;
+    logic [9:0]   deq_pending_flow;
+    logic         deq_pending_fronthaul;
+    logic [12:0]  deq_pending_key;
+    logic         deq_pending_hold;
+    logic         deq_issue;
+    logic         deq_slot_free;
+    logic [2:0]   peek_stage_valid;
+    logic [9:0]   peek_stage_flow [3];
+    logic [2:0]   deq_stage_valid;
+    logic [9:0]   deq_stage_flow  [3];
+    logic [2:0]   deq_stage_fronthaul;
+    logic [12:0]  deq_stage_key   [3];
+    logic [2:0]   deq_stage_hold;
+    logic [2:0]   in_flight;
+
+    // Dequeue response
+    logic         rsp_event;
+    logic         rsp_keep;
+    logic [9:0]   rsp_flow;
+    logic         rsp_fronthaul;
+    logic [12:0]  rsp_key;
+    logic         rsp_return;
+    logic         arrive_slot;
+    logic         arrive;
+
+    // Shaper keys
+    logic [3:0]   key_stage_valid;
+    logic [1:0]   key_stage_target [4];
+    logic         key_fresh;
+    logic [1:0]   key_target;
+    logic [12:0]  grant_key;
+
+    // Holding register
+    logic         hold_valid;
+    logic [9:0]   hold_flow;
+    logic [12:0]  hold_key;
+    logic [52:0]  hold_word;
+    logic         hold_key_wait;
+    logic         hold_now_valid;
+    logic [9:0]   hold_now_flow;
+    logic [12:0]  hold_now_key;
+    logic [12:0]  hold_rank_key;
+    logic [52:0]  hold_now_word;
+    logic         hold_fronthaul;
+    logic         hold_open;
+    logic         hold_due;
+    logic         hold_checked;
+    logic         hold_ok;
+    logic         hold_denied;
+    logic         evict;
+
+    // Last granted flow, dequeue not yet answered
+    logic         pending_valid;
+    logic         pending_fronthaul;
+    logic [12:0]  pending_key;
+
+    // Root lane
+    logic [2:0]   lane_state;
+    logic [9:0]   lane_flow;
+    logic [12:0]  lane_key;
+    logic         lane_expire;
+    logic [52:0]  lane_word;
+    logic         lane_word_ok;
+    logic         lane_loaded;
+    logic         lane_wait;
+    logic         lane_held;
+    logic         lane_rsp;
+    logic         lane_gone;
+    logic         lane_word_here;
+    logic [52:0]  lane_word_now;
+    logic         lane_fronthaul;
+    logic         lane_open;
+    logic         lane_due;
+    logic         lane_has_check;
+    logic         lane_checked;
+    logic         lane_ok;
+    logic         lane_dead;
+    logic         lane_undue;
+    logic         lane_denied;
+    logic         lane_needs_check;
+    logic         lane_peek_out;
+    logic         lane_needs_peek;
+    logic         lane_preparing;
+    logic         lane_at_least_hold;
+    logic         lane_free;
+    logic         lane_yield;
+    logic         lane_back_push;
+    logic         pop_issue;
+    logic         root_settle;
+
+    // Opening buffer head
+    logic         ob_open;
+    logic         ob_ok;
+    logic         ob_dead;
+
+    // Choice
+    logic         block_hold;
+    logic         block_ob;
+    logic         candidate_ob;
+    logic         candidate_lane;
+    logic         candidate_hold;
+    logic         lane_beats_ob;
+    logic         hold_beats_ob;
+    logic         hold_beats_lane;
+    logic         pick_ob;
+    logic         pick_lane;
+    logic         pick_hold;
+    logic         room_commit;
+    logic         room_back;
+    logic         commit;
+    logic [9:0]   commit_flow;
+    logic [52:0]  commit_word;
+    logic [12:0]  commit_key;
+    logic         commit_fronthaul;
+
+    // Root hint
+    logic         hint_fronthaul;
+    logic         hint_open;
+    logic         hint_due;
+    logic         hint_dead;
+    logic         hint_eligible;
+    logic         hint_beats_ob_rival;
+    logic         hint_beats_lane_rival;
+    logic         hint_beats_hold_rival;
+    logic         hint_beats_pending_rival;
+    logic         hint_beats_rival;
+    logic         hint_beats_ob;
+    logic         lane_go_raw;
+    logic         lane_go;
+    logic         lane_go_expire;
+    logic         hold_live;
+    logic         hold_beats_hint;
+    logic         bypass;
+    logic         lane_go_check;
+
+    // Shaper check
+    logic         check_busy;
+    logic [1:0]   check_owner;
+    logic [7:0]   check_onu;
+    logic         own_lane;
+    logic         own_hold;
+    logic         lane_end_commit;
+    logic         lane_end_drop;
+    logic         hold_end_commit;
+    logic         hold_end_drop;
+    logic         hold_rekey;
+    logic         hold_beats_lane_now;
+    logic         lane_check_wanted;
+    logic         preempt;
+    logic         check_fresh;
+    logic         check_result;
+    logic         check_drop;
+    logic         check_orphan;
+    logic         check_end;
+    logic         check_free;
+    logic         start_lane_held;
+    logic         start_lane_go;
+    logic         start_bypass;
+    logic         start_spec;
+    logic         start_hold;
+    logic         check_start;
+
+    // Heap request register
+    logic         gs_issue;
+    logic         gs_free;
+    logic         pop_wanted;
+    logic         insert_wanted;
+    logic         load_pop;
+    logic         load_insert;
+
+    // Returns
+    logic         push_a;
+    logic [9:0]   push_a_flow;
+    logic [12:0]  push_a_key;
+    logic [4:0]   return_count;
+    logic         return_valid;
+    logic [9:0]   return_flow;
+    logic [12:0]  return_key;
+    logic         return_out_valid;
+    logic [9:0]   return_out_flow;
+
+    // Scheduled-bit clears
+    logic         clear_rsp;
+    logic         clear_lane;
+    logic         clear_ob;
+    logic         clear_return;
+    logic         expire_lane;
+    logic         expire_ob;
+
+    // Enqueue path
+    logic [9:0]   event_flow;
+    logic         event_blocked;
+
+    assign run = init_done;
+
+    // ----------------------------------------------------------------------
+    // Window state one cycle old
+    // ----------------------------------------------------------------------
+
+    // Every open-window lookup is registered, so a choice sees the edge one
+    // cycle late, well inside the five cycles that the boundary path allows
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            any_open_late  <= 1'b0;
+            arrival_open   <= 1'b0;
+            hold_reg_open  <= 1'b0;
+            lane_open_late <= 1'b0;
+            lane_open_flow <= '0;
+            ob_open_late   <= 1'b0;
+            ob_open_flow   <= '0;
+            ob_open_seen   <= 1'b0;
+            root_open_late <= 1'b0;
+            root_open_flow <= '0;
+        end else begin
+            any_open_late  <= any_open;
+            arrival_open   <= fh_open[deq_stage_flow[1][9:2]];
+            hold_reg_open  <= fh_open[arrive_slot ? deq_stage_flow[2][9:2] : hold_flow[9:2]];
+            lane_open_late <= fh_open[lane_flow[9:2]];
+            lane_open_flow <= lane_flow;
+            ob_open_late   <= fh_open[ob_flow[9:2]];
+            ob_open_flow   <= ob_flow;
+            ob_open_seen   <= ob_valid;
+            root_open_late <= fh_open[root_flow[9:2]];
+            root_open_flow <= root_flow;
+        end
+    end
+
+    // A lookup counts only for the flow it was made for
+    assign ob_known   = ob_open_seen && (ob_open_flow == ob_flow);
+    assign root_known = (root_open_flow == root_flow);
+    assign lane_known = (lane_open_flow == lane_flow);
+
+    // ----------------------------------------------------------------------
+    // Queue slot
+    // ----------------------------------------------------------------------
+
+    // A peek goes ahead of a dequeue in the one request slot
+    assign pk_req        = peek_pending;
+    assign pk_flow       = peek_pending_flow;
+    assign deq_issue     = deq_pending && !peek_pending;
+    assign dq_req        = deq_issue;
+    assign dq_flow       = deq_pending_flow;
+    assign deq_slot_free = !deq_pending || deq_issue;
+
+    assign in_flight = {2'd0, deq_pending}
+                     + {2'd0, deq_stage_valid[0]}
+                     + {2'd0, deq_stage_valid[1]}
+                     + {2'd0, deq_stage_valid[2]};
+
+    // ----------------------------------------------------------------------
+    // Dequeue response and shaper keys
+    // ----------------------------------------------------------------------
+
+    assign rsp_event     = deq_stage_valid[2] && dq_rsp_valid;
+    assign rsp_keep      = rsp_event && !dq_rsp_empty;
+    assign rsp_flow      = deq_stage_flow[2];
+    assign rsp_fronthaul = deq_stage_fronthaul[2];
+    assign arrive_slot   = deq_stage_valid[2] && deq_stage_hold[2];
+    assign arrive        = rsp_keep && deq_stage_hold[2];
+    assign rsp_return    = rsp_keep && !deq_stage_hold[2];
+
+    // The key of a residential grant is ready three cycles after its
+    // commit, never later than the answer to its dequeue
+    assign key_fresh  = key_stage_valid[3];
+    assign key_target = key_stage_target[3];
+    assign rsp_key    = rsp_fronthaul ? deq_stage_key[2] : ((key_fresh && (key_target == KEY_GRANT)) ? sh_key : grant_key);
+
+    // ----------------------------------------------------------------------
+    // Holding register
+    // ----------------------------------------------------------------------
+
+    // The answer selects by its expected slot, and only its empty bit
+    // arrives late
+    assign hold_now_valid = hold_valid || arrive;
+    assign hold_now_flow  = arrive_slot ? rsp_flow : hold_flow;
+    assign hold_now_key   = arrive_slot ? rsp_key : hold_key;
+    assign hold_now_word  = arrive_slot ? dq_rsp_word[52:0] : hold_word;
+
+    // A residential flow arriving with its answer ranks at rtime, which is
+    // its key whenever its check allows it. Its key comes from the shaper in
+    // the same cycle and is only stored.
+    assign hold_rank_key  = arrive_slot ? (rsp_fronthaul ? deq_stage_key[2] : rtime) : hold_key;
+
+    assign hold_fronthaul = (hold_now_flow[1:0] == 2'd0);
+    assign hold_open      = arrive_slot ? arrival_open : hold_reg_open;
+    assign hold_due       = !any_open_late && !earlier(rtime, hold_rank_key) && !(hold_valid && hold_key_wait);
+    assign hold_checked   = own_hold && check_result && (check_onu == hold_now_flow[9:2]);
+    assign hold_ok        = hold_now_valid && (hold_fronthaul ? hold_open : (hold_due && hold_checked && sh_allow));
+    assign hold_denied    = hold_now_valid && !hold_fronthaul && hold_due && hold_checked && !sh_allow;
+
+    always_comb begin
+        pending_valid     = 1'b0;
+        pending_fronthaul = 1'b0;
+        pending_key       = '0;
+        if (deq_pending && deq_pending_hold) begin
+            pending_valid     = 1'b1;
+            pending_fronthaul = deq_pending_fronthaul;
+            pending_key       = deq_pending_key;
+        end
+        for (int stage = 0; stage < 2; stage++) begin
+            if (deq_stage_valid[stage] && deq_stage_hold[stage]) begin
+                pending_valid     = 1'b1;
+                pending_fronthaul = deq_stage_fronthaul[stage];
+                pending_key       = deq_stage_key[stage];
+            end
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Root lane
+    // ----------------------------------------------------------------------
+
+    assign lane_wait      = (lane_state == LANE_WAIT);
+    assign lane_held      = (lane_state == LANE_HELD);
+    assign lane_rsp       = peek_stage_valid[2] && pk_rsp_valid && (peek_stage_flow[2] == lane_flow) && (lane_wait || lane_held);
+    assign lane_gone      = lane_held && lane_rsp && pk_rsp_empty;
+    assign lane_word_here = lane_word_ok || (lane_rsp && !pk_rsp_empty);
+    assign lane_word_now  = lane_word_ok ? lane_word : pk_rsp_word[52:0];
+
+    assign lane_fronthaul = (lane_flow[1:0] == 2'd0);
+    assign lane_open      = lane_open_late;
+    assign lane_due       = !any_open_late && !earlier(rtime, lane_key);
+    assign lane_has_check = own_lane && (check_onu == lane_flow[9:2]);
+    assign lane_checked   = lane_has_check && check_result;
+
+    assign lane_ok          = lane_held && lane_word_here && !lane_gone && (lane_fronthaul ? (lane_known && lane_open) : (lane_due && lane_checked && sh_allow));
+    assign lane_dead        = lane_held && lane_fronthaul && lane_known && !lane_open;
+    assign lane_undue       = lane_held && !lane_fronthaul && !lane_due;
+    assign lane_denied      = lane_held && !lane_fronthaul && lane_due && lane_checked && !sh_allow;
+    assign lane_needs_check = lane_held && !lane_fronthaul && lane_due && !lane_has_check && !lane_gone;
+
+    always_comb begin
+        lane_peek_out = peek_pending && (peek_pending_flow == lane_flow);
+        for (int stage = 0; stage < 3; stage++) begin
+            if (peek_stage_valid[stage] && (peek_stage_flow[stage] == lane_flow)) begin
+                lane_peek_out = 1'b1;
+            end
+        end
+    end
+
+    assign lane_needs_peek = lane_held && !lane_word_here && !lane_peek_out && !lane_dead && !lane_undue;
+    // Preparing means waiting for the POP, the head word or the check
+    assign lane_preparing  = (lane_wait && !lane_expire)
+                          || (lane_held && !lane_undue && !lane_word_ok && !(peek_stage_valid[2] && (peek_stage_flow[2] == lane_flow)))
+                          || (lane_held && !lane_undue && !lane_fronthaul && !lane_checked);
+
+    // A candidate held by a stalled port steps back when the root is a
+    // closed-window entry, so that rule 2 removes the entry during the stall
+    assign lane_yield = lane_held && !output_free && hint_dead && !lane_dead && !lane_gone;
+
+    assign lane_at_least_hold = (lane_fronthaul && !hold_fronthaul) || ((lane_fronthaul == hold_fronthaul) && !earlier(hold_rank_key, lane_key));
+
+    // ----------------------------------------------------------------------
+    // Opening buffer head
+    // ----------------------------------------------------------------------
+
+    // A new head waits one cycle for its lookup
+    assign ob_open = ob_open_late;
+    assign ob_ok   = ob_valid && ob_known && ob_open;
+    assign ob_dead = ob_valid && ob_known && !ob_open;
+
+    // ----------------------------------------------------------------------
+    // Choice among the ready candidates
+    // ----------------------------------------------------------------------
+
+    // A root being fetched that ranks ahead holds back the others, so
+    // that grants keep their order
+    assign block_hold = lane_preparing && lane_at_least_hold;
+    assign block_ob   = lane_preparing && lane_fronthaul && earlier(lane_key, ob_key);
+
+    assign candidate_ob   = ob_ok && !block_ob;
+    assign candidate_lane = lane_ok;
+    assign candidate_hold = hold_ok && !block_hold;
+
+    // Ties go to the opening buffer, then to the root
+    assign lane_beats_ob   = lane_fronthaul && earlier(lane_key, ob_key);
+    assign hold_beats_ob   = hold_fronthaul && earlier(hold_rank_key, ob_key);
+    assign hold_beats_lane = (hold_fronthaul && !lane_fronthaul) || ((hold_fronthaul == lane_fronthaul) && earlier(hold_rank_key, lane_key));
+
+    assign pick_ob   = candidate_ob && !(candidate_lane && lane_beats_ob) && !(candidate_hold && hold_beats_ob);
+    assign pick_lane = candidate_lane && !pick_ob && !(candidate_hold && hold_beats_lane);
+    assign pick_hold = candidate_hold && !pick_ob && !pick_lane;
+
+    // Room for the flows that this grant can send back to the heap
+    assign room_commit = ({1'b0, return_count} + {3'd0, in_flight}) <= 6'd6;
+    assign room_back   = ({1'b0, return_count} + {3'd0, in_flight}) <= 6'd7;
+
+    // Output register
+    assign output_free = !gnt_valid || gnt_ready;
+    assign drop_first  = drop_valid && last_grant;
+    assign commit      = run && !commit_last && deq_slot_free && room_commit && output_free && !drop_first && (pick_ob || pick_lane || pick_hold);
+    assign load_drop   = run && drop_valid && output_free && !commit;
+    assign drop_ready  = load_drop;
+
+    always_comb begin
+        if (pick_ob) begin
+            commit_flow = ob_flow;
+            commit_word = ob_word[52:0];
+            commit_key  = ob_key;
+        end else if (pick_lane) begin
+            commit_flow = lane_flow;
+            commit_word = lane_word_now;
+            commit_key  = lane_key;
+        end else begin
+            commit_flow = hold_now_flow;
+            commit_word = hold_now_word;
+            commit_key  = hold_now_key;
+        end
+    end
+
+    assign commit_fronthaul = (commit_flow[1:0] == 2'd0);
+
+    // ----------------------------------------------------------------------
+    // Root hint and the next POP
+    // ----------------------------------------------------------------------
+
+    assign hint_fronthaul = (root_flow[1:0] == 2'd0);
+    assign hint_open      = root_open_late;
+    assign hint_due       = !any_open_late && !earlier(rtime, root_key);
+    // A fronthaul root not yet looked up is popped as if open. If it is
+    // closed the lane expires it, which rule 2 asks for anyway.
+    assign hint_dead      = root_valid && root_known && hint_fronthaul && !hint_open;
+    assign hint_eligible  = root_valid && (hint_fronthaul ? (!root_known || hint_open) : hint_due);
+
+    // The rival is the flow that will sit in the holding register. A
+    // residential rival ranks at rtime, since its next key is no earlier.
+    // The root is compared with each possible rival beside the choice, and
+    // the choice only selects the answer.
+    function automatic logic hint_beats(
+        input logic        live,
+        input logic        fronthaul,
+        input logic [12:0] key
+    );
+        hint_beats = !live
+                  || (hint_fronthaul && !fronthaul)
+                  || ((hint_fronthaul == fronthaul) && !earlier(fronthaul ? key : rtime, root_key));
+    endfunction
+
+    assign hint_beats_ob_rival      = hint_beats(1'b1, 1'b1, ob_key);
+    assign hint_beats_lane_rival    = hint_beats(1'b1, lane_fronthaul, lane_key);
+    assign hint_beats_hold_rival    = hint_beats(hold_fronthaul ? hold_open : hold_due, hold_fronthaul, hold_rank_key);
+    assign hint_beats_pending_rival = hint_beats(1'b1, pending_fronthaul, pending_key);
+
+    always_comb begin
+        if (commit) begin
+            hint_beats_rival = pick_ob ? hint_beats_ob_rival : (pick_lane ? hint_beats_lane_rival : hint_beats(1'b1, hold_fronthaul, hold_rank_key));
+        end else if (hold_now_valid) begin
+            hint_beats_rival = hint_beats_hold_rival;
+        end else if (pending_valid) begin
+            hint_beats_rival = hint_beats_pending_rival;
+        end else begin
+            hint_beats_rival = 1'b1;
+        end
+    end
+
+    assign hint_beats_ob    = !(ob_ok && !pick_ob) || (hint_fronthaul && earlier(root_key, ob_key));
+
+    assign lane_free      = (lane_state == LANE_IDLE) || (commit && pick_lane);
+    assign lane_go_raw    = run && lane_free && !root_settle && (hint_dead || (hint_eligible && hint_beats_rival && hint_beats_ob));
+
+    // A losing holding flow that the heap would return next goes to the
+    // lane with its head word, which saves the round trip through the heap
+    assign hold_live       = hold_fronthaul ? hold_open : hold_due;
+    assign hold_beats_hint = !root_valid || (hold_fronthaul && !hint_fronthaul) || ((hold_fronthaul == hint_fronthaul) && earlier(hold_rank_key, root_key));
+    assign bypass          = evict && lane_free && hold_live && hold_beats_hint && !hint_dead;
+
+    assign lane_go        = lane_go_raw && !bypass;
+    assign lane_go_expire = hint_dead;
+    assign lane_go_check  = lane_go && !hint_fronthaul;
+    assign pop_issue      = gs_valid && gs_ready && gs_pop;
+
+    // ----------------------------------------------------------------------
+    // Shaper check
+    // ----------------------------------------------------------------------
+
+    // One check is open at a time, owned by the lane or by the holding
+    // register, and every check ends with a commit. A check given up before
+    // its result is ready loses its owner and ends when the result is ready,
+    // because the shaper commits only a finished check.
+    assign own_lane     = check_busy && (check_owner == OWNER_LANE);
+    assign own_hold     = check_busy && (check_owner == OWNER_HOLD);
+    assign check_result = sh_done && !check_fresh;
+
+    assign lane_end_commit = own_lane && commit && pick_lane;
+    assign lane_end_drop   = own_lane && (lane_undue || lane_denied || lane_gone || lane_yield || (lane_held && (lane_fronthaul || !lane_has_check)) || (lane_state == LANE_IDLE));
+    assign hold_end_commit = own_hold && commit && pick_hold;
+    assign hold_rekey      = hold_denied && !commit;
+
+    assign hold_beats_lane_now = hold_now_valid && hold_beats_lane;
+    assign lane_check_wanted   = (lane_needs_check && !(own_hold && hold_beats_lane_now)) || lane_go_check;
+    assign preempt             = own_hold && lane_check_wanted;
+
+    assign hold_end_drop = own_hold && ((commit && !pick_hold && !bypass)
+                                     || (rsp_event && deq_stage_hold[2] && dq_rsp_empty)
+                                     || (hold_now_valid && !hold_fronthaul && !hold_due)
+                                     || hold_denied
+                                     || preempt);
+
+    assign check_drop   = lane_end_drop || hold_end_drop;
+    assign check_orphan = check_busy && (check_owner == OWNER_NONE);
+    assign check_end    = lane_end_commit || hold_end_commit || (check_result && (check_drop || check_orphan));
+    assign check_free   = !check_busy || check_end;
+
+    assign start_lane_held = check_free && lane_needs_check && !(own_hold && hold_beats_lane_now);
+    assign start_lane_go   = check_free && lane_go_check && !start_lane_held;
+    assign start_bypass    = check_free && bypass && !hold_fronthaul && !own_hold;
+    assign start_spec      = check_free && commit && !commit_fronthaul && !bypass && !start_lane_held && !start_lane_go;
+    assign start_hold      = check_free && !check_busy && !commit && hold_now_valid && !hold_fronthaul && hold_due
+                          && !block_hold && !start_lane_held && !start_lane_go;
+    assign check_start     = start_lane_held || start_lane_go || start_bypass || start_spec || start_hold;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            check_busy  <= 1'b0;
+            check_owner <= OWNER_LANE;
+            check_onu   <= '0;
+            check_fresh <= 1'b0;
+            sh_req      <= 1'b0;
+            sh_onu      <= '0;
+            sh_commit   <= 1'b0;
+            sh_len      <= '0;
+        end else begin
+            sh_req    <= check_start;
+            sh_commit <= check_end;
+            sh_len    <= (lane_end_commit || hold_end_commit) ? commit_word[52:39] : 14'd0;
+
+            // The shaper still shows the previous answer in the first cycle
+            check_fresh <= check_start;
+
+            if (check_start) begin
+                check_busy <= 1'b1;
+                if (start_lane_held) begin
+                    check_owner <= OWNER_LANE;
+                    check_onu   <= lane_flow[9:2];
+                    sh_onu      <= lane_flow[9:2];
+                end else if (start_lane_go) begin
+                    check_owner <= OWNER_LANE;
+                    check_onu   <= root_flow[9:2];
+                    sh_onu      <= root_flow[9:2];
+                end else if (start_bypass) begin
+                    check_owner <= OWNER_LANE;
+                    check_onu   <= hold_now_flow[9:2];
+                    sh_onu      <= hold_now_flow[9:2];
+                end else if (start_spec) begin
+                    check_owner <= OWNER_HOLD;
+                    check_onu   <= commit_flow[9:2];
+                    sh_onu      <= commit_flow[9:2];
+                end else begin
+                    check_owner <= OWNER_HOLD;
+                    check_onu   <= hold_now_flow[9:2];
+                    sh_onu      <= hold_now_flow[9:2];
+                end
+            end else if (check_end) begin
+                check_busy <= 1'b0;
+            end else begin
+                if (check_drop) begin
+                    check_owner <= OWNER_NONE;
+                end else if (bypass && own_hold) begin
+                    check_owner <= OWNER_LANE;
+                end
+            end
+        end
+    end
+
+    // Keys are routed by where they are needed when they arrive
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            key_stage_valid <= '0;
+            for (int stage = 0; stage < 4; stage++) begin
+                key_stage_target[stage] <= KEY_NONE;
+            end
+            grant_key <= '0;
+        end else begin
+            key_stage_valid[0] <= check_end;
+            if (lane_end_commit || hold_end_commit) begin
+                key_stage_target[0] <= KEY_GRANT;
+            end else if (lane_denied && own_lane) begin
+                key_stage_target[0] <= KEY_LANE;
+            end else if (hold_rekey && own_hold) begin
+                key_stage_target[0] <= KEY_HOLD;
+            end else begin
+                key_stage_target[0] <= KEY_NONE;
+            end
+            for (int stage = 1; stage < 4; stage++) begin
+                key_stage_valid[stage]  <= key_stage_valid[stage-1];
+                key_stage_target[stage] <= key_stage_target[stage-1];
+            end
+            if (key_fresh && (key_target == KEY_GRANT)) begin
+                grant_key <= sh_key;
+            end
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Peek and dequeue requests
+    // ----------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            peek_pending          <= 1'b0;
+            peek_pending_flow     <= '0;
+            deq_pending           <= 1'b0;
+            deq_pending_flow      <= '0;
+            deq_pending_fronthaul <= 1'b0;
+            deq_pending_key       <= '0;
+            deq_pending_hold      <= 1'b0;
+            peek_stage_valid      <= '0;
+            deq_stage_valid       <= '0;
+            deq_stage_fronthaul   <= '0;
+            deq_stage_hold        <= '0;
+            for (int stage = 0; stage < 3; stage++) begin
+                peek_stage_flow[stage] <= '0;
+                deq_stage_flow[stage]  <= '0;
+                deq_stage_key[stage]   <= '0;
+            end
+        end else begin
+
+            // Peek of the root being popped
+            if (lane_go && !lane_go_expire) begin
+                peek_pending      <= 1'b1;
+                peek_pending_flow <= root_flow;
+            end else if (lane_needs_peek) begin
+                peek_pending      <= 1'b1;
+                peek_pending_flow <= lane_flow;
+            end else begin
+                peek_pending <= 1'b0;
+            end
+
+            // Dequeue of the granted descriptor
+            if (commit) begin
+                deq_pending           <= 1'b1;
+                deq_pending_flow      <= commit_flow;
+                deq_pending_fronthaul <= commit_fronthaul;
+                deq_pending_key       <= commit_key;
+                deq_pending_hold      <= 1'b1;
+            end else if (deq_issue) begin
+                deq_pending <= 1'b0;
+            end
+
+            // Requests in flight, where a grant hands the holding register
+            // to its own flow
+            peek_stage_valid[0] <= pk_req;
+            peek_stage_flow[0]  <= pk_flow;
+            deq_stage_valid[0]     <= deq_issue;
+            deq_stage_flow[0]      <= deq_pending_flow;
+            deq_stage_fronthaul[0] <= deq_pending_fronthaul;
+            deq_stage_key[0]       <= deq_pending_key;
+            deq_stage_hold[0]      <= deq_pending_hold && !commit;
+            for (int stage = 1; stage < 3; stage++) begin
+                peek_stage_valid[stage]    <= peek_stage_valid[stage-1];
+                peek_stage_flow[stage]     <= peek_stage_flow[stage-1];
+                deq_stage_valid[stage]     <= deq_stage_valid[stage-1];
+                deq_stage_flow[stage]      <= deq_stage_flow[stage-1];
+                deq_stage_fronthaul[stage] <= deq_stage_fronthaul[stage-1];
+                deq_stage_key[stage]       <= deq_stage_key[stage-1];
+                deq_stage_hold[stage]      <= deq_stage_hold[stage-1] && !commit;
+            end
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Holding register update
+    // ----------------------------------------------------------------------
+
+    assign evict = commit && !pick_hold && hold_now_valid;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            hold_valid    <= 1'b0;
+            hold_flow     <= '0;
+            hold_key      <= '0;
+            hold_word     <= '0;
+            hold_key_wait <= 1'b0;
+        end else begin
+            if (commit) begin
+                hold_valid <= 1'b0;
+            end else if (arrive) begin
+                hold_valid    <= 1'b1;
+                hold_flow     <= rsp_flow;
+                hold_key      <= rsp_key;
+                hold_word     <= dq_rsp_word[52:0];
+                hold_key_wait <= hold_rekey;
+            end else if (hold_rekey) begin
+                hold_key_wait <= 1'b1;
+            end else if (key_fresh && (key_target == KEY_HOLD)) begin
+                hold_key      <= sh_key;
+                hold_key_wait <= 1'b0;
+            end
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Root lane update
+    // ----------------------------------------------------------------------
+
+    assign lane_back_push = (lane_state == LANE_BACK) && room_back;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            lane_state   <= LANE_IDLE;
+            lane_flow    <= '0;
+            lane_key     <= '0;
+            lane_expire  <= 1'b0;
+            lane_word    <= '0;
+            lane_word_ok <= 1'b0;
+            lane_loaded  <= 1'b0;
+        end else begin
+
+            // Head words arrive in any state that waits for one
+            if (lane_rsp && !pk_rsp_empty) begin
+                lane_word    <= pk_rsp_word[52:0];
+                lane_word_ok <= 1'b1;
+            end
+
+            if (lane_go) begin
+                lane_state   <= LANE_WAIT;
+                lane_flow    <= root_flow;
+                lane_key     <= root_key;
+                lane_expire  <= lane_go_expire;
+                lane_word_ok <= 1'b0;
+                lane_loaded  <= 1'b0;
+            end else if (bypass) begin
+                lane_state   <= LANE_HELD;
+                lane_flow    <= hold_now_flow;
+                lane_key     <= hold_now_key;
+                lane_expire  <= 1'b0;
+                lane_word    <= hold_now_word;
+                lane_word_ok <= 1'b1;
+            end else begin
+                case (lane_state)
+                    LANE_WAIT: begin
+                        if (load_pop) begin
+                            lane_loaded <= 1'b1;
+                        end
+                        if (pop_issue) begin
+                            lane_state <= LANE_HELD;
+                            lane_flow  <= root_flow;
+                            lane_key   <= root_key;
+                            if (root_flow != lane_flow) begin
+                                lane_word_ok <= 1'b0;
+                            end
+                        end
+                    end
+                    LANE_HELD: begin
+                        if (lane_gone) begin
+                            lane_state <= LANE_GONE;
+                        end else if (lane_dead) begin
+                            if (expire_lane) begin
+                                lane_state <= LANE_IDLE;
+                            end
+                        end else if (lane_undue || lane_yield) begin
+                            lane_state <= LANE_BACK;
+                        end else if (lane_denied) begin
+                            lane_state <= LANE_REKEY;
+                        end else if (commit && pick_lane) begin
+                            lane_state <= LANE_IDLE;
+                        end
+                    end
+                    LANE_REKEY: begin
+                        if (key_fresh && (key_target == KEY_LANE)) begin
+                            lane_key   <= sh_key;
+                            lane_state <= LANE_BACK;
+                        end
+                    end
+                    LANE_BACK: begin
+                        if (lane_back_push) begin
+                            lane_state <= LANE_IDLE;
+                        end
+                    end
+                    LANE_GONE: begin
+                        if (clear_lane) begin
+                            lane_state <= LANE_IDLE;
+                        end
+                    end
+                    default: begin
+                        lane_state <= LANE_IDLE;
+                    end
+                endcase
+            end
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Heap request register
+    // ----------------------------------------------------------------------
+
+    // The lane's POP goes first, and no INSERT is loaded in the cycle that
+    // decides a POP, so that the POP takes the next slot. POPs come at most
+    // once in four cycles, which leaves INSERTs the other slots.
+    assign gs_issue      = gs_valid && gs_ready;
+    assign gs_free       = !gs_valid || gs_issue;
+    assign pop_wanted    = lane_wait && !lane_loaded;
+    assign insert_wanted = return_valid && !heap_full;
+    assign load_pop      = gs_free && pop_wanted;
+    assign load_insert   = gs_free && insert_wanted && !load_pop && !lane_go;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            gs_valid    <= 1'b0;
+            gs_pop      <= 1'b0;
+            gs_flow     <= '0;
+            gs_key      <= '0;
+            root_settle <= 1'b0;
+        end else begin
+            root_settle <= pop_issue;
+            if (load_pop) begin
+                gs_valid <= 1'b1;
+                gs_pop   <= 1'b1;
+                gs_flow  <= lane_flow;
+                gs_key   <= lane_key;
+            end else if (load_insert) begin
+                gs_valid <= 1'b1;
+                gs_pop   <= 1'b0;
+                gs_flow  <= return_flow;
+                gs_key   <= return_key;
+            end else if (gs_issue) begin
+                gs_valid <= 1'b0;
+            end
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Flows returning to the heap
+    // ----------------------------------------------------------------------
+
+    assign push_a      = (evict && !bypass) || rsp_return;
+    assign push_a_flow = rsp_return ? rsp_flow : hold_now_flow;
+    assign push_a_key  = rsp_return ? rsp_key : hold_now_key;
+
+    dsch_grant_return u_return (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .push_a      (push_a),
+        .push_a_flow (push_a_flow),
+        .push_a_key  (push_a_key),
+        .push_b      (lane_back_push),
+        .push_b_flow (lane_flow),
+        .push_b_key  (lane_key),
+        .count       (return_count),
+        .lka_onu     (lka_onu),
+        .lka_open    (lka_open),
+        .lka_key     (lka_key),
+        .ins_valid   (return_valid),
+        .ins_flow    (return_flow),
+        .ins_key     (return_key),
+        .ins_take    (load_insert),
+        .out_valid   (return_out_valid),
+        .out_flow    (return_out_flow),
+        .out_take    (clear_return)
+    );
+
+    // ----------------------------------------------------------------------
+    // Scheduled-bit clears and expiry
+    // ----------------------------------------------------------------------
+
+    // The answer to a dequeue cannot wait, so it takes the port first
+    assign clear_rsp    = rsp_event && dq_rsp_empty;
+    assign clear_lane   = !clear_rsp && ((lane_state == LANE_GONE) || lane_dead);
+    assign clear_ob     = !clear_rsp && !clear_lane && ob_dead;
+    assign clear_return = !clear_rsp && !clear_lane && !clear_ob && return_out_valid;
+    assign expire_lane  = clear_lane && lane_dead;
+    assign expire_ob    = clear_ob;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            sched_clear      <= 1'b0;
+            sched_clear_flow <= '0;
+            ev_expired       <= 1'b0;
+        end else begin
+            sched_clear <= clear_rsp || clear_lane || clear_ob || clear_return;
+            if (clear_rsp) begin
+                sched_clear_flow <= rsp_flow;
+            end else if (clear_lane) begin
+                sched_clear_flow <= lane_flow;
+            end else if (clear_ob) begin
+                sched_clear_flow <= ob_flow;
+            end else begin
+                sched_clear_flow <= return_out_flow;
+            end
+            ev_expired <= expire_lane || expire_ob;
+        end
+    end
+
+    // The take names the head shown in this cycle, which can change by the
+    // next cycle when the boundary engine sorts a new entry in ahead of it
+    assign ob_take = (commit && pick_ob) || clear_ob;
+
+    // ----------------------------------------------------------------------
+    // Grant output
+    // ----------------------------------------------------------------------
+
+    assign grant_taken = gnt_valid && gnt_ready;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            gnt_valid   <= 1'b0;
+            gnt_data    <= '0;
+            last_grant  <= 1'b0;
+            commit_last <= 1'b0;
+            ev_grant    <= 1'b0;
+        end else begin
+            commit_last <= commit;
+            ev_grant    <= grant_taken && !gnt_data[39];
+            if (commit) begin
+                gnt_valid  <= 1'b1;
+                gnt_data   <= {commit_flow, commit_word[52:39], 1'b0, commit_word[38:0]};
+                last_grant <= 1'b1;
+            end else if (load_drop) begin
+                gnt_valid  <= 1'b1;
+                gnt_data   <= drop_data;
+                last_grant <= 1'b0;
+            end else if (gnt_ready) begin
+                gnt_valid <= 1'b0;
+            end
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Enqueue INSERT
+    // ----------------------------------------------------------------------
+
+    // An event waits while its flow may still have a scheduled-bit clear
+    // on the way, or its INSERT would be taken as a duplicate and lost
+    always_comb begin
+        event_blocked = (sched_clear && (sched_clear_flow == event_flow))
+                     || (deq_pending && (deq_pending_flow == event_flow))
+                     || ((lane_state == LANE_GONE) && (lane_flow == event_flow));
+        for (int stage = 0; stage < 3; stage++) begin
+            if (deq_stage_valid[stage] && (deq_stage_flow[stage] == event_flow)) begin
+                event_blocked = 1'b1;
+            end
+        end
+    end
+
+    dsch_grant_enqueue u_enqueue (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .run           (run),
+        .ne_valid      (ne_valid),
+        .ne_flow       (ne_flow),
+        .ne_ready      (ne_ready),
+        .lkb_onu       (lkb_onu),
+        .lkb_open      (lkb_open),
+        .lkb_key       (lkb_key),
+        .rtime         (rtime),
+        .event_flow    (event_flow),
+        .event_blocked (event_blocked),
+        .eq_valid      (eq_valid),
+        .eq_flow       (eq_flow),
+        .eq_key        (eq_key),
+        .eq_ready      (eq_ready)
+    );
+
+endmodule

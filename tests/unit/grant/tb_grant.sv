@@ -1,0 +1,1651 @@
+// ==========================================================================
+// tb_grant.sv    Grant stage and shaper with stubbed neighbours
+// ==========================================================================
+
+`timescale 1ns / 1ps
+
+module tb_grant;
+
+    import tb_shaper_ref::*;
+
+    // ----------------------------------------------------------------------
+    // Device ports
+    // ----------------------------------------------------------------------
+
+    logic         clk;
+    logic         rst_n;
+    logic         init_done;
+    logic         gnt_valid;
+    logic [63:0]  gnt_data;
+    logic         gnt_ready;
+    logic         drop_valid;
+    logic [63:0]  drop_data;
+    logic         drop_ready;
+    logic         ne_valid;
+    logic [9:0]   ne_flow;
+    logic         ne_ready;
+    logic         pk_req;
+    logic [9:0]   pk_flow;
+    logic         pk_rsp_valid;
+    logic         pk_rsp_empty;
+    logic [63:0]  pk_rsp_word;
+    logic         dq_req;
+    logic [9:0]   dq_flow;
+    logic         dq_rsp_valid;
+    logic         dq_rsp_empty;
+    logic [63:0]  dq_rsp_word;
+    logic         ob_valid;
+    logic [9:0]   ob_flow;
+    logic [12:0]  ob_key;
+    logic [63:0]  ob_word;
+    logic         ob_take;
+    logic [255:0] fh_open;
+    logic         any_open;
+    logic [12:0]  rtime;
+    logic [7:0]   lka_onu;
+    logic         lka_open;
+    logic [12:0]  lka_key;
+    logic [7:0]   lkb_onu;
+    logic         lkb_open;
+    logic [12:0]  lkb_key;
+    logic         gs_valid;
+    logic         gs_pop;
+    logic [9:0]   gs_flow;
+    logic [12:0]  gs_key;
+    logic         gs_ready;
+    logic         eq_valid;
+    logic [9:0]   eq_flow;
+    logic [12:0]  eq_key;
+    logic         eq_ready;
+    logic         sched_clear;
+    logic [9:0]   sched_clear_flow;
+    logic         root_valid;
+    logic [9:0]   root_flow;
+    logic [12:0]  root_key;
+    logic         heap_full;
+    logic         sh_req;
+    logic [7:0]   sh_onu;
+    logic         sh_commit;
+    logic [13:0]  sh_len;
+    logic         sh_done;
+    logic         sh_allow;
+    logic [12:0]  sh_key;
+    logic         sh_ind_req;
+    logic         sh_ind_write;
+    logic [7:0]   sh_ind_index;
+    logic [63:0]  sh_ind_wdata;
+    logic         sh_ind_ack;
+    logic [63:0]  sh_ind_rdata;
+    logic         ev_grant;
+    logic         ev_expired;
+
+    dsch_grant u_grant (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .init_done        (init_done),
+        .gnt_valid        (gnt_valid),
+        .gnt_data         (gnt_data),
+        .gnt_ready        (gnt_ready),
+        .drop_valid       (drop_valid),
+        .drop_data        (drop_data),
+        .drop_ready       (drop_ready),
+        .ne_valid         (ne_valid),
+        .ne_flow          (ne_flow),
+        .ne_ready         (ne_ready),
+        .pk_req           (pk_req),
+        .pk_flow          (pk_flow),
+        .pk_rsp_valid     (pk_rsp_valid),
+        .pk_rsp_empty     (pk_rsp_empty),
+        .pk_rsp_word      (pk_rsp_word),
+        .dq_req           (dq_req),
+        .dq_flow          (dq_flow),
+        .dq_rsp_valid     (dq_rsp_valid),
+        .dq_rsp_empty     (dq_rsp_empty),
+        .dq_rsp_word      (dq_rsp_word),
+        .ob_valid         (ob_valid),
+        .ob_flow          (ob_flow),
+        .ob_key           (ob_key),
+        .ob_word          (ob_word),
+        .ob_take          (ob_take),
+        .fh_open          (fh_open),
+        .any_open         (any_open),
+        .rtime            (rtime),
+        .lka_onu          (lka_onu),
+        .lka_open         (lka_open),
+        .lka_key          (lka_key),
+        .lkb_onu          (lkb_onu),
+        .lkb_open         (lkb_open),
+        .lkb_key          (lkb_key),
+        .gs_valid         (gs_valid),
+        .gs_pop           (gs_pop),
+        .gs_flow          (gs_flow),
+        .gs_key           (gs_key),
+        .gs_ready         (gs_ready),
+        .eq_valid         (eq_valid),
+        .eq_flow          (eq_flow),
+        .eq_key           (eq_key),
+        .eq_ready         (eq_ready),
+        .sched_clear      (sched_clear),
+        .sched_clear_flow (sched_clear_flow),
+        .root_valid       (root_valid),
+        .root_flow        (root_flow),
+        .root_key         (root_key),
+        .heap_full        (heap_full),
+        .sh_req           (sh_req),
+        .sh_onu           (sh_onu),
+        .sh_commit        (sh_commit),
+        .sh_len           (sh_len),
+        .sh_done          (sh_done),
+        .sh_allow         (sh_allow),
+        .sh_key           (sh_key),
+        .ev_grant         (ev_grant),
+        .ev_expired       (ev_expired)
+    );
+
+    dsch_shaper u_shaper (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .rtime        (rtime),
+        .sh_req       (sh_req),
+        .sh_onu       (sh_onu),
+        .sh_commit    (sh_commit),
+        .sh_len       (sh_len),
+        .sh_done      (sh_done),
+        .sh_allow     (sh_allow),
+        .sh_key       (sh_key),
+        .sh_ind_req   (sh_ind_req),
+        .sh_ind_write (sh_ind_write),
+        .sh_ind_index (sh_ind_index),
+        .sh_ind_wdata (sh_ind_wdata),
+        .sh_ind_ack   (sh_ind_ack),
+        .sh_ind_rdata (sh_ind_rdata)
+    );
+
+    initial clk = 1'b0;
+    always #0.5 clk = ~clk;
+
+    // ----------------------------------------------------------------------
+    // Test state
+    // ----------------------------------------------------------------------
+
+    string       test_name;
+    int          cycle;
+    int          errors;
+    int          trace_flow;
+    int          rt_period;
+    int          ready_mode;
+    int          ready_percent;
+
+    task automatic fail(input string what);
+        errors++;
+        if (errors <= 25) begin
+            $display("ERROR cycle %0d: %s", cycle, what);
+        end
+    endtask
+
+    function automatic bit is_fronthaul(input int flow);
+        is_fronthaul = ((flow & 3) == 0);
+    endfunction
+
+    function automatic bit key_earlier(input int a, input int b);
+        key_earlier = (((a - b) & 8191) >= 4096);
+    endfunction
+
+    // Queue stub
+    logic [63:0] fifo [1024][$];
+    int          ne_queue [$];
+    logic [63:0] drop_queue [$];
+    logic [63:0] drop_sent [$];
+    int          backlog [1024];
+    int          backlog_list [$];
+    int          backlog_length [1024];
+    int          handle_next;
+    logic [63:0] peek_answer [8];
+    bit          peek_answer_valid [8];
+    bit          peek_answer_empty [8];
+    logic [63:0] deq_answer [8];
+    bit          deq_answer_valid [8];
+    bit          deq_answer_empty [8];
+    bit          offered [1024];
+    logic [63:0] offered_word [1024];
+    int          drop_waits;
+    int          drop_wait_worst;
+
+    // Heap stub
+    int          heap_flow [$];
+    int          heap_key [$];
+    logic [1023:0] sched;
+    int          last_issue;
+    bit          last_issue_pop;
+    bit          slot_open;
+    bit          pop_blocked;
+    bit          root_next_valid;
+    int          root_next_flow;
+    int          root_next_key;
+    int          pops;
+    int          gs_inserts;
+    int          eq_inserts;
+    int          eq_dups;
+    int          pops_closed;
+    int          insert_log_flow [$];
+    int          insert_log_key [$];
+    int          insert_log_cycle [$];
+    int          eq_log_flow [$];
+    int          eq_log_key [$];
+    int          heap_peak;
+
+    // Boundary stub
+    int          window_onu [$];
+    int          window_key [$];
+    int          event_cycle [$];
+    int          event_onu [$];
+    int          event_key [$];
+    bit          event_open [$];
+    int          ob_queue_flow [$];
+    int          ob_queue_key [$];
+    logic [63:0] ob_queue_word [$];
+    logic [255:0] model_open;
+    int          model_key [256];
+    bit          history_any [16];
+    logic [255:0] history_open [16];
+
+    // Edges under measurement
+    int          edge_cycle [$];
+    int          edge_first [$];
+    int          edge_flows [$];
+    int          edge_order_ok [$];
+    int          edge_last_key [$];
+    int          edge_seen [$];
+    int          transfer_after_edge [$];
+
+    // Grant monitor
+    bit          previous_valid;
+    bit          previous_ready;
+    logic [63:0] previous_data;
+    int          grants;
+    int          grants_flow [1024];
+    longint      bytes_onu [256];
+    int          last_grant_flow;
+    int          switches;
+    int          expired;
+    int          residential_after_open;
+    int          first_grant_cycle [1024];
+
+    // Shaper reference
+    logic [63:0] ref_word [256];
+    bit          open_valid;
+    int          open_onu;
+    int          open_time;
+    int          open_start;
+    bit          open_allow;
+    longint      open_refill;
+    logic [63:0] open_word;
+    int          key_due;
+    int          key_expect;
+    int          clamped_keys [256];
+    int          denied_checks;
+
+    // Internal events seen
+    int          seen_bypass;
+    int          seen_orphan;
+    int          seen_lane_rekey;
+    int          seen_hold_rekey;
+    int          seen_left_out;
+    int          seen_ob_expired;
+    int          seen_lane_gone;
+    int          seen_repeek;
+    int          seen_preempt;
+    int          seen_lane_back;
+    int          seen_in_a_row;
+
+    // ----------------------------------------------------------------------
+    // Heap stub: readiness of the current cycle
+    // ----------------------------------------------------------------------
+
+    assign gs_ready = slot_open && !(gs_pop && pop_blocked);
+    assign eq_ready = eq_valid && (sched[eq_flow] || (slot_open && !(gs_valid && gs_ready)));
+
+    function automatic int heap_minimum();
+        int best;
+        best = -1;
+        for (int index = 0; index < heap_flow.size(); index++) begin
+            if (best < 0) begin
+                best = index;
+            end else if (is_fronthaul(heap_flow[index]) && !is_fronthaul(heap_flow[best])) begin
+                best = index;
+            end else if ((is_fronthaul(heap_flow[index]) == is_fronthaul(heap_flow[best])) && key_earlier(heap_key[index], heap_key[best])) begin
+                best = index;
+            end
+        end
+        heap_minimum = best;
+    endfunction
+
+    function automatic int heap_find(input int flow);
+        heap_find = -1;
+        for (int index = 0; index < heap_flow.size(); index++) begin
+            if (heap_flow[index] == flow) begin
+                heap_find = index;
+            end
+        end
+    endfunction
+
+    function automatic int open_key(input int onu);
+        int best;
+        best = -1;
+        for (int index = 0; index < window_onu.size(); index++) begin
+            if (window_onu[index] == onu) begin
+                if ((best < 0) || key_earlier(window_key[index], best)) begin
+                    best = window_key[index];
+                end
+            end
+        end
+        open_key = best;
+    endfunction
+
+    // ----------------------------------------------------------------------
+    // Stubs and monitors, one cycle per clock edge
+    // ----------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        int          slot;
+        int          flow;
+        int          index;
+        int          minimum;
+        logic [63:0] word;
+        logic [63:0] next_word;
+        int          key;
+        bit          offer;
+        bit          taken;
+        int          onu;
+        bit          opened_any;
+        bit          windows_changed;
+
+        if (!rst_n) begin
+            cycle++;
+        end else begin
+
+            // ------------------------------------------------------------
+            // Grant port
+            // ------------------------------------------------------------
+
+            if (previous_valid && !previous_ready) begin
+                if (!gnt_valid || (gnt_data !== previous_data)) begin
+                    fail("offered grant changed before it was taken");
+                end
+            end
+            offer = gnt_valid && (!previous_valid || previous_ready);
+            if (gnt_valid && !init_done) begin
+                fail("grant offered before init_done");
+            end
+            if (offer) begin
+                if (gnt_data[39]) begin
+                    if (drop_sent.size() == 0) begin
+                        fail("drop offered that was never taken from the queue");
+                    end else begin
+                        if (gnt_data !== drop_sent[0]) begin
+                            fail($sformatf("drop %h out of order, expected %h", gnt_data, drop_sent[0]));
+                        end
+                        void'(drop_sent.pop_front());
+                    end
+                end else begin
+                    flow = int'(gnt_data[63:54]);
+                    onu  = flow >> 2;
+                    if (fifo[flow].size() == 0) begin
+                        fail($sformatf("grant of flow %0d with an empty queue", flow));
+                    end else if ({fifo[flow][0][52:39], fifo[flow][0][38:0]} !== {gnt_data[53:40], gnt_data[38:0]}) begin
+                        fail($sformatf("grant of flow %0d is not its head", flow));
+                    end
+                    if (offered[flow]) begin
+                        fail($sformatf("flow %0d granted again before its dequeue", flow));
+                    end
+                    offered[flow]      = 1'b1;
+                    offered_word[flow] = fifo[flow].size() ? fifo[flow][0] : '0;
+
+                    // The choice in the cycle before the offer uses window state
+                    // one cycle older, which keeps it inside the five-cycle bound
+                    if (is_fronthaul(flow)) begin
+                        if (!history_open[(cycle - 2) & 15][onu]) begin
+                            fail($sformatf("fronthaul flow %0d granted while its ONU was closed", flow));
+                        end
+                    end else begin
+                        if (history_any[(cycle - 2) & 15]) begin
+                            fail($sformatf("residential flow %0d granted while a window was open", flow));
+                            residential_after_open++;
+                        end
+                        if (!sh_commit || (sh_len != gnt_data[53:40])) begin
+                            fail($sformatf("residential grant of flow %0d without its shaper commit", flow));
+                        end else if (!open_valid || !open_allow) begin
+                            fail($sformatf("residential grant of flow %0d that the bucket does not allow", flow));
+                        end
+                    end
+
+                    grants++;
+                    grants_flow[flow]++;
+                    bytes_onu[onu] += longint'(gnt_data[53:40]);
+                    if (flow != last_grant_flow) begin
+                        switches++;
+                    end
+                    last_grant_flow = flow;
+                    if (first_grant_cycle[flow] < 0) begin
+                        first_grant_cycle[flow] = cycle;
+                    end
+
+                    // Opening grants after each measured edge
+                    for (int edge_index = 0; edge_index < edge_cycle.size(); edge_index++) begin
+                        if (is_fronthaul(flow) && ((edge_flows[edge_index] >> (onu & 31)) & 1)
+                            && ((edge_seen[edge_index] >> (onu & 31) & 1) == 0) && (cycle > edge_cycle[edge_index])) begin
+                            if (edge_first[edge_index] < 0) begin
+                                edge_first[edge_index] = cycle;
+                            end
+                            if ((edge_seen[edge_index] != 0) && key_earlier(model_key[onu], edge_last_key[edge_index])) begin
+                                edge_order_ok[edge_index] = 0;
+                            end
+                            edge_last_key[edge_index] = model_key[onu];
+                            edge_seen[edge_index] = edge_seen[edge_index] | (1 << (onu & 31));
+                        end
+                    end
+                end
+            end
+            taken = gnt_valid && gnt_ready;
+            for (int edge_index = 0; edge_index < edge_cycle.size(); edge_index++) begin
+                if (taken && (cycle >= edge_cycle[edge_index]) && (transfer_after_edge[edge_index] < 0)) begin
+                    transfer_after_edge[edge_index] = cycle;
+                end
+            end
+            previous_valid = gnt_valid;
+            previous_ready = gnt_ready;
+            previous_data  = gnt_data;
+
+            // Drops wait behind at most one grant
+            if (drop_valid && offer && !gnt_data[39]) begin
+                drop_waits++;
+                if (drop_waits > drop_wait_worst) begin
+                    drop_wait_worst = drop_waits;
+                end
+            end
+            if (drop_valid && drop_ready) begin
+                drop_sent.push_back(drop_queue.pop_front());
+                drop_waits = 0;
+            end
+
+            if (ev_expired) begin
+                expired++;
+            end
+            if (u_grant.bypass) seen_bypass++;
+            if (u_grant.check_drop && !u_grant.check_result && !u_grant.check_end) seen_orphan++;
+            if (u_grant.lane_denied && u_grant.own_lane) seen_lane_rekey++;
+            if (u_grant.hold_rekey && u_grant.own_hold) seen_hold_rekey++;
+            if (u_grant.clear_return) seen_left_out++;
+            if (u_grant.expire_ob) seen_ob_expired++;
+            if (u_grant.lane_gone) seen_lane_gone++;
+            if (u_grant.pop_issue && (root_flow != u_grant.lane_flow)) seen_repeek++;
+            if (u_grant.preempt) seen_preempt++;
+            if (u_grant.lane_back_push) seen_lane_back++;
+            if (u_grant.commit && u_grant.pick_hold) seen_in_a_row++;
+
+            // ------------------------------------------------------------
+            // Shaper reference
+            // ------------------------------------------------------------
+
+            if (key_due == cycle) begin
+                if (int'(sh_key) != key_expect) begin
+                    fail($sformatf("shaper key %0d, expected %0d", sh_key, key_expect));
+                end
+            end
+            if (open_valid && (sh_done !== (cycle >= open_start + ((word_tokens(open_word) >= 0) ? 3 : 4)))) begin
+                fail("shaper answer not in its cycle");
+            end else if (open_valid && sh_done && (sh_allow !== open_allow)) begin
+                fail($sformatf("shaper allow %b for ONU %0d, expected %b", sh_allow, open_onu, open_allow));
+            end
+            if (sh_commit) begin
+                if (!open_valid) begin
+                    fail("shaper commit without a check");
+                end else begin
+                    if (cycle < open_start + 4) begin
+                        fail("shaper commit too early");
+                    end
+                    commit(open_word, open_time, open_allow, open_refill, int'(sh_len), next_word, key);
+                    ref_word[open_onu] = next_word;
+                    if ((word_tokens(next_word) < 0) && (((key - open_time) & 8191) == 2048)) begin
+                        clamped_keys[open_onu]++;
+                    end
+                    if (!open_allow) begin
+                        denied_checks++;
+                    end
+                    key_due    = cycle + 3;
+                    key_expect = key;
+                end
+                open_valid = 1'b0;
+            end
+            if (sh_req) begin
+                if (open_valid) begin
+                    fail("shaper check started while one is open");
+                end
+                open_valid = 1'b1;
+                open_onu   = int'(sh_onu);
+                open_time  = int'(rtime);
+                open_start = cycle;
+                open_word  = ref_word[open_onu];
+                tb_shaper_ref::check(open_word, open_time, open_allow, open_refill);
+            end
+
+            // ------------------------------------------------------------
+            // Queue stub
+            // ------------------------------------------------------------
+
+            if (pk_req && dq_req) begin
+                fail("peek and dequeue in one cycle");
+            end
+            if (trace_flow >= 0) begin
+                if (offer && !gnt_data[39] && (int'(gnt_data[63:54]) == trace_flow)) $display("TRACE %0d offer queued %0d", cycle, fifo[trace_flow].size());
+                if (pk_req && (int'(pk_flow) == trace_flow)) $display("TRACE %0d peek queued %0d", cycle, fifo[trace_flow].size());
+                if (dq_req && (int'(dq_flow) == trace_flow)) $display("TRACE %0d dequeue queued %0d", cycle, fifo[trace_flow].size());
+                if (gs_valid && gs_ready && gs_pop && (int'(root_flow) == trace_flow)) $display("TRACE %0d pop", cycle);
+                if (gs_valid && gs_ready && !gs_pop && (int'(gs_flow) == trace_flow)) $display("TRACE %0d grant-stage insert key %0d", cycle, gs_key);
+                if (!(gs_valid && gs_ready) && eq_valid && eq_ready && (int'(eq_flow) == trace_flow)) $display("TRACE %0d enqueue insert sched %b", cycle, sched[trace_flow]);
+                if (sched_clear && (int'(sched_clear_flow) == trace_flow)) $display("TRACE %0d clear", cycle);
+                if (ob_take && ob_queue_flow.size() && (ob_queue_flow[0] == trace_flow)) $display("TRACE %0d ob take", cycle);
+                if (ne_valid && ne_ready && (int'(ne_flow) == trace_flow)) $display("TRACE %0d ne", cycle);
+                if (ev_expired) $display("TRACE %0d expired (any flow)", cycle);
+                if (u_grant.commit) $display("TRACE %0d commit flow %0d ob %b lane %b hold %b", cycle, u_grant.commit_flow, u_grant.pick_ob, u_grant.pick_lane, u_grant.pick_hold);
+                if (u_grant.lane_go) $display("TRACE %0d lane go hint %0d", cycle, root_flow);
+                if (sh_req) $display("TRACE %0d sh_req onu %0d", cycle, sh_onu);
+                if (sh_commit) $display("TRACE %0d sh_commit len %0d", cycle, sh_len);
+                if (gs_valid && gs_ready) $display("TRACE %0d gs %s flow %0d", cycle, gs_pop ? "POP" : "INSERT", gs_pop ? root_flow : gs_flow);
+                if (dq_rsp_valid) $display("TRACE %0d dq rsp empty %b", cycle, dq_rsp_empty);
+            end
+            slot = (cycle + 3) & 7;
+            if (pk_req) begin
+                flow = int'(pk_flow);
+                peek_answer_valid[slot] = 1'b1;
+                peek_answer_empty[slot] = (fifo[flow].size() == 0);
+                peek_answer[slot]       = fifo[flow].size() ? fifo[flow][0] : 64'd0;
+            end
+            if (dq_req) begin
+                flow = int'(dq_flow);
+                if (fifo[flow].size() == 0) begin
+                    fail($sformatf("dequeue of empty flow %0d", flow));
+                end else begin
+                    word = fifo[flow].pop_front();
+                    if (!offered[flow] || (word !== offered_word[flow])) begin
+                        fail($sformatf("dequeue of flow %0d removed a descriptor that was not granted", flow));
+                    end
+                end
+                offered[flow] = 1'b0;
+                deq_answer_valid[slot] = 1'b1;
+                deq_answer_empty[slot] = (fifo[flow].size() == 0);
+                deq_answer[slot]       = fifo[flow].size() ? fifo[flow][0] : 64'd0;
+            end
+            slot = (cycle + 1) & 7;
+            pk_rsp_valid <= peek_answer_valid[slot];
+            pk_rsp_empty <= peek_answer_empty[slot];
+            pk_rsp_word  <= peek_answer[slot];
+            dq_rsp_valid <= deq_answer_valid[slot];
+            dq_rsp_empty <= deq_answer_empty[slot];
+            dq_rsp_word  <= deq_answer[slot];
+            peek_answer_valid[slot] = 1'b0;
+            deq_answer_valid[slot]  = 1'b0;
+
+            // Backlogged flows are topped up after the dequeues
+            foreach (backlog_list[list_index]) begin
+                flow = backlog_list[list_index];
+                if (fifo[flow].size() < backlog[flow]) begin
+                    enqueue(flow, backlog_length[flow]);
+                end
+            end
+
+            if (ne_valid && ne_ready) begin
+                void'(ne_queue.pop_front());
+            end
+            ne_valid <= (ne_queue.size() != 0);
+            ne_flow  <= ne_queue.size() ? 10'(ne_queue[0]) : 10'd0;
+            drop_valid <= (drop_queue.size() != 0);
+            drop_data  <= drop_queue.size() ? drop_queue[0] : 64'd0;
+
+            // ------------------------------------------------------------
+            // Heap stub
+            // ------------------------------------------------------------
+
+            if (gs_valid && gs_ready) begin
+                last_issue     = cycle;
+                last_issue_pop = gs_pop;
+                if (gs_pop) begin
+                    minimum = heap_minimum();
+                    index   = heap_find(int'(root_flow));
+                    if (!root_valid || (index < 0)) begin
+                        fail("POP issued with no root");
+                    end else if (is_fronthaul(heap_flow[minimum]) != is_fronthaul(heap_flow[index]) || (heap_key[minimum] != heap_key[index])) begin
+                        fail("shown root is not the minimum when a POP issues");
+                    end else begin
+                        if (is_fronthaul(heap_flow[index]) && !model_open[heap_flow[index] >> 2]) begin
+                            pops_closed++;
+                        end
+                        heap_flow.delete(index);
+                        heap_key.delete(index);
+                    end
+                    pops++;
+                end else begin
+                    flow = int'(gs_flow);
+                    if (!sched[flow]) begin
+                        fail($sformatf("grant-stage INSERT of unscheduled flow %0d", flow));
+                    end
+                    if (heap_find(flow) >= 0) begin
+                        fail($sformatf("flow %0d inserted twice", flow));
+                    end
+                    if (fifo[flow].size() == 0) begin
+                        fail($sformatf("grant-stage INSERT of empty flow %0d", flow));
+                    end
+                    heap_flow.push_back(flow);
+                    heap_key.push_back(int'(gs_key));
+                    insert_log_flow.push_back(flow);
+                    insert_log_key.push_back(int'(gs_key));
+                    insert_log_cycle.push_back(cycle);
+                    gs_inserts++;
+                end
+            end else if (eq_valid && eq_ready) begin
+                flow = int'(eq_flow);
+                eq_log_flow.push_back(flow);
+                eq_log_key.push_back(int'(eq_key));
+                if (sched[flow]) begin
+                    eq_dups++;
+                end else begin
+                    sched[flow]    = 1'b1;
+                    last_issue     = cycle;
+                    last_issue_pop = 1'b0;
+                    heap_flow.push_back(flow);
+                    heap_key.push_back(int'(eq_key));
+                    eq_inserts++;
+                end
+            end
+            if (heap_flow.size() > 1023) begin
+                fail("heap holds more than 1,023 entries");
+            end
+            if (heap_flow.size() > heap_peak) begin
+                heap_peak = heap_flow.size();
+            end
+
+            if (sched_clear) begin
+                flow = int'(sched_clear_flow);
+                if (!sched[flow]) begin
+                    fail($sformatf("scheduled bit of flow %0d cleared twice", flow));
+                end
+                if (heap_find(flow) >= 0) begin
+                    fail($sformatf("scheduled bit of flow %0d cleared while it is in the heap", flow));
+                end
+                sched[flow] = 1'b0;
+            end
+
+            // Root shown two cycles after the operation that changed it
+            minimum = heap_minimum();
+            root_valid <= root_next_valid;
+            root_flow  <= 10'(root_next_flow);
+            root_key   <= 13'(root_next_key);
+            root_next_valid = (minimum >= 0);
+            root_next_flow  = (minimum >= 0) ? heap_flow[minimum] : 0;
+            root_next_key   = (minimum >= 0) ? heap_key[minimum] : 0;
+            heap_full <= (heap_flow.size() >= 1023);
+            slot_open   <= ((cycle + 1) - last_issue) >= 2;
+            pop_blocked <= last_issue_pop && (((cycle + 1) - last_issue) == 2);
+
+            // ------------------------------------------------------------
+            // Boundary stub
+            // ------------------------------------------------------------
+
+            history_any[cycle & 15]  = any_open;
+            history_open[cycle & 15] = fh_open;
+
+            if (ob_take) begin
+                if (ob_queue_flow.size() == 0) begin
+                    fail("opening buffer taken while empty");
+                end else begin
+                    void'(ob_queue_flow.pop_front());
+                    void'(ob_queue_key.pop_front());
+                    void'(ob_queue_word.pop_front());
+                end
+            end
+
+            // Closes free their places before opens
+            opened_any      = 1'b0;
+            windows_changed = 1'b0;
+            for (int pass = 0; pass < 2; pass++) begin
+                for (int event_index = 0; event_index < event_cycle.size(); event_index++) begin
+                    if ((event_cycle[event_index] == cycle) && (event_open[event_index] == (pass == 1))) begin
+                        onu = event_onu[event_index];
+                        windows_changed = 1'b1;
+                        if (event_open[event_index]) begin
+                            window_onu.push_back(onu);
+                            window_key.push_back(event_key[event_index]);
+                            opened_any = 1'b1;
+                        end else begin
+                            for (int window_index = window_onu.size() - 1; window_index >= 0; window_index--) begin
+                                if ((window_onu[window_index] == onu) && (window_key[window_index] == event_key[event_index])) begin
+                                    window_onu.delete(window_index);
+                                    window_key.delete(window_index);
+                                    break;
+                                end
+                            end
+                        end
+                    end
+                end
+            end
+            if (windows_changed) begin
+                for (int onu_index = 0; onu_index < 256; onu_index++) begin
+                    model_key[onu_index]  = open_key(onu_index);
+                    model_open[onu_index] = (model_key[onu_index] >= 0);
+                end
+            end
+
+            // Opening flows with a queued head enter the opening buffer
+            if (opened_any) begin
+                for (int event_index = 0; event_index < event_cycle.size(); event_index++) begin
+                    if ((event_cycle[event_index] == cycle) && event_open[event_index]) begin
+                        flow = event_onu[event_index] << 2;
+                        if ((fifo[flow].size() != 0) && !sched[flow] && (ob_queue_flow.size() < 8)) begin
+                            sched[flow] = 1'b1;
+                            if (flow == trace_flow) $display("TRACE %0d ob claim", cycle);
+                            index = 0;
+                            while ((index < ob_queue_flow.size()) && !key_earlier(event_key[event_index], ob_queue_key[index])) begin
+                                index++;
+                            end
+                            ob_queue_flow.insert(index, flow);
+                            ob_queue_key.insert(index, event_key[event_index]);
+                            ob_queue_word.insert(index, fifo[flow][0]);
+                        end
+                    end
+                end
+            end
+            for (int event_index = event_cycle.size() - 1; event_index >= 0; event_index--) begin
+                if (event_cycle[event_index] <= cycle) begin
+                    event_cycle.delete(event_index);
+                    event_onu.delete(event_index);
+                    event_key.delete(event_index);
+                    event_open.delete(event_index);
+                end
+            end
+
+            fh_open <= model_open;
+            any_open <= (window_onu.size() != 0);
+            lka_open <= model_open[lka_onu];
+            lka_key  <= 13'(model_key[lka_onu]);
+            lkb_open <= model_open[lkb_onu];
+            lkb_key  <= 13'(model_key[lkb_onu]);
+            ob_valid <= (ob_queue_flow.size() != 0);
+            ob_flow  <= ob_queue_flow.size() ? 10'(ob_queue_flow[0]) : 10'd0;
+            ob_key   <= ob_queue_key.size() ? 13'(ob_queue_key[0]) : 13'd0;
+            ob_word  <= ob_queue_word.size() ? ob_queue_word[0] : 64'd0;
+            if ((rt_period > 0) && (((cycle + 1) % rt_period) == 0)) begin
+                rtime <= rtime + 13'd1;
+            end
+
+            // ------------------------------------------------------------
+            // Framer
+            // ------------------------------------------------------------
+
+            case (ready_mode)
+                0: gnt_ready <= 1'b1;
+                1: gnt_ready <= 1'b0;
+                default: gnt_ready <= ($urandom_range(0, 99) < ready_percent);
+            endcase
+
+            // A test that stops making progress fails instead of hanging
+            if (cycle >= 2000000) begin
+                fail("watchdog: the test did not finish");
+                $display("FAIL %s: %0d errors", test_name, errors);
+                $finish;
+            end
+
+            cycle++;
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Stimulus helpers
+    // ----------------------------------------------------------------------
+
+    task automatic step(input int count);
+        repeat (count) @(posedge clk);
+        #0.1;
+    endtask
+
+    function automatic void enqueue(input int flow, input int length);
+        logic [63:0] word;
+        word = {11'(handle_next & 2047), 14'(length), 39'(handle_next)};
+        handle_next++;
+        if (fifo[flow].size() == 0) begin
+            ne_queue.push_back(flow);
+        end
+        fifo[flow].push_back(word);
+    endfunction
+
+    function automatic void set_backlog(input int flow, input int depth);
+        backlog[flow] = depth;
+        for (int index = backlog_list.size() - 1; index >= 0; index--) begin
+            if (backlog_list[index] == flow) begin
+                backlog_list.delete(index);
+            end
+        end
+        if (depth > 0) begin
+            backlog_list.push_back(flow);
+        end
+    endfunction
+
+    function automatic void add_drop(input int flow);
+        drop_queue.push_back({10'(flow), 14'd64, 1'b1, 39'(handle_next)});
+        handle_next++;
+    endfunction
+
+    // Window open at the edge of cycle start, closed at start + length
+    function automatic void window(input int onu, input int key, input int start, input int length);
+        event_cycle.push_back(start);
+        event_onu.push_back(onu);
+        event_key.push_back(key);
+        event_open.push_back(1'b1);
+        if (length > 0) begin
+            event_cycle.push_back(start + length);
+            event_onu.push_back(onu);
+            event_key.push_back(key);
+            event_open.push_back(1'b0);
+        end
+    endfunction
+
+    function automatic void measure_edge(input int at, input int onu_mask);
+        edge_cycle.push_back(at);
+        edge_first.push_back(-1);
+        edge_flows.push_back(onu_mask);
+        edge_order_ok.push_back(1);
+        edge_last_key.push_back(-4096);
+        edge_seen.push_back(0);
+        transfer_after_edge.push_back(-1);
+    endfunction
+
+    task automatic shaper_write(input int onu, input logic [63:0] word);
+        sh_ind_req   = 1'b1;
+        sh_ind_write = 1'b1;
+        sh_ind_index = onu[7:0];
+        sh_ind_wdata = word;
+        step(1);
+        sh_ind_req = 1'b0;
+        while (!sh_ind_ack) step(1);
+        ref_word[onu] = word;
+        step(1);
+    endtask
+
+    task automatic shaper_read_check(input int onu);
+        sh_ind_req   = 1'b1;
+        sh_ind_write = 1'b0;
+        sh_ind_index = onu[7:0];
+        step(1);
+        sh_ind_req = 1'b0;
+        while (!sh_ind_ack) step(1);
+        if (sh_ind_rdata !== ref_word[onu]) begin
+            fail($sformatf("shaper word of ONU %0d is %h, reference %h", onu, sh_ind_rdata, ref_word[onu]));
+        end
+        step(1);
+    endtask
+
+    function automatic logic [63:0] generous_word();
+        generous_word = pack_word(130048, 8191, 1, 127, int'(rtime));
+    endfunction
+
+    task automatic start(input int period);
+        rst_n      = 1'b0;
+        init_done  = 1'b0;
+        rt_period  = period;
+        ready_mode = 0;
+        for (int flow = 0; flow < 1024; flow++) begin
+            fifo[flow].delete();
+            set_backlog(flow, 0);
+            backlog_length[flow]    = 64;
+            offered[flow]           = 1'b0;
+            grants_flow[flow]       = 0;
+            first_grant_cycle[flow] = -1;
+        end
+        for (int onu = 0; onu < 256; onu++) begin
+            bytes_onu[onu]    = 0;
+            clamped_keys[onu] = 0;
+        end
+        backlog_list.delete();
+        ne_queue.delete();
+        drop_queue.delete();
+        drop_sent.delete();
+        heap_flow.delete();
+        heap_key.delete();
+        window_onu.delete();
+        window_key.delete();
+        event_cycle.delete();
+        event_onu.delete();
+        event_key.delete();
+        event_open.delete();
+        ob_queue_flow.delete();
+        ob_queue_key.delete();
+        ob_queue_word.delete();
+        model_open = '0;
+        for (int onu = 0; onu < 256; onu++) begin
+            model_key[onu] = -1;
+        end
+        for (int slot = 0; slot < 8; slot++) begin
+            peek_answer_valid[slot] = 1'b0;
+            deq_answer_valid[slot]  = 1'b0;
+        end
+        sched           = '0;
+        last_issue      = -10;
+        last_issue_pop  = 1'b0;
+        open_valid      = 1'b0;
+        key_due         = -1;
+        previous_valid  = 1'b0;
+        previous_ready  = 1'b0;
+        last_grant_flow = -1;
+        root_next_valid = 1'b0;
+        sh_ind_req      = 1'b0;
+        sh_ind_write    = 1'b0;
+        sh_ind_index    = '0;
+        sh_ind_wdata    = '0;
+        rtime           = 13'd5000;
+        gnt_ready       = 1'b1;
+        fh_open         = '0;
+        any_open        = 1'b0;
+        ob_valid        = 1'b0;
+        root_valid      = 1'b0;
+        heap_full       = 1'b0;
+        slot_open       = 1'b1;
+        pop_blocked     = 1'b0;
+        ne_valid        = 1'b0;
+        drop_valid      = 1'b0;
+        pk_rsp_valid    = 1'b0;
+        dq_rsp_valid    = 1'b0;
+        lka_open        = 1'b0;
+        lkb_open        = 1'b0;
+        step(64);
+        rst_n = 1'b1;
+
+        // Every bucket is written during the initialization pass
+        for (int onu = 0; onu < 256; onu++) begin
+            shaper_write(onu, generous_word());
+        end
+        step(8);
+        init_done = 1'b1;
+        step(4);
+    endtask
+
+    function automatic void reset_counts();
+        grants        = 0;
+        switches      = 0;
+        pops          = 0;
+        gs_inserts    = 0;
+        eq_inserts    = 0;
+        eq_dups       = 0;
+        pops_closed   = 0;
+        expired       = 0;
+        denied_checks = 0;
+        insert_log_flow.delete();
+        insert_log_key.delete();
+        insert_log_cycle.delete();
+        eq_log_flow.delete();
+        eq_log_key.delete();
+    endfunction
+
+    // Everything queued leaves, then nothing is left scheduled
+    task automatic drain(input int limit);
+        int waited;
+        int remaining;
+        for (int flow = 0; flow < 1024; flow++) begin
+            set_backlog(flow, 0);
+        end
+        ready_mode = 0;
+        waited = 0;
+        do begin
+            if (waited % 64 == 0) begin
+                remaining = 0;
+                for (int flow = 0; flow < 1024; flow++) begin
+                    remaining += fifo[flow].size();
+                    if (is_fronthaul(flow) && (fifo[flow].size() != 0) && !model_open[flow >> 2]) begin
+                        window(flow >> 2, (int'(rtime) + 100) & 8191, cycle + 2, 60);
+                    end
+                end
+            end
+            step(1);
+            waited++;
+        end while (((remaining != 0) || (drop_queue.size() != 0) || gnt_valid) && (waited < limit));
+        remaining = 0;
+        for (int flow = 0; flow < 1024; flow++) begin
+            remaining += fifo[flow].size();
+        end
+        step(40);
+        if (remaining != 0) begin
+            fail($sformatf("%0d descriptors still queued after the drain", remaining));
+        end
+        if (sched != '0) begin
+            for (int flow = 0; flow < 1024; flow++) begin
+                if (sched[flow]) begin
+                    fail($sformatf("flow %0d still scheduled after the drain", flow));
+                end
+            end
+        end
+        if (heap_flow.size() != 0) begin
+            fail($sformatf("%0d entries left in the heap", heap_flow.size()));
+        end
+        if (u_grant.hold_valid || (u_grant.lane_state != 3'd0) || (u_grant.return_count != 5'd0)) begin
+            fail("grant stage not idle after the drain");
+        end
+        if (drop_sent.size() != 0) begin
+            fail("drops taken but not sent");
+        end
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Tests
+    // ----------------------------------------------------------------------
+
+    // Full rate with descriptors alternating between flows
+    task automatic test_alternate();
+        int   window_start;
+        real  rate;
+        real  heap_per_grant;
+
+        // Eight residential flows
+        for (int index = 0; index < 8; index++) begin
+            set_backlog(((1 + index) << 2) | 1, 4);
+        end
+        step(2000);
+        reset_counts();
+        step(8000);
+        rate = real'(grants) / 8000.0;
+        $display("FIGURE residential_alternating_grants_per_cycle %0.4f (switches %0d of %0d, heap operations %0d)", rate, switches, grants, pops + gs_inserts + eq_inserts);
+        if (rate < 0.2495) fail($sformatf("alternating residential rate %0.4f below 0.25", rate));
+        if (switches < grants * 9 / 10) fail("residential grants did not alternate");
+
+        // Eight fronthaul flows with one window end
+        for (int index = 0; index < 8; index++) begin
+            set_backlog(((1 + index) << 2) | 1, 0);
+        end
+        for (int index = 0; index < 8; index++) begin
+            set_backlog((20 + index) << 2, 4);
+            window(20 + index, 700, cycle + 2, 12000);
+        end
+        step(2000);
+        reset_counts();
+        step(8000);
+        rate = real'(grants) / 8000.0;
+        $display("FIGURE fronthaul_alternating_grants_per_cycle %0.4f (switches %0d of %0d)", rate, switches, grants);
+        if (rate < 0.2495) fail($sformatf("alternating fronthaul rate %0.4f below 0.25", rate));
+        if (switches < grants * 9 / 10) fail("fronthaul grants did not alternate");
+        for (int index = 0; index < 8; index++) begin
+            set_backlog((20 + index) << 2, 0);
+        end
+        step(3000);
+
+        // Two residential flows, then one granted in a row
+        set_backlog((40 << 2) | 1, 4);
+        set_backlog((41 << 2) | 1, 4);
+        step(1000);
+        reset_counts();
+        step(4000);
+        rate = real'(grants) / 4000.0;
+        $display("FIGURE two_flow_alternating_grants_per_cycle %0.4f (switches %0d of %0d, heap operations %0d)", rate, switches, grants, pops + gs_inserts + eq_inserts);
+        if (rate < 0.2495) fail($sformatf("two-flow alternating rate %0.4f below 0.25", rate));
+        if (switches < grants * 9 / 10) fail("two flows did not alternate");
+        set_backlog((41 << 2) | 1, 0);
+        step(1000);
+        reset_counts();
+        step(4000);
+        rate = real'(grants) / 4000.0;
+        heap_per_grant = real'(pops + gs_inserts + eq_inserts) / real'(grants);
+        $display("FIGURE single_residential_grants_per_cycle %0.4f (heap operations %0d)", rate, pops + gs_inserts + eq_inserts);
+        if (rate < 0.2495) fail($sformatf("single residential flow rate %0.4f below 0.25", rate));
+        if (pops + gs_inserts + eq_inserts != 0) fail("a flow granted in a row used heap operations");
+        set_backlog((40 << 2) | 1, 0);
+
+        // One fronthaul flow in a row
+        set_backlog(50 << 2, 4);
+        window(50, 900, cycle + 2, 8000);
+        step(1000);
+        reset_counts();
+        step(4000);
+        rate = real'(grants) / 4000.0;
+        $display("FIGURE single_fronthaul_grants_per_cycle %0.4f (heap operations %0d)", rate, pops + gs_inserts + eq_inserts);
+        if (rate < 0.2495) fail($sformatf("single fronthaul flow rate %0.4f below 0.25", rate));
+        if (pops + gs_inserts + eq_inserts != 0) fail("a fronthaul flow granted in a row used heap operations");
+    endtask
+
+    // Eight windows at one edge, repeated at every phase of the pipeline
+    task automatic test_boundary();
+        int keys [8];
+        int edge_at;
+        int mask;
+        int worst;
+        int order_bad;
+        int swap;
+        int pick;
+        for (int index = 0; index < 8; index++) begin
+            set_backlog(((1 + index) << 2) | 1, 4);
+        end
+        step(1500);
+        worst     = 0;
+        order_bad = 0;
+        for (int round = 0; round < 32; round++) begin
+
+            // Descriptors wait before the edge
+            for (int index = 0; index < 8; index++) begin
+                for (int count = 0; count < 3; count++) begin
+                    enqueue((100 + index) << 2, 200);
+                end
+                keys[index] = 1000 + 37 * index;
+            end
+            for (int index = 7; index > 0; index--) begin
+                pick        = $urandom_range(0, index);
+                swap        = keys[index];
+                keys[index] = keys[pick];
+                keys[pick]  = swap;
+            end
+            step($urandom_range(0, 7));
+            edge_at = cycle + 4;
+            mask = 0;
+            for (int index = 0; index < 8; index++) begin
+                window(100 + index, keys[index], edge_at, 80);
+                mask = mask | (1 << ((100 + index) & 31));
+            end
+            measure_edge(edge_at, mask);
+            step(400);
+            if (edge_first[round] < 0) begin
+                fail("no opening grant after an edge");
+            end else begin
+                if (edge_first[round] - edge_at > worst) begin
+                    worst = edge_first[round] - edge_at;
+                end
+                if (edge_first[round] - edge_at > 4) begin
+                    fail($sformatf("first opening grant in cycle %0d after the edge", edge_first[round] - edge_at));
+                end
+            end
+            if (!edge_order_ok[round]) begin
+                order_bad++;
+                fail("opening flows not granted first in window-end order");
+            end
+        end
+        $display("FIGURE boundary_first_grant_worst_cycle %0d", worst);
+        $display("FIGURE boundary_residential_after_open %0d", residential_after_open);
+    endtask
+
+    // A boundary passes while gnt_ready holds a residential grant
+    task automatic test_stall();
+        int edge_at;
+        int release_at;
+        int worst;
+        for (int index = 0; index < 8; index++) begin
+            set_backlog(((1 + index) << 2) | 1, 4);
+        end
+        step(1500);
+        worst = 0;
+        for (int round = 0; round < 8; round++) begin
+            for (int index = 0; index < 4; index++) begin
+                enqueue((120 + index) << 2, 300);
+                enqueue((120 + index) << 2, 300);
+            end
+            ready_mode = 1;
+            step(2);
+            while (!gnt_valid) step(1);
+            if (gnt_data[39] || is_fronthaul(int'(gnt_data[63:54]))) begin
+                fail("stall began on a grant that is not residential");
+            end
+            edge_at = cycle + 3 + round;
+            for (int index = 0; index < 4; index++) begin
+                window(120 + index, 2000 + 11 * index, edge_at, 120);
+            end
+            measure_edge(edge_at, 32'hf << (120 & 31));
+            step(30);
+            if (!gnt_valid || is_fronthaul(int'(gnt_data[63:54]))) begin
+                fail("held residential grant withdrawn at the boundary");
+            end
+            ready_mode = 0;
+            step(300);
+            if ((edge_first[round] < 0) || (transfer_after_edge[round] < 0)) begin
+                fail("no opening grant after the held grant was taken");
+            end else begin
+                if (edge_first[round] - transfer_after_edge[round] > worst) begin
+                    worst = edge_first[round] - transfer_after_edge[round];
+                end
+                if (edge_first[round] - transfer_after_edge[round] > 4) begin
+                    fail($sformatf("opening grant %0d cycles after the held grant was taken", edge_first[round] - transfer_after_edge[round]));
+                end
+            end
+        end
+        $display("FIGURE stall_first_grant_after_transfer_worst_cycle %0d", worst);
+    endtask
+
+    // Residential flows in the holding register lose to openings
+    task automatic test_case2();
+        int flow;
+        int edge_at;
+        bit inserted;
+        int start_grants;
+
+        // A residential flow granted in a row sits in the holding register
+        flow = (60 << 2) | 2;
+        set_backlog(flow, 3);
+        step(500);
+        if (!sched[flow] || (heap_find(flow) >= 0)) begin
+            fail("residential flow granted in a row is not outside the heap");
+        end
+        reset_counts();
+        for (int count = 0; count < 4; count++) begin
+            enqueue(61 << 2, 400);
+        end
+        edge_at = cycle + 3;
+        window(61, 3000, edge_at, 200);
+        step(150);
+        inserted = 1'b0;
+        foreach (insert_log_flow[index]) begin
+            if (insert_log_flow[index] == flow) begin
+                inserted = 1'b1;
+            end
+        end
+        if (!inserted) fail("residential flow of the holding register was not INSERTed when the window opened");
+        if (grants_flow[61 << 2] < 4) fail("fronthaul descriptors not granted in their window");
+        start_grants = grants_flow[flow];
+        step(300);
+        if (grants_flow[flow] == start_grants) fail("residential flow did not resume after the window");
+
+        // A shaped flow whose next key is later than rtime still returns
+        set_backlog(flow, 0);
+        step(200);
+        reset_counts();
+        shaper_write(70, pack_word(3000, 16, 512, 4, int'(rtime)));
+        set_backlog((70 << 2) | 1, 3);
+        backlog_length[(70 << 2) | 1] = 4000;
+        step(300);
+        set_backlog((71 << 2) | 1, 3);
+        step(2000);
+        inserted = 1'b0;
+        foreach (insert_log_flow[index]) begin
+            if ((insert_log_flow[index] == ((70 << 2) | 1)) && key_earlier(int'(rtime), insert_log_key[index])) begin
+                inserted = 1'b1;
+            end
+        end
+        if (!inserted) fail("shaped flow with a later key was not INSERTed when it lost");
+        set_backlog((70 << 2) | 1, 0);
+        shaper_write(70, generous_word());
+    endtask
+
+    // Fronthaul entries of closed windows leave during a gnt_ready stall
+    task automatic test_expire();
+        int close_at;
+        int granted_before;
+        int left;
+        for (int index = 0; index < 8; index++) begin
+            set_backlog((130 + index) << 2, 3);
+            window(130 + index, 4000, cycle + 2, (index < 6) ? 600 : 3000);
+        end
+        step(300);
+        ready_mode = 1;
+        step(20);
+        reset_counts();
+        close_at = cycle + 280;
+        step(330);
+        left = 0;
+        foreach (heap_flow[index]) begin
+            if (((heap_flow[index] >> 2) >= 130) && ((heap_flow[index] >> 2) < 136)) begin
+                left++;
+            end
+        end
+        if (left != 0) fail($sformatf("%0d closed-window entries still in the heap during the stall", left));
+        if (expired == 0) fail("no fronthaul entry expired during the stall");
+        if ((expired < pops_closed) || (expired > pops_closed + 1)) fail($sformatf("%0d expiries for %0d closed-window POPs", expired, pops_closed));
+        if (grants != 0) fail("grant offered during the stall");
+        $display("FIGURE expired_during_stall %0d", expired);
+        for (int index = 0; index < 6; index++) begin
+            set_backlog((130 + index) << 2, 0);
+        end
+        granted_before = grants_flow[130 << 2];
+        ready_mode = 0;
+        step(200);
+        if (grants_flow[130 << 2] != granted_before) fail("flow of a closed window granted");
+
+        // Their next windows pick them up again
+        for (int index = 0; index < 6; index++) begin
+            window(130 + index, 5000, cycle + 2, 400);
+        end
+        step(400);
+        if (grants_flow[130 << 2] == granted_before) fail("flow not granted in its next window");
+
+        // An opening-buffer entry whose window closes before its first grant
+        // leaves, so that it does not hold back a later opening
+        enqueue(140 << 2, 300);
+        enqueue(141 << 2, 300);
+        ready_mode = 1;
+        while (!gnt_valid) step(1);
+        reset_counts();
+        window(140, 100, cycle + 2, 6);
+        step(20);
+        window(141, 200, cycle + 2, 100);
+        measure_edge(cycle + 2, 1 << (141 & 31));
+        step(20);
+        ready_mode = 0;
+        step(40);
+        if (grants_flow[140 << 2] != 0) fail("opening flow granted after its window closed");
+        if (sched[140 << 2]) fail("opening flow of a closed window still scheduled");
+        if (expired == 0) fail("opening-buffer entry of a closed window not counted as expired");
+        if ((edge_first[edge_first.size() - 1] < 0) || (edge_first[edge_first.size() - 1] - transfer_after_edge[edge_first.size() - 1] > 4)) begin
+            fail("later opening held back by an entry of a closed window");
+        end
+    endtask
+
+    // A slowly shaped ONU with 16 kB descriptors keeps its rate
+    task automatic test_slow();
+        int   flow;
+        int   first_cycle;
+        longint first_bytes;
+        real  units;
+        real  measured;
+        flow = (80 << 2) | 1;
+        shaper_write(80, pack_word(0, 20, 410, 16, int'(rtime)));
+        set_backlog(flow, 3);
+        backlog_length[flow] = 16000;
+        set_backlog((81 << 2) | 2, 3);
+        while (grants_flow[flow] == 0) step(1);
+        first_cycle = cycle;
+        first_bytes = bytes_onu[80];
+        step(400000);
+        units    = real'(cycle - first_cycle) / 4.0;
+        measured = real'(bytes_onu[80] - first_bytes) / units;
+        $display("FIGURE slow_onu_bytes_per_unit %0.4f (set 2.5, %0d grants, %0d clamped keys, %0d denied checks)", measured, grants_flow[flow], clamped_keys[80], denied_checks);
+        if ((measured < 2.5 * 0.95) || (measured > 2.5 * 1.05)) fail($sformatf("slow ONU rate %0.4f bytes a unit", measured));
+        if (clamped_keys[80] == 0) fail("no key of the slow ONU reached the clamp");
+        if (grants_flow[(81 << 2) | 2] < 1000) fail("other ONU held back by the slow one");
+
+        // A reciprocal rounded down leaves the bucket short at its key, so
+        // the flow in the holding register is checked again with a new key
+        set_backlog(flow, 0);
+        set_backlog((81 << 2) | 2, 0);
+        step(20);
+        flow = (82 << 2) | 3;
+        shaper_write(82, pack_word(0, 6000, 1, 8, int'(rtime)));
+        set_backlog(flow, 3);
+        backlog_length[flow] = 1600;
+        while (grants_flow[flow] < 4) step(1);
+        first_cycle     = cycle;
+        first_bytes     = bytes_onu[82];
+        seen_hold_rekey = 0;
+        step(40000);
+        units    = real'(cycle - first_cycle) / 4.0;
+        measured = real'(bytes_onu[82] - first_bytes) / units;
+        $display("FIGURE rounded_onu_bytes_per_unit %0.2f (set 750, %0d rekeys in the holding register)", measured, seen_hold_rekey);
+        if ((measured < 750.0 * 0.95) || (measured > 750.0 * 1.05)) fail($sformatf("rounded ONU rate %0.2f bytes a unit", measured));
+        if (seen_hold_rekey == 0) fail("no rekey in the holding register");
+        set_backlog(flow, 0);
+        for (int flow_index = 0; flow_index < 1024; flow_index++) begin
+            set_backlog(flow_index, 0);
+        end
+        set_backlog(flow, 0);
+        step(200);
+    endtask
+
+    // Enqueue INSERTs and dropped events
+    task automatic test_enqueue();
+        int expect_key;
+        bit seen;
+        ready_mode = 1;
+        reset_counts();
+
+        // Residential key is rtime
+        expect_key = int'(rtime);
+        enqueue((90 << 2) | 3, 100);
+        step(20);
+        if ((eq_log_flow.size() != 1) || (eq_log_key[0] != expect_key)) fail("residential enqueue INSERT without the rtime key");
+
+        // Fronthaul with an open window takes the earliest end
+        window(91, 3333, cycle + 2, 5000);
+        window(91, 3200, cycle + 2, 5000);
+        step(10);
+        enqueue(91 << 2, 100);
+        step(20);
+        seen = 1'b0;
+        foreach (eq_log_flow[index]) begin
+            if ((eq_log_flow[index] == (91 << 2)) && (eq_log_key[index] == 3200)) seen = 1'b1;
+        end
+        if (!seen) fail("fronthaul enqueue INSERT without the lookup key");
+
+        // A descriptor that arrives while the dequeue that emptied its queue
+        // is still answering must not find the flow scheduled
+        ready_mode = 0;
+        for (int delay = 0; delay < 8; delay++) begin
+            int granted;
+            granted = grants_flow[(93 << 2) | 1];
+            enqueue((93 << 2) | 1, 100);
+            while (!(dq_req && (int'(dq_flow) == ((93 << 2) | 1)))) step(1);
+            step(delay);
+            enqueue((93 << 2) | 1, 100);
+            step(60);
+            if (grants_flow[(93 << 2) | 1] != granted + 2) begin
+                fail($sformatf("descriptor enqueued %0d cycles after the last dequeue was not granted", delay));
+            end
+        end
+        if (eq_dups != 0) fail($sformatf("%0d enqueue INSERTs taken as duplicates", eq_dups));
+        ready_mode = 1;
+
+        // Fronthaul of a closed ONU is dropped, then its window picks it up
+        enqueue(92 << 2, 100);
+        step(20);
+        foreach (eq_log_flow[index]) begin
+            if (eq_log_flow[index] == (92 << 2)) fail("fronthaul flow of a closed ONU inserted");
+        end
+        if (sched[92 << 2]) fail("fronthaul flow of a closed ONU scheduled");
+        ready_mode = 0;
+        window(92, 3400, cycle + 2, 300);
+        step(100);
+        if (grants_flow[92 << 2] != 1) fail("fronthaul flow not granted in its window");
+    endtask
+
+    // Drops share the port and never wait behind more than one grant
+    task automatic test_drops();
+        for (int index = 0; index < 8; index++) begin
+            set_backlog(((1 + index) << 2) | 1, 4);
+        end
+        ready_mode    = 2;
+        ready_percent = 70;
+        drop_wait_worst = 0;
+        for (int round = 0; round < 3000; round++) begin
+            if ($urandom_range(0, 2) == 0) begin
+                add_drop($urandom_range(0, 1023));
+            end
+            step($urandom_range(1, 4));
+        end
+        $display("FIGURE drop_waits_behind_grants_worst %0d", drop_wait_worst);
+        if (drop_wait_worst > 1) fail($sformatf("a drop waited behind %0d grants", drop_wait_worst));
+    endtask
+
+    // Mixed random traffic, then everything drains
+    task automatic test_random();
+        int flow;
+        int onu;
+        int edge_at;
+        int rate;
+        for (int onu_index = 0; onu_index < 32; onu_index++) begin
+            rate = (onu_index < 4) ? $urandom_range(300, 800) : $urandom_range(2000, 8191);
+            shaper_write(150 + onu_index, pack_word(2000, rate, (8192 + rate / 2) / rate, $urandom_range(2, 60), int'(rtime)));
+        end
+        ready_mode    = 2;
+        ready_percent = 80;
+        for (int round = 0; round < 6000; round++) begin
+
+            // Descriptors, with the three residential flows of a slow ONU together
+            onu  = 150 + $urandom_range(0, 31);
+            flow = (onu << 2) | $urandom_range(0, 3);
+            if ($urandom_range(0, 1) == 0) begin
+                enqueue(flow, $urandom_range(64, 3000));
+            end
+            if ($urandom_range(0, 5) == 0) begin
+                onu = 150 + $urandom_range(0, 3);
+                for (int class_index = 1; class_index < 4; class_index++) begin
+                    enqueue((onu << 2) | class_index, $urandom_range(64, 1500));
+                end
+            end
+            if ($urandom_range(0, 9) == 0) begin
+                add_drop(flow);
+            end
+
+            // Windows, some shorter than the time to grant them
+            if ($urandom_range(0, 9) == 0) begin
+                edge_at = cycle + $urandom_range(2, 6);
+                for (int count = $urandom_range(1, 8); count > 0; count--) begin
+                    window(150 + $urandom_range(0, 31), (int'(rtime) + $urandom_range(20, 400)) & 8191, edge_at,
+                           ($urandom_range(0, 3) == 0) ? $urandom_range(1, 4) : $urandom_range(5, 200));
+                end
+            end
+
+            // Stalls of the framer
+            if ($urandom_range(0, 150) == 0) begin
+                ready_mode = 1;
+                step($urandom_range(10, 120));
+                ready_mode = 2;
+            end
+            step($urandom_range(1, 8));
+        end
+        $display("FIGURE random_grants %0d expired %0d heap_peak %0d", grants, expired, heap_peak);
+        $display("FIGURE random_events bypass %0d orphan %0d lane_rekey %0d hold_rekey %0d left_out %0d ob_expired %0d lane_gone %0d root_changed %0d preempt %0d lane_back %0d hold_grants %0d",
+                 seen_bypass, seen_orphan, seen_lane_rekey, seen_hold_rekey, seen_left_out, seen_ob_expired, seen_lane_gone, seen_repeek, seen_preempt, seen_lane_back, seen_in_a_row);
+    endtask
+
+    // One process a test, each started after the common reset
+    bit started;
+    bit finished;
+
+    initial begin
+        wait (started);
+        if (test_name == "alternate") begin
+            test_alternate();
+            finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "boundary") begin
+            test_boundary();
+            finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "stall") begin
+            test_stall();
+            finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "case2") begin
+            test_case2();
+            finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "expire") begin
+            test_expire();
+            finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "slow") begin
+            test_slow();
+            finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "enqueue") begin
+            test_enqueue();
+            finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "drops") begin
+            test_drops();
+            finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "random") begin
+            test_random();
+            finished = 1'b1;
+        end
+    end
+
+    initial begin
+        int period;
+        cycle         = 0;
+        errors        = 0;
+        handle_next   = 1;
+        residential_after_open = 0;
+        heap_peak     = 0;
+        ready_percent = 100;
+        rst_n         = 1'b0;
+        init_done     = 1'b0;
+        if (!$value$plusargs("trace=%d", trace_flow)) begin
+            trace_flow = -1;
+        end
+        if (!$value$plusargs("test=%s", test_name)) begin
+            test_name = "alternate";
+        end
+        if (test_name == "shaper") begin
+            wait (1'b0);
+        end
+        begin
+            int seed;
+            if (!$value$plusargs("seed=%d", seed)) begin
+                seed = 1;
+            end
+            void'($urandom(seed));
+        end
+        started  = 1'b0;
+        finished = 1'b0;
+        reset_counts();
+        case (test_name)
+            "alternate": period = 1024;
+            "boundary":  period = 1024;
+            "stall":     period = 1024;
+            "case2":     period = 16;
+            "expire":    period = 1024;
+            "slow":      period = 4;
+            "enqueue":   period = 1024;
+            "drops":     period = 1024;
+            "random":    period = 16;
+            default: begin
+                period   = 1024;
+                finished = 1'b1;
+                fail({"unknown test ", test_name});
+            end
+        endcase
+        start(period);
+        started = 1'b1;
+        wait (finished);
+
+        // The slow ONU's queue takes too long to empty
+        if (test_name != "slow") begin
+            drain((test_name == "random") ? 400000 : 60000);
+        end
+
+        // Buckets read back once the traffic has stopped
+        for (int onu = 0; onu < 256; onu++) begin
+            if ((test_name != "slow") || ((onu != 80) && (onu != 82))) begin
+                shaper_read_check(onu);
+            end
+        end
+        if (errors == 0) begin
+            $display("PASS %s", test_name);
+        end else begin
+            $display("FAIL %s: %0d errors", test_name, errors);
+        end
+        $finish;
+    end
+
+endmodule
