@@ -46,6 +46,523 @@ module ouzel_dsch #(
     output logic [23:0]  scan_out
 );
 
+    // Nets between units
+    logic         bridge_req;
+    logic [11:2]  bridge_addr;
+    logic         bridge_write;
+    logic [31:0]  bridge_wdata;
+    logic         bridge_ack;
+    logic [31:0]  bridge_rdata;
+    logic         bridge_err;
+    logic         core_up;
+    logic         reg_req;
+    logic [11:2]  reg_addr;
+    logic         reg_write;
+    logic [31:0]  reg_wdata;
+    logic         reg_ack;
+    logic [31:0]  reg_rdata;
+    logic         reg_err;
+    logic [15:0]  cfg_cpb;
+    logic [15:0]  cfg_guard;
+    logic [15:0]  cfg_offset;
+    logic [11:0]  cfg_limit0;
+    logic [11:0]  cfg_limit1;
+    logic [11:0]  cfg_limit2;
+    logic [11:0]  cfg_limit3;
+    logic [11:0]  cfg_reserve;
+    logic         ftc_load;
+    logic [23:0]  ftc_load_value;
+    logic         win_ind_req;
+    logic         win_ind_table;
+    logic [7:0]   win_ind_index;
+    logic         sh_ind_req;
+    logic         sh_ind_write;
+    logic [7:0]   sh_ind_index;
+    logic [63:0]  sh_ind_wdata;
+    logic         qs_ind_req;
+    logic [9:0]   qs_ind_index;
+    logic         init_done;
+    logic         ne_valid;
+    logic [9:0]   ne_flow;
+    logic         pk_rsp_valid;
+    logic         pk_rsp_empty;
+    logic [63:0]  pk_rsp_word;
+    logic         dq_rsp_valid;
+    logic         dq_rsp_empty;
+    logic [63:0]  dq_rsp_word;
+    logic         bpk_ready;
+    logic         bpk_rsp_valid;
+    logic         bpk_rsp_empty;
+    logic [63:0]  bpk_rsp_word;
+    logic         drop_valid;
+    logic [63:0]  drop_data;
+    logic         qs_ind_ack;
+    logic [63:0]  qs_ind_rdata;
+    logic [11:0]  free_count;
+    logic         ev_desc;
+    logic         ev_drop;
+    logic [1:0]   win_rd_valid;
+    logic [63:0]  win_rd_word_0;
+    logic [63:0]  win_rd_word_1;
+    logic [8:0]   win_count_0;
+    logic [8:0]   win_count_1;
+    logic [1:0]   win_closed;
+    logic         win_ind_ack;
+    logic [63:0]  win_ind_rdata;
+    logic [1:0]   table_state0;
+    logic [1:0]   table_state1;
+    logic         ev_win;
+    logic         ev_rej_late;
+    logic         ev_rej_length;
+    logic         ev_rej_order;
+    logic         ev_rej_same;
+    logic         ev_rej_full;
+    logic [1:0]   win_rd_req;
+    logic [7:0]   win_rd_index_0;
+    logic [7:0]   win_rd_index_1;
+    logic [1:0]   win_release;
+    logic         bpk_req;
+    logic [9:0]   bpk_flow;
+    logic         sched_claim;
+    logic [9:0]   sched_claim_flow;
+    logic         bd_sched_clear;
+    logic [9:0]   bd_sched_clear_flow;
+    logic         bd_valid;
+    logic [9:0]   bd_flow;
+    logic [12:0]  bd_key;
+    logic         ob_valid;
+    logic [9:0]   ob_flow;
+    logic [12:0]  ob_key;
+    logic [63:0]  ob_word;
+    logic [255:0] fh_open;
+    logic         any_open;
+    logic         lka_open;
+    logic [12:0]  lka_key;
+    logic         lkb_open;
+    logic [12:0]  lkb_key;
+    logic [23:0]  ftc;
+    logic [23:0]  timebase;
+    logic [12:0]  rtime;
+    logic [5:0]   open_count;
+    logic         ev_rej_open;
+    logic         gs_ready;
+    logic         bd_ready;
+    logic         eq_ready;
+    logic         sched_claim_ok;
+    logic         op_valid;
+    logic         op_pop;
+    logic [9:0]   op_flow;
+    logic [12:0]  op_key;
+    logic         heap_ready;
+    logic         root_valid;
+    logic [9:0]   root_flow;
+    logic [12:0]  root_key;
+    logic         heap_full;
+    logic         sh_done;
+    logic         sh_allow;
+    logic [12:0]  sh_key;
+    logic         sh_ind_ack;
+    logic [63:0]  sh_ind_rdata;
+    logic         drop_ready;
+    logic         ne_ready;
+    logic         pk_req;
+    logic [9:0]   pk_flow;
+    logic         dq_req;
+    logic [9:0]   dq_flow;
+    logic         ob_take;
+    logic [7:0]   lka_onu;
+    logic [7:0]   lkb_onu;
+    logic         gs_valid;
+    logic         gs_pop;
+    logic [9:0]   gs_flow;
+    logic [12:0]  gs_key;
+    logic         eq_valid;
+    logic [9:0]   eq_flow;
+    logic [12:0]  eq_key;
+    logic         sched_clear;
+    logic [9:0]   sched_clear_flow;
+    logic         sh_req;
+    logic [7:0]   sh_onu;
+    logic         sh_commit;
+    logic [13:0]  sh_len;
+    logic         ev_grant;
+    logic         ev_expired;
+
+    // APB slave
+    dsch_apb u_apb (
+        .pclk         (pclk),
+        .apb_rst_n    (apb_rst_n),
+        .apb_sel      (apb_sel),
+        .apb_enable   (apb_enable),
+        .apb_write    (apb_write),
+        .apb_addr     (apb_addr),
+        .apb_wdata    (apb_wdata),
+        .apb_rdata    (apb_rdata),
+        .apb_ready    (apb_ready),
+        .apb_slverr   (apb_slverr),
+        .bridge_req   (bridge_req),
+        .bridge_addr  (bridge_addr),
+        .bridge_write (bridge_write),
+        .bridge_wdata (bridge_wdata),
+        .bridge_ack   (bridge_ack),
+        .bridge_rdata (bridge_rdata),
+        .bridge_err   (bridge_err),
+        .core_up      (core_up)
+    );
+
+    // Clock-domain bridge
+    dsch_cfg_bridge u_bridge (
+        .pclk         (pclk),
+        .apb_rst_n    (apb_rst_n),
+        .bridge_req   (bridge_req),
+        .bridge_addr  (bridge_addr),
+        .bridge_write (bridge_write),
+        .bridge_wdata (bridge_wdata),
+        .bridge_ack   (bridge_ack),
+        .bridge_rdata (bridge_rdata),
+        .bridge_err   (bridge_err),
+        .core_up      (core_up),
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .init_done    (init_done),
+        .reg_req      (reg_req),
+        .reg_addr     (reg_addr),
+        .reg_write    (reg_write),
+        .reg_wdata    (reg_wdata),
+        .reg_ack      (reg_ack),
+        .reg_rdata    (reg_rdata),
+        .reg_err      (reg_err)
+    );
+
+    // Configuration and status registers
+    dsch_regs u_regs (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .scan_en        (scan_en),
+        .reg_req        (reg_req),
+        .reg_addr       (reg_addr),
+        .reg_write      (reg_write),
+        .reg_wdata      (reg_wdata),
+        .reg_ack        (reg_ack),
+        .reg_rdata      (reg_rdata),
+        .reg_err        (reg_err),
+        .init_done      (init_done),
+        .any_open       (any_open),
+        .open_count     (open_count),
+        .table_state0   (table_state0),
+        .table_state1   (table_state1),
+        .free_count     (free_count),
+        .ftc            (ftc),
+        .timebase       (timebase),
+        .ev_desc        (ev_desc),
+        .ev_grant       (ev_grant),
+        .ev_drop        (ev_drop),
+        .ev_win         (ev_win),
+        .ev_rej_late    (ev_rej_late),
+        .ev_rej_length  (ev_rej_length),
+        .ev_rej_order   (ev_rej_order),
+        .ev_rej_same    (ev_rej_same),
+        .ev_rej_full    (ev_rej_full),
+        .ev_rej_open    (ev_rej_open),
+        .ev_expired     (ev_expired),
+        .cfg_cpb        (cfg_cpb),
+        .cfg_guard      (cfg_guard),
+        .cfg_offset     (cfg_offset),
+        .cfg_limit0     (cfg_limit0),
+        .cfg_limit1     (cfg_limit1),
+        .cfg_limit2     (cfg_limit2),
+        .cfg_limit3     (cfg_limit3),
+        .cfg_reserve    (cfg_reserve),
+        .ftc_load       (ftc_load),
+        .ftc_load_value (ftc_load_value),
+        .win_ind_req    (win_ind_req),
+        .win_ind_table  (win_ind_table),
+        .win_ind_index  (win_ind_index),
+        .win_ind_ack    (win_ind_ack),
+        .win_ind_rdata  (win_ind_rdata),
+        .sh_ind_req     (sh_ind_req),
+        .sh_ind_write   (sh_ind_write),
+        .sh_ind_index   (sh_ind_index),
+        .sh_ind_wdata   (sh_ind_wdata),
+        .sh_ind_ack     (sh_ind_ack),
+        .sh_ind_rdata   (sh_ind_rdata),
+        .qs_ind_req     (qs_ind_req),
+        .qs_ind_index   (qs_ind_index),
+        .qs_ind_ack     (qs_ind_ack),
+        .qs_ind_rdata   (qs_ind_rdata)
+    );
+
+    // Descriptor intake and queue manager
+    dsch_queue u_queue (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .desc_valid    (desc_valid),
+        .desc_data     (desc_data),
+        .desc_ready    (desc_ready),
+        .init_done     (init_done),
+        .ne_valid      (ne_valid),
+        .ne_flow       (ne_flow),
+        .ne_ready      (ne_ready),
+        .pk_req        (pk_req),
+        .pk_flow       (pk_flow),
+        .pk_rsp_valid  (pk_rsp_valid),
+        .pk_rsp_empty  (pk_rsp_empty),
+        .pk_rsp_word   (pk_rsp_word),
+        .dq_req        (dq_req),
+        .dq_flow       (dq_flow),
+        .dq_rsp_valid  (dq_rsp_valid),
+        .dq_rsp_empty  (dq_rsp_empty),
+        .dq_rsp_word   (dq_rsp_word),
+        .bpk_req       (bpk_req),
+        .bpk_flow      (bpk_flow),
+        .bpk_ready     (bpk_ready),
+        .bpk_rsp_valid (bpk_rsp_valid),
+        .bpk_rsp_empty (bpk_rsp_empty),
+        .bpk_rsp_word  (bpk_rsp_word),
+        .drop_valid    (drop_valid),
+        .drop_data     (drop_data),
+        .drop_ready    (drop_ready),
+        .qs_ind_req    (qs_ind_req),
+        .qs_ind_index  (qs_ind_index),
+        .qs_ind_ack    (qs_ind_ack),
+        .qs_ind_rdata  (qs_ind_rdata),
+        .cfg_limit0    (cfg_limit0),
+        .cfg_limit1    (cfg_limit1),
+        .cfg_limit2    (cfg_limit2),
+        .cfg_limit3    (cfg_limit3),
+        .cfg_reserve   (cfg_reserve),
+        .free_count    (free_count),
+        .ev_desc       (ev_desc),
+        .ev_drop       (ev_drop)
+    );
+
+    // Timing intake and window compiler
+    dsch_tmsg u_tmsg (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .init_done      (init_done),
+        .tmsg_valid     (tmsg_valid),
+        .tmsg_data      (tmsg_data),
+        .tmsg_ready     (tmsg_ready),
+        .ftc            (ftc),
+        .ftc_load       (ftc_load),
+        .cfg_cpb        (cfg_cpb),
+        .cfg_guard      (cfg_guard),
+        .cfg_offset     (cfg_offset),
+        .win_rd_req     (win_rd_req),
+        .win_rd_index_0 (win_rd_index_0),
+        .win_rd_index_1 (win_rd_index_1),
+        .win_rd_valid   (win_rd_valid),
+        .win_rd_word_0  (win_rd_word_0),
+        .win_rd_word_1  (win_rd_word_1),
+        .win_count_0    (win_count_0),
+        .win_count_1    (win_count_1),
+        .win_closed     (win_closed),
+        .win_release    (win_release),
+        .win_ind_req    (win_ind_req),
+        .win_ind_table  (win_ind_table),
+        .win_ind_index  (win_ind_index),
+        .win_ind_ack    (win_ind_ack),
+        .win_ind_rdata  (win_ind_rdata),
+        .table_state0   (table_state0),
+        .table_state1   (table_state1),
+        .ev_win         (ev_win),
+        .ev_rej_late    (ev_rej_late),
+        .ev_rej_length  (ev_rej_length),
+        .ev_rej_order   (ev_rej_order),
+        .ev_rej_same    (ev_rej_same),
+        .ev_rej_full    (ev_rej_full)
+    );
+
+    // Boundary engine and frame time counter
+    dsch_boundary u_boundary (
+        .clk                 (clk),
+        .rst_n               (rst_n),
+        .scan_en             (scan_en),
+        .ftc_load            (ftc_load),
+        .ftc_load_value      (ftc_load_value),
+        .win_rd_req          (win_rd_req),
+        .win_rd_index_0      (win_rd_index_0),
+        .win_rd_index_1      (win_rd_index_1),
+        .win_rd_valid        (win_rd_valid),
+        .win_rd_word_0       (win_rd_word_0),
+        .win_rd_word_1       (win_rd_word_1),
+        .win_count_0         (win_count_0),
+        .win_count_1         (win_count_1),
+        .win_closed          (win_closed),
+        .win_release         (win_release),
+        .bpk_req             (bpk_req),
+        .bpk_flow            (bpk_flow),
+        .bpk_ready           (bpk_ready),
+        .bpk_rsp_valid       (bpk_rsp_valid),
+        .bpk_rsp_empty       (bpk_rsp_empty),
+        .bpk_rsp_word        (bpk_rsp_word),
+        .sched_claim         (sched_claim),
+        .sched_claim_flow    (sched_claim_flow),
+        .sched_claim_ok      (sched_claim_ok),
+        .bd_sched_clear      (bd_sched_clear),
+        .bd_sched_clear_flow (bd_sched_clear_flow),
+        .bd_valid            (bd_valid),
+        .bd_flow             (bd_flow),
+        .bd_key              (bd_key),
+        .bd_ready            (bd_ready),
+        .ob_valid            (ob_valid),
+        .ob_flow             (ob_flow),
+        .ob_key              (ob_key),
+        .ob_word             (ob_word),
+        .ob_take             (ob_take),
+        .fh_open             (fh_open),
+        .any_open            (any_open),
+        .lka_onu             (lka_onu),
+        .lka_open            (lka_open),
+        .lka_key             (lka_key),
+        .lkb_onu             (lkb_onu),
+        .lkb_open            (lkb_open),
+        .lkb_key             (lkb_key),
+        .ftc                 (ftc),
+        .timebase            (timebase),
+        .tick_phase          (),
+        .rtime               (rtime),
+        .open_count          (open_count),
+        .ev_rej_open         (ev_rej_open)
+    );
+
+    // Heap issue arbiter
+    dsch_heap_issue u_heap_issue (
+        .clk                 (clk),
+        .rst_n               (rst_n),
+        .gs_valid            (gs_valid),
+        .gs_pop              (gs_pop),
+        .gs_flow             (gs_flow),
+        .gs_key              (gs_key),
+        .gs_ready            (gs_ready),
+        .bd_valid            (bd_valid),
+        .bd_flow             (bd_flow),
+        .bd_key              (bd_key),
+        .bd_ready            (bd_ready),
+        .bd_dup              (),
+        .eq_valid            (eq_valid),
+        .eq_flow             (eq_flow),
+        .eq_key              (eq_key),
+        .eq_ready            (eq_ready),
+        .eq_dup              (),
+        .sched_claim         (sched_claim),
+        .sched_claim_flow    (sched_claim_flow),
+        .sched_claim_ok      (sched_claim_ok),
+        .sched_clear         (sched_clear),
+        .sched_clear_flow    (sched_clear_flow),
+        .bd_sched_clear      (bd_sched_clear),
+        .bd_sched_clear_flow (bd_sched_clear_flow),
+        .heap_ready          (heap_ready),
+        .heap_full           (heap_full),
+        .op_valid            (op_valid),
+        .op_pop              (op_pop),
+        .op_flow             (op_flow),
+        .op_key              (op_key)
+    );
+
+    // Deadline heap
+    dsch_heap #(
+        .HEAP_FLOP_LEVELS (HEAP_FLOP_LEVELS)
+    ) u_heap (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .op_valid   (op_valid),
+        .op_pop     (op_pop),
+        .op_flow    (op_flow),
+        .op_key     (op_key),
+        .heap_ready (heap_ready),
+        .root_valid (root_valid),
+        .root_flow  (root_flow),
+        .root_key   (root_key),
+        .heap_full  (heap_full)
+    );
+
+    // Shaper
+    dsch_shaper u_shaper (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .rtime        (rtime),
+        .sh_req       (sh_req),
+        .sh_onu       (sh_onu),
+        .sh_commit    (sh_commit),
+        .sh_len       (sh_len),
+        .sh_done      (sh_done),
+        .sh_allow     (sh_allow),
+        .sh_key       (sh_key),
+        .sh_ind_req   (sh_ind_req),
+        .sh_ind_write (sh_ind_write),
+        .sh_ind_index (sh_ind_index),
+        .sh_ind_wdata (sh_ind_wdata),
+        .sh_ind_ack   (sh_ind_ack),
+        .sh_ind_rdata (sh_ind_rdata)
+    );
+
+    // Grant stage
+    dsch_grant u_grant (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .init_done        (init_done),
+        .gnt_valid        (gnt_valid),
+        .gnt_data         (gnt_data),
+        .gnt_ready        (gnt_ready),
+        .drop_valid       (drop_valid),
+        .drop_data        (drop_data),
+        .drop_ready       (drop_ready),
+        .ne_valid         (ne_valid),
+        .ne_flow          (ne_flow),
+        .ne_ready         (ne_ready),
+        .pk_req           (pk_req),
+        .pk_flow          (pk_flow),
+        .pk_rsp_valid     (pk_rsp_valid),
+        .pk_rsp_empty     (pk_rsp_empty),
+        .pk_rsp_word      (pk_rsp_word),
+        .dq_req           (dq_req),
+        .dq_flow          (dq_flow),
+        .dq_rsp_valid     (dq_rsp_valid),
+        .dq_rsp_empty     (dq_rsp_empty),
+        .dq_rsp_word      (dq_rsp_word),
+        .ob_valid         (ob_valid),
+        .ob_flow          (ob_flow),
+        .ob_key           (ob_key),
+        .ob_word          (ob_word),
+        .ob_take          (ob_take),
+        .fh_open          (fh_open),
+        .any_open         (any_open),
+        .rtime            (rtime),
+        .lka_onu          (lka_onu),
+        .lka_open         (lka_open),
+        .lka_key          (lka_key),
+        .lkb_onu          (lkb_onu),
+        .lkb_open         (lkb_open),
+        .lkb_key          (lkb_key),
+        .gs_valid         (gs_valid),
+        .gs_pop           (gs_pop),
+        .gs_flow          (gs_flow),
+        .gs_key           (gs_key),
+        .gs_ready         (gs_ready),
+        .eq_valid         (eq_valid),
+        .eq_flow          (eq_flow),
+        .eq_key           (eq_key),
+        .eq_ready         (eq_ready),
+        .sched_clear      (sched_clear),
+        .sched_clear_flow (sched_clear_flow),
+        .root_valid       (root_valid),
+        .root_flow        (root_flow),
+        .root_key         (root_key),
+        .heap_full        (heap_full),
+        .sh_req           (sh_req),
+        .sh_onu           (sh_onu),
+        .sh_commit        (sh_commit),
+        .sh_len           (sh_len),
+        .sh_done          (sh_done),
+        .sh_allow         (sh_allow),
+        .sh_key           (sh_key),
+        .ev_grant         (ev_grant),
+        .ev_expired       (ev_expired)
+    );
+
     // Burst bus pipeline
     dsch_burst_pipe u_burst (
         .clk       (clk),
