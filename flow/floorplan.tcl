@@ -1,0 +1,244 @@
+# ==========================================================================
+# floorplan.tcl    Outline, macro rows, taps and pins of ouzel_dsch
+# ==========================================================================
+
+set load_from netlist
+source flow/load.tcl
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [[ord::get_db] getDbuPerMicron]
+
+proc um {value} {
+    global dbu
+    expr {double($value) / $dbu}
+}
+
+# --------------------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------------------
+
+foreach lib [[ord::get_db] getLibs] {
+    set found [$lib findSite $site_name]
+    if {$found ne "NULL"} {
+        set site $found
+    }
+}
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+
+set core_rows  [expr {int(($die_height - 2 * $core_margin) / $row_height)}]
+set core_sites [expr {int(($die_width  - 2 * $core_margin) / $site_width)}]
+initialize_floorplan -site $site_name -rows $core_rows -sites $core_sites -core_space $core_margin
+source $tracks_script
+set_routing_layers -signal $route_min_layer-$route_max_layer
+
+set core     [$block getCoreArea]
+set core_llx [um [$core xMin]]
+set core_lly [um [$core yMin]]
+set core_urx [um [$core xMax]]
+set core_ury [um [$core yMax]]
+set die      [$block getDieArea]
+set die_urx  [um [$die xMax]]
+set die_ury  [um [$die yMax]]
+
+# --------------------------------------------------------------------------
+# Macro rows
+# --------------------------------------------------------------------------
+
+# Instances whose path starts with one of the patterns, in the patterns' order; synthesis flattens with a dot
+proc find_macros {patterns master_glob} {
+    set found {}
+    foreach pattern $patterns {
+        set path    [string map {/ .} $pattern]
+        set matched {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] && [string match $master_glob [$master getName]] && [string match $path.* [$inst getName]]} {
+                lappend matched [$inst getName]
+            }
+        }
+        if {![llength $matched]} {
+            error "no $master_glob macro matches $pattern"
+        }
+        lappend found {*}[lsort -dictionary $matched]
+    }
+    return $found
+}
+
+proc macro_width {name} {
+    um [[[[ord::get_db_block] findInst $name] getMaster] getWidth]
+}
+
+proc macro_height {name} {
+    um [[[[ord::get_db_block] findInst $name] getMaster] getHeight]
+}
+
+# Flush with the north or the south core edge; place_macro then puts the pins on track, up to one M4 pitch away
+proc place_at {name x edge orientation} {
+    global site_width core_lly core_ury
+    set snap [um [[[ord::get_db_tech] findLayer M4] getPitch]]
+    set x [expr {round($x / $site_width) * $site_width}]
+    set y [expr {$edge eq "north" ? $core_ury - [macro_height $name] - $snap : $core_lly}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+}
+
+# Heap macros from the east edge, pins facing west over a channel each
+proc place_heap {names edge} {
+    global core_urx pin_channel
+    set x $core_urx
+    foreach name [lreverse $names] {
+        set x [expr {$x - [macro_width $name]}]
+        place_at $name $x $edge R0
+        set x [expr {$x - $pin_channel}]
+    }
+    return $x
+}
+
+# Facing pairs from the west (MY then R0); an odd last bank faces the first heap macro instead
+proc place_rams {names x_start x_heap edge} {
+    global pin_channel pair_gap
+    set x $x_start
+    if {[llength $names] % 2} {
+        set last  [lindex $names end]
+        set names [lrange $names 0 end-1]
+        place_at $last [expr {$x_heap - [macro_width $last]}] $edge MY
+    }
+    foreach {west east} $names {
+        place_at $west $x $edge MY
+        set x [expr {$x + [macro_width $west] + $pin_channel}]
+        place_at $east $x $edge R0
+        set x [expr {$x + [macro_width $east] + $pair_gap}]
+    }
+    return $x
+}
+
+set north_ram_names  [find_macros $north_rams $ram_master]
+set south_ram_names  [find_macros $south_rams $ram_master]
+set north_heap_names [find_macros $north_heap $heap_master_glob]
+set south_heap_names [find_macros $south_heap $heap_master_glob]
+
+# Both rows start at the same x, the narrower west strip of the two
+proc row_width {names} {
+    global pin_channel pair_gap
+    set width 0
+    foreach name $names {
+        set width [expr {$width + [macro_width $name]}]
+    }
+    set pairs [expr {[llength $names] / 2}]
+    expr {$width + $pairs * $pin_channel + max(0, $pairs - 1) * $pair_gap}
+}
+
+set north_heap_x [place_heap $north_heap_names north]
+set south_heap_x [place_heap $south_heap_names south]
+set west_strip   [expr {min($north_heap_x - [row_width $north_ram_names], $south_heap_x - [row_width $south_ram_names]) - $core_llx}]
+if {$west_strip < 0} {
+    error "macro rows are [format %.2f [expr {-$west_strip}]] um wider than the core"
+}
+place_rams $north_ram_names [expr {$core_llx + $west_strip}] $north_heap_x north
+place_rams $south_ram_names [expr {$core_llx + $west_strip}] $south_heap_x south
+
+# Every macro must be in a row
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && ![$inst isPlaced]} {
+        error "macro [$inst getName] is in no row"
+    }
+}
+
+# Keep-outs, as macro halos and as row cuts by the tap cells
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set halo [expr {round($macro_halo * $dbu)}]
+        set side [expr {round($channel_halo * $dbu)}]
+        odb::dbBox_create $inst $side $halo $side $halo
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# --------------------------------------------------------------------------
+# Taps
+# --------------------------------------------------------------------------
+
+tapcell -distance $tap_distance \
+    -tapcell_master $tap_master \
+    -endcap_master  $tap_master \
+    -halo_width_x   $channel_halo \
+    -halo_width_y   $macro_halo
+
+# --------------------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------------------
+
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] {
+            lappend names [get_full_name $port]
+        }
+    }
+    lsort -unique $names
+}
+
+# Burst bus: bit i on the north and south edges at the same x, so that it runs straight, and off the straps
+proc strap_spans {width spacing pitch offset} {
+    global core_llx core_urx
+    set spans {}
+    for {set x [expr {$core_llx + $offset}]} {$x < $core_urx} {set x [expr {$x + $pitch}]} {
+        lappend spans [list $x [expr {$x + $width}]]
+        lappend spans [list [expr {$x + $width + $spacing}] [expr {$x + 2 * $width + $spacing}]]
+    }
+    return $spans
+}
+set straps(M5) [strap_spans $m5_width $m5_spacing $m5_pitch $m5_offset]
+set straps(M7) [strap_spans $m7_width $m7_spacing $m7_pitch $m7_offset]
+
+proc free_track {layer target} {
+    global tech block straps used_x
+    set grid   [$block findTrackGrid [$tech findLayer $layer]]
+    set clear  [expr {[um [[$tech findLayer $layer] getSpacing]] + [um [[$tech findLayer $layer] getWidth]] / 2}]
+    foreach x [$grid getGridX] {
+        set x [um $x]
+        if {$x < $target || [info exists used_x($layer,$x)]} {
+            continue
+        }
+        set blocked 0
+        if {[info exists straps($layer)]} {
+            foreach strap $straps($layer) {
+                if {$x > [lindex $strap 0] - $clear && $x < [lindex $strap 1] + $clear} {
+                    set blocked 1
+                }
+            }
+        }
+        if {!$blocked} {
+            set used_x($layer,$x) 1
+            return $x
+        }
+    }
+    error "no free $layer track east of $target"
+}
+
+set burst_span  [expr {$burst_width * $burst_pitch / [llength $burst_layers]}]
+set burst_start [expr {($die_urx - $burst_span) / 2}]
+for {set bit 0} {$bit < $burst_width} {incr bit} {
+    set layer  [lindex $burst_layers [expr {$bit % [llength $burst_layers]}]]
+    set target [expr {$burst_start + $bit * $burst_pitch / [llength $burst_layers]}]
+    set x      [free_track $layer $target]
+    place_pin -pin_name "burst_in\[$bit\]"  -layer $layer -location [list $x $die_ury] -force_to_die_boundary
+    place_pin -pin_name "burst_out\[$bit\]" -layer $layer -location [list $x 0]        -force_to_die_boundary
+}
+
+# West and east pins along the middle band
+set band_bottom [expr {$core_lly + [tcl::mathfunc::max {*}[lmap name [concat $south_ram_names $south_heap_names] { macro_height $name }]] + $macro_halo}]
+set band_top    [expr {$core_ury - [tcl::mathfunc::max {*}[lmap name [concat $north_ram_names $north_heap_names] { macro_height $name }]] - $macro_halo}]
+
+set west_names [port_names $west_pins]
+set east_names [port_names $east_pins]
+if {[llength $west_names] != $west_pin_count || [llength $east_names] != $east_pin_count} {
+    error "west edge has [llength $west_names] pins and east [llength $east_names], against $west_pin_count and $east_pin_count"
+}
+set_io_pin_constraint -pin_names $west_names -region left:$band_bottom-$band_top
+set_io_pin_constraint -pin_names $east_names -region right:$band_bottom-$band_top
+place_pins -hor_layers $side_pin_layers -ver_layers $burst_layers \
+    -min_distance $side_pin_spacing -min_distance_in_tracks
+
+save_stage floorplan

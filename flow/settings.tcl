@@ -1,0 +1,143 @@
+# ==========================================================================
+# settings.tcl    Flow settings of ouzel_dsch by stage
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Design and kit
+# --------------------------------------------------------------------------
+
+set design        ouzel_dsch
+set build_dir     [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set thread_count  8
+set platform_dir  $::env(FLOW_HOME)/platforms/asap7
+set lib_dir       $platform_dir/lib/NLDM
+set lef_dir       $platform_dir/lef
+
+# Standard cells at SS, every flavour
+set vt_tags       {R L SL}
+set slow_libs     {}
+foreach tag $vt_tags {
+    lappend slow_libs \
+        $lib_dir/asap7sc7p5t_INVBUF_${tag}VT_SS_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${tag}VT_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_AO_${tag}VT_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${tag}VT_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${tag}VT_SS_nldm_220123.lib
+}
+
+# Macros, typical view only
+set macro_masters {fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64}
+set macro_libs    [lmap master $macro_masters { string cat $lib_dir/$master.lib }]
+set macro_lefs    [lmap master $macro_masters { string cat $lef_dir/$master.lef }]
+
+set tech_lef      $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs     [lmap tag $vt_tags { string cat $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef }]
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+
+# DFFHQx4 has no scan twin; scan flops and clock gates come only from the flow and the RTL
+set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG*}
+set slvt_share_max    0.32
+set reset_inputs      {rst_n apb_rst_n}
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+set scan_swap         {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chains       24
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+
+# Outline, resized at RTL freeze for 50% utilization outside the macros
+set die_width         195.0
+set die_height        122.0
+set core_margin       0.54
+
+# Placed cells over the core outside the macros; the scan netlist is sized for 50%, and repair adds to it
+set utilization_limit 60.0
+set site_name         asap7sc7p5t
+set tracks_script     $platform_dir/openRoad/make_tracks.tcl
+
+# Macro rows
+set ram_master        fakeram_256x64
+set heap_master_glob  fakeregfile_*
+set pin_channel       6.0
+
+# Four sites between the backs of two pairs, since place_macro may move a macro by one site
+set pair_gap          0.216
+set macro_halo        1.08
+set channel_halo      0.54
+
+# Macro instances by row, west to east
+set north_rams {u_tmsg/u_win_ram0 u_tmsg/u_win_ram1 u_queue/u_desc_ram[0-5]}
+set south_rams {u_queue/u_desc_ram[6-7] u_queue/u_qstate_ram[0-3] u_shaper/u_shaper_ram}
+set north_heap {u_heap/u_level9a u_heap/u_level9b}
+set south_heap {u_heap/u_level8 u_heap/u_level7 u_heap/u_level6}
+
+# Taps
+set tap_master        TAPCELL_ASAP7_75t_R
+set tap_distance      25
+
+# Pins
+set west_pins         {clk pclk rst_n apb_rst_n desc_* tmsg_* apb_* scan_en scan_in*}
+set east_pins         {gnt_* scan_out*}
+set west_pin_count    242
+set east_pin_count    90
+set burst_width       528
+set burst_layers      {M5 M7}
+
+# Eight M5 tracks and six M7 tracks a bit on each layer, which spreads the bus over 101 um
+set burst_pitch       0.384
+set side_pin_layers   {M4 M6}
+set side_pin_spacing  2
+
+# Routing
+set signal_layers     M1-M7
+set route_min_layer   M2
+set route_max_layer   M7
+
+# --------------------------------------------------------------------------
+# Power grid
+# --------------------------------------------------------------------------
+
+set rail_width        0.018
+set rail_pitch        0.54
+# Every 6 um pin channel must hold an M5 pair for its rails, hence half the kit's usual pitch
+set m5_width          0.12
+set m5_spacing        0.072
+set m5_pitch          2.7
+set m5_offset         1.35
+set m6_width          0.288
+set m6_spacing        0.096
+set m6_pitch          5.4
+set m6_offset         2.7
+# M7 carries no mesh of its own; its straps only join M6 to M8
+set m7_width          0.544
+set m7_spacing        0.544
+set m7_pitch          21.6
+set m7_offset         5.4
+set mesh_width        1.6
+set mesh_spacing      1.6
+set mesh_pitch        21.6
+set mesh_offset       5.4
+set m6_m7_cut_pitch   {0.078 0.078}
+set m8_m9_cut_pitch   {0.114 0.114}
+
+# The platform's wire values stop at M7; these are the extraction rules' figures
+set m8_resistance     8.4e-3
+set m9_resistance     8.9e-3
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+
+set place_density     0.62
+set place_seed        1
+set clock_wire_layer  M5
+set setup_margin      0
+set wns_floor         -56
