@@ -226,8 +226,8 @@ counted in REJ_OPEN.
 While at least one window is open, no residential descriptor is granted.
 A fronthaul descriptor is granted only while its ONU has an open window.
 Both rules take effect at the port within five cycles of each tick edge.
-Ticks are counted from the release of ``rst_n``. The first cycle with
-``rst_n`` high has tick phase 0, and the tick edges fall 16, 32, 48 and
+Ticks are counted from the release of the core reset. The second cycle
+with ``rst_n`` high has tick phase 0 (5.2), and the tick edges fall 16, 32, 48 and
 so on cycles later. Counting the edge cycle as cycle 0, no grant that
 the windows after the edge forbid is offered for the first time after
 cycle 4. When a window opens at the edge for a fronthaul flow whose
@@ -458,6 +458,14 @@ Port                ``rst_n`` low, and the       ``apb_rst_n`` low
 
 5.2 Core reset
 --------------
+
+``rst_n`` is registered once at the block's edge before it reaches the
+core, so the core enters reset at the second ``clk`` edge at which
+``rst_n`` is low and leaves it one cycle after ``rst_n`` rises. A
+transfer on the first edge at which ``rst_n`` is low is taken by the
+running core and then cleared with it, and in the cycle after that edge
+``gnt_valid`` may still be high and a grant may still be taken. The port
+states of 5.1 hold from the second edge on.
 
 ``rst_n`` must be held low for at least 64 ``clk`` cycles. It clears the
 core: the registers return to their reset values, all open windows close,

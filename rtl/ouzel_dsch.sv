@@ -3,7 +3,7 @@
 // ==========================================================================
 
 module ouzel_dsch #(
-    parameter int HEAP_FLOP_LEVELS = 6
+    parameter int HEAP_FLOP_LEVELS = 5
 ) (
     // Clocks and resets
     input  logic         clk,
@@ -45,6 +45,16 @@ module ouzel_dsch #(
     input  logic [23:0]  scan_in,
     output logic [23:0]  scan_out
 );
+
+    // Core reset
+    // rst_n is registered once before it fans out to the core, so that its
+    // input budget is spent on one flop and not on the reset tree. The core
+    // therefore enters reset at the second clk edge at which rst_n is low.
+    logic core_rst_n;
+
+    always_ff @(posedge clk) begin
+        core_rst_n <= rst_n;
+    end
 
     // Nets between units
     logic         bridge_req;
@@ -223,7 +233,7 @@ module ouzel_dsch #(
         .bridge_err   (bridge_err),
         .core_up      (core_up),
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (core_rst_n),
         .init_done    (init_done),
         .reg_req      (reg_req),
         .reg_addr     (reg_addr),
@@ -237,7 +247,7 @@ module ouzel_dsch #(
     // Configuration and status registers
     dsch_regs u_regs (
         .clk            (clk),
-        .rst_n          (rst_n),
+        .rst_n          (core_rst_n),
         .scan_en        (scan_en),
         .reg_req        (reg_req),
         .reg_addr       (reg_addr),
@@ -295,7 +305,7 @@ module ouzel_dsch #(
     // Descriptor intake and queue manager
     dsch_queue u_queue (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .rst_n         (core_rst_n),
         .desc_valid    (desc_valid),
         .desc_data     (desc_data),
         .desc_ready    (desc_ready),
@@ -339,7 +349,7 @@ module ouzel_dsch #(
     // Timing intake and window compiler
     dsch_tmsg u_tmsg (
         .clk            (clk),
-        .rst_n          (rst_n),
+        .rst_n          (core_rst_n),
         .init_done      (init_done),
         .tmsg_valid     (tmsg_valid),
         .tmsg_data      (tmsg_data),
@@ -377,7 +387,7 @@ module ouzel_dsch #(
     // Boundary engine and frame time counter
     dsch_boundary u_boundary (
         .clk                 (clk),
-        .rst_n               (rst_n),
+        .rst_n               (core_rst_n),
         .scan_en             (scan_en),
         .ftc_load            (ftc_load),
         .ftc_load_value      (ftc_load_value),
@@ -430,7 +440,7 @@ module ouzel_dsch #(
     // Heap issue arbiter
     dsch_heap_issue u_heap_issue (
         .clk                 (clk),
-        .rst_n               (rst_n),
+        .rst_n               (core_rst_n),
         .gs_valid            (gs_valid),
         .gs_pop              (gs_pop),
         .gs_flow             (gs_flow),
@@ -466,7 +476,7 @@ module ouzel_dsch #(
         .HEAP_FLOP_LEVELS (HEAP_FLOP_LEVELS)
     ) u_heap (
         .clk        (clk),
-        .rst_n      (rst_n),
+        .rst_n      (core_rst_n),
         .scan_en    (scan_en),
         .op_valid   (op_valid),
         .op_pop     (op_pop),
@@ -482,7 +492,7 @@ module ouzel_dsch #(
     // Shaper
     dsch_shaper u_shaper (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (core_rst_n),
         .rtime        (rtime),
         .sh_req       (sh_req),
         .sh_onu       (sh_onu),
@@ -502,7 +512,7 @@ module ouzel_dsch #(
     // Grant stage
     dsch_grant u_grant (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (core_rst_n),
         .init_done        (init_done),
         .gnt_valid        (gnt_valid),
         .gnt_data         (gnt_data),
