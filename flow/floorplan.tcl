@@ -118,7 +118,7 @@ set south_ram_names  [find_macros $south_rams $ram_master]
 set north_heap_names [find_macros $north_heap $heap_master_glob]
 set south_heap_names [find_macros $south_heap $heap_master_glob]
 
-# Both rows start at the same x, the narrower west strip of the two
+# Each row ends one pin channel short of its heap macros, so that every pin edge faces a channel of the same width
 proc row_width {names} {
     global pin_channel pair_gap
     set width 0
@@ -129,14 +129,19 @@ proc row_width {names} {
     expr {$width + $pairs * $pin_channel + max(0, $pairs - 1) * $pair_gap}
 }
 
+proc row_start {names heap_x} {
+    global core_llx pair_gap
+    set start [expr {$heap_x - [row_width $names] - ([llength $names] % 2 ? $pair_gap : 0)}]
+    if {$start < $core_llx} {
+        error "macro row is [format %.2f [expr {$core_llx - $start}]] um wider than the core"
+    }
+    return $start
+}
+
 set north_heap_x [place_heap $north_heap_names north]
 set south_heap_x [place_heap $south_heap_names south]
-set west_strip   [expr {min($north_heap_x - [row_width $north_ram_names], $south_heap_x - [row_width $south_ram_names]) - $core_llx}]
-if {$west_strip < 0} {
-    error "macro rows are [format %.2f [expr {-$west_strip}]] um wider than the core"
-}
-place_rams $north_ram_names [expr {$core_llx + $west_strip}] $north_heap_x north
-place_rams $south_ram_names [expr {$core_llx + $west_strip}] $south_heap_x south
+place_rams $north_ram_names [row_start $north_ram_names $north_heap_x] $north_heap_x north
+place_rams $south_ram_names [row_start $south_ram_names $south_heap_x] $south_heap_x south
 
 # Every macro must be in a row
 foreach inst [$block getInsts] {

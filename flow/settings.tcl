@@ -54,8 +54,8 @@ set scan_chains       24
 # --------------------------------------------------------------------------
 
 # Outline, resized at RTL freeze for 50% utilization outside the macros
-set die_width         195.0
-set die_height        122.0
+set die_width         226.1
+set die_height        141.7
 set core_margin       0.54
 
 # Placed cells over the core outside the macros; the scan netlist is sized for 50%, and repair adds to it
@@ -77,7 +77,7 @@ set channel_halo      0.54
 set north_rams {u_tmsg/u_win_ram0 u_tmsg/u_win_ram1 u_queue/u_desc_ram[0-5]}
 set south_rams {u_queue/u_desc_ram[6-7] u_queue/u_qstate_ram[0-3] u_shaper/u_shaper_ram}
 set north_heap {u_heap/u_level9a u_heap/u_level9b}
-set south_heap {u_heap/u_level8 u_heap/u_level7 u_heap/u_level6}
+set south_heap {u_heap/u_level8 u_heap/u_level7 u_heap/u_level6 u_heap/g_level5_macro/u_level5}
 
 # Taps
 set tap_master        TAPCELL_ASAP7_75t_R
