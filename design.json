@@ -62,6 +62,11 @@
   "bench": {
     "top": "ouzel_dsch_tb",
     "files": [
+      "tb/dsch_ref_model.sv",
+      "tb/dsch_tb_source.sv",
+      "tb/dsch_tb_sink.sv",
+      "tb/dsch_tb_apb_master.sv",
+      "tb/dsch_tb_handshake_monitor.sv",
       "tb/ouzel_dsch_tb.sv"
     ],
     "inc": [
@@ -70,7 +75,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=heap_order",
+      "+test=window_merge",
+      "+test=stall",
+      "+test=rejects",
+      "+test=shaper",
+      "+test=limits",
+      "+test=single_flow",
+      "+test=protection",
+      "+test=reset_traffic",
+      "+test=reset_sweep",
+      "+test=random +seed=7"
     ]
   },
   "spec": "doc/spec.rst",

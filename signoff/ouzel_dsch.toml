@@ -51,3 +51,22 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and the chains stitched after placement"
+
+# --------------------------------------------------------------------------
+# Clock ports, functional mode
+# --------------------------------------------------------------------------
+
+# The limits give every port a BUFx2 driver in shift mode; the clock ports
+# take the same driver and load in functional mode.
+
+[[timing.port]]
+name    = "clk"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name    = "pclk"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
