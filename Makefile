@@ -22,7 +22,7 @@ SIGNOFF       := signoff/$(DESIGN).toml
 IMAGE         := doc/layout_placed.png
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan grid scan place place-targets early equivalence floorplan-check image ci-flow clean FORCE
+.PHONY: synth floorplan grid scan place place-targets early equivalence floorplan-check image ci-flow ci clean FORCE
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -141,6 +141,10 @@ image: $(PLACED_DEF)
 	@echo "image: $(IMAGE)"
 
 ci-flow: place equivalence early floorplan-check place-targets
+
+# Every check of a landing, with one closing line of passes and failures
+ci:
+	bash scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(TOOL_OUTPUTS)

@@ -6,7 +6,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${BUILD_DIR:-${TMPDIR:-/tmp}/dsch_unit_apb}
+build=${BUILD_DIR:-$root/build/unit/apb}
 seeds=${SEEDS:-"1 2"}
 
 # Build

@@ -6,7 +6,7 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${BUILD:-/var/cache/ouzel/grant/build}
+build=${BUILD_DIR:-$root/build/unit/grant}
 seed=${SEED:-1}
 tests="shaper alternate boundary stall case2 expire slow enqueue drops random"
 

@@ -9,7 +9,7 @@ here="$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)"
 repo="$(cd "$here/../../.." && pwd)"
 
 # Build output, outside the sources
-out="${HEAP_TEST_OUT:-$repo/build/unit/heap}"
+out="${BUILD_DIR:-$repo/build/unit/heap}"
 seed="${HEAP_TEST_SEED:-1}"
 
 sources=(

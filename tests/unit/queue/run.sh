@@ -9,7 +9,7 @@ here="$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)"
 repo="$(cd "$here/../../.." && pwd)"
 
 # Output folder and seed
-out="${QUEUE_TEST_OUT:-$repo/build/unit/queue}"
+out="${BUILD_DIR:-$repo/build/unit/queue}"
 seed="${QUEUE_TEST_SEED:-1}"
 
 sources=(
