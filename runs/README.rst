@@ -1,0 +1,31 @@
+.. ==========================================================================
+.. README.rst    Table of the layout runs of ouzel_dsch
+.. ==========================================================================
+
+===============
+Ouzel-DSCH runs
+===============
+
+The runs of the flow that decided something are listed in the following
+table, and each has a record beside this file. Timing is the functional
+mode at the SS corner with ideal clocks, 5% OCV and 30 ps setup
+uncertainty, read from the placement stage's report. No run has been
+routed yet, so overflow and DRC counts do not exist. Cells are the placed
+count with buffers, taps and tie cells; area is the placed standard-cell
+area.
+
+===  =========  ==========================================  =============  ========  ========  =========  ========  ===  ======  ==========
+Run  Stage      Design state                                Outline (um)   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Cells   Area (um2)
+===  =========  ==========================================  =============  ========  ========  =========  ========  ===  ======  ==========
+1    placement  six flop levels, raw reset                  195 x 122      -114.8    -828.5    +30.4      n/a       n/a  65,978  n/r
+2    placement  five levels, reset flop, three ports gated  226.1 x 141.7  -47.7     -71.9     +30.9      n/a       n/a  67,806  n/r
+3    placement  two west ports gated                        226.1 x 141.7  -30.7     -30.7     +30.8      n/a       n/a  67,996  n/r
+4    placement  registered reset only                       226.1 x 141.7  +31.3     0.0       +33.9      n/a       n/a  68,161  10,205
+===  =========  ==========================================  =============  ========  ========  =========  ========  ===  ======  ==========
+
+n/a: stage not reached. n/r: not recorded by that run.
+
+Records:
+
+* ``01_first_placement.rst``: runs 1 to 4, from the first placement of the
+  integrated RTL to a placed design that meets the clock.
