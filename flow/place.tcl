@@ -101,6 +101,17 @@ report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $out_dir/setup.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.txt
 
+# Setup slack into the eligibility and grant registers, which keep a margin for the final revision
+set margin_report [open $out_dir/margin.txt w]
+foreach {group pattern} $margin_groups {
+    set ends [get_pins -of_objects [get_cells $pattern -filter "is_sequential == 1"] -filter "direction == input"]
+    set paths [find_timing_paths -path_delay max -to $ends -group_path_count 1]
+    set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+    puts $margin_report [format "%-12s %-28s worst setup slack %s ps" $group $pattern $slack]
+    puts "PLACE margin $group $slack"
+}
+close $margin_report
+
 puts [format "PLACE wns %.1f tns %.1f hold %.1f cells %d slvt %.1f%% unconstrained %d macro_faults %d" \
     $wns $tns $hold $logic_cells [expr {100 * $slvt_share}] $unconstrained [llength $broken]]
 

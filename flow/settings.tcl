@@ -141,3 +141,7 @@ set place_seed        1
 set clock_wire_layer  M5
 set setup_margin      0
 set wns_floor         -56
+
+# Registers whose setup margin the final revision needs (110 ps at SS)
+set margin_groups     {eligibility u_boundary.u_eligible.* grant u_grant.*}
+set margin_floor      110
