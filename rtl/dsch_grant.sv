@@ -232,6 +232,8 @@ module dsch_grant (
     logic         lane_at_least_hold;
     logic         lane_free;
     logic         lane_yield;
+    logic         root_ahead;
+    logic         root_ahead_late;
     logic         lane_back_push;
     logic         pop_issue;
     logic         root_settle;
@@ -244,6 +246,7 @@ module dsch_grant (
     // Choice
     logic         block_hold;
     logic         block_ob;
+    logic         root_before_ob;
     logic         candidate_ob;
     logic         candidate_lane;
     logic         candidate_hold;
@@ -373,6 +376,18 @@ module dsch_grant (
         end
     end
 
+    // An open fronthaul root that ends before the buffer's head holds the
+    // head back until the lane has fetched it. The compare is registered to
+    // keep it off the choice path. It is made with the head shown in the
+    // same cycle, which ob_known then requires.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            root_before_ob <= 1'b0;
+        end else begin
+            root_before_ob <= root_valid && (root_flow[1:0] == 2'd0) && root_known && root_open_late && earlier(root_key, ob_key);
+        end
+    end
+
     // A lookup counts only for the flow it was made for
     assign ob_known   = ob_open_seen && (ob_open_flow == ob_flow);
     assign root_known = (root_open_flow == root_flow);
@@ -493,8 +508,14 @@ module dsch_grant (
                           || (lane_held && !lane_undue && !lane_fronthaul && !lane_checked);
 
     // A candidate held by a stalled port steps back when the root is a
-    // closed-window entry, so that rule 2 removes the entry during the stall
-    assign lane_yield = lane_held && !output_free && hint_dead && !lane_dead && !lane_gone;
+    // closed-window entry, so that rule 2 removes the entry during the stall,
+    // and when an eligible root ranks strictly earlier, so that the first
+    // grant after the stall is the earliest one. The rank compare is
+    // registered to keep it off the choice path, and it is ignored after a
+    // commit, which may have put another flow into the lane.
+    assign root_ahead = lane_held && root_valid && !root_settle && hint_eligible && !hint_dead
+                     && ((hint_fronthaul && !lane_fronthaul) || ((hint_fronthaul == lane_fronthaul) && earlier(root_key, lane_key)));
+    assign lane_yield = lane_held && !output_free && (hint_dead || (root_ahead_late && !commit_last)) && !lane_dead && !lane_gone;
 
     assign lane_at_least_hold = (lane_fronthaul && !hold_fronthaul) || ((lane_fronthaul == hold_fronthaul) && !earlier(hold_rank_key, lane_key));
 
@@ -514,7 +535,7 @@ module dsch_grant (
     // A root being fetched that ranks ahead holds back the others, so
     // that grants keep their order
     assign block_hold = lane_preparing && lane_at_least_hold;
-    assign block_ob   = lane_preparing && lane_fronthaul && earlier(lane_key, ob_key);
+    assign block_ob   = (lane_preparing && lane_fronthaul && earlier(lane_key, ob_key)) || root_before_ob;
 
     assign candidate_ob   = ob_ok && !block_ob;
     assign candidate_lane = lane_ok;
@@ -944,13 +965,15 @@ module dsch_grant (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            gs_valid    <= 1'b0;
-            gs_pop      <= 1'b0;
-            gs_flow     <= '0;
-            gs_key      <= '0;
-            root_settle <= 1'b0;
+            gs_valid        <= 1'b0;
+            gs_pop          <= 1'b0;
+            gs_flow         <= '0;
+            gs_key          <= '0;
+            root_settle     <= 1'b0;
+            root_ahead_late <= 1'b0;
         end else begin
-            root_settle <= pop_issue;
+            root_settle     <= pop_issue;
+            root_ahead_late <= root_ahead;
             if (load_pop) begin
                 gs_valid <= 1'b1;
                 gs_pop   <= 1'b1;

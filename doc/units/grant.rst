@@ -50,6 +50,10 @@ residential candidate arriving in the holding register ranks at ``rtime``
 in that cycle, since its key is ``rtime`` whenever its check allows it. A
 root still being fetched that ranks at least as early as the holding
 flow, or a fronthaul root earlier than the buffer's head, holds them back.
+An open fronthaul root still in the heap that ends before the buffer's
+head also holds the head back, so that the lane fetches it first. That
+compare is registered and uses the head of the cycle before, which the
+lookup of the head already requires.
 
 A commit needs a free output register (``gnt_valid`` low or ``gnt_ready``
 high), no commit in the previous cycle, the queue request slot for its
@@ -78,6 +82,8 @@ residential, not due (window opened)             back to the heap with its key
 residential, bucket does not allow (rule 3)      back to the heap with the new key
 fronthaul held by a stalled port while the root  back to the heap, so that the
 is a closed-window entry                         lane can expire the root
+held by a stalled port while an eligible root    back to the heap, so that the
+ranks strictly earlier                           earliest flow is offered next
 queue found empty                                scheduled bit cleared
 ===============================================  ==================================
 
@@ -304,6 +310,11 @@ boundary       eight windows at one edge, 32 edges at random    first opening gr
                phases under residential traffic                 4, first grants in end order
 stall          edge while ``gnt_ready`` holds a residential     held grant unchanged, opening
                grant                                            grant 1 cycle after transfer
+stallorder     eight fronthaul arrivals against key order       pass, key order after the held
+               while ``gnt_ready`` holds the first              grant in four rounds
+rootob         three open flows alternating with an earlier     fail in all eight rounds, the
+               end than a window that opens                     opening is granted 7 to 14
+                                                                cycles after its edge (section 8)
 case2          residential flow in the holding register when a  INSERTed, resumes after the
                window opens, and one whose key is later         window
 expire         windows close during a stall, and an opening     6 entries expired during the
@@ -335,3 +346,30 @@ These figures are estimates only. With RVT cells the worst setup slack is
 through the choice into the next POP decision. With SLVT cells throughout
 it is +20 ps. The slack of 110 ps that the final revision needs on these
 paths is not reached.
+
+8 Order faults of the integrated design
+=======================================
+
+The top-level testbench found three grant-order faults. Their causes and
+the state of each are given in the following table.
+
+=====================  ==============================================  ==================================
+Fault                  Cause                                           State
+=====================  ==============================================  ==================================
+first grant after a    the lane POPped the first arrival and kept it   fixed, a lane held by a stalled
+long stall             while later, earlier INSERTs reached the root   port steps back for an earlier root
+opening head ahead of  an open root was only compared with the head    fixed, the root holds the head back
+an earlier open flow   once it was in the lane
+returning flows        a flow on its way back to the heap (dequeue     open
+overtaken              answer, return queue, INSERT) is seen by no
+                       candidate, so a later head or root goes first
+eight windows at one   the boundary engine's head peeks (phases 3 to   open, outside this unit
+edge out of end order  10) get one request slot in four under full
+                       residential traffic, so only two flows reach
+                       the opening buffer and the others come late
+                       through the heap
+=====================  ==============================================  ==================================
+
+The step back of a stalled lane costs one INSERT and one POP only while
+the port is stalled. Both new compares are registered, so neither adds to
+the choice path.

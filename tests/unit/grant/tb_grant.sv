@@ -1211,6 +1211,75 @@ module tb_grant;
         $display("FIGURE stall_first_grant_after_transfer_worst_cycle %0d", worst);
     endtask
 
+    // Arrivals against key order while gnt_ready holds the first one
+    task automatic test_stallorder();
+        int flow;
+        int previous;
+        for (int round = 0; round < 4; round++) begin
+            for (int index = 0; index < 8; index++) begin
+                window(130 + index, 3000 + 40 * round + 4 * index, cycle + 2, 900);
+            end
+            step(20);
+            ready_mode = 1;
+            step(4);
+            for (int index = 7; index >= 0; index--) begin
+                enqueue((130 + index) << 2, 256);
+                step(40);
+            end
+            step(60);
+            for (int index = 0; index < 8; index++) begin
+                first_grant_cycle[(130 + index) << 2] = -1;
+            end
+            ready_mode = 0;
+            step(200);
+
+            // The held first arrival leaves first, the rest in key order
+            previous = -1;
+            for (int index = 0; index < 7; index++) begin
+                flow = (130 + index) << 2;
+                if (first_grant_cycle[flow] < 0) begin
+                    fail($sformatf("stallorder round %0d: flow %0d not granted", round, flow));
+                end else if (first_grant_cycle[flow] <= previous) begin
+                    fail($sformatf("stallorder round %0d: flow %0d granted before an earlier key", round, flow));
+                end
+                previous = first_grant_cycle[flow];
+            end
+            step(900);
+        end
+    endtask
+
+    // A heap root of an open window goes before a later opening
+    task automatic test_rootob();
+        int edge_at;
+        for (int round = 0; round < 8; round++) begin
+            for (int index = 0; index < 3; index++) begin
+                set_backlog((140 + index) << 2, 4);
+                window(140 + index, 2000 + 100 * round, cycle + 2, 1200);
+            end
+            step(300 + round);
+            for (int count = 0; count < 2; count++) begin
+                enqueue(150 << 2, 200);
+            end
+            first_grant_cycle[150 << 2] = -1;
+            step(20);
+            edge_at = cycle + 3;
+            window(150, 2040 + 100 * round, edge_at, 800);
+            step(300);
+            if (first_grant_cycle[150 << 2] >= 0) begin
+                fail($sformatf("rootob round %0d: later opening granted %0d cycles after its edge while earlier flows waited",
+                               round, first_grant_cycle[150 << 2] - edge_at));
+            end
+            for (int index = 0; index < 3; index++) begin
+                set_backlog((140 + index) << 2, 0);
+            end
+            step(300);
+            if (first_grant_cycle[150 << 2] < 0) begin
+                fail($sformatf("rootob round %0d: opening flow not granted after the earlier flows drained", round));
+            end
+            step(1000);
+        end
+    endtask
+
     // Residential flows in the holding register lose to openings
     task automatic test_case2();
         int flow;
@@ -1534,6 +1603,22 @@ module tb_grant;
 
     initial begin
         wait (started);
+        if (test_name == "stallorder") begin
+            test_stallorder();
+            finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "rootob") begin
+            test_rootob();
+            finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (started);
         if (test_name == "case2") begin
             test_case2();
             finished = 1'b1;
@@ -1614,6 +1699,8 @@ module tb_grant;
             "boundary":  period = 1024;
             "stall":     period = 1024;
             "case2":     period = 16;
+            "stallorder": period = 1024;
+            "rootob":    period = 1024;
             "expire":    period = 1024;
             "slow":      period = 4;
             "enqueue":   period = 1024;
