@@ -16,15 +16,18 @@ unit note (doc/units/UNIT.rst) and the integrator carries it here.
 
 All units except ``dsch_apb`` and the APB half of ``dsch_cfg_bridge`` run
 on ``clk``. Resets are synchronous and active low: ``rst_n`` for ``clk``
-and ``apb_rst_n`` for ``pclk``. Inside the core every unit takes
-``rst_n`` as a plain synchronous reset input named ``rst_n``. Every
+and ``apb_rst_n`` for ``pclk``. The top level registers ``rst_n`` once,
+and every core unit takes that register's output as a plain synchronous
+reset input named ``rst_n``, so the core enters reset at the second clk
+edge at which the port is low. A unit that drives a ready toward a port
+gates it with its own ``rst_n`` input. Every
 valid/ready pair transfers on a rising edge with both high, and an offered
 transfer is held until taken.
 
 ``init_done`` is a core-domain level from ``dsch_queue``. It is low from
-reset until the initialization pass ends (256 cycles after ``rst_n`` goes
-high) and high after. No unit accepts a port transfer while
-``init_done`` is low.
+reset until the initialization pass ends (256 cycles after the core
+reset is released, 257 after the port ``rst_n`` rises) and high after.
+No unit accepts a port transfer while ``init_done`` is low.
 
 Frame time counter ``ftc[23:0]`` counts ticks of 16 ``clk`` cycles. The
 free-running tick counter ``timebase[23:0]`` counts the same ticks and is

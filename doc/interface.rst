@@ -310,8 +310,9 @@ Any other offset completes with ``apb_slverr`` and has no effect. While
 the core is in reset or in its initialization pass, each access
 completes with ``apb_slverr`` and has no effect, so STATUS bit 0 reads as
 1 whenever STATUS can be read. The table state codes are 0 free, 1
-filling and 2 closed. FTC and TIMEBASE start from 0 when ``rst_n`` is
-released and count during the initialization pass.
+filling and 2 closed. FTC and TIMEBASE start from 0 when the core reset
+is released, one cycle after ``rst_n`` rises (5.2), and count during the
+initialization pass.
 
 A write of FTC loads the frame time counter, which shows the written
 value about two cycles after the write reaches the core. The tick phase
@@ -464,8 +465,9 @@ core, so the core enters reset at the second ``clk`` edge at which
 ``rst_n`` is low and leaves it one cycle after ``rst_n`` rises. A
 transfer on the first edge at which ``rst_n`` is low is taken by the
 running core and then cleared with it, and in the cycle after that edge
-``gnt_valid`` may still be high and a grant may still be taken. The port
-states of 5.1 hold from the second edge on.
+``gnt_valid`` may still be high and a grant may still be taken at the
+second edge. No descriptor or timing message is taken at the second edge,
+and the port states of 5.1 hold in every cycle after it.
 
 ``rst_n`` must be held low for at least 64 ``clk`` cycles. It clears the
 core: the registers return to their reset values, all open windows close,
@@ -474,8 +476,8 @@ queued descriptors are lost without a grant, so the buffer manager must
 reclaim their handles. A grant offered and not yet taken is withdrawn.
 The shaper table keeps its contents.
 
-After ``rst_n`` rises, the initialization pass runs for 256 ``clk``
-cycles. ``desc_ready`` and ``tmsg_ready`` rise at the earliest in the
+After the core reset is released, the initialization pass runs for 256
+``clk`` cycles, so it ends 257 cycles after ``rst_n`` rises. ``desc_ready`` and ``tmsg_ready`` rise at the earliest in the
 first cycle after it, and STATUS then reads 0x0080_0001.
 
 An APB access during the reset or the pass completes with ``apb_slverr``,

@@ -92,7 +92,7 @@ module dsch_tmsg (
     logic [23:0] ftc_accept;
 
     // A load in this cycle discards the slot, so no message is taken
-    assign tmsg_ready = init_done & ~busy & ~(closed[0] & closed[1]) & ~ftc_load;
+    assign tmsg_ready = rst_n & init_done & ~busy & ~(closed[0] & closed[1]) & ~ftc_load;
     assign accept     = tmsg_valid & tmsg_ready;
 
     always_ff @(posedge clk) begin
