@@ -178,6 +178,7 @@ package dsch_ref_model_pkg;
 
         // Core reset and time base
         bit     reset_seen;
+        bit     edge_rst_n;
         bit     core_in_reset;
         longint release_cycle;
         longint reset_cycle;
@@ -204,6 +205,7 @@ package dsch_ref_model_pkg;
         bit  shaper_shaped [ONUS];
         bit     shaper_stale [ONUS];
         longint shaper_written [ONUS];
+        bit     shaper_writing [ONUS];
         real shaper_tokens [ONUS];
         int  shaper_rate8 [ONUS];
         int  shaper_burst [ONUS];
@@ -253,6 +255,7 @@ package dsch_ref_model_pkg;
         function new();
             trace          = 0;
             reset_seen     = 0;
+            edge_rst_n     = 1;
             offered_handle = -1;
             now           = 0;
             release_cycle = 0;
@@ -370,11 +373,17 @@ package dsch_ref_model_pkg;
             logic [63:0] gnt_word,
             bit          gnt_ready
         );
+            bit core_rst_n;
+
             now = cycle;
+
+            // The core acts on rst_n one edge late, through the register at the block's edge
+            core_rst_n = edge_rst_n;
+            edge_rst_n = rst_n;
 
             // Nothing is judged before the first reset has acted
             if (!reset_seen) begin
-                if (!rst_n) begin
+                if (!core_rst_n) begin
                     reset_seen = 1;
                     reset_core(cycle);
                 end
@@ -382,7 +391,7 @@ package dsch_ref_model_pkg;
             end
 
             // Release from reset
-            if (core_in_reset && rst_n) begin
+            if (core_in_reset && core_rst_n) begin
                 core_in_reset = 0;
                 release_cycle = cycle;
                 if (trace)
@@ -397,6 +406,9 @@ package dsch_ref_model_pkg;
             if (desc_transfer || tmsg_transfer) begin
                 if (core_in_reset)
                     fail("a transfer was accepted while the core was in reset");
+                else if (!core_rst_n)
+                    fail($sformatf("a %s was taken at the second edge at which rst_n was low",
+                                   desc_transfer ? "descriptor" : "timing message"));
                 else if (cycle < release_cycle + INIT_CYCLES)
                     fail($sformatf("a transfer was accepted %0d cycles after reset, inside the initialization pass",
                                    cycle - release_cycle));
@@ -417,9 +429,9 @@ package dsch_ref_model_pkg;
             finish_open_checks(cycle);
 
             // Reset at the end of this cycle
-            if (!rst_n && !core_in_reset)
+            if (!core_rst_n && !core_in_reset)
                 reset_core(cycle);
-            else if (!rst_n)
+            else if (!core_rst_n)
                 last_stall = cycle;
         endfunction
 
@@ -623,7 +635,6 @@ package dsch_ref_model_pkg;
                 w = windows[i];
                 if (w.onu != onu || !window_real(w))
                     continue;
-                // The tick phase is inferred from the reset release, so one cycle early is allowed
                 if (cycle >= w.open_lo && cycle <= w.close_hi + BOUND_CYCLES) begin
                     if (!found || key_earlier(w.key, key, 1))
                         key = w.key;
@@ -714,7 +725,7 @@ package dsch_ref_model_pkg;
             // Token bucket, with the later residential time as the model's bound
             time_now = rtime_at(cycle);
             // A grant already reading the bucket when a write lands keeps the written word
-            if (!shaper_stale[onu] && cycle > shaper_written[onu] + 64) begin
+            if (!shaper_stale[onu] && !shaper_writing[onu] && cycle > shaper_written[onu] + 64) begin
                 int  elapsed;
                 real refill;
                 real slack;
@@ -1102,6 +1113,19 @@ package dsch_ref_model_pkg;
                 REG_IND_CMD:   indirect_command(int'(data), last);
                 default: ;
             endcase
+        endfunction
+
+        // A shaper write lands in the core somewhere inside its APB transfer
+        function void begin_indirect(int command);
+            int target;
+            target = (ind_addr >> 28) & 15;
+            if (command == 2 && target == TARGET_SHAPER)
+                shaper_writing[ind_addr & 32'hFF] = 1;
+        endfunction
+
+        function void end_indirect();
+            for (int onu = 0; onu < ONUS; onu++)
+                shaper_writing[onu] = 0;
         endfunction
 
         function void indirect_command(int command, longint last);

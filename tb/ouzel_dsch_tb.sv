@@ -25,6 +25,7 @@ module ouzel_dsch_tb;
     logic         pclk;
     logic         rst_n;
     logic         apb_rst_n;
+    logic         core_rst_n;
 
     logic         desc_valid;
     logic [63:0]  desc_data;
@@ -124,7 +125,7 @@ module ouzel_dsch_tb;
 
     dsch_tb_handshake_monitor #(.WIDTH(64), .NAME("descriptor port")) u_desc_monitor (
         .clk      (clk),
-        .rst_n    (rst_n),
+        .rst_n    (core_rst_n),
         .valid    (desc_valid),
         .ready    (desc_ready),
         .data     (desc_data),
@@ -134,7 +135,7 @@ module ouzel_dsch_tb;
 
     dsch_tb_handshake_monitor #(.WIDTH(64), .NAME("timing message port")) u_tmsg_monitor (
         .clk      (clk),
-        .rst_n    (rst_n),
+        .rst_n    (core_rst_n),
         .valid    (tmsg_valid),
         .ready    (tmsg_ready),
         .data     (tmsg_data),
@@ -144,7 +145,7 @@ module ouzel_dsch_tb;
 
     dsch_tb_handshake_monitor #(.WIDTH(64), .NAME("grant port")) u_gnt_monitor (
         .clk      (clk),
-        .rst_n    (rst_n),
+        .rst_n    (core_rst_n),
         .valid    (gnt_valid),
         .ready    (gnt_ready),
         .data     (gnt_data),
@@ -198,6 +199,7 @@ module ouzel_dsch_tb;
     initial begin
         rst_n         = 1'b0;
         apb_rst_n     = 1'b0;
+        core_rst_n    = 1'b0;
         scan_en       = 1'b0;
         scan_in       = '0;
         burst_in      = '0;
@@ -251,6 +253,11 @@ module ouzel_dsch_tb;
     // ----------------------------------------------------------------------
     // Model sampling, once per core cycle
     // ----------------------------------------------------------------------
+
+    // Core reset as the core acts on it, one register behind rst_n
+    always @(posedge clk) begin
+        core_rst_n <= rst_n;
+    end
 
     always @(posedge clk) begin
         model.sample(cycle, rst_n === 1'b1,
@@ -404,8 +411,10 @@ module ouzel_dsch_tb;
 
     task automatic reg_access(bit write, logic [11:0] addr, logic [31:0] wdata);
         apb_first             = cycle;
-        if (write && (addr & 12'hFFC) == REG_FTC && rst_n === 1'b1)
+        if (write && (addr & 12'hFFC) == REG_FTC && rst_n === 1'b1 && !model.core_in_reset)
             model.begin_load(int'(wdata[23:0]), apb_first);
+        if (write && (addr & 12'hFFC) == REG_IND_CMD)
+            model.begin_indirect(int'(wdata));
         u_apb.request_write   = write;
         u_apb.request_addr    = addr;
         u_apb.request_wdata   = wdata;
@@ -422,6 +431,7 @@ module ouzel_dsch_tb;
                      cycle, write ? "write" : "read", addr, write ? wdata : apb_data, apb_error, apb_aborted, apb_first);
         if (write && !apb_error && !apb_aborted && model.reset_cycle < apb_first)
             model.write_register(addr, wdata, apb_first, apb_last);
+        model.end_indirect();
     endtask
 
     task automatic reg_write(logic [11:0] addr, logic [31:0] data);

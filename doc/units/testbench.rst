@@ -48,9 +48,19 @@ transfer, window opening and APB access.
 =====================
 
 The reference model makes the following checks in every run. Cycle 0 is
-the cycle in which the frame time counter reaches a tick, with ticks
-counted from the release of ``rst_n`` as the interface description,
-section 3, gives them. The bounds are those of that section.
+the cycle in which the frame time counter reaches a tick. Ticks are
+counted from the release of the core reset, so the second cycle with
+``rst_n`` high has tick phase 0, as the interface description gives in
+sections 3 and 5.2. The bounds are those of section 3.
+
+The block registers ``rst_n`` once at its edge, and the core acts on it
+one edge after the port. The model and the three port monitors therefore
+follow a copy of that register kept in the bench. A descriptor or timing
+message taken at the first edge at which ``rst_n`` is low is taken by the
+running core and is lost with it. At the second edge only a grant may
+still be taken, and its descriptor counts as granted. After that edge
+the ports must show their reset states, and an offer that the reset
+withdraws is not counted against the valid/ready rule.
 
 ========================  ======================================================
 Check                     Rule
@@ -96,8 +106,9 @@ Tables                    No timing message starts a slot while both window
                           tables hold windows that have not opened.
 Reset and initialization  No transfer is taken in a cycle in which the core
                           reset held the logic, nor in the 256 cycles after the
-                          core reset ends. No APB transfer completes while the
-                          APB reset holds that side.
+                          core reset ends. At the second edge at which rst_n is
+                          low only a grant is taken. No APB transfer completes
+                          while the APB reset holds that side.
 Valid/ready               An offer is held, unchanged, until taken. Valid, ready
                           and offered data are known after reset.
 Burst bus                 Each word leaves burst_out exactly two cycles after it
@@ -194,52 +205,75 @@ revision, so a failure of that run is a listed miss and stays in.
 =========================
 
 The runs gave the following results on the integrated RTL of the base
-revision, built with Verilator 5.046 and the kit's clock-gate cell, on one
-thread. The four-state simulator gives the same outcome for every run.
-Together the twelve runs took 27.2 s, with the failing runs stopped at 20
-errors. Run to their ends, heap_order and random take 1.3 s and 4.0 s.
+revision, with ``rst_n`` registered at the block's edge, built with
+Verilator 5.046 and the kit's clock-gate cell and run one at a time on
+one thread. The grant stage was being changed while they were made, and
+the table gives its state at the last run. Together the twelve runs took
+27.5 s, with the failing runs stopped at 20 errors. Run to their ends,
+heap_order and random take 1.7 s and 3.7 s.
 
 ==============  ==========  ========  ====================================================
 Run             Cycles      Time      Outcome
 ==============  ==========  ========  ====================================================
-workload        57,034      3.5 s     Passes in Verilator with FIGURE mdesc_per_s 213.2,
-                                      below the 225 of the specification, over 19 windows
-                                      in 50 us. Seeds 2 and 3 give 213.1. One flow granted
-                                      in a row reaches 225.0 M/s in single_flow, so each
-                                      alternation and each window edge takes the figure
-                                      below 225. In the four-state simulator the run fails
-                                      once on the corner given for reset_traffic.
-heap_order      27,395      1.3 s     Fails. After the held port is released, the first
-                                      grant goes to the second arrival, ONU 23, instead of
-                                      ONU 1 with the earliest end, in all four passes
-                                      (first at 3,079 ns). At the edge with eight openings
-                                      the grants start 41, 40, 40, 42 instead of 47
-                                      (17,960 ns).
-window_merge    17,279      0.9 s     Passes.
-stall           46,883      3.1 s     Passes, with 171 entries counted in CNT_EXPIRED
+workload        57,160      2.4 s     Passes with FIGURE mdesc_per_s 213.7, below the 225
+                                      of the specification, over 19 windows in 50 us.
+                                      Seeds 2 and 3 give 212.8 and 213.4. One flow
+                                      granted in a row reaches 225 M/s in single_flow, so
+                                      each alternation and each window edge takes the
+                                      figure below 225.
+heap_order      27,395      1.7 s     Fails with 12 errors. The pops in a row after the
+                                      held port now pass in all four passes. At the edge
+                                      with eight openings the first grant goes to ONU 41
+                                      instead of ONU 47 with the earliest end
+                                      (17,961 ns), and the order starts 41, 40, 40, 40,
+                                      42 instead of 47, 47, 47, 46.
+window_merge    17,279      1.0 s     Passes.
+stall           46,883      2.4 s     Passes, with 171 entries counted in CNT_EXPIRED
                                       before the release.
 rejects         24,693      1.2 s     Passes.
-shaper          84,364      3.4 s     Passes, second grant after 63 units. With +clamp,
-                                      2,623,158 cycles in 124 s, it passes with 2,340
+shaper          84,364      4.4 s     Passes, second grant after 63 units. With +clamp,
+                                      2,623,167 cycles in 122 s, it passes with 2,340
                                       units.
-limits          45,336      2.4 s     Passes.
-single_flow     21,104      1.0 s     Passes, at 224.9 M/s for the fronthaul flow and
-                                      225.1 M/s for the residential one.
-protection      123,354     6.1 s     Passes. With +full, 4,161,274 cycles in 192 s, and
-                                      with +full +periods=3, 6,221,455 cycles in 261 s,
+limits          45,336      2.6 s     Passes.
+single_flow     21,095      1.1 s     Passes, at 224.9 M/s for the fronthaul flow and
+                                      225.2 M/s for the residential one.
+protection      123,354     6.4 s     Passes. With +full, 4,161,329 cycles in 167 s, and
+                                      with +full +periods=3, 6,221,320 cycles in 253 s,
                                       each gap serves all 768 flows before any twice.
-reset_traffic   21,420      1.4 s     Fails in Verilator at 5,517 ns. A window of ONU 0
-                                      opens in cycle 4,961, a residential grant is first
-                                      offered in cycle 3 and the first fronthaul grant in
-                                      cycle 5, past the bound of cycle 4. Passes in the
-                                      four-state simulator, where the timing differs.
-reset_sweep     64,632      3.8 s     Passes.
-random          64,256      4.0 s     Fails with seed 7. A fronthaul flow with a later
-                                      end, or a residential flow granted again in a row,
-                                      is offered while a flow with an earlier key has
-                                      waited, 152 times (first at 7,650 ns, ONU 11 with
-                                      key 119 while ONU 21 waits with key 112).
+reset_traffic   21,402      1.1 s     Passes. Its earlier failure at 5,517 ns came from a
+                                      tick origin one cycle too early for the registered
+                                      core reset. At the second edge of the last core
+                                      reset (cycle 15,774) a grant is offered and taken,
+                                      and it counts as granted.
+reset_sweep     64,695      2.5 s     Passes.
+random          12,281      0.6 s     Fails with seed 7 (first at 7,699 ns, ONU 11 with
+                                      key 119 while ONU 21 waits with key 112). Run to its
+                                      end, 64,256 cycles, it fails 57 times, each a
+                                      fronthaul grant offered while another open ONU has
+                                      waited 40 cycles with an earlier key.
 ==============  ==========  ========  ====================================================
+
+Random runs with seeds 1 to 6 and 8 to 11, each run to its end, fail in
+the same way, from 23 to 339 times. In seven of them a residential flow
+is also granted twice in a row while a flow with a key three or more
+units earlier waits, as flow 294 is at 18,178 ns with seed 1 while flow
+258 waits with key 6. With seed 1 the first grant after the opening in
+cycle 8,274 comes after cycle 4, with the port free.
+
+The four-state simulator gives the same outcome for every run. It orders
+the bench's processes at one clock edge differently, so the random
+numbers fall differently and the traffic of workload, heap_order,
+reset_traffic and random differs. Its workload figure is 213.8, and
+heap_order fails with 9 errors of the same kinds at the same edge.
+random fails from 7,674 ns, and run to its end, 54,013 cycles, it fails
+122 times, all of the fronthaul order.
+
+No run offers a timing message at the second edge at which ``rst_n`` is
+low. ``tmsg_ready`` was seen high in that cycle in reset_traffic (cycle
+7,555, at 8,394 ns), so such a message would be taken by a core that is
+entering reset. The model fails that transfer, because the interface
+description, section 5.2, lets only a grant pass at that edge, but no
+run exercises the check.
 
 5 Limits of the model
 =====================
@@ -249,8 +283,9 @@ The model sees only the ports, so some of its checks have room in them.
 * A counter load takes effect somewhere inside its APB write, so windows
   compiled after a load are judged over the range of counter values that
   the write allows, and the opening check is not applied to them.
-* A transfer taken in the cycle in which the core reset is first sampled
-  is allowed, and is lost with the rest of the core state.
+* An indirect write of a shaper word also lands somewhere inside its APB
+  write. Grants of that ONU offered during the write, and in the 64
+  cycles after it, are not held to its bucket.
 * Drops are checked one way in general, since the model cannot see the
   queue count at the moment of the check. The limits run checks the other
   way, where no dequeue can interfere.
