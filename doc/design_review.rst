@@ -12,8 +12,10 @@ against the floorplan, timing budgets, the clock and power plans, and the
 design's own hazards. Rows 1 to 12e are the faults found in the plan, and
 rows 13 to 18 those found when the fixed plan was worked through again.
 Each fix is part of the block specification, which also lists the one
-case left open. A cover marked "planned" names the test or run that will
-show it, and its result is entered once that has run.
+case left open. A cover marked "run" gives the result of the sign-off
+bench run ``--only lock,design,bench`` on commit ``0a201b1``, or of the
+unit bench or layout run that it names. A cover marked "planned" names
+the test or run that will show it.
 
 1 Findings
 ==========
@@ -23,181 +25,183 @@ The findings are listed in the following table.
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | No.  | Failing case                       | Severity | Fix, or reason for none          | Cover                          |
 +======+====================================+==========+==================================+================================+
-| 1    | Keys 1 to 5 lie down the left      | serious  | A POP never issues in the slot   | planned: heap order assertion  |
-|      | spine, and POPs issue at cycles 0, |          | right after a POP, so forwarding | after every operation,         |
-|      | 2 and 4. The third POP rebuilds    |          | comes only from an INSERT's      | testbench run heap_order (POPs |
-|      | the second one's minimum from      |          | registered carried entry and     | in a row, an INSERT between    |
-|      | registers that still hold the      |          | node, a three-way minimum.       | POPs on one path), run random, |
-|      | first one's hole, writes 3 into    |          | REPLACE is removed. Throughput   | and placed slack of the        |
-|      | the root and returns 3 twice.      |          | stays 225 M/s, since each        | level-0 and level-6 compare    |
-|      | INSERT, POP, POP on one path loses |          | descriptor costs one INSERT and  | paths                          |
-|      | the inserted entry. Forwarding     |          | one POP.                         |                                |
-|      | through three compares needs about |          |                                  |                                |
-|      | 1,050 ps against 880 ps at SS.     |          |                                  |                                |
+| 1    | Keys 1 to 5 lie down the left      | serious  | A POP never issues in the slot   | run: heap unit bench passes    |
+|      | spine, and POPs issue at cycles 0, |          | right after a POP, so forwarding | with five and six flop levels  |
+|      | 2 and 4. The third POP rebuilds    |          | comes only from an INSERT's      | (POP-POP-POP and INSERT-POP-   |
+|      | the second one's minimum from      |          | registered carried entry and     | POP down the left spine, heap  |
+|      | registers that still hold the      |          | node, a three-way minimum.       | order and entry set checked    |
+|      | first one's hole, writes 3 into    |          | REPLACE is removed. Throughput   | every cycle); top bench        |
+|      | the root and returns 3 twice.      |          | stays 225 M/s, since each        | heap_order: the stall passes   |
+|      | INSERT, POP, POP on one path loses |          | descriptor costs one INSERT and  | now come out in key order, the |
+|      | the inserted entry. Forwarding     |          | one POP.                         | run fails on its eight-window  |
+|      | through three compares needs about |          |                                  | part (listed); level-0 and     |
+|      | 1,050 ps against 880 ps at SS.     |          |                                  | level-6 compare paths not yet  |
+|      |                                    |          |                                  | reported apart (worst placed   |
+|      |                                    |          |                                  | path +29.2 ps)                 |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 2    | A 100-kB window due 50 ticks into  | serious  | The boundary engine reads both   | planned: testbench run         |
-|      | slot n+1 starts about 850 ticks    |          | tables and merges them by start. | window_merge, a long window of |
-|      | before that slot, while a 1-kB     |          | A table returns to the compiler  | slot n+1 that starts before    |
-|      | window of slot n starts 29 ticks   |          | only after its last window has   | the last window of slot n      |
+| 2    | A 100-kB window due 50 ticks into  | serious  | The boundary engine reads both   | run: testbench run             |
+|      | slot n+1 starts about 850 ticks    |          | tables and merges them by start. | window_merge passes            |
+|      | before that slot, while a 1-kB     |          | A table returns to the compiler  |                                |
+|      | window of slot n starts 29 ticks   |          | only after its last window has   |                                |
 |      | before its end. No time for a      |          | opened, and ``tmsg_ready`` is    |                                |
 |      | table swap serves both, so one     |          | low while no table is free.      |                                |
 |      | window never opens and its flow    |          |                                  |                                |
 |      | misses every deadline.             |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 3    | A fronthaul descriptor reaches its | serious  | One scheduled bit per flow,      | planned: testbench run         |
-|      | empty queue two cycles before its  |          | tested and set as an INSERT      | window_merge, arrivals around  |
-|      | window opens. The boundary INSERT  |          | issues and cleared when the      | the opening edge, with the     |
-|      | and the enqueue INSERT both issue, |          | entry leaves. A fronthaul        | check that no handle leaves    |
-|      | the second entry later grants from |          | enqueue INSERT issues only while | twice                          |
+| 3    | A fronthaul descriptor reaches its | serious  | One scheduled bit per flow,      | run: testbench run             |
+|      | empty queue two cycles before its  |          | tested and set as an INSERT      | window_merge passes (arrivals  |
+|      | window opens. The boundary INSERT  |          | issues and cleared when the      | from 40 cycles before to 8     |
+|      | and the enqueue INSERT both issue, |          | entry leaves. A fronthaul        | after the opening edge, each   |
+|      | the second entry later grants from |          | enqueue INSERT issues only while | handle granted once)           |
 |      | an empty queue, and the handle     |          | the ONU's window is open.        |                                |
 |      | leaves twice.                      |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 4    | All 1,024 flows are backlogged, a  | serious  | The offered or last granted flow | planned: testbench run stall,  |
-|      | fronthaul root is offered while    |          | waits in the grant stage's       | every flow backlogged and the  |
-|      | ``gnt_ready`` stays low, and the   |          | holding register, outside the    | port held while windows open   |
-|      | other ONUs' windows open. 768 and  |          | tree. Fronthaul entries of       | and close, with an occupancy   |
-|      | 256 entries need 1,024 places in a |          | closed windows are removed       | assertion at 1,023             |
-|      | 1,023-entry tree, and an INSERT is |          | without a grant even while an    |                                |
-|      | lost.                              |          | offer waits.                     |                                |
+| 4    | All 1,024 flows are backlogged, a  | serious  | The offered or last granted flow | run: testbench run stall       |
+|      | fronthaul root is offered while    |          | waits in the grant stage's       | passes (every flow backlogged, |
+|      | ``gnt_ready`` stays low, and the   |          | holding register, outside the    | port held while 256 windows    |
+|      | other ONUs' windows open. 768 and  |          | tree. Fronthaul entries of       | open and close, CNT_EXPIRED    |
+|      | 256 entries need 1,024 places in a |          | closed windows are removed       | 171); heap unit bench fills to |
+|      | 1,023-entry tree, and an INSERT is |          | without a grant even while an    | 1,023 and refuses the next     |
+|      | lost.                              |          | offer waits.                     | INSERT                         |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 5    | An opening flow enters the heap    | serious  | The boundary engine fetches the  | planned: the reference model's |
-|      | only through its boundary INSERT,  |          | opening flows' heads a tick      | checks in every run that       |
-|      | which waits behind grant-stage     |          | ahead into an opening buffer     | residential and closed-window  |
-|      | operations and then for the head   |          | sorted by window end. The grant  | grants stop, and the first     |
-|      | descriptor, so its first grant     |          | stage chooses among the buffer's | opening grant is offered,      |
-|      | comes 6 to 8 cycles after the      |          | head, its holding register and   | within five cycles of each     |
-|      | crossing. With eight windows at    |          | the root, tests eligibility as   | edge, and testbench run        |
-|      | one edge the earliest deadline can |          | it commits a grant, and offers   | heap_order, eight windows at   |
-|      | come last.                         |          | the grant in the next cycle.     | one edge granted in end order  |
+| 5    | An opening flow enters the heap    | serious  | The boundary engine fetches the  | run: the reference model       |
+|      | only through its boundary INSERT,  |          | opening flows' heads a tick      | checks the bound in every run; |
+|      | which waits behind grant-stage     |          | ahead into an opening buffer     | ten runs pass; heap_order      |
+|      | operations and then for the head   |          | sorted by window end. The grant  | fails on eight windows at one  |
+|      | descriptor, so its first grant     |          | stage chooses among the buffer's | edge, whose heads do not all   |
+|      | comes 6 to 8 cycles after the      |          | head, its holding register and   | reach the opening buffer       |
+|      | crossing. With eight windows at    |          | the root, tests eligibility as   | (listed)                       |
+|      | one edge the earliest deadline can |          | it commits a grant, and offers   |                                |
+|      | come last.                         |          | the grant in the next cycle.     |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 6    | With 13-bit keys in units of 16    | serious  | Fronthaul keys in units of 4     | planned: testbench run shaper, |
-|      | ticks (284 ns), an ONU shaped to   |          | ticks and residential keys in    | a slowly shaped ONU with       |
-|      | 10 Mb/s with an empty bucket and a |          | units of 64 ticks. The           | 16,383-byte descriptors keeps  |
-|      | 1,518-byte frame gets a key 1.21   |          | residential lead is clamped to   | its rate, and run protection,  |
-|      | ms ahead, past half the range. It  |          | 2^11 units with a check again at | protection held near its limit |
+| 6    | With 13-bit keys in units of 16    | serious  | Fronthaul keys in units of 4     | run: testbench run shaper      |
+|      | ticks (284 ns), an ONU shaped to   |          | ticks and residential keys in    | passes (second grant 63 units  |
+|      | 10 Mb/s with an empty bucket and a |          | units of 64 ticks. The           | after the first); its +clamp   |
+|      | 1,518-byte frame gets a key 1.21   |          | residential lead is clamped to   | form (2,340 units) passes when |
+|      | ms ahead, past half the range. It  |          | 2^11 units with a check again at | run by hand                    |
 |      | reads as due and runs at line      |          | the root, and protection is      |                                |
 |      | rate. Two fronthaul ends 15 ticks  |          | limited to 2.33 ms at a stretch. |                                |
 |      | apart can share a key.             |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 7    | Nine windows with one start tick   | serious  | The compiler rejects and counts  | planned: testbench run         |
-|      | lose one. A window whose end is    |          | those windows, and the boundary  | rejects, one case each, with   |
-|      | not after its start never closes   |          | engine a 33rd open one. Windows  | the counters read over APB     |
+| 7    | Nine windows with one start tick   | serious  | The compiler rejects and counts  | run: testbench run rejects     |
+|      | lose one. A window whose end is    |          | those windows, and the boundary  | passes, each counter read over |
+|      | not after its start never closes   |          | engine a 33rd open one. Windows  | APB                            |
 |      | and holds residential traffic for  |          | close when their end is at or    |                                |
 |      | the 298-ms counter period. An APB  |          | before the edge, and a counter   |                                |
 |      | load of the counter past open ends |          | load closes every open window.   |                                |
 |      | leaves those windows open.         |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 8    | The open-window list and the       | serious  | Every gate enable is also        | planned: the four-state        |
-|      | configuration registers are gated  |          | asserted during reset.           | simulation shows no unknown    |
-|      | by write enables that are low      |          |                                  | control output after reset,    |
-|      | during ``rst_n``. They keep        |          |                                  | and testbench run              |
-|      | unknown or stale values,           |          |                                  | reset_traffic, a core reset in |
-|      | ``any_open`` is unknown after      |          |                                  | mid-traffic with windows open  |
+| 8    | The open-window list and the       | serious  | Every gate enable is also        | run: testbench run             |
+|      | configuration registers are gated  |          | asserted during reset.           | reset_traffic passes; every    |
+|      | by write enables that are low      |          |                                  | run checks that valid, ready   |
+|      | during ``rst_n``. They keep        |          |                                  | and offered data are known     |
+|      | unknown or stale values,           |          |                                  | after reset, in both           |
+|      | ``any_open`` is unknown after      |          |                                  | simulators                     |
 |      | reset, and stale windows survive a |          |                                  |                                |
 |      | reset in traffic.                  |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 9    | A flow shaped to 100 Mb/s and      | serious  | Per-class descriptor limits and  | planned: testbench run limits, |
-|      | offered 1 Gb/s fills all 2,048     |          | a reserved fronthaul share, set  | a slowly shaped flow offered   |
-|      | descriptors in 28 ms, after which  |          | over APB. A descriptor over its  | far above its rate, with       |
-|      | the whole port, fronthaul          |          | limit is taken and returned at   | fronthaul windows still        |
-|      | included, runs at that flow's      |          | once with the dropped bit.       | granted in time                |
+| 9    | A flow shaped to 100 Mb/s and      | serious  | Per-class descriptor limits and  | run: testbench run limits      |
+|      | offered 1 Gb/s fills all 2,048     |          | a reserved fronthaul share, set  | passes                         |
+|      | descriptors in 28 ms, after which  |          | over APB. A descriptor over its  |                                |
+|      | the whole port, fronthaul          |          | limit is taken and returned at   |                                |
+|      | included, runs at that flow's      |          | once with the dropped bit.       |                                |
 |      | rate.                              |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 10   | One flow, or a set of flows whose  | serious  | The queue state is organized so  | planned: testbench run         |
-|      | state is in one queue-state bank,  |          | that no flow or set of flows     | workload prints                |
-|      | uses 4 of every 4 cycles of that   |          | uses more than 75% of a bank's   | ``mdesc_per_s`` of at least    |
-|      | bank at 225 M/s. An APB read of    |          | cycles, and an APB access waits  | 225, and run single_flow, one  |
-|      | queue state never completes, and   |          | at most 16 cycles. A flow        | flow at full rate with APB     |
-|      | any boundary or re-key operation   |          | granted again in a row costs no  | reads of its queue state       |
-|      | drops the rate below 225.          |          | heap operation, and the budget   | completing                     |
-|      |                                    |          | lists the boundary and APB       |                                |
+| 10   | One flow, or a set of flows whose  | serious  | The queue state is organized so  | run: single_flow passes at     |
+|      | state is in one queue-state bank,  |          | that no flow or set of flows     | 224.9 and 225.2 M/s with       |
+|      | uses 4 of every 4 cycles of that   |          | uses more than 75% of a bank's   | queue-state reads completing;  |
+|      | bank at 225 M/s. An APB read of    |          | cycles, and an APB access waits  | workload gives 213.7 M/s       |
+|      | queue state never completes, and   |          | at most 16 cycles. A flow        | (listed); queue unit bench     |
+|      | any boundary or re-key operation   |          | granted again in a row costs no  | meets 75% but for a queue      |
+|      | drops the rate below 225.          |          | heap operation, and the budget   | growing by three from empty,   |
+|      |                                    |          | lists the boundary and APB       | 91.7% (listed)                 |
 |      |                                    |          | loads.                           |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | 11   | 25 macro clock pins of 25 fF each, | serious  | Each macro clock pin is driven   | planned: clock tree report of  |
 |      | about 625 fF, joined after the     |          | from the register tree beside    | the macro pins against their   |
 |      | tree is balanced, clock the macros |          | its macro and balanced with the  | channel registers, and the     |
-|      | 150 to 250 ps early or skew their  |          | registers of its channel.        | project's skew script          |
-|      | branches.                          |          |                                  |                                |
+|      | 150 to 250 ps early or skew their  |          | registers of its channel.        | project's skew script (clock   |
+|      | branches.                          |          |                                  | tree not built yet)            |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 12a  | The plan counted 243 pins on the   | minor    | Corrected to 242.                | planned: the project's         |
-|      | west edge, where its ports give    |          |                                  | floorplan check of pin sides   |
-|      | 242.                               |          |                                  | on the placed design           |
+| 12a  | The plan counted 243 pins on the   | minor    | Corrected to 242.                | run: the floorplan check       |
+|      | west edge, where its ports give    |          |                                  | counts 242 pins west and 90    |
+|      | 242.                               |          |                                  | east (run 4)                   |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | 12b  | The frozen table of the sign-off   | minor    | The project's own script         | planned: that script on the    |
-|      | configuration has no macro item,   |          | compares pin and macro positions | final revision                 |
+|      | configuration has no macro item,   |          | compares pin and macro positions | final revision (not built yet) |
 |      | so the macro positions of the two  |          | of the two databases.            |                                |
 |      | revisions would go unchecked.      |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 12c  | Allocation of slots from the banks | minor    | Allocation skips such a bank.    | planned: a flow whose          |
-|      | in turn stalls on a bank whose     |          |                                  | descriptors fill bank 0 is     |
-|      | free list is empty.                |          |                                  | held while other flows         |
-|      |                                    |          |                                  | continue                       |
+| 12c  | Allocation of slots from the banks | minor    | Allocation skips such a bank.    | run: testbench run limits      |
+|      | in turn stalls on a bank whose     |          |                                  | (other flows go on with one    |
+|      | free list is empty.                |          |                                  | bank full) and the queue unit  |
+|      |                                    |          |                                  | bench pass                     |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 12d  | Power straps on M5 over the macros | minor    | The M5 straps take at most a     | planned: global-route          |
-|      | could leave too few tracks for the |          | fifth of the M5 tracks.          | congestion over the macro rows |
-|      | burst bus.                         |          |                                  |                                |
+| 12d  | Power straps on M5 over the macros | minor    | The M5 straps take at most a     | run: the floorplan check       |
+|      | could leave too few tracks for the |          | fifth of the M5 tracks.          | measures 14.1% of the M5       |
+|      | burst bus.                         |          |                                  | tracks under straps (run 4);   |
+|      |                                    |          |                                  | global-route congestion not    |
+|      |                                    |          |                                  | run yet                        |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 12e  | The plan put 1,024 entries in the  | minor    | The tree holds 1,023 entries and | planned: testbench run stall   |
-|      | tree and kept a late bit in the    |          | the holding register the         | with the occupancy assertion   |
-|      | grant.                             |          | 1,024th. Bit 39 of the grant     | at 1,023, and the grant format |
-|      |                                    |          | became the dropped bit.          | checked on every grant by the  |
-|      |                                    |          |                                  | reference model                |
+| 12e  | The plan put 1,024 entries in the  | minor    | The tree holds 1,023 entries and | run: testbench run stall       |
+|      | tree and kept a late bit in the    |          | the holding register the         | passes; heap unit bench fills  |
+|      | grant.                             |          | 1,024th. Bit 39 of the grant     | to 1,023                       |
+|      |                                    |          | became the dropped bit.          |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 13   | Two windows of one ONU follow each | serious  | The scheduled bit covers the     | planned: testbench run         |
-|      | other. At the second edge the flow |          | heap, the holding register and   | heap_order, back-to-back       |
-|      | still sits in the heap, the        |          | the opening buffer, and the      | windows of one ONU with its    |
-|      | holding register or the opening    |          | boundary engine does not fetch a | flow backlogged and the port   |
-|      | buffer with its head descriptor,   |          | scheduled flow. A fronthaul root | held across the edge between   |
-|      | and the boundary engine fetches    |          | entry whose ONU has an open      | them, with the check that no   |
-|      | that head again, so one descriptor |          | window is eligible whatever its  | handle leaves twice            |
+| 13   | Two windows of one ONU follow each | serious  | The scheduled bit covers the     | run: the boundary unit bench's |
+|      | other. At the second edge the flow |          | heap, the holding register and   | two back-to-back cases pass;   |
+|      | still sits in the heap, the        |          | the opening buffer, and the      | in top bench heap_order the    |
+|      | holding register or the opening    |          | boundary engine does not fetch a | back-to-back part raises no    |
+|      | buffer with its head descriptor,   |          | scheduled flow. A fronthaul root | error, but the run fails on    |
+|      | and the boundary engine fetches    |          | entry whose ONU has an open      | its eight-window part (listed) |
+|      | that head again, so one descriptor |          | window is eligible whatever its  |                                |
 |      | is granted twice. An entry keyed   |          | key.                             |                                |
 |      | by the first window's end would    |          |                                  |                                |
 |      | also be removed while the second   |          |                                  |                                |
 |      | window is open.                    |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 14   | A holding flow that loses while    | serious  | A losing holding flow that is    | planned: testbench run         |
-|      | backlogged but not eligible, such  |          | still backlogged is INSERTed,    | window_merge, a residential    |
-|      | as a residential flow during       |          | eligible or not, except a        | flow in the holding register   |
-|      | protection or with a short bucket, |          | fronthaul flow whose ONU has no  | when a window opens is served  |
-|      | is not INSERTed. Its queue never   |          | open window, which the next      | after it closes, and run       |
-|      | goes from empty to non-empty       |          | window's prefetch finds.         | heap_order, closings with      |
-|      | again, so it is never scheduled.   |          |                                  | backlog                        |
+| 14   | A holding flow that loses while    | serious  | A losing holding flow that is    | run: grant unit bench case2    |
+|      | backlogged but not eligible, such  |          | still backlogged is INSERTed,    | passes; testbench run          |
+|      | as a residential flow during       |          | eligible or not, except a        | window_merge (a residential    |
+|      | protection or with a short bucket, |          | fronthaul flow whose ONU has no  | flow held over two windows     |
+|      | is not INSERTed. Its queue never   |          | open window, which the next      | resumes) passes                |
+|      | goes from empty to non-empty       |          | window's prefetch finds.         |                                |
+|      | again, so it is never scheduled.   |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 15   | A descriptor reaches an empty      | serious  | After the edge, each opened      | planned: testbench run         |
-|      | fronthaul queue after the prefetch |          | fronthaul flow that was found    | window_merge, arrivals from    |
-|      | and before the edge. Its enqueue   |          | empty and is not scheduled is    | before the prefetch to after   |
-|      | event is dropped because the ONU   |          | peeked again and INSERTed if its | the opening edge, each granted |
-|      | is still closed, and the prefetch  |          | queue is no longer empty.        | in that window                 |
+| 15   | A descriptor reaches an empty      | serious  | After the edge, each opened      | run: testbench run             |
+|      | fronthaul queue after the prefetch |          | fronthaul flow that was found    | window_merge passes; the       |
+|      | and before the edge. Its enqueue   |          | empty and is not scheduled is    | boundary unit bench's race     |
+|      | event is dropped because the ONU   |          | peeked again and INSERTed if its | case passes                    |
+|      | is still closed, and the prefetch  |          | queue is no longer empty.        |                                |
 |      | found the queue empty, so the      |          |                                  |                                |
 |      | descriptor waits for a later       |          |                                  |                                |
 |      | window.                            |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 16   | An APB load of the counter moves   | serious  | A counter load discards both     | planned: testbench run         |
-|      | residential keys and bucket        |          | window tables and the slot being | rejects, a counter load with   |
-|      | timestamps with it. A step forward |          | compiled. Residential keys and   | open windows and both tables   |
-|      | makes every residential key due    |          | bucket timestamps come from the  | busy, and counter loads        |
-|      | and refills every bucket, and a    |          | free-running TIMEBASE, which a   | forward and back in            |
-|      | step back holds residential        |          | load does not change.            | mid-traffic, checking shaped   |
-|      | traffic or inverts its order.      |          |                                  | rates and that no discarded    |
-|      | Windows compiled against the old   |          |                                  | window opens                   |
+| 16   | An APB load of the counter moves   | serious  | A counter load discards both     | run: testbench run rejects     |
+|      | residential keys and bucket        |          | window tables and the slot being | (counter loads with both       |
+|      | timestamps with it. A step forward |          | compiled. Residential keys and   | tables busy, backward and      |
+|      | makes every residential key due    |          | bucket timestamps come from the  | across the wrap) passes        |
+|      | and refills every bucket, and a    |          | free-running TIMEBASE, which a   |                                |
+|      | step back holds residential        |          | load does not change.            |                                |
+|      | traffic or inverts its order.      |          |                                  |                                |
+|      | Windows compiled against the old   |          |                                  |                                |
 |      | value open at the wrong ticks.     |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 17   | A residential descriptor under its | serious  | It is returned at once with the  | planned: testbench run limits, |
-|      | flow's limit finds only reserved   |          | dropped bit, so fronthaul        | a reserve of 256 with          |
-|      | slots left. Waiting at the port,   |          | descriptors are never blocked.   | residential traffic holding    |
-|      | it would hold every fronthaul      |          |                                  | the rest of the pool while     |
-|      | descriptor behind it.              |          |                                  | fronthaul descriptors are      |
-|      |                                    |          |                                  | taken and granted              |
+| 17   | A residential descriptor under its | serious  | It is returned at once with the  | run: testbench run limits      |
+|      | flow's limit finds only reserved   |          | dropped bit, so fronthaul        | (RESERVE of 256, the rest held |
+|      | slots left. Waiting at the port,   |          | descriptors are never blocked.   | by residential flows during a  |
+|      | it would hold every fronthaul      |          |                                  | window) passes                 |
+|      | descriptor behind it.              |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 18   | Over repeated protection stretches | serious  | None in the base revision. The   | planned: testbench run         |
-|      | with short gaps, residential       |          | fix, a time base for residential | protection, 768 backlogged     |
-|      | entries age until the live keys of |          | keys that stops short of 2^11    | residential flows over         |
-|      | their class span more than half    |          | units past the oldest live       | repeated stretches of 2.28 ms  |
-|      | the 13-bit range. The oldest then  |          | residential key, is deferred.    | with 10-us gaps, checking that |
-|      | compare as later than new ones and |          | The specification states the     | each flow keyed before a       |
-|      | as not yet due.                    |          | rule that holds, protection of   | stretch goes once before any   |
-|      |                                    |          | at most 2.33 ms at a stretch     | goes twice, with the case      |
-|      |                                    |          | with the residential backlog     | listed as open                 |
+| 18   | Over repeated protection stretches | serious  | None in the base revision. The   | run: testbench run protection  |
+|      | with short gaps, residential       |          | fix, a time base for residential | passes; its +full form with    |
+|      | entries age until the live keys of |          | keys that stops short of 2^11    | three stretches (6.9 ms)       |
+|      | their class span more than half    |          | units past the oldest live       | passes when run by hand; the   |
+|      | the 13-bit range. The oldest then  |          | residential key, is deferred.    | rule is not built and the case |
+|      | compare as later than new ones and |          | The specification states the     | stays open                     |
+|      | as not yet due.                    |          | rule that holds, protection of   |                                |
+|      |                                    |          | at most 2.33 ms at a stretch     |                                |
+|      |                                    |          | with the residential backlog     |                                |
 |      |                                    |          | drained between stretches, and   |                                |
 |      |                                    |          | lists the case as open.          |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
