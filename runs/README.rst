@@ -21,6 +21,7 @@ Run  Stage      Design state                                Outline (um)   WNS (
 2    placement  five levels, reset flop, three ports gated  226.1 x 141.7  -47.7     -71.9     +30.9      n/a       n/a  67,806  n/r
 3    placement  two west ports gated                        226.1 x 141.7  -30.7     -30.7     +30.8      n/a       n/a  67,996  n/r
 4    placement  registered reset only                       226.1 x 141.7  +31.3     0.0       +33.9      n/a       n/a  68,161  10,205
+5    placement  commit 79811ea, clean CI clone              226.1 x 141.7  +47.0     0.0       +33.3      n/a       n/a  68,377  10,218
 ===  =========  ==========================================  =============  ========  ========  =========  ========  ===  ======  ==========
 
 n/a: stage not reached. n/r: not recorded by that run.
@@ -29,3 +30,8 @@ Records:
 
 * ``01_first_placement.rst``: runs 1 to 4, from the first placement of the
   integrated RTL to a placed design that meets the clock.
+
+Run 5 decided nothing new. It is the placement of the CI run on the
+commit whose figures the README gives, after the grant-order fixes; its
+setup slack into the eligibility registers is +195.6 ps and into the
+grant stage's registers +73.2 ps.

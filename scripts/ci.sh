@@ -37,7 +37,7 @@ listed() {
 
 unit_bench() {
     local unit=$1
-    if bash "tests/unit/$unit/run.sh"; then
+    if BUILD_DIR="$PWD/build/unit/$unit" bash "tests/unit/$unit/run.sh"; then
         if listed "unit-$unit"; then
             echo "unit-$unit passes: remove its row from signoff/pending"
             return 1
