@@ -23,3 +23,7 @@ eqcheck: equivalence
 
 # Versions, for the stage stamps
 TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1; $(LAYPNR) -version 2>&1; $(EQCHECK) --version 2>&1)
+
+# Four-state simulation of one bench run: $(1) the plusargs, $(2) the log
+POPPY      ?= poppy
+FOUR_STATE  = $(POPPY) sim -f tb/files.f --top ouzel_dsch_tb $(1) +period_ns=1.111 > $(2) 2>&1
