@@ -407,9 +407,10 @@ The rate field spans 0.125 to 1,023.875 bytes a unit, that is 0.88 Mb/s
 to 7.2 Gb/s. Software writes ``recip = round(8192 / rate_field)``, at
 most 4,095, with ``rate_field`` the raw 13-bit value. The clamp holds a
 bucket that is far negative to a lead of 2^11 units (2.33 ms), after
-which its key is checked again. Software writes the shaper word of each
-ONU before that ONU's residential flows carry traffic, because the
-initialization pass does not write the shaper table.
+which its key is checked again. The initialization pass writes every
+shaper word to a full bucket at the highest rate (0x7F00_3FFE_003F_C000:
+tokens 130,048, rate 1,023.875, recip 1, burst 127 KiB, last 0), so an
+ONU that software has not written is not shaped below 7.2 Gb/s.
 
 4.3 Queue-state word
 --------------------
@@ -474,7 +475,7 @@ core: the registers return to their reset values, all open windows close,
 both window tables and the slot being compiled are discarded, and all
 queued descriptors are lost without a grant, so the buffer manager must
 reclaim their handles. A grant offered and not yet taken is withdrawn.
-The shaper table keeps its contents.
+The initialization pass rewrites every shaper word to its default (4.2).
 
 After the core reset is released, the initialization pass runs for 256
 ``clk`` cycles, so it ends 257 cycles after ``rst_n`` rises. ``desc_ready`` and ``tmsg_ready`` rise at the earliest in the

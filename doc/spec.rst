@@ -683,7 +683,7 @@ queues, heap, holding register and opening buffer are emptied, and the
 registers return to their reset values. Queued descriptors are lost
 without a grant, and the buffer manager must reclaim their handles. The
 macros keep their contents, and the initialization pass rebuilds the
-state that the core needs. The shaper table is not rewritten. The APB
+state that the core needs, shaper table included. The APB
 side keeps running and answers each access with ``apb_slverr`` from the
 moment it sees the core down until the pass has ended.
 
@@ -734,7 +734,8 @@ starts an access.
 After ``rst_n`` ends, an initialization pass of 256 cycles writes all
 words of the descriptor banks, to thread each bank's free list through
 its 256 slots, all queue-state words, to empty the queues, and the heap
-occupancy words of levels 7 to 9, to mark all nodes free. The banks are
+occupancy words of levels 7 to 9, to mark all nodes free, and every
+shaper word, to a full bucket at the highest rate. The banks are
 written in parallel, so the pass takes one cycle for each of the 256
 words. The window tables need no pass, since only indices below a table's
 count are read. Until the pass finishes, ``init_done`` is low,

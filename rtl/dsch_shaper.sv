@@ -129,10 +129,31 @@ module dsch_shaper (
     logic        ind_done;
 
     // ----------------------------------------------------------------------
+    // Initialization pass
+    // ----------------------------------------------------------------------
+
+    // Every bucket starts full at the highest rate, so that an ONU that
+    // software has not yet written is not held back.
+    localparam logic [63:0] BUCKET_DEFAULT = {18'd130048, 13'h1FFF, 12'd1, 7'd127, 13'd0, 1'b0};
+
+    logic       init_active;
+    logic [7:0] init_index;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            init_active <= 1'b1;
+            init_index  <= 8'd0;
+        end else if (init_active) begin
+            init_index  <= init_index + 8'd1;
+            init_active <= init_index != 8'd255;
+        end
+    end
+
+    // ----------------------------------------------------------------------
     // Table port
     // ----------------------------------------------------------------------
 
-    // Check reads first, then the write buffer, then indirect access
+    // Initialization first, then check reads, the write buffer and indirect access
     assign read_check = sh_req;
     assign write_back = wb_valid && !read_check;
     assign ind_go     = ind_pending && !read_check && !wb_valid;
@@ -142,7 +163,12 @@ module dsch_shaper (
         ram_we    = 1'b0;
         ram_addr  = sh_onu;
         ram_wdata = wb_word;
-        if (write_back) begin
+        if (init_active) begin
+            ram_ce    = 1'b1;
+            ram_we    = 1'b1;
+            ram_addr  = init_index;
+            ram_wdata = BUCKET_DEFAULT;
+        end else if (write_back) begin
             ram_we   = 1'b1;
             ram_addr = wb_onu;
         end else if (ind_go) begin

@@ -957,8 +957,9 @@ module tb_grant;
         lkb_open        = 1'b0;
         step(64);
         rst_n = 1'b1;
+        step(258);
 
-        // Every bucket is written during the initialization pass
+        // Every bucket is written after the initialization pass
         for (int onu = 0; onu < 256; onu++) begin
             shaper_write(onu, generous_word());
         end

@@ -255,7 +255,16 @@ module tb_shaper;
         key_due_cycle = -1;
         step(8);
         rst_n = 1'b1;
-        step(2);
+
+        // Initialization pass: every word holds the full default bucket
+        for (int index = 0; index < 256; index++) begin
+            ref_word[index] = {18'd130048, 13'h1FFF, 12'd1, 7'd127, 13'd0, 1'b0};
+        end
+        step(258);
+        for (int index = 0; index < 256; index++) begin
+            indirect(1'b0, index, '0);
+            while (ind_busy) step(1);
+        end
 
         // Table written over the indirect port
         for (int index = 0; index < 256; index++) begin
