@@ -1,5 +1,5 @@
 # ==========================================================================
-# Makefile    Build of ouzel_dsch from the RTL through placement
+# Makefile    Build of ouzel_dsch from the RTL to the routed design
 # ==========================================================================
 
 DESIGN    := ouzel_dsch
@@ -17,12 +17,16 @@ FLOORPLAN_DB  := $(BUILD)/floorplan/$(DESIGN).odb
 GRID_DB       := $(BUILD)/pdn/$(DESIGN).odb
 SCAN_DB       := $(BUILD)/scan/$(DESIGN).odb
 PLACED_DEF    := $(BUILD)/place/$(DESIGN).def
+STITCH_DEF    := $(BUILD)/stitch/$(DESIGN).def
+CTS_DEF       := $(BUILD)/cts/$(DESIGN).def
+GROUTE_DEF    := $(BUILD)/groute/$(DESIGN).def
+ROUTED_DEF    := $(BUILD)/route/$(DESIGN).def
 LAYOUT_INPUTS := flow/settings.tcl flow/load.tcl constraints/func.sdc
 SIGNOFF       := signoff/$(DESIGN).toml
 IMAGE         := doc/layout_placed.png
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan grid scan place place-targets early equivalence floorplan-check image ci-flow ci clean FORCE
+.PHONY: synth floorplan grid scan place stitch cts groute route scan-shift place-targets early equivalence floorplan-check image four-state ci-flow ci clean FORCE
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -96,6 +100,57 @@ grid: $(GRID_DB)
 scan: $(SCAN_DB)
 place: $(PLACED_DEF)
 
+# --------------------------------------------------------------------------
+# Chains, clock tree and routing
+# --------------------------------------------------------------------------
+
+# Outside ci-flow until the routed design is signed off
+
+$(STAMPS)/stitch.sha256: $(PLACED_DEF) flow/stitch.tcl flow/shift_check.tcl constraints/shift.sdc $(LAYOUT_INPUTS) FORCE
+	$(stamp)
+
+$(STITCH_DEF): $(STAMPS)/stitch.sha256
+	$(call run,stitch,$(call LAYOUT,flow/stitch.tcl,$(@D)/log.txt),$(@D)/log.txt)
+	$(call run,shift-check,$(call LAYOUT,flow/shift_check.tcl,$(@D)/shift.log),$(@D)/shift.log)
+	@grep -h "^STITCH\|^SHIFT" $(@D)/log.txt $(@D)/shift.log
+
+$(STAMPS)/cts.sha256: $(STITCH_DEF) flow/cts.tcl $(LAYOUT_INPUTS) FORCE
+	$(stamp)
+
+$(CTS_DEF): $(STAMPS)/cts.sha256
+	$(call run,cts,$(call LAYOUT,flow/cts.tcl,$(@D)/log.txt),$(@D)/log.txt)
+	@grep -h "^CTS" $(@D)/log.txt
+
+$(STAMPS)/groute.sha256: $(CTS_DEF) flow/route.tcl $(LAYOUT_INPUTS) FORCE
+	$(stamp)
+
+$(GROUTE_DEF): $(STAMPS)/groute.sha256
+	$(call run,groute,ROUTE_STEP=global $(call LAYOUT,flow/route.tcl,$(@D)/log.txt),$(@D)/log.txt)
+	@grep -h "^GROUTE" $(@D)/log.txt
+
+$(STAMPS)/route.sha256: $(GROUTE_DEF) flow/route.tcl $(LAYOUT_INPUTS) FORCE
+	$(stamp)
+
+$(ROUTED_DEF): $(STAMPS)/route.sha256
+	$(call run,route,ROUTE_STEP=detailed $(call LAYOUT,flow/route.tcl,$(@D)/log.txt),$(@D)/log.txt)
+	@grep -h "^ROUTE" $(@D)/log.txt
+
+stitch: $(STITCH_DEF)
+cts: $(CTS_DEF)
+groute: $(GROUTE_DEF)
+route: $(ROUTED_DEF)
+
+# Shift of a pattern through every chain of the stitched netlist
+$(STAMPS)/scan-shift.sha256: $(STITCH_DEF) scripts/scan_shift.tcl scripts/scan_shift_tb.sv FORCE
+	$(stamp)
+
+$(STAMPS)/scan-shift.pass: $(STAMPS)/scan-shift.sha256
+	$(call run,scan-shift,tclsh scripts/scan_shift.tcl $(BUILD)/stitch/$(DESIGN).v $(BUILD)/stitch/chains.txt $(BUILD)/scan-shift > $(BUILD)/scan-shift.log 2>&1,$(BUILD)/scan-shift.log)
+	@grep -h "^SHIFT" $(BUILD)/scan-shift.log
+	@touch $@
+
+scan-shift: $(STAMPS)/scan-shift.pass
+
 # Placed slack and SLVT share against the specification's targets
 place-targets: $(PLACED_DEF)
 	@if [ -s $(BUILD)/place/misses.txt ]; then sed 's/^/place-targets: /' $(BUILD)/place/misses.txt; exit 1; fi
@@ -136,9 +191,18 @@ floorplan-check: $(STAMPS)/floorplan-check.pass
 # Picture and CI
 # --------------------------------------------------------------------------
 
+# Picture of the placed cells and macros; OpenROAD's offscreen picture leaves the cells out
+MACRO_MASTERS := fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64
+
 image: $(PLACED_DEF)
-	@QT_QPA_PLATFORM=offscreen IMAGE=$(IMAGE) openroad -exit flow/image.tcl > $(BUILD)/image.log 2>&1
+	@$${PYTHON_EXE:-python3} scripts/layout_image.py $(PLACED_DEF) $(IMAGE) $(MACRO_MASTERS) > $(BUILD)/image.log 2>&1
 	@echo "image: $(IMAGE)"
+
+# Four-state simulation of the reset sweep: every run checks that no handshake output is unknown after reset
+four-state:
+	@mkdir -p $(BUILD)/four_state
+	$(call run,four-state,$(call FOUR_STATE,+test=reset_sweep,$(BUILD)/four_state/reset_sweep.log),$(BUILD)/four_state/reset_sweep.log)
+	@tail -1 $(BUILD)/four_state/reset_sweep.log | grep -qx "BENCH PASS"
 
 ci-flow: place equivalence early floorplan-check place-targets
 
@@ -148,5 +212,6 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(TOOL_OUTPUTS)
+	rm -rf $(BUILD)/stitch $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/scan-shift $(BUILD)/scan-shift.log
 	rm -rf $(STAMPS) $(BUILD)/signoff/$(DESIGN).early
 	rm -f $(BUILD)/equivalence.log $(BUILD)/early.log $(BUILD)/floorplan-check.log $(BUILD)/image.log

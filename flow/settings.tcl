@@ -145,3 +145,48 @@ set wns_floor         -56
 # Registers whose setup margin the final revision needs (110 ps at SS)
 set margin_groups     {eligibility u_boundary.u_eligible.* grant u_grant.*}
 set margin_floor      110
+
+# --------------------------------------------------------------------------
+# Scan stitching
+# --------------------------------------------------------------------------
+
+set scan_flop_glob    SDFH*
+set lockup_latch      DLLx1_ASAP7_75t_R
+set scan_port_buffer  BUFx2_ASAP7_75t_R
+
+# Six columns of four regions give the 24 chains; stripes of two rows keep each link short
+set scan_columns      6
+set scan_stripe       0.54
+
+# Scan enable tree: loads a buffer, and its cell
+set scan_en_fanout    24
+set scan_en_buffer    BUFx4f_ASAP7_75t_R
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+# Clock pins of the macros, which join the register tree after it is built
+set macro_clock_pins   {clk rclk wclk}
+
+set clock_trunk_layers M5-M6
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_max_skew     40
+set hold_margin        10
+
+# A macro leaf drives 25 fF a clock pin, twice that at a register file
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+
+# Delay cell at the pclk root, and about what it adds there
+set pclk_delay_buffer  BUFx4_ASAP7_75t_L
+set pclk_delay_step    20
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+# Share of each layer's tracks that global routing keeps back for the detailed router
+set route_adjustments {M2 0.3 M3 0.2 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
+set route_time_limit  1500

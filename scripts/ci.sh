@@ -57,6 +57,8 @@ for bench in tests/unit/*/run.sh; do
 done
 
 # Flow through placement, equivalence, early sign-off and the floorplan check
+check four-state make four-state
+
 check flow make -k ci-flow
 
 if (( failed )); then
