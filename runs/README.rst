@@ -8,9 +8,10 @@ Ouzel-DSCH runs
 
 The runs of the flow that decided something are listed in the following
 table, and each has a record beside this file. Timing is the functional
-mode at the SS corner with ideal clocks, 5% OCV and 30 ps setup
-uncertainty, read from the placement stage's report. No run has been
-routed yet, so overflow and DRC counts do not exist. Cells are the placed
+mode at the SS corner with 5% OCV and 30 ps setup uncertainty: with ideal
+clocks up to the stitch stage, propagated clocks after the tree, and
+extracted parasitics after detailed routing. Overflow is in global-route
+tracks and DRC is the router's violation count. Cells are the placed
 count with buffers, taps and tie cells; area is the placed standard-cell
 area.
 
@@ -22,6 +23,12 @@ Run  Stage      Design state                                Outline (um)   WNS (
 3    placement  two west ports gated                        226.1 x 141.7  -30.7     -30.7     +30.8      n/a       n/a  67,996  n/r
 4    placement  registered reset only                       226.1 x 141.7  +31.3     0.0       +33.9      n/a       n/a  68,161  10,205
 5    placement  commit 79811ea, clean CI clone              226.1 x 141.7  +47.0     0.0       +33.3      n/a       n/a  68,377  10,218
+6    stitch     24 chains, one lock-up latch, scan_en tree  226.1 x 141.7  +27.2     0.0       +31.4      n/a       n/a  68,362  10,228
+7    tree       macro clock pins on register leaves         226.1 x 141.7  +29.4     0.0       +14.5      n/a       n/a  70,632  n/r
+8    tree       own macro leaves, pclk delayed to clk       226.1 x 141.7  +34.1     0.0       +13.3      n/a       n/a  70,219  10,441
+9    routed     before the pclk delay                       226.1 x 141.7  +45.3     0.0       +20.9      8         223  70,413  10,479
+10   routed     pclk delayed                                226.1 x 141.7  +39.7     0.0       +20.2      6         109  70,641  10,499
+11   routed     stage scripts as committed, later RTL       226.1 x 141.7  +18.6     0.0       +22.9      12        115  70,887  10,596
 ===  =========  ==========================================  =============  ========  ========  =========  ========  ===  ======  ==========
 
 n/a: stage not reached. n/r: not recorded by that run.
@@ -35,3 +42,6 @@ Run 5 decided nothing new. It is the placement of the CI run on the
 commit whose figures the README gives, after the grant-order fixes; its
 setup slack into the eligibility registers is +195.6 ps and into the
 grant stage's registers +73.2 ps.
+
+* ``02_chains_tree_route.rst``: runs 6 to 11, scan chains, clock trees,
+  global and detailed routing.
