@@ -29,6 +29,7 @@ Run  Stage      Design state                                Outline (um)   WNS (
 9    routed     before the pclk delay                       226.1 x 141.7  +45.3     0.0       +20.9      8         223  70,413  10,479
 10   routed     pclk delayed                                226.1 x 141.7  +39.7     0.0       +20.2      6         109  70,641  10,499
 11   routed     stage scripts as committed, later RTL       226.1 x 141.7  +18.6     0.0       +22.9      12        115  70,887  10,596
+12   placement  commit d2b2a5e, clean CI clone              226.1 x 141.7  +31.1     0.0       +33.5      n/a       n/a  68,227  10,238
 ===  =========  ==========================================  =============  ========  ========  =========  ========  ===  ======  ==========
 
 n/a: stage not reached. n/r: not recorded by that run.
@@ -38,10 +39,10 @@ Records:
 * ``01_first_placement.rst``: runs 1 to 4, from the first placement of the
   integrated RTL to a placed design that meets the clock.
 
-Run 5 decided nothing new. It is the placement of the CI run on the
-commit whose figures the README gives, after the grant-order fixes; its
-setup slack into the eligibility registers is +195.6 ps and into the
-grant stage's registers +73.2 ps.
+Runs 5 and 12 decided nothing new. They are the placements of the CI
+runs on commits 79811ea and d2b2a5e (the README's figures); the setup
+slack into the eligibility registers was +195.6 and +185.6 ps, and into
+the grant stage's registers +73.2 and +45.2 ps.
 
 * ``02_chains_tree_route.rst``: runs 6 to 11, scan chains, clock trees,
   global and detailed routing.
