@@ -7,9 +7,9 @@ Ouzel-DSCH unit and format contract
 =====================================
 
 This contract fixes the formats seen at the ports and registers and the
-signals between units. doc/spec.rst and doc/interface.rst take their
-formats from here. A unit owner that needs a change records it in its own
-unit note (doc/units/UNIT.rst) and the integrator carries it here.
+signals between units. The block specification and the interface
+description take their formats from here. A change at a unit's boundary
+is recorded in that unit's note and carried into this contract.
 
 1 Conventions
 =============
