@@ -308,8 +308,9 @@ seen by both tests, and a set wins over a clear of the same flow.
 in the shaper word of the interface specification, section 4.2. The grant
 stage opens one check at a time for a residential candidate. The check
 reads the word, refills it to ``rtime`` in three pipeline stages and
-reports whether the descriptor may be granted four cycles after the
-request. Every check ends with a commit, which debits the length when a
+reports whether the descriptor may be granted (``sh_done``) three cycles
+after the request when the tokens read were not negative, and four
+otherwise. Every check ends with a commit, which debits the length when a
 grant was made and writes the word back through a one-word write buffer.
 The next key follows three cycles after the commit. A read of a word that
 is still in the write buffer takes it from there. An indirect access
@@ -345,7 +346,8 @@ the following table, one sibling pair a word in the macros.
 =======  =====  ====================================  ==============================
 Level    Nodes  Storage                               Word
 =======  =====  ====================================  ==============================
-0 to 5   63     flops                                 one entry and its count
+0 to 4   31     flops                                 one entry and its count
+5        32     ``u_level5``, fakeregfile_32x46       a pair, counts in flops
 6        64     ``u_level6``, fakeregfile_32x46       a pair, counts in flops
 7        128    ``u_level7``, fakeregfile_64x64       a pair and their counts
 8        256    ``u_level8``, fakeregfile_128x64      a pair and their counts
@@ -463,13 +465,20 @@ its scheduled bit is cleared and it is counted in CNT_EXPIRED.
 
 A grant is committed in one cycle from the candidates that are ready in
 that cycle, and eligibility (section 6.2) is tested at the commit, with
-that cycle's ``fh_open``, ``any_open`` and ``rtime``. The committed grant
+the ``fh_open``, ``any_open`` and ``rtime`` of the cycle before, which the
+grant stage registers to keep the choice within one cycle. The committed grant
 is loaded into the output register and offered in the next cycle, and at
 most one grant is committed every two cycles. Candidates rank by section
 2.3, and ties go to the opening buffer, then to the root lane. A root
 still being fetched that ranks at least as early as the holding flow, or
 a fronthaul root earlier than the buffer's head, holds them back, so
-grants keep the heap's order.
+grants keep the heap's order. While ``gnt_ready`` holds the port, an
+entry waiting in the root lane goes back to the heap when an eligible
+root ranks strictly earlier, so the first grant after a stall is the
+earliest one. A fronthaul flow on its way back to the heap (its dequeue
+answer, the return queue, or its INSERT not yet at the root) is seen by
+no candidate, so a later flow can be granted ahead of it; this is an
+open case (section 13).
 
 The holding register keeps the flow granted last. The dequeue of its
 descriptor returns the flow's next head three cycles later, so the flow
@@ -530,14 +539,13 @@ Cycle      Boundary engine and grant stage                       Grant port
 0          the changes are applied at the end of the cycle, and
            a grant committed in this cycle uses the old
            eligibility
-1          ``fh_open``, ``any_open`` and the buffer's head are   last grant under the
-           seen, and every commit from here on uses them. The    old eligibility
-           buffer's head is committed unless a grant was         offered
-           committed in cycle 0. Staged flows that were not
-           claimed are peeked again from here on.
-2          the buffer's head is committed after a commit in      first opening grant
-           cycle 0                                               when committed in
-                                                                 cycle 1
+1          ``fh_open``, ``any_open`` and the buffer's head are   grant committed in
+           valid; a commit in this cycle still tests the         cycle 0 offered
+           registered old eligibility. Staged flows that were
+           not claimed are peeked again from here on.
+2          every commit from here on uses the new eligibility,   last grant under the
+           and the buffer's head is committed                    old eligibility
+                                                                 offered
 3                                                                first opening grant
                                                                  when committed in
                                                                  cycle 2
@@ -546,15 +554,18 @@ Cycle      Boundary engine and grant stage                       Grant port
 =========  ====================================================  ======================
 
 The last residential grant, or grant of a closing window, is therefore
-offered in cycle 1. The first grant of an opening window whose queue was
-found non-empty is offered in cycle 2 or 3 while the port is free. A drop
+offered in cycle 2. The first grant of an opening window whose queue was
+found non-empty is offered in cycle 3 while the port is free. A drop
 that takes its turn first, a request slot still busy with the previous
 grant's dequeue, or a full return queue can delay it, and the bound
 allows it no later than cycle 4. A grant already offered when a boundary
 passes is held until ``gnt_ready`` takes it, as the valid/ready rule
 requires, and the bound then counts from its transfer. The opening buffer
 is sorted by window end, so eight windows at one edge are granted in end
-order.
+order when all their heads reach it. Under full-rate grants the head
+peeks of the boundary engine find too few free cycles in the queue's
+request slot, so only some heads reach the buffer before the edge and
+the rest enter through the heap later; this is an open case (section 13).
 
 At most eight windows open at one edge, from the two tables together. A
 ninth and later window with the same start opens at a later edge, since
@@ -875,10 +886,12 @@ registers is measured.
 =========
 
 The number of heap levels in flops, ``HEAP_FLOP_LEVELS``, moves the size
-most. It is 6, and may be 5, which moves level 5 into another
+most. It is 6 as planned and may be 5, which moves level 5 into another
 fakeregfile_32x46, adds two macro clock pins and 102 um^2 of macro area.
-The throughput does not change with it. It is set after the first
-synthesis to come nearest 48,000 cells.
+The throughput does not change with it. The first synthesis gave 61,529
+cells with 6 and 60,944 with 5, both well over the plan's estimate, so it
+is 5, the nearer one, and the block has 21 macros and 27 macro clock
+pins.
 
 12 Final revision
 =================
@@ -909,3 +922,23 @@ residential keys that stops short of 2^11 units past the oldest live
 residential key. It is not built in the base revision, and the case
 stays open. Until then the timing profile must leave residential traffic
 enough unprotected time to drain between stretches.
+
+Eight windows that open at one edge are not always granted in end order.
+The boundary engine peeks the head of each opening flow in tick phases 3
+to 10, and the queue takes a boundary peek only in a cycle in which
+neither that cycle nor the one before holds a grant-stage request. Under
+full-rate grants that leaves about one cycle in four, so only some heads
+reach the opening buffer before the edge. The others enter through the
+heap after the edge and may be granted after later-ending windows. The
+fix is to give the boundary peeks a share of the request slot during the
+peek phases.
+
+A fronthaul flow on its way back to the heap, between its dequeue answer
+and its INSERT reaching the root, is seen by no candidate, so a flow with
+a later key can be granted ahead of it.
+
+The sustained rate is 213.7 M descriptors/s in the workload run, against
+225. A flow granted again in a row waits for its three-cycle dequeue
+answer before its next grant, so no mix of flows exceeds one grant every
+four cycles, and every heap operation beyond one INSERT and one POP for
+each descriptor lowers the rate.
