@@ -19,6 +19,7 @@ SCAN_DB       := $(BUILD)/scan/$(DESIGN).odb
 PLACED_DEF    := $(BUILD)/place/$(DESIGN).def
 STITCH_DEF    := $(BUILD)/stitch/$(DESIGN).def
 CTS_DEF       := $(BUILD)/cts/$(DESIGN).def
+SHIFT_DEF     := $(BUILD)/shift/$(DESIGN).def
 GROUTE_DEF    := $(BUILD)/groute/$(DESIGN).def
 ROUTED_DEF    := $(BUILD)/route/$(DESIGN).def
 LAYOUT_INPUTS := flow/settings.tcl flow/load.tcl constraints/func.sdc
@@ -26,7 +27,7 @@ SIGNOFF       := signoff/$(DESIGN).toml
 IMAGE         := doc/layout_placed.png
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan grid scan place stitch cts groute route scan-shift place-targets early equivalence floorplan-check image four-state ci-flow ci clean FORCE
+.PHONY: synth floorplan grid scan place stitch cts shift groute route scan-shift place-targets early equivalence floorplan-check image four-state ci-flow ci clean FORCE
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -121,7 +122,14 @@ $(CTS_DEF): $(STAMPS)/cts.sha256
 	$(call run,cts,$(call LAYOUT,flow/cts.tcl,$(@D)/log.txt),$(@D)/log.txt)
 	@grep -h "^CTS" $(@D)/log.txt
 
-$(STAMPS)/groute.sha256: $(CTS_DEF) flow/route.tcl $(LAYOUT_INPUTS) FORCE
+$(STAMPS)/shift.sha256: $(CTS_DEF) flow/shift_repair.tcl constraints/shift.sdc $(LAYOUT_INPUTS) FORCE
+	$(stamp)
+
+$(SHIFT_DEF): $(STAMPS)/shift.sha256
+	$(call run,shift,$(call LAYOUT,flow/shift_repair.tcl,$(@D)/log.txt),$(@D)/log.txt)
+	@grep -h "^SHIFT" $(@D)/log.txt
+
+$(STAMPS)/groute.sha256: $(SHIFT_DEF) flow/route.tcl $(LAYOUT_INPUTS) FORCE
 	$(stamp)
 
 $(GROUTE_DEF): $(STAMPS)/groute.sha256
@@ -133,10 +141,12 @@ $(STAMPS)/route.sha256: $(GROUTE_DEF) flow/route.tcl $(LAYOUT_INPUTS) FORCE
 
 $(ROUTED_DEF): $(STAMPS)/route.sha256
 	$(call run,route,ROUTE_STEP=detailed $(call LAYOUT,flow/route.tcl,$(@D)/log.txt),$(@D)/log.txt)
-	@grep -h "^ROUTE" $(@D)/log.txt
+	$(call run,shift-check,SHIFT_STAGE=route $(call LAYOUT,flow/shift_check.tcl,$(@D)/shift.log),$(@D)/shift.log)
+	@grep -h "^ROUTE\|^SHIFT" $(@D)/log.txt $(@D)/shift.log
 
 stitch: $(STITCH_DEF)
 cts: $(CTS_DEF)
+shift: $(SHIFT_DEF)
 groute: $(GROUTE_DEF)
 route: $(ROUTED_DEF)
 
@@ -212,6 +222,6 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(TOOL_OUTPUTS)
-	rm -rf $(BUILD)/stitch $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/scan-shift $(BUILD)/scan-shift.log
+	rm -rf $(BUILD)/stitch $(BUILD)/cts $(BUILD)/shift $(BUILD)/groute $(BUILD)/route $(BUILD)/scan-shift $(BUILD)/scan-shift.log
 	rm -rf $(STAMPS) $(BUILD)/signoff/$(DESIGN).early
 	rm -f $(BUILD)/equivalence.log $(BUILD)/early.log $(BUILD)/floorplan-check.log $(BUILD)/image.log

@@ -78,6 +78,13 @@ set_input_delay  {*}$core_outside -min 0   [get_ports burst_in*]
 set_output_delay {*}$core_outside -max 610 [get_ports burst_out*]
 set_output_delay {*}$core_outside -min 0   [get_ports burst_out*]
 
+# Scan ports, west and east edges; in this mode each chain end drives its port with a core register's value,
+# and each chain head reaches only a flop's scan input, so both take the descriptor ports' budget
+set_input_delay  {*}$core_outside -max 500 [get_ports scan_in*]
+set_input_delay  {*}$core_outside -min 0   [get_ports scan_in*]
+set_output_delay {*}$core_outside -max 500 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
+
 # --------------------------------------------------------------------------
 # APB clock interface
 # --------------------------------------------------------------------------

@@ -3,6 +3,7 @@
 # ==========================================================================
 
 set load_from netlist
+set load_corners slow
 source flow/load.tcl
 
 set block [ord::get_db_block]
@@ -83,13 +84,58 @@ proc place_at {name x edge orientation} {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
 }
 
+# Reach of a macro's signal pins into it from its west edge, on M4
+proc pin_reach {name} {
+    set reach 0
+    foreach mterm [[[[ord::get_db_block] findInst $name] getMaster] getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] eq "M4" && [$box xMin] == 0} {
+                    set reach [expr {max($reach, [$box xMax])}]
+                }
+            }
+        }
+    }
+    return $reach
+}
+
+# Distance from a west edge to the first M3 track at or east of it, in database units
+proc m3_track_offset {x_dbu} {
+    set grid   [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M3]]
+    set origin [lindex [$grid getGridX] 0]
+    set pitch  [expr {[lindex [$grid getGridX] 1] - $origin}]
+    expr {($origin - $x_dbu) % $pitch}
+}
+
+# The register files' pins are 24 nm stubs at the west edge, and their M4 supply stripes start 48 nm in.
+# An M3 track through a pin gave the router a via there whose M4 cover met the stripes (runs 9 to 11,
+# every violation at u_level9a and u_level9b); a track between pin and stripe leaves it M4 access alone.
+proc clear_of_pins {name x} {
+    global dbu site_width
+    set reach [pin_reach $name]
+    for {set step 0} {$step < 4} {incr step} {
+        set candidate [expr {(round($x / $site_width) - $step) * $site_width}]
+        if {[m3_track_offset [expr {round($candidate * $dbu)}]] > $reach} {
+            return $candidate
+        }
+    }
+    error "no site within four of $x keeps the M3 tracks off the pins of $name"
+}
+
 # Heap macros from the east edge, pins facing west over a channel each
 proc place_heap {names edge} {
-    global core_urx pin_channel
+    global core_urx pin_channel dbu
     set x $core_urx
     foreach name [lreverse $names] {
-        set x [expr {$x - [macro_width $name]}]
+        set x [clear_of_pins $name [expr {$x - [macro_width $name]}]]
         place_at $name $x $edge R0
+        set placed [[[ord::get_db_block] findInst $name] getLocation]
+        if {[m3_track_offset [lindex $placed 0]] <= [pin_reach $name]} {
+            error "an M3 track crosses the pins of $name after placement"
+        }
         set x [expr {$x - $pin_channel}]
     }
     return $x

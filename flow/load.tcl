@@ -5,9 +5,16 @@
 source flow/settings.tcl
 set_thread_count $thread_count
 
-# Timing views at SS, macros last
-foreach lib [concat $slow_libs $macro_libs] {
-    read_liberty $lib
+# Timing views at SS and FF, macros last; the macros have one view, which serves both corners.
+# The stages up to chain stitching time the slow corner alone; hold is repaired after the tree.
+if {![info exists load_corners]} {
+    set load_corners {slow fast}
+}
+define_corners {*}$load_corners
+foreach corner $load_corners {
+    foreach lib [concat [set ${corner}_libs] $macro_libs] {
+        read_liberty -corner $corner $lib
+    }
 }
 
 # Design, from the netlist or from the stage before
@@ -37,7 +44,10 @@ foreach query $queries {
         return $found
     }]
 }
-read_sdc constraints/func.sdc
+if {![info exists load_sdc]} {
+    set load_sdc constraints/func.sdc
+}
+read_sdc $load_sdc
 foreach query $queries {
     rename $query {}
     rename ::unchecked_$query $query

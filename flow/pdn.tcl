@@ -3,6 +3,7 @@
 # ==========================================================================
 
 set load_from floorplan
+set load_corners slow
 source flow/load.tcl
 
 # Supply nets

@@ -3,6 +3,7 @@
 # ==========================================================================
 
 set load_from scan
+set load_corners slow
 source flow/load.tcl
 
 set out_dir $build_dir/place

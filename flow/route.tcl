@@ -3,7 +3,7 @@
 # ==========================================================================
 
 set route_step $::env(ROUTE_STEP)
-set load_from  [dict get {global cts detailed groute} $route_step]
+set load_from  [dict get {global shift detailed groute} $route_step]
 source flow/load.tcl
 
 set stage   [dict get {global groute detailed route} $route_step]

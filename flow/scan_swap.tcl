@@ -3,6 +3,7 @@
 # ==========================================================================
 
 set load_from pdn
+set load_corners slow
 source flow/load.tcl
 
 set db      [ord::get_db]

@@ -25,6 +25,17 @@ foreach tag $vt_tags {
         $lib_dir/asap7sc7p5t_SEQ_${tag}VT_SS_nldm_220123.lib
 }
 
+# The same cells at FF, for hold repair at the fast corner
+set fast_libs     {}
+foreach tag $vt_tags {
+    lappend fast_libs \
+        $lib_dir/asap7sc7p5t_INVBUF_${tag}VT_FF_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${tag}VT_FF_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_AO_${tag}VT_FF_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${tag}VT_FF_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${tag}VT_FF_nldm_220123.lib
+}
+
 # Macros, typical view only
 set macro_masters {fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64}
 set macro_libs    [lmap master $macro_masters { string cat $lib_dir/$master.lib }]

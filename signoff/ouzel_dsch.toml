@@ -5,9 +5,15 @@
 include = "signoff/ouzel_dsch.limits.toml"
 design  = "design.json"
 
+# The build folder and the layout stage that sign-off reads; -D layout_stage=route judges a routed
+# database before fill
+[vars]
+build        = "build"
+layout_stage = "final"
+
 [files]
-synth = "build/synth/ouzel_dsch.v"
-def   = "build/place/ouzel_dsch.def"
+synth = "$build/synth/ouzel_dsch.v"
+def   = "$build/$layout_stage/ouzel_dsch.def"
 gds   = "build/final/ouzel_dsch.gds"
 
 # --------------------------------------------------------------------------
