@@ -30,6 +30,10 @@ Run  Stage      Design state                                Outline (um)   WNS (
 10   routed     pclk delayed                                226.1 x 141.7  +39.7     0.0       +20.2      6         109  70,641  10,499
 11   routed     stage scripts as committed, later RTL       226.1 x 141.7  +18.6     0.0       +22.9      12        115  70,887  10,596
 12   placement  commit d2b2a5e, clean CI clone              226.1 x 141.7  +31.1     0.0       +33.5      n/a       n/a  68,227  10,238
+13   routed     commit 678642b, scripts of run 11           226.1 x 141.7  +18.6     0.0       +22.9      13        115  70,887  10,596
+14   routed     register files off the M3 tracks, shift     226.1 x 141.7  +21.9     0.0       +13.5      5         0    70,080  10,632
+15   routed     hold repair at FF too                       226.1 x 141.7  +23.8     0.0       +9.9       12        0    73,198  10,920
+16   groute     burst registers in bands (not kept)         226.1 x 141.7  +20.2     0.0       +10.1      5         n/a  72,497  n/r
 ===  =========  ==========================================  =============  ========  ========  =========  ========  ===  ======  ==========
 
 n/a: stage not reached. n/r: not recorded by that run.
@@ -46,3 +50,6 @@ the grant stage's registers +73.2 and +45.2 ps.
 
 * ``02_chains_tree_route.rst``: runs 6 to 11, scan chains, clock trees,
   global and detailed routing.
+* ``03_clean_route_hold.rst``: runs 13 to 16, the clean detailed route,
+  hold in the shift mode and at the fast corner, and sign-off's timing
+  group on a routed database.

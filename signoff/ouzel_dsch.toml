@@ -14,7 +14,7 @@ layout_stage = "final"
 [files]
 synth = "$build/synth/ouzel_dsch.v"
 def   = "$build/$layout_stage/ouzel_dsch.def"
-gds   = "build/final/ouzel_dsch.gds"
+gds   = "$build/final/ouzel_dsch.gds"
 
 # --------------------------------------------------------------------------
 # Modes
@@ -76,3 +76,26 @@ name    = "pclk"
 modes   = ["func"]
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# --------------------------------------------------------------------------
+# Scan ports, functional mode
+# --------------------------------------------------------------------------
+
+# The limits time the scan ports in shift mode only. In functional mode each
+# chain end drives its port with a core register's value and each chain head
+# reaches only a flop's scan input; both take the descriptor ports' budget,
+# driver and load.
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.500]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
