@@ -225,3 +225,99 @@ clean:
 	rm -rf $(BUILD)/stitch $(BUILD)/cts $(BUILD)/shift $(BUILD)/groute $(BUILD)/route $(BUILD)/scan-shift $(BUILD)/scan-shift.log
 	rm -rf $(STAMPS) $(BUILD)/signoff/$(DESIGN).early
 	rm -f $(BUILD)/equivalence.log $(BUILD)/early.log $(BUILD)/floorplan-check.log $(BUILD)/image.log
+	rm -rf $(BUILD)/final $(BUILD)/clocks $(BUILD)/final-scan-shift $(BUILD)/final-scan-shift.log
+	rm -rf $(BUILD)/signoff/$(DESIGN) $(BUILD)/signoff/$(DESIGN).log $(BUILD)/signoff/$(DESIGN).exit
+
+# --------------------------------------------------------------------------
+# Final stage and sign-off
+# --------------------------------------------------------------------------
+
+FINAL_DEF     := $(BUILD)/final/$(DESIGN).def
+FINAL_NETLIST := $(BUILD)/final/$(DESIGN).v
+FINAL_GDS     := $(BUILD)/final/$(DESIGN).gds
+CLOCK_CASES   := func_ss func_tt func_ff shift_ss shift_tt shift_ff
+OWN_CHECKS    := final-scan-shift four-state cell-share clock-report
+PYTHON_EXE    ?= python3
+
+# The kit's LEF and cell layouts are read where they are installed
+KIT_DIR       := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS      := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach tag,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+                 $(MACRO_MASTERS:%=$(KIT_DIR)/lef/%.lef)
+KIT_GDS       := $(foreach tag,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+.PHONY: final gds clock-report cell-share final-scan-shift signoff
+
+# Fill, the final database, DEF, netlist and parasitics
+$(STAMPS)/final.sha256: $(ROUTED_DEF) flow/final.tcl $(LAYOUT_INPUTS) FORCE
+	$(stamp)
+
+$(FINAL_DEF): $(STAMPS)/final.sha256
+	$(call run,final,$(call LAYOUT,flow/final.tcl,$(@D)/log.txt),$(@D)/log.txt)
+	@grep -h "^FINAL" $(@D)/log.txt
+
+# GDS of the final DEF with the kit's cells, in which the macros stay black boxes
+$(STAMPS)/gds.sha256: $(FINAL_DEF) scripts/gds_merge.py FORCE
+	$(stamp)
+
+$(FINAL_GDS): $(STAMPS)/gds.sha256
+	$(call run,gds,$(PYTHON_EXE) scripts/gds_merge.py $(FINAL_DEF) $@ --tech $(KIT_DIR)/KLayout/asap7.lyt --lef $(KIT_LEFS) --cells $(KIT_GDS) --black-box $(MACRO_MASTERS) > $(@D)/gds.log 2>&1,$(@D)/gds.log)
+	@grep -h "^GDS" $(@D)/gds.log
+
+final: $(FINAL_DEF)
+gds: $(FINAL_GDS)
+
+# Insertion and skew at the registers and macro clock pins, one session for each mode and corner
+$(STAMPS)/clock-report.sha256: $(FINAL_DEF) scripts/clock_report.tcl constraints/func.sdc constraints/shift.sdc flow/settings.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/clock-%.pass: $(STAMPS)/clock-report.sha256
+	@mkdir -p $(BUILD)/clocks
+	$(call run,clock-$*,CLOCK_MODE=$(word 1,$(subst _, ,$*)) CLOCK_CORNER=$(word 2,$(subst _, ,$*)) $(call LAYOUT,scripts/clock_report.tcl,$(BUILD)/clocks/$*.log),$(BUILD)/clocks/$*.log)
+	@grep -h "^CLOCKS" $(BUILD)/clocks/$*.log
+	@touch $@
+
+clock-report: $(CLOCK_CASES:%=$(STAMPS)/clock-%.pass)
+
+# The specification's SLVT share and the utilization outside the macros
+$(STAMPS)/cell-share.sha256: $(FINAL_DEF) scripts/cell_share.tcl flow/settings.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/cell-share.pass: $(STAMPS)/cell-share.sha256
+	$(call run,cell-share,DEF=$(FINAL_DEF) openroad -exit scripts/cell_share.tcl > $(BUILD)/final/cell_share.log 2>&1,$(BUILD)/final/cell_share.log)
+	@grep -h "^CELLS" $(BUILD)/final/cell_share.log
+	@touch $@
+
+cell-share: $(STAMPS)/cell-share.pass
+
+# Shift of a pattern through every chain of the final netlist
+$(STAMPS)/final-scan-shift.sha256: $(FINAL_DEF) $(STITCH_DEF) scripts/scan_shift.tcl scripts/scan_shift_tb.sv FORCE
+	$(stamp)
+
+$(STAMPS)/final-scan-shift.pass: $(STAMPS)/final-scan-shift.sha256
+	$(call run,final-scan-shift,tclsh scripts/scan_shift.tcl $(FINAL_NETLIST) $(BUILD)/stitch/chains.txt $(BUILD)/final-scan-shift > $(BUILD)/final-scan-shift.log 2>&1,$(BUILD)/final-scan-shift.log)
+	@grep -h "^SHIFT" $(BUILD)/final-scan-shift.log
+	@touch $@
+
+final-scan-shift: $(STAMPS)/final-scan-shift.pass
+
+# Every stage to GDS, the sign-off command on it and each of the project's own scripts. The last lines
+# give one verdict each, and any failure fails the target.
+signoff: $(FINAL_GDS)
+	@mkdir -p $(BUILD)/signoff
+	@signoff run $(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN) > $(BUILD)/signoff/$(DESIGN).log 2>&1; \
+	echo $$? > $(BUILD)/signoff/$(DESIGN).exit
+	@status=$$(cat $(BUILD)/signoff/$(DESIGN).exit 2> /dev/null || echo 1); \
+	verdict=$$(grep -h "^SIGNOFF" $(BUILD)/signoff/$(DESIGN).log 2> /dev/null | tail -1); \
+	lines=""; \
+	for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check; then \
+	        lines="$$lines$$(printf '%-18s PASS' $$check)\n"; \
+	    else \
+	        lines="$$lines$$(printf '%-18s FAIL' $$check)\n"; \
+	        status=1; \
+	    fi; \
+	done; \
+	printf '%-18s %s\n' signoff-run "$${verdict:-no verdict, log $(BUILD)/signoff/$(DESIGN).log}"; \
+	printf "$$lines"; \
+	test "$$status" -eq 0

@@ -159,7 +159,10 @@ if {$route_step eq "detailed"} {
 # Reports and outputs
 # --------------------------------------------------------------------------
 
+# Saved before extraction, which drops the router's patches
 if {$route_step eq "detailed"} {
+    save_stage $stage
+    write_verilog $out_dir/$design.v
     extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 } else {
     estimate_parasitics -global_routing
@@ -197,5 +200,7 @@ if {$route_step eq "detailed"} {
     puts [format "%s drc %d" $tag [detailed_route_num_drvs]]
 }
 
-save_stage $stage
-write_verilog $out_dir/$design.v
+if {$route_step ne "detailed"} {
+    save_stage $stage
+    write_verilog $out_dir/$design.v
+}
