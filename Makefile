@@ -225,7 +225,7 @@ clean:
 	rm -rf $(BUILD)/stitch $(BUILD)/cts $(BUILD)/shift $(BUILD)/groute $(BUILD)/route $(BUILD)/scan-shift $(BUILD)/scan-shift.log
 	rm -rf $(STAMPS) $(BUILD)/signoff/$(DESIGN).early
 	rm -f $(BUILD)/equivalence.log $(BUILD)/early.log $(BUILD)/floorplan-check.log $(BUILD)/image.log
-	rm -rf $(BUILD)/final $(BUILD)/clocks $(BUILD)/final-scan-shift $(BUILD)/final-scan-shift.log
+	rm -rf $(BUILD)/final $(BUILD)/clocks $(BUILD)/review $(BUILD)/final-scan-shift $(BUILD)/final-scan-shift.log
 	rm -rf $(BUILD)/signoff/$(DESIGN) $(BUILD)/signoff/$(DESIGN).log $(BUILD)/signoff/$(DESIGN).exit
 
 # --------------------------------------------------------------------------
@@ -246,7 +246,7 @@ KIT_LEFS      := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(MACRO_MASTERS:%=$(KIT_DIR)/lef/%.lef)
 KIT_GDS       := $(foreach tag,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-.PHONY: final gds clock-report cell-share final-scan-shift signoff
+.PHONY: final gds clock-report heap-paths cell-share final-scan-shift signoff
 
 # Fill, the final database, DEF, netlist and parasitics
 $(STAMPS)/final.sha256: $(ROUTED_DEF) flow/final.tcl $(LAYOUT_INPUTS) FORCE
@@ -278,6 +278,13 @@ $(STAMPS)/clock-%.pass: $(STAMPS)/clock-report.sha256
 	@touch $@
 
 clock-report: $(CLOCK_CASES:%=$(STAMPS)/clock-%.pass)
+
+# Setup slack of the heap's compare paths at levels 0 and 6, placed and final, for the review table
+heap-paths: $(FINAL_DEF)
+	@mkdir -p $(BUILD)/review
+	$(call run,heap-paths-place,HEAP_STAGE=place $(call LAYOUT,scripts/heap_paths.tcl,$(BUILD)/review/place.log),$(BUILD)/review/place.log)
+	$(call run,heap-paths-final,HEAP_STAGE=final $(call LAYOUT,scripts/heap_paths.tcl,$(BUILD)/review/final.log),$(BUILD)/review/final.log)
+	@grep -h "^HEAP" $(BUILD)/review/place.log $(BUILD)/review/final.log
 
 # The specification's SLVT share and the utilization outside the macros
 $(STAMPS)/cell-share.sha256: $(FINAL_DEF) scripts/cell_share.tcl flow/settings.tcl FORCE
