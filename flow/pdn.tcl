@@ -45,10 +45,20 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # Macros
 # --------------------------------------------------------------------------
 
-# The core's M5 straps cross every macro and land on its M4 supply pins
-define_pdn_grid -name macros -macro -cells [join $macro_masters |] -voltage_domains CORE \
+# The core's M5 straps cross every RAM and land on its M4 supply pins
+define_pdn_grid -name rams -macro -cells $ram_master -voltage_domains CORE \
     -halo [list $channel_halo $macro_halo $channel_halo $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid rams -layers {M4 M5}
+
+# A register file draws about 7 mW on a sixth of a RAM's area, and the core's straps gave the one of
+# level 6 a static drop of 5.1% (run 15). Its own M5 straps, at a third of the core's pitch, land on
+# its M4 supply pins and meet the core's M6 straps above.
+define_pdn_grid -name register_files -macro -cells [join [lsearch -all -inline -not $macro_masters $ram_master] |] \
+    -voltage_domains CORE -halo [list $channel_halo $macro_halo $channel_halo $macro_halo]
+add_pdn_stripe -grid register_files -layer M5 -width $m5_width -spacing $m5_spacing \
+    -pitch $regfile_m5_pitch -offset $regfile_m5_offset
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
 
 pdngen
 

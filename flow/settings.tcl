@@ -127,14 +127,18 @@ set m6_width          0.288
 set m6_spacing        0.096
 set m6_pitch          5.4
 set m6_offset         2.7
-# M7 carries no mesh of its own; its straps only join M6 to M8
+# Over the register files, which draw the most current for their size
+set regfile_m5_pitch  0.9
+set regfile_m5_offset 0.45
+# M7 to M9 at half the kit's usual pitch: with M7 every 21.6 um, the current of the heap's corner ran
+# up to 10.8 um along the thin M6 straps, and the register file of level 6 dropped 4.8% (run 17)
 set m7_width          0.544
 set m7_spacing        0.544
-set m7_pitch          21.6
+set m7_pitch          10.8
 set m7_offset         5.4
 set mesh_width        1.6
 set mesh_spacing      1.6
-set mesh_pitch        21.6
+set mesh_pitch        10.8
 set mesh_offset       5.4
 set m6_m7_cut_pitch   {0.078 0.078}
 set m8_m9_cut_pitch   {0.114 0.114}
