@@ -34,6 +34,8 @@ Run  Stage      Design state                                Outline (um)   WNS (
 14   routed     register files off the M3 tracks, shift     226.1 x 141.7  +21.9     0.0       +13.5      5         0    70,080  10,632
 15   routed     hold repair at FF too                       226.1 x 141.7  +23.8     0.0       +9.9       12        0    73,198  10,920
 16   groute     burst registers in bands (not kept)         226.1 x 141.7  +20.2     0.0       +10.1      5         n/a  72,497  n/r
+17   routed     register files get their own M5 straps      226.1 x 141.7  +19.6     0.0       +9.7       1         0    73,145  10,935
+18   routed     M7 to M9 every 10.8 um                      226.1 x 141.7  +20.8     0.0       +9.8       11        0    73,366  10,936
 ===  =========  ==========================================  =============  ========  ========  =========  ========  ===  ======  ==========
 
 n/a: stage not reached. n/r: not recorded by that run.
@@ -53,3 +55,6 @@ the grant stage's registers +73.2 and +45.2 ps.
 * ``03_clean_route_hold.rst``: runs 13 to 16, the clean detailed route,
   hold in the shift mode and at the fast corner, and sign-off's timing
   group on a routed database.
+
+* ``04_first_signoff_ir.rst``: the first whole sign-off run (on run 15)
+  and the static drop, runs 17 and 18.
