@@ -27,7 +27,7 @@ SIGNOFF       := signoff/$(DESIGN).toml
 IMAGE         := doc/layout_placed.png
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan grid scan place stitch cts shift groute route scan-shift place-targets early equivalence floorplan-check image four-state ci-flow ci clean FORCE
+.PHONY: synth floorplan grid scan place stitch cts shift groute route scan-shift place-targets early equivalence floorplan-check image image-routed four-state ci-flow ci clean FORCE
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -278,6 +278,13 @@ $(STAMPS)/clock-%.pass: $(STAMPS)/clock-report.sha256
 	@touch $@
 
 clock-report: $(CLOCK_CASES:%=$(STAMPS)/clock-%.pass)
+
+# Picture of the final layout: cell and macro outlines, the M7 wires and the M8 and M9 grid
+ROUTED_IMAGE := doc/layout_routed.png
+
+image-routed: $(FINAL_DEF)
+	@LAYERS=OUTLINE,M7,M8,M9 $${PYTHON_EXE:-python3} scripts/layout_image.py $(FINAL_DEF) $(ROUTED_IMAGE) $(MACRO_MASTERS) > $(BUILD)/image-routed.log 2>&1
+	@echo "image-routed: $(ROUTED_IMAGE)"
 
 # Setup slack of the heap's compare paths at levels 0 and 6, placed and final, for the review table
 heap-paths: $(FINAL_DEF)

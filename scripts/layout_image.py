@@ -26,6 +26,23 @@ options.lefdef_config.cell_outline_layer = "OUTLINE"
 view = lay.LayoutView()
 view.load_layout(def_file, options, True)
 view.max_hier()
+
+# Layers to show, from LAYERS (comma-separated names); a routed layout shows cell outlines and the upper metals
+shown = [name for name in os.environ.get("LAYERS", "").split(",") if name]
+if shown:
+    found = set()
+    layer = view.begin_layers()
+    while not layer.at_end():
+        properties = layer.current()
+        name = properties.source.split(" ")[0]
+        properties.visible = name in shown
+        found.add(name)
+        view.set_layer_properties(layer, properties)
+        layer.next()
+    missing = [name for name in shown if name not in found]
+    if missing:
+        sys.exit("no layer " + ", ".join(missing) + " in " + def_file)
+
 view.set_config("background-color", "#ffffff")
 view.zoom_fit()
 view.save_image(image, 800, 500)
