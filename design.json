@@ -13,6 +13,7 @@
     "rtl/dsch_regs.sv",
     "rtl/dsch_queue_free.sv",
     "rtl/dsch_queue_lines.sv",
+    "rtl/dsch_queue_peek.sv",
     "rtl/dsch_queue.sv",
     "rtl/dsch_tmsg_compile.sv",
     "rtl/dsch_tmsg.sv",
@@ -30,6 +31,7 @@
     "rtl/dsch_shaper.sv",
     "rtl/dsch_grant_enqueue.sv",
     "rtl/dsch_grant_return.sv",
+    "rtl/dsch_grant_transit.sv",
     "rtl/dsch_grant.sv",
     "rtl/dsch_burst_pipe.sv",
     "rtl/ouzel_dsch.sv"

@@ -112,12 +112,14 @@ module dsch_boundary (
     logic fetch_open;
     logic admit_open;
     logic peek_open;
+    logic recheck_open;
 
-    assign apply      = (tick_phase == 4'd0);
-    assign prep       = ~apply;
-    assign fetch_open = prep & (tick_phase <= 4'd12);
-    assign admit_open = prep & (tick_phase <= 4'd14);
-    assign peek_open  = prep & (tick_phase <= 4'd10);
+    assign apply        = (tick_phase == 4'd0);
+    assign prep         = ~apply;
+    assign fetch_open   = prep & (tick_phase <= 4'd12);
+    assign admit_open   = prep & (tick_phase <= 4'd14);
+    assign peek_open    = prep & (tick_phase <= 4'd9);
+    assign recheck_open = (tick_phase >= 4'd8) & (tick_phase <= 4'd9);
 
     // ----------------------------------------------------------------------
     // Window fetch
@@ -138,6 +140,7 @@ module dsch_boundary (
         .clk            (clk),
         .rst_n          (rst_n),
         .fetch_open     (fetch_open),
+        .edge_next      (last_phase),
         .apply          (apply),
         .flush          (ftc_load),
         .edge_tick      (edge_tick),
@@ -184,6 +187,7 @@ module dsch_boundary (
         .prep             (prep),
         .admit_open       (admit_open),
         .peek_open        (peek_open),
+        .recheck_open     (recheck_open),
         .apply            (apply),
         .flush            (ftc_load),
         .edge_low         (edge_tick[14:0]),

@@ -8,6 +8,7 @@ module dsch_boundary_fetch (
 
     // Tick schedule
     input  logic        fetch_open,
+    input  logic        edge_next,
     input  logic        apply,
     input  logic        flush,
     input  logic [23:0] edge_tick,
@@ -107,14 +108,31 @@ module dsch_boundary_fetch (
     // Reads and pointers
     // ----------------------------------------------------------------------
 
+    // Per table: first window not yet opened, and the reads of the cycle
+    // before the edge and of the edge cycle
+    logic [8:0] open_now [2];
+    logic [8:0] edge_index [2];
+    logic [1:0] early_read;
+    logic [1:0] early_done;
+    logic [1:0] edge_read;
+
     for (genvar t = 0; t < 2; t++) begin : g_table
         logic [8:0] in_flight;
         logic       release_now;
 
-        // At most three reads ahead of the staged pointer
+        // At most three reads ahead of the staged pointer. The last phase
+        // and the edge cycle read the first two windows for the edge after,
+        // from the pointer that the edge rewinds to. Their words arrive
+        // after the edge, so eight windows of one table are staged by
+        // phase 8.
         assign in_flight     = next_read[t] - next_stage[t];
-        assign win_rd_req[t] = fetch_open & ~stopped[t] &
-                               (next_read[t] < count[t]) & (in_flight <= 9'd2);
+        assign open_now[t]   = next_open[t] + {8'd0, consume[t]};
+        assign edge_index[t] = next_open[t] + {8'd0, early_done[t]};
+        assign early_read[t] = edge_next & ~flush & (open_now[t] < count[t]);
+        assign edge_read[t]  = apply & ~flush & (edge_index[t] < count[t]);
+        assign win_rd_req[t] = early_read[t] | edge_read[t] |
+                               (fetch_open & ~stopped[t] &
+                                (next_read[t] < count[t]) & (in_flight <= 9'd2));
 
         assign release_now    = apply & win_closed[t] & (next_open[t] == count[t]);
         assign win_release[t] = release_now;
@@ -134,7 +152,7 @@ module dsch_boundary_fetch (
             end else if (apply) begin
                 next_open[t]  <= release_now ? 9'd0 : next_open[t];
                 next_stage[t] <= release_now ? 9'd0 : next_open[t];
-                next_read[t]  <= release_now ? 9'd0 : next_open[t];
+                next_read[t]  <= release_now ? 9'd0 : edge_index[t] + {8'd0, edge_read[t]};
                 stopped[t]    <= 1'b0;
             end else begin
                 next_open[t]  <= next_open[t] + {8'd0, consume[t]};
@@ -145,7 +163,17 @@ module dsch_boundary_fetch (
         end
     end
 
-    assign win_rd_index_0 = next_read[0][7:0];
-    assign win_rd_index_1 = next_read[1][7:0];
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            early_done <= '0;
+        end else begin
+            early_done <= early_read;
+        end
+    end
+
+    assign win_rd_index_0 = edge_next ? open_now[0][7:0] :
+                            apply     ? edge_index[0][7:0] : next_read[0][7:0];
+    assign win_rd_index_1 = edge_next ? open_now[1][7:0] :
+                            apply     ? edge_index[1][7:0] : next_read[1][7:0];
 
 endmodule

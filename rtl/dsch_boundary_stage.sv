@@ -10,6 +10,7 @@ module dsch_boundary_stage (
     input  logic        prep,
     input  logic        admit_open,
     input  logic        peek_open,
+    input  logic        recheck_open,
     input  logic        apply,
     input  logic        flush,
     input  logic [14:0] edge_low,
@@ -71,6 +72,8 @@ module dsch_boundary_stage (
     localparam logic [2:0] CLAIMED = 3'd3;
     localparam logic [2:0] SKIPPED = 3'd4;
     localparam logic [2:0] HELD    = 3'd5;
+    localparam logic [2:0] RECHECK = 3'd6;
+    localparam logic [2:0] REASKED = 3'd7;
 
     // Late entry states
     localparam logic [1:0] IDLE    = 2'd0;
@@ -150,13 +153,18 @@ module dsch_boundary_stage (
     end
 
     // ----------------------------------------------------------------------
-    // Peek requests: late entries, then staged windows in order
+    // Peek requests: staged windows in order, then late entries
     // ----------------------------------------------------------------------
 
     // A window is peeked as soon as it is staged, before its admission is
     // known, so that eight windows of one edge are answered in time. The
-    // first port of the fetch goes straight to the request register.
+    // first port of the fetch goes straight to the request register. A
+    // window found empty is asked once more late in the tick, when no other
+    // waits, so that a descriptor still in the intake at the first peek is
+    // found.
 
+    logic [7:0]  stage_unasked;
+    logic [7:0]  stage_recheck;
     logic [7:0]  stage_wants;
     logic [7:0]  stage_pick;
     logic        stage_any;
@@ -165,9 +173,13 @@ module dsch_boundary_stage (
     logic        late_any;
 
     for (genvar i = 0; i < 8; i++) begin : g_candidates
-        assign stage_wants[i] = (i < stage_count) & (stage_peek[i] == UNASKED) &
-                                (stage_admit[i] != DROPPED);
+        assign stage_unasked[i] = (i < stage_count) & (stage_peek[i] == UNASKED) &
+                                  (stage_admit[i] != DROPPED);
+        assign stage_recheck[i] = (stage_peek[i] == RECHECK) & (stage_admit[i] != DROPPED);
     end
+
+    assign stage_wants = (stage_unasked != 8'd0) ? stage_unasked
+                                                 : (recheck_open ? stage_recheck : 8'd0);
 
     for (genvar j = 0; j < 16; j++) begin : g_late_candidates
         assign late_peek[j] = (late_state[j] == PEEK);
@@ -207,13 +219,16 @@ module dsch_boundary_stage (
         end
     end
 
-    // Late entries may ask all tick, staged windows only while the answer
-    // comes back before the edge
+    // Staged windows ask only while the answer comes back before the edge,
+    // and go first. Late entries have two ticks and take the other cycles.
+    logic stage_first;
+
     assign taken        = bpk_req & bpk_ready;
     assign load_request = (~bpk_req | bpk_ready) & prep & ~flush;
-    assign load_late    = load_request & late_any;
-    assign load_stage   = load_request & peek_open & ~late_any & stage_any;
-    assign load_put     = load_request & peek_open & ~late_any & ~stage_any & put0_valid;
+    assign stage_first  = peek_open & (stage_any | put0_valid);
+    assign load_stage   = load_request & peek_open & stage_any;
+    assign load_put     = load_request & peek_open & ~stage_any & put0_valid;
+    assign load_late    = load_request & ~stage_first & late_any;
 
     // Late entries replaced at the edge
     logic [15:0] replaced;
@@ -263,17 +278,19 @@ module dsch_boundary_stage (
     end
 
     // ----------------------------------------------------------------------
-    // Peek answers three cycles after the request is taken
+    // Peek answers five cycles after the request is taken
     // ----------------------------------------------------------------------
 
-    logic [2:0] tag_valid;
-    logic [2:0] tag_late;
-    logic [3:0] tag_index [3];
-    logic [3:0] tag_keep;
+    // A peek that the queue refuses answers without bpk_rsp_valid and is
+    // asked again.
+    logic [4:0] tag_valid;
+    logic [4:0] tag_late;
+    logic [3:0] tag_index [5];
+    logic [5:0] tag_keep;
 
     assign tag_keep[0] = ~flush & (~apply | (request_late & ~replaced[request_index]));
 
-    for (genvar s = 1; s < 4; s++) begin : g_keep
+    for (genvar s = 1; s < 6; s++) begin : g_keep
         assign tag_keep[s] = ~flush & (~apply | (tag_late[s-1] & ~replaced[tag_index[s-1]]));
     end
 
@@ -281,14 +298,14 @@ module dsch_boundary_stage (
         if (!rst_n) begin
             tag_valid <= '0;
             tag_late  <= '0;
-            for (int s = 0; s < 3; s++) begin
+            for (int s = 0; s < 5; s++) begin
                 tag_index[s] <= '0;
             end
         end else begin
             tag_valid[0] <= taken & request_live & tag_keep[0];
             tag_late[0]  <= request_late;
             tag_index[0] <= request_index;
-            for (int s = 1; s < 3; s++) begin
+            for (int s = 1; s < 5; s++) begin
                 tag_valid[s] <= tag_valid[s-1] & tag_keep[s];
                 tag_late[s]  <= tag_late[s-1];
                 tag_index[s] <= tag_index[s-1];
@@ -296,6 +313,9 @@ module dsch_boundary_stage (
         end
     end
 
+    // The claim is made in the answer cycle itself, from the answer as it
+    // leaves the queue, and the window of the answer is read a cycle ahead.
+    logic        refused;
     logic        answer_valid;
     logic        answer_late;
     logic [3:0]  answer_index;
@@ -306,30 +326,31 @@ module dsch_boundary_stage (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            answer_valid <= 1'b0;
-            answer_late  <= 1'b0;
-            answer_index <= '0;
-            answer_empty <= 1'b0;
-            answer_word  <= '0;
-            answer_onu   <= '0;
-            answer_end   <= '0;
+            answer_onu <= '0;
+            answer_end <= '0;
         end else begin
-            answer_valid <= tag_valid[2] & bpk_rsp_valid & tag_keep[3];
-            answer_late  <= tag_late[2];
-            answer_index <= tag_index[2];
-            answer_empty <= bpk_rsp_empty;
-            answer_word  <= bpk_rsp_word;
-            answer_onu   <= stage_onu[tag_index[2][2:0]];
-            answer_end   <= stage_end[tag_index[2][2:0]];
+            answer_onu <= stage_onu[tag_index[3][2:0]];
+            answer_end <= stage_end[tag_index[3][2:0]];
         end
     end
 
+    assign refused      = tag_valid[4] & ~bpk_rsp_valid & tag_keep[5];
+    assign answer_valid = tag_valid[4] & bpk_rsp_valid & tag_keep[5];
+    assign answer_late  = tag_late[4];
+    assign answer_index = tag_index[4];
+    assign answer_empty = bpk_rsp_empty;
+    assign answer_word  = bpk_rsp_word;
+
     logic       answer_stage;
     logic       answer_late_valid;
+    logic       refused_stage;
+    logic       refused_late;
     logic [1:0] answer_admit;
 
     assign answer_stage      = answer_valid & prep & ~answer_late;
     assign answer_late_valid = answer_valid & answer_late & ~replaced[answer_index] & ~flush;
+    assign refused_stage     = refused & prep & ~answer_late;
+    assign refused_late      = refused & answer_late & ~replaced[answer_index] & ~flush;
     assign answer_admit      = stage_admit[answer_index[2:0]];
 
     // Claim the flow for the opening buffer once its window opens
@@ -410,11 +431,13 @@ module dsch_boundary_stage (
         logic put1_here;
         logic admit_here;
         logic answer_here;
+        logic refused_here;
 
         assign put0_here   = put0_valid & (stage_count == 4'(i));
         assign put1_here   = put1_valid & (stage_count == 4'(i - 1));
         assign admit_here  = (admit | reject) & (admit_index == 4'(i));
-        assign answer_here = answer_stage & (answer_index[2:0] == 3'(i));
+        assign answer_here  = answer_stage & (answer_index[2:0] == 3'(i));
+        assign refused_here = refused_stage & (answer_index[2:0] == 3'(i));
 
         // Staged window
         always_ff @(posedge clk) begin
@@ -452,12 +475,14 @@ module dsch_boundary_stage (
             end else if (put1_here) begin
                 stage_peek[i] <= UNASKED;
             end else if (load_stage & stage_pick[i]) begin
-                stage_peek[i] <= ASKED;
+                stage_peek[i] <= (stage_peek[i] == RECHECK) ? REASKED : ASKED;
+            end else if (refused_here) begin
+                stage_peek[i] <= (stage_peek[i] == REASKED) ? RECHECK : UNASKED;
             end else if (answer_here) begin
                 if (answer_admit == WAITING) begin
                     stage_peek[i] <= UNASKED;
                 end else if (answer_empty) begin
-                    stage_peek[i] <= EMPTY;
+                    stage_peek[i] <= (stage_peek[i] == ASKED) ? RECHECK : EMPTY;
                 end else if (ob_full) begin
                     stage_peek[i] <= HELD;
                 end else begin
@@ -484,6 +509,8 @@ module dsch_boundary_stage (
                 late_state[j] <= (stage_peek[j % 8] == HELD) ? INSERT : PEEK;
             end else if (load_late & late_pick[j]) begin
                 late_state[j] <= PEEKING;
+            end else if (refused_late & (answer_index == 4'(j))) begin
+                late_state[j] <= PEEK;
             end else if (answer_late_valid & (answer_index == 4'(j))) begin
                 late_state[j] <= answer_empty ? IDLE : INSERT;
             end else if (load_insert & insert_pick[j]) begin

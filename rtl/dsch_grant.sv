@@ -113,6 +113,16 @@ module dsch_grant (
         earlier    = difference[12];
     endfunction
 
+    // A live fronthaul flow ranks strictly ahead of the candidate
+    function automatic logic behind(
+        input logic        live,
+        input logic [12:0] ahead_key,
+        input logic        fronthaul,
+        input logic [12:0] key
+    );
+        behind = live && (!fronthaul || earlier(ahead_key, key));
+    endfunction
+
     // ----------------------------------------------------------------------
     // Declarations
     // ----------------------------------------------------------------------
@@ -127,6 +137,8 @@ module dsch_grant (
     logic [9:0]   lane_open_flow;
     logic         ob_open_late;
     logic [9:0]   ob_open_flow;
+    logic [12:0]  ob_late_key;
+    logic [52:0]  ob_late_word;
     logic         ob_open_seen;
     logic         root_open_late;
     logic [9:0]   root_open_flow;
@@ -138,6 +150,7 @@ module dsch_grant (
     logic         last_grant;
     logic         commit_last;
     logic         output_free;
+    logic         port_held;
     logic         drop_first;
     logic         load_drop;
     logic         grant_taken;
@@ -145,6 +158,7 @@ module dsch_grant (
     // Queue slot
     logic         peek_pending;
     logic [9:0]   peek_pending_flow;
+
     logic         deq_pending;
     logic [9:0]   deq_pending_flow;
     logic         deq_pending_fronthaul;
@@ -181,6 +195,7 @@ module dsch_grant (
     // Holding register
     logic         hold_valid;
     logic [9:0]   hold_flow;
+    logic         hold_front;
     logic [12:0]  hold_key;
     logic [52:0]  hold_word;
     logic         hold_key_wait;
@@ -188,6 +203,9 @@ module dsch_grant (
     logic [9:0]   hold_now_flow;
     logic [12:0]  hold_now_key;
     logic [12:0]  hold_rank_key;
+    logic         hold_before_lane;
+    logic         hold_before_root;
+    logic         rtime_before_root;
     logic [52:0]  hold_now_word;
     logic         hold_fronthaul;
     logic         hold_open;
@@ -201,10 +219,46 @@ module dsch_grant (
     logic         pending_valid;
     logic         pending_fronthaul;
     logic [12:0]  pending_key;
+    logic         pending_open_late;
+    logic         pending_looked;
+    logic         pending_live;
+
+    // Fronthaul keys followed through the lookups
+    logic [12:0]  last_key;
+    logic [7:0]   lka_asked_onu;
+    logic [7:0]   lkb_asked_onu;
+    logic         last_refresh_a;
+    logic         last_refresh_b;
+    logic         lane_refresh_a;
+    logic         lane_refresh_b;
+    logic         lane_refresh;
+    logic [12:0]  lane_refresh_key;
+    logic         idle_toggle;
+
+    // Fronthaul flows on their way back to the heap
+    logic         transit_enter_a;
+    logic [9:0]   transit_enter_a_flow;
+    logic [12:0]  transit_enter_a_key;
+    logic         transit_enter_b;
+    logic         transit_room_one;
+    logic         transit_room_two;
+    logic         transit_needed;
+    logic [5:0]   transit_live;
+    logic [12:0]  transit_key [6];
+    logic         gate_ob_pending_late;
+    logic         gate_ob_transit_late;
+    logic         transit_any_late;
+    logic         pending_any_late;
+    logic         root_open_front_late;
+    logic         ob_steady;
+    logic         gate_ob;
+    logic         gate_lane;
+    logic         gate_hold;
 
     // Root lane
     logic [2:0]   lane_state;
     logic [9:0]   lane_flow;
+    logic         lane_front;
     logic [12:0]  lane_key;
     logic         lane_expire;
     logic [52:0]  lane_word;
@@ -234,6 +288,8 @@ module dsch_grant (
     logic         lane_yield;
     logic         root_ahead;
     logic         root_ahead_late;
+    logic         root_ahead_front_late;
+    logic         lane_step_back;
     logic         lane_back_push;
     logic         pop_issue;
     logic         root_settle;
@@ -247,6 +303,9 @@ module dsch_grant (
     logic         block_hold;
     logic         block_ob;
     logic         root_before_ob;
+    logic         root_before_hold;
+    logic         hold_next_fronthaul;
+    logic [12:0]  hold_next_key;
     logic         candidate_ob;
     logic         candidate_lane;
     logic         candidate_hold;
@@ -310,10 +369,13 @@ module dsch_grant (
     logic         start_spec;
     logic         start_hold;
     logic         check_start;
+    logic [7:0]   check_onu_next;
 
-    // Heap request register
+    // Heap request registers
+    logic         pop_request;
+    logic         insert_request;
+    logic         insert_issue;
     logic         gs_issue;
-    logic         gs_free;
     logic         pop_wanted;
     logic         insert_wanted;
     logic         load_pop;
@@ -359,9 +421,13 @@ module dsch_grant (
             lane_open_flow <= '0;
             ob_open_late   <= 1'b0;
             ob_open_flow   <= '0;
+            ob_late_key    <= '0;
+            ob_late_word   <= '0;
             ob_open_seen   <= 1'b0;
             root_open_late <= 1'b0;
             root_open_flow <= '0;
+            pending_open_late <= 1'b0;
+            pending_looked    <= 1'b0;
         end else begin
             any_open_late  <= any_open;
             arrival_open   <= fh_open[deq_stage_flow[1][9:2]];
@@ -370,25 +436,54 @@ module dsch_grant (
             lane_open_flow <= lane_flow;
             ob_open_late   <= fh_open[ob_flow[9:2]];
             ob_open_flow   <= ob_flow;
+            ob_late_key    <= ob_key;
+            ob_late_word   <= ob_word[52:0];
             ob_open_seen   <= ob_valid;
             root_open_late <= fh_open[root_flow[9:2]];
             root_open_flow <= root_flow;
+
+            // The last granted flow, looked up from the cycle after its commit
+            pending_open_late <= fh_open[deq_pending_flow[9:2]];
+            pending_looked    <= !commit;
         end
     end
 
-    // An open fronthaul root that ends before the buffer's head holds the
-    // head back until the lane has fetched it. The compare is registered to
-    // keep it off the choice path. It is made with the head shown in the
-    // same cycle, which ob_known then requires.
+    // An open fronthaul root that ends before the buffer's head or the
+    // holding flow, or a due residential root earlier than a residential
+    // holding flow, holds them back until the lane has fetched it. The
+    // compares are registered to keep them off the choice path. The head's
+    // is made with the registered head, which ob_known and ob_steady then
+    // require, and the holding flow's with the flow that it holds next. A
+    // root not yet looked up counts as open, since a new root can be an
+    // earlier flow just inserted ahead of an open one.
+    always_comb begin
+        if (deq_stage_valid[1] && deq_stage_hold[1]) begin
+            hold_next_fronthaul = (deq_stage_flow[1][1:0] == 2'd0);
+            hold_next_key       = hold_next_fronthaul ? last_key : rtime;
+        end else begin
+            hold_next_fronthaul = hold_fronthaul;
+            hold_next_key       = hold_rank_key;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            root_before_ob <= 1'b0;
+            root_before_ob       <= 1'b0;
+            root_before_hold     <= 1'b0;
+            root_open_front_late <= 1'b0;
         end else begin
-            root_before_ob <= root_valid && (root_flow[1:0] == 2'd0) && root_known && root_open_late && earlier(root_key, ob_key);
+            root_open_front_late <= root_valid && (root_flow[1:0] == 2'd0) && (!root_known || root_open_late);
+            root_before_ob   <= root_valid && (root_flow[1:0] == 2'd0) && (!root_known || root_open_late) && earlier(root_key, ob_late_key);
+            root_before_hold <= root_valid && ((root_flow[1:0] == 2'd0)
+                                ? ((!root_known || root_open_late) && (!hold_next_fronthaul || earlier(root_key, hold_next_key)))
+                                : (hint_due && !hold_next_fronthaul && earlier(root_key, hold_next_key)));
         end
     end
 
-    // A lookup counts only for the flow it was made for
+    // A lookup counts only for the flow it was made for. The head is used
+    // only once it was shown in the cycle before, so its key and word are
+    // taken from the registered copies, which keeps the buffer's head
+    // select off the compares and the choice.
     assign ob_known   = ob_open_seen && (ob_open_flow == ob_flow);
     assign root_known = (root_open_flow == root_flow);
     assign lane_known = (lane_open_flow == lane_flow);
@@ -436,17 +531,26 @@ module dsch_grant (
     // arrives late
     assign hold_now_valid = hold_valid || arrive;
     assign hold_now_flow  = arrive_slot ? rsp_flow : hold_flow;
-    assign hold_now_key   = arrive_slot ? rsp_key : hold_key;
+    assign hold_now_key   = hold_fronthaul ? last_key : (arrive_slot ? rsp_key : hold_key);
     assign hold_now_word  = arrive_slot ? dq_rsp_word[52:0] : hold_word;
+
+    // Class bits are kept in their own flops, away from the flow's fanout
+    assign hold_fronthaul = arrive_slot ? rsp_fronthaul : hold_front;
 
     // A residential flow arriving with its answer ranks at rtime, which is
     // its key whenever its check allows it. Its key comes from the shaper in
     // the same cycle and is only stored.
-    assign hold_rank_key  = arrive_slot ? (rsp_fronthaul ? deq_stage_key[2] : rtime) : hold_key;
-
-    assign hold_fronthaul = (hold_now_flow[1:0] == 2'd0);
+    assign hold_rank_key  = hold_fronthaul ? last_key : (arrive_slot ? rtime : hold_key);
     assign hold_open      = arrive_slot ? arrival_open : hold_reg_open;
-    assign hold_due       = !any_open_late && !earlier(rtime, hold_rank_key) && !(hold_valid && hold_key_wait);
+    assign hold_due       = !any_open_late && (arrive_slot || !earlier(rtime, hold_key)) && !(hold_valid && hold_key_wait);
+
+    // The rank key's sources are compared side by side and the class and
+    // arrival, which come late from the dequeue stages, only select
+    assign hold_before_lane     = hold_fronthaul ? earlier(last_key, lane_key)
+                                                 : (arrive_slot ? earlier(rtime, lane_key) : earlier(hold_key, lane_key));
+    assign hold_before_root     = hold_fronthaul ? earlier(last_key, root_key)
+                                                 : (arrive_slot ? earlier(rtime, root_key) : earlier(hold_key, root_key));
+    assign rtime_before_root    = earlier(rtime, root_key);
     assign hold_checked   = own_hold && check_result && (check_onu == hold_now_flow[9:2]);
     assign hold_ok        = hold_now_valid && (hold_fronthaul ? hold_open : (hold_due && hold_checked && sh_allow));
     assign hold_denied    = hold_now_valid && !hold_fronthaul && hold_due && hold_checked && !sh_allow;
@@ -454,20 +558,60 @@ module dsch_grant (
     always_comb begin
         pending_valid     = 1'b0;
         pending_fronthaul = 1'b0;
-        pending_key       = '0;
         if (deq_pending && deq_pending_hold) begin
             pending_valid     = 1'b1;
             pending_fronthaul = deq_pending_fronthaul;
-            pending_key       = deq_pending_key;
         end
         for (int stage = 0; stage < 2; stage++) begin
             if (deq_stage_valid[stage] && deq_stage_hold[stage]) begin
                 pending_valid     = 1'b1;
                 pending_fronthaul = deq_stage_fronthaul[stage];
-                pending_key       = deq_stage_key[stage];
             end
         end
     end
+
+    // The holding flow and a pending one are both the last granted flow
+    assign pending_key = last_key;
+
+    // ----------------------------------------------------------------------
+    // Fronthaul keys of the last granted flow and of the lane
+    // ----------------------------------------------------------------------
+
+    // A fronthaul key is the earliest end among its ONU's open windows, which
+    // moves on when that window closes and a later one of the ONU stays open.
+    // The lookups follow the last granted flow and the lane while their own
+    // users leave them idle, the second one taking each in turn, and any
+    // answer for one of those ONUs refreshes its key.
+    assign last_refresh_a = (deq_pending_flow[1:0] == 2'd0) && (lka_asked_onu == deq_pending_flow[9:2]) && lka_open;
+    assign last_refresh_b = (deq_pending_flow[1:0] == 2'd0) && (lkb_asked_onu == deq_pending_flow[9:2]) && lkb_open;
+    assign lane_refresh_a = lane_held && lane_fronthaul && (lka_asked_onu == lane_flow[9:2]) && lka_open;
+    assign lane_refresh_b = lane_held && lane_fronthaul && (lkb_asked_onu == lane_flow[9:2]) && lkb_open;
+    assign lane_refresh     = lane_refresh_a || lane_refresh_b;
+    assign lane_refresh_key = lane_refresh_a ? lka_key : lkb_key;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            last_key      <= '0;
+            lka_asked_onu <= '0;
+            lkb_asked_onu <= '0;
+            idle_toggle   <= 1'b0;
+        end else begin
+            lka_asked_onu <= lka_onu;
+            lkb_asked_onu <= lkb_onu;
+            idle_toggle   <= !idle_toggle;
+            if (commit) begin
+                last_key <= commit_key;
+            end else if (last_refresh_a) begin
+                last_key <= lka_key;
+            end else if (last_refresh_b) begin
+                last_key <= lkb_key;
+            end
+        end
+    end
+
+    // Its next head can rank ahead of every other candidate until the
+    // answer arrives, and it counts as open until its own lookup is made
+    assign pending_live = pending_valid && pending_fronthaul && (pending_open_late || !pending_looked);
 
     // ----------------------------------------------------------------------
     // Root lane
@@ -480,7 +624,7 @@ module dsch_grant (
     assign lane_word_here = lane_word_ok || (lane_rsp && !pk_rsp_empty);
     assign lane_word_now  = lane_word_ok ? lane_word : pk_rsp_word[52:0];
 
-    assign lane_fronthaul = (lane_flow[1:0] == 2'd0);
+    assign lane_fronthaul = lane_front;
     assign lane_open      = lane_open_late;
     assign lane_due       = !any_open_late && !earlier(rtime, lane_key);
     assign lane_has_check = own_lane && (check_onu == lane_flow[9:2]);
@@ -515,9 +659,14 @@ module dsch_grant (
     // commit, which may have put another flow into the lane.
     assign root_ahead = lane_held && root_valid && !root_settle && hint_eligible && !hint_dead
                      && ((hint_fronthaul && !lane_fronthaul) || ((hint_fronthaul == lane_fronthaul) && earlier(root_key, lane_key)));
-    assign lane_yield = lane_held && !output_free && (hint_dead || (root_ahead_late && !commit_last)) && !lane_dead && !lane_gone;
 
-    assign lane_at_least_hold = (lane_fronthaul && !hold_fronthaul) || ((lane_fronthaul == hold_fronthaul) && !earlier(hold_rank_key, lane_key));
+    // With the port free it steps back only for a fronthaul root, which
+    // can only arrive there ahead of it after the POP, on its way back
+    assign lane_step_back = root_ahead_front_late && !commit_last;
+    assign lane_yield     = lane_held && (!lane_fronthaul || transit_room_two || (transit_room_one && !transit_needed)) && !lane_dead && !lane_gone
+                         && ((port_held && (hint_dead || (root_ahead_late && !commit_last))) || lane_step_back);
+
+    assign lane_at_least_hold = (lane_fronthaul && !hold_fronthaul) || ((lane_fronthaul == hold_fronthaul) && !hold_before_lane);
 
     // ----------------------------------------------------------------------
     // Opening buffer head
@@ -535,16 +684,56 @@ module dsch_grant (
     // A root being fetched that ranks ahead holds back the others, so
     // that grants keep their order
     assign block_hold = lane_preparing && lane_at_least_hold;
-    assign block_ob   = (lane_preparing && lane_fronthaul && earlier(lane_key, ob_key)) || root_before_ob;
+    assign block_ob   = lane_preparing && lane_fronthaul && earlier(lane_key, ob_late_key);
 
-    assign candidate_ob   = ob_ok && !block_ob;
-    assign candidate_lane = lane_ok;
-    assign candidate_hold = hold_ok && !block_hold;
+    // A flow on its way back, or the last granted one before its answer,
+    // holds back every candidate that ranks strictly after it
+    always_comb begin
+        gate_lane = behind(pending_live, pending_key, lane_fronthaul, lane_key);
+        gate_hold = behind(pending_live, pending_key, hold_fronthaul, last_key);
+        for (int index = 0; index < 6; index++) begin
+            gate_lane = gate_lane || behind(transit_live[index], transit_key[index], lane_fronthaul, lane_key);
+            gate_hold = gate_hold || behind(transit_live[index], transit_key[index], hold_fronthaul, last_key);
+        end
+    end
+
+    // The head's gates are registered like its lookup and compared with the
+    // registered head, because the buffer's head select arrives late. A head
+    // in its first known cycle therefore waits while the last granted flow,
+    // a transit entry or an open fronthaul root could rank ahead of it,
+    // which costs at most one cycle within the boundary bound.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            gate_ob_pending_late <= 1'b0;
+            pending_any_late     <= 1'b0;
+            gate_ob_transit_late <= 1'b0;
+            transit_any_late     <= 1'b0;
+            ob_steady            <= 1'b0;
+        end else begin
+            gate_ob_pending_late <= behind(pending_live, pending_key, 1'b1, ob_late_key);
+            pending_any_late     <= pending_live;
+            gate_ob_transit_late <= behind(transit_live[0], transit_key[0], 1'b1, ob_late_key)
+                                 || behind(transit_live[1], transit_key[1], 1'b1, ob_late_key)
+                                 || behind(transit_live[2], transit_key[2], 1'b1, ob_late_key)
+                                 || behind(transit_live[3], transit_key[3], 1'b1, ob_late_key)
+                                 || behind(transit_live[4], transit_key[4], 1'b1, ob_late_key)
+                                 || behind(transit_live[5], transit_key[5], 1'b1, ob_late_key);
+            transit_any_late     <= |transit_live;
+            ob_steady            <= ob_known;
+        end
+    end
+
+    assign gate_ob = ob_steady ? (gate_ob_pending_late || gate_ob_transit_late || root_before_ob)
+                               : (pending_any_late || transit_any_late || root_open_front_late);
+
+    assign candidate_ob   = ob_ok && !block_ob && !gate_ob;
+    assign candidate_lane = lane_ok && !gate_lane && !lane_step_back;
+    assign candidate_hold = hold_ok && !block_hold && !root_before_hold && !gate_hold;
 
     // Ties go to the opening buffer, then to the root
-    assign lane_beats_ob   = lane_fronthaul && earlier(lane_key, ob_key);
-    assign hold_beats_ob   = hold_fronthaul && earlier(hold_rank_key, ob_key);
-    assign hold_beats_lane = (hold_fronthaul && !lane_fronthaul) || ((hold_fronthaul == lane_fronthaul) && earlier(hold_rank_key, lane_key));
+    assign lane_beats_ob   = lane_fronthaul && earlier(lane_key, ob_late_key);
+    assign hold_beats_ob   = hold_fronthaul && earlier(last_key, ob_late_key);
+    assign hold_beats_lane = (hold_fronthaul && !lane_fronthaul) || ((hold_fronthaul == lane_fronthaul) && hold_before_lane);
 
     assign pick_ob   = candidate_ob && !(candidate_lane && lane_beats_ob) && !(candidate_hold && hold_beats_ob);
     assign pick_lane = candidate_lane && !pick_ob && !(candidate_hold && hold_beats_lane);
@@ -555,17 +744,25 @@ module dsch_grant (
     assign room_back   = ({1'b0, return_count} + {3'd0, in_flight}) <= 6'd7;
 
     // Output register
+    // A grant is committed only into an empty output register, so that
+    // gnt_ready, which arrives late from the port, reaches drops alone.
+    // Commits come at most every two cycles, so a port that takes each
+    // grant at once loses no cycle.
     assign output_free = !gnt_valid || gnt_ready;
     assign drop_first  = drop_valid && last_grant;
-    assign commit      = run && !commit_last && deq_slot_free && room_commit && output_free && !drop_first && (pick_ob || pick_lane || pick_hold);
+    // A fronthaul flow that can lose this commit needs a transit entry
+    assign transit_needed = (hold_now_valid && hold_fronthaul) || (pending_valid && pending_fronthaul);
+
+    assign commit      = run && !commit_last && deq_slot_free && room_commit && (transit_room_one || !transit_needed)
+                      && !gnt_valid && !drop_first && (pick_ob || pick_lane || pick_hold);
     assign load_drop   = run && drop_valid && output_free && !commit;
     assign drop_ready  = load_drop;
 
     always_comb begin
         if (pick_ob) begin
-            commit_flow = ob_flow;
-            commit_word = ob_word[52:0];
-            commit_key  = ob_key;
+            commit_flow = ob_open_flow;
+            commit_word = ob_late_word;
+            commit_key  = ob_late_key;
         end else if (pick_lane) begin
             commit_flow = lane_flow;
             commit_word = lane_word_now;
@@ -602,17 +799,17 @@ module dsch_grant (
     );
         hint_beats = !live
                   || (hint_fronthaul && !fronthaul)
-                  || ((hint_fronthaul == fronthaul) && !earlier(fronthaul ? key : rtime, root_key));
+                  || ((hint_fronthaul == fronthaul) && !(fronthaul ? earlier(key, root_key) : rtime_before_root));
     endfunction
 
-    assign hint_beats_ob_rival      = hint_beats(1'b1, 1'b1, ob_key);
+    assign hint_beats_ob_rival      = hint_beats(1'b1, 1'b1, ob_late_key);
     assign hint_beats_lane_rival    = hint_beats(1'b1, lane_fronthaul, lane_key);
-    assign hint_beats_hold_rival    = hint_beats(hold_fronthaul ? hold_open : hold_due, hold_fronthaul, hold_rank_key);
+    assign hint_beats_hold_rival    = hint_beats(hold_fronthaul ? hold_open : hold_due, hold_fronthaul, last_key);
     assign hint_beats_pending_rival = hint_beats(1'b1, pending_fronthaul, pending_key);
 
     always_comb begin
         if (commit) begin
-            hint_beats_rival = pick_ob ? hint_beats_ob_rival : (pick_lane ? hint_beats_lane_rival : hint_beats(1'b1, hold_fronthaul, hold_rank_key));
+            hint_beats_rival = pick_ob ? hint_beats_ob_rival : (pick_lane ? hint_beats_lane_rival : hint_beats(1'b1, hold_fronthaul, last_key));
         end else if (hold_now_valid) begin
             hint_beats_rival = hint_beats_hold_rival;
         end else if (pending_valid) begin
@@ -622,7 +819,7 @@ module dsch_grant (
         end
     end
 
-    assign hint_beats_ob    = !(ob_ok && !pick_ob) || (hint_fronthaul && earlier(root_key, ob_key));
+    assign hint_beats_ob    = !(ob_ok && !pick_ob) || (hint_fronthaul && earlier(root_key, ob_late_key));
 
     assign lane_free      = (lane_state == LANE_IDLE) || (commit && pick_lane);
     assign lane_go_raw    = run && lane_free && !root_settle && (hint_dead || (hint_eligible && hint_beats_rival && hint_beats_ob));
@@ -630,13 +827,13 @@ module dsch_grant (
     // A losing holding flow that the heap would return next goes to the
     // lane with its head word, which saves the round trip through the heap
     assign hold_live       = hold_fronthaul ? hold_open : hold_due;
-    assign hold_beats_hint = !root_valid || (hold_fronthaul && !hint_fronthaul) || ((hold_fronthaul == hint_fronthaul) && earlier(hold_rank_key, root_key));
+    assign hold_beats_hint = !root_valid || (hold_fronthaul && !hint_fronthaul) || ((hold_fronthaul == hint_fronthaul) && hold_before_root);
     assign bypass          = evict && lane_free && hold_live && hold_beats_hint && !hint_dead;
 
     assign lane_go        = lane_go_raw && !bypass;
     assign lane_go_expire = hint_dead;
     assign lane_go_check  = lane_go && !hint_fronthaul;
-    assign pop_issue      = gs_valid && gs_ready && gs_pop;
+    assign pop_issue      = pop_request && gs_ready;
 
     // ----------------------------------------------------------------------
     // Shaper check
@@ -678,6 +875,12 @@ module dsch_grant (
                           && !block_hold && !start_lane_held && !start_lane_go;
     assign check_start     = start_lane_held || start_lane_go || start_bypass || start_spec || start_hold;
 
+    // The starts exclude each other, so the ONU is an AND-OR of its sources
+    assign check_onu_next = ({8{start_lane_held || (start_spec && pick_lane)}} & lane_flow[9:2])
+                          | ({8{start_lane_go}} & root_flow[9:2])
+                          | ({8{start_bypass || start_hold || (start_spec && pick_hold)}} & hold_now_flow[9:2])
+                          | ({8{start_spec && pick_ob}} & ob_open_flow[9:2]);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             check_busy  <= 1'b0;
@@ -697,28 +900,10 @@ module dsch_grant (
             check_fresh <= check_start;
 
             if (check_start) begin
-                check_busy <= 1'b1;
-                if (start_lane_held) begin
-                    check_owner <= OWNER_LANE;
-                    check_onu   <= lane_flow[9:2];
-                    sh_onu      <= lane_flow[9:2];
-                end else if (start_lane_go) begin
-                    check_owner <= OWNER_LANE;
-                    check_onu   <= root_flow[9:2];
-                    sh_onu      <= root_flow[9:2];
-                end else if (start_bypass) begin
-                    check_owner <= OWNER_LANE;
-                    check_onu   <= hold_now_flow[9:2];
-                    sh_onu      <= hold_now_flow[9:2];
-                end else if (start_spec) begin
-                    check_owner <= OWNER_HOLD;
-                    check_onu   <= commit_flow[9:2];
-                    sh_onu      <= commit_flow[9:2];
-                end else begin
-                    check_owner <= OWNER_HOLD;
-                    check_onu   <= hold_now_flow[9:2];
-                    sh_onu      <= hold_now_flow[9:2];
-                end
+                check_busy  <= 1'b1;
+                check_owner <= (start_spec || start_hold) ? OWNER_HOLD : OWNER_LANE;
+                check_onu   <= check_onu_next;
+                sh_onu      <= check_onu_next;
             end else if (check_end) begin
                 check_busy <= 1'b0;
             end else begin
@@ -837,6 +1022,7 @@ module dsch_grant (
         if (!rst_n) begin
             hold_valid    <= 1'b0;
             hold_flow     <= '0;
+            hold_front    <= 1'b0;
             hold_key      <= '0;
             hold_word     <= '0;
             hold_key_wait <= 1'b0;
@@ -846,6 +1032,7 @@ module dsch_grant (
             end else if (arrive) begin
                 hold_valid    <= 1'b1;
                 hold_flow     <= rsp_flow;
+                hold_front    <= rsp_fronthaul;
                 hold_key      <= rsp_key;
                 hold_word     <= dq_rsp_word[52:0];
                 hold_key_wait <= hold_rekey;
@@ -868,6 +1055,7 @@ module dsch_grant (
         if (!rst_n) begin
             lane_state   <= LANE_IDLE;
             lane_flow    <= '0;
+            lane_front   <= 1'b0;
             lane_key     <= '0;
             lane_expire  <= 1'b0;
             lane_word    <= '0;
@@ -884,6 +1072,7 @@ module dsch_grant (
             if (lane_go) begin
                 lane_state   <= LANE_WAIT;
                 lane_flow    <= root_flow;
+                lane_front   <= hint_fronthaul;
                 lane_key     <= root_key;
                 lane_expire  <= lane_go_expire;
                 lane_word_ok <= 1'b0;
@@ -891,6 +1080,7 @@ module dsch_grant (
             end else if (bypass) begin
                 lane_state   <= LANE_HELD;
                 lane_flow    <= hold_now_flow;
+                lane_front   <= hold_fronthaul;
                 lane_key     <= hold_now_key;
                 lane_expire  <= 1'b0;
                 lane_word    <= hold_now_word;
@@ -904,6 +1094,7 @@ module dsch_grant (
                         if (pop_issue) begin
                             lane_state <= LANE_HELD;
                             lane_flow  <= root_flow;
+                            lane_front <= hint_fronthaul;
                             lane_key   <= root_key;
                             if (root_flow != lane_flow) begin
                                 lane_word_ok <= 1'b0;
@@ -911,6 +1102,9 @@ module dsch_grant (
                         end
                     end
                     LANE_HELD: begin
+                        if (lane_refresh) begin
+                            lane_key <= lane_refresh_key;
+                        end
                         if (lane_gone) begin
                             lane_state <= LANE_GONE;
                         end else if (lane_dead) begin
@@ -953,39 +1147,45 @@ module dsch_grant (
     // Heap request register
     // ----------------------------------------------------------------------
 
-    // The lane's POP goes first, and no INSERT is loaded in the cycle that
-    // decides a POP, so that the POP takes the next slot. POPs come at most
-    // once in four cycles, which leaves INSERTs the other slots.
+    // A POP and an INSERT wait in registers of their own, and the POP is
+    // shown first. An INSERT is therefore loaded whatever the lane decides
+    // in the same cycle, which keeps the choice off the return queue. POPs
+    // come at most once in four cycles, which leaves INSERTs the other slots.
+    assign gs_valid      = pop_request || insert_request;
+    assign gs_pop        = pop_request;
     assign gs_issue      = gs_valid && gs_ready;
-    assign gs_free       = !gs_valid || gs_issue;
+    assign insert_issue  = gs_issue && !pop_request;
     assign pop_wanted    = lane_wait && !lane_loaded;
     assign insert_wanted = return_valid && !heap_full;
-    assign load_pop      = gs_free && pop_wanted;
-    assign load_insert   = gs_free && insert_wanted && !load_pop && !lane_go;
+    assign load_pop      = pop_wanted && (!pop_request || pop_issue);
+    assign load_insert   = insert_wanted && (!insert_request || insert_issue);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            gs_valid        <= 1'b0;
-            gs_pop          <= 1'b0;
-            gs_flow         <= '0;
-            gs_key          <= '0;
-            root_settle     <= 1'b0;
-            root_ahead_late <= 1'b0;
+            pop_request           <= 1'b0;
+            insert_request        <= 1'b0;
+            gs_flow               <= '0;
+            gs_key                <= '0;
+            root_settle           <= 1'b0;
+            root_ahead_late       <= 1'b0;
+            root_ahead_front_late <= 1'b0;
         end else begin
-            root_settle     <= pop_issue;
-            root_ahead_late <= root_ahead;
+            root_settle           <= pop_issue;
+            root_ahead_late       <= root_ahead;
+            root_ahead_front_late <= root_ahead && hint_fronthaul;
+
             if (load_pop) begin
-                gs_valid <= 1'b1;
-                gs_pop   <= 1'b1;
-                gs_flow  <= lane_flow;
-                gs_key   <= lane_key;
-            end else if (load_insert) begin
-                gs_valid <= 1'b1;
-                gs_pop   <= 1'b0;
-                gs_flow  <= return_flow;
-                gs_key   <= return_key;
-            end else if (gs_issue) begin
-                gs_valid <= 1'b0;
+                pop_request <= 1'b1;
+            end else if (pop_issue) begin
+                pop_request <= 1'b0;
+            end
+
+            if (load_insert) begin
+                insert_request <= 1'b1;
+                gs_flow        <= return_flow;
+                gs_key         <= return_key;
+            end else if (insert_issue) begin
+                insert_request <= 1'b0;
             end
         end
     end
@@ -1008,6 +1208,7 @@ module dsch_grant (
         .push_b_flow (lane_flow),
         .push_b_key  (lane_key),
         .count       (return_count),
+        .idle_onu    (deq_pending_flow[9:2]),
         .lka_onu     (lka_onu),
         .lka_open    (lka_open),
         .lka_key     (lka_key),
@@ -1018,6 +1219,36 @@ module dsch_grant (
         .out_valid   (return_out_valid),
         .out_flow    (return_out_flow),
         .out_take    (clear_return)
+    );
+
+    // A fronthaul flow is tracked from the cycle it stops being a candidate
+    // until the heap root shows it, so that no later flow goes first
+    assign transit_enter_a      = commit && ((evict && hold_fronthaul && !bypass) || (pending_valid && pending_fronthaul));
+    assign transit_enter_a_flow = pending_valid ? deq_pending_flow : hold_now_flow;
+    assign transit_enter_a_key  = pending_valid ? pending_key : hold_now_key;
+    assign transit_enter_b      = lane_yield && lane_fronthaul;
+
+    dsch_grant_transit u_transit (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .enter_a      (transit_enter_a),
+        .enter_a_flow (transit_enter_a_flow),
+        .enter_a_key  (transit_enter_a_key),
+        .enter_b      (transit_enter_b),
+        .enter_b_flow (lane_flow),
+        .enter_b_key  (lane_key),
+        .room_one     (transit_room_one),
+        .room_two     (transit_room_two),
+        .gone         (sched_clear),
+        .gone_flow    (sched_clear_flow),
+        .insert       (insert_issue),
+        .insert_flow  (gs_flow),
+        .insert_key   (gs_key),
+        .pop          (pop_issue),
+        .pop_flow     (root_flow),
+        .fh_open      (fh_open),
+        .live         (transit_live),
+        .key          (transit_key)
     );
 
     // ----------------------------------------------------------------------
@@ -1044,7 +1275,7 @@ module dsch_grant (
             end else if (clear_lane) begin
                 sched_clear_flow <= lane_flow;
             end else if (clear_ob) begin
-                sched_clear_flow <= ob_flow;
+                sched_clear_flow <= ob_open_flow;
             end else begin
                 sched_clear_flow <= return_out_flow;
             end
@@ -1068,9 +1299,11 @@ module dsch_grant (
             gnt_data    <= '0;
             last_grant  <= 1'b0;
             commit_last <= 1'b0;
+            port_held   <= 1'b0;
             ev_grant    <= 1'b0;
         end else begin
             commit_last <= commit;
+            port_held   <= gnt_valid && !gnt_ready;
             ev_grant    <= grant_taken && !gnt_data[39];
             if (commit) begin
                 gnt_valid  <= 1'b1;
@@ -1110,6 +1343,7 @@ module dsch_grant (
         .ne_valid      (ne_valid),
         .ne_flow       (ne_flow),
         .ne_ready      (ne_ready),
+        .idle_onu      (idle_toggle ? lane_flow[9:2] : deq_pending_flow[9:2]),
         .lkb_onu       (lkb_onu),
         .lkb_open      (lkb_open),
         .lkb_key       (lkb_key),

@@ -12,7 +12,8 @@ module dsch_grant_enqueue (
     input  logic [9:0]  ne_flow,
     output logic        ne_ready,
 
-    // Fronthaul key lookup
+    // Fronthaul key lookup, lent while no event is offered
+    input  logic [7:0]  idle_onu,
     output logic [7:0]  lkb_onu,
     input  logic        lkb_open,
     input  logic [12:0] lkb_key,
@@ -47,7 +48,7 @@ module dsch_grant_enqueue (
 
     // The lookup follows the incoming event while the stage is empty, so
     // its answer is ready in the first cycle that the event is held
-    assign lkb_onu         = event_valid ? event_flow[9:2] : ne_flow[9:2];
+    assign lkb_onu         = event_valid ? event_flow[9:2] : (ne_valid ? ne_flow[9:2] : idle_onu);
     assign event_fronthaul = (event_flow[1:0] == 2'd0);
     assign request_free    = !eq_valid || eq_ready;
     assign event_ready     = event_valid && event_looked && !event_blocked;

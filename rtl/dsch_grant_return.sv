@@ -15,7 +15,8 @@ module dsch_grant_return (
     input  logic [12:0] push_b_key,
     output logic [4:0]  count,
 
-    // Fronthaul key lookup
+    // Fronthaul key lookup, lent while the issue stage is empty
+    input  logic [7:0]  idle_onu,
     output logic [7:0]  lka_onu,
     input  logic        lka_open,
     input  logic [12:0] lka_key,
@@ -48,6 +49,10 @@ module dsch_grant_return (
     logic         pop;
     logic         push_one;
     logic         push_two;
+    logic [3:0]   stored_less;
+    logic [3:0]   stored_more;
+    logic [3:0]   stored_most;
+    logic [3:0]   stored_next;
 
     // Issue stage
     logic         stage_valid;
@@ -65,6 +70,23 @@ module dsch_grant_return (
     assign push_one  = push_a || push_b;
     assign push_two  = push_a && push_b;
     assign pop       = (stored != 4'd0) && (!stage_valid || stage_done);
+
+    // The pushes and the take are late, so they only select among counts
+    // formed from the register
+    assign stored_less = stored - 4'd1;
+    assign stored_more = stored + 4'd1;
+    assign stored_most = stored + 4'd2;
+
+    always_comb begin
+        case ({push_two, push_one, pop})
+            3'b001:  stored_next = stored_less;
+            3'b010:  stored_next = stored_more;
+            3'b011:  stored_next = stored;
+            3'b110:  stored_next = stored_most;
+            3'b111:  stored_next = stored_more;
+            default: stored_next = stored;
+        endcase
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -92,7 +114,7 @@ module dsch_grant_return (
                 head <= head + 1'b1;
             end
 
-            stored <= stored + {3'd0, push_one} + {3'd0, push_two} - {3'd0, pop};
+            stored <= stored_next;
         end
     end
 
@@ -105,7 +127,7 @@ module dsch_grant_return (
     // A fronthaul flow takes the earliest end among its ONU's open windows,
     // which the lookup returns one cycle after the ONU is presented
     assign stage_fronthaul = (stage_flow[1:0] == 2'd0);
-    assign lka_onu         = stage_flow[9:2];
+    assign lka_onu         = stage_valid ? stage_flow[9:2] : idle_onu;
 
     assign ins_valid  = stage_valid && (!stage_fronthaul || (stage_looked && lka_open));
     assign ins_flow   = stage_flow;

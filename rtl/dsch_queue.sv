@@ -64,9 +64,8 @@ module dsch_queue #(
     localparam int         WAY         = $clog2(LINES);
     localparam int         KEEP        = 3;
     localparam int         PEEK_KEEP   = 2;
-    localparam logic [1:0] OP_PEEK     = 2'd1;
-    localparam logic [1:0] OP_DEQUEUE  = 2'd2;
-    localparam logic [1:0] OP_BOUNDARY = 2'd3;
+    localparam logic       OP_PEEK     = 1'b0;
+    localparam logic       OP_DEQUEUE  = 1'b1;
 
     // A flow pair shares two state words in the two macros of one couple.
     // Word j holds the enqueue half of member j and the dequeue half of
@@ -260,9 +259,11 @@ module dsch_queue #(
     logic [8:0]                  look_pair;
     logic [8:0]                  intake_pair;
     logic [8:0]                  indirect_pair;
+    logic [8:0]                  peek_pair;
     logic [LINES-1:0]            slot_hit;
     logic [LINES-1:0]            intake_hit;
     logic [LINES-1:0]            indirect_hit;
+    logic [LINES-1:0]            peek_hit;
     logic                        alloc_en;
     logic [LINES-1:0]            alloc_way;
     logic [8:0]                  alloc_tag;
@@ -295,9 +296,11 @@ module dsch_queue #(
         .slot_key          (look_pair),
         .intake_key        (intake_pair),
         .indirect_key      (indirect_pair),
+        .peek_key          (peek_pair),
         .slot_hit          (slot_hit),
         .intake_hit        (intake_hit),
         .indirect_hit      (indirect_hit),
+        .peek_hit          (peek_hit),
         .alloc_en          (alloc_en),
         .alloc_way         (alloc_way),
         .alloc_tag         (alloc_tag),
@@ -345,34 +348,27 @@ module dsch_queue #(
     // ----------------------------------------------------------------------
 
     logic       look_valid;
-    logic [1:0] look_op;
+    logic       look_op;
     logic [9:0] look_flow;
     logic       look_hit;
     logic       look_miss;
     logic       look_keep;
     logic       look_couple;
 
-    // The boundary engine waits one cycle after any request, so that the
-    // slot leaves free cycles for write-backs and returned slots.
-    assign bpk_ready = rst_n && init_done && !pk_req && !dq_req && !look_valid;
-
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             look_valid <= 1'b0;
-            look_op    <= 2'd0;
+            look_op    <= OP_PEEK;
             look_flow  <= 10'd0;
         end else begin
-            look_valid <= init_done && (pk_req || dq_req || (bpk_req && bpk_ready));
+            look_valid <= init_done && (pk_req || dq_req);
 
             if (dq_req) begin
                 look_op   <= OP_DEQUEUE;
                 look_flow <= dq_flow;
-            end else if (pk_req) begin
+            end else begin
                 look_op   <= OP_PEEK;
                 look_flow <= pk_flow;
-            end else begin
-                look_op   <= OP_BOUNDARY;
-                look_flow <= bpk_flow;
             end
         end
     end
@@ -396,7 +392,7 @@ module dsch_queue #(
     // ----------------------------------------------------------------------
 
     logic             fetch_valid;
-    logic [1:0]       fetch_op;
+    logic             fetch_op;
     logic [9:0]       fetch_flow;
     logic [LINES-1:0] fetch_way;
     logic             fetch_line;
@@ -414,7 +410,7 @@ module dsch_queue #(
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             fetch_valid   <= 1'b0;
-            fetch_op      <= 2'd0;
+            fetch_op      <= OP_PEEK;
             fetch_flow    <= 10'd0;
             fetch_way     <= '0;
             fetch_line    <= 1'b0;
@@ -475,7 +471,7 @@ module dsch_queue #(
     // ----------------------------------------------------------------------
 
     logic             answer_valid;
-    logic [1:0]       answer_op;
+    logic             answer_op;
     logic [LINES-1:0] answer_way;
     logic             answer_line;
     logic [24:0]      answer_enqueue_half;
@@ -495,7 +491,7 @@ module dsch_queue #(
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             answer_valid        <= 1'b0;
-            answer_op           <= 2'd0;
+            answer_op           <= OP_PEEK;
             answer_flow         <= 10'd0;
             answer_way          <= '0;
             answer_line         <= 1'b0;
@@ -558,19 +554,67 @@ module dsch_queue #(
         end
     end
 
-    assign pk_rsp_valid  = answer_valid && (answer_op == OP_PEEK);
-    assign dq_rsp_valid  = answer_valid && (answer_op == OP_DEQUEUE);
-    assign bpk_rsp_valid = answer_valid && (answer_op == OP_BOUNDARY);
-    assign pk_rsp_empty  = answer_empty;
-    assign dq_rsp_empty  = answer_empty;
-    assign bpk_rsp_empty = answer_empty;
-    assign pk_rsp_word   = {answer_next_field, answer_word[52:0]};
-    assign dq_rsp_word   = {answer_next_field, answer_word[52:0]};
-    assign bpk_rsp_word  = {answer_next_field, answer_word[52:0]};
+    assign pk_rsp_valid = answer_valid && (answer_op == OP_PEEK);
+    assign dq_rsp_valid = answer_valid && (answer_op == OP_DEQUEUE);
+    assign pk_rsp_empty = answer_empty;
+    assign dq_rsp_empty = answer_empty;
+    assign pk_rsp_word  = {answer_next_field, answer_word[52:0]};
+    assign dq_rsp_word  = {answer_next_field, answer_word[52:0]};
 
     assign line_dequeue_en   = answer_dequeue && answer_line;
     assign line_dequeue_way  = answer_way;
     assign line_dequeue_half = answer_next_half;
+
+    // ----------------------------------------------------------------------
+    // Boundary peeks
+    // ----------------------------------------------------------------------
+
+    logic [1:0]       peek_state_read;
+    logic [1:0][7:0]  peek_state_index;
+    logic [7:0]       peek_bank_read;
+    logic [7:0][7:0]  peek_bank_index;
+    logic [1:0]       slot_couple_read;
+    logic [1:0]       urgent_couple_write;
+    logic             peek_take_hit;
+    logic [1:0][58:0] peek_take_words;
+
+    assign peek_pair = pair_of(bpk_flow);
+
+    // A line still being filled is read from the macros instead
+    assign peek_take_hit   = |(peek_hit & ~line_pending);
+    assign peek_take_words = line_select(line_words, peek_hit);
+
+    always_comb begin
+        slot_couple_read = '0;
+        if (look_miss) begin
+            slot_couple_read[look_couple] = 1'b1;
+        end
+    end
+
+    dsch_queue_peek u_peek (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .enable        (init_done),
+        .bpk_req       (bpk_req),
+        .bpk_flow      (bpk_flow),
+        .bpk_ready     (bpk_ready),
+        .bpk_rsp_valid (bpk_rsp_valid),
+        .bpk_rsp_empty (bpk_rsp_empty),
+        .bpk_rsp_word  (bpk_rsp_word),
+        .take_hit      (peek_take_hit),
+        .take_words    (peek_take_words),
+        .slot_reads    (slot_couple_read),
+        .urgent_writes (urgent_couple_write),
+        .couple_words  (couple_words),
+        .state_read    (peek_state_read),
+        .state_index   (peek_state_index),
+        .dequeue_valid (answer_valid && (answer_op == OP_DEQUEUE)),
+        .dequeue_flow  (answer_flow),
+        .slot_banks    (fetch_bank),
+        .desc_rdata    (desc_rdata),
+        .bank_read     (peek_bank_read),
+        .bank_index    (peek_bank_index)
+    );
 
     // ----------------------------------------------------------------------
     // Descriptor intake
@@ -822,15 +866,21 @@ module dsch_queue #(
     end
 
     // Queue state after the commit. The dequeue half is written only when
-    // a second arrival finds the head, or a third the second, still held
-    // by a flag.
+    // an arrival must move the head or the second out of the flags. The
+    // arrival that moves the head also writes the new tail as the second,
+    // so a third arrival of the run leaves the dequeue half alone.
+    logic commit_double;
+
+    assign commit_double = (commit_count == 12'd1) && !commit_enqueue_half[23];
+
     always_comb begin
-        line_enqueue_half      = {commit_count == 12'd1, commit_count == 12'd0,
+        line_enqueue_half      = {commit_double, commit_count == 12'd0,
                                   commit_slot, commit_enqueue_half[11:0] + 12'd1};
         line_enqueue_head_half = commit_dequeue_half;
         line_enqueue_head_en   = 1'b0;
         if (commit_count == 12'd1 && commit_enqueue_half[23]) begin
             line_enqueue_head_half[33:23] = commit_enqueue_half[22:12];
+            line_enqueue_head_half[22:12] = commit_slot;
             line_enqueue_head_en          = 1'b1;
         end else if (commit_count == 12'd2 && commit_enqueue_half[24]) begin
             line_enqueue_head_half[22:12] = commit_enqueue_half[22:12];
@@ -1002,7 +1052,8 @@ module dsch_queue #(
     // ----------------------------------------------------------------------
 
     // The request slot read is decided last, from the state read in the
-    // same cycle, and every other access gives way to it.
+    // same cycle, and every other access gives way to it. The boundary
+    // peek reads next, from registers only.
     always_comb begin
         for (int b = 0; b < 8; b++) begin
             logic [4:0] want;
@@ -1012,11 +1063,11 @@ module dsch_queue #(
                      link_write_request[b], push_request[b]};
             early = want & ~(want - 5'd1);
 
-            push_grant[b]       = early[0] && !fetch_bank[b];
-            link_write_grant[b] = early[1] && !fetch_bank[b];
-            link_read_grant[b]  = early[2] && !fetch_bank[b];
-            enqueue_grant[b]    = early[3] && !fetch_bank[b];
-            alloc_grant[b]      = early[4] && !fetch_bank[b];
+            push_grant[b]       = early[0] && !fetch_bank[b] && !peek_bank_read[b];
+            link_write_grant[b] = early[1] && !fetch_bank[b] && !peek_bank_read[b];
+            link_read_grant[b]  = early[2] && !fetch_bank[b] && !peek_bank_read[b];
+            enqueue_grant[b]    = early[3] && !fetch_bank[b] && !peek_bank_read[b];
+            alloc_grant[b]      = early[4] && !fetch_bank[b] && !peek_bank_read[b];
 
             desc_ce[b]    = 1'b0;
             desc_we[b]    = 1'b0;
@@ -1031,6 +1082,9 @@ module dsch_queue #(
             end else if (fetch_bank[b]) begin
                 desc_ce[b]    = 1'b1;
                 desc_addr[b]  = fetch_address[7:0];
+            end else if (peek_bank_read[b]) begin
+                desc_ce[b]    = 1'b1;
+                desc_addr[b]  = peek_bank_index[b];
             end else if (early[0]) begin
                 desc_ce[b]    = 1'b1;
                 desc_we[b]    = 1'b1;
@@ -1083,7 +1137,8 @@ module dsch_queue #(
     assign indirect_hit_pending = |(indirect_hit & line_pending);
     assign indirect_request     = (indirect_state == INDIRECT_LOOK) && !indirect_hit_any;
     assign indirect_grant       = indirect_request
-                                  && !(look_miss && (look_couple == indirect_pair[1]));
+                                  && !(look_miss && (look_couple == indirect_pair[1]))
+                                  && !peek_state_read[indirect_pair[1]];
     assign indirect_capture     = ((indirect_state == INDIRECT_LOOK) && indirect_hit_any
                                    && !indirect_hit_pending)
                                   || (indirect_state == INDIRECT_WAIT);
@@ -1161,14 +1216,25 @@ module dsch_queue #(
     logic [1:0]       couple_read;
 
     // Write-backs start two lines before the intake would have to wait,
-    // one of them for the trigger being a cycle old.
+    // one of them for the trigger being a cycle old. Once the slot's own
+    // share of lines is in use, they also go ahead of first peek reads.
     logic lines_short;
+    logic lines_low;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             lines_short <= 1'b0;
+            lines_low   <= 1'b0;
         end else begin
             lines_short <= (available_count <= (WAY+1)'(KEEP + 2));
+            lines_low   <= (available_count <= (WAY+1)'(KEEP - 1));
+        end
+    end
+
+    always_comb begin
+        urgent_couple_write = '0;
+        if (writeback_active && lines_low) begin
+            urgent_couple_write[writeback_tag[1]] = 1'b1;
         end
     end
 
@@ -1188,10 +1254,7 @@ module dsch_queue #(
     end
 
     always_comb begin
-        couple_read = '0;
-        if (look_miss) begin
-            couple_read[look_couple] = 1'b1;
-        end
+        couple_read = slot_couple_read | peek_state_read;
         if (indirect_grant) begin
             couple_read[indirect_pair[1]] = 1'b1;
         end
@@ -1225,6 +1288,9 @@ module dsch_queue #(
             end else if (look_miss && (look_couple == j[1])) begin
                 state_ce[j]   = 1'b1;
                 state_addr[j] = index_of(look_pair);
+            end else if (peek_state_read[j[1]]) begin
+                state_ce[j]   = 1'b1;
+                state_addr[j] = peek_state_index[j[1]];
             end else if (indirect_grant && (indirect_pair[1] == j[1])) begin
                 state_ce[j]   = 1'b1;
                 state_addr[j] = index_of(indirect_pair);

@@ -13,9 +13,11 @@ module dsch_queue_lines #(
     input  logic [8:0]                   slot_key,
     input  logic [8:0]                   intake_key,
     input  logic [8:0]                   indirect_key,
+    input  logic [8:0]                   peek_key,
     output logic [LINES-1:0]             slot_hit,
     output logic [LINES-1:0]             intake_hit,
     output logic [LINES-1:0]             indirect_hit,
+    output logic [LINES-1:0]             peek_hit,
 
     // Allocation and fill
     input  logic                         alloc_en,
@@ -70,6 +72,7 @@ module dsch_queue_lines #(
             slot_hit[w]     = valid[w] && (tags[w] == slot_key);
             intake_hit[w]   = valid[w] && (tags[w] == intake_key);
             indirect_hit[w] = valid[w] && (tags[w] == indirect_key);
+            peek_hit[w]     = valid[w] && (tags[w] == peek_key);
         end
     end
 

@@ -99,3 +99,40 @@ modes     = ["func"]
 output_ns = [0.0, 0.500]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
+
+# --------------------------------------------------------------------------
+# Structure
+# --------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_0"]
+reason = "lock-up latch where chain 0 passes from the pclk flops to the clk flops, open while pclk is low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_addr[0]", "apb_addr[1]", "desc_data[39]", "tmsg_data[24]", "tmsg_data[25]", "tmsg_data[26]",
+          "tmsg_data[27]", "tmsg_data[28]", "tmsg_data[29]", "tmsg_data[30]", "tmsg_data[31]", "tmsg_data[32]",
+          "tmsg_data[33]", "tmsg_data[34]"]
+reason = "ignored by the interface: byte lanes of the word-wide APB address, the descriptor's reserved bit 39 and the timing message's reserved bits 34:24"
+
+# --------------------------------------------------------------------------
+# Crossings between pclk and clk
+# --------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.bridge_req", "u_bridge.acknowledge", "u_bridge.core_live"]
+reason = "the bridge's request, its acknowledge and the core's live flag, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.bridge_write", "u_apb.bridge_wdata", "u_apb.bridge_addr"]
+to     = ["u_bridge.reg_write", "u_bridge.reg_wdata", "u_bridge.reg_addr"]
+reason = "the access word is held from the request until the acknowledge returns, and the core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.bridge_err", "u_bridge.bridge_rdata"]
+to     = ["u_apb.apb_slverr", "u_apb.apb_rdata"]
+reason = "the answer is held from the acknowledge until the request drops, and the APB side takes it on the synchronized acknowledge"

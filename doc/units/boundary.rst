@@ -74,8 +74,9 @@ table gives.
 =========  ==============================================================
 Phase      Work for the next edge
 =========  ==============================================================
-1 to 12    window reads, both tables at once, one a cycle each; a window
-           read in phase p is staged in phase p + 2
+15 to 12   window reads, both tables at once, one a cycle each, from the
+           last phase of the tick before; a window read in phase p is
+           staged in phase p + 2
 1 to 14    admission of one staged window a cycle: rejected if its end has
            passed, opened if fewer than 32 windows will be open after the
            edge, rejected when the tail scan shows no room
@@ -83,21 +84,33 @@ Phase      Work for the next edge
            its ONU set in the eligibility bits of the next edge
 1 to 0     tail scan of the open-window list, two slots a cycle, for
            windows that end at the edge
-3 to 10    head peek of each staged window, the first port of the fetch
+2 to 10    head peek of each staged window, the first port of the fetch
            going straight to the peek register
-8 to 15    peek answers: a flow whose queue is not empty is claimed and
-           placed in the opening buffer, hidden until the edge
+7 to 15    peek answers: a flow whose queue is not empty is claimed in the
+           answer cycle and placed in the opening buffer, hidden until the
+           edge
+9 to 10    one more peek of each window found empty, while no window waits
+           for its first
 0          the edge: pending windows shown, ending windows dropped,
            eligibility bits copied, buffer entries shown, tables released,
            staging buffer emptied into the late entries
 =========  ==============================================================
 
-A window staged after phase 10, or whose peek waits too long for
-``bpk_ready``, misses the head peek and is handled by the late entries
-after the edge. Eight windows from one table, read
-from phase 1, are answered by phase 15. At most eight windows are staged
-for one edge. The others, and a window written too late for the reads,
-open at the next edge, and one whose end has passed by then is rejected.
+The two reads of the last phase and of the edge cycle come from the
+pointer that the edge rewinds to, and their words arrive after the edge,
+so eight windows of one table are staged in phases 1 to 8 and their peeks
+are taken in phases 2 to 9. The queue's peek port takes a peek in every
+cycle and answers five cycles later, whatever the grant stage does with
+its request slot. A peek that the queue refuses is asked again, and one
+cycle is left for that when eight windows open at one edge. A window
+found empty in phases 2 or 3 is peeked once more in phases 9 or 10, so
+that a descriptor still in the queue's intake at the first peek is found.
+
+A window staged after phase 9, or whose peek is refused too late to be
+asked again, misses the head peek and is handled by the late entries after
+the edge. At most eight windows are staged for one edge. The others, and a
+window written too late for the reads, open at the next edge, and one
+whose end has passed by then is rejected.
 
 3 Open-window list
 ==================
@@ -148,7 +161,8 @@ key of the window end. A flow that was not empty but found the buffer full
 is inserted without a peek. A skipped flow is included because an expiry
 pop can clear its bit just before the edge. The late entries are in two
 banks of 8 filled at alternate edges, so late work has two ticks before its
-slot is reused. Late peeks go ahead of staged peeks.
+slot is reused. Staged peeks go ahead of late peeks, and late peeks take
+the cycles that staged windows leave.
 
 6 Ports
 =======
@@ -200,7 +214,8 @@ Port                                          Width  Dir   Use
 ``bpk_req``                                   1      out   head peek, held until taken
 ``bpk_flow``                                  10     out   head peek
 ``bpk_ready``                                 1      in    head peek
-``bpk_rsp_valid``, ``bpk_rsp_empty``          1      in    peek answer
+``bpk_rsp_valid``, ``bpk_rsp_empty``          1      in    answer 5 cycles after the take,
+                                                           valid low when refused
 ``bpk_rsp_word``                              64     in    peek answer
 ``sched_claim``                               1      out   claim for the buffer
 ``sched_claim_flow``                          10     out   claim for the buffer
@@ -253,10 +268,17 @@ and 4.3, and need to be carried into it.
   taken in the cycle of a load.
 * A counter load in phase 15 takes effect without the increment of that
   edge.
-* The claim is made four cycles after the peek is taken. A grant-stage
-  clear must reach ``sched_claim_ok`` no earlier than the cycle after it is
-  issued, or a claim could take a head that a dequeue has just removed.
-  A peek must see every enqueue that the queue manager applied before it.
+* The boundary peek uses the queue's own peek port, not the grant stage's
+  request slot. A peek answers five cycles after it is taken, and
+  ``bpk_rsp_valid`` low in that cycle means that the queue refused it and
+  it is asked again.
+* The claim is made in the answer cycle. The queue answers empty after a
+  dequeue of the flow applied before that cycle, and a grant-stage clear,
+  registered a cycle after its dequeue answer, reaches ``sched_claim_ok``
+  after the claim. A peek must see every enqueue that the queue manager
+  applied before its state read.
+* The window tables are read in the last phase of a tick and in the edge
+  cycle for the edge after.
 * A late insert can meet a flow that a grant emptied between the peek and
   the insert. The grant stage must pop such an entry and clear its bit.
 * The simulation of ``dsch_clock_gate`` needs a model of the ASAP7 clock
@@ -266,8 +288,9 @@ and 4.3, and need to be carried into it.
 ==============
 
 The unit testbench in ``tests/unit/boundary`` connects both units with
-simple models of the queue peek port (answers three cycles after the peek,
-of the queue as it was then), the scheduled bits (claim, insert with
+simple models of the queue peek port (answers five cycles after the peek,
+of the queue as it was then, empty after a dequeue of the flow in between,
+and refused on request), the scheduled bits (claim, insert with
 duplicate check, clears) and the grant stage (takes the buffer head,
 grants and pops scheduled flows, and inserts a fronthaul flow on a
 descriptor that arrives while its ONU is open). A reference model
@@ -288,6 +311,10 @@ several windows at one edge                         ended entry dropped with its
                                                     take order
 eight windows at one edge in end order              nothing offered before the edge, valid
                                                     in cycle 1, eight takes in end order
+eight windows at one edge, earliest end read last   first peek refused and asked again,
+                                                    nine peeks taken by phase 10, eight
+                                                    claims before the edge, takes in end
+                                                    order
 next slot starts before the current slot ends       the long window opens first,
                                                     ``tmsg_ready`` low with both tables
                                                     closed, next slot taken within 3
@@ -301,25 +328,36 @@ back-to-back windows, entry not taken               entry offered again, no clea
 counter load with windows pending                   all closed and tables free in the next
                                                     cycle, ``tmsg_ready`` high, timebase
                                                     kept, both claimed flows cleared
-descriptor after the prefetch found the queue       one insert with the window-end key
-empty                                               before the next edge
+descriptor after the prefetch found the queue       two peeks before the edge, one insert
+empty                                               with the window-end key before the
+                                                    next edge
+descriptor between the two peeks of an empty        claimed before the edge, offered in
+queue                                               cycle 1
 more than eight windows at one edge                 8 open, 2 open a tick late, one
                                                     rejected as passed
 full opening buffer                                 two inserts for the windows that found
                                                     the buffer full
-random traffic, three mixes                         the model and the invariants above,
-                                                    with counter loads
+random traffic, four mixes                          the model and the invariants above,
+                                                    with counter loads, one mix with 10 %
+                                                    of the peeks refused
 ==================================================  =====================================
 
 ``tests/unit/boundary/run.sh`` builds the testbench with Verilator and
 runs it; ``SEED`` selects the random seed and ``FLOW_HOME`` must point at
-the flow directory, for the clock gate model. With seed 1 all 14 cases
-pass, and seeds 2 to 120 pass as well. The build takes about 17 s and the
-run about 3 s on two threads. The same testbench also passes in the
-four-state simulator, which shows no unknown control output after reset.
+the flow directory, for the clock gate model. With seeds 1 to 10 all 17
+cases pass. The build takes about 17 s and the run about 6 s on two
+threads. With seed 1 the same testbench also passes in the four-state
+simulator, which shows no unknown control output after reset.
 
 Synthesis at the slow corner and 1.111 ns, without placement, estimates
 ``dsch_boundary`` at 17,650 cells with 3,250 registers, of which the
 open-window list takes 8,250, and ``dsch_tmsg`` at 2,800 cells beside its
 two macros. These figures are estimates and are large against the
-specification's 48,000 cells for the block.
+specification's 48,000 cells for the block. They predate the peek port
+and the reads of the edge cycle.
+
+A placement of the block with these changes, and with the grant stage of
+the revision before, gives +155.4 ps of worst setup slack into the
+eligibility registers (+186 ps in the last placement before them), +47.6
+ps into the opening buffer, +83.9 ps into the rest of the stage logic and
++127.3 ps into the window fetch.

@@ -26,6 +26,7 @@ File                       Contents
                            output register
 ``dsch_grant_return.sv``   return queue of eight flows and the fronthaul
                            key lookup ``lka``
+``dsch_grant_transit.sv``  fronthaul flows on their way back to the heap
 ``dsch_grant_enqueue.sv``  enqueue INSERT with the lookup ``lkb``
 ``dsch_shaper.sv``         bucket check, commit, key and indirect access
 =========================  ============================================
@@ -41,7 +42,10 @@ residential flow is eligible when ``any_open`` is clear, its key is not
 later than ``rtime`` and its bucket allows the descriptor. Every lookup
 of ``fh_open`` and ``any_open`` is registered, so a choice uses the
 window state of the cycle before it. A lookup counts only for the flow it
-was made for, so a new head of the opening buffer waits one cycle.
+was made for, so a new head of the opening buffer waits one cycle. The
+head's flow, key and word are registered as well, and the choice uses
+those copies, so the buffer's head select reaches only the compare of
+the head's flow with the one shown in the cycle before.
 
 The earliest ready and eligible candidate is committed. Fronthaul ranks
 ahead of residential, then the earlier key wins, and ties go to the
@@ -51,16 +55,39 @@ in that cycle, since its key is ``rtime`` whenever its check allows it. A
 root still being fetched that ranks at least as early as the holding
 flow, or a fronthaul root earlier than the buffer's head, holds them back.
 An open fronthaul root still in the heap that ends before the buffer's
-head also holds the head back, so that the lane fetches it first. That
-compare is registered and uses the head of the cycle before, which the
-lookup of the head already requires.
+head or the holding flow holds them back too, and so does a due
+residential root earlier than a residential holding flow, so that the
+lane fetches it first. These compares are registered. A root not yet
+looked up counts as open, because a new root can be a flow just inserted
+ahead of an open one.
 
-A commit needs a free output register (``gnt_valid`` low or ``gnt_ready``
-high), no commit in the previous cycle, the queue request slot for its
-dequeue, room in the return queue, and no drop waiting after a grant.
-The commit loads the output register, dequeues the descriptor, commits
-the shaper check of a residential grant and takes the opening buffer's
-head when it came from there (``ob_take`` in the same cycle).
+So that no backlogged and eligible fronthaul flow is passed over while
+it is not a candidate, two kinds of flow hold back every candidate that
+ranks strictly after them.
+
+* The last granted flow while its dequeue is in flight. Its next head is
+  not known yet, but its key is, so a later flow waits for the answer,
+  which comes at most three cycles later.
+* A flow on its way back to the heap (section 5). It is held from the
+  cycle in which it stops being a candidate until the heap root and the
+  registered compares of that root show it.
+
+The compares with the buffer's head use the registered head. In the
+first cycle in which a head is known, it therefore waits while the last
+granted flow, a flow on its way back or an open fronthaul root could rank
+ahead of it.
+
+A commit needs an empty output register (``gnt_valid`` low), no commit
+in the previous cycle, the queue request slot for its dequeue, room in
+the return queue, a free transit entry when a fronthaul flow can lose
+the holding register, and no drop waiting after a grant. The commit
+loads the output register, dequeues the descriptor, commits the shaper
+check of a residential grant and takes the opening buffer's head when
+it came from there (``ob_take`` in the same cycle). Waiting for an empty
+register keeps ``gnt_ready``, which the port budget makes late, out of
+the choice. Commits come at most every two cycles, so a port that takes
+every grant at once loses no cycle. A drop can still be loaded in the
+cycle of a transfer.
 
 The lane decides a POP when it is idle, or in the cycle in which its own
 candidate is committed. It POPs a root that ranks at least as early as
@@ -84,6 +111,10 @@ fronthaul held by a stalled port while the root  back to the heap, so that the
 is a closed-window entry                         lane can expire the root
 held by a stalled port while an eligible root    back to the heap, so that the
 ranks strictly earlier                           earliest flow is offered next
+fronthaul, while an open fronthaul root ranks    back to the heap with the port
+strictly earlier                                 free too, since a flow that
+                                                 returned after the POP can rank
+                                                 ahead
 queue found empty                                scheduled bit cleared
 ===============================================  ==================================
 
@@ -109,12 +140,11 @@ Cycle  Grant stage                                         ``gnt_valid``
 =====  ==================================================  ==================
 
 No residential grant and no grant of a closed window is offered after
-cycle 2. A drop that takes its turn in cycle 2 moves the first opening
-grant to cycle 4. A grant already offered at the edge stays until
-``gnt_ready`` takes it, and the first opening grant then follows in the
-next cycle. From a POP decision a root grant is committed four cycles
-later and offered in the fifth, and its eligibility is tested again at
-the commit.
+cycle 2. A drop that takes its turn in cycle 2, or a head that waits in
+its first known cycle for a fronthaul flow that may rank ahead of it
+(section 2), moves the first opening grant to cycle 4. A grant already
+offered at the edge stays until ``gnt_ready`` takes it, and the first
+opening grant then follows two cycles after that transfer.
 
 4 Holding register
 ==================
@@ -143,14 +173,52 @@ which is still queued. Its rules are these.
 
 A granted residential flow starts the check of its next descriptor with
 the commit, so a flow granted again in a row takes one grant every four
-cycles and no heap operation. Grant-stage POPs go ahead of its INSERTs.
-No INSERT is loaded in the cycle that decides a POP, and none while
-``heap_full`` is high.
+cycles and no heap operation.
 
-5 Shaper
+A fronthaul key is the earliest end among its ONU's open windows, which
+moves on when that window closes while a later one of the ONU stays
+open. The key of the last granted flow and that of a fronthaul lane
+entry therefore follow the lookups ``lka`` and ``lkb``, which the return
+queue and the enqueue path lend while they leave them idle. ``lkb``
+serves the two in turn, and any answer for one of those ONUs replaces
+the key.
+
+The grant stage's POP and INSERT wait in registers of their own, and
+``gs_*`` shows the POP first. An INSERT is therefore loaded whatever the
+lane decides in the same cycle, and none is loaded while ``heap_full`` is
+high.
+
+5 Flows on their way back
+=========================
+
+A fronthaul flow stops being a candidate when it loses the holding
+register with its answer known or in flight, or when the lane steps it
+back. ``dsch_grant_transit`` keeps an entry with its flow and key until
+the flow leaves scheduling (its scheduled bit is cleared), is POPped
+into the lane, or its INSERT issues. Two more records keep the key of
+each fronthaul INSERT for the three cycles after it issues, until the
+root shows it and the grant stage's registered lookup and compares of
+that root are made. INSERTs issue at least two cycles apart, so two
+records are enough. The parts are given in the following table.
+
+=====================  =======  ============================================
+Part                   Entries  Released
+=====================  =======  ============================================
+transit entries        4        clear, POP into the lane or INSERT issue
+recent INSERTs         2        three cycles after the INSERT issues
+=====================  =======  ============================================
+
+An entry holds back the candidates while its ONU is open, by a
+registered lookup of its own, and counts as open until that lookup is
+made. A recent INSERT holds them back whatever its ONU, since the
+return queue found the ONU open just before. A commit that can make a
+fronthaul flow lose needs a free entry, and a lane that steps back a
+fronthaul flow in the same cycle needs two.
+
+6 Shaper
 ========
 
-5.1 Signals and latency
+6.1 Signals and latency
 -----------------------
 
 One check is open at a time. It is owned by the lane or by the holding
@@ -179,7 +247,7 @@ and in the fourth cycle otherwise. A new check may start in the cycle of
 the previous check's commit. The length is debited only when the check
 allowed it.
 
-5.2 Pipeline
+6.2 Pipeline
 ------------
 
 The check and commit stages are given in the following table, for a
@@ -199,7 +267,7 @@ k + 1      ``-tokens * recip`` as two partial products
 k + 2      lead, clamp and key, summed beside each other
 =========  ==============================================================
 
-5.3 Arithmetic
+6.3 Arithmetic
 --------------
 
 The refill is ``floor(rate * elapsed / 8)`` bytes, and ``last`` becomes
@@ -211,7 +279,7 @@ otherwise ``t + min(ceil(-tokens * recip / 1024), 2048)``. A zero
 POPped and refused again at once. A bucket idle for more than 2^13 units
 (9.3 ms) sees ``elapsed`` modulo 2^13 and is refilled less than fully.
 
-5.4 Table port and indirect access
+6.4 Table port and indirect access
 ----------------------------------
 
 The table port serves check reads first, then the write buffer, then
@@ -222,7 +290,7 @@ the cycle after the access. An indirect write to the ONU of an open check
 cancels that check's write-back, so the written word stands whole. The
 table is not written by reset or initialization.
 
-6 Ports
+7 Ports
 =======
 
 The ports of ``dsch_grant`` are given in the following table. Names and
@@ -254,7 +322,7 @@ status                 ``ev_grant``, ``ev_expired`` out
 =====================  ==================================================================
 
 ``dsch_shaper`` has ``clk``, ``rst_n``, ``rtime[12:0]``, the shaper
-signals of section 5.1, and ``sh_ind_req``, ``sh_ind_write``,
+signals of section 6.1, and ``sh_ind_req``, ``sh_ind_write``,
 ``sh_ind_index[7:0]``, ``sh_ind_wdata[63:0]`` in, ``sh_ind_ack``,
 ``sh_ind_rdata[63:0]`` out.
 
@@ -270,6 +338,12 @@ Point                               Reading in this unit
 ``sched_clear``                     registered, one clear a cycle
 ``gs_ready``                        may depend on ``gs_pop``, and the root shown when it is high
                                     is the entry that a POP removes
+``gs_valid``, ``gs_pop``            from two request registers, a POP shown ahead of a waiting
+                                    INSERT, and ``gs_flow`` and ``gs_key`` always the INSERT's
+``lka_onu``, ``lkb_onu``            also asked for the last granted flow and the lane while their
+                                    users leave them idle
+``gnt_ready``                       reaches drops only, a grant is committed into an empty output
+                                    register
 ``eq_dup``, ``ftc``                 not used
 ``sh_ind_req``                      one-cycle pulse
 zero ``recip``                      lead of 2048 instead of 0
@@ -277,7 +351,7 @@ ev_expired                          also pulses for an opening-buffer head whose
                                     before its first grant
 ==================================  ==============================================================
 
-7 Verification
+8 Verification
 ==============
 
 The unit testbench in ``tests/unit/grant`` runs the grant stage with the
@@ -306,51 +380,82 @@ shaper         30,000 random checks and commits on six ONUs,    pass, 11,646 cla
 alternate      eight residential flows, eight fronthaul flows   0.2500 grants a cycle in
                with one window end, two flows, one flow         each case, no heap operation
                                                                 for two flows or one flow
-boundary       eight windows at one edge, 32 edges at random    first opening grant by cycle
-               phases under residential traffic                 4, first grants in end order
+boundary       eight windows of 120 cycles at one edge, 32      first opening grant by cycle
+               edges at random phases under residential         4, first grants in end order
+               traffic
 stall          edge while ``gnt_ready`` holds a residential     held grant unchanged, opening
-               grant                                            grant 1 cycle after transfer
+               grant                                            grant 2 cycles after transfer
 stallorder     eight fronthaul arrivals against key order       pass, key order after the held
                while ``gnt_ready`` holds the first              grant in four rounds
-rootob         three open flows alternating with an earlier     fail in all eight rounds, the
-               end than a window that opens                     opening is granted 7 to 14
-                                                                cycles after its edge (section 8)
+rootob         three open flows alternating with an earlier     pass in all eight rounds
+               end than a window that opens
+returning      a holding flow that loses to an earlier root     pass, eight and four rounds
+               with one descriptor while a later window
+               opens, and a holding flow whose ONU's earliest
+               window closes while a later one stays open
 case2          residential flow in the holding register when a  INSERTed, resumes after the
                window opens, and one whose key is later         window
-expire         windows close during a stall, and an opening     6 entries expired during the
+expire         windows close during a stall, and an opening     5 entries expired during the
                entry whose window closes before its grant       stall, later opening on time
 slow           2.5 bytes a unit, 16,000-byte descriptors, and   2.40 and 749.92 bytes a unit,
                a reciprocal rounded down                        62 clamped keys
-enqueue        INSERT keys, closed ONU, arrival right after the pass
-               dequeue that emptied the queue
+enqueue        INSERT keys, closed ONU, arrival right after     pass
+               the dequeue that emptied the queue
 drops          drops with grants and a random ``gnt_ready``     a drop waited behind at most
                                                                 one grant
-random         32 ONUs, windows, stalls, drops, shared slow     pass, 49 expiries, heap peak
+random         32 ONUs, windows, stalls, drops, shared slow     pass, 70 expiries, heap peak
                buckets, 6,000 rounds                            of 98 entries
 =============  ===============================================  ===========================
 
-Boundary, stall, case2, expire, drops, random and shaper also passed on
-seeds 2 to 7. The testbench was checked against faults put into copies of
-the RTL. Each of the following faults made at least one test fail: no
-open-window test for residential or holding candidates, no shaper
+The windows of ``boundary`` are 120 cycles long, which holds the 24
+grants of their eight flows at one every four cycles. With 80 cycles the
+flows that end last got no grant before their windows closed, once the
+opening flows were served in end order, and their descriptors were
+counted at the next edge.
+
+The windows of ``expire`` that close during the stall end 2,400 cycles
+before the two that stay open, so their keys are now earlier (4000
+against 4100) as the key of a window is its end. With one key for all
+eight, the heap's order among equal keys decided whether the closed
+entries reached the root during the stall. For the same reason the two
+long windows' flows stop their top-ups when the closed flows' next
+windows open with a later end.
+
+The old RTL fails ``rootob`` in all eight rounds and the key part of
+``returning`` in all four. The first part of ``returning`` passes on the
+old RTL too, because there the losing flow went straight into the free
+lane. The list of injected faults that each made at least one test fail
+(no open-window test for residential or holding candidates, no shaper
 forwarding, no refill cap, no lead clamp, no early answer, no cancelled
 write-back, no case-2 INSERT, no rule-2 expiry, no step-back of a stalled
 lane, no expiry of an opening-buffer head, no drop turn, no wait of an
-enqueue event and no pass to the lane. The RTL and the shaper,
-enqueue and expire tests also run in the team's four-state simulator.
+enqueue event and no pass to the lane) was made on the revision before
+the transit entries and was not repeated.
 
-The timing of the two modules together was estimated with Yosys and the
-OpenROAD resizer on the ASAP7 SS libraries, without placement or wires.
-These figures are estimates only. With RVT cells the worst setup slack is
--230 ps at 1.111 ns, on paths of about 19 cells from the key compares
-through the choice into the next POP decision. With SLVT cells throughout
-it is +20 ps. The slack of 110 ps that the final revision needs on these
-paths is not reached.
+The placement of the whole block gives the worst setup slack into the
+grant stage's registers given in the following table. The flow places
+with seed 1. Seeds 2 and 3 were run on copies of the flow settings to see
+how far the figure moves with placement alone.
 
-8 Order faults of the integrated design
+=====================================================  ========  ========  ========
+Revision                                               Seed 1    Seed 2    Seed 3
+=====================================================  ========  ========  ========
+before the changes of sections 2, 4 and 5              +40.3 ps  +46.7 ps  +24.9 ps
+as built                                               +72.8 ps  +86.0 ps  +78.2 ps
+=====================================================  ========  ========  ========
+
+The worst paths as built start at a registered key (the buffer's head,
+a transit entry or ``rtime``), run through one key compare, the choice
+and the commit, and end in the shaper check's ONU or the lane's key. The
+buffer's head select and ``gnt_ready`` no longer reach the key compares.
+The 110 ps that the final revision needs is not reached. The next step
+is to form the check start and the lane's next key for a commit and for
+no commit beside each other and let the commit select between them.
+
+9 Order faults of the integrated design
 =======================================
 
-The top-level testbench found three grant-order faults. Their causes and
+The top-level testbench found these grant-order faults. Their causes and
 the state of each are given in the following table.
 
 =====================  ==============================================  ==================================
@@ -360,9 +465,22 @@ first grant after a    the lane POPped the first arrival and kept it   fixed, a 
 long stall             while later, earlier INSERTs reached the root   port steps back for an earlier root
 opening head ahead of  an open root was only compared with the head    fixed, the root holds the head back
 an earlier open flow   once it was in the lane
-returning flows        a flow on its way back to the heap (dequeue     open
-overtaken              answer, return queue, INSERT) is seen by no
-                       candidate, so a later head or root goes first
+returning flows        a flow on its way back to the heap (dequeue     fixed, the last granted flow and
+overtaken              answer, return queue, INSERT) is seen by no     transit entries hold back later
+                       candidate, so a later head or root goes first   candidates (sections 2 and 5)
+stale keys             the holding flow kept the key of the window it  fixed, the keys of the last granted
+                       was granted under after that window closed and  flow and of the lane follow the
+                       a later one of its ONU stayed open              lookups
+root inserted ahead    a newly inserted earlier root was not compared  fixed, such a root counts as open
+of the head            with the head until its lookup was made         and holds back the head and the
+                                                                       holding flow
+late-insert keys       the boundary engine's late INSERT carries the   open, outside this unit
+                       end of the window that opened, not the
+                       earliest end among its ONU's open windows
+remaining order        the random run gives fronthaul order errors on   open, cause not yet found
+errors                 8 of 12 seeds (33 errors in all, against 1,205
+                       before), and the boundary bound is missed by
+                       one or two cycles on seeds 3, 5 and 6
 eight windows at one   the boundary engine's head peeks (phases 3 to   open, outside this unit
 edge out of end order  10) get one request slot in four under full
                        residential traffic, so only two flows reach
@@ -370,6 +488,40 @@ edge out of end order  10) get one request slot in four under full
                        through the heap
 =====================  ==============================================  ==================================
 
-The step back of a stalled lane costs one INSERT and one POP only while
-the port is stalled. Both new compares are registered, so neither adds to
-the choice path.
+The step back of a lane costs one INSERT and one POP. With the port free
+it is taken only for an open fronthaul root that ranks strictly earlier,
+which can only be a flow that reached the heap after the lane's POP.
+
+10 Throughput
+=============
+
+The workload run, counted over its 47,458 cycles with the generator on,
+gives the following cycles without a commit. The counts are the same
+before and after the changes of sections 2, 4 and 5.
+
+======================================================  =======
+Cause                                                   Cycles
+======================================================  =======
+cycle after a commit                                    11,236
+holding flow's dequeue answer in flight, no other        22,464
+candidate (fronthaul 10,398)
+lane waiting for its shaper check                       1,652
+lane waiting for its head word                          475
+lane waiting for its POP                                167
+holding flow waiting for its shaper check               105
+lane idle, root empty or not eligible                   123
+======================================================  =======
+
+Of the 11,236 commits, 5,180 came from the holding register, 6,038 from
+the lane and 18 from the opening buffer. The descriptor port offered a
+descriptor in every cycle but one and took 11,277, one every 4.21
+cycles, which is the 213.7 M descriptors/s of the run. In 36,180 cycles
+it was held, with the queue manager's intake full because its check
+stage was still busy (16,511 cycles), a line was being filled or missed
+(8,351) or lines were kept for the request slot (11,291). The residential
+backlog stays between 5 and 26 descriptors, mostly one per flow, so each
+residential grant costs one enqueue INSERT and one POP, which is the
+heap's limit of one descriptor every four cycles, and a fronthaul flow
+granted in a row waits for its three-cycle dequeue answer. The grant
+stage therefore cannot raise the figure above the descriptor port's
+rate, and no change of this unit was kept for it.

@@ -11,8 +11,8 @@ flow queues over 2,048 descriptor slots, and answers the peeks and
 dequeues of the grant stage and the boundary engine. It holds the eight
 descriptor banks ``u_desc_ram0`` to ``u_desc_ram7`` and the four
 queue-state macros ``u_qstate_ram0`` to ``u_qstate_ram3``. The submodules
-are ``dsch_queue_lines`` (the state cache) and ``dsch_queue_free`` (free
-lists and allocation).
+are ``dsch_queue_lines`` (the state cache), ``dsch_queue_free`` (free
+lists and allocation) and ``dsch_queue_peek`` (the boundary peek port).
 
 1 Queue state
 =============
@@ -41,10 +41,13 @@ different macros. A word uses 59 of its 64 bits. The macros have no write
 mask, and a pair is therefore always read and written as two whole words.
 
 The flag ``single`` is set by an arrival at an empty queue and means that
-the head is the tail. The flag ``double`` is set by an arrival at a queue
-of one and means that the second is the tail. Any other arrival clears
-both. A queue that grows by one between services is therefore never
-written on its dequeue side by an arrival.
+the head is the tail. An arrival that finds ``single`` set writes the old
+tail as head and the new tail as second into the dequeue half. An arrival
+at a queue of one without ``single``, which a service has brought down to
+one, sets ``double`` instead, which means that the second is the tail. Any
+other arrival clears both. A queue that grows by one between services is
+therefore never written on its dequeue side by an arrival, and a run of
+arrivals writes it at most once.
 
 1.2 State cache
 ---------------
@@ -59,7 +62,8 @@ is clean, not being filled and held by no stage.
 The lines are shared out as follows, so that a dequeue always finds one.
 The intake takes a line only while more than three are free. A peek keeps
 the pair it read only while more than two are free, and otherwise reads
-through. A dequeue always keeps its pair.
+through. A dequeue always keeps its pair. A boundary peek never takes a
+line.
 
 2 Descriptor banks and free lists
 =================================
@@ -103,7 +107,8 @@ Total                                       4             6
 ==========================================  ============  ==============
 
 A peek adds one read. The request slot's read has priority in its bank,
-and every other access waits for a free cycle.
+the boundary peek port's read comes next, and every other access waits
+for a free cycle.
 
 3.2 State macros
 ----------------
@@ -125,15 +130,29 @@ flows therefore takes at most 3 of 4 cycles of a macro, which is 75 %.
 Arrival and departure in one visit cost two accesses per word instead, and
 a flow that stays in the cache costs nothing beyond its write-backs.
 
-The bound fails in one case. When a queue grows by two or more before its
-next service, the arrival that finds ``single`` set writes the head into
-the dequeue half, and the arrival that finds ``double`` set writes the
-second. That is at most two extra writes for a run of arrivals. The worst
-case is a run of three arrivals at an empty queue, each in its own visit,
-then three departures. The dequeue-half word then takes 3 + 2/3 accesses
-per descriptor, 11 of 12 cycles. A word of 64 bits has no room for a
-second tail pointer that would carry the head across such a run. APB
-reads and write-backs still get cycles at that load, but less than the
+The bound fails in one case, and cannot be met with this word format.
+When a queue grows by two or more from at most one before its next
+service, one arrival of the run must write the dequeue half: the one that
+finds ``single`` set writes the head and the second together, and the one
+that finds ``double`` set writes the second. The dequeue-half word already
+takes three accesses per descriptor, which is the 75 % at one descriptor
+every four cycles, so that write is above the bound. The figures are given
+in the following table, each arrival and each departure in its own visit.
+
+===============================  ==================  ========================
+Run                              Dequeue-half word   Duty of its macro
+===============================  ==================  ========================
+one arrival, then its departure  3 per descriptor    75.0 %
+three arrivals from empty        3 + 1/3             83.3 % (10 of 12 cycles)
+two arrivals from empty or one   3 + 1/2             87.5 % (7 of 8 cycles)
+===============================  ==================  ========================
+
+An arrival cannot leave the head to the enqueue half instead. The
+enqueue half uses 25 of the 30 bits that the word leaves beside the other
+member's dequeue half, and a head is 11 bits. The arrival read of the
+dequeue half cannot be left out either, since the limit check needs the
+queue length, which is the difference of the two counters. APB reads and
+write-backs still get cycles at that load, but less than the
 specification's margin.
 
 4 Pipeline
@@ -142,13 +161,13 @@ specification's margin.
 4.1 Request slot
 ----------------
 
-Peeks, dequeues and boundary peeks share one slot and one pipeline. The
-stages are given in the following table, with cycle t as the request.
+Peeks and dequeues of the grant stage share one slot and one pipeline.
+The stages are given in the following table, with cycle t as the request.
 
 =====  ========  =====================================================
 Cycle  Stage     Work
 =====  ========  =====================================================
-t      request   ``pk_*``, ``dq_*`` or a taken ``bpk_*`` registered
+t      request   ``pk_*`` or ``dq_*`` registered
 t+1    look      tag compare, line choice, state read on a miss
 t+2    fetch     state from the line or the macros, descriptor read of
                  the head (peek) or the second (dequeue)
@@ -162,10 +181,44 @@ gate levels (state read, fetch address, bank decode, free-list push grant)
 and 96 ps of slack. A response word gives the true successor of the slot
 that it returns in the next field, and 0 when there is none.
 
-``bpk_ready`` is low during reset and initialization, in any cycle with
-``pk_req`` or ``dq_req``, and in the cycle after a request was taken. The
-last rule keeps free cycles in the slot for write-backs and returned
-slots.
+4.2 Boundary peek port
+----------------------
+
+Boundary peeks have their own pipeline beside the slot, so that eight
+windows of one edge are peeked while the grant stage uses the slot at
+full rate. ``bpk_ready`` is high whenever the core is out of reset and
+initialization, and a peek answers in the fifth cycle after it is taken.
+The port reads state and descriptors only in cycles that the slot leaves
+free, and it goes ahead of indirect reads, write-backs, intake fills and
+every other descriptor access. The stages are given in the following
+table, with cycle t as the take.
+
+=====  ==============================================================
+Cycle  Work
+=====  ==============================================================
+t      tag compare; the view from a clean line, or a state read
+t+1    view from the macros; the state read again if the slot took
+       the couple at t
+t+2    view of the second read; head read if the view is known
+t+3    head read if not yet done, the word of t+2 held
+t+4    last head read, the word held
+t+5    answer
+=====  ==============================================================
+
+A peek is thus refused only when the slot misses on its couple in both
+state cycles, or reads its bank in all three head cycles. It then
+answers with ``bpk_rsp_valid`` low, and the boundary engine asks it
+again. Two peeks of one couple read in turn, the older first, and those
+of two couples at once. A write-back that the lines wait for, once no more
+than two lines are free, goes ahead of a first state read.
+
+A dequeue of the peeked flow applied between the take and the cycle
+before the answer makes the answer empty. Only a scheduled flow is
+dequeued, so the boundary engine's claim of it would fail, and the window
+is looked at again after the edge. A clear that follows a dequeue in the
+answer cycle reaches the scheduled bits after the claim. An enqueue
+applied after the state read is not seen, which orders the peek before
+it.
 
 4.2 Intake
 ----------
@@ -246,8 +299,9 @@ cycles in the slot for write-backs and returned slots, and two assertions
 mark a pattern that leaves too few: a dequeue that misses when no line is
 free, and a third returned slot in one bank. Both hold for the patterns of
 the testbench, which are bursts of up to three requests with an idle cycle
-after each, at up to 70 % of cycles. Denser use of the slot is not
-covered.
+after each, at up to 70 % of cycles, and boundary peeks in ten cycles of
+each tick beside a slot used in every second cycle or in pairs of cycles.
+Denser use of the slot is not covered.
 
 7 Ports
 =======
@@ -276,7 +330,8 @@ Port                       Width  Dir  Use
 ``bpk_req``                1      in   boundary peek
 ``bpk_flow``               10     in   its flow
 ``bpk_ready``              1      out  boundary peek taken
-``bpk_rsp_valid``          1      out  answer, 3 cycles after it was taken
+``bpk_rsp_valid``          1      out  answer, 5 cycles after the take, low
+                                       when refused
 ``bpk_rsp_empty``          1      out  queue empty
 ``bpk_rsp_word``           64     out  head word
 ``drop_valid``             1      out  descriptor returned unsent
@@ -302,7 +357,10 @@ model follows every accepted descriptor through the decision and the
 commit, and checks every response word, every drop, every ``ne_*`` event,
 ``free_count`` in every cycle, each indirect read against the states seen
 while it waited, and that no slot is given while held or freed by a flow
-that does not hold it. A fill of all 2,048 slots and a drain back to
+that does not hold it. A boundary peek must answer in its fifth cycle with
+a head word that the queue held in one of the cycles from its take, or
+empty when the queue was empty or its flow was dequeued then, and the
+refused ones are counted. A fill of all 2,048 slots and a drain back to
 2,048 free slots end every test. The tests are given in the following
 table.
 
@@ -319,7 +377,13 @@ Test              Content
 ``couple``        as ``class1`` on the 128 flows of one couple
 ``empty_flows``   each descriptor arrives at an empty queue and leaves at
                   once
-``growth``        the worst case of section 3.2
+``growth``        three arrivals from empty, section 3.2, with the duty
+                  bound at 83.3 %
+``growth_two``    two arrivals from empty, section 3.2, with the duty bound
+                  at 87.5 %
+``peek_rate``     boundary peeks in ten cycles of each tick, in ONU order,
+                  beside the slot used every second cycle and then in pairs
+                  of cycles; no peek may be refused in the first part
 ``limits``        class limits of 3 and 0, a reserve of 100, fronthaul
                   taking the reserve, a stalled drop output holding the port
 ``full_pool``     all 2,048 slots in use, drops with no slot, one flow
@@ -331,13 +395,14 @@ Test              Content
                   first cycle of ``init_done``
 ================  ===========================================================
 
-All ten tests pass on ten seeds in Verilator and on one seed in the
-four-state simulator, each in well under a second. The random test also catches each
-of eight single faults put into the unit by hand (link cancel, link and
-dequeue forwarding, commit hold, flag select, limit compare, reserve
-class, write-back). The duty of the busiest state macro, measured over
-8,000 cycles at one descriptor every four cycles, is given in the
-following table.
+All twelve tests pass on seeds 1 to 10 in Verilator and on one seed in
+the four-state simulator, each in well under a second. No boundary peek
+is refused in ``peek_rate``, and 0 of 2,797 in ``random``. The eight
+single faults that the random test was shown to catch (link cancel, link
+and dequeue forwarding, commit hold, flag select, limit compare, reserve
+class, write-back) were not put in again after these changes. The duty of
+the busiest state macro, measured at one descriptor every four cycles, is
+given in the following table.
 
 ================  ===================  =======
 Test              Busiest macro        Duty
@@ -346,14 +411,20 @@ Test              Busiest macro        Duty
 ``class1``        all four             37.5 %
 ``couple``        ``u_qstate_ram0``    75.0 %
 ``empty_flows``   all four             31.2 %
-``growth``        ``u_qstate_ram0``    91.7 %
+``growth``        ``u_qstate_ram0``    83.3 %
+``growth_two``    ``u_qstate_ram0``    87.5 %
 ================  ===================  =======
 
-A synthesis of the unit alone at SS, with input and output budgets of the
-unit's own choosing, gives about 13,150 cells, 2,157 of them registers.
-Its layout estimate meets the 1.111 ns clock with 1 ps to spare, and its
-path report still shows two register paths 33 ps short, the check count
-compare and the answer count. No placement was run.
+Before the second arrival of a run wrote the second with the head,
+``growth`` measured 91.7 %.
+
+A synthesis of the block at SS with this unit gives 63,148 cells, about
+2,000 more than the last figure of the run table (61,150), most of them
+the registers and views of the peek port. After placement, the worst
+setup slack into the peek port is +51.1 ps (from ``bpk_flow`` through the
+tag compare and the view of a line), and into the rest of the unit +47.6
+ps (the answer count). These figures come from a placement of the block
+with the grant stage of the revision before.
 
 9 Contract points
 =================
@@ -367,7 +438,15 @@ Point                                 Choice
 Next field of response words          true successor, 0 when none
 ``dq_rsp_word`` with empty            not defined
 ``qs_ind_req``                        one-cycle pulse, ignored while pending
-``bpk_ready``                         also low in the cycle after a request
+``bpk_ready``                         high whenever the core is out of reset
+                                      and initialization, whatever the slot
+                                      does
+Boundary peek timing                  answer 5 cycles after the take, not 3,
+                                      beside the slot and not through it
+``bpk_rsp_valid``                     low in the answer cycle of a refused
+                                      peek, which is asked again
+Boundary peek after a dequeue         empty when a dequeue of its flow was
+                                      applied before the answer cycle
 ``desc_ready``                        gated by ``rst_n`` combinationally
 Limit and reserve changes             reach decisions one cycle later
 Request slot rate                     as in section 6, and no dequeue of

@@ -225,10 +225,15 @@ module tb_boundary;
     int leave_flow [$];
     int leave_at   [$];
 
-    // Peek answers in flight
-    bit          peek_valid [3];
-    bit          peek_empty [3];
-    logic [63:0] peek_word  [3];
+    // Peek answers in flight, some of them refused
+    bit          peek_valid [5];
+    bit          peek_empty [5];
+    logic [63:0] peek_word  [5];
+    int          peek_of    [5];
+    int          refuse_peek_percent;
+    int          random_refuse;
+    int          refuse_count;
+    int          total_refused;
 
     // Descriptor arrivals from the program
     int          arrive_flow [$];
@@ -788,6 +793,16 @@ module tb_boundary;
     // Stubs of the queue, the scheduled bits and the grant stage
     // ======================================================================
 
+    // A dequeue while a peek of the flow is in flight turns its answer
+    // empty, as the queue does
+    task automatic peeks_see_pop(input int flow);
+        for (int s = 0; s < 5; s++) begin
+            if (peek_valid[s] && peek_of[s] == flow) begin
+                peek_empty[s] = 1'b1;
+            end
+        end
+    endtask
+
     task automatic stub_cycle();
         logic [1023:0] work;
         int            flow;
@@ -805,16 +820,28 @@ module tb_boundary;
             accepted++;
         end
 
-        // Peek answers three cycles later, of the queue as it is now
-        peek_valid[2] = peek_valid[1];
-        peek_empty[2] = peek_empty[1];
-        peek_word[2]  = peek_word[1];
+        // Peek answers five cycles later, of the queue as it is now
+        for (int s = 4; s > 1; s--) begin
+            peek_valid[s] = peek_valid[s-1];
+            peek_empty[s] = peek_empty[s-1];
+            peek_word[s]  = peek_word[s-1];
+            peek_of[s]    = peek_of[s-1];
+        end
         peek_valid[1] = peek_valid[0];
+        peek_of[1]    = peek_of[0];
         peek_empty[1] = peek_empty[0];
         peek_word[1]  = peek_word[0];
-        peek_valid[0] = bpk_req && bpk_ready;
+        peek_valid[0] = bpk_req && bpk_ready && (percent() >= refuse_peek_percent)
+                        && (refuse_count == 0);
+        if (bpk_req && bpk_ready && refuse_count != 0) begin
+            refuse_count--;
+        end
         peek_empty[0] = 1'b1;
         peek_word[0]  = '0;
+        if (bpk_req && bpk_ready && !peek_valid[0]) begin
+            total_refused++;
+        end
+        peek_of[0] = int'(bpk_flow);
         if (bpk_req && bpk_ready) begin
             flow = int'(bpk_flow);
             if (bpk_flow[1:0] != 2'b00) begin
@@ -885,6 +912,7 @@ module tb_boundary;
                     fail($sformatf("taken flow %0d word %h, queue head %h", flow, ob_word, fifo[flow][0]));
                 end
                 void'(fifo[flow].pop_front());
+                peeks_see_pop(flow);
             end
             in_buffer[flow] = 1'b0;
             if (fifo[flow].size() == 0 && !hold[flow]) begin
@@ -922,6 +950,7 @@ module tb_boundary;
                     served.delete(pick);
                 end else begin
                     void'(fifo[flow].pop_front());
+                    peeks_see_pop(flow);
                     if (fifo[flow].size() == 0) begin
                         served.delete(pick);
                         leave_flow.push_back(flow);
@@ -991,9 +1020,9 @@ module tb_boundary;
         bpk_ready     <= (percent() < ready_peek_percent);
         bd_ready      <= (percent() < ready_insert_percent);
         ob_take       <= ob_valid && (percent() < take_percent);
-        bpk_rsp_valid <= peek_valid[2];
-        bpk_rsp_empty <= peek_empty[2];
-        bpk_rsp_word  <= peek_word[2];
+        bpk_rsp_valid <= peek_valid[4];
+        bpk_rsp_empty <= peek_empty[4];
+        bpk_rsp_word  <= peek_word[4];
         if (lookup_random) begin
             lka_onu <= 8'($urandom_range(onu_pool - 1, 0));
             lkb_onu <= 8'($urandom_range(255, 0));
@@ -1044,6 +1073,9 @@ module tb_boundary;
 
         // Defaults
         ready_peek_percent   = 100;
+        refuse_peek_percent  = 0;
+        refuse_count         = 0;
+        total_refused        = 0;
         ready_insert_percent = 100;
         take_percent         = 0;
         serve_percent        = 0;
@@ -1075,7 +1107,7 @@ module tb_boundary;
             in_buffer[f] = 1'b0;
             hold[f]      = 1'b0;
         end
-        for (int s = 0; s < 3; s++) begin
+        for (int s = 0; s < 5; s++) begin
             peek_valid[s] = 1'b0;
         end
         window_total = 0;
@@ -1271,6 +1303,62 @@ module tb_boundary;
         end
         expect_counts(8, 0, 0, 0, 0, 0, 0);
         end_test("eight windows at one edge in end order");
+    endtask
+
+    // Eight windows of one table whose ends fall in table order, so that
+    // the earliest end is read last, with the first peek refused once. All
+    // eight peeks are taken by phase 10 and claimed before the edge.
+    task automatic test_eight_last();
+        logic [23:0] edge_at;
+        int          first_peek;
+        int          edge_cycle;
+
+        start_test("eight windows at one edge, earliest end read last");
+        load_counter(24'd2100);
+        edge_at      = 24'd2120;
+        check_live   = 1'b1;
+        refuse_count = 1;
+
+        for (int k = 0; k < 8; k++) begin
+            add_descriptor((40 + k) * 4);
+        end
+        first_peek = peek_flow.size();
+        for (int k = 0; k < 8; k++) begin
+            send(window(40 + k, edge_at, edge_at + 24'(80 - 8 * k), k == 7));
+        end
+
+        wait_edge(edge_at);
+        edge_cycle = cycle;
+        if (peek_flow.size() - first_peek != 9) begin
+            fail($sformatf("%0d peeks before the edge, expected 9 with one asked again",
+                           peek_flow.size() - first_peek));
+        end
+        // Taken by phase 10, which the record shows five cycles ahead
+        for (int k = first_peek; k < peek_flow.size(); k++) begin
+            if (edge_cycle - peek_cycle[k] < 5) begin
+                fail($sformatf("peek of flow %0d taken %0d cycles before the edge",
+                               peek_flow[k], edge_cycle - peek_cycle[k]));
+            end
+        end
+        if (total_claims != 8 || total_refused != 1) begin
+            fail($sformatf("%0d claims and %0d refused peeks, expected 8 and 1",
+                           total_claims, total_refused));
+        end
+        wait_cycles(1);
+        take_percent = 100;
+        wait_cycles(9);
+        take_percent = 0;
+        if (take_flow.size() != 8) begin
+            fail($sformatf("%0d takes, expected 8", take_flow.size()));
+        end else begin
+            for (int k = 0; k < 8; k++) begin
+                if (take_flow[k] != (47 - k) * 4) begin
+                    fail($sformatf("take %0d was flow %0d, expected %0d", k, take_flow[k], (47 - k) * 4));
+                end
+            end
+        end
+        expect_counts(8, 0, 0, 0, 0, 0, 0);
+        end_test("eight windows at one edge, earliest end read last");
     endtask
 
     // A window of the next slot starts before the last one of this slot
@@ -1512,17 +1600,19 @@ module tb_boundary;
         edge_at = 24'd8020;
         send(window(90, edge_at, edge_at + 10, 1'b1));
 
-        // Wait for the peek of flow 360 before the edge
+        // Wait for both peeks of flow 360 before the edge, the first and the
+        // one more that an empty queue gets late in the tick
         wait_edge(edge_at - 1);
         found = 0;
-        while (found == 0) begin
+        while (found < 2) begin
             @(negedge clk);
+            found = 0;
             foreach (peek_flow[k]) begin
                 found += int'(peek_flow[k] == 360);
             end
             if (tick_phase == 4'd0) begin
-                fail("no peek of flow 360 before the edge");
-                found = 1;
+                fail($sformatf("%0d peeks of flow 360 before the edge, expected 2", found));
+                found = 2;
             end
         end
         wait_cycles(4);
@@ -1545,6 +1635,37 @@ module tb_boundary;
             fail($sformatf("flow 360 inserted %0d times", inserted));
         end
         end_test("descriptor after the prefetch found the queue empty");
+    endtask
+
+    // A descriptor that reaches the queue after the first peek and before
+    // the one more late in the tick is claimed before the edge and offered
+    // in the cycle after it
+    task automatic test_recheck();
+        logic [23:0] edge_at;
+
+        start_test("descriptor between the two peeks of an empty queue");
+        load_counter(24'd9000);
+        edge_at = 24'd9020;
+        send(window(91, edge_at, edge_at + 10, 1'b1));
+
+        wait_edge(edge_at - 1);
+        while (tick_phase != 4'd5) begin
+            @(negedge clk);
+        end
+        add_descriptor(364);
+        wait_edge(edge_at);
+        if (!sched_now[364] || total_claims != 1) begin
+            fail("flow 364 not claimed before the edge");
+        end
+        wait_cycles(1);
+        if (!ob_valid || ob_flow != 10'd364) begin
+            fail("flow 364 not offered in the cycle after the edge");
+        end
+        take_percent = 100;
+        wait_cycles(2);
+        take_percent = 0;
+        expect_counts(1, 0, 0, 0, 0, 0, 0);
+        end_test("descriptor between the two peeks of an empty queue");
     endtask
 
     // More than eight windows at one edge: the rest open a tick late
@@ -1617,6 +1738,7 @@ module tb_boundary;
         cfg_guard            = 16'(3);
         cfg_offset           = 16'(1);
         ready_peek_percent   = port_ready;
+        refuse_peek_percent  = random_refuse;
         ready_insert_percent = port_ready;
         take_percent         = take;
         serve_percent        = 30;
@@ -1695,6 +1817,7 @@ module tb_boundary;
         passed     = 0;
         failed     = 0;
         accepted   = 0;
+        random_refuse = 0;
         tmsg_valid = 1'b0;
         tmsg_data  = '0;
         rst_n      = 1'b0;
@@ -1705,6 +1828,7 @@ module tb_boundary;
 
         test_one_edge();
         test_eight();
+        test_eight_last();
         test_next_slot();
         test_rejects();
         test_33rd();
@@ -1712,10 +1836,14 @@ module tb_boundary;
         test_back_to_back(1'b0);
         test_load();
         test_race();
+        test_recheck();
         test_crowded_edge();
         test_buffer_full();
         test_random("random traffic", 14000, 90, 40, 12000, 48, 2);
         test_random("random traffic, slow ports and grants", 14000, 40, 8, 6000, 48, 2);
+        random_refuse = 10;
+        test_random("random traffic, refused peeks", 14000, 90, 40, 12000, 48, 2);
+        random_refuse = 0;
         test_random("random traffic, crowded edges", 14000, 80, 5, 400, 12, 1);
 
         $display("%0d passed, %0d failed", passed, failed);

@@ -547,7 +547,7 @@ module tb_grant;
                 if (ob_take && ob_queue_flow.size() && (ob_queue_flow[0] == trace_flow)) $display("TRACE %0d ob take", cycle);
                 if (ne_valid && ne_ready && (int'(ne_flow) == trace_flow)) $display("TRACE %0d ne", cycle);
                 if (ev_expired) $display("TRACE %0d expired (any flow)", cycle);
-                if (u_grant.commit) $display("TRACE %0d commit flow %0d ob %b lane %b hold %b", cycle, u_grant.commit_flow, u_grant.pick_ob, u_grant.pick_lane, u_grant.pick_hold);
+                if (u_grant.commit) $display("TRACE %0d commit flow %0d key %0d ob %b lane %b hold %b", cycle, u_grant.commit_flow, u_grant.commit_key, u_grant.pick_ob, u_grant.pick_lane, u_grant.pick_hold);
                 if (u_grant.lane_go) $display("TRACE %0d lane go hint %0d", cycle, root_flow);
                 if (sh_req) $display("TRACE %0d sh_req onu %0d", cycle, sh_onu);
                 if (sh_commit) $display("TRACE %0d sh_commit len %0d", cycle, sh_len);
@@ -1139,10 +1139,12 @@ module tb_grant;
                 keys[pick]  = swap;
             end
             step($urandom_range(0, 7));
+            // The windows hold the 24 grants at one every four cycles, since
+            // the flows are served in end order
             edge_at = cycle + 4;
             mask = 0;
             for (int index = 0; index < 8; index++) begin
-                window(100 + index, keys[index], edge_at, 80);
+                window(100 + index, keys[index], edge_at, 120);
                 mask = mask | (1 << ((100 + index) & 31));
             end
             measure_edge(edge_at, mask);
@@ -1281,6 +1283,65 @@ module tb_grant;
         end
     endtask
 
+    // Flows on their way back to the heap, and keys that move on when an
+    // ONU's earliest window closes
+    task automatic test_returning();
+        int held;
+        int early;
+        int late;
+        int close_at;
+        int waited;
+        int granted_before;
+        held  = 160 << 2;
+        early = 161 << 2;
+        late  = 162 << 2;
+        for (int round = 0; round < 8; round++) begin
+
+            // A holding flow loses to an earlier root with one descriptor
+            // while a later window opens, and goes first again after it
+            window(160, 3000 + 200 * round, cycle + 2, 400);
+            window(161, 2900 + 200 * round, cycle + 2, 400);
+            set_backlog(held, 4);
+            step(60);
+            enqueue(late, 256);
+            enqueue(early, 256);
+            window(162, 3100 + 200 * round, cycle + 4 + round, 300);
+            step(20);
+            set_backlog(held, 0);
+            waited = 0;
+            while ((grants_flow[late] == 0) && (waited < 200)) begin
+                step(1);
+                waited++;
+                if ((grants_flow[late] != 0) && (fifo[held].size() != 0)) begin
+                    fail($sformatf("returning round %0d: later opening granted while the earlier holding flow waits", round));
+                end
+            end
+            if (grants_flow[early] == 0) fail($sformatf("returning round %0d: earlier root not granted", round));
+            if (grants_flow[late] == 0) fail($sformatf("returning round %0d: later opening not granted", round));
+            step(400);
+        end
+
+        // The holding flow's key follows its ONU's next window
+        for (int round = 0; round < 4; round++) begin
+            close_at = cycle + 100 + 3 * round;
+            window(170, 4000 + 300 * round, cycle + 2, close_at - cycle - 2);
+            window(170, 4200 + 300 * round, cycle + 2, 600);
+            window(171, 4100 + 300 * round, cycle + 2, 600);
+            set_backlog(170 << 2, 4);
+            step(40);
+            set_backlog(171 << 2, 4);
+            while (cycle < close_at + 8) step(1);
+            granted_before = grants_flow[170 << 2];
+            step(200);
+            if (grants_flow[170 << 2] != granted_before) begin
+                fail($sformatf("stale key round %0d: flow granted with the key of its closed window", round));
+            end
+            set_backlog(170 << 2, 0);
+            set_backlog(171 << 2, 0);
+            step(700);
+        end
+    endtask
+
     // Residential flows in the holding register lose to openings
     task automatic test_case2();
         int flow;
@@ -1340,9 +1401,10 @@ module tb_grant;
         int close_at;
         int granted_before;
         int left;
+        // A window's key is its end, so the two long windows rank later
         for (int index = 0; index < 8; index++) begin
             set_backlog((130 + index) << 2, 3);
-            window(130 + index, 4000, cycle + 2, (index < 6) ? 600 : 3000);
+            window(130 + index, (index < 6) ? 4000 : 4100, cycle + 2, (index < 6) ? 600 : 3000);
         end
         step(300);
         ready_mode = 1;
@@ -1369,12 +1431,17 @@ module tb_grant;
         step(200);
         if (grants_flow[130 << 2] != granted_before) fail("flow of a closed window granted");
 
-        // Their next windows pick them up again
+        // Their next windows pick them up again. They end after the two
+        // windows still open, so those flows stop their top-ups first.
+        set_backlog(136 << 2, 0);
+        set_backlog(137 << 2, 0);
         for (int index = 0; index < 6; index++) begin
             window(130 + index, 5000, cycle + 2, 400);
         end
         step(400);
         if (grants_flow[130 << 2] == granted_before) fail("flow not granted in its next window");
+        set_backlog(136 << 2, 3);
+        set_backlog(137 << 2, 3);
 
         // An opening-buffer entry whose window closes before its first grant
         // leaves, so that it does not hold back a later opening
@@ -1620,6 +1687,14 @@ module tb_grant;
 
     initial begin
         wait (started);
+        if (test_name == "returning") begin
+            test_returning();
+            finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (started);
         if (test_name == "case2") begin
             test_case2();
             finished = 1'b1;
@@ -1702,6 +1777,7 @@ module tb_grant;
             "case2":     period = 16;
             "stallorder": period = 1024;
             "rootob":    period = 1024;
+            "returning": period = 1024;
             "expire":    period = 1024;
             "slow":      period = 4;
             "enqueue":   period = 1024;

@@ -147,6 +147,19 @@ module tb_queue;
     int          indirect_reads;
     int          indirect_worst;
 
+    // Boundary peeks in flight, answered five cycles after the take, with
+    // every head word seen from the take to the answer
+    localparam int PEEK_LATENCY = 5;
+
+    int          peek_flow [8];
+    int          peek_due [8];
+    bit          peek_empty_ok [8];
+    logic [63:0] peek_seen [8][PEEK_LATENCY];
+    int          peek_head;
+    int          peek_count;
+    int          peeks_taken;
+    int          peeks_bounced;
+
     // Duty of the state macros
     bit          measure;
     int          measure_cycles;
@@ -176,8 +189,27 @@ module tb_queue;
         for (int i = 0; i < 3; i++) begin
             stage[i].valid = 1'b0;
         end
+        peek_head    = 0;
+        peek_count   = 0;
         stall_cycles = 0;
     endtask
+
+    // Word of a peek at the model state, or empty
+    function automatic bit peek_view(input int flow, output logic [63:0] word);
+        int count;
+        count = model_queue[flow].size();
+        word  = '0;
+        if (count != 0) begin
+            word = {(count >= 2) ? model_queue[flow][1].slot : 11'd0,
+                    model_queue[flow][0].body};
+        end
+        return (count == 0);
+    endfunction
+
+    // A dequeue of the flow answered in this cycle
+    function automatic bit dequeue_now(input int flow);
+        return stage[2].valid && (stage[2].op == OP_DEQUEUE) && (stage[2].flow == flow);
+    endfunction
 
     function automatic view_t model_view(input int flow);
         view_t view;
@@ -219,11 +251,15 @@ module tb_queue;
                 logic        empty;
                 logic [63:0] word;
 
-                case (stage[2].op)
-                    OP_PEEK:     begin valid = pk_rsp_valid;  empty = pk_rsp_empty;  word = pk_rsp_word;  end
-                    OP_DEQUEUE:  begin valid = dq_rsp_valid;  empty = dq_rsp_empty;  word = dq_rsp_word;  end
-                    default:     begin valid = bpk_rsp_valid; empty = bpk_rsp_empty; word = bpk_rsp_word; end
-                endcase
+                if (stage[2].op == OP_PEEK) begin
+                    valid = pk_rsp_valid;
+                    empty = pk_rsp_empty;
+                    word  = pk_rsp_word;
+                end else begin
+                    valid = dq_rsp_valid;
+                    empty = dq_rsp_empty;
+                    word  = dq_rsp_word;
+                end
 
                 if (!valid) begin
                     fail($sformatf("no response for op %0d flow %0d", stage[2].op, stage[2].flow));
@@ -242,8 +278,66 @@ module tb_queue;
                 end
             end
 
-            if ((pk_rsp_valid || dq_rsp_valid || bpk_rsp_valid) && !stage[2].valid) begin
+            if ((pk_rsp_valid || dq_rsp_valid) && !stage[2].valid) begin
                 fail("response without request");
+            end
+
+            // Boundary peek due in this cycle. It may be refused, and it may
+            // answer empty after a dequeue of its flow, which only happens to
+            // a scheduled flow.
+            if (peek_count != 0 && peek_due[peek_head] == cycle) begin
+                int  index;
+                bit  found;
+                index = peek_head;
+                found = 1'b0;
+                if (!bpk_rsp_valid) begin
+                    peeks_bounced++;
+                end else if (bpk_rsp_empty) begin
+                    if (!peek_empty_ok[index] && !dequeue_now(peek_flow[index])) begin
+                        fail($sformatf("boundary peek of flow %0d empty", peek_flow[index]));
+                    end
+                end else begin
+                    for (int k = 0; k < PEEK_LATENCY; k++) begin
+                        if (peek_seen[index][k] == bpk_rsp_word) begin
+                            found = 1'b1;
+                        end
+                    end
+                    if (!found) begin
+                        fail($sformatf("boundary peek of flow %0d word %h, expected %h",
+                                       peek_flow[index], bpk_rsp_word, peek_seen[index][0]));
+                    end
+                end
+                peek_head  = (peek_head + 1) % 8;
+                peek_count = peek_count - 1;
+            end else if (bpk_rsp_valid) begin
+                fail("boundary answer without a peek");
+            end
+
+            // Peeks in flight see the state of this cycle
+            for (int i = 0; i < peek_count; i++) begin
+                int          index;
+                int          age;
+                logic [63:0] word;
+                index = (peek_head + i) % 8;
+                age   = PEEK_LATENCY - (peek_due[index] - cycle);
+                if (peek_view(peek_flow[index], word) || dequeue_now(peek_flow[index])) begin
+                    peek_empty_ok[index] = 1'b1;
+                end
+                peek_seen[index][age] = word;
+            end
+
+            if (bpk_req && bpk_ready) begin
+                int          index;
+                logic [63:0] word;
+                index                = (peek_head + peek_count) % 8;
+                peek_flow[index]     = int'(bpk_flow);
+                peek_due[index]      = cycle + PEEK_LATENCY;
+                peek_empty_ok[index] = peek_view(int'(bpk_flow), word) || dequeue_now(int'(bpk_flow));
+                for (int k = 0; k < PEEK_LATENCY; k++) begin
+                    peek_seen[index][k] = word;
+                end
+                peek_count  = peek_count + 1;
+                peeks_taken = peeks_taken + 1;
             end
 
             // Free slot count
@@ -404,9 +498,9 @@ module tb_queue;
 
             // Requests taken in this cycle
             stage[1] = stage[0];
-            stage[0].valid = pk_req || dq_req || (bpk_req && bpk_ready);
-            stage[0].op    = dq_req ? OP_DEQUEUE : (pk_req ? OP_PEEK : OP_BOUNDARY);
-            stage[0].flow  = dq_req ? int'(dq_flow) : (pk_req ? int'(pk_flow) : int'(bpk_flow));
+            stage[0].valid = pk_req || dq_req;
+            stage[0].op    = dq_req ? OP_DEQUEUE : OP_PEEK;
+            stage[0].flow  = dq_req ? int'(dq_flow) : int'(pk_flow);
             if (dq_req) begin
                 inflight[dq_flow]++;
             end
@@ -556,6 +650,11 @@ module tb_queue;
     bit bpk_ready_seen;
     int manual_op [$];
     int manual_flow [$];
+    int dequeue_phase;
+    bit peek_bursts;
+    int peek_timer;
+    int peek_next;
+    int peek_flows [$];
 
     // Requests of the test thread, one a cycle in order
     task automatic ask(input int op, input int flow);
@@ -652,7 +751,7 @@ module tb_queue;
                 MODE_ROUND: begin
                     if (phase == 0) begin
                         request(OP_PEEK, active_flows[round_index]);
-                    end else if (phase == 2) begin
+                    end else if (phase == dequeue_phase) begin
                         request(OP_DEQUEUE, active_flows[round_index]);
                         round_index = (round_index + 1) % active_flows.size();
                     end
@@ -684,6 +783,17 @@ module tb_queue;
                     end
                 end
             endcase
+
+            // Boundary peeks beside the request slot, ten cycles of each
+            // tick as the boundary engine asks them, in ONU order
+            if (peek_bursts) begin
+                peek_timer = (peek_timer + 1) % 16;
+                if (peek_timer < 10 && !bpk_req) begin
+                    bpk_req   = 1'b1;
+                    bpk_flow  = 10'(peek_flows[peek_next]);
+                    peek_next = (peek_next + 1) % peek_flows.size();
+                end
+            end
 
             // Indirect reads at a fixed period
             if (indirect_period != 0 && !indirect_busy) begin
@@ -738,7 +848,7 @@ module tb_queue;
         waited = 0;
         while ((send_queue.size() != 0 || desc_valid || accepted.size() != 0
                 || commit_expect.size() != 0 || drop_expect.size() != 0
-                || manual_op.size() != 0 || bpk_req
+                || manual_op.size() != 0 || bpk_req || peek_count != 0
                 || stage[0].valid || stage[1].valid || stage[2].valid)
                && waited < limit) begin
             wait_cycles(1);
@@ -746,7 +856,8 @@ module tb_queue;
         end
         wait_cycles(8);
         if (waited >= limit) begin
-            fail("unit did not go quiet");
+            fail($sformatf("unit did not go quiet: %0d to send, %0d accepted, %0d to commit, %0d peeks",
+                           send_queue.size(), accepted.size(), commit_expect.size(), peek_count));
         end
     endtask
 
@@ -793,7 +904,8 @@ module tb_queue;
         end
     endtask
 
-    task automatic report_measure(input string name, input bit bounded = 1'b1);
+    // The bound is in tenths of a percent of the measured cycles
+    task automatic report_measure(input string name, input int bound = 750);
         int busiest;
         measure = 1'b0;
         if (measure_commits < measure_cycles / 4 - 4) begin
@@ -814,8 +926,9 @@ module tb_queue;
                  100.0 * state_busy[2] / measure_cycles,
                  100.0 * state_busy[3] / measure_cycles,
                  measure_commits, measure_cycles);
-        if (bounded && 4 * state_busy[busiest] > 3 * measure_cycles) begin
-            fail("a state macro is busy in more than three cycles of four");
+        if (1000 * state_busy[busiest] > bound * measure_cycles) begin
+            fail($sformatf("a state macro is busy in more than %0d.%0d %% of the cycles",
+                           bound / 10, bound % 10));
         end
     endtask
 
@@ -931,9 +1044,10 @@ module tb_queue;
     endtask
 
     // Worst case for the dequeue-half macro: each flow of one couple grows
-    // from empty to three with a cache visit per arrival, while the other
-    // half of the flows is served from three to empty.
-    task automatic test_growth();
+    // from empty to the run length with a cache visit per arrival, while
+    // the other half of the flows is served back to empty. A run writes the
+    // dequeue half once, at its second arrival.
+    task automatic test_growth(input string name, input int run, input int bound);
         int group [2][$];
         for (int onu = 0; onu < 256; onu += 2) begin
             group[(onu / 2) % 2].push_back(onu * 4 + 1);
@@ -941,7 +1055,7 @@ module tb_queue;
         end
         send_chance = 100;
         for (int i = 0; i < group[1].size(); i++) begin
-            for (int k = 0; k < 3; k++) begin
+            for (int k = 0; k < run; k++) begin
                 send(group[1][i]);
             end
         end
@@ -953,7 +1067,7 @@ module tb_queue;
             if (pass == 2) begin
                 start_measure();
             end
-            for (int k = 0; k < 3; k++) begin
+            for (int k = 0; k < run; k++) begin
                 for (int i = 0; i < group[grow].size(); i++) begin
                     send(group[grow][i]);
                     ask(OP_PEEK, group[1 - grow][i]);
@@ -963,7 +1077,57 @@ module tb_queue;
                 end
             end
         end
-        report_measure("growth", 1'b0);
+        report_measure(name, bound);
+        drain();
+        check_empty();
+    endtask
+
+    // Boundary peeks in bursts of ten cycles a tick beside a request slot
+    // in use every second cycle, then in pairs of cycles as the grant stage
+    // uses it. A peek is refused only when the slot reads its couple in both
+    // of its state cycles or its bank in both of its head cycles.
+    task automatic test_peek_rate();
+        int refused;
+        for (int onu = 0; onu < 256; onu++) begin
+            active_flows.push_back(onu * 4 + 1 + (onu % 3));
+            peek_flows.push_back(onu * 4);
+        end
+        send_chance = 100;
+        for (int onu = 0; onu < 256; onu += 3) begin
+            send(onu * 4);
+            send(onu * 4);
+        end
+        foreach (active_flows[i]) begin
+            send(active_flows[i]);
+            send(active_flows[i]);
+        end
+        quiet(5000);
+
+        mode          = MODE_ROUND;
+        phase         = 0;
+        round_index   = 0;
+        dequeue_phase = 2;
+        peek_bursts   = 1'b1;
+        paced_round(8000, active_flows.size() / 2);
+        peek_bursts = 1'b0;
+        mode        = MODE_NONE;
+        quiet(2000);
+        refused = peeks_bounced;
+        if (peeks_taken < 4900 || 200 * refused > peeks_taken) begin
+            fail($sformatf("%0d boundary peeks, %0d refused, with the slot used every second cycle",
+                           peeks_taken, refused));
+        end
+
+        mode          = MODE_ROUND;
+        phase         = 0;
+        dequeue_phase = 1;
+        peek_bursts   = 1'b1;
+        paced_round(8000, active_flows.size() / 2);
+        peek_bursts = 1'b0;
+        mode        = MODE_NONE;
+        quiet(2000);
+        $display("PEEKS peek_rate: %0d refused with the slot every second cycle, %0d with requests in pairs",
+                 refused, peeks_bounced - refused);
         drain();
         check_empty();
     endtask
@@ -1239,6 +1403,12 @@ module tb_queue;
         request_chance   = 0;
         burst_limit      = 2;
         idle_after_burst = 1;
+        dequeue_phase    = 2;
+        peek_bursts      = 1'b0;
+        peek_timer       = 0;
+        peek_next        = 0;
+        peeks_taken      = 0;
+        peeks_bounced    = 0;
         last_dequeue     = -1;
         indirect_period  = 0;
         drop_hold        = 1'b0;
@@ -1266,7 +1436,9 @@ module tb_queue;
             "class1":      test_class1();
             "couple":      test_couple();
             "empty_flows": test_empty_flows();
-            "growth":      test_growth();
+            "growth":      test_growth("growth", 3, 834);
+            "growth_two":  test_growth("growth_two", 2, 875);
+            "peek_rate":   test_peek_rate();
             "limits":      test_limits();
             "full_pool":   test_full_pool();
             "same_cycle":  test_same_cycle();
@@ -1276,6 +1448,7 @@ module tb_queue;
 
         $display("COUNT %s: %0d taken, %0d committed, %0d dropped, %0d dequeued, %0d responses, %0d indirect",
                  name, taken, committed, dropped, dequeued, responses, indirect_reads);
+        $display("PEEKS %s: %0d boundary peeks, %0d refused", name, peeks_taken, peeks_bounced);
         if (errors == 0) begin
             $display("PASS %s", name);
         end else begin

@@ -1,0 +1,191 @@
+// ==========================================================================
+// dsch_grant_transit.sv    Fronthaul flows on their way back to the heap
+// ==========================================================================
+
+module dsch_grant_transit (
+    input  logic         clk,
+    input  logic         rst_n,
+
+    // Flows that leave the candidates
+    input  logic         enter_a,
+    input  logic [9:0]   enter_a_flow,
+    input  logic [12:0]  enter_a_key,
+    input  logic         enter_b,
+    input  logic [9:0]   enter_b_flow,
+    input  logic [12:0]  enter_b_key,
+    output logic         room_one,
+    output logic         room_two,
+
+    // Where they leave scheduling or reach the heap
+    input  logic         gone,
+    input  logic [9:0]   gone_flow,
+    input  logic         insert,
+    input  logic [9:0]   insert_flow,
+    input  logic [12:0]  insert_key,
+    input  logic         pop,
+    input  logic [9:0]   pop_flow,
+
+    // Window state
+    input  logic [255:0] fh_open,
+
+    // Entries that the choice must wait for
+    output logic [5:0]   live,
+    output logic [12:0]  key [6]
+);
+
+    localparam int DEPTH = 4;
+
+    // ----------------------------------------------------------------------
+    // Declarations
+    // ----------------------------------------------------------------------
+
+    logic [DEPTH-1:0] valid;
+    logic [9:0]       flow [DEPTH];
+    logic [12:0]      entry_key [DEPTH];
+    logic [DEPTH-1:0] looked;
+    logic [DEPTH-1:0] open_late;
+    logic [DEPTH-1:0] leave;
+    logic [1:0]       recent_valid;
+    logic [12:0]      recent_key [2];
+    logic [1:0]       recent_age [2];
+    logic [DEPTH-1:0] slot_a;
+    logic [DEPTH-1:0] slot_b;
+    logic [2:0]       held;
+
+    // ----------------------------------------------------------------------
+    // Free slots
+    // ----------------------------------------------------------------------
+
+    // First free slot for the first entry, the next one for the second
+    always_comb begin
+        slot_a = '0;
+        slot_b = '0;
+        for (int index = DEPTH - 1; index >= 0; index--) begin
+            if (!valid[index]) begin
+                slot_b = slot_a;
+                slot_a = '0;
+                slot_a[index] = 1'b1;
+            end
+        end
+        if (!enter_a) begin
+            slot_b = slot_a;
+        end
+    end
+
+    always_comb begin
+        held = '0;
+        for (int index = 0; index < DEPTH; index++) begin
+            held = held + {2'd0, valid[index]};
+        end
+    end
+
+    assign room_one = (held <= 3'd3);
+    assign room_two = (held <= 3'd2);
+
+    // ----------------------------------------------------------------------
+    // Entries
+    // ----------------------------------------------------------------------
+
+    // An entry leaves when its flow leaves scheduling or reaches the heap
+    always_comb begin
+        for (int index = 0; index < DEPTH; index++) begin
+            leave[index] = valid[index]
+                        && ((gone && (gone_flow == flow[index]))
+                         || (pop && (pop_flow == flow[index]))
+                         || (insert && (insert_flow == flow[index])));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            valid  <= '0;
+            looked <= '0;
+            for (int index = 0; index < DEPTH; index++) begin
+                flow[index]      <= '0;
+                entry_key[index] <= '0;
+            end
+        end else begin
+            for (int index = 0; index < DEPTH; index++) begin
+                if (enter_a && slot_a[index]) begin
+                    valid[index]     <= 1'b1;
+                    flow[index]      <= enter_a_flow;
+                    entry_key[index] <= enter_a_key;
+                    looked[index]    <= 1'b0;
+                end else if (enter_b && slot_b[index]) begin
+                    valid[index]     <= 1'b1;
+                    flow[index]      <= enter_b_flow;
+                    entry_key[index] <= enter_b_key;
+                    looked[index]    <= 1'b0;
+                end else if (leave[index]) begin
+                    valid[index] <= 1'b0;
+                end else begin
+                    looked[index] <= valid[index];
+                end
+            end
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Recent INSERTs
+    // ----------------------------------------------------------------------
+
+    // The heap root shows an INSERT two cycles after it issues, and the
+    // grant stage's registered lookups and compares of that root take two
+    // more. Its key is held for those cycles, open or not, since the return
+    // stage found its ONU open just before. INSERTs issue at least two
+    // cycles apart, so two records are enough.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            recent_valid <= '0;
+            for (int index = 0; index < 2; index++) begin
+                recent_key[index] <= '0;
+                recent_age[index] <= '0;
+            end
+        end else begin
+            for (int index = 0; index < 2; index++) begin
+                if (recent_valid[index] && (recent_age[index] == 2'd2)) begin
+                    recent_valid[index] <= 1'b0;
+                end else if (recent_valid[index]) begin
+                    recent_age[index] <= recent_age[index] + 2'd1;
+                end
+            end
+            if (insert && (insert_flow[1:0] == 2'd0)) begin
+                if (!recent_valid[0] || (recent_age[0] == 2'd2)) begin
+                    recent_valid[0] <= 1'b1;
+                    recent_key[0]   <= insert_key;
+                    recent_age[0]   <= 2'd0;
+                end else begin
+                    recent_valid[1] <= 1'b1;
+                    recent_key[1]   <= insert_key;
+                    recent_age[1]   <= 2'd0;
+                end
+            end
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Open lookups
+    // ----------------------------------------------------------------------
+
+    // An entry counts as open until its own lookup has been made
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            open_late <= '0;
+        end else begin
+            for (int index = 0; index < DEPTH; index++) begin
+                open_late[index] <= fh_open[flow[index][9:2]];
+            end
+        end
+    end
+
+    assign live = {recent_valid, valid & (open_late | ~looked)};
+
+    always_comb begin
+        for (int index = 0; index < DEPTH; index++) begin
+            key[index] = entry_key[index];
+        end
+        key[4] = recent_key[0];
+        key[5] = recent_key[1];
+    end
+
+endmodule
