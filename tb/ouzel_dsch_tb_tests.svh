@@ -256,6 +256,95 @@
                                60 + k, d1_at, d0_at, w2_close));
         end
 
+        // Eight windows at one edge, no other traffic, latest end first
+        drain(20000, "heap_order back-to-back");
+        base = ftc_now() + 30;
+        for (int i = 0; i < 8; i++)
+            send_window(160 + i, base, base + 60 - 4 * i, i == 7);
+        wait_messages(500);
+        for (int i = 0; i < 8; i++)
+            void'(send_desc(flow_of(160 + i, 0), 256));
+        wait_tick(base);
+        mark = cycle;
+        wait_tick(base + 64);
+        fronthaul_sequence(mark, onus);
+        expected.delete();
+        for (int i = 7; i >= 0; i--)
+            expected.push_back(160 + i);
+        if (onus != expected)
+            fail($sformatf("heap_order eight windows at one edge with no other traffic: grant order %s, expected %s",
+                           list_text(onus), list_text(expected)));
+
+        // Four windows of each of two slots at one edge
+        base = ftc_now() + 30;
+        for (int i = 0; i < 4; i++)
+            send_window(152 + i, base, base + 30 + 4 * i, i == 3);
+        for (int i = 0; i < 4; i++)
+            send_window(156 + i, base, base + 46 + 4 * i, i == 3);
+        wait_messages(500);
+        for (int i = 0; i < 8; i++)
+            void'(send_desc(flow_of(152 + i, 0), 256));
+        wait_tick(base);
+        mark = cycle;
+        wait_tick(base + 64);
+        fronthaul_sequence(mark, onus);
+        expected.delete();
+        for (int i = 0; i < 8; i++)
+            expected.push_back(152 + i);
+        if (onus != expected)
+            fail($sformatf("heap_order eight windows of two slots at one edge: grant order %s, expected %s",
+                           list_text(onus), list_text(expected)));
+
+        // Sixteen windows on two edges behind a held port, three descriptors a flow
+        base = ftc_now() + 12;
+        for (int i = 0; i < 16; i++)
+            send_window(200 + i, base + 4 + i / 8, base + 64 + 4 * i, i == 15);
+        wait_messages(500);
+        for (int i = 0; i < 16; i++)
+            for (int n = 0; n < 3; n++)
+                void'(send_desc(flow_of(200 + i, 0), 200));
+        wait_tick(base + 2);
+        mark            = cycle;
+        u_gnt_sink.mode = MODE_STALL;
+        wait_tick(base + 8);
+        u_gnt_sink.mode = MODE_READY;
+        wait_tick(base + 130);
+        fronthaul_sequence(mark, onus);
+        expected.delete();
+        for (int i = 0; i < 16; i++)
+            for (int n = 0; n < 3; n++)
+                expected.push_back(200 + i);
+        if (onus != expected)
+            fail($sformatf("heap_order sixteen windows behind a held port: grant order %s, expected %s",
+                           list_text(onus), list_text(expected)));
+
+        // A backlogged ONU loses to one with an earlier end and goes back to the heap
+        // with the key of its own window, once from each of 23 list slots. The
+        // model holds the order, and each descriptor must leave.
+        drain(20000, "heap_order held port");
+        base = ftc_now() + 12;
+        for (int k = 0; k < 24; k++)
+            send_window(170 + k, base + k / 8, base + 420 - k, k == 23);
+        wait_messages(500);
+        wait_tick(base + 4);
+        for (int k = 0; k < 23; k++) begin
+            longint offered;
+            longint deadline;
+            handles.delete();
+            for (int n = 0; n < 16; n++)
+                handles.push_back(send_desc(flow_of(170 + k, 0), 128));
+            deadline = cycle + 200;
+            while (model.outcome_of(handles[0], offered) == 0 && cycle < deadline)
+                @(negedge clk);
+            handles.push_back(send_desc(flow_of(193, 0), 128));
+            wait_cycles(200);
+            foreach (handles[n]) begin
+                if (grant_cycle_of(handles[n]) < 0)
+                    fail($sformatf("heap_order: ONU %0d overtaken by ONU 193 left descriptor %0d waiting", 170 + k, n));
+            end
+        end
+        wait_tick(base + 422);
+
         drain(20000, "heap_order");
         check_counters("heap_order");
         check_status("heap_order");
@@ -358,6 +447,23 @@
         workload_on = 0;
         drain(4000, "window_merge holding");
 
+        // Sixteen openings on two edges behind a held port
+        base = ftc_now() + 12;
+        for (int i = 0; i < 16; i++)
+            send_window(130 + i, base + 4 + i / 8, base + 44 + i, i == 15);
+        wait_messages(500);
+        for (int i = 0; i < 16; i++)
+            void'(send_desc(flow_of(130 + i, 0), 200));
+        wait_tick(base + 2);
+        u_gnt_sink.mode = MODE_STALL;
+        wait_tick(base + 8);
+        u_gnt_sink.mode = MODE_READY;
+        wait_tick(base + 62);
+        for (int i = 0; i < 16; i++) begin
+            if (model.grants_of(flow_of(130 + i, 0), crossing(base + 4), crossing(base + 44 + i) + BOUND_CYCLES) != 1)
+                fail($sformatf("window_merge: ONU %0d opening behind a held port was not granted in its window", 130 + i));
+        end
+
         check_counters("window_merge");
         check_status("window_merge");
     endtask
@@ -437,6 +543,10 @@
         int          table_a;
         longint      load_last;
         longint      residential_at;
+        longint      sent_at;
+        longint      handles [$];
+        int          onus [$];
+        int          expected [$];
         logic [11:0] unmapped [10];
 
         power_up();
@@ -650,6 +760,82 @@
             void'(send_desc(flow_of(150, 0), 256));
         wait_cycles(60 * TICK_CYCLES);
 
+        // Slots closed with no window
+        send_empty_last();
+        u_tmsg_source.push({1'b0, 1'b1, 62'h0});
+        u_tmsg_source.push({1'b1, 1'b1, 62'h0});
+        wait_messages(200);
+        wait_cycles(8);
+        check_status("rejects empty slots");
+
+        // Four windows at one edge in each table, latest end first. The counter is
+        // known only to within the span of the last load's write, so grants are
+        // counted from the time the descriptors were sent.
+        first = ftc_now() + 40;
+        for (int s = 0; s < 2; s++)
+            for (int i = 0; i < 4; i++)
+                send_window(152 + 4 * s + i, first + 80 * s, first + 80 * s + 40 - 4 * i, i == 3);
+        wait_messages(500);
+        for (int s = 0; s < 2; s++) begin
+            sent_at = cycle;
+            for (int i = 0; i < 4; i++)
+                void'(send_desc(flow_of(152 + 4 * s + i, 0), 256));
+            wait_tick(first + 80 * s + 2);
+            reg_read(REG_STATUS, value);
+            if (value[1] != 1'b1 || int'(value[7:2]) != 4)
+                fail($sformatf("rejects: STATUS 0x%08h with four windows open at one edge", value));
+            wait_tick(first + 80 * s + 44);
+            fronthaul_sequence(sent_at, onus);
+            expected.delete();
+            for (int i = 3; i >= 0; i--)
+                expected.push_back(152 + 4 * s + i);
+            if (onus != expected)
+                fail($sformatf("rejects: four windows at one edge granted in the order %s, expected %s",
+                               list_text(onus), list_text(expected)));
+        end
+        check_status("rejects four at one edge");
+
+        // Climb to 32 open windows, each new one ending first. The last eight end
+        // together at the edge where eight more open, which the limit must take.
+        first = ftc_now() + 40;
+        for (int k = 0; k < 32; k++)
+            send_window(170 + k, first + k, (k < 24) ? first + 120 - k : first + 70, 0);
+        for (int k = 0; k < 8; k++)
+            send_window(210 + k, first + 70, first + 130 + k, k == 7);
+        wait_messages(1000);
+        sent_at = cycle;
+        for (int k = 0; k < 32; k++)
+            void'(send_desc(flow_of(170 + k, 0), 128));
+        wait_tick(first + 33);
+        reg_read(REG_STATUS, value);
+        if (value[1] != 1'b1 || int'(value[7:2]) != 32)
+            fail($sformatf("rejects: STATUS 0x%08h with 32 windows open", value));
+        fronthaul_sequence(sent_at, onus);
+        expected.delete();
+        for (int k = 0; k < 32; k++)
+            expected.push_back(170 + k);
+        if (onus != expected)
+            fail($sformatf("rejects: windows opened one a tick granted in the order %s, expected %s",
+                           list_text(onus), list_text(expected)));
+
+        // A second descriptor for each open ONU, found through the key lookup
+        handles.delete();
+        for (int k = 31; k >= 0; k--)
+            handles.push_back(send_desc(flow_of(170 + k, 0), 128));
+        wait_tick(first + 72);
+        for (int k = 31; k >= 0; k--) begin
+            longint at;
+            at = grant_cycle_of(handles[31 - k]);
+            if (at < 0 || at > crossing((k < 24) ? first + 120 - k : first + 70) + BOUND_CYCLES)
+                fail($sformatf("rejects: descriptor sent to ONU %0d while its window was open was not granted in it", 170 + k));
+        end
+        reg_read(REG_STATUS, value);
+        if (int'(value[7:2]) != 32)
+            fail($sformatf("rejects: STATUS 0x%08h after eight windows closed and eight opened at one edge", value));
+
+        wait_tick(first + 140);
+        check_status("rejects after 32 windows");
+
         // Drain and final counters, then a clear by write
         drain_fronthaul(24, 60);
         drain(20000, "rejects");
@@ -799,6 +985,10 @@
         ind_read(TARGET_QUEUE, flow_of(10, 0), word);
         if (word[11:0] != 12'd8)
             fail($sformatf("limits: queue state shows %0d descriptors, expected 8", word[11:0]));
+
+        // Eight in a row take the banks in turn
+        if (word[33:31] != word[22:20] + 3'd7)
+            fail($sformatf("limits: eight descriptors in a row span banks %0d to %0d", word[22:20], word[33:31]));
         reg_write(REG_LIMIT0, 32'h800);
         base = ftc_now() + 8;
         send_window(10, base, base + 20, 1);
@@ -941,6 +1131,28 @@
             fail($sformatf("%s: queue of one shows head %0d and tail %0d", what, word[22:12], word[33:23]));
     endtask
 
+    // Bucket written empty with no rate in traffic, read back, then reopened. The
+    // ONU waits one unit at a time until the reopening write.
+    task automatic shaper_write_in_traffic(int onu, int pass);
+        logic [63:0] written;
+        logic [63:0] back;
+        int          stamp;
+        int          moved;
+        int          span;
+        wait_cycles(pass * 3);
+        stamp   = model.rtime_at(cycle);
+        written = shaper_word(-64 - pass, 0, 16, 1 + pass, stamp);
+        ind_write(TARGET_SHAPER, onu, written);
+        wait_cycles(120);
+        ind_read(TARGET_SHAPER, onu, back);
+        moved = (int'(back[13:1]) - stamp) & 32'h1FFF;
+        span  = (model.rtime_at(cycle) - stamp) & 32'h1FFF;
+        if (back[63:14] != written[63:14] || back[0] != 1'b0 || moved > span)
+            fail($sformatf("single_flow: bucket written as 0x%016h in traffic reads back 0x%016h", written, back));
+        ind_write(TARGET_SHAPER, onu, shaper_word(127 * 1024, 8191, 1, 127, model.rtime_at(cycle)));
+        wait_cycles(5 * 512);
+    endtask
+
     task automatic test_single_flow();
         int     base;
         longint first;
@@ -975,6 +1187,15 @@
             read_queue_state(flow, 2 + 4, "single_flow near empty");
         u_desc_source.gap_percent = 0;
         workload_on = 0;
+
+        // Second descriptor at each offset behind the first, into an empty queue
+        wait_cycles(200);
+        for (int k = 0; k < 32 && cycle < crossing(base + 1000) - 200; k++) begin
+            void'(send_desc(flow, 64));
+            wait_cycles(k);
+            void'(send_desc(flow, 64));
+            wait_cycles(80);
+        end
         wait_tick(base + 1002);
         drain(2000, "single_flow fronthaul");
 
@@ -993,6 +1214,10 @@
             read_queue_state(flow, 64 + 4, "single_flow residential");
         $display("single_flow: residential flow granted %0.1f M descriptors/s",
                  real'(model.total_granted - granted) * 1000.0 / (real'(cycle - first) * period_ns));
+
+        // Bucket writes among the flow's own checks
+        for (int n = 0; n < 4; n++)
+            shaper_write_in_traffic(6, n);
         workload_on = 0;
         drain(4000, "single_flow residential");
         check_counters("single_flow");
@@ -1102,6 +1327,12 @@
         shape_open(16, 47);
         workload_flows(16, 47, 4, 64, 256);
         workload_on = 1;
+
+        // Buckets far below zero, no reciprocal and past the clamp
+        shape_onu(60, -100000, 8, 0, 1);
+        shape_onu(61, -100000, 8, 4095, 1);
+        void'(send_desc(flow_of(60, 1), 64));
+        void'(send_desc(flow_of(61, 2), 64));
         reset_traffic_profile(24);
 
         // Core reset alone, with two windows open and traffic in flight

@@ -132,19 +132,27 @@ workload       192 backlogged residential flows on 64 ONUs   FIGURE mdesc_per_s 
                fronthaul windows of 33 to 114 ticks, each    and counters and STATUS after the drain.
                kept backlogged while open. The port is
                always ready.
-heap_order     24 fronthaul flows inserted against key       Grants in key order in each of four       1, 5,
+heap_order     24 fronthaul flows inserted against key       Grants in key order in each of four       1, 2, 5,
                order under a held port and then released,    passes and residential keys in unit       13, 14
                with an insert landing between the pops.      order. Eight ONUs at one edge in end
-               Five residential keys in successive units.    order. Each closing window stops. D0 in
-               Eight windows at one edge. Four closings      the first window and D1 once, after D0,
-               with backlog. Back-to-back windows of one     before the second window ends.
-               ONU, once with the port held across the edge
-               between them.
-window_merge   A long window of slot n+1 that starts before  A third slot waits for the table of slot  2, 3,
+               Five residential keys in successive units.    order, with traffic and without. Each
+               Eight windows at one edge with residential    closing window stops. D0 in the first
+               traffic, then again with none, and four of    window and D1 once, after D0, before the
+               each of two slots at one edge. Four closings  second window ends. Sixteen flows of
+               with backlog. Back-to-back windows of one     three descriptors each granted in end
+               ONU, once with the port held across the edge  order after the release. Every
+               between them. Sixteen windows on two edges    descriptor of each overtaken flow
+               in a row behind a held port. A flow of 16     leaves.
+               descriptors overtaken by one with an earlier
+               end, from each of 23 slots of the list of
+               open windows.
+window_merge   A long window of slot n+1 that starts before  A third slot waits for the table of slot  2, 3, 4,
                the last window of slot n. 17 arrivals from   n and is taken once its last window       14, 15
                40 cycles before to 8 cycles after the        opened. Every arrival is granted in its
                opening edge. A residential flow held over    window. The residential flow resumes
-               two windows.                                  within 64 cycles of each closing.
+               two windows. Sixteen windows on two edges in  within 64 cycles of each closing. Each
+               a row behind a held port, one descriptor a    of the sixteen flows is granted once in
+               flow.                                         its window.
 stall          All 1,024 flows backlogged behind a held      No loss or repeat, and CNT_EXPIRED        4, 12e
                port. 32 windows open, and their flows are    counts at least the 32 entries of the
                enqueued while they are open, so that 767     closed windows.
@@ -152,12 +160,18 @@ stall          All 1,024 flows backlogged behind a held      No loss or repeat, 
                in the tree. Those windows close and 224
                more open and close before the port is
                released.
-rejects        Reset values and field widths, unmapped       Each reject counter and CNT_WIN, the      7, 16
+rejects        Reset values and field widths, unmapped       Each reject counter and CNT_WIN, the      5, 7, 16
                addresses and the indirect rules. Late,       table words of two busy slots,
                length, order, same-tick and full rejects     tmsg_ready and residential service at
                and a 33rd open window. Counter loads with    once after a load, and STATUS after it.
-               both tables busy, backward in mid-traffic
-               and across the wrap.
+               both tables busy, backward in mid-traffic     Both tables free after slots that carry
+               and across the wrap. Slots that close with    no window. Four windows at one edge
+               no window. Four windows at one edge in each   granted in end order. The climb granted
+               table, the first message with the latest      in opening order, each second
+               end. A climb to 32 open windows, one a tick,  descriptor granted in its window, and
+               each ending before all that are open, a       32 open windows in STATUS before and
+               second descriptor for each while open, and    after the edge at which eight close and
+               an edge at which eight close and eight open.  eight open.
 shaper         One ONU with two descriptors of 16,383 bytes  The second grant comes 63 to 73 units     6
                from an empty bucket, at 256 bytes a unit,    after the first, or 2,340 to 2,350 with
                and two more shaped ONUs kept backlogged for  +clamp, and both other ONUs keep their
@@ -165,24 +179,32 @@ shaper         One ONU with two descriptors of 16,383 bytes  The second grant co
                bytes a unit, past the clamp of 2^11 units,
                for 2,360 units.
 limits         LIMIT0 of 8 on a closed ONU. LIMIT1 of 16 on  The last four of twelve are returned      9, 12c,
-               a shaped flow offered far above its rate      dropped within 64 cycles. The queue       17
-               while eight windows come and go. A held flow  state never exceeds the limit and the
-               taking every eighth slot. RESERVE of 256      first grant of each window comes within
-               with the rest of the pool held by             the bound. Other flows go on with one
-               residential flows during a window.            bank full. Reserve drops, and fronthaul
-                                                             grants from the reserve.
+               a shaped flow offered far above its rate      dropped within 64 cycles, and the eight   17
+               while eight windows come and go. A held flow  kept take the eight banks in turn. The
+               taking every eighth slot. RESERVE of 256      queue state never exceeds the limit and
+               with the rest of the pool held by             the first grant of each window comes
+               residential flows during a window.            within the bound. Other flows go on with
+                                                             one bank full. Reserve drops, and
+                                                             fronthaul grants from the reserve.
 single_flow    One fronthaul flow at full rate through a     Every queue-state access completes        10
-               long window, then near empty, then one        within 20 APB cycles, with a count no
-               residential flow of 8-byte descriptors.       larger than offered.
+               long window, then near empty, then pairs of   within 20 APB cycles, with a count no
+               descriptors into the empty queue, the second  larger than offered. Each bucket written
+               0 to 31 cycles behind the first. Then one     in traffic reads back as written, with
+               residential flow of 8-byte descriptors, with  its time stamp moved forward only, and
+               four writes of an empty bucket with no rate   its flow is not granted while it stays
+               among its own checks.                         below zero.
 protection     768 backlogged residential flows over two     In each gap every flow keyed before the   6, 18
                stretches of protection with 10-us gaps,      stretch goes once before any goes twice.
                each one window of 2,000 ticks. With +full
                each stretch chains 16 windows of 8,191
                ticks, 2.28 ms.
-reset_traffic  A core reset of 64 cycles with windows open   slverr during the reset and in the first  8
+reset_traffic  A core reset of 64 cycles with windows open   slverr during the reset and in the first  6, 8
                and traffic flowing, an APB reset cutting     APB cycle after it. STATUS, registers
                off a write, and a core reset with a write    and counters at reset values, and
-               crossing the bridge.                          traffic resumes.
+               crossing the bridge. Before the first reset,  traffic resumes. Neither flow of the
+               two ONUs with buckets far below zero, one     buckets below zero is granted.
+               with no reciprocal and one whose lead passes
+               the clamp.
 reset_sweep    Both resets at minimum length from the        Every access completes. A descriptor and  8
                start. A core reset of 64 cycles starting in  a timing message offered through each
                each core cycle of an APB transfer, an APB    reset are taken after initialization and
@@ -204,54 +226,68 @@ revision, so a failure of that run is a listed miss and stays in.
 4 Results on the base RTL
 =========================
 
-The runs gave the following results on the integrated RTL of the base
-revision, with ``rst_n`` registered at the block's edge, built with
-Verilator 5.046 and the kit's clock-gate cell and run one at a time on
-one thread. The grant stage was being changed while they were made, and
-the table gives its state at the last run. Together the twelve runs took
-27.5 s, with the failing runs stopped at 20 errors. Run to their ends,
-heap_order and random take 1.7 s and 3.7 s.
+The runs gave the following results on the RTL of commit ``678642b``,
+with ``rst_n`` registered at the block's edge, built with Verilator 5.046
+and the kit's clock-gate cell and run one at a time on one thread.
+Together the twelve runs took 23.6 s on the shared machine, with the
+failing runs stopped at 20 errors.
 
 ==============  ==========  ========  ====================================================
 Run             Cycles      Time      Outcome
 ==============  ==========  ========  ====================================================
-workload        57,160      2.4 s     Passes with FIGURE mdesc_per_s 213.7, below the 225
+workload        57,160      3.7 s     Passes with FIGURE mdesc_per_s 213.7, below the 225
                                       of the specification, over 19 windows in 50 us.
                                       Seeds 2 and 3 give 212.8 and 213.4. One flow
                                       granted in a row reaches 225 M/s in single_flow, so
                                       each alternation and each window edge takes the
                                       figure below 225.
-heap_order      27,395      1.7 s     Fails with 12 errors. The pops in a row after the
-                                      held port now pass in all four passes. At the edge
-                                      with eight openings the first grant goes to ONU 41
+heap_order      30,040      1.2 s     Fails, and stops at 20 errors before its last
+                                      part. The pops in a row after the held port pass in
+                                      all four passes. At the edge with eight openings and
+                                      residential traffic the first grant goes to ONU 41
                                       instead of ONU 47 with the earliest end
-                                      (17,961 ns), and the order starts 41, 40, 40, 40,
-                                      42 instead of 47, 47, 47, 46.
-window_merge    17,279      1.0 s     Passes.
-stall           46,883      2.4 s     Passes, with 171 entries counted in CNT_EXPIRED
+                                      (17,961 ns). With no other traffic the eight are
+                                      granted 163, 162, 161, 160, 164, 165, 167, 166
+                                      instead of 167 down to 160 (31,341 ns), so only the
+                                      first four heads reach the opening buffer and the
+                                      rest come through late inserts. Four windows of each
+                                      of two slots at one edge are granted 152, 153, 156,
+                                      157, 154, 158, 155, 159 (33,012 ns). Behind the held
+                                      port, ONU 201 is granted while ONU 200, granted just
+                                      before with two descriptors left, waits with an
+                                      earlier key (33,373 ns), the fault of the random
+                                      run.
+window_merge    18,450      0.7 s     Passes.
+stall           46,883      1.5 s     Passes, with 171 entries counted in CNT_EXPIRED
                                       before the release.
-rejects         24,693      1.2 s     Passes.
-shaper          84,364      4.4 s     Passes, second grant after 63 units. With +clamp,
+rejects         30,372      1.3 s     Passes. Four windows at one edge are granted in end
+                                      order in both tables.
+shaper          84,364      2.7 s     Passes, second grant after 63 units. With +clamp,
                                       2,623,167 cycles in 122 s, it passes with 2,340
                                       units.
-limits          45,336      2.6 s     Passes.
-single_flow     21,095      1.1 s     Passes, at 224.9 M/s for the fronthaul flow and
+limits          45,336      2.1 s     Passes.
+single_flow     35,074      1.2 s     Passes, at 224.9 M/s for the fronthaul flow and
                                       225.2 M/s for the residential one.
-protection      123,354     6.4 s     Passes. With +full, 4,161,329 cycles in 167 s, and
+protection      123,354     4.7 s     Passes. With +full, 4,161,329 cycles in 167 s, and
                                       with +full +periods=3, 6,221,320 cycles in 253 s,
                                       each gap serves all 768 flows before any twice.
-reset_traffic   21,402      1.1 s     Passes. Its earlier failure at 5,517 ns came from a
-                                      tick origin one cycle too early for the registered
-                                      core reset. At the second edge of the last core
-                                      reset (cycle 15,774) a grant is offered and taken,
-                                      and it counts as granted.
-reset_sweep     64,695      2.5 s     Passes.
+reset_traffic   21,303      1.0 s     Passes. At the second edge of the last core reset a
+                                      grant is offered and taken, and it counts as
+                                      granted.
+reset_sweep     64,695      2.9 s     Passes.
 random          12,281      0.6 s     Fails with seed 7 (first at 7,699 ns, ONU 11 with
                                       key 119 while ONU 21 waits with key 112). Run to its
                                       end, 64,256 cycles, it fails 57 times, each a
                                       fronthaul grant offered while another open ONU has
                                       waited 40 cycles with an earlier key.
 ==============  ==========  ========  ====================================================
+
+The +clamp and +full results above and the results of the other random
+seeds and of the four-state simulator below come from the bench before
+the additions of section 5, which left the random run as it was. On the
+extended bench the four-state simulator ran heap_order, window_merge,
+rejects, limits, single_flow and reset_traffic with the same outcomes,
+and heap_order failed with errors of the same kinds at the same edges.
 
 Random runs with seeds 1 to 6 and 8 to 11, each run to its end, fail in
 the same way, from 23 to 339 times. In seven of them a residential flow
@@ -269,13 +305,153 @@ random fails from 7,674 ns, and run to its end, 54,013 cycles, it fails
 122 times, all of the fronthaul order.
 
 No run offers a timing message at the second edge at which ``rst_n`` is
-low. ``tmsg_ready`` was seen high in that cycle in reset_traffic (cycle
-7,555, at 8,394 ns), so such a message would be taken by a core that is
-entering reset. The model fails that transfer, because the interface
+low. ``tmsg_ready`` was seen high in that cycle in reset_traffic before
+the additions (cycle 7,555, at 8,394 ns), so such a message would be
+taken by a core that is entering reset. The model fails that transfer, because the interface
 description, section 5.2, lets only a grant pass at that edge, but no
 run exercises the check.
 
-5 Limits of the model
+5 Coverage and mutants
+======================
+
+The sign-off coverage and mutant checks need every run to pass, so
+neither gives its verdict while heap_order and random fail. Their
+figures were therefore taken in two other ways, on the RTL of commit
+``678642b``. Coverage was counted from the files that the twelve runs
+write under the coverage check's own Verilator build, in the way that
+the check counts them, with the instances of a module counted once.
+Points in code that constants switch off are counted here as missed,
+while the check leaves them out, so its figures can only be higher. The
+mutant check was run with a copy of the design description that leaves
+out the two failing runs, so its counts are a lower bound for all twelve.
+
+The runs were extended where the first counts showed a gap in lines,
+branches or mutants, each part with its own check against the model or
+the interface description. The additions are listed in the following
+table.
+
+=================  ==========================================================
+Run                Addition
+=================  ==========================================================
+heap_order         Eight windows at one edge with no other traffic, the first
+                   message with the latest end. Four windows of each of two
+                   slots at one edge, so that both tables stage in one cycle.
+                   Sixteen windows on two edges behind a held port, three
+                   descriptors a flow. Each is granted in end order. A flow of
+                   16 descriptors overtaken by one with an earlier end, so
+                   that it goes back to the heap with the key that the
+                   open-window list gives, from each of 23 list slots.
+window_merge       The sixteen windows behind a held port with one descriptor
+                   a flow, each granted once in its window.
+rejects            Slots that close with no window leave both tables free.
+                   Four windows at one edge in each table, granted in end
+                   order. A climb to 32 open windows, one a tick, each ending
+                   before all those open, granted in opening order. A second
+                   descriptor for each open ONU, granted in its window through
+                   the key lookup. An edge at which eight windows close and
+                   eight open, with 32 open in STATUS after it and none
+                   refused.
+limits             Eight descriptors in a row take the eight banks in turn.
+single_flow        Pairs of descriptors into an empty fronthaul queue, the
+                   second 0 to 31 cycles behind the first, so that the
+                   enqueue meets the dequeue of the last descriptor. Four
+                   writes of an empty bucket with no rate among the checks
+                   of a flow at full rate. Each reads back as written with
+                   its time stamp moved forward only, and the flow is not
+                   granted until the bucket is opened again.
+reset_traffic      Buckets far below zero, one with no reciprocal and one whose
+                   lead passes the clamp. Neither flow is granted before the
+                   core reset.
+=================  ==========================================================
+
+The figures before and after the additions are given in the following
+table.
+
+===========================================  ===========  ===========  ======
+Figure                                       Before       After        Bar
+===========================================  ===========  ===========  ======
+Lines, twelve runs                           98.0%        98.6%        90%
+Branches, twelve runs                        96.8%        97.5%        90%
+Lines, without heap_order and random         97.8%        98.1%        90%
+Branches, without heap_order and random      96.4%        96.8%        90%
+Mutants over all modules                     24 of 30     26 of 30     26
+Mutants in control logic                     17 of 20     17 of 20     14
+Mutants over all modules, draw of seed 1                  26 of 30     26
+Mutants in control logic, draw of seed 1                  19 of 20     14
+===========================================  ===========  ===========  ======
+
+Of 1,980 lines, 1,953 are reached, and of 758 branches, 739. Every module
+reaches 90% of its lines and of its branches. The lowest is
+``dsch_queue_free`` with 91.4% of lines and 90.5% of branches. The points
+not reached are listed in the following table. None has been shown to be
+out of reach of the ports, so no exclusion is configured.
+
+==============================  ==============================================
+Place                           Case not reached
+==============================  ==============================================
+``dsch_boundary_stage`` 457,    A peek answered before its window's admission,
+461, 484                        and an answer that finds the opening buffer
+                                full, which would make a late insert of a held
+                                flow. Sixteen openings on two edges behind a
+                                held port do not fill the buffer.
+``dsch_boundary_obuf`` 110      A buffered entry whose window closes while
+                                another window of its ONU is open.
+``dsch_grant`` 709, 727, 914,   Bypass of a holding flow, a lane whose entry is
+917, 935, 939, 940, 1046        gone or expires, and a clear of the opening
+                                buffer's head, all inside the candidate
+                                choice.
+``dsch_queue`` 442, 450         Two dequeues of one flow two cycles apart. The
+                                grant stage dequeues one flow at most every
+                                four cycles.
+``dsch_queue`` 890              An old tail that leaves before its link is
+                                written. The pairs of single_flow do not
+                                reach it.
+``dsch_queue`` 1126             A queue-state read that waits for its slot.
+``dsch_queue_free`` 128         A third returned slot for one bank before the
+                                first is pushed.
+==============================  ==============================================
+
+The mutants of the sign-off draw that survived are listed in the
+following table, with the test that would catch each.
+
+================================  ============================================
+Mutant                            Test that would catch it
+================================  ============================================
+``dsch_boundary_stage`` 417, the  Eight windows at one edge granted in end
+answer of staged window 6 lost    order (heap_order). Today only four heads
+                                  reach the opening buffer, so the mutant
+                                  changes nothing that a passing run shows.
+``dsch_boundary_obuf`` 164, one   The same eight windows at one edge.
+slot of the sorted insert
+``dsch_boundary_stage`` 168, one  The same eight windows at one edge.
+staged window never peeked
+(control)
+``dsch_queue_free`` 58, one step  None found. With every bank in use it still
+of the bank choice inverted       takes the banks in turn, as limits shows.
+``dsch_heap`` 292, key bit 11 of  An insert through level 7 with keys of bit 11
+the node passed to level 8        set at level 8. Residential keys reach it only
+                                  after 2^17 ticks of TIMEBASE (2.3 ms), and
+                                  fronthaul keys need more than 255 fronthaul
+                                  entries ahead of it.
+``dsch_heap_ram_level`` 116,      Not analysed.
+bypass taken on a write with no
+read (control)
+``dsch_grant`` 659, choice        Not analysed. The grant stage was being
+between a lane check and the      changed.
+holding flow (control)
+================================  ============================================
+
+The draw of seed 1 leaves five survivors. A lost lookup of list slot 8
+triples the errors of heap_order, from 32 to 96 when that run is let
+past its error limit, so it would be caught once that run passes. A wrong
+word pointer in the fifth or a later entry of the opening buffer needs
+more than four heads in the buffer, as the eight windows at one edge of
+heap_order have once the peeks reach them all. No run has been found to
+reach the other three: a peek answer of a refused window taken as
+unasked, the test pin of one list slot's clock gate held high, and the
+fronthaul class test of the level-0 forwarding compare.
+
+6 Limits of the model
 =====================
 
 The model sees only the ports, so some of its checks have room in them.
