@@ -315,11 +315,14 @@ $(STAMPS)/final-scan-shift.pass: $(STAMPS)/final-scan-shift.sha256
 
 final-scan-shift: $(STAMPS)/final-scan-shift.pass
 
+# Extra options of the sign-off command, such as --record
+SIGNOFF_ARGS ?=
+
 # Every stage to GDS, the sign-off command on it and each of the project's own scripts. The last lines
 # give one verdict each, and any failure fails the target.
 signoff: $(FINAL_GDS)
 	@mkdir -p $(BUILD)/signoff
-	@signoff run $(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN) > $(BUILD)/signoff/$(DESIGN).log 2>&1; \
+	@signoff run $(SIGNOFF) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN) > $(BUILD)/signoff/$(DESIGN).log 2>&1; \
 	echo $$? > $(BUILD)/signoff/$(DESIGN).exit
 	@status=$$(cat $(BUILD)/signoff/$(DESIGN).exit 2> /dev/null || echo 1); \
 	verdict=$$(grep -h "^SIGNOFF" $(BUILD)/signoff/$(DESIGN).log 2> /dev/null | tail -1); \

@@ -81,8 +81,22 @@ for {set column 0} {$column < $scan_columns} {incr column} {
     lappend clk_order {*}$column_order
 }
 
-# The APB flops sit at the west edge, so they open the first chain and cross to clk once
-set order [concat [serpentine $pclk_flops $stripe] $clk_order]
+# A synchronizer's first stage may go metastable, so it feeds no lock-up latch and ends no chain; it
+# trades places with the flop before it
+set sync_first_glob *_sync.stage1*
+set moved_tails 0
+
+# The APB flops sit at the west edge, so they open the first chain and cross to clk once. The last of
+# them drives the lock-up latch (sign-off's crossing check on run 19 found u_core_up_sync.stage1 there).
+set pclk_order [serpentine $pclk_flops $stripe]
+if {[string match $sync_first_glob [[lindex $pclk_order end 0] getName]]} {
+    set pclk_order [lreplace $pclk_order end-1 end [lindex $pclk_order end] [lindex $pclk_order end-1]]
+    incr moved_tails
+}
+if {[string match $sync_first_glob [[lindex $pclk_order end 0] getName]]} {
+    error "two synchronizer first stages end the pclk flops"
+}
+set order [concat $pclk_order $clk_order]
 
 # --------------------------------------------------------------------------
 # Chains of equal length
@@ -96,9 +110,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend chains [lmap flop [lrange $order $first $last] { lindex $flop 0 }]
 }
 
-# A synchronizer's first stage may go metastable, so it never ends a chain; it trades places with the flop before it
-set sync_first_glob *_sync.stage1*
-set moved_tails 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set flops [lindex $chains $chain]
     if {[string match $sync_first_glob [[lindex $flops end] getName]]} {
