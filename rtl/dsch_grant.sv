@@ -222,6 +222,9 @@ module dsch_grant (
     logic         pending_open_late;
     logic         pending_looked;
     logic         pending_live;
+    logic         pending_stay;
+    logic         pending_stay_fronthaul;
+    logic         pending_stay_live;
 
     // Fronthaul keys followed through the lookups
     logic [12:0]  last_key;
@@ -234,6 +237,9 @@ module dsch_grant (
     logic         lane_refresh;
     logic [12:0]  lane_refresh_key;
     logic         idle_toggle;
+    logic         last_key_moved;
+    logic         lane_key_moved;
+    logic         lane_key_unsure;
 
     // Fronthaul flows on their way back to the heap
     logic         transit_enter_a;
@@ -293,6 +299,7 @@ module dsch_grant (
     logic         lane_back_push;
     logic         pop_issue;
     logic         root_settle;
+    logic         root_shown;
 
     // Opening buffer head
     logic         ob_open;
@@ -312,6 +319,8 @@ module dsch_grant (
     logic         lane_beats_ob;
     logic         hold_beats_ob;
     logic         hold_beats_lane;
+    logic         lane_waits;
+    logic         hold_waits;
     logic         pick_ob;
     logic         pick_lane;
     logic         pick_hold;
@@ -341,6 +350,10 @@ module dsch_grant (
     logic         hold_live;
     logic         hold_beats_hint;
     logic         bypass;
+    logic         loser_in_flight;
+    logic         answer_bypass;
+    logic         transit_pop;
+    logic [9:0]   transit_pop_flow;
     logic         lane_go_check;
 
     // Shaper check
@@ -466,15 +479,19 @@ module dsch_grant (
         end
     end
 
+    // A root being POPped is still shown for two cycles, and it is then
+    // compared as the lane's entry instead
+    assign root_shown = root_valid && !pop_issue && !root_settle;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             root_before_ob       <= 1'b0;
             root_before_hold     <= 1'b0;
             root_open_front_late <= 1'b0;
         end else begin
-            root_open_front_late <= root_valid && (root_flow[1:0] == 2'd0) && (!root_known || root_open_late);
-            root_before_ob   <= root_valid && (root_flow[1:0] == 2'd0) && (!root_known || root_open_late) && earlier(root_key, ob_late_key);
-            root_before_hold <= root_valid && ((root_flow[1:0] == 2'd0)
+            root_open_front_late <= root_shown && (root_flow[1:0] == 2'd0) && (!root_known || root_open_late);
+            root_before_ob   <= root_shown && (root_flow[1:0] == 2'd0) && (!root_known || root_open_late) && earlier(root_key, ob_late_key);
+            root_before_hold <= root_shown && ((root_flow[1:0] == 2'd0)
                                 ? ((!root_known || root_open_late) && (!hold_next_fronthaul || earlier(root_key, hold_next_key)))
                                 : (hint_due && !hold_next_fronthaul && earlier(root_key, hold_next_key)));
         end
@@ -573,6 +590,20 @@ module dsch_grant (
     // The holding flow and a pending one are both the last granted flow
     assign pending_key = last_key;
 
+    // Still pending in the next cycle, before the answer stage
+    always_comb begin
+        pending_stay           = 1'b0;
+        pending_stay_fronthaul = 1'b0;
+        if (deq_pending && deq_pending_hold) begin
+            pending_stay           = 1'b1;
+            pending_stay_fronthaul = deq_pending_fronthaul;
+        end
+        if (deq_stage_valid[0] && deq_stage_hold[0]) begin
+            pending_stay           = 1'b1;
+            pending_stay_fronthaul = deq_stage_fronthaul[0];
+        end
+    end
+
     // ----------------------------------------------------------------------
     // Fronthaul keys of the last granted flow and of the lane
     // ----------------------------------------------------------------------
@@ -584,21 +615,38 @@ module dsch_grant (
     // answer for one of those ONUs refreshes its key.
     assign last_refresh_a = (deq_pending_flow[1:0] == 2'd0) && (lka_asked_onu == deq_pending_flow[9:2]) && lka_open;
     assign last_refresh_b = (deq_pending_flow[1:0] == 2'd0) && (lkb_asked_onu == deq_pending_flow[9:2]) && lkb_open;
-    assign lane_refresh_a = lane_held && lane_fronthaul && (lka_asked_onu == lane_flow[9:2]) && lka_open;
-    assign lane_refresh_b = lane_held && lane_fronthaul && (lkb_asked_onu == lane_flow[9:2]) && lkb_open;
+    assign lane_refresh_a = (lane_wait || lane_held) && lane_fronthaul && (lka_asked_onu == lane_flow[9:2]) && lka_open;
+    assign lane_refresh_b = (lane_wait || lane_held) && lane_fronthaul && (lkb_asked_onu == lane_flow[9:2]) && lkb_open;
     assign lane_refresh     = lane_refresh_a || lane_refresh_b;
     assign lane_refresh_key = lane_refresh_a ? lka_key : lkb_key;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            last_key      <= '0;
-            lka_asked_onu <= '0;
-            lkb_asked_onu <= '0;
-            idle_toggle   <= 1'b0;
+            last_key        <= '0;
+            lka_asked_onu   <= '0;
+            lkb_asked_onu   <= '0;
+            idle_toggle     <= 1'b0;
+            last_key_moved  <= 1'b0;
+            lane_key_moved  <= 1'b0;
+            lane_key_unsure <= 1'b0;
         end else begin
-            lka_asked_onu <= lka_onu;
-            lkb_asked_onu <= lkb_onu;
-            idle_toggle   <= !idle_toggle;
+            lka_asked_onu  <= lka_onu;
+            lkb_asked_onu  <= lkb_onu;
+            idle_toggle    <= !idle_toggle;
+            last_key_moved <= !commit && (last_refresh_a ? (lka_key != last_key) : (last_refresh_b && (lkb_key != last_key)));
+            lane_key_moved <= !lane_go && !bypass && !answer_bypass && lane_refresh && (lane_refresh_key != lane_key);
+
+            // A key taken from the heap or with a dequeue answer can be older
+            // than the last window change of its ONU, so a fronthaul lane
+            // entry waits for a lookup of its own
+            if (answer_bypass) begin
+                lane_key_unsure <= 1'b1;
+            end else if (lane_go || (lane_wait && pop_issue && (root_flow != lane_flow))) begin
+                lane_key_unsure <= hint_fronthaul;
+            end else if (bypass || lane_refresh) begin
+                lane_key_unsure <= 1'b0;
+            end
+
             if (commit) begin
                 last_key <= commit_key;
             end else if (last_refresh_a) begin
@@ -612,6 +660,10 @@ module dsch_grant (
     // Its next head can rank ahead of every other candidate until the
     // answer arrives, and it counts as open until its own lookup is made
     assign pending_live = pending_valid && pending_fronthaul && (pending_open_late || !pending_looked);
+
+    // The head's registered gate leaves out a flow whose answer arrives in
+    // the next cycle, since that answer is then compared as the holding flow
+    assign pending_stay_live = pending_stay && pending_stay_fronthaul && (pending_open_late || !pending_looked);
 
     // ----------------------------------------------------------------------
     // Root lane
@@ -710,8 +762,8 @@ module dsch_grant (
             transit_any_late     <= 1'b0;
             ob_steady            <= 1'b0;
         end else begin
-            gate_ob_pending_late <= behind(pending_live, pending_key, 1'b1, ob_late_key);
-            pending_any_late     <= pending_live;
+            gate_ob_pending_late <= behind(pending_stay_live, pending_key, 1'b1, ob_late_key);
+            pending_any_late     <= pending_stay_live;
             gate_ob_transit_late <= behind(transit_live[0], transit_key[0], 1'b1, ob_late_key)
                                  || behind(transit_live[1], transit_key[1], 1'b1, ob_late_key)
                                  || behind(transit_live[2], transit_key[2], 1'b1, ob_late_key)
@@ -726,18 +778,27 @@ module dsch_grant (
     assign gate_ob = ob_steady ? (gate_ob_pending_late || gate_ob_transit_late || root_before_ob)
                                : (pending_any_late || transit_any_late || root_open_front_late);
 
+    // A key that a lookup has just moved waits one cycle, until the
+    // registered compares with the root have seen it, and a fronthaul lane
+    // entry waits for its first lookup
     assign candidate_ob   = ob_ok && !block_ob && !gate_ob;
-    assign candidate_lane = lane_ok && !gate_lane && !lane_step_back;
-    assign candidate_hold = hold_ok && !block_hold && !root_before_hold && !gate_hold;
+    assign candidate_lane = lane_ok && !gate_lane && !lane_step_back && !lane_key_moved && !lane_key_unsure;
+    assign candidate_hold = hold_ok && !block_hold && !root_before_hold && !gate_hold && !last_key_moved;
 
     // Ties go to the opening buffer, then to the root
     assign lane_beats_ob   = lane_fronthaul && earlier(lane_key, ob_late_key);
     assign hold_beats_ob   = hold_fronthaul && earlier(last_key, ob_late_key);
     assign hold_beats_lane = (hold_fronthaul && !lane_fronthaul) || ((hold_fronthaul == lane_fronthaul) && hold_before_lane);
 
-    assign pick_ob   = candidate_ob && !(candidate_lane && lane_beats_ob) && !(candidate_hold && hold_beats_ob);
-    assign pick_lane = candidate_lane && !pick_ob && !(candidate_hold && hold_beats_lane);
-    assign pick_hold = candidate_hold && !pick_ob && !pick_lane;
+    // A ready candidate held back by a registered gate or a moved key still
+    // holds back the candidates that rank after it, because those gates can
+    // outlast the others' by a cycle
+    assign lane_waits = lane_ok && (lane_key_moved || lane_key_unsure);
+    assign hold_waits = hold_ok && last_key_moved;
+
+    assign pick_ob   = candidate_ob && !((candidate_lane || lane_waits) && lane_beats_ob) && !((candidate_hold || hold_waits) && hold_beats_ob);
+    assign pick_lane = candidate_lane && !(ob_ok && !lane_beats_ob) && !((candidate_hold || hold_waits) && hold_beats_lane);
+    assign pick_hold = candidate_hold && !(ob_ok && !hold_beats_ob) && !(lane_waits && !hold_beats_lane) && !pick_lane;
 
     // Room for the flows that this grant can send back to the heap
     assign room_commit = ({1'b0, return_count} + {3'd0, in_flight}) <= 6'd6;
@@ -805,7 +866,23 @@ module dsch_grant (
     assign hint_beats_ob_rival      = hint_beats(1'b1, 1'b1, ob_late_key);
     assign hint_beats_lane_rival    = hint_beats(1'b1, lane_fronthaul, lane_key);
     assign hint_beats_hold_rival    = hint_beats(hold_fronthaul ? hold_open : hold_due, hold_fronthaul, last_key);
-    assign hint_beats_pending_rival = hint_beats(1'b1, pending_fronthaul, pending_key);
+
+    // An open fronthaul root is fetched while a fronthaul flow's dequeue is
+    // in flight, even behind it. If that queue turns out empty, the root is
+    // then ready three cycles sooner, which a tick edge in between needs to
+    // keep its first grant within the bound. The lane is left free while a
+    // flow that lost with its dequeue in flight may still take it.
+    always_comb begin
+        loser_in_flight = 1'b0;
+        for (int stage = 0; stage < 2; stage++) begin
+            if (deq_stage_valid[stage] && !deq_stage_hold[stage]) begin
+                loser_in_flight = 1'b1;
+            end
+        end
+    end
+
+    assign hint_beats_pending_rival = hint_beats(1'b1, pending_fronthaul, pending_key)
+                                   || (hint_fronthaul && pending_fronthaul && hint_eligible && !loser_in_flight);
 
     always_comb begin
         if (commit) begin
@@ -830,7 +907,14 @@ module dsch_grant (
     assign hold_beats_hint = !root_valid || (hold_fronthaul && !hint_fronthaul) || ((hold_fronthaul == hint_fronthaul) && hold_before_root);
     assign bypass          = evict && lane_free && hold_live && hold_beats_hint && !hint_dead;
 
-    assign lane_go        = lane_go_raw && !bypass;
+    // A fronthaul flow that lost while its dequeue was in flight goes to a
+    // free lane with the answer, unless an open root ranks ahead of it. This
+    // saves its INSERT and POP, which would otherwise come after the flows
+    // that it holds back.
+    assign answer_bypass  = rsp_return && rsp_fronthaul && arrival_open && lane_free && !bypass && !hint_dead
+                         && !(hint_eligible && hint_fronthaul && earlier(root_key, deq_stage_key[2]));
+
+    assign lane_go        = lane_go_raw && !bypass && !answer_bypass;
     assign lane_go_expire = hint_dead;
     assign lane_go_check  = lane_go && !hint_fronthaul;
     assign pop_issue      = pop_request && gs_ready;
@@ -1085,18 +1169,29 @@ module dsch_grant (
                 lane_expire  <= 1'b0;
                 lane_word    <= hold_now_word;
                 lane_word_ok <= 1'b1;
+            end else if (answer_bypass) begin
+                lane_state   <= LANE_HELD;
+                lane_flow    <= rsp_flow;
+                lane_front   <= 1'b1;
+                lane_key     <= deq_stage_key[2];
+                lane_expire  <= 1'b0;
+                lane_word    <= dq_rsp_word[52:0];
+                lane_word_ok <= 1'b1;
             end else begin
                 case (lane_state)
                     LANE_WAIT: begin
                         if (load_pop) begin
                             lane_loaded <= 1'b1;
                         end
+                        if (lane_refresh) begin
+                            lane_key <= lane_refresh_key;
+                        end
                         if (pop_issue) begin
                             lane_state <= LANE_HELD;
                             lane_flow  <= root_flow;
                             lane_front <= hint_fronthaul;
-                            lane_key   <= root_key;
                             if (root_flow != lane_flow) begin
+                                lane_key     <= root_key;
                                 lane_word_ok <= 1'b0;
                             end
                         end
@@ -1194,7 +1289,7 @@ module dsch_grant (
     // Flows returning to the heap
     // ----------------------------------------------------------------------
 
-    assign push_a      = (evict && !bypass) || rsp_return;
+    assign push_a      = (evict && !bypass) || (rsp_return && !answer_bypass);
     assign push_a_flow = rsp_return ? rsp_flow : hold_now_flow;
     assign push_a_key  = rsp_return ? rsp_key : hold_now_key;
 
@@ -1208,7 +1303,7 @@ module dsch_grant (
         .push_b_flow (lane_flow),
         .push_b_key  (lane_key),
         .count       (return_count),
-        .idle_onu    (deq_pending_flow[9:2]),
+        .idle_onu    (lane_key_unsure ? lane_flow[9:2] : deq_pending_flow[9:2]),
         .lka_onu     (lka_onu),
         .lka_open    (lka_open),
         .lka_key     (lka_key),
@@ -1228,6 +1323,11 @@ module dsch_grant (
     assign transit_enter_a_key  = pending_valid ? pending_key : hold_now_key;
     assign transit_enter_b      = lane_yield && lane_fronthaul;
 
+    // A flow leaves its transit entry when it is POPped or taken into the
+    // lane with its answer, which never happen in one cycle
+    assign transit_pop      = pop_issue || answer_bypass;
+    assign transit_pop_flow = answer_bypass ? rsp_flow : root_flow;
+
     dsch_grant_transit u_transit (
         .clk          (clk),
         .rst_n        (rst_n),
@@ -1244,8 +1344,8 @@ module dsch_grant (
         .insert       (insert_issue),
         .insert_flow  (gs_flow),
         .insert_key   (gs_key),
-        .pop          (pop_issue),
-        .pop_flow     (root_flow),
+        .pop          (transit_pop),
+        .pop_flow     (transit_pop_flow),
         .fh_open      (fh_open),
         .live         (transit_live),
         .key          (transit_key)

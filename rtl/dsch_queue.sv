@@ -631,6 +631,9 @@ module dsch_queue #(
     logic             intake_advance;
     logic             intake_fill_request;
     logic             intake_fill_grant;
+    logic             slot_claim;
+    logic             check_free;
+    logic             check_leave;
     logic             accept;
     logic             check_valid;
 
@@ -649,14 +652,18 @@ module dsch_queue #(
     assign intake_hit_free    = |(intake_hit & line_available);
 
     // The intake leaves three free lines to the request slot. It takes a
-    // line only while the slot allocates none, and fills only while the
-    // slot holds no request, whose hit line could be chosen as victim. A
-    // line being filled can be taken, because the check stage reads it
-    // only after the fill has landed.
-    assign intake_advance      = intake_valid && !look_miss && intake_hit_any
-                                 && !check_valid
-                                 && (!intake_hit_free || available_count > (WAY+1)'(KEEP));
-    assign intake_fill_request = intake_valid && !look_valid && !intake_hit_any
+    // free line only while the slot allocates none. A line being filled
+    // can be taken, because the check stage reads it only after the fill
+    // has landed.
+    assign intake_advance = intake_valid && intake_hit_any && check_free
+                            && !(look_miss && intake_hit_free)
+                            && (!intake_hit_free || available_count > (WAY+1)'(KEEP));
+
+    // A fill shares the cycle with a request of the slot unless that
+    // request allocates, or hit the victim. The hit line is held only from
+    // the next cycle, so it could otherwise be given to the fill.
+    assign slot_claim          = look_keep || (look_valid && |(slot_hit & victim));
+    assign intake_fill_request = intake_valid && !intake_hit_any && !slot_claim
                                  && (available_count > (WAY+1)'(KEEP));
 
     always_ff @(posedge clk) begin
@@ -691,35 +698,49 @@ module dsch_queue #(
     logic [11:0]      check_count;
     logic [11:0]      check_fresh;
     logic             check_over;
+    logic             check_at_limit;
+    logic             check_below_limit;
     logic             check_counted;
-    logic             check_changed;
+    logic             check_added;
+    logic             check_removed;
+    logic             check_ahead;
+    logic             check_more;
+    logic             check_less;
+    logic             check_over_now;
     logic [11:0]      check_limit;
+    logic [11:0]      check_limit_less;
     logic             check_drop;
     logic             check_go;
     logic [11:0]      free_total;
     logic             commit_valid;
     logic [9:0]       commit_flow;
     logic             commit_fire;
+    logic             commit_leave;
 
-    // The count and its limit compare are registered every cycle and used
-    // one cycle later, unless a dequeue or commit of the same flow changed
-    // the count in between.
+    // The count and its limit compares are registered every cycle and used
+    // one cycle later. A commit or dequeue of the same flow in between moves
+    // the count by one, so the compares at the two neighbours are kept too.
     assign check_words = line_select(line_words, check_way);
     assign check_fresh = enqueue_half(check_words, check_data[54])[11:0]
                          - dequeue_half(check_words, check_data[54])[11:0];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            check_count   <= 12'd0;
-            check_over    <= 1'b0;
-            check_counted <= 1'b0;
-            check_changed <= 1'b0;
+            check_count       <= 12'd0;
+            check_over        <= 1'b0;
+            check_at_limit    <= 1'b0;
+            check_below_limit <= 1'b0;
+            check_counted     <= 1'b0;
+            check_added       <= 1'b0;
+            check_removed     <= 1'b0;
         end else begin
-            check_count   <= check_fresh;
-            check_over    <= (check_fresh >= check_limit);
-            check_counted <= check_valid && !check_go;
-            check_changed <= (answer_dequeue && (answer_flow == check_data[63:54]))
-                             || (commit_fire && (commit_data[63:54] == check_data[63:54]));
+            check_count       <= check_fresh;
+            check_over        <= (check_fresh >= check_limit);
+            check_at_limit    <= (check_fresh == check_limit);
+            check_below_limit <= (check_fresh == check_limit_less);
+            check_counted     <= check_valid && !check_go;
+            check_added       <= commit_fire && (commit_flow == check_data[63:54]);
+            check_removed     <= answer_dequeue && (answer_flow == check_data[63:54]);
         end
     end
 
@@ -732,18 +753,36 @@ module dsch_queue #(
         endcase
     end
 
+    assign check_limit_less = check_limit - 12'd1;
+
+    // A commit of the same flow that is waiting counts as queued, since it
+    // leaves no later than the decision. At most one commit and one dequeue
+    // of the flow fall between the count and the decision, so the count
+    // moves by at most one either way.
+    assign check_ahead    = commit_valid && (commit_flow == check_data[63:54]);
+    assign check_more     = (check_added || check_ahead) && !check_removed;
+    assign check_less     = check_removed && !(check_added || check_ahead);
+    assign check_over_now = check_more ? (check_over || check_below_limit)
+                          : check_less ? (check_over && !check_at_limit)
+                          : check_over;
+
     // Residential descriptors leave the reserved share to fronthaul
     logic pool_empty;
     logic pool_low;
 
-    assign check_drop = check_over || pool_empty
+    assign check_drop = check_over_now || pool_empty
                         || ((check_data[55:54] != 2'd0) && pool_low);
 
-    // A decision waits only for a commit of its own flow, and a commit
-    // leaving in this cycle makes room for the next one.
-    assign check_go = check_valid && check_counted && !check_changed
-                      && !(commit_valid && (commit_flow == check_data[63:54]))
+    // A commit leaving in this cycle makes room for the next one
+    assign check_go = check_valid && check_counted
                       && (check_drop ? (!drop_valid || drop_ready) : (!commit_valid || commit_fire));
+
+    // The next descriptor may enter in the cycle that the check leaves, but
+    // only on a commit that waits for neither ne_ready nor drop_ready. Those
+    // come late from the grant stage and stay off the intake path.
+    assign check_leave = check_valid && check_counted && !check_drop
+                         && (!commit_valid || commit_leave);
+    assign check_free  = !check_valid || check_leave;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -760,7 +799,7 @@ module dsch_queue #(
     end
 
     always_ff @(posedge clk) begin
-        if (!check_valid) begin
+        if (check_free) begin
             check_data <= intake_data;
         end
     end
@@ -795,6 +834,7 @@ module dsch_queue #(
     logic             commit_written;
     logic [10:0]      commit_slot;
     logic             commit_blocked;
+    logic             commit_short;
     logic             commit_ready;
     logic [7:0]       commit_request;
     logic             commit_write;
@@ -808,10 +848,14 @@ module dsch_queue #(
     assign commit_dequeue_half = dequeue_half(commit_words, commit_flow[0]);
 
     // A dequeue of the same flow between its state read and its update
-    // holds the commit back, so both see the queue in one order.
-    assign commit_blocked = (fetch_valid && (fetch_op == OP_DEQUEUE) && (fetch_flow == commit_flow))
-                            || (answer_valid && (answer_op == OP_DEQUEUE)
-                                && (answer_flow == commit_flow));
+    // holds the commit back, so both see the queue in one order. Behind
+    // three or more descriptors the two touch different fields and slots,
+    // and the commit goes ahead.
+    assign commit_short   = (commit_count < 12'd3);
+    assign commit_blocked = commit_short
+                            && ((fetch_valid && (fetch_op == OP_DEQUEUE) && (fetch_flow == commit_flow))
+                                || (answer_valid && (answer_op == OP_DEQUEUE)
+                                    && (answer_flow == commit_flow)));
 
     // The descriptor is written first, waiting for its bank, and the queue
     // state is updated in a later cycle from early signals only.
@@ -821,12 +865,34 @@ module dsch_queue #(
     end
 
     assign commit_write = |(commit_request & enqueue_grant);
+
+    // Only an arrival at an empty queue needs the event register
     assign commit_ready = commit_valid && commit_written && !commit_blocked
-                          && (!ne_valid || ne_ready) && !link_active;
+                          && (commit_count != 12'd0 || !ne_valid || ne_ready) && !link_active;
     assign commit_fire  = commit_ready;
+    assign commit_leave = commit_valid && commit_written && !commit_blocked
+                          && (commit_count != 12'd0 || !ne_valid) && !link_active;
 
     // The commit keeps its own count, taken from the check and lowered by
-    // every dequeue of the flow applied while it waits.
+    // every dequeue of the flow applied while it waits. A dequeue in the
+    // decision cycle is applied in the same edge.
+    logic        check_dequeue_now;
+    logic [11:0] check_step;
+
+    assign check_dequeue_now = answer_dequeue && (answer_flow == check_data[63:54]);
+
+    always_comb begin
+        check_step = 12'd0;
+        if (check_more) begin
+            check_step = 12'd1;
+        end else if (check_less) begin
+            check_step = 12'hFFF;
+        end
+        if (check_dequeue_now) begin
+            check_step = check_step - 12'd1;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             commit_valid   <= 1'b0;
@@ -848,11 +914,7 @@ module dsch_queue #(
             end
 
             if (check_go && !check_drop) begin
-                if (answer_dequeue && (answer_flow == check_data[63:54])) begin
-                    commit_count <= check_count - 12'd1;
-                end else begin
-                    commit_count <= check_count;
-                end
+                commit_count <= check_count + check_step;
             end else if (commit_valid && answer_dequeue && (answer_flow == commit_flow)) begin
                 commit_count <= commit_count - 12'd1;
             end
@@ -1382,6 +1444,14 @@ module dsch_queue #(
         end
         if (rst_n && !init_done) begin
             assert (!(pk_req || dq_req));
+        end
+    end
+
+    // Check stage
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(check_leave && !check_go));
+            assert (!(check_valid && check_counted && check_added && check_ahead));
         end
     end
 

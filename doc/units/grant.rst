@@ -59,7 +59,15 @@ head or the holding flow holds them back too, and so does a due
 residential root earlier than a residential holding flow, so that the
 lane fetches it first. These compares are registered. A root not yet
 looked up counts as open, because a new root can be a flow just inserted
-ahead of an open one.
+ahead of an open one. A root that is being POPped is left out of these
+compares for the two cycles in which the heap still shows it, since it is
+then compared as the lane's entry.
+
+A candidate that is ready but held back by a registered gate, or by a key
+that a lookup has just moved, still holds back every candidate that ranks
+after it. The registered gates of the buffer's head can outlast the same
+gates of the lane and the holding register by one cycle, and a later lane
+entry was otherwise committed in that cycle.
 
 So that no backlogged and eligible fronthaul flow is passed over while
 it is not a candidate, two kinds of flow hold back every candidate that
@@ -75,7 +83,16 @@ ranks strictly after them.
 The compares with the buffer's head use the registered head. In the
 first cycle in which a head is known, it therefore waits while the last
 granted flow, a flow on its way back or an open fronthaul root could rank
-ahead of it.
+ahead of it. The head's registered gate leaves out a last granted flow
+whose dequeue answers in the next cycle, because that answer is then
+compared directly as the holding flow.
+
+A fronthaul key that comes from the heap or with a dequeue answer can be
+the end of a window that has closed since. A fronthaul lane entry is
+therefore committed only after a lookup of its own ONU has answered, and
+``lka`` serves the lane first while it waits. A lookup that moves the key
+of the lane or of the last granted flow holds that candidate back for one
+cycle, until the registered compares with the root have seen the new key.
 
 A commit needs an empty output register (``gnt_valid`` low), no commit
 in the previous cycle, the queue request slot for its dequeue, room in
@@ -93,7 +110,11 @@ The lane decides a POP when it is idle, or in the cycle in which its own
 candidate is committed. It POPs a root that ranks at least as early as
 the flow that will be in the holding register and earlier than the
 buffer's head, and it POPs a fronthaul root whose ONU has no open window
-for expiry. The POP is requested one cycle after the decision, the peek
+for expiry. While the last granted flow is fronthaul and its dequeue is in
+flight, it also POPs an open fronthaul root that ranks behind that flow,
+unless a flow that lost with its dequeue in flight may still take the
+lane. When that queue turns out empty, the root is ready three cycles
+sooner, which a tick edge in between needs to keep the bound of section 3. The POP is requested one cycle after the decision, the peek
 of the root's flow and, for a residential root, the check start with the
 decision. The entry taken is the root shown in the cycle in which the POP
 issues. If that is another flow than the one peeked, it is peeked again.
@@ -166,7 +187,9 @@ which is still queued. Its rules are these.
    boundary engine finds it at its next window.
 4. A losing flow that ranks earlier than the heap root goes straight into
    a free lane with its head, and keeps its open check, instead of an
-   INSERT and a POP.
+   INSERT and a POP. A fronthaul flow that lost while its dequeue was in
+   flight does the same with the dequeue answer, when its ONU is open and
+   no open root ranks ahead of it.
 5. A flow whose dequeue finds its queue empty leaves scheduling.
 6. A residential holding flow whose check does not allow its descriptor
    stays and takes the new key.
@@ -369,7 +392,7 @@ bucket at every residential grant, that an offer stays stable until
 taken, and the heap's scheduled bits, duplicates and occupancy. Every
 test except ``slow`` ends with a drain after which nothing may stay
 queued or scheduled. ``run.sh`` builds one binary and runs the tests two
-at a time. A cold run takes 18.6 s on this machine. The results of seed 1
+at a time. A cold run takes 20.4 s on this machine. The results of seed 1
 are given in the following table.
 
 =============  ===============================================  ===========================
@@ -393,6 +416,16 @@ returning      a holding flow that loses to an earlier root     pass, eight and 
                with one descriptor while a later window
                opens, and a holding flow whose ONU's earliest
                window closes while a later one stays open
+headgate       an opening head held back by the last granted    pass in all 16 rounds
+               flow, whose queue turns out empty, against a
+               later flow ready in the lane, at eight edge
+               phases
+edgeroot       the last granted flow's queue runs out at an     pass, first grant by cycle 4
+               edge while an open root ranks ahead of the       and the root first in all 16
+               opening head, at eight edge phases               rounds
+movedkey       a flow inserted just before its ONU's earliest   pass in all 16 rounds
+               window closes, against a flow that ranks
+               between that window and the next
 case2          residential flow in the holding register when a  INSERTed, resumes after the
                window opens, and one whose key is later         window
 expire         windows close during a stall, and an opening     5 entries expired during the
@@ -403,7 +436,7 @@ enqueue        INSERT keys, closed ONU, arrival right after     pass
                the dequeue that emptied the queue
 drops          drops with grants and a random ``gnt_ready``     a drop waited behind at most
                                                                 one grant
-random         32 ONUs, windows, stalls, drops, shared slow     pass, 70 expiries, heap peak
+random         32 ONUs, windows, stalls, drops, shared slow     pass, 64 expiries, heap peak
                buckets, 6,000 rounds                            of 98 entries
 =============  ===============================================  ===========================
 
@@ -430,25 +463,34 @@ forwarding, no refill cap, no lead clamp, no early answer, no cancelled
 write-back, no case-2 INSERT, no rule-2 expiry, no step-back of a stalled
 lane, no expiry of an opening-buffer head, no drop turn, no wait of an
 enqueue event and no pass to the lane) was made on the revision before
-the transit entries and was not repeated.
+the transit entries and was not repeated. The revision before the order
+changes of section 9 fails ``headgate`` in 8 of its 16 rounds,
+``edgeroot`` in 8 (first grants in cycles 5 to 8) and ``movedkey`` in 6,
+and passes every other test.
 
 The placement of the whole block gives the worst setup slack into the
 grant stage's registers given in the following table. The flow places
 with seed 1. Seeds 2 and 3 were run on copies of the flow settings to see
 how far the figure moves with placement alone.
 
-=====================================================  ========  ========  ========
-Revision                                               Seed 1    Seed 2    Seed 3
-=====================================================  ========  ========  ========
-before the changes of sections 2, 4 and 5              +40.3 ps  +46.7 ps  +24.9 ps
-as built                                               +72.8 ps  +86.0 ps  +78.2 ps
-=====================================================  ========  ========  ========
+=====================================================  =========  =========  =========
+Revision                                               Seed 1     Seed 2     Seed 3
+=====================================================  =========  =========  =========
+before the changes of sections 2, 4 and 5              +40.3 ps   +46.7 ps   +24.9 ps
+after the changes of sections 2, 4 and 5               +72.8 ps   +86.0 ps   +78.2 ps
+as built, with the order changes of section 9          +112.1 ps  not run    not run
+=====================================================  =========  =========  =========
+
+The last row was placed together with a revision of the queue manager
+that changed at the same time, so part of the change can come from that
+unit.
 
 The worst paths as built start at a registered key (the buffer's head,
 a transit entry or ``rtime``), run through one key compare, the choice
 and the commit, and end in the shaper check's ONU or the lane's key. The
 buffer's head select and ``gnt_ready`` no longer reach the key compares.
-The 110 ps that the final revision needs is not reached. The next step
+The 110 ps that the final revision needs is reached at seed 1 by 2.1 ps,
+which placement alone can move by more. The next step, if it is needed,
 is to form the check start and the lane's next key for a commit and for
 no commit beside each other and let the commit select between them.
 
@@ -474,13 +516,39 @@ stale keys             the holding flow kept the key of the window it  fixed, th
 root inserted ahead    a newly inserted earlier root was not compared  fixed, such a root counts as open
 of the head            with the head until its lookup was made         and holds back the head and the
                                                                        holding flow
+opening head behind a  the head's registered gate for the last         fixed, a ready head that is held
+later lane entry       granted flow lasted one cycle past that flow's  back holds back later candidates,
+                       empty dequeue answer, while the lane's gate     and the gate leaves out an answer
+                       had dropped, so a later lane entry was          due in the next cycle
+                       committed first (``window_merge``)
+first opening grant    an open root that ranks ahead of the head was   fixed, the lane fetches such a
+through the lane       POPped only after the last granted flow's       root while that dequeue is in
+                       dequeue came back empty, which put the first    flight
+                       grant in cycle 5 (random run, seed 7)
+stale heap and answer  an entry inserted or answered just before its   fixed, a fronthaul lane entry
+keys                   ONU's earliest window closed was committed      waits for its own lookup, a moved
+                       with a key that the registered root compares    key waits one cycle, and a root
+                       had not seen, or before its key was looked up   being POPped leaves the compares
+flows that lost with   such a flow went back through an INSERT and a   fixed, it enters a free lane with
+their dequeue in       POP and held back the next choices for six to   its dequeue answer
+flight                 eight cycles after an edge (random run,
+                       seed 1)
 late-insert keys       the boundary engine's late INSERT carries the   open, outside this unit
                        end of the window that opened, not the
                        earliest end among its ONU's open windows
-remaining order        the random run gives fronthaul order errors on   open, cause not yet found
-errors                 8 of 12 seeds (33 errors in all, against 1,205
-                       before), and the boundary bound is missed by
-                       one or two cycles on seeds 3, 5 and 6
+two windows of one     the buffer entry carries the end of the window  open, outside this unit
+ONU at one edge        that claimed it, not the earliest end among
+                       its ONU's windows, so the grant stage ranks it
+                       too late (random run, seed 5, 18 errors)
+remaining order        with the queue manager as built, seeds 3 and 7  open
+errors                 miss the boundary bound at three edges. At the
+                       one traced (seed 7, cycle 8258) a flow that
+                       ranks ahead of the opening head is inserted by
+                       its enqueue two cycles before the edge, and
+                       its POP and peek put its grant in cycle 5.
+                       Seed 9 gives one residential order error,
+                       which the revision before these changes gives
+                       too
 eight windows at one   the boundary engine's head peeks (phases 3 to   open, outside this unit
 edge out of end order  10) get one request slot in four under full
                        residential traffic, so only two flows reach
@@ -525,3 +593,8 @@ heap's limit of one descriptor every four cycles, and a fronthaul flow
 granted in a row waits for its three-cycle dequeue answer. The grant
 stage therefore cannot raise the figure above the descriptor port's
 rate, and no change of this unit was kept for it.
+
+The order changes of section 9 leave the figure as it was. The workload
+run gives 214.0 M descriptors/s with the queue manager that the counts
+above were taken with, and 223.6 with its later revision, before and
+after these changes alike.

@@ -220,7 +220,7 @@ answer cycle reaches the scheduled bits after the claim. An enqueue
 applied after the state read is not seen, which orders the peek before
 it.
 
-4.2 Intake
+4.3 Intake
 ----------
 
 The stages of a descriptor are given in the following table.
@@ -238,15 +238,51 @@ commit     descriptor written to the spare slot, then the queue state
 link       old tail read, then written in the next free cycle of its bank
 =========  ============================================================
 
+A descriptor enters the check in the cycle in which the one before it
+leaves for the commit, so the check takes one descriptor every two
+cycles. It does so only when that commit needs neither ``ne_ready`` nor
+``drop_ready``, because both come late from the grant stage. After a drop,
+or behind a commit that waits for ``ne_ready``, the check stays empty for
+one cycle. A fill may share its cycle with a request of the slot, unless
+the request allocates a line or hit the line that the fill would take.
+
 A descriptor is dropped when its flow holds at least its class limit, when
 no slot is free, or when it is residential and at most ``cfg_reserve``
-slots are free. The counts are those at the start of the decision cycle. A
-change of ``cfg_limit0..3`` or ``cfg_reserve`` reaches the decision one
-cycle later. The drop leaves in grant format with bit 39 set.
-``free_count`` counts the slots not given to an accepted descriptor, so it
-includes the spare slot and slots waiting to be returned.
+slots are free. The flow's count includes every earlier descriptor of the
+flow that was not dropped, also one still waiting in the commit, and a
+dequeue in the decision cycle is not yet subtracted. The check keeps the
+limit compares of the registered count and of its two neighbours, since a
+commit or a dequeue of the flow applied in the cycle in which the count is
+taken, or a commit waiting in the decision cycle, moves the count by one.
+The free count is that at the start of the decision cycle. A change of
+``cfg_limit0..3`` or ``cfg_reserve`` reaches the decision one cycle later.
+The drop leaves in grant format with bit 39 set. ``free_count`` counts
+the slots not given to an accepted descriptor, so it includes the spare
+slot and slots waiting to be returned.
 
-4.3 Indirect read
+Only an arrival at an empty queue needs the ``ne_*`` register, so other
+commits go ahead while an event waits for ``ne_ready``. The events stay
+in the order of the commits that raise them.
+
+The intake rates measured by the ``intake_rate`` test are given in the
+following table, as cycles per descriptor with a descriptor offered in
+every cycle.
+
+===================================  ==============  ==============
+Case                                 This revision   Revision before
+===================================  ==============  ==============
+every pair missing, slot idle        1.99            2.98
+every pair missing, slot used every  3.98            3.98
+second cycle by misses
+one flow, descriptors in a row       2.88            3.90
+===================================  ==============  ==============
+
+Beside a slot that misses in every request, a fill finds only the idle
+cycles of the slot, and the rate stays at one descriptor every four
+cycles. One flow is bounded by its tail links, since a link takes a read
+and a write and the next commit waits for it.
+
+4.4 Indirect read
 -----------------
 
 A request is a one-cycle pulse on ``qs_ind_req`` while no read is pending.
@@ -271,10 +307,15 @@ Arrival and dequeue   A descriptor is taken in the cycle of a ``dq_req`` of its
                       because a commit comes at least five cycles after the
                       descriptor is taken. It answers empty, and the new
                       descriptor then raises ``ne_valid``.
-Last departure        A commit finds a dequeue of its flow between state read
-                      and update. The commit waits until the dequeue is
-                      applied, and the queue goes empty and then non-empty,
-                      with ``ne_valid``.
+Last departure        A commit that finds fewer than three descriptors finds a
+                      dequeue of its flow between state read and update. The
+                      commit waits until the dequeue is applied, and the queue
+                      goes empty and then non-empty, with ``ne_valid``.
+Commit beside a       A commit that finds three or more descriptors does not
+dequeue               wait for a dequeue of its flow. The dequeue changes only
+                      the head, the second and the dequeued count, and the
+                      commit only the tail, the enqueued count and the link of
+                      a slot behind the second.
 Link in flight        A peek or dequeue reads an old tail whose link is not
                       yet written. The new next field comes from the link
                       register, so the successor is always correct.
@@ -289,6 +330,8 @@ Push after read       A push to a bank in the cycle after an allocation read
                       of it waits one cycle for the new list head.
 Check and dequeue     A limit check and a dequeue of its flow in one cycle.
                       The check counts the descriptor still queued.
+Check behind commit   A limit check of a flow whose descriptor before it still
+                      waits in the commit. The check counts that descriptor.
 ====================  ==========================================================
 
 6 Limits of the request slot
@@ -393,16 +436,21 @@ Test              Content
                   peeks and dequeues around a tail link
 ``reset``         reset of 64 cycles in mid-traffic, a descriptor in the
                   first cycle of ``init_done``
+``intake_rate``   descriptors offered in every cycle to 256 flows of pairs
+                  not cached, beside an idle slot and beside a slot used every
+                  second cycle, then 64 to one flow, with bounds of 2.10, 4.05
+                  and 3.00 cycles per descriptor (section 4.3)
 ================  ===========================================================
 
-All twelve tests pass on seeds 1 to 10 in Verilator and on one seed in
+All thirteen tests pass on seeds 1 to 5 in Verilator and on seed 1 in
 the four-state simulator, each in well under a second. No boundary peek
-is refused in ``peek_rate``, and 0 of 2,797 in ``random``. The eight
-single faults that the random test was shown to catch (link cancel, link
-and dequeue forwarding, commit hold, flag select, limit compare, reserve
-class, write-back) were not put in again after these changes. The duty of
-the busiest state macro, measured at one descriptor every four cycles, is
-given in the following table.
+is refused in ``peek_rate``, and none in ``random``. The eight single
+faults that the random test was shown to catch (link cancel, link and
+dequeue forwarding, commit hold, flag select, limit compare, reserve
+class, write-back) were not put in again after these changes, nor were
+faults of the count neighbours or of the commit beside a dequeue. The
+duty of the busiest state macro, measured at one descriptor every four
+cycles, is given in the following table.
 
 ================  ===================  =======
 Test              Busiest macro        Duty
@@ -410,21 +458,21 @@ Test              Busiest macro        Duty
 ``single_flow``   any                  0.0 %
 ``class1``        all four             37.5 %
 ``couple``        ``u_qstate_ram0``    75.0 %
-``empty_flows``   all four             31.2 %
+``empty_flows``   all four             25.0 %
 ``growth``        ``u_qstate_ram0``    83.3 %
 ``growth_two``    ``u_qstate_ram0``    87.5 %
 ================  ===================  =======
 
 Before the second arrival of a run wrote the second with the head,
-``growth`` measured 91.7 %.
+``growth`` measured 91.7 %. Before the check took a descriptor in the
+cycle that the one before it left, ``empty_flows`` measured 31.2 %.
 
-A synthesis of the block at SS with this unit gives 63,148 cells, about
-2,000 more than the last figure of the run table (61,150), most of them
-the registers and views of the peek port. After placement, the worst
-setup slack into the peek port is +51.1 ps (from ``bpk_flow`` through the
-tag compare and the view of a line), and into the rest of the unit +47.6
-ps (the answer count). These figures come from a placement of the block
-with the grant stage of the revision before.
+After placement of the block at SS with this unit, the block's worst setup
+slack is +39.6 ps (shaper), with 73,761 cells. No path of this unit is
+among the ten worst of the core clock, the last of which has +67.9 ps.
+In a placement of the revision before, the worst paths of the unit were
+the limit compare of the check (+29.7 ps, from ``check_way`` through the
+line select and the count) and the answer count (+30.0 ps).
 
 9 Contract points
 =================
@@ -452,5 +500,9 @@ Limit and reserve changes             reach decisions one cycle later
 Request slot rate                     as in section 6, and no dequeue of
                                       one flow in two consecutive cycles
 Response timing                       words straight from the bank macros
-Limit                                 drop when the flow holds at least it
+Limit                                 drop when the flow holds at least it,
+                                      counting a descriptor still waiting in
+                                      the commit
+``ne_*`` and other commits            a commit that raises no event does not
+                                      wait for ``ne_ready``
 ====================================  =========================================

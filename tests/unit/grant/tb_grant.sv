@@ -1342,6 +1342,128 @@ module tb_grant;
         end
     endtask
 
+    // An opening head held back by the last granted flow, whose queue turns
+    // out empty, still goes before a later flow that waits ready in the lane
+    task automatic test_headgate();
+        int first;
+        int last;
+        int head;
+        int edge_at;
+        int late_grants;
+        first = 210 << 2;
+        last  = 211 << 2;
+        head  = 212 << 2;
+        for (int round = 0; round < 16; round++) begin
+            window(210, 5000 + 20 * round, cycle + 2, 700);
+            window(211, 5002 + 20 * round, cycle + 2, 700);
+            set_backlog(last, 3);
+            enqueue(head, 300);
+            enqueue(head, 300);
+            step(100);
+            enqueue(first, 300);
+            while (!(u_grant.commit && (int'(u_grant.commit_flow) == first))) step(1);
+            edge_at = cycle + (round % 8);
+            window(212, 5001 + 20 * round, edge_at, 300);
+            first_grant_cycle[head] = -1;
+
+            // Offers from cycle 3 on are chosen with the head in view
+            while (cycle < edge_at + 3) step(1);
+            late_grants = grants_flow[last];
+            while ((first_grant_cycle[head] < 0) && (cycle < edge_at + 200)) step(1);
+            if (first_grant_cycle[head] < 0) begin
+                fail($sformatf("headgate round %0d: opening head never granted", round));
+            end else if (grants_flow[last] != late_grants) begin
+                fail($sformatf("headgate round %0d: later flow granted %0d times ahead of the opening head",
+                               round, grants_flow[last] - late_grants));
+            end
+            set_backlog(last, 0);
+            step(900);
+        end
+    endtask
+
+    // An open root behind the last granted flow, whose queue runs out at a
+    // tick edge, is granted first and within the bound of that edge
+    task automatic test_edgeroot();
+        int last;
+        int root;
+        int head;
+        int edge_at;
+        int worst;
+        int base;
+        last  = 190 << 2;
+        root  = 191 << 2;
+        head  = 192 << 2;
+        worst = 0;
+        for (int round = 0; round < 16; round++) begin
+            base = 6000 + 30 * round;
+            window(190, base, cycle + 2, 600);
+            window(191, base + 1, cycle + 2, 600);
+
+            // Queued after the opening, so that both enter the heap
+            step(10);
+            for (int count = 0; count < 6; count++) begin
+                enqueue(last, 400);
+            end
+            for (int count = 0; count < 4; count++) begin
+                enqueue(root, 400);
+            end
+            enqueue(head, 400);
+            enqueue(head, 400);
+            while (!(u_grant.commit && (int'(u_grant.commit_flow) == last) && (fifo[last].size() == 1))) step(1);
+            edge_at = cycle + (round % 8);
+            window(192, base + 5, edge_at, 300);
+            measure_edge(edge_at, (1 << (190 & 31)) | (1 << (191 & 31)) | (1 << (192 & 31)));
+            step(300);
+            if (edge_first[round] < 0) begin
+                fail($sformatf("edgeroot round %0d: no grant after the edge", round));
+            end else begin
+                if (edge_first[round] - edge_at > worst) begin
+                    worst = edge_first[round] - edge_at;
+                end
+                if (edge_first[round] - edge_at > 4) begin
+                    fail($sformatf("edgeroot round %0d: first grant in cycle %0d after the edge", round, edge_first[round] - edge_at));
+                end
+            end
+            if (!edge_order_ok[round]) begin
+                fail($sformatf("edgeroot round %0d: opening head granted before the earlier root", round));
+            end
+            step(600);
+        end
+        $display("FIGURE edgeroot_first_grant_worst_cycle %0d", worst);
+    endtask
+
+    // A heap entry inserted just before its ONU's earliest window closes
+    // keeps that window's end as its key, and its lane key moves on to the
+    // next window once looked up. It must then wait for a flow that ranks
+    // between the two.
+    task automatic test_movedkey();
+        int moved;
+        int other;
+        int close_at;
+        int granted_at;
+        moved = 200 << 2;
+        other = 201 << 2;
+        for (int round = 0; round < 16; round++) begin
+            close_at = cycle + 120;
+            window(200, 7000 + 40 * round, cycle + 2, close_at - cycle - 2);
+            window(200, 7010 + 40 * round, cycle + 2, 700);
+            window(201, 7005 + 40 * round, cycle + 2, 700);
+            set_backlog(other, 3);
+            while (cycle < close_at - 1 - (round % 8)) step(1);
+            for (int count = 0; count < 3; count++) begin
+                enqueue(moved, 300);
+            end
+            while (cycle < close_at + 6) step(1);
+            granted_at = grants_flow[moved];
+            step(60);
+            if (grants_flow[moved] != granted_at) begin
+                fail($sformatf("movedkey round %0d: flow granted with the key of its closed window", round));
+            end
+            set_backlog(other, 0);
+            step(900);
+        end
+    endtask
+
     // Residential flows in the holding register lose to openings
     task automatic test_case2();
         int flow;
@@ -1735,6 +1857,30 @@ module tb_grant;
 
     initial begin
         wait (started);
+        if (test_name == "headgate") begin
+            test_headgate();
+            finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "edgeroot") begin
+            test_edgeroot();
+            finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "movedkey") begin
+            test_movedkey();
+            finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (started);
         if (test_name == "random") begin
             test_random();
             finished = 1'b1;
@@ -1778,6 +1924,9 @@ module tb_grant;
             "stallorder": period = 1024;
             "rootob":    period = 1024;
             "returning": period = 1024;
+            "headgate":  period = 1024;
+            "edgeroot":  period = 1024;
+            "movedkey":  period = 1024;
             "expire":    period = 1024;
             "slow":      period = 4;
             "enqueue":   period = 1024;

@@ -25,7 +25,7 @@ sources=(
 # Tests named on the command line, all by default
 tests=("$@")
 if [ "${#tests[@]}" -eq 0 ]; then
-    tests=(random single_flow class1 couple empty_flows growth growth_two peek_rate limits full_pool same_cycle reset)
+    tests=(random single_flow class1 couple empty_flows growth growth_two peek_rate limits full_pool same_cycle reset intake_rate)
 fi
 
 # One build, one simulation per test
@@ -53,7 +53,7 @@ for test in "${tests[@]}"; do
     seconds=$(printf "%.1f" "$(echo "$(date +%s.%N) - $start" | bc)")
 
     echo "== $test: $status in $seconds s"
-    grep -E "^(ERROR|DUTY|INDIRECT|COUNT|PEEKS|FAIL)|Assertion failed|%Error" "$log" | head -12 | sed 's/^/   /'
+    grep -E "^(ERROR|DUTY|RATE|INDIRECT|COUNT|PEEKS|FAIL)|Assertion failed|%Error" "$log" | head -12 | sed 's/^/   /'
 done
 
 echo "$passed passed, $failed failed"

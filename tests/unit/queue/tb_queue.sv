@@ -365,7 +365,13 @@ module tb_queue;
                     end
                 end
 
-                count       = model_queue[flow].size();
+                // Descriptors of the flow decided earlier count, committed or not
+                count = model_queue[flow].size();
+                foreach (commit_expect[i]) begin
+                    if (int'(commit_expect[i][63:54]) == flow) begin
+                        count++;
+                    end
+                end
                 expect_drop = (count >= limit_seen[data[55:54]])
                               || (model_free == 0)
                               || ((data[55:54] != 2'd0) && (model_free <= reserve_seen));
@@ -1148,6 +1154,75 @@ module tb_queue;
         check_empty();
     endtask
 
+    // Descriptors offered in every cycle. The cycles between the first and
+    // the last one taken are given in hundredths per descriptor.
+    task automatic offer_burst(input string name, input int flows [$], input int count,
+                               input int bound);
+        int first;
+        int start;
+        int spacing;
+        send_chance = 100;
+        send_gap    = 0;
+        start       = taken;
+        for (int i = 0; i < count; i++) begin
+            send(flows[i % flows.size()]);
+        end
+        while (taken == start) begin
+            wait_cycles(1);
+        end
+        first = cycle;
+        while (taken - start < count) begin
+            wait_cycles(1);
+        end
+        spacing = 100 * (cycle - first) / (count - 1);
+        $display("RATE %s %0d.%02d cycles per descriptor over %0d", name,
+                 spacing / 100, spacing % 100, count);
+        if (spacing > bound) begin
+            fail($sformatf("%s takes a descriptor every %0d.%02d cycles, bound %0d.%02d",
+                           name, spacing / 100, spacing % 100, bound / 100, bound % 100));
+        end
+    endtask
+
+    // Intake rate with every pair missing the cache, first with an idle
+    // slot and then beside a slot used every second cycle, and for one
+    // flow whose descriptors follow each other through the check.
+    task automatic test_intake_rate();
+        int fresh [$];
+        int busy [$];
+        int single [$];
+
+        for (int onu = 0; onu < 256; onu++) begin
+            fresh.push_back(onu * 4 + 2);
+            busy.push_back(onu * 4 + 1);
+        end
+        single.push_back(7);
+
+        offer_burst("idle_slot", fresh, 256, 210);
+        quiet(2000);
+        drain();
+
+        active_flows = busy;
+        send_chance  = 100;
+        foreach (busy[i]) begin
+            send(busy[i]);
+            send(busy[i]);
+        end
+        quiet(5000);
+        mode          = MODE_ROUND;
+        phase         = 0;
+        round_index   = 0;
+        dequeue_phase = 2;
+        offer_burst("busy_slot", fresh, 256, 405);
+        mode = MODE_NONE;
+        quiet(2000);
+        drain();
+
+        offer_burst("one_flow", single, 64, 300);
+        quiet(2000);
+        drain();
+        check_empty();
+    endtask
+
     task automatic test_limits();
         int earlier;
         send_chance = 100;
@@ -1443,6 +1518,7 @@ module tb_queue;
             "full_pool":   test_full_pool();
             "same_cycle":  test_same_cycle();
             "reset":       test_reset();
+            "intake_rate": test_intake_rate();
             default:       fail({"unknown test ", name});
         endcase
 
