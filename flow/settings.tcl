@@ -64,9 +64,10 @@ set scan_chains       24
 # Floorplan
 # --------------------------------------------------------------------------
 
-# Outline, resized at RTL freeze for 50% utilization outside the macros
-set die_width         226.1
-set die_height        141.7
+# Outline at RTL freeze (commit a2607b3): 1.6:1, with the core outside the macros twice the 10,406 um2
+# of standard cells of the scan netlist
+set die_width         229.6
+set die_height        143.9
 set core_margin       0.54
 
 # Placed cells over the core outside the macros; the scan netlist is sized for 50%, and repair adds to it
