@@ -14,7 +14,7 @@ rows 13 to 18 those found when the fixed plan was worked through again.
 Each fix is part of the block specification, which also lists the one
 case left open. A cover marked "run" gives the result of the sign-off
 bench run ``--only lock,design,bench`` on commit ``0a201b1``, or of the
-unit bench or layout run that it names. A cover marked "planned" names
+commit, unit bench or layout run that it names. A cover marked "planned" names
 the test or run that will show it.
 
 1 Findings
@@ -32,12 +32,14 @@ The findings are listed in the following table.
 |      | registers that still hold the      |          | node, a three-way minimum.       | order and entry set checked    |
 |      | first one's hole, writes 3 into    |          | REPLACE is removed. Throughput   | every cycle); top bench        |
 |      | the root and returns 3 twice.      |          | stays 225 M/s, since each        | heap_order: the stall passes   |
-|      | INSERT, POP, POP on one path loses |          | descriptor costs one INSERT and  | now come out in key order, the |
-|      | the inserted entry. Forwarding     |          | one POP.                         | run fails on its eight-window  |
-|      | through three compares needs about |          |                                  | part (listed); level-0 and     |
-|      | 1,050 ps against 880 ps at SS.     |          |                                  | level-6 compare paths not yet  |
-|      |                                    |          |                                  | reported apart (worst placed   |
-|      |                                    |          |                                  | path +29.2 ps)                 |
+|      | INSERT, POP, POP on one path loses |          | descriptor costs one INSERT and  | now come out in key order, and |
+|      | the inserted entry. Forwarding     |          | one POP.                         | the run passes (commit         |
+|      | through three compares needs about |          |                                  | a2607b3); level-0 and          |
+|      | 1,050 ps against 880 ps at SS.     |          |                                  | level-6 compare paths (make    |
+|      |                                    |          |                                  | heap-paths, run 22, SS):       |
+|      |                                    |          |                                  | placed +169.4 and +134.6 ps,   |
+|      |                                    |          |                                  | routed and extracted +111.1    |
+|      |                                    |          |                                  | and +84.2 ps                   |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | 2    | A 100-kB window due 50 ticks into  | serious  | The boundary engine reads both   | run: testbench run             |
 |      | slot n+1 starts about 850 ticks    |          | tables and merges them by start. | window_merge passes            |
@@ -66,13 +68,15 @@ The findings are listed in the following table.
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | 5    | An opening flow enters the heap    | serious  | The boundary engine fetches the  | run: the reference model       |
 |      | only through its boundary INSERT,  |          | opening flows' heads a tick      | checks the bound in every run; |
-|      | which waits behind grant-stage     |          | ahead into an opening buffer     | ten runs pass; heap_order      |
-|      | operations and then for the head   |          | sorted by window end. The grant  | fails on eight windows at one  |
-|      | descriptor, so its first grant     |          | stage chooses among the buffer's | edge, whose heads do not all   |
-|      | comes 6 to 8 cycles after the      |          | head, its holding register and   | reach the opening buffer       |
-|      | crossing. With eight windows at    |          | the root, tests eligibility as   | (listed)                       |
-|      | one edge the earliest deadline can |          | it commits a grant, and offers   |                                |
-|      | come last.                         |          | the grant in the next cycle.     |                                |
+|      | which waits behind grant-stage     |          | ahead into an opening buffer     | at commit a2607b3 eleven runs  |
+|      | operations and then for the head   |          | sorted by window end, through a  | pass, heap_order with eight    |
+|      | descriptor, so its first grant     |          | peek port of its own on the      | windows at one edge included;  |
+|      | comes 6 to 8 cycles after the      |          | queue. The grant stage chooses   | random seed 7 misses the bound |
+|      | crossing. With eight windows at    |          | among the buffer's head, its     | by one cycle twice (listed)    |
+|      | one edge the earliest deadline can |          | holding register and the root,   |                                |
+|      | come last.                         |          | tests eligibility as it commits  |                                |
+|      |                                    |          | a grant, and offers the grant in |                                |
+|      |                                    |          | the next cycle.                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | 6    | With 13-bit keys in units of 16    | serious  | Fronthaul keys in units of 4     | run: testbench run shaper      |
 |      | ticks (284 ns), an ONU shaped to   |          | ticks and residential keys in    | passes (second grant 63 units  |
@@ -110,18 +114,19 @@ The findings are listed in the following table.
 | 10   | One flow, or a set of flows whose  | serious  | The queue state is organized so  | run: single_flow passes at     |
 |      | state is in one queue-state bank,  |          | that no flow or set of flows     | 224.9 and 225.2 M/s with       |
 |      | uses 4 of every 4 cycles of that   |          | uses more than 75% of a bank's   | queue-state reads completing;  |
-|      | bank at 225 M/s. An APB read of    |          | cycles, and an APB access waits  | workload gives 213.7 M/s       |
+|      | bank at 225 M/s. An APB read of    |          | cycles, and an APB access waits  | workload gives 223.6 M/s       |
 |      | queue state never completes, and   |          | at most 16 cycles. A flow        | (listed); queue unit bench     |
 |      | any boundary or re-key operation   |          | granted again in a row costs no  | meets 75% but for a queue      |
-|      | drops the rate below 225.          |          | heap operation, and the budget   | growing by three from empty,   |
-|      |                                    |          | lists the boundary and APB       | 91.7% (listed)                 |
+|      | drops the rate below 225.          |          | heap operation, and the budget   | growing from empty: 83.3% by   |
+|      |                                    |          | lists the boundary and APB       | three, 87.5% by two (listed)   |
 |      |                                    |          | loads.                           |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 11   | 25 macro clock pins of 25 fF each, | serious  | Each macro clock pin is driven   | planned: clock tree report of  |
-|      | about 625 fF, joined after the     |          | from the register tree beside    | the macro pins against their   |
-|      | tree is balanced, clock the macros |          | its macro and balanced with the  | channel registers, and the     |
-|      | 150 to 250 ps early or skew their  |          | registers of its channel.        | project's skew script (clock   |
-|      | branches.                          |          |                                  | tree not built yet)            |
+| 11   | 25 macro clock pins of 25 fF each, | serious  | Each macro clock pin is driven   | run: skew of each macro clock  |
+|      | about 625 fF, joined after the     |          | from the register tree beside    | pin to the registers that it   |
+|      | tree is balanced, clock the macros |          | its macro and balanced with the  | meets (make clock-report, run  |
+|      | 150 to 250 ps early or skew their  |          | registers of its channel. The    | 22, both modes at SS, TT and   |
+|      | branches.                          |          | design has 27 such pins on 21    | FF): see the run record        |
+|      |                                    |          | macros.                          | record of run 22 in runs/      |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | 12a  | The plan counted 243 pins on the   | minor    | Corrected to 242.                | run: the floorplan check       |
 |      | west edge, where its ports give    |          |                                  | counts 242 pins west and 90    |
@@ -140,8 +145,13 @@ The findings are listed in the following table.
 | 12d  | Power straps on M5 over the macros | minor    | The M5 straps take at most a     | run: the floorplan check       |
 |      | could leave too few tracks for the |          | fifth of the M5 tracks.          | measures 14.1% of the M5       |
 |      | burst bus.                         |          |                                  | tracks under straps (run 4);   |
-|      |                                    |          |                                  | global-route congestion not    |
-|      |                                    |          |                                  | run yet                        |
+|      |                                    |          |                                  | routed nets across the rows'   |
+|      |                                    |          |                                  | middle (run 22): north M5      |
+|      |                                    |          |                                  | 13.0%, M7 14.5%, south M5      |
+|      |                                    |          |                                  | 23.9%, M7 28.4% of the free    |
+|      |                                    |          |                                  | tracks; 0 router violations;   |
+|      |                                    |          |                                  | global route ends 18 tracks    |
+|      |                                    |          |                                  | over its reserve (listed)      |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | 12e  | The plan put 1,024 entries in the  | minor    | The tree holds 1,023 entries and | run: testbench run stall       |
 |      | tree and kept a late bit in the    |          | the holding register the         | passes; heap unit bench fills  |
@@ -152,8 +162,8 @@ The findings are listed in the following table.
 |      | other. At the second edge the flow |          | heap, the holding register and   | two back-to-back cases pass;   |
 |      | still sits in the heap, the        |          | the opening buffer, and the      | in top bench heap_order the    |
 |      | holding register or the opening    |          | boundary engine does not fetch a | back-to-back part raises no    |
-|      | buffer with its head descriptor,   |          | scheduled flow. A fronthaul root | error, but the run fails on    |
-|      | and the boundary engine fetches    |          | entry whose ONU has an open      | its eight-window part (listed) |
+|      | buffer with its head descriptor,   |          | scheduled flow. A fronthaul root | error, and the run passes      |
+|      | and the boundary engine fetches    |          | entry whose ONU has an open      | (commit a2607b3)               |
 |      | that head again, so one descriptor |          | window is eligible whatever its  |                                |
 |      | is granted twice. An entry keyed   |          | key.                             |                                |
 |      | by the first window's end would    |          |                                  |                                |

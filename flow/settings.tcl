@@ -190,7 +190,11 @@ set clock_root_buffer  BUFx16f_ASAP7_75t_L
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_max_skew     40
-set hold_margin        10
+# Hold margins over the flow's wire estimates. With 10 ps in both modes, sign-off's extracted hold of
+# run 22 missed by 1.7 ps in func at FF (burst inputs) and by 17.6 ps in the shift mode (scan_in[0]),
+# whose repair comes before global routing.
+set hold_margin        20
+set shift_hold_margin  40
 
 # A macro leaf drives 25 fF a clock pin, twice that at a register file
 set macro_clock_buffer BUFx12f_ASAP7_75t_L

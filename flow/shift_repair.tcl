@@ -21,7 +21,7 @@ set hold_before [worst_slack -min]
 set setup_before [worst_slack -max]
 
 # Setup in this mode has microseconds to spare; the functional setup is repaired again at global route
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $shift_hold_margin
 detailed_placement
 global_connect
 estimate_parasitics -placement
