@@ -221,8 +221,9 @@ Port side: ``desc_valid``, ``desc_data``, ``desc_ready``, and
 Toward the scheduler:
 
 * ``ne_valid``, ``ne_flow[9:0]`` / ``ne_ready``: the queue of a flow went
-  from empty to non-empty. Emitted in the order in which the queue
-  manager applies its operations.
+  from empty to non-empty. Emitted in the order of the commits that raise
+  them. Only such a commit waits for ``ne_ready``, and other commits go
+  ahead while an event waits.
 * Peek: ``pk_req``, ``pk_flow[9:0]`` -> ``pk_rsp_valid``,
   ``pk_rsp_empty``, ``pk_rsp_word[63:0]`` (stored word of the head)
   exactly 3 cycles after the request; one request per cycle at most, a
@@ -233,9 +234,13 @@ Toward the scheduler:
   is left). Peek and dequeue share the one request slot per cycle; the
   scheduler never asserts both in one cycle.
 * Boundary peek: ``bpk_req``, ``bpk_flow[9:0]`` / ``bpk_ready`` ->
-  ``bpk_rsp_valid``, ``bpk_rsp_empty``, ``bpk_rsp_word[63:0]`` exactly 3
-  cycles after the cycle in which it was taken. ``bpk_ready`` is low in a
-  cycle in which the grant stage asserts ``pk_req`` or ``dq_req``.
+  ``bpk_rsp_valid``, ``bpk_rsp_empty``, ``bpk_rsp_word[63:0]`` exactly 5
+  cycles after the cycle in which it was taken. The port has its own
+  pipeline beside the request slot, and ``bpk_ready`` is high whenever
+  the core is out of reset and initialization. ``bpk_rsp_valid`` low in
+  the answer cycle means that the peek was refused, and the boundary
+  engine asks again. The answer is empty when a dequeue of the flow was
+  applied before the answer cycle.
 * Drops: ``drop_valid``, ``drop_data[63:0]`` (grant format, dropped bit
   set) / ``drop_ready``.
 
@@ -245,6 +250,11 @@ cycles after the request.
 
 Configuration: ``cfg_limit0..3[11:0]``, ``cfg_reserve[11:0]``. Status:
 ``free_count[11:0]``, event pulses ``ev_desc``, ``ev_drop``.
+
+A descriptor is dropped when its flow holds at least its class limit,
+counting a descriptor of the flow still waiting in the commit. A commit
+that finds three or more descriptors goes ahead beside a dequeue of its
+flow, and one that finds fewer waits until the dequeue is applied.
 
 4.2 dsch_tmsg
 -------------
@@ -275,9 +285,8 @@ Owns ``ftc``, ``timebase``, ``tick_phase``, the 32-entry open-window list,
 the per-ONU fronthaul eligibility ``fh_open[255:0]``, ``any_open`` and
 the opening buffer (8 entries, sorted by window end, each with flow, key
 and head descriptor). Inputs ``ftc_load``, ``ftc_load_value[23:0]``
-from ``dsch_regs``. Uses the window read ports, and the queue peek through
-the scheduler's request slot (the grant stage owns the slot and lends it
-to the boundary engine when idle).
+from ``dsch_regs``. Uses the window read ports and the queue's boundary
+peek port (4.1), which is apart from the grant stage's request slot.
 
 Outputs toward the grant stage: ``ob_valid``, ``ob_flow[9:0]``,
 ``ob_key[12:0]``, ``ob_word[63:0]`` (head of the opening buffer),
@@ -287,8 +296,11 @@ and ``ftc[23:0]``. Two lookups for fronthaul keys, ``a`` and ``b``:
 earliest end among the ONU's open windows), and the same for ``lkb``.
 Status: ``open_count[5:0]``, pulse ``ev_rej_open``.
 
-The boundary engine peeks through the queue's ``bpk`` port, claims the
-scheduled bit of each flow that it puts into the opening buffer
+The boundary engine stages the first two windows for the next edge in
+the last phase of the tick and in the edge cycle, and peeks the eight
+windows of one edge in tick phases 2 to 9. A window found empty in phase
+2 or 3 is peeked again in phase 9 or 10. In the answer cycle it claims
+the scheduled bit of each flow that it puts into the opening buffer
 (``sched_claim``) and skips a flow whose bit is already set. After the
 edge it peeks again each opened fronthaul flow that it found empty and
 that is still not scheduled, and INSERTs it (``bd_*``, key of the window
@@ -301,7 +313,9 @@ Requesters, highest priority first:
 
 * grant stage ``gs_valid``, ``gs_pop``, ``gs_flow``, ``gs_key`` /
   ``gs_ready``; a grant-stage INSERT neither tests nor sets the scheduled
-  bit,
+  bit. ``gs_valid`` and ``gs_pop`` come from two request registers, one
+  for a POP and one for an INSERT, and a POP is shown ahead of a waiting
+  INSERT. ``gs_flow`` and ``gs_key`` always carry the INSERT,
 * boundary engine ``bd_valid``, ``bd_flow``, ``bd_key`` / ``bd_ready``,
   ``bd_dup``,
 * enqueue ``eq_valid``, ``eq_flow``, ``eq_key`` / ``eq_ready``,
@@ -325,7 +339,11 @@ output register, the merge of drops, and the enqueue INSERT: on each
 flow, or with the ``lkb`` key for a fronthaul flow whose ONU is open, and
 drops the event for a fronthaul flow whose ONU is closed. It clears the
 scheduled bit (``sched_clear``) when a flow leaves the holding register,
-the opening buffer and the heap together. Status pulses: ``ev_grant``,
+the opening buffer and the heap together. ``lka`` and ``lkb`` are also
+asked, while the return queue and the enqueue path leave them idle, to
+refresh the keys of the last granted flow and of the lane's entry. A
+grant is committed only into an empty output register, so ``gnt_ready``
+reaches only the loading of drops. Status pulses: ``ev_grant``,
 ``ev_expired``. ``dsch_shaper`` owns
 ``u_shaper_ram`` and takes ``sh_req``, ``sh_onu[7:0]``, ``sh_len[13:0]``,
 ``sh_commit`` and returns ``sh_allow``, ``sh_key[12:0]`` with a latency

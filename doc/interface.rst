@@ -65,7 +65,10 @@ dropped descriptor waits for the grant port, so a grant port held by
 ``gnt_ready`` can hold the descriptor port too. The timing message port
 takes at most one message every seven cycles, since it is low while a
 message is compiled. The grant port offers at most one grant every two
-cycles, and dropped descriptors use the cycles between.
+cycles, and dropped descriptors use the cycles between. A grant is loaded
+only into an empty output, so after a grant that ``gnt_ready`` held, the
+next grant is offered two cycles after the transfer at the earliest,
+while a dropped descriptor can be offered in the cycle after it.
 
 ``burst_out`` repeats ``burst_in`` exactly two ``clk`` cycles later. The
 bus has no handshake and no reset, and it keeps passing data while
@@ -227,18 +230,18 @@ While at least one window is open, no residential descriptor is granted.
 A fronthaul descriptor is granted only while its ONU has an open window.
 Both rules take effect at the port within five cycles of each tick edge.
 Ticks are counted from the release of the core reset. The second cycle
-with ``rst_n`` high has tick phase 0 (5.2), and the tick edges fall 16, 32, 48 and
-so on cycles later. Counting the edge cycle as cycle 0, no grant that
-the windows after the edge forbid is offered for the first time after
-cycle 4. When a window opens at the edge for a fronthaul flow whose
-queue has held a descriptor since the start of the tick before it, a
-fronthaul grant is offered by cycle 4 while the grant port is free. When
-no window was open before the edge, that grant goes to the opening
+with ``rst_n`` high has tick phase 0 (5.2), and the tick edges fall 16,
+32, 48 and so on cycles later. Counting the edge cycle as cycle 0, no
+grant that the windows after the edge forbid is offered for the first
+time after cycle 4. When a window opens at the edge for a fronthaul flow
+whose queue has held a descriptor since the start of the tick before it,
+a fronthaul grant is offered by cycle 4 while the grant port is free.
+When no window was open before the edge, that grant goes to the opening
 window that ends first, and the other opening windows follow in end
 order. A grant offered earlier and held by ``gnt_ready`` stays offered,
-and the bound then counts from its transfer. Windows that open at a
-later edge than their start, because more than eight opened at it, are
-outside this bound.
+and the first opening grant then follows two cycles after its transfer.
+Windows that open at a later edge than their start, because more than
+eight opened at it, are outside this bound.
 
 Among the flows that may be granted, fronthaul flows go before
 residential flows. Fronthaul flows go in order of the earliest end among
@@ -324,11 +327,15 @@ timestamps and the residential keys are not changed by a load.
 
 A descriptor of a class-``c`` flow is taken and returned at once with the
 dropped bit set when the flow already holds LIMIT\ ``c`` descriptors, or
-when no slot is free. A residential descriptor is also dropped when the
-free slots number no more than RESERVE, even under its limit. The limits
-and the reserve are read when the descriptor is checked, a few cycles
-after it is taken. Because such descriptors pass as drops, the
-descriptor port is never held for want of a slot.
+when no slot is free. The flow's count includes every earlier descriptor
+of the flow that was taken and not dropped, also one that has not yet
+reached its queue. A granted descriptor leaves the count when the grant
+stage's dequeue reaches the queue, a few cycles after the grant is
+offered. A residential descriptor is also dropped when the free slots
+number no more than RESERVE, even under its limit. The limits and the
+reserve are read when the descriptor is checked, a few cycles after it is
+taken. Because such descriptors pass as drops, the descriptor port is
+never held for want of a slot.
 
 CNT_DESC counts a descriptor when it is taken, and CNT_DROP when it is
 loaded for the grant port, before it is taken there. CNT_GRANT counts
@@ -512,13 +519,14 @@ given in the following table, or the order is stated to be free.
 =====================================  ======================================================
 Requests                               Outcome
 =====================================  ======================================================
-Enqueue and dequeue of one flow in     The dequeue is applied first, and the enqueue waits
-the same cycle                         until it has updated the queue. When the dequeue
-                                       empties the queue, the new descriptor makes it
-                                       non-empty again, and the flow is scheduled again once
-                                       the dequeue has been answered. Every descriptor
-                                       is granted or dropped exactly once, and the flow's
-                                       grants keep their order.
+Enqueue and dequeue of one flow in     The dequeue is applied first, since a descriptor
+the same cycle                         reaches its queue some cycles after it is taken.
+                                       When the dequeue empties the queue, the new
+                                       descriptor makes it non-empty again, and the flow
+                                       is scheduled again once the dequeue has been
+                                       answered. Every descriptor is granted or dropped
+                                       exactly once, and the flow's grants keep their
+                                       order.
 Shaper word written over APB while     The written word stands whole. A grant of the same ONU
 grants update it                       whose update has read the word but not written it back
                                        when the write lands is still granted, but its debit
@@ -543,7 +551,8 @@ one tick                               tables together can have sixteen. They op
                                        edges, one tick late or more.
 Tick edge while ``gnt_ready`` holds a  The grant stays offered unchanged until it is taken,
 grant                                  even if its window has closed or protection has
-                                       begun. The five-cycle bound counts from its transfer.
+                                       begun. The first opening grant follows two cycles
+                                       after its transfer.
                                        Fronthaul entries of closed windows are removed in
                                        the meantime.
 Drops and grants                       They share the grant port and take it in turn when

@@ -32,11 +32,13 @@ Flows                       1,024, four for each of 256 ONUs
 Descriptors                 2,048 in eight banks
 Heap entries                1,024, of which 1,023 in the tree
 Open windows                at most 32
-Throughput                  225 M descriptors/s
-Cells                       about 48,000 in the base, 52,000 in the final
+Throughput                  225 M descriptors/s goal, 223.6 measured
+                            (section 8)
+Cells                       66,194 in the scan netlist of the frozen RTL,
+                            against about 48,000 planned
 Macros                      15 fakeram_256x64, 1 fakeregfile_32x46,
                             1 fakeregfile_64x64, 3 fakeregfile_128x64
-Die                         about 195 x 122 um
+Die                         229.6 x 143.9 um (section 10.1)
 ==========================  ==================================================
 
 The units are listed in data-flow order in the following table.
@@ -195,7 +197,8 @@ written value.
 ``dsch_queue`` takes at most one descriptor every two cycles. It checks
 the flow's count against its class limit and the free slots against the
 reserve, then either commits the descriptor to its flow's queue or passes
-it to the grant stage as a drop. The queues are linked lists over the
+it to the grant stage as a drop. The count includes a descriptor of the
+flow that still waits in the commit. The queues are linked lists over the
 2,048 slots of the eight descriptor banks (``u_desc_ram0`` to
 ``u_desc_ram7``). Each bank threads its free slots into a free list. The
 slot for the next descriptor is taken ahead of time from the banks in
@@ -209,21 +212,42 @@ and 3). Word ``j`` holds the enqueue half of member ``j`` (tail and
 enqueue count) and the dequeue half of the other member (head, the slot
 after it and dequeue count), so a flow's enqueue and dequeue use
 different banks, and a queue's length is the difference of its two
-counts. A cache of four lines holds the pair words in use and writes them
-back when its free lines run short. Together these keep each flow and any
-set of flows within 75% of one bank's cycles (section 8).
+counts. A cache of eight lines holds the pair words in use and writes
+them back when its free lines run short. Together these keep each flow
+and any set of flows within 75% of one bank's cycles, except a queue that
+grows by two or more from at most one between services (section 8).
 
-The request slot takes one peek, dequeue or boundary peek a cycle and
-answers exactly three cycles later. Requests of the grant stage go first,
-and a boundary peek is taken only in a cycle that follows no request. A
-dequeue removes the head and returns the new head. A queue that goes from
-empty to non-empty is reported to the grant stage, in the order in which
-the operations are applied.
+The grant stage's request slot takes one peek or dequeue a cycle and
+answers exactly three cycles later. A dequeue removes the head and
+returns the new head. Boundary peeks have their own port
+(``dsch_queue_peek``) with its own pipeline, which uses the state and
+descriptor cycles that the slot leaves free. Its ``bpk_ready`` is high
+whenever the core is out of reset and initialization, and every peek
+answers five cycles after it is taken. A peek that finds no free cycle
+answers with ``bpk_rsp_valid`` low, and the boundary engine asks again.
+The answer reads empty when a dequeue of the peeked flow is applied
+before the answer cycle.
 
-When an enqueue and a dequeue of one flow meet, the enqueue's commit
-waits while the dequeue is between its state read and its update, so
-both see the queue in one order. A dequeue that empties the queue is
-therefore followed by the enqueue's empty-to-non-empty event.
+A queue that goes from empty to non-empty is reported to the grant stage
+(``ne_*``). Only the commit that raises the event waits for ``ne_ready``,
+and other commits go ahead while it waits, so the events stay in commit
+order. When an enqueue and a dequeue of one flow meet and the commit
+finds fewer than three descriptors, the commit waits while the dequeue is
+between its state read and its update, so both see the queue in one
+order, and a dequeue that empties the queue is followed by the enqueue's
+event. A commit that finds three or more goes ahead beside the dequeue,
+since the two then change different fields and slots.
+
+The intake rates, measured by the queue manager's unit testbench with a
+descriptor offered in every cycle, are given in the following table.
+
+=====================================================  ====================
+Case                                                   Cycles a descriptor
+=====================================================  ====================
+every pair missing in the state cache, slot idle       1.99
+every pair missing, slot used every second cycle       3.98
+one flow, descriptors in a row                         2.88
+=====================================================  ====================
 
 4.4 Timing intake and window compiler
 -------------------------------------
@@ -247,14 +271,18 @@ the changes for an edge in the edge cycle itself (section 7.2). During
 each tick it does the following:
 
 * reads from both tables the windows that start at or before the next
-  edge, in start order, into a staging buffer of eight,
+  edge, in start order, into a staging buffer of eight, the first two in
+  the last phase of the tick before and in its edge cycle,
 * admits each staged window into the open-window list, one a cycle, or
   rejects it when 32 would be open or when its end has already passed,
 * scans the list's tail two entries a cycle for windows that end at the
   edge,
-* peeks the queue of each staged window's fronthaul flow, and puts the
-  head of a non-empty queue into the opening buffer, sorted by window
-  end, when it can claim the flow's scheduled bit.
+* peeks the queue of each staged window's fronthaul flow through the
+  queue's boundary peek port, eight windows in tick phases 2 to 9, and
+  peeks again in phase 9 or 10 a window found empty in phase 2 or 3,
+* in the answer cycle, puts the head of a non-empty queue into the
+  opening buffer, sorted by window end, when it can claim the flow's
+  scheduled bit.
 
 The open-window list has 40 places, 32 for open windows and 8 for those
 that open at the next edge, and is sorted by window end, so the windows
@@ -271,8 +299,9 @@ order. An entry stays hidden until the edge of its window. One whose
 window closes before it is taken is removed, and its scheduled bit is
 cleared.
 
-After the edge, each staged flow that was found empty, or whose peek had
-not been answered, is peeked again, and INSERTed with its window end as
+After the edge, each staged flow that was found empty, whose peek was
+not answered in time, or that was skipped because its bit was set, is
+peeked again, and INSERTed with its window end as
 key if its queue is no longer empty. One that found the opening buffer
 full is INSERTed at once. The INSERT tests the scheduled bit, so a flow
 that has meanwhile been scheduled is not inserted twice. A descriptor that
@@ -322,8 +351,15 @@ written word stands whole.
 ---------------
 
 ``dsch_grant`` owns the holding register, the root lane, the return
-queue, the candidate choice, the grant output register, the merge of
-drops and the enqueue INSERT. Section 7 gives its rules.
+queue, the transit entries (``dsch_grant_transit``), the candidate
+choice, the grant output register, the merge of drops and the enqueue
+INSERT. Its POP and its INSERT wait in two request registers of their
+own. ``gs_valid`` and ``gs_pop`` come from those registers, a POP is shown
+ahead of a waiting INSERT, and ``gs_flow`` and ``gs_key`` always carry the
+INSERT. The lookups ``lka`` and ``lkb`` serve the return queue and the
+enqueue path first, and are asked in their idle cycles to refresh the
+fronthaul keys of the last granted flow and of the lane's entry. Section
+7 gives its rules.
 
 4.9 Burst bus pipeline
 ----------------------
@@ -466,24 +502,40 @@ its scheduled bit is cleared and it is counted in CNT_EXPIRED.
 A grant is committed in one cycle from the candidates that are ready in
 that cycle, and eligibility (section 6.2) is tested at the commit, with
 the ``fh_open``, ``any_open`` and ``rtime`` of the cycle before, which the
-grant stage registers to keep the choice within one cycle. The committed grant
-is loaded into the output register and offered in the next cycle, and at
-most one grant is committed every two cycles. Candidates rank by section
-2.3, and ties go to the opening buffer, then to the root lane. A root
-still being fetched that ranks at least as early as the holding flow, or
-a fronthaul root earlier than the buffer's head, holds them back, so
-grants keep the heap's order. While ``gnt_ready`` holds the port, an
-entry waiting in the root lane goes back to the heap when an eligible
-root ranks strictly earlier, so the first grant after a stall is the
-earliest one. A fronthaul flow on its way back to the heap (its dequeue
-answer, the return queue, or its INSERT not yet at the root) is seen by
-no candidate, so a later flow can be granted ahead of it; this is an
-open case (section 13).
+grant stage registers to keep the choice within one cycle. A grant is
+committed only into an empty output register and offered in the next
+cycle, and at most one grant is committed every two cycles. ``gnt_ready``
+therefore reaches only the loading of drops, and after a grant held by
+``gnt_ready`` the next grant follows two cycles after the transfer.
+Candidates rank by section 2.3, and ties go to the opening buffer, then
+to the root lane, then to the holding register. While ``gnt_ready`` holds
+the port, an entry waiting in the root lane goes back to the heap when an
+eligible root ranks strictly earlier, so the first grant after a stall is
+the earliest one.
+
+Some flows are not candidates but can rank ahead of them, and they hold
+back every candidate that ranks strictly after them: a root still being
+fetched that ranks at least as early as the holding flow, a fronthaul
+root earlier than the buffer's head, an open fronthaul root in the heap
+that ends before the buffer's head or the holding flow, and a due
+residential root earlier than a residential holding flow. So do the last
+granted flow while its dequeue is in flight, whose key is known, and a
+fronthaul flow on its way back to the heap. Such a flow is kept in one of
+four transit entries, with its flow and key, from the cycle in which it
+stops being a candidate until its scheduled bit is cleared, it is POPped
+into the lane or its INSERT issues. Two more records keep the key of each
+fronthaul INSERT for the three cycles until the root and its registered
+compares show it. A ready candidate that is held back still holds back
+every candidate that ranks after it. A fronthaul key can be the end of a
+window that has closed since, so a fronthaul lane entry is committed only
+after a lookup of its own ONU, and a key that a lookup moves holds its
+candidate back for one cycle.
 
 The holding register keeps the flow granted last. The dequeue of its
-descriptor returns the flow's next head three cycles later, so the flow
-can be granted again at once without a heap operation. A flow granted
-again in a row therefore costs no heap operation, and one that alternates
+descriptor returns the flow's next head three cycles after the request,
+and a commit can use it in the cycle it arrives. A flow granted again in
+a row therefore takes a grant at most every four cycles and costs no heap
+operation. One that alternates
 with others costs one INSERT and one POP a descriptor. A flow that loses
 the holding register, because another grant is committed before its next
 head arrives or because it loses to another candidate, goes to a return
@@ -528,14 +580,21 @@ table, with the grant port free.
 =========  ====================================================  ======================
 Cycle      Boundary engine and grant stage                       Grant port
 =========  ====================================================  ======================
--15 to -4  the windows that start at the edge are read from
-           both tables into a staging buffer of eight
+-17 to -4  the windows that start at the edge are read from
+           both tables into a staging buffer of eight, the
+           first two in cycles -17 and -16, and each is staged
+           two cycles after its read
 -15 to -2  staged windows join the open-window list unseen, one
            a cycle, and the list's tail is scanned two a cycle
            for windows that end at the edge
--15 to -5  staged flows are peeked, and each non-empty one that
-           is not scheduled is claimed and put into the opening
-           buffer unseen, sorted by window end
+-14 to -6  staged flows are peeked, eight windows in cycles -14
+           to -7, a refused peek again in the next cycle, and a
+           window found empty in cycle -14 or -13 again in -7
+           or -6
+-9 to -1   peek answers, five cycles after each peek; each
+           non-empty flow that is not scheduled is claimed in
+           its answer cycle and put into the opening buffer
+           unseen, sorted by window end
 0          the changes are applied at the end of the cycle, and
            a grant committed in this cycle uses the old
            eligibility
@@ -557,15 +616,17 @@ The last residential grant, or grant of a closing window, is therefore
 offered in cycle 2. The first grant of an opening window whose queue was
 found non-empty is offered in cycle 3 while the port is free. A drop
 that takes its turn first, a request slot still busy with the previous
-grant's dequeue, or a full return queue can delay it, and the bound
-allows it no later than cycle 4. A grant already offered when a boundary
-passes is held until ``gnt_ready`` takes it, as the valid/ready rule
-requires, and the bound then counts from its transfer. The opening buffer
-is sorted by window end, so eight windows at one edge are granted in end
-order when all their heads reach it. Under full-rate grants the head
-peeks of the boundary engine find too few free cycles in the queue's
-request slot, so only some heads reach the buffer before the edge and
-the rest enter through the heap later; this is an open case (section 13).
+grant's dequeue, a full return queue, or a head held back in its first
+known cycle by a flow that may rank ahead of it can delay it, and the
+bound allows it no later than cycle 4. A grant already offered when a
+boundary passes is held until ``gnt_ready`` takes it, as the valid/ready
+rule requires, and the first opening grant then follows two cycles after
+its transfer. The boundary peeks have their own port, which takes them
+whatever the grant stage does, so the heads of eight windows at one edge
+reach the opening buffer before the edge and are granted in end order.
+Only a peek that is refused too late to be asked again leaves its window
+to the late entries after the edge. The top-level testbench's
+``heap_order`` run passes this case.
 
 At most eight windows open at one edge, from the two tables together. A
 ninth and later window with the same start opens at a later edge, since
@@ -612,9 +673,26 @@ that no flow and no set of flows uses more than three of any four cycles
 (75%) of one bank. A flow's enqueue and dequeue halves sit in the two
 banks of a couple (section 4.3), so each half takes two of each four
 cycles of its bank, and the cache of pair words saves the accesses of
-flows in use. The remaining quarter, four cycles in every tick of each
-bank, serves APB, the initialization pass and the boundary engine's
-peeks, so an APB access waits at most 16 cycles.
+flows in use. The bound is missed when a queue grows by two or more from
+at most one before its next service, because one arrival of the run must
+then write the dequeue half, whose word already takes three accesses for
+each descriptor. The queue manager's unit testbench measures the
+following duty of the busiest queue-state bank at one descriptor every
+four cycles.
+
+===================================  ===============
+Run                                  Duty
+===================================  ===============
+one arrival, then its departure      75.0%
+three arrivals from empty            83.3%
+two arrivals from empty or one       87.5%
+===================================  ===============
+
+The two growth cases are above the 75% bound and stay open (section 13).
+Otherwise the remaining quarter, four cycles in every tick of each bank,
+serves APB, the initialization pass and the boundary engine's peeks, so
+an APB access waits at most 16 cycles. At the load of the growth cases
+APB reads and write-backs still get cycles, but fewer.
 
 The loads over one tick (16 cycles, four descriptors at 225 M/s) are
 given in the following table.
@@ -646,7 +724,13 @@ re-key at full rate. The grant port's spare half carries drops. APB at
 
 The sustained workload of the testbench prints ``FIGURE mdesc_per_s``
 over its steady window, with windows opening and closing at the rate of
-the timing profile. The signed-off figure must be at least 225.
+the timing profile. The signed-off figure must be at least 225. The
+workload run on the frozen RTL gives 223.6 M descriptors/s, and the miss
+is open (section 13). A flow granted again in a row is granted at most
+every four cycles, which alone gives exactly 225, and window closes and
+residential re-keys add gaps of eight cycles. The descriptor intake is
+no longer the limit, since it takes one descriptor every 1.99 cycles
+beside an idle request slot (section 4.3).
 
 9 Clocks, resets and modes
 ==========================
@@ -759,28 +843,34 @@ register completes with ``apb_slverr`` and no effect.
 10.1 Outline
 ------------
 
-The die is a rectangle near 1.6:1, long side east-west, about 195 x 122
-um, with a core margin of 0.54 um. Its size is set at RTL freeze so that
-the standard-cell area of the scan netlist is 50% of the core area
-outside the macros. The height is fixed by the rows, two macro rows of
-42.0 um and a middle band of about 36.9 um, and the width then follows
-from the area. The figures are given in the following table.
+The die is a rectangle of 1.6:1, long side east-west. It was sized at RTL
+freeze (commit a2607b3) so that the core area outside the macros is twice
+the standard-cell area of the scan netlist, that is 50% utilization, with
+a core margin of 0.54 um. The figures are given in the following table.
 
 ===================================  ==============================================
 Quantity                             Value
 ===================================  ==============================================
-Core                                 193.92 x 120.92 um = 23,449 um^2
+Scan netlist                         66,194 cells, 10,406 um^2
 Single-port macros                   15 x 16.72 x 42.0 um = 10,534 um^2
-Two-port macros                      6.08 x 16.8 + 8.36 x 28.0 + 3 x 8.36 x 33.6
-                                     = 1,179 um^2
-Core area outside the macros         11,736 um^2
-Standard cells at 50%                5,868 um^2, 0.122 um^2 a cell for 48,000
-After the final drop                 52,000 cells, 6,357 um^2, 54%
+Two-port macros                      2 x 6.08 x 16.8 + 8.36 x 28.0 + 3 x 8.36 x 33.6
+                                     = 1,281 um^2
+Core outside the macros              2 x 10,406 = 20,812 um^2
+Core                                 11,815 + 20,812 = 32,627 um^2
+Die                                  229.6 x 143.9 um = 33,039 um^2
 ===================================  ==============================================
 
-The mean of 0.122 um^2 a cell is the estimate behind the outline. At RTL
-freeze the width is recomputed as ``(10,534 + 1,179 + 2 x A) / 120.92 +
-1.08`` um, with ``A`` the cell area of the scan netlist.
+The core is 1.6:1 itself, so its height is ``sqrt(32,627 / 1.6) = 142.8``
+um and its width 228.5 um, and the die adds the margin on each side. The
+floorplan rounds the core down to whole rows of 0.27 um and sites of
+0.054 um, 528 rows and 4,231 sites, so the placed die measures 229.554 x
+143.64 um (32,973 um^2), and the scan netlist fills 50.1% of the core
+outside the macros. The final revision's 4,000 cells add about 630 um^2
+at the scan netlist's mean of 0.157 um^2 a cell, which gives about 53%,
+against the specification's 54%.
+
+The plan's outline of about 195 x 122 um assumed 48,000 cells at 0.122
+um^2 a cell. Runs 2 to 18 used an interim outline of 226.1 x 141.7 um.
 
 10.2 Macro rows and channels
 ----------------------------
@@ -794,20 +884,30 @@ the following table, west to east.
 =====  ==================================================  =====================
 Row    Macros                                              Length
 =====  ==================================================  =====================
-North  ``u_win_ram0``, ``u_win_ram1``, ``u_desc_ram0`` to  4 pairs, 157.8 um,
-       ``u_desc_ram5``, then ``u_level9a`` and             then the heap macros
-       ``u_level9b``
+North  ``u_win_ram0``, ``u_win_ram1``, ``u_desc_ram0`` to  4 pairs, 158.4 um,
+       ``u_desc_ram5``, then ``u_level9a`` and             then the heap macros,
+       ``u_level9b``                                       28.8 um
 South  ``u_desc_ram6``, ``u_desc_ram7``,                   3 pairs and the
-       ``u_qstate_ram0`` to ``u_qstate_ram3``,             shaper, 141.0 um,
-       ``u_shaper_ram``, then ``u_level8``, ``u_level7``   then the heap macros
-       and ``u_level6``
+       ``u_qstate_ram0`` to ``u_qstate_ram3``,             shaper, 135.7 um,
+       ``u_shaper_ram``, then ``u_level8``, ``u_level7``,  then the heap macros,
+       ``u_level6`` and ``u_level5``                       53.0 um
 =====  ==================================================  =====================
 
-The five heap macros stand at the east end of the rows, pins facing west,
-beside the heap's flop levels. The rows leave about 36 um in the north and
-53 um in the south for them and their channels.
+The six heap macros stand at the east end of the rows, pins facing west,
+beside the heap's flop levels, and their lengths include their channels
+and the shaper's. The rows leave about 41 um in the north and 40 um in
+the south free at the west end.
 
-The middle band, about 36.9 um high, carries the data path from west to
+A register file's signal pins are 24 nm squares at its west edge on M4,
+and its M4 supply stripes start 48 nm inside the edge. An M3 track
+through the pins makes the router reach a pin by a via whose M4 cover
+meets a stripe's keep-out, which caused every router violation of runs
+9 to 11. Each register file is therefore placed so that no M3 track
+crosses its pins, up to three sites west of its place in the row, and the
+floorplan stops when no such site exists. Run 14 routed with no
+violation after this.
+
+The middle band, about 58.5 um high, carries the data path from west to
 east: intake and APB at the west edge, the queue manager under the
 descriptor banks, the boundary engine and the grant stage next to each
 other, the heap flop levels, and the grant port at the east edge.
@@ -828,15 +928,14 @@ South  528    ``burst_out``                                       M5, M7
 =====  =====  ==================================================  ================
 
 The macros block M1 to M4, so the west and east pins lie within the
-height of the middle band. On the west edge 242 pins in 36.9 um give one
-pin every 0.153 um. They are split 121 to a layer, every sixth M4 track
-(0.288 um, 34.8 um in all) and every fourth M6 track (0.256 um, 31.0 um
-in all). On the east edge 90 pins give one every 0.41 um, so one layer
-at every eighth M4 track (0.384 um) would do, and two leave room.
+height of the middle band, 56.4 um between the macro halos. On the west
+edge 242 pins give one pin every 0.233 um, and on the east edge 90 pins
+one every 0.63 um. The pins are placed on M4 and M6, at least two tracks
+apart on each layer.
 
 The burst bus pins are 264 on M5 and 264 on M7 on each of the north and
 south edges, at a pitch of 0.384 um on each layer, which is every eighth
-M5 track and every sixth M7 track. They span 101.4 um of the 195-um edge,
+M5 track and every sixth M7 track. They span 101.4 um of the 229.6-um edge,
 and the pins of both edges lie over the same x range, so that each bit
 runs straight.
 
@@ -855,32 +954,44 @@ stage one there remain 1,111 - 610 - 30 = 471 ps less the setup time, and
 from stage two to the south pin 471 ps less the clock-to-output time. The
 wire of about 43 um over a row on M5 has about 0.83 kohm and 7.4 fF, a
 few picoseconds, so each side keeps more than 400 ps of margin. The path
-from stage one to stage two crosses the 36.9-um band in a full cycle.
+from stage one to stage two crosses the 58.5-um band in a full cycle.
 The risk is routing rather than timing: the bus takes an eighth of the M5
 tracks and a sixth of the M7 tracks over its range, on top of the straps.
 
 10.5 Power grid
 ---------------
 
-M1 and M2 carry the rails on each row. M5 and M6 straps run over the
-whole core, macros included, and reach the macros' M4 power pins. An M8
-and M9 mesh lies over them, and its M9 straps are the block's supply
-pins. Signals use M1 to M7, so M7 carries only the stacked vias from M6
-to M8. Static IR drop is at most 3% per rail, 18.9 mV at 0.63 V,
-counting 3 mW for each single-port macro and 2 mW for each two-port
-macro, 55 mW in all.
+M1 and M2 carry the rails on each row. Straps on M5 (0.12 um wide, pitch
+2.7 um) and M6 (0.288 um, pitch 5.4 um) run over the whole core, macros
+included, and the M5 straps reach the RAMs' M4 supply pins. A register
+file draws about 7 mW on a sixth of a RAM's area, so the register files
+get their own M5 straps at a pitch of 0.9 um, joined to their M4 pins and
+to the core's M6 straps. M7 (0.544 um), M8 and M9 (1.6 um) straps lie
+every 10.8 um, and the M9 straps are the block's supply pins. M8 and M9
+carry no signals, while M7 carries signals and straps.
+
+The specification's limit on static IR drop is 3% per rail, counting 3 mW
+for each single-port macro and 2 mW for each two-port macro. Sign-off
+computes it at the typical corner, 0.70 V, so the limit is 21 mV. Run 18
+measured 1.90% on VDD and 1.71% on VSS. Run 15, with the core's straps
+alone over the register files and M7 to M9 every 21.6 um, gave 5.1% at
+the level-6 register file.
 
 10.6 Clock
 ----------
 
 The clock enters on the west edge and is carried on M5 and M6 to the
 centre of the middle band, where the tree starts. ``pclk`` serves only
-the APB side of the bridge at the west edge. The 25 macro clock pins (one
-on each single-port macro, two on each two-port macro) are each 25 fF,
-about 625 fF in all. They are driven from the register tree beside their
-macros and balanced with the registers in their channels, rather than
-joined after the tree or on a separate tree, and their skew to those
-registers is measured.
+the APB side of the bridge at the west edge. The 21 macros have 27 clock
+pins (one on each single-port macro, two on each register file), each 25
+fF. They are taken off before the tree is built and then hung on the
+register tree, each pin driven by a leaf buffer of its own (BUFx12f)
+placed beside its macro, on the parent net of the nearest ungated leaf.
+They are thus balanced with the registers in their channels rather than
+put on a separate tree. The clock report gives each pin's skew to the
+mean of the registers that drive its inputs and take its outputs. In run
+18 the worst is 13.4 ps at FF and 12.7 ps at SS, in both modes, within
+14 ps at every corner.
 
 11 Sizing
 =========
@@ -892,6 +1003,10 @@ The throughput does not change with it. The first synthesis gave 61,529
 cells with 6 and 60,944 with 5, both well over the plan's estimate, so it
 is 5, the nearer one, and the block has 21 macros and 27 macro clock
 pins.
+
+The RTL is frozen at commit a2607b3, and the outline was sized for its
+scan netlist (section 10.1). A later change of the RTL needs a reason
+from a run report, a review or a failing test.
 
 12 Final revision
 =================
@@ -921,24 +1036,36 @@ held back for up to half the range. The fix is a time base for
 residential keys that stops short of 2^11 units past the oldest live
 residential key. It is not built in the base revision, and the case
 stays open. Until then the timing profile must leave residential traffic
-enough unprotected time to drain between stretches.
+enough unprotected time to drain between stretches. The protection run
+passes with three full stretches of 2.28 ms, which may not reach keys
+2^12 units behind.
 
-Eight windows that open at one edge are not always granted in end order.
-The boundary engine peeks the head of each opening flow in tick phases 3
-to 10, and the queue takes a boundary peek only in a cycle in which
-neither that cycle nor the one before holds a grant-stage request. Under
-full-rate grants that leaves about one cycle in four, so only some heads
-reach the opening buffer before the edge. The others enter through the
-heap after the edge and may be granted after later-ending windows. The
-fix is to give the boundary peeks a share of the request slot during the
-peek phases.
+The other open cases are the misses listed for sign-off, given in the
+following table.
 
-A fronthaul flow on its way back to the heap, between its dequeue answer
-and its INSERT reaching the root, is seen by no candidate, so a flow with
-a later key can be granted ahead of it.
-
-The sustained rate is 213.7 M descriptors/s in the workload run, against
-225. A flow granted again in a row waits for its three-cycle dequeue
-answer before its next grant, so no mix of flows exceeds one grant every
-four cycles, and every heap operation beyond one INSERT and one POP for
-each descriptor lowers the rate.
+=======================  ==================================================
+Case                     State
+=======================  ==================================================
+Five-cycle bound         random run, seed 7, misses it at the edges of
+                         cycles 6450 and 8258: a flow that ranks ahead of
+                         the buffer's head is INSERTed by its enqueue two
+                         cycles before the edge, and its POP and peek put
+                         its grant in cycle 5
+Other random seeds       seeds 3 and 7 of 1 to 12 miss the bound, seed 5
+                         gives 18 order errors because a buffer entry
+                         carries the end of the window that claimed it,
+                         not the earliest end of its ONU, and seed 9 one
+                         residential order error
+Throughput               223.6 M descriptors/s against 225 (section 8)
+Queue-state duty         83.3% and 87.5% of one bank for queues that grow
+                         by three and by two, against 75% (section 8)
+Grant stage margin       +72.8 ps of setup slack into the grant stage's
+                         registers at placement (seed 1), against the
+                         110 ps that the final revision needs
+Coverage and mutants     no figure from sign-off, which stops on the
+                         failing seed 7 run; on the RTL of 678642b, lines
+                         98.6% and branches 97.5%, and 26 of 30 mutants
+                         caught with ``heap_order`` and ``random`` left out
+Netlist simulation       the seed 7 miss also on both netlists, and the
+                         other eleven runs pass
+=======================  ==================================================
