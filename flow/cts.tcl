@@ -20,7 +20,7 @@ set_routing_layers -signal $route_min_layer-$route_max_layer -clock $clock_trunk
 # Macro clock pins off the tree
 # --------------------------------------------------------------------------
 
-# The tree builder would put the 25 macro clock pins on a tree of their own and clock the macros far
+# The tree builder would put the 27 macro clock pins on a tree of their own and clock the macros far
 # ahead of their channel registers, so they are taken off and hung on the register tree afterwards
 set macro_clocks {}
 foreach inst [$block getInsts] {
