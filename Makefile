@@ -225,7 +225,7 @@ clean:
 	rm -rf $(BUILD)/stitch $(BUILD)/cts $(BUILD)/shift $(BUILD)/groute $(BUILD)/route $(BUILD)/scan-shift $(BUILD)/scan-shift.log
 	rm -rf $(STAMPS) $(BUILD)/signoff/$(DESIGN).early
 	rm -f $(BUILD)/equivalence.log $(BUILD)/early.log $(BUILD)/floorplan-check.log $(BUILD)/image.log
-	rm -rf $(BUILD)/final $(BUILD)/clocks $(BUILD)/review $(BUILD)/final-scan-shift $(BUILD)/final-scan-shift.log
+	rm -rf $(BUILD)/eco_shift $(BUILD)/eco_func $(BUILD)/final $(BUILD)/clocks $(BUILD)/review $(BUILD)/final-scan-shift $(BUILD)/final-scan-shift.log
 	rm -rf $(BUILD)/signoff/$(DESIGN) $(BUILD)/signoff/$(DESIGN).log $(BUILD)/signoff/$(DESIGN).exit
 
 # --------------------------------------------------------------------------
@@ -246,10 +246,30 @@ KIT_LEFS      := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(MACRO_MASTERS:%=$(KIT_DIR)/lef/%.lef)
 KIT_GDS       := $(foreach tag,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-.PHONY: final gds clock-report heap-paths cell-share final-scan-shift signoff
+.PHONY: eco final gds clock-report heap-paths cell-share final-scan-shift signoff
 
 # Fill, the final database, DEF, netlist and parasitics
-$(STAMPS)/final.sha256: $(ROUTED_DEF) flow/final.tcl $(LAYOUT_INPUTS) FORCE
+# Hold repair on the routed database, shift mode then func, each with its incremental route
+ECO_SHIFT_DEF := $(BUILD)/eco_shift/$(DESIGN).def
+ECO_FUNC_DEF  := $(BUILD)/eco_func/$(DESIGN).def
+
+$(STAMPS)/eco_shift.sha256: $(ROUTED_DEF) flow/eco.tcl constraints/shift.sdc $(LAYOUT_INPUTS) FORCE
+	$(stamp)
+
+$(ECO_SHIFT_DEF): $(STAMPS)/eco_shift.sha256
+	$(call run,eco-shift,ECO_MODE=shift $(call LAYOUT,flow/eco.tcl,$(@D)/log.txt),$(@D)/log.txt)
+	@grep -h "^ECO" $(@D)/log.txt
+
+$(STAMPS)/eco_func.sha256: $(ECO_SHIFT_DEF) flow/eco.tcl $(LAYOUT_INPUTS) FORCE
+	$(stamp)
+
+$(ECO_FUNC_DEF): $(STAMPS)/eco_func.sha256
+	$(call run,eco-func,ECO_MODE=func $(call LAYOUT,flow/eco.tcl,$(@D)/log.txt),$(@D)/log.txt)
+	@grep -h "^ECO" $(@D)/log.txt
+
+eco: $(ECO_FUNC_DEF)
+
+$(STAMPS)/final.sha256: $(ECO_FUNC_DEF) flow/final.tcl $(LAYOUT_INPUTS) FORCE
 	$(stamp)
 
 $(FINAL_DEF): $(STAMPS)/final.sha256

@@ -3,7 +3,7 @@
 # ==========================================================================
 
 # The summary here is at the slow corner alone. The clock report and sign-off load one corner a session.
-set load_from    route
+set load_from    eco_func
 set load_corners slow
 source flow/load.tcl
 

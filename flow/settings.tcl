@@ -190,11 +190,17 @@ set clock_root_buffer  BUFx16f_ASAP7_75t_L
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_max_skew     40
-# Hold margins over the flow's wire estimates. With 10 ps in both modes, sign-off's extracted hold of
-# run 22 missed by 1.7 ps in func at FF (burst inputs) and by 17.6 ps in the shift mode (scan_in[0]),
-# whose repair comes before global routing.
-set hold_margin        20
-set shift_hold_margin  40
+# Hold margins over the flow's wire estimates. In func, 10 ps left 8 burst inputs 1.6 ps short at FF
+# in sign-off's timing, which the repair on the extracted database did not see (run 24). In the shift
+# mode most chain links have about 30 ps, so a margin of 40 ps put a buffer on nearly every one (16,000
+# cells, run 23).
+set hold_margin        15
+set shift_hold_margin  10
+
+# Hold margin of the repair on the routed, extracted database (ECO stages), one mode a run; with the
+# estimates alone sign-off missed hold by 17.6 ps in shift mode (run 22), and after the shift ECO by
+# none there (run 24)
+set eco_hold_margin    10
 
 # A macro leaf drives 25 fF a clock pin, twice that at a register file
 set macro_clock_buffer BUFx12f_ASAP7_75t_L

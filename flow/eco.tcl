@@ -1,0 +1,64 @@
+# ==========================================================================
+# eco.tcl    Hold repair on the routed ouzel_dsch, one mode a run
+# ==========================================================================
+
+# The stages before it repair hold on wire estimates; sign-off's extracted hold then read up to 27.6 ps
+# lower at a few port inputs (run 22). Each run takes one mode's constraints and both corners, extracts
+# the routed wires, repairs what misses, and routes the changed nets again.
+
+set eco_mode $::env(ECO_MODE)
+set load_from [dict get {shift route func eco_shift} $eco_mode]
+set load_sdc  constraints/$eco_mode.sdc
+set ::clock_tree_built 1
+source flow/load.tcl
+
+set stage   eco_$eco_mode
+set out_dir $build_dir/$stage
+file mkdir $out_dir
+
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $clock_trunk_layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set hold_before  [worst_slack -min]
+set setup_before [worst_slack -max]
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out_dir/hold_before.txt
+
+# --------------------------------------------------------------------------
+# Repair and incremental routing
+# --------------------------------------------------------------------------
+
+set cells_before [llength [$block getInsts]]
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+global_connect
+global_route -end_incremental
+set added [expr {[llength [$block getInsts]] - $cells_before}]
+
+if {$added > 0} {
+    detailed_route -output_drc $out_dir/drc.rpt \
+        -bottom_routing_layer $route_min_layer \
+        -top_routing_layer $route_max_layer \
+        -droute_time_limit $route_time_limit
+}
+set violations [expr {$added > 0 ? [detailed_route_num_drvs] : 0}]
+
+# Saved before extraction, which drops the router's patches
+save_stage $stage
+write_verilog $out_dir/$design.v
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set hold  [worst_slack -min]
+set setup [worst_slack -max]
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out_dir/hold.txt
+
+puts [format "ECO %s hold %.1f to %.1f setup %.1f to %.1f cells added %d drc %d" \
+    $eco_mode $hold_before $hold $setup_before $setup $added $violations]
+if {$violations > 0} {
+    error "the router left $violations violations after the repair"
+}
