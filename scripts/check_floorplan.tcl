@@ -282,10 +282,23 @@ foreach net [$block getNets] {
     }
 }
 
-# M5 straps take at most a fifth of the M5 tracks
+# M5 straps take at most a fifth of the M5 tracks that the burst bus crosses on (design review 12d).
+# The register files' own straps lie east of the burst pins and count in the whole width only.
 set m5       [$tech findLayer M5]
 set m5_clear [expr {[$m5 getSpacing] + [$m5 getWidth] / 2}]
 set tracks   [[$block findTrackGrid $m5] getGridX]
+set burst_x  {}
+foreach term [$block getBTerms] {
+    if {[string match burst_* [$term getName]]} {
+        lappend burst_x [[$term getBBox] xMin]
+    }
+}
+if {![llength $burst_x]} {
+    miss "no burst pin to measure the M5 straps against"
+    set burst_x {0 0}
+}
+set burst_min [tcl::mathfunc::min {*}$burst_x]
+set burst_max [tcl::mathfunc::max {*}$burst_x]
 set blocked  {}
 foreach name {VDD VSS} {
     foreach swire [[$block findNet $name] getSWires] {
@@ -301,10 +314,21 @@ foreach name {VDD VSS} {
         }
     }
 }
-set m5_taken [expr {double([dict size $blocked]) / [llength $tracks]}]
-puts [format "CHECK M5 straps take %.1f%% of the tracks" [expr {100 * $m5_taken}]]
+set span_tracks 0
+set span_taken  0
+foreach x $tracks {
+    if {$x >= $burst_min && $x <= $burst_max} {
+        incr span_tracks
+        if {[dict exists $blocked $x]} {
+            incr span_taken
+        }
+    }
+}
+set m5_taken [expr {double($span_taken) / max(1, $span_tracks)}]
+puts [format "CHECK M5 straps take %.1f%% of the tracks over the burst pins, %.1f%% over the whole width" \
+    [expr {100 * $m5_taken}] [expr {100.0 * [dict size $blocked] / [llength $tracks]}]]
 if {$m5_taken > 0.2} {
-    miss [format "M5 straps take %.1f%% of the tracks" [expr {100 * $m5_taken}]]
+    miss [format "M5 straps take %.1f%% of the tracks over the burst pins" [expr {100 * $m5_taken}]]
 }
 foreach name {VDD VSS} {
     set net [$block findNet $name]
