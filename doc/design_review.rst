@@ -36,10 +36,10 @@ The findings are listed in the following table.
 |      | the inserted entry. Forwarding     |          | one POP.                         | the run passes (commit         |
 |      | through three compares needs about |          |                                  | a2607b3); level-0 and          |
 |      | 1,050 ps against 880 ps at SS.     |          |                                  | level-6 compare paths (make    |
-|      |                                    |          |                                  | heap-paths, run 22, SS):       |
+|      |                                    |          |                                  | heap-paths, run 25, SS):       |
 |      |                                    |          |                                  | placed +169.4 and +134.6 ps,   |
-|      |                                    |          |                                  | routed and extracted +111.1    |
-|      |                                    |          |                                  | and +84.2 ps                   |
+|      |                                    |          |                                  | routed and extracted +120.3    |
+|      |                                    |          |                                  | and +103.0 ps                  |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | 2    | A 100-kB window due 50 ticks into  | serious  | The boundary engine reads both   | run: testbench run             |
 |      | slot n+1 starts about 850 ticks    |          | tables and merges them by start. | window_merge passes            |
@@ -124,9 +124,9 @@ The findings are listed in the following table.
 | 11   | 25 macro clock pins of 25 fF each, | serious  | Each macro clock pin is driven   | run: skew of each macro clock  |
 |      | about 625 fF, joined after the     |          | from the register tree beside    | pin to the registers that it   |
 |      | tree is balanced, clock the macros |          | its macro and balanced with the  | meets (make clock-report, run  |
-|      | 150 to 250 ps early or skew their  |          | registers of its channel. The    | 22, both modes at SS, TT and   |
-|      | branches.                          |          | design has 27 such pins on 21    | FF): see the run record        |
-|      |                                    |          | macros.                          | record of run 22 in runs/      |
+|      | 150 to 250 ps early or skew their  |          | registers of its channel. The    | 25, both modes at SS, TT and   |
+|      | branches.                          |          | design has 27 such pins on 21    | FF): all 27 within 23.6 ps     |
+|      |                                    |          | macros.                          |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | 12a  | The plan counted 243 pins on the   | minor    | Corrected to 242.                | run: the floorplan check       |
 |      | west edge, where its ports give    |          |                                  | counts 242 pins west and 90    |
@@ -143,8 +143,12 @@ The findings are listed in the following table.
 |      |                                    |          |                                  | bench pass                     |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | 12d  | Power straps on M5 over the macros | minor    | The M5 straps take at most a     | run: the floorplan check       |
-|      | could leave too few tracks for the |          | fifth of the M5 tracks.          | measures 14.1% of the M5       |
-|      | burst bus.                         |          |                                  | tracks under straps (run 4);   |
+|      | could leave too few tracks for the |          | fifth of the M5 tracks over the  | measures 14.1% of the M5       |
+|      | burst bus.                         |          | burst pins.                      | tracks under straps (run 4),   |
+|      |                                    |          |                                  | 14.1% over the burst pins and  |
+|      |                                    |          |                                  | 21.0% over the whole width     |
+|      |                                    |          |                                  | with the register files' own   |
+|      |                                    |          |                                  | straps (run 25);               |
 |      |                                    |          |                                  | routed nets across the rows'   |
 |      |                                    |          |                                  | middle (run 22): north M5      |
 |      |                                    |          |                                  | 13.0%, M7 14.5%, south M5      |

@@ -36,6 +36,14 @@ Run  Stage      Design state                                Outline (um)   WNS (
 16   groute     burst registers in bands (not kept)         226.1 x 141.7  +20.2     0.0       +10.1      5         n/a  72,497  n/r
 17   routed     register files get their own M5 straps      226.1 x 141.7  +19.6     0.0       +9.7       1         0    73,145  10,935
 18   routed     M7 to M9 every 10.8 um                      226.1 x 141.7  +20.8     0.0       +9.8       11        0    73,366  10,936
+19   final      commit c116070, whole sign-off              226.1 x 141.7  +39.2     0.0       +10.2      14        0    78,409  11,608
+20   final      first stage kept off the lock-up latch      226.1 x 141.7  +40.1     0.0       +10.1      2         0    78,539  11,611
+21   scan       frozen RTL a2607b3, outline computed        n/a            n/a       n/a       n/a        n/a       n/a  n/a     n/a
+22   final      frozen RTL on 229.6 x 143.9 um              229.6 x 143.9  +33.1     0.0       +9.2       18        0    78,286  11,580
+23   route      hold margins 20 and 40 ps (stopped)         229.6 x 143.9  +29.2     0.0       +20.2      15        0    95,743  12,980
+24   final      ECO stages on run 22's database             229.6 x 143.9  +33.1     0.0       +9.2       18        0    78,308  n/r
+25   final      commit ef70304, make signoff                229.6 x 143.9  +46.5     0.0       +12.8      20        0    78,706  11,615
+26   final      upper grid offset 2.7 um (not kept)         229.6 x 143.9  +28.6     0.0       +12.0      9         0    79,851  11,684
 ===  =========  ==========================================  =============  ========  ========  =========  ========  ===  ======  ==========
 
 n/a: stage not reached. n/r: not recorded by that run.
@@ -58,3 +66,8 @@ the grant stage's registers +73.2 and +45.2 ps.
 
 * ``04_first_signoff_ir.rst``: the first whole sign-off run (on run 15)
   and the static drop, runs 17 and 18.
+* ``05_freeze_signoff.rst``: runs 19 to 26, the integrated and frozen
+  RTL, the crossing at the lock-up latch, the hold ECO stages and the
+  whole sign-off of the final layout, and the static drop on VSS. The
+  sign-off report of run 25 is excerpted in ``signoff_run25.txt``, and
+  ``signoff.csv`` holds the figures that sign-off recorded from it.
