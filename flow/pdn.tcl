@@ -60,6 +60,14 @@ add_pdn_stripe -grid register_files -layer M5 -width $m5_width -spacing $m5_spac
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
 
+# The core's M7 pairs fall every 10.8 um, and on the frozen core the VSS strap of the last pair stops
+# west of the level-5 register file at the east edge (3.25% on VSS, run 25). The register files get
+# M7 straps of both nets over them, joined to the core's M6 and M8.
+add_pdn_stripe -grid register_files -layer M7 -width $m7_width -spacing $m7_spacing \
+    -pitch $regfile_m7_pitch -offset $regfile_m7_offset
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid register_files -layers {M7 M8}
+
 pdngen
 
 # An open supply stops the flow

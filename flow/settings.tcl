@@ -131,6 +131,8 @@ set m6_offset         2.7
 # Over the register files, which draw the most current for their size
 set regfile_m5_pitch  0.9
 set regfile_m5_offset 0.45
+set regfile_m7_pitch  2.176
+set regfile_m7_offset 0.544
 # M7 to M9 at half the kit's usual pitch: with M7 every 21.6 um, the current of the heap's corner ran
 # up to 10.8 um along the thin M6 straps, and the register file of level 6 dropped 4.8% (run 17)
 set m7_width          0.544
