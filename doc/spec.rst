@@ -966,16 +966,20 @@ M1 and M2 carry the rails on each row. Straps on M5 (0.12 um wide, pitch
 included, and the M5 straps reach the RAMs' M4 supply pins. A register
 file draws about 7 mW on a sixth of a RAM's area, so the register files
 get their own M5 straps at a pitch of 0.9 um, joined to their M4 pins and
-to the core's M6 straps. M7 (0.544 um), M8 and M9 (1.6 um) straps lie
-every 10.8 um, and the M9 straps are the block's supply pins. M8 and M9
-carry no signals, while M7 carries signals and straps.
+to the core's M6 straps, and M7 straps of both nets over each of them
+(0.544 um, pitch 2.176 um), joined to the core's M6 and M8. M7 (0.544
+um), M8 and M9 (1.6 um) straps lie every 10.8 um over the core, and the
+M9 straps are the block's supply pins. M8 and M9 carry no signals, while
+M7 carries signals and straps.
 
 The specification's limit on static IR drop is 3% per rail, counting 3 mW
 for each single-port macro and 2 mW for each two-port macro. Sign-off
-computes it at the typical corner, 0.70 V, so the limit is 21 mV. Run 18
-measured 1.90% on VDD and 1.71% on VSS. Run 15, with the core's straps
-alone over the register files and M7 to M9 every 21.6 um, gave 5.1% at
-the level-6 register file.
+computes it at the typical corner, 0.70 V, so the limit is 21 mV. Run 27
+measured 1.17% on VDD and 1.19% on VSS on the frozen outline. Run 15,
+with the core's straps alone over the register files and M7 to M9 every
+21.6 um, gave 5.1% at the level-6 register file, and run 25, without the
+register files' M7 straps, 3.254% on VSS at the level-5 register file,
+whose nearest VSS strap of the core lay west of its edge.
 
 10.6 Clock
 ----------
@@ -1059,13 +1063,18 @@ Other random seeds       seeds 3 and 7 of 1 to 12 miss the bound, seed 5
 Throughput               223.6 M descriptors/s against 225 (section 8)
 Queue-state duty         83.3% and 87.5% of one bank for queues that grow
                          by three and by two, against 75% (section 8)
-Grant stage margin       +72.8 ps of setup slack into the grant stage's
-                         registers at placement (seed 1), against the
-                         110 ps that the final revision needs
+Grant stage margin       +71.6 ps of setup slack into the grant stage's
+                         registers at placement (run 25, seed 1), against
+                         the 110 ps that the final revision needs
 Coverage and mutants     no figure from sign-off, which stops on the
                          failing seed 7 run; on the RTL of 678642b, lines
                          98.6% and branches 97.5%, and 26 of 30 mutants
                          caught with ``heap_order`` and ``random`` left out
-Netlist simulation       the seed 7 miss also on both netlists, and the
-                         other eleven runs pass
+Netlist simulation       the seed 7 miss also on both netlists; the
+                         workload run misses the bound at 23,489 ns on
+                         both netlists from the all-ones start alone (run
+                         25), for a cause not yet found; the other ten
+                         runs pass from every start
+Global-route overflow    5 to 20 tracks over the router's own reserve
+                         ahead of detailed routing, which leaves none
 =======================  ==================================================

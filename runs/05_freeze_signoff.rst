@@ -3,13 +3,13 @@
 .. ==========================================================================
 
 ======================================================
-Runs 19 to 26: RTL freeze, hold ECO, whole sign-off
+Runs 19 to 27: RTL freeze, hold ECO, whole sign-off
 ======================================================
 
 Each of these runs took the whole flow from synthesis to GDS in a build
 folder of its own. Runs 19 and 20 carry the RTL of commit c116070 on the
 interim outline; runs 22 to 25 carry the frozen RTL of commit a2607b3 on
-its own outline. Run 26 changes only the supply grid of run 25.
+its own outline. Runs 26 and 27 change only the supply grid of run 25.
 
 1 Run 19: whole sign-off of the integrated RTL
 ==============================================
@@ -121,6 +121,16 @@ Run 26 moved the pairs 2.7 um west (offset 2.7 um), which brought the
 last VSS strap to 219.24 um, further from that macro. Sign-off's ir
 check then read 4.409% on VSS at the same place, against 3.254% in run
 25, while slack (36 of 36), routing and power passed. The offset was
-not kept, and the VSS drop stays open (listed): a fix needs a VSS strap
-over the heap's east corner, for example M7 straps of the register
-files' own grid, which was not run.
+not kept.
+
+6 Run 27: M7 straps over the register files
+===========================================
+
+Run 27 keeps the offset of run 25 and gives the register files' own grid
+M7 straps of both nets over each macro (0.544 um, pitch 2.176 um),
+joined to the core's M6 and M8. Sign-off's power, ir, routing and slack
+checks ran on it (``--record`` renewed their figures in ``signoff.csv``):
+the drop is 1.17% on VDD and 1.19% on VSS, routing has 0 violations, and
+all 36 slack items pass (setup +31.8 ps, hold +6.4 ps worst). The flow
+read WNS +23.5 ps at SS after routing, 79,228 cells. The other checks
+were not run again on this layout; run 25's results stand for them.

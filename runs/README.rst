@@ -44,6 +44,7 @@ Run  Stage      Design state                                Outline (um)   WNS (
 24   final      ECO stages on run 22's database             229.6 x 143.9  +33.1     0.0       +9.2       18        0    78,308  n/r
 25   final      commit ef70304, make signoff                229.6 x 143.9  +46.5     0.0       +12.8      20        0    78,706  11,615
 26   final      upper grid offset 2.7 um (not kept)         229.6 x 143.9  +28.6     0.0       +12.0      9         0    79,851  11,684
+27   final      register files' own M7 straps               229.6 x 143.9  +23.5     0.0       +11.9      10        0    79,228  11,664
 ===  =========  ==========================================  =============  ========  ========  =========  ========  ===  ======  ==========
 
 n/a: stage not reached. n/r: not recorded by that run.
@@ -66,8 +67,9 @@ the grant stage's registers +73.2 and +45.2 ps.
 
 * ``04_first_signoff_ir.rst``: the first whole sign-off run (on run 15)
   and the static drop, runs 17 and 18.
-* ``05_freeze_signoff.rst``: runs 19 to 26, the integrated and frozen
+* ``05_freeze_signoff.rst``: runs 19 to 27, the integrated and frozen
   RTL, the crossing at the lock-up latch, the hold ECO stages and the
-  whole sign-off of the final layout, and the static drop on VSS. The
+  whole sign-off of the final layout, and the static drop on VSS and its
+  fix. The
   sign-off report of run 25 is excerpted in ``signoff_run25.txt``, and
   ``signoff.csv`` holds the figures that sign-off recorded from it.
