@@ -294,20 +294,33 @@ set wins over a clear of the same ONU. Two lookups give the earliest end
 among an ONU's open windows as a fronthaul key, one cycle after the ONU
 is presented.
 
-The opening buffer holds eight flows with their head descriptors, in end
-order. An entry stays hidden until the edge of its window. One whose
-window closes before it is taken is removed, and its scheduled bit is
-cleared.
+The opening buffer holds eight flows with their head descriptors, sorted
+by key. The key of a flow is the earliest end among its ONU's open
+windows (section 6.2), and an entry stays hidden until the edge of its
+window. A flow can already be in the buffer when another window of its
+ONU with an earlier end is peeked. Its claim is then refused, and while
+the buffer has a free place a hidden copy of the entry is put with the
+earlier end. At that window's edge the copy is shown and the older entry
+leaves without a clear, so the key changes exactly at the edge. If the
+older entry is taken before the edge, the copy leaves with it. A window
+whose peek is answered only after its edge renews the key in the answer
+cycle, with a copy that is shown at once. An entry whose window closes
+before it is taken is removed and its scheduled bit cleared when its ONU
+has no other open window. Otherwise it is offered again with its old
+key, which ranks it first.
 
 After the edge, each staged flow that was found empty, whose peek was
 not answered in time, or that was skipped because its bit was set, is
-peeked again, and INSERTed with its window end as
-key if its queue is no longer empty. One that found the opening buffer
-full is INSERTed at once. The INSERT tests the scheduled bit, so a flow
-that has meanwhile been scheduled is not inserted twice. A descriptor that
-reaches an empty fronthaul queue between the peek and the edge is
-therefore scheduled in its window, although its empty-to-non-empty event
-came while its ONU was still closed.
+peeked again, and INSERTed with its window end as key if its queue is no
+longer empty. One that found the opening buffer full is INSERTed at
+once. The INSERT tests the scheduled bit, so a flow that has meanwhile
+been scheduled is not inserted twice, and the answer of a flow held in
+the opening buffer renews its key there instead. A late answer in the
+edge cycle is asked again, since the buffer compares its entries with
+the edge in that cycle. A descriptor that reaches an empty fronthaul
+queue between the peek and the edge is therefore scheduled in its
+window, although its empty-to-non-empty event came while its ONU was
+still closed.
 
 A counter load takes effect in the cycle after its pulse. It closes all
 open windows, clears ``fh_open`` and ``any_open``, empties the staging
@@ -476,6 +489,16 @@ The rules for candidates are these.
    is not later than ``rtime``. A residential entry at the root whose
    bucket does not yet allow its descriptor is POPped and INSERTed again
    with the shaper's new key, without a grant.
+
+Fronthaul flows rank by the earliest end among their ONU's open windows.
+That end falls when a window of the ONU with an earlier end opens, and
+rises when the earliest one closes, both at a tick edge. The lookups
+follow both changes at the edge. The opening buffer follows a fall at
+the edge, or in the cycle in which the late peek of the window is
+answered (section 4.5). After a rise it offers the entry again with the
+end of the closed window, which ranks it first. A heap entry keeps the
+key that it was INSERTed with, and the grant stage looks up its ONU
+before it commits the entry (section 7.1).
 
 6.3 Counter load
 ----------------

@@ -177,6 +177,8 @@ module dsch_boundary (
     logic [14:0] insert_end;
     logic        ob_full;
     logic        ob_put;
+    logic        ob_refused;
+    logic        ob_renew;
     logic [7:0]  ob_put_onu;
     logic [14:0] ob_put_end;
     logic [63:0] ob_put_word;
@@ -218,6 +220,8 @@ module dsch_boundary (
         .sched_claim_ok   (sched_claim_ok),
         .ob_full          (ob_full),
         .ob_put           (ob_put),
+        .ob_refused       (ob_refused),
+        .ob_renew         (ob_renew),
         .ob_put_onu       (ob_put_onu),
         .ob_put_end       (ob_put_end),
         .ob_put_word      (ob_put_word),
@@ -293,6 +297,8 @@ module dsch_boundary (
         .flush       (ftc_load),
         .edge_low    (edge_tick[14:0]),
         .put         (ob_put),
+        .refused     (ob_refused),
+        .renew       (ob_renew),
         .put_onu     (ob_put_onu),
         .put_end     (ob_put_end),
         .put_word    (ob_put_word),

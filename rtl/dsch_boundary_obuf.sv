@@ -14,6 +14,8 @@ module dsch_boundary_obuf (
 
     // Claimed flow with its head descriptor
     input  logic        put,
+    input  logic        refused,
+    input  logic        renew,
     input  logic [7:0]  put_onu,
     input  logic [14:0] put_end,
     input  logic [63:0] put_word,
@@ -41,17 +43,31 @@ module dsch_boundary_obuf (
     // the ONU is closed, or is offered again if another window of the ONU
     // is still open, since no other path would schedule that backlogged
     // flow. The words stay in place and the entries point to them.
+    //
+    // A flow already held here is keyed by the earliest end among its ONU's
+    // open windows. When a window of the same ONU with an earlier end is
+    // peeked before its edge, the claim is refused and a hidden copy is put
+    // with that end instead. The older entries of the ONU retire at the
+    // edge, and a take of one of them kills the copy, so the flow is never
+    // offered twice. A late peek of a window that has opened renews the key
+    // at once, with a shown copy. Retired and killed entries leave without
+    // a clear.
 
     logic [7:0]  valid;
     logic [7:0]  shown;
     logic [7:0]  dead;
     logic [7:0]  checked;
     logic [7:0]  reopen;
+    logic [7:0]  retire;
+    logic [7:0]  quiet;
     logic [2:0]  pointer  [8];
     logic [7:0]  slot_onu [8];
     logic [14:0] slot_end [8];
     logic [63:0] word     [8];
     logic [7:0]  busy;
+
+    // A retired entry that is dead leaves without a lookup or a clear
+    assign quiet = dead & retire;
 
     // ----------------------------------------------------------------------
     // Head and removal
@@ -75,6 +91,7 @@ module dsch_boundary_obuf (
     logic       still_open;
     logic       handle_dead;
     logic       reopen_dead;
+    logic       quiet_dead;
     logic       remove_dead;
     logic [7:0] revive;
     logic [7:0] remove;
@@ -87,13 +104,13 @@ module dsch_boundary_obuf (
     );
 
     dsch_boundary_pick #(.WIDTH(8)) u_check (
-        .request (valid & dead & ~checked),
+        .request (valid & dead & ~checked & ~quiet),
         .grant   (check_pick),
         .any     (check_any)
     );
 
     dsch_boundary_pick #(.WIDTH(8)) u_dead (
-        .request (valid & dead & checked),
+        .request (valid & dead & (checked | quiet)),
         .grant   (dead_pick),
         .any     (dead_any)
     );
@@ -106,8 +123,9 @@ module dsch_boundary_obuf (
     assign take        = ob_take & head_any;
     assign handle_dead = ~take & dead_any & ~apply & ~flush;
     assign reopen_dead = |(dead_pick & reopen);
-    assign remove_dead = handle_dead & ~reopen_dead;
-    assign revive      = (handle_dead & reopen_dead) ? dead_pick : 8'd0;
+    assign quiet_dead  = |(dead_pick & quiet);
+    assign remove_dead = handle_dead & (~reopen_dead | quiet_dead);
+    assign revive      = (handle_dead & reopen_dead & ~quiet_dead) ? dead_pick : 8'd0;
     assign remove      = take ? head : (remove_dead ? dead_pick : 8'd0);
 
     for (genvar i = 0; i < 8; i++) begin : g_below
@@ -140,7 +158,7 @@ module dsch_boundary_obuf (
     assign ob_key   = head_end[14:2];
     assign ob_word  = word[head_pointer];
 
-    assign clear_valid = remove_dead;
+    assign clear_valid = remove_dead & ~quiet_dead;
     assign clear_flow  = {dead_onu, 2'b00};
 
     assign full = valid[7];
@@ -151,6 +169,12 @@ module dsch_boundary_obuf (
 
     logic [14:0] limit;
     logic [7:0]  not_later;
+    logic [7:0]  same_onu;
+    logic        copy_fits;
+    logic        copy;
+    logic        copy_now;
+    logic        copy_killed;
+    logic        put_new;
     logic [8:0]  stay;
 
     // The edge cycle compares every entry with the edge instead
@@ -161,10 +185,22 @@ module dsch_boundary_obuf (
 
         assign step         = limit - slot_end[i];
         assign not_later[i] = ~step[14];
-        assign stay[i]      = ~put | (valid[i] & (dead[i] | not_later[i]));
+        assign same_onu[i]  = valid[i] & ~dead[i] & (slot_onu[i] == put_onu);
+
+        // Dead entries are placed by their end too, because a retired one
+        // can sit above live ones and the shift needs every staying entry
+        // below every moving one
+        assign stay[i] = ~put_new | (valid[i] & not_later[i]);
     end
 
-    assign stay[8] = ~put;
+    // Copy with the earlier end when every live entry of the ONU ends later
+    assign copy_fits   = (same_onu != 8'd0) & ((same_onu & not_later) == 8'd0);
+    assign copy        = (refused | renew) & copy_fits;
+    assign copy_now    = renew & copy_fits;
+    assign copy_killed = take & (head_onu == put_onu);
+    assign put_new     = put | copy;
+
+    assign stay[8] = ~put_new;
 
     // Word slot for the new entry
     logic [7:0] free_pick;
@@ -192,16 +228,25 @@ module dsch_boundary_obuf (
     logic [8:0]  now_dead;
     logic [8:0]  now_checked;
     logic [8:0]  now_reopen;
+    logic [8:0]  now_retire;
     logic [2:0]  now_pointer [9];
     logic [7:0]  now_onu     [9];
     logic [14:0] now_end     [9];
 
     for (genvar i = 0; i < 8; i++) begin : g_now
+        logic silenced;
+
+        // Copy of a taken flow, or an entry retired at the edge or at once
+        assign silenced = valid[i] & ((take & ~shown[i] & (slot_onu[i] == head_onu)) |
+                                      (retire[i] & (apply | flush)) |
+                                      (copy_now & same_onu[i]));
+
         assign now_valid[i]   = valid[i];
         assign now_shown[i]   = ~flush & (shown[i] | apply | revive[i]);
-        assign now_dead[i]    = (dead[i] & ~revive[i]) | (valid[i] & (flush | (apply & not_later[i])));
+        assign now_dead[i]    = (dead[i] & ~revive[i]) | silenced | (valid[i] & (flush | (apply & not_later[i])));
         assign now_checked[i] = ~apply & ~flush & ~revive[i] & (checked[i] | (check & check_pick[i]));
         assign now_reopen[i]  = (check & check_pick[i]) ? still_open : reopen[i];
+        assign now_retire[i]  = retire[i] | silenced | (copy & same_onu[i]);
         assign now_pointer[i] = pointer[i];
         assign now_onu[i]     = slot_onu[i];
         assign now_end[i]     = slot_end[i];
@@ -212,6 +257,7 @@ module dsch_boundary_obuf (
     assign now_dead[8]    = 1'b0;
     assign now_checked[8] = 1'b0;
     assign now_reopen[8]  = 1'b0;
+    assign now_retire[8]  = 1'b0;
     assign now_pointer[8] = '0;
     assign now_onu[8]     = '0;
     assign now_end[8]     = '0;
@@ -228,6 +274,7 @@ module dsch_boundary_obuf (
         logic        below_dead;
         logic        below_checked;
         logic        below_reopen;
+        logic        below_retire;
         logic [2:0]  below_pointer;
         logic [7:0]  below_onu;
         logic [14:0] below_end;
@@ -243,6 +290,7 @@ module dsch_boundary_obuf (
             assign below_dead    = 1'b0;
             assign below_checked = 1'b0;
             assign below_reopen  = 1'b0;
+            assign below_retire  = 1'b0;
             assign below_pointer = '0;
             assign below_onu     = '0;
             assign below_end     = '0;
@@ -254,6 +302,7 @@ module dsch_boundary_obuf (
             assign below_dead    = now_dead[i-1];
             assign below_checked = now_checked[i-1];
             assign below_reopen  = now_reopen[i-1];
+            assign below_retire  = now_retire[i-1];
             assign below_pointer = now_pointer[i-1];
             assign below_onu     = now_onu[i-1];
             assign below_end     = now_end[i-1];
@@ -261,8 +310,8 @@ module dsch_boundary_obuf (
 
         assign from_above = removed_below[i] & stay[i+1];
         assign from_below = ~below_removed & ~below_stays;
-        assign from_put   = put & ((removed_below[i] & stay[i] & ~stay[i+1]) |
-                                   (~stay[i] & below_stays & ~below_removed));
+        assign from_put   = put_new & ((removed_below[i] & stay[i] & ~stay[i+1]) |
+                                       (~stay[i] & below_stays & ~below_removed));
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
@@ -271,15 +320,17 @@ module dsch_boundary_obuf (
                 dead[i]     <= 1'b0;
                 checked[i]  <= 1'b0;
                 reopen[i]   <= 1'b0;
+                retire[i]   <= 1'b0;
                 pointer[i]  <= '0;
                 slot_onu[i] <= '0;
                 slot_end[i] <= '0;
             end else if (from_put) begin
                 valid[i]    <= 1'b1;
-                shown[i]    <= 1'b0;
-                dead[i]     <= 1'b0;
+                shown[i]    <= copy_now;
+                dead[i]     <= copy & copy_killed;
                 checked[i]  <= 1'b0;
                 reopen[i]   <= 1'b0;
+                retire[i]   <= copy & copy_killed;
                 pointer[i]  <= free_pointer;
                 slot_onu[i] <= put_onu;
                 slot_end[i] <= put_end;
@@ -289,6 +340,7 @@ module dsch_boundary_obuf (
                 dead[i]     <= now_dead[i+1];
                 checked[i]  <= now_checked[i+1];
                 reopen[i]   <= now_reopen[i+1];
+                retire[i]   <= now_retire[i+1];
                 pointer[i]  <= now_pointer[i+1];
                 slot_onu[i] <= now_onu[i+1];
                 slot_end[i] <= now_end[i+1];
@@ -298,6 +350,7 @@ module dsch_boundary_obuf (
                 dead[i]     <= below_dead;
                 checked[i]  <= below_checked;
                 reopen[i]   <= below_reopen;
+                retire[i]   <= below_retire;
                 pointer[i]  <= below_pointer;
                 slot_onu[i] <= below_onu;
                 slot_end[i] <= below_end;
@@ -307,6 +360,7 @@ module dsch_boundary_obuf (
                 dead[i]     <= now_dead[i];
                 checked[i]  <= now_checked[i];
                 reopen[i]   <= now_reopen[i];
+                retire[i]   <= now_retire[i];
                 pointer[i]  <= now_pointer[i];
                 slot_onu[i] <= now_onu[i];
                 slot_end[i] <= now_end[i];
@@ -324,7 +378,7 @@ module dsch_boundary_obuf (
     for (genvar i = 0; i < 8; i++) begin : g_word
         logic word_clock;
 
-        assign word_write[i] = put & free_pick[i];
+        assign word_write[i] = put_new & free_pick[i];
         assign word_free[i]  = (remove != 8'd0) & (remove_pointer == 3'(i));
 
         dsch_clock_gate u_gate (

@@ -49,6 +49,8 @@ module dsch_boundary_stage (
     input  logic        sched_claim_ok,
     input  logic        ob_full,
     output logic        ob_put,
+    output logic        ob_refused,
+    output logic        ob_renew,
     output logic [7:0]  ob_put_onu,
     output logic [14:0] ob_put_end,
     output logic [63:0] ob_put_word,
@@ -95,7 +97,7 @@ module dsch_boundary_stage (
     // Late entries in two banks filled at alternate edges, so that late
     // work has two ticks to finish
     logic [7:0]  late_onu   [16];
-    logic [12:0] late_key   [16];
+    logic [14:0] late_end   [16];
     logic [1:0]  late_state [16];
     logic        late_bank;
 
@@ -329,8 +331,8 @@ module dsch_boundary_stage (
             answer_onu <= '0;
             answer_end <= '0;
         end else begin
-            answer_onu <= stage_onu[tag_index[3][2:0]];
-            answer_end <= stage_end[tag_index[3][2:0]];
+            answer_onu <= tag_late[3] ? late_onu[tag_index[3]] : stage_onu[tag_index[3][2:0]];
+            answer_end <= tag_late[3] ? late_end[tag_index[3]] : stage_end[tag_index[3][2:0]];
         end
     end
 
@@ -357,7 +359,15 @@ module dsch_boundary_stage (
     assign sched_claim      = answer_stage & (answer_admit == OPENS) & ~answer_empty & ~ob_full & ~flush;
     assign sched_claim_flow = {answer_onu, 2'b00};
 
+    // A late answer of a window still open can renew the key of a flow
+    // that the buffer already holds
+    logic [14:0] answer_lead;
+
+    assign answer_lead = answer_end - edge_low;
+
     assign ob_put      = sched_claim & sched_claim_ok;
+    assign ob_refused  = sched_claim & ~sched_claim_ok;
+    assign ob_renew    = answer_late_valid & ~answer_empty & ~answer_lead[14] & ~ob_full & ~apply;
     assign ob_put_onu  = answer_onu;
     assign ob_put_end  = answer_end;
     assign ob_put_word = answer_word;
@@ -399,7 +409,7 @@ module dsch_boundary_stage (
         end else if (load_insert) begin
             bd_valid <= 1'b1;
             bd_flow  <= {late_onu[insert_pick_index], 2'b00};
-            bd_key   <= late_key[insert_pick_index];
+            bd_key   <= late_end[insert_pick_index][14:2];
         end else if (bd_ready) begin
             bd_valid <= 1'b0;
         end
@@ -497,7 +507,7 @@ module dsch_boundary_stage (
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 late_onu[j]   <= '0;
-                late_key[j]   <= '0;
+                late_end[j]   <= '0;
                 late_state[j] <= IDLE;
             end else if (flush) begin
                 late_state[j] <= IDLE;
@@ -505,14 +515,15 @@ module dsch_boundary_stage (
                 // A skipped flow may lose its bit to an expiry pop just
                 // before the edge, so it is looked at again
                 late_onu[j]   <= stage_onu[j % 8];
-                late_key[j]   <= stage_end[j % 8][14:2];
+                late_end[j]   <= stage_end[j % 8];
                 late_state[j] <= (stage_peek[j % 8] == HELD) ? INSERT : PEEK;
             end else if (load_late & late_pick[j]) begin
                 late_state[j] <= PEEKING;
             end else if (refused_late & (answer_index == 4'(j))) begin
                 late_state[j] <= PEEK;
             end else if (answer_late_valid & (answer_index == 4'(j))) begin
-                late_state[j] <= answer_empty ? IDLE : INSERT;
+                // The edge cycle cannot renew a key, so that answer is asked again
+                late_state[j] <= answer_empty ? IDLE : (apply ? PEEK : INSERT);
             end else if (load_insert & insert_pick[j]) begin
                 late_state[j] <= IDLE;
             end

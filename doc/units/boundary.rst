@@ -88,7 +88,8 @@ Phase      Work for the next edge
            going straight to the peek register
 7 to 15    peek answers: a flow whose queue is not empty is claimed in the
            answer cycle and placed in the opening buffer, hidden until the
-           edge
+           edge, or copied there with the earlier end when the buffer
+           already holds it
 9 to 10    one more peek of each window found empty, while no window waits
            for its first
 0          the edge: pending windows shown, ending windows dropped,
@@ -139,17 +140,41 @@ lookup asked in the edge cycle answers with the state before the edge.
 4 Opening buffer
 ================
 
-The buffer holds 8 entries sorted by window end. The head is the first
-shown entry, and ``ob_take`` removes it. The head descriptors stay in 8
-word registers and the entries point to them. An entry whose window ends
-before it is taken is held back at that edge. Its ONU is looked up in the
-next cycle: if the ONU is closed the entry leaves and its scheduled bit is
-cleared through ``bd_sched_clear``, one a cycle, and if another window of
-the ONU is still open the entry is offered again with its old key. This
-keeps a backlogged flow scheduled across back-to-back windows of one ONU,
-where the next window's prefetch finds the bit set and skips the flow. A
-counter load holds back every entry, pending ones included, and the empty
-eligibility bits then drop them all.
+The buffer holds 8 entries sorted by key. The head is the first shown
+entry, and ``ob_take`` removes it. The head descriptors stay in 8 word
+registers and the entries point to them. The key of an entry is the
+earliest end among its ONU's open windows. A claim gives the end of the
+claiming window, which is that earliest end unless another window of the
+ONU with an earlier end opens while the flow is held.
+
+The peek of such a window finds the flow's bit set, and its refused
+claim is offered to the buffer. When every live entry of the ONU ends
+later than that window, the buffer puts a hidden copy with the window's
+end and the word of the peek answer, which is the same head descriptor,
+and marks the older entries to retire. At the window's edge the copy is
+shown and the retiring entries die. A take of a retiring entry before
+the edge kills the hidden copies of its ONU in the same cycle, so the
+flow is never offered twice. Retired and killed entries are removed one
+a cycle, without a lookup and without a clear, since the flow keeps its
+bit. A late answer of an opened window renews the key in the same way,
+with a copy that is shown at once and older entries that die at once. A
+copy needs a free place, so with a full buffer the entry keeps its key.
+Dead entries keep their place in key order, because a retired entry can
+sit above live ones and the sorted insert needs every entry that stays
+below every entry that moves.
+
+An entry whose window ends before it is taken is held back at that
+edge. Its ONU is looked up in the next cycle: if the ONU is closed the
+entry leaves and its scheduled bit is cleared through
+``bd_sched_clear``, one a cycle, and if another window of the ONU is
+still open the entry is offered again with its old key. This keeps a
+backlogged flow scheduled across back-to-back windows of one ONU, where
+the next window's prefetch finds the bit set and skips the flow. The old
+key is the end of a closed window and ranks the entry first, so the flow
+is granted soon after the edge, and the grant stage's lookups key it
+from then on. A counter load holds back every entry, pending ones
+included, and the empty eligibility bits then drop them all. Retiring
+entries leave without a clear.
 
 5 Late entries
 ==============
@@ -163,6 +188,13 @@ pop can clear its bit just before the edge. The late entries are in two
 banks of 8 filled at alternate edges, so late work has two ticks before its
 slot is reused. Staged peeks go ahead of late peeks, and late peeks take
 the cycles that staged windows leave.
+
+A late answer for a flow that the buffer holds with a later end renews
+the entry's key (section 4) while the window is still open, and the
+INSERT that follows leaves as a duplicate. A late answer in the edge
+cycle is asked again, because the buffer compares its entries with the
+edge in that cycle. The late entries keep the whole 15-bit window end
+for the renewal.
 
 6 Ports
 =======
@@ -258,6 +290,11 @@ and 4.3, and need to be carried into it.
   of the scheduled bits. ``bd_dup`` is not used by the boundary engine.
 * A buffer entry whose window ends is dropped only if its ONU has no open
   window; otherwise it is offered again with the key of the ended window.
+* A claim refused because the flow is already in the opening buffer with
+  a later end copies the entry with the earlier end, and a late answer
+  for such a flow does the same after the edge, so the buffer's key is
+  the earliest end among the ONU's open windows. The late INSERT itself
+  still carries the end of its own window.
 * ``REJ_OPEN`` also counts a window that opens late and whose end has
   passed. At most eight windows open at one edge; the rest open at the
   next one.
@@ -300,8 +337,11 @@ eligibility bits, open count, lookups, table states, window counts and
 event pulses. Every taken buffer entry must carry the queue's head word
 and the key of a window of its open ONU, every insert the key of an open
 window, and every flow of an ONU open for a full tick must be scheduled
-unless late work for it is pending. Offers on the peek and insert ports
-must hold until taken. The cases are listed in the following table.
+unless late work for it is pending. An offered key that is the end of an
+open window must be the earliest end among its ONU's open windows,
+unless a late peek of that ONU is still pending. Offers on the peek and
+insert ports must hold until taken. The cases are listed in the
+following table.
 
 ==================================================  =====================================
 Case                                                Checks beyond the model
@@ -337,6 +377,18 @@ more than eight windows at one edge                 8 open, 2 open a tick late, 
                                                     rejected as passed
 full opening buffer                                 two inserts for the windows that found
                                                     the buffer full
+two windows of one ONU, the second opening a        key unchanged before the second edge
+tick later with an earlier end                      and the earlier end from cycle 1, takes
+                                                    in order of earliest end, no clear
+two windows of one ONU at one edge, the later end   offered in cycle 1 with the earlier
+claiming the flow                                   end, ahead of a flow ending between
+                                                    the two
+two windows of one ONU, entry taken between the     copy present before the take, nothing
+second window's peek and its edge                   offered after the edge, no clear, no
+                                                    entry or word left
+two windows of one ONU, second peek held past its   first key kept while the late peek
+edge                                                waits, then renewed by it, one entry,
+                                                    one take, no clear
 random traffic, four mixes                          the model and the invariants above,
                                                     with counter loads, one mix with 10 %
                                                     of the peeks refused
@@ -344,10 +396,13 @@ random traffic, four mixes                          the model and the invariants
 
 ``tests/unit/boundary/run.sh`` builds the testbench with Verilator and
 runs it; ``SEED`` selects the random seed and ``FLOW_HOME`` must point at
-the flow directory, for the clock gate model. With seeds 1 to 10 all 17
-cases pass. The build takes about 17 s and the run about 6 s on two
+the flow directory, for the clock gate model. With seeds 1 to 40 all 21
+cases pass. The build takes about 20 s and the run about 6 s on two
 threads. With seed 1 the same testbench also passes in the four-state
-simulator, which shows no unknown control output after reset.
+simulator, which shows no unknown control output after reset. The
+four cases of two windows of one ONU fail on the revision before the
+buffer copies, and so does the key check in the random mixes with each
+of the seeds tried there (1, 2 and 18).
 
 Synthesis at the slow corner and 1.111 ns, without placement, estimates
 ``dsch_boundary`` at 17,650 cells with 3,250 registers, of which the
@@ -356,8 +411,27 @@ two macros. These figures are estimates and are large against the
 specification's 48,000 cells for the block. They predate the peek port
 and the reads of the edge cycle.
 
-A placement of the block with these changes, and with the grant stage of
-the revision before, gives +155.4 ps of worst setup slack into the
-eligibility registers (+186 ps in the last placement before them), +47.6
-ps into the opening buffer, +83.9 ps into the rest of the stage logic and
-+127.3 ps into the window fetch.
+The buffer copies add 16 registers to the opening buffer and 32 to the
+late entries, and synthesis of the block grows from 66,194 to 66,957
+cells. A placement of the block with them gives the worst setup slack
+into each part of the boundary engine listed in the following table,
+beside the placement of the same flow before them. Both are seed 1 of
+the placement, at the slow corner with estimated wires.
+
+==========================  ============  ============
+Endpoints                   Before        With copies
+==========================  ============  ============
+eligibility registers       +208.6 ps     +169.0 ps
+opening buffer              +50.8 ps      +89.7 ps
+staging and late entries    +68.8 ps      +46.5 ps
+open-window list            +76.6 ps      +58.0 ps
+window fetch                +241.7 ps     +140.7 ps
+grant stage                 +71.6 ps      +85.1 ps
+whole block                 +10.1 ps      +32.4 ps
+==========================  ============  ============
+
+The worst path into the staging buffer is the sum of a window's start
+and duration read from a table, and the one into the list is its tail
+scan. Neither changed, and their slack moves with the placement. The
+opening buffer's worst path runs from a retire flag through the dead
+entry pick and the ONU lookup to the reopen flags.

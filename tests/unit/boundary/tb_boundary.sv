@@ -740,6 +740,11 @@ module tb_boundary;
             if (ob_flow[1:0] != 2'b00 || !expected[ob_flow[9:2]] || !onu_had_key(ob_flow[9:2], ob_key)) begin
                 fail($sformatf("opening buffer offers flow %0d key %h with no such open window", ob_flow, ob_key));
             end
+            // A window still in the late work renews the key when answered
+            model_lookup(ob_flow[9:2], open, key);
+            if (onu_has_key(ob_flow[9:2], ob_key) && ob_key !== key && !late_pending(ob_flow[9:2])) begin
+                fail($sformatf("opening buffer offers flow %0d with key %h, earliest open end %h", ob_flow, ob_key, key));
+            end
             if (!sched_now[ob_flow] || !in_buffer[ob_flow]) begin
                 fail($sformatf("opening buffer offers flow %0d that it did not claim", ob_flow));
             end
@@ -1727,6 +1732,205 @@ module tb_boundary;
         end_test("full opening buffer");
     endtask
 
+    // With two windows of one ONU open, the held flow takes the earlier end
+    // at the edge of the second window and ranks ahead of a flow that ends
+    // between the two
+    task automatic test_two_windows();
+        logic [23:0] edge_at;
+        int          want [3];
+
+        start_test("two windows of one ONU, earliest end");
+        load_counter(24'd12000);
+        edge_at    = 24'd12020;
+        check_live = 1'b1;
+        for (int k = 0; k < 3; k++) begin
+            add_descriptor(284);
+        end
+        add_descriptor(288);
+        add_descriptor(292);
+        send(window(71, edge_at,      edge_at + 40, 1'b0));
+        send(window(71, edge_at + 8,  edge_at + 20, 1'b0));
+        send(window(72, edge_at + 8,  edge_at + 28, 1'b0));
+        send(window(73, edge_at + 12, edge_at + 24, 1'b1));
+
+        wait_edge(edge_at);
+        wait_cycles(1);
+        if (!ob_valid || ob_flow != 10'd284 || ob_key != 13'((edge_at + 24'd40) >> 2)) begin
+            fail("flow 284 not offered with the end of its only window");
+        end
+
+        // The second window's end applies from its own edge, not before
+        wait_edge(edge_at + 8);
+        if (!ob_valid || ob_flow != 10'd284 || ob_key != 13'((edge_at + 24'd40) >> 2)) begin
+            fail("key of flow 284 changed before the second window opened");
+        end
+        wait_cycles(1);
+        if (!ob_valid || ob_flow != 10'd284 || ob_key != 13'((edge_at + 24'd20) >> 2)) begin
+            fail($sformatf("after the second edge the head is flow %0d key %h, expected flow 284 key %h",
+                           ob_flow, ob_key, 13'((edge_at + 24'd20) >> 2)));
+        end
+
+        // One entry each, in the order of their earliest ends
+        wait_edge(edge_at + 12);
+        wait_cycles(2);
+        take_percent = 100;
+        wait_cycles(6);
+        take_percent = 0;
+        want = '{284, 292, 288};
+        if (take_flow.size() != 3) begin
+            fail($sformatf("%0d takes, expected 3", take_flow.size()));
+        end else begin
+            for (int k = 0; k < 3; k++) begin
+                if (take_flow[k] != want[k]) begin
+                    fail($sformatf("take %0d was flow %0d, expected %0d", k, take_flow[k], want[k]));
+                end
+            end
+        end
+        if (claim_flow.size() != 3 || clear_flow.size() != 0) begin
+            fail($sformatf("%0d claims and %0d clears, expected 3 and none", claim_flow.size(), clear_flow.size()));
+        end
+        wait_edge(edge_at + 41);
+        expect_counts(4, 0, 0, 0, 0, 0, 0);
+        end_test("two windows of one ONU, earliest end");
+    endtask
+
+    // Two windows of one ONU open at one edge, the one with the later end
+    // claiming the flow; the flow is offered with the earlier end
+    task automatic test_two_windows_one_edge();
+        logic [23:0] edge_at;
+
+        start_test("two windows of one ONU at one edge, earliest end");
+        load_counter(24'd13000);
+        edge_at    = 24'd13020;
+        check_live = 1'b1;
+        add_descriptor(300);
+        add_descriptor(300);
+        add_descriptor(304);
+        send(window(75, edge_at, edge_at + 40, 1'b0));
+        send(window(75, edge_at, edge_at + 16, 1'b0));
+        send(window(76, edge_at, edge_at + 28, 1'b1));
+
+        wait_edge(edge_at);
+        if (ob_valid) begin
+            fail("opening buffer offers before the edge");
+        end
+        wait_cycles(1);
+        if (!ob_valid || ob_flow != 10'd300 || ob_key != 13'((edge_at + 24'd16) >> 2)) begin
+            fail($sformatf("head is flow %0d key %h, expected flow 300 key %h", ob_flow, ob_key,
+                           13'((edge_at + 24'd16) >> 2)));
+        end
+        wait_cycles(2);
+        take_percent = 100;
+        wait_cycles(6);
+        take_percent = 0;
+        if (take_flow.size() != 2 || take_flow[0] != 300 || take_flow[1] != 304) begin
+            fail($sformatf("%0d takes, expected flow 300 then 304", take_flow.size()));
+        end
+        if (clear_flow.size() != 0) begin
+            fail("scheduled bit cleared while both flows were held");
+        end
+        wait_edge(edge_at + 41);
+        expect_counts(3, 0, 0, 0, 0, 0, 0);
+        end_test("two windows of one ONU at one edge, earliest end");
+    endtask
+
+    // The held entry is taken between the second window's peek and its
+    // edge, so the copy with the earlier end leaves with no offer or clear
+    task automatic test_two_windows_taken();
+        logic [23:0] edge_at;
+        int          entries;
+
+        start_test("two windows of one ONU, taken before the second edge");
+        load_counter(24'd14000);
+        edge_at       = 24'd14020;
+        hold[308]     = 1'b1;
+        lookup_random = 1'b0;
+        lookup_fixed  = 8'd77;
+        for (int k = 0; k < 3; k++) begin
+            add_descriptor(308);
+        end
+        send(window(77, edge_at,     edge_at + 40, 1'b0));
+        send(window(77, edge_at + 8, edge_at + 20, 1'b1));
+
+        wait_edge(edge_at + 7);
+        wait_cycles(13);
+        entries = $countones(u_boundary.u_obuf.valid);
+        if (entries != 2) begin
+            fail($sformatf("%0d buffer entries before the take, expected the entry and its copy", entries));
+        end
+        take_percent = 100;
+        wait_cycles(1);
+        take_percent = 0;
+        wait_edge(edge_at + 8);
+        wait_cycles(1);
+        for (int k = 0; k < 12; k++) begin
+            if (ob_valid) begin
+                fail($sformatf("flow %0d offered after its entry was taken", ob_flow));
+            end
+            wait_cycles(1);
+        end
+        if (take_flow.size() != 1 || claim_flow.size() != 1 || clear_flow.size() != 0) begin
+            fail($sformatf("%0d takes, %0d claims, %0d clears, expected 1, 1 and none",
+                           take_flow.size(), claim_flow.size(), clear_flow.size()));
+        end
+        if ($countones(u_boundary.u_obuf.valid) != 0 || u_boundary.u_obuf.busy != 8'd0) begin
+            fail("buffer entries or words left after the copy was dropped");
+        end
+        wait_edge(edge_at + 41);
+        expect_counts(2, 0, 0, 0, 0, 0, 0);
+        end_test("two windows of one ONU, taken before the second edge");
+    endtask
+
+    // The second window's peek is held past its edge, so its late peek
+    // renews the key of the held flow after the edge
+    task automatic test_two_windows_late();
+        logic [23:0] edge_at;
+        bit          renewed;
+
+        start_test("two windows of one ONU, late peek");
+        load_counter(24'd15000);
+        edge_at       = 24'd15020;
+        lookup_random = 1'b0;
+        lookup_fixed  = 8'd78;
+        for (int k = 0; k < 3; k++) begin
+            add_descriptor(312);
+        end
+        send(window(78, edge_at,     edge_at + 40, 1'b0));
+        send(window(78, edge_at + 8, edge_at + 20, 1'b1));
+
+        // No peek is taken in the tick before the second edge
+        wait_edge(edge_at + 7);
+        ready_peek_percent = 0;
+        wait_edge(edge_at + 8);
+        wait_cycles(1);
+        ready_peek_percent = 100;
+        if (!ob_valid || ob_flow != 10'd312 || ob_key != 13'((edge_at + 24'd40) >> 2)) begin
+            fail("flow 312 not held with its first key while the late peek waits");
+        end
+
+        renewed = 1'b0;
+        for (int k = 0; k < 15; k++) begin
+            wait_cycles(1);
+            if (ob_valid && ob_flow == 10'd312 && ob_key == 13'((edge_at + 24'd20) >> 2)) begin
+                renewed = 1'b1;
+            end
+        end
+        if (!renewed || $countones(u_boundary.u_obuf.valid) != 1) begin
+            fail($sformatf("key of flow 312 not renewed by the late peek (%0d entries)",
+                           $countones(u_boundary.u_obuf.valid)));
+        end
+        take_percent = 100;
+        wait_cycles(4);
+        take_percent = 0;
+        if (take_flow.size() != 1 || claim_flow.size() != 1 || clear_flow.size() != 0) begin
+            fail($sformatf("%0d takes, %0d claims, %0d clears, expected 1, 1 and none",
+                           take_flow.size(), claim_flow.size(), clear_flow.size()));
+        end
+        wait_edge(edge_at + 41);
+        expect_counts(2, 0, 0, 0, 0, 0, 0);
+        end_test("two windows of one ONU, late peek");
+    endtask
+
     // Random slots, descriptors, takes and counter loads
     task automatic test_random(string name, int cycles, int port_ready, int take, int longest,
                                int pool, int spread);
@@ -1839,6 +2043,10 @@ module tb_boundary;
         test_recheck();
         test_crowded_edge();
         test_buffer_full();
+        test_two_windows();
+        test_two_windows_one_edge();
+        test_two_windows_taken();
+        test_two_windows_late();
         test_random("random traffic", 14000, 90, 40, 12000, 48, 2);
         test_random("random traffic, slow ports and grants", 14000, 40, 8, 6000, 48, 2);
         random_refuse = 10;
