@@ -741,6 +741,10 @@ package dsch_ref_model_pkg;
                 shaper_last[onu]   = time_now;
                 if (shaper_tokens[onu] < 2048.0)
                     shaper_shaped[onu] = 1;
+            end else begin
+                // The grant may have read the bucket before or after the write
+                shaper_shaped[onu] = 1;
+                shaper_stale[onu]  = 1;
             end
 
             // No unshaped flow may wait with a clearly earlier key
