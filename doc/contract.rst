@@ -226,10 +226,10 @@ Toward the scheduler:
   ahead while an event waits.
 * Peek: ``pk_req``, ``pk_flow[9:0]`` -> ``pk_rsp_valid``,
   ``pk_rsp_empty``, ``pk_rsp_word[63:0]`` (stored word of the head)
-  exactly 3 cycles after the request; one request per cycle at most, a
+  exactly 2 cycles after the request; one request per cycle at most, a
   request is never refused.
 * Dequeue: ``dq_req``, ``dq_flow[9:0]`` -> ``dq_rsp_valid``,
-  ``dq_rsp_empty``, ``dq_rsp_word[63:0]`` 3 cycles after: removes the
+  ``dq_rsp_empty``, ``dq_rsp_word[63:0]`` 2 cycles after: removes the
   head of the flow and returns the new head (``dq_rsp_empty`` when none
   is left). Peek and dequeue share the one request slot per cycle; the
   scheduler never asserts both in one cycle.

@@ -218,8 +218,12 @@ and any set of flows within 75% of one bank's cycles, except a queue that
 grows by two or more from at most one between services (section 8).
 
 The grant stage's request slot takes one peek or dequeue a cycle and
-answers exactly three cycles later. A dequeue removes the head and
-returns the new head. Boundary peeks have their own port
+answers exactly two cycles later. The line lookup runs on the request as
+the grant stage's request registers show it, the state is read in the
+next cycle and the head descriptor in the answer cycle. A dequeue removes
+the head and returns the new head. A dequeue whose answer is due in the
+next cycle passes its new dequeue half to a lookup of the same flow that
+reads the state in that cycle. Boundary peeks have their own port
 (``dsch_queue_peek``) with its own pipeline, which uses the state and
 descriptor cycles that the slot leaves free. Its ``bpk_ready`` is high
 whenever the core is out of reset and initialization, and every peek
@@ -371,8 +375,17 @@ own. ``gs_valid`` and ``gs_pop`` come from those registers, a POP is shown
 ahead of a waiting INSERT, and ``gs_flow`` and ``gs_key`` always carry the
 INSERT. The lookups ``lka`` and ``lkb`` serve the return queue and the
 enqueue path first, and are asked in their idle cycles to refresh the
-fronthaul keys of the last granted flow and of the lane's entry. Section
-7 gives its rules.
+fronthaul keys of the last granted flow and of the lane's entry. Its peek
+and dequeue registers are the request stage of the queue manager's
+request slot (section 4.3), so no choice logic stands between them and
+the queue.
+
+An enqueue INSERT that has waited through an issue slot takes the next
+one ahead of a residential INSERT of the grant stage, once for each such
+INSERT. Flows that alternate at the full rate would otherwise fill every
+slot, and the queue's intake, fronthaul arrivals included, would wait
+behind the empty-to-non-empty event. The grant stage's POPs and its
+fronthaul INSERTs never give way. Section 7 gives its rules.
 
 4.9 Burst bus pipeline
 ----------------------
@@ -518,7 +531,7 @@ The grant stage chooses each grant among three candidates: the head of
 the opening buffer, the holding register, and the root lane. The root
 lane takes the heap root when it is eligible and ranks ahead of the
 holding flow and of the buffer's head. It POPs the root and peeks its
-queue, and the head descriptor arrives four cycles after the choice. A
+queue, and the head descriptor arrives three cycles after the choice. A
 fronthaul root whose ONU has no open window is POPped without a peek,
 its scheduled bit is cleared and it is counted in CNT_EXPIRED.
 
@@ -534,7 +547,9 @@ Candidates rank by section 2.3, and ties go to the opening buffer, then
 to the root lane, then to the holding register. While ``gnt_ready`` holds
 the port, an entry waiting in the root lane goes back to the heap when an
 eligible root ranks strictly earlier, so the first grant after a stall is
-the earliest one.
+the earliest one. An entry that steps back leaves for the return queue in
+the same cycle when the queue has room, and the lane can take the root
+in that cycle.
 
 Some flows are not candidates but can rank ahead of them, and they hold
 back every candidate that ranks strictly after them: a root still being
@@ -554,12 +569,23 @@ window that has closed since, so a fronthaul lane entry is committed only
 after a lookup of its own ONU, and a key that a lookup moves holds its
 candidate back for one cycle.
 
-The holding register keeps the flow granted last. The dequeue of its
-descriptor returns the flow's next head three cycles after the request,
-and a commit can use it in the cycle it arrives. A flow granted again in
-a row therefore takes a grant at most every four cycles and costs no heap
-operation. One that alternates
-with others costs one INSERT and one POP a descriptor. A flow that loses
+A closed fronthaul root that ends before the buffer's head also holds the
+head back until it is POPped, since an open entry that ends before the
+head can sit right behind it. After such a root is POPped, the next root
+is compared one cycle after it is first shown, and the head and the
+holding flow wait for that cycle when the POPped root ranked ahead of
+them.
+
+The holding register keeps the flow granted last. The dequeue of a
+fronthaul grant is requested in the cycle after its commit and returns
+the flow's next head two cycles later, and a commit can use it in the
+cycle it arrives. A fronthaul flow granted again in a row therefore takes
+a grant every three cycles and costs no heap operation. The shaper's next
+key of a residential grant, and the check of the flow's next descriptor,
+are ready four cycles after the commit, so a residential grant's dequeue
+is requested a cycle later and a residential flow granted again in a row
+takes a grant every four cycles. One that alternates with others costs
+one INSERT and one POP a descriptor. A flow that loses
 the holding register, because another grant is committed before its next
 head arrives or because it loses to another candidate, goes to a return
 queue of eight entries. From there it is INSERTed into the heap whether
@@ -651,6 +677,13 @@ Only a peek that is refused too late to be asked again leaves its window
 to the late entries after the edge. The top-level testbench's
 ``heap_order`` run passes this case.
 
+A fronthaul flow that enters the heap with an earlier end than the
+buffer's head is granted first. With the lane free, its root is POPped in
+the cycle in which it is shown and peeked in the next, and its grant is
+committed three cycles after it is shown and offered in the cycle after.
+A root shown by cycle 0, that is an INSERT issued by cycle -2, therefore
+keeps the bound, and one INSERTed later misses it by the difference.
+
 At most eight windows open at one edge, from the two tables together. A
 ninth and later window with the same start opens at a later edge, since
 the reads of the next tick start from it. A window that has closed by the
@@ -700,16 +733,17 @@ flows in use. The bound is missed when a queue grows by two or more from
 at most one before its next service, because one arrival of the run must
 then write the dequeue half, whose word already takes three accesses for
 each descriptor. The queue manager's unit testbench measures the
-following duty of the busiest queue-state bank at one descriptor every
-four cycles.
+following duty of the busiest queue-state bank, at one descriptor every
+four cycles unless the table says otherwise.
 
-===================================  ===============
-Run                                  Duty
-===================================  ===============
-one arrival, then its departure      75.0%
-three arrivals from empty            83.3%
-two arrivals from empty or one       87.5%
-===================================  ===============
+============================================================  ======
+Run                                                           Duty
+============================================================  ======
+one arrival, then its departure                               75.0%
+three arrivals from empty                                     83.3%
+two arrivals from empty or one                                87.5%
+one flow granted in a row, a descriptor every three cycles    0.0%
+============================================================  ======
 
 The two growth cases are above the 75% bound and stay open (section 13).
 Otherwise the remaining quarter, four cycles in every tick of each bank,
@@ -747,13 +781,14 @@ re-key at full rate. The grant port's spare half carries drops. APB at
 
 The sustained workload of the testbench prints ``FIGURE mdesc_per_s``
 over its steady window, with windows opening and closing at the rate of
-the timing profile. The signed-off figure must be at least 225. The
-workload run on the frozen RTL gives 223.6 M descriptors/s, and the miss
-is open (section 13). A flow granted again in a row is granted at most
-every four cycles, which alone gives exactly 225, and window closes and
-residential re-keys add gaps of eight cycles. The descriptor intake is
-no longer the limit, since it takes one descriptor every 1.99 cycles
-beside an idle request slot (section 4.3).
+the timing profile. The signed-off figure must be at least 225. In that
+run the flows granted again in a row are fronthaul flows, which take a
+grant every three cycles (section 7.1), and the flows that alternate
+take one INSERT and one POP, four cycles, a descriptor. Window closes and
+residential re-keys add gaps of eight cycles. The run gives 257.9 M
+descriptors/s. The descriptor intake is not the limit, since it takes
+one descriptor every 1.99 cycles beside an idle request slot (section
+4.3).
 
 9 Clocks, resets and modes
 ==========================

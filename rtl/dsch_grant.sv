@@ -164,15 +164,16 @@ module dsch_grant (
     logic         deq_pending_fronthaul;
     logic [12:0]  deq_pending_key;
     logic         deq_pending_hold;
+    logic         deq_pending_wait;
     logic         deq_issue;
     logic         deq_slot_free;
-    logic [2:0]   peek_stage_valid;
-    logic [9:0]   peek_stage_flow [3];
-    logic [2:0]   deq_stage_valid;
-    logic [9:0]   deq_stage_flow  [3];
-    logic [2:0]   deq_stage_fronthaul;
-    logic [12:0]  deq_stage_key   [3];
-    logic [2:0]   deq_stage_hold;
+    logic [1:0]   peek_stage_valid;
+    logic [9:0]   peek_stage_flow [2];
+    logic [1:0]   deq_stage_valid;
+    logic [9:0]   deq_stage_flow  [2];
+    logic [1:0]   deq_stage_fronthaul;
+    logic [12:0]  deq_stage_key   [2];
+    logic [1:0]   deq_stage_hold;
     logic [2:0]   in_flight;
 
     // Dequeue response
@@ -393,6 +394,9 @@ module dsch_grant (
     logic         insert_wanted;
     logic         load_pop;
     logic         load_insert;
+    logic [1:0]   enqueue_wait;
+    logic         insert_yield;
+    logic         insert_yielded;
 
     // Returns
     logic         push_a;
@@ -443,8 +447,8 @@ module dsch_grant (
             pending_looked    <= 1'b0;
         end else begin
             any_open_late  <= any_open;
-            arrival_open   <= fh_open[deq_stage_flow[1][9:2]];
-            hold_reg_open  <= fh_open[arrive_slot ? deq_stage_flow[2][9:2] : hold_flow[9:2]];
+            arrival_open   <= fh_open[deq_stage_flow[0][9:2]];
+            hold_reg_open  <= fh_open[arrive_slot ? deq_stage_flow[1][9:2] : hold_flow[9:2]];
             lane_open_late <= fh_open[lane_flow[9:2]];
             lane_open_flow <= lane_flow;
             ob_open_late   <= fh_open[ob_flow[9:2]];
@@ -469,9 +473,16 @@ module dsch_grant (
     // require, and the holding flow's with the flow that it holds next. A
     // root not yet looked up counts as open, since a new root can be an
     // earlier flow just inserted ahead of an open one.
+    //
+    // The head also waits behind a closed fronthaul root that ends before
+    // it, because an open entry that ends before the head can sit right
+    // behind that root. An expired root leaves no lane entry to hold the
+    // others back, so the cycle in which the next root is first shown, and
+    // not yet compared, counts as a root that ranks ahead when the expired
+    // one did.
     always_comb begin
-        if (deq_stage_valid[1] && deq_stage_hold[1]) begin
-            hold_next_fronthaul = (deq_stage_flow[1][1:0] == 2'd0);
+        if (deq_stage_valid[0] && deq_stage_hold[0]) begin
+            hold_next_fronthaul = (deq_stage_flow[0][1:0] == 2'd0);
             hold_next_key       = hold_next_fronthaul ? last_key : rtime;
         end else begin
             hold_next_fronthaul = hold_fronthaul;
@@ -490,10 +501,12 @@ module dsch_grant (
             root_open_front_late <= 1'b0;
         end else begin
             root_open_front_late <= root_shown && (root_flow[1:0] == 2'd0) && (!root_known || root_open_late);
-            root_before_ob   <= root_shown && (root_flow[1:0] == 2'd0) && (!root_known || root_open_late) && earlier(root_key, ob_late_key);
-            root_before_hold <= root_shown && ((root_flow[1:0] == 2'd0)
-                                ? ((!root_known || root_open_late) && (!hold_next_fronthaul || earlier(root_key, hold_next_key)))
-                                : (hint_due && !hold_next_fronthaul && earlier(root_key, hold_next_key)));
+            root_before_ob   <= (root_shown && (root_flow[1:0] == 2'd0) && earlier(root_key, ob_late_key))
+                             || (root_settle && lane_expire && lane_beats_ob);
+            root_before_hold <= (root_shown && ((root_flow[1:0] == 2'd0)
+                                 ? ((!root_known || root_open_late) && (!hold_next_fronthaul || earlier(root_key, hold_next_key)))
+                                 : (hint_due && !hold_next_fronthaul && earlier(root_key, hold_next_key))))
+                             || (root_settle && lane_expire && lane_front && (!hold_next_fronthaul || earlier(lane_key, hold_next_key)));
         end
     end
 
@@ -509,36 +522,40 @@ module dsch_grant (
     // Queue slot
     // ----------------------------------------------------------------------
 
-    // A peek goes ahead of a dequeue in the one request slot
+    // A peek goes ahead of a dequeue in the one request slot. The queue
+    // looks up these registers directly, so the answer comes two cycles
+    // after the request.
     assign pk_req        = peek_pending;
     assign pk_flow       = peek_pending_flow;
-    assign deq_issue     = deq_pending && !peek_pending;
+    assign deq_issue     = deq_pending && !peek_pending && !deq_pending_wait;
     assign dq_req        = deq_issue;
     assign dq_flow       = deq_pending_flow;
     assign deq_slot_free = !deq_pending || deq_issue;
 
     assign in_flight = {2'd0, deq_pending}
                      + {2'd0, deq_stage_valid[0]}
-                     + {2'd0, deq_stage_valid[1]}
-                     + {2'd0, deq_stage_valid[2]};
+                     + {2'd0, deq_stage_valid[1]};
 
     // ----------------------------------------------------------------------
     // Dequeue response and shaper keys
     // ----------------------------------------------------------------------
 
-    assign rsp_event     = deq_stage_valid[2] && dq_rsp_valid;
+    assign rsp_event     = deq_stage_valid[1] && dq_rsp_valid;
     assign rsp_keep      = rsp_event && !dq_rsp_empty;
-    assign rsp_flow      = deq_stage_flow[2];
-    assign rsp_fronthaul = deq_stage_fronthaul[2];
-    assign arrive_slot   = deq_stage_valid[2] && deq_stage_hold[2];
-    assign arrive        = rsp_keep && deq_stage_hold[2];
-    assign rsp_return    = rsp_keep && !deq_stage_hold[2];
+    assign rsp_flow      = deq_stage_flow[1];
+    assign rsp_fronthaul = deq_stage_fronthaul[1];
+    assign arrive_slot   = deq_stage_valid[1] && deq_stage_hold[1];
+    assign arrive        = rsp_keep && deq_stage_hold[1];
+    assign rsp_return    = rsp_keep && !deq_stage_hold[1];
 
-    // The key of a residential grant is ready three cycles after its
-    // commit, never later than the answer to its dequeue
+    // The shaper's key of a residential grant arrives in the fourth cycle
+    // after the commit. Its dequeue is therefore shown a cycle late, so
+    // that the answer never comes before the key. The flow's next check
+    // is ready no sooner, and a residential flow granted in a row keeps
+    // four cycles between grants.
     assign key_fresh  = key_stage_valid[3];
     assign key_target = key_stage_target[3];
-    assign rsp_key    = rsp_fronthaul ? deq_stage_key[2] : ((key_fresh && (key_target == KEY_GRANT)) ? sh_key : grant_key);
+    assign rsp_key    = rsp_fronthaul ? deq_stage_key[1] : ((key_fresh && (key_target == KEY_GRANT)) ? sh_key : grant_key);
 
     // ----------------------------------------------------------------------
     // Holding register
@@ -579,11 +596,9 @@ module dsch_grant (
             pending_valid     = 1'b1;
             pending_fronthaul = deq_pending_fronthaul;
         end
-        for (int stage = 0; stage < 2; stage++) begin
-            if (deq_stage_valid[stage] && deq_stage_hold[stage]) begin
-                pending_valid     = 1'b1;
-                pending_fronthaul = deq_stage_fronthaul[stage];
-            end
+        if (deq_stage_valid[0] && deq_stage_hold[0]) begin
+            pending_valid     = 1'b1;
+            pending_fronthaul = deq_stage_fronthaul[0];
         end
     end
 
@@ -591,18 +606,8 @@ module dsch_grant (
     assign pending_key = last_key;
 
     // Still pending in the next cycle, before the answer stage
-    always_comb begin
-        pending_stay           = 1'b0;
-        pending_stay_fronthaul = 1'b0;
-        if (deq_pending && deq_pending_hold) begin
-            pending_stay           = 1'b1;
-            pending_stay_fronthaul = deq_pending_fronthaul;
-        end
-        if (deq_stage_valid[0] && deq_stage_hold[0]) begin
-            pending_stay           = 1'b1;
-            pending_stay_fronthaul = deq_stage_fronthaul[0];
-        end
-    end
+    assign pending_stay           = deq_pending && deq_pending_hold;
+    assign pending_stay_fronthaul = deq_pending_fronthaul;
 
     // ----------------------------------------------------------------------
     // Fronthaul keys of the last granted flow and of the lane
@@ -671,7 +676,7 @@ module dsch_grant (
 
     assign lane_wait      = (lane_state == LANE_WAIT);
     assign lane_held      = (lane_state == LANE_HELD);
-    assign lane_rsp       = peek_stage_valid[2] && pk_rsp_valid && (peek_stage_flow[2] == lane_flow) && (lane_wait || lane_held);
+    assign lane_rsp       = peek_stage_valid[1] && pk_rsp_valid && (peek_stage_flow[1] == lane_flow) && (lane_wait || lane_held);
     assign lane_gone      = lane_held && lane_rsp && pk_rsp_empty;
     assign lane_word_here = lane_word_ok || (lane_rsp && !pk_rsp_empty);
     assign lane_word_now  = lane_word_ok ? lane_word : pk_rsp_word[52:0];
@@ -690,7 +695,7 @@ module dsch_grant (
 
     always_comb begin
         lane_peek_out = peek_pending && (peek_pending_flow == lane_flow);
-        for (int stage = 0; stage < 3; stage++) begin
+        for (int stage = 0; stage < 2; stage++) begin
             if (peek_stage_valid[stage] && (peek_stage_flow[stage] == lane_flow)) begin
                 lane_peek_out = 1'b1;
             end
@@ -700,7 +705,7 @@ module dsch_grant (
     assign lane_needs_peek = lane_held && !lane_word_here && !lane_peek_out && !lane_dead && !lane_undue;
     // Preparing means waiting for the POP, the head word or the check
     assign lane_preparing  = (lane_wait && !lane_expire)
-                          || (lane_held && !lane_undue && !lane_word_ok && !(peek_stage_valid[2] && (peek_stage_flow[2] == lane_flow)))
+                          || (lane_held && !lane_undue && !lane_word_ok && !(peek_stage_valid[1] && (peek_stage_flow[1] == lane_flow)))
                           || (lane_held && !lane_undue && !lane_fronthaul && !lane_checked);
 
     // A candidate held by a stalled port steps back when the root is a
@@ -869,17 +874,10 @@ module dsch_grant (
 
     // An open fronthaul root is fetched while a fronthaul flow's dequeue is
     // in flight, even behind it. If that queue turns out empty, the root is
-    // then ready three cycles sooner, which a tick edge in between needs to
-    // keep its first grant within the bound. The lane is left free while a
+    // then ready sooner, which a tick edge in between needs to keep its
+    // first grant within the bound. The lane is left free while a
     // flow that lost with its dequeue in flight may still take it.
-    always_comb begin
-        loser_in_flight = 1'b0;
-        for (int stage = 0; stage < 2; stage++) begin
-            if (deq_stage_valid[stage] && !deq_stage_hold[stage]) begin
-                loser_in_flight = 1'b1;
-            end
-        end
-    end
+    assign loser_in_flight = deq_stage_valid[0] && !deq_stage_hold[0];
 
     assign hint_beats_pending_rival = hint_beats(1'b1, pending_fronthaul, pending_key)
                                    || (hint_fronthaul && pending_fronthaul && hint_eligible && !loser_in_flight);
@@ -898,7 +896,9 @@ module dsch_grant (
 
     assign hint_beats_ob    = !(ob_ok && !pick_ob) || (hint_fronthaul && earlier(root_key, ob_late_key));
 
-    assign lane_free      = (lane_state == LANE_IDLE) || (commit && pick_lane);
+    // A lane that steps back is free in the cycle that its flow leaves for
+    // the return queue, so that an earlier root is fetched without a gap
+    assign lane_free      = (lane_state == LANE_IDLE) || (commit && pick_lane) || lane_back_push;
     assign lane_go_raw    = run && lane_free && !root_settle && (hint_dead || (hint_eligible && hint_beats_rival && hint_beats_ob));
 
     // A losing holding flow that the heap would return next goes to the
@@ -912,7 +912,7 @@ module dsch_grant (
     // saves its INSERT and POP, which would otherwise come after the flows
     // that it holds back.
     assign answer_bypass  = rsp_return && rsp_fronthaul && arrival_open && lane_free && !bypass && !hint_dead
-                         && !(hint_eligible && hint_fronthaul && earlier(root_key, deq_stage_key[2]));
+                         && !(hint_eligible && hint_fronthaul && earlier(root_key, deq_stage_key[1]));
 
     assign lane_go        = lane_go_raw && !bypass && !answer_bypass;
     assign lane_go_expire = hint_dead;
@@ -941,7 +941,7 @@ module dsch_grant (
     assign preempt             = own_hold && lane_check_wanted;
 
     assign hold_end_drop = own_hold && ((commit && !pick_hold && !bypass)
-                                     || (rsp_event && deq_stage_hold[2] && dq_rsp_empty)
+                                     || (rsp_event && deq_stage_hold[1] && dq_rsp_empty)
                                      || (hold_now_valid && !hold_fronthaul && !hold_due)
                                      || hold_denied
                                      || preempt);
@@ -1042,11 +1042,12 @@ module dsch_grant (
             deq_pending_fronthaul <= 1'b0;
             deq_pending_key       <= '0;
             deq_pending_hold      <= 1'b0;
+            deq_pending_wait      <= 1'b0;
             peek_stage_valid      <= '0;
             deq_stage_valid       <= '0;
             deq_stage_fronthaul   <= '0;
             deq_stage_hold        <= '0;
-            for (int stage = 0; stage < 3; stage++) begin
+            for (int stage = 0; stage < 2; stage++) begin
                 peek_stage_flow[stage] <= '0;
                 deq_stage_flow[stage]  <= '0;
                 deq_stage_key[stage]   <= '0;
@@ -1064,7 +1065,8 @@ module dsch_grant (
                 peek_pending <= 1'b0;
             end
 
-            // Dequeue of the granted descriptor
+            // Dequeue of the granted descriptor, a residential one a cycle
+            // later
             if (commit) begin
                 deq_pending           <= 1'b1;
                 deq_pending_flow      <= commit_flow;
@@ -1074,25 +1076,24 @@ module dsch_grant (
             end else if (deq_issue) begin
                 deq_pending <= 1'b0;
             end
+            deq_pending_wait <= commit && !commit_fronthaul;
 
             // Requests in flight, where a grant hands the holding register
             // to its own flow
-            peek_stage_valid[0] <= pk_req;
-            peek_stage_flow[0]  <= pk_flow;
+            peek_stage_valid[0]    <= pk_req;
+            peek_stage_flow[0]     <= pk_flow;
             deq_stage_valid[0]     <= deq_issue;
             deq_stage_flow[0]      <= deq_pending_flow;
             deq_stage_fronthaul[0] <= deq_pending_fronthaul;
             deq_stage_key[0]       <= deq_pending_key;
             deq_stage_hold[0]      <= deq_pending_hold && !commit;
-            for (int stage = 1; stage < 3; stage++) begin
-                peek_stage_valid[stage]    <= peek_stage_valid[stage-1];
-                peek_stage_flow[stage]     <= peek_stage_flow[stage-1];
-                deq_stage_valid[stage]     <= deq_stage_valid[stage-1];
-                deq_stage_flow[stage]      <= deq_stage_flow[stage-1];
-                deq_stage_fronthaul[stage] <= deq_stage_fronthaul[stage-1];
-                deq_stage_key[stage]       <= deq_stage_key[stage-1];
-                deq_stage_hold[stage]      <= deq_stage_hold[stage-1] && !commit;
-            end
+            peek_stage_valid[1]    <= peek_stage_valid[0];
+            peek_stage_flow[1]     <= peek_stage_flow[0];
+            deq_stage_valid[1]     <= deq_stage_valid[0];
+            deq_stage_flow[1]      <= deq_stage_flow[0];
+            deq_stage_fronthaul[1] <= deq_stage_fronthaul[0];
+            deq_stage_key[1]       <= deq_stage_key[0];
+            deq_stage_hold[1]      <= deq_stage_hold[0] && !commit;
         end
     end
 
@@ -1133,7 +1134,8 @@ module dsch_grant (
     // Root lane update
     // ----------------------------------------------------------------------
 
-    assign lane_back_push = (lane_state == LANE_BACK) && room_back;
+    // A yielding lane entry leaves at once when the return queue has room
+    assign lane_back_push = ((lane_state == LANE_BACK) || lane_yield) && room_back;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -1173,7 +1175,7 @@ module dsch_grant (
                 lane_state   <= LANE_HELD;
                 lane_flow    <= rsp_flow;
                 lane_front   <= 1'b1;
-                lane_key     <= deq_stage_key[2];
+                lane_key     <= deq_stage_key[1];
                 lane_expire  <= 1'b0;
                 lane_word    <= dq_rsp_word[52:0];
                 lane_word_ok <= 1'b1;
@@ -1207,7 +1209,7 @@ module dsch_grant (
                                 lane_state <= LANE_IDLE;
                             end
                         end else if (lane_undue || lane_yield) begin
-                            lane_state <= LANE_BACK;
+                            lane_state <= lane_back_push ? LANE_IDLE : LANE_BACK;
                         end else if (lane_denied) begin
                             lane_state <= LANE_REKEY;
                         end else if (commit && pick_lane) begin
@@ -1246,7 +1248,7 @@ module dsch_grant (
     // shown first. An INSERT is therefore loaded whatever the lane decides
     // in the same cycle, which keeps the choice off the return queue. POPs
     // come at most once in four cycles, which leaves INSERTs the other slots.
-    assign gs_valid      = pop_request || insert_request;
+    assign gs_valid      = pop_request || (insert_request && !insert_yield);
     assign gs_pop        = pop_request;
     assign gs_issue      = gs_valid && gs_ready;
     assign insert_issue  = gs_issue && !pop_request;
@@ -1254,6 +1256,32 @@ module dsch_grant (
     assign insert_wanted = return_valid && !heap_full;
     assign load_pop      = pop_wanted && (!pop_request || pop_issue);
     assign load_insert   = insert_wanted && (!insert_request || insert_issue);
+
+    // An enqueue INSERT that has waited through a slot takes the next one
+    // ahead of a residential INSERT of this stage, once for each such
+    // INSERT. Flows that alternate at the full rate would otherwise fill
+    // every slot, and the queue's intake waits behind the event, fronthaul
+    // arrivals included.
+    assign insert_yield = (enqueue_wait == 2'd3) && (gs_flow[1:0] != 2'd0) && !insert_yielded;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            enqueue_wait   <= 2'd0;
+            insert_yielded <= 1'b0;
+        end else begin
+            if (!eq_valid || eq_ready) begin
+                enqueue_wait <= 2'd0;
+            end else if (enqueue_wait != 2'd3) begin
+                enqueue_wait <= enqueue_wait + 2'd1;
+            end
+
+            if (insert_issue) begin
+                insert_yielded <= 1'b0;
+            end else if (insert_yield && insert_request && eq_ready) begin
+                insert_yielded <= 1'b1;
+            end
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -1429,7 +1457,7 @@ module dsch_grant (
         event_blocked = (sched_clear && (sched_clear_flow == event_flow))
                      || (deq_pending && (deq_pending_flow == event_flow))
                      || ((lane_state == LANE_GONE) && (lane_flow == event_flow));
-        for (int stage = 0; stage < 3; stage++) begin
+        for (int stage = 0; stage < 2; stage++) begin
             if (deq_stage_valid[stage] && (deq_stage_flow[stage] == event_flow)) begin
                 event_blocked = 1'b1;
             end

@@ -355,23 +355,14 @@ module dsch_queue #(
     logic       look_keep;
     logic       look_couple;
 
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            look_valid <= 1'b0;
-            look_op    <= OP_PEEK;
-            look_flow  <= 10'd0;
-        end else begin
-            look_valid <= init_done && (pk_req || dq_req);
-
-            if (dq_req) begin
-                look_op   <= OP_DEQUEUE;
-                look_flow <= dq_flow;
-            end else begin
-                look_op   <= OP_PEEK;
-                look_flow <= pk_flow;
-            end
-        end
-    end
+    // The lookup runs on the request as the grant stage's registers show
+    // it, so the answer comes two cycles after the request. Those registers
+    // stand at the east end of the block, and the request passes only a
+    // select on the peek's register bit before the tag compare. A peek and
+    // a dequeue never come together.
+    assign look_valid = init_done && (pk_req || dq_req);
+    assign look_op    = pk_req ? OP_PEEK : OP_DEQUEUE;
+    assign look_flow  = pk_req ? pk_flow : dq_flow;
 
     assign look_pair   = pair_of(look_flow);
     assign look_couple = look_pair[1];

@@ -63,6 +63,13 @@ ahead of an open one. A root that is being POPped is left out of these
 compares for the two cycles in which the heap still shows it, since it is
 then compared as the lane's entry.
 
+A closed fronthaul root that ends before the buffer's head holds the head
+back as well, until it is POPped for expiry, because an open entry that
+ends before the head can sit right behind it. An expired root leaves no
+lane entry to hold the others back, so in the first cycle in which the
+next root is shown, before its registered compares are made, the head
+and the holding flow wait if the expired root ranked ahead of them.
+
 A candidate that is ready but held back by a registered gate, or by a key
 that a lookup has just moved, still holds back every candidate that ranks
 after it. The registered gates of the buffer's head can outlast the same
@@ -75,7 +82,8 @@ ranks strictly after them.
 
 * The last granted flow while its dequeue is in flight. Its next head is
   not known yet, but its key is, so a later flow waits for the answer,
-  which comes at most three cycles later.
+  which comes at most three cycles later for a fronthaul grant and four
+  for a residential one.
 * A flow on its way back to the heap (section 5). It is held from the
   cycle in which it stops being a candidate until the heap root and the
   registered compares of that root show it.
@@ -113,12 +121,16 @@ buffer's head, and it POPs a fronthaul root whose ONU has no open window
 for expiry. While the last granted flow is fronthaul and its dequeue is in
 flight, it also POPs an open fronthaul root that ranks behind that flow,
 unless a flow that lost with its dequeue in flight may still take the
-lane. When that queue turns out empty, the root is ready three cycles
-sooner, which a tick edge in between needs to keep the bound of section 3. The POP is requested one cycle after the decision, the peek
-of the root's flow and, for a residential root, the check start with the
-decision. The entry taken is the root shown in the cycle in which the POP
-issues. If that is another flow than the one peeked, it is peeked again.
-A lane entry then ends in one of the following ways.
+lane. When that queue turns out empty, the root is ready sooner, which a
+tick edge in between needs to keep the bound of section 3. The POP is
+requested one cycle after the decision, the peek of the root's flow and,
+for a residential root, the check start with the decision, and the peek
+answers three cycles after the decision. The entry taken is the root
+shown in the cycle in which the POP issues. If that is another flow than
+the one peeked, it is peeked again. A lane that steps back its entry is
+free again in the cycle in which the entry leaves for the return queue,
+which is the cycle of the step back when the queue has room. A lane
+entry then ends in one of the following ways.
 
 ===============================================  ==================================
 Case                                             Action
@@ -173,9 +185,11 @@ opening grant then follows two cycles after that transfer.
 The holding register keeps the flow granted last with its next head,
 which is still queued. Its rules are these.
 
-1. The dequeue of a granted descriptor answers three cycles later with
-   the flow's next head. That answer enters the holding register, and a
-   commit may use it in the cycle it arrives.
+1. The dequeue of a granted descriptor is shown to the queue in the
+   cycle after the commit, or two cycles after it for a residential
+   grant, and answers two cycles after that with the flow's next head.
+   That answer enters the holding register, and a commit may use it in
+   the cycle it arrives.
 2. When another candidate is committed, the holding flow loses. A flow
    whose dequeue is still in flight loses too and is handled when its
    answer arrives.
@@ -194,9 +208,13 @@ which is still queued. Its rules are these.
 6. A residential holding flow whose check does not allow its descriptor
    stays and takes the new key.
 
-A granted residential flow starts the check of its next descriptor with
-the commit, so a flow granted again in a row takes one grant every four
-cycles and no heap operation.
+A fronthaul flow granted again in a row therefore takes one grant every
+three cycles and no heap operation. A granted residential flow starts
+the check of its next descriptor with the commit, and that check and the
+shaper's next key are ready four cycles after the commit (section 7). Its
+dequeue is shown a cycle late so that the answer never comes before the
+key, and a residential flow granted again in a row takes one grant every
+four cycles, which a faster check would be needed to shorten.
 
 A fronthaul key is the earliest end among its ONU's open windows, which
 moves on when that window closes while a later one of the ONU stays
@@ -209,7 +227,11 @@ the key.
 The grant stage's POP and INSERT wait in registers of their own, and
 ``gs_*`` shows the POP first. An INSERT is therefore loaded whatever the
 lane decides in the same cycle, and none is loaded while ``heap_full`` is
-high.
+high. An enqueue INSERT that has waited through an issue slot gets the
+next one ahead of a residential INSERT of the grant stage, once for each
+such INSERT, because flows that alternate at the full rate would
+otherwise take every slot and hold the queue's intake behind the
+enqueue event. POPs and fronthaul INSERTs never give way.
 
 5 Flows on their way back
 =========================
@@ -381,7 +403,7 @@ The unit testbench in ``tests/unit/grant`` runs the grant stage with the
 shaper and its RAM model. It stubs the heap as a priority queue that
 issues one operation every two cycles, never a POP right after a POP, and
 shows its root two cycles after each operation. It stubs the queue as
-per-flow FIFOs that answer peeks and dequeues three cycles after the
+per-flow FIFOs that answer peeks and dequeues two cycles after the
 request, and the boundary engine as a window list with sorted opening
 buffer and one-cycle lookups. A reference model of the shaper word
 follows every check and commit and checks ``sh_done``, ``sh_allow``,
@@ -400,9 +422,15 @@ Test           Case                                             Result
 =============  ===============================================  ===========================
 shaper         30,000 random checks and commits on six ONUs,    pass, 11,646 clamped keys,
                forwarding and indirect reads and writes         227 cancelled write-backs
-alternate      eight residential flows, eight fronthaul flows   0.2500 grants a cycle in
-               with one window end, two flows, one flow         each case, no heap operation
-                                                                for two flows or one flow
+alternate      eight residential flows, eight fronthaul flows   0.2500 grants a cycle for
+               with one window end, two flows, one flow         residential flows, 0.2856
+                                                                for eight fronthaul flows,
+                                                                0.3332 for one fronthaul
+                                                                flow, no heap operation for
+                                                                two flows or one flow
+inarow         one fronthaul flow and then one residential      every commit 3 and 4 cycles
+               flow granted in a row, port always ready         after the one before, no
+                                                                heap operation
 boundary       eight windows of 120 cycles at one edge, 32      first opening grant by cycle
                edges at random phases under residential         4, first grants in end order
                traffic
@@ -431,12 +459,12 @@ case2          residential flow in the holding register when a  INSERTed, resume
 expire         windows close during a stall, and an opening     5 entries expired during the
                entry whose window closes before its grant       stall, later opening on time
 slow           2.5 bytes a unit, 16,000-byte descriptors, and   2.40 and 749.92 bytes a unit,
-               a reciprocal rounded down                        62 clamped keys
+               a reciprocal rounded down                        63 clamped keys
 enqueue        INSERT keys, closed ONU, arrival right after     pass
                the dequeue that emptied the queue
 drops          drops with grants and a random ``gnt_ready``     a drop waited behind at most
                                                                 one grant
-random         32 ONUs, windows, stalls, drops, shared slow     pass, 64 expiries, heap peak
+random         32 ONUs, windows, stalls, drops, shared slow     pass, 53 expiries, heap peak
                buckets, 6,000 rounds                            of 98 entries
 =============  ===============================================  ===========================
 
@@ -540,8 +568,8 @@ two windows of one     the buffer entry carries the end of the window  open, out
 ONU at one edge        that claimed it, not the earliest end among
                        its ONU's windows, so the grant stage ranks it
                        too late (random run, seed 5, 18 errors)
-remaining order        with the queue manager as built, seeds 3 and 7  open
-errors                 miss the boundary bound at three edges. At the
+remaining order        with the queue manager as built, seeds 3 and 7  fixed, the request slot now
+errors                 miss the boundary bound at three edges. At the  answers in two cycles
                        one traced (seed 7, cycle 8258) a flow that
                        ranks ahead of the opening head is inserted by
                        its enqueue two cycles before the edge, and
@@ -559,6 +587,16 @@ edge out of end order  10) get one request slot in four under full
 The step back of a lane costs one INSERT and one POP. With the port free
 it is taken only for an open fronthaul root that ranks strictly earlier,
 which can only be a flow that reached the heap after the lane's POP.
+
+With the request slot answering two cycles after the request, seeds 3, 7
+and 9 pass. The flows that a faster grant in a row leaves empty for a
+moment come back through the heap more often, and three cases that this
+exposed were fixed in this unit: enqueue INSERTs waited behind the grant
+stage's own INSERTs while flows alternated (workload run), an expired
+root let the opening head go ahead of an earlier open entry behind it
+(seed 12), and a lane that stepped back for an earlier root took one
+more cycle to fetch it (seed 9). Seed 5 still fails on the opening
+buffer's key.
 
 10 Throughput
 =============
@@ -593,6 +631,10 @@ heap's limit of one descriptor every four cycles, and a fronthaul flow
 granted in a row waits for its three-cycle dequeue answer. The grant
 stage therefore cannot raise the figure above the descriptor port's
 rate, and no change of this unit was kept for it.
+
+The request slot now answers two cycles after the request, and a
+fronthaul flow granted again in a row takes a grant every three cycles.
+The top-level workload run gives 257.9 M descriptors/s.
 
 The order changes of section 9 leave the figure as it was. The workload
 run gives 214.0 M descriptors/s with the queue manager that the counts

@@ -167,12 +167,21 @@ The stages are given in the following table, with cycle t as the request.
 =====  ========  =====================================================
 Cycle  Stage     Work
 =====  ========  =====================================================
-t      request   ``pk_*`` or ``dq_*`` registered
-t+1    look      tag compare, line choice, state read on a miss
-t+2    fetch     state from the line or the macros, descriptor read of
+t      look      ``pk_*`` or ``dq_*`` shown, tag compare, line choice,
+                 state read on a miss
+t+1    fetch     state from the line or the macros, descriptor read of
                  the head (peek) or the second (dequeue)
-t+3    answer    response from the descriptor bank, dequeue applied
+t+2    answer    response from the descriptor bank, dequeue applied
 =====  ========  =====================================================
+
+The unit registers no copy of the request. The grant stage's peek and
+dequeue registers are the request stage, and only a select on the peek's
+register bit stands before the tag compare. Those registers sit at the
+east end of the block, beside the heap macros, and the unit under the
+descriptor banks, so the wire across the middle band is part of the look
+cycle. In the placement of section 8 the worst path from them into this
+unit, through the tag compare, the slot's miss, the intake's fill grant
+and the state macro address, has +136.1 ps of slack.
 
 The response words leave the unit straight from the descriptor bank
 through an 8-to-1 select, so the receiving unit must register them. The
@@ -363,11 +372,11 @@ Port                       Width  Dir  Use
 ``ne_flow``                10     out  its flow
 ``ne_ready``               1      in   event taken
 ``pk_req``, ``pk_flow``    1, 10  in   peek
-``pk_rsp_valid``           1      out  answer, 3 cycles after the request
+``pk_rsp_valid``           1      out  answer, 2 cycles after the request
 ``pk_rsp_empty``           1      out  queue empty
 ``pk_rsp_word``            64     out  head word
 ``dq_req``, ``dq_flow``    1, 10  in   dequeue
-``dq_rsp_valid``           1      out  answer, 3 cycles after the request
+``dq_rsp_valid``           1      out  answer, 2 cycles after the request
 ``dq_rsp_empty``           1      out  no descriptor left
 ``dq_rsp_word``            64     out  new head word
 ``bpk_req``                1      in   boundary peek
@@ -415,6 +424,9 @@ Test              Content
                   class limit of 6 and a reserve of 1,900 in two rounds
 ``single_flow``   one flow, a descriptor in and out every four cycles,
                   an indirect read every 20 cycles
+``in_a_row``      one flow granted in a row, a dequeue and an arrival
+                  every three cycles, with 1,996 dequeues or more in 6,000
+                  cycles
 ``class1``        all 256 class-1 flows backlogged, served round robin with
                   a peek and a dequeue, arrivals half a round ahead
 ``couple``        as ``class1`` on the 128 flows of one couple
@@ -442,8 +454,10 @@ Test              Content
                   and 3.00 cycles per descriptor (section 4.3)
 ================  ===========================================================
 
-All thirteen tests pass on seeds 1 to 5 in Verilator and on seed 1 in
-the four-state simulator, each in well under a second. No boundary peek
+All fourteen tests pass on seeds 1 to 5 in Verilator, each in well under
+a second, with the request slot answering in two cycles. The thirteen
+tests before ``in_a_row`` also passed on seed 1 in the four-state
+simulator with the three-cycle slot, and that run was not repeated. No boundary peek
 is refused in ``peek_rate``, and none in ``random``. The eight single
 faults that the random test was shown to catch (link cancel, link and
 dequeue forwarding, commit hold, flag select, limit compare, reserve
@@ -456,6 +470,7 @@ cycles, is given in the following table.
 Test              Busiest macro        Duty
 ================  ===================  =======
 ``single_flow``   any                  0.0 %
+``in_a_row``      any                  0.0 %
 ``class1``        all four             37.5 %
 ``couple``        ``u_qstate_ram0``    75.0 %
 ``empty_flows``   all four             25.0 %
@@ -466,13 +481,16 @@ Test              Busiest macro        Duty
 Before the second arrival of a run wrote the second with the head,
 ``growth`` measured 91.7 %. Before the check took a descriptor in the
 cycle that the one before it left, ``empty_flows`` measured 31.2 %.
+``in_a_row`` runs at one descriptor every three cycles, and its flow's
+pair stays in a line, so it reads no state macro. Every duty case gives
+the same figure with the two-cycle slot as with the three-cycle one.
 
-After placement of the block at SS with this unit, the block's worst setup
-slack is +39.6 ps (shaper), with 73,761 cells. No path of this unit is
-among the ten worst of the core clock, the last of which has +67.9 ps.
-In a placement of the revision before, the worst paths of the unit were
-the limit compare of the check (+29.7 ps, from ``check_way`` through the
-line select and the count) and the answer count (+30.0 ps).
+After placement of the block at SS with the two-cycle request slot, the
+worst setup slack into this unit is +40.6 ps, on the limit compare of the
+check (from ``check_way`` through the line select and the count), and
+the block's is +27.1 ps (shaper), with 73,550 cells. A placement of the
+revision before, with the three-cycle slot and the same flow, gives
++33.5 ps into this unit on the same path and +10.1 ps for the block.
 
 9 Contract points
 =================

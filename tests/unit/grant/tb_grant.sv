@@ -554,7 +554,8 @@ module tb_grant;
                 if (gs_valid && gs_ready) $display("TRACE %0d gs %s flow %0d", cycle, gs_pop ? "POP" : "INSERT", gs_pop ? root_flow : gs_flow);
                 if (dq_rsp_valid) $display("TRACE %0d dq rsp empty %b", cycle, dq_rsp_empty);
             end
-            slot = (cycle + 3) & 7;
+            // Answers two cycles after the request
+            slot = (cycle + 2) & 7;
             if (pk_req) begin
                 flow = int'(pk_flow);
                 peek_answer_valid[slot] = 1'b1;
@@ -1104,8 +1105,54 @@ module tb_grant;
         step(4000);
         rate = real'(grants) / 4000.0;
         $display("FIGURE single_fronthaul_grants_per_cycle %0.4f (heap operations %0d)", rate, pops + gs_inserts + eq_inserts);
-        if (rate < 0.2495) fail($sformatf("single fronthaul flow rate %0.4f below 0.25", rate));
+        if (rate < 0.3330) fail($sformatf("single fronthaul flow rate %0.4f below one grant in three cycles", rate));
         if (pops + gs_inserts + eq_inserts != 0) fail("a fronthaul flow granted in a row used heap operations");
+    endtask
+
+    // Commit spacing of one flow granted in a row with the port always
+    // ready: three cycles for a fronthaul flow, four for a residential one,
+    // whose next check is ready no sooner
+    task automatic measure_in_a_row(input string name, input int flow, input int spacing);
+        int last_commit;
+        int commits;
+        int wrong;
+        last_commit = -1;
+        commits     = 0;
+        wrong       = 0;
+        reset_counts();
+        repeat (600) begin
+            if (u_grant.commit) begin
+                if (int'(u_grant.commit_flow) != flow) begin
+                    fail($sformatf("%s: commit of flow %0d, expected %0d", name, u_grant.commit_flow, flow));
+                end
+                if (last_commit >= 0 && (cycle - last_commit) != spacing) begin
+                    wrong++;
+                    if (wrong <= 4) begin
+                        fail($sformatf("%s: commits %0d cycles apart, expected %0d", name, cycle - last_commit, spacing));
+                    end
+                end
+                last_commit = cycle;
+                commits++;
+            end
+            step(1);
+        end
+        $display("FIGURE %s_commits %0d in 600 cycles (%0d not %0d apart, heap operations %0d)", name, commits, wrong, spacing, pops + gs_inserts + eq_inserts);
+        if (commits < 600 / spacing - 1) fail($sformatf("%s: %0d commits in 600 cycles", name, commits));
+        if (pops + gs_inserts + eq_inserts != 0) fail($sformatf("%s: a flow granted in a row used heap operations", name));
+    endtask
+
+    task automatic test_inarow();
+        set_backlog(60 << 2, 4);
+        window(60, 900, cycle + 2, 1100);
+        step(400);
+        measure_in_a_row("fronthaul_in_a_row", 60 << 2, 3);
+        set_backlog(60 << 2, 0);
+        step(600);
+
+        set_backlog((61 << 2) | 2, 4);
+        step(400);
+        measure_in_a_row("residential_in_a_row", (61 << 2) | 2, 4);
+        set_backlog((61 << 2) | 2, 0);
     endtask
 
     // Eight windows at one edge, repeated at every phase of the pipeline
@@ -1777,6 +1824,10 @@ module tb_grant;
 
     initial begin
         wait (started);
+        if (test_name == "inarow") begin
+            test_inarow();
+            finished = 1'b1;
+        end
         if (test_name == "boundary") begin
             test_boundary();
             finished = 1'b1;
@@ -1918,6 +1969,7 @@ module tb_grant;
         reset_counts();
         case (test_name)
             "alternate": period = 1024;
+            "inarow":    period = 1024;
             "boundary":  period = 1024;
             "stall":     period = 1024;
             "case2":     period = 16;

@@ -130,7 +130,7 @@ module tb_queue;
     logic [63:0] commit_expect [$];
     logic [63:0] drop_expect [$];
     int          ne_expect [$];
-    request_t    stage [3];
+    request_t    stage [2];
     int          inflight [FLOWS];
     int          errors;
     int          cycle;
@@ -186,7 +186,7 @@ module tb_queue;
         commit_expect.delete();
         drop_expect.delete();
         ne_expect.delete();
-        for (int i = 0; i < 3; i++) begin
+        for (int i = 0; i < 2; i++) begin
             stage[i].valid = 1'b0;
         end
         peek_head    = 0;
@@ -208,7 +208,7 @@ module tb_queue;
 
     // A dequeue of the flow answered in this cycle
     function automatic bit dequeue_now(input int flow);
-        return stage[2].valid && (stage[2].op == OP_DEQUEUE) && (stage[2].flow == flow);
+        return stage[1].valid && (stage[1].op == OP_DEQUEUE) && (stage[1].flow == flow);
     endfunction
 
     function automatic view_t model_view(input int flow);
@@ -246,12 +246,12 @@ module tb_queue;
             end
 
             // Responses of the request in its answer cycle
-            if (stage[2].valid) begin
+            if (stage[1].valid) begin
                 logic        valid;
                 logic        empty;
                 logic [63:0] word;
 
-                if (stage[2].op == OP_PEEK) begin
+                if (stage[1].op == OP_PEEK) begin
                     valid = pk_rsp_valid;
                     empty = pk_rsp_empty;
                     word  = pk_rsp_word;
@@ -262,23 +262,23 @@ module tb_queue;
                 end
 
                 if (!valid) begin
-                    fail($sformatf("no response for op %0d flow %0d", stage[2].op, stage[2].flow));
-                end else if (empty != stage[2].empty) begin
+                    fail($sformatf("no response for op %0d flow %0d", stage[1].op, stage[1].flow));
+                end else if (empty != stage[1].empty) begin
                     fail($sformatf("op %0d flow %0d empty %0d, expected %0d (count %0d)",
-                                   stage[2].op, stage[2].flow, empty, stage[2].empty,
-                                   stage[2].count));
-                end else if (!empty && word != stage[2].word) begin
+                                   stage[1].op, stage[1].flow, empty, stage[1].empty,
+                                   stage[1].count));
+                end else if (!empty && word != stage[1].word) begin
                     fail($sformatf("op %0d flow %0d word %h, expected %h",
-                                   stage[2].op, stage[2].flow, word, stage[2].word));
+                                   stage[1].op, stage[1].flow, word, stage[1].word));
                 end
                 responses++;
 
-                if (stage[2].op == OP_DEQUEUE) begin
-                    inflight[stage[2].flow]--;
+                if (stage[1].op == OP_DEQUEUE) begin
+                    inflight[stage[1].flow]--;
                 end
             end
 
-            if ((pk_rsp_valid || dq_rsp_valid) && !stage[2].valid) begin
+            if ((pk_rsp_valid || dq_rsp_valid) && !stage[1].valid) begin
                 fail("response without request");
             end
 
@@ -390,11 +390,11 @@ module tb_queue;
             end
 
             // Dequeue applied in the answer stage
-            if (stage[2].valid && stage[2].op == OP_DEQUEUE && stage[2].count > 0) begin
+            if (stage[1].valid && stage[1].op == OP_DEQUEUE && stage[1].count > 0) begin
                 entry_t head;
                 int     flow;
 
-                flow = stage[2].flow;
+                flow = stage[1].flow;
                 head = model_queue[flow].pop_front();
 
                 if (!u_queue.answer_dequeue || u_queue.answer_head != head.slot) begin
@@ -412,22 +412,22 @@ module tb_queue;
             end
 
             // Snapshot of the request in its state-read cycle
-            stage[2] = stage[1];
-            if (stage[2].valid) begin
+            stage[1] = stage[0];
+            if (stage[1].valid) begin
                 int count;
-                count          = model_queue[stage[2].flow].size();
-                stage[2].count = count;
-                if (stage[2].op == OP_DEQUEUE) begin
-                    stage[2].empty = (count <= 1);
+                count          = model_queue[stage[1].flow].size();
+                stage[1].count = count;
+                if (stage[1].op == OP_DEQUEUE) begin
+                    stage[1].empty = (count <= 1);
                     if (count >= 2) begin
-                        stage[2].word = {(count >= 3) ? model_queue[stage[2].flow][2].slot : 11'd0,
-                                         model_queue[stage[2].flow][1].body};
+                        stage[1].word = {(count >= 3) ? model_queue[stage[1].flow][2].slot : 11'd0,
+                                         model_queue[stage[1].flow][1].body};
                     end
                 end else begin
-                    stage[2].empty = (count == 0);
+                    stage[1].empty = (count == 0);
                     if (count >= 1) begin
-                        stage[2].word = {(count >= 2) ? model_queue[stage[2].flow][1].slot : 11'd0,
-                                         model_queue[stage[2].flow][0].body};
+                        stage[1].word = {(count >= 2) ? model_queue[stage[1].flow][1].slot : 11'd0,
+                                         model_queue[stage[1].flow][0].body};
                     end
                 end
             end
@@ -503,7 +503,6 @@ module tb_queue;
             end
 
             // Requests taken in this cycle
-            stage[1] = stage[0];
             stage[0].valid = pk_req || dq_req;
             stage[0].op    = dq_req ? OP_DEQUEUE : OP_PEEK;
             stage[0].flow  = dq_req ? int'(dq_flow) : int'(pk_flow);
@@ -646,6 +645,7 @@ module tb_queue;
     int round_index;
     int phase;
     int hold_flow;
+    int hold_period;
     int empty_work [$];
     int empty_current;
     int indirect_period;
@@ -751,7 +751,7 @@ module tb_queue;
                     if (phase == 0 && estimate(hold_flow) > 0) begin
                         request(OP_DEQUEUE, hold_flow);
                     end
-                    phase = (phase + 1) % 4;
+                    phase = (phase + 1) % hold_period;
                 end
 
                 MODE_ROUND: begin
@@ -855,7 +855,7 @@ module tb_queue;
         while ((send_queue.size() != 0 || desc_valid || accepted.size() != 0
                 || commit_expect.size() != 0 || drop_expect.size() != 0
                 || manual_op.size() != 0 || bpk_req || peek_count != 0
-                || stage[0].valid || stage[1].valid || stage[2].valid)
+                || stage[0].valid || stage[1].valid)
                && waited < limit) begin
             wait_cycles(1);
             waited++;
@@ -987,7 +987,8 @@ module tb_queue;
     endtask
 
     task automatic test_single_flow();
-        hold_flow = 5;
+        hold_flow   = 5;
+        hold_period = 4;
         active_flows.push_back(hold_flow);
         indirect_period = 20;
         send_chance     = 100;
@@ -1009,6 +1010,41 @@ module tb_queue;
         $display("INDIRECT %0d reads, worst %0d cycles", indirect_reads, indirect_worst);
         mode            = MODE_NONE;
         indirect_period = 0;
+        drain();
+        check_empty();
+    endtask
+
+    // A flow granted in a row: one dequeue every three cycles, each answered
+    // two cycles after its request, and one arrival for each
+    task automatic test_in_a_row();
+        int first_dequeue;
+        hold_flow   = 6;
+        hold_period = 3;
+        active_flows.push_back(hold_flow);
+        send_chance = 100;
+        for (int i = 0; i < 6; i++) begin
+            send(hold_flow);
+        end
+        quiet(500);
+        mode  = MODE_HOLD;
+        phase = 0;
+        for (int i = 0; i < 100; i++) begin
+            send(hold_flow);
+            wait_cycles(3);
+        end
+        start_measure();
+        first_dequeue = dequeued;
+        for (int i = 0; i < 2000; i++) begin
+            send(hold_flow);
+            wait_cycles(3);
+        end
+        report_measure("in_a_row");
+        if (dequeued - first_dequeue < 2000 - 4) begin
+            fail($sformatf("%0d dequeues in 6000 cycles, below one in three cycles",
+                           dequeued - first_dequeue));
+        end
+        $display("RATE in_a_row %0d dequeues in 6000 cycles", dequeued - first_dequeue);
+        mode = MODE_NONE;
         drain();
         check_empty();
     endtask
@@ -1508,6 +1544,7 @@ module tb_queue;
         case (name)
             "random":      test_random();
             "single_flow": test_single_flow();
+            "in_a_row":    test_in_a_row();
             "class1":      test_class1();
             "couple":      test_couple();
             "empty_flows": test_empty_flows();
