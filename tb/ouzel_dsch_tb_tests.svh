@@ -1533,9 +1533,13 @@
         logic [63:0] word;
         logic [31:0] value;
         longint      end_cycle;
+        int          guard_ticks;
+        int          offset_ticks;
 
         power_up();
-        configure_windows(16'h024E, random_range(0, 8), random_range(0, 4));
+        guard_ticks  = random_range(0, 8);
+        offset_ticks = random_range(0, 4);
+        configure_windows(16'h024E, guard_ticks, offset_ticks);
         shape_open(64, 87);
         for (int onu = 88; onu <= 95; onu++) begin
             int rate8;
@@ -1557,6 +1561,7 @@
             same = 0;
             for (int i = 0; i < 20; i++) begin
                 int step;
+                int length;
                 step = random_range(0, 20);
                 if (step == 0)
                     same++;
@@ -1567,7 +1572,12 @@
                     same = 0;
                 end
                 start = start + step;
-                workload_window(random_below(32), start, start + random_range(5, 60), i == 19);
+
+                // A window needs at least one tick of work beyond the guard
+                length = random_range(5, 60);
+                if (length + offset_ticks - guard_ticks < 1)
+                    length = guard_ticks - offset_ticks + 1;
+                workload_window(random_below(32), start, start + length, i == 19);
             end
             start = start + 30;
         end
