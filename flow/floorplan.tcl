@@ -207,6 +207,64 @@ foreach inst [$block getInsts] {
 }
 
 # --------------------------------------------------------------------------
+# Routing blockages at the die edge
+# --------------------------------------------------------------------------
+
+# The rows stand flush with the core, so about 0.55 um of core margin lies between each macro and the die
+# edge, with no cell row in it. Global routing took that strip for a channel on M2 to M4 under the whole
+# south row, and nets of the pin channels ran along it to the logic west of the row, 12 tracks over its
+# capacity at the channel mouths (run 25). Each macro's obstructions are carried out to the die edge. On
+# its pin layer the blockage stops short of the macro, since a pin in the corner broke the wide-metal
+# spacing to it.
+proc macro_layers {master} {
+    set obstructed {}
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+            lappend obstructed $layer
+        }
+    }
+    set pinned {}
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend pinned [$box getTechLayer]
+            }
+        }
+    }
+    list [lsort -unique $obstructed] [lsort -unique $pinned]
+}
+
+set row_reach [expr {round($row_height * $dbu)}]
+set clearance [expr {round($edge_clearance * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    lassign [macro_layers [$inst getMaster]] obstructed pinned
+    set box [$inst getBBox]
+    foreach layer $obstructed {
+        set gap [expr {$layer in $pinned ? $clearance : 0}]
+        set strips {}
+        if {[$box yMin] - [$core yMin] < $row_reach} {
+            lappend strips [list [$box xMin] [$die yMin] [$box xMax] [expr {[$box yMin] - $gap}]]
+        }
+        if {[$core yMax] - [$box yMax] < $row_reach} {
+            lappend strips [list [$box xMin] [expr {[$box yMax] + $gap}] [$box xMax] [$die yMax]]
+        }
+        if {[$box xMin] - [$core xMin] < $row_reach} {
+            lappend strips [list [$die xMin] [$box yMin] [expr {[$box xMin] - $gap}] [$box yMax]]
+        }
+        if {[$core xMax] - [$box xMax] < $row_reach} {
+            lappend strips [list [expr {[$box xMax] + $gap}] [$box yMin] [$die xMax] [$box yMax]]
+        }
+        foreach strip $strips {
+            odb::dbObstruction_create $block $layer {*}$strip
+        }
+    }
+}
+
+# --------------------------------------------------------------------------
 # Taps
 # --------------------------------------------------------------------------
 
@@ -291,5 +349,54 @@ set_io_pin_constraint -pin_names $west_names -region left:$band_bottom-$band_top
 set_io_pin_constraint -pin_names $east_names -region right:$band_bottom-$band_top
 place_pins -hor_layers $side_pin_layers -ver_layers $burst_layers \
     -min_distance $side_pin_spacing -min_distance_in_tracks
+
+# --------------------------------------------------------------------------
+# Burst bus stages
+# --------------------------------------------------------------------------
+
+# Left free, 485 of the 528 output registers went into the south pin channels, up to 20 um from their
+# pins, and each bit then crossed the RAMs on M6, the only free horizontal layer over them; the input
+# stage did the same in the north row. Each stage gets a band along its row, over the pins' span and
+# deep enough for its scan registers at the placement density, so that every bit runs straight.
+proc burst_band {stage edge} {
+    global block dbu burst_width scan_swap place_density row_height core_lly band_bottom band_top
+
+    set insts {}
+    set area  0.0
+    foreach inst [$block getInsts] {
+        if {[string match [string map {/ .} $stage]* [$inst getName]]} {
+            lappend insts $inst
+            set master    [[$inst getMaster] getName]
+            set scan_cell [[ord::get_db] findMaster [regsub {^[^_]+} $master [dict get $scan_swap [regsub {_ASAP7.*} $master {}]]]]
+            set area      [expr {$area + [um [$scan_cell getWidth]] * [um [$scan_cell getHeight]]}]
+        }
+    }
+    if {[llength $insts] != $burst_width} {
+        error "[llength $insts] burst registers match $stage, not $burst_width"
+    }
+
+    set pins [lmap name [port_names {burst_out*}] { um [[[$block findBTerm $name] getBBox] xMin] }]
+    set x0   [tcl::mathfunc::min {*}$pins]
+    set x1   [tcl::mathfunc::max {*}$pins]
+    set rows [expr {int(ceil($area / (($x1 - $x0) * $place_density * $row_height)))}]
+    if {$edge eq "south"} {
+        set y0 [expr {$core_lly + ceil(($band_bottom - $core_lly) / $row_height) * $row_height}]
+        set y1 [expr {$y0 + $rows * $row_height}]
+    } else {
+        set y1 [expr {$core_lly + floor(($band_top - $core_lly) / $row_height) * $row_height}]
+        set y0 [expr {$y1 - $rows * $row_height}]
+    }
+
+    # The scan swap makes the registers anew, so placement fills the group
+    set name   band_[file tail $stage]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+    odb::dbGroup_create $region $name
+    puts [format "FLOORPLAN %s %.1f to %.1f um by %.2f to %.2f um, %d rows" $name $x0 $x1 $y0 $y1 $rows]
+}
+
+foreach {stage edge} $burst_stages {
+    burst_band $stage $edge
+}
 
 save_stage floorplan

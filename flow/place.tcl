@@ -15,6 +15,19 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Port buffers
 buffer_ports -inputs -outputs
 
+# Burst registers into their bands of the floorplan
+foreach stage [dict keys $burst_stages] {
+    set group [[ord::get_db_block] findGroup band_[file tail $stage]]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match [string map {/ .} $stage]* [$inst getName]]} {
+            $group addInst $inst
+        }
+    }
+    if {[llength [$group getInsts]] != $burst_width} {
+        error "[llength [$group getInsts]] registers of $stage in their band, not $burst_width"
+    }
+}
+
 # --------------------------------------------------------------------------
 # Global placement
 # --------------------------------------------------------------------------

@@ -85,6 +85,10 @@ set pair_gap          0.216
 set macro_halo        1.08
 set channel_halo      0.54
 
+# Gap between a macro's pin layer and the routing blockage of the strip beside it; the kit's spacing to
+# wide metal is 72 nm
+set edge_clearance    0.096
+
 # Macro instances by row, west to east
 set north_rams {u_tmsg/u_win_ram0 u_tmsg/u_win_ram1 u_queue/u_desc_ram[0-5]}
 set south_rams {u_queue/u_desc_ram[6-7] u_queue/u_qstate_ram[0-3] u_shaper/u_shaper_ram}
@@ -105,6 +109,10 @@ set burst_layers      {M5 M7}
 
 # Eight M5 tracks and six M7 tracks a bit on each layer, which spreads the bus over 101 um
 set burst_pitch       0.384
+
+# Registers of the burst bus's stages, each held in a band along the row that its pins cross
+set burst_stages      {u_burst/stage1 north u_burst/stage2 south}
+
 set side_pin_layers   {M4 M6}
 set side_pin_spacing  2
 
@@ -215,6 +223,8 @@ set pclk_delay_step    20
 # Routing
 # --------------------------------------------------------------------------
 
-# Share of each layer's tracks that global routing keeps back for the detailed router
-set route_adjustments {M2 0.3 M3 0.2 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
+# Share of each layer's tracks that global routing keeps back for the detailed router. M6 is the only
+# horizontal layer over the macro rows and reaches no pin but the side ports, so it keeps none: with
+# 10%, 1 to 4 tracks over the reserve stayed at the RAMs' pin edges once the other causes were removed.
+set route_adjustments {M2 0.3 M3 0.2 M4 0.2 M5 0.1 M6 0.0 M7 0.1}
 set route_time_limit  1500

@@ -174,6 +174,76 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Strip between a macro and the die edge closed on the macro's own layers, up to the clearance that the
+# floorplan leaves on its pin layer
+set row_reach [[[lindex [$block getRows] 0] getSite] getHeight]
+set clearance [expr {round($edge_clearance * $dbu)}]
+set unclosed  0
+foreach inst $macros {
+    set box    [$inst getBBox]
+    set strips {}
+    if {[$box yMin] - [$core yMin] < $row_reach} {
+        lappend strips [list [$box xMin] [$die yMin] [$box xMax] [expr {[$box yMin] - $clearance}]]
+    }
+    if {[$core yMax] - [$box yMax] < $row_reach} {
+        lappend strips [list [$box xMin] [expr {[$box yMax] + $clearance}] [$box xMax] [$die yMax]]
+    }
+    if {[$box xMin] - [$core xMin] < $row_reach} {
+        lappend strips [list [$die xMin] [$box yMin] [expr {[$box xMin] - $clearance}] [$box yMax]]
+    }
+    if {[$core xMax] - [$box xMax] < $row_reach} {
+        lappend strips [list [expr {[$box xMax] + $clearance}] [$box yMin] [$die xMax] [$box yMax]]
+    }
+    foreach obstruction [[$inst getMaster] getObstructions] {
+        set layer [$obstruction getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+            continue
+        }
+        foreach strip $strips {
+            set closed 0
+            foreach blockage [$block getObstructions] {
+                set cover [$blockage getBBox]
+                if {[$cover getTechLayer] eq $layer && [$cover xMin] <= [lindex $strip 0] && [$cover yMin] <= [lindex $strip 1] \
+                        && [$cover xMax] >= [lindex $strip 2] && [$cover yMax] >= [lindex $strip 3]} {
+                    set closed 1
+                }
+            }
+            if {!$closed} {
+                incr unclosed
+            }
+        }
+    }
+}
+if {$unclosed} {
+    miss "$unclosed strips between a macro and the die edge are open to routing on the macro's layers"
+}
+
+# Each burst stage inside its band
+foreach {stage edge} $burst_stages {
+    set region [$block findRegion band_[file tail $stage]]
+    if {$region eq "NULL"} {
+        miss "no band for $stage"
+        continue
+    }
+    set band    [lindex [$region getBoundaries] 0]
+    set outside 0
+    set count   0
+    foreach inst [$block getInsts] {
+        if {![string match [string map {/ .} $stage]* [$inst getName]]} {
+            continue
+        }
+        incr count
+        set box [$inst getBBox]
+        if {[$box xMin] < [$band xMin] || [$box yMin] < [$band yMin] || [$box xMax] > [$band xMax] || [$box yMax] > [$band yMax]} {
+            incr outside
+        }
+    }
+    puts [format "CHECK %s: %d registers, %d outside its band at %.2f to %.2f um" $stage $count $outside [um [$band yMin]] [um [$band yMax]]]
+    if {$count != $burst_width || $outside} {
+        miss "$stage has $count registers, $outside of them outside its band"
+    }
+}
+
 # --------------------------------------------------------------------------
 # Pins
 # --------------------------------------------------------------------------
