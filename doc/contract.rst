@@ -321,6 +321,9 @@ Requesters, highest priority first:
 * enqueue ``eq_valid``, ``eq_flow``, ``eq_key`` / ``eq_ready``,
   ``eq_dup``.
 
+A boundary or enqueue INSERT that has waited two cycles goes ahead of a
+grant-stage INSERT, never of a grant-stage POP.
+
 A boundary or enqueue INSERT tests and sets the flow's scheduled bit as it
 issues; when the bit is already set it is taken (ready) with ``dup`` high
 and not issued. ``sched_claim``, ``sched_claim_flow`` -> ``sched_claim_ok``

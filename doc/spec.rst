@@ -339,7 +339,11 @@ phase is not changed.
 An operation never issues in the cycle after another, and a POP never
 two cycles after a POP. The grant stage (INSERT or POP) goes first, then
 the boundary engine's INSERT, then the enqueue INSERT, and no INSERT
-issues while the tree holds 1,023 entries. The arbiter also holds the
+issues while the tree holds 1,023 entries. A boundary or enqueue INSERT
+that has waited two cycles goes ahead of a grant-stage INSERT, but not of
+a POP, because at full load the grant stage's INSERT and POP pairs would
+otherwise hold back enqueue INSERTs and with them the queue manager's
+commits into empty queues. The arbiter also holds the
 scheduled bits (section 5.1). A boundary or enqueue INSERT of a flow
 whose bit is set is taken as a duplicate and not issued. A claim for the
 opening buffer and an INSERT of the same flow in one cycle go to the

@@ -71,6 +71,14 @@ module dsch_heap
 
     assign init_enable = !heap_ready;
 
+    // Checks
+    // The first clk edge still sees the start value of the registered reset
+    // and of heap_ready, so the checks also wait for a finished pass, which
+    // leaves init_address at zero.
+    logic checking;
+
+    assign checking = rst_n && heap_ready && init_address == '0;
+
     // Root
     entry_t     root_entry;
     logic [9:0] root_count;
@@ -394,14 +402,14 @@ module dsch_heap
         // Stage rules
         if (!LEAF) begin : g_rules
             always_ff @(posedge clk) begin
-                if (rst_n && compare_phase[L]) begin
+                if (checking && compare_phase[L]) begin
                     assert (!(forward_hit && pop_q && stage_pop[L+1]));
                     assert (pop_q || !node.valid || child_free != '0);
                 end
             end
         end else begin : g_leaf_rules
             always_ff @(posedge clk) begin
-                if (rst_n && compare_phase[L]) begin
+                if (checking && compare_phase[L]) begin
                     assert (pop_q || !node.valid);
                 end
             end
@@ -510,6 +518,8 @@ module dsch_heap
         if (rst_n && op_valid) begin
             assert (heap_ready);
             assert (op_pop || !heap_full);
+        end
+        if (checking && op_valid) begin
             assert (!compare_phase[0]);
         end
     end

@@ -66,9 +66,19 @@ module dsch_heap_issue (
     assign slot_open = heap_ready && !issued_last;
 
     // Grant stage first
-    logic grant_issue;
+    // A grant-stage INSERT gives way to a boundary or enqueue INSERT that has
+    // waited two cycles. Otherwise the grant stage's INSERT and POP pairs can
+    // take every slot at full load, and the starved enqueue INSERT stalls the
+    // queue manager's commits into empty queues, which hides a fronthaul
+    // descriptor from the boundary peeks.
+    localparam logic [1:0] INSERT_WAIT = 2'd2;
 
-    assign grant_issue = gs_valid && slot_open && (gs_pop ? !pop_blocked : !heap_full);
+    logic       grant_issue;
+    logic [1:0] insert_wait;
+    logic       insert_urgent;
+
+    assign insert_urgent = (bd_valid || eq_valid) && insert_wait == INSERT_WAIT;
+    assign grant_issue   = gs_valid && slot_open && (gs_pop ? !pop_blocked : (!heap_full && !insert_urgent));
 
     // Boundary before enqueue
     logic        insert_valid;
@@ -117,6 +127,17 @@ module dsch_heap_issue (
     assign insert_dup     = insert_scheduled || (sched_claim_ok && sched_claim_flow == insert_flow);
     assign insert_issue   = insert_valid && !insert_dup && slot_open && !grant_issue && !heap_full;
     assign insert_take    = insert_valid && heap_ready && (insert_dup || insert_issue);
+
+    // Insert wait
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            insert_wait <= '0;
+        end else if (!insert_valid || insert_take) begin
+            insert_wait <= '0;
+        end else if (insert_wait != INSERT_WAIT) begin
+            insert_wait <= insert_wait + 2'd1;
+        end
+    end
 
     // Handshakes
     assign gs_ready = grant_issue;

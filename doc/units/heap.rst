@@ -128,6 +128,16 @@ A request that cannot use the slot leaves it to the next one, so an INSERT
 issues in the slot in which a grant-stage POP must wait. Every ``ready``
 is asserted only together with its ``valid``.
 
+A boundary or enqueue INSERT that has waited two cycles goes ahead of a
+grant-stage INSERT, though not of a grant-stage POP. At full load the
+grant stage's INSERT and POP pairs can otherwise take every slot. The
+enqueue INSERT then waits for tens of cycles, and so does the queue
+manager's commit of every descriptor that arrives at an empty queue,
+since each such commit waits for the event register ahead of it. A
+fronthaul descriptor taken well before its window opens can then still be
+outside its queue when the boundary engine peeks it, and its first grant
+misses the five-cycle bound.
+
 A boundary or enqueue INSERT tests the flow's scheduled bit. When the bit
 is set, the request is taken with ``dup`` high and nothing issues. A dup
 needs no slot and is also taken while the heap is full or the slot is
@@ -157,6 +167,13 @@ with every count full. After ``rst_n`` rises, an initialization pass of
 valid bits. ``heap_ready`` rises 256 cycles after ``rst_n``, and no
 operation is accepted before it. Entry fields of empty nodes are not
 initialized and are never used.
+
+The stage rules and the spacing rule of the heap's assertions are checked
+only while ``rst_n`` is high and a whole initialization pass has ended,
+which leaves the pass's address counter at zero. At the first clock edge
+the registered core reset and ``heap_ready`` still hold their start
+values, so a check gated by them alone would judge the start state before
+the reset has acted.
 
 Every flop node, the count of every level 5 and 6 node, the stage
 registers, the read registers and the bypass registers are clocked

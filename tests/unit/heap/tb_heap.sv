@@ -176,6 +176,7 @@ module tb_heap;
     int cycle_count    = 0;
     int last_issue     = -100;
     int last_pop_issue = -100;
+    int insert_waited  = 0;
     int checks_root    = 0;
     int checks_tree    = 0;
     int checks_counts  = 0;
@@ -406,10 +407,18 @@ module tb_heap;
         bit expected;
         if (gs_valid && rst_n) begin
             expected = heap_ready && last_issue != cycle_count - 1
-                       && (gs_pop ? last_pop_issue != cycle_count - 2 : ref_size < NODES);
+                       && (gs_pop ? last_pop_issue != cycle_count - 2 : (ref_size < NODES && (insert_waited < 2 || !(bd_valid || eq_valid))));
             if (gs_ready != expected) begin
                 fail($sformatf("gs_ready %0d, expected %0d", gs_ready, expected));
             end
+        end
+
+        // A boundary or enqueue INSERT that has waited two cycles goes ahead
+        // of a grant-stage INSERT
+        if (!rst_n || !(bd_valid || eq_valid) || bd_ready || eq_ready) begin
+            insert_waited = 0;
+        end else begin
+            insert_waited++;
         end
         if (op_valid && rst_n) begin
             if (!heap_ready) begin
@@ -1004,6 +1013,57 @@ module tb_heap;
         cycle();
         clear_requests();
         idle(2);
+
+        // An enqueue INSERT that has waited two cycles goes ahead of a
+        // grant-stage INSERT, but not of a POP
+        gs_valid = 1'b1;
+        gs_pop   = 1'b0;
+        gs_flow  = 10'(flow_b + 48);
+        gs_key   = 13'(key_base + 6);
+        pending_vkey[flow_b + 48] = key_base + 6;
+        eq_valid = 1'b1;
+        eq_flow  = 10'(flow_d + 48);
+        eq_key   = 13'(key_base + 7);
+        pending_vkey[flow_d + 48] = key_base + 7;
+        expect_handshake("grant-stage INSERT first", 1, 0, 0, 0, 0);
+        cycle();
+        gs_flow  = 10'(flow_b + 80);
+        gs_key   = 13'(key_base + 8);
+        pending_vkey[flow_b + 80] = key_base + 8;
+        expect_handshake("slot closed for both", 0, 0, 0, 0, 0);
+        cycle();
+        expect_handshake("waited enqueue ahead", 0, 0, 0, 1, 0);
+        cycle();
+        eq_valid = 1'b0;
+        expect_handshake("slot closed after it", 0, 0, 0, 0, 0);
+        cycle();
+        expect_handshake("grant-stage INSERT after it", 1, 0, 0, 0, 0);
+        cycle();
+        idle(2);
+
+        gs_valid = 1'b1;
+        gs_pop   = 1'b0;
+        gs_flow  = 10'(flow_b + 112);
+        gs_key   = 13'(key_base + 9);
+        pending_vkey[flow_b + 112] = key_base + 9;
+        eq_valid = 1'b1;
+        eq_flow  = 10'(flow_d + 80);
+        eq_key   = 13'(key_base + 10);
+        pending_vkey[flow_d + 80] = key_base + 10;
+        expect_handshake("grant-stage INSERT before the wait", 1, 0, 0, 0, 0);
+        cycle();
+        gs_pop = 1'b1;
+        expect_handshake("slot closed with a POP shown", 0, 0, 0, 0, 0);
+        cycle();
+        expect_handshake("POP ahead of a waited enqueue", 1, 0, 0, 0, 0);
+        cycle();
+        gs_valid = 1'b0;
+        expect_handshake("slot closed after the POP", 0, 0, 0, 0, 0);
+        cycle();
+        expect_handshake("waited enqueue after the POP", 0, 0, 0, 1, 0);
+        cycle();
+        clear_requests();
+        drain();
 
         // A POP blocked two cycles after a POP leaves the slot to an INSERT
         grant_op(1'b1, 0, 0);
