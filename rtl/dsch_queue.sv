@@ -1427,8 +1427,15 @@ module dsch_queue #(
     // ----------------------------------------------------------------------
 
     // These hold while the request slot leaves free cycles
+    // The first clk edge still sees the start values of the registered reset
+    // and of init_done, so the checks also wait for a finished pass, which
+    // leaves init_index at zero.
+    logic checking;
+
+    assign checking = rst_n && init_done && (init_index == 8'd0);
+
     always_ff @(posedge clk) begin
-        if (rst_n && init_done) begin
+        if (checking) begin
             assert (!(look_miss && (look_op == OP_DEQUEUE) && (available_count == '0)));
             assert (!return_overflow);
             assert (!(fetch_valid && fetch_forward && (fetch_op == OP_DEQUEUE)));
@@ -1440,7 +1447,7 @@ module dsch_queue #(
 
     // Check stage
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (checking) begin
             assert (!(check_leave && !check_go));
             assert (!(check_valid && check_counted && check_added && check_ahead));
         end
