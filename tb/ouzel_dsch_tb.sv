@@ -21,8 +21,9 @@ module ouzel_dsch_tb;
     localparam int  MODE_RANDOM   = 2;
     localparam int  APB_BOUND     = 20;
 
-    logic         clk;
-    logic         pclk;
+    // Both clocks start low, so that no start state gives a falling edge at time 0
+    logic         clk = 1'b0;
+    logic         pclk = 1'b0;
     logic         rst_n;
     logic         apb_rst_n;
     logic         core_rst_n;
