@@ -180,7 +180,9 @@ detailed_placement
 estimate_parasitics -placement
 estimate_parasitics -placement
 repair_design
+margin_uncertainty tighten
 repair_timing -setup -setup_margin $setup_margin
+margin_uncertainty release
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect

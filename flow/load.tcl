@@ -66,6 +66,20 @@ if {$load_from ne "netlist"} {
     set_routing_layers -signal $route_min_layer-$route_max_layer
 }
 
+# Registers that keep a setup margin for the final revision are repaired against a larger setup
+# uncertainty at their clock pins, which each stage takes off again before its reports
+proc margin_uncertainty {action} {
+    global margin_groups margin_clock_uncertainty
+    foreach {group pattern} $margin_groups {
+        set clock_pins [get_pins -of_objects [get_cells $pattern -filter "is_sequential == 1"] -filter "is_register_clock == 1"]
+        if {$action eq "tighten"} {
+            set_clock_uncertainty -setup $margin_clock_uncertainty $clock_pins
+        } else {
+            unset_clock_uncertainty -setup $clock_pins
+        }
+    }
+}
+
 # Stage output
 proc save_stage {stage} {
     global build_dir design

@@ -42,7 +42,9 @@ global_placement -timing_driven -virtual_cts \
 
 estimate_parasitics -placement
 repair_design
+margin_uncertainty tighten
 repair_timing -setup -setup_margin $setup_margin
+margin_uncertainty release
 detailed_placement
 global_connect
 

@@ -136,7 +136,9 @@ estimate_parasitics -global_routing
 set wns_before  [worst_slack -max]
 set hold_before [worst_slack -min]
 repair_design
+margin_uncertainty tighten
 repair_timing -setup -setup_margin $setup_margin
+margin_uncertainty release
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect

@@ -172,6 +172,9 @@ set wns_floor         -56
 set margin_groups     {eligibility u_boundary.u_eligible.* grant u_grant.*}
 set margin_floor      110
 
+# Setup uncertainty at those registers' clock pins during repair: the constraints' 30 ps and the margin
+set margin_clock_uncertainty 140
+
 # --------------------------------------------------------------------------
 # Scan stitching
 # --------------------------------------------------------------------------
