@@ -379,7 +379,8 @@ own. ``gs_valid`` and ``gs_pop`` come from those registers, a POP is shown
 ahead of a waiting INSERT, and ``gs_flow`` and ``gs_key`` always carry the
 INSERT. The lookups ``lka`` and ``lkb`` serve the return queue and the
 enqueue path first, and are asked in their idle cycles to refresh the
-fronthaul keys of the last granted flow and of the lane's entry. Its peek
+fronthaul keys of the last granted flow and of the lane's entry, and to
+find the earliest end of a fronthaul root's ONU. Its peek
 and dequeue registers are the request stage of the queue manager's
 request slot (section 4.3), so no choice logic stands between them and
 the queue.
@@ -572,6 +573,16 @@ every candidate that ranks after it. A fronthaul key can be the end of a
 window that has closed since, so a fronthaul lane entry is committed only
 after a lookup of its own ONU, and a key that a lookup moves holds its
 candidate back for one cycle.
+
+A fronthaul heap entry keeps the key it was inserted with, which ranks it
+too late once a window of its ONU with an earlier end opens. The root's
+ONU is therefore looked up in every other cycle in which ``lka`` is idle,
+and an earlier answer ranks
+the root in its registered compares and in the lane's decision to POP it
+until the root changes. The lane entry then takes that key. An entry
+below the root is not corrected, so a fronthaul flow whose heap key lies
+between another entry's heap key and that entry's earlier end can be
+granted first.
 
 A closed fronthaul root that ends before the buffer's head also holds the
 head back until it is POPped, since an open entry that ends before the

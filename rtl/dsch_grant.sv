@@ -113,6 +113,39 @@ module dsch_grant (
         earlier    = difference[12];
     endfunction
 
+    // A lookup answer of this cycle for the root's ONU, or one kept from
+    // before, ranks strictly ahead of a key. The compares run side by side.
+    function automatic logic answer_ahead_of(
+        input logic [12:0] key,
+        input logic        open_a,
+        input logic [12:0] key_a,
+        input logic        open_b,
+        input logic [12:0] key_b,
+        input logic        kept,
+        input logic [12:0] kept_key
+    );
+        answer_ahead_of = (open_a && earlier(key_a, key))
+                       || (open_b && earlier(key_b, key))
+                       || (kept && earlier(kept_key, key));
+    endfunction
+
+    // A key ranks strictly ahead of every key that the root may have
+    function automatic logic before_root(
+        input logic [12:0] key,
+        input logic [12:0] heap_key,
+        input logic        open_a,
+        input logic [12:0] key_a,
+        input logic        open_b,
+        input logic [12:0] key_b,
+        input logic        kept,
+        input logic [12:0] kept_key
+    );
+        before_root = earlier(key, heap_key)
+                   && (!open_a || earlier(key, key_a))
+                   && (!open_b || earlier(key, key_b))
+                   && (!kept || earlier(key, kept_key));
+    endfunction
+
     // A live fronthaul flow ranks strictly ahead of the candidate
     function automatic logic behind(
         input logic        live,
@@ -302,6 +335,26 @@ module dsch_grant (
     logic         root_settle;
     logic         root_shown;
 
+    // Root key from lookups
+    logic         root_answer_a;
+    logic         root_answer_b;
+    logic         root_answer;
+    logic         root_open_a;
+    logic         root_open_b;
+    logic         root_early_a;
+    logic         root_early_b;
+    logic         root_fix_valid;
+    logic [12:0]  root_fix_key;
+    logic         root_fix_hit;
+    logic         root_fix_now;
+    logic [12:0]  root_rank_key;
+    logic         root_fix_early;
+    logic         last_live_fronthaul;
+    logic         root_fix_go;
+    logic         root_fix_ahead;
+    logic         root_fix_before_ob;
+    logic         root_fix_before_hold;
+
     // Opening buffer head
     logic         ob_open;
     logic         ob_ok;
@@ -408,6 +461,7 @@ module dsch_grant (
     logic [12:0]  return_key;
     logic         return_out_valid;
     logic [9:0]   return_out_flow;
+    logic [7:0]   lka_idle_onu;
 
     // Scheduled-bit clears
     logic         clear_rsp;
@@ -471,8 +525,11 @@ module dsch_grant (
     // compares are registered to keep them off the choice path. The head's
     // is made with the registered head, which ob_known and ob_steady then
     // require, and the holding flow's with the flow that it holds next. A
-    // root not yet looked up counts as open, since a new root can be an
-    // earlier flow just inserted ahead of an open one.
+    // fronthaul flow held next always ranks at last_key, which the fronthaul
+    // root's compares take directly. A root not yet looked up counts as
+    // open, since a new root can be an earlier flow just inserted ahead of
+    // an open one. The root ranks with the earliest key that a lookup of
+    // its ONU has shown.
     //
     // The head also waits behind a closed fronthaul root that ends before
     // it, because an open entry that ends before the head can sit right
@@ -504,9 +561,67 @@ module dsch_grant (
             root_before_ob   <= (root_shown && (root_flow[1:0] == 2'd0) && earlier(root_key, ob_late_key))
                              || (root_settle && lane_expire && lane_beats_ob);
             root_before_hold <= (root_shown && ((root_flow[1:0] == 2'd0)
-                                 ? ((!root_known || root_open_late) && (!hold_next_fronthaul || earlier(root_key, hold_next_key)))
+                                 ? ((!root_known || root_open_late) && (!hold_next_fronthaul || earlier(root_key, last_key)))
                                  : (hint_due && !hold_next_fronthaul && earlier(root_key, hold_next_key))))
                              || (root_settle && lane_expire && lane_front && (!hold_next_fronthaul || earlier(lane_key, hold_next_key)));
+        end
+    end
+
+    // A fronthaul heap entry keeps the key that it was inserted with, so it
+    // ranks too late once a window of its ONU with an earlier end opens. A
+    // lookup answer for the root's ONU that is earlier is kept and ranks the
+    // root until the root changes or another answer comes. The registered
+    // compares also take an answer in the cycle it arrives.
+    assign root_answer_a = (root_flow[1:0] == 2'd0) && (lka_asked_onu == root_flow[9:2]);
+    assign root_answer_b = (root_flow[1:0] == 2'd0) && (lkb_asked_onu == root_flow[9:2]);
+    assign root_answer   = root_answer_a || root_answer_b;
+    assign root_open_a   = root_answer_a && lka_open;
+    assign root_open_b   = root_answer_b && lkb_open;
+    assign root_early_a  = root_open_a && earlier(lka_key, root_key);
+    assign root_early_b  = root_open_b && earlier(lkb_key, root_key);
+
+    assign root_fix_hit  = root_fix_valid && root_known;
+    assign root_fix_now  = root_fix_hit && !root_answer;
+    assign root_rank_key = root_fix_hit ? root_fix_key : root_key;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            root_fix_valid <= 1'b0;
+            root_fix_key   <= '0;
+        end else begin
+            root_fix_valid <= root_answer ? (root_early_a || root_early_b) : root_fix_hit;
+            if (root_answer) begin
+                root_fix_key <= root_answer_a ? lka_key : lkb_key;
+            end
+        end
+    end
+
+    // The answers' compares with the head, the holding flow and the lane
+    // have registers of their own beside those of the heap key. A free lane
+    // fetches such a root when it ranks ahead of the buffer's head and no
+    // later than the last granted flow, as the heap key's compares would
+    // decide. That decision is registered too, so the choice path keeps
+    // its compares with the heap key.
+    assign root_fix_early      = root_early_a || root_early_b || root_fix_now;
+    assign last_live_fronthaul = (hold_now_valid && hold_fronthaul) || (pending_valid && pending_fronthaul);
+
+    assign root_fix_ahead = lane_held && root_valid && !root_settle && hint_eligible && !hint_dead && hint_fronthaul && lane_fronthaul
+                         && answer_ahead_of(lane_key, root_open_a, lka_key, root_open_b, lkb_key, root_fix_now, root_fix_key);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            root_fix_go          <= 1'b0;
+            root_fix_before_ob   <= 1'b0;
+            root_fix_before_hold <= 1'b0;
+        end else begin
+            root_fix_go <= root_shown && (root_flow[1:0] == 2'd0) && root_fix_early
+                        && !(last_live_fronthaul && before_root(last_key, root_key, root_open_a, lka_key, root_open_b, lkb_key, root_fix_now, root_fix_key))
+                        && (!ob_valid || earlier(root_key, ob_late_key)
+                            || answer_ahead_of(ob_late_key, root_open_a, lka_key, root_open_b, lkb_key, root_fix_now, root_fix_key));
+            root_fix_before_ob <= root_shown && (root_flow[1:0] == 2'd0)
+                               && answer_ahead_of(ob_late_key, root_open_a, lka_key, root_open_b, lkb_key, root_fix_now, root_fix_key);
+            root_fix_before_hold <= root_shown && (root_flow[1:0] == 2'd0) && (!root_known || root_open_late) && hold_next_fronthaul
+                                 && answer_ahead_of(last_key, root_open_a, lka_key, root_open_b, lkb_key, root_fix_now, root_fix_key);
         end
     end
 
@@ -780,7 +895,7 @@ module dsch_grant (
         end
     end
 
-    assign gate_ob = ob_steady ? (gate_ob_pending_late || gate_ob_transit_late || root_before_ob)
+    assign gate_ob = ob_steady ? (gate_ob_pending_late || gate_ob_transit_late || root_before_ob || root_fix_before_ob)
                                : (pending_any_late || transit_any_late || root_open_front_late);
 
     // A key that a lookup has just moved waits one cycle, until the
@@ -788,7 +903,7 @@ module dsch_grant (
     // entry waits for its first lookup
     assign candidate_ob   = ob_ok && !block_ob && !gate_ob;
     assign candidate_lane = lane_ok && !gate_lane && !lane_step_back && !lane_key_moved && !lane_key_unsure;
-    assign candidate_hold = hold_ok && !block_hold && !root_before_hold && !gate_hold && !last_key_moved;
+    assign candidate_hold = hold_ok && !block_hold && !root_before_hold && !root_fix_before_hold && !gate_hold && !last_key_moved;
 
     // Ties go to the opening buffer, then to the root
     assign lane_beats_ob   = lane_fronthaul && earlier(lane_key, ob_late_key);
@@ -899,7 +1014,8 @@ module dsch_grant (
     // A lane that steps back is free in the cycle that its flow leaves for
     // the return queue, so that an earlier root is fetched without a gap
     assign lane_free      = (lane_state == LANE_IDLE) || (commit && pick_lane) || lane_back_push;
-    assign lane_go_raw    = run && lane_free && !root_settle && (hint_dead || (hint_eligible && hint_beats_rival && hint_beats_ob));
+    assign lane_go_raw    = run && lane_free && !root_settle
+                         && (hint_dead || (hint_eligible && ((hint_beats_rival && hint_beats_ob) || (root_fix_go && root_known))));
 
     // A losing holding flow that the heap would return next goes to the
     // lane with its head word, which saves the round trip through the heap
@@ -1159,7 +1275,7 @@ module dsch_grant (
                 lane_state   <= LANE_WAIT;
                 lane_flow    <= root_flow;
                 lane_front   <= hint_fronthaul;
-                lane_key     <= root_key;
+                lane_key     <= root_rank_key;
                 lane_expire  <= lane_go_expire;
                 lane_word_ok <= 1'b0;
                 lane_loaded  <= 1'b0;
@@ -1193,7 +1309,7 @@ module dsch_grant (
                             lane_flow  <= root_flow;
                             lane_front <= hint_fronthaul;
                             if (root_flow != lane_flow) begin
-                                lane_key     <= root_key;
+                                lane_key     <= root_rank_key;
                                 lane_word_ok <= 1'b0;
                             end
                         end
@@ -1294,8 +1410,8 @@ module dsch_grant (
             root_ahead_front_late <= 1'b0;
         end else begin
             root_settle           <= pop_issue;
-            root_ahead_late       <= root_ahead;
-            root_ahead_front_late <= root_ahead && hint_fronthaul;
+            root_ahead_late       <= root_ahead || root_fix_ahead;
+            root_ahead_front_late <= (root_ahead && hint_fronthaul) || root_fix_ahead;
 
             if (load_pop) begin
                 pop_request <= 1'b1;
@@ -1317,6 +1433,19 @@ module dsch_grant (
     // Flows returning to the heap
     // ----------------------------------------------------------------------
 
+    // The first lookup serves a fronthaul root in the cycles in which the
+    // second one serves the last granted flow, so the root is asked every
+    // other cycle and the last granted flow in every cycle
+    always_comb begin
+        if (lane_key_unsure) begin
+            lka_idle_onu = lane_flow[9:2];
+        end else if (!idle_toggle && (root_flow[1:0] == 2'd0)) begin
+            lka_idle_onu = root_flow[9:2];
+        end else begin
+            lka_idle_onu = deq_pending_flow[9:2];
+        end
+    end
+
     assign push_a      = (evict && !bypass) || (rsp_return && !answer_bypass);
     assign push_a_flow = rsp_return ? rsp_flow : hold_now_flow;
     assign push_a_key  = rsp_return ? rsp_key : hold_now_key;
@@ -1331,7 +1460,7 @@ module dsch_grant (
         .push_b_flow (lane_flow),
         .push_b_key  (lane_key),
         .count       (return_count),
-        .idle_onu    (lane_key_unsure ? lane_flow[9:2] : deq_pending_flow[9:2]),
+        .idle_onu    (lka_idle_onu),
         .lka_onu     (lka_onu),
         .lka_open    (lka_open),
         .lka_key     (lka_key),

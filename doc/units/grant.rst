@@ -102,6 +102,22 @@ therefore committed only after a lookup of its own ONU has answered, and
 of the lane or of the last granted flow holds that candidate back for one
 cycle, until the registered compares with the root have seen the new key.
 
+A heap entry can also rank too late. Its key is the earliest end among its
+ONU's open windows when it was inserted, and a window of the ONU that
+opens later with an earlier end does not change it. The fronthaul root is
+therefore looked up as well, and a lookup answer for its ONU that is
+earlier than its heap key is kept as the root's rank key until the root
+changes or the next answer for it arrives. The answer of a cycle and the
+kept one are compared with the buffer's head, the holding flow and the
+lane entry into registers of their own, beside the registered compares
+of the heap key, and a candidate waits when either register says that
+the root ranks ahead. The candidates therefore wait from the cycle after
+the answer. A registered decision, made with the same keys, lets a free
+lane POP such a root when it ranks ahead of the buffer's head and no
+later than the last granted flow, and the lane then takes the rank key.
+The compares on the choice path keep the heap key. An entry that ranks
+too late and is not the root is not corrected (section 9).
+
 A commit needs an empty output register (``gnt_valid`` low), no commit
 in the previous cycle, the queue request slot for its dequeue, room in
 the return queue, a free transit entry when a fronthaul flow can lose
@@ -221,8 +237,12 @@ moves on when that window closes while a later one of the ONU stays
 open. The key of the last granted flow and that of a fronthaul lane
 entry therefore follow the lookups ``lka`` and ``lkb``, which the return
 queue and the enqueue path lend while they leave them idle. ``lkb``
-serves the two in turn, and any answer for one of those ONUs replaces
-the key.
+serves the lane and the last granted flow in turn, and ``lka`` serves the
+last granted flow and a fronthaul root in turn, in the opposite order, so
+that the last granted flow is asked in every idle cycle and the lane and
+the root in every other one. Any answer for one of those ONUs replaces
+the key of the last granted flow or of the lane, and an earlier answer
+for the root's ONU becomes its rank key (section 2).
 
 The grant stage's POP and INSERT wait in registers of their own, and
 ``gs_*`` shows the POP first. An INSERT is therefore loaded whatever the
@@ -385,8 +405,8 @@ Point                               Reading in this unit
                                     is the entry that a POP removes
 ``gs_valid``, ``gs_pop``            from two request registers, a POP shown ahead of a waiting
                                     INSERT, and ``gs_flow`` and ``gs_key`` always the INSERT's
-``lka_onu``, ``lkb_onu``            also asked for the last granted flow and the lane while their
-                                    users leave them idle
+``lka_onu``, ``lkb_onu``            also asked for the last granted flow, the lane and a fronthaul
+                                    root while their users leave them idle
 ``gnt_ready``                       reaches drops only, a grant is committed into an empty output
                                     register
 ``eq_dup``, ``ftc``                 not used
@@ -454,6 +474,11 @@ edgeroot       the last granted flow's queue runs out at an     pass, first gran
 movedkey       a flow inserted just before its ONU's earliest   pass in all 16 rounds
                window closes, against a flow that ranks
                between that window and the next
+rootkey        a flow at the heap root when a window of its     pass in all 16 rounds, the
+               ONU opens with an earlier end, against two       flow in the heap at the edge
+               flows that alternate between the holding         in all 16
+               register and the lane and rank between the
+               two ends
 case2          residential flow in the holding register when a  INSERTed, resumes after the
                window opens, and one whose key is later         window
 expire         windows close during a stall, and an opening     5 entries expired during the
@@ -506,21 +531,31 @@ Revision                                               Seed 1     Seed 2     See
 =====================================================  =========  =========  =========
 before the changes of sections 2, 4 and 5              +40.3 ps   +46.7 ps   +24.9 ps
 after the changes of sections 2, 4 and 5               +72.8 ps   +86.0 ps   +78.2 ps
-as built, with the order changes of section 9          +112.1 ps  not run    not run
+with the order changes of section 9                    +112.1 ps  not run    not run
+before the root's lookup, placed again                 +66.1 ps   not run    not run
+as built, with the root's lookup                       +90.4 ps   not run    not run
 =====================================================  =========  =========  =========
 
-The last row was placed together with a revision of the queue manager
+The third row was placed together with a revision of the queue manager
 that changed at the same time, so part of the change can come from that
-unit.
+unit. The last two rows were placed one after the other on four
+processors, with the same flow and seed. Their difference is within what
+synthesis and placement alone move the figure by. Two earlier forms of
+the root's lookup, which compared the lookup answers inside the heap
+key's registered compares, gave +29.8 ps and +21.1 ps, with a 13-bit
+compare of ``last_key`` built as a ripple chain ahead of
+``root_before_hold``. The answers' compares therefore have registers of
+their own.
 
-The worst paths as built start at a registered key (the buffer's head,
-a transit entry or ``rtime``), run through one key compare, the choice
-and the commit, and end in the shaper check's ONU or the lane's key. The
-buffer's head select and ``gnt_ready`` no longer reach the key compares.
-The 110 ps that the final revision needs is reached at seed 1 by 2.1 ps,
-which placement alone can move by more. The next step, if it is needed,
-is to form the check start and the lane's next key for a commit and for
-no commit beside each other and let the commit select between them.
+The worst paths as built start at the heap root's key, run through its
+compare with a rival, the lane's POP decision and the check start, and
+end in the shaper check's ONU (``sh_onu``, ``check_onu``). Before the
+root's lookup they started in the queue manager's answer count and ran
+through the commit into the same registers. The 110 ps that the final
+revision needs is not reached in either placement. The next step, if it
+is needed, is to form the check start and the lane's next key for a
+commit and for no commit beside each other and let the commit select
+between them.
 
 9 Order faults of the integrated design
 =======================================
@@ -561,12 +596,12 @@ flows that lost with   such a flow went back through an INSERT and a   fixed, it
 their dequeue in       POP and held back the next choices for six to   its dequeue answer
 flight                 eight cycles after an edge (random run,
                        seed 1)
-late-insert keys       the boundary engine's late INSERT carries the   open, outside this unit
-                       end of the window that opened, not the
-                       earliest end among its ONU's open windows
-two windows of one     the buffer entry carries the end of the window  open, outside this unit
-ONU at one edge        that claimed it, not the earliest end among
-                       its ONU's windows, so the grant stage ranks it
+late-insert keys       the boundary engine's late INSERT carries the   open, outside this unit; at the
+                       end of the window that opened, not the          root such an entry ranks by its
+                       earliest end among its ONU's open windows       lookup (section 2)
+two windows of one     the buffer entry carries the end of the window  fixed in the boundary engine, whose
+ONU at one edge        that claimed it, not the earliest end among     buffer entry takes the earliest
+                       its ONU's windows, so the grant stage ranks it  end among its ONU's windows
                        too late (random run, seed 5, 18 errors)
 remaining order        with the queue manager as built, seeds 3 and 7  fixed, the request slot now
 errors                 miss the boundary bound at three edges. At the  answers in two cycles
@@ -582,6 +617,18 @@ edge out of end order  10) get one request slot in four under full
                        residential traffic, so only two flows reach
                        the opening buffer and the others come late
                        through the heap
+heap entry behind a    a fronthaul heap entry keeps the key it was     fixed at the root, which ranks by
+later window with an   inserted with, so when a window of its ONU      the earliest key that a lookup of
+earlier end            opens with an earlier end, the holding flow,    its ONU shows (section 2). An entry
+                       the lane and the buffer's head that rank        below the root that ranks too late
+                       between the two ends are granted first          is not corrected and stays open
+                       (random run, seeds 32 and 39)
+grants right after an  the grants offered in cycles 0 to 2 after an    outside this unit, in the
+edge that opens a      edge were chosen under the window state before  testbench's reference model
+window with an         it (section 3), and the reference model ranks
+earlier end            the waiting ONU by the new window from the
+                       edge cycle on (random run, seeds 15, 19, 27
+                       and 46)
 =====================  ==============================================  ==================================
 
 The step back of a lane costs one INSERT and one POP. With the port free
@@ -595,8 +642,42 @@ exposed were fixed in this unit: enqueue INSERTs waited behind the grant
 stage's own INSERTs while flows alternated (workload run), an expired
 root let the opening head go ahead of an earlier open entry behind it
 (seed 12), and a lane that stepped back for an earlier root took one
-more cycle to fetch it (seed 9). Seed 5 still fails on the opening
-buffer's key.
+more cycle to fetch it (seed 9). Seed 5 passes since the boundary
+engine keys a buffer entry by the earliest end among its ONU's windows.
+
+Seeds 15 to 48 of the random run then gave nine failures, of which the
+six order errors fall into two groups. At seeds 32 and 39 the waiting
+flow sat at the heap root for 50 and 100 cycles with the end of its ONU's
+first window as key, while a second window of the ONU with an end 3 and
+7 units earlier had opened. The flows that ranked between the two ends
+alternated between the holding register and the lane, with no heap
+operation, so the root was never compared with its ONU's new end. With
+the root's lookup both seeds pass. At seeds 15, 19, 27 and 46 the grant
+was offered in cycles 0, 1, 2 and 0 of the edge at which the waiting
+ONU's earlier window opened, and was committed in cycles -1, 0, 1 and -1
+under the window state before the edge, as section 3 gives. The waiting
+flow was the buffer's head at seeds 15, 27 and 46 and the buffer's new
+head at seed 19, and its first grant was offered in cycles 3, 4, 4 and
+3 of that edge. The reference model
+ranks the waiting ONU by windows that open in the cycle of the offer,
+while it lets the granted ONU keep a window for four cycles after it
+closes. A copy of the model that ranks the waiting ONU only by windows
+opened more than four cycles before the offer passes all four seeds on
+this RTL and on the RTL before it. With that copy, the RTL before the
+root's lookup fails only seeds 32 and 39 of seeds 1 to 48, and this RTL
+fails none but the three that the testbench's window generator stops
+(30, 38 and 40).
+
+After an edge the root's ONU is asked in cycle 1 or 2, its answer is
+compared in the cycle it arrives, and the holding flow, the lane and the
+buffer's head wait from cycle 3 or 4. In ``rootkey`` no later flow is
+offered from cycle 5 on, and the RTL before the root's lookup grants the
+waiting flow in none of the 16 rounds within 300 cycles. An entry that
+ranks too late below the root is granted behind the entries ahead of it
+in the heap, and a fronthaul flow that ranks between its heap key and
+its ONU's earliest end and reaches the root first is granted before it.
+Correcting such an entry needs its heap key changed or a second entry,
+which the heap does not offer.
 
 10 Throughput
 =============

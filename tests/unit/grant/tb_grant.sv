@@ -1511,6 +1511,61 @@ module tb_grant;
         end
     endtask
 
+    // A flow in the heap keeps its insert key when a window of its ONU with
+    // an earlier end opens. Two flows that alternate in the holding register
+    // and the lane rank between the two keys and must wait for it.
+    task automatic test_rootkey();
+        int first;
+        int second;
+        int stale;
+        int base;
+        int edge_at;
+        int late_grants;
+        int in_heap;
+        first   = 230 << 2;
+        second  = 231 << 2;
+        stale   = 232 << 2;
+        in_heap = 0;
+        for (int round = 0; round < 16; round++) begin
+            base = 8000 + 40 * round;
+            window(230, base + 6, cycle + 2, 700);
+            window(231, base + 6, cycle + 2, 700);
+            window(232, base + 10, cycle + 2, 700);
+            set_backlog(first, 3);
+            set_backlog(second, 3);
+            step(60);
+            for (int count = 0; count < 3; count++) begin
+                enqueue(stale, 300);
+            end
+            step(40 + (round % 8));
+            edge_at = cycle + 2;
+            window(232, base + 2, edge_at, 300);
+            first_grant_cycle[stale] = -1;
+            while (cycle < edge_at) step(1);
+            if ((heap_find(stale) >= 0) && (u_grant.lane_flow != 10'(stale))) begin
+                in_heap++;
+            end
+
+            // Offers from cycle 5 on follow the earlier end
+            while (cycle < edge_at + 5) step(1);
+            late_grants = grants_flow[first] + grants_flow[second];
+            while ((first_grant_cycle[stale] < 0) && (cycle < edge_at + 300)) step(1);
+            if (first_grant_cycle[stale] < 0) begin
+                fail($sformatf("rootkey round %0d: flow never granted after its earlier window opened", round));
+            end else if (grants_flow[first] + grants_flow[second] != late_grants) begin
+                fail($sformatf("rootkey round %0d: later flows granted %0d times ahead of the flow whose key moved earlier",
+                               round, grants_flow[first] + grants_flow[second] - late_grants));
+            end
+            set_backlog(first, 0);
+            set_backlog(second, 0);
+            step(900);
+        end
+        $display("FIGURE rootkey_rounds_in_heap %0d", in_heap);
+        if (in_heap == 0) begin
+            fail("rootkey: the flow was never in the heap at the edge");
+        end
+    endtask
+
     // Residential flows in the holding register lose to openings
     task automatic test_case2();
         int flow;
@@ -1932,6 +1987,14 @@ module tb_grant;
 
     initial begin
         wait (started);
+        if (test_name == "rootkey") begin
+            test_rootkey();
+            finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (started);
         if (test_name == "random") begin
             test_random();
             finished = 1'b1;
@@ -1979,6 +2042,7 @@ module tb_grant;
             "headgate":  period = 1024;
             "edgeroot":  period = 1024;
             "movedkey":  period = 1024;
+            "rootkey":   period = 1024;
             "expire":    period = 1024;
             "slow":      period = 4;
             "enqueue":   period = 1024;
