@@ -665,9 +665,9 @@ package dsch_ref_model_pkg;
                     continue;
                 if (!flow_waiting(w.onu << 2, cycle, SETTLE_CYCLES))
                     continue;
-                if (key_earlier(earliest_key(w.onu, cycle), key, 1))
+                if (key_earlier(settled_key(w.onu, cycle), key, 1))
                     fail($sformatf("fronthaul grant of ONU %0d (key %0d) while ONU %0d waits with the earlier key %0d",
-                                   onu, key, w.onu, earliest_key(w.onu, cycle)));
+                                   onu, key, w.onu, settled_key(w.onu, cycle)));
             end
 
             // Boundary checks that wait for this offer
@@ -679,6 +679,23 @@ package dsch_ref_model_pkg;
                     open_checks[i].onu      = onu;
                 end
             end
+        endfunction
+
+        // Earliest end among the ONU's windows opened more than the bound ago
+        function int settled_key(int onu, longint cycle);
+            bit found;
+            int key;
+            found = 0;
+            key   = 0;
+            foreach (windows[i]) begin
+                if (windows[i].onu == onu && windows[i].state == WIN_OPEN
+                        && cycle > windows[i].open_hi + BOUND_CYCLES) begin
+                    if (!found || key_earlier(windows[i].key, key, 1))
+                        key = windows[i].key;
+                    found = 1;
+                end
+            end
+            return key;
         endfunction
 
         function int earliest_key(int onu, longint cycle);
