@@ -250,7 +250,10 @@ order of their keys, in units of 64 ticks of TIMEBASE. A residential
 flow's key is the residential time at which its queue became non-empty,
 and after each grant the next key that the shaper gives (4.2). Keys are
 compared modulo 2^13, and flows with equal keys go in either order. A
-flow can take several grants in a row while it stays the earliest.
+flow can take several grants in a row while it stays the earliest. A
+window that opens at an edge counts in the fronthaul order for grants
+offered after cycle 4 of that edge, since a grant offered up to then may
+have been chosen under the windows before it.
 
 4 Registers
 ===========
