@@ -27,11 +27,18 @@ foreach {layer adjustment} $route_adjustments {
 # Global route
 # --------------------------------------------------------------------------
 
-set guide_file $out_dir/guides.txt
-global_route -guide_file $guide_file \
-    -congestion_report_file $out_dir/congestion.rpt \
-    -allow_congestion \
-    -verbose
+# The detailed step routes on the guides that the global step left after its repair and judged there,
+# since a new global route of the repaired design can end a track over where those did not (run 32)
+if {$route_step eq "global"} {
+    set guide_file $out_dir/guides.txt
+    global_route -guide_file $guide_file \
+        -congestion_report_file $out_dir/congestion.rpt \
+        -allow_congestion \
+        -verbose
+} else {
+    set guide_file $build_dir/groute/guides.txt
+    read_guides $guide_file
+}
 
 # --------------------------------------------------------------------------
 # Crossings of the macro rows
@@ -132,18 +139,20 @@ close $congestion_report
 # Repair on global routes
 # --------------------------------------------------------------------------
 
-estimate_parasitics -global_routing
-set wns_before  [worst_slack -max]
-set hold_before [worst_slack -min]
-repair_design
-margin_uncertainty tighten
-repair_timing -setup -setup_margin $setup_margin
-margin_uncertainty release
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_connect
-global_route -start_incremental
-global_route -end_incremental -guide_file $guide_file
+if {$route_step eq "global"} {
+    estimate_parasitics -global_routing
+    set wns_before  [worst_slack -max]
+    set hold_before [worst_slack -min]
+    repair_design
+    margin_uncertainty tighten
+    repair_timing -setup -setup_margin $setup_margin
+    margin_uncertainty release
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_connect
+    global_route -start_incremental
+    global_route -end_incremental -guide_file $guide_file
+}
 
 # --------------------------------------------------------------------------
 # Detailed route
@@ -180,8 +189,8 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.txt
 
 set overflow 0
-if {[file exists $out_dir/congestion.rpt]} {
-    set handle   [open $out_dir/congestion.rpt]
+if {[file exists $build_dir/groute/congestion.rpt]} {
+    set handle   [open $build_dir/groute/congestion.rpt]
     set overflow [regexp -all -line {^\s*violation type} [read $handle]]
     close $handle
 }
@@ -196,7 +205,9 @@ foreach inst [$block getInsts] {
 set tag [string toupper $stage]
 puts [format "%s macro rows north M5 %s%% M7 %s%% south M5 %s%% M7 %s%%" $tag \
     [dict get $row_usage north M5] [dict get $row_usage north M7] [dict get $row_usage south M5] [dict get $row_usage south M7]]
-puts [format "%s before repair wns %.1f hold %.1f" $tag $wns_before $hold_before]
+if {$route_step eq "global"} {
+    puts [format "%s before repair wns %.1f hold %.1f" $tag $wns_before $hold_before]
+}
 puts [format "%s wns %.1f tns %.1f hold %.1f cells %d overflow_markers %d" $tag $wns $tns $hold $cells $overflow]
 if {$route_step eq "detailed"} {
     puts [format "%s drc %d" $tag [detailed_route_num_drvs]]
