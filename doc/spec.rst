@@ -36,7 +36,7 @@ Throughput                  225 M descriptors/s goal, 223.6 measured
                             (section 8)
 Cells                       66,194 in the scan netlist of the frozen RTL,
                             against about 48,000 planned
-Macros                      15 fakeram_256x64, 1 fakeregfile_32x46,
+Macros                      15 fakeram_256x64, 2 fakeregfile_32x46,
                             1 fakeregfile_64x64, 3 fakeregfile_128x64
 Die                         229.6 x 143.9 um (section 10.1)
 ==========================  ==================================================
@@ -980,6 +980,15 @@ crosses its pins, up to three sites west of its place in the row, and the
 floorplan stops when no such site exists. Run 14 routed with no
 violation after this.
 
+The rows stand flush with the core, so about 0.55 um of core margin lies
+between each macro and the die edge, with no cell row in it. Global
+routing took that strip for a channel on M2 to M4 under the whole south
+row (302 guides in run 25) and overflowed at its mouths. The floorplan
+therefore carries each macro's blocked layers out to the die edge as
+routing blockages, stopping 0.096 um short of the macro on its pin layer,
+M4, where a blockage that abutted the macro broke the spacing to its
+corner pins.
+
 The middle band, about 58.5 um high, carries the data path from west to
 east: intake and APB at the west edge, the queue manager under the
 descriptor banks, the boundary engine and the grant stage next to each
@@ -1018,7 +1027,12 @@ runs straight.
 The bus enters over the north row on M5 and M7, which the macros leave
 free apart from the power straps, which take at most a fifth of the M5
 tracks. Stage one sits at the top of the middle band and stage two at its
-bottom, and the bus leaves over the south row.
+bottom, and the bus leaves over the south row. Each stage is held in a
+placement region along its row, over the pins' x range and 12 rows deep,
+which its 528 scan registers fill at the placement density. Left free,
+485 of the 528 output registers went into the pin channels of the south
+row, up to 20 um from their pins, and their bits then crossed the RAMs
+sideways on M6, the only free horizontal layer over them.
 
 The two external budgets of 610 ps add up to 1,220 ps, more than the
 1,111-ps cycle, so no bit can pass the block without a flop. With two
