@@ -566,7 +566,10 @@ granted flow while its dequeue is in flight, whose key is known, and a
 fronthaul flow on its way back to the heap. Such a flow is kept in one of
 four transit entries, with its flow and key, from the cycle in which it
 stops being a candidate until its scheduled bit is cleared, it is POPped
-into the lane or its INSERT issues. Two more records keep the key of each
+into the lane or its INSERT issues. An entry takes every lookup answer
+for its ONU as its key, also in the cycle in which it enters, so that a
+window that opens with an earlier end while the flow is on its way back
+ranks it by that end. Two more records keep the key of each
 fronthaul INSERT for the three cycles until the root and its registered
 compares show it. A ready candidate that is held back still holds back
 every candidate that ranks after it. A fronthaul key can be the end of a
@@ -589,7 +592,11 @@ head back until it is POPped, since an open entry that ends before the
 head can sit right behind it. After such a root is POPped, the next root
 is compared one cycle after it is first shown, and the head and the
 holding flow wait for that cycle when the POPped root ranked ahead of
-them.
+them. A root that the lane POPs as open can close at the edge before
+its lane entry is looked up, and a closed lane entry holds nothing back.
+The head therefore also waits behind any fronthaul root that ranks ahead
+of it in the cycle after its POP issues and in the first cycle in which
+the next root is shown.
 
 The holding register keeps the flow granted last. The dequeue of a
 fronthaul grant is requested in the cycle after its commit and returns

@@ -533,10 +533,12 @@ module dsch_grant (
     //
     // The head also waits behind a closed fronthaul root that ends before
     // it, because an open entry that ends before the head can sit right
-    // behind that root. An expired root leaves no lane entry to hold the
-    // others back, so the cycle in which the next root is first shown, and
-    // not yet compared, counts as a root that ranks ahead when the expired
-    // one did.
+    // behind that root. A closed lane entry holds no candidate back, and a
+    // root POPped as open can close at an edge before it is looked up
+    // again. So while a fronthaul root is being POPped, and in the cycle in
+    // which the next root is first shown and not yet compared, the head
+    // waits if the POPped root ranked ahead of it. The holding flow waits
+    // in that second cycle only behind an expired root.
     always_comb begin
         if (deq_stage_valid[0] && deq_stage_hold[0]) begin
             hold_next_fronthaul = (deq_stage_flow[0][1:0] == 2'd0);
@@ -558,8 +560,8 @@ module dsch_grant (
             root_open_front_late <= 1'b0;
         end else begin
             root_open_front_late <= root_shown && (root_flow[1:0] == 2'd0) && (!root_known || root_open_late);
-            root_before_ob   <= (root_shown && (root_flow[1:0] == 2'd0) && earlier(root_key, ob_late_key))
-                             || (root_settle && lane_expire && lane_beats_ob);
+            root_before_ob   <= (root_valid && !root_settle && (root_flow[1:0] == 2'd0) && earlier(root_key, ob_late_key))
+                             || (root_settle && lane_beats_ob);
             root_before_hold <= (root_shown && ((root_flow[1:0] == 2'd0)
                                  ? ((!root_known || root_open_late) && (!hold_next_fronthaul || earlier(root_key, last_key)))
                                  : (hint_due && !hold_next_fronthaul && earlier(root_key, hold_next_key))))
@@ -1486,26 +1488,32 @@ module dsch_grant (
     assign transit_pop_flow = answer_bypass ? rsp_flow : root_flow;
 
     dsch_grant_transit u_transit (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .enter_a      (transit_enter_a),
-        .enter_a_flow (transit_enter_a_flow),
-        .enter_a_key  (transit_enter_a_key),
-        .enter_b      (transit_enter_b),
-        .enter_b_flow (lane_flow),
-        .enter_b_key  (lane_key),
-        .room_one     (transit_room_one),
-        .room_two     (transit_room_two),
-        .gone         (sched_clear),
-        .gone_flow    (sched_clear_flow),
-        .insert       (insert_issue),
-        .insert_flow  (gs_flow),
-        .insert_key   (gs_key),
-        .pop          (transit_pop),
-        .pop_flow     (transit_pop_flow),
-        .fh_open      (fh_open),
-        .live         (transit_live),
-        .key          (transit_key)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .enter_a       (transit_enter_a),
+        .enter_a_flow  (transit_enter_a_flow),
+        .enter_a_key   (transit_enter_a_key),
+        .enter_b       (transit_enter_b),
+        .enter_b_flow  (lane_flow),
+        .enter_b_key   (lane_key),
+        .room_one      (transit_room_one),
+        .room_two      (transit_room_two),
+        .gone          (sched_clear),
+        .gone_flow     (sched_clear_flow),
+        .insert        (insert_issue),
+        .insert_flow   (gs_flow),
+        .insert_key    (gs_key),
+        .pop           (transit_pop),
+        .pop_flow      (transit_pop_flow),
+        .fh_open       (fh_open),
+        .answer_a_onu  (lka_asked_onu),
+        .answer_a_open (lka_open),
+        .answer_a_key  (lka_key),
+        .answer_b_onu  (lkb_asked_onu),
+        .answer_b_open (lkb_open),
+        .answer_b_key  (lkb_key),
+        .live          (transit_live),
+        .key           (transit_key)
     );
 
     // ----------------------------------------------------------------------

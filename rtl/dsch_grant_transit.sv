@@ -25,8 +25,14 @@ module dsch_grant_transit (
     input  logic         pop,
     input  logic [9:0]   pop_flow,
 
-    // Window state
+    // Window state and the lookup answers of this cycle
     input  logic [255:0] fh_open,
+    input  logic [7:0]   answer_a_onu,
+    input  logic         answer_a_open,
+    input  logic [12:0]  answer_a_key,
+    input  logic [7:0]   answer_b_onu,
+    input  logic         answer_b_open,
+    input  logic [12:0]  answer_b_key,
 
     // Entries that the choice must wait for
     output logic [5:0]   live,
@@ -51,6 +57,10 @@ module dsch_grant_transit (
     logic [DEPTH-1:0] slot_a;
     logic [DEPTH-1:0] slot_b;
     logic [2:0]       held;
+    logic [12:0]      enter_a_rank;
+    logic [12:0]      enter_b_rank;
+    logic [DEPTH-1:0] refresh_a;
+    logic [DEPTH-1:0] refresh_b;
 
     // ----------------------------------------------------------------------
     // Free slots
@@ -96,6 +106,31 @@ module dsch_grant_transit (
         end
     end
 
+    // A window of the ONU that opens with an earlier end moves the flow's
+    // rank, so an entry takes every lookup answer for its ONU, also in the
+    // cycle in which it enters
+    function automatic logic [12:0] ranked(
+        input logic [9:0]  entry_flow,
+        input logic [12:0] entry_rank
+    );
+        if (answer_a_open && (answer_a_onu == entry_flow[9:2])) begin
+            ranked = answer_a_key;
+        end else if (answer_b_open && (answer_b_onu == entry_flow[9:2])) begin
+            ranked = answer_b_key;
+        end else begin
+            ranked = entry_rank;
+        end
+    endfunction
+
+    always_comb begin
+        enter_a_rank = ranked(enter_a_flow, enter_a_key);
+        enter_b_rank = ranked(enter_b_flow, enter_b_key);
+        for (int index = 0; index < DEPTH; index++) begin
+            refresh_a[index] = answer_a_open && (answer_a_onu == flow[index][9:2]);
+            refresh_b[index] = answer_b_open && (answer_b_onu == flow[index][9:2]);
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             valid  <= '0;
@@ -109,17 +144,22 @@ module dsch_grant_transit (
                 if (enter_a && slot_a[index]) begin
                     valid[index]     <= 1'b1;
                     flow[index]      <= enter_a_flow;
-                    entry_key[index] <= enter_a_key;
+                    entry_key[index] <= enter_a_rank;
                     looked[index]    <= 1'b0;
                 end else if (enter_b && slot_b[index]) begin
                     valid[index]     <= 1'b1;
                     flow[index]      <= enter_b_flow;
-                    entry_key[index] <= enter_b_key;
+                    entry_key[index] <= enter_b_rank;
                     looked[index]    <= 1'b0;
                 end else if (leave[index]) begin
                     valid[index] <= 1'b0;
                 end else begin
                     looked[index] <= valid[index];
+                    if (refresh_a[index]) begin
+                        entry_key[index] <= answer_a_key;
+                    end else if (refresh_b[index]) begin
+                        entry_key[index] <= answer_b_key;
+                    end
                 end
             end
         end

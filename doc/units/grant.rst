@@ -69,6 +69,15 @@ ends before the head can sit right behind it. An expired root leaves no
 lane entry to hold the others back, so in the first cycle in which the
 next root is shown, before its registered compares are made, the head
 and the holding flow wait if the expired root ranked ahead of them.
+A root that the lane POPs as open can close at an edge before its lane
+entry is looked up again, and that closed entry then holds nothing back
+either. The head therefore waits behind every fronthaul root that ranks
+ahead of it in the cycle after its POP issues, and behind a fronthaul
+lane entry that ranks ahead of it in the first cycle in which the next
+root is shown. Both terms are registered beside the root's other
+compares. The holding flow keeps the narrower rule, because the same
+terms for it held back the flow that ranks between a moved key's two
+ends in ``movedkey``.
 
 A candidate that is ready but held back by a registered gate, or by a key
 that a lookup has just moved, still holds back every candidate that ranks
@@ -260,7 +269,12 @@ A fronthaul flow stops being a candidate when it loses the holding
 register with its answer known or in flight, or when the lane steps it
 back. ``dsch_grant_transit`` keeps an entry with its flow and key until
 the flow leaves scheduling (its scheduled bit is cleared), is POPped
-into the lane, or its INSERT issues. Two more records keep the key of
+into the lane, or its INSERT issues. The entry's key follows every
+lookup answer for its ONU, from either lookup and also in the cycle in
+which it enters, because a window of the ONU that opens with an earlier
+end while the flow is on its way back moves its rank. The entry would
+otherwise keep the key of the window that the flow was granted under.
+Two more records keep the key of
 each fronthaul INSERT for the three cycles after it issues, until the
 root shows it and the grant stage's registered lookup and compares of
 that root are made. INSERTs issue at least two cycles apart, so two
@@ -479,6 +493,13 @@ rootkey        a flow at the heap root when a window of its     pass in all 16 r
                flows that alternate between the holding         in all 16
                register and the lane and rank between the
                two ends
+closedroot     three flows whose windows end at an edge         pass in all 16 rounds
+               alternate ahead of an open flow in the heap,
+               with an opening head that ends later than
+               that flow, at eight edge phases
+transitkey     the last granted flow loses after an edge at     pass in all 16 rounds
+               which a window of its ONU opens with an
+               earlier end, against two flows of the old end
 case2          residential flow in the holding register when a  INSERTed, resumes after the
                window opens, and one whose key is later         window
 expire         windows close during a stall, and an opening     5 entries expired during the
@@ -506,6 +527,12 @@ eight, the heap's order among equal keys decided whether the closed
 entries reached the root during the stall. For the same reason the two
 long windows' flows stop their top-ups when the closed flows' next
 windows open with a later end.
+
+The revision before the fixes for seeds 26 and 30 of the random run
+(section 9) fails ``closedroot`` in 6 of its 16 rounds, with the head
+offered in cycle 4 or 5 of the edge and the earlier flow in cycles 7 to
+9, and ``transitkey`` in 6, with one later grant each. Only these two
+tests were run on it.
 
 The old RTL fails ``rootob`` in all eight rounds and the key part of
 ``returning`` in all four. The first part of ``returning`` passes on the
@@ -629,6 +656,14 @@ window with an         it (section 3), and the reference model ranks
 earlier end            the waiting ONU by the new window from the
                        edge cycle on (random run, seeds 15, 19, 27
                        and 46)
+opening head ahead of  the lane POPped a root as open in cycle 1 of    fixed, the head waits behind a
+an open heap entry     an edge at which its window closed, so the      fronthaul root in the cycle after
+after a closing root   closed lane entry held nothing back while the   its POP and behind the lane entry
+                       next root was not yet compared (random run,     while the next root is first shown
+                       seed 26)
+returning flow ranked  a transit entry kept the key that its flow was  fixed, transit entries follow the
+by its old window      granted under after a window of its ONU with    lookup answers for their ONU
+                       an earlier end opened (random run, seed 30)
 =====================  ==============================================  ==================================
 
 The step back of a lane costs one INSERT and one POP. With the port free
@@ -667,6 +702,29 @@ this RTL and on the RTL before it. With that copy, the RTL before the
 root's lookup fails only seeds 32 and 39 of seeds 1 to 48, and this RTL
 fails none but the three that the testbench's window generator stops
 (30, 38 and 40).
+
+Seeds 1 to 48 then gave two order errors, both in offers from cycle 5
+of an edge on, which the interface description binds in its section on
+the grant order. At seed 26 (offer in cycle 8439) three flows whose
+windows end at the edge of cycle 8434 (key 130) alternated between the
+holding register, the lane and the heap, ahead of flows 100 and 76 in
+the heap (keys 132 and 133). In cycle 1 of the edge the lane committed
+its entry and POPped the root, flow 48, which the registered lookup
+still showed open. The POP issued in cycle 3. In cycle 4 the lane entry
+was known closed and the heap still showed flow 48, so no compare held
+back the opening head, flow 32 with key 140, which was committed then
+and offered in cycle 5. Flow 100 reached the root in cycle 5. At seed 30
+(offer in cycle 15353) flow 0 was committed in cycle -1 of the edge of
+cycle 15346, at which a second window of ONU 0 opened with end 241,
+while flows 84 and 88 ranked at 243. Flow 0 lost the holding register
+in cycle 3 as a tie at 243, the key of its old window, which had not
+been refreshed yet. Its transit entry kept 243, although ``lkb``
+answered 241 in that cycle and ``lka`` in cycles 4 and 6, so flow 84 was
+committed in cycle 6. The INSERT of flow 0 then carried 241. Both seeds
+pass with the changes of sections 2 and 5. A first form of the change
+for seed 26 also held the holding flow back in the same two cycles. It
+failed ``movedkey`` in 4 of 16 rounds and seed 18 of the random run,
+where the first opening grant came in cycle 6, and it was dropped.
 
 After an edge the root's ONU is asked in cycle 1 or 2, its answer is
 compared in the cycle it arrives, and the holding flow, the lane and the

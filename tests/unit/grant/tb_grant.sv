@@ -1566,6 +1566,91 @@ module tb_grant;
         end
     endtask
 
+    // Three flows whose windows end at an edge alternate ahead of an open
+    // flow in the heap. The lane can POP one of them as open just before
+    // the edge and find it closed, and the opening head, which ends later
+    // than the heap flow, must still wait for it.
+    task automatic test_closedroot();
+        int rotating [3];
+        int waiting;
+        int head;
+        int base;
+        int close_at;
+        waiting = 223 << 2;
+        head    = 224 << 2;
+        for (int round = 0; round < 16; round++) begin
+            base     = 9000 + 40 * round;
+            close_at = cycle + 160 + (round % 8);
+            for (int index = 0; index < 3; index++) begin
+                rotating[index] = (220 + index) << 2;
+                window(220 + index, base, cycle + 2, close_at - cycle - 2);
+                set_backlog(rotating[index], 3);
+            end
+            window(223, base + 2, cycle + 2, 700);
+            window(224, base + 10, close_at, 300);
+            step(40);
+            for (int count = 0; count < 4; count++) begin
+                enqueue(waiting, 300);
+            end
+            enqueue(head, 300);
+            enqueue(head, 300);
+            while (cycle < close_at) step(1);
+            first_grant_cycle[waiting] = -1;
+            first_grant_cycle[head]    = -1;
+            for (int index = 0; index < 3; index++) begin
+                set_backlog(rotating[index], 0);
+            end
+            while (((first_grant_cycle[waiting] < 0) || (first_grant_cycle[head] < 0)) && (cycle < close_at + 300)) step(1);
+            if ((first_grant_cycle[waiting] < 0) || (first_grant_cycle[head] < 0)) begin
+                fail($sformatf("closedroot round %0d: a flow never granted after the edge", round));
+            end else if (first_grant_cycle[head] < first_grant_cycle[waiting]) begin
+                fail($sformatf("closedroot round %0d: opening head granted in cycle %0d ahead of the earlier flow in cycle %0d",
+                               round, first_grant_cycle[head] - close_at, first_grant_cycle[waiting] - close_at));
+            end
+            step(900);
+        end
+    endtask
+
+    // The last granted flow loses after an edge at which a window of its
+    // ONU opens with an earlier end, and its key on the way back to the
+    // heap must be that end, so flows of the old end wait for it
+    task automatic test_transitkey();
+        int moved;
+        int others [2];
+        int base;
+        int edge_at;
+        int late_grants;
+        moved     = 225 << 2;
+        others[0] = 226 << 2;
+        others[1] = 227 << 2;
+        for (int round = 0; round < 16; round++) begin
+            base = 10000 + 40 * round;
+            window(225, base + 4, cycle + 2, 700);
+            window(226, base + 4, cycle + 2, 700);
+            window(227, base + 4, cycle + 2, 700);
+            set_backlog(moved, 3);
+            set_backlog(others[0], 3);
+            set_backlog(others[1], 3);
+            step(60 + (round % 4));
+            while (!(u_grant.commit && (int'(u_grant.commit_flow) == moved))) step(1);
+            edge_at = cycle + 1 + (round / 4);
+            window(225, base, edge_at, 300);
+
+            // Offers from cycle 5 on follow the earlier end
+            while (cycle < edge_at + 5) step(1);
+            late_grants = grants_flow[others[0]] + grants_flow[others[1]];
+            step(60);
+            if (grants_flow[others[0]] + grants_flow[others[1]] != late_grants) begin
+                fail($sformatf("transitkey round %0d: later flows granted %0d times ahead of the flow whose key moved earlier",
+                               round, grants_flow[others[0]] + grants_flow[others[1]] - late_grants));
+            end
+            set_backlog(moved, 0);
+            set_backlog(others[0], 0);
+            set_backlog(others[1], 0);
+            step(900);
+        end
+    endtask
+
     // Residential flows in the holding register lose to openings
     task automatic test_case2();
         int flow;
@@ -1995,6 +2080,22 @@ module tb_grant;
 
     initial begin
         wait (started);
+        if (test_name == "closedroot") begin
+            test_closedroot();
+            finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "transitkey") begin
+            test_transitkey();
+            finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (started);
         if (test_name == "random") begin
             test_random();
             finished = 1'b1;
@@ -2043,6 +2144,8 @@ module tb_grant;
             "edgeroot":  period = 1024;
             "movedkey":  period = 1024;
             "rootkey":   period = 1024;
+            "closedroot": period = 1024;
+            "transitkey": period = 1024;
             "expire":    period = 1024;
             "slow":      period = 4;
             "enqueue":   period = 1024;
