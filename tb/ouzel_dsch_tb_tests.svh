@@ -11,6 +11,7 @@
     localparam int PROFILE_ONUS     = 48;
     localparam int PROFILE_SPACING  = 146;
     localparam int STEADY_CYCLES    = 45000;
+    localparam real RATE_FLOOR      = 225.0;
 
     task automatic test_workload();
         int     slot_start;
@@ -55,6 +56,9 @@
         $display("workload: %0d grants and %0d windows opened in %0.1f us",
                  granted, opened, real'(steady_last - steady_first) * period_ns / 1000.0);
         $display("FIGURE mdesc_per_s %0.1f", rate);
+        if (rate < RATE_FLOOR)
+            fail($sformatf("workload: %0.1f M descriptors/s over the steady window, below the %0.1f of the specification",
+                           rate, RATE_FLOOR));
 
         // Drain, then counters and status
         workload_on = 0;
@@ -72,29 +76,19 @@
     // closings with backlog, back-to-back windows of one ONU
     // ----------------------------------------------------------------------
 
-    task automatic test_heap_order();
-        int     base;
+    // Pops in a row behind a held port, an insert between them
+    task automatic pops_in_a_row(int base, int passes, string what);
         int     onus [$];
         int     expected [$];
-        longint handles [$];
-        longint first_handles [$];
         longint mark;
-        longint d0 [7];
-        longint d1 [7];
 
-        power_up();
-        configure_windows(16'h8000, 0, 0);
-        shape_open(100, 103);
-
-        // Pops in a row: 24 flows inserted against key order while the port is held
-        base = ftc_now() + 10;
         for (int k = 1; k <= 24; k++)
             send_window(k, base + k - 1, base + 420 + 4 * k, 0);
         send_window(0, base + 24, base + 400, 1);
         wait_messages(2000);
         wait_tick(base + 26);
 
-        for (int rep = 0; rep < 4; rep++) begin
+        for (int rep = 0; rep < passes; rep++) begin
             longint insert_handle;
             longint held_handle;
             longint held_at;
@@ -111,7 +105,7 @@
 
             // The first arrival was offered while the port was held
             if (model.outcome_of(held_handle, held_at) != 1)
-                fail($sformatf("heap_order pops, pass %0d: the first arrival was not offered while the port was held", rep));
+                fail($sformatf("%s, pass %0d: the first arrival was not offered while the port was held", what, rep));
             model.clear_log();
             mark            = cycle;
             u_gnt_sink.mode = MODE_READY;
@@ -134,11 +128,30 @@
                     onus.delete(i);
             end
             if (onus != expected)
-                fail($sformatf("heap_order pops, pass %0d: grant order %s, expected %s",
-                               rep, list_text(onus), list_text(expected)));
+                fail($sformatf("%s, pass %0d: grant order %s, expected %s",
+                               what, rep, list_text(onus), list_text(expected)));
             if (rep > 0 && grant_cycle_of(insert_handle) < 0)
-                fail($sformatf("heap_order pops, pass %0d: the inserted flow was not granted", rep));
+                fail($sformatf("%s, pass %0d: the inserted flow was not granted", what, rep));
         end
+    endtask
+
+    task automatic test_heap_order();
+        int     base;
+        int     onus [$];
+        int     expected [$];
+        longint handles [$];
+        longint first_handles [$];
+        longint mark;
+        longint d0 [7];
+        longint d1 [7];
+
+        power_up();
+        configure_windows(16'h8000, 0, 0);
+        shape_open(100, 103);
+
+        // Pops in a row: 24 flows inserted against key order while the port is held
+        base = ftc_now() + 10;
+        pops_in_a_row(base, 4, "heap_order pops");
         wait_tick(base + 520);
 
         // Residential pops: five flows keyed in five successive residential units
@@ -319,12 +332,14 @@
                            list_text(onus), list_text(expected)));
 
         // A backlogged ONU loses to one with an earlier end and goes back to the heap
-        // with the key of its own window, once from each of 23 list slots. The
-        // model holds the order, and each descriptor must leave.
+        // with the key of its own window, once from each of 23 list slots. ONU 194
+        // ends last and stays backlogged behind both. The model holds the order, and
+        // each descriptor must leave.
         drain(20000, "heap_order held port");
         base = ftc_now() + 12;
         for (int k = 0; k < 24; k++)
-            send_window(170 + k, base + k / 8, base + 420 - k, k == 23);
+            send_window(170 + k, base + k / 8, base + 420 - k, 0);
+        send_window(194, base + 3, base + 425, 1);
         wait_messages(500);
         wait_tick(base + 4);
         for (int k = 0; k < 23; k++) begin
@@ -333,8 +348,10 @@
             handles.delete();
             for (int n = 0; n < 16; n++)
                 handles.push_back(send_desc(flow_of(170 + k, 0), 128));
-            deadline = cycle + 200;
-            while (model.outcome_of(handles[0], offered) == 0 && cycle < deadline)
+            while (backlog(flow_of(194, 0)) < 3)
+                void'(send_desc(flow_of(194, 0), 128));
+            deadline = cycle + 300;
+            while (model.outcome_of(handles[k % 2 == 0 ? 0 : 10], offered) == 0 && cycle < deadline)
                 @(negedge clk);
             handles.push_back(send_desc(flow_of(193, 0), 128));
             wait_cycles(200);
@@ -343,7 +360,143 @@
                     fail($sformatf("heap_order: ONU %0d overtaken by ONU 193 left descriptor %0d waiting", 170 + k, n));
             end
         end
-        wait_tick(base + 422);
+        wait_tick(base + 427);
+
+        // Expired root ahead of the holding flow
+        // ONU 230 is held at the port with a backlog while ONU 231 and ONU 232 + d,
+        // whose window closes at edge d, queue with earlier ends. The release moves
+        // through the cycles around each closing, and ONU 231 must still go first.
+        drain(20000, "heap_order overtaken");
+        base = ftc_now() + 12;
+        send_window(230, base, base + 230, 0);
+        send_window(231, base, base + 225, 0);
+        for (int d = 0; d < 12; d++)
+            send_window(232 + d, base + 4 + 16 * d, base + 12 + 16 * d, d == 11);
+        wait_messages(1000);
+        for (int d = 0; d < 12; d++) begin
+            longint edge_cycle;
+            longint released;
+            int     followers [$];
+            int     first_hold;
+            int     first_rival;
+            edge_cycle = crossing(base + 12 + 16 * d);
+            wait_until(edge_cycle - 150);
+            u_gnt_sink.mode = MODE_STALL;
+            for (int n = 0; n < 12; n++)
+                void'(send_desc(flow_of(230, 0), 128));
+            void'(send_desc(flow_of(232 + d, 0), 128));
+            void'(send_desc(flow_of(231, 0), 128));
+            wait_until(edge_cycle + d - 4);
+            released        = cycle;
+            u_gnt_sink.mode = MODE_READY;
+            wait_cycles(200);
+            fronthaul_sequence(released + 1, followers);
+            first_hold  = -1;
+            first_rival = -1;
+            foreach (followers[i]) begin
+                if (followers[i] == 230 && first_hold < 0)
+                    first_hold = i;
+                if (followers[i] == 231 && first_rival < 0)
+                    first_rival = i;
+            end
+            if (first_rival < 0 || (first_hold >= 0 && first_hold < first_rival))
+                fail($sformatf("heap_order expired root, release at %0d cycles from the closing: ONU 230 granted before ONU 231 with the earlier end (%s)",
+                               d - 4, list_text(followers)));
+        end
+        wait_tick(base + 232);
+        drain_fronthaul(8, 60);
+
+        // Opening over a holding flow
+        // ONU 246 ends after ONU 245 and must wait for the whole backlog of it.
+        drain(20000, "heap_order expired root");
+        base = ftc_now() + 12;
+        send_window(245, base, base + 160, 0);
+        send_window(246, base, base + 165, 0);
+        for (int i = 0; i < 8; i++)
+            send_window(247 + i, base + 12 + 16 * i, base + 16 + 16 * i, i == 7);
+        wait_messages(1000);
+        wait_tick(base + 2);
+        for (int i = 0; i < 8; i++) begin
+            longint edge_cycle;
+            longint last_hold;
+            longint first_rival;
+            handles.delete();
+            edge_cycle = crossing(base + 12 + 16 * i);
+            wait_until(edge_cycle - 100);
+            u_gnt_sink.mode = MODE_STALL;
+            for (int n = 0; n < 12; n++)
+                handles.push_back(send_desc(flow_of(245, 0), 128));
+            void'(send_desc(flow_of(247 + i, 0), 128));
+            while (backlog(flow_of(246, 0)) < 2)
+                void'(send_desc(flow_of(246, 0), 128));
+            wait_until(edge_cycle - 4 - 2 * i);
+            u_gnt_sink.mode = MODE_READY;
+            wait_cycles(120);
+            last_hold = -1;
+            foreach (handles[n]) begin
+                if (grant_cycle_of(handles[n]) > last_hold)
+                    last_hold = grant_cycle_of(handles[n]);
+            end
+            first_rival = model.first_grant_of(flow_of(246, 0), edge_cycle);
+            if (first_rival >= 0 && first_rival < last_hold)
+                fail($sformatf("heap_order opening over a holding flow %0d: ONU 246 granted at %0d cycles from the edge, before the backlog of ONU 245 with the earlier end",
+                               i, first_rival - edge_cycle));
+        end
+        wait_tick(base + 167);
+        drain_fronthaul(8, 60);
+
+        // Opening over a root just taken
+        // The release moves through the cycles before each edge, so that ONU 251
+        // leaves the root around it. ONU 252 ends later and must wait.
+        drain(20000, "heap_order opening over a holding flow");
+        base = ftc_now() + 12;
+        send_window(250, base, base + 220, 0);
+        send_window(251, base, base + 225, 0);
+        send_window(252, base, base + 230, 0);
+        for (int i = 0; i < 12; i++)
+            send_window(110 + i, base + 12 + 16 * i, base + 16 + 16 * i, i == 11);
+        wait_messages(1000);
+        wait_tick(base + 2);
+        for (int i = 0; i < 12; i++) begin
+            longint edge_cycle;
+            longint last_first;
+            longint first_later;
+            handles.delete();
+            edge_cycle = crossing(base + 12 + 16 * i);
+            wait_until(edge_cycle - 120);
+            u_gnt_sink.mode = MODE_STALL;
+            void'(send_desc(flow_of(250, 0), 128));
+            wait_cycles(30);
+            for (int n = 0; n < 4; n++)
+                handles.push_back(send_desc(flow_of(251, 0), 128));
+            void'(send_desc(flow_of(252, 0), 128));
+            void'(send_desc(flow_of(252, 0), 128));
+            void'(send_desc(flow_of(110 + i, 0), 128));
+            wait_until(edge_cycle - 8 + i);
+            u_gnt_sink.mode = MODE_READY;
+            wait_cycles(120);
+            last_first = -1;
+            foreach (handles[n]) begin
+                if (grant_cycle_of(handles[n]) > last_first)
+                    last_first = grant_cycle_of(handles[n]);
+            end
+            first_later = model.first_grant_of(flow_of(252, 0), edge_cycle - 120);
+            if (first_later >= 0 && first_later < last_first)
+                fail($sformatf("heap_order opening over a root, release at %0d cycles from the edge: ONU 252 granted before ONU 251 with the earlier end",
+                               i - 8));
+        end
+        wait_tick(base + 232);
+        drain_fronthaul(8, 60);
+
+        // High key bits
+        // A counter load sets bits 13 and 14 of every window end, so the keys carry
+        // bits 11 and 12 through the heap levels.
+        drain(20000, "heap_order opening over a root");
+        reg_write(REG_FTC, 32'h0000_6800);
+        wait_cycles(64);
+        base = ftc_now() + 16;
+        pops_in_a_row(base, 2, "heap_order pops with high key bits");
+        wait_tick(base + 520);
 
         drain(20000, "heap_order");
         check_counters("heap_order");
@@ -463,6 +616,38 @@
             if (model.grants_of(flow_of(130 + i, 0), crossing(base + 4), crossing(base + 44 + i) + BOUND_CYCLES) != 1)
                 fail($sformatf("window_merge: ONU %0d opening behind a held port was not granted in its window", 130 + i));
         end
+
+        // Openings beside a busy residential pair
+        // Other flows between the openings move the pair through every line of the
+        // queue-state cache.
+        drain(4000, "window_merge held port");
+        shape_open(150, 189);
+        base = ftc_now() + 20;
+        for (int i = 0; i < 24; i++)
+            send_window(150 + i, base + 4 * i, base + 4 * i + 2, i == 23);
+        wait_messages(1000);
+        handles.delete();
+        for (int i = 0; i < 24; i++) begin
+            longint edge_cycle;
+            edge_cycle = crossing(base + 4 * i);
+            wait_until(edge_cycle - 3 * TICK_CYCLES);
+            handles.push_back(send_desc(flow_of(150 + i, 0), 300));
+            for (int j = 0; j < i % 8; j++)
+                void'(send_desc(flow_of(174 + (5 * i + j) % 16, 1), 64));
+            wait_until(edge_cycle - TICK_CYCLES - 8);
+            void'(send_desc(flow_of(150 + i, 2 + i % 2), 64));
+        end
+        wait_tick(base + 4 * 23 + 4);
+        for (int i = 0; i < 24; i++) begin
+            longint at;
+            at = grant_cycle_of(handles[i]);
+            if (at < 0)
+                fail($sformatf("window_merge: ONU %0d with its residential pair in use was not granted in its window", 150 + i));
+            else if (at > crossing(base + 4 * i) + BOUND_CYCLES)
+                fail($sformatf("window_merge: ONU %0d with its residential pair in use was first granted at %0d cycles from its opening",
+                               150 + i, at - crossing(base + 4 * i)));
+        end
+        drain(4000, "window_merge residential pairs");
 
         check_counters("window_merge");
         check_status("window_merge");

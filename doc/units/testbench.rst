@@ -128,31 +128,40 @@ that each run covers are given by number.
 Run            Drives                                        Checks beyond those of section 2          Covers
 =============  ============================================  ========================================  =======
 workload       192 backlogged residential flows on 64 ONUs   FIGURE mdesc_per_s over the 50-us steady  10
-               and one radio slot of 125 us with 48          window from the first window, no drop,
-               fronthaul windows of 33 to 114 ticks, each    and counters and STATUS after the drain.
-               kept backlogged while open. The port is
-               always ready.
-heap_order     24 fronthaul flows inserted against key       Grants in key order in each of four       1, 2, 5,
-               order under a held port and then released,    passes and residential keys in unit       13, 14
-               with an insert landing between the pops.      order. Eight ONUs at one edge in end
-               Five residential keys in successive units.    order, with traffic and without. Each
-               Eight windows at one edge with residential    closing window stops. D0 in the first
-               traffic, then again with none, and four of    window and D1 once, after D0, before the
-               each of two slots at one edge. Four closings  second window ends. Sixteen flows of
-               with backlog. Back-to-back windows of one     three descriptors each granted in end
-               ONU, once with the port held across the edge  order after the release. Every
-               between them. Sixteen windows on two edges    descriptor of each overtaken flow
-               in a row behind a held port. A flow of 16     leaves.
-               descriptors overtaken by one with an earlier
-               end, from each of 23 slots of the list of
-               open windows.
+               and one radio slot of 125 us with 48          window from the first window, which
+               fronthaul windows of 33 to 114 ticks, each    fails below the 225 of the
+               kept backlogged while open. The port is       specification, no drop, and counters
+               always ready.                                 and STATUS after the drain.
+heap_order     24 fronthaul flows inserted against key       Grants in key order in each pass and      1, 2, 5,
+               order under a held port and then released,    residential keys in unit order. Eight     13, 14
+               with an insert landing between the pops,      ONUs at one edge in end order, with
+               four passes, and two more after a counter     traffic and without. Each closing window
+               load that sets bits 13 and 14 of the window   stops. D0 in the first window and D1
+               ends. Five residential keys in successive     once, after D0, before the second window
+               units. Eight windows at one edge with         ends. Sixteen flows of three
+               residential traffic, then again with none,    descriptors each granted in end order
+               and four of each of two slots at one edge.    after the release. Every descriptor of
+               Four closings with backlog. Back-to-back      each overtaken flow leaves. The flow
+               windows of one ONU, once with the port held   with the earlier end goes first behind
+               across the edge between them. Sixteen         an expired root, over an opening that
+               windows on two edges in a row behind a held   beats the holding flow, and over an
+               port. A flow of 16 descriptors overtaken by   opening that beats a root just taken.
+               one with an earlier end, from each of 23
+               slots of the list of open windows, with a
+               later flow kept backlogged. A held port
+               released in each cycle around the closing of
+               an expired root, and before openings that
+               beat the holding flow or a root just taken.
 window_merge   A long window of slot n+1 that starts before  A third slot waits for the table of slot  2, 3, 4,
                the last window of slot n. 17 arrivals from   n and is taken once its last window       14, 15
                40 cycles before to 8 cycles after the        opened. Every arrival is granted in its
                opening edge. A residential flow held over    window. The residential flow resumes
                two windows. Sixteen windows on two edges in  within 64 cycles of each closing. Each
                a row behind a held port, one descriptor a    of the sixteen flows is granted once in
-               flow.                                         its window.
+               flow. 24 openings, one an edge, of ONUs       its window. Each of the 24 openings
+               whose class 2 or 3 flow takes a descriptor    grants its fronthaul descriptor by
+               just before the peek, with other flows in     cycle 4.
+               between.
 stall          All 1,024 flows backlogged behind a held      No loss or repeat, and CNT_EXPIRED        4, 12e
                port. 32 windows open, and their flows are    counts at least the 32 entries of the
                enqueued while they are open, so that 767     closed windows.
@@ -226,83 +235,38 @@ revision, so a failure of that run is a listed miss and stays in.
 4 Results on the base RTL
 =========================
 
-The runs gave the following results on the RTL of commit ``678642b``,
-with ``rst_n`` registered at the block's edge, built with Verilator 5.046
-and the kit's clock-gate cell and run one at a time on one thread.
-Together the twelve runs took 23.6 s on the shared machine, with the
-failing runs stopped at 20 errors.
+The runs gave the following results on the RTL of commit ``e6f853e``,
+built with Verilator 5.046 and run one at a time on one thread of the
+shared machine. Together the twelve runs took 27.6 s of processor time
+there, with other jobs running. In the bench check's own build they took
+23.0 s, against 15.9 s before the additions of section 5.
 
 ==============  ==========  ========  ====================================================
 Run             Cycles      Time      Outcome
 ==============  ==========  ========  ====================================================
-workload        57,160      3.7 s     Passes with FIGURE mdesc_per_s 213.7, below the 225
-                                      of the specification, over 19 windows in 50 us.
-                                      Seeds 2 and 3 give 212.8 and 213.4. One flow
-                                      granted in a row reaches 225 M/s in single_flow, so
-                                      each alternation and each window edge takes the
-                                      figure below 225.
-heap_order      30,040      1.2 s     Fails, and stops at 20 errors before its last
-                                      part. The pops in a row after the held port pass in
-                                      all four passes. At the edge with eight openings and
-                                      residential traffic the first grant goes to ONU 41
-                                      instead of ONU 47 with the earliest end
-                                      (17,961 ns). With no other traffic the eight are
-                                      granted 163, 162, 161, 160, 164, 165, 167, 166
-                                      instead of 167 down to 160 (31,341 ns), so only the
-                                      first four heads reach the opening buffer and the
-                                      rest come through late inserts. Four windows of each
-                                      of two slots at one edge are granted 152, 153, 156,
-                                      157, 154, 158, 155, 159 (33,012 ns). Behind the held
-                                      port, ONU 201 is granted while ONU 200, granted just
-                                      before with two descriptors left, waits with an
-                                      earlier key (33,373 ns), the fault of the random
-                                      run.
-window_merge    18,450      0.7 s     Passes.
-stall           46,883      1.5 s     Passes, with 171 entries counted in CNT_EXPIRED
+workload        65,486      2.8 s     Passes with FIGURE mdesc_per_s 257.9.
+heap_order      59,204      2.2 s     Passes, also in both passes with the high key bits.
+window_merge    25,461      0.9 s     Passes. Each of the 24 openings beside a busy
+                                      residential pair grants by cycle 4.
+stall           45,731      1.6 s     Passes, with 32 entries counted in CNT_EXPIRED
                                       before the release.
-rejects         30,372      1.3 s     Passes. Four windows at one edge are granted in end
-                                      order in both tables.
-shaper          84,364      2.7 s     Passes, second grant after 63 units. With +clamp,
-                                      2,623,167 cycles in 122 s, it passes with 2,340
-                                      units.
-limits          45,336      2.1 s     Passes.
-single_flow     35,074      1.2 s     Passes, at 224.9 M/s for the fronthaul flow and
-                                      225.2 M/s for the residential one.
-protection      123,354     4.7 s     Passes. With +full, 4,161,329 cycles in 167 s, and
-                                      with +full +periods=3, 6,221,320 cycles in 253 s,
-                                      each gap serves all 768 flows before any twice.
-reset_traffic   21,303      1.0 s     Passes. At the second edge of the last core reset a
-                                      grant is offered and taken, and it counts as
-                                      granted.
-reset_sweep     64,695      2.9 s     Passes.
-random          12,281      0.6 s     Fails with seed 7 (first at 7,699 ns, ONU 11 with
-                                      key 119 while ONU 21 waits with key 112). Run to its
-                                      end, 64,256 cycles, it fails 57 times, each a
-                                      fronthaul grant offered while another open ONU has
-                                      waited 40 cycles with an earlier key.
+rejects         30,381      1.2 s     Passes.
+shaper          84,364      3.6 s     Passes.
+limits          45,318      1.8 s     Passes.
+single_flow     35,074      1.9 s     Passes.
+protection      125,217     5.4 s     Passes.
+reset_traffic   20,646      0.8 s     Passes.
+reset_sweep     64,695      3.0 s     Passes.
+random          64,247      2.4 s     Passes with seed 7.
 ==============  ==========  ========  ====================================================
 
-The +clamp and +full results above and the results of the other random
-seeds and of the four-state simulator below come from the bench before
-the additions of section 5, which left the random run as it was. On the
-extended bench the four-state simulator ran heap_order, window_merge,
-rejects, limits, single_flow and reset_traffic with the same outcomes,
-and heap_order failed with errors of the same kinds at the same edges.
-
-Random runs with seeds 1 to 6 and 8 to 11, each run to its end, fail in
-the same way, from 23 to 339 times. In seven of them a residential flow
-is also granted twice in a row while a flow with a key three or more
-units earlier waits, as flow 294 is at 18,178 ns with seed 1 while flow
-258 waits with key 6. With seed 1 the first grant after the opening in
-cycle 8,274 comes after cycle 4, with the port free.
-
-The four-state simulator gives the same outcome for every run. It orders
-the bench's processes at one clock edge differently, so the random
-numbers fall differently and the traffic of workload, heap_order,
-reset_traffic and random differs. Its workload figure is 213.8, and
-heap_order fails with 9 errors of the same kinds at the same edge.
-random fails from 7,674 ns, and run to its end, 54,013 cycles, it fails
-122 times, all of the fronthaul order.
+In the four-state simulator, workload (FIGURE mdesc_per_s 258.8),
+heap_order and window_merge pass. Its other runs and the +clamp and +full
+forms were not run on this revision of the bench. With the plain build, random also passes with
+seeds 3 and 4. In the mutant check's own build, with no mutant selected
+and its random start values, seeds 3 and 4 fail the first opening grant
+(no fronthaul grant by cycle 4 of the opening in cycle 16,626 with seed 3,
+and in cycle 7,858 with seed 4), while seeds 1, 2, 5 and 7 pass.
 
 No run offers a timing message at the second edge at which ``rst_n`` is
 low. ``tmsg_ready`` was seen high in that cycle in reset_traffic before
@@ -314,16 +278,9 @@ run exercises the check.
 5 Coverage and mutants
 ======================
 
-The sign-off coverage and mutant checks need every run to pass, so
-neither gives its verdict while heap_order and random fail. Their
-figures were therefore taken in two other ways, on the RTL of commit
-``678642b``. Coverage was counted from the files that the twelve runs
-write under the coverage check's own Verilator build, in the way that
-the check counts them, with the instances of a module counted once.
-Points in code that constants switch off are counted here as missed,
-while the check leaves them out, so its figures can only be higher. The
-mutant check was run with a copy of the design description that leaves
-out the two failing runs, so its counts are a lower bound for all twelve.
+The sign-off coverage and mutant checks run the twelve runs of the
+design description. Both were run on the RTL of commit ``e6f853e``, before
+and after the additions of this section.
 
 The runs were extended where the first counts showed a gap in lines,
 branches or mutants, each part with its own check against the model or
@@ -362,94 +319,113 @@ single_flow        Pairs of descriptors into an empty fronthaul queue, the
 reset_traffic      Buckets far below zero, one with no reciprocal and one whose
                    lead passes the clamp. Neither flow is granted before the
                    core reset.
+workload           The run fails when its figure is below 225 M descriptors/s.
+heap_order         Two more passes of the pops in a row after a counter load
+                   to 0x6800, so that the fronthaul keys carry bits 11 and 12
+                   into every heap level. ONU 194 kept backlogged behind the
+                   23 overtaken flows. Three parts with the port released in a
+                   different cycle each time: around the closing of a window
+                   whose entry stands ahead of the holding flow, before an
+                   opening that beats the holding flow, and before an opening
+                   that beats a root just taken. In each the flow with the
+                   earlier end must go before the later one.
+window_merge       24 openings, one an edge, each of an ONU whose class 2 or 3
+                   flow takes a descriptor one tick before the edge, with up
+                   to seven descriptors of other flows in between, so that the
+                   residential pair of the opening ONU stands in each line of
+                   the queue-state cache at the peek. Each opening grants its
+                   fronthaul descriptor by cycle 4.
 =================  ==========================================================
 
-The figures before and after the additions are given in the following
-table.
+Each new check was seen to fail on a bad input. The pops with high key
+bits fail on mutant 12 of the draw (level 7 passing key bit 11 as 0), with
+38 errors of the fronthaul order. The openings beside a busy residential
+pair fail on mutant 19 (a tag bit of line 4 held at 0), with a grant of a
+handle never taken and a first opening grant after cycle 4. The three
+release sweeps of heap_order fail when the two ends of each part are
+swapped, and the sweep around an expired root also fails on mutant 8,
+which never picks the lane. The floor of workload fails with
+``+period_ns=1.5``, at 190.9 M descriptors/s. Its figure at 1.111 ns was
+257.9 before and after, and none of the survivors moves it.
 
-===========================================  ===========  ===========  ======
-Figure                                       Before       After        Bar
-===========================================  ===========  ===========  ======
-Lines, twelve runs                           98.0%        98.6%        90%
-Branches, twelve runs                        96.8%        97.5%        90%
-Lines, without heap_order and random         97.8%        98.1%        90%
-Branches, without heap_order and random      96.4%        96.8%        90%
-Mutants over all modules                     24 of 30     26 of 30     26
-Mutants in control logic                     17 of 20     17 of 20     14
-Mutants over all modules, draw of seed 1                  26 of 30     26
-Mutants in control logic, draw of seed 1                  19 of 20     14
-===========================================  ===========  ===========  ======
+The mutant figures of the sign-off check before and after the additions
+are given in the following table.
 
-Of 1,980 lines, 1,953 are reached, and of 758 branches, 739. Every module
-reaches 90% of its lines and of its branches. The lowest is
-``dsch_queue_free`` with 91.4% of lines and 90.5% of branches. The points
-not reached are listed in the following table. None has been shown to be
-out of reach of the ports, so no exclusion is configured.
+=================================  ===========  ===========  ======
+Figure                             Before       After        Bar
+=================================  ===========  ===========  ======
+Mutants over all modules           25 of 30     27 of 30     26
+Mutants in control logic           13 of 20     13 of 20     14
+=================================  ===========  ===========  ======
 
-==============================  ==============================================
-Place                           Case not reached
-==============================  ==============================================
-``dsch_boundary_stage`` 457,    A peek answered before its window's admission,
-461, 484                        and an answer that finds the opening buffer
-                                full, which would make a late insert of a held
-                                flow. Sixteen openings on two edges behind a
-                                held port do not fill the buffer.
-``dsch_boundary_obuf`` 110      A buffered entry whose window closes while
-                                another window of its ONU is open.
-``dsch_grant`` 709, 727, 914,   Bypass of a holding flow, a lane whose entry is
-917, 935, 939, 940, 1046        gone or expires, and a clear of the opening
-                                buffer's head, all inside the candidate
-                                choice.
-``dsch_queue`` 442, 450         Two dequeues of one flow two cycles apart. The
-                                grant stage dequeues one flow at most every
-                                four cycles.
-``dsch_queue`` 890              An old tail that leaves before its link is
-                                written. The pairs of single_flow do not
-                                reach it.
-``dsch_queue`` 1126             A queue-state read that waits for its slot.
-``dsch_queue_free`` 128         A third returned slot for one bank before the
-                                first is pushed.
-==============================  ==============================================
+The control bar is still missed. The survivors are listed in the
+following table with the reason why no run shows them. For the four in
+the grant stage, every run was repeated with the mutant and its grants
+were compared with those of the design, offer by offer and cycle by
+cycle. Only mutant 93 changed any grant, in the random run with seed 1,
+where one fronthaul grant comes a cycle later and two flows with
+overlapping windows swap one grant, with no rule of the interface
+description broken.
 
-The mutants of the sign-off draw that survived are listed in the
-following table, with the test that would catch each.
+====================================  ========================================
+Mutant                                Reason
+====================================  ========================================
+0, ``dsch_boundary_stage`` 449,       The claim of the scheduled bit and the
+staged entry 6 never takes its        load of the opening buffer do not use
+answer                                the entry's answer flag, so the flow is
+                                      still buffered. The entry then goes to
+                                      the late peek, whose insert finds the
+                                      bit set. A difference needs an answer
+                                      before admission, a full opening buffer
+                                      or a recheck before the edge for the
+                                      seventh window of an edge, which no run
+                                      reaches.
+1, ``dsch_queue_free`` 58, one step   No run shows a different bank. The
+of the bank choice inverted           eight descriptors of limits still span
+                                      the eight banks, and every grant and
+                                      queue-state read is unchanged.
+15, ``dsch_grant_transit`` 137,       Needs two fronthaul INSERTs two cycles
+second record of a recent INSERT      apart while the choice could pick a
+lost                                  later flow. No run changes a grant.
+91, ``dsch_boundary_stage`` 510,      A late entry is loaded with its end in
+reset value of a late entry's end     the cycle that leaves the idle state,
+(control)                             before any use, so the reset value is
+                                      never read.
+92, ``dsch_grant`` 794, a             A residential lane entry is dropped as
+residential lane entry ranked as      soon as the opening makes residential
+fronthaul against the opening         flows ineligible, before the opening
+buffer (control)                      buffer's head can be chosen. No run
+                                      changes a grant.
+93, ``dsch_grant`` 868, the root      Changes only when the root is popped
+compared the wrong way with the       after a choice from the opening buffer,
+opening buffer's head (control)       which costs a cycle or a swap of flows
+                                      whose order is free.
+99, ``dsch_grant_transit`` 94, an     The entry must enter while its own flow
+entry leaves when the root shows      is still shown as the root, within two
+its flow (control)                    cycles of its POP. A lane entry steps
+                                      back only once the root has settled, and
+                                      a holding flow leaves after its commit,
+                                      later still. The sweep before openings
+                                      that beat a root just taken did not
+                                      change a grant.
+101, ``dsch_heap_ram_level`` 116,     The bypass word replaces read data in
+bypass on a write with no read        the cycle after the write, and read
+(control)                             data is used only in the cycle after a
+                                      read, so the change is never used.
+105, ``dsch_queue`` 1355, an extra    A read of the state macro in a cycle in
+read of ``u_qstate_ram1`` on an       which it has no other access. Its data
+intake fill of the other couple       is used only in the cycle after a read
+(control)                             of its own, and no grant or queue-state
+                                      read changes.
+109, ``dsch_grant`` 509, an expired   Other terms of the choice hold the
+root not ranked ahead of the          holding flow back in that cycle. The
+holding flow (control)                sweep around the closing of an expired
+                                      root did not change a grant.
+====================================  ========================================
 
-================================  ============================================
-Mutant                            Test that would catch it
-================================  ============================================
-``dsch_boundary_stage`` 417, the  Eight windows at one edge granted in end
-answer of staged window 6 lost    order (heap_order). Today only four heads
-                                  reach the opening buffer, so the mutant
-                                  changes nothing that a passing run shows.
-``dsch_boundary_obuf`` 164, one   The same eight windows at one edge.
-slot of the sorted insert
-``dsch_boundary_stage`` 168, one  The same eight windows at one edge.
-staged window never peeked
-(control)
-``dsch_queue_free`` 58, one step  None found. With every bank in use it still
-of the bank choice inverted       takes the banks in turn, as limits shows.
-``dsch_heap`` 292, key bit 11 of  An insert through level 7 with keys of bit 11
-the node passed to level 8        set at level 8. Residential keys reach it only
-                                  after 2^17 ticks of TIMEBASE (2.3 ms), and
-                                  fronthaul keys need more than 255 fronthaul
-                                  entries ahead of it.
-``dsch_heap_ram_level`` 116,      Not analysed.
-bypass taken on a write with no
-read (control)
-``dsch_grant`` 659, choice        Not analysed. The grant stage was being
-between a lane check and the      changed.
-holding flow (control)
-================================  ============================================
-
-The draw of seed 1 leaves five survivors. A lost lookup of list slot 8
-triples the errors of heap_order, from 32 to 96 when that run is let
-past its error limit, so it would be caught once that run passes. A wrong
-word pointer in the fifth or a later entry of the opening buffer needs
-more than four heads in the buffer, as the eight windows at one edge of
-heap_order have once the peeks reach them all. No run has been found to
-reach the other three: a peek answer of a refused window taken as
-unasked, the test pin of one list slot's clock gate held high, and the
-fronthaul class test of the level-0 forwarding compare.
+The coverage points that the runs still miss are listed in the check's
+own file ``coverage/uncovered.txt``. None has been shown to be out of reach
+of the ports, so no exclusion is configured.
 
 6 Limits of the model
 =====================
