@@ -488,10 +488,50 @@
         wait_tick(base + 232);
         drain_fronthaul(8, 60);
 
+        // Root behind a later window of its ONU
+        // ONU 130 waits at the root with the key of its first window. Its second
+        // window opens with an earlier end while ONUs 131 and 132 take turns at the
+        // port ahead of it, so no heap operation moves the root. ONU 133 then opens
+        // with an end between the two ends of ONU 130 and must wait for it.
+        drain(20000, "heap_order opening over a root");
+        base = ftc_now() + 12;
+        send_window(130, base, base + 200, 0);
+        send_window(131, base, base + 150, 0);
+        send_window(132, base, base + 150, 0);
+        send_window(130, base + 40, base + 180, 0);
+        send_window(133, base + 42, base + 190, 1);
+        wait_messages(1000);
+        wait_tick(base + 2);
+        u_gnt_sink.mode = MODE_STALL;
+        for (int n = 0; n < 48; n++) begin
+            void'(send_desc(flow_of(131, 0), 128));
+            void'(send_desc(flow_of(132, 0), 128));
+        end
+        for (int n = 0; n < 4; n++)
+            void'(send_desc(flow_of(130, 0), 128));
+        void'(send_desc(flow_of(133, 0), 128));
+        void'(send_desc(flow_of(133, 0), 128));
+        wait_until(crossing(base + 40) - 10);
+        u_gnt_sink.mode = MODE_READY;
+        wait_tick(base + 100);
+        begin
+            longint edge_cycle;
+            longint first_root;
+            longint first_rival;
+            edge_cycle  = crossing(base + 42);
+            first_root  = model.first_grant_of(flow_of(130, 0), edge_cycle);
+            first_rival = model.first_grant_of(flow_of(133, 0), edge_cycle);
+            if (first_root < 0 || (first_rival >= 0 && first_rival < first_root))
+                fail($sformatf("heap_order root behind a later window: ONU 133 granted at %0d cycles from its edge, ONU 130 with the earlier end at %0d",
+                               first_rival - edge_cycle, first_root - edge_cycle));
+        end
+        wait_tick(base + 202);
+        drain_fronthaul(8, 60);
+
         // High key bits
         // A counter load sets bits 13 and 14 of every window end, so the keys carry
         // bits 11 and 12 through the heap levels.
-        drain(20000, "heap_order opening over a root");
+        drain(20000, "heap_order root behind a later window");
         reg_write(REG_FTC, 32'h0000_6800);
         wait_cycles(64);
         base = ftc_now() + 16;

@@ -146,12 +146,16 @@ heap_order     24 fronthaul flows inserted against key       Grants in key order
                across the edge between them. Sixteen         an expired root, over an opening that
                windows on two edges in a row behind a held   beats the holding flow, and over an
                port. A flow of 16 descriptors overtaken by   opening that beats a root just taken.
-               one with an earlier end, from each of 23
-               slots of the list of open windows, with a
-               later flow kept backlogged. A held port
+               one with an earlier end, from each of 23      A root whose ONU opened a second window
+               slots of the list of open windows, with a     with an earlier end goes before a later
+               later flow kept backlogged. A held port       opening that ends between its two ends.
                released in each cycle around the closing of
                an expired root, and before openings that
                beat the holding flow or a root just taken.
+               A fronthaul root keyed by the first of two
+               windows of its ONU while two ONUs with
+               earlier ends take turns at the port, and an
+               opening with an end between its two ends.
 window_merge   A long window of slot n+1 that starts before  A third slot waits for the table of slot  2, 3, 4,
                the last window of slot n. 17 arrivals from   n and is taken once its last window       14, 15
                40 cycles before to 8 cycles after the        opened. Every arrival is granted in its
@@ -239,7 +243,10 @@ The runs gave the following results on the RTL of commit ``e6f853e``,
 built with Verilator 5.046 and run one at a time on one thread of the
 shared machine. Together the twelve runs took 27.6 s of processor time
 there, with other jobs running. In the bench check's own build they took
-23.0 s, against 15.9 s before the additions of section 5.
+23.0 s, against 15.9 s before the additions of section 5. With the
+case of the root behind a later window, on commit ``0c5d6e9``, heap_order
+runs 62,625 cycles and the twelve runs took 25.6 s in that build, with
+the workload's FIGURE mdesc_per_s at 260.1.
 
 ==============  ==========  ========  ====================================================
 Run             Cycles      Time      Outcome
@@ -280,7 +287,8 @@ run exercises the check.
 
 The sign-off coverage and mutant checks run the twelve runs of the
 design description. Both were run on the RTL of commit ``e6f853e``, before
-and after the additions of this section.
+and after the additions of this section, and the mutant check again on
+commit ``0c5d6e9`` for the last case of heap_order.
 
 The runs were extended where the first counts showed a gap in lines,
 branches or mutants, each part with its own check against the model or
@@ -328,7 +336,12 @@ heap_order         Two more passes of the pops in a row after a counter load
                    whose entry stands ahead of the holding flow, before an
                    opening that beats the holding flow, and before an opening
                    that beats a root just taken. In each the flow with the
-                   earlier end must go before the later one.
+                   earlier end must go before the later one. ONU 130 at the
+                   heap root with the end of its first window as key, while
+                   ONUs 131 and 132 (48 descriptors each, earlier ends) take
+                   turns at the port. A second window of ONU 130 opens with
+                   an end 20 ticks earlier, then ONU 133 opens with an end
+                   between the two. ONU 130 must be granted before ONU 133.
 window_merge       24 openings, one an edge, each of an ONU whose class 2 or 3
                    flow takes a descriptor one tick before the edge, with up
                    to seven descriptors of other flows in between, so that the
@@ -344,28 +357,34 @@ pair fail on mutant 19 (a tag bit of line 4 held at 0), with a grant of a
 handle never taken and a first opening grant after cycle 4. The three
 release sweeps of heap_order fail when the two ends of each part are
 swapped, and the sweep around an expired root also fails on mutant 8,
-which never picks the lane. The floor of workload fails with
+which never picks the lane. The root behind a later window fails on
+mutant 97 (the root's lookup ``lka`` never shown open), with two errors
+of the model's fronthaul order (ONU 133 granted with key 828 while ONU
+130 waits with 825) and the run's own check (ONU 133 granted at cycle
+246 of its edge, ONU 130 at cycle 248). The floor of workload fails with
 ``+period_ns=1.5``, at 190.9 M descriptors/s. Its figure at 1.111 ns was
 257.9 before and after, and none of the survivors moves it.
 
 The mutant figures of the sign-off check before and after the additions
 are given in the following table.
 
-=================================  ===========  ===========  ======
-Figure                             Before       After        Bar
-=================================  ===========  ===========  ======
-Mutants over all modules           25 of 30     27 of 30     26
-Mutants in control logic           13 of 20     13 of 20     14
-=================================  ===========  ===========  ======
+=================================  ===========  ===========  ===========  ======
+Figure                             First count  Before root  After root   Bar
+=================================  ===========  ===========  ===========  ======
+Mutants over all modules           25 of 30     27 of 30     27 of 30     26
+Mutants in control logic           13 of 20     13 of 20     14 of 20     14
+=================================  ===========  ===========  ===========  ======
 
-The control bar is still missed. The survivors are listed in the
-following table with the reason why no run shows them. For the four in
-the grant stage, every run was repeated with the mutant and its grants
-were compared with those of the design, offer by offer and cycle by
-cycle. Only mutant 93 changed any grant, in the random run with seed 1,
-where one fronthaul grant comes a cycle later and two flows with
-overlapping windows swap one grant, with no rule of the interface
-description broken.
+The last two columns are on the RTL of commit ``0c5d6e9``, before and
+after the case of the root behind a later window. Both bars are met. The
+survivors of that count are listed in the following table with the
+reason why no run shows them. The reasons for 92 and 93 were worked out
+on an earlier revision of the grant stage, where every run was repeated
+with the mutant and its grants were compared with those of the design,
+offer by offer. There only mutant 93 changed any grant, in the random run
+with seed 1, with no rule of the interface description broken. That
+comparison was not repeated on this revision, and mutant 100 was not
+analysed.
 
 ====================================  ========================================
 Mutant                                Reason
@@ -391,36 +410,28 @@ lost                                  later flow. No run changes a grant.
 reset value of a late entry's end     the cycle that leaves the idle state,
 (control)                             before any use, so the reset value is
                                       never read.
-92, ``dsch_grant`` 794, a             A residential lane entry is dropped as
+92, ``dsch_grant`` 911, a             A residential lane entry is dropped as
 residential lane entry ranked as      soon as the opening makes residential
 fronthaul against the opening         flows ineligible, before the opening
 buffer (control)                      buffer's head can be chosen. No run
                                       changes a grant.
-93, ``dsch_grant`` 868, the root      Changes only when the root is popped
+93, ``dsch_grant`` 985, the root      Changes only when the root is popped
 compared the wrong way with the       after a choice from the opening buffer,
 opening buffer's head (control)       which costs a cycle or a swap of flows
                                       whose order is free.
-99, ``dsch_grant_transit`` 94, an     The entry must enter while its own flow
-entry leaves when the root shows      is still shown as the root, within two
-its flow (control)                    cycles of its POP. A lane entry steps
-                                      back only once the root has settled, and
-                                      a holding flow leaves after its commit,
-                                      later still. The sweep before openings
-                                      that beat a root just taken did not
-                                      change a grant.
-101, ``dsch_heap_ram_level`` 116,     The bypass word replaces read data in
+100, ``dsch_grant_transit`` 104, an    Not analysed. No run changes an outcome
+entry leaves whenever the POP's       that the model checks.
+flow matches, with no POP
+(control)
+102, ``dsch_heap_ram_level`` 116,     The bypass word replaces read data in
 bypass on a write with no read        the cycle after the write, and read
 (control)                             data is used only in the cycle after a
                                       read, so the change is never used.
-105, ``dsch_queue`` 1355, an extra    A read of the state macro in a cycle in
+106, ``dsch_queue`` 1355, an extra    A read of the state macro in a cycle in
 read of ``u_qstate_ram1`` on an       which it has no other access. Its data
 intake fill of the other couple       is used only in the cycle after a read
 (control)                             of its own, and no grant or queue-state
                                       read changes.
-109, ``dsch_grant`` 509, an expired   Other terms of the choice hold the
-root not ranked ahead of the          holding flow back in that cycle. The
-holding flow (control)                sweep around the closing of an expired
-                                      root did not change a grant.
 ====================================  ========================================
 
 The coverage points that the runs still miss are listed in the check's
