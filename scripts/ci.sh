@@ -26,9 +26,8 @@ check() {
     fi
 }
 
-# Sign-off of the sources: lock, design, bench and, from the RTL freeze on, coverage; mutants join once
-# every bench run passes
-check signoff-function signoff run signoff/ouzel_dsch.toml --only lock,design,bench,coverage --out build/signoff/ci-function
+# Sign-off of the sources: lock, design, bench, coverage and mutants
+check signoff-function signoff run signoff/ouzel_dsch.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # Unit benches; one listed in signoff/pending under unit-NAME is a known miss
 # that must still fail, and its row must go once it passes
