@@ -45,6 +45,14 @@ Run  Stage      Design state                                Outline (um)   WNS (
 25   final      commit ef70304, make signoff                229.6 x 143.9  +46.5     0.0       +12.8      20        0    78,706  11,615
 26   final      upper grid offset 2.7 um (not kept)         229.6 x 143.9  +28.6     0.0       +12.0      9         0    79,851  11,684
 27   final      register files' own M7 straps               229.6 x 143.9  +23.5     0.0       +11.9      10        0    79,228  11,664
+28   final      commit 6e979fc, make signoff                229.6 x 143.9  +23.5     0.0       +11.9      10        0    79,228  11,664
+29   final      two-cycle slot, commit e6f853e, signoff     229.6 x 143.9  +23.7     0.0       +11.4      12        0    80,218  11,781
+30   final      strip blockages and burst bands             229.6 x 143.9  +35.7     0.0       +11.9      1         0    79,651  11,729
+31   route      repair against the 110 ps margin            229.6 x 143.9  +40.7     0.0       +9.7       0         0    79,460  11,770
+32   route      root key correction, commit 2b9476f         229.6 x 143.9  +30.5     0.0       +13.4      1         0    80,177  11,805
+33   final      guides of the global step, signoff          229.6 x 143.9  +31.5     0.0       +12.9      0         0    80,048  11,796
+34   final      commit 0c5d6e9, grant and bench             229.6 x 143.9  +20.3     0.0       +8.4       0         0    80,536  11,835
+35   final      commit fec95f4, make signoff --record       229.6 x 143.9  +20.3     0.0       +8.4       0         0    80,536  11,835
 ===  =========  ==========================================  =============  ========  ========  =========  ========  ===  ======  ==========
 
 n/a: stage not reached. n/r: not recorded by that run.
@@ -71,5 +79,10 @@ the grant stage's registers +73.2 and +45.2 ps.
   RTL, the crossing at the lock-up latch, the hold ECO stages and the
   whole sign-off of the final layout, and the static drop on VSS and its
   fix. The
-  sign-off report of run 25 is excerpted in ``signoff_run25.txt``, and
-  ``signoff.csv`` holds the figures that sign-off recorded from it.
+  sign-off report of run 25 is excerpted in ``signoff_run25.txt``.
+* ``06_rates_routing_margin.rst``: runs 28 to 35, the RTL changes after
+  the freeze for failing bench runs, the two-cycle request slot and the
+  workload figure, the global-route overflow, the grant stage's margin
+  and the whole sign-off of run 35. Its report is excerpted in
+  ``signoff_run35.txt``, and ``signoff.csv`` holds the figures that
+  sign-off recorded from it.
