@@ -9,8 +9,9 @@ Ouzel-DSCH design review
 The plan of Ouzel-DSCH, the downstream xhaul scheduler of one 50G-PON
 port, was worked through on concrete cases to break it: area and pins
 against the floorplan, timing budgets, the clock and power plans, and the
-design's own hazards. Rows 1 to 12e are the faults found in the plan, and
-rows 13 to 18 those found when the fixed plan was worked through again.
+design's own hazards. Rows 1 to 12e are the faults found in the plan,
+rows 13 to 18 those found when the fixed plan was worked through again,
+and rows 19 and 20 those that bench runs showed after the RTL freeze.
 Each fix is part of the block specification, which also lists the one
 case left open. A cover marked "run" gives the result of the sign-off
 bench run ``--only lock,design,bench`` on commit ``0a201b1``, or of the
@@ -33,13 +34,12 @@ The findings are listed in the following table.
 |      | first one's hole, writes 3 into    |          | REPLACE is removed. Throughput   | every cycle); top bench        |
 |      | the root and returns 3 twice.      |          | stays 225 M/s, since each        | heap_order: the stall passes   |
 |      | INSERT, POP, POP on one path loses |          | descriptor costs one INSERT and  | now come out in key order, and |
-|      | the inserted entry. Forwarding     |          | one POP.                         | the run passes (commit         |
-|      | through three compares needs about |          |                                  | a2607b3); level-0 and          |
-|      | 1,050 ps against 880 ps at SS.     |          |                                  | level-6 compare paths (make    |
-|      |                                    |          |                                  | heap-paths, run 25, SS):       |
-|      |                                    |          |                                  | placed +169.4 and +134.6 ps,   |
-|      |                                    |          |                                  | routed and extracted +120.3    |
-|      |                                    |          |                                  | and +103.0 ps                  |
+|      | the inserted entry. Forwarding     |          | one POP.                         | the run passes (run 35);       |
+|      | through three compares needs about |          |                                  | level-0 and level-6 compare    |
+|      | 1,050 ps against 880 ps at SS.     |          |                                  | paths (make heap-paths, run    |
+|      |                                    |          |                                  | 35, SS): placed +233.9 and     |
+|      |                                    |          |                                  | +214.3 ps, routed and          |
+|      |                                    |          |                                  | extracted +112.3 and +125.9 ps |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | 2    | A 100-kB window due 50 ticks into  | serious  | The boundary engine reads both   | run: testbench run             |
 |      | slot n+1 starts about 850 ticks    |          | tables and merges them by start. | window_merge passes            |
@@ -68,12 +68,12 @@ The findings are listed in the following table.
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | 5    | An opening flow enters the heap    | serious  | The boundary engine fetches the  | run: the reference model       |
 |      | only through its boundary INSERT,  |          | opening flows' heads a tick      | checks the bound in every run; |
-|      | which waits behind grant-stage     |          | ahead into an opening buffer     | at commit a2607b3 eleven runs  |
-|      | operations and then for the head   |          | sorted by window end, through a  | pass, heap_order with eight    |
-|      | descriptor, so its first grant     |          | peek port of its own on the      | windows at one edge included;  |
-|      | comes 6 to 8 cycles after the      |          | queue. The grant stage chooses   | random seed 7 misses the bound |
-|      | crossing. With eight windows at    |          | among the buffer's head, its     | by one cycle twice (listed)    |
-|      | one edge the earliest deadline can |          | holding register and the root,   |                                |
+|      | which waits behind grant-stage     |          | ahead into an opening buffer     | in run 35 all twelve bench     |
+|      | operations and then for the head   |          | sorted by window end, through a  | runs pass, heap_order with     |
+|      | descriptor, so its first grant     |          | peek port of its own on the      | eight windows at one edge      |
+|      | comes 6 to 8 cycles after the      |          | queue. The grant stage chooses   | included, on both netlists and |
+|      | crossing. With eight windows at    |          | among the buffer's head, its     | from every start; a probe of   |
+|      | one edge the earliest deadline can |          | holding register and the root,   | random seeds 1 to 48 passes    |
 |      | come last.                         |          | tests eligibility as it commits  |                                |
 |      |                                    |          | a grant, and offers the grant in |                                |
 |      |                                    |          | the next cycle.                  |                                |
@@ -111,21 +111,22 @@ The findings are listed in the following table.
 |      | included, runs at that flow's      |          | once with the dropped bit.       |                                |
 |      | rate.                              |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 10   | One flow, or a set of flows whose  | serious  | The queue state is organized so  | run: single_flow passes at     |
-|      | state is in one queue-state bank,  |          | that no flow or set of flows     | 224.9 and 225.2 M/s with       |
-|      | uses 4 of every 4 cycles of that   |          | uses more than 75% of a bank's   | queue-state reads completing;  |
-|      | bank at 225 M/s. An APB read of    |          | cycles, and an APB access waits  | workload gives 223.6 M/s       |
-|      | queue state never completes, and   |          | at most 16 cycles. A flow        | (listed); queue unit bench     |
-|      | any boundary or re-key operation   |          | granted again in a row costs no  | meets 75% but for a queue      |
-|      | drops the rate below 225.          |          | heap operation, and the budget   | growing from empty: 83.3% by   |
-|      |                                    |          | lists the boundary and APB       | three, 87.5% by two (listed)   |
-|      |                                    |          | loads.                           |                                |
+| 10   | One flow, or a set of flows whose  | serious  | The queue state is organized so  | run: single_flow passes, a     |
+|      | state is in one queue-state bank,  |          | that no flow or set of flows     | fronthaul flow at 300.0 and a  |
+|      | uses 4 of every 4 cycles of that   |          | uses more than 75% of a bank's   | residential flow at 225.2 M/s  |
+|      | bank at 225 M/s. An APB read of    |          | cycles, and an APB access waits  | with queue-state reads         |
+|      | queue state never completes, and   |          | at most 16 cycles. A flow        | completing; workload gives     |
+|      | any boundary or re-key operation   |          | granted again in a row costs no  | 260.1 M/s (run 35); queue unit |
+|      | drops the rate below 225.          |          | heap operation, and the budget   | bench meets 75% but for a      |
+|      |                                    |          | lists the boundary and APB       | queue growing from empty:      |
+|      |                                    |          | loads.                           | 83.3% by three, 87.5% by two   |
+|      |                                    |          |                                  | (listed)                       |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | 11   | 25 macro clock pins of 25 fF each, | serious  | Each macro clock pin is driven   | run: skew of each macro clock  |
 |      | about 625 fF, joined after the     |          | from the register tree beside    | pin to the registers that it   |
 |      | tree is balanced, clock the macros |          | its macro and balanced with the  | meets (make clock-report, run  |
-|      | 150 to 250 ps early or skew their  |          | registers of its channel. The    | 25, both modes at SS, TT and   |
-|      | branches.                          |          | design has 27 such pins on 21    | FF): all 27 within 23.6 ps     |
+|      | 150 to 250 ps early or skew their  |          | registers of its channel. The    | 35, both modes at SS, TT and   |
+|      | branches.                          |          | design has 27 such pins on 21    | FF): all 27 within 25.4 ps     |
 |      |                                    |          | macros.                          |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | 12a  | The plan counted 243 pins on the   | minor    | Corrected to 242.                | run: the floorplan check       |
@@ -144,18 +145,16 @@ The findings are listed in the following table.
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | 12d  | Power straps on M5 over the macros | minor    | The M5 straps take at most a     | run: the floorplan check       |
 |      | could leave too few tracks for the |          | fifth of the M5 tracks over the  | measures 14.1% of the M5       |
-|      | burst bus.                         |          | burst pins.                      | tracks under straps (run 4),   |
-|      |                                    |          |                                  | 14.1% over the burst pins and  |
-|      |                                    |          |                                  | 21.0% over the whole width     |
-|      |                                    |          |                                  | with the register files' own   |
-|      |                                    |          |                                  | straps (run 25);               |
-|      |                                    |          |                                  | routed nets across the rows'   |
-|      |                                    |          |                                  | middle (run 22): north M5      |
-|      |                                    |          |                                  | 13.0%, M7 14.5%, south M5      |
-|      |                                    |          |                                  | 23.9%, M7 28.4% of the free    |
-|      |                                    |          |                                  | tracks; 0 router violations;   |
-|      |                                    |          |                                  | global route ends 18 tracks    |
-|      |                                    |          |                                  | over its reserve (listed)      |
+|      | burst bus.                         |          | burst pins.                      | tracks under straps over the   |
+|      |                                    |          |                                  | burst pins and 21.0% over the  |
+|      |                                    |          |                                  | whole width (run 25); routed   |
+|      |                                    |          |                                  | nets across the rows' middle   |
+|      |                                    |          |                                  | (run 35): north M5 14.7%, M7   |
+|      |                                    |          |                                  | 16.8%, south M5 25.2%, M7      |
+|      |                                    |          |                                  | 26.6% of the free tracks;      |
+|      |                                    |          |                                  | global route without overflow  |
+|      |                                    |          |                                  | and 0 router violations (run   |
+|      |                                    |          |                                  | 35)                            |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | 12e  | The plan put 1,024 entries in the  | minor    | The tree holds 1,023 entries and | run: testbench run stall       |
 |      | tree and kept a late bit in the    |          | the holding register the         | passes; heap unit bench fills  |
@@ -218,4 +217,25 @@ The findings are listed in the following table.
 |      |                                    |          | with the residential backlog     |                                |
 |      |                                    |          | drained between stretches, and   |                                |
 |      |                                    |          | lists the case as open.          |                                |
++------+------------------------------------+----------+----------------------------------+--------------------------------+
+| 19   | At full residential load the grant | serious  | A boundary or enqueue INSERT     | run: heap unit bench case of   |
+|      | stage's INSERT and POP pairs take  |          | that has waited two cycles goes  | the rule passes; the workload  |
+|      | every heap slot. An enqueue INSERT |          | ahead of a grant-stage INSERT,   | run passes on both netlists    |
+|      | then waits 40 to 50 cycles, the    |          | never of a POP.                  | from every start (run 35);     |
+|      | queue manager's commit into an     |          |                                  | workload seeds 1 to 24 from    |
+|      | empty queue waits behind its       |          |                                  | two starts: 1 of 48 runs       |
+|      | event, and a fronthaul descriptor  |          |                                  | misses the bound, against 9    |
+|      | taken well before its window is    |          |                                  | before                         |
+|      | still outside its queue when the   |          |                                  |                                |
+|      | boundary engine peeks it, so the   |          |                                  |                                |
+|      | first grant misses the five-cycle  |          |                                  |                                |
+|      | bound.                             |          |                                  |                                |
++------+------------------------------------+----------+----------------------------------+--------------------------------+
+| 20   | A fronthaul entry keeps the key of | serious  | The opening buffer keys a flow   | run: random seeds 5, 26, 30,   |
+|      | its INSERT. When a window of its   |          | by its ONU's earliest open end,  | 32 and 39 pass; heap_order's   |
+|      | ONU with an earlier end opens, the |          | the grant stage corrects the     | root behind a later window of  |
+|      | entry ranks too late, and a flow   |          | heap root's key from that end,   | its ONU passes; boundary and   |
+|      | with a later end is granted ahead  |          | and transit entries follow the   | grant unit benches pass; the   |
+|      | of it.                             |          | lookups. An entry below the root | case below the root is listed  |
+|      |                                    |          | is not corrected (open).         |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+

@@ -773,7 +773,9 @@ rate, and no change of this unit was kept for it.
 
 The request slot now answers two cycles after the request, and a
 fronthaul flow granted again in a row takes a grant every three cycles.
-The top-level workload run gives 257.9 M descriptors/s.
+The top-level workload run gives 257.9 M descriptors/s, and 260.1 once
+the heap's issue arbiter lets a waiting enqueue INSERT go ahead of a
+grant-stage INSERT.
 
 The order changes of section 9 leave the figure as it was. The workload
 run gives 214.0 M descriptors/s with the queue manager that the counts
