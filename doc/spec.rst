@@ -1181,6 +1181,11 @@ Stale key below root     a fronthaul entry below the heap root keeps the
                          by reasoning; no bench run shows it
 Workload seeds           a probe of the workload run over seeds 1 to 24
                          misses the five-cycle bound once, on seed 12
-                         (opening in cycle 13474); the bench runs it with
-                         seed 1, and the cause is not traced
+                         (opening in cycle 13474, first grant in cycle
+                         7); the bench runs it with seed 1. The return
+                         queue had filled over the tick, because each
+                         waiting enqueue INSERT that goes ahead of a
+                         grant-stage INSERT leaves one more returning
+                         flow behind, and a full return queue holds every
+                         commit back
 =======================  ==================================================

@@ -181,4 +181,9 @@ over repeated protection stretches (review row 18), the stale key of a
 fronthaul entry below the heap root, which no run shows, and one miss of
 the five-cycle bound in a probe of the workload run over seeds 1 to 24
 on the final RTL (seed 12, cycle 13474; the bench's workload runs with
-seed 1). Not run: random seeds beyond 48 and workload seeds beyond 24.
+seed 1). Traced on the RTL, the grant stage had the opening buffer's
+head picked in cycle 2 but no room in its return queue to commit it
+until cycle 6: the queue had filled over the tick, one flow for each
+waiting enqueue INSERT that took a slot ahead of a grant-stage INSERT.
+A fix would let the grant stage's INSERT go first once the return queue
+nears its limit; it is not built. Not run: random seeds beyond 48 and workload seeds beyond 24.
