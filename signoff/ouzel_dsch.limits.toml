@@ -111,3 +111,8 @@ load_ff   = 5
 [[goal]]
 figure = "bench_mdesc_per_s"        # FIGURE mdesc_per_s of the workload run
 min    = 225.0
+
+[[goal]]
+figure = "die_area_um2"             # outline at RTL freeze, 229.554 x 143.64 um: the base
+min    = 32970                      # scan netlist fills 50% of the core outside the macros
+max    = 32976
