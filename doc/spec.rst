@@ -1102,6 +1102,55 @@ cells with 6 and 60,944 with 5, both well over the plan's estimate, so it
 is 5, the nearer one, and the block has 21 macros and 27 macro clock
 pins.
 
+The plan's estimate of about 48,000 cells was low. The base revision's
+netlist has 67,552 cells after synthesis (run 35), 41% more. To count
+the cells of each unit, the same RTL was synthesized with every module
+kept as a level of its own, which gives 69,703 cells because no logic
+moves across module borders. The planned size is therefore about 68,000
+cells for the base revision and about 72,000 with the final revision's
+byte counters. The cells of each unit in that synthesis, and what sets
+their number, are given in the following table.
+
+=====================  ======  =====  ==============================================
+Unit                   Cells   Flops  What sets the size
+=====================  ======  =====  ==============================================
+Boundary engine        18,246  3,150  the 40-place open-window list, kept sorted by
+                                      end, with two lookups of an ONU's earliest end
+                                      (7,300); the staging buffer of eight windows
+                                      (4,185); the opening buffer of eight flows with
+                                      their head descriptors (3,335); ``fh_open`` and
+                                      the next edge's copy, 512 flops (1,692)
+Queue manager          16,920  2,453  the state cache of eight pair-word lines with
+                                      its compares and write-back (5,001); intake,
+                                      commit and request-slot pipelines with their
+                                      hazard compares (8,162); the peek pipeline
+                                      (1,918); the free lists of eight banks (1,839)
+Deadline heap           8,703  2,721  levels 0 to 4 in flops, 31 entries with their
+                                      counts; the read, compare and write stages of
+                                      the five macro levels with their bypasses
+Grant stage             7,711  1,001  holding register, root lane and lookups
+                                      (5,014); transit entries (1,535); return queue
+                                      of eight flows (1,011)
+Heap issue arbiter      6,592  1,051  the 1,024 scheduled bits, each tested, set and
+                                      cleared from four sources
+Registers               3,036    537  eleven 32-bit counters (about 1,870) and the
+                                      configuration fields
+Shaper                  2,819    584  refill arithmetic in three stages and the
+                                      write buffer
+Timing intake           2,765    528  message intake and the window compiler
+Burst bus pipeline      2,112  1,056  two rows of 528 flops, each with an inverter
+APB slave and bridge      515    165  two-clock handshake and synchronizers
+Top and wrappers          283      1  clock gates and macro wrappers
+=====================  ======  =====  ==============================================
+
+No unit holds logic beyond its function. The inverters of the burst bus
+pipeline are the one place where a unit is larger than its function
+needs. The kit's scan flop has only an inverted output, and each
+register keeps the RTL's polarity so that the equivalence proofs and the
+sign-off's register match hold, so each flop is followed by an inverter
+that two inverting stages in a row would not otherwise need. They are
+kept for that reason.
+
 The RTL is frozen at commit a2607b3, and the outline was sized for its
 scan netlist (section 10.1). A later change of the RTL needs a reason
 from a run report, a review or a failing test. The changes made since,
