@@ -229,6 +229,70 @@ clean:
 	rm -rf $(BUILD)/signoff/$(DESIGN) $(BUILD)/signoff/$(DESIGN).log $(BUILD)/signoff/$(DESIGN).exit
 
 # --------------------------------------------------------------------------
+# Hand-off views and layout compare
+# --------------------------------------------------------------------------
+
+# Views of the final layout of one build folder, written into its handoff/ folder; another revision's
+# folder is named by HANDOFF_BUILD and taken as it stands
+HANDOFF_BUILD   ?= $(BUILD)
+HANDOFF_DIR     := $(HANDOFF_BUILD)/handoff
+HANDOFF_LOGS    := $(HANDOFF_DIR)/log
+HANDOFF_FINAL   := $(HANDOFF_BUILD)/final/$(DESIGN)
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES   := func shift
+HANDOFF_VIEWS   := $(HANDOFF_DIR)/$(DESIGN).gds \
+                   $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_physical.v \
+                   $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib) \
+                   $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.spef) \
+                   $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(DESIGN)_%.sdc)
+
+.PHONY: handoff compare
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_FINAL).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_physical.v &: $(HANDOFF_FINAL).def flow/handoff.tcl flow/settings.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	$(call run,handoff-views,BUILD_DIR=$(HANDOFF_BUILD) $(call LAYOUT,flow/handoff.tcl,$(HANDOFF_LOGS)/views.log),$(HANDOFF_LOGS)/views.log)
+
+# The timing views come from the functional constraints without their set_driving_cell line, since the
+# level above drives the pins with its own cells
+$(HANDOFF_LOGS)/func_view.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+# One session a corner, with only that corner's libraries loaded
+$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_FINAL).def $(HANDOFF_LOGS)/func_view.sdc flow/handoff_corner.tcl flow/settings.tcl
+	$(call run,handoff-$*,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_LOGS)/func_view.sdc BUILD_DIR=$(HANDOFF_BUILD) $(call LAYOUT,flow/handoff_corner.tcl,$(HANDOFF_LOGS)/$*.log),$(HANDOFF_LOGS)/$*.log)
+
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_FINAL).def constraints/%.sdc flow/handoff_mode.tcl flow/settings.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	$(call run,handoff-$*,HANDOFF_MODE=$* BUILD_DIR=$(HANDOFF_BUILD) $(call LAYOUT,flow/handoff_mode.tcl,$(HANDOFF_LOGS)/$*.log),$(HANDOFF_LOGS)/$*.log)
+
+handoff: $(HANDOFF_VIEWS) flow/handoff_check.tcl
+	$(call run,handoff-check,BUILD_DIR=$(HANDOFF_BUILD) openroad -exit flow/handoff_check.tcl > $(HANDOFF_LOGS)/check.log 2>&1,$(HANDOFF_LOGS)/check.log)
+	@grep -h "^HANDOFF" $(HANDOFF_LOGS)/check.log
+
+# Die, pins and macros of the base and the final revision, from the final DEF of each build folder
+BASE_BUILD  ?= $(BUILD)
+FINAL_BUILD ?=
+
+ifneq ($(filter compare,$(MAKECMDGOALS)),)
+ifeq ($(FINAL_BUILD),)
+$(error compare needs FINAL_BUILD, the build folder of the final revision)
+endif
+endif
+
+compare: $(BASE_BUILD)/final/$(DESIGN).def $(FINAL_BUILD)/final/$(DESIGN).def scripts/compare_layouts.tcl
+	@mkdir -p $(BUILD)
+	@BASE_DEF=$(BASE_BUILD)/final/$(DESIGN).def FINAL_DEF=$(FINAL_BUILD)/final/$(DESIGN).def \
+	openroad -exit scripts/compare_layouts.tcl > $(BUILD)/compare.log 2>&1; \
+	status=$$?; \
+	grep -h "^COMPARE" $(BUILD)/compare.log || tail -25 $(BUILD)/compare.log; \
+	exit $$status
+
+# --------------------------------------------------------------------------
 # Final stage and sign-off
 # --------------------------------------------------------------------------
 
