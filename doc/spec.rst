@@ -215,7 +215,9 @@ different banks, and a queue's length is the difference of its two
 counts. A cache of eight lines holds the pair words in use and writes
 them back when its free lines run short. Together these keep each flow
 and any set of flows within 75% of one bank's cycles, except a queue that
-grows by two or more from at most one between services (section 8).
+grows by two or more from at most one between services. That case cannot
+be brought within the bound with this word format, and the bound does not
+leave APB and the boundary peeks the room that it was set for (section 8).
 
 The grant stage's request slot takes one peek or dequeue a cycle and
 answers exactly two cycles later. The line lookup runs on the request as
@@ -751,12 +753,23 @@ that no flow and no set of flows uses more than three of any four cycles
 (75%) of one bank. A flow's enqueue and dequeue halves sit in the two
 banks of a couple (section 4.3), so each half takes two of each four
 cycles of its bank, and the cache of pair words saves the accesses of
-flows in use. The bound is missed when a queue grows by two or more from
-at most one before its next service, because one arrival of the run must
-then write the dequeue half, whose word already takes three accesses for
-each descriptor. The queue manager's unit testbench measures the
-following duty of the busiest queue-state bank, at one descriptor every
-four cycles unless the table says otherwise.
+flows in use. Every access is needed once a descriptor's arrival and its
+departure fall in different visits of the cache, so the 75% has no
+spare access.
+
+The bound is missed when a queue grows by two or more from at most one
+before its next service, because one arrival of the run must then write
+the dequeue half, whose word already takes three accesses for each
+descriptor. It cannot be met for such runs with four banks and this word
+format. A queue grown by three from empty holds three slot pointers from
+its third arrival to its first departure, the enqueue half has room for
+two, and the cache lines, which hold them until they are written back,
+are too few for the queues of a couple that can grow at once (the queue
+manager's unit note, section 3.2). The queue manager's unit testbench
+measures the following duty of the busiest queue-state bank from the
+traffic, at one descriptor every four cycles unless the table says
+otherwise, and its ``growth`` and ``growth_two`` tests fail against the
+75% bound.
 
 ============================================================  ======
 Run                                                           Duty
@@ -767,11 +780,42 @@ two arrivals from empty or one                                87.5%
 one flow granted in a row, a descriptor every three cycles    0.0%
 ============================================================  ======
 
-The two growth cases are above the 75% bound and stay open (section 13).
-Otherwise the remaining quarter, four cycles in every tick of each bank,
-serves APB, the initialization pass and the boundary engine's peeks, so
-an APB access waits at most 16 cycles. At the load of the growth cases
-APB reads and write-backs still get cycles, but fewer.
+The remaining quarter of each bank was to serve APB, the initialization
+pass and the boundary engine's peeks, with an APB access waiting at most
+16 cycles. It does not, even at 75%. A fill, a read of the request slot,
+a peek and an indirect read each take both banks of a couple in one
+cycle, and the write-backs of one dirty word each take a cycle of the
+couple, so one arrival and its departure for each descriptor keep the
+couple busy in every cycle. The unit testbench's ``bank_load`` test puts
+that pattern, and then two arrivals from empty, on each bank in turn,
+beside an indirect read of the couple every 72 cycles, as often as APB
+can ask one, and the eight peeks of a window edge on the same couple
+every 16 ticks. Its figures on seed 1, over the four banks, are given in
+the following table.
+
+===============================  ==========  =============  ==========  ===============
+Pattern                          Rate        Busiest bank,  Longest     Edge peeks
+                                 (M/s)       traffic        indirect    refused
+                                                            read
+===============================  ==========  =============  ==========  ===============
+one arrival and its departure    201.0 to    72.3 to 72.5%  13 cycles   7 to 8 of 72
+                                 202.7
+two arrivals from empty          212.4 to    72.5 to 73.0%  12 cycles   23 to 26 of 144
+                                 212.7
+===============================  ==========  =============  ==========  ===============
+
+An indirect read goes ahead of write-backs and fills, so it stays within
+its 16 cycles. The duty from the traffic stays under 75% only
+because the intake falls behind. The rate falls below 225 M/s in both
+patterns,
+so the 75% bound is not stricter than what it protects, and no bound
+derived from the APB wait, the peeks and the rate would accept the
+growth runs. The peeks are short for a further reason. A peek has two
+cycles for its state read, so eight peeks of one couple in eight cycles
+have nine, of which a request slot that misses that couple every fourth
+cycle takes two. At least one peek of such an edge is therefore refused
+at any duty, and the boundary engine asks one refused peek again
+(section 7.2). These cases stay open (section 13).
 
 The loads over one tick (16 cycles, four descriptors at 225 M/s) are
 given in the following table.
@@ -1221,7 +1265,14 @@ following table.
 Case                     State
 =======================  ==================================================
 Queue-state duty         83.3% and 87.5% of one bank for queues that grow
-                         by three and by two, against 75% (section 8)
+                         by three and by two, against 75%, which this
+                         word format cannot meet. Beside an indirect read
+                         every 72 cycles and a window edge on the same
+                         couple every 16 ticks, the rate falls to 201 and
+                         212 M/s even at 75%, and 7 to 26 edge peeks are
+                         refused. The unit testbench's ``growth``,
+                         ``growth_two`` and ``bank_load`` tests fail
+                         (section 8)
 Stale key below root     a fronthaul entry below the heap root keeps the
                          key of its INSERT when a window of its ONU with
                          an earlier end opens; only the root's key is

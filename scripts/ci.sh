@@ -29,26 +29,43 @@ check() {
 # Sign-off of the sources: lock, design, bench, coverage and mutants
 check signoff-function signoff run signoff/ouzel_dsch.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
-# Unit benches; one listed in signoff/pending under unit-NAME is a known miss
-# that must still fail, and its row must go once it passes
+# Unit benches; a test listed in signoff/pending under unit-UNIT-TEST is a
+# known miss that must still fail, and its row must go once it passes
 listed() {
     grep -q "^$1[[:space:]]" signoff/pending 2> /dev/null
 }
 
 unit_bench() {
     local unit=$1
-    if BUILD_DIR="$PWD/build/unit/$unit" bash "tests/unit/$unit/run.sh"; then
-        if listed "unit-$unit"; then
-            echo "unit-$unit passes: remove its row from signoff/pending"
+    local log="build/unit/$unit.log"
+    local status=0
+    local test
+    mkdir -p build/unit
+    if BUILD_DIR="$PWD/build/unit/$unit" bash "tests/unit/$unit/run.sh" > "$log" 2>&1; then
+        cat "$log"
+    else
+        cat "$log"
+        local missed
+        missed=$(sed -n 's/^== \([a-z_0-9]*\): fail in .*/\1/p' "$log")
+        if [ -z "$missed" ]; then
+            echo "unit-$unit fails, and its log names no failing test"
             return 1
         fi
-        return 0
+        for test in $missed; do
+            if listed "unit-$unit-$test"; then
+                echo "unit-$unit-$test fails as listed in signoff/pending"
+            else
+                status=1
+            fi
+        done
     fi
-    if listed "unit-$unit"; then
-        echo "unit-$unit fails as listed in signoff/pending"
-        return 0
-    fi
-    return 1
+    for test in $(sed -n "s/^unit-$unit-\([a-z_0-9]*\)[[:space:]].*/\1/p" signoff/pending 2> /dev/null); do
+        if ! grep -q "^== $test: fail in" "$log"; then
+            echo "unit-$unit-$test does not fail: remove its row from signoff/pending"
+            status=1
+        fi
+    done
+    return $status
 }
 
 for bench in tests/unit/*/run.sh; do

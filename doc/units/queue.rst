@@ -130,14 +130,16 @@ flows therefore takes at most 3 of 4 cycles of a macro, which is 75 %.
 Arrival and departure in one visit cost two accesses per word instead, and
 a flow that stays in the cache costs nothing beyond its write-backs.
 
-The bound fails in one case, and cannot be met with this word format.
-When a queue grows by two or more from at most one before its next
-service, one arrival of the run must write the dequeue half: the one that
-finds ``single`` set writes the head and the second together, and the one
-that finds ``double`` set writes the second. The dequeue-half word already
-takes three accesses per descriptor, which is the 75 % at one descriptor
-every four cycles, so that write is above the bound. The figures are given
-in the following table, each arrival and each departure in its own visit.
+The bound fails when a queue grows by two or more from at most one before
+its next service. One arrival of the run must then write the dequeue
+half: the one that finds ``single`` set writes the head and the second
+together, and the one that finds ``double`` set writes the second. The
+line holds that word until it is written back, and the write-back is the
+extra access. The dequeue-half word already takes three accesses per
+descriptor, so the bound is exceeded, and over the pass in which every
+arrival makes such a write its macro is busy in every cycle. The figures
+are given in the following table, each arrival and each departure in its
+own visit.
 
 ===============================  ==================  ========================
 Run                              Dequeue-half word   Duty of its macro
@@ -147,13 +149,33 @@ three arrivals from empty        3 + 1/3             83.3 % (10 of 12 cycles)
 two arrivals from empty or one   3 + 1/2             87.5 % (7 of 8 cycles)
 ===============================  ==================  ========================
 
-An arrival cannot leave the head to the enqueue half instead. The
-enqueue half uses 25 of the 30 bits that the word leaves beside the other
-member's dequeue half, and a head is 11 bits. The arrival read of the
-dequeue half cannot be left out either, since the limit check needs the
-queue length, which is the difference of the two counters. APB reads and
-write-backs still get cycles at that load, but less than the
-specification's margin.
+These runs cannot be brought within the bound with four macros and this
+word format. Every visit reads both words, because the limit check and
+the commit need the length, which is the difference of the two counters,
+and a departure needs the tail and the enqueued count. Each descriptor
+changes each half once, which gives the three accesses per word with
+nothing to spare. A queue grown by three from empty holds its head, its
+second and its tail from the third arrival to the first departure. To
+leave the dequeue half alone, the enqueue half would carry 33 bits of
+slots and a count, and the word leaves it 30. A line can hold the slots
+only until it is written back, and the 64 queues of a couple that grow at
+once in ``growth`` need far more than eight lines. An enqueue half of
+the head, the tail, two flag bits and a six-bit count would serve growth
+by two, but it moves the write to the third arrival, so growth by three
+stays at 83.3 %.
+
+The bound also leaves less room than it was set for. A fill, a read of the
+request slot, a boundary peek and an indirect read each take both macros
+of a couple in one cycle. Write-backs are taken one line at a time, so a
+line with one dirty word writes one macro and the couple can take no read
+in that cycle. One arrival and its departure for each descriptor then
+keep the couple busy in every cycle (a fill, the slot's miss and two
+write-backs), although each macro is busy in 75 % of them. An indirect read
+or a peek of that couple delays a fill, and the intake does not catch up.
+The ``bank_load`` test measures this beside indirect reads and window
+edges (section 8), and the rate falls below one descriptor every four
+cycles for every macro and both patterns. Indirect reads go ahead of
+write-backs and fills, so they keep their bound of 16 cycles.
 
 4 Pipeline
 ==========
@@ -355,6 +377,13 @@ after each, at up to 70 % of cycles, and boundary peeks in ten cycles of
 each tick beside a slot used in every second cycle or in pairs of cycles.
 Denser use of the slot is not covered.
 
+A peek has two cycles for its state read, and a retry goes ahead of the
+next peek's first read of the same couple. Eight peeks of one couple in
+eight cycles therefore have nine cycles for their reads, and a slot that
+misses that couple every fourth cycle takes two of them, so at least one
+peek of such an edge is refused at any load of the state macros. The
+``bank_load`` test shows 7 to 26 refusals over 9 and 18 edges.
+
 7 Ports
 =======
 
@@ -432,10 +461,17 @@ Test              Content
 ``couple``        as ``class1`` on the 128 flows of one couple
 ``empty_flows``   each descriptor arrives at an empty queue and leaves at
                   once
-``growth``        three arrivals from empty, section 3.2, with the duty
-                  bound at 83.3 %
-``growth_two``    two arrivals from empty, section 3.2, with the duty bound
-                  at 87.5 %
+``growth``        three arrivals from empty, section 3.2, which fails when
+                  a state macro is busy in more than 75 % of the cycles
+``growth_two``    two arrivals from empty, section 3.2, failing as
+                  ``growth``
+``bank_load``     each state macro in turn, with one arrival and its
+                  departure for each flow, then two arrivals from empty, beside
+                  an indirect read of its couple every 72 cycles and the
+                  eight peeks of a window edge on the couple every 16 ticks;
+                  fails below one descriptor every four cycles, above 75 %
+                  of a macro from the traffic, on an indirect read of more
+                  than 16 cycles and on any refused peek
 ``peek_rate``     boundary peeks in ten cycles of each tick, in ONU order,
                   beside the slot used every second cycle and then in pairs
                   of cycles; no peek may be refused in the first part
@@ -454,17 +490,22 @@ Test              Content
                   and 3.00 cycles per descriptor (section 4.3)
 ================  ===========================================================
 
-All fourteen tests pass on seeds 1 to 5 in Verilator, each in well under
-a second, with the request slot answering in two cycles. The thirteen
-tests before ``in_a_row`` also passed on seed 1 in the four-state
-simulator with the three-cycle slot, and that run was not repeated. No boundary peek
-is refused in ``peek_rate``, and none in ``random``. The eight single
+Of the fifteen tests, the twelve other than ``growth``, ``growth_two`` and
+``bank_load`` pass on seeds 1 to 5 in Verilator, each in well under a
+second, with the request slot answering in two cycles, and those three
+fail on every seed (section 3.2). The thirteen tests before ``in_a_row``
+also passed on seed 1 in the four-state simulator with the three-cycle
+slot, and that run was not repeated. No boundary peek is refused in
+``peek_rate``, and up to two of about 2,900 in ``random``. The eight single
 faults that the random test was shown to catch (link cancel, link and
 dequeue forwarding, commit hold, flag select, limit compare, reserve
 class, write-back) were not put in again after these changes, nor were
-faults of the count neighbours or of the commit beside a dequeue. The
-duty of the busiest state macro, measured at one descriptor every four
-cycles, is given in the following table.
+faults of the count neighbours or of the commit beside a dequeue.
+
+The duty of a macro counts every cycle in which it is enabled, less the
+peek and indirect reads, which ``bank_load`` reports beside it. The
+busiest macro of each test, at one descriptor every four cycles, is given
+in the following table.
 
 ================  ===================  =======
 Test              Busiest macro        Duty
@@ -484,6 +525,25 @@ cycle that the one before it left, ``empty_flows`` measured 31.2 %.
 ``in_a_row`` runs at one descriptor every three cycles, and its flow's
 pair stays in a line, so it reads no state macro. Every duty case gives
 the same figure with the two-cycle slot as with the three-cycle one.
+
+The figures of ``bank_load`` on seed 1 are given in the following table,
+as the range over the four macros. The rate is that of the measured
+passes at 900 MHz, and the peeks are those of every pass.
+
+===============================  ============  =================  ==========  ===============
+Pattern                          Rate (M/s)    Busiest macro,     Longest     Edge peeks
+                                               traffic and with   indirect    refused
+                                               the reads          read
+===============================  ============  =================  ==========  ===============
+one arrival and its departure    201.0 to      72.3 to 72.5 %,    13 cycles   7 to 8 of 72
+                                 202.7         76.3 to 76.4 %
+two arrivals from empty          212.4 to      72.5 to 73.0 %,    12 cycles   23 to 26 of 144
+                                 212.7         76.0 to 76.8 %
+===============================  ============  =================  ==========  ===============
+
+The traffic duty of both patterns is below 75 % only because the intake
+falls behind. Seeds 2 to 5 give rates within three descriptors of these
+and up to 12 refused peeks in the first pattern.
 
 After placement of the block at SS with the two-cycle request slot, the
 worst setup slack into this unit is +40.6 ps, on the limit compare of the

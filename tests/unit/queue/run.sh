@@ -25,7 +25,7 @@ sources=(
 # Tests named on the command line, all by default
 tests=("$@")
 if [ "${#tests[@]}" -eq 0 ]; then
-    tests=(random single_flow in_a_row class1 couple empty_flows growth growth_two peek_rate limits full_pool same_cycle reset intake_rate)
+    tests=(random single_flow in_a_row class1 couple empty_flows growth growth_two bank_load peek_rate limits full_pool same_cycle reset intake_rate)
 fi
 
 # One build, one simulation per test

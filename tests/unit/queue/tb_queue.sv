@@ -164,6 +164,7 @@ module tb_queue;
     bit          measure;
     int          measure_cycles;
     int          state_busy [4];
+    int          state_service [4];
     int          measure_commits;
 
     task automatic fail(input string text);
@@ -566,10 +567,24 @@ module tb_queue;
 
             // Duty of the state macros
             if (measure) begin
+                logic [1:0] service;
+
+                // Peek and indirect reads, which the slot's misses go ahead of
+                service = u_queue.peek_state_read;
+                if (u_queue.indirect_grant) begin
+                    service[u_queue.indirect_pair[1]] = 1'b1;
+                end
+                if (u_queue.look_miss) begin
+                    service[u_queue.look_couple] = 1'b0;
+                end
+
                 measure_cycles++;
                 for (int j = 0; j < 4; j++) begin
                     if (u_queue.state_ce[j]) begin
                         state_busy[j]++;
+                        if (service[j / 2]) begin
+                            state_service[j]++;
+                        end
                     end
                 end
             end
@@ -661,6 +676,11 @@ module tb_queue;
     int peek_timer;
     int peek_next;
     int peek_flows [$];
+    bit edge_peeks;
+    int edge_every;
+    int edge_timer;
+    int edge_next;
+    int edge_flows [$];
 
     // Requests of the test thread, one a cycle in order
     task automatic ask(input int op, input int flow);
@@ -801,6 +821,20 @@ module tb_queue;
                 end
             end
 
+            // Peeks of a window edge, eight in tick phases 2 to 9 of every
+            // edge_every-th tick, as the boundary engine asks them
+            if (edge_peeks) begin
+                int tick_phase;
+                edge_timer = edge_timer + 1;
+                tick_phase = edge_timer % 16;
+                if ((edge_timer / 16) % edge_every == 0 && tick_phase >= 2 && tick_phase <= 9
+                    && !bpk_req) begin
+                    bpk_req   = 1'b1;
+                    bpk_flow  = 10'(edge_flows[edge_next]);
+                    edge_next = (edge_next + 1) % edge_flows.size();
+                end
+            end
+
             // Indirect reads at a fixed period
             if (indirect_period != 0 && !indirect_busy) begin
                 indirect_timer++;
@@ -906,35 +940,48 @@ module tb_queue;
         measure_cycles  = 0;
         measure_commits = 0;
         for (int j = 0; j < 4; j++) begin
-            state_busy[j] = 0;
+            state_busy[j]    = 0;
+            state_service[j] = 0;
         end
     endtask
 
-    // The bound is in tenths of a percent of the measured cycles
+    // The bound is in tenths of a percent of the measured cycles, and holds
+    // for the traffic, that is every access but the peek and indirect reads
     task automatic report_measure(input string name, input int bound = 750);
         int busiest;
+        int traffic [4];
+        int service;
         measure = 1'b0;
         if (measure_commits < measure_cycles / 4 - 4) begin
             fail($sformatf("%0d descriptors in %0d cycles, below the full rate",
                            measure_commits, measure_cycles));
         end
+        service = 0;
+        for (int j = 0; j < 4; j++) begin
+            traffic[j] = state_busy[j] - state_service[j];
+            service    = service + state_service[j];
+        end
         busiest = 0;
         for (int j = 1; j < 4; j++) begin
-            if (state_busy[j] > state_busy[busiest]) begin
+            if (traffic[j] > traffic[busiest]) begin
                 busiest = j;
             end
         end
         $display("DUTY %s busiest u_qstate_ram%0d %5.1f %%  (%5.1f %5.1f %5.1f %5.1f)  %0d descriptors in %0d cycles",
                  name, busiest,
-                 100.0 * state_busy[busiest] / measure_cycles,
-                 100.0 * state_busy[0] / measure_cycles,
-                 100.0 * state_busy[1] / measure_cycles,
-                 100.0 * state_busy[2] / measure_cycles,
-                 100.0 * state_busy[3] / measure_cycles,
+                 100.0 * traffic[busiest] / measure_cycles,
+                 100.0 * traffic[0] / measure_cycles,
+                 100.0 * traffic[1] / measure_cycles,
+                 100.0 * traffic[2] / measure_cycles,
+                 100.0 * traffic[3] / measure_cycles,
                  measure_commits, measure_cycles);
-        if (1000 * state_busy[busiest] > bound * measure_cycles) begin
-            fail($sformatf("a state macro is busy in more than %0d.%0d %% of the cycles",
-                           bound / 10, bound % 10));
+        if (service != 0) begin
+            $display("DUTY %s with peek and indirect reads u_qstate_ram%0d %5.1f %%", name, busiest,
+                     100.0 * state_busy[busiest] / measure_cycles);
+        end
+        if (1000 * traffic[busiest] > bound * measure_cycles) begin
+            fail($sformatf("%s: a state macro is busy in more than %0d.%0d %% of the cycles",
+                           name, bound / 10, bound % 10));
         end
     endtask
 
@@ -1085,15 +1132,15 @@ module tb_queue;
         run_round("couple");
     endtask
 
-    // Worst case for the dequeue-half macro: each flow of one couple grows
+    // Worst case for the dequeue-half macro: each flow of the set grows
     // from empty to the run length with a cache visit per arrival, while
-    // the other half of the flows is served back to empty. A run writes the
-    // dequeue half once, at its second arrival.
-    task automatic test_growth(input string name, input int run, input int bound);
+    // the other half of the set is served back to empty. Measured from the
+    // third pass.
+    task automatic grow_and_serve(input int flows [$], input int run);
         int group [2][$];
-        for (int onu = 0; onu < 256; onu += 2) begin
-            group[(onu / 2) % 2].push_back(onu * 4 + 1);
-            active_flows.push_back(onu * 4 + 1);
+        foreach (flows[i]) begin
+            group[i % 2].push_back(flows[i]);
+            active_flows.push_back(flows[i]);
         end
         send_chance = 100;
         for (int i = 0; i < group[1].size(); i++) begin
@@ -1119,9 +1166,86 @@ module tb_queue;
                 end
             end
         end
-        report_measure(name, bound);
+    endtask
+
+    // Class-1 flows of one couple, whose dequeue halves share u_qstate_ram0
+    task automatic test_growth(input string name, input int run);
+        int flows [$];
+        for (int onu = 0; onu < 256; onu += 2) begin
+            flows.push_back(onu * 4 + 1);
+        end
+        grow_and_serve(flows, run);
+        report_measure(name);
         drain();
         check_empty();
+    endtask
+
+    // Each state macro in turn carries the pattern that keeps it busiest,
+    // first one arrival and its departure for each flow, then growth by two,
+    // beside indirect reads of its couple as often as APB can ask them and
+    // the eight peeks of a window edge in every sixteenth tick. The peeked
+    // fronthaul flows share the couple and hold two descriptors each, so
+    // every peek also reads a head.
+    task automatic test_bank_load();
+        for (int bank = 0; bank < 4; bank++) begin
+            for (int run = 1; run <= 2; run++) begin
+                int    flows [$];
+                int    first_taken;
+                int    first_refused;
+                int    first_reads;
+                int    refused;
+                int    couple;
+                int    member_class;
+                string name;
+
+                couple       = bank / 2;
+                member_class = (bank % 2) ? 2 : 1;
+                name         = $sformatf("bank_load ram%0d run %0d", bank, run);
+                active_flows.delete();
+                edge_flows.delete();
+                for (int onu = couple; onu < 256; onu += 2) begin
+                    flows.push_back(onu * 4 + member_class);
+                    edge_flows.push_back(onu * 4);
+                end
+                send_chance = 100;
+                foreach (edge_flows[i]) begin
+                    send(edge_flows[i]);
+                    send(edge_flows[i]);
+                end
+                quiet(5000);
+
+                // An indirect read is asked by an APB write of 72 cycles or more
+                first_taken     = peeks_taken;
+                first_refused   = peeks_bounced;
+                first_reads     = indirect_reads;
+                indirect_worst  = 0;
+                indirect_timer  = 0;
+                indirect_period = 72;
+                edge_every      = 16;
+                edge_timer      = 0;
+                edge_next       = 0;
+                edge_peeks      = 1'b1;
+                grow_and_serve(flows, run);
+                report_measure(name);
+                edge_peeks      = 1'b0;
+                indirect_period = 0;
+                quiet(2000);
+
+                refused = peeks_bounced - first_refused;
+                $display("INDIRECT %s: %0d reads, worst %0d cycles", name,
+                         indirect_reads - first_reads, indirect_worst);
+                $display("PEEKS %s: %0d edge peeks, %0d refused", name,
+                         peeks_taken - first_taken, refused);
+                if (indirect_worst > 16) begin
+                    fail($sformatf("%s: an indirect read waited %0d cycles", name, indirect_worst));
+                end
+                if (refused != 0) begin
+                    fail($sformatf("%s: %0d edge peeks refused", name, refused));
+                end
+                drain();
+                check_empty();
+            end
+        end
     endtask
 
     // Boundary peeks in bursts of ten cycles a tick beside a request slot
@@ -1518,6 +1642,8 @@ module tb_queue;
         peek_bursts      = 1'b0;
         peek_timer       = 0;
         peek_next        = 0;
+        edge_peeks       = 1'b0;
+        edge_every       = 16;
         peeks_taken      = 0;
         peeks_bounced    = 0;
         last_dequeue     = -1;
@@ -1548,8 +1674,9 @@ module tb_queue;
             "class1":      test_class1();
             "couple":      test_couple();
             "empty_flows": test_empty_flows();
-            "growth":      test_growth("growth", 3, 834);
-            "growth_two":  test_growth("growth_two", 2, 875);
+            "growth":      test_growth("growth", 3);
+            "growth_two":  test_growth("growth_two", 2);
+            "bank_load":   test_bank_load();
             "peek_rate":   test_peek_rate();
             "limits":      test_limits();
             "full_pool":   test_full_pool();
