@@ -224,7 +224,7 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(TOOL_OUTPUTS)
 	rm -rf $(BUILD)/stitch $(BUILD)/cts $(BUILD)/shift $(BUILD)/groute $(BUILD)/route $(BUILD)/scan-shift $(BUILD)/scan-shift.log
 	rm -rf $(STAMPS) $(BUILD)/signoff/$(DESIGN).early
-	rm -f $(BUILD)/equivalence.log $(BUILD)/early.log $(BUILD)/floorplan-check.log $(BUILD)/image.log
+	rm -f $(BUILD)/equivalence.log $(BUILD)/early.log $(BUILD)/floorplan-check.log $(BUILD)/image.log $(BUILD)/image-final.log
 	rm -rf $(BUILD)/eco_shift $(BUILD)/eco_func $(BUILD)/final $(BUILD)/clocks $(BUILD)/review $(BUILD)/final-scan-shift $(BUILD)/final-scan-shift.log
 	rm -rf $(BUILD)/signoff/$(DESIGN) $(BUILD)/signoff/$(DESIGN).log $(BUILD)/signoff/$(DESIGN).exit
 
@@ -300,7 +300,7 @@ FINAL_DEF     := $(BUILD)/final/$(DESIGN).def
 FINAL_NETLIST := $(BUILD)/final/$(DESIGN).v
 FINAL_GDS     := $(BUILD)/final/$(DESIGN).gds
 CLOCK_CASES   := func_ss func_tt func_ff shift_ss shift_tt shift_ff
-OWN_CHECKS    := final-scan-shift four-state cell-share clock-report
+OWN_CHECKS    := final-scan-shift four-state cell-share clock-report routed-margin image-final
 PYTHON_EXE    ?= python3
 
 # The kit's LEF and cell layouts are read where they are installed
@@ -310,7 +310,7 @@ KIT_LEFS      := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(MACRO_MASTERS:%=$(KIT_DIR)/lef/%.lef)
 KIT_GDS       := $(foreach tag,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-.PHONY: eco final gds clock-report heap-paths cell-share final-scan-shift signoff
+.PHONY: eco final gds clock-report heap-paths routed-margin cell-share final-scan-shift image-final signoff
 
 # Fill, the final database, DEF, netlist and parasitics
 # Hold repair on the routed database, shift mode then func, each with its incremental route
@@ -370,12 +370,29 @@ image-routed: $(FINAL_DEF)
 	@LAYERS=OUTLINE,M7,M8,M9 $${PYTHON_EXE:-python3} scripts/layout_image.py $(FINAL_DEF) $(ROUTED_IMAGE) $(MACRO_MASTERS) > $(BUILD)/image-routed.log 2>&1
 	@echo "image-routed: $(ROUTED_IMAGE)"
 
-# Setup slack of the heap's compare paths at levels 0 and 6, placed and final, for the review table
+# Picture of the final layout: macros by group, cells, burst stages and pins, with a legend
+FINAL_IMAGE := doc/layout_final.png
+
+image-final: $(FINAL_DEF)
+	$(call run,image-final,$(PYTHON_EXE) scripts/layout_final.py $(FINAL_DEF) $(FINAL_IMAGE) $(MACRO_MASTERS) > $(BUILD)/image-final.log 2>&1,$(BUILD)/image-final.log)
+	@echo "image-final: $(FINAL_IMAGE)"
+
+# Setup slack of the heap's compare paths at levels 0 and 6 and of the eligibility and grant registers,
+# on the final DEF with sign-off's SS parasitics; under the final revision's margin in either group
+# the target fails
+SIGNOFF_SS_SPEF := $(BUILD)/signoff/$(DESIGN)/parasitics/SS.spef
+
+routed-margin: $(FINAL_DEF)
+	@mkdir -p $(BUILD)/review
+	$(call run,routed-margin,HEAP_STAGE=final SIGNOFF_SPEF=$(SIGNOFF_SS_SPEF) $(call LAYOUT,scripts/heap_paths.tcl,$(BUILD)/review/final.log),$(BUILD)/review/final.log)
+	@grep -h "^HEAP\|^MARGIN" $(BUILD)/review/final.log
+
+# The same paths placed and final, for the review table
 heap-paths: $(FINAL_DEF)
 	@mkdir -p $(BUILD)/review
 	$(call run,heap-paths-place,HEAP_STAGE=place $(call LAYOUT,scripts/heap_paths.tcl,$(BUILD)/review/place.log),$(BUILD)/review/place.log)
-	$(call run,heap-paths-final,HEAP_STAGE=final $(call LAYOUT,scripts/heap_paths.tcl,$(BUILD)/review/final.log),$(BUILD)/review/final.log)
-	@grep -h "^HEAP" $(BUILD)/review/place.log $(BUILD)/review/final.log
+	@grep -h "^HEAP\|^MARGIN" $(BUILD)/review/place.log
+	@$(MAKE) --no-print-directory routed-margin
 
 # The specification's SLVT share and the utilization outside the macros
 $(STAMPS)/cell-share.sha256: $(FINAL_DEF) scripts/cell_share.tcl flow/settings.tcl FORCE
