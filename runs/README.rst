@@ -86,3 +86,6 @@ the grant stage's registers +73.2 and +45.2 ps.
   and the whole sign-off of run 35. Its report is excerpted in
   ``signoff_run35.txt``, and ``signoff.csv`` holds the figures that
   sign-off recorded from it.
+* ``07_handoff_compare.rst``: the hand-off views written from a copy of
+  run 35's build folder, and the layout compare, which passes on run 35
+  against itself and fails on a copy with one macro and one pin moved.
