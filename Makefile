@@ -27,7 +27,7 @@ SIGNOFF       := signoff/$(DESIGN).toml
 IMAGE         := doc/layout_placed.png
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan grid scan place stitch cts shift groute route scan-shift place-targets early equivalence floorplan-check image image-routed four-state ci-flow ci clean FORCE
+.PHONY: synth floorplan grid scan place stitch cts shift groute route scan-shift place-targets early equivalence floorplan-check image image-routed four-state long-bench ci-flow ci clean FORCE
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -214,6 +214,16 @@ four-state:
 	$(call run,four-state,$(call FOUR_STATE,+test=reset_sweep,$(BUILD)/four_state/reset_sweep.log),$(BUILD)/four_state/reset_sweep.log)
 	@tail -1 $(BUILD)/four_state/reset_sweep.log | grep -qx "BENCH PASS"
 
+# The testbench's run of repeated protection takes 6.25 million cycles, about 4.5 minutes, so it stays
+# outside the sign-off list
+LONG_BENCH := $(BUILD)/long_bench
+
+long-bench:
+	@mkdir -p $(LONG_BENCH)
+	$(call run,long-bench-build,verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module ouzel_dsch_tb -Mdir $(LONG_BENCH)/obj -o sim -f tb/files.f > $(LONG_BENCH)/build.log 2>&1,$(LONG_BENCH)/build.log)
+	$(call run,long-bench,$(LONG_BENCH)/obj/sim +test=key_wrap +period_ns=1.111 > $(LONG_BENCH)/key_wrap.log 2>&1,$(LONG_BENCH)/key_wrap.log)
+	@tail -1 $(LONG_BENCH)/key_wrap.log | grep -qx "BENCH PASS"
+
 ci-flow: place equivalence early floorplan-check place-targets
 
 # Every check of a landing, with one closing line of passes and failures
@@ -300,7 +310,7 @@ FINAL_DEF     := $(BUILD)/final/$(DESIGN).def
 FINAL_NETLIST := $(BUILD)/final/$(DESIGN).v
 FINAL_GDS     := $(BUILD)/final/$(DESIGN).gds
 CLOCK_CASES   := func_ss func_tt func_ff shift_ss shift_tt shift_ff
-OWN_CHECKS    := final-scan-shift four-state cell-share clock-report routed-margin image-final
+OWN_CHECKS    := final-scan-shift four-state long-bench cell-share clock-report routed-margin image-final
 PYTHON_EXE    ?= python3
 
 # The kit's LEF and cell layouts are read where they are installed

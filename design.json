@@ -77,7 +77,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +seed=12",
       "+test=heap_order",
       "+test=window_merge",
       "+test=stall",

@@ -26,6 +26,17 @@ package dsch_ref_model_pkg;
     localparam int KEEP_CYCLES   = 400;
     localparam int ERROR_LIMIT   = 20;
 
+    // Residential key time: the design's window of recent keys, and how far the
+    // model's view of a key's life can lie from the design's
+    localparam int     OCTANT_UNITS  = 1024;
+    localparam int     KEY_WINDOW    = 64;
+    localparam int     KEY_REGISTER  = 2;
+    localparam int     KEY_SET_LATE  = 256;
+    localparam int     KEY_MOVE_SPAN = 16;
+    localparam int     LEAD_LIMIT    = 2048;
+    localparam int     DUE_SLACK     = 2;
+    localparam longint LONG_AGO      = -64'sd1_000_000_000;
+
     // Register offsets
     localparam logic [11:0] REG_ID          = 12'h000;
     localparam logic [11:0] REG_STATUS      = 12'h004;
@@ -210,6 +221,7 @@ package dsch_ref_model_pkg;
         int  shaper_rate8 [ONUS];
         int  shaper_burst [ONUS];
         int  shaper_last [ONUS];
+        int  shaper_recip [ONUS];
 
         // Descriptors
         desc_t  descs [longint];
@@ -221,6 +233,23 @@ package dsch_ref_model_pkg;
         int     total_pending;
         int     residential_key [FLOWS];
         bit     residential_active [int];
+
+        // Residential key time, the lowest and the highest value the design can hold
+        longint rkey_low;
+        longint rkey_high;
+        longint rkey_low_before;
+        longint rkey_low_moved;
+        bit     rkey_held;
+
+        // Live residential keys, from residential_key to key_high, counted by octant
+        int     key_high [FLOWS];
+        bit     key_live [FLOWS];
+        bit     key_sure [FLOWS];
+        bit     key_timed [FLOWS];
+        int     octant_possible [8];
+        int     octant_sure [8];
+        longint possible_left [8];
+        longint sure_left [8];
 
         // Windows and tables
         dsch_window windows [$];
@@ -308,9 +337,26 @@ package dsch_ref_model_pkg;
                 flow_queue[flow].delete();
                 pending[flow]         = 0;
                 residential_key[flow] = 0;
+                key_high[flow]        = 0;
+                key_live[flow]        = 0;
+                key_sure[flow]        = 0;
+                key_timed[flow]       = 0;
             end
             residential_active.delete();
             total_pending = 0;
+
+            // The key time and the design's counters restart with the time base
+            rkey_low        = 0;
+            rkey_high       = 0;
+            rkey_low_before = 0;
+            rkey_low_moved  = cycle;
+            rkey_held       = 0;
+            for (int octant = 0; octant < 8; octant++) begin
+                octant_possible[octant] = 0;
+                octant_sure[octant]     = 0;
+                possible_left[octant]   = LONG_AGO;
+                sure_left[octant]       = LONG_AGO;
+            end
 
             foreach (windows[i]) begin
                 if (windows[i].state == WIN_OPEN) begin
@@ -399,8 +445,11 @@ package dsch_ref_model_pkg;
             end
 
             // Window boundaries, already acted on in the crossing cycle
-            if (!core_in_reset && cycle > release_cycle && ((cycle - release_cycle) % TICK_CYCLES) == 0)
+            if (!core_in_reset && cycle > release_cycle && ((cycle - release_cycle) % TICK_CYCLES) == 0) begin
                 cross_tick(cycle);
+                if ((timebase_at(cycle) % 64) == 0)
+                    rkey_advance(cycle);
+            end
 
             // Port transfers
             if (desc_transfer || tmsg_transfer) begin
@@ -465,11 +514,12 @@ package dsch_ref_model_pkg;
             else
                 desc.must_keep = (pending[flow] < limit[class_id]) && (free_slots > reserve);
 
-            // A residential flow from empty is keyed at the current residential time
-            if (class_id != 0 && pending[flow] == 0) begin
-                residential_key[flow]    = rtime_at(cycle);
+            // A residential flow from empty is keyed at the key time of its enqueue INSERT
+            if (class_id != 0 && !key_live[flow])
+                key_enter(flow, cycle, cycle + KEY_SET_LATE, 0, 0,
+                          desc.must_keep && shaper_valid[flow >> 2] && !shaper_shaped[flow >> 2], 0);
+            if (class_id != 0 && pending[flow] == 0)
                 residential_active[flow] = 1;
-            end
 
             if (trace)
                 $display("TRACE %0d take flow %0d length %0d handle %0d", cycle, flow, desc.length, handle);
@@ -598,8 +648,10 @@ package dsch_ref_model_pkg;
             gone[handle] = 1;
             pending[flow]--;
             total_pending--;
-            if (pending[flow] == 0)
+            if (pending[flow] == 0) begin
                 residential_active.delete(flow);
+                key_leave(flow, cycle);
+            end
             if ((flow & 3) != 0 && !residential_pending(flow >> 2) && shaper_valid[flow >> 2]
                     && !shaper_stale[flow >> 2] && shaper_tokens[flow >> 2] >= 2048.0)
                 shaper_shaped[flow >> 2] = 0;
@@ -718,9 +770,13 @@ package dsch_ref_model_pkg;
         // ------------------------------------------------------------------
 
         function void check_residential_offer(longint cycle, int flow, int length);
-            int onu;
-            int time_now;
-            int key;
+            int  onu;
+            int  time_now;
+            int  key;
+            int  lead_low;
+            int  lead_high;
+            bit  timed;
+            bit  followed;
 
             onu = flow >> 2;
 
@@ -739,8 +795,16 @@ package dsch_ref_model_pkg;
                 return;
             end
 
+            // Due test on the key time, for a key whose lead the model knows
+            if (key_live[flow] && key_timed[flow] && key_earlier(rkey_value(rkey_high), residential_key[flow], DUE_SLACK))
+                fail($sformatf("residential flow %0d granted with key %0d before the residential key time reached it (at most %0d)",
+                               flow, residential_key[flow], rkey_value(rkey_high)));
+
             // Token bucket, with the later residential time as the model's bound
-            time_now = rtime_at(cycle);
+            time_now  = rtime_at(cycle);
+            timed     = 0;
+            lead_low  = 0;
+            lead_high = LEAD_LIMIT;
             // A grant already reading the bucket when a write lands keeps the written word
             if (!shaper_stale[onu] && !shaper_writing[onu] && cycle > shaper_written[onu] + 64) begin
                 int  elapsed;
@@ -758,11 +822,16 @@ package dsch_ref_model_pkg;
                 shaper_last[onu]   = time_now;
                 if (shaper_tokens[onu] < 2048.0)
                     shaper_shaped[onu] = 1;
+                lead_low  = shaper_lead(onu);
+                lead_high = lead_low;
+                timed     = 1;
             end else begin
                 // The grant may have read the bucket before or after the write
                 shaper_shaped[onu] = 1;
                 shaper_stale[onu]  = 1;
             end
+            if (shaper_shaped[onu])
+                key_doubt(onu);
 
             // No unshaped flow may wait with a clearly earlier key
             key = residential_key[flow];
@@ -776,14 +845,148 @@ package dsch_ref_model_pkg;
                         continue;
                     if (!flow_waiting(other, cycle, 64))
                         continue;
-                    if (key_earlier(residential_key[other], key, KEY_SLACK)) begin
+                    if (key_earlier(key_high[other], key, KEY_SLACK)) begin
                         fail($sformatf("residential flow %0d (key %0d) granted while flow %0d waits with key %0d",
-                                       flow, key, other, residential_key[other]));
+                                       flow, key, other, key_high[other]));
                         break;
                     end
                 end
             end
-            residential_key[flow] = time_now;
+
+            // Next key from the key time at the check, or the flow leaves scheduling
+            followed = 0;
+            for (int i = 0; i < flow_queue[flow].size(); i++) begin
+                if (flow_queue[flow][i] != offered_handle && descs[flow_queue[flow][i]].must_keep)
+                    followed = 1;
+            end
+            key_leave(flow, cycle);
+            if (pending[flow] > 1)
+                key_enter(flow, cycle - KEY_MOVE_SPAN, cycle + KEY_MOVE_SPAN, lead_low, lead_high,
+                          followed && !shaper_shaped[onu], timed && followed);
+        endfunction
+
+        // Lead of the next key after a debit, in units
+        function int shaper_lead(int onu);
+            real ahead;
+            if (shaper_tokens[onu] >= 0.0)
+                return 0;
+            if (shaper_recip[onu] == 0)
+                return LEAD_LIMIT;
+            ahead = -shaper_tokens[onu] * real'(shaper_recip[onu]) / 1024.0;
+            if (ahead >= real'(LEAD_LIMIT))
+                return LEAD_LIMIT;
+            return int'($ceil(ahead));
+        endfunction
+
+        // ------------------------------------------------------------------
+        // Residential key time
+        // ------------------------------------------------------------------
+
+        function int rkey_value(longint value);
+            return int'(value & 64'h1FFF);
+        endfunction
+
+        function int octant_of(int key);
+            return (key >> 10) & 7;
+        endfunction
+
+        // Octants from the low key to the high key, walking forward
+        function int octant_count(int low, int high);
+            int span;
+            span = (((high - (low & ~(OCTANT_UNITS - 1))) & 32'h1FFF) / OCTANT_UNITS) + 1;
+            return span > 8 ? 8 : span;
+        endfunction
+
+        // A key set by the design somewhere in [first, last], with its lead
+        function void key_enter(int flow, longint first, longint last, int lead_low, int lead_high, bit sure, bit timed);
+            longint low_base;
+            longint high_base;
+            int     first_octant;
+            int     span;
+            key_leave(flow, now);
+            low_base  = (first < rkey_low_moved) ? rkey_low_before : rkey_low;
+            high_base = rkey_high;
+            if (last > now)
+                high_base = high_base + (timebase_at(last) >> 6) - (timebase_at(now) >> 6);
+            residential_key[flow] = rkey_value(low_base + lead_low);
+            key_high[flow]        = rkey_value(high_base + lead_high);
+            first_octant          = octant_of(residential_key[flow]);
+            span                  = octant_count(residential_key[flow], key_high[flow]);
+            key_live[flow]        = 1;
+            key_sure[flow]        = sure && span == 1;
+            key_timed[flow]       = timed;
+            for (int i = 0; i < span; i++)
+                octant_possible[(first_octant + i) % 8]++;
+            if (key_sure[flow])
+                octant_sure[first_octant]++;
+        endfunction
+
+        function void key_leave(int flow, longint cycle);
+            int first_octant;
+            int span;
+            if (!key_live[flow])
+                return;
+            first_octant = octant_of(residential_key[flow]);
+            span         = octant_count(residential_key[flow], key_high[flow]);
+            for (int i = 0; i < span; i++) begin
+                octant_possible[(first_octant + i) % 8]--;
+                possible_left[(first_octant + i) % 8] = cycle;
+            end
+            if (key_sure[flow]) begin
+                octant_sure[first_octant]--;
+                sure_left[first_octant] = cycle;
+            end
+            key_live[flow]  = 0;
+            key_sure[flow]  = 0;
+            key_timed[flow] = 0;
+        endfunction
+
+        // A shaped ONU's flows can be given new keys at the heap root, unseen
+        function void key_doubt(int onu);
+            for (int class_id = 1; class_id < 4; class_id++) begin
+                int flow;
+                flow = (onu << 2) | class_id;
+                if (key_sure[flow]) begin
+                    octant_sure[octant_of(residential_key[flow])]--;
+                    sure_left[octant_of(residential_key[flow])] = now;
+                    key_sure[flow] = 0;
+                end
+            end
+        endfunction
+
+        // The design may count a key in the octant in the window, or surely counts one
+        function bit key_may_lie(int octant, longint cycle);
+            return octant_possible[octant] > 0
+                || possible_left[octant] + KEY_MOVE_SPAN + KEY_WINDOW + KEY_REGISTER >= cycle;
+        endfunction
+
+        function bit key_must_lie(int octant, longint cycle);
+            return octant_sure[octant] > 0
+                || sure_left[octant] - KEY_MOVE_SPAN - KEY_REGISTER >= cycle - KEY_WINDOW;
+        endfunction
+
+        // An advance of rtime moves both bounds unless it enters an octant while the one before holds a key
+        function void rkey_advance(longint cycle);
+            bit refused_low;
+            bit refused_high;
+            refused_low  = ((rkey_low + 1) / OCTANT_UNITS != rkey_low / OCTANT_UNITS)
+                        && key_may_lie((octant_of(rkey_value(rkey_low)) + 7) % 8, cycle);
+            refused_high = ((rkey_high + 1) / OCTANT_UNITS != rkey_high / OCTANT_UNITS)
+                        && key_must_lie((octant_of(rkey_value(rkey_high)) + 7) % 8, cycle);
+            if (!refused_low) begin
+                rkey_low_before = rkey_low;
+                rkey_low_moved  = cycle;
+                rkey_low++;
+            end
+            if (!refused_high)
+                rkey_high++;
+            if ((refused_low || refused_high) && !rkey_held)
+                note($sformatf("residential key time held at %0d to %0d in cycle %0d, residential time %0d",
+                               rkey_value(rkey_low), rkey_value(rkey_high), cycle, rtime_at(cycle)));
+            if (!(refused_low || refused_high) && rkey_held)
+                note($sformatf("residential key time moves again in cycle %0d, %0d to %0d units behind the residential time",
+                               cycle, (timebase_at(cycle) >> 6) - rkey_high, (timebase_at(cycle) >> 6) - rkey_low));
+            rkey_held = refused_low || refused_high;
         endfunction
 
         // ------------------------------------------------------------------
@@ -1171,6 +1374,8 @@ package dsch_ref_model_pkg;
             shaper_rate8[onu]  = int'(word[45:33]);
             shaper_burst[onu]  = int'(word[20:14]);
             shaper_last[onu]   = int'(word[13:1]);
+            shaper_recip[onu]  = int'(word[32:21]);
+            key_doubt(onu);
         endfunction
 
         // A load closes every window and frees both tables somewhere in [first, last]

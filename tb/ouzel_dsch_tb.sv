@@ -770,6 +770,7 @@ module ouzel_dsch_tb;
         case (test_name)
             "workload", "heap_order", "window_merge", "stall", "rejects", "shaper", "limits",
             "single_flow", "protection", "reset_traffic", "reset_sweep", "random": ;
+            "stale_key", "key_wrap": ;
             default: begin
                 fail($sformatf("unknown test %s", test_name));
                 finish_run("");
@@ -781,6 +782,11 @@ module ouzel_dsch_tb;
             "workload":   limit_ns = 200_000;
             "shaper":     limit_ns = $test$plusargs("clamp") ? 3_200_000 : 600_000;
             "protection": limit_ns = 400_000 + longint'(periods) * ($test$plusargs("full") ? 2_300_000 : 60_000);
+            "key_wrap": begin
+                if (!$value$plusargs("periods=%d", periods))
+                    periods = 3;
+                limit_ns = 400_000 + longint'(periods) * 2_400_000;
+            end
             default:      limit_ns = 400_000;
         endcase
         started = 1;
@@ -802,6 +808,7 @@ module ouzel_dsch_tb;
         wait (started);
         if (test_name == "heap_order") begin
             test_heap_order();
+            test_stale_key();
             finish_run("");
         end
     end
@@ -882,6 +889,22 @@ module ouzel_dsch_tb;
         wait (started);
         if (test_name == "random") begin
             test_random();
+            finish_run("");
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "stale_key") begin
+            test_stale_key();
+            finish_run("");
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "key_wrap") begin
+            test_key_wrap();
             finish_run("");
         end
     end

@@ -1831,3 +1831,192 @@
         check_counters("random");
         check_status("random");
     endtask
+
+    // ----------------------------------------------------------------------
+    // stale_key: an earlier window of a flow's ONU opens while its entry
+    // stands below the heap root
+    // ----------------------------------------------------------------------
+
+    localparam int STALE_ONU    = 140;
+    localparam int STALE_HELD   = 141;
+    localparam int STALE_ROOT   = 142;
+    localparam int STALE_OTHERS = 3;
+
+    task automatic test_stale_key();
+        int     base;
+        longint edge_cycle;
+        longint stale_first;
+        longint rival_first;
+
+        power_up();
+        configure_windows(16'h8000, 0, 0);
+
+        // Long window W2 of ONU 140, then W1 with an earlier end inside it.
+        // ONU 142 ends between the two ends, ONUs 143 to 145 after ONU 142.
+        base = ftc_now() + 12;
+        send_window(STALE_ONU, base, base + 200, 0);
+        send_window(STALE_HELD, base, base + 190, 0);
+        send_window(STALE_ROOT, base, base + 150, 0);
+        for (int i = 0; i < STALE_OTHERS; i++)
+            send_window(STALE_ROOT + 1 + i, base, base + 160 + 10 * i, 0);
+        send_window(STALE_ONU, base + 40, base + 120, 1);
+        wait_messages(1000);
+        wait_tick(base + 2);
+
+        // ONU 141 takes the held output, ONU 142 the root lane
+        u_gnt_sink.mode = MODE_STALL;
+        void'(send_desc(flow_of(STALE_HELD, 0), 128));
+        wait_cycles(40);
+        for (int n = 0; n < 2; n++)
+            void'(send_desc(flow_of(STALE_ROOT, 0), 128));
+        wait_cycles(40);
+
+        // Entries that keep ONU 140 below the root, then ONU 140 keyed by the end of W2
+        for (int i = 0; i < STALE_OTHERS; i++)
+            for (int n = 0; n < 2; n++)
+                void'(send_desc(flow_of(STALE_ROOT + 1 + i, 0), 128));
+        for (int n = 0; n < 4; n++)
+            void'(send_desc(flow_of(STALE_ONU, 0), 128));
+        wait_descriptors(200);
+
+        // W1 opens under the held port, which is released well after cycle 4
+        edge_cycle = crossing(base + 40);
+        wait_until(edge_cycle + 20);
+        u_gnt_sink.mode = MODE_READY;
+        wait_tick(base + 60);
+
+        stale_first = model.first_grant_of(flow_of(STALE_ONU, 0), edge_cycle);
+        for (int i = 0; i <= STALE_OTHERS; i++) begin
+            rival_first = model.first_grant_of(flow_of(STALE_ROOT + i, 0), edge_cycle);
+            if (stale_first < 0 || (rival_first >= 0 && rival_first < stale_first))
+                fail($sformatf("stale_key: ONU %0d granted at %0d cycles from the edge of W1, ONU %0d with the earlier end of W1 at %0d",
+                               STALE_ROOT + i, rival_first - edge_cycle, STALE_ONU, stale_first - edge_cycle));
+        end
+
+        wait_tick(base + 202);
+        drain_fronthaul(8, 60);
+        drain(20000, "stale_key");
+        check_counters("stale_key");
+        check_status("stale_key");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // key_wrap: full stretches of protection with gaps too short to
+    // drain the residential backlog
+    // ----------------------------------------------------------------------
+
+    localparam int WRAP_PERIODS = 3;
+    localparam int WRAP_WINDOWS = 16;
+    localparam int WRAP_GAP     = 45;
+    localparam int WRAP_FRESH   = 4;
+
+    task automatic test_key_wrap();
+        int     periods;
+        int     gap;
+        int     start;
+        int     gap_first [$];
+        int     gap_last [$];
+        bit     original [int];
+        bit     granted [int];
+        int     waiting;
+        int     fresh_next;
+        int     floor_grants;
+        longint stretch_cycle;
+
+        if (!$value$plusargs("periods=%d", periods))
+            periods = WRAP_PERIODS;
+        if (!$value$plusargs("gap=%d", gap))
+            gap = WRAP_GAP;
+        power_up();
+        configure_windows(16'h8000, 0, 0);
+        shape_open(0, 255);
+
+        // 720 flows backlogged behind a held port, and fresh flows of ONUs 240 to 255 in the gaps
+        workload_flows(0, 239, 2, 64, 64);
+        u_gnt_sink.mode = MODE_STALL;
+        workload_on     = 1;
+        waiting         = 0;
+        for (int tries = 0; tries < 200 && waiting < residential_flows.size(); tries++) begin
+            wait_cycles(100);
+            waiting = 0;
+            foreach (residential_flows[i])
+                if (backlog(residential_flows[i]) > 0)
+                    waiting++;
+        end
+
+        // Stretches of 16 chained windows of 8,191 ticks, in alternate tables
+        start         = ftc_now() + 40;
+        stretch_cycle = crossing(start);
+        for (int p = 0; p < periods; p++) begin
+            for (int i = 0; i < WRAP_WINDOWS; i++)
+                send_window(240 + i, start + PROTECT_STEP * i, start + PROTECT_STEP * i + PROTECT_LENGTH,
+                            i == WRAP_WINDOWS - 1);
+            start = start + PROTECT_STEP * (WRAP_WINDOWS - 1) + PROTECT_LENGTH;
+            gap_first.push_back(start);
+            gap_last.push_back(start + gap);
+            start = start + gap;
+        end
+
+        // Every flow backlogged when protection begins was keyed before it
+        wait_until(stretch_cycle + 8);
+        u_gnt_sink.mode = MODE_READY;
+        model.clear_log();
+        waiting = 0;
+        foreach (residential_flows[i]) begin
+            if (backlog(residential_flows[i]) > 0) begin
+                original[residential_flows[i]] = 1;
+                waiting++;
+            end
+        end
+        note($sformatf("key_wrap: %0d flows keyed before the first stretch", waiting));
+
+        // Half the slowest rate of alternating residential grants, one in eight cycles
+        floor_grants = gap * TICK_CYCLES / 16;
+        fresh_next   = 0;
+        for (int p = 0; p < periods; p++) begin
+            longint gap_start;
+            longint gap_end;
+            int     count;
+            bit     reported;
+
+            // A few fresh flows, keyed in this gap
+            gap_start = crossing(gap_first[p]);
+            gap_end   = crossing(gap_last[p]) + BOUND_CYCLES;
+            wait_until(gap_start + 100);
+            for (int n = 0; n < WRAP_FRESH; n++) begin
+                void'(send_desc(flow_of(240 + fresh_next / 3, 1 + fresh_next % 3), 64));
+                fresh_next++;
+            end
+            wait_until(gap_end + 1);
+
+            // No flow keyed after the first stretch began goes while an older one waits
+            count    = 0;
+            reported = 0;
+            foreach (model.grant_log[i]) begin
+                int flow;
+                flow = model.grant_log[i].flow;
+                if (model.grant_log[i].cycle < gap_start || model.grant_log[i].cycle > gap_end
+                        || (flow & 3) == 0 || model.grant_log[i].dropped)
+                    continue;
+                count++;
+                if (original.exists(flow) && !granted.exists(flow)) begin
+                    granted[flow] = 1;
+                    waiting--;
+                end else if (waiting > 0 && !reported) begin
+                    fail($sformatf("key_wrap: in gap %0d flow %0d, keyed %0s, granted at cycle %0d while %0d flows keyed before the first stretch wait",
+                                   p, flow, original.exists(flow) ? "at its grant in an earlier gap" : "from empty in a gap",
+                                   model.grant_log[i].cycle, waiting));
+                    reported = 1;
+                end
+            end
+            note($sformatf("key_wrap: gap %0d gave %0d residential grants, %0d flows keyed before the first stretch still wait",
+                           p, count, waiting));
+            if (count < floor_grants && waiting > 0)
+                fail($sformatf("key_wrap: gap %0d of %0d ticks gave %0d residential grants, fewer than %0d, while %0d flows waited",
+                               p, gap, count, floor_grants, waiting));
+        end
+
+        workload_on = 0;
+        drain(60000, "key_wrap");
+        check_counters("key_wrap");
+    endtask

@@ -90,8 +90,12 @@ First opening grant       When an opening ONU had a descriptor queued since the
 Fronthaul order           No fronthaul grant is offered while another open ONU
                           has waited 40 cycles with an earlier key.
 Residential order         No residential grant is offered while a flow of an
-                          unshaped ONU has waited 64 cycles with a key two or
-                          more units earlier.
+                          unshaped ONU has waited 64 cycles with a key three or
+                          more units earlier. Keys are given in the residential
+                          key time (section 7).
+Residential due           No residential grant whose key the model knows from
+                          its bucket is offered while that key is two or more
+                          units later than the residential key time.
 Shaping                   No residential grant is offered while the bucket of
                           its ONU, counted at the later residential time, is
                           below zero by more than one unit of rate.
@@ -227,6 +231,18 @@ reset_sweep    Both resets at minimum length from the        Every access comple
 random         Random slots, ONUs, lengths, bucket rates,    The checks of section 2 under random      1, 3, 5
                ready pattern and gaps, with random APB       stalls.
                reads.
+stale_key      ONU 140 keyed in the heap by the end of a     ONU 140 is granted before each of ONUs    20
+               long window W2, below ONU 142 in the root     142 to 145, by the run's own check and
+               lane and ONUs 143 to 145 at the root, behind  the model's fronthaul order.
+               a held port. A window W1 of ONU 140 with an
+               end before that of ONU 142 opens, and the
+               port is released 20 cycles after its edge.
+key_wrap       720 backlogged residential flows on 240 ONUs  No flow keyed after the first stretch     18
+               over three stretches of protection of 16      began is granted while a flow keyed
+               chained windows of 8,191 ticks (2.28 ms),     before it waits. Each gap gives at least
+               with gaps of 45 ticks. Four fresh flows of    one grant in 16 cycles while flows wait.
+               ONUs 240 to 255 take one descriptor in each
+               gap. Outside the sign-off list.
 =============  ============================================  ========================================  =======
 
 The design simulates at about 20,000 cycles a second in Verilator, so a
@@ -235,6 +251,19 @@ sign-off list therefore use the short forms, and the forms with
 ``+clamp`` and ``+full`` are run outside it. The ``protection`` run takes
 ``+periods=N`` for more stretches. Row 18 has no fix in the base
 revision, so a failure of that run is a listed miss and stays in.
+
+The ``key_wrap`` run takes 6.25 million cycles, so it is not in the
+sign-off list. ``make long-bench`` builds the bench with Verilator and
+runs it, and ``make signoff`` runs that target with its own scripts. It
+takes ``+periods=N`` and ``+gap=N`` (ticks). With three stretches the
+keys of the flows that wait from before the first stretch are about
+6,000 units behind ``rtime`` in the third gap, past half the key range.
+The sign-off command allows twelve runs, so the two cases of section 5
+that fit its list go into runs that it already has. The ``workload`` run
+takes ``+seed=12``, the seed on which the five-cycle bound was missed, in
+place of seed 1, which the probe of seeds 1 to 200 still runs. The
+``heap_order`` run ends with the ``stale_key`` case, which can also be
+run alone as ``+test=stale_key``.
 
 4 Results on the base RTL
 =========================
@@ -266,6 +295,33 @@ reset_traffic   20,646      0.8 s     Passes.
 reset_sweep     64,695      3.0 s     Passes.
 random          64,247      2.4 s     Passes with seed 7.
 ==============  ==========  ========  ====================================================
+
+The three runs added for the open cases of section 13 of the block
+specification fail on the RTL of commit ``3929f05``, as they must while
+those cases stay open. They were run in the same way, with the results in
+the following table. Every other run of the sign-off list passes on that
+commit, and so do random seeds 1 to 48.
+
+==================  ==========  ========  ================================================
+Run                 Cycles      Time      Outcome
+==================  ==========  ========  ================================================
+workload +seed=12   62,965      2.8 s     Fails: no fronthaul grant offered by cycle 4 of
+                                          the opening in cycle 13,474 (earliest key 228).
+                                          FIGURE mdesc_per_s 254.2.
+stale_key           4,658       0.3 s     Fails: ONU 142 (key 48) is granted while ONU 140
+                                          waits with the earlier key 40, 23 cycles after
+                                          the edge of W1, and ONU 140 only at 46, after
+                                          ONUs 142 to 145.
+key_wrap            6,253,127   270 s     Fails in the third gap: flow 213, keyed in the
+                                          second gap, is granted while 362 flows keyed
+                                          before the first stretch wait, the gap gives 10
+                                          grants against a floor of 45, and 1,446
+                                          descriptors are still queued after the drain.
+==================  ==========  ========  ================================================
+
+In the first two gaps of key_wrap, 179 grants each go to flows keyed
+before the first stretch, in key order. In the third the oldest keys lie
+about 6,010 units behind ``rtime`` and read as not yet due.
 
 In the four-state simulator, workload (FIGURE mdesc_per_s 258.8),
 heap_order and window_merge pass. Its other runs and the +clamp and +full
@@ -455,3 +511,102 @@ The model sees only the ports, so some of its checks have room in them.
 * The bucket table keeps its words over a core reset, so the shaping and
   residential order checks of an ONU wait until the bench writes its
   bucket again.
+
+7 Residential key time
+======================
+
+The model follows the key rule of the block specification, section 2.3.
+Its key time ``rkey`` advances with ``rtime`` at the tick edges at which
+``timebase`` reaches a multiple of 64, unless the advance enters a new
+octant while a live residential key lies in the octant before, or has
+lain there in the 64 cycles before. A flow from empty takes ``rkey`` as
+its key. After a grant the next key is ``rkey`` plus the lead that the
+model's bucket gives after the debit, and the flow is due when that key
+is not later than ``rkey``. The refill of the bucket stays on ``rtime``.
+The model counts the live residential keys in eight counters by octant.
+
+The model sees only the ports, so it keeps the lowest and the highest
+value of ``rkey`` that the design can hold, and each key as a range
+between the two. The points where the model and the design can see a
+key at different cycles are given in the following table.
+
+=====================  ================================  ====================================  ==========
+Event                  Model                             Design                                Bound
+=====================  ================================  ====================================  ==========
+Key from empty         the descriptor is taken           the enqueue INSERT, after the commit  256 cycles
+                                                         and the event                         later
+Key after a grant      the grant is offered              the shaper's check, which starts      16 cycles
+                                                         before the commit, one cycle before   either way
+                                                         the offer
+Key leaves             the grant that replaces it is     the commit, the POP or the dequeue    16 cycles
+                       offered, or the last descriptor   that finds the queue empty            either way
+                       leaves
+Octant test            the tick edge of the advance      a registered test over 64 cycles      2 cycles
+=====================  ================================  ====================================  ==========
+
+The lower value refuses an advance when a key may lie in the octant
+before. That is a live key whose range touches the octant, or one that
+left it no more than 16 + 64 + 2 = 82 cycles before the advance. The
+higher value refuses only when a key surely lies there. That is a live
+key whose whole range lies in the octant, of an unshaped ONU and with a
+descriptor that is surely queued, or one that left it at least 64 - 16 -
+2 = 46 cycles before the advance. A shaped ONU's keys are never sure,
+because the heap root gives them new keys without a grant, unseen at the
+ports. Both values start at 0 with the design's at the core reset, and
+all three advance in the same cycles. A value equal to the design's
+refuses whenever the design can (lower) or only when it must (higher), so
+the design's ``rkey`` stays between them. An advance comes at most once
+in 1,024 cycles, longer than any of the bounds, so a key that leaves the
+octant before parts the two values by at most one unit. While the octant
+before holds only keys that may lie there, of shaped ONUs or with a range
+across an octant edge, the lower value is held and the higher one is not,
+and they part by one unit at each advance.
+
+A key's low end is the lower value of ``rkey`` at the earliest cycle at
+which the design can set it, and its high end is the higher value at the
+latest, each plus the lead. When the bucket's word is not known exactly,
+after an indirect write or a core reset, the lead is taken as 0 to 2^11
+units. The checks fail only where every value in the ranges fails. The
+order check compares the high end of the waiting flow's key with the low
+end of the granted one, with a slack of three units. The due check
+compares the low end of the key with the higher value of ``rkey``. The
+model's tokens are never below the design's, since the design rounds each
+refill down and also refills at checks that grant nothing, so the model's
+lead is never above the design's, and the low end is never later than the
+design's key. Its slack of two units covers the rounding up of the lead
+and an advance of ``rtime`` between the design's check and the offer.
+
+A descriptor that waits longer than 256 cycles between its take and its
+enqueue INSERT, behind a full heap, can be keyed one unit later than the
+range. Such a key matters only if it is still live 1,024 units later
+across an octant edge, which no run reaches.
+
+The hold engages in no run of the sign-off list, nor in random seeds 1 to
+48, so there ``rkey`` equals ``rtime`` and the checks are those of the
+base model. It engages in the protection run's +full form and in
+key_wrap, where the model prints a note when ``rkey`` is held and when it
+moves again.
+
+The model was run against the RTL of commit ``3929f05``, which has no key
+time of its own, with the results in the following table. Every run of
+the sign-off list and random seeds 1 to 48 give the same outcome as with
+the base model.
+
+===========================  ==========  ======  ==========================================
+Run                          Cycles      Time    Outcome
+===========================  ==========  ======  ==========================================
+protection +full             4,163,336   174 s   Passes. ``rkey`` is held at 3,071 in cycle
+                                                 3,145,794 and moves again in cycle
+                                                 4,151,362, 982 units behind ``rtime``.
+protection +full +periods=3  6,223,372   260 s   Passes, with the same hold.
+shaper +clamp                2,623,167   131 s   Passes, and ``rkey`` is never held.
+key_wrap                     6,253,127   266 s   Fails in the third gap as before. ``rkey``
+                                                 is held at 2,047 in cycle 2,097,218, and
+                                                 the first error reads: residential flow
+                                                 213 (key 2047) granted while flow 3 waits
+                                                 with key 34.
+===========================  ==========  ======  ==========================================
+
+The due check was seen to fail on a bad input. With ``rkey`` taken 40
+units lower in the check alone, the shaper run fails with five errors of
+the check and random with seed 1 reaches the error limit with them.
