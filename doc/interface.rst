@@ -573,3 +573,133 @@ Back-to-back windows of one ONU        Each descriptor is granted once. A flow a
 Counter event and clearing write       An event in the cycle of the clearing write is kept,
                                        so the counter reads 1 after it.
 =====================================  ======================================================
+
+7 Final revision
+================
+
+Sections 1 to 6 describe the base revision. The final revision adds
+early window release, and those sections hold for it except where this
+section says otherwise. The ports and formats are unchanged. The
+differences are the release of a window whose expected bytes have been
+granted (7.1 and 7.2), the handling of a window without bytes (7.3) and
+one new register (7.4).
+
+In this section, cycle ``t`` of a grant is the cycle in which
+``gnt_valid`` is first high with it, and an edge cycle is cycle 0 of
+its tick edge as in section 3.
+
+7.1 Bytes counted
+-----------------
+
+A grant of a fronthaul flow (class 0) with the dropped bit clear counts
+its length against one window of its ONU, in its cycle ``t``, whether
+``gnt_ready`` takes it in that cycle or later. Residential grants do not
+count. A descriptor returned with the dropped bit does not count either,
+because it is not sent, so its bytes never use the window, and counting
+it would let descriptors over their flow's limit close a window before
+its data has been sent.
+
+The grant counts against the window of its ONU that ends first among
+the windows that are open in cycle ``t`` and have not yet reached their
+expected bytes. A window that opens at an edge is open from cycle 1 of
+that edge up to the edge cycle at which it closes, so a grant whose
+cycle ``t`` is an edge cycle counts against the windows open before that
+edge. Of two such windows of the ONU with
+the same end tick, the one that opened at the later edge counts first,
+and for two that opened at the same edge the order is free. A grant of
+an ONU with no such window counts against none.
+
+A window has reached its expected bytes when the bytes counted against
+it are equal to or more than its expected bytes. It takes no bytes after
+that.
+
+7.2 Release
+-----------
+
+A window that has reached its expected bytes in cycle ``t`` of a grant
+is released. It closes at the first tick edge that falls after cycle
+``t + 2``, so an edge in cycle ``t + 2`` itself does not count. When
+windows open at that edge and cycle ``t + 2`` is one of the eight cycles
+before it, the window closes at that edge or at the one after, and
+which one is free. A window whose end is the edge at which it would
+close by release closes at its end and is not counted as released.
+
+A released window closes as a window closes at its end (section 3),
+with the edge at which it closes in place of its end. After that edge
+its ONU has fronthaul grants only while another of its windows is open,
+and its fronthaul order then follows that window's end. When no window is open
+after the edge, residential grants resume under the rules of section 3.
+Grants offered up to cycle 4 of the edge may have been chosen under the
+windows before it, so fronthaul grants of the ONU beyond its expected
+bytes can be offered until then. They count against another open window
+of the ONU if there is one.
+
+A release frees the window's place among the 32 open windows before the
+window closes. A window that opens at the edge at which the released
+window closes takes that place if the block admits it after the
+release, and is otherwise counted in REJ_OPEN when 32 windows would be
+open. Both fall in the tick before the edge, so the outcome is free. A
+window can also open one edge late when the open windows, the windows
+that open at its edge and the windows released at the edge before
+number more than 40, and whether it does is free.
+
+A load of FTC closes every window, released or not. A window that
+reaches its expected bytes in the two cycles before the load takes
+effect may or may not be counted in CNT_RELEASED.
+
+7.3 Windows without bytes
+-------------------------
+
+A timing message whose expected bytes are 0 and which passes the five
+tests of section 3 is not written into its table. It is counted in
+CNT_RELEASED and not in CNT_WIN. Its window never opens, so it never
+makes its ONU eligible and does not count against the eight windows of
+an edge or the 32 open windows, and it has no effect on the REJ_ORDER
+and REJ_SAME tests of later messages. A message with ``last`` set still
+closes its slot. Because ``work`` is 0, the duration of such a window is
+GUARD minus OFFSET, so with GUARD not above OFFSET (both are 0 after
+reset) REJ_LENGTH rejects it first.
+
+7.4 Registers
+-------------
+
+The register that the final revision adds is given in the following
+table. The base revision leaves offset 0x070 unmapped, so an access
+there completes with ``apb_slverr``, and 0x06C stays unmapped in both
+revisions.
+
+=======  ============  ======  =====  ================================================
+Offset   Name          Access  Reset  Fields
+=======  ============  ======  =====  ================================================
+0x070    CNT_RELEASED  RC      0      windows released because their expected bytes
+                                      were reached, counted in the tick before the edge
+                                      at which they close, and windows without bytes,
+                                      counted when their message is compiled; one of
+                                      each in one cycle counts 2
+=======  ============  ======  =====  ================================================
+
+STATUS keeps its fields. Its open windows count and ``any_open`` include
+a released window until the edge at which it closes.
+
+7.5 Requests that meet
+----------------------
+
+The final revision adds the following cases to section 6.
+
+=================================  ==========================================================
+Requests                           Outcome
+=================================  ==========================================================
+Release and end at one edge        The window closes at its end and is not counted in
+                                   CNT_RELEASED.
+Release and opening, 32 open       The opening window takes the freed place or is counted in
+                                   REJ_OPEN, and the order is free (7.2).
+Release of one of two windows      The ONU stays eligible across the edge while its other
+                                   window is open, and its fronthaul order follows the other
+                                   window's end from that edge.
+Reaching grant held by the port    The grant counts in its cycle ``t`` and stays offered until
+                                   ``gnt_ready`` takes it.
+Drop and grant of one flow         Only the grant counts.
+Release and a load of FTC          Every window closes. CNT_RELEASED counts the windows
+                                   released before the load, and one that reaches its bytes
+                                   in the two cycles before it may or may not be counted.
+=================================  ==========================================================

@@ -1231,15 +1231,272 @@ the core outside the macros.
 
 The final revision adds early window release. A window also closes when
 the bytes granted to its ONU's fronthaul flow reach its expected bytes,
-or at once when its expected bytes are 0, and residential shaping resumes
-when no window is open. The bytes of a grant count against the open
-window of its ONU that ends first, when the grant is committed. It adds
-byte counters to the 32 entries of the open-window list and a term to the
-eligibility update, about 4,000 cells. The outline, pins and macro
-placement stay, and utilization rises to 54%. The base therefore keeps at
-least 110 ps of setup slack at SS on the paths into the eligibility and
-grant registers, and the grant stage and the boundary engine sit next to
-each other in the middle band.
+and a window whose expected bytes are 0 never opens, so residential
+shaping resumes as soon as no window is left open. A released window
+closes at a tick edge together with every other change of that edge, in
+the way that a window closes at its end (section 7.2). The rules seen at
+the ports are given once, in the interface specification, section 7.
+This section gives the design that carries them out.
+
+The block specification (section Final RTL drop) allows about 4,000
+cells for the byte counters and the changed eligibility term. The
+outline, pins and macro placement stay, and utilization rises to 54%.
+The base therefore keeps at least 110 ps of setup slack at SS on the
+paths into the eligibility and grant registers, and the grant stage and
+the boundary engine sit next to each other in the middle band.
+
+12.1 Counting
+-------------
+
+The grant stage loads a byte register whenever it commits a fronthaul
+grant, with the flow's ONU and the grant's length, from the same nets
+and enable as the output register. It is shown to the boundary engine
+as ``byte_valid``, ``byte_onu[7:0]`` and ``byte_length[13:0]`` in the
+cycle after the commit, which is the cycle in which the grant is first
+offered, called cycle ``t`` below. Dropped descriptors never pass the
+commit, so they are not counted.
+
+In cycle ``t`` the open-window list matches ``byte_onu`` against its
+places with comparators of its own, beside those of the lookups ``lka``
+and ``lkb``. A place matches when it is open (shown, not released and
+not closed by a release at an earlier edge). As in the lookups, the last
+match in the list is the earliest end, and its position is registered as
+a one-hot place. The lookups return an end, not a place, and are busy
+with the grant stage, so the count does not share them.
+
+The byte counters sit in a counter file of their own
+(``dsch_boundary_bytes``), one 19-bit counter for each of the list's 40
+places. A counter holds the bytes still expected by its window. It is
+loaded with the window's expected bytes when the window enters the list,
+so the staging buffer and the insert carry the expected bytes of the
+window word. The file follows every shift of the list one cycle late,
+from registered copies of the list's shift controls. In cycle ``t + 1``
+it therefore shows the places as they stood in cycle ``t``, in which the
+place was found. One subtractor takes the counter of that place through
+a one-hot select, subtracts ``byte_length`` and writes the result back.
+The window has reached its expected bytes when the result is 0 or
+negative, and the reach is registered with the place, carried through
+the list's shift of that cycle. The next grant is counted two cycles
+later at the earliest, and its match already leaves that place out
+through the registered reach, so no grant counts against a window that
+has reached.
+
+12.2 Release
+------------
+
+A reached window is marked in cycle ``t + 2``, or later in the first
+cycle that is neither an edge cycle nor a cycle in which a window is
+inserted into the list, since the mark and the insert both change the
+list's flags. A reach that has to wait stays as a flag on its place,
+which moves with the place, and waiting reaches are marked one a cycle,
+each a cycle after it is picked. The mark does the following:
+
+* sets the window's released flag, so it takes no more bytes, and stops
+  there when the window's end is the next edge, since the window then
+  closes at its end and is not counted as released,
+* lowers the count of windows open after the next edge, so its place is
+  free for the 32-window test from the next cycle,
+* compares the window's ONU with every other place, and clears the ONU
+  in the next edge's eligibility bits when no other place holds a window
+  of the ONU that is not released and does not end at the next edge,
+  for which every place compares its end with the next edge,
+* passes the flag that marks the ONU's latest window to the first such
+  window in the list, when the released window holds it, so that the
+  tail scan clears the ONU when that window closes at a later edge,
+* flags every shown entry of the ONU in the opening buffer, while hidden
+  copies for a later edge stay as they are,
+* pulses ``ev_released`` for CNT_RELEASED.
+
+The windows that the handover and the clear consider never end at the
+next edge, so the tail scan of the same tick never meets them, and the
+mark needs no order with it.
+
+At the edge the changes apply together. A marked window turns dead: it
+is hidden from the lookups and from the byte match and is not counted
+in STATUS. ``fh_open`` and ``any_open`` take the next edge's
+state, so residential grants resume under the rules of section 7.2 when
+no window is open after the edge. Flagged entries of the opening buffer
+are held back like entries whose window ends at the edge (section 4.5).
+Such an entry is removed with its scheduled bit cleared when its ONU has
+no open window after the edge, and is otherwise offered again with its
+old key. A retiring entry leaves without a clear. The heap, the holding
+register, the root lane, the return queue and the transit entries see
+the release only through ``fh_open`` and the lookups, which change at
+the edge as at a window's end. A root of the closed ONU is POPped
+without a grant and counted in CNT_EXPIRED, and a holding flow leaves
+scheduling through the return queue.
+
+A dead window keeps its place until it is removed. The list removes one
+dead place in each cycle without an insert, a mark or an edge, by
+shifting the places behind it up by one. Dead places keep their ends, so
+the list stays sorted, and a dead place that reaches the tail with an
+end at the edge leaves with the closing windows without being counted
+again. An insert waits while all 40 places are taken. Open windows,
+windows that open at the next edge and dead windows fill 40 places only
+when the list is nearly full and windows were released at the edge
+before, and an opening that waits past the tick's last admission then
+opens one edge late.
+
+The cycles of a release are given in the following table, with the
+grant port free. Cycle ``e`` is the first edge cycle after the mark, so
+``e`` lies between ``t + 3`` and ``t + 18`` when no insert delays the
+mark.
+
+==========  ==================================================  ======================
+Cycle       Grant stage and boundary engine                     Grant port
+==========  ==================================================  ======================
+t - 1       the reaching grant is committed, and its ONU and
+            length are loaded into the byte register
+t           the list matches the ONU and registers the place    reaching grant
+            of its earliest open, unreleased window             offered
+t + 1       the counter file, one cycle behind the list,
+            subtracts the length from that place's counter
+            and registers the reach
+t + 2       the window is marked, or in the first later cycle   the flow's next grants
+            that is neither an edge cycle nor an insert cycle   may still be offered
+e           the changes of the edge are applied at the end of
+            the cycle, and a grant committed in it uses the
+            old eligibility
+e + 1       ``fh_open``, ``any_open``, the lookups and STATUS   grant committed in
+            show the window closed, and flagged buffer          cycle e offered
+            entries are looked up
+e + 2       every commit uses the new eligibility               last grant under the
+                                                                old eligibility
+                                                                offered
+e + 3                                                           earliest residential
+                                                                grant when no window
+                                                                is open
+from e + 1  the dead place is removed in the first cycle
+            without an insert, a mark or an edge
+==========  ==================================================  ======================
+
+A fronthaul flow granted again in a row takes a grant every three
+cycles (section 7.1), so up to six of its grants are offered after the
+reaching one, up to cycle ``e + 2``. They count against another open
+window of the ONU if there is one.
+
+12.3 Timing
+-----------
+
+The sign-off timing of run 35 at SS gives the open-window list +93.9 ps
+of setup slack (its latest-window flags), under the 110 ps that the
+eligibility and grant registers keep. The counting and the mark
+therefore end in registers of their own, and the list's existing paths
+gain no gate level. The new paths are given in the following table, as
+levels of simple gates between registers.
+
+============================  ===========  ================================================
+Path                          Levels       Effect on existing registers
+============================  ===========  ================================================
+commit to byte register       as output    23 more loads on the output register's flow and
+                              register     length nets and its enable, inside the grant
+                                           registers' 110 ps margin
+byte register to place        about 11     none, since the match has its own comparators
+                                           and pick and only loads the places' ONU outputs
+place to counter and reach    about 16     none, since the counter file follows the list
+                                           from registered shift controls
+reach and place to mark       about 13     the released and dead flags are new registers,
+                                           and the latest flags take the handover on the
+                                           branch that is not the insert's shift, since a
+                                           mark never shares a cycle with an insert
+mark to next edge's bits      about 12     ``fh_next`` gains one clear term and
+                                           ``fh_open`` none, since a mark never falls in an
+                                           edge cycle and reaches ``fh_open`` through
+                                           ``fh_next``
+mark to open-window count     2            the count is lowered ahead of the tail scan's
+                                           subtraction, which is unchanged
+dead flag to lookups          0            ANDed into the shown mask with the pending flag,
+                                           off the compare path
+removal shift                 0            one more input on each place's data, behind a
+                                           registered select that never meets an insert,
+                                           and one more input on its gate enable
+============================  ===========  ================================================
+
+The latest-window flags are the one existing endpoint of the list that
+takes a new input, and they are the list's worst endpoint in run 35, so
+the first placement of the final revision must report them beside the
+new paths. The eligibility and grant registers must keep 110 ps or more
+there.
+
+12.4 Size
+---------
+
+The cells of the change, estimated for each part, are given in the
+following table. The counter file is the largest part, since its 760
+bits must follow the list's shifts. The sum is above the block
+specification's 4,000 cells. At the scan netlist's mean of 0.157 um^2 a
+cell it adds about 970 um^2, and utilization rises from 50.9% to about
+55.5%, against the specification's 54%.
+
+======================================================  =====
+Part                                                    Cells
+======================================================  =====
+counter file of 40 by 19 bits with its shift controls   2,200
+byte register, byte match and place register              450
+one-hot select, subtractor and reach                      460
+reach flags, mark, end compares, handover and counts    1,180
+removal shift of dead places                              800
+clear term of the next edge's bits                        400
+expected bytes in the staging buffer and the insert       350
+flags and hold-back in the opening buffer                 110
+zero-byte test in the compiler                             30
+CNT_RELEASED                                              170
+Total                                                   6,150
+======================================================  =====
+
+12.5 Cases for review
+---------------------
+
+The cases that the review of this change must work through, with the
+outcome that these rules give, are listed in the following table.
+Cycle ``t`` is the cycle in which the reaching grant is first offered.
+
+=========================================  =======================================================
+Case                                       Expected outcome
+=========================================  =======================================================
+reached in the tick before its end edge    closes at its end, at that edge, and is not counted in
+                                           CNT_RELEASED; the mark only sets its released flag, and
+                                           the edge behaves as in the base revision
+reached, mark in phase 1 to 7              closes at the edge that ends the mark's tick, and is
+                                           counted in CNT_RELEASED at the mark
+reached late, windows opening at the edge  with ``t + 2`` in phase 8 to 15 and windows opening
+                                           at the next edge, closes at that edge, or one edge
+                                           later when their inserts delay the mark past it;
+                                           either outcome is allowed
+reached, ``t + 2`` in an edge cycle        marked in phase 1, closes at the next edge
+zero-byte window, GUARD above OFFSET       not written, counted in CNT_RELEASED, never opens, no
+                                           peek and no buffer entry, ``fh_open`` of its ONU
+                                           unchanged, and its slot closes as usual
+zero-byte window, GUARD and OFFSET 0       rejected by REJ_LENGTH and not counted as released
+two windows of one ONU, earlier reached    the earlier one closes at the next edge, the ONU stays
+                                           eligible, its key rises to the later end at that
+                                           edge, and later grants count against the later window
+two windows of one ONU, one end tick       the one opened at the later edge counts first, and of
+                                           two opened at one edge either may
+release, ONU's next window pending         no clear at the mark, the opening window takes the
+                                           latest flag, and ``fh_open`` stays set across the edge
+counter load with marked and dead windows  every window closes, flags, counters and places
+                                           clear, a count in flight is dropped, and CNT_RELEASED
+                                           keeps the marks made before the load
+dropped fronthaul descriptor               no count, and the window stays open to its end or
+                                           its reach
+33rd window at the release's edge          takes the freed place when admitted after the mark,
+                                           and is otherwise counted in REJ_OPEN; either outcome
+                                           is allowed
+release, flow's head shown in the buffer   entry held back at the edge and removed with its
+                                           scheduled bit cleared when the ONU has no other window
+                                           open, otherwise offered again with its old key; no
+                                           CNT_EXPIRED
+release, hidden copy for a later edge      the older entry leaves without a clear at the edge,
+                                           and the copy is shown at its own edge
+release, flow in the holding register      its grants continue up to cycle ``e + 2``, and from
+                                           commits in ``e + 2`` on it is not eligible and leaves
+                                           scheduling through the return queue
+release, flow's entry at the heap root     POPped at the root without a grant after the edge and
+                                           counted in CNT_EXPIRED
+all places taken, some of them dead        the insert waits for a removal, and an opening that
+                                           waits past the tick's admissions opens one edge late
+=========================================  =======================================================
 
 13 Open cases
 =============
