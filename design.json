@@ -28,6 +28,7 @@
     "rtl/dsch_heap_flop_level.sv",
     "rtl/dsch_heap_ram_level.sv",
     "rtl/dsch_heap.sv",
+    "rtl/dsch_residential_time.sv",
     "rtl/dsch_shaper.sv",
     "rtl/dsch_grant_enqueue.sv",
     "rtl/dsch_grant_return.sv",

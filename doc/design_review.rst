@@ -206,17 +206,22 @@ The findings are listed in the following table.
 |      | it would hold every fronthaul      |          |                                  | window) passes                 |
 |      | descriptor behind it.              |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 18   | Over repeated protection stretches | serious  | None in the base revision. The   | run: testbench run protection  |
-|      | with short gaps, residential       |          | fix, a time base for residential | passes; its +full form with    |
-|      | entries age until the live keys of |          | keys that stops short of 2^11    | three stretches (6.9 ms)       |
-|      | their class span more than half    |          | units past the oldest live       | passes when run by hand; the   |
-|      | the 13-bit range. The oldest then  |          | residential key, is deferred.    | rule is not built and the case |
-|      | compare as later than new ones and |          | The specification states the     | stays open                     |
-|      | as not yet due.                    |          | rule that holds, protection of   |                                |
-|      |                                    |          | at most 2.33 ms at a stretch     |                                |
-|      |                                    |          | with the residential backlog     |                                |
-|      |                                    |          | drained between stretches, and   |                                |
-|      |                                    |          | lists the case as open.          |                                |
+| 18   | Over repeated protection stretches | serious  | Residential keys are given in a  | run: testbench run protection  |
+|      | with short gaps, residential       |          | key time rkey, which follows     | passes; its +full form with    |
+|      | entries age until the live keys of |          | rtime but does not step into a   | three stretches (6.9 ms)       |
+|      | their class span more than half    |          | new octant (key[12:10]) while a  | passes when run by hand; the   |
+|      | the 13-bit range. The oldest then  |          | live residential key lies in the | rule is not built and the case |
+|      | compare as later than new ones and |          | octant before. The tree's keys   | stays open                     |
+|      | as not yet due.                    |          | are counted by octant, and the   |                                |
+|      |                                    |          | grant stage and the shaper       |                                |
+|      |                                    |          | report the keys that they hold.  |                                |
+|      |                                    |          | Every live key then lies less    |                                |
+|      |                                    |          | than 2^11 units behind rkey and  |                                |
+|      |                                    |          | at most 2^11 ahead, whatever the |                                |
+|      |                                    |          | length or repetition of          |                                |
+|      |                                    |          | protection and any stall of the  |                                |
+|      |                                    |          | grant port (block specification, |                                |
+|      |                                    |          | section 2.3).                    |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | 19   | At full residential load the grant | serious  | A boundary or enqueue INSERT     | run: heap unit bench case of   |
 |      | stage's INSERT and POP pairs take  |          | that has waited two cycles goes  | the rule passes; the workload  |

@@ -109,7 +109,7 @@ Class        Key                  Unit        Range      Half range
 ===========  ===================  ==========  =========  =============
 Fronthaul    ``end[14:2]``        4 ticks,    582.5 us   291.3 us
                                   71.1 ns
-Residential  ``timebase[18:6]``   64 ticks,   9.32 ms    4.66 ms
+Residential  ``rkey``             64 ticks,   9.32 ms    4.66 ms
              at eligibility       1.138 us
 ===========  ===================  ==========  =========  =============
 
@@ -122,25 +122,72 @@ of the counter. Entries of closed windows are removed as they reach the
 root, which is soon because fronthaul orders first. The fronthaul span
 stays well within 4,096 units.
 
-Residential keys are the residential time ``rtime = timebase[18:6]`` at
-which a flow may next be granted. The shaper never sets one more than
-2^11 units (2.33 ms) ahead of ``rtime``, and a flow whose bucket still
-does not allow its descriptor when it reaches the root is given a new key
-(section 7). While protection holds, residential entries are not granted
-and age. An entry that became due when protection began is 2.33 ms old
-when a stretch of the limit's length ends, while a new key can be 2.33 ms
-ahead, so the span just reaches 2^12 units. The specification's limit on
-protection is therefore 2.33 ms at a stretch.
+Residential keys are given in the residential key time ``rkey``, 13 bits
+in units of 64 ticks. It follows the residential time
+``rtime = timebase[18:6]``. Both are 0 after reset, and ``rkey`` advances
+by one in each cycle in which ``rtime`` does, with one exception. An
+advance into a new octant, that is to a new value of ``rkey[12:10]``, is
+refused while a live residential key lies in the octant before the
+current one (``key[12:10] = rkey[12:10] - 1`` modulo 8), and also when
+one has lain there in any of the last 64 cycles. A refused advance is
+lost, so ``rkey`` then lags ``rtime`` by the time for which it was held,
+and the first advance of ``rtime`` that is not refused takes it into the
+new octant.
 
-The rule that holds in the base revision is this. Protection lasts at
-most 2.33 ms at a stretch, and residential entries are then ordered
-right while no live residential key is 2^11 units (2.33 ms) or more
-older than ``rtime``, that is while each residential entry leaves the
-heap within 2.33 ms of its key. A stretch of protection together with
-the time that the residential backlog due at its start takes to drain
-after it must therefore stay under 2.33 ms. Repeated stretches with gaps
-too short to drain that backlog break the bound, and the base revision
-does not prevent them (section 13).
+The enqueue INSERT of a residential flow takes ``rkey`` as its key. The
+shaper's next key is the ``rkey`` at which its check started, plus a
+lead of at most 2^11 units, and a residential flow is due when its key is
+not later than ``rkey``. A residential flow that arrives in the grant
+stage's holding register ranks at ``rkey``. The token refill counts real
+time in ``rtime`` (section 4.7), so a hold delays shaped flows without
+changing their refill.
+
+A residential key is live from the cycle in which it is set until its
+flow leaves scheduling or takes a new key, wherever the flow waits: in
+the tree, in the grant stage's holding register, root lane, return
+queue and INSERT requests, and on the way between them. The base of the
+shaper's open check, the ``rkey`` at which the check started, is also a
+live key until the check ends. The keys in the tree are counted in eight
+counters by ``key[12:10]``, one up for each residential INSERT that the
+heap issues and one down for each residential POP, with the key of the
+root that the POP removes. No other path removes an entry from the tree,
+and a reset clears the tree and the counters together. The grant stage
+and the shaper report whether a key that they hold lies in the octant
+before that of ``rkey``. The test is registered, and its window of 64
+cycles covers a key on its way between these places, such as the next
+key of a grant, which reaches the holding register a few cycles after
+the commit.
+
+Every live key ``k`` then satisfies ``rkey - k < 2^11`` and
+``k - rkey <= 2^11``. Let ``o`` be the octant of ``rkey``. Counted back
+from ``rkey``, no live key lies before the start of octant ``o - 1``. A
+new key is never earlier than its base, which is ``rkey`` itself or the
+base of an open check and so a live key, and ``rkey`` enters octant
+``o + 1`` only when octant ``o - 1`` holds no live key, after which
+octant ``o`` is the one before. Since ``rkey`` lies in octant ``o``, at
+most 2,047 units after the start of octant ``o - 1``, ``rkey - k`` is at
+most 2,047. A key is set at most 2^11 units after its base, which is not
+later than ``rkey``, and ``rkey`` only advances after that, so
+``k - rkey`` is at most 2^11. The live keys therefore span at most 4,095
+units, less than half the range, and the heap, the grant stage's
+compares and the due test order them right. A live key lies in octant
+``o - 1``, ``o``, ``o + 1`` or ``o + 2``, so a key ahead of ``rkey`` is
+never taken for one in the octant before.
+
+The hold engages only when a live residential key is at least 1,024
+units (1.17 ms) behind ``rkey``, since a key in octant ``o - 1`` is at
+least that far behind when ``rkey`` reaches the end of octant ``o``.
+That needs a due residential backlog that is not granted for so long,
+under a long stretch of protection, under repeated stretches with gaps
+too short to drain the backlog, or behind a grant port held by
+``gnt_ready``. While ``rkey`` is held, flows whose keys lie after it
+wait, and the backlog before them goes first once it can be granted.
+Flows keyed while it is held share one key and may leave in either
+order. In normal traffic a due key is granted within microseconds, long
+before ``rkey`` moves two octants on, so the hold never engages and
+``rkey`` stays equal to ``rtime``. The block therefore needs no limit on
+the length or the repetition of protection, nor on a stall of the grant
+port.
 
 3 Formats and registers
 =======================
@@ -364,11 +411,22 @@ reports whether the descriptor may be granted (``sh_done``) three cycles
 after the request when the tokens read were not negative, and four
 otherwise. Every check ends with a commit, which debits the length when a
 grant was made and writes the word back through a one-word write buffer.
-The next key follows three cycles after the commit. A read of a word that
-is still in the write buffer takes it from there. An indirect access
-waits for the table port, after check reads and write-backs. An indirect
-write to the ONU of an open check cancels that check's write-back, so the
-written word stands whole.
+The next key follows three cycles after the commit. It is counted from
+the ``rkey`` of the request, which the check keeps while it is open, and
+the last update in the word is the ``rtime`` of the request. A read of a
+word that is still in the write buffer takes it from there. An indirect
+access waits for the table port, after check reads and write-backs. An
+indirect write to the ONU of an open check cancels that check's
+write-back, so the written word stands whole.
+
+``dsch_residential_time`` keeps ``rkey`` and the eight counters of
+section 2.3. It takes each heap operation as issued, and for a POP the
+root that it removes, into registers, and updates one counter in the
+next cycle, so the counters stay off the arbiter's and the heap's paths.
+The grant stage reports a residential key in the octant before that of
+``rkey`` in its holding register, root lane, return queue or INSERT
+requests, and the shaper reports the key time of its open check in that
+octant. The decision to refuse an advance is taken from registers.
 
 4.8 Grant stage
 ---------------
@@ -1198,7 +1256,8 @@ kept for that reason.
 The RTL is frozen at commit a2607b3, and the outline was sized for its
 scan netlist (section 10.1). A later change of the RTL needs a reason
 from a run report, a review or a failing test. The changes made since,
-each for a failing bench run, are given in the following table.
+each for a failing bench run or a review case, are given in the following
+table.
 
 =======  ===========================================  ==================================
 Commit   Change                                       Failing run that called for it
@@ -1219,6 +1278,10 @@ ca2fe1d  a fronthaul root's key is corrected from     random seeds 32 and 39, or
 b4491c1  the opening head waits behind a root         random seeds 26 and 30, order
          POPped as open; transit keys follow the      errors
          lookups
+new      residential keys are given in the key time   review row 18, residential keys
+         ``rkey``, which is held at an octant while   over repeated protection
+         a live residential key lies in the octant    stretches
+         before (section 2.3)
 =======  ===========================================  ==================================
 
 With these the netlist has 67,552 cells after synthesis, against 66,194
@@ -1501,21 +1564,7 @@ all places taken, some of them dead        the insert waits for a removal, and a
 13 Open cases
 =============
 
-Residential keys can outgrow half their range over repeated protection
-periods. Each stretch of protection is within the 2.33-ms limit, but
-when the gaps between stretches are too short to drain the residential
-backlog, the oldest live residential keys fall 2^11 units or more behind
-``rtime``. New keys up to 2^11 units ahead then span 2^12 units or more
-with them, the oldest compare as later than new ones, and they can be
-held back for up to half the range. The fix is a time base for
-residential keys that stops short of 2^11 units past the oldest live
-residential key. It is not built in the base revision, and the case
-stays open. Until then the timing profile must leave residential traffic
-enough unprotected time to drain between stretches. The protection run
-passes with three full stretches of 2.28 ms, which may not reach keys
-2^12 units behind.
-
-The other open cases are the misses listed for sign-off, given in the
+The open cases are the misses listed for sign-off, given in the
 following table.
 
 =======================  ==================================================

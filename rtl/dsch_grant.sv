@@ -78,6 +78,9 @@ module dsch_grant (
     input  logic         sh_allow,
     input  logic [12:0]  sh_key,
 
+    // Residential key held here in the octant before the key time's
+    output logic         resident_behind,
+
     // Status
     output logic         ev_grant,
     output logic         ev_expired
@@ -474,6 +477,10 @@ module dsch_grant (
     // Enqueue path
     logic [9:0]   event_flow;
     logic         event_blocked;
+
+    // Residential keys outside the tree
+    logic [2:0]   behind_octant;
+    logic         return_behind;
 
     assign run = init_done;
 
@@ -1472,7 +1479,9 @@ module dsch_grant (
         .ins_take    (load_insert),
         .out_valid   (return_out_valid),
         .out_flow    (return_out_flow),
-        .out_take    (clear_return)
+        .out_take    (clear_return),
+        .octant      (behind_octant),
+        .behind      (return_behind)
     );
 
     // A fronthaul flow is tracked from the cycle it stops being a candidate
@@ -1620,5 +1629,17 @@ module dsch_grant (
         .eq_key        (eq_key),
         .eq_ready      (eq_ready)
     );
+
+    // ----------------------------------------------------------------------
+    // Residential keys outside the tree
+    // ----------------------------------------------------------------------
+
+    assign behind_octant = rtime[12:10] - 3'd1;
+
+    assign resident_behind = (hold_valid && !hold_front && (hold_key[12:10] == behind_octant))
+                          || ((lane_state != LANE_IDLE) && !lane_front && (lane_key[12:10] == behind_octant))
+                          || (insert_request && (gs_flow[1:0] != 2'd0) && (gs_key[12:10] == behind_octant))
+                          || (eq_valid && (eq_flow[1:0] != 2'd0) && (eq_key[12:10] == behind_octant))
+                          || return_behind;
 
 endmodule

@@ -30,7 +30,11 @@ module dsch_grant_return (
     // Fronthaul flow left out
     output logic        out_valid,
     output logic [9:0]  out_flow,
-    input  logic        out_take
+    input  logic        out_take,
+
+    // Residential key held here in an octant
+    input  logic [2:0]  octant,
+    output logic        behind
 );
 
     localparam int DEPTH = 8;
@@ -153,6 +157,20 @@ module dsch_grant_return (
                 stage_looked <= 1'b0;
             end else if (stage_valid) begin
                 stage_looked <= 1'b1;
+            end
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Residential keys held
+    // ----------------------------------------------------------------------
+
+    // A store entry is live when it lies within the count from the head
+    always_comb begin
+        behind = stage_valid && !stage_fronthaul && (stage_key[12:10] == octant);
+        for (int index = 0; index < DEPTH; index++) begin
+            if (({1'b0, 3'(index) - head} < stored) && (store_flow[index][1:0] != 2'd0) && (store_key[index][12:10] == octant)) begin
+                behind = 1'b1;
             end
         end
     end

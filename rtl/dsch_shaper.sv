@@ -6,8 +6,9 @@ module dsch_shaper (
     input  logic        clk,
     input  logic        rst_n,
 
-    // Residential time
+    // Residential time for refills, residential key time for keys
     input  logic [12:0] rtime,
+    input  logic [12:0] rkey,
 
     // Check and commit
     input  logic        sh_req,
@@ -17,6 +18,7 @@ module dsch_shaper (
     output logic        sh_done,
     output logic        sh_allow,
     output logic [12:0] sh_key,
+    output logic        check_behind,
 
     // Indirect access
     input  logic        sh_ind_req,
@@ -45,6 +47,7 @@ module dsch_shaper (
     logic        check_open;
     logic [7:0]  check_onu;
     logic        check_stale;
+    logic [12:0] check_key_time;
     logic        ind_hits_check;
 
     // Check stage 1
@@ -200,14 +203,16 @@ module dsch_shaper (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            check_open  <= 1'b0;
-            check_onu   <= '0;
-            check_stale <= 1'b0;
+            check_open     <= 1'b0;
+            check_onu      <= '0;
+            check_stale    <= 1'b0;
+            check_key_time <= '0;
         end else begin
             if (sh_req) begin
-                check_open  <= 1'b1;
-                check_onu   <= sh_onu;
-                check_stale <= 1'b0;
+                check_open     <= 1'b1;
+                check_onu      <= sh_onu;
+                check_stale    <= 1'b0;
+                check_key_time <= rkey;
             end else if (sh_commit) begin
                 check_open  <= 1'b0;
                 check_stale <= 1'b0;
@@ -216,6 +221,10 @@ module dsch_shaper (
             end
         end
     end
+
+    // The next key is set from the check's key time, which therefore holds
+    // the residential key time back while the check is open
+    assign check_behind = check_open && (check_key_time[12:10] == (rkey[12:10] - 3'd1));
 
     // ----------------------------------------------------------------------
     // Check stage 1: word and elapsed time
@@ -372,7 +381,7 @@ module dsch_shaper (
             k1_negative <= tokens_new[24];
             k1_deficit  <= deficit[17:0];
             k1_recip    <= res_recip;
-            k1_time     <= res_time;
+            k1_time     <= check_key_time;
         end
     end
 

@@ -153,6 +153,9 @@ module ouzel_dsch #(
     logic [23:0]  ftc;
     logic [23:0]  timebase;
     logic [12:0]  rtime;
+    logic [12:0]  rkey;
+    logic         resident_behind;
+    logic         check_behind;
     logic [5:0]   open_count;
     logic         ev_rej_open;
     logic         gs_ready;
@@ -489,11 +492,29 @@ module ouzel_dsch #(
         .heap_full  (heap_full)
     );
 
+    // Residential key time
+    dsch_residential_time u_residential_time (
+        .clk          (clk),
+        .rst_n        (core_rst_n),
+        .rtime        (rtime),
+        .op_valid     (op_valid),
+        .op_pop       (op_pop),
+        .op_class     (op_flow[1:0]),
+        .op_octant    (op_key[12:10]),
+        .root_valid   (root_valid),
+        .root_class   (root_flow[1:0]),
+        .root_octant  (root_key[12:10]),
+        .grant_behind (resident_behind),
+        .check_behind (check_behind),
+        .rkey         (rkey)
+    );
+
     // Shaper
     dsch_shaper u_shaper (
         .clk          (clk),
         .rst_n        (core_rst_n),
         .rtime        (rtime),
+        .rkey         (rkey),
         .sh_req       (sh_req),
         .sh_onu       (sh_onu),
         .sh_commit    (sh_commit),
@@ -501,6 +522,7 @@ module ouzel_dsch #(
         .sh_done      (sh_done),
         .sh_allow     (sh_allow),
         .sh_key       (sh_key),
+        .check_behind (check_behind),
         .sh_ind_req   (sh_ind_req),
         .sh_ind_write (sh_ind_write),
         .sh_ind_index (sh_ind_index),
@@ -540,7 +562,7 @@ module ouzel_dsch #(
         .ob_take          (ob_take),
         .fh_open          (fh_open),
         .any_open         (any_open),
-        .rtime            (rtime),
+        .rtime            (rkey),
         .lka_onu          (lka_onu),
         .lka_open         (lka_open),
         .lka_key          (lka_key),
@@ -569,6 +591,7 @@ module ouzel_dsch #(
         .sh_done          (sh_done),
         .sh_allow         (sh_allow),
         .sh_key           (sh_key),
+        .resident_behind  (resident_behind),
         .ev_grant         (ev_grant),
         .ev_expired       (ev_expired)
     );

@@ -39,7 +39,10 @@ residential flow, its shaper check has answered. It is eligible by the
 rules of the Ouzel-DSCH architecture, section 7. A fronthaul flow is
 eligible while its ONU has an open window, whatever its key. A
 residential flow is eligible when ``any_open`` is clear, its key is not
-later than ``rtime`` and its bucket allows the descriptor. Every lookup
+later than the residential key time and its bucket allows the
+descriptor. The unit's ``rtime`` input carries that key time, ``rkey``
+of the block specification, section 2.3, and every residential key of
+this unit, the enqueue INSERT's included, is counted in it. Every lookup
 of ``fh_open`` and ``any_open`` is registered, so a choice uses the
 window state of the cycle before it. A lookup counts only for the flow it
 was made for, so a new head of the opening buffer waits one cycle. The
@@ -50,8 +53,8 @@ the head's flow with the one shown in the cycle before.
 The earliest ready and eligible candidate is committed. Fronthaul ranks
 ahead of residential, then the earlier key wins, and ties go to the
 opening buffer, then to the lane, then to the holding register. A
-residential candidate arriving in the holding register ranks at ``rtime``
-in that cycle, since its key is ``rtime`` whenever its check allows it. A
+residential candidate arriving in the holding register ranks at ``rkey``
+in that cycle, since its key is ``rkey`` whenever its check allows it. A
 root still being fetched that ranks at least as early as the holding
 flow, or a fronthaul root earlier than the buffer's head, holds them back.
 An open fronthaul root still in the heap that ends before the buffer's
@@ -308,7 +311,8 @@ given in the following table.
 =================  ===  ==============================================
 Signal             Dir  Meaning
 =================  ===  ==============================================
-``sh_req``         in   start a check of ``sh_onu`` at ``rtime``
+``sh_req``         in   start a check of ``sh_onu``, refilled to
+                        ``rtime`` and keyed from ``rkey``
 ``sh_onu[7:0]``    in   ONU of the check
 ``sh_done``        out  the check has answered, held until its commit
 ``sh_allow``       out  the bucket allows a descriptor, valid with
@@ -318,6 +322,8 @@ Signal             Dir  Meaning
 ``sh_len[13:0]``   in   length granted with the commit, 0 when none
 ``sh_key[12:0]``   out  next key, valid from the third cycle after the
                         commit until the next key
+``check_behind``   out  the open check's ``rkey`` lies in the octant
+                        before that of ``rkey``
 =================  ===  ==============================================
 
 ``sh_done`` rises in the third cycle after ``sh_req`` when the tokens
@@ -352,11 +358,13 @@ k + 2      lead, clamp and key, summed beside each other
 The refill is ``floor(rate * elapsed / 8)`` bytes, and ``last`` becomes
 ``t`` at every commit, so at most one byte is lost for each grant. The
 bucket allows the descriptor when ``8 * tokens + rate * elapsed >= 0``.
-The key is ``t`` when the tokens after the debit are not negative and
-otherwise ``t + min(ceil(-tokens * recip / 1024), 2048)``. A zero
-``recip`` gives a lead of 2048, because a key equal to ``t`` would be
-POPped and refused again at once. A bucket idle for more than 2^13 units
-(9.3 ms) sees ``elapsed`` modulo 2^13 and is refilled less than fully.
+The key is ``r`` when the tokens after the debit are not negative and
+otherwise ``r + min(ceil(-tokens * recip / 1024), 2048)``, where ``r``
+is the ``rkey`` of the request, kept with the open check, while ``t`` is
+its ``rtime``. A zero ``recip`` gives a lead of 2048, because a key
+equal to ``r`` would be POPped and refused again at once. A bucket idle
+for more than 2^13 units (9.3 ms) sees ``elapsed`` modulo 2^13 and is
+refilled less than fully.
 
 6.4 Table port and indirect access
 ----------------------------------
@@ -397,11 +405,17 @@ heap requests          ``gs_valid``, ``gs_pop``, ``gs_flow[9:0]``, ``gs_key[12:0
 heap root              ``root_valid``, ``root_flow[9:0]``, ``root_key[12:0]``, ``heap_full`` in
 shaper                 ``sh_req``, ``sh_onu[7:0]``, ``sh_commit``, ``sh_len[13:0]`` out,
                        ``sh_done``, ``sh_allow``, ``sh_key[12:0]`` in
+key time               ``resident_behind`` out
 status                 ``ev_grant``, ``ev_expired`` out
 =====================  ==================================================================
 
-``dsch_shaper`` has ``clk``, ``rst_n``, ``rtime[12:0]``, the shaper
-signals of section 6.1, and ``sh_ind_req``, ``sh_ind_write``,
+``resident_behind`` is high while the holding register, the root lane,
+the return queue, the grant stage's INSERT request or the enqueue INSERT
+request holds a residential key in the octant before that of ``rkey``
+(``key[12:10] = rkey[12:10] - 1``), which holds ``rkey`` back.
+
+``dsch_shaper`` has ``clk``, ``rst_n``, ``rtime[12:0]``, ``rkey[12:0]``,
+the shaper signals of section 6.1, and ``sh_ind_req``, ``sh_ind_write``,
 ``sh_ind_index[7:0]``, ``sh_ind_wdata[63:0]`` in, ``sh_ind_ack``,
 ``sh_ind_rdata[63:0]`` out.
 
@@ -424,6 +438,8 @@ Point                               Reading in this unit
 ``gnt_ready``                       reaches drops only, a grant is committed into an empty output
                                     register
 ``eq_dup``, ``ftc``                 not used
+``rtime``                           driven by the residential key time ``rkey``, and the shaper
+                                    takes both
 ``sh_ind_req``                      one-cycle pulse
 zero ``recip``                      lead of 2048 instead of 0
 ev_expired                          also pulses for an opening-buffer head whose window closed

@@ -138,6 +138,7 @@ module tb_grant;
         .sh_done          (sh_done),
         .sh_allow         (sh_allow),
         .sh_key           (sh_key),
+        .resident_behind  (),
         .ev_grant         (ev_grant),
         .ev_expired       (ev_expired)
     );
@@ -146,6 +147,7 @@ module tb_grant;
         .clk          (clk),
         .rst_n        (rst_n),
         .rtime        (rtime),
+        .rkey         (rtime),
         .sh_req       (sh_req),
         .sh_onu       (sh_onu),
         .sh_commit    (sh_commit),
@@ -153,6 +155,7 @@ module tb_grant;
         .sh_done      (sh_done),
         .sh_allow     (sh_allow),
         .sh_key       (sh_key),
+        .check_behind (),
         .sh_ind_req   (sh_ind_req),
         .sh_ind_write (sh_ind_write),
         .sh_ind_index (sh_ind_index),
