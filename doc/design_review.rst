@@ -12,8 +12,8 @@ against the floorplan, timing budgets, the clock and power plans, and the
 design's own hazards. Rows 1 to 12e are the faults found in the plan,
 rows 13 to 18 those found when the fixed plan was worked through again,
 and rows 19 and 20 those that bench runs showed after the RTL freeze.
-Each fix is part of the block specification, which also lists the one
-case left open. A cover marked "run" gives the result of the sign-off
+Each fix is part of the block specification, which also lists the
+cases left open. A cover marked "run" gives the result of the sign-off
 bench run ``--only lock,design,bench`` on commit ``0a201b1``, or of the
 commit, unit bench or layout run that it names. A cover marked "planned" names
 the test or run that will show it.
@@ -83,9 +83,10 @@ The findings are listed in the following table.
 |      | 10 Mb/s with an empty bucket and a |          | units of 64 ticks. The           | after the first); its +clamp   |
 |      | 1,518-byte frame gets a key 1.21   |          | residential lead is clamped to   | form (2,340 units) passes when |
 |      | ms ahead, past half the range. It  |          | 2^11 units with a check again at | run by hand                    |
-|      | reads as due and runs at line      |          | the root, and protection is      |                                |
-|      | rate. Two fronthaul ends 15 ticks  |          | limited to 2.33 ms at a stretch. |                                |
-|      | apart can share a key.             |          |                                  |                                |
+|      | reads as due and runs at line      |          | the root, and the residential    |                                |
+|      | rate. Two fronthaul ends 15 ticks  |          | key time of row 18 keeps the     |                                |
+|      | apart can share a key.             |          | live keys within half the range  |                                |
+|      |                                    |          | however long protection lasts.   |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | 7    | Nine windows with one start tick   | serious  | The compiler rejects and counts  | run: testbench run rejects     |
 |      | lose one. A window whose end is    |          | those windows, and the boundary  | passes, each counter read over |
@@ -206,15 +207,15 @@ The findings are listed in the following table.
 |      | it would hold every fronthaul      |          |                                  | window) passes                 |
 |      | descriptor behind it.              |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 18   | Over repeated protection stretches | serious  | Residential keys are given in a  | run: testbench run protection  |
-|      | with short gaps, residential       |          | key time rkey, which follows     | passes; its +full form with    |
-|      | entries age until the live keys of |          | rtime but does not step into a   | three stretches (6.9 ms)       |
-|      | their class span more than half    |          | new octant (key[12:10]) while a  | passes when run by hand; the   |
-|      | the 13-bit range. The oldest then  |          | live residential key lies in the | rule is not built and the case |
-|      | compare as later than new ones and |          | octant before. The tree's keys   | stays open                     |
-|      | as not yet due.                    |          | are counted by octant, and the   |                                |
-|      |                                    |          | grant stage and the shaper       |                                |
-|      |                                    |          | report the keys that they hold.  |                                |
+| 18   | Over repeated protection stretches | serious  | Residential keys are given in a  | run: make long-bench, run      |
+|      | with short gaps, residential       |          | key time rkey, which follows     | key_wrap (720 flows, three     |
+|      | entries age until the live keys of |          | rtime but does not step into a   | stretches of 2.28 ms with      |
+|      | their class span more than half    |          | new octant (key[12:10]) while a  | 45-tick gaps, 6.2 million      |
+|      | the 13-bit range. The oldest then  |          | live residential key lies in the | cycles) fails on the RTL       |
+|      | compare as later than new ones and |          | octant before. The tree's keys   | before the fix in its third    |
+|      | as not yet due.                    |          | are counted by octant, and the   | gap and passes after it;       |
+|      |                                    |          | grant stage and the shaper       | protection and its +full form  |
+|      |                                    |          | report the keys that they hold.  | pass                           |
 |      |                                    |          | Every live key then lies less    |                                |
 |      |                                    |          | than 2^11 units behind rkey and  |                                |
 |      |                                    |          | at most 2^11 ahead, whatever the |                                |
