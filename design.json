@@ -89,7 +89,7 @@
       "+test=protection",
       "+test=reset_traffic",
       "+test=reset_sweep",
-      "+test=random +seed=7"
+      "+test=random +seed=19"
     ]
   },
   "spec": "doc/spec.rst",

@@ -528,6 +528,11 @@
         wait_tick(base + 202);
         drain_fronthaul(8, 60);
 
+        // With +short_hold the port is released three ticks after the fourth edge,
+        // while its last inserts still wait, which the base RTL fails
+        if ($test$plusargs("short_hold"))
+            heap_order_held_inserts(4, 10, "heap_order thirty-two windows on four edges, short hold");
+
         // High key bits
         // A counter load sets bits 13 and 14 of every window end, so the keys carry
         // bits 11 and 12 through the heap levels.
@@ -537,6 +542,7 @@
         base = ftc_now() + 16;
         pops_in_a_row(base, 2, "heap_order pops with high key bits");
         wait_tick(base + 520);
+        heap_order_held_inserts(8, 25, "heap_order thirty-two windows on four edges behind a held port");
 
         drain(20000, "heap_order");
         check_counters("heap_order");
@@ -1322,6 +1328,7 @@
         wait_tick(base + 402);
         reg_write(REG_RESERVE, 32'd0);
         drain(20000, "limits reserve");
+        limits_adjacent_banks();
         check_counters("limits");
         check_status("limits");
     endtask
@@ -2019,4 +2026,100 @@
         workload_on = 0;
         drain(60000, "key_wrap");
         check_counters("key_wrap");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Bank turn past full banks, late inserts behind a held port
+    // ----------------------------------------------------------------------
+
+    // Two held flows take the first two slots of every turn round until both
+    // banks are full, so the next slot must come from the bank after them.
+    task automatic limits_adjacent_banks();
+        logic [63:0] word;
+        int          first_bank;
+        int          second_bank;
+        int          next_bank;
+
+        drain(20000, "limits adjacent banks");
+        for (int n = 0; n < 8 * 256; n++) begin
+            case (n % 8)
+                0:       void'(send_desc(flow_of(12, 0), 128));
+                1:       void'(send_desc(flow_of(13, 0), 128));
+                default: void'(send_desc(flow_of(100 + n % 64, 1 + n % 3), 64));
+            endcase
+            wait_cycles(4);
+        end
+        wait_descriptors(2000);
+        wait_cycles(400);
+        if (model.pending[flow_of(12, 0)] != 256 || model.pending[flow_of(13, 0)] != 256
+                || model.total_pending != 512)
+            fail($sformatf("limits adjacent banks: %0d descriptors wait, expected 256 for each held flow",
+                           model.total_pending));
+
+        // Each held flow fills one bank, the second the one after the first
+        ind_read(TARGET_QUEUE, flow_of(12, 0), word);
+        first_bank = int'(word[22:20]);
+        if (word[33:31] != word[22:20])
+            fail($sformatf("limits adjacent banks: a flow that took every eighth slot spans banks %0d and %0d",
+                           word[22:20], word[33:31]));
+        ind_read(TARGET_QUEUE, flow_of(13, 0), word);
+        second_bank = int'(word[22:20]);
+        if (second_bank != (first_bank + 1) % 8 || word[33:31] != word[22:20])
+            fail($sformatf("limits adjacent banks: the second held flow spans banks %0d and %0d, expected %0d",
+                           word[22:20], word[33:31], (first_bank + 1) % 8));
+
+        // The turn skips both full banks
+        void'(send_desc(flow_of(14, 0), 128));
+        wait_descriptors(200);
+        wait_cycles(40);
+        ind_read(TARGET_QUEUE, flow_of(14, 0), word);
+        next_bank = int'(word[22:20]);
+        if (word[11:0] != 12'd1 || next_bank != (first_bank + 2) % 8)
+            fail($sformatf("limits adjacent banks: after full banks %0d and %0d the next slot is in bank %0d, expected %0d",
+                           first_bank, second_bank, next_bank, (first_bank + 2) % 8));
+
+        drain_fronthaul(8, 120);
+        drain(20000, "limits adjacent banks");
+    endtask
+
+    // Thirty-two windows on four edges in a row behind a held port, each edge
+    // ending before the one ahead of it. The first edge fills the opening
+    // buffer, and the step back and POP behind each new root delay the late
+    // inserts of the others, so both banks of late entries insert some cycles
+    // after their edge. After a counter load a key of 0 ranks after every end.
+    // The first grant, held at the port, is the first edge's earliest end.
+    task automatic heap_order_held_inserts(int lead, int hold, string what);
+        int     onus [$];
+        int     expected [$];
+        int     base;
+        longint mark;
+
+        drain(20000, what);
+        for (int i = 0; i < 32; i++)
+            void'(send_desc(flow_of(200 + i, 0), 200));
+        base = ftc_now() + 20;
+        for (int i = 0; i < 32; i++)
+            send_window(200 + i, base + lead + i / 8, base + lead + 60 + 4 * (31 - i), i == 31);
+        wait_messages(1000);
+        wait_descriptors(1000);
+
+        // The stall starts two ticks or more ahead of the first edge, since
+        // after a counter load the model knows the edges only to a few ticks
+        wait_tick(base + 2);
+        mark            = cycle;
+        u_gnt_sink.mode = MODE_STALL;
+        wait_tick(base + hold);
+        u_gnt_sink.mode = MODE_READY;
+        wait_tick(base + hold + 50);
+        fronthaul_sequence(mark, onus);
+        expected.delete();
+        expected.push_back(207);
+        for (int i = 31; i >= 8; i--)
+            expected.push_back(200 + i);
+        for (int i = 6; i >= 0; i--)
+            expected.push_back(200 + i);
+        if (onus != expected)
+            fail($sformatf("%s: grant order %s, expected %s", what, list_text(onus), list_text(expected)));
+        wait_tick(base + lead + 60 + 4 * 31 + 2);
+        drain(20000, what);
     endtask

@@ -153,13 +153,19 @@ heap_order     24 fronthaul flows inserted against key       Grants in key order
                one with an earlier end, from each of 23      A root whose ONU opened a second window
                slots of the list of open windows, with a     with an earlier end goes before a later
                later flow kept backlogged. A held port       opening that ends between its two ends.
-               released in each cycle around the closing of
-               an expired root, and before openings that
+               released in each cycle around the closing of  The thirty-two flows granted in end
+               an expired root, and before openings that     order after the release.
                beat the holding flow or a root just taken.
                A fronthaul root keyed by the first of two
                windows of its ONU while two ONUs with
                earlier ends take turns at the port, and an
                opening with an end between its two ends.
+               Thirty-two windows on four edges in a row
+               behind a held port after the counter load,
+               each edge ending before the one ahead of it,
+               the last edge's inserts given 14 ticks. With
+               +short_hold the same before the load,
+               released three ticks after the fourth edge.
 window_merge   A long window of slot n+1 that starts before  A third slot waits for the table of slot  2, 3, 4,
                the last window of slot n. 17 arrivals from   n and is taken once its last window       14, 15
                40 cycles before to 8 cycles after the        opened. Every arrival is granted in its
@@ -201,8 +207,10 @@ limits         LIMIT0 of 8 on a closed ONU. LIMIT1 of 16 on  The last four of tw
                taking every eighth slot. RESERVE of 256      queue state never exceeds the limit and
                with the rest of the pool held by             the first grant of each window comes
                residential flows during a window.            within the bound. Other flows go on with
-                                                             one bank full. Reserve drops, and
-                                                             fronthaul grants from the reserve.
+               Two held flows taking the first two slots of  one bank full. Reserve drops, and
+               every turn until both of their banks are      fronthaul grants from the reserve.
+               full.                                         The slot after the two full banks comes
+                                                             from the bank after them.
 single_flow    One fronthaul flow at full rate through a     Every queue-state access completes        10
                long window, then near empty, then pairs of   within 20 APB cycles, with a count no
                descriptors into the empty queue, the second  larger than offered. Each bucket written
@@ -250,7 +258,9 @@ stretch of 2.28 ms or a lead of 2^11 units takes minutes. The runs of the
 sign-off list therefore use the short forms, and the forms with
 ``+clamp`` and ``+full`` are run outside it. The ``protection`` run takes
 ``+periods=N`` for more stretches. Row 18 has no fix in the base
-revision, so a failure of that run is a listed miss and stays in.
+revision, so a failure of that run is a listed miss and stays in. The
+heap_order form with ``+short_hold`` is also run outside the list,
+because the base RTL fails it (section 4).
 
 The ``key_wrap`` run takes 6.25 million cycles, so it is not in the
 sign-off list. ``make long-bench`` builds the bench with Verilator and
@@ -331,6 +341,37 @@ and its random start values, seeds 3 and 4 fail the first opening grant
 (no fronthaul grant by cycle 4 of the opening in cycle 16,626 with seed 3,
 and in cycle 7,858 with seed 4), while seeds 1, 2, 5 and 7 pass.
 
+On the bench of this revision, with the two cases that section 5 adds for
+mutants 1 and 91 on the RTL of commit ``3929f05``, heap_order runs 66,054
+cycles and limits 56,371, against 62,625 and 45,318 before. In the plain
+build the twelve runs and random seeds 1 to 48 pass, two at a time beside
+other jobs. In two passes of the bench check's own build the twelve runs
+took 25.2 s and 23.7 s together, heap_order 2.7 s and 2.2 s of it and
+limits 2.4 s and 1.5 s, and the workload's FIGURE mdesc_per_s stayed at
+260.1. The sign-off list now runs random with seed 19 in place of seed 7
+(section 5). Seed 19 runs 61,186 cycles, and with it the twelve runs took
+24.0 s, random 2.6 s of it. It passes from six random start states and
+from all ones in the mutant check's own build, with no mutant selected.
+
+With ``+short_hold``, heap_order fails in the plain build. The port is
+released three ticks after the fourth of four edges of eight windows, and
+ONU 229 is granted first while ONUs 231 and 230 wait with earlier ends:
+
+::
+
+    BENCH FAIL 59697.919 ns: fronthaul grant of ONU 229 (key 854) while ONU 231 waits with the earlier key 852
+    BENCH FAIL 60582.830 ns: heap_order thirty-two windows on four edges, short hold: grant order 207 229 230 231 228 ...
+
+A copy of the boundary stage with a print of each late insert, kept
+outside the repository, shows the fourth edge's late entries loaded for
+insert one every four cycles, so that ONUs 229, 230 and 231 are loaded 40
+to 48 cycles after their edge, and the port is released 49 cycles after
+it. The three are then granted in the order of their inserts. The
+interface description, section 3, puts every window in the fronthaul
+order from cycle 5 of its edge, so this is a miss of the design and not
+of the bench. It stays in the bench as the ``+short_hold`` form and is
+reported for the RTL.
+
 No run offers a timing message at the second edge at which ``rst_n`` is
 low. ``tmsg_ready`` was seen high in that cycle in reset_traffic before
 the additions (cycle 7,555, at 8,394 ns), so such a message would be
@@ -404,6 +445,17 @@ window_merge       24 openings, one an edge, each of an ONU whose class 2 or 3
                    residential pair of the opening ONU stands in each line of
                    the queue-state cache at the peek. Each opening grants its
                    fronthaul descriptor by cycle 4.
+limits             Two held flows take the first two slots of every turn
+                   until both of their banks are full. The next slot must
+                   come from the bank after them.
+heap_order         Thirty-two windows on four edges in a row behind a held
+                   port after the counter load, each edge ending before the
+                   one ahead of it, so that late entries of both banks insert
+                   some cycles after their edge and a key of 0 ranks after
+                   every end. The flows are granted in end order.
+random             The sign-off list runs seed 19 in place of seed 7. It
+                   catches the three mutants that seed 7 caught (4, 10 and
+                   107 of the count of commit ``3929f05``) and also 93.
 =================  ==========================================================
 
 Each new check was seen to fail on a bad input. The pops with high key
@@ -419,79 +471,160 @@ of the model's fronthaul order (ONU 133 granted with key 828 while ONU
 130 waits with 825) and the run's own check (ONU 133 granted at cycle
 246 of its edge, ONU 130 at cycle 248). The floor of workload fails with
 ``+period_ns=1.5``, at 190.9 M descriptors/s. Its figure at 1.111 ns was
-257.9 before and after, and none of the survivors moves it.
+257.9 before and after, and none of the survivors moves it. The two full
+banks of limits fail on mutant 1 of the count of commit ``3929f05``, and
+the thirty-two windows of heap_order on mutant 91, with the lines given
+in the table of survivors below. Without a mutant both pass in the
+mutant check's own build. Random seeds 1 to 48 were run with each of the
+survivors 0, 15, 92, 93 and 100, and only mutant 93 failed, with seeds
+12, 19 and 46, each time on the first opening grant. Of the three, seed 19
+also fails on mutants 4, 10 and 107.
 
 The mutant figures of the sign-off check before and after the additions
 are given in the following table.
 
-=================================  ===========  ===========  ===========  ======
-Figure                             First count  Before root  After root   Bar
-=================================  ===========  ===========  ===========  ======
-Mutants over all modules           25 of 30     27 of 30     27 of 30     26
-Mutants in control logic           13 of 20     13 of 20     14 of 20     14
-=================================  ===========  ===========  ===========  ======
+=================================  ===========  ===========  ===========  ===========  ===========  ======
+Figure                             First count  Before root  After root   Two cases    Seed 19      Bar
+=================================  ===========  ===========  ===========  ===========  ===========  ======
+Mutants over all modules           25 of 30     27 of 30     27 of 30     28 of 30     28 of 30     26
+Mutants in control logic           13 of 20     13 of 20     14 of 20     15 of 20     16 of 20     14
+=================================  ===========  ===========  ===========  ===========  ===========  ======
 
-The last two columns are on the RTL of commit ``0c5d6e9``, before and
-after the case of the root behind a later window. Both bars are met. The
-survivors of that count are listed in the following table with the
-reason why no run shows them. The reasons for 92 and 93 were worked out
-on an earlier revision of the grant stage, where every run was repeated
-with the mutant and its grants were compared with those of the design,
-offer by offer. There only mutant 93 changed any grant, in the random run
-with seed 1, with no rule of the interface description broken. That
-comparison was not repeated on this revision, and mutant 100 was not
-analysed.
+The third and fourth columns are on the RTL of commit ``0c5d6e9``, before
+and after the case of the root behind a later window. The RTL of commit
+``3929f05`` gives the fourth column's count with the same survivors, and
+the fifth column is on that RTL after the two cases of limits and
+heap_order above, in two whole runs of the check. The sixth column is not
+from a whole run. It adds to the fifth the change of the random seed,
+from single runs of mutants 4, 10, 93 and 107 with seed 19 in that
+check's build. Both bars are met. The survivors of the fourth count are
+listed in the following table with the check that catches each, or the
+reason why none does. Mutants 102 and 106 cannot change an output, by the
+argument given. For 0, 15, 92 and 100 no check was found that follows
+from the interface description. Each moves the cycle of some peeks,
+inserts or grants, and the reasons rest on reading the RTL, not on a
+comparison of each run's grants with and without the mutant.
 
 ====================================  ========================================
-Mutant                                Reason
+Mutant                                Outcome
 ====================================  ========================================
-0, ``dsch_boundary_stage`` 449,       The claim of the scheduled bit and the
-staged entry 6 never takes its        load of the opening buffer do not use
-answer                                the entry's answer flag, so the flow is
-                                      still buffered. The entry then goes to
-                                      the late peek, whose insert finds the
-                                      bit set. A difference needs an answer
-                                      before admission, a full opening buffer
-                                      or a recheck before the edge for the
-                                      seventh window of an edge, which no run
-                                      reaches.
-1, ``dsch_queue_free`` 58, one step   No run shows a different bank. The
-of the bank choice inverted           eight descriptors of limits still span
-                                      the eight banks, and every grant and
-                                      queue-state read is unchanged.
-15, ``dsch_grant_transit`` 137,       Needs two fronthaul INSERTs two cycles
-second record of a recent INSERT      apart while the choice could pick a
-lost                                  later flow. No run changes a grant.
-91, ``dsch_boundary_stage`` 510,      A late entry is loaded with its end in
-reset value of a late entry's end     the cycle that leaves the idle state,
-(control)                             before any use, so the reset value is
-                                      never read.
-92, ``dsch_grant`` 911, a             A residential lane entry is dropped as
-residential lane entry ranked as      soon as the opening makes residential
-fronthaul against the opening         flows ineligible, before the opening
-buffer (control)                      buffer's head can be chosen. No run
-                                      changes a grant.
-93, ``dsch_grant`` 985, the root      Changes only when the root is popped
-compared the wrong way with the       after a choice from the opening buffer,
-opening buffer's head (control)       which costs a cycle or a swap of flows
-                                      whose order is free.
-100, ``dsch_grant_transit`` 104, an    Not analysed. No run changes an outcome
-entry leaves whenever the POP's       that the model checks.
-flow matches, with no POP
-(control)
-102, ``dsch_heap_ram_level`` 116,     The bypass word replaces read data in
-bypass on a write with no read        the cycle after the write, and read
-(control)                             data is used only in the cycle after a
-                                      read, so the change is never used.
-106, ``dsch_queue`` 1355, an extra    A read of the state macro in a cycle in
-read of ``u_qstate_ram1`` on an       which it has no other access. Its data
-intake fill of the other couple       is used only in the cycle after a read
-(control)                             of its own, and no grant or queue-state
-                                      read changes.
+0, ``dsch_boundary_stage`` 449,       Not caught. The claim and the load of
+staged entry 6 never takes its        the opening buffer do not use the
+answer                                entry's answer flag, so a flow found in
+                                      time is still buffered, and the entry
+                                      becomes a late entry whose peek finds
+                                      the bit set and whose insert leaves as a
+                                      duplicate. A flow that found the buffer
+                                      full is inserted one peek later. The
+                                      second peek of an empty queue is made
+                                      only for a window peeked in phase 2 or
+                                      3, which the seventh window of an edge
+                                      never is, and an answer before the
+                                      admission needs the admission held for
+                                      five cycles, while the tail scan frees
+                                      two places a cycle. What remains moves
+                                      late peeks and inserts by a few cycles,
+                                      for flows that the bound of the
+                                      interface description, section 3, does
+                                      not cover. No run reaches the branch for
+                                      an answer before the admission (line 492
+                                      in the coverage check's list of lines
+                                      not reached).
+1, ``dsch_queue_free`` 58, the third  Caught by limits. Two held flows fill
+step of the bank choice counts as     two adjacent banks, and the next slot
+found when its bank is empty          must come from the bank after them. With
+                                      the mutant it comes from the one after
+                                      that: "after full banks 4 and 5 the next
+                                      slot is in bank 7, expected 6".
+15, ``dsch_grant_transit`` 177,       Not caught, by reasoning only. The
+second record of a recent INSERT      record keeps the key of a fronthaul
+lost                                  INSERT issued two cycles after another
+                                      until the heap root shows it. Without
+                                      it, a candidate that ranks after that
+                                      flow can be committed once in those
+                                      cycles. At the ports this is the same as
+                                      the flow's descriptor arriving a few
+                                      cycles later, and the intake latency
+                                      before the INSERT is not specified, so
+                                      no check of the interface description
+                                      tells them apart.
+91, ``dsch_boundary_stage`` 510,      Caught by heap_order. The reset term is
+late entry 8 cleared in every cycle   inverted, so the end of late entry 8
+in which it is not loaded (control)   lasts only the cycle after its load.
+                                      Behind a held port the fourth edge's
+                                      first late entry inserts 20 cycles after
+                                      its edge with key 0, which the high key
+                                      bits rank after every end, and ONU 224
+                                      goes after ONU 208 instead of after ONU
+                                      225, with 17 errors of the model's
+                                      fronthaul order.
+92, ``dsch_grant`` 911, a             Not caught. In the choice a residential
+residential lane entry ranked as      lane candidate needs any_open clear in
+fronthaul against the opening buffer  the cycle before, and the buffer's head
+(control)                             needs its ONU open in that cycle, so the
+                                      changed terms never meet. The change
+                                      reaches only the registered gate of the
+                                      head in the two cycles after a
+                                      residential root is POPped, which delays
+                                      the head by one commit when that POP
+                                      issues in the edge cycle and the head
+                                      would be committed in cycle 3. In a
+                                      trial case of 32 openings over
+                                      residential flows taking turns through
+                                      the root, with stalls of one to four
+                                      cycles before each edge, the residential
+                                      grants kept cycles -9, -5 and -1 of each
+                                      edge and every first opening grant came
+                                      in cycle 3, with and without the mutant,
+                                      so the case was not kept.
+93, ``dsch_grant`` 985, the root      Caught by random with seed 19. The lane
+compared the wrong way with the       decides whether to POP the root in the
+opening buffer's head (control)       cycle in which the buffer's head is
+                                      committed the wrong way round, so a root
+                                      that ranks no later than the head is
+                                      POPped a decision late. The first grant
+                                      of an opening then misses cycle 4: "no
+                                      fronthaul grant offered by cycle 4 of
+                                      the opening in cycle 9618 (earliest key
+                                      158)".
+100, ``dsch_grant_transit`` 104, an   Not caught, by reasoning only. A transit
+entry leaves whenever the root shows  entry is a flow between the candidates
+its flow, with no POP (control)       and its INSERT, so the heap does not
+                                      hold it, and the root shows its flow
+                                      only as the stale word of an empty heap.
+                                      A losing holding flow with an empty heap
+                                      and a free lane goes to the lane and
+                                      makes no entry, so the case needs a busy
+                                      lane, an empty heap and a stale root
+                                      word of that flow at once. Its effect is
+                                      then one grant of a later flow before
+                                      the returning one, as for mutant 15.
+102, ``dsch_heap_ram_level`` 116,     No output can change. The entries of
+bypass on a write with no read        level 5 are used only by stage 4 in its
+(control)                             compare cycle, which is always the cycle
+                                      after a read of level 5, and in such a
+                                      cycle the bypass flag and word are those
+                                      of the design. The flag differs only in
+                                      the cycle after a write with no read,
+                                      whose read data nothing uses, and the
+                                      bypass word is read only in a cycle
+                                      after it was written.
+106, ``dsch_queue`` 1355, an extra    No output can change. The extra read
+read of ``u_qstate_ram1`` on an       comes only in a cycle in which no reader
+intake fill of the other couple       of couple 0 has a read, since every such
+(control)                             read (look miss, peek, retry, indirect)
+                                      comes ahead of it for ``u_qstate_ram1``
+                                      and reads both macros of the couple.
+                                      Every reader takes macro data only in
+                                      the cycle after its own read, and the
+                                      fill of that cycle takes the other
+                                      couple's data, so the word read is never
+                                      used.
 ====================================  ========================================
 
-The coverage points that the runs still miss are listed in the check's
-own file ``coverage/uncovered.txt``. None has been shown to be out of reach
+With seed 19 the coverage check gives 98.8% of lines and 97.8% of
+branches, as before. The coverage points that the runs still miss are
+listed in the check's own file ``coverage/uncovered.txt``. None has been shown to be out of reach
 of the ports, so no exclusion is configured.
 
 6 Limits of the model
