@@ -375,6 +375,14 @@ queue between the peek and the edge is therefore scheduled in its
 window, although its empty-to-non-empty event came while its ONU was
 still closed.
 
+A window is nested when another open or opening window of its ONU ends
+no earlier, which the open-window list reports as the window joins it.
+The flow of a nested window can sit in the heap with the later end as
+key, so its INSERT is marked as a re-key (section 4.6). The first nested
+window of an edge whose flow was skipped goes to the INSERT register in
+the edge cycle itself and issues from cycle 1. The others follow as late
+entries after their second peek.
+
 A counter load takes effect in the cycle after its pulse. It closes all
 open windows, clears ``fh_open`` and ``any_open``, empties the staging
 buffer and the late peeks, and marks all entries of the opening buffer
@@ -399,6 +407,21 @@ opening buffer and an INSERT of the same flow in one cycle go to the
 claim, and the INSERT leaves as a duplicate. A clear in the same cycle is
 seen by both tests, and a set wins over a clear of the same flow.
 ``dsch_heap`` holds the tree (section 5).
+
+A re-key INSERT of a flow whose bit is set issues when the flow's own
+entry is in the tree, and the old entry stays there as a surplus entry.
+The arbiter keeps, for each ONU, an own bit (the fronthaul flow's
+scheduled entry is in the tree) and a count of surplus entries, up to
+three. A POP of the flow takes its own entry whichever of its entries
+reaches the root first, since all of them name the same queue. A surplus
+entry that reaches the root with no own entry left is POPped by the
+arbiter itself, without a grant, a clear or a count, after the grant
+stage's operations and ahead of the other INSERTs. It shows the grant
+stage such a root as ``root_surplus``, so that the lane never fetches it.
+A re-key that finds the flow outside the tree is taken as a duplicate
+and kept for a tick, and a grant-stage INSERT of that flow in the tick
+takes its key when it is earlier, since that INSERT's key can have been
+looked up before the edge.
 
 4.7 Shaper
 ----------
@@ -487,7 +510,9 @@ Level 9 is split by the top bit of the pair index, pairs 0 to 127 in
 writes all counts of levels 7 and 8 full and all valid bits of level 9
 clear.
 
-A flow has at most one entry. A scheduled bit for each flow covers each
+A flow has at most one own entry. A fronthaul flow can also have up to
+three surplus entries in the tree, left by re-keys (section 7.1), which
+are removed without a grant. A scheduled bit for each flow covers each
 place where a flow waits to be granted: the tree, the opening buffer and,
 in the grant stage, the holding register, the root lane and the return
 queue. A boundary or enqueue INSERT tests and sets it as it issues, and
@@ -535,7 +560,11 @@ stage's return queue, so the tree can be full only when all flows are
 scheduled and almost none is outside it. The heap then shows
 ``heap_full``, and all INSERTs, including the grant stage's, wait until a
 POP frees a place. The grant stage keeps issuing POPs while its INSERTs
-wait.
+wait. Surplus entries (section 7.1) also take places, at most three for
+each fronthaul flow and in practice one for each nested window whose
+flow sits in the tree when it opens. They can fill the tree a little
+earlier. A re-key waits for a place like any INSERT, and the arbiter's
+own POPs of surplus roots free places while INSERTs wait.
 
 6 Windows and eligibility
 =========================
@@ -575,7 +604,8 @@ follow both changes at the edge. The opening buffer follows a fall at
 the edge, or in the cycle in which the late peek of the window is
 answered (section 4.5). After a rise it offers the entry again with the
 end of the closed window, which ranks it first. A heap entry keeps the
-key that it was INSERTed with, and the grant stage looks up its ONU
+key that it was INSERTed with. A fall is carried into the tree by a
+re-key INSERT of the flow, and the grant stage looks up an entry's ONU
 before it commits the entry (section 7.1).
 
 6.3 Counter load
@@ -642,10 +672,26 @@ too late once a window of its ONU with an earlier end opens. The root's
 ONU is therefore looked up in every other cycle in which ``lka`` is idle,
 and an earlier answer ranks
 the root in its registered compares and in the lane's decision to POP it
-until the root changes. The lane entry then takes that key. An entry
-below the root is not corrected, so a fronthaul flow whose heap key lies
-between another entry's heap key and that entry's earlier end can be
-granted first.
+until the root changes. The lane entry then takes that key.
+
+An entry below the root is corrected by a re-key. Windows of one ONU can
+nest, since the compiler tests only their start order and length, so a
+window can open with an earlier end than one already open while the
+ONU's flow waits in the tree with the later end as key, for example
+after its enqueue INSERT or on its way back. The boundary engine then
+INSERTs the flow again with the new end, marked as a re-key (section
+4.5), and the arbiter issues it beside the old entry when the flow's own
+entry is in the tree (section 4.6). The new entry ranks the flow by the
+new end. The old one stays as a surplus entry, and the arbiter POPs it
+without a grant when it reaches the root with no own entry left. The
+grant stage never fetches a surplus root and ranks it by its heap key,
+because every entry behind it ranks no earlier. The first re-key of an
+edge issues from cycle 1, so with a free slot its key reaches the root
+in cycle 3 and holds later candidates back from cycle 4. A flow outside
+the tree needs no re-key, because the holding register, the lane and the
+transit entries follow the lookups. A grant-stage INSERT whose key was
+looked up before the edge takes the end of the re-key instead, when the
+re-key found its flow on the way back within the tick.
 
 A closed fronthaul root that ends before the buffer's head also holds the
 head back until it is POPped, since an open entry that ends before the
@@ -1278,10 +1324,14 @@ ca2fe1d  a fronthaul root's key is corrected from     random seeds 32 and 39, or
 b4491c1  the opening head waits behind a root         random seeds 26 and 30, order
          POPped as open; transit keys follow the      errors
          lookups
-new      residential keys are given in the key time   review row 18, residential keys
+97b3116  residential keys are given in the key time   review row 18, residential keys
          ``rkey``, which is held at an octant while   over repeated protection
          a live residential key lies in the octant    stretches
          before (section 2.3)
+new      a nested window re-keys its flow's heap      heap_order's stale_key case, ONU
+         entry, and the arbiter POPs the surplus      142 granted while ONU 140 waits
+         entry without a grant (sections 4.5, 4.6     with the earlier end of a nested
+         and 7.1)                                     window
 =======  ===========================================  ==================================
 
 With these the netlist has 67,552 cells after synthesis, against 66,194
@@ -1564,8 +1614,11 @@ all places taken, some of them dead        the insert waits for a removal, and a
 13 Open cases
 =============
 
-The open cases are the misses listed for sign-off, given in the
-following table.
+A fronthaul entry below the heap root used to keep the key of its INSERT
+when a nested window of its ONU opened, so flows ranked between the two
+ends were granted first until the entry reached the root. The re-key of
+section 7.1 closes that case for entries in the tree. The other open
+cases are the misses listed for sign-off, given in the following table.
 
 =======================  ==================================================
 Case                     State
@@ -1579,12 +1632,20 @@ Queue-state duty         83.3% and 87.5% of one bank for queues that grow
                          refused. The unit testbench's ``growth``,
                          ``growth_two`` and ``bank_load`` tests fail
                          (section 8)
-Stale key below root     a fronthaul entry below the heap root keeps the
-                         key of its INSERT when a window of its ONU with
-                         an earlier end opens; only the root's key is
-                         corrected (section 7.1), so such an entry can
-                         rank too late until it reaches the root. Found
-                         by reasoning; no bench run shows it
+Keys moved at an edge    a random run outside the bench with six ONUs and
+                         windows of up to 150 ticks, so that windows of
+                         one ONU nest, gives order errors in 5 of seeds
+                         1 to 24 (1, 2, 9, 11 and 21), against 16 of the
+                         same seeds before the re-key of section 7.1. In
+                         the three traced a grant is committed in cycle
+                         4 of an edge, by a key that moved at that edge
+                         and that a registered compare had not seen yet:
+                         a lane entry fetched two cycles before the edge
+                         (seed 1), a grant-stage INSERT whose transit
+                         record keeps the key looked up before the edge
+                         (seed 2), and a holding flow ranked by a window
+                         that closed at the edge (seed 11). Seeds 9 and
+                         21 were not traced
 Workload seeds           a probe of the workload run over seeds 1 to 24
                          misses the five-cycle bound once, on seed 12
                          (opening in cycle 13474, first grant in cycle

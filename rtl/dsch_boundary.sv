@@ -42,6 +42,7 @@ module dsch_boundary (
     output logic         bd_valid,
     output logic [9:0]   bd_flow,
     output logic [12:0]  bd_key,
+    output logic         bd_rekey,
     input  logic         bd_ready,
 
     // Opening buffer head
@@ -175,6 +176,7 @@ module dsch_boundary (
     logic        insert_valid;
     logic [7:0]  insert_onu;
     logic [14:0] insert_end;
+    logic        insert_nested;
     logic        ob_full;
     logic        ob_put;
     logic        ob_refused;
@@ -208,6 +210,7 @@ module dsch_boundary (
         .insert_valid     (insert_valid),
         .insert_onu       (insert_onu),
         .insert_end       (insert_end),
+        .insert_nested    (insert_nested),
         .ev_rej_open      (ev_rej_open),
         .bpk_req          (bpk_req),
         .bpk_flow         (bpk_flow),
@@ -228,6 +231,7 @@ module dsch_boundary (
         .bd_valid         (bd_valid),
         .bd_flow          (bd_flow),
         .bd_key           (bd_key),
+        .bd_rekey         (bd_rekey),
         .bd_ready         (bd_ready)
     );
 
@@ -250,6 +254,7 @@ module dsch_boundary (
         .insert_valid (insert_valid),
         .insert_onu   (insert_onu),
         .insert_end   (insert_end),
+        .insert_nested (insert_nested),
         .live         (live),
         .scan_done    (scan_done),
         .clear0_valid (clear0_valid),

@@ -18,6 +18,7 @@ module dsch_boundary_list #(
     input  logic        insert_valid,
     input  logic [7:0]  insert_onu,
     input  logic [14:0] insert_end,
+    output logic        insert_nested,
     output logic [5:0]  live,
     output logic        scan_done,
 
@@ -89,6 +90,9 @@ module dsch_boundary_list #(
     end
 
     assign new_latest = ~|(stay & same_onu);
+
+    // A window of the same ONU that ends no earlier stays open after the edge
+    assign insert_nested = insert_valid & ~new_latest;
 
     // ----------------------------------------------------------------------
     // Tail scan, two slots a cycle

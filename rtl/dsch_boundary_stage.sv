@@ -33,6 +33,7 @@ module dsch_boundary_stage (
     output logic        insert_valid,
     output logic [7:0]  insert_onu,
     output logic [14:0] insert_end,
+    input  logic        insert_nested,
     output logic        ev_rej_open,
 
     // Queue peeks
@@ -59,6 +60,7 @@ module dsch_boundary_stage (
     output logic        bd_valid,
     output logic [9:0]  bd_flow,
     output logic [12:0] bd_key,
+    output logic        bd_rekey,
     input  logic        bd_ready
 );
 
@@ -92,13 +94,16 @@ module dsch_boundary_stage (
     logic        stage_table [8];
     logic [1:0]  stage_admit [8];
     logic [2:0]  stage_peek  [8];
+    logic [7:0]  stage_nested;
     logic [3:0]  admit_index;
+    logic [2:0]  insert_index;
 
     // Late entries in two banks filled at alternate edges, so that late
     // work has two ticks to finish
     logic [7:0]  late_onu   [16];
     logic [14:0] late_end   [16];
     logic [1:0]  late_state [16];
+    logic [15:0] late_nested;
     logic        late_bank;
 
     // ----------------------------------------------------------------------
@@ -142,12 +147,14 @@ module dsch_boundary_stage (
             insert_valid <= 1'b0;
             insert_onu   <= '0;
             insert_end   <= '0;
+            insert_index <= '0;
             ev_rej_open  <= 1'b0;
             consume      <= '0;
         end else begin
             insert_valid <= admit & ~flush;
             insert_onu   <= admit_onu;
             insert_end   <= admit_end;
+            insert_index <= admit_index[2:0];
             ev_rej_open  <= reject & ~flush;
             consume[0]   <= (admit | reject) & ~admit_table & ~flush;
             consume[1]   <= (admit | reject) & admit_table & ~flush;
@@ -399,17 +406,52 @@ module dsch_boundary_stage (
         end
     end
 
-    assign load_insert = (~bd_valid | bd_ready) & insert_any & ~flush;
+    // A nested window whose flow was skipped goes straight from its staged
+    // entry to the INSERT register in the edge cycle, a cycle ahead of the
+    // late entries, so that its new key reaches the root by cycle 3
+    logic [7:0] edge_rekey;
+    logic [7:0] edge_pick;
+    logic       edge_any;
+    logic [2:0] edge_pick_index;
+    logic       load_edge;
+
+    for (genvar i = 0; i < 8; i++) begin : g_edge_rekey
+        assign edge_rekey[i] = (i < stage_count) & (stage_admit[i] == OPENS) &
+                               (stage_peek[i] == SKIPPED) & stage_nested[i];
+    end
+
+    dsch_boundary_pick #(.WIDTH(8)) u_edge_pick (
+        .request (edge_rekey),
+        .grant   (edge_pick),
+        .any     (edge_any)
+    );
+
+    always_comb begin
+        edge_pick_index = '0;
+        for (int i = 0; i < 8; i++) begin
+            edge_pick_index = edge_pick_index | ({3{edge_pick[i]}} & 3'(i));
+        end
+    end
+
+    assign load_edge   = apply & (~bd_valid | bd_ready) & edge_any & ~flush;
+    assign load_insert = (~bd_valid | bd_ready) & insert_any & ~flush & ~load_edge;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             bd_valid <= 1'b0;
             bd_flow  <= '0;
             bd_key   <= '0;
+            bd_rekey <= 1'b0;
+        end else if (load_edge) begin
+            bd_valid <= 1'b1;
+            bd_flow  <= {stage_onu[edge_pick_index], 2'b00};
+            bd_key   <= stage_end[edge_pick_index][14:2];
+            bd_rekey <= 1'b1;
         end else if (load_insert) begin
             bd_valid <= 1'b1;
             bd_flow  <= {late_onu[insert_pick_index], 2'b00};
             bd_key   <= late_end[insert_pick_index][14:2];
+            bd_rekey <= late_nested[insert_pick_index];
         end else if (bd_ready) begin
             bd_valid <= 1'b0;
         end
@@ -448,6 +490,18 @@ module dsch_boundary_stage (
         assign admit_here  = (admit | reject) & (admit_index == 4'(i));
         assign answer_here  = answer_stage & (answer_index[2:0] == 3'(i));
         assign refused_here = refused_stage & (answer_index[2:0] == 3'(i));
+
+        // A window nested in a later one of its ONU can lower the flow's
+        // key while its entry sits in the heap
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                stage_nested[i] <= 1'b0;
+            end else if (put0_here | put1_here) begin
+                stage_nested[i] <= 1'b0;
+            end else if (insert_valid & (insert_index == 3'(i))) begin
+                stage_nested[i] <= insert_nested;
+            end
+        end
 
         // Staged window
         always_ff @(posedge clk) begin
@@ -506,17 +560,21 @@ module dsch_boundary_stage (
     for (genvar j = 0; j < 16; j++) begin : g_late
         always_ff @(posedge clk) begin
             if (!rst_n) begin
-                late_onu[j]   <= '0;
-                late_end[j]   <= '0;
-                late_state[j] <= IDLE;
+                late_onu[j]    <= '0;
+                late_end[j]    <= '0;
+                late_nested[j] <= 1'b0;
+                late_state[j]  <= IDLE;
             end else if (flush) begin
                 late_state[j] <= IDLE;
             end else if (replaced[j]) begin
                 // A skipped flow may lose its bit to an expiry pop just
                 // before the edge, so it is looked at again
-                late_onu[j]   <= stage_onu[j % 8];
-                late_end[j]   <= stage_end[j % 8];
-                late_state[j] <= (stage_peek[j % 8] == HELD) ? INSERT : PEEK;
+                // The flow re-keyed in the edge cycle is still peeked again,
+                // but its late INSERT no longer re-keys
+                late_onu[j]    <= stage_onu[j % 8];
+                late_end[j]    <= stage_end[j % 8];
+                late_nested[j] <= stage_nested[j % 8] & ~(load_edge & edge_pick[j % 8]);
+                late_state[j]  <= (stage_peek[j % 8] == HELD) ? INSERT : PEEK;
             end else if (load_late & late_pick[j]) begin
                 late_state[j] <= PEEKING;
             end else if (refused_late & (answer_index == 4'(j))) begin

@@ -67,6 +67,7 @@ module dsch_grant (
     input  logic         root_valid,
     input  logic [9:0]   root_flow,
     input  logic [12:0]  root_key,
+    input  logic         root_surplus,
     input  logic         heap_full,
 
     // Shaper
@@ -580,16 +581,18 @@ module dsch_grant (
     // ranks too late once a window of its ONU with an earlier end opens. A
     // lookup answer for the root's ONU that is earlier is kept and ranks the
     // root until the root changes or another answer comes. The registered
-    // compares also take an answer in the cycle it arrives.
-    assign root_answer_a = (root_flow[1:0] == 2'd0) && (lka_asked_onu == root_flow[9:2]);
-    assign root_answer_b = (root_flow[1:0] == 2'd0) && (lkb_asked_onu == root_flow[9:2]);
+    // compares also take an answer in the cycle it arrives. A surplus root
+    // keeps its heap key, since the flow's own entry is elsewhere and every
+    // entry behind the root ranks no earlier than that key.
+    assign root_answer_a = (root_flow[1:0] == 2'd0) && (lka_asked_onu == root_flow[9:2]) && !root_surplus;
+    assign root_answer_b = (root_flow[1:0] == 2'd0) && (lkb_asked_onu == root_flow[9:2]) && !root_surplus;
     assign root_answer   = root_answer_a || root_answer_b;
     assign root_open_a   = root_answer_a && lka_open;
     assign root_open_b   = root_answer_b && lkb_open;
     assign root_early_a  = root_open_a && earlier(lka_key, root_key);
     assign root_early_b  = root_open_b && earlier(lkb_key, root_key);
 
-    assign root_fix_hit  = root_fix_valid && root_known;
+    assign root_fix_hit  = root_fix_valid && root_known && !root_surplus;
     assign root_fix_now  = root_fix_hit && !root_answer;
     assign root_rank_key = root_fix_hit ? root_fix_key : root_key;
 
@@ -1021,9 +1024,11 @@ module dsch_grant (
     assign hint_beats_ob    = !(ob_ok && !pick_ob) || (hint_fronthaul && earlier(root_key, ob_late_key));
 
     // A lane that steps back is free in the cycle that its flow leaves for
-    // the return queue, so that an earlier root is fetched without a gap
+    // the return queue, so that an earlier root is fetched without a gap.
+    // A surplus root is left to the issue arbiter, which POPs it without a
+    // grant, and it holds the others back as any root does until then.
     assign lane_free      = (lane_state == LANE_IDLE) || (commit && pick_lane) || lane_back_push;
-    assign lane_go_raw    = run && lane_free && !root_settle
+    assign lane_go_raw    = run && lane_free && !root_settle && !root_surplus
                          && (hint_dead || (hint_eligible && ((hint_beats_rival && hint_beats_ob) || (root_fix_go && root_known))));
 
     // A losing holding flow that the heap would return next goes to the

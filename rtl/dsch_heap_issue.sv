@@ -17,6 +17,7 @@ module dsch_heap_issue (
     input  logic        bd_valid,
     input  logic [9:0]  bd_flow,
     input  logic [12:0] bd_key,
+    input  logic        bd_rekey,
     output logic        bd_ready,
     output logic        bd_dup,
 
@@ -39,6 +40,9 @@ module dsch_heap_issue (
     // Heap
     input  logic        heap_ready,
     input  logic        heap_full,
+    input  logic        root_valid,
+    input  logic [9:0]  root_flow,
+    output logic        root_surplus,
     output logic        op_valid,
     output logic        op_pop,
     output logic [9:0]  op_flow,
@@ -76,9 +80,15 @@ module dsch_heap_issue (
     logic       grant_issue;
     logic [1:0] insert_wait;
     logic       insert_urgent;
+    logic       discard_issue;
 
     assign insert_urgent = (bd_valid || eq_valid) && insert_wait == INSERT_WAIT;
     assign grant_issue   = gs_valid && slot_open && (gs_pop ? !pop_blocked : (!heap_full && !insert_urgent));
+
+    // A surplus entry at the root is POPped here, after the grant stage's
+    // own operations and ahead of the other INSERTs. The grant stage never
+    // fetches such a root.
+    assign discard_issue = root_surplus && slot_open && !pop_blocked && !grant_issue;
 
     // Boundary before enqueue
     logic        insert_valid;
@@ -103,6 +113,9 @@ module dsch_heap_issue (
     logic          insert_dup;
     logic          insert_issue;
     logic          insert_take;
+    logic          insert_rekey;
+    logic          pending_hit;
+    logic [12:0]   pending_key;
     logic          insert_cleared;
     logic          claim_cleared;
 
@@ -124,8 +137,8 @@ module dsch_heap_issue (
     // A claim of the same flow in the same cycle wins, and the INSERT leaves
     // as a dup.
     assign sched_claim_ok = sched_claim && !claim_scheduled;
-    assign insert_dup     = insert_scheduled || (sched_claim_ok && sched_claim_flow == insert_flow);
-    assign insert_issue   = insert_valid && !insert_dup && slot_open && !grant_issue && !heap_full;
+    assign insert_dup     = (insert_scheduled && !insert_rekey) || (sched_claim_ok && sched_claim_flow == insert_flow);
+    assign insert_issue   = insert_valid && !insert_dup && slot_open && !grant_issue && !discard_issue && !heap_full;
     assign insert_take    = insert_valid && heap_ready && (insert_dup || insert_issue);
 
     // Insert wait
@@ -147,10 +160,10 @@ module dsch_heap_issue (
     assign eq_dup   = eq_ready && insert_dup;
 
     // Operation to the heap
-    assign op_valid = grant_issue || insert_issue;
-    assign op_pop   = grant_issue && gs_pop;
+    assign op_valid = grant_issue || insert_issue || discard_issue;
+    assign op_pop   = (grant_issue && gs_pop) || discard_issue;
     assign op_flow  = grant_issue ? gs_flow : insert_flow;
-    assign op_key   = grant_issue ? gs_key : insert_key;
+    assign op_key   = grant_issue ? (pending_hit ? pending_key : gs_key) : insert_key;
 
     // Scheduled bit update
     always_ff @(posedge clk) begin
@@ -182,12 +195,144 @@ module dsch_heap_issue (
         end
     end
 
+    // Surplus fronthaul entries
+    // A fronthaul flow whose ONU opens a window with an earlier end while
+    // its entry sits in the tree is INSERTed again with that end, and its
+    // old entry stays as a surplus one. Each ONU keeps an own bit, set while
+    // the flow's scheduled entry is in the tree, and a count of its surplus
+    // entries. A POP of the flow takes the own entry while there is one,
+    // whichever of its entries reaches the root first, since all name the
+    // same queue. A surplus entry with no own entry left is POPped here when
+    // it reaches the root. The state is written a cycle after the
+    // operation, and the tests see that update.
+    logic [255:0] tree_own;
+    logic [1:0]   tree_spare [256];
+    logic         update_valid;
+    logic         update_pop;
+    logic         update_rekey;
+    logic [7:0]   update_onu;
+    logic         insert_own;
+    logic [1:0]   insert_spare;
+    logic         root_own;
+    logic [1:0]   root_spare;
+
+    function automatic logic [1:0] spare_next(
+        input logic       own,
+        input logic [1:0] spare
+    );
+        if (update_pop) begin
+            spare_next = own ? spare : spare - {1'b0, spare != 2'd0};
+        end else begin
+            spare_next = spare + {1'b0, update_rekey};
+        end
+    endfunction
+
+    always_comb begin
+        insert_own   = tree_own[insert_flow[9:2]];
+        insert_spare = tree_spare[insert_flow[9:2]];
+        root_own     = tree_own[root_flow[9:2]];
+        root_spare   = tree_spare[root_flow[9:2]];
+        if (update_valid && update_onu == insert_flow[9:2]) begin
+            insert_spare = spare_next(insert_own, insert_spare);
+            insert_own   = !update_pop;
+        end
+        if (update_valid && update_onu == root_flow[9:2]) begin
+            root_spare = spare_next(root_own, root_spare);
+            root_own   = !update_pop;
+        end
+    end
+
+    // Only the boundary engine's INSERT of an opening nested window
+    // re-keys, and only a flow with an own entry and fewer than three
+    // surplus ones. A grant-stage INSERT of the flow in the same cycle
+    // counts as its own entry, so the re-key follows it in the next slot.
+    logic grant_insert_same;
+
+    assign grant_insert_same = grant_issue && !gs_pop && gs_flow == insert_flow;
+    assign insert_rekey      = bd_valid && bd_rekey && (insert_own || grant_insert_same) && insert_spare != 2'd3;
+
+    // A re-key that finds the flow outside the tree is kept for one tick.
+    // The flow can be on its way back with an INSERT whose key was looked
+    // up before the edge, and that INSERT then takes the earlier key.
+    logic        pending_valid;
+    logic [9:0]  pending_flow;
+    logic [3:0]  pending_age;
+    logic [12:0] pending_lead;
+    logic        pending_load;
+
+    assign pending_lead = pending_key - gs_key;
+    assign pending_hit  = pending_valid && !gs_pop && gs_flow == pending_flow && pending_lead[12];
+    assign pending_load = bd_ready && bd_rekey && insert_scheduled && !insert_rekey;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            pending_valid <= 1'b0;
+        end else if (pending_load) begin
+            pending_valid <= 1'b1;
+        end else if ((grant_issue && pending_hit) || pending_age == 4'd15) begin
+            pending_valid <= 1'b0;
+        end
+        if (pending_load) begin
+            pending_flow <= bd_flow;
+            pending_key  <= bd_key;
+            pending_age  <= '0;
+        end else begin
+            pending_age <= pending_age + 4'd1;
+        end
+    end
+
+    // The heap still shows a POPped root in the next cycle
+    logic discarded_last;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            discarded_last <= 1'b0;
+        end else begin
+            discarded_last <= discard_issue;
+        end
+    end
+
+    assign root_surplus = root_valid && (discarded_last || (root_flow[1:0] == 2'd0 && root_spare != 2'd0 && !root_own));
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            update_valid <= 1'b0;
+        end else begin
+            update_valid <= op_valid && (op_pop ? (root_valid && root_flow[1:0] == 2'd0) : op_flow[1:0] == 2'd0);
+        end
+        update_pop   <= op_pop;
+        update_rekey <= insert_issue && insert_rekey && insert_scheduled;
+        update_onu   <= op_pop ? root_flow[9:2] : op_flow[9:2];
+    end
+
+    for (genvar onu = 0; onu < 256; onu++) begin : g_tree
+        logic hit;
+
+        assign hit = update_valid && update_onu == 8'(onu);
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                tree_own[onu]   <= 1'b0;
+                tree_spare[onu] <= '0;
+            end else if (hit) begin
+                tree_own[onu]   <= !update_pop;
+                tree_spare[onu] <= spare_next(tree_own[onu], tree_spare[onu]);
+            end
+        end
+    end
+
     // Issue rules
     always_ff @(posedge clk) begin
         if (rst_n && op_valid) begin
             assert (!issued_last);
             assert (!op_pop || !pop_blocked);
             assert (op_pop || !heap_full);
+        end
+        if (rst_n && insert_issue && insert_flow[1:0] == 2'd0) begin
+            assert ((insert_rekey && insert_scheduled) || !insert_own);
+        end
+        if (rst_n && grant_issue && gs_pop && root_valid && root_flow[1:0] == 2'd0) begin
+            assert (root_own);
         end
     end
 

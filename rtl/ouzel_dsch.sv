@@ -140,6 +140,8 @@ module ouzel_dsch #(
     logic         bd_valid;
     logic [9:0]   bd_flow;
     logic [12:0]  bd_key;
+    logic         bd_rekey;
+    logic         root_surplus;
     logic         ob_valid;
     logic [9:0]   ob_flow;
     logic [12:0]  ob_key;
@@ -418,6 +420,7 @@ module ouzel_dsch #(
         .bd_valid            (bd_valid),
         .bd_flow             (bd_flow),
         .bd_key              (bd_key),
+        .bd_rekey            (bd_rekey),
         .bd_ready            (bd_ready),
         .ob_valid            (ob_valid),
         .ob_flow             (ob_flow),
@@ -452,6 +455,7 @@ module ouzel_dsch #(
         .bd_valid            (bd_valid),
         .bd_flow             (bd_flow),
         .bd_key              (bd_key),
+        .bd_rekey            (bd_rekey),
         .bd_ready            (bd_ready),
         .bd_dup              (),
         .eq_valid            (eq_valid),
@@ -468,6 +472,9 @@ module ouzel_dsch #(
         .bd_sched_clear_flow (bd_sched_clear_flow),
         .heap_ready          (heap_ready),
         .heap_full           (heap_full),
+        .root_valid          (root_valid),
+        .root_flow           (root_flow),
+        .root_surplus        (root_surplus),
         .op_valid            (op_valid),
         .op_pop              (op_pop),
         .op_flow             (op_flow),
@@ -583,6 +590,7 @@ module ouzel_dsch #(
         .root_valid       (root_valid),
         .root_flow        (root_flow),
         .root_key         (root_key),
+        .root_surplus     (root_surplus),
         .heap_full        (heap_full),
         .sh_req           (sh_req),
         .sh_onu           (sh_onu),

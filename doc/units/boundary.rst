@@ -133,6 +133,10 @@ edge. An insert clears the flag of the earlier windows of its ONU. The
 next edge's bits build up during the tick in a copy, which is loaded into
 ``fh_open`` in the edge cycle.
 
+An insert also reports whether the new window is nested, that is whether
+a slot of its ONU ends no earlier. The staging buffer keeps that flag for
+the late entries (section 5).
+
 A lookup matches the ONU against the shown slots and returns the end of the
 last match, which is the earliest, as ``end[14:2]`` one cycle later. A
 lookup asked in the edge cycle answers with the state before the edge.
@@ -191,7 +195,16 @@ the cycles that staged windows leave.
 
 A late answer for a flow that the buffer holds with a later end renews
 the entry's key (section 4) while the window is still open, and the
-INSERT that follows leaves as a duplicate. A late answer in the edge
+INSERT that follows leaves as a duplicate.
+
+The INSERT of a nested window is marked with ``bd_rekey``. Its flow can
+wait in the heap with the end of the later window as key, and the issue
+arbiter then INSERTs it again beside its old entry (the heap unit note,
+section 5). The first nested window of an edge whose flow was skipped
+goes from its staged entry to the INSERT register in the edge cycle
+itself, ahead of the late entries, so that the INSERT issues from cycle 1
+and its key reaches the root by cycle 3. Its late entry is still peeked
+again, but its INSERT no longer carries the mark. A late answer in the edge
 cycle is asked again, because the buffer compares its entries with the
 edge in that cycle. The late entries keep the whole 15-bit window end
 for the renewal.
@@ -257,6 +270,7 @@ Port                                          Width  Dir   Use
 ``bd_valid``                                  1      out   late insert
 ``bd_flow``                                   10     out   late insert
 ``bd_key``                                    13     out   late insert
+``bd_rekey``                                  1      out   late insert of a nested window
 ``bd_ready``                                  1      in    late insert
 ``ob_valid``                                  1      out   buffer head
 ``ob_flow``                                   10     out   buffer head
@@ -300,6 +314,9 @@ and 4.3, and need to be carried into it.
   next one.
 * Openers that are skipped because their bit is set are also peeked again
   after the edge.
+* ``bd_rekey`` is a new output beside ``bd_*``. It marks the INSERT of a
+  nested window, which the issue arbiter may issue as a re-key although
+  the flow's scheduled bit is set.
 * A message with ``empty`` set and ``last`` clear is ignored.
 * ``tmsg_ready`` is low in a cycle with ``ftc_load`` high, so no message is
   taken in the cycle of a load.
@@ -403,6 +420,15 @@ simulator, which shows no unknown control output after reset. The
 four cases of two windows of one ONU fail on the revision before the
 buffer copies, and so does the key check in the random mixes with each
 of the seeds tried there (1, 2 and 18).
+
+With the nested-window mark the testbench needs ``bd_rekey`` in its
+instance of ``dsch_boundary``, since Verilator stops on the missing pin
+without it. With that pin left open in a copy of the testbench, all 21
+cases pass with seeds 1 to 40. A first form of the mark, which sent the
+re-keyed flow to its INSERT without a late peek, failed the slow-port
+random mix at seed 35 (an INSERT taken two cycles after its one-tick
+window had closed) and was dropped. The testbench does not model the
+re-key itself, which the top-level testbench covers.
 
 Synthesis at the slow corner and 1.111 ns, without placement, estimates
 ``dsch_boundary`` at 17,650 cells with 3,250 registers, of which the

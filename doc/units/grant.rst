@@ -128,7 +128,12 @@ the answer. A registered decision, made with the same keys, lets a free
 lane POP such a root when it ranks ahead of the buffer's head and no
 later than the last granted flow, and the lane then takes the rank key.
 The compares on the choice path keep the heap key. An entry that ranks
-too late and is not the root is not corrected (section 9).
+too late below the root is re-keyed by the boundary engine and the issue
+arbiter, which leave the old entry in the tree as a surplus entry. The
+arbiter shows such a root as ``root_surplus`` and POPs it itself. The
+lane never fetches it, and it takes no lookup answer as its rank key,
+because every entry behind it ranks no earlier than its heap key. It
+holds the candidates back like any other root until it is gone.
 
 A commit needs an empty output register (``gnt_valid`` low), no commit
 in the previous cycle, the queue request slot for its dequeue, room in
@@ -402,7 +407,8 @@ lookups                ``lka_onu[7:0]``, ``lkb_onu[7:0]`` out, ``lka_open``, ``l
 heap requests          ``gs_valid``, ``gs_pop``, ``gs_flow[9:0]``, ``gs_key[12:0]`` out,
                        ``gs_ready`` in, ``eq_valid``, ``eq_flow[9:0]``, ``eq_key[12:0]`` out,
                        ``eq_ready`` in, ``sched_clear``, ``sched_clear_flow[9:0]`` out
-heap root              ``root_valid``, ``root_flow[9:0]``, ``root_key[12:0]``, ``heap_full`` in
+heap root              ``root_valid``, ``root_flow[9:0]``, ``root_key[12:0]``, ``root_surplus``,
+                       ``heap_full`` in
 shaper                 ``sh_req``, ``sh_onu[7:0]``, ``sh_commit``, ``sh_len[13:0]`` out,
                        ``sh_done``, ``sh_allow``, ``sh_key[12:0]`` in
 key time               ``resident_behind`` out
@@ -437,6 +443,8 @@ Point                               Reading in this unit
                                     root while their users leave them idle
 ``gnt_ready``                       reaches drops only, a grant is committed into an empty output
                                     register
+``root_surplus``                    added, from the issue arbiter: the root is a surplus entry that
+                                    the lane must not fetch
 ``eq_dup``, ``ftc``                 not used
 ``rtime``                           driven by the residential key time ``rkey``, and the shaper
                                     takes both
@@ -662,10 +670,10 @@ edge out of end order  10) get one request slot in four under full
                        through the heap
 heap entry behind a    a fronthaul heap entry keeps the key it was     fixed at the root, which ranks by
 later window with an   inserted with, so when a window of its ONU      the earliest key that a lookup of
-earlier end            opens with an earlier end, the holding flow,    its ONU shows (section 2). An entry
-                       the lane and the buffer's head that rank        below the root that ranks too late
-                       between the two ends are granted first          is not corrected and stays open
-                       (random run, seeds 32 and 39)
+earlier end            opens with an earlier end, the holding flow,    its ONU shows (section 2), and below
+                       the lane and the buffer's head that rank        the root by a re-key INSERT with a
+                       between the two ends are granted first          surplus entry left behind (section
+                       (random run, seeds 32 and 39)                   2)
 grants right after an  the grants offered in cycles 0 to 2 after an    outside this unit, in the
 edge that opens a      edge were chosen under the window state before  testbench's reference model
 window with an         it (section 3), and the reference model ranks
@@ -750,8 +758,11 @@ waiting flow in none of the 16 rounds within 300 cycles. An entry that
 ranks too late below the root is granted behind the entries ahead of it
 in the heap, and a fronthaul flow that ranks between its heap key and
 its ONU's earliest end and reaches the root first is granted before it.
-Correcting such an entry needs its heap key changed or a second entry,
-which the heap does not offer.
+Such an entry is now corrected by a second entry with the new key, which
+the issue arbiter INSERTs for a nested window and whose old entry it
+POPs without a grant. The unit testbench stubs the heap and does not
+model it, and its instance of ``dsch_grant`` leaves ``root_surplus``
+open, which Verilator reads as 0. All 20 tests pass with that, on seed 1.
 
 10 Throughput
 =============

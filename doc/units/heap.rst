@@ -158,6 +158,35 @@ While the heap is full, a new boundary or enqueue INSERT is held with
 issues. A grant-stage INSERT is held in the same way. No request is taken
 before ``heap_ready``.
 
+A boundary INSERT marked with ``bd_rekey`` belongs to a window nested in
+a later one of its ONU. When the flow's bit is set and its own entry is
+in the tree, the INSERT issues without a test and the old entry stays as
+a surplus entry. For each ONU the arbiter keeps an own bit, set by every
+INSERT of the fronthaul flow except a re-key and cleared by its POP, and
+a count of surplus entries from 0 to 3. A re-key adds one, and a POP
+with no own entry left takes one away. A POP of the flow takes the own
+entry first, whichever entry reaches the root, since all of them name
+the same queue. Both are written a cycle after the operation from a
+register, and the tests see that pending update, as for the scheduled
+bits. The rules in one cycle are these.
+
+* A re-key issues only while the count is below 3, and otherwise leaves
+  as a dup.
+* A grant-stage INSERT of the same flow in the same cycle counts as its
+  own entry, so the re-key waits for the next slot instead of leaving as
+  a dup.
+* A re-key that leaves as a dup is kept for 16 cycles with its flow and
+  key. A grant-stage INSERT of that flow in that time issues with the
+  kept key when it is earlier, since the grant stage can have looked its
+  key up before the edge.
+
+A root of a flow with surplus entries and no own entry is shown as
+``root_surplus``, also in the cycle after its POP, while the heap still
+shows it. The arbiter POPs it itself after the grant stage's operations
+and ahead of the boundary and enqueue INSERTs, under the same spacing
+rules. The grant stage never fetches such a root, and nothing else sees
+the POP.
+
 6 Initialization, reset and clock gating
 ========================================
 
@@ -217,6 +246,7 @@ Port                      Width  Dir   Function
 ``gs_ready``              1      out   request issued
 ``bd_valid``              1      in    boundary engine INSERT
 ``bd_flow``, ``bd_key``   10/13  in    entry
+``bd_rekey``              1      in    INSERT of a nested window
 ``bd_ready``, ``bd_dup``  1/1    out   taken, and taken as a dup
 ``eq_valid``              1      in    enqueue INSERT
 ``eq_flow``, ``eq_key``   10/13  in    entry
@@ -228,6 +258,9 @@ Port                      Width  Dir   Function
 ``sched_clear_flow``      10     in    flow cleared
 ``heap_ready``            1      in    from the heap
 ``heap_full``             1      in    from the heap
+``root_valid``            1      in    from the heap
+``root_flow``             10     in    from the heap, the flow a POP removes
+``root_surplus``          1      out   the root is a surplus entry
 ``op_valid``, ``op_pop``  1/1    out   operation to the heap
 ``op_flow``, ``op_key``   10/13  out   entry to the heap
 ========================  =====  ====  =====================================
@@ -249,6 +282,10 @@ followed as written, and were settled as described.
   cycles after a POP". Three cycles after is allowed and tested.
 * The same-cycle rules of section 5 for claim, clear and INSERT are not in
   the contract.
+* The contract gives each flow at most one entry. A fronthaul flow can now
+  have up to three surplus entries beside its own one, and the arbiter
+  takes ``bd_rekey``, ``root_valid`` and ``root_flow`` and shows
+  ``root_surplus`` to the grant stage. None of these is in the contract.
 * The register files are ``dsch_sram_2p`` instances ``u_level6`` to
   ``u_level9b`` directly in ``dsch_heap``. The macro itself sits one
   generate scope lower in the wrapper (``u_level6/g_32x46/u_macro``). With
@@ -297,7 +334,14 @@ every forwarding and bypass case at every level                  pass
 ===============================================================  ======
 
 A run takes about 305,000 cycles, compares about 45,000 POP results, and
-takes 7 to 8 s after a build of about 35 s. The same testbench passes in
+takes 7 to 8 s after a build of about 35 s. The arbiter's own bits follow
+POPs through ``root_valid`` and ``root_flow``, so the testbench must
+connect them to the heap. Left open, they read 0 and the arbiter's
+assertion that a fronthaul INSERT finds no own entry fails after the
+reset section. With them connected and ``bd_rekey`` held at 0, a copy of
+the testbench passes every section with six and with five flop levels.
+The re-key and the surplus POPs are exercised only by the top-level
+testbench. The same testbench passes in
 the four-state simulator with both parameter values and with seeds 7, 99,
 12345 and 424242. The number of times each hazard case was met in the run
 with six flop levels is given in the following table.
@@ -338,7 +382,9 @@ arbiter                    8,300   1,049   0
 =========================  ======  ======  ===========
 
 The 1,024 scheduled bits and their two read ports make up most of the
-arbiter. With six flop levels the heap meets 1.111 ns. The slack of each
+arbiter. The own bits and surplus counts add 768 flops and two 256-way
+reads, one on the INSERT path beside the scheduled bit read and one from
+the root into ``root_surplus``. These were not synthesized. With six flop levels the heap meets 1.111 ns. The slack of each
 path group, taken from a run at 0.95 ns, is given in the following table.
 
 ======================================================  ===========

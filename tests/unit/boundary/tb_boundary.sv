@@ -159,6 +159,7 @@ module tb_boundary;
         .bd_flow             (bd_flow),
         .bd_key              (bd_key),
         .bd_ready            (bd_ready),
+        .bd_rekey            (),
         .ob_valid            (ob_valid),
         .ob_flow             (ob_flow),
         .ob_key              (ob_key),
