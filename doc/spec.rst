@@ -32,7 +32,7 @@ Flows                       1,024, four for each of 256 ONUs
 Descriptors                 2,048 in eight banks
 Heap entries                1,024, of which 1,023 in the tree
 Open windows                at most 32
-Throughput                  225 M descriptors/s goal, 260.1 measured
+Throughput                  225 M descriptors/s goal, 259.8 measured
                             (section 8)
 Cells                       67,552 after synthesis (66,194 at the RTL
                             freeze), against about 48,000 planned
@@ -400,7 +400,11 @@ issues while the tree holds 1,023 entries. A boundary or enqueue INSERT
 that has waited two cycles goes ahead of a grant-stage INSERT, but not of
 a POP, because at full load the grant stage's INSERT and POP pairs would
 otherwise hold back enqueue INSERTs and with them the queue manager's
-commits into empty queues. The arbiter also holds the
+commits into empty queues. It does so only while the grant stage's
+``gs_first`` is low. The grant stage raises it when six flows are on
+their way back to the heap, which only commits and step-backs that take
+no issue slot can bring about, so that those flows drain at the full
+INSERT rate (section 4.8). The arbiter also holds the
 scheduled bits (section 5.1). A boundary or enqueue INSERT of a flow
 whose bit is set is taken as a duplicate and not issued. A claim for the
 opening buffer and an INSERT of the same flow in one cycle go to the
@@ -473,7 +477,44 @@ one ahead of a residential INSERT of the grant stage, once for each such
 INSERT. Flows that alternate at the full rate would otherwise fill every
 slot, and the queue's intake, fronthaul arrivals included, would wait
 behind the empty-to-non-empty event. The grant stage's POPs and its
-fronthaul INSERTs never give way. Section 7 gives its rules.
+fronthaul INSERTs never give way, and no INSERT gives way while
+``gs_first`` is high. Section 7 gives its rules.
+
+The return queue is bounded as follows. A flow on its way back is
+counted from its grant's dequeue until its INSERT request is loaded, so
+the count ``R`` covers the queue's entries, its issue stage and every
+dequeue in flight. A commit adds its own dequeue and the holding flow
+that it displaces, and a step-back of the lane adds its entry, so a
+commit waits for ``R + h <= 7`` and a step-back for ``R + h <= 6``, where
+``h`` is 1 while the holding register holds a flow, and ``R`` never
+exceeds the queue's eight places. At full load the heap issues one
+operation every two cycles, none in the cycle after another and no POP
+two cycles after a POP, so the slots of four cycles carry one POP and
+one INSERT. Each grant from the lane then displaces one flow, the next
+grant-stage INSERT takes one back, and ``R`` stays level. Each waiting
+boundary or enqueue INSERT that takes the INSERT slot leaves ``R`` one
+higher, and a run of them would raise it until every commit waits, the
+head of the opening buffer included.
+
+A grant from the lane therefore waits while ``R`` is 4 or more. Its
+POPs stop after at most one, and the returning flows and the waiting
+INSERTs share the issue slots by the rule of section 4.6, so the queue
+manager's commits into empty queues still move, and ``R`` falls again.
+``R + h`` rises by one at a commit from the lane or the opening buffer
+and at a step-back, and a commit of the holding flow or an answer that
+fills the holding register leaves it unchanged. A lane grant made with
+``R = 3`` therefore leaves ``R + h`` at most 5. A tick edge can then add
+a lane entry that steps back because the edge makes it ineligible and a
+second one that a later fronthaul root outranks, which gives 7, and the
+head of the opening buffer still commits in cycle 2 or 3 (section 7.2).
+The lane's threshold is therefore 8 - 4 = 4.
+
+Traffic through the heap thus leaves ``R`` at most 5. Only the commits
+of the opening buffer and step-backs, which take no issue slot, can
+raise it further. From ``R = 6``, where only the two places of the
+head's commit are left, the grant stage raises ``gs_first`` in the next
+cycle, and no waiting INSERT goes ahead of its INSERT or of its
+residential INSERTs until ``R`` is below 6 again.
 
 4.9 Burst bus pipeline
 ----------------------
@@ -791,19 +832,20 @@ Cycle      Boundary engine and grant stage                       Grant port
 
 The last residential grant, or grant of a closing window, is therefore
 offered in cycle 2. The first grant of an opening window whose queue was
-found non-empty is offered in cycle 3 while the port is free. A drop
-that takes its turn first, a request slot still busy with the previous
-grant's dequeue, a full return queue, or a head held back in its first
-known cycle by a flow that may rank ahead of it can delay it, and the
-bound allows it no later than cycle 4. A grant already offered when a
-boundary passes is held until ``gnt_ready`` takes it, as the valid/ready
-rule requires, and the first opening grant then follows two cycles after
-its transfer. The boundary peeks have their own port, which takes them
-whatever the grant stage does, so the heads of eight windows at one edge
-reach the opening buffer before the edge and are granted in end order.
-Only a peek that is refused too late to be asked again leaves its window
-to the late entries after the edge. The top-level testbench's
-``heap_order`` run passes this case.
+found non-empty is offered in cycle 3 while the port is free. A drop that
+takes its turn first, a request slot still busy with the previous grant's
+dequeue, or a head held back in its first known cycle by a flow that may
+rank ahead of it can delay it, and the bound allows it no later than
+cycle 4. The return queue keeps room for the head's commit, since a grant
+from the lane leaves it at least three places (section 4.8). A grant
+already offered when a boundary passes is held until ``gnt_ready`` takes
+it, as the valid/ready rule requires, and the first opening grant then
+follows two cycles after its transfer. The boundary peeks have their own
+port, which takes them whatever the grant stage does, so the heads of
+eight windows at one edge reach the opening buffer before the edge and
+are granted in end order. Only a peek that is refused too late to be
+asked again leaves its window to the late entries after the edge. The
+top-level testbench's ``heap_order`` run passes this case.
 
 A fronthaul flow that enters the heap with an earlier end than the
 buffer's head is granted first. With the lane free, its root is POPped in
@@ -955,7 +997,7 @@ the timing profile. The signed-off figure must be at least 225. In that
 run the flows granted again in a row are fronthaul flows, which take a
 grant every three cycles (section 7.1), and the flows that alternate
 take one INSERT and one POP, four cycles, a descriptor. Window closes and
-residential re-keys add gaps of eight cycles. The run gives 260.1 M
+residential re-keys add gaps of eight cycles. The run gives 259.8 M
 descriptors/s. The descriptor intake is not the limit, since it takes
 one descriptor every 1.99 cycles beside an idle request slot (section
 4.3).
@@ -1332,6 +1374,12 @@ new      a nested window re-keys its flow's heap      heap_order's stale_key cas
          entry, and the arbiter POPs the surplus      142 granted while ONU 140 waits
          entry without a grant (sections 4.5, 4.6     with the earlier end of a nested
          and 7.1)                                     window
+new      a grant from the lane waits from four        workload seed 12, five-cycle bound
+         flows on their way back to the heap, and     (opening in cycle 13474)
+         from six the waiting INSERTs stay behind
+         the grant stage's INSERT; commits and
+         step-backs keep the count within the
+         return queue's eight places
 =======  ===========================================  ==================================
 
 With these the netlist has 67,552 cells after synthesis, against 66,194
@@ -1646,13 +1694,17 @@ Keys moved at an edge    a random run outside the bench with six ONUs and
                          (seed 2), and a holding flow ranked by a window
                          that closed at the edge (seed 11). Seeds 9 and
                          21 were not traced
-Workload seeds           a probe of the workload run over seeds 1 to 24
-                         misses the five-cycle bound once, on seed 12
-                         (opening in cycle 13474, first grant in cycle
-                         7); the bench runs it with seed 1. The return
-                         queue had filled over the tick, because each
-                         waiting enqueue INSERT that goes ahead of a
-                         grant-stage INSERT leaves one more returning
-                         flow behind, and a full return queue holds every
-                         commit back
+Random seeds             a probe of the random run over seeds 1 to 200
+                         misses the five-cycle bound on seeds 97, 103,
+                         116, 149, 167 and 196 and the fronthaul order on
+                         seeds 102 and 108 (seeds 52, 97, 120, 149 and
+                         196, and 102 and 108, before the return queue
+                         was bounded). In the two that were traced, 103
+                         and 116, at most two flows were returning. In
+                         116 an enqueue INSERT issued in cycle -1 with an
+                         earlier end than the opening buffer's head holds
+                         the head back, and its own grant is offered in
+                         cycle 5. In 103 the head's registered gates hold
+                         it from the edge past cycle 4, not traced
+                         further
 =======================  ==================================================

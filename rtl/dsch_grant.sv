@@ -56,6 +56,7 @@ module dsch_grant (
     output logic [9:0]   gs_flow,
     output logic [12:0]  gs_key,
     input  logic         gs_ready,
+    output logic         gs_first,
     output logic         eq_valid,
     output logic [9:0]   eq_flow,
     output logic [12:0]  eq_key,
@@ -382,8 +383,10 @@ module dsch_grant (
     logic         pick_ob;
     logic         pick_lane;
     logic         pick_hold;
+    logic [5:0]   returning;
     logic         room_commit;
     logic         room_back;
+    logic         room_lane;
     logic         commit;
     logic [9:0]   commit_flow;
     logic [52:0]  commit_word;
@@ -400,6 +403,7 @@ module dsch_grant (
     logic         hint_beats_lane_rival;
     logic         hint_beats_hold_rival;
     logic         hint_beats_pending_rival;
+    logic         hint_beats_last_rival;
     logic         hint_beats_rival;
     logic         hint_beats_ob;
     logic         lane_go_raw;
@@ -932,9 +936,24 @@ module dsch_grant (
     assign pick_lane = candidate_lane && !(ob_ok && !lane_beats_ob) && !((candidate_hold || hold_waits) && hold_beats_lane);
     assign pick_hold = candidate_hold && !(ob_ok && !hold_beats_ob) && !(lane_waits && !hold_beats_lane) && !pick_lane;
 
-    // Room for the flows that this grant can send back to the heap
-    assign room_commit = ({1'b0, return_count} + {3'd0, in_flight}) <= 6'd6;
-    assign room_back   = ({1'b0, return_count} + {3'd0, in_flight}) <= 6'd7;
+    // Flows on their way back
+    // A commit adds its own dequeue and the holding flow that it displaces,
+    // and a step-back adds the lane's entry and keeps room for a commit in
+    // the same cycle, so each waits for room under RETURN_BOUND, the queue's
+    // eight places. A grant from the lane also waits from RETURN_LANE on,
+    // so that its POPs leave issue slots to the INSERTs of these flows and
+    // of the enqueue path. Above it stay the two flows of that grant, two
+    // step-backs at a tick edge and the opening buffer's head. Traffic
+    // through the heap stays below RETURN_FIRST, so only commits and
+    // step-backs that take no issue slot can reach it.
+    localparam logic [5:0] RETURN_BOUND = 6'd8;
+    localparam logic [5:0] RETURN_LANE  = RETURN_BOUND - 6'd4;
+    localparam logic [5:0] RETURN_FIRST = RETURN_BOUND - 6'd2;
+
+    assign returning   = {1'b0, return_count} + {3'd0, in_flight};
+    assign room_commit = (returning + {5'd0, hold_now_valid}) <= (RETURN_BOUND - 6'd1);
+    assign room_back   = (returning + {5'd0, hold_now_valid}) <= (RETURN_BOUND - 6'd2);
+    assign room_lane   = returning < RETURN_LANE;
 
     // Output register
     // A grant is committed only into an empty output register, so that
@@ -947,7 +966,7 @@ module dsch_grant (
     assign transit_needed = (hold_now_valid && hold_fronthaul) || (pending_valid && pending_fronthaul);
 
     assign commit      = run && !commit_last && deq_slot_free && room_commit && (transit_room_one || !transit_needed)
-                      && !gnt_valid && !drop_first && (pick_ob || pick_lane || pick_hold);
+                      && !gnt_valid && !drop_first && (pick_ob || pick_hold || (pick_lane && room_lane));
     assign load_drop   = run && drop_valid && output_free && !commit;
     assign drop_ready  = load_drop;
 
@@ -985,19 +1004,25 @@ module dsch_grant (
     // residential rival ranks at rtime, since its next key is no earlier.
     // The root is compared with each possible rival beside the choice, and
     // the choice only selects the answer.
+    // The root's class, key and due test are passed in, so that every
+    // simulator re-evaluates the rival tests when they change
     function automatic logic hint_beats(
         input logic        live,
         input logic        fronthaul,
-        input logic [12:0] key
+        input logic [12:0] key,
+        input logic        root_fronthaul,
+        input logic [12:0] root,
+        input logic        root_due_first
     );
         hint_beats = !live
-                  || (hint_fronthaul && !fronthaul)
-                  || ((hint_fronthaul == fronthaul) && !(fronthaul ? earlier(key, root_key) : rtime_before_root));
+                  || (root_fronthaul && !fronthaul)
+                  || ((root_fronthaul == fronthaul) && !(fronthaul ? earlier(key, root) : root_due_first));
     endfunction
 
-    assign hint_beats_ob_rival      = hint_beats(1'b1, 1'b1, ob_late_key);
-    assign hint_beats_lane_rival    = hint_beats(1'b1, lane_fronthaul, lane_key);
-    assign hint_beats_hold_rival    = hint_beats(hold_fronthaul ? hold_open : hold_due, hold_fronthaul, last_key);
+    assign hint_beats_ob_rival      = hint_beats(1'b1, 1'b1, ob_late_key, hint_fronthaul, root_key, rtime_before_root);
+    assign hint_beats_lane_rival    = hint_beats(1'b1, lane_fronthaul, lane_key, hint_fronthaul, root_key, rtime_before_root);
+    assign hint_beats_hold_rival    = hint_beats(hold_fronthaul ? hold_open : hold_due, hold_fronthaul, last_key,
+                                                 hint_fronthaul, root_key, rtime_before_root);
 
     // An open fronthaul root is fetched while a fronthaul flow's dequeue is
     // in flight, even behind it. If that queue turns out empty, the root is
@@ -1006,12 +1031,13 @@ module dsch_grant (
     // flow that lost with its dequeue in flight may still take it.
     assign loser_in_flight = deq_stage_valid[0] && !deq_stage_hold[0];
 
-    assign hint_beats_pending_rival = hint_beats(1'b1, pending_fronthaul, pending_key)
+    assign hint_beats_last_rival    = hint_beats(1'b1, hold_fronthaul, last_key, hint_fronthaul, root_key, rtime_before_root);
+    assign hint_beats_pending_rival = hint_beats(1'b1, pending_fronthaul, pending_key, hint_fronthaul, root_key, rtime_before_root)
                                    || (hint_fronthaul && pending_fronthaul && hint_eligible && !loser_in_flight);
 
     always_comb begin
         if (commit) begin
-            hint_beats_rival = pick_ob ? hint_beats_ob_rival : (pick_lane ? hint_beats_lane_rival : hint_beats(1'b1, hold_fronthaul, last_key));
+            hint_beats_rival = pick_ob ? hint_beats_ob_rival : (pick_lane ? hint_beats_lane_rival : hint_beats_last_rival);
         end else if (hold_now_valid) begin
             hint_beats_rival = hint_beats_hold_rival;
         end else if (pending_valid) begin
@@ -1391,8 +1417,40 @@ module dsch_grant (
     // ahead of a residential INSERT of this stage, once for each such
     // INSERT. Flows that alternate at the full rate would otherwise fill
     // every slot, and the queue's intake waits behind the event, fronthaul
-    // arrivals included.
-    assign insert_yield = (enqueue_wait == 2'd3) && (gs_flow[1:0] != 2'd0) && !insert_yielded;
+    // arrivals included. Each such INSERT leaves one more flow on its way
+    // back, so none gives way while gs_first is high.
+    assign insert_yield = (enqueue_wait == 2'd3) && (gs_flow[1:0] != 2'd0) && !insert_yielded && !gs_first;
+
+    // The arbiter's waiting INSERTs give way to this stage's INSERT from
+    // RETURN_FIRST flows on their way back, so that the places kept for a
+    // tick edge drain at the full INSERT rate. The flag is one cycle late,
+    // to keep the count off the arbiter's paths.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            gs_first <= 1'b0;
+        end else begin
+            gs_first <= returning >= RETURN_FIRST;
+        end
+    end
+
+    // Return bound
+    // The first clk edge still sees the start values of the registered reset
+    // and of init_done, so the bound is checked only once a reset has
+    // cleared bound_wait. Its eight bits make a random start state that
+    // passes for a reset unlikely.
+    logic [7:0] bound_wait;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            bound_wait <= '0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n && run && (bound_wait == '0)) begin
+            assert (returning <= RETURN_BOUND);
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

@@ -12,6 +12,7 @@ module dsch_heap_issue (
     input  logic [9:0]  gs_flow,
     input  logic [12:0] gs_key,
     output logic        gs_ready,
+    input  logic        gs_first,
 
     // Boundary engine
     input  logic        bd_valid,
@@ -74,7 +75,9 @@ module dsch_heap_issue (
     // waited two cycles. Otherwise the grant stage's INSERT and POP pairs can
     // take every slot at full load, and the starved enqueue INSERT stalls the
     // queue manager's commits into empty queues, which hides a fronthaul
-    // descriptor from the boundary peeks.
+    // descriptor from the boundary peeks. Each such INSERT leaves one more
+    // flow on its way back to the heap, so none goes ahead while the grant
+    // stage shows gs_first, and the return queue keeps room for a tick edge.
     localparam logic [1:0] INSERT_WAIT = 2'd2;
 
     logic       grant_issue;
@@ -82,7 +85,7 @@ module dsch_heap_issue (
     logic       insert_urgent;
     logic       discard_issue;
 
-    assign insert_urgent = (bd_valid || eq_valid) && insert_wait == INSERT_WAIT;
+    assign insert_urgent = (bd_valid || eq_valid) && insert_wait == INSERT_WAIT && !gs_first;
     assign grant_issue   = gs_valid && slot_open && (gs_pop ? !pop_blocked : (!heap_full && !insert_urgent));
 
     // A surplus entry at the root is POPped here, after the grant stage's
@@ -218,12 +221,14 @@ module dsch_heap_issue (
 
     function automatic logic [1:0] spare_next(
         input logic       own,
-        input logic [1:0] spare
+        input logic [1:0] spare,
+        input logic       pop,
+        input logic       rekey
     );
-        if (update_pop) begin
+        if (pop) begin
             spare_next = own ? spare : spare - {1'b0, spare != 2'd0};
         end else begin
-            spare_next = spare + {1'b0, update_rekey};
+            spare_next = spare + {1'b0, rekey};
         end
     endfunction
 
@@ -233,11 +238,11 @@ module dsch_heap_issue (
         root_own     = tree_own[root_flow[9:2]];
         root_spare   = tree_spare[root_flow[9:2]];
         if (update_valid && update_onu == insert_flow[9:2]) begin
-            insert_spare = spare_next(insert_own, insert_spare);
+            insert_spare = spare_next(insert_own, insert_spare, update_pop, update_rekey);
             insert_own   = !update_pop;
         end
         if (update_valid && update_onu == root_flow[9:2]) begin
-            root_spare = spare_next(root_own, root_spare);
+            root_spare = spare_next(root_own, root_spare, update_pop, update_rekey);
             root_own   = !update_pop;
         end
     end
@@ -316,7 +321,7 @@ module dsch_heap_issue (
                 tree_spare[onu] <= '0;
             end else if (hit) begin
                 tree_own[onu]   <= !update_pop;
-                tree_spare[onu] <= spare_next(tree_own[onu], tree_spare[onu]);
+                tree_spare[onu] <= spare_next(tree_own[onu], tree_spare[onu], update_pop, update_rekey);
             end
         end
     end

@@ -161,6 +161,7 @@ module ouzel_dsch #(
     logic [5:0]   open_count;
     logic         ev_rej_open;
     logic         gs_ready;
+    logic         gs_first;
     logic         bd_ready;
     logic         eq_ready;
     logic         sched_claim_ok;
@@ -452,6 +453,7 @@ module ouzel_dsch #(
         .gs_flow             (gs_flow),
         .gs_key              (gs_key),
         .gs_ready            (gs_ready),
+        .gs_first            (gs_first),
         .bd_valid            (bd_valid),
         .bd_flow             (bd_flow),
         .bd_key              (bd_key),
@@ -581,6 +583,7 @@ module ouzel_dsch #(
         .gs_flow          (gs_flow),
         .gs_key           (gs_key),
         .gs_ready         (gs_ready),
+        .gs_first         (gs_first),
         .eq_valid         (eq_valid),
         .eq_flow          (eq_flow),
         .eq_key           (eq_key),

@@ -137,8 +137,9 @@ holds the candidates back like any other root until it is gone.
 
 A commit needs an empty output register (``gnt_valid`` low), no commit
 in the previous cycle, the queue request slot for its dequeue, room in
-the return queue, a free transit entry when a fronthaul flow can lose
-the holding register, and no drop waiting after a grant. The commit
+the return queue (section 4), for a grant from the lane fewer than four
+returning flows, a free transit entry when a fronthaul flow can lose the
+holding register, and no drop waiting after a grant. The commit
 loads the output register, dequeues the descriptor, commits the shaper
 check of a residential grant and takes the opening buffer's head when
 it came from there (``ob_take`` in the same cycle). Waiting for an empty
@@ -268,7 +269,29 @@ high. An enqueue INSERT that has waited through an issue slot gets the
 next one ahead of a residential INSERT of the grant stage, once for each
 such INSERT, because flows that alternate at the full rate would
 otherwise take every slot and hold the queue's intake behind the
-enqueue event. POPs and fronthaul INSERTs never give way.
+enqueue event. POPs and fronthaul INSERTs never give way, and no INSERT
+gives way while ``gs_first`` is high.
+
+A returning flow is counted from its grant's dequeue until its INSERT
+request is loaded, so ``returning`` is the sum of the return queue's
+entries, its issue stage and the dequeues in flight. A commit adds its
+own dequeue and the holding flow that it displaces, and a step-back adds
+the lane's entry. A commit therefore needs ``returning``, plus one while
+the holding register holds a flow, to be at most 7, and a step-back
+needs the same sum to be at most 6, so that both fit in one cycle and
+``returning`` never exceeds the queue's eight places. An assertion
+checks that bound in every cycle after a reset. Each waiting boundary or
+enqueue INSERT that takes an issue slot ahead of this stage's INSERT
+leaves one more returning flow, so a grant from the lane waits while
+``returning`` is 4 (``RETURN_LANE``) or more. Its POPs then stop and the
+returning flows drain while the waiting INSERTs keep their turn. The
+places above the threshold serve a tick edge, where the lane can step
+back up to two entries before the opening buffer's head commits in cycle
+2 or 3. Traffic through the heap leaves ``returning`` at most 5, and
+from 6 (``RETURN_FIRST``), which only the opening buffer's commits and
+step-backs can reach, ``gs_first`` keeps the arbiter's waiting INSERTs
+behind this stage's INSERT from the next cycle on. The Ouzel-DSCH block
+specification, section 4.8, derives both thresholds from the issue rate.
 
 5 Flows on their way back
 =========================
@@ -405,8 +428,9 @@ windows                ``fh_open[255:0]``, ``any_open``, ``rtime[12:0]`` in
 lookups                ``lka_onu[7:0]``, ``lkb_onu[7:0]`` out, ``lka_open``, ``lka_key[12:0]``,
                        ``lkb_open``, ``lkb_key[12:0]`` in
 heap requests          ``gs_valid``, ``gs_pop``, ``gs_flow[9:0]``, ``gs_key[12:0]`` out,
-                       ``gs_ready`` in, ``eq_valid``, ``eq_flow[9:0]``, ``eq_key[12:0]`` out,
-                       ``eq_ready`` in, ``sched_clear``, ``sched_clear_flow[9:0]`` out
+                       ``gs_ready`` in, ``gs_first`` out, ``eq_valid``, ``eq_flow[9:0]``,
+                       ``eq_key[12:0]`` out, ``eq_ready`` in, ``sched_clear``,
+                       ``sched_clear_flow[9:0]`` out
 heap root              ``root_valid``, ``root_flow[9:0]``, ``root_key[12:0]``, ``root_surplus``,
                        ``heap_full`` in
 shaper                 ``sh_req``, ``sh_onu[7:0]``, ``sh_commit``, ``sh_len[13:0]`` out,
@@ -439,6 +463,9 @@ Point                               Reading in this unit
                                     is the entry that a POP removes
 ``gs_valid``, ``gs_pop``            from two request registers, a POP shown ahead of a waiting
                                     INSERT, and ``gs_flow`` and ``gs_key`` always the INSERT's
+``gs_first``                        added: high from the cycle after six flows are returning, and
+                                    the arbiter's waiting INSERTs then go behind the grant stage's
+                                    INSERT
 ``lka_onu``, ``lkb_onu``            also asked for the last granted flow, the lane and a fronthaul
                                     root while their users leave them idle
 ``gnt_ready``                       reaches drops only, a grant is committed into an empty output

@@ -138,6 +138,17 @@ fronthaul descriptor taken well before its window opens can then still be
 outside its queue when the boundary engine peeks it, and its first grant
 misses the five-cycle bound.
 
+A waiting INSERT goes ahead only while ``gs_first`` is low. Each one that
+goes ahead leaves one more flow on its way back to the heap in the grant
+stage, and a run of them would fill the grant stage's return queue until
+the head of the opening buffer could no longer be committed at a tick
+edge. The grant stage therefore stops its grants from the root lane from
+four returning flows, so that its POPs leave slots for both kinds of
+INSERT. It raises ``gs_first`` from the cycle after six are returning,
+which only its commits and step-backs that take no issue slot can bring
+about, so that the last places drain at the full INSERT rate. The grant
+stage's unit note, section 4, gives the bound.
+
 A boundary or enqueue INSERT tests the flow's scheduled bit. When the bit
 is set, the request is taken with ``dup`` high and nothing issues. A dup
 needs no slot and is also taken while the heap is full or the slot is
@@ -244,6 +255,8 @@ Port                      Width  Dir   Function
 ``gs_pop``                1      in    1 POP of the root, 0 INSERT
 ``gs_flow``, ``gs_key``   10/13  in    INSERT entry, ignored for a POP
 ``gs_ready``              1      out   request issued
+``gs_first``              1      in    no waiting INSERT goes ahead of a
+                                       grant-stage INSERT
 ``bd_valid``              1      in    boundary engine INSERT
 ``bd_flow``, ``bd_key``   10/13  in    entry
 ``bd_rekey``              1      in    INSERT of a nested window
@@ -286,6 +299,9 @@ followed as written, and were settled as described.
   have up to three surplus entries beside its own one, and the arbiter
   takes ``bd_rekey``, ``root_valid`` and ``root_flow`` and shows
   ``root_surplus`` to the grant stage. None of these is in the contract.
+* ``gs_first`` is not in the contract. It is an input from the grant
+  stage that keeps the waiting boundary and enqueue INSERTs behind the
+  grant stage's INSERT (section 5).
 * The register files are ``dsch_sram_2p`` instances ``u_level6`` to
   ``u_level9b`` directly in ``dsch_heap``. The macro itself sits one
   generate scope lower in the wrapper (``u_level6/g_32x46/u_macro``). With
