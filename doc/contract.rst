@@ -38,8 +38,11 @@ just incremented. Both counters and the phase live in ``dsch_boundary``.
 Key units:
 
 * fronthaul key = ``window_end[14:2]`` (4 ticks, 13 bits),
-* residential key = residential time ``rtime = timebase[18:6]`` (64
-  ticks, 13 bits) at which the flow becomes eligible.
+* residential key = residential key time ``rkey`` (64 ticks, 13 bits)
+  at which the flow becomes eligible; ``rkey`` follows ``rtime =
+  timebase[18:6]`` but is held at an octant step while a live
+  residential key lies in the octant before (the block specification,
+  section 2.3).
 
 A key compare is modulo 2^13 within a class: ``a`` is earlier than ``b``
 when ``(a - b) mod 2^13 >= 2^12``. Fronthaul (class 0) orders ahead of
@@ -338,7 +341,7 @@ entries), valid in every cycle in which an operation may issue.
 
 ``dsch_grant`` owns the holding register, the candidate choice, the grant
 output register, the merge of drops, and the enqueue INSERT: on each
-``ne_valid`` it requests ``eq_*`` with key ``rtime`` for a residential
+``ne_valid`` it requests ``eq_*`` with key ``rkey`` for a residential
 flow, or with the ``lkb`` key for a fronthaul flow whose ONU is open, and
 drops the event for a fronthaul flow whose ONU is closed. It clears the
 scheduled bit (``sched_clear``) when a flow leaves the holding register,
@@ -386,5 +389,30 @@ carries ``core_up`` (``rst_n`` high and ``init_done``) to the pclk side.
 Macro instance paths at the top level, as the floorplan finds them:
 ``u_tmsg/u_win_ram0``, ``u_tmsg/u_win_ram1``, ``u_queue/u_desc_ram0..7``,
 ``u_queue/u_qstate_ram0..3``, ``u_shaper/u_shaper_ram``,
-``u_heap/u_level6`` .. ``u_heap/u_level9a``, ``u_heap/u_level9b``; each
-wraps its macro as ``u_macro``.
+``u_heap.g_level5_macro.u_level5``, ``u_heap/u_level6`` ..
+``u_heap/u_level9a``, ``u_heap/u_level9b``; each wraps its macro as
+``u_macro``, in the heap's levels behind a generate block
+(``u_heap.u_level6.g_32x46.u_macro``), as the layout names them.
+
+Signals added after the RTL freeze, each for a failing run (the block
+specification, section 11), are listed in the following table.
+
+==========================  ==============================  ========================================
+Signal                      From, to                        Meaning
+==========================  ==============================  ========================================
+``rkey[12:0]``              ``dsch_residential_time`` to    residential key time; the grant stage's
+                            grant stage and shaper          ``rtime`` port takes it
+``resident_behind``         grant stage to                  a residential key held in the grant
+                            ``dsch_residential_time``       stage lies in the octant before
+``check_behind``            shaper to                       the shaper's open check's base lies in
+                            ``dsch_residential_time``       the octant before
+``bd_rekey``                boundary engine to arbiter      the INSERT is of a window nested in an
+                                                            open window of its ONU
+``root_valid``,             heap to arbiter                 the root, for the surplus entries
+``root_flow[9:0]``
+``root_surplus``            arbiter to grant stage          the root is a surplus entry, which the
+                                                            arbiter POPs without a grant
+``gs_first``                grant stage to arbiter          the return queue nears its bound, so
+                                                            waiting INSERTs stay behind the grant
+                                                            stage's INSERT
+==========================  ==============================  ========================================

@@ -247,9 +247,22 @@ Among the flows that may be granted, fronthaul flows go before
 residential flows. Fronthaul flows go in order of the earliest end among
 their ONU's open windows, in units of 4 ticks. Residential flows go in
 order of their keys, in units of 64 ticks of TIMEBASE. A residential
-flow's key is the residential time at which its queue became non-empty,
-and after each grant the next key that the shaper gives (4.2). Keys are
-compared modulo 2^13, and flows with equal keys go in either order. A
+flow's key is the residential key time at which its queue became
+non-empty, and after each grant the next key that the shaper gives
+(4.2). Keys are compared modulo 2^13, and flows with equal keys go in
+either order.
+
+The residential key time ``k`` is a 13-bit count in the same units. It
+is 0 after a core reset and advances by one whenever TIMEBASE[18:6]
+does, except that an advance into a new value of ``k[12:10]`` is
+refused while the key of a waiting residential flow lies in the eighth
+of the range before that of ``k`` (``key[12:10] = k[12:10] - 1`` modulo
+8), or has lain there in the last 64 cycles. A refused advance is lost,
+so ``k`` then lags TIMEBASE[18:6]. Residential keys therefore never
+span half the range, whatever the timing profile or a stall of the
+grant port. In traffic that grants every due residential flow within
+1.17 ms, which is every case but long protection stretches and long
+stalls of ``gnt_ready``, ``k`` equals TIMEBASE[18:6]. A
 flow can take several grants in a row while it stays the earliest. A
 window that opens at an edge counts in the fronthaul order for grants
 offered after cycle 4 of that edge, since a grant offered up to then may
@@ -406,10 +419,11 @@ eighths of a byte and rounded down to whole bytes.
 
 The descriptor may be granted when ``tokens >= 0``, and its length is
 then subtracted. When it may not, the refilled word is still written
-back. In both cases the flow's next key is ``t`` if the tokens are not
-negative, and otherwise ``t + ceil(-tokens * recip / 1024)``, clamped to
-``t + 2^11``. A reciprocal of 0 takes the clamp. A residential flow is
-granted only when its key is not later than ``t``. ``t - last`` is taken
+back. In both cases the flow's next key is ``k`` if the tokens are not
+negative, and otherwise ``k + ceil(-tokens * recip / 1024)``, clamped to
+``k + 2^11``, where ``k`` is the residential key time (section 3) at the
+test. A reciprocal of 0 takes the clamp. A residential flow is granted
+only when its key is not later than ``k``. ``t - last`` is taken
 modulo 2^13, and the fraction of a byte that the rounding drops is lost,
 since ``last`` moves to ``t``.
 
@@ -565,7 +579,8 @@ Counter load and pending windows       All open windows close, and all windows i
                                        tables are discarded, whether or not they would open
                                        at a tick that the new value passes. A message taken
                                        before the load is discarded with its slot.
-Counter load and residential traffic   Keys and buckets follow TIMEBASE and do not move.
+Counter load and residential traffic   Keys and buckets follow TIMEBASE and the residential
+                                       key time, and do not move.
 Back-to-back windows of one ONU        Each descriptor is granted once. A flow already in
                                        the heap, the holding register or the opening buffer
                                        is not fetched again, and its entry stays eligible

@@ -54,6 +54,7 @@ Descriptor intake and queues    ``dsch_queue``               8 descriptor banks,
 Timing intake and compiler      ``dsch_tmsg``                2 window tables
 Boundary engine and counters    ``dsch_boundary``
 Heap issue arbiter              ``dsch_heap_issue``
+Residential key time            ``dsch_residential_time``
 Deadline heap                   ``dsch_heap``,               5 two-port
                                 ``dsch_heap_flop_level``,
                                 ``dsch_heap_ram_level``
@@ -634,7 +635,7 @@ The rules for candidates are these.
    on ``gnt_ready``. The flow keeps its descriptors and waits for its
    ONU's next window. The same holds for the head of the opening buffer.
 3. A residential flow is eligible when ``any_open`` is clear and its key
-   is not later than ``rtime``. A residential entry at the root whose
+   is not later than ``rkey``. A residential entry at the root whose
    bucket does not yet allow its descriptor is POPped and INSERTed again
    with the shaper's new key, without a grant.
 
@@ -673,7 +674,7 @@ its scheduled bit is cleared and it is counted in CNT_EXPIRED.
 
 A grant is committed in one cycle from the candidates that are ready in
 that cycle, and eligibility (section 6.2) is tested at the commit, with
-the ``fh_open``, ``any_open`` and ``rtime`` of the cycle before, which the
+the ``fh_open``, ``any_open`` and ``rkey`` of the cycle before, which the
 grant stage registers to keep the choice within one cycle. A grant is
 committed only into an empty output register and offered in the next
 cycle, and at most one grant is committed every two cycles. ``gnt_ready``
@@ -775,7 +776,7 @@ residential holding flow whose bucket does not allow waits in the holding
 register for its new key.
 
 On each empty-to-non-empty event the grant stage requests an enqueue
-INSERT, with key ``rtime`` for a residential flow and the ONU's earliest
+INSERT, with key ``rkey`` for a residential flow and the ONU's earliest
 open end for a fronthaul flow whose ONU is open. The event of a fronthaul
 flow whose ONU is closed is dropped, and the boundary engine finds that
 flow at its next window. An event waits while a clear of its flow's
@@ -1370,11 +1371,11 @@ b4491c1  the opening head waits behind a root         random seeds 26 and 30, or
          ``rkey``, which is held at an octant while   over repeated protection
          a live residential key lies in the octant    stretches
          before (section 2.3)
-new      a nested window re-keys its flow's heap      heap_order's stale_key case, ONU
+547dc5e  a nested window re-keys its flow's heap      heap_order's stale_key case, ONU
          entry, and the arbiter POPs the surplus      142 granted while ONU 140 waits
          entry without a grant (sections 4.5, 4.6     with the earlier end of a nested
          and 7.1)                                     window
-new      a grant from the lane waits from four        workload seed 12, five-cycle bound
+39a3cad  a grant from the lane waits from four        workload seed 12, five-cycle bound
          flows on their way back to the heap, and     (opening in cycle 13474)
          from six the waiting INSERTs stay behind
          the grant stage's INSERT; commits and
