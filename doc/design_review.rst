@@ -11,7 +11,9 @@ port, was worked through on concrete cases to break it: area and pins
 against the floorplan, timing budgets, the clock and power plans, and the
 design's own hazards. Rows 1 to 12e are the faults found in the plan,
 rows 13 to 18 those found when the fixed plan was worked through again,
-and rows 19 and 20 those that bench runs showed after the RTL freeze.
+rows 19 and 20 those that bench runs showed after the RTL freeze, and
+rows 21 to 30 those found in the plan of the final revision's early
+window release.
 Each fix is part of the block specification, which also lists the
 cases left open. A cover marked "run" gives the result of the sign-off
 bench run ``--only lock,design,bench`` on commit ``0a201b1``, or of the
@@ -244,4 +246,101 @@ The findings are listed in the following table.
 |      | with a later end is granted ahead  |          | and transit entries follow the   | grant unit benches pass; the   |
 |      | of it.                             |          | lookups. An entry below the root | case below the root is listed  |
 |      |                                    |          | is not corrected (open).         |                                |
++------+------------------------------------+----------+----------------------------------+--------------------------------+
+| 21   | An insert in the cycle in which a  | serious  | Each place holds its own byte    | planned: final revision bench  |
+|      | grant is first offered shifts the  |          | counter and flags, which move    | run release_shift (an insert,  |
+|      | list. The count finds its place in |          | with it in the same cycle. The   | and a removal, in t and in     |
+|      | that cycle, but its counter file   |          | match of cycle t sets the        | t+1)                           |
+|      | follows the shifts a cycle late,   |          | counted flag through that        |                                |
+|      | so the write-back lands on the new |          | cycle's shift, t+1 reads the     |                                |
+|      | window's counter and the reach one |          | counter that the flag marks, and |                                |
+|      | place off, which releases the new  |          | t+2 writes back through its own  |                                |
+|      | window while the reached one keeps |          | shift.                           |                                |
+|      | taking bytes.                      |          |                                  |                                |
++------+------------------------------------+----------+----------------------------------+--------------------------------+
+| 22   | A 9,000-byte drop that the output  | serious  | The byte register has an enable  | planned: final revision bench  |
+|      | register takes at the transfer     |          | of its own, the commit of a      | run release_drop (fronthaul    |
+|      | edge of a 1,000-byte fronthaul     |          | class-0 grant, and holds the     | grant followed at once by a    |
+|      | grant also loads the byte          |          | grant's length until the next    | drop, gnt_ready high)          |
+|      | register, which shared its enable, |          | such commit.                     |                                |
+|      | so a window expecting 5,000 bytes  |          |                                  |                                |
+|      | reaches after 1,000.               |          |                                  |                                |
++------+------------------------------------+----------+----------------------------------+--------------------------------+
+| 23   | ONU 7's only window W1 (end 1,000) | serious  | Released and dead places and the | planned: final revision bench  |
+|      | is marked in phase 1 and W4 (end   |          | marked place are left out of the | run release_latest (mark       |
+|      | 500) is inserted in phase 2. W1    |          | insert's same-ONU term. The mark | before, after and in the cycle |
+|      | still counts in the insert's       |          | clears the released window's     | of the insert)                 |
+|      | same-ONU term, so W4 is not made   |          | latest flag and passes it on or  |                                |
+|      | latest, W1 keeps the flag, and     |          | clears the ONU. A mark and an    |                                |
+|      | after W4 closes at 500 fh_open[7]  |          | insert of one ONU may share a    |                                |
+|      | stays set with no window open.     |          | cycle, with the rules of the     |                                |
+|      |                                    |          | block specification, section     |                                |
+|      |                                    |          | 12.2.                            |                                |
++------+------------------------------------+----------+----------------------------------+--------------------------------+
+| 24   | Dead B (end 900) is at place 0 and | serious  | The place count and the scan     | planned: final revision bench  |
+|      | open A (end 400) at place 1. At    |          | pointer are kept apart from the  | run release_count (cases A and |
+|      | E_200 the places and the scan      |          | open count. At the edge the      | B)                             |
+|      | pointer are set to the open count  |          | places take the pointer, the     |                                |
+|      | of 1, which drops A, so any_open   |          | open count falls only for        |                                |
+|      | never clears. A dead place met at  |          | closing places that are not      |                                |
+|      | the tail is also subtracted again, |          | released, dead or being marked,  |                                |
+|      | and the count reaches 0 with A     |          | and a removal lowers the places, |                                |
+|      | open.                              |          | and the pointer too when the     |                                |
+|      |                                    |          | removed place lies before it.    |                                |
++------+------------------------------------+----------+----------------------------------+--------------------------------+
+| 25   | Eight openings and five reaches a  | serious  | A mark falls in t+2 and a        | planned: final revision bench  |
+|      | tick leave removals 2 of 15        |          | removal in any non-edge cycle,   | run release_budget (both       |
+|      | cycles, and 29 dead places after   |          | both sharing cycles with         | profiles)                      |
+|      | E_10 leave room for 6 of the 8     |          | inserts. An insert waits only    |                                |
+|      | windows of E_11. With eight        |          | when 40 places are taken and the |                                |
+|      | reaches a tick the marks alone     |          | only dead places are under the   |                                |
+|      | need 8 of 7 free cycles.           |          | tail scan, at most once a tick,  |                                |
+|      |                                    |          | so 8 inserts take at most 9 of   |                                |
+|      |                                    |          | the 14 insert cycles.            |                                |
++------+------------------------------------+----------+----------------------------------+--------------------------------+
+| 26   | The plan's 6,150 cells fill 55.5%  | serious  | None that fits. Re-estimated by  | planned: final revision        |
+|      | of the core outside the macros on  |          | part at about 8,500 cells,       | synthesis and the cell share   |
+|      | the scan netlist and about 61%     |          | partly from synthesis of models  | check on its layout; no bench  |
+|      | after routing, against the         |          | of the largest parts. On a base  | run shows size                 |
+|      | specification's 54% and the flow's |          | of about 51.4% after the         |                                |
+|      | 60% check.                         |          | residential key time this gives  |                                |
+|      |                                    |          | 57.8%, about 63.8% after         |                                |
+|      |                                    |          | routing. The change fits 54%     |                                |
+|      |                                    |          | below about 3,460 cells and 60%  |                                |
+|      |                                    |          | after routing below about 3,920. |                                |
+|      |                                    |          | Listed as a miss (block          |                                |
+|      |                                    |          | specification, section 12.5).    |                                |
++------+------------------------------------+----------+----------------------------------+--------------------------------+
+| 27   | The place-to-counter path of about | moderate | The count is split into t+1      | planned: final revision first  |
+|      | 16 levels needs 850 to 1,020 ps    |          | (select and compare, about 11    | placement, list and new paths  |
+|      | against the 880 ps that a cycle    |          | levels) and t+2 (subtract and    | reported; make routed-margin   |
+|      | leaves, the mark's 12 levels into  |          | write-back, about 10). The       |                                |
+|      | fh_next leave as little as 110 ps, |          | mark's clear is registered and   |                                |
+|      | and the list's existing paths were |          | reaches fh_next through one gate |                                |
+|      | said to gain no level.             |          | on its feedback. Every changed   |                                |
+|      |                                    |          | term of the list is listed with  |                                |
+|      |                                    |          | its levels (block specification, |                                |
+|      |                                    |          | section 12.4).                   |                                |
++------+------------------------------------+----------+----------------------------------+--------------------------------+
+| 28   | A reach six cycles before a load   | moderate | CNT_RELEASED counts a release in | planned: final revision bench  |
+|      | of FTC waits for its mark behind   |          | the edge cycle in which the      | run release_load (reaches from |
+|      | inserts, the load flushes it, and  |          | window closes. A load closes     | 2 to 20 cycles before a load)  |
+|      | CNT_RELEASED misses a window that  |          | every window, and no window that |                                |
+|      | the interface counts. The two      |          | it closes is counted, reached or |                                |
+|      | cycles of the exception are not    |          | not.                             |                                |
+|      | visible at the ports.              |          |                                  |                                |
++------+------------------------------------+----------+----------------------------------+--------------------------------+
+| 29   | A zero-byte message and a release  | minor    | A clearing write keeps the       | planned: final revision bench  |
+|      | are counted in the cycle of a      |          | events of its own cycle, so the  | run release_counter            |
+|      | clearing write of CNT_RELEASED.    |          | counter then reads their number, |                                |
+|      | The access type leaves the counter |          | 2 here.                          |                                |
+|      | at 1 and the field counts 2.       |          |                                  |                                |
++------+------------------------------------+----------+----------------------------------+--------------------------------+
+| 30   | Up to six grants after the         | minor    | A mark never waits, so the edge  | planned: final revision bench  |
+|      | reaching one holds only while no   |          | falls 3 to 18 cycles after t and | run release_bound; make        |
+|      | insert delays the mark (nine with  |          | at most six more grants of the   | routed-margin                  |
+|      | inserts in phases 8 to 15). The    |          | flow are offered. The 110 ps is  |                                |
+|      | 110 ps rule names no stage, and    |          | held at SS on the final routed   |                                |
+|      | run 35's 110 ps figures are        |          | layout with sign-off's           |                                |
+|      | placement figures.                 |          | parasitics (make routed-margin). |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+

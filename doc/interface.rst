@@ -633,11 +633,10 @@ that.
 
 A window that has reached its expected bytes in cycle ``t`` of a grant
 is released. It closes at the first tick edge that falls after cycle
-``t + 2``, so an edge in cycle ``t + 2`` itself does not count. When
-windows open at that edge and cycle ``t + 2`` is one of the eight cycles
-before it, the window closes at that edge or at the one after, and
-which one is free. A window whose end is the edge at which it would
-close by release closes at its end and is not counted as released.
+``t + 2``, so an edge in cycle ``t + 2`` itself does not count. This
+holds whatever else happens in the tick, windows that open at that edge
+included. A window whose end is the edge at which it would close by
+release closes at its end and is not counted as released.
 
 A released window closes as a window closes at its end (section 3),
 with the edge at which it closes in place of its end. After that edge
@@ -646,21 +645,23 @@ and its fronthaul order then follows that window's end. When no window is open
 after the edge, residential grants resume under the rules of section 3.
 Grants offered up to cycle 4 of the edge may have been chosen under the
 windows before it, so fronthaul grants of the ONU beyond its expected
-bytes can be offered until then. They count against another open window
-of the ONU if there is one.
+bytes can be offered until then. A flow granted again in a row takes a
+grant every three cycles, so at most six such grants follow the reaching
+one. They count against another open window of the ONU if there is one.
 
 A release frees the window's place among the 32 open windows before the
 window closes. A window that opens at the edge at which the released
 window closes takes that place if the block admits it after the
 release, and is otherwise counted in REJ_OPEN when 32 windows would be
-open. Both fall in the tick before the edge, so the outcome is free. A
-window can also open one edge late when the open windows, the windows
-that open at its edge and the windows released at the edge before
-number more than 40, and whether it does is free.
+open. Both fall in the tick before the edge, so the outcome is free.
+Released windows never make a window open later than section 3 gives.
 
-A load of FTC closes every window, released or not. A window that
-reaches its expected bytes in the two cycles before the load takes
-effect may or may not be counted in CNT_RELEASED.
+A released window is counted in CNT_RELEASED in the edge cycle in which
+it closes. A load of FTC closes every open window, released or not, and
+a window that the load closes is not counted, whether or not it had
+reached its expected bytes. An edge that falls in the cycle in which the
+load takes effect, so that FTC shows the loaded value in place of its
+increment, closes no window by release.
 
 7.3 Windows without bytes
 -------------------------
@@ -686,15 +687,18 @@ revisions.
 =======  ============  ======  =====  ================================================
 Offset   Name          Access  Reset  Fields
 =======  ============  ======  =====  ================================================
-0x070    CNT_RELEASED  RC      0      windows released because their expected bytes
-                                      were reached, counted in the tick before the edge
-                                      at which they close, and windows without bytes,
-                                      counted when their message is compiled; one of
-                                      each in one cycle counts 2
+0x070    CNT_RELEASED  RC      0      windows closed at a tick edge before their end
+                                      because their expected bytes were reached,
+                                      counted in that edge cycle, and windows without
+                                      bytes, counted when their message is compiled
 =======  ============  ======  =====  ================================================
 
-STATUS keeps its fields. Its open windows count and ``any_open`` include
-a released window until the edge at which it closes.
+CNT_RELEASED can count several windows in one cycle, up to eight
+releases at an edge and a window without bytes. A clearing write keeps
+the events of its own cycle, so the counter then reads their number, for
+example 2 for one release and one window without bytes. STATUS keeps its
+fields. Its open windows count and ``any_open`` include a released window
+until the edge at which it closes.
 
 7.5 Requests that meet
 ----------------------
@@ -714,7 +718,12 @@ Release of one of two windows      The ONU stays eligible across the edge while 
 Reaching grant held by the port    The grant counts in its cycle ``t`` and stays offered until
                                    ``gnt_ready`` takes it.
 Drop and grant of one flow         Only the grant counts.
-Release and a load of FTC          Every window closes. CNT_RELEASED counts the windows
-                                   released before the load, and one that reaches its bytes
-                                   in the two cycles before it may or may not be counted.
+Release and a load of FTC          Every window closes. CNT_RELEASED keeps the windows that
+                                   closed by release at earlier edges and counts none that
+                                   the load closes.
+Release and an opening window of   The ONU stays eligible across the edge, and its fronthaul
+the same ONU at that edge          order follows the earliest end among its windows open
+                                   after that edge.
+CNT_RELEASED events and a          The counter reads the number of windows counted in the
+clearing write                     cycle of the write.
 =================================  ==========================================================

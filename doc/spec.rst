@@ -1136,9 +1136,10 @@ um and its width 228.5 um, and the die adds the margin on each side. The
 floorplan rounds the core down to whole rows of 0.27 um and sites of
 0.054 um, 528 rows and 4,231 sites, so the placed die measures 229.554 x
 143.64 um (32,973 um^2), and the scan netlist fills 50.1% of the core
-outside the macros. The final revision's 4,000 cells add about 630 um^2
-at the scan netlist's mean of 0.157 um^2 a cell, which gives about 53%,
-against the specification's 54%.
+outside the macros. The final revision's change is estimated at about
+8,500 cells (section 12.5), about 1,330 um^2 at the scan netlist's mean
+of 0.157 um^2 a cell, which gives about 57.8% against the specification's
+54%, a miss.
 
 The plan's outline of about 195 x 122 um assumed 48,000 cells at 0.122
 um^2 a cell. Runs 2 to 18 used an interim outline of 226.1 x 141.7 um.
@@ -1298,8 +1299,8 @@ netlist has 67,552 cells after synthesis (run 35), 41% more. To count
 the cells of each unit, the same RTL was synthesized with every module
 kept as a level of its own, which gives 69,703 cells because no logic
 moves across module borders. The planned size is therefore about 68,000
-cells for the base revision and about 72,000 with the final revision's
-byte counters. The cells of each unit in that synthesis, and what sets
+cells for the base revision and about 77,000 with the final revision's
+early window release (section 12.5). The cells of each unit in that synthesis, and what sets
 their number, are given in the following table.
 
 =====================  ======  =====  ==============================================
@@ -1401,212 +1402,324 @@ the ports are given once, in the interface specification, section 7.
 This section gives the design that carries them out.
 
 The block specification (section Final RTL drop) allows about 4,000
-cells for the byte counters and the changed eligibility term. The
-outline, pins and macro placement stay, and utilization rises to 54%.
-The base therefore keeps at least 110 ps of setup slack at SS on the
-paths into the eligibility and grant registers, and the grant stage and
-the boundary engine sit next to each other in the middle band.
+cells for the byte counters and the changed eligibility term, with the
+outline, pins and macro placement kept and utilization rising to 54%.
+The design below needs about 8,500 cells and misses that figure
+(section 12.5). The base keeps at least 110 ps of setup slack at SS on
+the paths into the eligibility and grant registers, and the grant stage
+and the boundary engine sit next to each other in the middle band.
 
 12.1 Counting
 -------------
 
-The grant stage loads a byte register whenever it commits a fronthaul
-grant, with the flow's ONU and the grant's length, from the same nets
-and enable as the output register. It is shown to the boundary engine
-as ``byte_valid``, ``byte_onu[7:0]`` and ``byte_length[13:0]`` in the
-cycle after the commit, which is the cycle in which the grant is first
-offered, called cycle ``t`` below. Dropped descriptors never pass the
-commit, so they are not counted.
+The grant stage loads a byte register with the flow's ONU and the
+grant's length when it commits a fronthaul grant. The register has an
+enable of its own, the commit of a class-0 grant, so a dropped
+descriptor that the output register takes at a transfer edge leaves it
+unchanged. It is shown to the boundary engine as ``byte_valid``,
+``byte_onu[7:0]`` and ``byte_length[13:0]`` in the cycle after the
+commit, in which the grant is first offered, called cycle ``t`` below.
+Fronthaul commits are at least two cycles apart, so the register holds
+the grant until the end of ``t + 1`` at the earliest.
 
-In cycle ``t`` the open-window list matches ``byte_onu`` against its
-places with comparators of its own, beside those of the lookups ``lka``
-and ``lkb``. A place matches when it is open (shown, not released and
-not closed by a release at an earlier edge). As in the lookups, the last
-match in the list is the earliest end, and its position is registered as
-a one-hot place. The lookups return an end, not a place, and are busy
-with the grant stage, so the count does not share them.
+Each of the list's 40 places gains a byte counter of 19 bits, which
+holds the bytes that its window still expects, and four flags. They are
+fields of the place like its ONU and end, so they move with it in the
+same cycle, through inserts and removals, and never follow the list from
+a copy of its controls. The insert loads the counter with the window's
+expected bytes, which the staging buffer and the insert carry from the
+window word. The flags are given in the following table.
 
-The byte counters sit in a counter file of their own
-(``dsch_boundary_bytes``), one 19-bit counter for each of the list's 40
-places. A counter holds the bytes still expected by its window. It is
-loaded with the window's expected bytes when the window enters the list,
-so the staging buffer and the insert carry the expected bytes of the
-window word. The file follows every shift of the list one cycle late,
-from registered copies of the list's shift controls. In cycle ``t + 1``
-it therefore shows the places as they stood in cycle ``t``, in which the
-place was found. One subtractor takes the counter of that place through
-a one-hot select, subtracts ``byte_length`` and writes the result back.
-The window has reached its expected bytes when the result is 0 or
-negative, and the reach is registered with the place, carried through
-the list's shift of that cycle. The next grant is counted two cycles
-later at the earliest, and its match already leaves that place out
-through the registered reach, so no grant counts against a window that
-has reached.
+============  ========================================  ==============================
+Flag          Set                                       Cleared
+============  ========================================  ==============================
+``counted``   at the end of cycle ``t``, on the place   at the end of the next byte
+              that takes the grant                      match
+``same``      at the end of ``t + 1``, on every place   at the end of the next
+              of the grant's ONU                        ``t + 1``
+``released``  by the mark                               at the edge, as the place
+                                                        turns dead or closes
+``dead``      at the edge, on each released place that  when the place is removed
+              does not close there
+============  ========================================  ==============================
+
+In cycle ``t`` the list matches ``byte_onu`` against its places with
+comparators of its own, beside those of the lookups ``lka`` and ``lkb``.
+A place takes part when it is shown, not released and not dead, and is
+not the place that ``counted`` marks while a registered reach is set. As
+in the lookups, the last such place is the window that ends first, and
+the match sets its ``counted`` flag through the shift of cycle ``t``. In
+cycle ``t + 1`` the counter of the place that ``counted`` marks is
+selected and compared with ``byte_length``, and the window has reached
+its expected bytes when the counter is not more than the length. The
+reach, the counter and the length are registered. In cycle ``t + 2`` the
+difference is written back into the place that ``counted`` still marks,
+through the shift of that cycle, unless the window has reached. The
+comparators also write ``same`` at the end of ``t + 1``, for the mark.
+
+The next grant is offered in ``t + 2`` at the earliest. Its match leaves
+out the place that ``counted`` marks while the registered reach is set,
+and its select in ``t + 3`` reads the counter written in ``t + 2``. Each
+grant therefore counts against exactly one window, which the flags carry
+through every shift between the match and the write-back, and no grant
+counts against a window that has reached. A grant whose window ends at
+the next edge counts like any other, and the mark then finds that the
+window closes at its end (section 12.2).
 
 12.2 Release
 ------------
 
-A reached window is marked in cycle ``t + 2``, or later in the first
-cycle that is neither an edge cycle nor a cycle in which a window is
-inserted into the list, since the mark and the insert both change the
-list's flags. A reach that has to wait stays as a flag on its place,
-which moves with the place, and waiting reaches are marked one a cycle,
-each a cycle after it is picked. The mark does the following:
+A reached window is marked in cycle ``t + 2``. Fronthaul grants are at
+least two cycles apart, so at most one mark falls in a cycle and a mark
+never waits. A mark can share its cycle with an insert, a removal or
+both. When
+``t + 2`` is an edge cycle, the mark sets the released flag there and
+does the rest in the next cycle. There the released flag marks its
+place alone, because the edge has turned every earlier released place
+dead or closed it, and when the window has closed at that edge at its
+end, nothing is left to do.
 
-* sets the window's released flag, so it takes no more bytes, and stops
-  there when the window's end is the next edge, since the window then
-  closes at its end and is not counted as released,
+When the window's place lies in the part of the list that the tail scan
+has already found closing, the window closes at its end and the mark
+does nothing. Otherwise the mark does the following:
+
+* sets the released flag, so the window takes no more bytes,
 * lowers the count of windows open after the next edge, so its place is
   free for the 32-window test from the next cycle,
-* compares the window's ONU with every other place, and clears the ONU
-  in the next edge's eligibility bits when no other place holds a window
-  of the ONU that is not released and does not end at the next edge,
-  for which every place compares its end with the next edge,
-* passes the flag that marks the ONU's latest window to the first such
-  window in the list, when the released window holds it, so that the
-  tail scan clears the ONU when that window closes at a later edge,
+* adds one to the tick's release count,
+* clears the window's latest flag, and when it held the flag, passes it
+  to the first candidate in the list or, with no candidate, registers a
+  clear of the ONU, which reaches the next edge's bits in the following
+  cycle,
 * flags every shown entry of the ONU in the opening buffer, while hidden
-  copies for a later edge stay as they are,
-* pulses ``ev_released`` for CNT_RELEASED.
+  copies for a later edge stay as they are.
 
-The windows that the handover and the clear consider never end at the
-next edge, so the tail scan of the same tick never meets them, and the
-mark needs no order with it.
+A candidate is a place of the ONU (``same``), pending or shown, that is
+not released, not dead, not the marked place, and not in the part of the
+list that the tail scan has found closing. The first candidate has the
+latest end, so it is the window that would hold the flag had the
+released window never opened. A candidate that ends at the next edge and
+has not yet been scanned takes the flag, and the tail scan clears the
+ONU when it finds it.
 
-At the edge the changes apply together. A marked window turns dead: it
-is hidden from the lookups and from the byte match and is not counted
-in STATUS. ``fh_open`` and ``any_open`` take the next edge's
-state, so residential grants resume under the rules of section 7.2 when
-no window is open after the edge. Flagged entries of the opening buffer
-are held back like entries whose window ends at the edge (section 4.5).
-Such an entry is removed with its scheduled bit cleared when its ONU has
-no open window after the edge, and is otherwise offered again with its
-old key. A retiring entry leaves without a clear. The heap, the holding
-register, the root lane, the return queue and the transit entries see
-the release only through ``fh_open`` and the lookups, which change at
-the edge as at a window's end. A root of the closed ONU is POPped
-without a grant and counted in CNT_EXPIRED, and a holding flow leaves
-scheduling through the return queue.
+An insert can fall in the mark's cycle. Its same-ONU term leaves out
+released and dead places and the marked place, so a window of the ONU
+inserted before, in or after the mark's cycle takes the latest flag when
+no remaining window of the ONU ends later. When the insert and the mark
+concern one ONU, the passed flag is cleared like any flag that the
+insert moves behind the new window, and the registered clear is dropped,
+because the new window opens at the next edge. A clear registered in an
+earlier cycle loses to the insert's set, as a clear always does.
 
-A dead window keeps its place until it is removed. The list removes one
-dead place in each cycle without an insert, a mark or an edge, by
-shifting the places behind it up by one. Dead places keep their ends, so
-the list stays sorted, and a dead place that reaches the tail with an
-end at the edge leaves with the closing windows without being counted
-again. An insert waits while all 40 places are taken. Open windows,
-windows that open at the next edge and dead windows fill 40 places only
-when the list is nearly full and windows were released at the edge
-before, and an opening that waits past the tick's last admission then
-opens one edge late.
+The tail scan and a mark can meet at one place. The scan does not lower
+the open count for a released or dead place, nor for the place whose
+mark lowers it in that cycle. It lowers the tick's release count for each
+released place and each such marked place that it finds closing, since
+that window closes at its end and is not counted as released. In an edge
+cycle the mark has set only the released flag, so the scan counts the
+window as open. When the scan finds a closing place that holds the
+latest flag, or takes it from a mark in that cycle, it clears the ONU as
+in the base.
+
+At the edge the changes apply together. Released places that do not
+close there turn dead. A dead place is hidden from the lookups, from the
+byte match and from the insert's same-ONU term, and is not counted in
+STATUS. ``fh_open`` and ``any_open`` take the next edge's state, so
+residential grants resume under the rules of section 7.2 when no window
+is open after the edge, and CNT_RELEASED adds the tick's release count.
+Flagged entries of the opening buffer are held back like entries whose
+window ends at the edge (section 4.5). Such an entry is removed with its
+scheduled bit cleared when its ONU has no open window after the edge,
+and is otherwise offered again with its old key. A retiring entry leaves
+without a clear. The heap, the holding register, the root lane, the
+return queue and the transit entries see the release only through
+``fh_open`` and the lookups, which change at the edge as at a window's
+end. A root of the closed ONU is POPped without a grant and counted in
+CNT_EXPIRED, and a holding flow leaves scheduling through the return
+queue. A counter load clears the places, the flags, the counts and the
+tick's release count.
 
 The cycles of a release are given in the following table, with the
-grant port free. Cycle ``e`` is the first edge cycle after the mark, so
-``e`` lies between ``t + 3`` and ``t + 18`` when no insert delays the
-mark.
+grant port free. Cycle ``e`` is the first edge cycle after ``t + 2``.
 
 ==========  ==================================================  ======================
 Cycle       Grant stage and boundary engine                     Grant port
 ==========  ==================================================  ======================
 t - 1       the reaching grant is committed, and its ONU and
             length are loaded into the byte register
-t           the list matches the ONU and registers the place    reaching grant
-            of its earliest open, unreleased window             offered
-t + 1       the counter file, one cycle behind the list,
-            subtracts the length from that place's counter
-            and registers the reach
-t + 2       the window is marked, or in the first later cycle   the flow's next grants
-            that is neither an edge cycle nor an insert cycle   may still be offered
+t           the list matches the ONU and sets ``counted`` on    reaching grant
+            the earliest open window of the ONU that has not    offered
+            reached
+t + 1       the counter that ``counted`` marks is compared
+            with the length, the reach is registered, and
+            ``same`` is written
+t + 2       the window is marked, or in an edge cycle only its  the flow's next grants
+            released flag is set and the rest follows in        may still be offered
+            ``t + 3``
 e           the changes of the edge are applied at the end of
             the cycle, and a grant committed in it uses the
             old eligibility
 e + 1       ``fh_open``, ``any_open``, the lookups and STATUS   grant committed in
-            show the window closed, and flagged buffer          cycle e offered
-            entries are looked up
+            show the window closed, CNT_RELEASED counts it,     cycle e offered
+            and flagged buffer entries are looked up
 e + 2       every commit uses the new eligibility               last grant under the
                                                                 old eligibility
                                                                 offered
 e + 3                                                           earliest residential
                                                                 grant when no window
                                                                 is open
-from e + 1  the dead place is removed in the first cycle
-            without an insert, a mark or an edge
 ==========  ==================================================  ======================
 
-A fronthaul flow granted again in a row takes a grant every three
-cycles (section 7.1), so up to six of its grants are offered after the
-reaching one, up to cycle ``e + 2``. They count against another open
-window of the ONU if there is one.
+Because no mark waits, ``e`` lies between ``t + 3`` and ``t + 18``. A
+fronthaul flow granted again in a row takes a grant every three cycles
+(section 7.1), so up to six of its grants are offered after the reaching
+one, up to cycle ``e + 2``. They count against another open window of
+the ONU if there is one.
 
-12.3 Timing
+12.3 Places and the tick's budget
+---------------------------------
+
+A dead place keeps its ONU and end until it is removed. A removal takes
+the dead place nearest the head of the list, leaving out the two places
+that the tail scan examines in that cycle, and shifts the places behind
+it up by one. Removals go one a cycle in any cycle that is not an edge
+cycle, alone or with an insert, a mark or both. An insert and a removal
+in one cycle move the places between the two positions by one toward
+the tail or toward the head, so each field of a place takes its next
+value from the place before it, the place after it or the insert. A dead
+place that reaches the tail with an end at the edge leaves with the
+closing windows.
+
+The list keeps its place count and the tail scan's pointer apart from
+the open count, which in the base revision were one value after each
+edge. Their changes are given in the following table.
+
+==================================  ==========  ====================  ========================
+Event                               Places      Scan pointer          Open count
+==================================  ==========  ====================  ========================
+insert                              up 1        up 1                  up 1
+removal                             down 1      down 1 when the       unchanged
+                                                place lies before it
+mark that releases                  unchanged   unchanged             down 1
+tail scan finds a closing place     unchanged   down 1                down 1 unless released,
+                                                                      dead or being marked
+edge                                set to the  kept, and the scan    shown in STATUS and
+                                    pointer     restarts from it      ``any_open``
+==================================  ==========  ====================  ========================
+
+A tick has 15 cycles that are not edge cycles, against up to 8 inserts,
+8 marks and 8 removals. Inserts fall in phases 2 to 15. Marks fall in
+``t + 2``, one a cycle. Removals take any of the 15 cycles, and at most 8
+places turn dead at an edge. Marks and removals share cycles with
+inserts, so an insert waits only when all 40 places are taken and the
+only dead places are the two that the tail scan examines. It then waits
+one cycle, after which those places lie behind the scan or in its closing
+part and can be removed, and since no place turns dead within a tick,
+this happens at most once a tick. The 8 inserts therefore take at most 9
+of the 14 cycles from phase 2 to 15, and the budget closes with five
+cycles to spare. When 40 places are taken at an insert, at least one of
+them is dead, because at most 32 windows are open and the insert is one
+of at most 8 pending windows, so the one wait above is the only case in
+which an insert finds no place.
+
+Two profiles show it. With eight windows opening at every edge, five of
+them reached in each tick, the five places that die at an edge are
+removed in the next five cycles, and all eight windows of the next edge
+are inserted from phase 2. With eight windows opening and eight reached
+in every tick, each mark falls in its ``t + 2`` and each released window
+closes at the first edge after it.
+
+12.4 Timing
 -----------
 
-The sign-off timing of run 35 at SS gives the open-window list +93.9 ps
-of setup slack (its latest-window flags), under the 110 ps that the
-eligibility and grant registers keep. The counting and the mark
-therefore end in registers of their own, and the list's existing paths
-gain no gate level. The new paths are given in the following table, as
-levels of simple gates between registers.
+No run record gives the open-window list's own setup slack, so the first
+placement of the final revision reports the list's endpoints beside the
+new paths. The 110 ps margin is held at SS on the final routed layout
+with sign-off's extracted parasitics (``make routed-margin``) on the
+eligibility registers (``u_boundary.u_eligible``) and the grant stage's
+registers. Run 35 placed them at +256.1 and +151.9 ps. The new paths and
+the changed terms are given in the following table, as levels of simple
+gates between registers.
 
-============================  ===========  ================================================
-Path                          Levels       Effect on existing registers
-============================  ===========  ================================================
-commit to byte register       as output    23 more loads on the output register's flow and
-                              register     length nets and its enable, inside the grant
-                                           registers' 110 ps margin
-byte register to place        about 11     none, since the match has its own comparators
-                                           and pick and only loads the places' ONU outputs
-place to counter and reach    about 16     none, since the counter file follows the list
-                                           from registered shift controls
-reach and place to mark       about 13     the released and dead flags are new registers,
-                                           and the latest flags take the handover on the
-                                           branch that is not the insert's shift, since a
-                                           mark never shares a cycle with an insert
-mark to next edge's bits      about 12     ``fh_next`` gains one clear term and
-                                           ``fh_open`` none, since a mark never falls in an
-                                           edge cycle and reaches ``fh_open`` through
-                                           ``fh_next``
-mark to open-window count     2            the count is lowered ahead of the tail scan's
-                                           subtraction, which is unchanged
-dead flag to lookups          0            ANDed into the shown mask with the pending flag,
-                                           off the compare path
-removal shift                 0            one more input on each place's data, behind a
-                                           registered select that never meets an insert,
-                                           and one more input on its gate enable
-============================  ===========  ================================================
+================================  ===========  ================================================
+Path                              Levels       Effect on existing registers
+================================  ===========  ================================================
+commit to byte register           as output    23 more loads on the output register's flow and
+                                  register     length nets, inside the grant registers' margin
+byte register to ``counted``      about 13     compare 4, gating 1, pick 6, select 2; the
+and ``same``                                   places' ONU outputs drive one more comparator
+``counted`` to reach register     about 11     select 5, compare 6
+reach, counter and length         about 10     subtract 8, select 2
+registers to counter
+mark to latest flags and clear    about 12     gating 2, pick 6, handover 4; the latest flags
+register                                       take the handover and the mark's clear on the
+                                               source side of their select
+clear register to ``fh_next``     3            predecode 2 and one gate on the feedback of
+and ``fh_open``                                ``fh_next``, ahead of the base's clear and set
+                                               terms, so the tail scan's clear gains none
+tail scan's clear                 +1           the examined place's latest flag also takes a
+                                               handover of that cycle; into the eligibility
+                                               registers, so checked by the margin
+tail scan to open count           +1           the examined places' flags are selected beside
+                                               their ends and gate the subtraction
+removal to place fields           about 12     mask 4, pick 6, select 2, beside the insert's
+                                               compare; each field's select takes a third
+                                               input, and each place's clock gate enable a
+                                               removal term
+removal to place count and        about 8      from the dead and examined flags, not from the
+pointer                                        pick
+insert's same-ONU term            0            the flags gate the registered valid bit, off
+                                               the compare path
+release count to CNT_RELEASED     about 8      four-bit add into the 32-bit counter in the
+                                               edge cycle
+================================  ===========  ================================================
 
-The latest-window flags are the one existing endpoint of the list that
-takes a new input, and they are the list's worst endpoint in run 35, so
-the first placement of the final revision must report them beside the
-new paths. The eligibility and grant registers must keep 110 ps or more
-there.
-
-12.4 Size
+12.5 Size
 ---------
 
-The cells of the change, estimated for each part, are given in the
-following table. The counter file is the largest part, since its 760
-bits must follow the list's shifts. The sum is above the block
-specification's 4,000 cells. At the scan netlist's mean of 0.157 um^2 a
-cell it adds about 970 um^2, and utilization rises from 50.9% to about
-55.5%, against the specification's 54%.
+The cells of the change are given by part in the following table. The
+parts marked "model" are from synthesis at SS of models of those parts
+alone, and the others are estimates. The counter field is the largest
+part, because each of its 760 bits selects among the places before and
+after it, the insert's load and the write-back.
 
-======================================================  =====
-Part                                                    Cells
-======================================================  =====
-counter file of 40 by 19 bits with its shift controls   2,200
-byte register, byte match and place register              450
-one-hot select, subtractor and reach                      460
-reach flags, mark, end compares, handover and counts    1,180
-removal shift of dead places                              800
-clear term of the next edge's bits                        400
-expected bytes in the staging buffer and the insert       350
-flags and hold-back in the opening buffer                 110
-zero-byte test in the compiler                             30
-CNT_RELEASED                                              170
-Total                                                   6,150
-======================================================  =====
+============================================================  =====  ========
+Part                                                          Cells  Source
+============================================================  =====  ========
+counter field of 40 places by 19 bits                         3,070  model
+place flags ``counted``, ``same``, ``released``, ``dead``     1,270  model
+removal input on the places' ONU, end and base flags            980  model
+byte match of 40 places                                         580  model
+counter select, compare and subtract                            530  model
+clear term of the next edge's bits                              330  model
+counts, scan pointer and release count                          380  estimate
+mark, candidates and handover                                   350  estimate
+expected bytes in the staging buffer and the insert             320  estimate
+removal pick and enables                                        300  estimate
+CNT_RELEASED                                                    210  estimate
+flags and hold-back in the opening buffer                       110  estimate
+byte register                                                    30  estimate
+zero-byte test in the compiler                                   30  estimate
+Total                                                         8,490
+============================================================  =====  ========
 
-12.5 Cases for review
+The utilization is derived from sections 10.1 and 11. The core outside
+the macros is 20,756 um^2. The scan netlist of run 35 fills 10,563 um^2,
+50.9%, and the residential key time of section 2.3 adds about 650 cells,
+about 102 um^2, so the base fills about 10,665 um^2, 51.4%. The
+specification's 54% is 11,208 um^2, which leaves room for about 3,460
+cells at the scan netlist's mean of 0.157 um^2 a cell. The change adds
+about 1,333 um^2, and the scan netlist then fills about 11,998 um^2,
+57.8%. Run 35 grew from 10,563 um^2 after synthesis to 11,661 um^2 on the
+final layout, by 1.104, so the final layout would fill about 63.8%, above
+the 60% at which the floorplan check and the cell share script fail.
+Below 60% after routing the change has room for about 3,920 cells.
+
+The change therefore misses the specification's 54% by about 5,000 cells
+on the frozen outline, and the final revision cannot be placed there
+within the flow's own limit at this size.
+
+12.6 Cases for review
 ---------------------
 
 The cases that the review of this change must work through, with the
@@ -1617,15 +1730,17 @@ Cycle ``t`` is the cycle in which the reaching grant is first offered.
 Case                                       Expected outcome
 =========================================  =======================================================
 reached in the tick before its end edge    closes at its end, at that edge, and is not counted in
-                                           CNT_RELEASED; the mark only sets its released flag, and
-                                           the edge behaves as in the base revision
-reached, mark in phase 1 to 7              closes at the edge that ends the mark's tick, and is
-                                           counted in CNT_RELEASED at the mark
-reached late, windows opening at the edge  with ``t + 2`` in phase 8 to 15 and windows opening
-                                           at the next edge, closes at that edge, or one edge
-                                           later when their inserts delay the mark past it;
-                                           either outcome is allowed
-reached, ``t + 2`` in an edge cycle        marked in phase 1, closes at the next edge
+                                           CNT_RELEASED; the mark does nothing when the tail scan
+                                           has found the window, and otherwise the scan takes the
+                                           tick's count back when it finds it
+reached, ``t + 2`` in phase 1 to 15        closes at the edge that ends that tick, counted in
+                                           CNT_RELEASED at that edge
+reached, ``t + 2`` in an edge cycle        released flag set there, the rest of the mark in
+                                           phase 1, closes at the next edge
+insert or removal in cycle ``t`` or        the grant counts against the window that it matched,
+``t + 1``                                  and the write-back and the reach follow its place
+fronthaul grant followed at once by a      only the grant's length is counted
+drop, ``gnt_ready`` high
 zero-byte window, GUARD above OFFSET       not written, counted in CNT_RELEASED, never opens, no
                                            peek and no buffer entry, ``fh_open`` of its ONU
                                            unchanged, and its slot closes as usual
@@ -1635,13 +1750,28 @@ two windows of one ONU, earlier reached    the earlier one closes at the next ed
                                            edge, and later grants count against the later window
 two windows of one ONU, one end tick       the one opened at the later edge counts first, and of
                                            two opened at one edge either may
-release, ONU's next window pending         no clear at the mark, the opening window takes the
-                                           latest flag, and ``fh_open`` stays set across the edge
-counter load with marked and dead windows  every window closes, flags, counters and places
-                                           clear, a count in flight is dropped, and CNT_RELEASED
-                                           keeps the marks made before the load
-dropped fronthaul descriptor               no count, and the window stays open to its end or
-                                           its reach
+release, ONU's next window inserted        no clear, the pending window takes the latest flag,
+before the mark                            and ``fh_open`` stays set across the edge
+release, ONU's next window inserted in or  the new window takes the latest flag and sets the ONU,
+after the mark's cycle                     and it closes the ONU when it closes
+release of the ONU's only window with a    the mark hands the flag to the other window, and the
+window of the ONU that the scan finds      tail scan clears the ONU when it finds it closing
+closing in the same cycle
+released window at the tail at its end     leaves with the closing windows, and the open count
+                                           does not fall again
+dead window ahead of an open window at an  both places kept, the open window closes at its end,
+edge where none closes                     and ``any_open`` then clears
+eight openings, five reached, every tick   dead places removed in the next cycles, every window
+                                           opens at its edge
+eight openings and eight reached, every    every mark in its ``t + 2``, every release at the
+tick                                       first edge after it
+40 places, dead places only under the      the insert waits one cycle and then takes a dead place
+tail scan                                  with it
+counter load with marked and dead windows  every window closes, flags, counters, places and the
+                                           tick's release count clear, and CNT_RELEASED keeps the
+                                           releases of earlier edges only
+clearing write of CNT_RELEASED at an edge  the counter reads the number of windows counted in
+with a release and a zero-byte message     that cycle, 2
 33rd window at the release's edge          takes the freed place when admitted after the mark,
                                            and is otherwise counted in REJ_OPEN; either outcome
                                            is allowed
@@ -1656,8 +1786,6 @@ release, flow in the holding register      its grants continue up to cycle ``e +
                                            scheduling through the return queue
 release, flow's entry at the heap root     POPped at the root without a grant after the edge and
                                            counted in CNT_EXPIRED
-all places taken, some of them dead        the insert waits for a removal, and an opening that
-                                           waits past the tick's admissions opens one edge late
 =========================================  =======================================================
 
 13 Open cases
