@@ -1136,10 +1136,11 @@ um and its width 228.5 um, and the die adds the margin on each side. The
 floorplan rounds the core down to whole rows of 0.27 um and sites of
 0.054 um, 528 rows and 4,231 sites, so the placed die measures 229.554 x
 143.64 um (32,973 um^2), and the scan netlist fills 50.1% of the core
-outside the macros. The final revision's change is estimated at about
-8,500 cells (section 12.5), about 1,330 um^2 at the scan netlist's mean
-of 0.157 um^2 a cell, which gives about 57.8% against the specification's
-54%, a miss.
+outside the macros. The changes made since the freeze raise that to
+55.6% (run 37, section 11), and the final revision's change is estimated
+at about 8,500 cells (section 12.5), about 1,330 um^2 at the scan
+netlist's mean of 0.157 um^2 a cell, which gives about 62% against the
+specification's 54%, a miss.
 
 The plan's outline of about 195 x 122 um assumed 48,000 cells at 0.122
 um^2 a cell. Runs 2 to 18 used an interim outline of 226.1 x 141.7 um.
@@ -1295,53 +1296,61 @@ is 5, the nearer one, and the block has 21 macros and 27 macro clock
 pins.
 
 The plan's estimate of about 48,000 cells was low. The base revision's
-netlist has 67,552 cells after synthesis (run 35), 41% more. To count
+netlist has 74,967 cells after synthesis (run 37), 56% more. To count
 the cells of each unit, the same RTL was synthesized with every module
-kept as a level of its own, which gives 69,703 cells because no logic
-moves across module borders. The planned size is therefore about 68,000
-cells for the base revision and about 77,000 with the final revision's
-early window release (section 12.5). The cells of each unit in that synthesis, and what sets
-their number, are given in the following table.
+kept as a level of its own, which gives 76,331 cells because no logic
+moves across module borders. The planned size of the base revision is
+therefore about 75,000 cells. The cells of each unit in that synthesis,
+and what sets their number, are given in the following table.
 
 =====================  ======  =====  ==============================================
 Unit                   Cells   Flops  What sets the size
 =====================  ======  =====  ==============================================
-Boundary engine        18,246  3,150  the 40-place open-window list, kept sorted by
+Boundary engine        17,719  3,178  the 40-place open-window list, kept sorted by
                                       end, with two lookups of an ONU's earliest end
-                                      (7,300); the staging buffer of eight windows
-                                      (4,185); the opening buffer of eight flows with
-                                      their head descriptors (3,335); ``fh_open`` and
-                                      the next edge's copy, 512 flops (1,692)
-Queue manager          16,920  2,453  the state cache of eight pair-word lines with
-                                      its compares and write-back (5,001); intake,
-                                      commit and request-slot pipelines with their
-                                      hazard compares (8,162); the peek pipeline
-                                      (1,918); the free lists of eight banks (1,839)
-Deadline heap           8,703  2,721  levels 0 to 4 in flops, 31 entries with their
+                                      (7,287); the staging buffer of eight windows
+                                      (4,083); the opening buffer of eight flows with
+                                      their head descriptors; ``fh_open`` and the
+                                      next edge's copy, 512 flops
+Queue manager          17,101  2,453  the state cache of eight pair-word lines with
+                                      its compares and write-back; intake, commit and
+                                      request-slot pipelines with their hazard
+                                      compares; the peek pipeline; the free lists of
+                                      eight banks
+Heap issue arbiter     12,829  1,859  the 1,024 scheduled bits, each tested, set and
+                                      cleared from four sources (about 6,600), and
+                                      the own bit and surplus count of each ONU's
+                                      fronthaul flow with their two 256-way reads
+                                      (about 6,200, section 4.6)
+Deadline heap           8,915  2,721  levels 0 to 4 in flops, 31 entries with their
                                       counts; the read, compare and write stages of
                                       the five macro levels with their bypasses
-Grant stage             7,711  1,001  holding register, root lane and lookups
-                                      (5,014); transit entries (1,535); return queue
-                                      of eight flows (1,011)
-Heap issue arbiter      6,592  1,051  the 1,024 scheduled bits, each tested, set and
-                                      cleared from four sources
-Registers               3,036    537  eleven 32-bit counters (about 1,870) and the
-                                      configuration fields
-Shaper                  2,819    584  refill arithmetic in three stages and the
+Grant stage             7,629  1,002  holding register, root lane, lookups and the
+                                      return-queue count (4,911); transit entries;
+                                      return queue of eight flows
+Registers               2,980    513  eleven 32-bit counters and the configuration
+                                      fields
+Shaper                  2,850    597  refill arithmetic in three stages and the
                                       write buffer
-Timing intake           2,765    528  message intake and the window compiler
+Timing intake           2,736    528  message intake and the window compiler
 Burst bus pipeline      2,112  1,056  two rows of 528 flops, each with an inverter
-APB slave and bridge      515    165  two-clock handshake and synchronizers
-Top and wrappers          283      1  clock gates and macro wrappers
+Residential key time      576    122  eight counts of live keys by octant and the
+                                      hold of ``rkey`` (section 2.3)
+APB slave and bridge      514    165  two-clock handshake and synchronizers
+Top and wrappers          290      1  clock gates and macro wrappers
 =====================  ======  =====  ==============================================
 
-No unit holds logic beyond its function. The inverters of the burst bus
-pipeline are the one place where a unit is larger than its function
-needs. The kit's scan flop has only an inverted output, and each
-register keeps the RTL's polarity so that the equivalence proofs and the
-sign-off's register match hold, so each flop is followed by an inverter
-that two inverting stages in a row would not otherwise need. They are
-kept for that reason.
+Two units are larger than their function needs. The surplus-entry state
+of the heap issue arbiter keeps a bit and a two-bit count for every ONU,
+although surplus entries arise only from nested windows. A table of the
+ONUs that hold surplus entries, or one surplus entry per ONU, would be
+smaller, but neither has been built or shown to hold in every case, so
+the state stays as it is and the saving is an open case (section 13).
+The inverters of the burst bus pipeline are the other. The kit's scan
+flop has only an inverted output, and each register keeps the RTL's
+polarity so that the equivalence proofs and the sign-off's register
+match hold, so each flop is followed by an inverter that two inverting
+stages in a row would not otherwise need. They are kept for that reason.
 
 The RTL is frozen at commit a2607b3, and the outline was sized for its
 scan netlist (section 10.1). A later change of the RTL needs a reason
@@ -1384,10 +1393,12 @@ b4491c1  the opening head waits behind a root         random seeds 26 and 30, or
          return queue's eight places
 =======  ===========================================  ==================================
 
-With these the netlist has 67,552 cells after synthesis, against 66,194
-at the freeze, and 10,563 um^2 of standard cells after the scan swap,
-against 10,406. The outline is kept, so the scan netlist fills 50.9% of
-the core outside the macros.
+With these the netlist has 74,967 cells after synthesis (run 37),
+against 66,194 at the freeze, and 11,536 um^2 of standard cells after the
+scan swap, against 10,406. The outline is kept, so the scan netlist fills
+55.6% of the core outside the macros, against 50.1% at the freeze. Of
+the 1,130 um^2 added, about 975 come from the re-key of commit 547dc5e,
+which leaves the final revision less room (section 12.5).
 
 12 Final revision
 =================
@@ -1704,20 +1715,21 @@ Total                                                         8,490
 ============================================================  =====  ========
 
 The utilization is derived from sections 10.1 and 11. The core outside
-the macros is 20,756 um^2. The scan netlist of run 35 fills 10,563 um^2,
-50.9%, and the residential key time of section 2.3 adds about 650 cells,
-about 102 um^2, so the base fills about 10,665 um^2, 51.4%. The
-specification's 54% is 11,208 um^2, which leaves room for about 3,460
-cells at the scan netlist's mean of 0.157 um^2 a cell. The change adds
-about 1,333 um^2, and the scan netlist then fills about 11,998 um^2,
-57.8%. Run 35 grew from 10,563 um^2 after synthesis to 11,661 um^2 on the
-final layout, by 1.104, so the final layout would fill about 63.8%, above
-the 60% at which the floorplan check and the cell share script fail.
-Below 60% after routing the change has room for about 3,920 cells.
+the macros is 20,756 um^2, and the specification's 54% is 11,208 um^2.
+The scan netlist of the base fills 11,536 um^2 in run 37, 55.6%, after
+the changes made since the freeze, so the base alone is already above
+the 54% that the outline was sized to reach with the final revision. The
+change adds about 1,333 um^2, and the scan netlist would then fill about
+12,869 um^2, 62.0%. Run 35 grew from 10,563 um^2 after synthesis to
+11,661 um^2 on the final layout, by 1.104, so the final layout would
+fill about 68.4%, above the 60% at which the floorplan check and the
+cell share script fail.
 
-The change therefore misses the specification's 54% by about 5,000 cells
-on the frozen outline, and the final revision cannot be placed there
-within the flow's own limit at this size.
+The change therefore misses the specification's 54% on the frozen
+outline, and the final revision cannot be placed there within the
+flow's own limit at this size. Both the change and the base's re-key
+state of section 4.6 need smaller forms before the final revision is
+laid out.
 
 12.6 Cases for review
 ---------------------
