@@ -226,26 +226,31 @@ The findings are listed in the following table.
 |      |                                    |          | grant port (block specification, |                                |
 |      |                                    |          | section 2.3).                    |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 19   | At full residential load the grant | serious  | A boundary or enqueue INSERT     | run: heap unit bench case of   |
-|      | stage's INSERT and POP pairs take  |          | that has waited two cycles goes  | the rule passes; the workload  |
-|      | every heap slot. An enqueue INSERT |          | ahead of a grant-stage INSERT,   | run passes on both netlists    |
-|      | then waits 40 to 50 cycles, the    |          | never of a POP.                  | from every start (run 35);     |
-|      | queue manager's commit into an     |          |                                  | workload seeds 1 to 24 from    |
-|      | empty queue waits behind its       |          |                                  | two starts: 1 of 48 runs       |
-|      | event, and a fronthaul descriptor  |          |                                  | misses the bound, against 9    |
-|      | taken well before its window is    |          |                                  | before                         |
-|      | still outside its queue when the   |          |                                  |                                |
-|      | boundary engine peeks it, so the   |          |                                  |                                |
-|      | first grant misses the five-cycle  |          |                                  |                                |
+| 19   | At full residential load the grant | serious  | A boundary or enqueue INSERT     | run: the workload run takes    |
+|      | stage's INSERT and POP pairs take  |          | that has waited two cycles goes  | seed 12, on which the bound    |
+|      | every heap slot. An enqueue INSERT |          | ahead of a grant-stage INSERT,   | was missed before the return   |
+|      | then waits 40 to 50 cycles, the    |          | never of a POP. The grant        | queue was bounded (commit      |
+|      | queue manager's commit into an     |          | stage's return queue is bounded: | 39a3cad) and which passes      |
+|      | empty queue waits behind its       |          | a grant from the lane waits from | after it; a probe of workload  |
+|      | event, and a fronthaul descriptor  |          | four returning flows, and from   | seeds 1 to 200 on the RTL of   |
+|      | taken well before its window is    |          | six the grant stage's INSERT     | that commit has no bound miss, |
+|      | still outside its queue when the   |          | goes first again (block          | against 9 before, and two      |
+|      | boundary engine peeks it, so the   |          | specification, section 4.8).     | failures of the final STATUS   |
+|      | first grant misses the five-cycle  |          |                                  | check (seeds 102 and 160)      |
 |      | bound.                             |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 20   | A fronthaul entry keeps the key of | serious  | The opening buffer keys a flow   | run: random seeds 5, 26, 30,   |
-|      | its INSERT. When a window of its   |          | by its ONU's earliest open end,  | 32 and 39 pass; heap_order's   |
-|      | ONU with an earlier end opens, the |          | the grant stage corrects the     | root behind a later window of  |
-|      | entry ranks too late, and a flow   |          | heap root's key from that end,   | its ONU passes; boundary and   |
-|      | with a later end is granted ahead  |          | and transit entries follow the   | grant unit benches pass; the   |
-|      | of it.                             |          | lookups. An entry below the root | case below the root is listed  |
-|      |                                    |          | is not corrected (open).         |                                |
+| 20   | A fronthaul entry keeps the key of | serious  | The opening buffer keys a flow   | run: heap_order's stale_key    |
+|      | its INSERT. When a window of its   |          | by its ONU's earliest open end,  | case fails before the re-key   |
+|      | ONU with an earlier end opens, the |          | the grant stage corrects the     | (commit 547dc5e, ONU 142       |
+|      | entry ranks too late, and a flow   |          | heap root's key from that end,   | granted while ONU 140 waits    |
+|      | with a later end is granted ahead  |          | and transit entries follow the   | with the earlier key) and      |
+|      | of it.                             |          | lookups. An entry below the root | passes after it; random seeds  |
+|      |                                    |          | is re-keyed by an INSERT of the  | 5, 26, 30, 32 and 39 pass; a   |
+|      |                                    |          | nested window's end, and its old | probe with six ONUs and nested |
+|      |                                    |          | entry stays as a surplus entry   | windows still fails on 5 of 24 |
+|      |                                    |          | that the arbiter POPs without a  | seeds (section 13)             |
+|      |                                    |          | grant (block specification,      |                                |
+|      |                                    |          | section 4.6).                    |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | 21   | An insert in the cycle in which a  | serious  | Each place holds its own byte    | planned: final revision bench  |
 |      | grant is first offered shifts the  |          | counter and flags, which move    | run release_shift (an insert,  |
