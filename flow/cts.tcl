@@ -179,7 +179,7 @@ while {$pclk_gap > $pclk_delay_step / 2 && $pclk_delays < 32} {
 detailed_placement
 estimate_parasitics -placement
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 margin_uncertainty tighten
 repair_timing -setup -setup_margin $setup_margin
 margin_uncertainty release

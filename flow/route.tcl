@@ -143,7 +143,7 @@ if {$route_step eq "global"} {
     estimate_parasitics -global_routing
     set wns_before  [worst_slack -max]
     set hold_before [worst_slack -min]
-    repair_design
+    repair_design -slew_margin $slew_margin
     margin_uncertainty tighten
     repair_timing -setup -setup_margin $setup_margin
     margin_uncertainty release

@@ -166,6 +166,10 @@ set place_density     0.62
 set place_seed        1
 set clock_wire_layer  M5
 set setup_margin      0
+
+# Slew margin of design repair after the tree, in percent of the limit: sign-off's extraction, with its
+# via resistance, read 8% more slew than the flow's on a long scan_en branch (run 37)
+set slew_margin       15
 set wns_floor         -56
 
 # Registers whose setup margin the final revision needs (110 ps at SS)
