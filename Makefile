@@ -214,15 +214,27 @@ four-state:
 	$(call run,four-state,$(call FOUR_STATE,+test=reset_sweep,$(BUILD)/four_state/reset_sweep.log),$(BUILD)/four_state/reset_sweep.log)
 	@tail -1 $(BUILD)/four_state/reset_sweep.log | grep -qx "BENCH PASS"
 
-# The testbench's run of repeated protection takes 6.25 million cycles, about 4.5 minutes, so it stays
-# outside the sign-off list
+# Runs of the testbench outside the sign-off list, which allows twelve: repeated protection (6.2 million
+# cycles, about 4.5 minutes) and the late INSERTs of a full opening buffer behind a stalled port
 LONG_BENCH := $(BUILD)/long_bench
+LONG_RUNS  := key_wrap:+test=key_wrap short_hold:+test=heap_order+short_hold
 
 long-bench:
 	@mkdir -p $(LONG_BENCH)
 	$(call run,long-bench-build,verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module ouzel_dsch_tb -Mdir $(LONG_BENCH)/obj -o sim -f tb/files.f > $(LONG_BENCH)/build.log 2>&1,$(LONG_BENCH)/build.log)
-	$(call run,long-bench,$(LONG_BENCH)/obj/sim +test=key_wrap +period_ns=1.111 > $(LONG_BENCH)/key_wrap.log 2>&1,$(LONG_BENCH)/key_wrap.log)
-	@tail -1 $(LONG_BENCH)/key_wrap.log | grep -qx "BENCH PASS"
+	@status=0; \
+	for entry in $(LONG_RUNS); do \
+	    name=$${entry%%:*}; \
+	    args=$$(echo $${entry#*:} | tr '+' ' ' | sed 's/\([^ ]*\)/+\1/g'); \
+	    $(LONG_BENCH)/obj/sim $$args +period_ns=1.111 > $(LONG_BENCH)/$$name.log 2>&1; \
+	    if grep -qx "BENCH PASS" $(LONG_BENCH)/$$name.log && ! grep -q "BENCH FAIL" $(LONG_BENCH)/$$name.log; then \
+	        echo "long-bench $$name: BENCH PASS"; \
+	    else \
+	        echo "long-bench $$name: $$(grep -m1 'BENCH FAIL' $(LONG_BENCH)/$$name.log || echo 'no verdict')"; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
 
 ci-flow: place equivalence early floorplan-check place-targets
 

@@ -266,7 +266,10 @@ stalls of ``gnt_ready``, ``k`` equals TIMEBASE[18:6]. A
 flow can take several grants in a row while it stays the earliest. A
 window that opens at an edge counts in the fronthaul order for grants
 offered after cycle 4 of that edge, since a grant offered up to then may
-have been chosen under the windows before it.
+have been chosen under the windows before it. A flow that the opening
+buffer's eight places cannot take at an edge enters the order later, by
+an INSERT at most every two cycles, so such flows count in the
+fronthaul order for grants offered after cycle 24 of that edge.
 
 4 Registers
 ===========
