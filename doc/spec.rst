@@ -188,7 +188,13 @@ order. In normal traffic a due key is granted within microseconds, long
 before ``rkey`` moves two octants on, so the hold never engages and
 ``rkey`` stays equal to ``rtime``. The block therefore needs no limit on
 the length or the repetition of protection, nor on a stall of the grant
-port.
+port, for the order of residential keys. The token refill is another
+matter. It counts the time since an ONU's last test modulo 2^13 units
+(9.32 ms, interface specification, section 4.2), so an ONU that is not
+tested for longer than that, behind a stall of the grant port or a
+protection stretch of that length, is refilled for the remainder only
+and waits longer than its rate needs. The shaping is then stricter than
+the configured rate, never looser.
 
 3 Formats and registers
 =======================
