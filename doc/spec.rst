@@ -427,18 +427,49 @@ seen by both tests, and a set wins over a clear of the same flow.
 
 A re-key INSERT of a flow whose bit is set issues when the flow's own
 entry is in the tree, and the old entry stays there as a surplus entry.
-The arbiter keeps, for each ONU, an own bit (the fronthaul flow's
-scheduled entry is in the tree) and a count of surplus entries, up to
-three. A POP of the flow takes its own entry whichever of its entries
-reaches the root first, since all of them name the same queue. A surplus
-entry that reaches the root with no own entry left is POPped by the
-arbiter itself, without a grant, a clear or a count, after the grant
-stage's operations and ahead of the other INSERTs. It shows the grant
-stage such a root as ``root_surplus``, so that the lane never fetches it.
-A re-key that finds the flow outside the tree is taken as a duplicate
-and kept for a tick, and a grant-stage INSERT of that flow in the tick
-takes its key when it is earlier, since that INSERT's key can have been
-looked up before the edge.
+The arbiter keeps an own bit for each ONU, set while the fronthaul flow's
+scheduled entry is in the tree. The surplus entries are counted in a
+table of four places, each holding an ONU, a count up to three and a copy
+of that ONU's own bit. The first re-key of an ONU takes a free place, and
+the place is free again when its count falls to zero. A POP of the flow
+takes its own entry whichever of its entries reaches the root first,
+since all of them name the same queue. A surplus entry that reaches the
+root with no own entry left is POPped by the arbiter itself, without a
+grant, a clear or a count, after the grant stage's operations and ahead
+of the other INSERTs. It shows the grant stage such a root as
+``root_surplus``, so that the lane never fetches it. A re-key issues only
+while its ONU's place has a count below three, or while a place is free
+for an ONU that has none. Otherwise, and when it finds the flow outside
+the tree, it is taken as a duplicate and kept for a tick. A grant-stage
+INSERT of that flow in the tick takes its key when it is earlier, since
+that INSERT's key can have been looked up before the edge.
+
+The own bit cannot be derived from the places where a flow waits outside
+the tree, because the opening buffer holds scheduled flows that neither
+the arbiter nor the grant stage sees, except the buffer's head. A flow
+can leave scheduling with a surplus entry in the tree and then be claimed
+into the buffer at its ONU's next window. Taken as the flow's own entry,
+that surplus entry would be fetched by the lane while the buffer holds
+the same head descriptor, and it would be granted twice. The re-key of a
+skipped flow at an edge can also find its flow in the buffer. The 256 own
+bits therefore stay, with one read at the INSERT. Only the counts, which
+were the larger part of the state, move into the table. Few ONUs have
+surplus entries at once, because a re-key needs a nested window that
+opens while its flow waits in the tree, and each surplus entry leaves
+when it reaches the root. Four places cover the nested windows of four
+ONUs that open while their flows wait in the tree. The twelve bench runs
+and random seeds 1 to 48 issue 8 re-keys and never use more than one
+place at once.
+
+``root_surplus`` feeds the arbiter's POP decision and the grant stage's
+lane fetch. It is computed from the heap's root register and from the
+table's registers. The root's ONU is compared with the registered ONU of
+each place, and the four results, each gated by a flag of its place
+(count not zero, no own entry, after the pending update), are ORed. A
+place that is taken in the same cycle has its own entry, so its old ONU
+matches nothing. In a synthesis of the arbiter alone this is 8 gate
+levels after the root register and 10 after the table's registers,
+against 10 after the root register through the 256-way read before.
 
 4.7 Shaper
 ----------
@@ -566,8 +597,10 @@ clear.
 
 A flow has at most one own entry. A fronthaul flow can also have up to
 three surplus entries in the tree, left by re-keys (section 7.1), which
-are removed without a grant. A scheduled bit for each flow covers each
-place where a flow waits to be granted: the tree, the opening buffer and,
+are removed without a grant. At most four ONUs have surplus entries at
+once, as many as the arbiter's table has places (section 4.6). A
+scheduled bit for each flow covers each place where a flow waits to be
+granted: the tree, the opening buffer and,
 in the grant stage, the holding register, the root lane and the return
 queue. A boundary or enqueue INSERT tests and sets it as it issues, and
 when it is already set the INSERT is dropped. The boundary engine sets it
@@ -614,11 +647,14 @@ stage's return queue, so the tree can be full only when all flows are
 scheduled and almost none is outside it. The heap then shows
 ``heap_full``, and all INSERTs, including the grant stage's, wait until a
 POP frees a place. The grant stage keeps issuing POPs while its INSERTs
-wait. Surplus entries (section 7.1) also take places, at most three for
-each fronthaul flow and in practice one for each nested window whose
-flow sits in the tree when it opens. They can fill the tree a little
-earlier. A re-key waits for a place like any INSERT, and the arbiter's
-own POPs of surplus roots free places while INSERTs wait.
+wait. Surplus entries (section 7.1) also take places, one for each
+re-key that issues. The arbiter's table bounds them at three for each
+of four ONUs, so at most 12 are in the tree at once. They can fill the
+tree a little earlier. A re-key waits for a place like any
+INSERT, and the arbiter's own POPs of surplus roots free places while
+INSERTs wait. A re-key that finds the table without a place for its ONU
+is taken as a duplicate, as when it finds its flow outside the tree, so
+the entry keeps its later key, as it did before re-keys were made.
 
 6 Windows and eligibility
 =========================
@@ -742,11 +778,13 @@ INSERTs the flow again with the new end, marked as a re-key (section
 4.5), and the arbiter issues it beside the old entry when the flow's own
 entry is in the tree (section 4.6). The new entry ranks the flow by the
 new end. The old one stays as a surplus entry, and the arbiter POPs it
-without a grant when it reaches the root with no own entry left. The
-grant stage never fetches a surplus root and ranks it by its heap key,
-because every entry behind it ranks no earlier. The first re-key of an
-edge issues from cycle 1, so with a free slot its key reaches the root
-in cycle 3 and holds later candidates back from cycle 4. A flow outside
+without a grant when it reaches the root with no own entry left. A
+re-key is made for at most four ONUs at once and for three surplus
+entries of each (section 4.6). The grant stage never fetches a surplus
+root and ranks it by its heap key, because every entry behind it ranks
+no earlier. The first re-key of an edge issues from cycle 1, so with a
+free slot its key reaches the root in cycle 3 and holds later candidates
+back from cycle 4. A flow outside
 the tree needs no re-key, because the holding register, the lane and the
 transit entries follow the lookups. A grant-stage INSERT whose key was
 looked up before the edge takes the end of the re-key instead, when the
@@ -1408,11 +1446,16 @@ b4491c1  the opening head waits behind a root         random seeds 26 and 30, or
          the grant stage's INSERT; commits and
          step-backs keep the count within the
          return queue's eight places
-new      a fronthaul entry in the root lane steps     heap_order with ``+short_hold``,
+e88f9c5  a fronthaul entry in the root lane steps     heap_order with ``+short_hold``,
          back for an earlier root only once the       ONU 229 granted while ONUs 230
          port is free, so that the late INSERTs of    and 231 wait with earlier ends
          an edge are not held to every other issue    (late INSERTs one every 4 cycles)
          slot during a stall (section 7.1)
+new      the surplus counts of each ONU move into a   the base's scan netlist fills 55.6%
+         table of four ONUs, and ``root_surplus`` is  of the core outside the macros,
+         formed from that table (sections 4.6, 5.1,   against 50.9% before the re-key,
+         5.3 and 7.1)                                 and leaves the final revision no
+                                                      room
 =======  ===========================================  ==================================
 
 With these the netlist has 74,967 cells after synthesis (run 37),

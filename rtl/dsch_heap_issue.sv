@@ -202,22 +202,35 @@ module dsch_heap_issue (
     // A fronthaul flow whose ONU opens a window with an earlier end while
     // its entry sits in the tree is INSERTed again with that end, and its
     // old entry stays as a surplus one. Each ONU keeps an own bit, set while
-    // the flow's scheduled entry is in the tree, and a count of its surplus
-    // entries. A POP of the flow takes the own entry while there is one,
+    // the flow's scheduled entry is in the tree. The surplus entries are
+    // counted in a table of four ONUs only, since few ONUs have them at
+    // once. A POP of the flow takes the own entry while there is one,
     // whichever of its entries reaches the root first, since all name the
     // same queue. A surplus entry with no own entry left is POPped here when
     // it reaches the root. The state is written a cycle after the
     // operation, and the tests see that update.
-    logic [255:0] tree_own;
-    logic [1:0]   tree_spare [256];
-    logic         update_valid;
-    logic         update_pop;
-    logic         update_rekey;
-    logic [7:0]   update_onu;
-    logic         insert_own;
-    logic [1:0]   insert_spare;
-    logic         root_own;
-    logic [1:0]   root_spare;
+    localparam int SPARE_ONUS = 4;
+
+    logic [255:0]          tree_own;
+    logic [7:0]            spare_onu        [SPARE_ONUS];
+    logic [1:0]            spare_count      [SPARE_ONUS];
+    logic [SPARE_ONUS-1:0] spare_own;
+    logic [7:0]            spare_onu_next   [SPARE_ONUS];
+    logic [1:0]            spare_count_next [SPARE_ONUS];
+    logic [SPARE_ONUS-1:0] spare_own_next;
+    logic [SPARE_ONUS-1:0] spare_free;
+    logic [SPARE_ONUS-1:0] spare_first_free;
+    logic [SPARE_ONUS-1:0] update_match;
+    logic [SPARE_ONUS-1:0] update_new;
+    logic                  update_valid;
+    logic                  update_pop;
+    logic                  update_rekey;
+    logic [7:0]            update_onu;
+    logic                  insert_own;
+    logic [1:0]            insert_spare;
+    logic                  insert_room;
+    logic [SPARE_ONUS-1:0] spare_ready;
+    logic [SPARE_ONUS-1:0] root_match;
 
     function automatic logic [1:0] spare_next(
         input logic       own,
@@ -232,29 +245,80 @@ module dsch_heap_issue (
         end
     endfunction
 
+    // Table after the pending update
+    // A re-key of an ONU that is not in the table takes the first free
+    // place, and a place is free again when its count falls to zero.
+    always_comb begin
+        for (int i = 0; i < SPARE_ONUS; i++) begin
+            update_match[i] = spare_count[i] != 2'd0 && spare_onu[i] == update_onu;
+        end
+
+        for (int i = 0; i < SPARE_ONUS; i++) begin
+            spare_free[i]       = spare_count[i] == 2'd0;
+            spare_first_free[i] = spare_free[i];
+            for (int j = 0; j < i; j++) begin
+                spare_first_free[i] = spare_first_free[i] && !spare_free[j];
+            end
+        end
+
+        update_new = (update_valid && update_rekey && update_match == '0) ? spare_first_free : '0;
+
+        for (int i = 0; i < SPARE_ONUS; i++) begin
+            spare_onu_next[i]   = spare_onu[i];
+            spare_count_next[i] = spare_count[i];
+            spare_own_next[i]   = spare_own[i];
+            if (update_new[i]) begin
+                spare_onu_next[i]   = update_onu;
+                spare_count_next[i] = 2'd1;
+                spare_own_next[i]   = 1'b1;
+            end else if (update_valid && update_match[i]) begin
+                spare_count_next[i] = spare_next(spare_own[i], spare_count[i], update_pop, update_rekey);
+                spare_own_next[i]   = !update_pop;
+            end
+        end
+    end
+
+    // Test at the INSERT
     always_comb begin
         insert_own   = tree_own[insert_flow[9:2]];
-        insert_spare = tree_spare[insert_flow[9:2]];
-        root_own     = tree_own[root_flow[9:2]];
-        root_spare   = tree_spare[root_flow[9:2]];
+        insert_spare = '0;
+        insert_room  = 1'b0;
         if (update_valid && update_onu == insert_flow[9:2]) begin
-            insert_spare = spare_next(insert_own, insert_spare, update_pop, update_rekey);
-            insert_own   = !update_pop;
+            insert_own = !update_pop;
         end
-        if (update_valid && update_onu == root_flow[9:2]) begin
-            root_spare = spare_next(root_own, root_spare, update_pop, update_rekey);
-            root_own   = !update_pop;
+        for (int i = 0; i < SPARE_ONUS; i++) begin
+            if (spare_count_next[i] != 2'd0 && spare_onu_next[i] == insert_flow[9:2]) begin
+                insert_spare = insert_spare | spare_count_next[i];
+            end
+            if (spare_count_next[i] == 2'd0) begin
+                insert_room = 1'b1;
+            end
+        end
+        if (insert_spare != 2'd0) begin
+            insert_room = insert_spare != 2'd3;
+        end
+    end
+
+    // Test at the root
+    // The root is compared with the registered ONU of each place, so that
+    // only one compare follows the heap's root register. A place that is
+    // taken in this cycle has its own entry, so its old ONU matches nothing.
+    always_comb begin
+        for (int i = 0; i < SPARE_ONUS; i++) begin
+            spare_ready[i] = spare_count_next[i] != 2'd0 && !spare_own_next[i];
+            root_match[i]  = spare_ready[i] && spare_onu[i] == root_flow[9:2];
         end
     end
 
     // Only the boundary engine's INSERT of an opening nested window
     // re-keys, and only a flow with an own entry and fewer than three
-    // surplus ones. A grant-stage INSERT of the flow in the same cycle
-    // counts as its own entry, so the re-key follows it in the next slot.
+    // surplus ones, while the table has a place for its ONU. A grant-stage
+    // INSERT of the flow in the same cycle counts as its own entry, so the
+    // re-key follows it in the next slot.
     logic grant_insert_same;
 
     assign grant_insert_same = grant_issue && !gs_pop && gs_flow == insert_flow;
-    assign insert_rekey      = bd_valid && bd_rekey && (insert_own || grant_insert_same) && insert_spare != 2'd3;
+    assign insert_rekey      = bd_valid && bd_rekey && (insert_own || grant_insert_same) && insert_room;
 
     // A re-key that finds the flow outside the tree is kept for one tick.
     // The flow can be on its way back with an INSERT whose key was looked
@@ -297,7 +361,7 @@ module dsch_heap_issue (
         end
     end
 
-    assign root_surplus = root_valid && (discarded_last || (root_flow[1:0] == 2'd0 && root_spare != 2'd0 && !root_own));
+    assign root_surplus = root_valid && (discarded_last || (root_flow[1:0] == 2'd0 && root_match != '0));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -317,12 +381,30 @@ module dsch_heap_issue (
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
-                tree_own[onu]   <= 1'b0;
-                tree_spare[onu] <= '0;
+                tree_own[onu] <= 1'b0;
             end else if (hit) begin
-                tree_own[onu]   <= !update_pop;
-                tree_spare[onu] <= spare_next(tree_own[onu], tree_spare[onu], update_pop, update_rekey);
+                tree_own[onu] <= !update_pop;
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < SPARE_ONUS; i++) begin
+            if (!rst_n) begin
+                spare_count[i] <= '0;
+                spare_own[i]   <= 1'b0;
+            end else begin
+                spare_count[i] <= spare_count_next[i];
+                spare_own[i]   <= spare_own_next[i];
+            end
+            spare_onu[i] <= spare_onu_next[i];
+        end
+    end
+
+    // Table checks
+    always_ff @(posedge clk) begin
+        if (rst_n && update_valid && update_rekey) begin
+            assert (update_match != '0 || spare_free != '0);
         end
     end
 
@@ -337,7 +419,7 @@ module dsch_heap_issue (
             assert ((insert_rekey && insert_scheduled) || !insert_own);
         end
         if (rst_n && grant_issue && gs_pop && root_valid && root_flow[1:0] == 2'd0) begin
-            assert (root_own);
+            assert (tree_own[root_flow[9:2]]);
         end
     end
 

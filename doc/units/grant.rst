@@ -130,8 +130,11 @@ later than the last granted flow, and the lane then takes the rank key.
 The compares on the choice path keep the heap key. An entry that ranks
 too late below the root is re-keyed by the boundary engine and the issue
 arbiter, which leave the old entry in the tree as a surplus entry. The
-arbiter shows such a root as ``root_surplus`` and POPs it itself. The
-lane never fetches it, and it takes no lookup answer as its rank key,
+arbiter shows such a root as ``root_surplus`` and POPs it itself. It
+forms the signal from the heap's root register and its own registers,
+with one compare of the root's ONU against each of four places, so the
+lane's fetch decision sees it 8 gate levels after the root register and
+10 after the arbiter's registers (the specification, section 4.6). The lane never fetches it, and it takes no lookup answer as its rank key,
 because every entry behind it ranks no earlier than its heap key. It
 holds the candidates back like any other root until it is gone.
 

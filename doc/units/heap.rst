@@ -173,16 +173,21 @@ A boundary INSERT marked with ``bd_rekey`` belongs to a window nested in
 a later one of its ONU. When the flow's bit is set and its own entry is
 in the tree, the INSERT issues without a test and the old entry stays as
 a surplus entry. For each ONU the arbiter keeps an own bit, set by every
-INSERT of the fronthaul flow except a re-key and cleared by its POP, and
-a count of surplus entries from 0 to 3. A re-key adds one, and a POP
-with no own entry left takes one away. A POP of the flow takes the own
-entry first, whichever entry reaches the root, since all of them name
-the same queue. Both are written a cycle after the operation from a
-register, and the tests see that pending update, as for the scheduled
-bits. The rules in one cycle are these.
+INSERT of the fronthaul flow except a re-key, which finds it set, and
+cleared by its POP. The surplus entries
+are counted in a table of four places, each with an ONU, a count from 1
+to 3 and a copy of the ONU's own bit. The first re-key of an ONU takes
+the lowest free place with a count of 1, a later re-key adds one, and a
+POP with no own entry left takes one away. A place whose count falls to
+0 is free. A POP of the flow takes the own entry first, whichever entry
+reaches the root, since all of them name the same queue. The own bits
+and the table are written a cycle after the operation from a register,
+and the tests see that pending update, as for the scheduled bits. The
+rules in one cycle are these.
 
-* A re-key issues only while the count is below 3, and otherwise leaves
-  as a dup.
+* A re-key issues only while its ONU's place has a count below 3, or
+  while a place is free for an ONU that has none, and otherwise leaves as
+  a dup.
 * A grant-stage INSERT of the same flow in the same cycle counts as its
   own entry, so the re-key waits for the next slot instead of leaving as
   a dup.
@@ -197,6 +202,16 @@ shows it. The arbiter POPs it itself after the grant stage's operations
 and ahead of the boundary and enqueue INSERTs, under the same spacing
 rules. The grant stage never fetches such a root, and nothing else sees
 the POP.
+
+``root_surplus`` is formed from the heap's root register and the table's
+registers. Each place compares its registered ONU with the root's, and
+the compare is gated by the place's count and own bit after the pending
+update. A place that is taken in that cycle has its own entry, so its old
+ONU cannot make the root surplus. The own bits are read only at the
+INSERT. They cannot be replaced by compares with the places where a flow
+waits outside the tree, because the opening buffer's flows other than its
+head are not seen here or in the grant stage (the specification, section
+4.6).
 
 6 Initialization, reset and clock gating
 ========================================
@@ -296,7 +311,8 @@ followed as written, and were settled as described.
 * The same-cycle rules of section 5 for claim, clear and INSERT are not in
   the contract.
 * The contract gives each flow at most one entry. A fronthaul flow can now
-  have up to three surplus entries beside its own one, and the arbiter
+  have up to three surplus entries beside its own one, at most four ONUs
+  have them at once, and the arbiter
   takes ``bd_rekey``, ``root_valid`` and ``root_flow`` and shows
   ``root_surplus`` to the grant stage. None of these is in the contract.
 * ``gs_first`` is not in the contract. It is an input from the grant
@@ -398,9 +414,26 @@ arbiter                    8,300   1,049   0
 =========================  ======  ======  ===========
 
 The 1,024 scheduled bits and their two read ports make up most of the
-arbiter. The own bits and surplus counts add 768 flops and two 256-way
-reads, one on the INSERT path beside the scheduled bit read and one from
-the root into ``root_surplus``. These were not synthesized. With six flop levels the heap meets 1.111 ns. The slack of each
+arbiter. The own bits add 256 flops and a 256-way read on the INSERT path
+beside the scheduled bit read, and the surplus table adds 44 flops. The
+figures of the table above are from before the own bits and the table.
+A synthesis of the arbiter alone, flattened and mapped by ABC to the RVT
+cells at SS, gives the cell counts of the following table.
+
+=============================================  ======  =====
+Surplus entry state                            Cells   Flops
+=============================================  ======  =====
+none, before re-keys                           8,730   1,051
+own bit and count of surplus entries per ONU   15,394  1,859
+own bit per ONU and a table of four places     10,641  1,391
+the table alone, own bits left out             9,068   1,135
+=============================================  ======  =====
+
+The own bits, with their 256-way read and their write decode, are about
+1,570 of the 1,911 cells that the surplus entries now take, and the
+table about 340.
+
+With six flop levels the heap meets 1.111 ns. The slack of each
 path group, taken from a run at 0.95 ns, is given in the following table.
 
 ======================================================  ===========
