@@ -429,8 +429,8 @@ A re-key INSERT of a flow whose bit is set issues when the flow's own
 entry is in the tree, and the old entry stays there as a surplus entry.
 The arbiter keeps an own bit for each ONU, set while the fronthaul flow's
 scheduled entry is in the tree. The surplus entries are counted in a
-table of four places, each holding an ONU, a count up to three and a copy
-of that ONU's own bit. The first re-key of an ONU takes a free place, and
+table of two places, each holding an ONU, a count of one and a copy of
+that ONU's own bit. The first re-key of an ONU takes a free place, and
 the place is free again when its count falls to zero. A POP of the flow
 takes its own entry whichever of its entries reaches the root first,
 since all of them name the same queue. A surplus entry that reaches the
@@ -438,8 +438,13 @@ root with no own entry left is POPped by the arbiter itself, without a
 grant, a clear or a count, after the grant stage's operations and ahead
 of the other INSERTs. It shows the grant stage such a root as
 ``root_surplus``, so that the lane never fetches it. A re-key issues only
-while its ONU's place has a count below three, or while a place is free
-for an ONU that has none. Otherwise, and when it finds the flow outside
+while a place is free and its ONU has no surplus entry. Each surplus
+entry keeps one more flow outside a full tree, and with six flows
+outside, the grant stage's four transit entries fill with flows on their
+way back, which can only return once a POP frees a place, and no POP
+comes (the grant unit testbench's ``fulltree`` test stalls with six or
+more outside and passes with five). Two places keep at most three flows
+outside. Otherwise, and when it finds the flow outside
 the tree, it is taken as a duplicate and kept for a tick. A grant-stage
 INSERT of that flow in the tick takes its key when it is earlier, since
 that INSERT's key can have been looked up before the edge.
@@ -595,10 +600,10 @@ Level 9 is split by the top bit of the pair index, pairs 0 to 127 in
 writes all counts of levels 7 and 8 full and all valid bits of level 9
 clear.
 
-A flow has at most one own entry. A fronthaul flow can also have up to
-three surplus entries in the tree, left by re-keys (section 7.1), which
-are removed without a grant. At most four ONUs have surplus entries at
-once, as many as the arbiter's table has places (section 4.6). A
+A flow has at most one own entry. A fronthaul flow can also have one
+surplus entry in the tree, left by a re-key (section 7.1), which is
+removed without a grant. At most two ONUs have surplus entries at once,
+as many as the arbiter's table has places (section 4.6). A
 scheduled bit for each flow covers each place where a flow waits to be
 granted: the tree, the opening buffer and,
 in the grant stage, the holding register, the root lane and the return
@@ -648,8 +653,8 @@ scheduled and almost none is outside it. The heap then shows
 ``heap_full``, and all INSERTs, including the grant stage's, wait until a
 POP frees a place. The grant stage keeps issuing POPs while its INSERTs
 wait. Surplus entries (section 7.1) also take places, one for each
-re-key that issues. The arbiter's table bounds them at three for each
-of four ONUs, so at most 12 are in the tree at once. They can fill the
+re-key that issues. The arbiter's table bounds them at one for each of
+two ONUs, so at most two are in the tree at once. They can fill the
 tree a little earlier. A re-key waits for a place like any
 INSERT, and the arbiter's own POPs of surplus roots free places while
 INSERTs wait. A re-key that finds the table without a place for its ONU
@@ -779,8 +784,8 @@ INSERTs the flow again with the new end, marked as a re-key (section
 entry is in the tree (section 4.6). The new entry ranks the flow by the
 new end. The old one stays as a surplus entry, and the arbiter POPs it
 without a grant when it reaches the root with no own entry left. A
-re-key is made for at most four ONUs at once and for three surplus
-entries of each (section 4.6). The grant stage never fetches a surplus
+re-key is made for at most two ONUs at once and one surplus entry of
+each (section 4.6). The grant stage never fetches a surplus
 root and ranks it by its heap key, because every entry behind it ranks
 no earlier. The first re-key of an edge issues from cycle 1, so with a
 free slot its key reaches the root in cycle 3 and holds later candidates
@@ -1451,8 +1456,8 @@ e88f9c5  a fronthaul entry in the root lane steps     heap_order with ``+short_h
          port is free, so that the late INSERTs of    and 231 wait with earlier ends
          an edge are not held to every other issue    (late INSERTs one every 4 cycles)
          slot during a stall (section 7.1)
-new      the surplus counts of each ONU move into a   the base's scan netlist fills 55.6%
-         table of four ONUs, and ``root_surplus`` is  of the core outside the macros,
+8dfc55a  the surplus counts of each ONU move into a   the base's scan netlist fills 55.6%
+         table of two ONUs, and ``root_surplus`` is  of the core outside the macros,
          formed from that table (sections 4.6, 5.1,   against 50.9% before the re-key,
          5.3 and 7.1)                                 and leaves the final revision no
                                                       room

@@ -203,13 +203,17 @@ module dsch_heap_issue (
     // its entry sits in the tree is INSERTed again with that end, and its
     // old entry stays as a surplus one. Each ONU keeps an own bit, set while
     // the flow's scheduled entry is in the tree. The surplus entries are
-    // counted in a table of four ONUs only, since few ONUs have them at
+    // counted in a table of two ONUs only, since few ONUs have them at
     // once. A POP of the flow takes the own entry while there is one,
     // whichever of its entries reaches the root first, since all name the
     // same queue. A surplus entry with no own entry left is POPped here when
     // it reaches the root. The state is written a cycle after the
     // operation, and the tests see that update.
-    localparam int SPARE_ONUS = 4;
+    // Two surplus entries at most, one for each of two ONUs. Each surplus
+    // entry keeps one more flow outside a full tree, and with six outside
+    // the grant stage's transit entries fill and no POP can free a place.
+    localparam int         SPARE_ONUS = 2;
+    localparam logic [1:0] SPARE_MOST = 2'd1;
 
     logic [255:0]          tree_own;
     logic [7:0]            spare_onu        [SPARE_ONUS];
@@ -295,7 +299,7 @@ module dsch_heap_issue (
             end
         end
         if (insert_spare != 2'd0) begin
-            insert_room = insert_spare != 2'd3;
+            insert_room = insert_spare != SPARE_MOST;
         end
     end
 
@@ -311,8 +315,8 @@ module dsch_heap_issue (
     end
 
     // Only the boundary engine's INSERT of an opening nested window
-    // re-keys, and only a flow with an own entry and fewer than three
-    // surplus ones, while the table has a place for its ONU. A grant-stage
+    // re-keys, and only a flow with an own entry and no surplus one, while
+    // the table has a place for its ONU. A grant-stage
     // INSERT of the flow in the same cycle counts as its own entry, so the
     // re-key follows it in the next slot.
     logic grant_insert_same;

@@ -566,9 +566,38 @@ enqueue        INSERT keys, closed ONU, arrival right after     pass
                the dequeue that emptied the queue
 drops          drops with grants and a random ``gnt_ready``     a drop waited behind at most
                                                                 one grant
+fulltree       the tree filled to 1,023 entries with entries    pass with three outside, as
+               that never reach the root, eight flows of one    the arbiter's two surplus
+               end alternating, and the flows that join         entries allow; with
+               through the opening buffer at an edge bring      ``+outside=13``, as its
+               the flows outside the tree to three              former twelve allowed, four
+               (``+outside=N`` for another count)               grants and then none for
+                                                                3,987 cycles
 random         32 ONUs, windows, stalls, drops, shared slow     pass, 53 expiries, heap peak
                buckets, 6,000 rounds                            of 98 entries
 =============  ===============================================  ===========================
+
+The heap stub gives an enqueue INSERT that has waited two cycles the
+slot ahead of a grant-stage INSERT while ``gs_first`` is low, and issues
+no INSERT while it holds 1,023 entries, as the issue arbiter does. The
+earlier tests pass with both rules.
+
+``fulltree`` stands in the surplus entries of the arbiter with filler
+entries, so a full tree leaves flows outside it. No INSERT can then
+issue, and the lane's POP is the only operation that frees a place. In
+the stall the opening buffer's head is picked, and its commit waits for
+a transit entry, because the fronthaul holding flow can lose it and the
+four returning fronthaul flows keep all four entries. The lane's entry
+is ready behind it and waits on the threshold of four returning flows
+as well. Lifting the threshold while ``heap_full`` is high leaves the
+same failure. By the room rule alone, ten or more flows outside a full
+tree would bring ``R + h`` to 8 with the lane and the INSERT request
+occupied, and no commit would be possible. The stall therefore needs a
+bound on the flows that a full tree leaves outside it, which only the
+number of surplus entries sets. The test stalls with six or more flows
+outside and passes with two to five, so the issue arbiter now allows two
+surplus entries at once (block specification, section 4.6), which leave
+at most three outside.
 
 The windows of ``boundary`` are 120 cycles long, which holds the 24
 grants of their eight flows at one every four cycles. With 80 cycles the

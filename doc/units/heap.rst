@@ -175,10 +175,10 @@ in the tree, the INSERT issues without a test and the old entry stays as
 a surplus entry. For each ONU the arbiter keeps an own bit, set by every
 INSERT of the fronthaul flow except a re-key, which finds it set, and
 cleared by its POP. The surplus entries
-are counted in a table of four places, each with an ONU, a count from 1
-to 3 and a copy of the ONU's own bit. The first re-key of an ONU takes
-the lowest free place with a count of 1, a later re-key adds one, and a
-POP with no own entry left takes one away. A place whose count falls to
+are counted in a table of two places, each with an ONU, a count of 1
+and a copy of the ONU's own bit. The first re-key of an ONU takes the
+lowest free place with a count of 1, a second re-key of it is taken as
+a duplicate, and a POP with no own entry left takes the count away. A place whose count falls to
 0 is free. A POP of the flow takes the own entry first, whichever entry
 reaches the root, since all of them name the same queue. The own bits
 and the table are written a cycle after the operation from a register,
@@ -311,8 +311,10 @@ followed as written, and were settled as described.
 * The same-cycle rules of section 5 for claim, clear and INSERT are not in
   the contract.
 * The contract gives each flow at most one entry. A fronthaul flow can now
-  have up to three surplus entries beside its own one, at most four ONUs
-  have them at once, and the arbiter
+  have one surplus entry beside its own one, at most two ONUs have them
+  at once (more would leave six or more flows outside a full tree, which
+  stalls the grant stage, as the grant unit testbench's ``fulltree``
+  test shows), and the arbiter
   takes ``bd_rekey``, ``root_valid`` and ``root_flow`` and shows
   ``root_surplus`` to the grant stage. None of these is in the contract.
 * ``gs_first`` is not in the contract. It is an input from the grant
@@ -426,6 +428,7 @@ Surplus entry state                            Cells   Flops
 none, before re-keys                           8,730   1,051
 own bit and count of surplus entries per ONU   15,394  1,859
 own bit per ONU and a table of four places     10,641  1,391
+own bit per ONU and a table of two places      not counted
 the table alone, own bits left out             9,068   1,135
 =============================================  ======  =====
 

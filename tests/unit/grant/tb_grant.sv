@@ -6,6 +6,11 @@
 
 module tb_grant;
 
+    // Flows that can stand outside a full tree: the holding flow and one for
+    // each surplus entry that the issue arbiter allows (block specification,
+    // section 5.3)
+    localparam int MOST_OUTSIDE = 3;
+
     import tb_shaper_ref::*;
 
     // ----------------------------------------------------------------------
@@ -53,6 +58,7 @@ module tb_grant;
     logic [9:0]   gs_flow;
     logic [12:0]  gs_key;
     logic         gs_ready;
+    logic         gs_first;
     logic         eq_valid;
     logic [9:0]   eq_flow;
     logic [12:0]  eq_key;
@@ -121,6 +127,7 @@ module tb_grant;
         .gs_flow          (gs_flow),
         .gs_key           (gs_key),
         .gs_ready         (gs_ready),
+        .gs_first         (gs_first),
         .eq_valid         (eq_valid),
         .eq_flow          (eq_flow),
         .eq_key           (eq_key),
@@ -222,6 +229,8 @@ module tb_grant;
     bit          last_issue_pop;
     bit          slot_open;
     bit          pop_blocked;
+    int          eq_wait;
+    bit          eq_urgent;
     bit          root_next_valid;
     int          root_next_flow;
     int          root_next_key;
@@ -305,8 +314,11 @@ module tb_grant;
     // Heap stub: readiness of the current cycle
     // ----------------------------------------------------------------------
 
-    assign gs_ready = slot_open && !(gs_pop && pop_blocked);
-    assign eq_ready = eq_valid && (sched[eq_flow] || (slot_open && !(gs_valid && gs_ready)));
+    // An enqueue INSERT that has waited two cycles goes ahead of a
+    // grant-stage INSERT while gs_first is low, as in the issue arbiter
+    assign eq_urgent = eq_valid && (eq_wait == 2) && !gs_first;
+    assign gs_ready  = slot_open && (gs_pop ? !pop_blocked : (!heap_full && !eq_urgent));
+    assign eq_ready  = eq_valid && (sched[eq_flow] || (slot_open && !(gs_valid && gs_ready) && !heap_full));
 
     function automatic int heap_minimum();
         int best;
@@ -688,6 +700,11 @@ module tb_grant;
             root_next_flow  = (minimum >= 0) ? heap_flow[minimum] : 0;
             root_next_key   = (minimum >= 0) ? heap_key[minimum] : 0;
             heap_full <= (heap_flow.size() >= 1023);
+            if (!eq_valid || eq_ready) begin
+                eq_wait <= 0;
+            end else if (eq_wait < 2) begin
+                eq_wait <= eq_wait + 1;
+            end
             slot_open   <= ((cycle + 1) - last_issue) >= 2;
             pop_blocked <= last_issue_pop && (((cycle + 1) - last_issue) == 2);
 
@@ -953,6 +970,7 @@ module tb_grant;
         heap_full       = 1'b0;
         slot_open       = 1'b1;
         pop_blocked     = 1'b0;
+        eq_wait         = 0;
         ne_valid        = 1'b0;
         drop_valid      = 1'b0;
         pk_rsp_valid    = 1'b0;
@@ -1883,6 +1901,102 @@ module tb_grant;
         if (grants_flow[92 << 2] != 1) fail("fronthaul flow not granted in its window");
     endtask
 
+    // A full tree with seven flows outside it keeps granting, since only
+    // the lane's POPs free a place for the flows on their way back. The
+    // filler entries stand for surplus entries, which never reach the root
+    // here, and the flows that join at the edge come through the opening
+    // buffer, which needs no place in the tree.
+    task automatic test_fulltree();
+        int most_outside;
+        int filler;
+        int outside;
+        int joined;
+        int edge_at;
+        int quiet;
+        int worst_quiet;
+        int worst_returning;
+        int granted;
+        int start_grants;
+        filler = (255 << 2) | 3;
+        for (int index = 0; index < 8; index++) begin
+            window(40 + index, 5200, cycle + 2, 20000);
+            set_backlog((40 + index) << 2, 4);
+        end
+        step(300);
+
+        // The tree is filled while the port holds the state still
+        ready_mode = 1;
+        step(40);
+        sched[filler] = 1'b1;
+        while (heap_flow.size() < 1023) begin
+            heap_flow.push_back(filler);
+            heap_key.push_back((int'(rtime) + 3000) & 8191);
+        end
+        outside = 8;
+        foreach (heap_flow[index]) begin
+            if ((heap_flow[index] >= (40 << 2)) && (heap_flow[index] < (48 << 2))) begin
+                outside--;
+            end
+        end
+
+        // Queued heads of closed ONUs join through the opening buffer
+        if (!$value$plusargs("outside=%d", most_outside))
+            most_outside = MOST_OUTSIDE;
+        joined = most_outside - outside;
+        for (int index = 0; index < joined; index++) begin
+            set_backlog((48 + index) << 2, 4);
+        end
+        step(40);
+        edge_at = cycle + 8;
+        for (int index = 0; index < joined; index++) begin
+            window(48 + index, 5200, edge_at, 20000);
+        end
+        while (cycle < edge_at + 4) step(1);
+        ready_mode = 0;
+
+        start_grants    = grants;
+        granted         = grants;
+        quiet           = 0;
+        worst_quiet     = 0;
+        worst_returning = 0;
+        for (int count = 0; count < 4000; count++) begin
+            step(1);
+            if (grants != granted) begin
+                granted = grants;
+                quiet   = 0;
+            end else begin
+                quiet++;
+            end
+            if (quiet > worst_quiet) begin
+                worst_quiet = quiet;
+            end
+            if (int'(u_grant.returning) > worst_returning) begin
+                worst_returning = int'(u_grant.returning);
+            end
+            if (quiet == 200) begin
+                fail($sformatf("fulltree: no grant for 200 cycles, %0d flows outside the tree, returning %0d, lane state %0d, heap %0d entries",
+                               outside + joined, u_grant.returning, u_grant.lane_state, heap_flow.size()));
+            end
+        end
+        $display("FIGURE fulltree_flows_outside %0d", outside + joined);
+        $display("FIGURE fulltree_grants %0d", grants - start_grants);
+        $display("FIGURE fulltree_worst_quiet_cycles %0d", worst_quiet);
+        $display("FIGURE fulltree_worst_returning %0d", worst_returning);
+        for (int index = 0; index < 8 + joined; index++) begin
+            set_backlog((40 + index) << 2, 0);
+        end
+
+        // The filler leaves while the flows' entries still rank ahead of it
+        for (int index = heap_flow.size() - 1; index >= 0; index--) begin
+            if (heap_flow[index] == filler) begin
+                heap_flow.delete(index);
+                heap_key.delete(index);
+            end
+        end
+        sched[filler] = 1'b0;
+        step(400);
+    endtask
+
     // Drops share the port and never wait behind more than one grant
     task automatic test_drops();
         for (int index = 0; index < 8; index++) begin
@@ -2099,6 +2213,14 @@ module tb_grant;
 
     initial begin
         wait (started);
+        if (test_name == "fulltree") begin
+            test_fulltree();
+            finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (started);
         if (test_name == "random") begin
             test_random();
             finished = 1'b1;
@@ -2153,6 +2275,7 @@ module tb_grant;
             "slow":      period = 4;
             "enqueue":   period = 1024;
             "drops":     period = 1024;
+            "fulltree":  period = 1024;
             "random":    period = 16;
             default: begin
                 period   = 1024;
