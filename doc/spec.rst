@@ -1457,10 +1457,14 @@ e88f9c5  a fronthaul entry in the root lane steps     heap_order with ``+short_h
          an edge are not held to every other issue    (late INSERTs one every 4 cycles)
          slot during a stall (section 7.1)
 8dfc55a  the surplus counts of each ONU move into a   the base's scan netlist fills 55.6%
-         table of two ONUs, and ``root_surplus`` is  of the core outside the macros,
-         formed from that table (sections 4.6, 5.1,   against 50.9% before the re-key,
-         5.3 and 7.1)                                 and leaves the final revision no
+         table of four ONUs, and ``root_surplus``     of the core outside the macros,
+         is formed from that table (sections 4.6,     against 50.9% before the re-key,
+         5.1, 5.3 and 7.1)                            and leaves the final revision no
                                                       room
+18d3ead  the table keeps two ONUs of one surplus      review row 32, a full tree with
+         entry each, so that at most three flows      surplus entries stalls the grant
+         stand outside a full tree (section 4.6)      stage; grant unit bench fulltree
+                                                      with 13 flows outside
 =======  ===========================================  ==================================
 
 With these the netlist has 74,967 cells after synthesis (run 37),
