@@ -11,9 +11,10 @@ port, was worked through on concrete cases to break it: area and pins
 against the floorplan, timing budgets, the clock and power plans, and the
 design's own hazards. Rows 1 to 12e are the faults found in the plan,
 rows 13 to 18 those found when the fixed plan was worked through again,
-rows 19 and 20 those that bench runs showed after the RTL freeze, and
+rows 19 and 20 those that bench runs showed after the RTL freeze,
 rows 21 to 30 those found in the plan of the final revision's early
-window release.
+window release, and rows 31 to 36 those found when the residential key
+time, the re-key and the return-queue bound were worked through.
 Each fix is part of the block specification, which also lists the
 cases left open. A cover marked "run" gives the result of the sign-off
 bench run ``--only lock,design,bench`` on commit ``0a201b1``, or of the
@@ -348,4 +349,53 @@ The findings are listed in the following table.
 |      | 110 ps rule names no stage, and    |          | held at SS on the final routed   |                                |
 |      | run 35's 110 ps figures are        |          | layout with sign-off's           |                                |
 |      | placement figures.                 |          | parasitics (make routed-margin). |                                |
++------+------------------------------------+----------+----------------------------------+--------------------------------+
+| 31   | A nested window's re-key issues in | serious  | None yet. The boundary engine    | planned: a bench case with a   |
+|      | cycle 1 of its edge and reaches    |          | would show each nested window of | nested window and an opening   |
+|      | the root in cycle 3, while the     |          | the edge to the grant stage as a | head at one edge; listed in    |
+|      | opening buffer's head, compared    |          | rival from cycle 0 until its re- | signoff/pending                |
+|      | only with the root and the holding |          | key reaches the root.            |                                |
+|      | register, commits in cycle 2, so a |          |                                  |                                |
+|      | head with a later end is granted   |          |                                  |                                |
+|      | before the re-keyed flow.          |          |                                  |                                |
++------+------------------------------------+----------+----------------------------------+--------------------------------+
+| 32   | With the tree full and surplus     | serious  | The issue arbiter allows two     | run: grant unit bench fulltree |
+|      | entries in it, each surplus entry  |          | surplus entries at once, one for | stalls with 13 flows outside   |
+|      | keeps one more flow outside the    |          | each of two ONUs, so at most     | (as twelve surplus entries     |
+|      | tree. With six or more outside,    |          | three flows stand outside a full | allowed) and with six, and     |
+|      | the four transit entries fill with |          | tree (block specification,       | passes with two to five; it    |
+|      | returning flows, no INSERT can     |          | section 4.6).                    | runs with three                |
+|      | issue and no POP frees a place, so |          |                                  |                                |
+|      | grants stop until the root's       |          |                                  |                                |
+|      | window closes.                     |          |                                  |                                |
++------+------------------------------------+----------+----------------------------------+--------------------------------+
+| 33   | A window that nests in an open one | moderate | None yet. A re-key would be made | planned: a bench case with     |
+|      | of its ONU but ends after the      |          | only when the new end is earlier | three nested windows of one    |
+|      | ONU's earliest open end still re-  |          | than the ONU's earliest open     | ONU; listed in signoff/pending |
+|      | keys, and takes a surplus place. A |          | end; with two places the case of |                                |
+|      | re-key that finds no place is a    |          | several nested windows at once   |                                |
+|      | duplicate, and its entry keeps the |          | stays.                           |                                |
+|      | later key.                         |          |                                  |                                |
++------+------------------------------------+----------+----------------------------------+--------------------------------+
+| 34   | A lane grant at four returning     | serious  | Not changed. The grant unit      | run: no construction reached   |
+|      | flows two cycles before an edge    |          | testbench did not reproduce the  | it; a stub probe missed the    |
+|      | leaves the lane's entry waiting on |          | case in three constructions, so  | edge bound for another cause   |
+|      | its threshold, and an enqueue      |          | the candidate fix (raise         | (both lookups busy); listed in |
+|      | INSERT that has waited two cycles  |          | gs_first while a lane entry      | signoff/pending                |
+|      | takes the slot in cycle 1, so the  |          | waits on its threshold) was not  |                                |
+|      | first fronthaul grant could come   |          | made.                            |                                |
+|      | in cycle 5.                        |          |                                  |                                |
++------+------------------------------------+----------+----------------------------------+--------------------------------+
+| 35   | Sections 6.2 and 7.1 gave rtime    | moderate | Both sections, the interface     | text: sections 6.2 and 7.1,    |
+|      | for the residential due test and   |          | specification and the contract   | the interface specification    |
+|      | the enqueue INSERT's key, where    |          | give the residential key time.   | and the contract give rkey     |
+|      | the design uses rkey, so a checker |          |                                  | since commit da05804; no run   |
+|      | written from them disagrees while  |          |                                  |                                |
+|      | the hold engages.                  |          |                                  |                                |
++------+------------------------------------+----------+----------------------------------+--------------------------------+
+| 36   | The claim that no limit on a stall | moderate | Section 2.3 states that an ONU   | text only, no run; the         |
+|      | of the grant port is needed fails  |          | not tested for longer is         | interface specification takes  |
+|      | for the token refill, which counts |          | refilled for the remainder only, | the elapsed time modulo 2^13   |
+|      | time modulo 9.32 ms.               |          | so its shaping is stricter than  |                                |
+|      |                                    |          | its rate, never looser.          |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
