@@ -1197,9 +1197,9 @@ floorplan rounds the core down to whole rows of 0.27 um and sites of
 0.054 um, 528 rows and 4,231 sites, so the placed die measures 229.554 x
 143.64 um (32,973 um^2), and the scan netlist fills 50.1% of the core
 outside the macros. The changes made since the freeze raise that to
-55.6% (run 37, section 11), and the final revision's change is estimated
+52.7% (run 39, section 11), and the final revision's change is estimated
 at about 8,500 cells (section 12.5), about 1,330 um^2 at the scan
-netlist's mean of 0.157 um^2 a cell, which gives about 62% against the
+netlist's mean of 0.157 um^2 a cell, which gives about 59% against the
 specification's 54%, a miss.
 
 The plan's outline of about 195 x 122 um assumed 48,000 cells at 0.122
@@ -1356,61 +1356,59 @@ is 5, the nearer one, and the block has 21 macros and 27 macro clock
 pins.
 
 The plan's estimate of about 48,000 cells was low. The base revision's
-netlist has 74,967 cells after synthesis (run 37), 56% more. To count
+netlist has 70,097 cells after synthesis (run 39), 46% more. To count
 the cells of each unit, the same RTL was synthesized with every module
-kept as a level of its own, which gives 76,331 cells because no logic
+kept as a level of its own, which gives 71,762 cells because no logic
 moves across module borders. The planned size of the base revision is
-therefore about 75,000 cells. The cells of each unit in that synthesis,
+therefore about 70,000 cells. The cells of each unit in that synthesis,
 and what sets their number, are given in the following table.
 
 =====================  ======  =====  ==============================================
 Unit                   Cells   Flops  What sets the size
 =====================  ======  =====  ==============================================
-Boundary engine        17,719  3,178  the 40-place open-window list, kept sorted by
+Boundary engine        17,955  3,178  the 40-place open-window list, kept sorted by
                                       end, with two lookups of an ONU's earliest end
-                                      (7,287); the staging buffer of eight windows
-                                      (4,083); the opening buffer of eight flows with
-                                      their head descriptors; ``fh_open`` and the
-                                      next edge's copy, 512 flops
-Queue manager          17,101  2,453  the state cache of eight pair-word lines with
-                                      its compares and write-back; intake, commit and
-                                      request-slot pipelines with their hazard
-                                      compares; the peek pipeline; the free lists of
-                                      eight banks
-Heap issue arbiter     12,829  1,859  the 1,024 scheduled bits, each tested, set and
-                                      cleared from four sources (about 6,600), and
-                                      the own bit and surplus count of each ONU's
-                                      fronthaul flow with their two 256-way reads
-                                      (about 6,200, section 4.6)
-Deadline heap           8,915  2,721  levels 0 to 4 in flops, 31 entries with their
+                                      (7,318); the staging buffer of eight windows
+                                      (4,254); the opening buffer of eight flows with
+                                      their head descriptors (2,936); ``fh_open`` and
+                                      the next edge's copy, 512 flops (1,688)
+Queue manager          16,965  2,453  the state cache of eight pair-word lines with
+                                      its compares and write-back (5,199); intake,
+                                      commit and request-slot pipelines with their
+                                      hazard compares (8,096); the peek pipeline
+                                      (1,909); the free lists of eight banks (1,761)
+Deadline heap           8,607  2,721  levels 0 to 4 in flops, 31 entries with their
                                       counts; the read, compare and write stages of
                                       the five macro levels with their bypasses
-Grant stage             7,629  1,002  holding register, root lane, lookups and the
-                                      return-queue count (4,911); transit entries;
-                                      return queue of eight flows
-Registers               2,980    513  eleven 32-bit counters and the configuration
+Heap issue arbiter      8,456  1,369  the 1,024 scheduled bits, each tested, set and
+                                      cleared from four sources, and the own bit of
+                                      each ONU's fronthaul flow with the table of
+                                      surplus entries (section 4.6)
+Grant stage             7,672  1,002  holding register, root lane, lookups and the
+                                      return-queue count (4,974); transit entries
+                                      (1,552); return queue of eight flows (1,003)
+Registers               3,016    537  eleven 32-bit counters and the configuration
                                       fields
-Shaper                  2,850    597  refill arithmetic in three stages and the
+Shaper                  2,831    597  refill arithmetic in three stages and the
                                       write buffer
-Timing intake           2,736    528  message intake and the window compiler
+Timing intake           2,782    528  message intake and the window compiler
 Burst bus pipeline      2,112  1,056  two rows of 528 flops, each with an inverter
-Residential key time      576    122  eight counts of live keys by octant and the
+Residential key time      566    122  eight counts of live keys by octant and the
                                       hold of ``rkey`` (section 2.3)
-APB slave and bridge      514    165  two-clock handshake and synchronizers
-Top and wrappers          290      1  clock gates and macro wrappers
+APB slave and bridge      517    165  two-clock handshake and synchronizers
+Top and wrappers          283      1  clock gates and macro wrappers
 =====================  ======  =====  ==============================================
 
-Two units are larger than their function needs. The surplus-entry state
-of the heap issue arbiter keeps a bit and a two-bit count for every ONU,
-although surplus entries arise only from nested windows. A table of the
-ONUs that hold surplus entries, or one surplus entry per ONU, would be
-smaller, but neither has been built or shown to hold in every case, so
-the state stays as it is and the saving is an open case (section 13).
-The inverters of the burst bus pipeline are the other. The kit's scan
-flop has only an inverted output, and each register keeps the RTL's
-polarity so that the equivalence proofs and the sign-off's register
-match hold, so each flop is followed by an inverter that two inverting
-stages in a row would not otherwise need. They are kept for that reason.
+Two units are larger than their function needs. The own bits of the heap
+issue arbiter, 256 flops with a 256-way read and a write decode of about
+1,600 cells, would not be needed if the grant stage and the opening
+buffer told the arbiter which flows they hold, but that has not been
+built. The inverters of the burst bus pipeline are the other. The kit's
+scan flop has only an inverted output, and each register keeps the
+RTL's polarity so that the equivalence proofs and the sign-off's
+register match hold, so each flop is followed by an inverter that two
+inverting stages in a row would not otherwise need. They are kept for
+that reason.
 
 The RTL is frozen at commit a2607b3, and the outline was sized for its
 scan netlist (section 10.1). A later change of the RTL needs a reason
@@ -1467,12 +1465,12 @@ e88f9c5  a fronthaul entry in the root lane steps     heap_order with ``+short_h
                                                       with 13 flows outside
 =======  ===========================================  ==================================
 
-With these the netlist has 74,967 cells after synthesis (run 37),
-against 66,194 at the freeze, and 11,536 um^2 of standard cells after the
+With these the netlist has 70,097 cells after synthesis (run 39),
+against 66,194 at the freeze, and 10,941 um^2 of standard cells after the
 scan swap, against 10,406. The outline is kept, so the scan netlist fills
-55.6% of the core outside the macros, against 50.1% at the freeze. Of
-the 1,130 um^2 added, about 975 come from the re-key of commit 547dc5e,
-which leaves the final revision less room (section 12.5).
+52.7% of the core outside the macros, against 50.1% at the freeze. The
+re-key with its first state of each ONU (commit 547dc5e) had raised it
+to 55.6% (run 37), and its table of two ONUs brought it back.
 
 12 Final revision
 =================
@@ -1790,20 +1788,18 @@ Total                                                         8,490
 
 The utilization is derived from sections 10.1 and 11. The core outside
 the macros is 20,756 um^2, and the specification's 54% is 11,208 um^2.
-The scan netlist of the base fills 11,536 um^2 in run 37, 55.6%, after
-the changes made since the freeze, so the base alone is already above
-the 54% that the outline was sized to reach with the final revision. The
-change adds about 1,333 um^2, and the scan netlist would then fill about
-12,869 um^2, 62.0%. Run 35 grew from 10,563 um^2 after synthesis to
-11,661 um^2 on the final layout, by 1.104, so the final layout would
-fill about 68.4%, above the 60% at which the floorplan check and the
-cell share script fail.
+The scan netlist of the base fills 10,941 um^2 in run 39, 52.7%, after
+the changes made since the freeze, which leaves room for about 1,700
+cells below 54%. The change adds about 1,333 um^2, and the scan netlist
+would then fill about 12,274 um^2, 59.1%. Run 35 grew from 10,563 um^2
+after synthesis to 11,661 um^2 on the final layout, by 1.104, so the
+final layout would fill about 65%, above the 60% at which the floorplan
+check and the cell share script fail.
 
 The change therefore misses the specification's 54% on the frozen
 outline, and the final revision cannot be placed there within the
-flow's own limit at this size. Both the change and the base's re-key
-state of section 4.6 need smaller forms before the final revision is
-laid out.
+flow's own limit at this size. The change needs a smaller form before
+the final revision is laid out.
 
 12.6 Cases for review
 ---------------------
