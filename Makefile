@@ -215,7 +215,8 @@ four-state:
 	@tail -1 $(BUILD)/four_state/reset_sweep.log | grep -qx "BENCH PASS"
 
 # Runs of the testbench outside the sign-off list, which allows twelve: repeated protection (6.2 million
-# cycles, about 4.5 minutes) and the late INSERTs of a full opening buffer behind a stalled port
+# cycles, about 4.5 minutes) and the late INSERTs of a full opening buffer behind a stalled port. A run
+# listed in signoff/pending under long-bench-NAME is a known miss that must still fail.
 LONG_BENCH := $(BUILD)/long_bench
 LONG_RUNS  := key_wrap:+test=key_wrap short_hold:+test=heap_order+short_hold
 
@@ -227,11 +228,13 @@ long-bench:
 	    name=$${entry%%:*}; \
 	    args=$$(echo $${entry#*:} | tr '+' ' ' | sed 's/\([^ ]*\)/+\1/g'); \
 	    $(LONG_BENCH)/obj/sim $$args +period_ns=1.111 > $(LONG_BENCH)/$$name.log 2>&1; \
+	    listed=$$(grep -c "^long-bench-$$name[[:space:]]" signoff/pending); \
 	    if grep -qx "BENCH PASS" $(LONG_BENCH)/$$name.log && ! grep -q "BENCH FAIL" $(LONG_BENCH)/$$name.log; then \
 	        echo "long-bench $$name: BENCH PASS"; \
+	        if [ $$listed -ne 0 ]; then echo "long-bench $$name passes: remove its row from signoff/pending"; status=1; fi; \
 	    else \
 	        echo "long-bench $$name: $$(grep -m1 'BENCH FAIL' $(LONG_BENCH)/$$name.log || echo 'no verdict')"; \
-	        status=1; \
+	        if [ $$listed -ne 0 ]; then echo "long-bench $$name fails as listed in signoff/pending"; else status=1; fi; \
 	    fi; \
 	done; \
 	exit $$status

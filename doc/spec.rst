@@ -375,11 +375,9 @@ peeked again, and INSERTed with its window end as key if its queue is no
 longer empty. One that found the opening buffer full is INSERTed at
 once. The INSERT tests the scheduled bit, so a flow that has meanwhile
 been scheduled is not inserted twice, and the answer of a flow held in
-the opening buffer renews its key there instead. While the port is held
-and the opening buffer is full, the eight flows of an edge all take this
-path, and their INSERTs issue one every two cycles (section 4.6). A late
-answer in the edge cycle is asked again, since the buffer compares its
-entries with the edge in that cycle. A descriptor that reaches an empty fronthaul
+the opening buffer renews its key there instead. A late answer in the
+edge cycle is asked again, since the buffer compares its entries with
+the edge in that cycle. A descriptor that reaches an empty fronthaul
 queue between the peek and the edge is therefore scheduled in its
 window, although its empty-to-non-empty event came while its ONU was
 still closed.
@@ -413,11 +411,7 @@ commits into empty queues. It does so only while the grant stage's
 ``gs_first`` is low. The grant stage raises it when six flows are on
 their way back to the heap, which only commits and step-backs that take
 no issue slot can bring about, so that those flows drain at the full
-INSERT rate (section 4.8). A waiting INSERT that follows one just taken
-starts its wait again, so behind grant-stage INSERT and POP pairs a run
-of boundary INSERTs gets every other slot. The grant stage therefore
-keeps such pairs out of a stall (section 7.1), and the late INSERTs of an
-edge then issue one every two cycles. The arbiter also holds the
+INSERT rate (section 4.8). The arbiter also holds the
 scheduled bits (section 5.1). A boundary or enqueue INSERT of a flow
 whose bit is set is taken as a duplicate and not issued. A claim for the
 opening buffer and an INSERT of the same flow in one cycle go to the
@@ -735,16 +729,11 @@ therefore reaches only the loading of drops, and after a grant held by
 ``gnt_ready`` the next grant follows two cycles after the transfer.
 Candidates rank by section 2.3, and ties go to the opening buffer, then
 to the root lane, then to the holding register. While ``gnt_ready`` holds
-the port, a residential entry waiting in the root lane goes back to the
-heap when an eligible root ranks strictly earlier. A fronthaul entry goes
-back for an earlier fronthaul root only once the port is free, as it does
-in any cycle with the port free, so the first grant after a stall is the
-earliest one in both cases. The fronthaul entry waits because the late
-INSERTs of an edge can each rank earlier than the one before, and a
-step-back and a POP behind each of them would take every other issue
-slot (section 4.6). An entry that steps back leaves for the return queue
-in the same cycle when the queue has room, and the lane can take the
-root in that cycle.
+the port, an entry waiting in the root lane goes back to the heap when an
+eligible root ranks strictly earlier, so the first grant after a stall is
+the earliest one. An entry that steps back leaves for the return queue in
+the same cycle when the queue has room, and the lane can take the root
+in that cycle.
 
 Some flows are not candidates but can rank ahead of them, and they hold
 back every candidate that ranks strictly after them: a root still being
@@ -1449,11 +1438,6 @@ b4491c1  the opening head waits behind a root         random seeds 26 and 30, or
          the grant stage's INSERT; commits and
          step-backs keep the count within the
          return queue's eight places
-e88f9c5  a fronthaul entry in the root lane steps     heap_order with ``+short_hold``,
-         back for an earlier root only once the       ONU 229 granted while ONUs 230
-         port is free, so that the late INSERTs of    and 231 wait with earlier ends
-         an edge are not held to every other issue    (late INSERTs one every 4 cycles)
-         slot during a stall (section 7.1)
 8dfc55a  the surplus counts of each ONU move into a   the base's scan netlist fills 55.6%
          table of four ONUs, and ``root_surplus``     of the core outside the macros,
          is formed from that table (sections 4.6,     against 50.9% before the re-key,
@@ -1876,23 +1860,8 @@ release, flow's entry at the heap root     POPped at the root without a grant af
 A fronthaul entry below the heap root used to keep the key of its INSERT
 when a nested window of its ONU opened, so flows ranked between the two
 ends were granted first until the entry reached the root. The re-key of
-section 7.1 closes that case for entries in the tree.
-
-With the port held across four edges of eight windows each, the opening
-buffer fills at the first edge and the flows of the later edges enter the
-heap as late INSERTs. A fronthaul lane entry used to step back for each
-of them, since each ranked earlier than the last, and the arbiter's wait
-rule then left the boundary engine every other slot. The last of the 23
-INSERTs issued 54 cycles after the fourth edge, and a port released
-after 48 cycles took the fourth edge's flows out of end order. With the
-step-back deferred to the free port (section 7.1) they issue one every
-two cycles. Even at that rate eight INSERTs of one edge need 16 cycles,
-so a full opening buffer keeps them out of the fronthaul order of
-cycle 5 on. The reference model of the testbench checks the order of a
-window from 24 cycles after its edge.
-
-The other open cases are the misses listed for sign-off, given in the
-following table.
+section 7.1 closes that case for entries in the tree. The other open
+cases are the misses listed for sign-off, given in the following table.
 
 =======================  ==================================================
 Case                     State

@@ -849,14 +849,10 @@ module dsch_grant (
                      && ((hint_fronthaul && !lane_fronthaul) || ((hint_fronthaul == lane_fronthaul) && earlier(root_key, lane_key)));
 
     // With the port free it steps back only for a fronthaul root, which
-    // can only arrive there ahead of it after the POP, on its way back.
-    // A fronthaul entry held by a stalled port waits for the port to free
-    // before it steps back for an earlier root. Late INSERTs of an edge
-    // can each rank earlier than the last, and a step-back and POP behind
-    // each would take every other issue slot from them.
-    assign lane_step_back = root_ahead_front_late && !commit_last && !port_held;
+    // can only arrive there ahead of it after the POP, on its way back
+    assign lane_step_back = root_ahead_front_late && !commit_last;
     assign lane_yield     = lane_held && (!lane_fronthaul || transit_room_two || (transit_room_one && !transit_needed)) && !lane_dead && !lane_gone
-                         && ((port_held && (hint_dead || (root_ahead_late && !commit_last && !lane_fronthaul))) || lane_step_back);
+                         && ((port_held && (hint_dead || (root_ahead_late && !commit_last))) || lane_step_back);
 
     assign lane_at_least_hold = (lane_fronthaul && !hold_fronthaul) || ((lane_fronthaul == hold_fronthaul) && !hold_before_lane);
 

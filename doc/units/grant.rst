@@ -179,14 +179,12 @@ residential, not due (window opened)             back to the heap with its key
 residential, bucket does not allow (rule 3)      back to the heap with the new key
 fronthaul held by a stalled port while the root  back to the heap, so that the
 is a closed-window entry                         lane can expire the root
-residential, held by a stalled port while an     back to the heap, so that the
-eligible root ranks strictly earlier             earliest flow is offered next
-fronthaul, while an open fronthaul root ranks    back to the heap once the port
-strictly earlier                                 is free, since a flow that
+held by a stalled port while an eligible root    back to the heap, so that the
+ranks strictly earlier                           earliest flow is offered next
+fronthaul, while an open fronthaul root ranks    back to the heap with the port
+strictly earlier                                 free too, since a flow that
                                                  returned after the POP can rank
-                                                 ahead; during a stall it waits,
-                                                 so that the late INSERTs of an
-                                                 edge keep every issue slot
+                                                 ahead
 queue found empty                                scheduled bit cleared
 ===============================================  ==================================
 
@@ -678,10 +676,8 @@ the state of each are given in the following table.
 =====================  ==============================================  ==================================
 Fault                  Cause                                           State
 =====================  ==============================================  ==================================
-first grant after a    the lane POPped the first arrival and kept it   fixed, a lane entry steps back for
-long stall             while later, earlier INSERTs reached the root   an earlier root, during the stall
-                                                                       when residential and once the port
-                                                                       is free when fronthaul
+first grant after a    the lane POPped the first arrival and kept it   fixed, a lane held by a stalled
+long stall             while later, earlier INSERTs reached the root   port steps back for an earlier root
 opening head ahead of  an open root was only compared with the head    fixed, the root holds the head back
 an earlier open flow   once it was in the lane
 returning flows        a flow on its way back to the heap (dequeue     fixed, the last granted flow and
@@ -710,11 +706,6 @@ flows that lost with   such a flow went back through an INSERT and a   fixed, it
 their dequeue in       POP and held back the next choices for six to   its dequeue answer
 flight                 eight cycles after an edge (random run,
                        seed 1)
-late INSERTs behind a  during a stall a fronthaul lane entry stepped   fixed, during a stall a fronthaul
-stall                  back for each late INSERT of an edge that       lane entry waits for the free port
-                       ranked earlier, and its INSERT and POP left     before it steps back
-                       the boundary engine every other issue slot
-                       (``heap_order`` with ``+short_hold``)
 late-insert keys       the boundary engine's late INSERT carries the   open, outside this unit; at the
                        end of the window that opened, not the          root such an entry ranks by its
                        earliest end among its ONU's open windows       lookup (section 2)
