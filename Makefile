@@ -218,7 +218,7 @@ four-state:
 # cycles, about 4.5 minutes) and the late INSERTs of a full opening buffer behind a stalled port. A run
 # listed in signoff/pending under long-bench-NAME is a known miss that must still fail.
 LONG_BENCH := $(BUILD)/long_bench
-LONG_RUNS  := key_wrap:+test=key_wrap short_hold:+test=heap_order+short_hold
+LONG_RUNS  := key_wrap:+test=key_wrap short_hold:+test=heap_order+short_hold second_nested:+test=stale_key+form=5+release=6
 
 long-bench:
 	@mkdir -p $(LONG_BENCH)

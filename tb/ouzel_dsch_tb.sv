@@ -809,6 +809,10 @@ module ouzel_dsch_tb;
         if (test_name == "heap_order") begin
             test_heap_order();
             test_stale_key();
+            test_stale_key(STALE_NESTED, 6);
+            test_stale_key(STALE_LAST, 6);
+            test_stale_key(STALE_SPREAD, 6);
+            test_stale_key(STALE_SEVENTH, 6);
             finish_run("");
         end
     end
@@ -896,7 +900,13 @@ module ouzel_dsch_tb;
     initial begin
         wait (started);
         if (test_name == "stale_key") begin
-            test_stale_key();
+            int form;
+            int release_cycle;
+            if (!$value$plusargs("form=%d", form))
+                form = STALE_BELOW;
+            if (!$value$plusargs("release=%d", release_cycle))
+                release_cycle = 20;
+            test_stale_key(form, release_cycle);
             finish_run("");
         end
     end

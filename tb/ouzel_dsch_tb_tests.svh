@@ -1844,29 +1844,74 @@
     // stands below the heap root
     // ----------------------------------------------------------------------
 
-    localparam int STALE_ONU    = 140;
-    localparam int STALE_HELD   = 141;
-    localparam int STALE_ROOT   = 142;
-    localparam int STALE_OTHERS = 3;
+    localparam int STALE_ONU     = 140;
+    localparam int STALE_HELD    = 141;
+    localparam int STALE_ROOT    = 142;
+    localparam int STALE_OTHERS  = 3;
+    localparam int STALE_AHEAD   = 146;
+    localparam int STALE_FIRST   = 147;
+    localparam int STALE_EMPTY   = 153;
 
-    task automatic test_stale_key();
+    // Place of W1 among the windows at its edge
+    localparam int STALE_BELOW   = 0;
+    localparam int STALE_LAST    = 1;
+    localparam int STALE_NESTED  = 2;
+    localparam int STALE_SPREAD  = 3;
+    localparam int STALE_SEVENTH = 4;
+    localparam int STALE_SECOND  = 5;
+
+    task automatic test_stale_key(int form = STALE_BELOW, int release_cycle = 20);
         int     base;
+        int     stale_end;
+        int     fresh;
+        int     lineup [$];
+        string  what;
         longint edge_cycle;
         longint stale_first;
         longint rival_first;
 
+        what = $sformatf("stale_key form %0d", form);
         power_up();
         configure_windows(16'h8000, 0, 0);
 
         // Long window W2 of ONU 140, then W1 with an earlier end inside it.
         // ONU 142 ends between the two ends, ONUs 143 to 145 after ONU 142.
-        base = ftc_now() + 12;
-        send_window(STALE_ONU, base, base + 200, 0);
+        // In the nested form ONU 140 ends before ONU 143, so it stands at
+        // the root.
+        base      = ftc_now() + 12;
+        stale_end = (form == STALE_NESTED) ? 155 : 200;
+        send_window(STALE_ONU, base, base + stale_end, 0);
         send_window(STALE_HELD, base, base + 190, 0);
         send_window(STALE_ROOT, base, base + 150, 0);
         for (int i = 0; i < STALE_OTHERS; i++)
             send_window(STALE_ROOT + 1 + i, base, base + 160 + 10 * i, 0);
-        send_window(STALE_ONU, base + 40, base + 120, 1);
+        if (form == STALE_NESTED || form == STALE_SPREAD || form == STALE_SECOND)
+            send_window(STALE_AHEAD, base, base + 210, 0);
+        if (form == STALE_LAST)
+            send_window(STALE_EMPTY, base, base + 210, 0);
+
+        // Windows at the edge of W1 in staging order. ONU 146 opens a window
+        // nested in its own with its flow in the tree, ONU 153 one nested in
+        // its own with an empty queue, and ONUs from 147 on fresh windows.
+        case (form)
+            STALE_LAST:    lineup = '{0, 0, 0, 0, 0, 0, STALE_EMPTY, STALE_ONU};
+            STALE_NESTED:  lineup = '{STALE_AHEAD, STALE_ONU};
+            STALE_SPREAD:  lineup = '{0, 0, STALE_ONU, 0, 0, STALE_AHEAD, 0, 0};
+            STALE_SEVENTH: lineup = '{0, 0, 0, 0, 0, 0, STALE_ONU};
+            STALE_SECOND:  lineup = '{STALE_AHEAD, STALE_ONU};
+            default:       lineup = '{STALE_ONU};
+        endcase
+        fresh = STALE_FIRST;
+        foreach (lineup[i]) begin
+            if (lineup[i] == STALE_ONU) begin
+                send_window(STALE_ONU, base + 40, base + 120, i == lineup.size() - 1);
+            end else if (lineup[i] != 0) begin
+                send_window(lineup[i], base + 40, base + 205, i == lineup.size() - 1);
+            end else begin
+                send_window(fresh, base + 40, base + 205, i == lineup.size() - 1);
+                fresh++;
+            end
+        end
         wait_messages(1000);
         wait_tick(base + 2);
 
@@ -1884,11 +1929,17 @@
                 void'(send_desc(flow_of(STALE_ROOT + 1 + i, 0), 128));
         for (int n = 0; n < 4; n++)
             void'(send_desc(flow_of(STALE_ONU, 0), 128));
+        if (form == STALE_NESTED || form == STALE_SPREAD || form == STALE_SECOND)
+            for (int n = 0; n < 2; n++)
+                void'(send_desc(flow_of(STALE_AHEAD, 0), 128));
         wait_descriptors(200);
 
-        // W1 opens under the held port, which is released well after cycle 4
+        // W1 opens under the held port. The first re-key of an edge reaches
+        // the root by cycle 3, and a root is ranked by its lookup, so once
+        // the port is released after cycle 4 ONU 140 goes before ONUs 142
+        // to 145.
         edge_cycle = crossing(base + 40);
-        wait_until(edge_cycle + 20);
+        wait_until(edge_cycle + release_cycle);
         u_gnt_sink.mode = MODE_READY;
         wait_tick(base + 60);
 
@@ -1896,15 +1947,15 @@
         for (int i = 0; i <= STALE_OTHERS; i++) begin
             rival_first = model.first_grant_of(flow_of(STALE_ROOT + i, 0), edge_cycle);
             if (stale_first < 0 || (rival_first >= 0 && rival_first < stale_first))
-                fail($sformatf("stale_key: ONU %0d granted at %0d cycles from the edge of W1, ONU %0d with the earlier end of W1 at %0d",
-                               STALE_ROOT + i, rival_first - edge_cycle, STALE_ONU, stale_first - edge_cycle));
+                fail($sformatf("%s: ONU %0d granted at %0d cycles from the edge of W1, ONU %0d with the earlier end of W1 at %0d",
+                               what, STALE_ROOT + i, rival_first - edge_cycle, STALE_ONU, stale_first - edge_cycle));
         end
 
-        wait_tick(base + 202);
+        wait_tick(base + ((form == STALE_BELOW) ? 202 : 212));
         drain_fronthaul(8, 60);
-        drain(20000, "stale_key");
-        check_counters("stale_key");
-        check_status("stale_key");
+        drain(20000, what);
+        check_counters(what);
+        check_status(what);
     endtask
 
     // ----------------------------------------------------------------------

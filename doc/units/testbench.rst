@@ -245,6 +245,9 @@ stale_key      ONU 140 keyed in the heap by the end of a     ONU 140 is granted 
                a held port. A window W1 of ONU 140 with an
                end before that of ONU 142 opens, and the
                port is released 20 cycles after its edge.
+               ``+form=N`` (1 to 5) places W1 among other
+               windows at its edge and ``+release=N`` sets
+               the release cycle (section 5).
 key_wrap       720 backlogged residential flows on 240 ONUs  No flow keyed after the first stretch     18
                over three stretches of protection of 16      began is granted while a flow keyed
                chained windows of 8,191 ticks (2.28 ms),     before it waits. Each gap gives at least
@@ -272,8 +275,10 @@ The sign-off command allows twelve runs, so the two cases of section 5
 that fit its list go into runs that it already has. The ``workload`` run
 takes ``+seed=12``, the seed on which the five-cycle bound was missed, in
 place of seed 1, which the probe of seeds 1 to 200 still runs. The
-``heap_order`` run ends with the ``stale_key`` case, which can also be
-run alone as ``+test=stale_key``.
+``heap_order`` run ends with the ``stale_key`` case and then its forms 1
+to 4 of section 5 with the port released in cycle 6, and each can also
+be run alone as ``+test=stale_key`` with ``+form`` and ``+release``.
+Form 5 fails on the design (section 4), so it is run outside the list.
 
 4 Results on the base RTL
 =========================
@@ -371,6 +376,25 @@ interface description, section 3, puts every window in the fronthaul
 order from cycle 5 of its edge, so this is a miss of the design and not
 of the bench. It stays in the bench as the ``+short_hold`` form and is
 reported for the RTL.
+
+The stale_key case with ``+form=5`` fails on the RTL of commit
+``b1a2d4e``, in the plain build and in the mutant check's build with no
+mutant selected. At the edge of W1 a window of ONU 146 nested in
+its own, with its flow in the tree, is staged ahead of W1, while ONU 140
+stands below the root. The first re-key of the edge is then ONU 146's,
+and ONU 140 waits for its late entry. With the port released in cycle 6:
+
+::
+
+    BENCH FAIL 1541.513 ns: fronthaul grant of ONU 142 (key 48) while ONU 140 waits with the earlier key 40
+    BENCH FAIL 1886.478 ns: stale_key form 5: ONU 142 granted at 9 cycles from the edge of W1, ONU 140 with the earlier end of W1 at 17
+
+With the release in cycle 20 it passes. The interface description,
+section 3, counts W1 in the fronthaul order from cycle 5 of its edge,
+and the block specification, section 7.1, brings only the first re-key
+of an edge to the root in time, so this is a miss of the design and not
+of the bench. Like ``+short_hold`` it stays outside the sign-off list
+and is reported for the RTL.
 
 No run offers a timing message at the second edge at which ``rst_n`` is
 low. ``tmsg_ready`` was seen high in that cycle in reset_traffic before
@@ -621,6 +645,139 @@ intake fill of the other couple       of couple 0 has a read, since every such
                                       couple's data, so the word read is never
                                       used.
 ====================================  ========================================
+
+The mutant check on commit ``c8668ef``, after the residential key time,
+the nested-window re-key and the return-queue bound, gave 22 of 30 over
+all modules and 13 of 20 in control logic. Four of its survivors are
+caught by forms of the stale_key case, which place W1 among other
+windows at its edge, so that its re-key is or is not the first of the
+edge. The interface description, section 3, counts W1 in the fronthaul
+order for every grant offered after cycle 4 of its edge, and the block
+specification, section 7.1, brings the first re-key of an edge to the
+root by cycle 3 and ranks a root by its lookup. The forms are given in
+the following table. Fresh windows are those of ONUs 147 to 152 with no
+window open before and an empty queue.
+
+=====  ===============================================================
+Form   Windows at the edge of W1, in staging order
+=====  ===============================================================
+1      six fresh windows, a window of ONU 153 nested in its own with an
+       empty queue, then W1
+2      a window of ONU 146 nested in its own with two descriptors queued,
+       then W1, with ONU 140 at the root (W2 ends before ONU 143's end)
+3      two fresh windows, W1, two fresh windows, the nested window of
+       ONU 146, two fresh windows
+4      six fresh windows, then W1
+5      as form 2, with ONU 140 below the root, outside the sign-off list
+=====  ===============================================================
+
+Without a mutant, forms 1 to 4 pass with the port released in cycle 6
+and in cycle 20, and form 2 also in cycles 3, 4, 5, 8, 10, 12 and 15.
+heap_order runs these four with the release in cycle 6. The survivors outside the issue arbiter's surplus block and the grant
+stage's lane rules are listed in the following table with the check that
+catches each, or the reason why none does. Mutants 16, 92 and 100 are the
+mutants 15, 92 and 100 of the table above, at their new lines, and the
+reasons given there still apply.
+
+====================================  ========================================
+Mutant                                Outcome
+====================================  ========================================
+1, ``dsch_boundary_stage`` 491,       Caught by heap_order in form 4. Entry 6
+staged entry 6 never takes its        never becomes a skipped flow, so W1 is
+answer                                not re-keyed at the edge and waits for
+                                      its late entry: "fronthaul grant of ONU
+                                      142 (key 48) while ONU 140 waits with
+                                      the earlier key 40" and "stale_key form
+                                      4: ONU 142 granted at 9 cycles from the
+                                      edge of W1, ONU 140 with the earlier end
+                                      of W1 at 22".
+5, ``dsch_boundary_pick`` 29, the     Caught by heap_order in form 3. The
+prefix of the edge re-key pick loses  prefix of entry 5 loses entries 1 and 2,
+entries 1 and 2 for entry 5           so the nested entries 2 and 5 are picked
+                                      together, the edge loads entry 7 (the OR
+                                      of the two places), and the late entries
+                                      of both lose their re-key: "fronthaul
+                                      grant of ONU 142 (key 48) while ONU 140
+                                      waits with the earlier key 40" and
+                                      "stale_key form 3: ONU 142 granted at 9
+                                      cycles from the edge of W1, ONU 140 with
+                                      the earlier end of W1 at 32".
+97, ``dsch_grant`` 594, the root's    Caught by heap_order in form 2. The
+lookup on ``lka`` never shown open    first re-key of the edge is ONU 146's,
+(control)                             so ONU 140 at the root is ranked by the
+                                      lookup alone until its late re-key:
+                                      "fronthaul grant of ONU 142 (key 48)
+                                      while ONU 140 waits with the earlier key
+                                      40" and "stale_key form 2: ONU 142
+                                      granted at 9 cycles from the edge of W1,
+                                      ONU 140 with the earlier end of W1 at
+                                      14". With the port released in cycles 3
+                                      to 10 the form fails on the mutant, and
+                                      from cycle 12 on it passes.
+108, ``dsch_boundary_stage`` 419,     Caught by heap_order in form 1. Entry 6
+entry 6 taken as a re-key whenever    asks for a re-key with its empty queue,
+it is nested (control)                so it is picked ahead of W1 in entry 7,
+                                      which then waits for its late entry:
+                                      "fronthaul grant of ONU 142 (key 48)
+                                      while ONU 140 waits with the earlier key
+                                      40" and "stale_key form 1: ONU 142
+                                      granted at 9 cycles from the edge of W1,
+                                      ONU 140 with the earlier end of W1 at
+                                      31".
+9, ``dsch_grant`` 1703, the lane      No run of the list can change an output,
+term of the residential keys held     and no stimulus that the specification
+outside the tree inverted             allows shortens it. ``resident_behind``
+                                      reaches only the register that clears
+                                      the quiet count of the key time, and
+                                      that count is used only when an
+                                      advance would take ``rkey`` into a new
+                                      octant. ``rkey`` starts at 0 with the
+                                      core reset and follows TIMEBASE[18:6],
+                                      which APB cannot load, so the first such
+                                      advance comes 1,024 advances, about
+                                      1,048,576 cycles (1.17 ms), after the
+                                      core reset. Every run of the list ends
+                                      within 130,000 cycles of its last core
+                                      reset. At about 20,000 cycles a second
+                                      one run would need about 52 s to reach
+                                      that edge, against 40 s for all twelve.
+25, ``dsch_grant_return`` 172, key    Not reachable, for the reason given for
+bit 12 of a return-queue entry read   mutant 9. ``behind`` feeds only
+as 0 in its octant test               ``resident_behind``. In addition, the
+                                      mutant changes the test only for a key
+                                      with bit 12 set, and a key is at most
+                                      2^11 units ahead of ``rkey``, so none
+                                      has that bit before ``rkey`` reaches
+                                      2,048, about 2.1 million cycles after
+                                      the core reset.
+27, ``dsch_residential_time`` 136,    Not reachable, for the reason given for
+bit 3 of the quiet count held at 1    mutant 9. The count then passes 32
+                                      values before it is done instead of 64,
+                                      and it is read only at an octant edge.
+                                      The long forms that reach the hold
+                                      (protection with +full, key_wrap) take
+                                      174 s to 270 s and were not run on this
+                                      mutant.
+22, ``dsch_heap_flop_level`` 93, bit  Not caught, and not argued in full. The
+20 (flow bit 7) of the write bypass   bypass word of level 2 is taken only
+of level 2, side 1, held at 1         when a node of that level is written in
+                                      the cycle in which the operation behind
+                                      reads its pair. Random seeds 1 to 48
+                                      pass with it. Whether a run reaches a
+                                      read that uses the bypass word with an
+                                      ONU whose bit 5 is 0 was not measured.
+====================================  ========================================
+
+With the four forms heap_order runs 89,978 cycles, against 70,712
+before. In the bench check's own build the twelve runs then took 30.9 s
+together, two at a time beside other jobs, heap_order 2.8 s of it, and
+the workload's FIGURE mdesc_per_s was 258.2. In the plain build the
+twelve runs and random seeds 1 to 48 pass. Random seeds 1 to 48 also
+pass with mutants 16 and 22 in the mutant check's build. The whole
+mutant check on this bench, on the RTL of commit ``b1a2d4e``, gives 24 of
+30 over all modules (bar 26) and 15 of 20 in control logic (bar 14).
+Mutants 1, 5, 97 and 108 are caught by heap_order, and the survivors are
+0, 9, 16, 22, 25, 27, 92, 94, 100, 102 and 106.
 
 With seed 19 the coverage check gives 98.8% of lines and 97.8% of
 branches, as before. The coverage points that the runs still miss are
