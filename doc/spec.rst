@@ -1857,11 +1857,8 @@ release, flow's entry at the heap root     POPped at the root without a grant af
 13 Open cases
 =============
 
-A fronthaul entry below the heap root used to keep the key of its INSERT
-when a nested window of its ONU opened, so flows ranked between the two
-ends were granted first until the entry reached the root. The re-key of
-section 7.1 closes that case for entries in the tree. The other open
-cases are the misses listed for sign-off, given in the following table.
+The cases that stay open are given in the following table. Each is also
+listed for sign-off with its figure and cause.
 
 =======================  ==================================================
 Case                     State
@@ -1875,31 +1872,56 @@ Queue-state duty         83.3% and 87.5% of one bank for queues that grow
                          refused. The unit testbench's ``growth``,
                          ``growth_two`` and ``bank_load`` tests fail
                          (section 8)
+Random seeds             a probe of the random run over seeds 1 to 200 on
+                         the RTL of commit 93b1f26 misses the five-cycle
+                         bound on seeds 103, 116, 149, 167 and 196 and the
+                         fronthaul order on seed 102. In the two that
+                         were traced, 103 and 116, at most two flows were
+                         returning. In 116 an enqueue INSERT issued in
+                         cycle -1 with an earlier end than the opening
+                         buffer's head holds the head back, and its own
+                         grant is offered in cycle 5. In 103 the head's
+                         registered gates hold it from the edge past
+                         cycle 4, not traced further
+Workload status          the same probe of the workload run passes the
+                         five-cycle bound on all 200 seeds, and fails the
+                         run's final STATUS check on seeds 102 and 160,
+                         not traced
+Late INSERTs in a stall  with the port held over four edges of eight
+                         windows each, the last edge's late INSERTs go in
+                         one every 4 cycles, because a fronthaul lane
+                         entry steps back and POPs again for each earlier
+                         one, and a later end is granted first
+                         (heap_order ``+short_hold``, outside the bench's
+                         list). Keeping the lane entry in place while the
+                         port is held passed that run and missed the bound
+                         or the order on ten more random seeds, so it was
+                         taken back
+Second nested window     only the first re-key of an edge reaches the
+                         root by cycle 3, so a second window nested at one
+                         edge, whose flow is below the root, ranks late
+                         (stale_key form 5, outside the bench's list)
+Re-key after the head    a re-key reaches the root in cycle 3, while the
+                         opening buffer's head commits in cycle 2, so a
+                         head with a later end can go first (review row
+                         31)
+Re-key places            a window nested in an open one that does not end
+                         before the ONU's earliest open end still takes a
+                         surplus place, and with both places taken a
+                         re-key is a duplicate and its entry keeps the
+                         later key (review row 33)
+Lane threshold           a lane grant at four returning flows just before
+                         an edge could delay the first fronthaul grant to
+                         cycle 5 (review row 34); no construction has
+                         reached it
 Keys moved at an edge    a random run outside the bench with six ONUs and
                          windows of up to 150 ticks, so that windows of
-                         one ONU nest, gives order errors in 5 of seeds
-                         1 to 24 (1, 2, 9, 11 and 21), against 16 of the
-                         same seeds before the re-key of section 7.1. In
-                         the three traced a grant is committed in cycle
-                         4 of an edge, by a key that moved at that edge
-                         and that a registered compare had not seen yet:
-                         a lane entry fetched two cycles before the edge
-                         (seed 1), a grant-stage INSERT whose transit
-                         record keeps the key looked up before the edge
-                         (seed 2), and a holding flow ranked by a window
-                         that closed at the edge (seed 11). Seeds 9 and
-                         21 were not traced
-Random seeds             a probe of the random run over seeds 1 to 200
-                         misses the five-cycle bound on seeds 97, 103,
-                         116, 149, 167 and 196 and the fronthaul order on
-                         seeds 102 and 108 (seeds 52, 97, 120, 149 and
-                         196, and 102 and 108, before the return queue
-                         was bounded). In the two that were traced, 103
-                         and 116, at most two flows were returning. In
-                         116 an enqueue INSERT issued in cycle -1 with an
-                         earlier end than the opening buffer's head holds
-                         the head back, and its own grant is offered in
-                         cycle 5. In 103 the head's registered gates hold
-                         it from the edge past cycle 4, not traced
-                         further
+                         one ONU nest, gave order errors on 5 of seeds 1
+                         to 24 after the re-key, against 16 before. In
+                         the three traced a grant is committed in cycle 4
+                         of an edge by a key that moved at that edge and
+                         that a registered compare had not seen yet
+Final revision size      the planned early window release needs about
+                         8,500 cells, where the frozen outline leaves
+                         room for about 1,700 below 54% (section 12.5)
 =======================  ==================================================
