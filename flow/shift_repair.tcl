@@ -20,10 +20,6 @@ estimate_parasitics -placement
 set hold_before [worst_slack -min]
 set setup_before [worst_slack -max]
 
-# The scan enable tree is a constant in the functional mode, whose repairs pass it over, so its slew
-# is repaired here, where it switches
-repair_design -slew_margin $slew_margin
-
 # Setup in this mode has microseconds to spare; the functional setup is repaired again at global route
 repair_timing -hold -hold_margin $shift_hold_margin
 detailed_placement
