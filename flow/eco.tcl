@@ -23,7 +23,7 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set hold_before  [worst_slack -min]
 set setup_before [worst_slack -max]
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out_dir/hold_before.txt
@@ -55,7 +55,7 @@ set violations [expr {$added > 0 ? [detailed_route_num_drvs] : 0}]
 save_stage $stage
 write_verilog $out_dir/$design.v
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set hold  [worst_slack -min]
 set setup [worst_slack -max]
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out_dir/hold.txt
