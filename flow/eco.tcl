@@ -32,11 +32,8 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >
 # Repair and incremental routing
 # --------------------------------------------------------------------------
 
-# Slew comes first, on the extracted wires. The scan enable tree is a constant in the functional mode,
-# whose repairs pass it over, so the shift mode's run is the one that repairs it.
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_connect
