@@ -1186,7 +1186,7 @@ floorplan rounds the core down to whole rows of 0.27 um and sites of
 0.054 um, 528 rows and 4,231 sites, so the placed die measures 229.554 x
 143.64 um (32,973 um^2), and the scan netlist fills 50.1% of the core
 outside the macros. The changes made since the freeze raise that to
-52.7% (run 39, section 11), and the final revision's change is estimated
+52.8% (run 40, section 11), and the final revision's change is estimated
 at about 8,500 cells (section 12.5), about 1,330 um^2 at the scan
 netlist's mean of 0.157 um^2 a cell, which gives about 59% against the
 specification's 54%, a miss.
@@ -1345,9 +1345,9 @@ is 5, the nearer one, and the block has 21 macros and 27 macro clock
 pins.
 
 The plan's estimate of about 48,000 cells was low. The base revision's
-netlist has 70,097 cells after synthesis (run 39), 46% more. To count
+netlist has 70,147 cells after synthesis (run 40), 46% more. To count
 the cells of each unit, the same RTL was synthesized with every module
-kept as a level of its own, which gives 71,762 cells because no logic
+kept as a level of its own, which gives 71,789 cells because no logic
 moves across module borders. The planned size of the base revision is
 therefore about 70,000 cells. The cells of each unit in that synthesis,
 and what sets their number, are given in the following table.
@@ -1355,37 +1355,37 @@ and what sets their number, are given in the following table.
 =====================  ======  =====  ==============================================
 Unit                   Cells   Flops  What sets the size
 =====================  ======  =====  ==============================================
-Boundary engine        17,955  3,178  the 40-place open-window list, kept sorted by
+Boundary engine        17,985  3,178  the 40-place open-window list, kept sorted by
                                       end, with two lookups of an ONU's earliest end
-                                      (7,318); the staging buffer of eight windows
-                                      (4,254); the opening buffer of eight flows with
-                                      their head descriptors (2,936); ``fh_open`` and
-                                      the next edge's copy, 512 flops (1,688)
-Queue manager          16,965  2,453  the state cache of eight pair-word lines with
-                                      its compares and write-back (5,199); intake,
+                                      (7,245); the staging buffer of eight windows
+                                      (4,282); the opening buffer of eight flows with
+                                      their head descriptors (3,018); ``fh_open`` and
+                                      the next edge's copy, 512 flops (1,681)
+Queue manager          16,766  2,453  the state cache of eight pair-word lines with
+                                      its compares and write-back (5,032); intake,
                                       commit and request-slot pipelines with their
-                                      hazard compares (8,096); the peek pipeline
-                                      (1,909); the free lists of eight banks (1,761)
-Deadline heap           8,607  2,721  levels 0 to 4 in flops, 31 entries with their
+                                      hazard compares (8,104); the peek pipeline
+                                      (1,882); the free lists of eight banks (1,748)
+Deadline heap           8,666  2,721  levels 0 to 4 in flops, 31 entries with their
                                       counts; the read, compare and write stages of
                                       the five macro levels with their bypasses
-Heap issue arbiter      8,456  1,369  the 1,024 scheduled bits, each tested, set and
+Heap issue arbiter      8,355  1,369  the 1,024 scheduled bits, each tested, set and
                                       cleared from four sources, and the own bit of
                                       each ONU's fronthaul flow with the table of
                                       surplus entries (section 4.6)
-Grant stage             7,672  1,002  holding register, root lane, lookups and the
-                                      return-queue count (4,974); transit entries
-                                      (1,552); return queue of eight flows (1,003)
-Registers               3,016    537  eleven 32-bit counters and the configuration
+Grant stage             7,875  1,002  holding register, root lane, lookups and the
+                                      return-queue count (5,012); transit entries
+                                      (1,563); return queue of eight flows (1,161)
+Registers               3,061    549  eleven 32-bit counters and the configuration
                                       fields
-Shaper                  2,831    597  refill arithmetic in three stages and the
+Shaper                  2,870    597  refill arithmetic in three stages and the
                                       write buffer
-Timing intake           2,782    528  message intake and the window compiler
+Timing intake           2,756    528  message intake and the window compiler
 Burst bus pipeline      2,112  1,056  two rows of 528 flops, each with an inverter
-Residential key time      566    122  eight counts of live keys by octant and the
+Residential key time      568    122  eight counts of live keys by octant and the
                                       hold of ``rkey`` (section 2.3)
-APB slave and bridge      517    165  two-clock handshake and synchronizers
-Top and wrappers          283      1  clock gates and macro wrappers
+APB slave and bridge      516    165  two-clock handshake and synchronizers
+Top and wrappers          259      1  clock gates and macro wrappers
 =====================  ======  =====  ==============================================
 
 Two units are larger than their function needs. The own bits of the heap
@@ -1449,10 +1449,10 @@ b4491c1  the opening head waits behind a root         random seeds 26 and 30, or
                                                       with 13 flows outside
 =======  ===========================================  ==================================
 
-With these the netlist has 70,097 cells after synthesis (run 39),
-against 66,194 at the freeze, and 10,941 um^2 of standard cells after the
+With these the netlist has 70,147 cells after synthesis (run 40),
+against 66,194 at the freeze, and 10,949 um^2 of standard cells after the
 scan swap, against 10,406. The outline is kept, so the scan netlist fills
-52.7% of the core outside the macros, against 50.1% at the freeze. The
+52.8% of the core outside the macros, against 50.1% at the freeze. The
 re-key with its first state of each ONU (commit 547dc5e) had raised it
 to 55.6% (run 37), and its table of two ONUs brought it back.
 
@@ -1772,10 +1772,10 @@ Total                                                         8,490
 
 The utilization is derived from sections 10.1 and 11. The core outside
 the macros is 20,756 um^2, and the specification's 54% is 11,208 um^2.
-The scan netlist of the base fills 10,941 um^2 in run 39, 52.7%, after
+The scan netlist of the base fills 10,949 um^2 in run 40, 52.8%, after
 the changes made since the freeze, which leaves room for about 1,700
 cells below 54%. The change adds about 1,333 um^2, and the scan netlist
-would then fill about 12,274 um^2, 59.1%. Run 35 grew from 10,563 um^2
+would then fill about 12,282 um^2, 59.2%. Run 35 grew from 10,563 um^2
 after synthesis to 11,661 um^2 on the final layout, by 1.104, so the
 final layout would fill about 65%, above the 60% at which the floorplan
 check and the cell share script fail.
