@@ -53,6 +53,11 @@ Run  Stage      Design state                                Outline (um)   WNS (
 33   final      guides of the global step, signoff          229.6 x 143.9  +31.5     0.0       +12.9      0         0    80,048  11,796
 34   final      commit 0c5d6e9, grant and bench             229.6 x 143.9  +20.3     0.0       +8.4       0         0    80,536  11,835
 35   final      commit fec95f4, make signoff --record       229.6 x 143.9  +20.3     0.0       +8.4       0         0    80,536  11,835
+36   final      residential key time, commit ec55854        229.6 x 143.9  +44.0     0.0       +12.4      1         0    81,175  n/r
+37   final      commit 39a3cad, make signoff                229.6 x 143.9  +23.6     0.0       +13.4      4         0    89,432  12,746
+38   final      slew margin of the repairs, commit b1a2d4e  229.6 x 143.9  +34.0     0.0       +9.7       6         0    89,351  n/r
+39   final      surplus table of two ONUs, commit c77baa6   229.6 x 143.9  +21.4     0.0       +10.1      3         0    84,319  n/r
+40   final      commit 76abf91, make signoff --record       229.6 x 143.9  +23.7     0.0       +7.5       3         0    84,222  12,150
 ===  =========  ==========================================  =============  ========  ========  =========  ========  ===  ======  ==========
 
 n/a: stage not reached. n/r: not recorded by that run.
@@ -89,3 +94,9 @@ the grant stage's registers +73.2 and +45.2 ps.
 * ``07_handoff_compare.rst``: the hand-off views written from a copy of
   run 35's build folder, and the layout compare, which passes on run 35
   against itself and fails on a copy with one macro and one pin moved.
+* ``08_closure.rst``: runs 36 to 40, the RTL changes for the open items of
+  run 35 (the return-queue bound, the re-key below the heap root, the
+  residential key time), the size they added and took back, the scan
+  enable tree's slew, and the whole sign-off of run 40. Its report is
+  excerpted in ``signoff_run40.txt``, and ``signoff.csv`` holds the
+  figures that sign-off recorded from it.
