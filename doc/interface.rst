@@ -652,12 +652,11 @@ bytes can be offered until then. A flow granted again in a row takes a
 grant every three cycles, so at most six such grants follow the reaching
 one. They count against another open window of the ONU if there is one.
 
-A release frees the window's place among the 32 open windows before the
-window closes. A window that opens at the edge at which the released
-window closes takes that place if the block admits it after the
-release, and is otherwise counted in REJ_OPEN when 32 windows would be
-open. Both fall in the tick before the edge, so the outcome is free.
-Released windows never make a window open later than section 3 gives.
+A released window keeps its place among the 32 windows of section 3
+until its end, as if it had not been released. A window that would open
+while 32 windows hold places, released ones included, is counted in
+REJ_OPEN, so a release never lets a window open that the base revision
+would reject.
 
 A released window is counted in CNT_RELEASED in the edge cycle in which
 it closes. A load of FTC closes every open window, released or not, and
@@ -713,8 +712,8 @@ Requests                           Outcome
 =================================  ==========================================================
 Release and end at one edge        The window closes at its end and is not counted in
                                    CNT_RELEASED.
-Release and opening, 32 open       The opening window takes the freed place or is counted in
-                                   REJ_OPEN, and the order is free (7.2).
+Release and opening, 32 open       The opening window is counted in REJ_OPEN, because the
+                                   released window keeps its place until its end (7.2).
 Release of one of two windows      The ONU stays eligible across the edge while its other
                                    window is open, and its fronthaul order follows the other
                                    window's end from that edge.

@@ -1187,8 +1187,8 @@ floorplan rounds the core down to whole rows of 0.27 um and sites of
 143.64 um (32,973 um^2), and the scan netlist fills 50.1% of the core
 outside the macros. The changes made since the freeze raise that to
 52.8% (run 40, section 11), and the final revision's change is estimated
-at about 8,500 cells (section 12.5), about 1,330 um^2 at the scan
-netlist's mean of 0.157 um^2 a cell, which gives about 59% against the
+at about 4,700 cells (section 12.5), about 740 um^2 at the scan
+netlist's mean of 0.157 um^2 a cell, which gives about 56% against the
 specification's 54%, a miss.
 
 The plan's outline of about 195 x 122 um assumed 48,000 cells at 0.122
@@ -1464,17 +1464,23 @@ the bytes granted to its ONU's fronthaul flow reach its expected bytes,
 and a window whose expected bytes are 0 never opens, so residential
 shaping resumes as soon as no window is left open. A released window
 closes at a tick edge together with every other change of that edge, in
-the way that a window closes at its end (section 7.2). The rules seen at
-the ports are given once, in the interface specification, section 7.
-This section gives the design that carries them out.
+the way that a window closes at its end (section 7.2). It keeps its
+place in the open-window list, and among the 32 windows of the admission
+test, until its end. The rules seen at the ports are given once, in the
+interface specification, section 7. This section gives the design that
+carries them out.
 
 The block specification (section Final RTL drop) allows about 4,000
 cells for the byte counters and the changed eligibility term, with the
 outline, pins and macro placement kept and utilization rising to 54%.
-The design below needs about 8,500 cells and misses that figure
-(section 12.5). The base keeps at least 110 ps of setup slack at SS on
-the paths into the eligibility and grant registers, and the grant stage
-and the boundary engine sit next to each other in the middle band.
+A first plan, which freed a released window's place at once by removing
+it from the middle of the list, needed about 8,500 cells, because every
+field of every place then had to move toward either end of the list.
+The design below keeps the place until the tail scan reaches it at its
+end, so places move only as in the base revision (section 12.5). The
+base keeps at least 110 ps of setup slack at SS on the paths into the
+eligibility and grant registers, and the grant stage and the boundary
+engine sit next to each other in the middle band.
 
 12.1 Counting
 -------------
@@ -1492,7 +1498,7 @@ the grant until the end of ``t + 1`` at the earliest.
 Each of the list's 40 places gains a byte counter of 19 bits, which
 holds the bytes that its window still expects, and four flags. They are
 fields of the place like its ONU and end, so they move with it in the
-same cycle, through inserts and removals, and never follow the list from
+same cycle, through inserts and the edge, and never follow the list from
 a copy of its controls. The insert loads the counter with the window's
 expected bytes, which the staging buffer and the insert carry from the
 window word. The flags are given in the following table.
@@ -1506,8 +1512,8 @@ Flag          Set                                       Cleared
               of the grant's ONU                        ``t + 1``
 ``released``  by the mark                               at the edge, as the place
                                                         turns dead or closes
-``dead``      at the edge, on each released place that  when the place is removed
-              does not close there
+``dead``      at the edge, on each released place that  when the tail scan removes the
+              does not close there                      place at its end
 ============  ========================================  ==============================
 
 In cycle ``t`` the list matches ``byte_onu`` against its places with
@@ -1538,9 +1544,8 @@ window closes at its end (section 12.2).
 
 A reached window is marked in cycle ``t + 2``. Fronthaul grants are at
 least two cycles apart, so at most one mark falls in a cycle and a mark
-never waits. A mark can share its cycle with an insert, a removal or
-both. When
-``t + 2`` is an edge cycle, the mark sets the released flag there and
+never waits. A mark can share its cycle with an insert. When ``t + 2``
+is an edge cycle, the mark sets the released flag there and
 does the rest in the next cycle. There the released flag marks its
 place alone, because the edge has turned every earlier released place
 dead or closed it, and when the window has closed at that edge at its
@@ -1551,8 +1556,6 @@ has already found closing, the window closes at its end and the mark
 does nothing. Otherwise the mark does the following:
 
 * sets the released flag, so the window takes no more bytes,
-* lowers the count of windows open after the next edge, so its place is
-  free for the 32-window test from the next cycle,
 * adds one to the tick's release count,
 * clears the window's latest flag, and when it held the flag, passes it
   to the first candidate in the list or, with no candidate, registers a
@@ -1578,20 +1581,19 @@ insert moves behind the new window, and the registered clear is dropped,
 because the new window opens at the next edge. A clear registered in an
 earlier cycle loses to the insert's set, as a clear always does.
 
-The tail scan and a mark can meet at one place. The scan does not lower
-the open count for a released or dead place, nor for the place whose
-mark lowers it in that cycle. It lowers the tick's release count for each
-released place and each such marked place that it finds closing, since
-that window closes at its end and is not counted as released. In an edge
-cycle the mark has set only the released flag, so the scan counts the
-window as open. When the scan finds a closing place that holds the
+The tail scan and a mark can meet at one place. The scan lowers the
+tick's release count for each released place, and for the place marked
+in that cycle, that it finds closing, since that window closes at its
+end and is not counted as released. It lowers the dead count for each
+dead place that it finds closing. When the scan finds a closing place that holds the
 latest flag, or takes it from a mark in that cycle, it clears the ONU as
 in the base.
 
 At the edge the changes apply together. Released places that do not
-close there turn dead. A dead place is hidden from the lookups, from the
-byte match and from the insert's same-ONU term, and is not counted in
-STATUS. ``fh_open`` and ``any_open`` take the next edge's state, so
+close there turn dead, and the dead count adds them. A dead place is
+hidden from the lookups, from the byte match and from the insert's
+same-ONU term, and STATUS and ``any_open`` count the places less the
+dead ones. ``fh_open`` and ``any_open`` take the next edge's state, so
 residential grants resume under the rules of section 7.2 when no window
 is open after the edge, and CNT_RELEASED adds the tick's release count.
 Flagged entries of the opening buffer are held back like entries whose
@@ -1643,58 +1645,42 @@ fronthaul flow granted again in a row takes a grant every three cycles
 one, up to cycle ``e + 2``. They count against another open window of
 the ONU if there is one.
 
-12.3 Places and the tick's budget
----------------------------------
+12.3 Places and counts
+----------------------
 
-A dead place keeps its ONU and end until it is removed. A removal takes
-the dead place nearest the head of the list, leaving out the two places
-that the tail scan examines in that cycle, and shifts the places behind
-it up by one. Removals go one a cycle in any cycle that is not an edge
-cycle, alone or with an insert, a mark or both. An insert and a removal
-in one cycle move the places between the two positions by one toward
-the tail or toward the head, so each field of a place takes its next
-value from the place before it, the place after it or the insert. A dead
-place that reaches the tail with an end at the edge leaves with the
-closing windows.
+A dead place keeps its ONU, end and flags until the tail scan reaches it
+at its end, where it leaves with the windows that close at that edge,
+without a clear of its ONU, since its latest flag was passed on or
+cleared at the mark. Places move only as in the base revision, toward
+the tail at an insert, and the edge drops the closing tail. The list's
+place count and the tail scan's pointer therefore stay as in the base,
+and so does the admission test of 32 windows, which counts places. Two
+counts are added, the dead count and the tick's release count. Their
+changes are given in the following table.
 
-The list keeps its place count and the tail scan's pointer apart from
-the open count, which in the base revision were one value after each
-edge. Their changes are given in the following table.
+==================================  ====================  ========================
+Event                               Dead count            Tick's release count
+==================================  ====================  ========================
+mark that releases                  unchanged             up 1
+tail scan finds a released place    unchanged             down 1
+closing
+tail scan finds a dead place        down 1                unchanged
+closing
+edge                                up by the released    added to CNT_RELEASED,
+                                    places that stay      then 0
+counter load                        0                     0, not counted
+==================================  ====================  ========================
 
-==================================  ==========  ====================  ========================
-Event                               Places      Scan pointer          Open count
-==================================  ==========  ====================  ========================
-insert                              up 1        up 1                  up 1
-removal                             down 1      down 1 when the       unchanged
-                                                place lies before it
-mark that releases                  unchanged   unchanged             down 1
-tail scan finds a closing place     unchanged   down 1                down 1 unless released,
-                                                                      dead or being marked
-edge                                set to the  kept, and the scan    shown in STATUS and
-                                    pointer     restarts from it      ``any_open``
-==================================  ==========  ====================  ========================
+STATUS shows the place count less the dead count after each edge, and
+``any_open`` is set when that number is not 0. A tick has at most eight
+marks, one a cycle in their ``t + 2``, and none of them waits for an
+insert or for the tail scan, so the release adds nothing to the tick's
+budget of section 7.1.
 
-A tick has 15 cycles that are not edge cycles, against up to 8 inserts,
-8 marks and 8 removals. Inserts fall in phases 2 to 15. Marks fall in
-``t + 2``, one a cycle. Removals take any of the 15 cycles, and at most 8
-places turn dead at an edge. Marks and removals share cycles with
-inserts, so an insert waits only when all 40 places are taken and the
-only dead places are the two that the tail scan examines. It then waits
-one cycle, after which those places lie behind the scan or in its closing
-part and can be removed, and since no place turns dead within a tick,
-this happens at most once a tick. The 8 inserts therefore take at most 9
-of the 14 cycles from phase 2 to 15, and the budget closes with five
-cycles to spare. When 40 places are taken at an insert, at least one of
-them is dead, because at most 32 windows are open and the insert is one
-of at most 8 pending windows, so the one wait above is the only case in
-which an insert finds no place.
-
-Two profiles show it. With eight windows opening at every edge, five of
-them reached in each tick, the five places that die at an edge are
-removed in the next five cycles, and all eight windows of the next edge
-are inserted from phase 2. With eight windows opening and eight reached
-in every tick, each mark falls in its ``t + 2`` and each released window
-closes at the first edge after it.
+Since a released window keeps its place until its end, a DU that
+releases windows early can hold places with windows that carry no
+traffic. The interface specification (section 7.2) states it, and the
+admission test and REJ_OPEN count such windows as in the base.
 
 12.4 Timing
 -----------
@@ -1727,14 +1713,11 @@ and ``fh_open``                                ``fh_next``, ahead of the base's 
 tail scan's clear                 +1           the examined place's latest flag also takes a
                                                handover of that cycle; into the eligibility
                                                registers, so checked by the margin
-tail scan to open count           +1           the examined places' flags are selected beside
-                                               their ends and gate the subtraction
-removal to place fields           about 12     mask 4, pick 6, select 2, beside the insert's
-                                               compare; each field's select takes a third
-                                               input, and each place's clock gate enable a
-                                               removal term
-removal to place count and        about 8      from the dead and examined flags, not from the
-pointer                                        pick
+tail scan to dead and release     about 6      the examined places' flags are selected beside
+counts                                         their ends and gate the two counts
+write-back to counter field       about 4      the counter's select takes a third input, and
+                                               each place's clock gate enable the
+                                               write-back term
 insert's same-ONU term            0            the flags gate the registered valid bit, off
                                                the compare path
 release count to CNT_RELEASED     about 8      four-bit add into the 32-bit counter in the
@@ -1744,46 +1727,41 @@ release count to CNT_RELEASED     about 8      four-bit add into the 32-bit coun
 12.5 Size
 ---------
 
-The cells of the change are given by part in the following table. The
-parts marked "model" are from synthesis at SS of models of those parts
-alone, and the others are estimates. The counter field is the largest
-part, because each of its 760 bits selects among the places before and
-after it, the insert's load and the write-back.
+The cells of the change are estimated by part in the following table.
+The parts marked "model" are from synthesis at SS of models of those
+parts alone, made for the first plan, and the others are estimates. The
+counter field is the largest part, since each of its 760 bits is a
+register with a select among the place before it, the insert's load and
+the write-back.
 
 ============================================================  =====  ========
 Part                                                          Cells  Source
 ============================================================  =====  ========
-counter field of 40 places by 19 bits                         3,070  model
-place flags ``counted``, ``same``, ``released``, ``dead``     1,270  model
-removal input on the places' ONU, end and base flags            980  model
+counter field of 40 places by 19 bits                         1,600  estimate
 byte match of 40 places                                         580  model
 counter select, compare and subtract                            530  model
-clear term of the next edge's bits                              330  model
-counts, scan pointer and release count                          380  estimate
+place flags ``counted``, ``same``, ``released``, ``dead``       500  estimate
 mark, candidates and handover                                   350  estimate
+clear term of the next edge's bits                              330  model
 expected bytes in the staging buffer and the insert             320  estimate
-removal pick and enables                                        300  estimate
 CNT_RELEASED                                                    210  estimate
+dead count and the tick's release count                         120  estimate
 flags and hold-back in the opening buffer                       110  estimate
 byte register                                                    30  estimate
 zero-byte test in the compiler                                   30  estimate
-Total                                                         8,490
+Total                                                         4,710
 ============================================================  =====  ========
 
 The utilization is derived from sections 10.1 and 11. The core outside
 the macros is 20,756 um^2, and the specification's 54% is 11,208 um^2.
 The scan netlist of the base fills 10,949 um^2 in run 40, 52.8%, after
-the changes made since the freeze, which leaves room for about 1,700
-cells below 54%. The change adds about 1,333 um^2, and the scan netlist
-would then fill about 12,282 um^2, 59.2%. Run 35 grew from 10,563 um^2
-after synthesis to 11,661 um^2 on the final layout, by 1.104, so the
-final layout would fill about 65%, above the 60% at which the floorplan
-check and the cell share script fail.
-
-The change therefore misses the specification's 54% on the frozen
-outline, and the final revision cannot be placed there within the
-flow's own limit at this size. The change needs a smaller form before
-the final revision is laid out.
+the changes made since the freeze, which leave room for about 1,650
+cells below 54%. At the scan netlist's mean of 0.157 um^2 a cell the
+change adds about 740 um^2, so the scan netlist of the final revision
+would fill about 56.3%, above the specification's 54% by the changes
+made since the freeze. Run 40 grew from the scan netlist to the final
+layout by 1.109, so the final layout would fill about 62.5%, above the
+60% at which the floorplan check and the cell share script fail.
 
 12.6 Cases for review
 ---------------------
@@ -1803,8 +1781,8 @@ reached, ``t + 2`` in phase 1 to 15        closes at the edge that ends that tic
                                            CNT_RELEASED at that edge
 reached, ``t + 2`` in an edge cycle        released flag set there, the rest of the mark in
                                            phase 1, closes at the next edge
-insert or removal in cycle ``t`` or        the grant counts against the window that it matched,
-``t + 1``                                  and the write-back and the reach follow its place
+insert or edge in cycle ``t`` or ``t + 1``  the grant counts against the window that it matched,
+                                           and the write-back and the reach follow its place
 fronthaul grant followed at once by a      only the grant's length is counted
 drop, ``gnt_ready`` high
 zero-byte window, GUARD above OFFSET       not written, counted in CNT_RELEASED, never opens, no
@@ -1827,20 +1805,18 @@ released window at the tail at its end     leaves with the closing windows, and 
                                            does not fall again
 dead window ahead of an open window at an  both places kept, the open window closes at its end,
 edge where none closes                     and ``any_open`` then clears
-eight openings, five reached, every tick   dead places removed in the next cycles, every window
-                                           opens at its edge
+eight openings, five reached, every tick   dead places leave at their ends, a window that would
+                                           be the 33rd holding a place is counted in REJ_OPEN,
+                                           and every admitted window opens at its edge
 eight openings and eight reached, every    every mark in its ``t + 2``, every release at the
 tick                                       first edge after it
-40 places, dead places only under the      the insert waits one cycle and then takes a dead place
-tail scan                                  with it
 counter load with marked and dead windows  every window closes, flags, counters, places and the
                                            tick's release count clear, and CNT_RELEASED keeps the
                                            releases of earlier edges only
 clearing write of CNT_RELEASED at an edge  the counter reads the number of windows counted in
 with a release and a zero-byte message     that cycle, 2
-33rd window at the release's edge          takes the freed place when admitted after the mark,
-                                           and is otherwise counted in REJ_OPEN; either outcome
-                                           is allowed
+33rd window at the release's edge          counted in REJ_OPEN, since the released window keeps
+                                           its place until its end
 release, flow's head shown in the buffer   entry held back at the edge and removed with its
                                            scheduled bit cleared when the ONU has no other window
                                            open, otherwise offered again with its old key; no
@@ -1921,7 +1897,7 @@ Keys moved at an edge    a random run outside the bench with six ONUs and
                          the three traced a grant is committed in cycle 4
                          of an edge by a key that moved at that edge and
                          that a registered compare had not seen yet
-Final revision size      the planned early window release needs about
-                         8,500 cells, where the frozen outline leaves
-                         room for about 1,700 below 54% (section 12.5)
+Final revision size      the early window release is estimated at about
+                         4,700 cells, where the frozen outline leaves
+                         room for about 1,650 below 54% (section 12.5)
 =======================  ==================================================
