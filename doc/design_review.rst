@@ -13,8 +13,10 @@ design's own hazards. Rows 1 to 12e are the faults found in the plan,
 rows 13 to 18 those found when the fixed plan was worked through again,
 rows 19 and 20 those that bench runs showed after the RTL freeze,
 rows 21 to 30 those found in the plan of the final revision's early
-window release, and rows 31 to 36 those found when the residential key
-time, the re-key and the return-queue bound were worked through.
+window release, rows 31 to 36 those found when the residential key
+time, the re-key and the return-queue bound were worked through, and
+rows 37 to 49 those found in the final revision's second plan, in which
+a released window keeps its place until its end.
 Each fix is part of the block specification, which also lists the
 cases left open. A cover marked "run" gives the result of the sign-off
 bench run ``--only lock,design,bench`` on commit ``0a201b1``, or of the
@@ -398,4 +400,94 @@ The findings are listed in the following table.
 |      | for the token refill, which counts |          | refilled for the remainder only, | the elapsed time modulo 2^13   |
 |      | time modulo 9.32 ms.               |          | so its shaping is stricter than  |                                |
 |      |                                    |          | its rate, never looser.          |                                |
++------+------------------------------------+----------+----------------------------------+--------------------------------+
+| 37   | A window reached after the tail    | serious  | The mark sets the released flag  | planned: release run, reached  |
+|      | scan has found it closing is not   |          | in that case too and skips only  | in the tick of its end with a  |
+|      | marked, so it is not released and  |          | the count and the handover       | second window open             |
+|      | takes the ONU's bytes again from   |          | (block specification, section    |                                |
+|      | the third grant on; a second       |          | 12.2).                           |                                |
+|      | window of the ONU then reaches and |          |                                  |                                |
+|      | closes a tick late.                |          |                                  |                                |
++------+------------------------------------+----------+----------------------------------+--------------------------------+
+| 38   | A window of the ONU inserted in    | serious  | The insert compares its ONU with | planned: boundary unit bench,  |
+|      | cycle t + 1 misses the same flag,  |          | the byte register's and loads    | insert in t + 1; release run   |
+|      | so the mark finds no candidate and |          | the new place's same flag        |                                |
+|      | registers a clear that lands after |          | (section 12.1).                  |                                |
+|      | the insert's set; the ONU is not   |          |                                  |                                |
+|      | eligible for the new window.       |          |                                  |                                |
++------+------------------------------------+----------+----------------------------------+--------------------------------+
+| 39   | A grant whose ONU has no unreached | serious  | The reach is set only when the   | planned: release run, grants   |
+|      | open window, or whose place the    |          | counted flag marks a place still | after the release and at a     |
+|      | edge drops, selects a counter of   |          | in the list, and the mark and    | window's end                   |
+|      | 0, reaches and marks, so           |          | write-back need it too (section  |                                |
+|      | CNT_RELEASED counts up to seven    |          | 12.1).                           |                                |
+|      | for one release and counts windows |          |                                  |                                |
+|      | that closed at their end.          |          |                                  |                                |
++------+------------------------------------+----------+----------------------------------+--------------------------------+
+| 40   | A counter load does not clear the  | serious  | The load clears them and wins    | planned: release run, counter  |
+|      | byte register's valid bit, the     |          | over a mark in its cycle         | load with a mark in flight     |
+|      | registered reach or the second     |          | (section 12.2).                  |                                |
+|      | cycle of a mark in an edge cycle,  |          |                                  |                                |
+|      | so a window that the load closes   |          |                                  |                                |
+|      | is counted in CNT_RELEASED.        |          |                                  |                                |
++------+------------------------------------+----------+----------------------------------+--------------------------------+
+| 41   | A nested window inserted after a   | serious  | The nested report keeps released | planned: release run, nested   |
+|      | later window of its ONU was        |          | and dead places; only the latest | window after a release         |
+|      | released is not reported nested,   |          | flag's term leaves them out      |                                |
+|      | so no re-key is made and the flow  |          | (section 12.2).                  |                                |
+|      | keeps the released window's end as |          |                                  |                                |
+|      | its key.                           |          |                                  |                                |
++------+------------------------------------+----------+----------------------------------+--------------------------------+
+| 42   | Converted by cell type, the change | moderate | The size is taken from the       | planned: synthesis and layout  |
+|      | fills about 873 um^2, not 740, so  |          | synthesis of the final revision  | of the final revision          |
+|      | the scan netlist would fill about  |          | (section 12.5), and the miss of  |                                |
+|      | 57% and the final layout about     |          | 54% is listed for sign-off.      |                                |
+|      | 63%, above the specification's 54% |          |                                  |                                |
+|      | and the flow's 60%.                |          |                                  |                                |
++------+------------------------------------+----------+----------------------------------+--------------------------------+
+| 43   | Write-backs and flag writes open   | minor    | The counter and the flags have a | planned: boundary unit bench,  |
+|      | the place's clock gate, so the ONU |          | clock gate of their own in each  | write-back beside an insert    |
+|      | and end fields of a place that     |          | place (section 12.1).            |                                |
+|      | does not move would load the place |          |                                  |                                |
+|      | before it.                         |          |                                  |                                |
++------+------------------------------------+----------+----------------------------------+--------------------------------+
+| 44   | The rule that of two windows of    | minor    | Section 12.1 states that an      | planned: release run, two      |
+|      | one ONU with one end the later-    |          | insert places a new window       | windows of one ONU with one    |
+|      | opened counts first rests on the   |          | behind equal ends.               | end tick                       |
+|      | insert's tie rule, which section   |          |                                  |                                |
+|      | 12 did not state.                  |          |                                  |                                |
++------+------------------------------------+----------+----------------------------------+--------------------------------+
+| 45   | A shown opening-buffer entry of    | minor    | The buffer is left unchanged and | text only                      |
+|      | the ONU cannot exist at a mark,    |          | the two cases are removed        |                                |
+|      | since the ONU's fronthaul flow is  |          | (section 12.2).                  |                                |
+|      | held by the grant stage from its   |          |                                  |                                |
+|      | commit until its dequeue answers,  |          |                                  |                                |
+|      | so the buffer's flags serve no     |          |                                  |                                |
+|      | case.                              |          |                                  |                                |
++------+------------------------------------+----------+----------------------------------+--------------------------------+
+| 46   | STATUS and any_open formed from    | minor    | Both are loaded at the edge from | planned: release run, dead     |
+|      | the counts at every cycle would    |          | the counts after it, and the     | place at the tail              |
+|      | show a lone dead place found       |          | path is in section 12.4.         |                                |
+|      | during a tick as open until the    |          |                                  |                                |
+|      | edge, holding residential grants,  |          |                                  |                                |
+|      | and the timing table had no path   |          |                                  |                                |
+|      | for them.                          |          |                                  |                                |
++------+------------------------------------+----------+----------------------------------+--------------------------------+
+| 47   | A mark in an edge cycle whose      | minor    | The scan lowers the count once   | planned: boundary unit bench,  |
+|      | place the scan finds closing in    |          | for each place that it finds     | mark in an edge cycle at the   |
+|      | phase 1 is both released and being |          | (section 12.2).                  | tail                           |
+|      | marked, and two terms would lower  |          |                                  |                                |
+|      | the count twice and wrap it.       |          |                                  |                                |
++------+------------------------------------+----------+----------------------------------+--------------------------------+
+| 48   | A byte valid bit held while        | minor    | byte_valid is the commit delayed | planned: release run, reaching |
+|      | gnt_ready holds the grant would    |          | one cycle, high in cycle t alone | grant held by gnt_ready        |
+|      | match again before the reach is    |          | (section 12.1).                  |                                |
+|      | registered, so the grant would     |          |                                  |                                |
+|      | count more than once.              |          |                                  |                                |
++------+------------------------------------+----------+----------------------------------+--------------------------------+
+| 49   | A window without bytes that        | minor    | It changes none of that state    | planned: release run, zero-    |
+|      | updated the compiler's order,      |          | (section 12.3).                  | byte window between two        |
+|      | same-tick or table state would     |          |                                  | windows of its slot            |
+|      | make a later window of its slot    |          |                                  |                                |
+|      | fail REJ_ORDER.                    |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+

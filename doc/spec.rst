@@ -1492,16 +1492,21 @@ descriptor that the output register takes at a transfer edge leaves it
 unchanged. It is shown to the boundary engine as ``byte_valid``,
 ``byte_onu[7:0]`` and ``byte_length[13:0]`` in the cycle after the
 commit, in which the grant is first offered, called cycle ``t`` below.
-Fronthaul commits are at least two cycles apart, so the register holds
-the grant until the end of ``t + 1`` at the earliest.
+``byte_valid`` is the commit delayed by one cycle and is high in cycle
+``t`` alone, so a grant that ``gnt_ready`` holds counts once. Fronthaul
+commits are at least two cycles apart, so the register holds the grant
+until the end of ``t + 1`` at the earliest.
 
 Each of the list's 40 places gains a byte counter of 19 bits, which
 holds the bytes that its window still expects, and four flags. They are
 fields of the place like its ONU and end, so they move with it in the
 same cycle, through inserts and the edge, and never follow the list from
-a copy of its controls. The insert loads the counter with the window's
-expected bytes, which the staging buffer and the insert carry from the
-window word. The flags are given in the following table.
+a copy of its controls. The counter and the flags of each place have a
+clock gate of their own beside that of its ONU and end, so a write-back
+or a flag write leaves the other fields as they are. The insert loads the
+counter with the window's expected bytes, which the staging buffer and
+the insert carry from the window word. The flags are given in the
+following table.
 
 ============  ========================================  ==============================
 Flag          Set                                       Cleared
@@ -1509,7 +1514,8 @@ Flag          Set                                       Cleared
 ``counted``   at the end of cycle ``t``, on the place   at the end of the next byte
               that takes the grant                      match
 ``same``      at the end of ``t + 1``, on every place   at the end of the next
-              of the grant's ONU                        ``t + 1``
+              of the grant's ONU, and on a place        ``t + 1``
+              inserted in ``t + 1`` for that ONU
 ``released``  by the mark                               at the edge, as the place
                                                         turns dead or closes
 ``dead``      at the edge, on each released place that  when the tail scan removes the
@@ -1521,16 +1527,23 @@ comparators of its own, beside those of the lookups ``lka`` and ``lkb``.
 A place takes part when it is shown, not released and not dead, and is
 not the place that ``counted`` marks while a registered reach is set. As
 in the lookups, the last such place is the window that ends first, and
-the match sets its ``counted`` flag through the shift of cycle ``t``. In
-cycle ``t + 1`` the counter of the place that ``counted`` marks is
-selected and compared with ``byte_length``, and the window has reached
-its expected bytes when the counter is not more than the length. The
-reach, the counter and the length are registered. In cycle ``t + 2`` the
+the match sets its ``counted`` flag through the shift of cycle ``t``. An
+insert places a new window behind the places with an equal end, so of
+two windows of one ONU with one end tick the one opened later is the
+last match and counts first. In cycle ``t + 1`` the counter of the place
+that ``counted`` marks is selected and compared with ``byte_length``,
+and the window has reached its expected bytes when the counter is not
+more than the length. The reach, the counter and the length are
+registered. A grant whose ONU has no such place counts against no
+window, and the reach is set only when ``counted`` marks a place that is
+still in the list in ``t + 1``, since the edge of cycle ``t`` can drop it
+with the closing windows. In cycle ``t + 2`` the
 difference is written back into the place that ``counted`` still marks,
 through the shift of that cycle, unless the window has reached. The
 comparators also write ``same`` at the end of ``t + 1``, for the mark.
 
-The next grant is offered in ``t + 2`` at the earliest. Its match leaves
+The mark and the write-back of ``t + 2`` also need the place to be
+still in the list. The next grant is offered in ``t + 2`` at the earliest. Its match leaves
 out the place that ``counted`` marks while the registered reach is set,
 and its select in ``t + 3`` reads the counter written in ``t + 2``. Each
 grant therefore counts against exactly one window, which the flags carry
@@ -1552,17 +1565,16 @@ dead or closed it, and when the window has closed at that edge at its
 end, nothing is left to do.
 
 When the window's place lies in the part of the list that the tail scan
-has already found closing, the window closes at its end and the mark
-does nothing. Otherwise the mark does the following:
+has already found closing, the window closes at its end, and the mark
+only sets the released flag, so that the window takes no more bytes.
+Otherwise the mark does the following:
 
 * sets the released flag, so the window takes no more bytes,
 * adds one to the tick's release count,
 * clears the window's latest flag, and when it held the flag, passes it
   to the first candidate in the list or, with no candidate, registers a
   clear of the ONU, which reaches the next edge's bits in the following
-  cycle,
-* flags every shown entry of the ONU in the opening buffer, while hidden
-  copies for a later edge stay as they are.
+  cycle.
 
 A candidate is a place of the ONU (``same``), pending or shown, that is
 not released, not dead, not the marked place, and not in the part of the
@@ -1572,19 +1584,22 @@ released window never opened. A candidate that ends at the next edge and
 has not yet been scanned takes the flag, and the tail scan clears the
 ONU when it finds it.
 
-An insert can fall in the mark's cycle. Its same-ONU term leaves out
-released and dead places and the marked place, so a window of the ONU
-inserted before, in or after the mark's cycle takes the latest flag when
-no remaining window of the ONU ends later. When the insert and the mark
+An insert can fall in the mark's cycle. Its same-ONU term for the latest
+flag leaves out released and dead places and the marked place, so a
+window of the ONU inserted before, in or after the mark's cycle takes the
+latest flag when no remaining window of the ONU ends later. Its nested
+report, which starts the re-key of section 4.6, keeps released and dead
+places, because the ONU's flow can still carry such a window's end as
+its key. When the insert and the mark
 concern one ONU, the passed flag is cleared like any flag that the
 insert moves behind the new window, and the registered clear is dropped,
 because the new window opens at the next edge. A clear registered in an
 earlier cycle loses to the insert's set, as a clear always does.
 
 The tail scan and a mark can meet at one place. The scan lowers the
-tick's release count for each released place, and for the place marked
-in that cycle, that it finds closing, since that window closes at its
-end and is not counted as released. It lowers the dead count for each
+tick's release count once for each place that it finds closing and that
+is released or marked in that cycle, since that window closes at its end
+and is not counted as released. It lowers the dead count for each
 dead place that it finds closing. When the scan finds a closing place that holds the
 latest flag, or takes it from a mark in that cycle, it clears the ONU as
 in the base.
@@ -1592,21 +1607,26 @@ in the base.
 At the edge the changes apply together. Released places that do not
 close there turn dead, and the dead count adds them. A dead place is
 hidden from the lookups, from the byte match and from the insert's
-same-ONU term, and STATUS and ``any_open`` count the places less the
-dead ones. ``fh_open`` and ``any_open`` take the next edge's state, so
+same-ONU term for the latest flag. STATUS and ``any_open`` are loaded at
+the edge, and at a counter load, from the place count less the dead count
+after the edge, so a dead place that the tail scan finds during a tick
+changes neither until the next edge. ``fh_open`` and ``any_open`` take the next edge's state, so
 residential grants resume under the rules of section 7.2 when no window
 is open after the edge, and CNT_RELEASED adds the tick's release count.
-Flagged entries of the opening buffer are held back like entries whose
-window ends at the edge (section 4.5). Such an entry is removed with its
-scheduled bit cleared when its ONU has no open window after the edge,
-and is otherwise offered again with its old key. A retiring entry leaves
-without a clear. The heap, the holding register, the root lane, the
-return queue and the transit entries see the release only through
-``fh_open`` and the lookups, which change at the edge as at a window's
-end. A root of the closed ONU is POPped without a grant and counted in
-CNT_EXPIRED, and a holding flow leaves scheduling through the return
-queue. A counter load clears the places, the flags, the counts and the
-tick's release count.
+The opening buffer holds no shown entry of the ONU at a mark. The only
+flow that counts bytes is the ONU's fronthaul flow, which the grant stage
+holds from its commit in ``t - 1`` until its dequeue answers in ``t + 2``
+at the earliest, and a claim after that is hidden until the edge of its
+window, which comes after the mark. The buffer therefore needs no change.
+The heap, the holding register, the root lane, the return queue and the
+transit entries see the release only through ``fh_open`` and the
+lookups, which change at the edge as at a window's end. A root of the
+closed ONU is POPped without a grant and counted in CNT_EXPIRED, and a
+holding flow leaves scheduling through the return queue. A counter load
+clears the places, the flags, the counts, the tick's release count,
+``byte_valid``, the registered reach and the second cycle of a mark that
+fell in an edge cycle, and it wins over a mark in its own cycle, so no
+window that the load closes is counted.
 
 The cycles of a release are given in the following table, with the
 grant port free. Cycle ``e`` is the first edge cycle after ``t + 2``.
@@ -1629,8 +1649,8 @@ e           the changes of the edge are applied at the end of
             the cycle, and a grant committed in it uses the
             old eligibility
 e + 1       ``fh_open``, ``any_open``, the lookups and STATUS   grant committed in
-            show the window closed, CNT_RELEASED counts it,     cycle e offered
-            and flagged buffer entries are looked up
+            show the window closed, and CNT_RELEASED counts     cycle e offered
+            it
 e + 2       every commit uses the new eligibility               last grant under the
                                                                 old eligibility
                                                                 offered
@@ -1662,8 +1682,8 @@ changes are given in the following table.
 Event                               Dead count            Tick's release count
 ==================================  ====================  ========================
 mark that releases                  unchanged             up 1
-tail scan finds a released place    unchanged             down 1
-closing
+tail scan finds a released or just  unchanged             down 1
+marked place closing
 tail scan finds a dead place        down 1                unchanged
 closing
 edge                                up by the released    added to CNT_RELEASED,
@@ -1675,7 +1695,13 @@ STATUS shows the place count less the dead count after each edge, and
 ``any_open`` is set when that number is not 0. A tick has at most eight
 marks, one a cycle in their ``t + 2``, and none of them waits for an
 insert or for the tail scan, so the release adds nothing to the tick's
-budget of section 7.1.
+schedule of section 7.2.
+
+A window without bytes is counted in CNT_RELEASED when its message is
+compiled and changes none of the compiler's state: not the start that
+REJ_ORDER compares with, the count of windows at one start tick that
+REJ_SAME tests, the table's write index, nor the slot's count of written
+windows.
 
 Since a released window keeps its place until its end, a DU that
 releases windows early can hold places with windows that carry no
@@ -1722,6 +1748,9 @@ insert's same-ONU term            0            the flags gate the registered val
                                                the compare path
 release count to CNT_RELEASED     about 8      four-bit add into the 32-bit counter in the
                                                edge cycle
+place and dead counts to STATUS   about 8      subtract 6 and zero test 2, loaded at the edge;
+and ``any_open``                               ``any_open`` holds residential grants, so it is
+                                               checked by the margin
 ================================  ===========  ================================================
 
 12.5 Size
@@ -1817,12 +1846,20 @@ clearing write of CNT_RELEASED at an edge  the counter reads the number of windo
 with a release and a zero-byte message     that cycle, 2
 33rd window at the release's edge          counted in REJ_OPEN, since the released window keeps
                                            its place until its end
-release, flow's head shown in the buffer   entry held back at the edge and removed with its
-                                           scheduled bit cleared when the ONU has no other window
-                                           open, otherwise offered again with its old key; no
-                                           CNT_EXPIRED
-release, hidden copy for a later edge      the older entry leaves without a clear at the edge,
-                                           and the copy is shown at its own edge
+release, hidden copy for a later edge      the copy stays hidden and is shown at its own edge
+reached after the tail scan has found the  the window takes no more bytes, closes at its end and
+window closing                             is not counted in CNT_RELEASED; later grants count
+                                           against the ONU's next window
+grant of an ONU without an unreached open  counts against no window, no reach and no mark
+window, or whose place the edge drops
+window of the ONU inserted in ``t + 1``    the new place takes ``same`` and is a candidate at the
+                                           mark, so the ONU stays eligible across the edge
+counter load in ``t + 1`` or ``t + 2``     no mark follows, and CNT_RELEASED counts nothing for
+                                           the windows that the load closes
+nested window inserted after a later       the re-key of section 4.6 is made, so the flow ranks
+window of its ONU was released             by the nested window's end
+zero-byte window between two windows of    the later window is tested for REJ_ORDER against the
+its slot                                   first one's start
 release, flow in the holding register      its grants continue up to cycle ``e + 2``, and from
                                            commits in ``e + 2`` on it is not eligible and leaves
                                            scheduling through the return queue
