@@ -191,9 +191,11 @@ set scan_port_buffer  BUFx2_ASAP7_75t_R
 set scan_columns      6
 set scan_stripe       0.54
 
-# Scan enable tree: loads a buffer, and its cell
-set scan_en_fanout    24
-set scan_en_buffer    BUFx4f_ASAP7_75t_R
+# Scan enable tree: loads a buffer, the leaf buffer, and the buffer of the levels above, whose nets
+# span a sixth of the die and more
+set scan_en_fanout       24
+set scan_en_buffer       BUFx4f_ASAP7_75t_R
+set scan_en_trunk_buffer BUFx12f_ASAP7_75t_R
 
 # --------------------------------------------------------------------------
 # Clock tree

@@ -294,15 +294,22 @@ while {[llength $loads] > $scan_en_fanout} {
             set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group] / $dbu_per_um}]
             set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group] / $dbu_per_um}]
             set pins [lmap load $group { get_pins -of_objects [get_cells [[[lindex $load 0] getInst] getName]] -filter "name == [[[lindex $load 0] getMTerm] getName]" }]
-            set buffer [insert_buffer -buffer_cell $scan_en_buffer -load_pins $pins -location [list $x $y] \
-                -buffer_name scan_en_tree_$level -net_name scan_en_tree_$level]
+            set buffer [insert_buffer -buffer_cell [expr {$level == 1 ? $scan_en_buffer : $scan_en_trunk_buffer}] \
+                -load_pins $pins -location [list $x $y] -buffer_name scan_en_tree_$level -net_name scan_en_tree_$level]
             set term [[$block findInst [get_full_name $buffer]] findITerm A]
             lappend next [list $term {*}[term_location $term]]
         }
     }
     set loads $next
 }
-insert_buffer -buffer_cell $scan_en_buffer -net scan_en -buffer_name scan_en_port -net_name scan_en_port
+insert_buffer -buffer_cell $scan_en_trunk_buffer -net scan_en -buffer_name scan_en_port -net_name scan_en_port
+
+# Both modes hold scan_en by case analysis, so later repairs see no timing on the tree and resized it
+# down to single-strength inverters (run 40, slew at SS); it is kept as built from here on
+set scan_en_cells [get_cells {scan_en_tree_* scan_en_port*}]
+set scan_en_nets  [get_nets {scan_en scan_en_tree_* scan_en_port*}]
+set_dont_touch $scan_en_cells
+set_dont_touch $scan_en_nets
 
 # --------------------------------------------------------------------------
 # Repair and legalization
@@ -332,7 +339,8 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 set longest  [tcl::mathfunc::max {*}$lengths]
 puts [format "STITCH chains %d flops %d pclk %d length %d to %d latches %d moved_tails %d removed_ties %d" \
     $scan_chains $flop_count [llength $pclk_flops] $shortest $longest [llength $latches] $moved_tails $removed_ties]
-puts [format "STITCH scan_en sinks %d removed %d tree levels %d" [llength $sinks] [llength $removed] $level]
+puts [format "STITCH scan_en sinks %d removed %d tree levels %d cells %d nets %d" [llength $sinks] [llength $removed] \
+    $level [llength $scan_en_cells] [llength $scan_en_nets]]
 puts [format "STITCH wns %.1f tns %.1f hold %.1f" $wns $tns $hold]
 
 save_stage stitch
