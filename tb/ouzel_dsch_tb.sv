@@ -812,7 +812,7 @@ module ouzel_dsch_tb;
             test_stale_key(STALE_NESTED, 6);
             test_stale_key(STALE_LAST, 6);
             test_stale_key(STALE_SPREAD, 6);
-            test_stale_key(STALE_SEVENTH, 6);
+            test_stale_key(STALE_SEVENTH, 6, STALE_SHIFT);
             finish_run("");
         end
     end
@@ -902,11 +902,14 @@ module ouzel_dsch_tb;
         if (test_name == "stale_key") begin
             int form;
             int release_cycle;
+            int shift;
             if (!$value$plusargs("form=%d", form))
                 form = STALE_BELOW;
             if (!$value$plusargs("release=%d", release_cycle))
                 release_cycle = 20;
-            test_stale_key(form, release_cycle);
+            if (!$value$plusargs("shift=%d", shift))
+                shift = 0;
+            test_stale_key(form, release_cycle, shift);
             finish_run("");
         end
     end

@@ -753,6 +753,32 @@
         drain(30000, "stall");
         check_counters("stall");
         check_status("stall");
+        stall_right_branch();
+    endtask
+
+    // Residential flows fill the tree behind a held port past the subtree of
+    // the first node of level 2, one descriptor a flow, so that later INSERTs
+    // pass its sibling. The descriptors come three cycles apart, so that
+    // some INSERTs read that pair of level 2 in the cycle in which the
+    // INSERT ahead writes it. The ONUs have bit 5 clear, so that each flow
+    // has bit 7 clear.
+    task automatic stall_right_branch();
+        u_gnt_sink.mode = MODE_STALL;
+        for (int onu = 0; onu < 160; onu++) begin
+            if (onu[5])
+                continue;
+            for (int class_id = 1; class_id < 4; class_id++) begin
+                void'(send_desc(flow_of(onu, class_id), 64));
+                wait_cycles(3);
+            end
+        end
+        wait_descriptors(4000);
+        wait_cycles(64);
+
+        u_gnt_sink.mode = MODE_READY;
+        drain(4000, "stall right branch");
+        check_counters("stall right branch");
+        check_status("stall right branch");
     endtask
 
     // ----------------------------------------------------------------------
@@ -1852,6 +1878,11 @@
     localparam int STALE_FIRST   = 147;
     localparam int STALE_EMPTY   = 153;
 
+    // Form 4 of heap_order moves every ONU of the case up by this much, so
+    // that the re-key of ONU 229 is seen as well as that of ONU 140. Each
+    // ONU has its own bit of a flow in the tree, which the re-key tests.
+    localparam int STALE_SHIFT   = 89;
+
     // Place of W1 among the windows at its edge
     localparam int STALE_BELOW   = 0;
     localparam int STALE_LAST    = 1;
@@ -1860,7 +1891,7 @@
     localparam int STALE_SEVENTH = 4;
     localparam int STALE_SECOND  = 5;
 
-    task automatic test_stale_key(int form = STALE_BELOW, int release_cycle = 20);
+    task automatic test_stale_key(int form = STALE_BELOW, int release_cycle = 20, int shift = 0);
         int     base;
         int     stale_end;
         int     fresh;
@@ -1869,8 +1900,18 @@
         longint edge_cycle;
         longint stale_first;
         longint rival_first;
+        int     stale_onu;
+        int     held_onu;
+        int     root_onu;
+        int     ahead_onu;
+        int     empty_onu;
 
-        what = $sformatf("stale_key form %0d", form);
+        what      = $sformatf("stale_key form %0d", form);
+        stale_onu = STALE_ONU + shift;
+        held_onu  = STALE_HELD + shift;
+        root_onu  = STALE_ROOT + shift;
+        ahead_onu = STALE_AHEAD + shift;
+        empty_onu = STALE_EMPTY + shift;
         power_up();
         configure_windows(16'h8000, 0, 0);
 
@@ -1880,15 +1921,15 @@
         // the root.
         base      = ftc_now() + 12;
         stale_end = (form == STALE_NESTED) ? 155 : 200;
-        send_window(STALE_ONU, base, base + stale_end, 0);
-        send_window(STALE_HELD, base, base + 190, 0);
-        send_window(STALE_ROOT, base, base + 150, 0);
+        send_window(stale_onu, base, base + stale_end, 0);
+        send_window(held_onu, base, base + 190, 0);
+        send_window(root_onu, base, base + 150, 0);
         for (int i = 0; i < STALE_OTHERS; i++)
-            send_window(STALE_ROOT + 1 + i, base, base + 160 + 10 * i, 0);
+            send_window(root_onu + 1 + i, base, base + 160 + 10 * i, 0);
         if (form == STALE_NESTED || form == STALE_SPREAD || form == STALE_SECOND)
-            send_window(STALE_AHEAD, base, base + 210, 0);
+            send_window(ahead_onu, base, base + 210, 0);
         if (form == STALE_LAST)
-            send_window(STALE_EMPTY, base, base + 210, 0);
+            send_window(empty_onu, base, base + 210, 0);
 
         // Windows at the edge of W1 in staging order. ONU 146 opens a window
         // nested in its own with its flow in the tree, ONU 153 one nested in
@@ -1901,12 +1942,12 @@
             STALE_SECOND:  lineup = '{STALE_AHEAD, STALE_ONU};
             default:       lineup = '{STALE_ONU};
         endcase
-        fresh = STALE_FIRST;
+        fresh = STALE_FIRST + shift;
         foreach (lineup[i]) begin
             if (lineup[i] == STALE_ONU) begin
-                send_window(STALE_ONU, base + 40, base + 120, i == lineup.size() - 1);
+                send_window(stale_onu, base + 40, base + 120, i == lineup.size() - 1);
             end else if (lineup[i] != 0) begin
-                send_window(lineup[i], base + 40, base + 205, i == lineup.size() - 1);
+                send_window(lineup[i] + shift, base + 40, base + 205, i == lineup.size() - 1);
             end else begin
                 send_window(fresh, base + 40, base + 205, i == lineup.size() - 1);
                 fresh++;
@@ -1917,21 +1958,21 @@
 
         // ONU 141 takes the held output, ONU 142 the root lane
         u_gnt_sink.mode = MODE_STALL;
-        void'(send_desc(flow_of(STALE_HELD, 0), 128));
+        void'(send_desc(flow_of(held_onu, 0), 128));
         wait_cycles(40);
         for (int n = 0; n < 2; n++)
-            void'(send_desc(flow_of(STALE_ROOT, 0), 128));
+            void'(send_desc(flow_of(root_onu, 0), 128));
         wait_cycles(40);
 
         // Entries that keep ONU 140 below the root, then ONU 140 keyed by the end of W2
         for (int i = 0; i < STALE_OTHERS; i++)
             for (int n = 0; n < 2; n++)
-                void'(send_desc(flow_of(STALE_ROOT + 1 + i, 0), 128));
+                void'(send_desc(flow_of(root_onu + 1 + i, 0), 128));
         for (int n = 0; n < 4; n++)
-            void'(send_desc(flow_of(STALE_ONU, 0), 128));
+            void'(send_desc(flow_of(stale_onu, 0), 128));
         if (form == STALE_NESTED || form == STALE_SPREAD || form == STALE_SECOND)
             for (int n = 0; n < 2; n++)
-                void'(send_desc(flow_of(STALE_AHEAD, 0), 128));
+                void'(send_desc(flow_of(ahead_onu, 0), 128));
         wait_descriptors(200);
 
         // W1 opens under the held port. The first re-key of an edge reaches
@@ -1943,12 +1984,12 @@
         u_gnt_sink.mode = MODE_READY;
         wait_tick(base + 60);
 
-        stale_first = model.first_grant_of(flow_of(STALE_ONU, 0), edge_cycle);
+        stale_first = model.first_grant_of(flow_of(stale_onu, 0), edge_cycle);
         for (int i = 0; i <= STALE_OTHERS; i++) begin
-            rival_first = model.first_grant_of(flow_of(STALE_ROOT + i, 0), edge_cycle);
+            rival_first = model.first_grant_of(flow_of(root_onu + i, 0), edge_cycle);
             if (stale_first < 0 || (rival_first >= 0 && rival_first < stale_first))
                 fail($sformatf("%s: ONU %0d granted at %0d cycles from the edge of W1, ONU %0d with the earlier end of W1 at %0d",
-                               what, STALE_ROOT + i, rival_first - edge_cycle, STALE_ONU, stale_first - edge_cycle));
+                               what, root_onu + i, rival_first - edge_cycle, stale_onu, stale_first - edge_cycle));
         end
 
         wait_tick(base + ((form == STALE_BELOW) ? 202 : 212));

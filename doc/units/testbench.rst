@@ -178,11 +178,14 @@ window_merge   A long window of slot n+1 that starts before  A third slot waits 
                between.
 stall          All 1,024 flows backlogged behind a held      No loss or repeat, and CNT_EXPIRED        4, 12e
                port. 32 windows open, and their flows are    counts at least the 32 entries of the
-               enqueued while they are open, so that 767     closed windows.
-               residential and 32 fronthaul entries stand
+               enqueued while they are open, so that 767     closed windows. Every descriptor of the
+               residential and 32 fronthaul entries stand    refill leaves.
                in the tree. Those windows close and 224
                more open and close before the port is
-               released.
+               released. After the drain, a refill of 288
+               residential flows of ONUs with bit 5 clear,
+               one descriptor each, three cycles apart,
+               behind a held port (section 5).
 rejects        Reset values and field widths, unmapped       Each reject counter and CNT_WIN, the      5, 7, 16
                addresses and the indirect rules. Late,       table words of two busy slots,
                length, order, same-tick and full rejects     tmsg_ready and residential service at
@@ -278,7 +281,9 @@ place of seed 1, which the probe of seeds 1 to 200 still runs. The
 ``heap_order`` run ends with the ``stale_key`` case and then its forms 1
 to 4 of section 5 with the port released in cycle 6, and each can also
 be run alone as ``+test=stale_key`` with ``+form`` and ``+release``.
-Form 5 fails on the design (section 4), so it is run outside the list.
+Form 4 runs with every ONU of the case moved up by 89 (``+shift=89``
+alone), so that W1 is a window of ONU 229. Form 5 fails on the design
+(section 4), so it is run outside the list.
 
 4 Results on the base RTL
 =========================
@@ -778,6 +783,102 @@ mutant check on this bench, on the RTL of commit ``b1a2d4e``, gives 24 of
 30 over all modules (bar 26) and 15 of 20 in control logic (bar 14).
 Mutants 1, 5, 97 and 108 are caught by heap_order, and the survivors are
 0, 9, 16, 22, 25, 27, 92, 94, 100, 102 and 106.
+
+The mutant check of run 40, on the RTL of commit ``76abf91``, gave 24 of
+30 over all modules and 16 of 20 in control logic. Its survivors are
+listed in the following table with their treatment. Mutants 9, 25 and 27
+are those of the table above, and 16, 92, 99, 101 and 105 are the
+mutants 15, 92, 100, 102 and 106 of the first table, at their new lines.
+The reasons given there still apply, except where the table says more.
+
+====================================  ========================================
+Mutant                                Outcome
+====================================  ========================================
+0, ``dsch_heap_issue`` 384, the own   Caught by heap_order in form 4, which
+bit of ONU 229 never updated          now runs on ONUs 229 to 242. The bit
+                                      stays 0, so the re-key of W1 finds no
+                                      own entry and leaves as a duplicate,
+                                      and ONU 229 keeps the end of W2:
+                                      "fronthaul grant of ONU 231 (key 48)
+                                      while ONU 229 waits with the earlier
+                                      key 40" and "stale_key form 4: ONU 231
+                                      granted at 9 cycles from the edge of
+                                      W1, ONU 229 with the earlier end of W1
+                                      at 32". The bit of another ONU is
+                                      tested only where a run re-keys a
+                                      flow of that ONU in the tree.
+22, ``dsch_heap_flop_level`` 93, bit  Caught by stall. The bypass word of a
+20 (flow bit 7) of the write bypass   node is read only when an operation
+of level 2, side 1, held at 1         reads the node's pair in the cycle in
+                                      which the operation ahead writes it,
+                                      which takes operations three cycles
+                                      apart. Node 1 of level 2 is on an
+                                      INSERT's path only once the subtree of
+                                      node 0 (255 entries) is full. The
+                                      run's refill therefore sends 288
+                                      residential flows of ONUs with bit 5
+                                      clear behind a held port, one
+                                      descriptor each and three cycles
+                                      apart. With the mutant the first such
+                                      read puts the flow with bit 7 set into
+                                      the tree and the flow's entry is lost:
+                                      "flow 602 still holds 1 descriptors"
+                                      and "stall right branch: 1 descriptors
+                                      never left the grant port". A copy of
+                                      the level with a print of each bypass,
+                                      kept outside the repository, shows
+                                      nine reads of the bypass word of node
+                                      1 in the run, all in the refill. Sent
+                                      at the intake's own rate, the INSERTs
+                                      came two cycles apart and no read used
+                                      the bypass word.
+9, 25 and 27, the residential key     Not reachable, as given above. The
+time                                  first octant edge comes 1,048,576
+                                      cycles after a core reset. The longest
+                                      run of the list is protection with
+                                      125,181 cycles, and the runs simulate
+                                      at 16,000 to 26,000 cycles a second,
+                                      so one run to that edge takes 40 to 65
+                                      s, against 40 s for all twelve.
+16, ``dsch_grant_transit`` 177, the   Not caught. A copy of the unit with a
+second record of a recent INSERT      print of each use of the record, kept
+lost                                  outside the repository, shows one use
+                                      in the twelve runs, in stall, for two
+                                      INSERTs of ONUs 118 and 119 with one
+                                      key, which may go in either order.
+                                      Two trial cases never used it: a
+                                      holding flow and a root both beaten by
+                                      an opening, with the port released in
+                                      each of eight cycles around the edge,
+                                      and a holding flow beaten by two
+                                      openings with one end beside a third
+                                      with a later end. In the edges traced,
+                                      the lane takes one of the two losing
+                                      flows with its head word, and it steps
+                                      back, if at all, only after the
+                                      other's INSERT has reached the root,
+                                      so the INSERTs come at least seven
+                                      cycles apart with the lane's POP
+                                      between them. Neither case was kept.
+92, 99, 101 and 105 (control)         Not caught, for the reasons given in
+                                      the first table.
+====================================  ========================================
+
+Mutants 0 and 22 were also applied by hand to a copy of the RTL, and the
+run that catches each failed there with the lines given. For mutant 0
+the copy leaves out the issue arbiter's two assertions on the own bits,
+since the mutant check reads the RTL without assertions and one of them
+stops the run. With the refill, stall runs 48,495 cycles against 45,731,
+and the other runs keep their cycles. In the plain build the twelve runs
+took 32.2 s and 36.0 s together in two passes, two at a time beside
+other jobs, with the workload's FIGURE mdesc_per_s at 258.2, and they
+and random seeds 1 to 48 pass. The bench check's own build gives 22.9 s
+of simulation for the twelve. In a build of the bench on the mutant
+check's netlist of run 40, with its random start values, every mutant
+caught in run 40 is still caught by the run that caught it there. The
+whole mutant check on this bench then gives 26 of 30 over all modules
+(86.7%, bar 26) and 16 of 20 in control logic (80%, bar 14), with
+survivors 9, 16, 25, 27, 92, 99, 101 and 105.
 
 With seed 19 the coverage check gives 98.8% of lines and 97.8% of
 branches, as before. The coverage points that the runs still miss are
