@@ -5,7 +5,12 @@
 DESIGN    := ouzel_dsch
 BUILD     := build
 STAMPS    := $(BUILD)/stamps
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# The base revision, or the final one on the base's floorplan (REVISION=final, which the final-rev-
+# targets set for a make of their own in the final revision's build folder)
+REVISION    ?= base
+DESIGN_FILE := $(if $(filter final,$(REVISION)),design_final.json,design.json)
+RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 include tools/tools.mk
 .DEFAULT_GOAL := place
@@ -23,7 +28,7 @@ SHIFT_DEF     := $(BUILD)/shift/$(DESIGN).def
 GROUTE_DEF    := $(BUILD)/groute/$(DESIGN).def
 ROUTED_DEF    := $(BUILD)/route/$(DESIGN).def
 LAYOUT_INPUTS := flow/settings.tcl flow/load.tcl constraints/func.sdc
-SIGNOFF       := signoff/$(DESIGN).toml
+SIGNOFF       := signoff/$(DESIGN)$(if $(filter final,$(REVISION)),_final).toml
 IMAGE         := doc/layout_placed.png
 
 .DELETE_ON_ERROR:
@@ -54,6 +59,77 @@ fi
 endef
 
 # --------------------------------------------------------------------------
+# Final revision
+# --------------------------------------------------------------------------
+
+# The final revision's RTL, unit benches and bench are the base's with the patches in eco/ applied to
+# a copy in its build folder, so that rtl/ and tb/ stay the base revision and make rebuilds it as it
+# was. Its stages run in a make of their own on that folder: final-rev-TARGET makes TARGET there, such
+# as final-rev-place or final-rev-gds. An empty patch leaves the base's files as they are.
+FINAL_REV_BUILD    := build/final_rev
+ECO_PATCHES        ?= eco/final_rtl.patch eco/final_tb.patch
+FINAL_SIGNOFF_ARGS ?=
+FINAL_REV           = $(MAKE) --no-print-directory REVISION=final BUILD=$(FINAL_REV_BUILD) BASE_BUILD_DIR=$(BUILD) \
+                      SIGNOFF_ARGS="$(FINAL_SIGNOFF_ARGS)"
+
+.PHONY: signoff-revision final-rev-source final-rev-synth
+
+ifneq ($(REVISION),final)
+
+# From the floorplan on, the final revision reads the base's grid database
+final-rev-source final-rev-synth: FORCE
+	@$(FINAL_REV) $(patsubst final-rev-%,%,$@)
+
+final-rev-%: $(BUILD)/pdn/$(DESIGN).odb FORCE
+	@$(FINAL_REV) $*
+
+else
+
+BASE_BUILD_DIR ?= build
+SOURCE_DIR     := $(BUILD)/src
+SOURCE_DONE    := $(SOURCE_DIR)/.patched
+SOURCE_COPIED  := rtl tb models tests/unit
+BENCH_FILES    := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_FILE)")); print(" ".join(d["bench"]["files"] + [d["model"]]))')
+
+.PHONY: source
+
+$(STAMPS)/source.sha256: $(shell find $(SOURCE_COPIED) -type f | sort) $(ECO_PATCHES) $(DESIGN_FILE) signoff/$(DESIGN).toml $(SIGNOFF) FORCE
+	$(stamp)
+
+$(SOURCE_DONE): $(STAMPS)/source.sha256
+	@rm -rf $(SOURCE_DIR)
+	@mkdir -p $(SOURCE_DIR)/tests
+	@cp -r rtl tb models $(SOURCE_DIR)/
+	@cp -r tests/unit $(SOURCE_DIR)/tests/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(SOURCE_DIR) < $$patch || { echo "source: $$patch does not apply"; exit 1; }; \
+	done
+	@for file in $(RTL_FILES) $(BENCH_FILES); do \
+	    test -f $$file || { echo "source: $$file of $(DESIGN_FILE) is not in the patched copy"; exit 1; }; \
+	done
+	@python3 -c "$$SIGNOFF_TABLES_EQUAL" signoff/$(DESIGN).toml $(SIGNOFF)
+	@touch $@
+	@echo "source: $(SOURCE_DIR) with $(words $(ECO_PATCHES)) patches, $$(cat $(ECO_PATCHES) | grep -c '^+++ ') files changed"
+
+# The final revision's sign-off configuration differs from the base's only in its design file, build
+# folders, files and frozen table
+define SIGNOFF_TABLES_EQUAL
+import sys, tomllib
+own = ("design", "vars", "files", "frozen")
+base, final = (tomllib.load(open(name, "rb")) for name in sys.argv[1:3])
+differ = sorted(key for key in set(base) | set(final) if key not in own and base.get(key) != final.get(key))
+if differ:
+    sys.exit("source: " + sys.argv[2] + " differs from " + sys.argv[1] + " in " + ", ".join(differ))
+endef
+export SIGNOFF_TABLES_EQUAL
+
+source: $(SOURCE_DONE)
+
+$(sort $(RTL_FILES) $(BENCH_FILES)): $(SOURCE_DONE) ;
+
+endif
+
+# --------------------------------------------------------------------------
 # Synthesis
 # --------------------------------------------------------------------------
 
@@ -70,6 +146,8 @@ synth: $(SYNTH_NETLIST)
 # Layout stages
 # --------------------------------------------------------------------------
 
+ifneq ($(REVISION),final)
+
 $(STAMPS)/floorplan.sha256: $(SYNTH_NETLIST) flow/floorplan.tcl $(LAYOUT_INPUTS) FORCE
 	$(stamp)
 
@@ -81,6 +159,28 @@ $(STAMPS)/grid.sha256: $(FLOORPLAN_DB) flow/pdn.tcl $(LAYOUT_INPUTS) FORCE
 
 $(GRID_DB): $(STAMPS)/grid.sha256
 	$(call run,grid,$(call LAYOUT,flow/pdn.tcl,$(@D)/log.txt),$(@D)/log.txt)
+
+else
+
+# The final revision takes the base's floorplan and grid as they stand: the base's grid database
+# without its netlist, then the new netlist read into it with a check of every pin, macro and tap
+FLOORPLAN_DB := $(BUILD)/floorplan/base.def
+
+$(STAMPS)/floorplan.sha256: $(BASE_BUILD_DIR)/pdn/$(DESIGN).odb flow/floorplan_base.tcl flow/settings.tcl FORCE
+	$(stamp)
+
+$(FLOORPLAN_DB): $(STAMPS)/floorplan.sha256
+	$(call run,floorplan,BASE_BUILD_DIR=$(BASE_BUILD_DIR) $(call LAYOUT,flow/floorplan_base.tcl,$(@D)/log.txt),$(@D)/log.txt)
+	@grep -h "^FLOORPLAN" $(@D)/log.txt
+
+$(STAMPS)/grid.sha256: $(SYNTH_NETLIST) $(FLOORPLAN_DB) flow/floorplan_reuse.tcl $(LAYOUT_INPUTS) FORCE
+	$(stamp)
+
+$(GRID_DB): $(STAMPS)/grid.sha256
+	$(call run,grid,$(call LAYOUT,flow/floorplan_reuse.tcl,$(@D)/log.txt),$(@D)/log.txt)
+	@grep -h "^FLOORPLAN" $(@D)/log.txt
+
+endif
 
 $(STAMPS)/scan.sha256: $(GRID_DB) flow/scan_swap.tcl $(LAYOUT_INPUTS) FORCE
 	$(stamp)
@@ -177,7 +277,7 @@ $(STAMPS)/equivalence.pass: $(STAMPS)/equivalence.sha256
 	$(call run,equivalence,$(call EQUIVALENCE,$(BUILD)/equivalence.log),$(BUILD)/equivalence.log)
 	@touch $@
 
-$(STAMPS)/early.sha256: $(PLACED_DEF) constraints/func.sdc constraints/shift.sdc $(wildcard signoff/*.toml) design.json FORCE
+$(STAMPS)/early.sha256: $(PLACED_DEF) constraints/func.sdc constraints/shift.sdc $(wildcard signoff/*.toml) $(DESIGN_FILE) FORCE
 	$(stamp)
 
 $(STAMPS)/early.pass: $(STAMPS)/early.sha256
@@ -188,8 +288,16 @@ $(STAMPS)/early.pass: $(STAMPS)/early.sha256
 $(STAMPS)/floorplan-check.sha256: $(PLACED_DEF) scripts/check_floorplan.tcl flow/settings.tcl FORCE
 	$(stamp)
 
+# A utilization over the flow's limit that signoff/pending lists as REVISION-utilization is a known
+# miss: a check that fails on it alone passes with a note, and one that no longer fails asks for the
+# row to go. $(1) is the check's log and $(2) the start of its fault lines.
+utilization_row = grep -q "^$(REVISION)-utilization[[:space:]]" signoff/pending
+utilization_listed = if $(utilization_row); then echo "$(REVISION) utilization is within the limit: remove $(REVISION)-utilization from signoff/pending"; false; fi
+utilization_known = $(utilization_row) && grep -q "^$(2) utilization" $(1) && ! grep "^$(2)" $(1) | grep -qv "^$(2) utilization" && echo "$(REVISION) utilization over the limit, a miss listed in signoff/pending as $(REVISION)-utilization"
+
 $(STAMPS)/floorplan-check.pass: $(STAMPS)/floorplan-check.sha256
-	$(call run,floorplan-check,DEF=$(PLACED_DEF) openroad -exit scripts/check_floorplan.tcl > $(BUILD)/floorplan-check.log 2>&1,$(BUILD)/floorplan-check.log)
+	$(call run,floorplan-check,if DEF=$(PLACED_DEF) openroad -exit scripts/check_floorplan.tcl > $(BUILD)/floorplan-check.log 2>&1; \
+	then $(utilization_listed); else $(call utilization_known,$(BUILD)/floorplan-check.log,MISS); fi,$(BUILD)/floorplan-check.log)
 	@grep -h "^CHECK\|^MISS\|FLOORPLAN CHECK" $(BUILD)/floorplan-check.log
 	@touch $@
 
@@ -208,21 +316,35 @@ image: $(PLACED_DEF)
 	@$${PYTHON_EXE:-python3} scripts/layout_image.py $(PLACED_DEF) $(IMAGE) $(MACRO_MASTERS) > $(BUILD)/image.log 2>&1
 	@echo "image: $(IMAGE)"
 
+# The bench's files.f names its files from the folder that holds rtl/ and tb/: the checkout, or for
+# the final revision its patched copy, which the bench commands then run in
+ifeq ($(REVISION),final)
+BENCH_DIR     := $(SOURCE_DIR)
+BENCH_SOURCES := $(SOURCE_DONE)
+BENCH_LOGS    := $(CURDIR)/$(BUILD)
+else
+BENCH_DIR     := .
+BENCH_SOURCES :=
+BENCH_LOGS    := $(BUILD)
+endif
+
 # Four-state simulation of the reset sweep: every run checks that no handshake output is unknown after reset
-four-state:
+four-state: $(BENCH_SOURCES)
 	@mkdir -p $(BUILD)/four_state
-	$(call run,four-state,$(call FOUR_STATE,+test=reset_sweep,$(BUILD)/four_state/reset_sweep.log),$(BUILD)/four_state/reset_sweep.log)
+	$(call run,four-state,cd $(BENCH_DIR) && $(call FOUR_STATE,+test=reset_sweep,$(BENCH_LOGS)/four_state/reset_sweep.log),$(BENCH_LOGS)/four_state/reset_sweep.log)
 	@tail -1 $(BUILD)/four_state/reset_sweep.log | grep -qx "BENCH PASS"
 
 # Runs of the testbench outside the sign-off list, which allows twelve: repeated protection (6.2 million
 # cycles, about 4.5 minutes) and the late INSERTs of a full opening buffer behind a stalled port. A run
-# listed in signoff/pending under long-bench-NAME is a known miss that must still fail.
-LONG_BENCH := $(BUILD)/long_bench
+# listed in signoff/pending under long-bench-NAME is a known miss that must still fail. The rows are the
+# base's, so in the final revision a listed run may pass.
+LONG_BENCH := $(BENCH_LOGS)/long_bench
 LONG_RUNS  := key_wrap:+test=key_wrap short_hold:+test=heap_order+short_hold second_nested:+test=stale_key+form=5+release=6
+LONG_KEEP  := $(if $(filter final,$(REVISION)),,1)
 
-long-bench:
+long-bench: $(BENCH_SOURCES)
 	@mkdir -p $(LONG_BENCH)
-	$(call run,long-bench-build,verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module ouzel_dsch_tb -Mdir $(LONG_BENCH)/obj -o sim -f tb/files.f > $(LONG_BENCH)/build.log 2>&1,$(LONG_BENCH)/build.log)
+	$(call run,long-bench-build,cd $(BENCH_DIR) && verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module ouzel_dsch_tb -Mdir $(LONG_BENCH)/obj -o sim -f tb/files.f > $(LONG_BENCH)/build.log 2>&1,$(LONG_BENCH)/build.log)
 	@status=0; \
 	for entry in $(LONG_RUNS); do \
 	    name=$${entry%%:*}; \
@@ -231,7 +353,7 @@ long-bench:
 	    listed=$$(grep -c "^long-bench-$$name[[:space:]]" signoff/pending); \
 	    if grep -qx "BENCH PASS" $(LONG_BENCH)/$$name.log && ! grep -q "BENCH FAIL" $(LONG_BENCH)/$$name.log; then \
 	        echo "long-bench $$name: BENCH PASS"; \
-	        if [ $$listed -ne 0 ]; then echo "long-bench $$name passes: remove its row from signoff/pending"; status=1; fi; \
+	        if [ $$listed -ne 0 ] && [ -n "$(LONG_KEEP)" ]; then echo "long-bench $$name passes: remove its row from signoff/pending"; status=1; fi; \
 	    else \
 	        echo "long-bench $$name: $$(grep -m1 'BENCH FAIL' $(LONG_BENCH)/$$name.log || echo 'no verdict')"; \
 	        if [ $$listed -ne 0 ]; then echo "long-bench $$name fails as listed in signoff/pending"; else status=1; fi; \
@@ -252,6 +374,7 @@ clean:
 	rm -f $(BUILD)/equivalence.log $(BUILD)/early.log $(BUILD)/floorplan-check.log $(BUILD)/image.log $(BUILD)/image-final.log
 	rm -rf $(BUILD)/eco_shift $(BUILD)/eco_func $(BUILD)/final $(BUILD)/clocks $(BUILD)/review $(BUILD)/final-scan-shift $(BUILD)/final-scan-shift.log
 	rm -rf $(BUILD)/signoff/$(DESIGN) $(BUILD)/signoff/$(DESIGN).log $(BUILD)/signoff/$(DESIGN).exit
+	rm -rf $(FINAL_REV_BUILD) $(BUILD)/signoff/$(DESIGN)_final.early $(BUILD)/signoff/verdicts.txt $(BUILD)/compare.log
 
 # --------------------------------------------------------------------------
 # Hand-off views and layout compare
@@ -301,7 +424,7 @@ handoff: $(HANDOFF_VIEWS) flow/handoff_check.tcl
 
 # Die, pins and macros of the base and the final revision, from the final DEF of each build folder
 BASE_BUILD  ?= $(BUILD)
-FINAL_BUILD ?=
+FINAL_BUILD ?= $(FINAL_REV_BUILD)
 
 ifneq ($(filter compare,$(MAKECMDGOALS)),)
 ifeq ($(FINAL_BUILD),)
@@ -396,7 +519,7 @@ image-routed: $(FINAL_DEF)
 	@echo "image-routed: $(ROUTED_IMAGE)"
 
 # Picture of the final layout: macros by group, cells, burst stages and pins, with a legend
-FINAL_IMAGE := doc/layout_final.png
+FINAL_IMAGE := doc/layout_final$(if $(filter final,$(REVISION)),_rev).png
 
 image-final: $(FINAL_DEF)
 	$(call run,image-final,$(PYTHON_EXE) scripts/layout_final.py $(FINAL_DEF) $(FINAL_IMAGE) $(MACRO_MASTERS) > $(BUILD)/image-final.log 2>&1,$(BUILD)/image-final.log)
@@ -424,7 +547,8 @@ $(STAMPS)/cell-share.sha256: $(FINAL_DEF) scripts/cell_share.tcl flow/settings.t
 	$(stamp)
 
 $(STAMPS)/cell-share.pass: $(STAMPS)/cell-share.sha256
-	$(call run,cell-share,DEF=$(FINAL_DEF) openroad -exit scripts/cell_share.tcl > $(BUILD)/final/cell_share.log 2>&1,$(BUILD)/final/cell_share.log)
+	$(call run,cell-share,if DEF=$(FINAL_DEF) openroad -exit scripts/cell_share.tcl > $(BUILD)/final/cell_share.log 2>&1; \
+	then $(utilization_listed); else $(call utilization_known,$(BUILD)/final/cell_share.log,CELLS FAULT); fi,$(BUILD)/final/cell_share.log)
 	@grep -h "^CELLS" $(BUILD)/final/cell_share.log
 	@touch $@
 
@@ -444,23 +568,58 @@ final-scan-shift: $(STAMPS)/final-scan-shift.pass
 # Extra options of the sign-off command, such as --record
 SIGNOFF_ARGS ?=
 
-# Every stage to GDS, the sign-off command on it and each of the project's own scripts. The last lines
-# give one verdict each, and any failure fails the target.
-signoff: $(FINAL_GDS)
+# Every stage to GDS of one revision, the sign-off command on it and each of the project's own scripts,
+# with one verdict line each in signoff/verdicts.txt of its build folder; any failure fails the target
+signoff-revision: $(FINAL_GDS)
 	@mkdir -p $(BUILD)/signoff
-	@signoff run $(SIGNOFF) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN) > $(BUILD)/signoff/$(DESIGN).log 2>&1; \
+	@signoff run $(SIGNOFF) -D build=$(BUILD) $(if $(filter final,$(REVISION)),-D base_build=$(BASE_BUILD_DIR)) $(SIGNOFF_ARGS) \
+	    --out $(BUILD)/signoff/$(DESIGN) > $(BUILD)/signoff/$(DESIGN).log 2>&1; \
 	echo $$? > $(BUILD)/signoff/$(DESIGN).exit
 	@status=$$(cat $(BUILD)/signoff/$(DESIGN).exit 2> /dev/null || echo 1); \
 	verdict=$$(grep -h "^SIGNOFF" $(BUILD)/signoff/$(DESIGN).log 2> /dev/null | tail -1); \
 	lines=""; \
 	for check in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check; then \
-	        lines="$$lines$$(printf '%-18s PASS' $$check)\n"; \
+	        lines="$$lines$$(printf '%-6s %-18s PASS' $(REVISION) $$check)\n"; \
 	    else \
-	        lines="$$lines$$(printf '%-18s FAIL' $$check)\n"; \
+	        lines="$$lines$$(printf '%-6s %-18s FAIL' $(REVISION) $$check)\n"; \
 	        status=1; \
 	    fi; \
 	done; \
-	printf '%-18s %s\n' signoff-run "$${verdict:-no verdict, log $(BUILD)/signoff/$(DESIGN).log}"; \
-	printf "$$lines"; \
+	{ printf '%-6s %-18s %s\n' $(REVISION) signoff-run "$${verdict:-no verdict, log $(BUILD)/signoff/$(DESIGN).log}"; \
+	  printf "$$lines"; } > $(BUILD)/signoff/verdicts.txt; \
+	cat $(BUILD)/signoff/verdicts.txt; \
 	test "$$status" -eq 0
+
+ifneq ($(REVISION),final)
+
+# Both revisions: the base to GDS, then the sign-off of the base beside the final revision's layout on
+# the base's floorplan and its sign-off, each into a log of its own, then the compare of their final
+# layouts. SIGNOFF_ARGS is the base's, and FINAL_SIGNOFF_ARGS the final revision's.
+signoff:
+	@status=0; \
+	rm -f $(BUILD)/signoff/verdicts.txt $(FINAL_REV_BUILD)/signoff/verdicts.txt; \
+	mkdir -p $(BUILD)/signoff $(FINAL_REV_BUILD)/signoff; \
+	$(MAKE) --no-print-directory gds || status=1; \
+	$(MAKE) --no-print-directory signoff-revision > $(BUILD)/signoff/make.log 2>&1 & \
+	base_job=$$!; \
+	$(FINAL_REV) signoff-revision > $(FINAL_REV_BUILD)/signoff/make.log 2>&1 || status=1; \
+	wait $$base_job || status=1; \
+	cat $(BUILD)/signoff/make.log $(FINAL_REV_BUILD)/signoff/make.log; \
+	if $(MAKE) --no-print-directory compare BASE_BUILD=$(BUILD) FINAL_BUILD=$(FINAL_REV_BUILD); then \
+	    compare=PASS; \
+	else \
+	    compare=FAIL; \
+	    status=1; \
+	fi; \
+	echo "=== verdicts"; \
+	cat $(BUILD)/signoff/verdicts.txt 2> /dev/null || printf '%-6s %-18s %s\n' base signoff-run "no verdict"; \
+	cat $(FINAL_REV_BUILD)/signoff/verdicts.txt 2> /dev/null || printf '%-6s %-18s %s\n' final signoff-run "no verdict"; \
+	printf '%-6s %-18s %s\n' both compare $$compare; \
+	test "$$status" -eq 0
+
+else
+
+signoff: signoff-revision
+
+endif

@@ -438,7 +438,7 @@ proc source_of {net} {
         if {$driver eq "NULL"} {
             return ""
         }
-        if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
             return $driver
         }
         set net "NULL"

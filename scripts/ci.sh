@@ -26,22 +26,27 @@ check() {
     fi
 }
 
-# Sign-off of the sources: lock, design, bench, coverage and mutants
-check signoff-function signoff run signoff/ouzel_dsch.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-
 # Unit benches; a test listed in signoff/pending under unit-UNIT-TEST is a
-# known miss that must still fail, and its row must go once it passes
+# known miss that must still fail, and its row must go once it passes. The
+# final revision's benches run from its patched copy, where a listed test,
+# whose row is the base's, may also pass.
 listed() {
     grep -q "^$1[[:space:]]" signoff/pending 2> /dev/null
 }
 
 unit_bench() {
     local unit=$1
-    local log="build/unit/$unit.log"
-    local status=0
+    local root=${2:-.}
+    local revision=${3:-base}
+    local folder=build/unit
     local test
-    mkdir -p build/unit
-    if BUILD_DIR="$PWD/build/unit/$unit" bash "tests/unit/$unit/run.sh" > "$log" 2>&1; then
+    local status=0
+    if [ "$revision" != base ]; then
+        folder=build/unit/$revision
+    fi
+    local log="$folder/$unit.log"
+    mkdir -p "$folder"
+    if BUILD_DIR="$PWD/$folder/$unit" bash "$root/tests/unit/$unit/run.sh" > "$log" 2>&1; then
         cat "$log"
     else
         cat "$log"
@@ -59,6 +64,9 @@ unit_bench() {
             fi
         done
     fi
+    if [ "$revision" != base ]; then
+        return $status
+    fi
     for test in $(sed -n "s/^unit-$unit-\([a-z_0-9]*\)[[:space:]].*/\1/p" signoff/pending 2> /dev/null); do
         if ! grep -q "^== $test: fail in" "$log"; then
             echo "unit-$unit-$test does not fail: remove its row from signoff/pending"
@@ -67,6 +75,29 @@ unit_bench() {
     done
     return $status
 }
+
+# Final revision: the copy of the sources with the patches of eco/, the
+# sign-off of its RTL and bench, and its unit benches. They run beside the
+# base's checks below, into a log of their own, and are counted at the end.
+final_function() {
+    check final-source make final-rev-source
+    check signoff-function-final signoff run signoff/ouzel_dsch_final.toml --only design,bench --out build/signoff/ci-function-final
+    local bench
+    for bench in build/final_rev/src/tests/unit/*/run.sh; do
+        [ -f "$bench" ] || continue
+        unit=$(basename "$(dirname "$bench")")
+        check "unit-final-$unit" unit_bench "$unit" build/final_rev/src final
+    done
+    echo "$passed $failed ${failures[*]}" > build/ci/final-function.count
+}
+
+mkdir -p build/ci
+rm -f build/ci/final-function.count
+final_function > build/ci/final-function.log 2>&1 &
+final_job=$!
+
+# Sign-off of the sources: lock, design, bench, coverage and mutants
+check signoff-function signoff run signoff/ouzel_dsch.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 for bench in tests/unit/*/run.sh; do
     unit=$(basename "$(dirname "$bench")")
@@ -77,6 +108,25 @@ done
 check four-state make four-state
 
 check flow make -k ci-flow
+
+# The final revision's checks, then its flow on the base's floorplan
+wait "$final_job"
+cat build/ci/final-function.log
+if [ -s build/ci/final-function.count ]; then
+    read -r final_passed final_failed final_failures < build/ci/final-function.count
+    passed=$((passed + final_passed))
+    failed=$((failed + final_failed))
+    if [ -n "$final_failures" ]; then
+        failures+=($final_failures)
+    fi
+else
+    failed=$((failed + 1))
+    failures+=(final-function)
+fi
+
+check four-state-final make final-rev-four-state
+
+check flow-final make -k final-rev-ci-flow
 
 if (( failed )); then
     echo "failed: ${failures[*]}"
