@@ -1599,19 +1599,18 @@ earlier cycle loses to the insert's set, as a clear always does.
 The tail scan and a mark can meet at one place. The scan lowers the
 tick's release count once for each place that it finds closing and that
 is released or marked in that cycle, since that window closes at its end
-and is not counted as released. It lowers the dead count for each
-dead place that it finds closing. When the scan finds a closing place that holds the
-latest flag, or takes it from a mark in that cycle, it clears the ONU as
+and is not counted as released. It does not lower the open count for a
+released or dead place, which the mark has already taken out. When the
+scan finds a closing place that holds the latest flag, or takes it from a mark in that cycle, it clears the ONU as
 in the base.
 
 At the edge the changes apply together. Released places that do not
-close there turn dead, and the dead count adds them. A dead place is
-hidden from the lookups, from the byte match and from the insert's
-same-ONU term for the latest flag. STATUS and ``any_open`` are loaded at
-the edge, and at a counter load, from the place count less the dead count
-after the edge, so a dead place that the tail scan finds during a tick
-changes neither until the next edge. ``fh_open`` and ``any_open`` take the next edge's state, so
-residential grants resume under the rules of section 7.2 when no window
+close there turn dead. A dead place is hidden from the lookups, from
+the byte match and from the insert's same-ONU term for the latest flag.
+STATUS and ``any_open`` are loaded at the edge, and at a counter load,
+from the open count (section 12.3), so a dead place that the tail scan
+finds during a tick changes neither until the next edge. ``fh_open`` and
+``any_open`` take the next edge's state, so residential grants resume under the rules of section 7.2 when no window
 is open after the edge, and CNT_RELEASED adds the tick's release count.
 The opening buffer holds no shown entry of the ONU at a mark. The only
 flow that counts bytes is the ONU's fronthaul flow, which the grant stage
@@ -1674,28 +1673,33 @@ without a clear of its ONU, since its latest flag was passed on or
 cleared at the mark. Places move only as in the base revision, toward
 the tail at an insert, and the edge drops the closing tail. The list's
 place count and the tail scan's pointer therefore stay as in the base,
-and so does the admission test of 32 windows, which counts places. Two
-counts are added, the dead count and the tick's release count. Their
-changes are given in the following table.
+and so does the admission test of 32 windows, which counts places. The
+open count, which the base kept equal to the place count after each
+edge, becomes a register of its own, and the tick's release count is
+added. Their changes are given in the following table.
 
-==================================  ====================  ========================
-Event                               Dead count            Tick's release count
-==================================  ====================  ========================
-mark that releases                  unchanged             up 1
-tail scan finds a released or just  unchanged             down 1
-marked place closing
-tail scan finds a dead place        down 1                unchanged
-closing
-edge                                up by the released    added to CNT_RELEASED,
-                                    places that stay      then 0
-counter load                        0                     0, not counted
-==================================  ====================  ========================
+==================================  ======================  ========================
+Event                               Open count              Tick's release count
+==================================  ======================  ========================
+insert                              up 1                    unchanged
+mark that releases                  down 1                  up 1
+tail scan finds a closing place     down 1 unless released  down 1 if released and
+                                    or dead                 not dead, or marked in
+                                                            that cycle
+edge                                shown in STATUS and     added to CNT_RELEASED,
+                                    ``any_open``            then 0
+counter load                        0                       0, not counted
+==================================  ======================  ========================
 
-STATUS shows the place count less the dead count after each edge, and
-``any_open`` is set when that number is not 0. A tick has at most eight
-marks, one a cycle in their ``t + 2``, and none of them waits for an
-insert or for the tail scan, so the release adds nothing to the tick's
-schedule of section 7.2.
+The open count thus equals the place count less the dead places and the
+places released in the tick, without a subtraction at the edge. STATUS
+shows it and ``any_open`` is set when it is not 0, both loaded at the
+edge and at a counter load, so that a release shows at the edge at which
+the window closes and ``any_open`` falls, and residential shaping
+resumes, when only dead places remain. A tick has at most eight marks,
+one a cycle in their ``t + 2``, and none of them waits for an insert or
+for the tail scan, so the release adds nothing to the tick's schedule of
+section 7.2.
 
 A window without bytes is counted in CNT_RELEASED when its message is
 compiled and changes none of the compiler's state: not the start that
@@ -1707,6 +1711,25 @@ Since a released window keeps its place until its end, a DU that
 releases windows early can hold places with windows that carry no
 traffic. The interface specification (section 7.2) states it, and the
 admission test and REJ_OPEN count such windows as in the base.
+
+One rule of the base changes with the release. A window found empty at
+its first peek waits for a second peek late in the tick, and that state
+can outlive the edge when the second peek did not fit. The base then
+peeked the stale entry again in the next tick and could claim the flow
+for the opening buffer with the end of a window that had already opened,
+which early release may by then have released, so the entry was shown
+after the next edge for an ONU without an open window. In the final
+revision only an entry staged for the coming edge claims its flow, and
+the window of a stale entry is covered by the late entries after its
+edge, as before (boundary unit testbench, random traffic with releases
+and crowded edges).
+
+The counters and the data fields that every insert or byte match writes
+before they are read (the counter, ``counted``, ``same``, the staged
+expected bytes and the registered difference) have no reset, and odd
+places hold the complement of their counter, so that the shift from
+place to place needs no inverter behind the kit's flops, whose only
+output is inverted.
 
 12.4 Timing
 -----------
@@ -1748,8 +1771,8 @@ insert's same-ONU term            0            the flags gate the registered val
                                                the compare path
 release count to CNT_RELEASED     about 8      four-bit add into the 32-bit counter in the
                                                edge cycle
-place and dead counts to STATUS   about 8      subtract 6 and zero test 2, loaded at the edge;
-and ``any_open``                               ``any_open`` holds residential grants, so it is
+open count to STATUS and          about 8      zero test and select, loaded at the edge;
+``any_open``                                   ``any_open`` holds residential grants, so it is
                                                checked by the margin
 ================================  ===========  ================================================
 
