@@ -337,9 +337,12 @@ four-state: $(BENCH_SOURCES)
 # Runs of the testbench outside the sign-off list, which allows twelve: repeated protection (6.2 million
 # cycles, about 4.5 minutes) and the late INSERTs of a full opening buffer behind a stalled port. A run
 # listed in signoff/pending under long-bench-NAME is a known miss that must still fail. The rows are the
-# base's, so in the final revision a listed run may pass.
+# base's, so in the final revision a listed run may pass. The final revision's list of twelve holds its
+# release run in place of the random run, which runs here, beside the release run's burst with five
+# windows reached a tick for 16 ticks, over the rate that the block is specified for.
 LONG_BENCH := $(BENCH_LOGS)/long_bench
 LONG_RUNS  := key_wrap:+test=key_wrap short_hold:+test=heap_order+short_hold second_nested:+test=stale_key+form=5+release=6
+LONG_RUNS  += $(if $(filter final,$(REVISION)),random:+test=random+seed=19 release_five:+test=release+case=15+five=16)
 LONG_KEEP  := $(if $(filter final,$(REVISION)),,1)
 
 long-bench: $(BENCH_SOURCES)
