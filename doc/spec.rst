@@ -1186,10 +1186,9 @@ floorplan rounds the core down to whole rows of 0.27 um and sites of
 0.054 um, 528 rows and 4,231 sites, so the placed die measures 229.554 x
 143.64 um (32,973 um^2), and the scan netlist fills 50.1% of the core
 outside the macros. The changes made since the freeze raise that to
-52.8% (run 40, section 11), and the final revision's change is estimated
-at about 4,700 cells (section 12.5), about 740 um^2 at the scan
-netlist's mean of 0.157 um^2 a cell, which gives about 56% against the
-specification's 54%, a miss.
+52.8% (run 40, section 11), and the final revision's change of 6,203
+cells (section 12.5), rich in flops, adds about 900 um^2, which gives
+about 57% against the specification's 54%, a miss.
 
 The plan's outline of about 195 x 122 um assumed 48,000 cells at 0.122
 um^2 a cell. Runs 2 to 18 used an interim outline of 226.1 x 141.7 um.
@@ -1779,41 +1778,45 @@ open count to STATUS and          about 8      zero test and select, loaded at t
 12.5 Size
 ---------
 
-The cells of the change are estimated by part in the following table.
-The parts marked "model" are from synthesis at SS of models of those
-parts alone, made for the first plan, and the others are estimates. The
-counter field is the largest part, since each of its 760 bits is a
-register with a select among the place before it, the insert's load and
-the write-back.
+Synthesis at SS gives the final revision 76,350 cells, against 70,147 for
+the base, so the change has 6,203 cells, about 55% over the 4,000 that
+the block specification allows. The cells that feed only the new
+registers, counted in the synthesized netlist by the registers that they
+feed, are given in the following table. The other 1,490 cells lie in
+logic that the new terms share with registers of the base: the
+registered clear on the eligibility bits, the dead term of the lookups,
+the insert's same-ONU terms, the tail scan's release and open-count
+terms and the handover into the latest flags.
 
-============================================================  =====  ========
-Part                                                          Cells  Source
-============================================================  =====  ========
-counter field of 40 places by 19 bits                         1,600  estimate
-byte match of 40 places                                         580  model
-counter select, compare and subtract                            530  model
-place flags ``counted``, ``same``, ``released``, ``dead``       500  estimate
-mark, candidates and handover                                   350  estimate
-clear term of the next edge's bits                              330  model
-expected bytes in the staging buffer and the insert             320  estimate
-CNT_RELEASED                                                    210  estimate
-dead count and the tick's release count                         120  estimate
-flags and hold-back in the opening buffer                       110  estimate
-byte register                                                    30  estimate
-zero-byte test in the compiler                                   30  estimate
-Total                                                         4,710
-============================================================  =====  ========
+==============================================================  =====
+Part                                                            Cells
+==============================================================  =====
+byte counters, 40 places of 19 bits with their clock gates      1,900
+counter select, compare, difference, pipeline flags and counts  1,045
+place flags ``counted``, ``same``, ``released``, ``dead``         686
+byte match of the grant's ONU                                     516
+expected bytes in the staging buffer                              374
+CNT_RELEASED                                                      137
+byte register                                                      50
+zero-byte test in the compiler                                      2
+Total                                                           4,710
+==============================================================  =====
+
+The counter field is the largest part, at 2.5 cells a bit, since each of
+its 760 flops selects among the place before it, the insert and the
+write-back. Odd places holding the complement took it from 2,562 to
+1,900 cells. A counter file indexed by a tag carried in each place would
+save about 500 cells and needs a deferred load, and fewer places or
+bits would drop a rule of interface section 7, so neither was built.
 
 The utilization is derived from sections 10.1 and 11. The core outside
 the macros is 20,756 um^2, and the specification's 54% is 11,208 um^2.
-The scan netlist of the base fills 10,949 um^2 in run 40, 52.8%, after
-the changes made since the freeze, which leave room for about 1,650
-cells below 54%. At the scan netlist's mean of 0.157 um^2 a cell the
-change adds about 740 um^2, so the scan netlist of the final revision
-would fill about 56.3%, above the specification's 54% by the changes
-made since the freeze. Run 40 grew from the scan netlist to the final
-layout by 1.109, so the final layout would fill about 62.5%, above the
-60% at which the floorplan check and the cell share script fail.
+The scan netlist of the base fills 10,949 um^2 (52.8%) after the changes
+made since the freeze, and the change is rich in flops, so by cell type
+it adds about 900 um^2, which brings the scan netlist to about 57%. The
+final layout of the final revision fills the figure given in its run
+record (runs/), over the 60% at which the floorplan check and the cell
+share script fail, and the miss is listed for sign-off.
 
 12.6 Cases for review
 ---------------------
@@ -1833,8 +1836,8 @@ reached, ``t + 2`` in phase 1 to 15        closes at the edge that ends that tic
                                            CNT_RELEASED at that edge
 reached, ``t + 2`` in an edge cycle        released flag set there, the rest of the mark in
                                            phase 1, closes at the next edge
-insert or edge in cycle ``t`` or ``t + 1``  the grant counts against the window that it matched,
-                                           and the write-back and the reach follow its place
+insert or edge in cycle ``t`` or           the grant counts against the window that it matched,
+``t + 1``                                  and the write-back and the reach follow its place
 fronthaul grant followed at once by a      only the grant's length is counted
 drop, ``gnt_ready`` high
 zero-byte window, GUARD above OFFSET       not written, counted in CNT_RELEASED, never opens, no
@@ -1857,11 +1860,10 @@ released window at the tail at its end     leaves with the closing windows, and 
                                            does not fall again
 dead window ahead of an open window at an  both places kept, the open window closes at its end,
 edge where none closes                     and ``any_open`` then clears
-eight openings, five reached, every tick   dead places leave at their ends, a window that would
-                                           be the 33rd holding a place is counted in REJ_OPEN,
-                                           and every admitted window opens at its edge
-eight openings and eight reached, every    every mark in its ``t + 2``, every release at the
-tick                                       first edge after it
+eight openings and four reached at every   dead places leave at their ends, every mark falls in
+edge, 225 M descriptors/s                  its ``t + 2``, every release at the first edge after
+                                           it, and every descriptor is granted in its ONU's
+                                           window
 counter load with marked and dead windows  every window closes, flags, counters, places and the
                                            tick's release count clear, and CNT_RELEASED keeps the
                                            releases of earlier edges only
@@ -1957,7 +1959,19 @@ Keys moved at an edge    a random run outside the bench with six ONUs and
                          the three traced a grant is committed in cycle 4
                          of an edge by a key that moved at that edge and
                          that a registered compare had not seen yet
-Final revision size      the early window release is estimated at about
-                         4,700 cells, where the frozen outline leaves
-                         room for about 1,650 below 54% (section 12.5)
+Final revision size      the early window release has 6,203 cells after
+                         synthesis against about 4,000 allowed, and the
+                         final revision's layout fills more than the
+                         flow's 60% of the core outside the macros
+                         (section 12.5)
+Release burst            eight windows opening and five reached at every
+                         edge, 281 M descriptors/s against the 225 that
+                         the block is specified for, makes descriptors
+                         that arrive after their window's first peek miss
+                         the window, in the base's late path (a longer
+                         run of the final revision)
+INSERT before a release  a probe showed once a fronthaul flow whose next
+                         descriptor arrived between its reaching grant
+                         and the release edge miss its ONU's next
+                         window; a directed case of the pattern passes
 =======================  ==================================================
