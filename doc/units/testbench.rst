@@ -1001,3 +1001,150 @@ key_wrap                     6,253,127   266 s   Fails in the third gap as befor
 The due check was seen to fail on a bad input. With ``rkey`` taken 40
 units lower in the check alone, the shaper run fails with five errors of
 the check and random with seed 1 reaches the error limit with them.
+
+8 Final revision
+================
+
+The final revision's bench is the base bench with the rules of the interface
+description, section 7, added to the reference model, and one more run,
+``release``, in place of ``random`` in the sign-off list. A released window keeps
+its place among the 32 open windows of the REJ_OPEN test until its end, while
+STATUS, ``any_open`` and the residential hold drop it at the edge at which it
+closes.
+
+8.1 Model
+---------
+
+Each fronthaul grant with the dropped bit clear counts its length in its cycle
+``t``, the cycle of its first offer, against the window of its ONU that ends
+first among those open in ``t`` and not yet reached. A window is open in ``t``
+from the cycle after its opening edge up to the edge cycle at which it closes.
+A window reached in ``t`` closes at the first edge after ``t + 2``, or at its end
+if that comes first, and counts in CNT_RELEASED only in the first case. A window
+without bytes is counted in CNT_RELEASED when its message is compiled and is not
+written, so it sets no start for REJ_ORDER and takes no place for REJ_SAME.
+
+Where the interface leaves the outcome free, the model keeps every allowed
+outcome of each ONU's byte count as a list, at most 64 for one ONU. A list entry
+holds the bytes counted against each window and the cycle that reached it. The
+list forks when two windows of the ONU have one end tick and one opening edge,
+and, after a counter load, when a window may or may not be open in ``t``. An
+observation that one outcome forbids removes it: a fronthaul grant of an ONU
+with no window open in that outcome, and a residential grant while the outcome
+keeps a window of that ONU open. The checks of section 2 use, for each window,
+the earliest and the latest close over the outcomes left. The fronthaul check
+allows grants up to cycle 4 after the latest close, and a residential grant
+fails only when every outcome of some ONU still holds one of its windows open.
+STATUS is compared with the windows that can be shown in any cycle of the APB
+read, and CNT_RELEASED with the range of its count over the outcomes and over
+the span of the last clearing write.
+
+The following points are judged over a range, since the ports do not show the
+cycle inside.
+
+* A clearing write lands somewhere in its APB transfer, about 60 core cycles, so
+  the rule that it keeps the events of its own cycle is checked only as a range.
+* A load of FTC beside a release edge in its span leaves that release counted or
+  not.
+* A window without bytes is counted within eight cycles of its message's take.
+
+The base runs change in four places, each for a rule of section 7. The drain
+gives fronthaul descriptors left after a release a window at 2,048 bytes a tick,
+and does so by itself when only such descriptors are left. heap_order checks the
+sixteen windows behind a held port as runs of one ONU each, because each window
+is released by its first grant, and gives the overtaken and expired-root parts
+256 bytes a tick so that their windows last to their ends. rejects compares the
+open windows in STATUS with the model and skips the second descriptor of a
+window released by its first. limits and single_flow give their windows 256 and
+512 bytes a tick.
+
+8.2 Release run
+---------------
+
+``+test=release`` works through 15 cases, each from a power-up, so that
+``+case=N`` runs one alone. CPB is 1, so that no window below 64 KiB has work and
+GUARD alone sets a window's duration. Each case reads the registers it concerns
+against its own expected values and against the model, and every check of
+section 2 runs throughout. The cases are given in the following table.
+
+====  ==========================================  =================================================
+Case  Drives                                      Checks
+====  ==========================================  =================================================
+1     Four windows reached at phases 1 to 13 of   CNT_RELEASED 0 and no window open after the ends;
+      their last tick. A window of 1,500 bytes    the second window reached in that tick closes at
+      reached in its last tick beside a later     the same edge and counts once.
+      window of 4,500 bytes of the same ONU, six
+      grants of 1,500 bytes.
+2     Windows reached with ``t + 2`` in each of   Each ONU's window closed in STATUS two cycles
+      phases 1 to 15, from a measured latency.    after its release edge, CNT_RELEASED one more
+                                                  each time, every phase covered.
+3     As case 2 with ``t + 2`` in an edge cycle.  Closed at the next edge.
+4     A slot of windows without bytes alone,      CNT_RELEASED 12, CNT_WIN 10, no REJ_ORDER or
+      then a slot where such windows lie between  REJ_SAME, ten windows open, no grant of the ONUs
+      starts that would fail the order test and   of windows without bytes, both tables free.
+      eight share a start tick with eight
+      windows.
+5     Windows without bytes with GUARD and        REJ_LENGTH 3, CNT_RELEASED 0.
+      OFFSET 0, and with OFFSET above GUARD.
+6     W1 of 500 bytes and W2 of ONU 40, W3 of     After W1's release ONU 41 goes first, STATUS 2,
+      ONU 41 ending between them, both flows      CNT_RELEASED 1. The window opened later counts
+      backlogged. Two windows of ONU 42 with one  first (STATUS 1 after one grant). Either order
+      end tick opened at two edges, and two of    for one opening edge, CNT_RELEASED 5 at the end.
+      ONU 43 opened at one edge.
+7     Two windows released, one open, then a      CNT_RELEASED 2 before and after, no window open
+      load of FTC, and a release after the load.  after the load.
+8     LIMIT0 of 2: two kept descriptors of 900    The window stays open with CNT_RELEASED 0 until a
+      bytes and a dropped one of 500 against      later grant reaches it; a reaching grant followed
+      1,000 expected bytes; a reaching grant      by a drop releases once.
+      followed at once by a drop.
+9     32 windows open, ten released, a 33rd       REJ_OPEN 1, STATUS 22, CNT_RELEASED 10; the
+      window, and one that opens at the end of    window at the end opens and grants.
+      the first eight.
+10    A release at the edge at which another      The ONU stays eligible across the edge; a flow
+      window of the ONU opens, the next           with no other window waits and is granted by
+      descriptor sent at the reaching offer; the  cycle 4 of its next window.
+      next descriptor sent between the reach and
+      the release edge with the next window one
+      to four ticks later.
+11    A backlogged flow granted in a row.         At most six grants after the reaching one,
+                                                  residential grants resume within 64 cycles of the
+                                                  release edge, CNT_RELEASED 1.
+12    A flow reached behind a held port, beaten   CNT_EXPIRED 1 for its entry, CNT_RELEASED 1.
+      by an earlier end when the port is free.
+13    A held grant short of the bytes, then a     The short one counts once (window open,
+      reaching grant held across its release      CNT_RELEASED 0); the held one closes the window
+      edge.                                       at its edge, and the flow is not granted again.
+14    Sixteen releases, each with a window        Each read inside the model's range; the sweep
+      without bytes compiled at the same edge     reads 2 and 0.
+      and a clearing write started 64 to 4
+      cycles before the edge.
+15    512 windows of four ticks, eight opening    Every descriptor granted by the end of its
+      at every edge for 64 ticks, four reached    window, CNT_RELEASED 256, REJ_OPEN 0, STATUS in
+      at every edge (``+five=N``: five in the     the burst against the model.
+      first N ticks).
+====  ==========================================  =================================================
+
+A release while the flow's head is shown in the opening buffer cannot be made
+at the ports. The only flow whose grants count is the ONU's fronthaul flow, and
+the reaching grant puts it in the grant stage, so case 10 takes the nearest
+state, the next window opening at the release edge. Five reached windows a tick
+need five descriptors a tick, 281 M descriptors/s, above the 225 of the
+specification, so the sign-off list runs four a tick and ``make long-bench`` of
+the final revision runs ``+case=15 +five=16``, which fails as listed for
+sign-off: descriptors that arrive after their window's first peek miss the
+window in the base's late path. The timing message port takes one message in seven cycles, so
+eight openings at every edge can run only as long as the two tables last, 64
+ticks.
+
+8.3 Workload
+------------
+
+The workload keeps eight 1,200-byte descriptors queued on each fronthaul
+flow, far above the line rate, and a DU announces the bytes that it
+sends, so the final revision's workload compiles its windows at 4,096
+bytes a tick (CPB 0x0010), which lets each window expect that traffic.
+At the line rate's CPB every window was reached after a few grants, the
+steady window held 362 fronthaul grants against 7,397, and the rate fell
+to 221.9 M descriptors/s, since residential service alone runs at about
+197 M descriptors/s in both revisions (section 13 of the block
+specification, queue-state duty). With CPB 0x0010 the run gives 243.8.
