@@ -416,3 +416,28 @@ Signal                      From, to                        Meaning
                                                             waiting INSERTs stay behind the grant
                                                             stage's INSERT
 ==========================  ==============================  ========================================
+
+The final revision's patch (block specification, section 12) adds the
+signals in the following table. It keeps every port of the block and
+every macro instance path above, since its layout takes the base's
+floorplan as it stands.
+
+==========================  ==============================  ========================================
+Signal                      From, to                        Meaning
+==========================  ==============================  ========================================
+``byte_valid``              grant stage to boundary engine  a fronthaul grant is offered for the
+                                                            first time in this cycle (cycle ``t``)
+``byte_onu[7:0]``,          grant stage to boundary engine  ONU and length of the last fronthaul
+``byte_length[13:0]``                                       commit, held at least through ``t + 1``
+``put0_bytes[18:0]``,       window fetch to staging buffer  expected bytes, bits 18:0 of the window
+``put1_bytes[18:0]``                                        word
+``insert_bytes[18:0]``      staging buffer to list          expected bytes of the window inserted
+                                                            in this cycle
+``clear2_valid``,           list to eligibility bits        registered clear of the ONU of a
+``clear2_onu[7:0]``                                         released window that held the latest
+                                                            flag and found no other window
+``ev_released[3:0]``        boundary engine to registers    windows released at the edge, in the
+                                                            cycle after the edge cycle
+``ev_no_bytes``             compiler to registers           a window without bytes, a cycle after
+                                                            its decision
+==========================  ==============================  ========================================
