@@ -34,19 +34,58 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >
 
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
+
+# Setup repair that rebuilds cones of logic can take an input port's net as an input of a new gate, so
+# that the port meets that gate without its buffer (desc_valid in the final revision's run 42); such
+# loads move behind the port's buffer, and their nets are routed again
+set moved {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set buffers {}
+    set others  {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+            continue
+        }
+        if {[regexp {^BUF} [[[$term getInst] getMaster] getName]]} {
+            lappend buffers $term
+        } else {
+            lappend others $term
+        }
+    }
+    if {[llength $buffers] == 0 || [llength $others] == 0} {
+        continue
+    }
+    set behind [[[lindex $buffers 0] getInst] findITerm Y]
+    set target [$behind getNet]
+    foreach term $others {
+        $term disconnect
+        $term connect $target
+        lappend moved "[$bterm getName] to [[$term getInst] getName]"
+    }
+    foreach touched [list $net $target] {
+        if {[$touched getWire] ne "NULL"} {
+            odb::dbWire_destroy [$touched getWire]
+        }
+    }
+}
+
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_connect
 global_route -end_incremental
 set added [expr {[llength [$block getInsts]] - $cells_before}]
 
-if {$added > 0} {
+if {$added > 0 || [llength $moved] > 0} {
     detailed_route -output_drc $out_dir/drc.rpt \
         -bottom_routing_layer $route_min_layer \
         -top_routing_layer $route_max_layer \
         -droute_time_limit $route_time_limit
 }
-set violations [expr {$added > 0 ? [detailed_route_num_drvs] : 0}]
+set violations [expr {$added > 0 || [llength $moved] > 0 ? [detailed_route_num_drvs] : 0}]
 
 # Saved before extraction, which drops the router's patches
 save_stage $stage
@@ -57,8 +96,11 @@ set hold  [worst_slack -min]
 set setup [worst_slack -max]
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out_dir/hold.txt
 
-puts [format "ECO %s hold %.1f to %.1f setup %.1f to %.1f cells added %d drc %d" \
-    $eco_mode $hold_before $hold $setup_before $setup $added $violations]
+puts [format "ECO %s hold %.1f to %.1f setup %.1f to %.1f cells added %d drc %d port loads moved %d" \
+    $eco_mode $hold_before $hold $setup_before $setup $added $violations [llength $moved]]
+foreach load $moved {
+    puts "ECO port load moved behind its buffer: $load"
+}
 if {$violations > 0} {
     error "the router left $violations violations after the repair"
 }
