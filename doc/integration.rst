@@ -444,5 +444,27 @@ and orientation). On run 35's DEF against itself it passed, and on a
 copy with one macro moved by one site and one pin moved by one track it
 failed with both named.
 
-No sign-off of the final revision has been recorded, so this section
-gives none of its figures.
+The final revision's figures from run 43 (``make signoff`` from a clean
+checkout of commit 212ebcb), beside the base's of the same run, are
+given in the following table. Its pins keep the base's places, so
+section 2 holds for both.
+
+=========================  ==========================  ==========================
+Figure                     Base revision               Final revision
+=========================  ==========================  ==========================
+Cells, placed and routed   83,900                      91,083
+Utilization outside the    58.4%                       63.6%
+macros
+Setup at SS                +52.5 ps                    +44.7 ps
+Hold at FF                 +4.7 ps                     +9.8 ps
+Static drop, VDD and VSS   1.17% and 1.19%             1.17% on VDD, 1.19% on VSS
+Power at TT                146.5 mW                    148.5 mW
+Eight copies               1,172 mW                    1,188 mW
+``clk`` to ``gnt_valid``,  504.5, 356.3 and 274.4 ps   539.1, 382.0 and 294.1 ps
+SS, TT and FF              at 12.1 fF                  at 6.0 fF
+Hand-off check             pass                        pass
+=========================  ==========================  ==========================
+
+Both revisions' hand-off views were written by ``make handoff`` from run
+43's layouts (the base's from run 41's identical layout), and the check
+passed on each.

@@ -58,9 +58,15 @@ Run  Stage      Design state                                Outline (um)   WNS (
 38   final      slew margin of the repairs, commit b1a2d4e  229.6 x 143.9  +34.0     0.0       +9.7       6         0    89,351  n/r
 39   final      surplus table of two ONUs, commit c77baa6   229.6 x 143.9  +21.4     0.0       +10.1      3         0    84,319  n/r
 40   final      commit 76abf91, make signoff --record       229.6 x 143.9  +23.7     0.0       +7.5       3         0    84,222  12,150
+41   final      scan enable tree kept, commit eb882f0       229.6 x 143.9  +44.6     0.0       +7.2       0         0    83,900  12,116
+42   final      commit 623b079, make signoff, base          229.6 x 143.9  +44.6     0.0       +7.2       0         0    83,900  12,116
+42f  final      final revision on the base's floorplan      229.6 x 143.9  +35.3     0.0       +13.7      0         0    91,083  13,193
+43   final      commit 212ebcb, make signoff, base          229.6 x 143.9  +44.6     0.0       +7.2       0         0    83,900  12,116
+43f  final      final revision, port load moved by the ECO  229.6 x 143.9  +35.3     0.0       +13.7      0         0    91,083  13,193
 ===  =========  ==========================================  =============  ========  ========  =========  ========  ===  ======  ==========
 
-n/a: stage not reached. n/r: not recorded by that run.
+n/a: stage not reached. n/r: not recorded by that run. A run number with f is
+the final revision's layout in that run.
 
 Records:
 
@@ -100,3 +106,9 @@ the grant stage's registers +73.2 and +45.2 ps.
   enable tree's slew, and the whole sign-off of run 40. Its report is
   excerpted in ``signoff_run40.txt``, and ``signoff.csv`` holds the
   figures that sign-off recorded from it.
+* ``09_final_revision.rst``: runs 41 to 43, the scan enable tree kept as
+  built, the final revision with early window release laid out on the
+  base's floorplan (rows 42f and 43f), and the whole sign-offs of both
+  revisions. The base's report of run 42 is excerpted in
+  ``signoff_run42.txt`` and both of run 43 in ``signoff_run43.txt``, and
+  ``signoff.csv`` holds the figures that sign-off recorded from run 43.
