@@ -401,60 +401,60 @@ The findings are listed in the following table.
 |      | time modulo 9.32 ms.               |          | so its shaping is stricter than  |                                |
 |      |                                    |          | its rate, never looser.          |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 37   | A window reached after the tail    | serious  | The mark sets the released flag  | planned: release run, reached  |
-|      | scan has found it closing is not   |          | in that case too and skips only  | in the tick of its end with a  |
-|      | marked, so it is not released and  |          | the count and the handover       | second window open             |
-|      | takes the ONU's bytes again from   |          | (block specification, section    |                                |
-|      | the third grant on; a second       |          | 12.2).                           |                                |
+| 37   | A window reached after the tail    | serious  | The mark sets the released flag  | run: boundary unit bench       |
+|      | scan has found it closing is not   |          | in that case too and skips only  | release_after_scan (final      |
+|      | marked, so it is not released and  |          | the count and the handover       | revision), seen to fail with   |
+|      | takes the ONU's bytes again from   |          | (block specification, section    | the fault put back; release    |
+|      | the third grant on; a second       |          | 12.2).                           | case 1 (run 43)                |
 |      | window of the ONU then reaches and |          |                                  |                                |
 |      | closes a tick late.                |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 38   | A window of the ONU inserted in    | serious  | The insert compares its ONU with | planned: boundary unit bench,  |
-|      | cycle t + 1 misses the same flag,  |          | the byte register's and loads    | insert in t + 1; release run   |
-|      | so the mark finds no candidate and |          | the new place's same flag        |                                |
-|      | registers a clear that lands after |          | (section 12.1).                  |                                |
-|      | the insert's set; the ONU is not   |          |                                  |                                |
+| 38   | A window of the ONU inserted in    | serious  | The insert compares its ONU with | run: boundary unit bench       |
+|      | cycle t + 1 misses the same flag,  |          | the byte register's and loads    | release_insert_behind (final   |
+|      | so the mark finds no candidate and |          | the new place's same flag        | revision), seen to fail with   |
+|      | registers a clear that lands after |          | (section 12.1).                  | the fault put back; release    |
+|      | the insert's set; the ONU is not   |          |                                  | run (run 43)                   |
 |      | eligible for the new window.       |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 39   | A grant whose ONU has no unreached | serious  | The reach is set only when the   | planned: release run, grants   |
-|      | open window, or whose place the    |          | counted flag marks a place still | after the release and at a     |
-|      | edge drops, selects a counter of   |          | in the list, and the mark and    | window's end                   |
-|      | 0, reaches and marks, so           |          | write-back need it too (section  |                                |
-|      | CNT_RELEASED counts up to seven    |          | 12.1).                           |                                |
+| 39   | A grant whose ONU has no unreached | serious  | The reach is set only when the   | run: boundary unit benches     |
+|      | open window, or whose place the    |          | counted flag marks a place still | release_dropped and            |
+|      | edge drops, selects a counter of   |          | in the list, and the mark and    | release_counts (final          |
+|      | 0, reaches and marks, so           |          | write-back need it too (section  | revision); release cases 8 and |
+|      | CNT_RELEASED counts up to seven    |          | 12.1).                           | 11 (run 43)                    |
 |      | for one release and counts windows |          |                                  |                                |
 |      | that closed at their end.          |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 40   | A counter load does not clear the  | serious  | The load clears them and wins    | planned: release run, counter  |
-|      | byte register's valid bit, the     |          | over a mark in its cycle         | load with a mark in flight     |
-|      | registered reach or the second     |          | (section 12.2).                  |                                |
-|      | cycle of a mark in an edge cycle,  |          |                                  |                                |
-|      | so a window that the load closes   |          |                                  |                                |
+| 40   | A counter load does not clear the  | serious  | The load clears them and wins    | run: boundary unit benches     |
+|      | byte register's valid bit, the     |          | over a mark in its cycle         | release_load and               |
+|      | registered reach or the second     |          | (section 12.2).                  | release_counts (final          |
+|      | cycle of a mark in an edge cycle,  |          |                                  | revision); release case 7 (run |
+|      | so a window that the load closes   |          |                                  | 43)                            |
 |      | is counted in CNT_RELEASED.        |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 41   | A nested window inserted after a   | serious  | The nested report keeps released | planned: release run, nested   |
-|      | later window of its ONU was        |          | and dead places; only the latest | window after a release         |
-|      | released is not reported nested,   |          | flag's term leaves them out      |                                |
-|      | so no re-key is made and the flow  |          | (section 12.2).                  |                                |
+| 41   | A nested window inserted after a   | serious  | The nested report keeps released | run: boundary unit bench       |
+|      | later window of its ONU was        |          | and dead places; only the latest | release_nested (final          |
+|      | released is not reported nested,   |          | flag's term leaves them out      | revision), seen to fail with   |
+|      | so no re-key is made and the flow  |          | (section 12.2).                  | the fault put back             |
 |      | keeps the released window's end as |          |                                  |                                |
 |      | its key.                           |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 42   | Converted by cell type, the change | moderate | The size is taken from the       | planned: synthesis and layout  |
-|      | fills about 873 um^2, not 740, so  |          | synthesis of the final revision  | of the final revision          |
-|      | the scan netlist would fill about  |          | (section 12.5), and the miss of  |                                |
-|      | 57% and the final layout about     |          | 54% is listed for sign-off.      |                                |
-|      | 63%, above the specification's 54% |          |                                  |                                |
-|      | and the flow's 60%.                |          |                                  |                                |
+| 42   | Converted by cell type, the change | moderate | The size is taken from the       | run: synthesis of the final    |
+|      | fills about 873 um^2, not 740, so  |          | synthesis of the final revision  | revision, 76,350 cells         |
+|      | the scan netlist would fill about  |          | (section 12.5), and the miss of  | (+6,203), and its final layout |
+|      | 57% and the final layout about     |          | 54% is listed for sign-off.      | at 63.6% (run 43); listed in   |
+|      | 63%, above the specification's 54% |          |                                  | signoff/pending as final-      |
+|      | and the flow's 60%.                |          |                                  | utilization                    |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 43   | Write-backs and flag writes open   | minor    | The counter and the flags have a | planned: boundary unit bench,  |
-|      | the place's clock gate, so the ONU |          | clock gate of their own in each  | write-back beside an insert    |
-|      | and end fields of a place that     |          | place (section 12.1).            |                                |
-|      | does not move would load the place |          |                                  |                                |
+| 43   | Write-backs and flag writes open   | minor    | The counter and the flags have a | run: boundary unit bench       |
+|      | the place's clock gate, so the ONU |          | clock gate of their own in each  | release_write_shift (final     |
+|      | and end fields of a place that     |          | place (section 12.1).            | revision), seen to fail with   |
+|      | does not move would load the place |          |                                  | the fault put back             |
 |      | before it.                         |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 44   | The rule that of two windows of    | minor    | Section 12.1 states that an      | planned: release run, two      |
-|      | one ONU with one end the later-    |          | insert places a new window       | windows of one ONU with one    |
-|      | opened counts first rests on the   |          | behind equal ends.               | end tick                       |
-|      | insert's tie rule, which section   |          |                                  |                                |
+| 44   | The rule that of two windows of    | minor    | Section 12.1 states that an      | run: boundary unit bench       |
+|      | one ONU with one end the later-    |          | insert places a new window       | release_equal_ends (final      |
+|      | opened counts first rests on the   |          | behind equal ends.               | revision); release case 6 (run |
+|      | insert's tie rule, which section   |          |                                  | 43)                            |
 |      | 12 did not state.                  |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | 45   | A shown opening-buffer entry of    | minor    | The buffer is left unchanged and | text only                      |
@@ -465,29 +465,29 @@ The findings are listed in the following table.
 |      | so the buffer's flags serve no     |          |                                  |                                |
 |      | case.                              |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 46   | STATUS and any_open formed from    | minor    | Both are loaded at the edge from | planned: release run, dead     |
-|      | the counts at every cycle would    |          | the counts after it, and the     | place at the tail              |
-|      | show a lone dead place found       |          | path is in section 12.4.         |                                |
-|      | during a tick as open until the    |          |                                  |                                |
+| 46   | STATUS and any_open formed from    | minor    | Both are loaded at the edge from | run: boundary unit bench       |
+|      | the counts at every cycle would    |          | the counts after it, and the     | release_lone_dead (final       |
+|      | show a lone dead place found       |          | path is in section 12.4.         | revision); release case 14     |
+|      | during a tick as open until the    |          |                                  | (run 43)                       |
 |      | edge, holding residential grants,  |          |                                  |                                |
 |      | and the timing table had no path   |          |                                  |                                |
 |      | for them.                          |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 47   | A mark in an edge cycle whose      | minor    | The scan lowers the count once   | planned: boundary unit bench,  |
-|      | place the scan finds closing in    |          | for each place that it finds     | mark in an edge cycle at the   |
-|      | phase 1 is both released and being |          | (section 12.2).                  | tail                           |
-|      | marked, and two terms would lower  |          |                                  |                                |
+| 47   | A mark in an edge cycle whose      | minor    | The scan lowers the count once   | run: boundary unit bench       |
+|      | place the scan finds closing in    |          | for each place that it finds     | release_counts (final          |
+|      | phase 1 is both released and being |          | (section 12.2).                  | revision), a mark in an edge   |
+|      | marked, and two terms would lower  |          |                                  | cycle that meets the tail scan |
 |      | the count twice and wrap it.       |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 48   | A byte valid bit held while        | minor    | byte_valid is the commit delayed | planned: release run, reaching |
-|      | gnt_ready holds the grant would    |          | one cycle, high in cycle t alone | grant held by gnt_ready        |
-|      | match again before the reach is    |          | (section 12.1).                  |                                |
-|      | registered, so the grant would     |          |                                  |                                |
+| 48   | A byte valid bit held while        | minor    | byte_valid is the commit delayed | run: release case 13, a        |
+|      | gnt_ready holds the grant would    |          | one cycle, high in cycle t alone | reaching grant held by         |
+|      | match again before the reach is    |          | (section 12.1).                  | gnt_ready across its release   |
+|      | registered, so the grant would     |          |                                  | edge (run 43)                  |
 |      | count more than once.              |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 49   | A window without bytes that        | minor    | It changes none of that state    | planned: release run, zero-    |
-|      | updated the compiler's order,      |          | (section 12.3).                  | byte window between two        |
-|      | same-tick or table state would     |          |                                  | windows of its slot            |
-|      | make a later window of its slot    |          |                                  |                                |
+| 49   | A window without bytes that        | minor    | It changes none of that state    | run: boundary unit bench       |
+|      | updated the compiler's order,      |          | (section 12.3).                  | release_no_bytes_order (final  |
+|      | same-tick or table state would     |          |                                  | revision); release case 4 (run |
+|      | make a later window of its slot    |          |                                  | 43)                            |
 |      | fail REJ_ORDER.                    |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
