@@ -77,10 +77,9 @@ unit_bench() {
 }
 
 # Final revision: the copy of the sources with the patches of eco/, the
-# sign-off of its RTL and bench, and its unit benches. They run beside the
-# base's checks below, into a log of their own, and are counted at the end.
+# sign-off of its RTL and bench, and its unit benches; the copy is made
+# before the lanes start, since two makes must not renew one stamp at once
 final_function() {
-    check final-source make final-rev-source
     check signoff-function-final signoff run signoff/ouzel_dsch_final.toml --only design,bench --out build/signoff/ci-function-final
     local bench
     for bench in build/final_rev/src/tests/unit/*/run.sh; do
@@ -88,13 +87,45 @@ final_function() {
         unit=$(basename "$(dirname "$bench")")
         check "unit-final-$unit" unit_bench "$unit" build/final_rev/src final
     done
-    echo "$passed $failed ${failures[*]}" > build/ci/final-function.count
+}
+
+# Base flow through placement, equivalence, early sign-off and the floorplan check
+base_flow() {
+    check flow make -k ci-flow
+}
+
+# The final revision's four-state run and its flow on the base's floorplan;
+# the base's grid database is made before the lanes start, and -o keeps this
+# make from remaking it while the base's lane runs
+final_flow() {
+    check four-state-final make -o build/pdn/ouzel_dsch.odb final-rev-four-state
+    check flow-final make -k -o build/pdn/ouzel_dsch.odb final-rev-ci-flow
+}
+
+# A lane runs a function of checks in the background, into a log of its own,
+# and writes its counts to a file that the end reads
+lanes=()
+lane() {
+    local name=$1
+    rm -f "build/ci/$name.count"
+    (
+        passed=0
+        failed=0
+        failures=()
+        "$name"
+        echo "$passed $failed ${failures[*]}" > "build/ci/$name.count"
+    ) > "build/ci/$name.log" 2>&1 &
+    lanes+=("$name")
 }
 
 mkdir -p build/ci
-rm -f build/ci/final-function.count
-final_function > build/ci/final-function.log 2>&1 &
-final_job=$!
+check final-source make final-rev-source
+lane final_function
+
+# The base's synthesis, floorplan and grid, which both layout lanes read
+check grid make grid
+lane base_flow
+lane final_flow
 
 # Sign-off of the sources: lock, design, bench, coverage and mutants
 check signoff-function signoff run signoff/ouzel_dsch.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
@@ -104,29 +135,24 @@ for bench in tests/unit/*/run.sh; do
     check "unit-$unit" unit_bench "$unit"
 done
 
-# Flow through placement, equivalence, early sign-off and the floorplan check
 check four-state make four-state
 
-check flow make -k ci-flow
-
-# The final revision's checks, then its flow on the base's floorplan
-wait "$final_job"
-cat build/ci/final-function.log
-if [ -s build/ci/final-function.count ]; then
-    read -r final_passed final_failed final_failures < build/ci/final-function.count
-    passed=$((passed + final_passed))
-    failed=$((failed + final_failed))
-    if [ -n "$final_failures" ]; then
-        failures+=($final_failures)
+# The lanes' checks, counted as they end; a lane without its counts failed
+wait
+for name in "${lanes[@]}"; do
+    cat "build/ci/$name.log"
+    if [ -s "build/ci/$name.count" ]; then
+        read -r lane_passed lane_failed lane_failures < "build/ci/$name.count"
+        passed=$((passed + lane_passed))
+        failed=$((failed + lane_failed))
+        if [ -n "$lane_failures" ]; then
+            failures+=($lane_failures)
+        fi
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
     fi
-else
-    failed=$((failed + 1))
-    failures+=(final-function)
-fi
-
-check four-state-final make final-rev-four-state
-
-check flow-final make -k final-rev-ci-flow
+done
 
 if (( failed )); then
     echo "failed: ${failures[*]}"
