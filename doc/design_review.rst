@@ -237,10 +237,15 @@ The findings are listed in the following table.
 |      | empty queue waits behind its       |          | a grant from the lane waits from | after it; a probe of workload  |
 |      | event, and a fronthaul descriptor  |          | four returning flows, and from   | seeds 1 to 200 on the RTL of   |
 |      | taken well before its window is    |          | six the grant stage's INSERT     | that commit has no bound miss, |
-|      | still outside its queue when the   |          | goes first again (block          | against 9 before, and two      |
+|      | still outside its queue when the   |          | goes first again (block          | against 9 before; its two      |
 |      | boundary engine peeks it, so the   |          | specification, section 4.8).     | failures of the final STATUS   |
-|      | first grant misses the five-cycle  |          |                                  | check (seeds 102 and 160)      |
-|      | bound.                             |          |                                  |                                |
+|      | first grant misses the five-cycle  |          |                                  | check (seeds 102 and 160) were |
+|      | bound.                             |          |                                  | the bench's check reading      |
+|      |                                    |          |                                  | across an opening or a         |
+|      |                                    |          |                                  | closing, and pass since the    |
+|      |                                    |          |                                  | check compares one cycle of    |
+|      |                                    |          |                                  | the read (testbench notes,     |
+|      |                                    |          |                                  | section 4)                     |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | 20   | A fronthaul entry keeps the key of | serious  | The opening buffer keys a flow   | run: heap_order's stale_key    |
 |      | its INSERT. When a window of its   |          | by its ONU's earliest open end,  | case fails before the re-key   |
@@ -352,13 +357,13 @@ The findings are listed in the following table.
 |      | run 35's 110 ps figures are        |          | layout with sign-off's           |                                |
 |      | placement figures.                 |          | parasitics (make routed-margin). |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 31   | A nested window's re-key issues in | serious  | None yet. The boundary engine    | planned: a bench case with a   |
-|      | cycle 1 of its edge and reaches    |          | would show each nested window of | nested window and an opening   |
-|      | the root in cycle 3, while the     |          | the edge to the grant stage as a | head at one edge; listed in    |
-|      | opening buffer's head, compared    |          | rival from cycle 0 until its re- | signoff/pending                |
-|      | only with the root and the holding |          | key reaches the root.            |                                |
-|      | register, commits in cycle 2, so a |          |                                  |                                |
-|      | head with a later end is granted   |          |                                  |                                |
+| 31   | A nested window's re-key issues in | serious  | None yet. The boundary engine    | run: stale_key form 6 (+form=6 |
+|      | cycle 1 of its edge and reaches    |          | would show each nested window of | +release=0, make long-bench)   |
+|      | the root in cycle 3, while the     |          | the edge to the grant stage as a | fails on the RTL of commit     |
+|      | opening buffer's head, compared    |          | rival from cycle 0 until its re- | 212ebcb, head ONU 154 offered  |
+|      | only with the root and the holding |          | key reaches the root.            | in cycle 4 and ONU 140 in      |
+|      | register, commits in cycle 2, so a |          |                                  | cycle 9; listed in             |
+|      | head with a later end is granted   |          |                                  | signoff/pending                |
 |      | before the re-keyed flow.          |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | 32   | With the tree full and surplus     | serious  | The issue arbiter allows two     | run: grant unit bench fulltree |
@@ -371,12 +376,12 @@ The findings are listed in the following table.
 |      | grants stop until the root's       |          |                                  |                                |
 |      | window closes.                     |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 33   | A window that nests in an open one | moderate | None yet. A re-key would be made | planned: a bench case with     |
-|      | of its ONU but ends after the      |          | only when the new end is earlier | three nested windows of one    |
-|      | ONU's earliest open end still re-  |          | than the ONU's earliest open     | ONU; listed in signoff/pending |
-|      | keys, and takes a surplus place. A |          | end; with two places the case of |                                |
-|      | re-key that finds no place is a    |          | several nested windows at once   |                                |
-|      | duplicate, and its entry keeps the |          | stays.                           |                                |
+| 33   | A window that nests in an open one | moderate | None yet. A re-key would be made | run: stale_key form 7 (make    |
+|      | of its ONU but ends after the      |          | only when the new end is earlier | long-bench) fails on the RTL   |
+|      | ONU's earliest open end still re-  |          | than the ONU's earliest open     | of commit 212ebcb, ONU 142     |
+|      | keys, and takes a surplus place. A |          | end; with two places the case of | (key 48) granted while ONU 140 |
+|      | re-key that finds no place is a    |          | several nested windows at once   | waits with key 40; listed in   |
+|      | duplicate, and its entry keeps the |          | stays.                           | signoff/pending                |
 |      | later key.                         |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | 34   | A lane grant at four returning     | serious  | Not changed. The grant unit      | run: no construction reached   |

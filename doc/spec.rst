@@ -1923,10 +1923,6 @@ Random seeds             a probe of the random run over seeds 1 to 200 on
                          grant is offered in cycle 5. In 103 the head's
                          registered gates hold it from the edge past
                          cycle 4, not traced further
-Workload status          the same probe of the workload run passes the
-                         five-cycle bound on all 200 seeds, and fails the
-                         run's final STATUS check on seeds 102 and 160,
-                         not traced
 Late INSERTs in a stall  with the port held over four edges of eight
                          windows each, the last edge's late INSERTs go in
                          one every 4 cycles, because a fronthaul lane
@@ -1942,14 +1938,20 @@ Second nested window     only the first re-key of an edge reaches the
                          edge, whose flow is below the root, ranks late
                          (stale_key form 5, outside the bench's list)
 Re-key after the head    a re-key reaches the root in cycle 3, while the
-                         opening buffer's head commits in cycle 2, so a
-                         head with a later end can go first (review row
-                         31)
+                         opening buffer's head commits in cycle 2 or 3, so
+                         a head with a later end goes first (review row
+                         31). The stale_key case's form 6 offers the head
+                         in cycle 4 and the re-keyed flow in cycle 9
+                         (outside the bench's list)
 Re-key places            a window nested in an open one that does not end
                          before the ONU's earliest open end still takes a
-                         surplus place, and with both places taken a
-                         re-key is a duplicate and its entry keeps the
-                         later key (review row 33)
+                         surplus place, and a re-key that finds its ONU
+                         with a surplus entry or no free place is a
+                         duplicate, so its entry keeps the later key
+                         (review row 33). With three nested windows of one
+                         ONU (stale_key form 7, outside the bench's list)
+                         the second re-key is a duplicate, and other ONUs
+                         with later ends go first
 Lane threshold           a lane grant at four returning flows just before
                          an edge could delay the first fronthaul grant to
                          cycle 5 (review row 34); no construction has
@@ -1972,8 +1974,12 @@ Release burst            eight windows opening and five reached at every
                          that arrive after their window's first peek miss
                          the window, in the base's late path (a longer
                          run of the final revision)
-INSERT before a release  a probe showed once a fronthaul flow whose next
-                         descriptor arrived between its reaching grant
-                         and the release edge miss its ONU's next
-                         window; a directed case of the pattern passes
+INSERT before a release  a fronthaul flow whose next descriptor arrives
+                         between its reaching grant and the release edge
+                         can enter the heap with the released window's end
+                         just after that edge, so the peek of its next
+                         window finds it scheduled and it returns by the
+                         late path, after the five-cycle bound (release
+                         case 16, cycle 15). A probe showed it miss the
+                         whole window once
 =======================  ==================================================

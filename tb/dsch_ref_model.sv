@@ -1253,6 +1253,23 @@ package dsch_ref_model_pkg;
             prune_windows(cycle);
         endfunction
 
+        // Open windows that STATUS can show in a cycle. A window is shown from
+        // the cycle after its opening edge to the edge cycle in which it closes.
+        function void status_open_at(longint cycle, output int low, output int high);
+            low  = 0;
+            high = 0;
+            foreach (windows[i]) begin
+                dsch_window w;
+                w = windows[i];
+                if (w.state != WIN_OPEN && w.state != WIN_CLOSED)
+                    continue;
+                if (w.open_lo + 1 <= cycle && w.close_hi >= cycle)
+                    high++;
+                if (w.open_hi + 1 <= cycle && w.close_lo >= cycle)
+                    low++;
+            end
+        endfunction
+
         function bit opening_before(dsch_window a, dsch_window b);
             int order;
             order = signed24(longint'(a.start) - longint'(b.start));

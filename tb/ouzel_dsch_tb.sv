@@ -593,19 +593,36 @@ module ouzel_dsch_tb;
         reg_expect(REG_REJ_OPEN, model.cnt_rej_open, 32'hFFFF_FFFF, {what, ": REJ_OPEN"});
     endtask
 
-    // Status against the model while nothing is in flight
+    // Status against the model while nothing is in flight. A window can open
+    // or close inside the read, so the open windows are compared with the
+    // count of each cycle of the read's span.
     task automatic check_status(string what);
         int          filling_count;
         int          closed_count;
         logic [31:0] status;
         int          states [2];
+        int          open_low;
+        int          open_high;
+        int          first_low;
+        int          first_high;
+        int          last_low;
+        int          last_high;
+        bit          shown;
         reg_read(REG_STATUS, status);
         void'(model.table_states(cycle, filling_count, closed_count));
         if (!status[0])
             fail({what, ": STATUS init_done is clear"});
-        if (status[1] != (model.open_count > 0) || int'(status[7:2]) != model.open_count)
-            fail($sformatf("%s: STATUS shows any_open %0d and %0d open windows, expected %0d",
-                           what, status[1], status[7:2], model.open_count));
+        shown = 0;
+        for (longint at = apb_first; at <= apb_last && !shown; at++) begin
+            model.status_open_at(at, open_low, open_high);
+            if (int'(status[7:2]) >= open_low && int'(status[7:2]) <= open_high)
+                shown = 1;
+        end
+        model.status_open_at(apb_first, first_low, first_high);
+        model.status_open_at(apb_last, last_low, last_high);
+        if (status[1] != (status[7:2] != 0) || !shown)
+            fail($sformatf("%s: STATUS shows any_open %0d and %0d open windows, expected the count of one cycle of the read, %0d to %0d in cycle %0d and %0d to %0d in cycle %0d",
+                           what, status[1], status[7:2], first_low, first_high, apb_first, last_low, last_high, apb_last));
         states[0] = int'(status[9:8]);
         states[1] = int'(status[11:10]);
         if ((states[0] == 1) + (states[1] == 1) != filling_count

@@ -1877,6 +1877,7 @@
     localparam int STALE_AHEAD   = 146;
     localparam int STALE_FIRST   = 147;
     localparam int STALE_EMPTY   = 153;
+    localparam int STALE_OPENING = 154;
 
     // Form 4 of heap_order moves every ONU of the case up by this much, so
     // that the re-key of ONU 229 is seen as well as that of ONU 140. Each
@@ -1890,6 +1891,8 @@
     localparam int STALE_SPREAD  = 3;
     localparam int STALE_SEVENTH = 4;
     localparam int STALE_SECOND  = 5;
+    localparam int STALE_HEAD    = 6;
+    localparam int STALE_THIRD   = 7;
 
     task automatic test_stale_key(int form = STALE_BELOW, int release_cycle = 20, int shift = 0);
         int     base;
@@ -1905,13 +1908,16 @@
         int     root_onu;
         int     ahead_onu;
         int     empty_onu;
+        int     opening_onu;
+        longint opening_first;
 
-        what      = $sformatf("stale_key form %0d", form);
-        stale_onu = STALE_ONU + shift;
-        held_onu  = STALE_HELD + shift;
-        root_onu  = STALE_ROOT + shift;
-        ahead_onu = STALE_AHEAD + shift;
-        empty_onu = STALE_EMPTY + shift;
+        what        = $sformatf("stale_key form %0d", form);
+        stale_onu   = STALE_ONU + shift;
+        held_onu    = STALE_HELD + shift;
+        root_onu    = STALE_ROOT + shift;
+        ahead_onu   = STALE_AHEAD + shift;
+        empty_onu   = STALE_EMPTY + shift;
+        opening_onu = STALE_OPENING + shift;
         power_up();
         configure_windows(16'h8000, 0, 0);
 
@@ -1931,21 +1937,31 @@
         if (form == STALE_LAST)
             send_window(empty_onu, base, base + 210, 0);
 
+        // A middle window of ONU 140 re-keys its entry to an end after those
+        // of ONUs 142 to 145, and its surplus entry still stands in the tree
+        // at the edge of W1
+        if (form == STALE_THIRD)
+            send_window(stale_onu, base + 20, base + 185, 0);
+
         // Windows at the edge of W1 in staging order. ONU 146 opens a window
         // nested in its own with its flow in the tree, ONU 153 one nested in
-        // its own with an empty queue, and ONUs from 147 on fresh windows.
+        // its own with an empty queue, ONU 154 a fresh window with its flow
+        // queued, and ONUs from 147 on fresh windows.
         case (form)
             STALE_LAST:    lineup = '{0, 0, 0, 0, 0, 0, STALE_EMPTY, STALE_ONU};
             STALE_NESTED:  lineup = '{STALE_AHEAD, STALE_ONU};
             STALE_SPREAD:  lineup = '{0, 0, STALE_ONU, 0, 0, STALE_AHEAD, 0, 0};
             STALE_SEVENTH: lineup = '{0, 0, 0, 0, 0, 0, STALE_ONU};
             STALE_SECOND:  lineup = '{STALE_AHEAD, STALE_ONU};
+            STALE_HEAD:    lineup = '{STALE_OPENING, STALE_ONU};
             default:       lineup = '{STALE_ONU};
         endcase
         fresh = STALE_FIRST + shift;
         foreach (lineup[i]) begin
             if (lineup[i] == STALE_ONU) begin
                 send_window(stale_onu, base + 40, base + 120, i == lineup.size() - 1);
+            end else if (lineup[i] == STALE_OPENING) begin
+                send_window(opening_onu, base + 40, base + 130, i == lineup.size() - 1);
             end else if (lineup[i] != 0) begin
                 send_window(lineup[i] + shift, base + 40, base + 205, i == lineup.size() - 1);
             end else begin
@@ -1973,6 +1989,11 @@
         if (form == STALE_NESTED || form == STALE_SPREAD || form == STALE_SECOND)
             for (int n = 0; n < 2; n++)
                 void'(send_desc(flow_of(ahead_onu, 0), 128));
+
+        // The opening buffer's head, an end after that of W1
+        if (form == STALE_HEAD)
+            for (int n = 0; n < 2; n++)
+                void'(send_desc(flow_of(opening_onu, 0), 128));
         wait_descriptors(200);
 
         // W1 opens under the held port. The first re-key of an edge reaches
@@ -1990,6 +2011,15 @@
             if (stale_first < 0 || (rival_first >= 0 && rival_first < stale_first))
                 fail($sformatf("%s: ONU %0d granted at %0d cycles from the edge of W1, ONU %0d with the earlier end of W1 at %0d",
                                what, root_onu + i, rival_first - edge_cycle, stale_onu, stale_first - edge_cycle));
+        end
+
+        // The head's ONU had no window before the edge, so its grant is chosen
+        // under the windows after it, in which W1 ends first
+        if (form == STALE_HEAD) begin
+            opening_first = model.first_grant_of(flow_of(opening_onu, 0), edge_cycle);
+            if (stale_first < 0 || (opening_first >= 0 && opening_first < stale_first))
+                fail($sformatf("%s: opening head ONU %0d granted at %0d cycles from the edge of W1, ONU %0d with the earlier end of W1 at %0d",
+                               what, opening_onu, opening_first - edge_cycle, stale_onu, stale_first - edge_cycle));
         end
 
         wait_tick(base + ((form == STALE_BELOW) ? 202 : 212));

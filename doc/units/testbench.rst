@@ -120,7 +120,13 @@ Burst bus                 Each word leaves burst_out exactly two cycles after it
 ========================  ======================================================
 
 Counters, STATUS and the indirect words are read over APB at quiet points
-of each run and compared with the model.
+of each run and compared with the model. A window can still open or close
+while STATUS is read, for example one of the workload's timing profile,
+which goes on after the drain, and the core takes the value in one cycle
+of the transfer that the ports do not show. A window is shown in STATUS from the
+cycle after its opening edge up to the edge cycle in which it closes
+(block specification, section 7.2), so ``any_open`` and the open windows
+must equal the model's count of one cycle of the transfer's span.
 
 3 Runs
 ======
@@ -248,7 +254,7 @@ stale_key      ONU 140 keyed in the heap by the end of a     ONU 140 is granted 
                a held port. A window W1 of ONU 140 with an
                end before that of ONU 142 opens, and the
                port is released 20 cycles after its edge.
-               ``+form=N`` (1 to 5) places W1 among other
+               ``+form=N`` (1 to 7) places W1 among other
                windows at its edge and ``+release=N`` sets
                the release cycle (section 5).
 key_wrap       720 backlogged residential flows on 240 ONUs  No flow keyed after the first stretch     18
@@ -282,8 +288,8 @@ place of seed 1, which the probe of seeds 1 to 200 still runs. The
 to 4 of section 5 with the port released in cycle 6, and each can also
 be run alone as ``+test=stale_key`` with ``+form`` and ``+release``.
 Form 4 runs with every ONU of the case moved up by 89 (``+shift=89``
-alone), so that W1 is a window of ONU 229. Form 5 fails on the design
-(section 4), so it is run outside the list.
+alone), so that W1 is a window of ONU 229. Forms 5 to 7 fail on the
+design (section 4), so they are run outside the list.
 
 4 Results on the base RTL
 =========================
@@ -400,6 +406,54 @@ and the block specification, section 7.1, brings only the first re-key
 of an edge to the root in time, so this is a miss of the design and not
 of the bench. Like ``+short_hold`` it stays outside the sign-off list
 and is reported for the RTL.
+
+Forms 6 and 7 of section 5, the cases of review rows 31 and 33, fail on
+the RTL of commit ``212ebcb``. In form 6 the port is released so that
+the held grant is taken in cycle 1. The re-key of W1 issues in cycle 1
+and its entry is the root from cycle 3, and the opening buffer's head,
+ONU 154, is committed in cycle 3 and offered in cycle 4:
+
+::
+
+    BENCH FAIL 1886.478 ns: stale_key form 6: opening head ONU 154 granted at 4 cycles from the edge of W1, ONU 140 with the earlier end of W1 at 9
+
+In form 7 the middle window of ONU 140 re-keys its flow at its own edge
+and takes a place of the issue arbiter's table, and its surplus entry
+stays in the tree behind the held port. The re-key of W1 then finds the
+ONU with a surplus entry and is taken as a duplicate, so ONU 140 keeps
+the middle window's end and goes after ONUs 142 to 145:
+
+::
+
+    BENCH FAIL 1557.067 ns: fronthaul grant of ONU 142 (key 48) while ONU 140 waits with the earlier key 40
+
+A build of the bench with a waveform of the issue arbiter, kept outside
+the repository, shows both. In form 6 the re-key of flow 560 issues in
+cycle 1 of the edge in cycle 1,378 and the root shows it from cycle 3.
+In form 7 the re-key of the middle window issues in cycle 1 of its edge
+with key 56 and takes place 0 for ONU 140, and at the edge of W1 the
+re-key with key 40 leaves with ``bd_dup`` set and no operation issues.
+The review row 33's fix, a re-key only for an end earlier than the
+ONU's earliest open end, would not change form 7, since each of its
+re-keys lowers that end. Both forms stay outside the sign-off list and
+are reported for the RTL.
+
+The probe of the workload run over seeds 1 to 200 failed its final
+STATUS check on seeds 102 and 160, with any_open and the open windows
+one window away from the model. In both a window of the timing profile
+opens or closes during the read of STATUS. With seed 102 ONU 22's
+window closes at the edge of cycle 64,210, inside the read of cycles
+64,171 to 64,234, and a waveform of the registers, kept outside the
+repository, shows the core taking STATUS in cycle 64,201 with that window
+still open. With seed 160 ONU 22's window opens at the edge of cycle
+62,610, inside the read of cycles 62,578 to 62,641, and the core takes
+STATUS in cycle 62,608, before the window is shown. The design showed
+the count of the cycle in which it took the value, as the block
+specification, section 7.2, gives, while the check compared it with the
+model's count at the end of the read. The check now compares with the
+count of each cycle of the read (section 2), and both seeds pass. With
+the model's count of a cycle leaving out windows that have closed since,
+seed 102 fails the new check again.
 
 No run offers a timing message at the second edge at which ``rst_n`` is
 low. ``tmsg_ready`` was seen high in that cycle in reset_traffic before
@@ -674,7 +728,23 @@ Form   Windows at the edge of W1, in staging order
        ONU 146, two fresh windows
 4      six fresh windows, then W1
 5      as form 2, with ONU 140 below the root, outside the sign-off list
+6      a fresh window of ONU 154, ending 10 ticks after W1 and before ONU
+       142, with two descriptors queued, then W1, with ONU 140 below the
+       root, run with ``+release=0`` (review row 31), outside the sign-off
+       list
+7      W1 alone, after a window of ONU 140 that opened 20 ticks earlier
+       nested in W2 and ending after ONUs 142 to 145, so that three nested
+       windows of ONU 140 are open (review row 33), outside the sign-off
+       list
 =====  ===============================================================
+
+Form 6 also requires ONU 140 to be granted before ONU 154. ONU 154 had no
+window open before the edge, so its grant can only be chosen under the
+windows after it, in which W1 ends first. The interface description,
+section 3, counts W1 in the fronthaul order only after cycle 4 of its
+edge, and read alone that would let ONU 154 go first. The block
+specification, section 7.2, grants a flow that enters the heap with an
+earlier end than the buffer's head first, and the form follows it.
 
 Without a mutant, forms 1 to 4 pass with the port released in cycle 6
 and in cycle 20, and form 2 also in cycles 3, 4, 5, 8, 10, 12 and 15.
@@ -1062,7 +1132,7 @@ window released by its first. limits and single_flow give their windows 256 and
 ---------------
 
 ``+test=release`` works through 15 cases, each from a power-up, so that
-``+case=N`` runs one alone. CPB is 1, so that no window below 64 KiB has work and
+``+case=N`` runs one alone, and case 16 runs only alone. CPB is 1, so that no window below 64 KiB has work and
 GUARD alone sets a window's duration. Each case reads the registers it concerns
 against its own expected values and against the model, and every check of
 section 2 runs throughout. The cases are given in the following table.
@@ -1122,6 +1192,14 @@ Case  Drives                                      Checks
       at every edge for 64 ticks, four reached    window, CNT_RELEASED 256, REJ_OPEN 0, STATUS in
       at every edge (``+five=N``: five in the     the burst against the model.
       first N ticks).
+16    A window A of 100 bytes reached by a grant  The next descriptor granted by cycle 4 of B, or
+      from the opening buffer or late in its      by cycle 4 of the release edge, when it was
+      first tick, the ONU's next descriptor       taken before the release edge and at least 24
+      taken 6 to 18 cycles before the release     cycles before B's edge.
+      edge, two or three other ONUs with ends
+      one key unit earlier and twelve
+      descriptors each, and the ONU's next
+      window B from A's end. Twelve parts.
 ====  ==========================================  =================================================
 
 A release while the flow's head is shown in the opening buffer cannot be made
@@ -1135,6 +1213,28 @@ sign-off: descriptors that arrive after their window's first peek miss the
 window in the base's late path. The timing message port takes one message in seven cycles, so
 eight openings at every edge can run only as long as the two tables last, 64
 ticks.
+
+Case 16 is the pattern of a probe of case 15 with two windows reached a tick, in
+which ONU 168's next descriptor arrived between its reaching grant and the
+release edge and was not granted in its next window. Case 10 passes with the
+pattern on an idle heap. The other ONUs of case 16 keep the flow's entry below
+the root, and ``make long-bench`` of the final revision runs ``+case=16``, which
+fails on the final RTL of commit ``212ebcb`` in two of its twelve parts, with
+three other ONUs and the reaching grant late in A's first tick:
+
+::
+
+    BENCH FAIL 8326.390 ns: no fronthaul grant offered by cycle 4 of the opening in cycle 7490 (earliest key 117)
+    BENCH FAIL 8428.046 ns: release case 16: ONU 234 reached in cycle 7456, next descriptor taken in cycle 7463, release edge 7474, next window 7490 to 7554, 3 rivals: not granted by cycle 4 of that window (offered in cycle 7505)
+
+A waveform of the issue arbiter, kept outside the repository, shows the
+enqueue INSERT of flow 936 with A's end as key waiting behind the other ONUs'
+INSERTs and issuing in cycle 3 of the release edge, after A has closed. The
+peek of B in the next tick finds the flow's bit set and its claim is refused,
+the entry is POPped as expired two cycles later, and B's late entry INSERTs the
+flow only in cycle 9 of B's edge, so its grant is offered in cycle 15. The
+probe's miss of the whole window needs the expiry to come after that late
+INSERT, which then leaves as a duplicate. It was not reproduced.
 
 8.3 Workload
 ------------
