@@ -440,4 +440,9 @@ Signal                      From, to                        Meaning
                                                             cycle after the edge cycle
 ``ev_no_bytes``             compiler to registers           a window without bytes, a cycle after
                                                             its decision
+``lkb_unreleased``          boundary engine to grant stage  lookup b's ONU has a shown window that
+                                                            is not released, or a window for the
+                                                            next edge, one cycle after the ONU is
+                                                            shown; the enqueue drops the event of
+                                                            a fronthaul flow while it is low
 ==========================  ==============================  ========================================

@@ -357,14 +357,15 @@ The findings are listed in the following table.
 |      | run 35's 110 ps figures are        |          | layout with sign-off's           |                                |
 |      | placement figures.                 |          | parasitics (make routed-margin). |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 31   | A nested window's re-key issues in | serious  | None yet. The boundary engine    | run: stale_key form 6 (+form=6 |
-|      | cycle 1 of its edge and reaches    |          | would show each nested window of | +release=0, make long-bench)   |
-|      | the root in cycle 3, while the     |          | the edge to the grant stage as a | fails on the RTL of commit     |
-|      | opening buffer's head, compared    |          | rival from cycle 0 until its re- | 212ebcb, head ONU 154 offered  |
-|      | only with the root and the holding |          | key reaches the root.            | in cycle 4 and ONU 140 in      |
-|      | register, commits in cycle 2, so a |          |                                  | cycle 9; listed in             |
-|      | head with a later end is granted   |          |                                  | signoff/pending                |
-|      | before the re-keyed flow.          |          |                                  |                                |
+| 31   | A nested window's re-key issues in | serious  | None kept. Hiding the opening    | run: stale_key form 6 (+form=6 |
+|      | cycle 1 of its edge and reaches    |          | buffer's later-ending heads      | +release=0, make long-bench)   |
+|      | the root in cycle 3, while the     |          | while a re-key waits passed a    | fails on the RTL of commit     |
+|      | opening buffer's head, compared    |          | boundary unit case but left      | 212ebcb, head ONU 154 offered  |
+|      | only with the root and the holding |          | stale_key form 6 failing through | in cycle 4 and ONU 140 in      |
+|      | register, commits in cycle 2, so a |          | the lane, and moved the first    | cycle 9; listed in             |
+|      | head with a later end is granted   |          | grant of such an edge past cycle | signoff/pending                |
+|      | before the re-keyed flow.          |          | 4 (block specification, section  |                                |
+|      |                                    |          | 13).                             |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | 32   | With the tree full and surplus     | serious  | The issue arbiter allows two     | run: grant unit bench fulltree |
 |      | entries in it, each surplus entry  |          | surplus entries at once, one for | stalls with 13 flows outside   |
@@ -376,22 +377,22 @@ The findings are listed in the following table.
 |      | grants stop until the root's       |          |                                  |                                |
 |      | window closes.                     |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 33   | A window that nests in an open one | moderate | None yet. A re-key would be made | run: stale_key form 7 (make    |
-|      | of its ONU but ends after the      |          | only when the new end is earlier | long-bench) fails on the RTL   |
-|      | ONU's earliest open end still re-  |          | than the ONU's earliest open     | of commit 212ebcb, ONU 142     |
-|      | keys, and takes a surplus place. A |          | end; with two places the case of | (key 48) granted while ONU 140 |
-|      | re-key that finds no place is a    |          | several nested windows at once   | waits with key 40; listed in   |
-|      | duplicate, and its entry keeps the |          | stays.                           | signoff/pending                |
-|      | later key.                         |          |                                  |                                |
+| 33   | A window that nests in an open one | moderate | None kept. A re-key only for a   | run: stale_key form 7 (make    |
+|      | of its ONU but ends after the      |          | window that ends before every    | long-bench) fails on the RTL   |
+|      | ONU's earliest open end still re-  |          | other window of its ONU, with a  | of commit 212ebcb, ONU 142     |
+|      | keys, and takes a surplus place. A |          | wait of a tick for a place,      | (key 48) granted while ONU 140 |
+|      | re-key that finds no place is a    |          | passed boundary and heap unit    | waits with key 40; listed in   |
+|      | duplicate, and its entry keeps the |          | cases but left stale_key form 7  | signoff/pending                |
+|      | later key.                         |          | failing (section 13).            |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 34   | A lane grant at four returning     | serious  | Not changed. The grant unit      | run: no construction reached   |
-|      | flows two cycles before an edge    |          | testbench did not reproduce the  | it; a stub probe missed the    |
-|      | leaves the lane's entry waiting on |          | case in three constructions, so  | edge bound for another cause   |
-|      | its threshold, and an enqueue      |          | the candidate fix (raise         | (both lookups busy); listed in |
-|      | INSERT that has waited two cycles  |          | gs_first while a lane entry      | signoff/pending                |
-|      | takes the slot in cycle 1, so the  |          | waits on its threshold) was not  |                                |
-|      | first fronthaul grant could come   |          | made.                            |                                |
-|      | in cycle 5.                        |          |                                  |                                |
+| 34   | A lane grant at four returning     | serious  | Not changed. Neither the grant   | run: no construction reached   |
+|      | flows two cycles before an edge    |          | unit testbench (three            | it; a top-bench probe (twelve  |
+|      | leaves the lane's entry waiting on |          | constructions) nor a probe of    | runs, random seeds 1 to 200)   |
+|      | its threshold, and an enqueue      |          | the top-level bench reproduced   | saw the lane on its threshold  |
+|      | INSERT that has waited two cycles  |          | the case, so the candidate fix   | near an edge 118 times, never  |
+|      | takes the slot in cycle 1, so the  |          | (raise gs_first while a lane     | with an opening head, no bound |
+|      | first fronthaul grant could come   |          | entry waits on its threshold)    | miss; listed in                |
+|      | in cycle 5.                        |          | was not made.                    | signoff/pending                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | 35   | Sections 6.2 and 7.1 gave rtime    | moderate | Both sections, the interface     | text: sections 6.2 and 7.1,    |
 |      | for the residential due test and   |          | specification and the contract   | the interface specification    |

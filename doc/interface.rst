@@ -651,6 +651,11 @@ windows before it, so fronthaul grants of the ONU beyond its expected
 bytes can be offered until then. A flow granted again in a row takes a
 grant every three cycles, so at most six such grants follow the reaching
 one. They count against another open window of the ONU if there is one.
+A descriptor of the ONU's fronthaul flow that reaches its empty queue
+after the grant that reached the ONU's last open window, while no other
+window of the ONU is open or opens at the release edge, is not granted in
+the released window. It is granted in the ONU's next window and counts
+against it.
 
 A released window keeps its place among the 32 windows of section 3
 until its end, as if it had not been released. A window that would open

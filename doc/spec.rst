@@ -1628,6 +1628,26 @@ clears the places, the flags, the counts, the tick's release count,
 fell in an edge cycle, and it wins over a mark in its own cycle, so no
 window that the load closes is counted.
 
+The enqueue INSERT is the one exception. From the mark of an ONU's last
+shown window that takes bytes until the release edge, lookup ``lkb``
+still shows the ONU open with the released window's end, and an INSERT
+of the ONU's fronthaul flow would take that end as its key. The entry is
+then POPped without a grant after the release edge, and until that POP
+its scheduled bit makes the peek of the ONU's next window skip the flow,
+which is then left to the late peeks after that window's edge. Lookup
+``lkb`` therefore also reports ``lkb_unreleased``, set when the ONU has a
+shown window that is not released, or a window in the list for the next
+edge. The grant stage drops the empty-to-non-empty event of a fronthaul
+flow while it is clear, as for a closed ONU, so the descriptor waits in
+its queue and the peek of the ONU's next window claims the flow for the
+opening buffer. It is granted in that window, and its bytes count there.
+A window of the ONU that opens at the release edge keeps the INSERT,
+whose key then ranks the flow first across the edge. The other INSERTs
+are unchanged, so a holding flow that another grant displaces between
+the mark and the edge returns with the released window's end and is
+POPped at the root after the edge, and its scheduled bit can make the
+next window's peek skip it in the same way; no run shows that case.
+
 The cycles of a release are given in the following table, with the
 grant port free. Cycle ``e`` is the first edge cycle after ``t + 2``.
 
@@ -1775,6 +1795,11 @@ release count to CNT_RELEASED     about 8      four-bit add into the 32-bit coun
 open count to STATUS and          about 8      zero test and select, loaded at the edge;
 ``any_open``                                   ``any_open`` holds residential grants, so it is
                                                checked by the margin
+lookup b to ``lkb_unreleased``    about 9      the lookup's ONU compare 4, released and
+                                               pending terms 1, OR of 40 places 3; the
+                                               enqueue's event drop takes it in place of
+                                               ``lkb_open``, off the eligibility and grant
+                                               registers
 ================================  ===========  ================================================
 
 12.5 Size
@@ -1892,6 +1917,11 @@ release, flow in the holding register      its grants continue up to cycle ``e +
                                            scheduling through the return queue
 release, flow's entry at the heap root     POPped at the root without a grant after the edge and
                                            counted in CNT_EXPIRED
+descriptor at the empty queue after the    no enqueue INSERT, the peek of the ONU's next window
+mark of its ONU's only shown window        claims the flow, and it is granted in that window, its
+                                           bytes counted there (release case 16)
+the same with a window of the ONU in the   the enqueue INSERT takes the released window's end, and
+list for the release edge                  the flow is granted across the edge
 =========================================  =======================================================
 
 13 Open cases
@@ -1913,36 +1943,54 @@ Queue-state duty         83.3% and 87.5% of one bank for queues that grow
                          ``growth_two`` and ``bank_load`` tests fail
                          (section 8)
 Random seeds             a probe of the random run over seeds 1 to 200 on
-                         the RTL of commit 93b1f26 misses the five-cycle
+                         the RTL of commit a1b9d3c misses the five-cycle
                          bound on seeds 103, 116, 149, 167 and 196 and the
-                         fronthaul order on seed 102. In the two that
-                         were traced, 103 and 116, at most two flows were
-                         returning. In 116 an enqueue INSERT issued in
-                         cycle -1 with an earlier end than the opening
-                         buffer's head holds the head back, and its own
-                         grant is offered in cycle 5. In 103 the head's
-                         registered gates hold it from the edge past
-                         cycle 4, not traced further
+                         fronthaul order on seed 102. All six were traced.
+                         In 103 and 149 a losing fronthaul holding flow is
+                         compared with the entry that a settling POP
+                         removes and goes back through the heap. In 116 and
+                         167 an enqueue INSERT issued in cycle -1 with an
+                         earlier end than a new opening head holds the head
+                         back and is offered in cycle 5. In 196 an enqueue
+                         INSERT of cycle -2 reaches the root after the lane
+                         has decided a POP of the root before it. In 102 a
+                         holding flow whose key moved at the edge is
+                         committed in the first cycle of a new, earlier
+                         root. Three attempts were taken back: the first
+                         passed 103, 116, 149 and 167 but missed the bound
+                         on four other seeds and granted a later-ending
+                         head first, and the other two traded bound misses
+                         for order errors
 Late INSERTs in a stall  with the port held over four edges of eight
                          windows each, the last edge's late INSERTs go in
-                         one every 4 cycles, because a fronthaul lane
-                         entry steps back and POPs again for each earlier
-                         one, and a later end is granted first
-                         (heap_order ``+short_hold``, outside the bench's
-                         list). Keeping the lane entry in place while the
-                         port is held passed that run and missed the bound
-                         or the order on ten more random seeds, so it was
-                         taken back
-Second nested window     only the first re-key of an edge reaches the
-                         root by cycle 3, so a second window nested at one
-                         edge, whose flow is below the root, ranks late
-                         (stale_key form 5, outside the bench's list)
+                         one every 4 cycles, because a fronthaul lane entry
+                         steps back and POPs again for each earlier one,
+                         and a later end is granted first (heap_order
+                         +short_hold, outside the bench's list). Keeping
+                         the lane entry in place while the port is held
+                         passed that run and missed the bound or the order
+                         on ten more random seeds, so it was taken back. A
+                         lane on a port held for three cycles that takes
+                         only a root shown for three cycles passed it too,
+                         beside rules that were taken back, and was not
+                         kept
+Second nested window     only the first re-key of an edge reaches the root
+                         by cycle 3, so a second window nested at one edge,
+                         whose flow is below the root, ranks late
+                         (stale_key form 5, outside the bench's list). Re-
+                         keying every nested window of the edge from the
+                         edge, earliest end first, passed form 5 but not
+                         forms 6 and 7, was not laid out, and was not kept
 Re-key after the head    a re-key reaches the root in cycle 3, while the
                          opening buffer's head commits in cycle 2 or 3, so
                          a head with a later end goes first (review row
                          31). The stale_key case's form 6 offers the head
                          in cycle 4 and the re-keyed flow in cycle 9
-                         (outside the bench's list)
+                         (outside the bench's list). Hiding the buffer's
+                         later-ending heads while a re-key waits left form
+                         6 failing through the lane and moved the first
+                         grant of such an edge past cycle 4, and was not
+                         kept
 Re-key places            a window nested in an open one that does not end
                          before the ONU's earliest open end still takes a
                          surplus place, and a re-key that finds its ONU
@@ -1951,35 +1999,52 @@ Re-key places            a window nested in an open one that does not end
                          (review row 33). With three nested windows of one
                          ONU (stale_key form 7, outside the bench's list)
                          the second re-key is a duplicate, and other ONUs
-                         with later ends go first
+                         with later ends go first. A re-key only for the
+                         earliest end, with a wait of a tick for a place,
+                         left form 7 failing and was not kept
 Lane threshold           a lane grant at four returning flows just before
                          an edge could delay the first fronthaul grant to
-                         cycle 5 (review row 34); no construction has
+                         cycle 5 (review row 34); neither three unit bench
+                         constructions nor a probe of the top bench's
+                         twelve runs and random seeds 1 to 200, which saw
+                         the lane wait on its threshold near an edge 118
+                         times but never with an opening head waiting, has
                          reached it
 Keys moved at an edge    a random run outside the bench with six ONUs and
-                         windows of up to 150 ticks, so that windows of
-                         one ONU nest, gave order errors on 5 of seeds 1
-                         to 24 after the re-key, against 16 before. In
-                         the three traced a grant is committed in cycle 4
-                         of an edge by a key that moved at that edge and
-                         that a registered compare had not seen yet
+                         windows of up to 150 ticks, so that windows of one
+                         ONU nest, gave order errors on 5 of seeds 1 to 24
+                         after the re-key, against 16 before. In the three
+                         traced a grant is committed in cycle 4 of an edge
+                         by a key that moved at that edge and that a
+                         registered compare had not seen yet. A second
+                         construction (windows of 5 to 150 ticks) fails
+                         seeds 11, 16 and 20 of 1 to 24; in 20 the ONU
+                         holds a surplus place, so its re-key waits, and
+                         another ONU's holding flow is committed a cycle
+                         before the root's lookup ranks the root by its new
+                         end
 Final revision size      the early window release has 6,203 cells after
                          synthesis against about 4,000 allowed, and the
                          final revision's layout fills more than the
                          flow's 60% of the core outside the macros
                          (section 12.5)
 Release burst            eight windows opening and five reached at every
-                         edge, 281 M descriptors/s against the 225 that
-                         the block is specified for, makes descriptors
-                         that arrive after their window's first peek miss
-                         the window, in the base's late path (a longer
-                         run of the final revision)
-INSERT before a release  a fronthaul flow whose next descriptor arrives
-                         between its reaching grant and the release edge
-                         can enter the heap with the released window's end
-                         just after that edge, so the peek of its next
-                         window finds it scheduled and it returns by the
-                         late path, after the five-cycle bound (release
-                         case 16, cycle 15). A probe showed it miss the
-                         whole window once
+                         edge, 281 M descriptors/s against the 225 that the
+                         block is specified for, makes descriptors that
+                         arrive after their window's first peek miss the
+                         window, in the base's late path. The eight staged
+                         windows take the peek slots of phases 1 to 9, so a
+                         late peek is asked in phase 10 and answers in the
+                         edge cycle, which asks it again, and its second
+                         answer falls in the edge that replaces its bank
+                         (flow 648). Keeping late peeks out of phase 10 and
+                         serving the older bank first keeps that flow in
+                         its window, but the run still fails where the
+                         descriptor intake falls up to 80 cycles behind
+Heap bench, four states  the heap unit testbench, run in the four-state
+                         simulator with six flop levels, passes its heap
+                         sections and fails the arbiter section, where the
+                         root's flow reads X from cycle 299,663 (unit notes
+                         of the heap); not traced. The block's four-state
+                         check is the top-level reset sweep, which passes
 =======================  ==================================================

@@ -375,9 +375,14 @@ assertion that a fronthaul INSERT finds no own entry fails after the
 reset section. With them connected and ``bd_rekey`` held at 0, a copy of
 the testbench passes every section with six and with five flop levels.
 The re-key and the surplus POPs are exercised only by the top-level
-testbench. The same testbench passes in
-the four-state simulator with both parameter values and with seeds 7, 99,
-12345 and 424242. The number of times each hazard case was met in the run
+testbench. In the four-state simulator the same testbench, built from
+the sources of its run script with six flop levels, passes its eight
+heap sections and fails the arbiter section: from cycle 299,663 the
+root's flow reads X ("root flow X is not held"), and the run stops after
+1,000 errors. That run was made on the RTL of commit 212ebcb, and the
+cause was not traced. An earlier pass there, with both parameter values
+and with seeds 7, 99, 12345 and 424242, was made on an earlier form of
+the testbench and RTL and does not hold for this one. The number of times each hazard case was met in the run
 with six flop levels is given in the following table.
 
 =====  =============  =============  ================  ===========
@@ -428,9 +433,11 @@ Surplus entry state                            Cells   Flops
 none, before re-keys                           8,730   1,051
 own bit and count of surplus entries per ONU   15,394  1,859
 own bit per ONU and a table of four places     10,641  1,391
-own bit per ONU and a table of two places      not counted
+own bit per ONU and a table of two places      n/c     n/c
 the table alone, own bits left out             9,068   1,135
 =============================================  ======  =====
+
+n/c: not counted.
 
 The own bits, with their 256-way read and their write decode, are about
 1,570 of the 1,911 cells that the surplus entries now take, and the
