@@ -9,7 +9,7 @@
 set eco_mode $::env(ECO_MODE)
 set load_from [dict get {shift route func eco_shift} $eco_mode]
 set load_sdc  constraints/$eco_mode.sdc
-set ::clock_tree_built 1
+set ::clock_tree_built 0
 source flow/load.tcl
 
 set stage   eco_$eco_mode
@@ -23,7 +23,15 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The port budgets count from the register whose clock arrival is nearest the mean. Read before the
+# extraction, the constraints took that register from an unloaded tree, and the repair saw up to 14 ps
+# more hold slack at the burst inputs than sign-off, which takes it from the extracted tree: the final
+# revision's burst_in[302] passed at 13.5 ps here and missed by 0.06 ps at FF in sign-off (run 45). So
+# they are read again once the wires are extracted, as sign-off reads them.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set ::clock_tree_built 1
+read_sdc $load_sdc
+set_propagated_clock [all_clocks]
 set hold_before  [worst_slack -min]
 set setup_before [worst_slack -max]
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out_dir/hold_before.txt
