@@ -32,6 +32,30 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc $load_sdc
 set_propagated_clock [all_clocks]
+
+# Sign-off still reads hold on paths from the block's inputs up to 14 ps lower than this repair does,
+# which times on estimated wires: after a repair that saw them above its margin, burst_in[302] and
+# tmsg_data[14] missed by 0.06 ps and by less than 0.01 ps at FF in sign-off (run 45, final revision).
+# The registers that capture the inputs therefore get that much more hold uncertainty here. Scan enable,
+# the resets and the clocks, which reach nearly every register, are left out.
+set port_inputs {}
+foreach port [all_inputs] {
+    if {![regexp {^(clk|pclk|scan_en|rst_n|apb_rst_n)$} [get_full_name $port]]} {
+        lappend port_inputs $port
+    }
+}
+set port_captures {}
+foreach endpoint [get_fanout -from $port_inputs -endpoints_only] {
+    set instance  [regsub {/[^/]+$} [get_full_name $endpoint] {}]
+    set clock_pin [get_pins -quiet "$instance/CLK"]
+    if {[llength $clock_pin]} {
+        lappend port_captures {*}$clock_pin
+    }
+}
+set port_captures [lsort -unique $port_captures]
+set_clock_uncertainty -hold [expr {$eco_hold_uncertainty + $eco_port_hold_extra}] $port_captures
+puts [format "ECO %s %d registers capture the inputs" $eco_mode [llength $port_captures]]
+
 set hold_before  [worst_slack -min]
 set setup_before [worst_slack -max]
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out_dir/hold_before.txt

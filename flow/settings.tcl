@@ -221,6 +221,11 @@ set shift_hold_margin  10
 # none there (run 24)
 set eco_hold_margin    10
 
+# Hold uncertainty of the constraints, and what the ECO stages add at the registers that capture the
+# block's inputs, where sign-off reads up to 14 ps less than the repair (flow/eco.tcl)
+set eco_hold_uncertainty 8
+set eco_port_hold_extra  14
+
 # A macro leaf drives 25 fF a clock pin, twice that at a register file
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 
