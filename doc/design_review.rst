@@ -357,15 +357,18 @@ The findings are listed in the following table.
 |      | run 35's 110 ps figures are        |          | layout with sign-off's           |                                |
 |      | placement figures.                 |          | parasitics (make routed-margin). |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 31   | A nested window's re-key issues in | serious  | None kept. Hiding the opening    | run: stale_key form 6 (+form=6 |
-|      | cycle 1 of its edge and reaches    |          | buffer's later-ending heads      | +release=0, make long-bench)   |
-|      | the root in cycle 3, while the     |          | while a re-key waits passed a    | fails on the RTL of commit     |
-|      | opening buffer's head, compared    |          | boundary unit case but left      | 212ebcb, head ONU 154 offered  |
-|      | only with the root and the holding |          | stale_key form 6 failing through | in cycle 4 and ONU 140 in      |
-|      | register, commits in cycle 2, so a |          | the lane, and moved the first    | cycle 9; listed in             |
-|      | head with a later end is granted   |          | grant of such an edge past cycle | signoff/pending                |
-|      | before the re-keyed flow.          |          | 4 (block specification, section  |                                |
-|      |                                    |          | 13).                             |                                |
+| 31   | A nested window's re-key issues in | serious  | None in this release. Hiding the | run: stale_key form 6 (+form=6 |
+|      | cycle 1 of its edge and reaches    |          | opening buffer's later-ending    | +release=0, make long-bench)   |
+|      | the root in cycle 3, while the     |          | heads while a re-key waits left  | fails on the RTL of commit     |
+|      | opening buffer's head, compared    |          | stale_key form 6 failing through | 212ebcb, head ONU 154 offered  |
+|      | only with the root and the holding |          | the lane. A record of the        | in cycle 4 and ONU 140 in      |
+|      | register, commits in cycle 2, so a |          | waiting re-key in the grant      | cycle 9; listed in             |
+|      | head with a later end is granted   |          | stage, holding back every later  | signoff/pending                |
+|      | before the re-keyed flow.          |          | candidate, passes form 6 but     |                                |
+|      |                                    |          | gives such an edge its first     |                                |
+|      |                                    |          | grant in cycle 7 or 8, and was   |                                |
+|      |                                    |          | not laid out (block              |                                |
+|      |                                    |          | specification, section 13).      |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | 32   | With the tree full and surplus     | serious  | The issue arbiter allows two     | run: grant unit bench fulltree |
 |      | entries in it, each surplus entry  |          | surplus entries at once, one for | stalls with 13 flows outside   |
@@ -377,13 +380,16 @@ The findings are listed in the following table.
 |      | grants stop until the root's       |          |                                  |                                |
 |      | window closes.                     |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 33   | A window that nests in an open one | moderate | None kept. A re-key only for a   | run: stale_key form 7 (make    |
-|      | of its ONU but ends after the      |          | window that ends before every    | long-bench) fails on the RTL   |
-|      | ONU's earliest open end still re-  |          | other window of its ONU, with a  | of commit 212ebcb, ONU 142     |
-|      | keys, and takes a surplus place. A |          | wait of a tick for a place,      | (key 48) granted while ONU 140 |
-|      | re-key that finds no place is a    |          | passed boundary and heap unit    | waits with key 40; listed in   |
-|      | duplicate, and its entry keeps the |          | cases but left stale_key form 7  | signoff/pending                |
-|      | later key.                         |          | failing (section 13).            |                                |
+| 33   | A window that nests in an open one | moderate | None in this release. A re-key   | run: stale_key form 7 (make    |
+|      | of its ONU but ends after the      |          | only for a window that ends      | long-bench) fails on the RTL   |
+|      | ONU's earliest open end still re-  |          | before every other window of its | of commit 212ebcb, ONU 142     |
+|      | keys, and takes a surplus place. A |          | ONU, with a wait of a tick for a | (key 48) granted while ONU 140 |
+|      | re-key that finds no place is a    |          | place, left stale_key form 7     | waits with key 40; listed in   |
+|      | duplicate, and its entry keeps the |          | failing. Two surplus entries in  | signoff/pending                |
+|      | later key.                         |          | all, from one ONU or two, pass   |                                |
+|      |                                    |          | form 7 within row 32's bound,    |                                |
+|      |                                    |          | and were not laid out (section   |                                |
+|      |                                    |          | 13).                             |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | 34   | A lane grant at four returning     | serious  | Not changed. Neither the grant   | run: no construction reached   |
 |      | flows two cycles before an edge    |          | unit testbench (three            | it; a top-bench probe (twelve  |

@@ -1968,12 +1968,17 @@ Late INSERTs in a stall  with the port held over four edges of eight
                          and a later end is granted first (heap_order
                          +short_hold, outside the bench's list). Keeping
                          the lane entry in place while the port is held
-                         passed that run and missed the bound or the order
-                         on ten more random seeds, so it was taken back. A
-                         lane on a port held for three cycles that takes
-                         only a root shown for three cycles passed it too,
-                         beside rules that were taken back, and was not
-                         kept
+                         missed the bound or the order on ten more random
+                         seeds. A lane that waits for a root shown three
+                         cycles passes the run but delays the first grant
+                         after a transfer to five cycles; waiting only
+                         after an earlier step-back in the hold keeps two
+                         cycles except when the root moves twice in one
+                         hold (six). Neither was laid out for this release.
+                         The final revision fails the run for another
+                         cause: the drain's windows still hold places, so
+                         two windows of the case are refused as the 33rd
+                         and 34th
 Second nested window     only the first re-key of an edge reaches the root
                          by cycle 3, so a second window nested at one edge,
                          whose flow is below the root, ranks late
@@ -1988,9 +1993,11 @@ Re-key after the head    a re-key reaches the root in cycle 3, while the
                          in cycle 4 and the re-keyed flow in cycle 9
                          (outside the bench's list). Hiding the buffer's
                          later-ending heads while a re-key waits left form
-                         6 failing through the lane and moved the first
-                         grant of such an edge past cycle 4, and was not
-                         kept
+                         6 failing through the lane and was not kept. A
+                         record of the waiting re-key in the grant stage,
+                         which holds back every later candidate, passes
+                         form 6 but gives such an edge its first grant in
+                         cycle 7 or 8; it was not laid out for this release
 Re-key places            a window nested in an open one that does not end
                          before the ONU's earliest open end still takes a
                          surplus place, and a re-key that finds its ONU
@@ -1999,9 +2006,10 @@ Re-key places            a window nested in an open one that does not end
                          (review row 33). With three nested windows of one
                          ONU (stale_key form 7, outside the bench's list)
                          the second re-key is a duplicate, and other ONUs
-                         with later ends go first. A re-key only for the
-                         earliest end, with a wait of a tick for a place,
-                         left form 7 failing and was not kept
+                         with later ends go first. Two surplus entries in
+                         all, from one ONU or two, pass form 7 within row
+                         32's bound; that change was not laid out for this
+                         release
 Lane threshold           a lane grant at four returning flows just before
                          an edge could delay the first fronthaul grant to
                          cycle 5 (review row 34); neither three unit bench
