@@ -451,9 +451,9 @@ The findings are listed in the following table.
 |      | its key.                           |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | 42   | Converted by cell type, the change | moderate | The size is taken from the       | run: synthesis of the final    |
-|      | fills about 873 um^2, not 740, so  |          | synthesis of the final revision  | revision, 76,350 cells         |
-|      | the scan netlist would fill about  |          | (section 12.5), and the miss of  | (+6,203), and its final layout |
-|      | 57% and the final layout about     |          | 54% is listed for sign-off.      | at 63.6% (run 43); listed in   |
+|      | fills about 873 um^2, not 740, so  |          | synthesis of the final revision  | revision, 76,455 cells         |
+|      | the scan netlist would fill about  |          | (section 12.5), and the miss of  | (+6,308), and its final layout |
+|      | 57% and the final layout about     |          | 54% is listed for sign-off.      | at 63.9% (run 47); listed in   |
 |      | 63%, above the specification's 54% |          |                                  | signoff/pending as final-      |
 |      | and the flow's 60%.                |          |                                  | utilization                    |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+

@@ -34,9 +34,9 @@ Heap entries                1,024, of which 1,023 in the tree
 Open windows                at most 32
 Throughput                  225 M descriptors/s goal, 258.2 measured in
                             the base and 243.8 in the final revision
-                            (section 8, run 43)
+                            (section 8, run 47)
 Cells                       70,147 after synthesis in the base (66,194 at
-                            the RTL freeze) and 76,350 in the final
+                            the RTL freeze) and 76,455 in the final
                             revision, against about 48,000 planned
 Macros                      15 fakeram_256x64, 2 fakeregfile_32x46,
                             1 fakeregfile_64x64, 3 fakeregfile_128x64
@@ -1188,7 +1188,7 @@ floorplan rounds the core down to whole rows of 0.27 um and sites of
 0.054 um, 528 rows and 4,231 sites, so the placed die measures 229.554 x
 143.64 um (32,973 um^2), and the scan netlist fills 50.1% of the core
 outside the macros. The changes made since the freeze raise that to
-52.8% (run 40, section 11), and the final revision's change of 6,203
+52.8% (run 40, section 11), and the final revision's change of 6,308
 cells (section 12.5), rich in flops, adds about 900 um^2, which gives
 about 57% against the specification's 54%, a miss.
 
@@ -1805,9 +1805,11 @@ lookup b to ``lkb_unreleased``    about 9      the lookup's ONU compare 4, relea
 12.5 Size
 ---------
 
-Synthesis at SS gives the final revision 76,350 cells, against 70,147 for
-the base, so the change has 6,203 cells, about 55% over the 4,000 that
-the block specification allows. The cells that feed only the new
+Synthesis at SS gives the final revision 76,455 cells (run 47), against
+70,147 for the base, so the change has 6,308 cells, about 58% over the
+4,000 that the block specification allows. The report ``lkb_unreleased``
+of section 12.2 added 105 of them (76,350 before it, run 43); the table
+below is of the synthesis before it. The cells that feed only the new
 registers, counted in the synthesized netlist by the registers that they
 feed, are given in the following table. The other 1,490 cells lie in
 logic that the new terms share with registers of the base: the
@@ -2031,11 +2033,10 @@ Keys moved at an edge    a random run outside the bench with six ONUs and
                          another ONU's holding flow is committed a cycle
                          before the root's lookup ranks the root by its new
                          end
-Final revision size      the early window release has 6,203 cells after
+Final revision size      the early window release has 6,308 cells after
                          synthesis against about 4,000 allowed, and the
-                         final revision's layout fills more than the
-                         flow's 60% of the core outside the macros
-                         (section 12.5)
+                         final revision's layout fills more than the flow's
+                         60% of the core outside the macros (section 12.5)
 Release burst            eight windows opening and five reached at every
                          edge, 281 M descriptors/s against the 225 that the
                          block is specified for, makes descriptors that

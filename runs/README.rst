@@ -63,6 +63,12 @@ Run  Stage      Design state                                Outline (um)   WNS (
 42f  final      final revision on the base's floorplan      229.6 x 143.9  +35.3     0.0       +13.7      0         0    91,083  13,193
 43   final      commit 212ebcb, make signoff, base          229.6 x 143.9  +44.6     0.0       +7.2       0         0    83,900  12,116
 43f  final      final revision, port load moved by the ECO  229.6 x 143.9  +35.3     0.0       +13.7      0         0    91,083  13,193
+44   final      commit a1b9d3c, clean make signoff, base    229.6 x 143.9  +44.6     0.0       +7.2       0         0    83,900  12,116
+44f  final      final revision, sign-off run again alone    229.6 x 143.9  +35.3     0.0       +13.7      0         0    91,083  13,193
+45f  final      commit 374b665, hold miss at two inputs     229.6 x 143.9  +28.1     0.0       -0.0       0         0    92,025  n/r
+46   eco        input captures, on run 45's folder          229.6 x 143.9  +44.6     0.0       +7.2       0         0    84,355  n/r
+47   final      commit 851857f, clean make signoff, base    229.6 x 143.9  +44.6     0.0       +7.2       0         0    84,355  12,156
+47f  final      final revision                              229.6 x 143.9  +28.1     0.0       -0.0       0         0    92,385  13,260
 ===  =========  ==========================================  =============  ========  ========  =========  ========  ===  ======  ==========
 
 n/a: stage not reached. n/r: not recorded by that run. A run number with f is
@@ -112,3 +118,9 @@ the grant stage's registers +73.2 and +45.2 ps.
   revisions. The base's report of run 42 is excerpted in
   ``signoff_run42.txt`` and both of run 43 in ``signoff_run43.txt``, and
   ``signoff.csv`` holds the figures that sign-off recorded from run 43.
+* ``10_release_runs.rst``: runs 44 to 47, the clean sign-offs of both
+  revisions, the final revision's hold miss at two inputs in run 45 and
+  the ECO stages' input-capture uncertainty that closed it, and run 47,
+  the figures of release 1.0. Both revisions' reports of run 47 are
+  excerpted in ``signoff_run47.txt``, and ``signoff.csv`` holds the
+  figures that sign-off recorded from it.
