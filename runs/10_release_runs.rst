@@ -127,8 +127,12 @@ shift stage and 8 in the functional one, and the final revision 384 and
 The make took 171 minutes. The final revision's mutant check drew its
 set again from the changed RTL and caught 25 of 30, one short of its
 85%: the new survivor 1 makes lookup b count a dead place 0 as a hit of
-its ONU, and no bench run reaches it (``final-mutants`` in
-``signoff/pending``). Every other check of the final revision passed,
+its ONU, and no bench run reached it (``final-mutants`` in
+``signoff/pending``). Release case 17, added to the release run after
+run 47, makes a dead place 0 its ONU's only listed window and checks that
+a descriptor at the empty queue leaves CNT_EXPIRED at 0. It passes on the
+final RTL and fails on the mutant applied by hand ("release case 17:
+CNT_EXPIRED reads 1"); the mutant check itself was not run again. Every other check of the final revision passed,
 hold at FF among them at +8.5 ps, so the ECO change closed run 45's
 miss. The long runs gave the listed outcomes; release case 16 passes.
 

@@ -1131,8 +1131,8 @@ window released by its first. limits and single_flow give their windows 256 and
 8.2 Release run
 ---------------
 
-``+test=release`` works through 15 cases, each from a power-up, so that
-``+case=N`` runs one alone, and case 16 runs only alone. CPB is 1, so that no window below 64 KiB has work and
+``+test=release`` works through cases 1 to 15 and 17, each from a power-up, so
+that ``+case=N`` runs one alone, and case 16 runs only alone. CPB is 1, so that no window below 64 KiB has work and
 GUARD alone sets a window's duration. Each case reads the registers it concerns
 against its own expected values and against the model, and every check of
 section 2 runs throughout. The cases are given in the following table.
@@ -1200,6 +1200,11 @@ Case  Drives                                      Checks
       one key unit earlier and twelve
       descriptors each, and the ONU's next
       window B from A's end. Twelve parts.
+17    W1 of 200 bytes of ONU 240, the last end  CNT_RELEASED 1 and STATUS 1 after W1's release;
+      listed, and a window of ONU 241 ending      ONU 241's backlog granted in its window, the
+      earlier. One grant reaches W1 and empties   descriptor of ONU 240 not granted and
+      the queue, then ten descriptors of ONU 241  CNT_EXPIRED 0 while W1 stays listed, the
+      with one of ONU 240 among them.             descriptor granted in a window of the drain.
 ====  ==========================================  =================================================
 
 A release while the flow's head is shown in the opening buffer cannot be made
@@ -1213,6 +1218,13 @@ sign-off: descriptors that arrive after their window's first peek miss the
 window in the base's late path. The timing message port takes one message in seven cycles, so
 eight openings at every edge can run only as long as the two tables last, 64
 ticks.
+
+In case 17 the released W1 holds the list's first place, that of the latest
+end, until its end, and is hidden from the lookups from the edge after its
+release. The descriptor of ONU 240 reaches its empty queue while the ONU has
+no open window and none for the next edge, so it takes no enqueue INSERT and
+waits in its queue. An INSERT there would leave an entry of a closed ONU,
+which the heap root removes without a grant and counts in CNT_EXPIRED.
 
 Case 16 is the pattern of a probe of case 15 with two windows reached a tick, in
 which ONU 168's next descriptor arrived between its reaching grant and the
