@@ -1200,7 +1200,7 @@ Case  Drives                                      Checks
       one key unit earlier and twelve
       descriptors each, and the ONU's next
       window B from A's end. Twelve parts.
-17    W1 of 200 bytes of ONU 240, the last end  CNT_RELEASED 1 and STATUS 1 after W1's release;
+17    W1 of 200 bytes of ONU 240, the last end    CNT_RELEASED 1 and STATUS 1 after W1's release;
       listed, and a window of ONU 241 ending      ONU 241's backlog granted in its window, the
       earlier. One grant reaches W1 and empties   descriptor of ONU 240 not granted and
       the queue, then ten descriptors of ONU 241  CNT_EXPIRED 0 while W1 stays listed, the
