@@ -363,7 +363,7 @@ fill to 1,023, INSERT held while full, drain                     pass
 same-cycle read and write of a word, full heap                   pass
 random mixes at every fill level, spacing 2, 3 and 4 to 8        pass
 reset in mid-traffic and the initialization pass                 pass
-arbiter priority, scheduled bits, dup, claim, clear, full        pass
+arbiter priority with ``gs_first``, scheduled bits, full heap    pass
 every forwarding and bypass case at every level                  pass
 ===============================================================  ======
 
@@ -375,15 +375,21 @@ assertion that a fronthaul INSERT finds no own entry fails after the
 reset section. With them connected and ``bd_rekey`` held at 0, a copy of
 the testbench passes every section with six and with five flop levels.
 The re-key and the surplus POPs are exercised only by the top-level
-testbench. In the four-state simulator the same testbench, built from
-the sources of its run script with six flop levels, passes its eight
-heap sections and fails the arbiter section: from cycle 299,663 the
-root's flow reads X ("root flow X is not held"), and the run stops after
-1,000 errors. That run was made on the RTL of commit 212ebcb, and the
-cause was not traced. An earlier pass there, with both parameter values
-and with seeds 7, 99, 12345 and 424242, was made on an earlier form of
-the testbench and RTL and does not hold for this one. The number of times each hazard case was met in the run
-with six flop levels is given in the following table.
+testbench.
+
+The testbench drives ``gs_first``, the grant stage's flag that keeps
+waiting INSERTs behind its own, and checks both of its values. Left
+open, it reads 0 in Verilator and ``z`` in the four-state simulator,
+where ``insert_urgent`` goes to X whenever an enqueue INSERT has waited
+two cycles. With a grant-stage INSERT in the same cycle, ``op_valid``
+and ``op_flow`` then go to X, and the root's flow reads X from cycle
+299,663 of the arbiter section. In the block the flag is a register
+with a reset. The handshake checks compare with ``!==``, so that an X
+fails them in its own cycle. In the four-state simulator the testbench
+passes every section with six and with five flop levels (seed 1).
+
+The number of times each hazard case was met in the run with six flop
+levels is given in the following table.
 
 =====  =============  =============  ================  ===========
 Level  INSERT, POP    POP, INSERT    INSERT, INSERT    bypass

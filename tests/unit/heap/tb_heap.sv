@@ -24,6 +24,7 @@ module tb_heap;
     logic [9:0]  gs_flow          = '0;
     logic [12:0] gs_key           = '0;
     logic        gs_ready;
+    logic        gs_first         = 1'b0;
     logic        bd_valid         = 1'b0;
     logic [9:0]  bd_flow          = '0;
     logic [12:0] bd_key           = '0;
@@ -59,6 +60,7 @@ module tb_heap;
         .gs_flow          (gs_flow),
         .gs_key           (gs_key),
         .gs_ready         (gs_ready),
+        .gs_first         (gs_first),
         .bd_valid         (bd_valid),
         .bd_flow          (bd_flow),
         .bd_key           (bd_key),
@@ -411,8 +413,8 @@ module tb_heap;
         bit expected;
         if (gs_valid && rst_n) begin
             expected = heap_ready && last_issue != cycle_count - 1
-                       && (gs_pop ? last_pop_issue != cycle_count - 2 : (ref_size < NODES && (insert_waited < 2 || !(bd_valid || eq_valid))));
-            if (gs_ready != expected) begin
+                       && (gs_pop ? last_pop_issue != cycle_count - 2 : (ref_size < NODES && (insert_waited < 2 || !(bd_valid || eq_valid) || gs_first)));
+            if (gs_ready !== expected) begin
                 fail($sformatf("gs_ready %0d, expected %0d", gs_ready, expected));
             end
         end
@@ -952,7 +954,7 @@ module tb_heap;
     task automatic expect_handshake(input string name, input bit gs, input bit bd, input bit bd_d,
                                     input bit eq, input bit eq_d);
         #1;
-        if (gs_ready != gs || bd_ready != bd || bd_dup != bd_d || eq_ready != eq || eq_dup != eq_d) begin
+        if (gs_ready !== gs || bd_ready !== bd || bd_dup !== bd_d || eq_ready !== eq || eq_dup !== eq_d) begin
             fail($sformatf("%s: gs_ready %0d bd_ready %0d bd_dup %0d eq_ready %0d eq_dup %0d",
                            name, gs_ready, bd_ready, bd_dup, eq_ready, eq_dup));
         end
@@ -1043,6 +1045,35 @@ module tb_heap;
         cycle();
         expect_handshake("grant-stage INSERT after it", 1, 0, 0, 0, 0);
         cycle();
+        idle(2);
+
+        // With gs_first high the waited enqueue INSERT stays behind
+        gs_first = 1'b1;
+        gs_valid = 1'b1;
+        gs_pop   = 1'b0;
+        gs_flow  = 10'(flow_b + 144);
+        gs_key   = 13'(key_base + 11);
+        pending_vkey[flow_b + 144] = key_base + 11;
+        eq_valid = 1'b1;
+        eq_flow  = 10'(flow_d + 112);
+        eq_key   = 13'(key_base + 12);
+        pending_vkey[flow_d + 112] = key_base + 12;
+        expect_handshake("grant-stage INSERT first, gs_first high", 1, 0, 0, 0, 0);
+        cycle();
+        gs_flow  = 10'(flow_b + 176);
+        gs_key   = 13'(key_base + 13);
+        pending_vkey[flow_b + 176] = key_base + 13;
+        expect_handshake("slot closed, gs_first high", 0, 0, 0, 0, 0);
+        cycle();
+        expect_handshake("grant-stage INSERT ahead of the waited enqueue", 1, 0, 0, 0, 0);
+        cycle();
+        gs_valid = 1'b0;
+        expect_handshake("slot closed after the grant-stage INSERT", 0, 0, 0, 0, 0);
+        cycle();
+        expect_handshake("waited enqueue after the grant-stage INSERTs", 0, 0, 0, 1, 0);
+        cycle();
+        clear_requests();
+        gs_first = 1'b0;
         idle(2);
 
         gs_valid = 1'b1;
