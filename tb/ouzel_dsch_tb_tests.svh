@@ -1793,6 +1793,15 @@
         longint      end_cycle;
         int          guard_ticks;
         int          offset_ticks;
+        int          nested;
+        int          onu_count;
+        int          length_max;
+
+        // Six ONUs and windows up to 150 ticks, so that windows of one ONU nest
+        if (!$value$plusargs("nested=%d", nested))
+            nested = 0;
+        onu_count  = nested ? 6 : 32;
+        length_max = nested ? 150 : 60;
 
         power_up();
         guard_ticks  = random_range(0, 8);
@@ -1832,10 +1841,10 @@
                 start = start + step;
 
                 // A window needs at least one tick of work beyond the guard
-                length = random_range(5, 60);
+                length = random_range(5, length_max);
                 if (length + offset_ticks - guard_ticks < 1)
                     length = guard_ticks - offset_ticks + 1;
-                workload_window(random_below(32), start, start + length, i == 19);
+                workload_window(random_below(onu_count), start, start + length, i == 19);
             end
             start = start + 30;
         end

@@ -119,6 +119,16 @@ Burst bus                 Each word leaves burst_out exactly two cycles after it
                           entered burst_in.
 ========================  ======================================================
 
+One check reads signals inside the block. A run fails when, in cycle 1
+of an edge, the grant stage's lane entry waits on the return threshold
+with a head in the opening buffer while an enqueue INSERT takes the
+heap's issue slot (design review row 34). That sequence could hold the
+first opening grant past cycle 4. It can also occur where the head ranks
+first, so a failure of this check needs a trace. It was seen to fail on
+random seed 19 with the lane's room held low near edges, and it fired in
+no run of either revision's list, their longer runs or random seeds 1 to
+100.
+
 Counters, STATUS and the indirect words are read over APB at quiet points
 of each run and compared with the model. A window can still open or close
 while STATUS is read, for example one of the workload's timing profile,
@@ -247,7 +257,9 @@ reset_sweep    Both resets at minimum length from the        Every access comple
                through an APB reset.
 random         Random slots, ONUs, lengths, bucket rates,    The checks of section 2 under random      1, 3, 5
                ready pattern and gaps, with random APB       stalls.
-               reads.
+               reads. With +nested=1 the windows go to six
+               ONUs with lengths of 5 to 150 ticks, so that
+               windows of one ONU nest.
 stale_key      ONU 140 keyed in the heap by the end of a     ONU 140 is granted before each of ONUs    20
                long window W2, below ONU 142 in the root     142 to 145, by the run's own check and
                lane and ONUs 143 to 145 at the root, behind  the model's fronthaul order.
