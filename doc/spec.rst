@@ -1987,7 +1987,14 @@ Second nested window     only the first re-key of an edge reaches the root
                          (stale_key form 5, outside the bench's list). Re-
                          keying every nested window of the edge from the
                          edge, earliest end first, passed form 5 but not
-                         forms 6 and 7, was not laid out, and was not kept
+                         forms 6 and 7, was not laid out, and was not kept.
+                         Two smaller changes pass form 5 and the bench's
+                         runs but were not laid out: the other skipped
+                         nested windows go to their INSERT at the edge
+                         without a second peek, or the edge takes the
+                         earliest-ending skipped window first. With either,
+                         one mutant that heap_order catches on the base
+                         survives the bench's runs
 Re-key after the head    a re-key reaches the root in cycle 3, while the
                          opening buffer's head commits in cycle 2 or 3, so
                          a head with a later end goes first (review row
@@ -1999,7 +2006,12 @@ Re-key after the head    a re-key reaches the root in cycle 3, while the
                          record of the waiting re-key in the grant stage,
                          which holds back every later candidate, passes
                          form 6 but gives such an edge its first grant in
-                         cycle 7 or 8; it was not laid out for this release
+                         cycle 7 or 8; it was not laid out for this release.
+                         Lending the flow to the opening buffer before the
+                         edge, with the tree's entry marked surplus at the
+                         edge, passes forms 5 to 7 on the base, but adds
+                         891 cells and fails a check of heap_order in the
+                         final revision, so it was not kept
 Re-key places            a window nested in an open one that does not end
                          before the ONU's earliest open end still takes a
                          surplus place, and a re-key that finds its ONU
@@ -2011,7 +2023,8 @@ Re-key places            a window nested in an open one that does not end
                          with later ends go first. Two surplus entries in
                          all, from one ONU or two, pass form 7 within row
                          32's bound; that change was not laid out for this
-                         release
+                         release. The loan to the opening buffer of row 31
+                         also passes form 7, and was not kept
 Lane threshold           a lane grant at four returning flows just before
                          an edge could delay the first fronthaul grant to
                          cycle 5 (review row 34); neither three unit bench
@@ -2019,20 +2032,45 @@ Lane threshold           a lane grant at four returning flows just before
                          twelve runs and random seeds 1 to 200, which saw
                          the lane wait on its threshold near an edge 118
                          times but never with an opening head waiting, has
-                         reached it
-Keys moved at an edge    a random run outside the bench with six ONUs and
-                         windows of up to 150 ticks, so that windows of one
-                         ONU nest, gave order errors on 5 of seeds 1 to 24
-                         after the re-key, against 16 before. In the three
-                         traced a grant is committed in cycle 4 of an edge
-                         by a key that moved at that edge and that a
-                         registered compare had not seen yet. A second
-                         construction (windows of 5 to 150 ticks) fails
-                         seeds 11, 16 and 20 of 1 to 24; in 20 the ONU
-                         holds a surplus place, so its re-key waits, and
-                         another ONU's holding flow is committed a cycle
-                         before the root's lookup ranks the root by its new
-                         end
+                         reached it. The RTL does not exclude it. The
+                         commit before the edge needs a free transit entry
+                         when it displaces a fronthaul flow, so the holding
+                         flow or one of the four flows on their way back
+                         must be residential, which happens shortly after
+                         protection begins. The top-level testbench fails
+                         a run in which the lane waits on its threshold in
+                         cycle 1 with a head in the opening buffer while an
+                         enqueue INSERT issues. A search with the grant
+                         unit testbench met that cycle once, at an edge
+                         that kept its bound because the head tied the
+                         lane's entry
+Lane lookup wait         in a grant unit testbench search, a lane entry
+                         waited ten cycles for a lookup of its own ONU
+                         while both lookups served the return queue and
+                         queue events, so the first fronthaul grant of the
+                         edge came in cycle 8. The unit's queue stub has
+                         no intake limit, and the top-level testbench saw
+                         waits of at most 2 cycles in its runs, so it is
+                         open whether the block reaches it
+Keys moved at an edge    the random run's form with six ONUs and windows
+                         of 5 to 150 ticks (+nested=1, outside the bench's
+                         list), in which windows of one ONU nest, fails
+                         seeds 11, 16, 20, 34 and 35 of 1 to 48. In 11 and
+                         20 the re-key is a duplicate, because the ONU
+                         already holds its surplus entry or both places
+                         are taken, so the entry ranks by the later end
+                         below the root. In 16 the holding flow is
+                         committed in cycle 4 with the end of a window that
+                         closed at the edge, since its ONU is looked up
+                         again only in cycle 3. In 35 the re-key's entry
+                         reaches the root in the cycle of a later commit,
+                         and only the grant stage's own INSERTs are
+                         recorded. Seed 34 misses the five-cycle bound for
+                         another cause. Three attempts were not kept: a
+                         lookup after every edge before the lane or the
+                         holding flow commits (bound misses), records of
+                         the re-keys (two other seeds fail), and a surplus
+                         table of four entries (one other seed fails)
 Final revision size      the early window release has 6,308 cells after
                          synthesis against about 4,000 allowed, and the
                          final revision's layout fills more than the flow's
@@ -2050,10 +2088,4 @@ Release burst            eight windows opening and five reached at every
                          serving the older bank first keeps that flow in
                          its window, but the run still fails where the
                          descriptor intake falls up to 80 cycles behind
-Heap bench, four states  the heap unit testbench, run in the four-state
-                         simulator with six flop levels, passes its heap
-                         sections and fails the arbiter section, where the
-                         root's flow reads X from cycle 299,663 (unit notes
-                         of the heap); not traced. The block's four-state
-                         check is the top-level reset sweep, which passes
 =======================  ==================================================
