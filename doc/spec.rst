@@ -2087,5 +2087,16 @@ Release burst            eight windows opening and five reached at every
                          (flow 648). Keeping late peeks out of phase 10 and
                          serving the older bank first keeps that flow in
                          its window, but the run still fails where the
-                         descriptor intake falls up to 80 cycles behind
+                         descriptor intake falls up to 80 cycles behind.
+                         That is because peeks of empty queues, 13 of 15 a
+                         tick, take the queue-state couples ahead of the
+                         intake's fills, which is the queue-state duty case
+                         in another form, and a descriptor taken after its
+                         window's peeks costs an INSERT and a POP, so the
+                         backlog never drains. At 225 M/s throughout the
+                         case passes. A bitmap by ONU that answers peeks of
+                         empty queues, with a late answer in an edge cycle
+                         going to its INSERT, passes the run but drops the
+                         re-ask of section 4.5 and adds 1,125 cells, and
+                         was not laid out
 =======================  ==================================================
