@@ -11,10 +11,10 @@ ASAP7 kit. It measures 229.554 x 143.64 um, routes its signals on M2 to
 M7, carries its supply mesh on M8 and M9, and has its supply pins on M9.
 It is timed for 900 MHz at SS. The OLT carries eight copies, one for each
 50G-PON port. Unless a row says otherwise, the figures below are those of
-run 47 (``make signoff`` of commit 851857f from a clean checkout into an
+run 48 (``make signoff`` of commit e09f2fa from a clean checkout into an
 empty build folder), in which both revisions passed every check of the
 sign-off command, and of the hand-off views written from its layouts.
-Figures that run 47 did not measure again name the run that made them.
+Figures that run 48 did not measure again name the run that made them.
 The block is not signed off as a whole while ``signoff/pending`` lists
 items of the specification. The final revision keeps the outline, the
 pins and the macro placement (section 10).
@@ -27,14 +27,14 @@ The main figures of the block are given in the following table.
 ========================  ====================================================  =======
 Figure                    Value                                                 Source
 ========================  ====================================================  =======
-Outline                   229.554 x 143.64 um, 32,973 um^2, origin at (0, 0)    run 47
-Cells                     84,355 placed and routed, with 21 SRAM macros         run 47
-Signal layers             M2 to M7 used by the router, of M1 to M7 allowed      run 47
-Supply                    VDD and VSS on M9, 21 straps each                     run 47
-Core clock                1.111 ns at SS, setup slack +52.3 ps                  run 47
-Hold                      +12.8 ps worst, at FF (section 2)                     run 47
-Power                     146.6 mW at TT, an estimate (section 7)               run 47
-Static drop               1.17% on VDD, 1.19% on VSS (section 6)                run 47
+Outline                   229.554 x 143.64 um, 32,973 um^2, origin at (0, 0)    run 48
+Cells                     84,355 placed and routed, with 21 SRAM macros         run 48
+Signal layers             M2 to M7 used by the router, of M1 to M7 allowed      run 48
+Supply                    VDD and VSS on M9, 21 straps each                     run 48
+Core clock                1.111 ns at SS, setup slack +52.3 ps                  run 48
+Hold                      +12.8 ps worst, at FF (section 2)                     run 48
+Power                     146.6 mW at TT, an estimate (section 7)               run 48
+Static drop               1.17% on VDD, 1.19% on VSS (section 6)                run 48
 ========================  ====================================================  =======
 
 2 Pins
@@ -448,12 +448,11 @@ and orientation). On run 35's DEF against itself it passed, and on a
 copy with one macro moved by one site and one pin moved by one track it
 failed with both named.
 
-The final revision's figures from run 47 (``make signoff`` from a clean
-checkout of commit 851857f into an empty build folder), beside the
+The final revision's figures from run 48 (``make signoff`` from a clean
+checkout of commit e09f2fa into an empty build folder), beside the
 base's of the same run, are given in the following table. Its pins keep
-the base's places, so section 2 holds for both. In run 47 the final
-revision failed one check of the sign-off command, the mutant check (25
-of 30 against 85%), and passed the others.
+the base's places, so section 2 holds for both. In run 48 the final
+revision passed every check of the sign-off command.
 
 =========================  ==========================  ==========================
 Figure                     Base revision               Final revision

@@ -69,6 +69,8 @@ Run  Stage      Design state                                Outline (um)   WNS (
 46   eco        input captures, on run 45's folder          229.6 x 143.9  +44.6     0.0       +7.2       0         0    84,355  n/r
 47   final      commit 851857f, clean make signoff, base    229.6 x 143.9  +44.6     0.0       +7.2       0         0    84,355  12,156
 47f  final      final revision                              229.6 x 143.9  +28.1     0.0       -0.0       0         0    92,385  13,260
+48   final      commit e09f2fa, clean make signoff, base    229.6 x 143.9  +44.6     0.0       +7.2       0         0    84,355  12,156
+48f  final      final revision, mutant check passes         229.6 x 143.9  +28.1     0.0       -0.0       0         0    92,385  13,260
 ===  =========  ==========================================  =============  ========  ========  =========  ========  ===  ======  ==========
 
 n/a: stage not reached. n/r: not recorded by that run. A run number with f is
@@ -120,7 +122,13 @@ the grant stage's registers +73.2 and +45.2 ps.
   ``signoff.csv`` holds the figures that sign-off recorded from run 43.
 * ``10_release_runs.rst``: runs 44 to 47, the clean sign-offs of both
   revisions, the final revision's hold miss at two inputs in run 45 and
-  the ECO stages' input-capture uncertainty that closed it, and run 47,
-  the figures of release 1.0. Both revisions' reports of run 47 are
+  the ECO stages' input-capture uncertainty that closed it, and run 47.
+  Both revisions' reports of run 47 are
   excerpted in ``signoff_run47.txt``, and ``signoff.csv`` holds the
   figures that sign-off recorded from it.
+* ``11_both_signed_off.rst``: run 48, the clean sign-off of commit
+  e09f2fa in which both revisions pass every check of the sign-off
+  command, the bench changes after it, and the attempts on the open
+  cases. Both revisions' reports of run 48 are excerpted in
+  ``signoff_run48.txt``, and ``signoff.csv`` holds the figures that
+  sign-off recorded from it, equal to run 47's.
