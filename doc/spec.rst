@@ -2037,10 +2037,14 @@ Lane threshold           a lane grant at four returning flows just before
                          when it displaces a fronthaul flow, so the holding
                          flow or one of the four flows on their way back
                          must be residential, which happens shortly after
-                         protection begins. The top-level testbench fails
-                         a run in which the lane waits on its threshold in
-                         cycle 1 with a head in the opening buffer while an
-                         enqueue INSERT issues. A search with the grant
+                         protection begins. A check of that cycle (the
+                         lane waiting on its threshold in cycle 1 with a
+                         head in the opening buffer while an enqueue
+                         INSERT issues), in a copy of the top-level
+                         testbench that reads signals inside the block,
+                         fired in no run. The committed testbench may not
+                         read inside the block, so the check is not kept.
+                         A search with the grant
                          unit testbench met that cycle once, at an edge
                          that kept its bound because the head tied the
                          lane's entry

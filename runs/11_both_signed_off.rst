@@ -85,10 +85,6 @@ the RTL, and were not part of run 48's sign-off.
   ``z``, which made the arbiter section fail there from cycle 299,663. It
   now passes in both, and a new step checks the grant stage's first
   INSERT and fails on a copy of the arbiter without that term.
-* The top bench fails a run when the lane waits on its return threshold
-  in cycle 1 of an edge with a head in the opening buffer while an
-  enqueue INSERT issues (design review row 34). It fired on random seed
-  19 with the lane's room forced low near edges.
 * The random run takes ``+nested=1``: six ONUs and windows of 5 to 150
   ticks, so that windows of one ONU nest. Seeds 11, 16, 20, 34 and 35 of
   1 to 48 fail on the base RTL, and seed 20 is the long run
@@ -98,6 +94,16 @@ With these changes the twelve runs of each revision's list passed on
 its RTL, the final revision's also release cases 16 and 17, and the
 heap unit bench passed in Verilator, all from builds of the working tree
 of commit c08da6c. Run 48's verdicts do not cover them.
+
+Commit c08da6c also added to the top bench a check of review row 34's
+cycle: the lane waiting on its return threshold in cycle 1 of an edge,
+with a head in the opening buffer, while an enqueue INSERT issues. It
+fired on random seed 19 with the lane's room forced low near edges, and
+in no run of either revision's list, their long runs or random seeds 1
+to 100. The sign-off's design check then failed on the clean clone's CI
+run (``bench/inside``: the bench may not read signals inside the block),
+so the check was taken out again, and the case keeps no committed
+check.
 
 3 Attempts on the open cases
 ============================

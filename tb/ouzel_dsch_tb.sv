@@ -293,18 +293,6 @@ module ouzel_dsch_tb;
             burst_in[word * 33 +: 33] <= 33'(next_random());
     end
 
-    // Lane threshold at an edge
-    // A lane entry that waits on the return threshold in cycle 1 of an edge,
-    // while the opening buffer shows a head and an enqueue INSERT takes the
-    // issue slot, could hold the first opening grant past cycle 4.
-    always @(posedge clk) begin
-        if (rst_n === 1'b1 && dut.u_grant.run && dut.u_boundary.tick_phase == 4'd1
-                && dut.u_grant.pick_lane && !dut.u_grant.room_lane && dut.u_grant.ob_valid
-                && dut.u_heap_issue.eq_ready && !dut.u_heap_issue.eq_dup)
-            fail($sformatf("cycle %0d: lane entry of flow %0d waits on the return threshold (%0d returning) in cycle 1 of an edge while the enqueue INSERT of flow %0d issues",
-                           cycle, dut.u_grant.lane_flow, dut.u_grant.returning, dut.u_heap_issue.eq_flow));
-    end
-
     // ----------------------------------------------------------------------
     // Random numbers, reproducible across simulators
     // ----------------------------------------------------------------------

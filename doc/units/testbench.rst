@@ -119,16 +119,6 @@ Burst bus                 Each word leaves burst_out exactly two cycles after it
                           entered burst_in.
 ========================  ======================================================
 
-One check reads signals inside the block. A run fails when, in cycle 1
-of an edge, the grant stage's lane entry waits on the return threshold
-with a head in the opening buffer while an enqueue INSERT takes the
-heap's issue slot (design review row 34). That sequence could hold the
-first opening grant past cycle 4. It can also occur where the head ranks
-first, so a failure of this check needs a trace. It was seen to fail on
-random seed 19 with the lane's room held low near edges, and it fired in
-no run of either revision's list, their longer runs or random seeds 1 to
-100.
-
 Counters, STATUS and the indirect words are read over APB at quiet points
 of each run and compared with the model. A window can still open or close
 while STATUS is read, for example one of the workload's timing profile,
