@@ -2078,7 +2078,15 @@ Keys moved at an edge    the random run's form with six ONUs and windows
 Final revision size      the early window release has 6,308 cells after
                          synthesis against about 4,000 allowed, and the
                          final revision's layout fills more than the flow's
-                         60% of the core outside the macros (section 12.5)
+                         60% of the core outside the macros (section 12.5).
+                         The plan's 4,000 left out about 2,520 cells that
+                         rules of section 12 need, such as the counters of
+                         the eight places opening at the next edge and the
+                         four flags of every place. Three changes that take
+                         out logic no rule needs save about 400 to 550
+                         cells and were not laid out. By an estimate from
+                         run 47's layout, 60% needs a change under about
+                         1,670 cells
 Release burst            eight windows opening and five reached at every
                          edge, 281 M descriptors/s against the 225 that the
                          block is specified for, makes descriptors that
