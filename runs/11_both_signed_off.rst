@@ -137,6 +137,9 @@ Release burst, second to   fills ahead of peeks; a bitmap of      the fifth pass
 fifth                      empty fronthaul queues; with the       runs, but drops a re-ask of section 4.5 and adds
                            late-path rules; with a late answer    1,125 cells (``trial/release-peek-bitmap``)
                            in an edge cycle going to its INSERT
+Final revision size,       counter select in stored polarity;     each passes the final revision's runs; together
+first to third             unused terms out; release clear        75,629 cells after synthesis against 76,455, within
+                           merged into the tail scan's clear      synthesis's spread of about 350 (``trial/final-size``)
 =========================  =====================================  ====================================================
 
 The trace of the release burst gave its open part a cause: peeks of
@@ -145,6 +148,12 @@ so the intake takes 3.7 descriptors a tick where section 8 counts on one
 every 1.99 cycles, and a descriptor taken after its window's peeks costs
 an enqueue INSERT and a POP. The same case at 225 M desc/s throughout
 passes on the unchanged final RTL.
+
+The final revision's size was measured by function: about 4,880 cells
+serve only the release, in line with section 12.5 of the specification,
+and the plan's 4,000 left out about 2,520 cells that rules of section 12
+need. By an estimate scaled from the layout, 60% needs a change under
+about 1,670 cells.
 
 A grant unit bench search found a lane entry that waited ten cycles for
 a lookup of its own ONU (``lane-lookup-wait``, a new pending row). It was
@@ -156,6 +165,6 @@ cycles.
 
 The pending list keeps every row it had except ``final-mutants``, with
 ``keys-moved-at-edge`` now the long run ``long-bench-keys_moved`` and the
-new row ``lane-lookup-wait``. The lane threshold case, the lane lookup
-wait and the final revision's size have no attempt at a fix recorded.
+new row ``lane-lookup-wait``. The lane threshold case and the lane
+lookup wait have no attempt at a fix recorded.
 The design-rule deck was not run with other seeds on run 48's layouts.
