@@ -2048,14 +2048,31 @@ Lane threshold           a lane grant at four returning flows just before
                          unit testbench met that cycle once, at an edge
                          that kept its bound because the head tied the
                          lane's entry
-Lane lookup wait         in a grant unit testbench search, a lane entry
-                         waited ten cycles for a lookup of its own ONU
-                         while both lookups served the return queue and
-                         queue events, so the first fronthaul grant of the
-                         edge came in cycle 8. The unit's queue stub has
-                         no intake limit, and the top-level testbench saw
-                         waits of at most 2 cycles in its runs, so it is
-                         open whether the block reaches it
+Lane lookup wait         A fronthaul lane entry is committed only after a
+                         lookup of its own ONU, and lka serves the return
+                         queue's issue stage first and lkb the queue events
+                         first. The issue stage holds lka while its flow
+                         waits for an issue slot, and a backlog of events
+                         holds lkb, since the queue manager keeps ne_valid
+                         for the next event while one waits behind its
+                         enqueue INSERT. The top-level testbench's
+                         lookup_wait run (outside the bench's list) builds
+                         this at an opening edge. Four fronthaul flows of
+                         one end alternate through the heap, and 24 first
+                         descriptors of empty residential queues arrive 40
+                         or 50 cycles ahead. A lane entry that starts to
+                         wait in cycles -3 to 1 then waits up to 8 cycles
+                         and holds back the later opening head, so 8 of 32
+                         edges give no fronthaul grant by cycle 4. The
+                         grant unit testbench's lookupwait test fails in
+                         the same way. Lending either lookup to the waiting
+                         entry, or keeping residential users off both,
+                         removes the wait for under 90 cells, but the run
+                         still fails 4 edges, where a returning flow's
+                         INSERT waits behind enqueue INSERTs past cycle -2
+                         (section 7.2), and random seed 24 then misses the
+                         bound by an enqueue INSERT of cycle -1. None was
+                         kept
 Keys moved at an edge    the random run's form with six ONUs and windows
                          of 5 to 150 ticks (+nested=1, outside the bench's
                          list), in which windows of one ONU nest, fails

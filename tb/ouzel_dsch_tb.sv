@@ -788,6 +788,7 @@ module ouzel_dsch_tb;
             "workload", "heap_order", "window_merge", "stall", "rejects", "shaper", "limits",
             "single_flow", "protection", "reset_traffic", "reset_sweep", "random": ;
             "stale_key", "key_wrap": ;
+            "lookup_wait": ;
             default: begin
                 fail($sformatf("unknown test %s", test_name));
                 finish_run("");
@@ -927,6 +928,14 @@ module ouzel_dsch_tb;
             if (!$value$plusargs("shift=%d", shift))
                 shift = 0;
             test_stale_key(form, release_cycle, shift);
+            finish_run("");
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "lookup_wait") begin
+            test_lookup_wait();
             finish_run("");
         end
     end

@@ -2254,3 +2254,68 @@
         wait_tick(base + lead + 60 + 4 * 31 + 2);
         drain(20000, what);
     endtask
+
+    // ----------------------------------------------------------------------
+    // lookup_wait: returning flows and a burst of queue events keep both
+    // fronthaul lookups busy while the lane takes a root at an opening edge
+    // ----------------------------------------------------------------------
+
+    localparam int LOOKUP_FIRST     = 10;
+    localparam int LOOKUP_FLOWS     = 4;
+    localparam int LOOKUP_OPENING   = 20;
+    localparam int LOOKUP_RESIDENT  = 100;
+    localparam int LOOKUP_BURST     = 24;
+    localparam int LOOKUP_BACKLOG   = 6;
+    localparam int LOOKUP_START     = 300;
+    localparam int LOOKUP_LEADS [2] = '{40, 50};
+
+    task automatic test_lookup_wait();
+        int     base;
+        int     round;
+        longint edge_cycle;
+
+        power_up();
+        configure_windows(16'h8000, 0, 0);
+        shape_open(LOOKUP_RESIDENT, LOOKUP_RESIDENT + LOOKUP_BURST / 3 - 1);
+
+        // Four flows of one end alternate through the heap at one grant
+        // every four cycles, which is one tick, so the phase of the lane's
+        // POPs at the edge moves with the cycle in which they start
+        for (int lead = 0; lead < 2; lead++) begin
+            for (int phase = 0; phase < 16; phase++) begin
+                round = 16 * lead + phase;
+                base  = ftc_now() + 12;
+                for (int j = 0; j < LOOKUP_FLOWS; j++)
+                    send_window(LOOKUP_FIRST + j, base, base + 40, 0);
+                wait_messages(500);
+                send_window(LOOKUP_OPENING, base + 20, base + 60, 1);
+                wait_messages(500);
+                edge_cycle = crossing(base + 20);
+
+                // The opening flow is queued well before its peek
+                wait_until(edge_cycle - LOOKUP_START - phase);
+                for (int n = 0; n < 2; n++)
+                    void'(send_desc(flow_of(LOOKUP_OPENING, 0), 128));
+
+                // The alternating flows are topped up until the burst
+                while (cycle < edge_cycle - LOOKUP_LEADS[lead]) begin
+                    if (u_desc_source.depth() < 2) begin
+                        for (int j = 0; j < LOOKUP_FLOWS; j++)
+                            if (backlog(flow_of(LOOKUP_FIRST + j, 0)) < LOOKUP_BACKLOG)
+                                void'(send_desc(flow_of(LOOKUP_FIRST + j, 0), 128));
+                    end
+                    @(negedge clk);
+                end
+
+                // First descriptors of empty residential queues, whose events
+                // and INSERTs take lkb and the slots that the returning flows wait for
+                for (int i = 0; i < LOOKUP_BURST; i++)
+                    void'(send_desc(flow_of(LOOKUP_RESIDENT + i / 3, 1 + i % 3), 64));
+
+                wait_tick(base + 62);
+                drain(20000, $sformatf("lookup_wait round %0d", round));
+            end
+        end
+        check_counters("lookup_wait");
+        check_status("lookup_wait");
+    endtask

@@ -265,6 +265,13 @@ key_wrap       720 backlogged residential flows on 240 ONUs  No flow keyed after
                with gaps of 45 ticks. Four fresh flows of    one grant in 16 cycles while flows wait.
                ONUs 240 to 255 take one descriptor in each
                gap. Outside the sign-off list.
+lookup_wait    Four fronthaul flows of one end alternate     A fronthaul grant is offered by cycle 4   none
+               through the heap while a later-ending window  of each opening.
+               opens, and 24 first descriptors of empty
+               residential queues arrive 40 or 50 cycles
+               before the edge. The alternation's phase
+               moves by one cycle in each of 16 rounds for
+               each lead. Outside the sign-off list.
 =============  ============================================  ========================================  =======
 
 The design simulates at about 20,000 cycles a second in Verilator, so a
@@ -439,6 +446,26 @@ The review row 33's fix, a re-key only for an end earlier than the
 ONU's earliest open end, would not change form 7, since each of its
 re-keys lowers that end. Both forms stay outside the sign-off list and
 are reported for the RTL.
+
+The ``lookup_wait`` run fails on the RTL of commit ``4dfee09`` at 8 of its
+32 edges. In each, a fronthaul lane entry starts to wait in cycles -3 to 1
+for a lookup of its own ONU, because ``lka`` serves the return queue's
+issue stage and ``lkb`` serves queue events that wait behind enqueue
+INSERTs, and the opening head and the holding flow, which rank after it,
+wait behind it. A copy of the bench with a count of these waits, kept
+outside the repository, gives a longest wait of 8 cycles, 6 of them with
+the entry otherwise ready:
+
+::
+
+    BENCH FAIL 13534.758 ns: no fronthaul grant offered by cycle 4 of the opening in cycle 12178 (earliest key 199)
+    BENCH FAIL: 8 errors in lookup_wait
+
+It stays outside the sign-off list and is reported for the RTL. With the
+lookup wait removed it still fails at 4 edges, where a returning flow
+whose INSERT waits behind enqueue INSERTs until cycle 1 of the edge holds
+the opening head back (block specification, section 13). The final
+revision fails it at 4 edges.
 
 The probe of the workload run over seeds 1 to 200 failed its final
 STATUS check on seeds 102 and 160, with any_open and the open windows

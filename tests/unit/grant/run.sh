@@ -8,7 +8,7 @@ set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit/grant}
 seed=${SEED:-1}
-tests="shaper alternate inarow boundary stall stallorder rootob returning headgate edgeroot movedkey rootkey closedroot transitkey case2 expire slow enqueue drops fulltree random"
+tests="shaper alternate inarow boundary stall stallorder rootob returning headgate edgeroot movedkey rootkey closedroot transitkey case2 expire slow enqueue drops fulltree lookupwait random"
 
 mkdir -p "$build"
 cd "$root"
@@ -29,7 +29,10 @@ done | xargs -P 2 -I NAME sh -c "timeout 120 '$build/unit/Vtb_unit' +test=NAME +
 status=0
 for test in $tests; do
     grep -E '^(PASS|FAIL|ERROR|FIGURE)' "$build/$test.out" || true
-    grep -q "^PASS $test\$" "$build/$test.out" || status=1
+    if ! grep -q "^PASS $test\$" "$build/$test.out"; then
+        echo "== $test: fail in $build/$test.out"
+        status=1
+    fi
 done
 
 if [ $status -ne 0 ]; then

@@ -819,6 +819,26 @@ module tb_grant;
         end
     end
 
+    // Longest wait of a ready fronthaul lane entry for its own lookup
+    int lane_wait_run;
+    int lane_wait_worst;
+
+    always @(posedge clk) begin
+        if ((trace_flow >= 0) && rst_n && u_grant.lane_key_unsure && (u_grant.lane_state != 3'd0)) begin
+            $display("TRACE %0d lane %0d waits for its lookup, lka %0d (return stage %b), lkb %0d (event %b, ne %b), toggle %b",
+                     cycle, u_grant.lane_flow, lka_onu, u_grant.u_return.stage_valid, lkb_onu,
+                     u_grant.u_enqueue.event_valid, ne_valid, u_grant.idle_toggle);
+        end
+        if (rst_n && u_grant.lane_ok && u_grant.lane_key_unsure) begin
+            lane_wait_run++;
+            if (lane_wait_run > lane_wait_worst) begin
+                lane_wait_worst = lane_wait_run;
+            end
+        end else begin
+            lane_wait_run = 0;
+        end
+    end
+
     // ----------------------------------------------------------------------
     // Stimulus helpers
     // ----------------------------------------------------------------------
@@ -2067,6 +2087,77 @@ module tb_grant;
                  seen_bypass, seen_orphan, seen_lane_rekey, seen_hold_rekey, seen_left_out, seen_ob_expired, seen_lane_gone, seen_repeek, seen_preempt, seen_lane_back, seen_in_a_row);
     endtask
 
+    // A fronthaul lane entry taken near an edge gets a lookup of its own
+    // ONU in time while the return queue's issue stage holds lka and a
+    // queue event every four cycles holds lkb, since it holds back the
+    // holding flow and the opening head, which rank after it
+    task automatic test_lookupwait();
+        int alternate;
+        int head;
+        int resident;
+        int edge_at;
+        int events_at;
+        int base;
+        int worst;
+        int first;
+        int waited;
+        alternate = 150;
+        head      = 160 << 2;
+        resident  = 0;
+        worst     = 0;
+        waited    = 0;
+        for (int round = 0; round < 32; round++) begin
+            base = 7000 + 40 * round;
+            for (int index = 0; index < 4; index++) begin
+                window(alternate + index, base, cycle + 2, 400);
+            end
+            step(10);
+            for (int index = 0; index < 4; index++) begin
+                set_backlog((alternate + index) << 2, 3);
+            end
+            enqueue(head, 400);
+            enqueue(head, 400);
+            step(60);
+            edge_at   = cycle + 40 + (round % 8);
+            events_at = edge_at - 20 + (round / 8);
+            window(160, base + 5, edge_at, 300);
+            measure_edge(edge_at, (15 << (alternate & 31)) | (1 << (160 & 31)));
+
+            // One residential queue turns non-empty every four cycles
+            while (cycle < events_at) step(1);
+            lane_wait_worst = 0;
+            for (int count = 0; count < 10; count++) begin
+                enqueue(((100 + resident % 30) << 2) | (1 + (resident / 30) % 3), 64);
+                resident++;
+                step(4);
+            end
+            while (cycle < edge_at + 40) step(1);
+            if (lane_wait_worst > waited) begin
+                waited = lane_wait_worst;
+            end
+            if (lane_wait_worst > 2) begin
+                fail($sformatf("lookupwait round %0d: a ready lane entry waited %0d cycles for its lookup", round, lane_wait_worst));
+            end
+            first = edge_first[edge_first.size() - 1];
+            if (first < 0) begin
+                fail($sformatf("lookupwait round %0d: no fronthaul grant after the edge", round));
+            end else begin
+                if (first - edge_at > worst) begin
+                    worst = first - edge_at;
+                end
+                if (first - edge_at > 4) begin
+                    fail($sformatf("lookupwait round %0d: first fronthaul grant in cycle %0d after the edge", round, first - edge_at));
+                end
+            end
+            for (int index = 0; index < 4; index++) begin
+                set_backlog((alternate + index) << 2, 0);
+            end
+            step(900);
+        end
+        $display("FIGURE lookupwait_first_grant_worst_cycle %0d", worst);
+        $display("FIGURE lookupwait_lane_lookup_worst_cycles %0d", waited);
+    endtask
+
     // One process a test, each started after the common reset
     bit started;
     bit finished;
@@ -2221,6 +2312,14 @@ module tb_grant;
 
     initial begin
         wait (started);
+        if (test_name == "lookupwait") begin
+            test_lookupwait();
+            finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (started);
         if (test_name == "random") begin
             test_random();
             finished = 1'b1;
@@ -2277,6 +2376,7 @@ module tb_grant;
             "drops":     period = 1024;
             "fulltree":  period = 1024;
             "random":    period = 16;
+            "lookupwait": period = 1024;
             default: begin
                 period   = 1024;
                 finished = 1'b1;
