@@ -156,15 +156,22 @@ need. By an estimate scaled from the layout, 60% needs a change under
 about 1,670 cells.
 
 A grant unit bench search found a lane entry that waited ten cycles for
-a lookup of its own ONU (``lane-lookup-wait``, a new pending row). It was
-not reproduced at the top, where the longest such wait seen was 2
-cycles.
+a lookup of its own ONU. The bench's new run ``lookup_wait`` reaches it
+at the top: four fronthaul flows of one end alternate through the heap
+while 24 first descriptors of empty residential queues arrive 40 or 50
+cycles before an edge, and the opening head misses the five-cycle bound
+at 8 of 32 edges (4 on the final revision). Three attempts each gave the
+waiting lane entry a lookup first (lookup a, both lookups, or lookup b)
+for at most 87 cells. Each removed the wait, but the run still missed at
+4 edges, where a returning flow's INSERT waits behind enqueue INSERTs
+past cycle -2, and each made random seed 24 miss the bound. The rows
+``long-bench-lookup_wait`` and ``unit-grant-lookupwait`` list it.
 
 4 Open and not checked
 ======================
 
 The pending list keeps every row it had except ``final-mutants``, with
 ``keys-moved-at-edge`` now the long run ``long-bench-keys_moved`` and the
-new row ``lane-lookup-wait``. The lane threshold case and the lane
-lookup wait have no attempt at a fix recorded.
+new rows ``long-bench-lookup_wait`` and ``unit-grant-lookupwait``. The
+lane threshold case has no attempt at a fix recorded.
 The design-rule deck was not run with other seeds on run 48's layouts.
