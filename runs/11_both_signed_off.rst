@@ -90,10 +90,16 @@ the RTL, and were not part of run 48's sign-off.
   1 to 48 fail on the base RTL, and seed 20 is the long run
   ``keys_moved``, listed in ``signoff/pending``.
 
+* The run ``lookup_wait`` and the grant unit test ``lookupwait`` reach a
+  lane entry's wait for its own lookup at an edge (section 3). Both fail
+  on the base RTL and are listed.
+
 With these changes the twelve runs of each revision's list passed on
 its RTL, the final revision's also release cases 16 and 17, and the
 heap unit bench passed in Verilator, all from builds of the working tree
-of commit c08da6c. Run 48's verdicts do not cover them.
+of commit c08da6c, and the base's twelve runs again on a build of
+commit c5eeb85, with the run ``lookup_wait``. Run 48's verdicts do not
+cover them.
 
 Commit c08da6c also added to the top bench a check of review row 34's
 cycle: the lane waiting on its return threshold in cycle 1 of an edge,
