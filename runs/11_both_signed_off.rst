@@ -74,6 +74,22 @@ The block is still not signed off as a whole, since ``signoff/pending``
 holds items of the specification that the command does not judge. For
 that reason ``signoff run --release`` was not run.
 
+The design-rule deck reads 69 of the die's 345 windows a run, so it was
+also run with seeds 2 and 3 on both of run 48's layouts
+(``signoff run --only drc --seed N``, each into a folder of its own).
+The results are given in the following table.
+
+========  ======  ==============================  ====================================
+Revision  Seed    Result                          Markers in the unjudged stock rules
+========  ======  ==============================  ====================================
+Base      own     PASS drc, 3 of 3 items          72,410 in 15 rules
+Base      2       PASS drc, 3 of 3 items, 1981 s  73,443 in 14 rules
+Base      3       PASS drc, 3 of 3 items, 1135 s  69,209 in 15 rules
+Final     own     PASS drc, 3 of 3 items          75,787 in 14 rules
+Final     2       PASS drc, 3 of 3 items, 1992 s  75,464 in 15 rules
+Final     3       PASS drc, 3 of 3 items, 1163 s  72,261 in 14 rules
+========  ======  ==============================  ====================================
+
 2 Bench changes after run 48
 ============================
 
@@ -180,4 +196,3 @@ The pending list keeps every row it had except ``final-mutants``, with
 ``keys-moved-at-edge`` now the long run ``long-bench-keys_moved`` and the
 new rows ``long-bench-lookup_wait`` and ``unit-grant-lookupwait``. The
 lane threshold case has no attempt at a fix recorded.
-The design-rule deck was not run with other seeds on run 48's layouts.
