@@ -194,5 +194,9 @@ past cycle -2, and each made random seed 24 miss the bound. The rows
 
 The pending list keeps every row it had except ``final-mutants``, with
 ``keys-moved-at-edge`` now the long run ``long-bench-keys_moved`` and the
-new rows ``long-bench-lookup_wait`` and ``unit-grant-lookupwait``. The
-lane threshold case has no attempt at a fix recorded.
+new rows ``long-bench-lookup_wait`` and ``unit-grant-lookupwait``. For
+the lane threshold case a directed form of 1,260 runs did not reach it,
+and three changes at its cause by reading (``gs_first`` raised while the
+lane waits on its threshold, late lane grants of a tick held from three
+returning flows, a same-cycle ``gs_first`` term) pass the bench's runs
+but can't be shown to fix a case that no run reaches.
