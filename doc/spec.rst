@@ -2044,6 +2044,9 @@ Lane threshold           a lane grant at four returning flows just before
                          testbench that reads signals inside the block,
                          fired in no run. The committed testbench may not
                          read inside the block, so the check is not kept.
+                         A directed form of 1,260 runs did not reach the
+                         case, and three changes at its cause were not
+                         kept, since no run can show their effect
                          A search with the grant
                          unit testbench met that cycle once, at an edge
                          that kept its bound because the head tied the
