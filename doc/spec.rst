@@ -2042,12 +2042,13 @@ Lane threshold           a lane grant at four returning flows just before
                          head in the opening buffer while an enqueue
                          INSERT issues), in a copy of the top-level
                          testbench that reads signals inside the block,
-                         fired in no run. The committed testbench may not
-                         read inside the block, so the check is not kept.
-                         A directed form of 1,260 runs did not reach the
-                         case, and three changes at its cause were not
-                         kept, since no run can show their effect
-                         A search with the grant
+                         fired in none of the bench's runs. The committed
+                         testbench may not read inside the block, so the
+                         check is not kept. A directed form of 1,260 runs
+                         did not reach the case, though the check fired at
+                         15 of its edges, each of which kept the bound.
+                         Three changes at its cause were not kept, since no
+                         run can show their effect. A search with the grant
                          unit testbench met that cycle once, at an edge
                          that kept its bound because the head tied the
                          lane's entry
