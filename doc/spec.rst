@@ -1994,7 +1994,9 @@ Second nested window     only the first re-key of an edge reaches the root
                          without a second peek, or the edge takes the
                          earliest-ending skipped window first. With either,
                          one mutant that heap_order catches on the base
-                         survives the bench's runs
+                         survives the bench's runs. The second was laid out
+                         in run 49, where the base's mutant check caught 25
+                         of 30 against 85%, so it was not kept
 Re-key after the head    a re-key reaches the root in cycle 3, while the
                          opening buffer's head commits in cycle 2 or 3, so
                          a head with a later end goes first (review row

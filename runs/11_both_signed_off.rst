@@ -189,7 +189,43 @@ for at most 87 cells. Each removed the wait, but the run still missed at
 past cycle -2, and each made random seed 24 miss the bound. The rows
 ``long-bench-lookup_wait`` and ``unit-grant-lookupwait`` list it.
 
-4 Open and not checked
+4 Run 49: the earliest-ending re-key laid out
+=============================================
+
+The third attempt at the second nested window passed its runs, so it was
+laid out and signed off in run 49: ``make signoff --record`` from a clean
+checkout of commit 2ae56d4 on a branch, main's commit a18fde2 with the
+change. At an edge the boundary stage keeps the earliest end among the
+refused nested answers, and takes the lowest staged index only when that
+window no longer waits for its re-key. It passed stale_key form 5, both
+revisions' twelve runs, random seeds 1 to 48, the nested form as before,
+key_wrap and the boundary unit bench, and every long run as listed.
+
+The base's layout kept its place in the flow: 69,989 cells after
+synthesis (70,147 before, within synthesis's spread), 84,331 in the final
+layout, setup +36.8 ps and hold +12.8 ps (FF), 146.8 mW, 258.2 M desc/s.
+Global routing left 4 overflow markers at x = 99 um, two at capacity and
+two one track over, against none in run 48, and detailed routing ended
+with no violation. The base's sign-off failed one check:
+
+::
+
+    FAIL  mutants      1 of 2 items passed, 5442 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+        note: survivor 5 (all): rtl/dsch_boundary_pick.sv:29: u_boundary.u_stage.u_edge_pick.prefix[18] stuck at 0 ...
+    SIGNOFF FAIL ouzel_dsch (not signed off): 27 passed; failed: mutants; ...
+
+The change moved the draw. Its new survivor 5 lies in the lowest-index
+pick that the change keeps for a window no longer waiting, which no run
+reaches, and the control set's new survivors are the root's lookup on
+lookup a held at 0, which the change had already let through when
+applied by hand, and the
+edge's re-key condition held at 1. The control set caught 14 of 20, at
+its bar. The final revision's sign-off was stopped once the base had
+failed. The change is kept on the branch ``rc/second-nested`` and main
+keeps run 48's RTL, so the row ``long-bench-second_nested`` stays listed.
+
+5 Open and not checked
 ======================
 
 The pending list keeps every row it had except ``final-mutants``, with

@@ -71,6 +71,7 @@ Run  Stage      Design state                                Outline (um)   WNS (
 47f  final      final revision                              229.6 x 143.9  +28.1     0.0       -0.0       0         0    92,385  13,260
 48   final      commit e09f2fa, clean make signoff, base    229.6 x 143.9  +44.6     0.0       +7.2       0         0    84,355  12,156
 48f  final      final revision, mutant check passes         229.6 x 143.9  +28.1     0.0       -0.0       0         0    92,385  13,260
+49   final      commit 2ae56d4, earliest-ending re-key      229.6 x 143.9  +33.8     0.0       +11.6      4         0    84,331  n/r
 ===  =========  ==========================================  =============  ========  ========  =========  ========  ===  ======  ==========
 
 n/a: stage not reached. n/r: not recorded by that run. A run number with f is
@@ -129,6 +130,8 @@ the grant stage's registers +73.2 and +45.2 ps.
 * ``11_both_signed_off.rst``: run 48, the clean sign-off of commit
   e09f2fa in which both revisions pass every check of the sign-off
   command, the bench changes after it, and the attempts on the open
-  cases. Both revisions' reports of run 48 are excerpted in
+  cases, and run 49, the third attempt at the second nested window laid
+  out, whose base failed the mutant check. Both revisions' reports of
+  run 48 are excerpted in
   ``signoff_run48.txt``, and ``signoff.csv`` holds the figures that
   sign-off recorded from it, equal to run 47's.
