@@ -94,7 +94,7 @@ Bits     Field
 Bits     Field
 =======  =========================================
 63       last: the last message of its radio slot
-62       empty: the message carries no window (only with last)
+62       empty: the message carries no window
 61:54    ONU
 53:35    expected bytes (19 bits)
 34:24    reserved, ignored
@@ -115,7 +115,8 @@ this order of test:
 5. REJ_FULL: the slot's table already holds 256 windows.
 
 A rejected window is not written. A message with ``last`` set closes its
-slot whether or not its window is accepted.
+slot whether or not its window is accepted. A message with ``empty`` set
+has the effect that the interface specification gives in section 2.4.
 
 2.5 Window table word (``u_win_ram0``, ``u_win_ram1``)
 ------------------------------------------------------
@@ -166,8 +167,8 @@ Offset   Name          Access  Fields
 0x058    REJ_ORDER     RC      see 2.4
 0x05C    REJ_SAME      RC      see 2.4
 0x060    REJ_FULL      RC      see 2.4
-0x064    REJ_OPEN      RC      windows not opened because 32 were open
-0x068    CNT_EXPIRED   RC      fronthaul entries popped without a grant
+0x064    REJ_OPEN      RC      windows not opened, 32 open or end passed
+0x068    CNT_EXPIRED   RC      fronthaul entries removed without a grant
 0x080    IND_ADDR      RW      [31:28] target, [10:0] index
 0x084    IND_DATA_LO   RW      [31:0] of the indirect word
 0x088    IND_DATA_HI   RW      [63:32] of the indirect word
@@ -203,11 +204,9 @@ Bits     Field
 =======  ==========================================================
 
 On a grant of a residential descriptor of ONU ``u`` at residential time
-``t``: ``tokens = min(tokens + rate * (t - last), burst * 1024)``, and
-``last = t``. The descriptor may be granted when ``tokens >= 0``; it is
-then debited by its length. The flow's next key is ``t`` if tokens are
-still non-negative, else ``t + ceil(-tokens * recip / 1024)`` clamped to
-``t + 2^11``.
+``t`` the shaper refills, tests and debits the bucket and gives the
+flow's next key, counted from the residential key time ``k``, by the rules
+of the interface specification, section 4.2.
 
 4 Units and their signals
 =========================

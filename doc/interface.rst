@@ -34,7 +34,7 @@ Port                Width  Dir   Edge   Clock  Budget    Function
 ``tmsg_data``       64     in    west   clk    450 ps    timing message (2.4)
 ``tmsg_ready``      1      out   west   clk    450 ps    timing message taken
 ``apb_sel``         1      in    west   pclk   4 ns      APB3 PSEL
-``apb_enable``      1      in    west   pclk   4 ns      APB3 PENABLE, not used
+``apb_enable``      1      in    west   pclk   4 ns      APB3 PENABLE
 ``apb_write``       1      in    west   pclk   4 ns      APB3 PWRITE
 ``apb_addr``        12     in    west   pclk   4 ns      APB3 PADDR, byte address
 ``apb_wdata``       32     in    west   pclk   4 ns      APB3 PWDATA
@@ -46,7 +46,7 @@ Port                Width  Dir   Edge   Clock  Budget    Function
 ``gnt_ready``       1      in    east   clk    445 ps    grant taken
 ``burst_in``        528    in    north  clk    610 ps    burst bus from the MAC
 ``burst_out``       528    out   south  clk    610 ps    burst bus to the switch
-``scan_en``         1      in    west   shift  3 ns      scan shift enable
+``scan_en``         1      in    west   shift  static    scan shift enable
 ``scan_in``         24     in    west   shift  3 ns      scan chain inputs
 ``scan_out``        24     out   east   shift  3 ns      scan chain outputs
 ==================  =====  ====  =====  =====  ========  ==============================
@@ -59,8 +59,10 @@ unchanged until the transfer happens. The block holds its own
 the buffer manager and the DU. Ready may rise and fall whether or not
 valid is high.
 
-The rates of the ports are the following. The descriptor port takes at
-most one descriptor every two cycles. ``desc_ready`` is also low while a
+The rates of the ports are the following. Two descriptors can wait ahead
+of the limit check, so after an idle stretch the descriptor port takes up
+to three descriptors on consecutive edges, and from then on at most one
+every two cycles. ``desc_ready`` is also low while a
 dropped descriptor waits for the grant port, so a grant port held by
 ``gnt_ready`` can hold the descriptor port too. The timing message port
 takes at most one message every seven cycles, since it is low while a
@@ -74,7 +76,9 @@ while a dropped descriptor can be offered in the cycle after it.
 bus has no handshake and no reset, and it keeps passing data while
 either reset is asserted. ``scan_out`` is held low until the scan chains
 are stitched. Scan shift is the only use of ``scan_en``, which must be
-low in functional operation.
+low in functional operation and is static in both modes, so it has no
+budget. ``pclk`` can run at any frequency up to 100 MHz and at any phase
+to ``clk``, and the wait states of section 4 are the same at each.
 
 2 Formats
 =========
@@ -209,7 +213,10 @@ in CNT_WIN.
 
 The block has two window tables. The first message of a slot takes a
 free table, which then reads as filling in STATUS, and the message with
-``last`` set closes it. A closed table returns to free only after its
+``last`` set closes it. A slot takes table 0 if it is free, else table 1,
+when its first message is decided, six cycles after it is taken, so a
+message taken up to five cycles before the edge that frees a closed table
+takes that table. A closed table returns to free only after its
 last window has opened, and a slot that closes with no window leaves its
 table free at once. ``tmsg_ready`` is low while both tables are closed,
 while a message is being compiled and in the cycle of a counter load, so
@@ -234,8 +241,9 @@ with ``rst_n`` high has tick phase 0 (5.2), and the tick edges fall 16,
 32, 48 and so on cycles later. Counting the edge cycle as cycle 0, no
 grant that the windows after the edge forbid is offered for the first
 time after cycle 4. When a window opens at the edge for a fronthaul flow
-whose queue has held a descriptor since the start of the tick before it,
-a fronthaul grant is offered by cycle 4 while the grant port is free.
+whose queue has held a descriptor since the start of the tick before it
+(with an idle intake, a descriptor taken at least eight cycles before
+that tick starts), a fronthaul grant is offered by cycle 4 while the grant port is free.
 When no window was open before the edge, that grant goes to the opening
 window that ends first, and the other opening windows follow in end
 order. A grant offered earlier and held by ``gnt_ready`` stays offered,
@@ -248,7 +256,9 @@ residential flows. Fronthaul flows go in order of the earliest end among
 their ONU's open windows, in units of 4 ticks. Residential flows go in
 order of their keys, in units of 64 ticks of TIMEBASE. A residential
 flow's key is the residential key time at which its queue became
-non-empty, and after each grant the next key that the shaper gives
+non-empty, that is, when the descriptor reaches its empty queue, in the
+unit of its take or the next while the intake is idle. After each grant
+its key is the next key that the shaper gives
 (4.2). Keys are compared modulo 2^13, and flows with equal keys go in
 either order.
 
@@ -266,7 +276,9 @@ stalls of ``gnt_ready``, ``k`` equals TIMEBASE[18:6]. A
 flow can take several grants in a row while it stays the earliest. A
 window that opens at an edge counts in the fronthaul order for grants
 offered after cycle 4 of that edge, since a grant offered up to then may
-have been chosen under the windows before it. A flow that the opening
+have been chosen under the windows before it. The first opening grant of
+an edge keeps the end order against flows that were already counted
+before the edge. A flow that the opening
 buffer's eight places cannot take at an edge enters the order later, by
 an INSERT at most every two cycles, so such flows count in the
 fronthaul order for grants offered after cycle 24 of that edge.
@@ -275,7 +287,10 @@ fronthaul order for grants offered after cycle 24 of that edge.
 ===========
 
 The APB port is APB3 with 32-bit data. ``apb_addr`` is a byte address
-and its bits 1:0 are ignored. Every register is in the core domain and is
+and its bits 1:0 are ignored. An access starts in the first cycle of its
+access phase. A direct access completes with 4 wait states, one that
+follows the previous access back to back with 4 to 6, and a write of
+IND_CMD with up to 7. Every register is in the core domain and is
 cleared by ``rst_n``. The access types are the following.
 
 ======  =====================================================================
@@ -325,14 +340,18 @@ Offset   Name         Access  Reset        Fields
 0x080    IND_ADDR     RW      0            [31:28] target, [10:0] index
 0x084    IND_DATA_LO  RW      0            [31:0] of the indirect word
 0x088    IND_DATA_HI  RW      0            [63:32] of the indirect word
-0x08C    IND_CMD      WO      0            1 read, 2 write, other values do nothing
+0x08C    IND_CMD      WO      0            [31:0] command: 1 read, 2 write, any other
+                                           value does nothing
 =======  ===========  ======  ===========  =================================================
 
 Any other offset completes with ``apb_slverr`` and has no effect. While
 the core is in reset or in its initialization pass, each access
 completes with ``apb_slverr`` and has no effect, so STATUS bit 0 reads as
 1 whenever STATUS can be read. The table state codes are 0 free, 1
-filling and 2 closed. FTC and TIMEBASE start from 0 when the core reset
+filling and 2 closed. STATUS[23:12] counts a descriptor from its limit
+check until the dequeue of its grant, so under traffic it lags takes and
+grants by a few cycles. IND_CMD is decoded as a whole word, so a value
+such as 0x101 does nothing. FTC and TIMEBASE start from 0 when the core reset
 is released, one cycle after ``rst_n`` rises (5.2), and count during the
 initialization pass.
 
@@ -349,11 +368,12 @@ dropped bit set when the flow already holds LIMIT\ ``c`` descriptors, or
 when no slot is free. The flow's count includes every earlier descriptor
 of the flow that was taken and not dropped, also one that has not yet
 reached its queue. A granted descriptor leaves the count when the grant
-stage's dequeue reaches the queue, a few cycles after the grant is
+stage's dequeue reaches the queue, within 12 cycles after the grant is
 offered. A residential descriptor is also dropped when the free slots
 number no more than RESERVE, even under its limit. The limits and the
-reserve are read when the descriptor is checked, a few cycles after it is
-taken. Because such descriptors pass as drops, the descriptor port is
+reserve are read when the descriptor is checked, within 24 cycles of its
+take, or of the departure of a drop that waited at the grant port ahead
+of it. Because such descriptors pass as drops, the descriptor port is
 never held for want of a slot.
 
 CNT_DESC counts a descriptor when it is taken, and CNT_DROP when it is
@@ -412,7 +432,8 @@ Bits     Field
 The residential time ``t`` is TIMEBASE[18:6], a 13-bit count of
 residential units. Each time a residential descriptor of ONU ``u`` is
 considered for a grant at time ``t``, the shaper refills the bucket and
-tests it. The rate has three fraction bits, so the refill is formed in
+tests it. The test falls within 64 cycles before the grant is offered, or
+during a stretch just before it in which ``gnt_ready`` holds the port. The rate has three fraction bits, so the refill is formed in
 eighths of a byte and rounded down to whole bytes.
 
 ::
@@ -455,7 +476,7 @@ Bits     Field
 =======  ===========================================================
 
 A queue-state read returns 0 for an empty queue. A descriptor leaves the
-count a few cycles after its grant is offered, when the grant stage's
+count within 12 cycles after its grant is offered, when the grant stage's
 dequeue reaches the queue.
 
 5 Reset and initialization
@@ -478,8 +499,8 @@ Port                ``rst_n`` low, and the       ``apb_rst_n`` low
 ``tmsg_ready``      0                            running
 ``gnt_valid``       0                            running
 ``apb_ready``       1 for one cycle to end each  0
-                    access, in the cycle after
-                    its setup phase once the
+                    access, in the second cycle
+                    of its access phase once the
                     APB side sees the core down
 ``apb_slverr``      1 with ``apb_ready``         0
 ``burst_out``       running                      running
@@ -509,7 +530,7 @@ After the core reset is released, the initialization pass runs for 256
 first cycle after it, and STATUS then reads 0x0080_0001.
 
 An APB access during the reset or the pass completes with ``apb_slverr``,
-no effect and no wait state. One that the APB side starts while it still
+no effect and one wait state. One that the APB side starts while it still
 sees the core up, and that the reset cuts off, also completes with
 ``apb_slverr``. Its write may have reached the core before the reset, in
 which case it is cleared with everything else, except that an indirect
@@ -568,7 +589,8 @@ tick edge                              Windows that close free their places befo
 More than eight windows starting at    Each slot has at most eight (REJ_SAME), but the two
 one tick                               tables together can have sixteen. They open in start
                                        order, eight at an edge, and the rest at the next
-                                       edges, one tick late or more.
+                                       edges, one tick late or more. Which of them open
+                                       first is free.
 Tick edge while ``gnt_ready`` holds a  The grant stays offered unchanged until it is taken,
 grant                                  even if its window has closed or protection has
                                        begun. The first opening grant follows two cycles

@@ -218,23 +218,23 @@ fixed by the unit and format contract.
 4.1 APB slave and bridge
 ------------------------
 
-``dsch_apb`` holds one APB3 access on ``pclk`` and starts it in its setup
-phase. When the core is up it raises a request, and ``dsch_cfg_bridge``
+``dsch_apb`` holds one APB3 access on ``pclk`` and starts it in the first
+cycle of its access phase. When the core is up it raises a request, and ``dsch_cfg_bridge``
 carries the access to ``clk`` with a four-phase request and acknowledge,
 each through a two-flop ``dsch_sync``. The address and data are held
 stable from the request to the acknowledge, and the answer from the
 acknowledge until the request falls, so they cross without
 synchronizers. The bridge also carries ``core_up`` (``rst_n`` released
 and the initialization pass ended) to ``pclk``. While ``core_up`` is low,
-``dsch_apb`` answers every access itself with ``apb_slverr`` in the cycle
-after its setup phase.
+``dsch_apb`` answers every access itself with ``apb_slverr`` in the second
+cycle of its access phase, one wait state.
 
 The request passes its synchronizer and the core access in about 6 ns,
 usually inside the ``pclk`` cycle in which it rose, and the acknowledge
 then takes two ``pclk`` edges through its synchronizer. A direct access
-therefore completes with 3 wait states. One that follows the previous
-access back to back waits in its setup phase for the acknowledge to fall
-and takes 3 to 5, and an indirect access up to 6.
+therefore completes with 4 wait states. One that follows the previous
+access back to back waits in its access phase for the acknowledge to fall
+and takes 4 to 6, and an indirect access up to 7.
 
 4.2 Registers
 -------------
@@ -250,7 +250,9 @@ written value.
 4.3 Queue manager
 -----------------
 
-``dsch_queue`` takes at most one descriptor every two cycles. It checks
+``dsch_queue`` holds two descriptors ahead of its limit check, so after an
+idle stretch it takes up to three on consecutive cycles, and from then on
+at most one every two cycles. It checks
 the flow's count against its class limit and the free slots against the
 reserve, then either commits the descriptor to its flow's queue or passes
 it to the grant stage as a drop. The count includes a descriptor of the
@@ -457,7 +459,7 @@ bits therefore stay, with one read at the INSERT. Only the counts, which
 were the larger part of the state, move into the table. Few ONUs have
 surplus entries at once, because a re-key needs a nested window that
 opens while its flow waits in the tree, and each surplus entry leaves
-when it reaches the root. Four places cover the nested windows of four
+when it reaches the root. The two places cover the nested windows of two
 ONUs that open while their flows wait in the tree. The twelve bench runs
 and random seeds 1 to 48 issue 8 re-keys and never use more than one
 place at once.
@@ -465,7 +467,7 @@ place at once.
 ``root_surplus`` feeds the arbiter's POP decision and the grant stage's
 lane fetch. It is computed from the heap's root register and from the
 table's registers. The root's ONU is compared with the registered ONU of
-each place, and the four results, each gated by a flag of its place
+each place, and the two results, each gated by a flag of its place
 (count not zero, no own entry, after the pending update), are ORed. A
 place that is taken in the same cycle has its own entry, so its old ONU
 matches nothing. In a synthesis of the arbiter alone this is 8 gate
@@ -1049,8 +1051,8 @@ the timing profile. The signed-off figure must be at least 225. In that
 run the flows granted again in a row are fronthaul flows, which take a
 grant every three cycles (section 7.1), and the flows that alternate
 take one INSERT and one POP, four cycles, a descriptor. Window closes and
-residential re-keys add gaps of eight cycles. The run gives 259.8 M
-descriptors/s. The descriptor intake is not the limit, since it takes
+residential re-keys add gaps of eight cycles. Section 1 gives the
+figure of the signed-off run. The descriptor intake is not the limit, since it takes
 one descriptor every 1.99 cycles beside an idle request slot (section
 4.3).
 

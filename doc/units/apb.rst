@@ -28,7 +28,8 @@ Port               Width  Dir   Use
 =================  =====  ====  ==============================================
 ``pclk``           1      in    APB clock
 ``apb_rst_n``      1      in    APB domain reset
-``apb_sel``        1      in    access starts in the setup phase
+``apb_sel``        1      in    APB3 PSEL
+``apb_enable``     1      in    APB3 PENABLE, the access starts with it
 ``apb_write``      1      in    write flag
 ``apb_addr``       12     in    byte address, bits 1:0 ignored
 ``apb_wdata``      32     in    write data
@@ -45,8 +46,9 @@ Port               Width  Dir   Use
 ``core_up``        1      in    synchronized core state
 =================  =====  ====  ==============================================
 
-``apb_enable`` is not used, because the access is taken in the setup phase
-and ``apb_ready`` is raised only in an access phase.
+The access starts in the first cycle of its access phase, with ``apb_sel``
+and ``apb_enable`` both high, and ``apb_ready`` is raised one cycle later at
+the earliest.
 
 1.2 dsch_cfg_bridge
 -------------------
@@ -134,8 +136,9 @@ same, with the register written by ``dsch_regs`` at the end of the
 ====  ==================  ====================================================
 Step  Clock               Event
 ====  ==================  ====================================================
-1     ``pclk``, 1 edge    In the setup phase ``dsch_apb`` sees ``apb_sel``
-                          with ``bridge_ack`` low and ``core_up`` high. It
+1     ``pclk``, 1 edge    In the first access-phase cycle ``dsch_apb`` sees
+                          ``apb_sel`` and ``apb_enable`` with ``bridge_ack``
+                          low and ``core_up`` high. It
                           holds address, write flag and data, and sets
                           ``bridge_req``.
 2     ``clk``, 2 edges    ``u_request_sync`` passes the request.
@@ -158,10 +161,9 @@ Step  Clock               Event
 ====  ==================  ====================================================
 
 Steps 2 to 5 take about 6 ns, so they usually end inside the ``pclk``
-cycle in which the request rose. A direct access then completes with 3
+cycle in which the request rose. A direct access then completes with 4
 wait states. An access that follows the previous one back to back waits
-for step 10 in its setup phase, and the testbench measures 3 to 5 wait
-states. Address, write flag and data are held in ``pclk`` flops from step
+for step 10 in its access phase and completes with 4 to 6 wait states. Address, write flag and data are held in ``pclk`` flops from step
 1 until the next access starts, which is after step 10, and are taken in
 step 3, at least two ``clk`` edges after they changed. The answer is held
 in ``clk`` flops from step 5 until the next access reaches step 5, and is
@@ -208,7 +210,7 @@ enable includes ``!rst_n``, so their flops are reset through the gate.
 ``core_live`` falls, and ``dsch_apb`` then completes a pending access with
 ``apb_slverr`` and drops ``bridge_req``. While ``core_up`` is low, which
 lasts through the 256-cycle initialization pass after ``rst_n``, every
-access completes with ``apb_slverr`` and no wait state.
+access completes with ``apb_slverr`` and one wait state.
 
 After the reset the core side takes no request until it has seen
 ``bridge_req`` low, so it never acts on a request raised before or during
@@ -311,7 +313,7 @@ write of IND_CMD 2 to target 0, 1 or 3                        slverr   none
 write of IND_CMD 1 or 2 with target 4 to 15                   slverr   none
 write of IND_CMD with any other 32-bit value                  OKAY     none
 unmapped address                                              slverr   none
-any access while ``core_up`` is low at ``pclk``               slverr   none, and no wait state
+any access while ``core_up`` is low at ``pclk``               slverr   none, and one wait state
 any access reaching ``dsch_regs`` while ``init_done`` is low  slverr   none
 ============================================================  =======  ==================================================
 
@@ -353,8 +355,7 @@ write word is ``{IND_DATA_HI, IND_DATA_LO}``. The steps are these.
 
 Because APB is held until the acknowledge, a following read of
 IND_DATA_LO/HI returns the word read. With a target that answers within
-16 cycles the access completes with at most 6 wait states in the
-testbench.
+16 cycles the access completes with at most 7 wait states.
 
 6 Timing and size
 =================
@@ -394,7 +395,7 @@ listed in the following table.
 ==================================================================  ===============================================
 Case                                                                Expected outcome
 ==================================================================  ===============================================
-accesses during initialization                                      slverr, no wait state
+accesses during initialization                                      slverr, one wait state
 reset values of every register                                      values of the contract, section 3
 every RW register with all ones, all zeros and random data          read back in its field width
 writes of ID, STATUS and TIMEBASE                                   slverr, value unchanged
@@ -416,7 +417,7 @@ random traffic of about 600 accesses                                model outcom
 
 In the core reset sweep an access that the reset cuts off completes with
 slverr, and an access in the first ``pclk`` cycle after the reset completes
-with slverr and no wait state. The APB reset sweep runs each cycle three
+with slverr and one wait state. The APB reset sweep runs each cycle three
 times. Each reset case starts from random traffic with random register
 contents, and a quarter of the accesses that a reset meets are indirect
 reads. Seeds
@@ -452,7 +453,7 @@ Point                                                   Choice
 signals between ``dsch_apb`` and the bridge             ``bridge_*`` and ``core_up`` of 1.1
 request from the bridge to ``dsch_regs``                ``reg_req`` pulse with ``reg_addr[11:2]``, ``reg_write``,
                                                         ``reg_wdata`` held until the next access
-``apb_enable``                                          not used, left unconnected at the top level
+``apb_enable``                                          APB3 PENABLE, the access starts with it
 write of a read-only register                           slverr, no effect
 read of IND_CMD                                         OKAY, reads 0
 IND_CMD value other than 1 or 2                         OKAY, no effect, all 32 bits compared
