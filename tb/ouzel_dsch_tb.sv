@@ -760,6 +760,9 @@ module ouzel_dsch_tb;
     endtask
 
     `include "ouzel_dsch_tb_tests.svh"
+    `include "ouzel_dsch_tb_grant_cases.svh"
+    `include "ouzel_dsch_tb_port_cases.svh"
+    `include "ouzel_dsch_tb_rate_cases.svh"
 
     // ----------------------------------------------------------------------
     // Test selection
@@ -789,6 +792,8 @@ module ouzel_dsch_tb;
             "single_flow", "protection", "reset_traffic", "reset_sweep", "random": ;
             "stale_key", "key_wrap": ;
             "lookup_wait": ;
+            "circular_wait", "closed_hold", "drop_turn", "held_edge", "row_edge": ;
+            "distinct_ends", "edge_intake": ;
             default: begin
                 fail($sformatf("unknown test %s", test_name));
                 finish_run("");
@@ -818,6 +823,7 @@ module ouzel_dsch_tb;
         wait (started);
         if (test_name == "workload") begin
             test_workload();
+            test_distinct_ends();
             finish_run("");
         end
     end
@@ -831,6 +837,9 @@ module ouzel_dsch_tb;
             test_stale_key(STALE_LAST, 6);
             test_stale_key(STALE_SPREAD, 6);
             test_stale_key(STALE_SEVENTH, 6, STALE_SHIFT);
+            test_circular_wait();
+            test_closed_hold();
+            test_edge_intake(EDGE_FORM_A, EDGE_FORM_A);
             finish_run("");
         end
     end
@@ -847,6 +856,8 @@ module ouzel_dsch_tb;
         wait (started);
         if (test_name == "stall") begin
             test_stall();
+            test_held_edge();
+            test_row_edge();
             finish_run("");
         end
     end
@@ -855,6 +866,7 @@ module ouzel_dsch_tb;
         wait (started);
         if (test_name == "rejects") begin
             test_rejects();
+            test_drop_turn();
             finish_run("");
         end
     end
@@ -942,8 +954,72 @@ module ouzel_dsch_tb;
 
     initial begin
         wait (started);
+        if (test_name == "circular_wait") begin
+            test_circular_wait();
+            finish_run("");
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "closed_hold") begin
+            test_closed_hold();
+            finish_run("");
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "distinct_ends") begin
+            test_distinct_ends();
+            finish_run("");
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "edge_intake") begin
+            string form;
+            if (!$value$plusargs("form=%s", form))
+                test_edge_intake();
+            else if (form == "a")
+                test_edge_intake(EDGE_FORM_A, EDGE_FORM_A);
+            else if (form == "b")
+                test_edge_intake(EDGE_FORM_B, EDGE_FORM_B);
+            else
+                fail($sformatf("edge_intake: unknown form %s", form));
+            finish_run("");
+        end
+    end
+
+    initial begin
+        wait (started);
         if (test_name == "key_wrap") begin
             test_key_wrap();
+            finish_run("");
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "drop_turn") begin
+            test_drop_turn();
+            finish_run("");
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "held_edge") begin
+            test_held_edge();
+            finish_run("");
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "row_edge") begin
+            test_row_edge();
             finish_run("");
         end
     end
