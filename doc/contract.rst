@@ -411,6 +411,11 @@ Signal                      From, to                        Meaning
 ``root_flow[9:0]``
 ``root_surplus``            arbiter to grant stage          the root is a surplus entry, which the
                                                             arbiter POPs without a grant
+``root_closed``             grant stage to arbiter          the root is a fronthaul entry of an ONU
+                                                            with no open window, which the arbiter
+                                                            POPs without a grant
+``root_expired``            arbiter to grant stage          a closed root is POPped in this cycle,
+                                                            so its flow's bit is cleared and counted
 ``gs_first``                grant stage to arbiter          the return queue nears its bound, so
                                                             waiting INSERTs stay behind the grant
                                                             stage's INSERT

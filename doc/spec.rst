@@ -435,7 +435,10 @@ since all of them name the same queue. A surplus entry that reaches the
 root with no own entry left is POPped by the arbiter itself, without a
 grant, a clear or a count, after the grant stage's operations and ahead
 of the other INSERTs. It shows the grant stage such a root as
-``root_surplus``, so that the lane never fetches it. A re-key issues only
+``root_surplus``, so that the lane never fetches it. A closed fronthaul
+root that the grant stage shows as ``root_closed`` is POPped in the same
+way, and the grant stage clears its scheduled bit and counts it (section
+7.1). A re-key issues only
 while a place is free and its ONU has no surplus entry. Each surplus
 entry keeps one more flow outside a full tree, and with six flows
 outside, the grant stage's four transit entries fill with flows on their
@@ -720,8 +723,12 @@ the opening buffer, the holding register, and the root lane. The root
 lane takes the heap root when it is eligible and ranks ahead of the
 holding flow and of the buffer's head. It POPs the root and peeks its
 queue, and the head descriptor arrives three cycles after the choice. A
-fronthaul root whose ONU has no open window is POPped without a peek,
-its scheduled bit is cleared and it is counted in CNT_EXPIRED.
+fronthaul root whose ONU is known to have no open window is shown to the
+issue arbiter as ``root_closed`` and POPped there in the next free slot,
+whatever the candidates wait for (section 4.6). The grant stage then
+clears its scheduled bit and counts it in CNT_EXPIRED. The lane never
+fetches such a root, because a lane entry can wait for the buffer's head
+while that root holds the head back.
 
 A grant is committed in one cycle from the candidates that are ready in
 that cycle, and eligibility (section 6.2) is tested at the commit, with
@@ -818,7 +825,11 @@ fronthaul flow whose ONU has no open window leaves scheduling instead,
 and its scheduled bit is cleared. The prefetch of its ONU's next window
 finds it. Without these INSERTs a backlogged flow would not be scheduled
 again, since its queue does not go from empty to non-empty. A flow whose
-dequeue finds its queue empty also leaves scheduling.
+dequeue finds its queue empty also leaves scheduling. A fronthaul holding
+flow whose ONU has no open window goes to the return queue in the first
+cycle without a commit or another return, and so leaves scheduling,
+because no later grant may come to displace it and its key would still be
+the end of the closed window when the ONU opens again.
 
 A residential candidate is checked by the shaper, one check at a time,
 and is granted only when its bucket allows it. A root fetched for a

@@ -69,6 +69,8 @@ module dsch_grant (
     input  logic [9:0]   root_flow,
     input  logic [12:0]  root_key,
     input  logic         root_surplus,
+    output logic         root_closed,
+    input  logic         root_expired,
     input  logic         heap_full,
 
     // Shaper
@@ -252,6 +254,7 @@ module dsch_grant (
     logic         hold_checked;
     logic         hold_ok;
     logic         hold_denied;
+    logic         hold_leave;
     logic         evict;
 
     // Last granted flow, dequeue not yet answered
@@ -305,7 +308,6 @@ module dsch_grant (
     logic [9:0]   lane_flow;
     logic         lane_front;
     logic [12:0]  lane_key;
-    logic         lane_expire;
     logic [52:0]  lane_word;
     logic         lane_word_ok;
     logic         lane_loaded;
@@ -408,7 +410,6 @@ module dsch_grant (
     logic         hint_beats_ob;
     logic         lane_go_raw;
     logic         lane_go;
-    logic         lane_go_expire;
     logic         hold_live;
     logic         hold_beats_hint;
     logic         bypass;
@@ -478,6 +479,10 @@ module dsch_grant (
     logic         clear_return;
     logic         expire_lane;
     logic         expire_ob;
+    logic         closed_valid;
+    logic [9:0]   closed_flow;
+    logic         closed_shown;
+    logic         clear_closed;
 
     // Enqueue path
     logic [9:0]   event_flow;
@@ -577,7 +582,7 @@ module dsch_grant (
             root_before_hold <= (root_shown && ((root_flow[1:0] == 2'd0)
                                  ? ((!root_known || root_open_late) && (!hold_next_fronthaul || earlier(root_key, last_key)))
                                  : (hint_due && !hold_next_fronthaul && earlier(root_key, hold_next_key))))
-                             || (root_settle && lane_expire && lane_front && (!hold_next_fronthaul || earlier(lane_key, hold_next_key)));
+                             || (closed_shown && (!hold_next_fronthaul || earlier(root_key, hold_next_key)));
         end
     end
 
@@ -720,6 +725,12 @@ module dsch_grant (
     assign hold_ok        = hold_now_valid && (hold_fronthaul ? hold_open : (hold_due && hold_checked && sh_allow));
     assign hold_denied    = hold_now_valid && !hold_fronthaul && hold_due && hold_checked && !sh_allow;
 
+    // A fronthaul holding flow whose ONU has closed goes to the return queue
+    // in a cycle with no commit or other return, since no later grant may
+    // come to evict it, and its key would still be the closed window's end
+    // when the ONU opens again
+    assign hold_leave     = hold_valid && hold_front && !arrive_slot && !hold_reg_open && !commit && !rsp_return && transit_room_one;
+
     always_comb begin
         pending_valid     = 1'b0;
         pending_fronthaul = 1'b0;
@@ -835,16 +846,15 @@ module dsch_grant (
 
     assign lane_needs_peek = lane_held && !lane_word_here && !lane_peek_out && !lane_dead && !lane_undue;
     // Preparing means waiting for the POP, the head word or the check
-    assign lane_preparing  = (lane_wait && !lane_expire)
+    assign lane_preparing  = lane_wait
                           || (lane_held && !lane_undue && !lane_word_ok && !(peek_stage_valid[1] && (peek_stage_flow[1] == lane_flow)))
                           || (lane_held && !lane_undue && !lane_fronthaul && !lane_checked);
 
-    // A candidate held by a stalled port steps back when the root is a
-    // closed-window entry, so that rule 2 removes the entry during the stall,
-    // and when an eligible root ranks strictly earlier, so that the first
-    // grant after the stall is the earliest one. The rank compare is
-    // registered to keep it off the choice path, and it is ignored after a
-    // commit, which may have put another flow into the lane.
+    // A candidate held by a stalled port steps back when an eligible root
+    // ranks strictly earlier, so that the first grant after the stall is the
+    // earliest one. The rank compare is registered to keep it off the choice
+    // path, and it is ignored after a commit, which may have put another flow
+    // into the lane.
     assign root_ahead = lane_held && root_valid && !root_settle && hint_eligible && !hint_dead
                      && ((hint_fronthaul && !lane_fronthaul) || ((hint_fronthaul == lane_fronthaul) && earlier(root_key, lane_key)));
 
@@ -852,7 +862,7 @@ module dsch_grant (
     // can only arrive there ahead of it after the POP, on its way back
     assign lane_step_back = root_ahead_front_late && !commit_last;
     assign lane_yield     = lane_held && (!lane_fronthaul || transit_room_two || (transit_room_one && !transit_needed)) && !lane_dead && !lane_gone
-                         && ((port_held && (hint_dead || (root_ahead_late && !commit_last))) || lane_step_back);
+                         && ((port_held && root_ahead_late && !commit_last) || lane_step_back);
 
     assign lane_at_least_hold = (lane_fronthaul && !hold_fronthaul) || ((lane_fronthaul == hold_fronthaul) && !hold_before_lane);
 
@@ -996,9 +1006,13 @@ module dsch_grant (
     assign hint_open      = root_open_late;
     assign hint_due       = !any_open_late && !earlier(rtime, root_key);
     // A fronthaul root not yet looked up is popped as if open. If it is
-    // closed the lane expires it, which rule 2 asks for anyway.
+    // closed the lane expires it, which rule 2 asks for anyway. A closed
+    // root is POPped by the issue arbiter whatever the candidates do, since
+    // it can hold back the buffer's head, which the lane's entry may wait
+    // for. One such POP at a time waits for its clear.
     assign hint_dead      = root_valid && root_known && hint_fronthaul && !hint_open;
     assign hint_eligible  = root_valid && (hint_fronthaul ? (!root_known || hint_open) : hint_due);
+    assign root_closed    = hint_dead && !closed_valid;
 
     // The rival is the flow that will sit in the holding register. A
     // residential rival ranks at rtime, since its next key is no earlier.
@@ -1051,27 +1065,27 @@ module dsch_grant (
 
     // A lane that steps back is free in the cycle that its flow leaves for
     // the return queue, so that an earlier root is fetched without a gap.
-    // A surplus root is left to the issue arbiter, which POPs it without a
-    // grant, and it holds the others back as any root does until then.
+    // A surplus or closed root is left to the issue arbiter, which POPs it
+    // without a grant, and it holds the others back as any root does until
+    // then.
     assign lane_free      = (lane_state == LANE_IDLE) || (commit && pick_lane) || lane_back_push;
     assign lane_go_raw    = run && lane_free && !root_settle && !root_surplus
-                         && (hint_dead || (hint_eligible && ((hint_beats_rival && hint_beats_ob) || (root_fix_go && root_known))));
+                         && hint_eligible && ((hint_beats_rival && hint_beats_ob) || (root_fix_go && root_known));
 
     // A losing holding flow that the heap would return next goes to the
     // lane with its head word, which saves the round trip through the heap
     assign hold_live       = hold_fronthaul ? hold_open : hold_due;
     assign hold_beats_hint = !root_valid || (hold_fronthaul && !hint_fronthaul) || ((hold_fronthaul == hint_fronthaul) && hold_before_root);
-    assign bypass          = evict && lane_free && hold_live && hold_beats_hint && !hint_dead;
+    assign bypass          = evict && lane_free && hold_live && hold_beats_hint;
 
     // A fronthaul flow that lost while its dequeue was in flight goes to a
     // free lane with the answer, unless an open root ranks ahead of it. This
     // saves its INSERT and POP, which would otherwise come after the flows
     // that it holds back.
-    assign answer_bypass  = rsp_return && rsp_fronthaul && arrival_open && lane_free && !bypass && !hint_dead
+    assign answer_bypass  = rsp_return && rsp_fronthaul && arrival_open && lane_free && !bypass
                          && !(hint_eligible && hint_fronthaul && earlier(root_key, deq_stage_key[1]));
 
     assign lane_go        = lane_go_raw && !bypass && !answer_bypass;
-    assign lane_go_expire = hint_dead;
     assign lane_go_check  = lane_go && !hint_fronthaul;
     assign pop_issue      = pop_request && gs_ready;
 
@@ -1211,7 +1225,7 @@ module dsch_grant (
         end else begin
 
             // Peek of the root being popped
-            if (lane_go && !lane_go_expire) begin
+            if (lane_go) begin
                 peek_pending      <= 1'b1;
                 peek_pending_flow <= root_flow;
             end else if (lane_needs_peek) begin
@@ -1270,6 +1284,8 @@ module dsch_grant (
         end else begin
             if (commit) begin
                 hold_valid <= 1'b0;
+            end else if (hold_leave) begin
+                hold_valid    <= 1'b0;
             end else if (arrive) begin
                 hold_valid    <= 1'b1;
                 hold_flow     <= rsp_flow;
@@ -1299,7 +1315,6 @@ module dsch_grant (
             lane_flow    <= '0;
             lane_front   <= 1'b0;
             lane_key     <= '0;
-            lane_expire  <= 1'b0;
             lane_word    <= '0;
             lane_word_ok <= 1'b0;
             lane_loaded  <= 1'b0;
@@ -1316,7 +1331,6 @@ module dsch_grant (
                 lane_flow    <= root_flow;
                 lane_front   <= hint_fronthaul;
                 lane_key     <= root_rank_key;
-                lane_expire  <= lane_go_expire;
                 lane_word_ok <= 1'b0;
                 lane_loaded  <= 1'b0;
             end else if (bypass) begin
@@ -1324,7 +1338,6 @@ module dsch_grant (
                 lane_flow    <= hold_now_flow;
                 lane_front   <= hold_fronthaul;
                 lane_key     <= hold_now_key;
-                lane_expire  <= 1'b0;
                 lane_word    <= hold_now_word;
                 lane_word_ok <= 1'b1;
             end else if (answer_bypass) begin
@@ -1332,7 +1345,6 @@ module dsch_grant (
                 lane_flow    <= rsp_flow;
                 lane_front   <= 1'b1;
                 lane_key     <= deq_stage_key[1];
-                lane_expire  <= 1'b0;
                 lane_word    <= dq_rsp_word[52:0];
                 lane_word_ok <= 1'b1;
             end else begin
@@ -1518,7 +1530,7 @@ module dsch_grant (
         end
     end
 
-    assign push_a      = (evict && !bypass) || (rsp_return && !answer_bypass);
+    assign push_a      = (evict && !bypass) || (rsp_return && !answer_bypass) || hold_leave;
     assign push_a_flow = rsp_return ? rsp_flow : hold_now_flow;
     assign push_a_key  = rsp_return ? rsp_key : hold_now_key;
 
@@ -1549,7 +1561,7 @@ module dsch_grant (
 
     // A fronthaul flow is tracked from the cycle it stops being a candidate
     // until the heap root shows it, so that no later flow goes first
-    assign transit_enter_a      = commit && ((evict && hold_fronthaul && !bypass) || (pending_valid && pending_fronthaul));
+    assign transit_enter_a      = (commit && ((evict && hold_fronthaul && !bypass) || (pending_valid && pending_fronthaul))) || hold_leave;
     assign transit_enter_a_flow = pending_valid ? deq_pending_flow : hold_now_flow;
     assign transit_enter_a_key  = pending_valid ? pending_key : hold_now_key;
     assign transit_enter_b      = lane_yield && lane_fronthaul;
@@ -1596,9 +1608,27 @@ module dsch_grant (
     assign clear_rsp    = rsp_event && dq_rsp_empty;
     assign clear_lane   = !clear_rsp && ((lane_state == LANE_GONE) || lane_dead);
     assign clear_ob     = !clear_rsp && !clear_lane && ob_dead;
-    assign clear_return = !clear_rsp && !clear_lane && !clear_ob && return_out_valid;
+    assign clear_closed = !clear_rsp && !clear_lane && !clear_ob && closed_valid;
+    assign clear_return = !clear_rsp && !clear_lane && !clear_ob && !clear_closed && return_out_valid;
     assign expire_lane  = clear_lane && lane_dead;
     assign expire_ob    = clear_ob;
+
+    // Closed root POPped by the issue arbiter
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            closed_valid <= 1'b0;
+            closed_flow  <= '0;
+            closed_shown <= 1'b0;
+        end else begin
+            closed_shown <= root_expired;
+            if (root_expired) begin
+                closed_valid <= 1'b1;
+                closed_flow  <= root_flow;
+            end else if (clear_closed) begin
+                closed_valid <= 1'b0;
+            end
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -1606,17 +1636,19 @@ module dsch_grant (
             sched_clear_flow <= '0;
             ev_expired       <= 1'b0;
         end else begin
-            sched_clear <= clear_rsp || clear_lane || clear_ob || clear_return;
+            sched_clear <= clear_rsp || clear_lane || clear_ob || clear_closed || clear_return;
             if (clear_rsp) begin
                 sched_clear_flow <= rsp_flow;
             end else if (clear_lane) begin
                 sched_clear_flow <= lane_flow;
             end else if (clear_ob) begin
                 sched_clear_flow <= ob_open_flow;
+            end else if (clear_closed) begin
+                sched_clear_flow <= closed_flow;
             end else begin
                 sched_clear_flow <= return_out_flow;
             end
-            ev_expired <= expire_lane || expire_ob;
+            ev_expired <= expire_lane || expire_ob || clear_closed;
         end
     end
 
@@ -1665,7 +1697,8 @@ module dsch_grant (
     always_comb begin
         event_blocked = (sched_clear && (sched_clear_flow == event_flow))
                      || (deq_pending && (deq_pending_flow == event_flow))
-                     || ((lane_state == LANE_GONE) && (lane_flow == event_flow));
+                     || ((lane_state == LANE_GONE) && (lane_flow == event_flow))
+                     || (closed_valid && (closed_flow == event_flow));
         for (int stage = 0; stage < 2; stage++) begin
             if (deq_stage_valid[stage] && (deq_stage_flow[stage] == event_flow)) begin
                 event_blocked = 1'b1;

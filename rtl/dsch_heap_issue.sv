@@ -43,7 +43,9 @@ module dsch_heap_issue (
     input  logic        heap_full,
     input  logic        root_valid,
     input  logic [9:0]  root_flow,
+    input  logic        root_closed,
     output logic        root_surplus,
+    output logic        root_expired,
     output logic        op_valid,
     output logic        op_pop,
     output logic [9:0]  op_flow,
@@ -88,10 +90,12 @@ module dsch_heap_issue (
     assign insert_urgent = (bd_valid || eq_valid) && insert_wait == INSERT_WAIT && !gs_first;
     assign grant_issue   = gs_valid && slot_open && (gs_pop ? !pop_blocked : (!heap_full && !insert_urgent));
 
-    // A surplus entry at the root is POPped here, after the grant stage's
-    // own operations and ahead of the other INSERTs. The grant stage never
-    // fetches such a root.
-    assign discard_issue = root_surplus && slot_open && !pop_blocked && !grant_issue;
+    // A surplus entry at the root, and a fronthaul root that the grant stage
+    // shows closed, are POPped here, after the grant stage's own operations
+    // and ahead of the other INSERTs. The grant stage never fetches either,
+    // and it clears the closed flow's scheduled bit and counts its expiry.
+    assign discard_issue = (root_surplus || root_closed) && slot_open && !pop_blocked && !grant_issue;
+    assign root_expired  = discard_issue && !root_surplus;
 
     // Boundary before enqueue
     logic        insert_valid;

@@ -142,6 +142,8 @@ module ouzel_dsch #(
     logic [12:0]  bd_key;
     logic         bd_rekey;
     logic         root_surplus;
+    logic         root_closed;
+    logic         root_expired;
     logic         ob_valid;
     logic [9:0]   ob_flow;
     logic [12:0]  ob_key;
@@ -476,7 +478,9 @@ module ouzel_dsch #(
         .heap_full           (heap_full),
         .root_valid          (root_valid),
         .root_flow           (root_flow),
+        .root_closed         (root_closed),
         .root_surplus        (root_surplus),
+        .root_expired        (root_expired),
         .op_valid            (op_valid),
         .op_pop              (op_pop),
         .op_flow             (op_flow),
@@ -594,6 +598,8 @@ module ouzel_dsch #(
         .root_flow        (root_flow),
         .root_key         (root_key),
         .root_surplus     (root_surplus),
+        .root_closed      (root_closed),
+        .root_expired     (root_expired),
         .heap_full        (heap_full),
         .sh_req           (sh_req),
         .sh_onu           (sh_onu),

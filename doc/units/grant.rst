@@ -154,8 +154,10 @@ cycle of a transfer.
 The lane decides a POP when it is idle, or in the cycle in which its own
 candidate is committed. It POPs a root that ranks at least as early as
 the flow that will be in the holding register and earlier than the
-buffer's head, and it POPs a fronthaul root whose ONU has no open window
-for expiry. While the last granted flow is fronthaul and its dequeue is in
+buffer's head. A fronthaul root whose ONU is known to have no open window
+is left to the issue arbiter, which POPs it in its next free slot whatever
+the lane holds (``root_closed``), and the stage then clears its scheduled
+bit and raises ``ev_expired``. While the last granted flow is fronthaul and its dequeue is in
 flight, it also POPs an open fronthaul root that ranks behind that flow,
 unless a flow that lost with its dequeue in flight may still take the
 lane. When that queue turns out empty, the root is ready sooner, which a
@@ -177,8 +179,6 @@ fronthaul, ONU without an open window (rule 2)   scheduled bit cleared,
                                                  ``ev_expired``, no grant
 residential, not due (window opened)             back to the heap with its key
 residential, bucket does not allow (rule 3)      back to the heap with the new key
-fronthaul held by a stalled port while the root  back to the heap, so that the
-is a closed-window entry                         lane can expire the root
 held by a stalled port while an eligible root    back to the heap, so that the
 ranks strictly earlier                           earliest flow is offered next
 fronthaul, while an open fronthaul root ranks    back to the heap with the port
@@ -244,6 +244,10 @@ which is still queued. Its rules are these.
 5. A flow whose dequeue finds its queue empty leaves scheduling.
 6. A residential holding flow whose check does not allow its descriptor
    stays and takes the new key.
+7. A fronthaul holding flow whose ONU has no open window goes to the
+   return queue in the first cycle without a commit or another return,
+   as a losing flow does, because no later grant may come to displace it
+   and its key would rank it by the closed window when the ONU opens again.
 
 A fronthaul flow granted again in a row therefore takes one grant every
 three cycles and no heap operation. A granted residential flow starts

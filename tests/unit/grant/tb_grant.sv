@@ -68,6 +68,9 @@ module tb_grant;
     logic         root_valid;
     logic [9:0]   root_flow;
     logic [12:0]  root_key;
+    logic         root_closed;
+    logic         root_expired;
+    logic         discarded_last;
     logic         heap_full;
     logic         sh_req;
     logic [7:0]   sh_onu;
@@ -137,6 +140,9 @@ module tb_grant;
         .root_valid       (root_valid),
         .root_flow        (root_flow),
         .root_key         (root_key),
+        .root_surplus     (discarded_last),
+        .root_closed      (root_closed),
+        .root_expired     (root_expired),
         .heap_full        (heap_full),
         .sh_req           (sh_req),
         .sh_onu           (sh_onu),
@@ -318,7 +324,11 @@ module tb_grant;
     // grant-stage INSERT while gs_first is low, as in the issue arbiter
     assign eq_urgent = eq_valid && (eq_wait == 2) && !gs_first;
     assign gs_ready  = slot_open && (gs_pop ? !pop_blocked : (!heap_full && !eq_urgent));
-    assign eq_ready  = eq_valid && (sched[eq_flow] || (slot_open && !(gs_valid && gs_ready) && !heap_full));
+
+    // A closed fronthaul root is POPped by the arbiter after the grant
+    // stage's operations and ahead of the enqueue INSERT
+    assign root_expired = root_closed && slot_open && !pop_blocked && !(gs_valid && gs_ready);
+    assign eq_ready     = eq_valid && (sched[eq_flow] || (slot_open && !(gs_valid && gs_ready) && !root_expired && !heap_full));
 
     function automatic int heap_minimum();
         int best;
@@ -658,6 +668,21 @@ module tb_grant;
                     insert_log_cycle.push_back(cycle);
                     gs_inserts++;
                 end
+            end else if (root_expired) begin
+                last_issue     = cycle;
+                last_issue_pop = 1'b1;
+                minimum = heap_minimum();
+                index   = heap_find(int'(root_flow));
+                if (!root_valid || (index < 0)) begin
+                    fail("closed-root POP issued with no root");
+                end else if (is_fronthaul(heap_flow[minimum]) != is_fronthaul(heap_flow[index]) || (heap_key[minimum] != heap_key[index])) begin
+                    fail("shown root is not the minimum when a closed-root POP issues");
+                end else begin
+                    pops_closed++;
+                    heap_flow.delete(index);
+                    heap_key.delete(index);
+                end
+                pops++;
             end else if (eq_valid && eq_ready) begin
                 flow = int'(eq_flow);
                 eq_log_flow.push_back(flow);
@@ -694,6 +719,7 @@ module tb_grant;
             // Root shown two cycles after the operation that changed it
             minimum = heap_minimum();
             root_valid <= root_next_valid;
+            discarded_last <= root_expired;
             root_flow  <= 10'(root_next_flow);
             root_key   <= 13'(root_next_key);
             root_next_valid = (minimum >= 0);
@@ -987,6 +1013,7 @@ module tb_grant;
         any_open        = 1'b0;
         ob_valid        = 1'b0;
         root_valid      = 1'b0;
+        discarded_last  = 1'b0;
         heap_full       = 1'b0;
         slot_open       = 1'b1;
         pop_blocked     = 1'b0;
