@@ -722,13 +722,20 @@ The grant stage chooses each grant among three candidates: the head of
 the opening buffer, the holding register, and the root lane. The root
 lane takes the heap root when it is eligible and ranks ahead of the
 holding flow and of the buffer's head. It POPs the root and peeks its
-queue, and the head descriptor arrives three cycles after the choice. A
-fronthaul root whose ONU is known to have no open window is shown to the
-issue arbiter as ``root_closed`` and POPped there in the next free slot,
-whatever the candidates wait for (section 4.6). The grant stage then
-clears its scheduled bit and counts it in CNT_EXPIRED. The lane never
-fetches such a root, because a lane entry can wait for the buffer's head
-while that root holds the head back.
+queue, and the head descriptor arrives three cycles after the choice. An
+INSERT that reaches the root before the POP issues changes the entry that
+the POP removes. The heap flags such an INSERT in its compare at the
+root, and the lane then takes the INSERTed entry in place of its choice.
+When the INSERT issued in the cycle of the choice, the lane's peek and
+lookup are redirected to the INSERTed flow as they go out, and the head
+descriptor still arrives three cycles after the choice. An INSERT that
+issues in the next cycle delays the POP, and the head descriptor then
+arrives five cycles after the choice. A fronthaul root whose ONU is known
+to have no open window is shown to the issue arbiter as ``root_closed``
+and POPped there in the next free slot, whatever the candidates wait for
+(section 4.6). The grant stage then clears its scheduled bit and counts
+it in CNT_EXPIRED. The lane never fetches such a root, because a lane
+entry can wait for the buffer's head while that root holds the head back.
 
 A grant is committed in one cycle from the candidates that are ready in
 that cycle, and eligibility (section 6.2) is tested at the commit, with

@@ -72,6 +72,9 @@ module dsch_grant (
     output logic         root_closed,
     input  logic         root_expired,
     input  logic         heap_full,
+    input  logic         insert_root,
+    input  logic [9:0]   insert_root_flow,
+    input  logic [12:0]  insert_root_key,
 
     // Shaper
     output logic         sh_req,
@@ -198,6 +201,8 @@ module dsch_grant (
     // Queue slot
     logic         peek_pending;
     logic [9:0]   peek_pending_flow;
+    logic         peek_lane;
+    logic         peek_redirect;
 
     logic         deq_pending;
     logic [9:0]   deq_pending_flow;
@@ -418,6 +423,10 @@ module dsch_grant (
     logic         transit_pop;
     logic [9:0]   transit_pop_flow;
     logic         lane_go_check;
+    logic [9:0]   lane_next_flow;
+    logic [12:0]  lane_next_key;
+    logic         lane_next_fronthaul;
+    logic         lane_follow;
 
     // Shaper check
     logic         check_busy;
@@ -660,9 +669,15 @@ module dsch_grant (
 
     // A peek goes ahead of a dequeue in the one request slot. The queue
     // looks up these registers directly, so the answer comes two cycles
-    // after the request.
+    // after the request. A lane peek of a root that an INSERT replaces in
+    // this cycle's compare asks for the INSERTed flow instead, which keeps
+    // the head word of an INSERT issued in the cycle of the choice three
+    // cycles after the choice. The lane's own lookup follows it in the same
+    // cycle. The select comes from the heap's compare registers, well ahead
+    // of the queue's and the boundary engine's lookups.
+    assign peek_redirect = peek_pending && peek_lane && lane_wait && insert_root;
     assign pk_req        = peek_pending;
-    assign pk_flow       = peek_pending_flow;
+    assign pk_flow       = peek_redirect ? insert_root_flow : peek_pending_flow;
     assign deq_issue     = deq_pending && !peek_pending && !deq_pending_wait;
     assign dq_req        = deq_issue;
     assign dq_flow       = deq_pending_flow;
@@ -781,14 +796,16 @@ module dsch_grant (
             lkb_asked_onu  <= lkb_onu;
             idle_toggle    <= !idle_toggle;
             last_key_moved <= !commit && (last_refresh_a ? (lka_key != last_key) : (last_refresh_b && (lkb_key != last_key)));
-            lane_key_moved <= !lane_go && !bypass && !answer_bypass && lane_refresh && (lane_refresh_key != lane_key);
+            lane_key_moved <= !lane_go && !lane_follow && !bypass && !answer_bypass && lane_refresh && (lane_refresh_key != lane_key);
 
             // A key taken from the heap or with a dequeue answer can be older
             // than the last window change of its ONU, so a fronthaul lane
             // entry waits for a lookup of its own
             if (answer_bypass) begin
                 lane_key_unsure <= 1'b1;
-            end else if (lane_go || (lane_wait && pop_issue && (root_flow != lane_flow))) begin
+            end else if (lane_go || lane_follow) begin
+                lane_key_unsure <= lane_next_fronthaul;
+            end else if (lane_wait && pop_issue && (root_flow != lane_flow)) begin
                 lane_key_unsure <= hint_fronthaul;
             end else if (bypass || lane_refresh) begin
                 lane_key_unsure <= 1'b0;
@@ -1086,7 +1103,16 @@ module dsch_grant (
                          && !(hint_eligible && hint_fronthaul && earlier(root_key, deq_stage_key[1]));
 
     assign lane_go        = lane_go_raw && !bypass && !answer_bypass;
-    assign lane_go_check  = lane_go && !hint_fronthaul;
+
+    // An INSERT that takes the root in this cycle's compare puts the entry
+    // that the POP will find at the root. The lane takes that entry in
+    // place of the root shown, at the choice or while it waits for the POP.
+    assign lane_next_flow      = insert_root ? insert_root_flow : root_flow;
+    assign lane_next_key       = insert_root ? insert_root_key : root_rank_key;
+    assign lane_next_fronthaul = (lane_next_flow[1:0] == 2'd0);
+    assign lane_follow         = lane_wait && insert_root && (insert_root_flow != lane_flow);
+
+    assign lane_go_check  = lane_go && !lane_next_fronthaul;
     assign pop_issue      = pop_request && gs_ready;
 
     // ----------------------------------------------------------------------
@@ -1131,7 +1157,7 @@ module dsch_grant (
 
     // The starts exclude each other, so the ONU is an AND-OR of its sources
     assign check_onu_next = ({8{start_lane_held || (start_spec && pick_lane)}} & lane_flow[9:2])
-                          | ({8{start_lane_go}} & root_flow[9:2])
+                          | ({8{start_lane_go}} & lane_next_flow[9:2])
                           | ({8{start_bypass || start_hold || (start_spec && pick_hold)}} & hold_now_flow[9:2])
                           | ({8{start_spec && pick_ob}} & ob_open_flow[9:2]);
 
@@ -1207,6 +1233,7 @@ module dsch_grant (
         if (!rst_n) begin
             peek_pending          <= 1'b0;
             peek_pending_flow     <= '0;
+            peek_lane             <= 1'b0;
             deq_pending           <= 1'b0;
             deq_pending_flow      <= '0;
             deq_pending_fronthaul <= 1'b0;
@@ -1225,14 +1252,17 @@ module dsch_grant (
         end else begin
 
             // Peek of the root being popped
-            if (lane_go) begin
+            if (lane_go || (lane_follow && !peek_redirect)) begin
                 peek_pending      <= 1'b1;
-                peek_pending_flow <= root_flow;
+                peek_pending_flow <= lane_next_flow;
+                peek_lane         <= 1'b1;
             end else if (lane_needs_peek) begin
                 peek_pending      <= 1'b1;
                 peek_pending_flow <= lane_flow;
+                peek_lane         <= 1'b0;
             end else begin
                 peek_pending <= 1'b0;
+                peek_lane    <= 1'b0;
             end
 
             // Dequeue of the granted descriptor, a residential one a cycle
@@ -1328,9 +1358,9 @@ module dsch_grant (
 
             if (lane_go) begin
                 lane_state   <= LANE_WAIT;
-                lane_flow    <= root_flow;
-                lane_front   <= hint_fronthaul;
-                lane_key     <= root_rank_key;
+                lane_flow    <= lane_next_flow;
+                lane_front   <= lane_next_fronthaul;
+                lane_key     <= lane_next_key;
                 lane_word_ok <= 1'b0;
                 lane_loaded  <= 1'b0;
             end else if (bypass) begin
@@ -1353,7 +1383,12 @@ module dsch_grant (
                         if (load_pop) begin
                             lane_loaded <= 1'b1;
                         end
-                        if (lane_refresh) begin
+                        if (lane_follow) begin
+                            lane_flow    <= insert_root_flow;
+                            lane_front   <= lane_next_fronthaul;
+                            lane_key     <= insert_root_key;
+                            lane_word_ok <= 1'b0;
+                        end else if (lane_refresh) begin
                             lane_key <= lane_refresh_key;
                         end
                         if (pop_issue) begin
@@ -1521,7 +1556,9 @@ module dsch_grant (
     // second one serves the last granted flow, so the root is asked every
     // other cycle and the last granted flow in every cycle
     always_comb begin
-        if (lane_key_unsure) begin
+        if (peek_redirect && (insert_root_flow[1:0] == 2'd0)) begin
+            lka_idle_onu = insert_root_flow[9:2];
+        end else if (lane_key_unsure) begin
             lka_idle_onu = lane_flow[9:2];
         end else if (!idle_toggle && (root_flow[1:0] == 2'd0)) begin
             lka_idle_onu = root_flow[9:2];

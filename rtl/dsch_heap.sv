@@ -22,7 +22,12 @@ module dsch_heap
     output logic        root_valid,
     output logic [9:0]  root_flow,
     output logic [12:0] root_key,
-    output logic        heap_full
+    output logic        heap_full,
+
+    // INSERT that takes the root in this cycle's compare
+    output logic        insert_root,
+    output logic [9:0]  insert_root_flow,
+    output logic [12:0] insert_root_key
 );
 
     // Shared stage signals
@@ -32,6 +37,7 @@ module dsch_heap
     logic [8:0]       stage_index        [LEVELS];
     entry_t           stage_carry        [LEVELS];
     node_t            insert_write       [LEVELS];
+    logic             insert_ahead       [LEVELS];
     node_t            write_node         [LEVELS];
     logic [9:0]       write_count        [LEVELS];
 
@@ -88,6 +94,11 @@ module dsch_heap
     assign root_flow  = root_entry.flow;
     assign root_key   = root_entry.key;
     assign heap_full  = root_count == '0;
+
+    // Root taken by an INSERT
+    assign insert_root      = compare_phase[0] && !stage_pop[0] && insert_ahead[0];
+    assign insert_root_flow = stage_carry[0].flow;
+    assign insert_root_key  = stage_carry[0].key;
 
     // A POP of an empty heap is dropped, so that the root count cannot wrap.
     assign issue_accept = op_valid && (!op_pop || root_valid);
@@ -255,6 +266,8 @@ module dsch_heap
         assign insert_node  = insert_first ? insert_new : node;
         assign insert_carry = insert_first ? node.entry : carry_q;
         assign insert_side  = child_free[0] == '0;
+
+        assign insert_ahead[L] = insert_first;
 
         // POP compare
         // Behind an INSERT that writes this pair, the winner is the minimum of

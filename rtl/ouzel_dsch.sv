@@ -176,6 +176,9 @@ module ouzel_dsch #(
     logic [9:0]   root_flow;
     logic [12:0]  root_key;
     logic         heap_full;
+    logic         insert_root;
+    logic [9:0]   insert_root_flow;
+    logic [12:0]  insert_root_key;
     logic         sh_done;
     logic         sh_allow;
     logic [12:0]  sh_key;
@@ -491,18 +494,21 @@ module ouzel_dsch #(
     dsch_heap #(
         .HEAP_FLOP_LEVELS (HEAP_FLOP_LEVELS)
     ) u_heap (
-        .clk        (clk),
-        .rst_n      (core_rst_n),
-        .scan_en    (scan_en),
-        .op_valid   (op_valid),
-        .op_pop     (op_pop),
-        .op_flow    (op_flow),
-        .op_key     (op_key),
-        .heap_ready (heap_ready),
-        .root_valid (root_valid),
-        .root_flow  (root_flow),
-        .root_key   (root_key),
-        .heap_full  (heap_full)
+        .clk              (clk),
+        .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
+        .op_valid         (op_valid),
+        .op_pop           (op_pop),
+        .op_flow          (op_flow),
+        .op_key           (op_key),
+        .heap_ready       (heap_ready),
+        .root_valid       (root_valid),
+        .root_flow        (root_flow),
+        .root_key         (root_key),
+        .heap_full        (heap_full),
+        .insert_root      (insert_root),
+        .insert_root_flow (insert_root_flow),
+        .insert_root_key  (insert_root_key)
     );
 
     // Residential key time
@@ -601,6 +607,9 @@ module ouzel_dsch #(
         .root_closed      (root_closed),
         .root_expired     (root_expired),
         .heap_full        (heap_full),
+        .insert_root      (insert_root),
+        .insert_root_flow (insert_root_flow),
+        .insert_root_key  (insert_root_key),
         .sh_req           (sh_req),
         .sh_onu           (sh_onu),
         .sh_commit        (sh_commit),

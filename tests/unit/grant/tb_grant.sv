@@ -72,6 +72,9 @@ module tb_grant;
     logic         root_expired;
     logic         discarded_last;
     logic         heap_full;
+    logic         insert_root;
+    logic [9:0]   insert_root_flow;
+    logic [12:0]  insert_root_key;
     logic         sh_req;
     logic [7:0]   sh_onu;
     logic         sh_commit;
@@ -144,6 +147,9 @@ module tb_grant;
         .root_closed      (root_closed),
         .root_expired     (root_expired),
         .heap_full        (heap_full),
+        .insert_root      (insert_root),
+        .insert_root_flow (insert_root_flow),
+        .insert_root_key  (insert_root_key),
         .sh_req           (sh_req),
         .sh_onu           (sh_onu),
         .sh_commit        (sh_commit),
@@ -240,6 +246,9 @@ module tb_grant;
     bit          root_next_valid;
     int          root_next_flow;
     int          root_next_key;
+    bit          inserted;
+    int          inserted_flow;
+    int          inserted_key;
     int          pops;
     int          gs_inserts;
     int          eq_inserts;
@@ -632,6 +641,7 @@ module tb_grant;
             // Heap stub
             // ------------------------------------------------------------
 
+            inserted = 1'b0;
             if (gs_valid && gs_ready) begin
                 last_issue     = cycle;
                 last_issue_pop = gs_pop;
@@ -663,6 +673,9 @@ module tb_grant;
                     end
                     heap_flow.push_back(flow);
                     heap_key.push_back(int'(gs_key));
+                    inserted      = 1'b1;
+                    inserted_flow = flow;
+                    inserted_key  = int'(gs_key);
                     insert_log_flow.push_back(flow);
                     insert_log_key.push_back(int'(gs_key));
                     insert_log_cycle.push_back(cycle);
@@ -695,6 +708,9 @@ module tb_grant;
                     last_issue_pop = 1'b0;
                     heap_flow.push_back(flow);
                     heap_key.push_back(int'(eq_key));
+                    inserted      = 1'b1;
+                    inserted_flow = flow;
+                    inserted_key  = int'(eq_key);
                     eq_inserts++;
                 end
             end
@@ -716,8 +732,14 @@ module tb_grant;
                 sched[flow] = 1'b0;
             end
 
-            // Root shown two cycles after the operation that changed it
+            // Root shown two cycles after the operation that changed it, and
+            // an INSERT that takes it flagged in the cycle between
             minimum = heap_minimum();
+            insert_root      <= inserted && (minimum >= 0) && (heap_flow[minimum] == inserted_flow)
+                             && (heap_key[minimum] == inserted_key)
+                             && !(root_next_valid && (root_next_flow == inserted_flow));
+            insert_root_flow <= 10'(inserted_flow);
+            insert_root_key  <= 13'(inserted_key);
             root_valid <= root_next_valid;
             discarded_last <= root_expired;
             root_flow  <= 10'(root_next_flow);
@@ -1003,6 +1025,7 @@ module tb_grant;
         previous_ready  = 1'b0;
         last_grant_flow = -1;
         root_next_valid = 1'b0;
+        insert_root     = 1'b0;
         sh_ind_req      = 1'b0;
         sh_ind_write    = 1'b0;
         sh_ind_index    = '0;
