@@ -369,9 +369,11 @@ leaves without a clear, so the key changes exactly at the edge. If the
 older entry is taken before the edge, the copy leaves with it. A window
 whose peek is answered only after its edge renews the key in the answer
 cycle, with a copy that is shown at once. An entry whose window closes
-before it is taken is removed and its scheduled bit cleared when its ONU
-has no other open window. Otherwise it is offered again with its old
-key, which ranks it first.
+before it is taken is hidden at that edge, and its ONU is looked up from
+cycle 1, one such entry a cycle. When the ONU has another open window the
+entry is shown again from the next cycle with its old key, which ranks it
+first, so a single such entry is shown from cycle 2. Otherwise it is
+removed in a later cycle and its scheduled bit cleared.
 
 After the edge, each staged flow that was found empty, whose peek was
 not answered in time, or that was skipped because its bit was set, is
@@ -772,7 +774,11 @@ compares show it. A ready candidate that is held back still holds back
 every candidate that ranks after it. A fronthaul key can be the end of a
 window that has closed since, so a fronthaul lane entry is committed only
 after a lookup of its own ONU, and a key that a lookup moves holds its
-candidate back for one cycle.
+candidate back for one cycle. The last granted flow and a flow that
+enters a transit entry are open by the lookup that their candidate made
+in the commit or entry cycle until their own lookup returns, so a flow
+that leaves the candidates in cycle 1 of an edge at which its window
+closed holds nothing back from cycle 2.
 
 A fronthaul heap entry keeps the key it was inserted with, which ranks it
 too late once a window of its ONU with an earlier end opens. The root's
@@ -856,8 +862,11 @@ flow is in flight or its clear is being issued, since the INSERT would
 otherwise be taken as a duplicate and lost.
 
 The output register takes a dropped descriptor in a cycle with no commit.
-After a grant, a waiting drop goes first, so grants and drops alternate
-while both wait.
+After a grant, a waiting drop goes first. After a drop, a grant that is
+ready goes first, and so does the holding flow's next head when its
+dequeue answer arrives in the next cycle. A waiting drop is then not
+loaded when the drop ahead of it is taken, and the register stays empty
+for the commit. Grants and drops therefore alternate while both wait.
 
 7.2 Boundary cycle table
 ------------------------

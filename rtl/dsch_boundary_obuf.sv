@@ -39,10 +39,10 @@ module dsch_boundary_obuf (
     // Entries are kept in end order and shift by one slot. An entry stays
     // hidden until the edge of its window. One whose window closes before
     // it is taken is held back at that edge: one a cycle, its ONU is looked
-    // up, and in a later cycle it leaves with its scheduled bit cleared if
-    // the ONU is closed, or is offered again if another window of the ONU
-    // is still open, since no other path would schedule that backlogged
-    // flow. The words stay in place and the entries point to them.
+    // up, and it is offered again at once if another window of the ONU is
+    // still open, since no other path would schedule that backlogged flow,
+    // or leaves in a later cycle with its scheduled bit cleared. The words
+    // stay in place and the entries point to them.
     //
     // A flow already held here is keyed by the earliest end among its ONU's
     // open windows. When a window of the same ONU with an earlier end is
@@ -57,7 +57,6 @@ module dsch_boundary_obuf (
     logic [7:0]  shown;
     logic [7:0]  dead;
     logic [7:0]  checked;
-    logic [7:0]  reopen;
     logic [7:0]  retire;
     logic [7:0]  quiet;
     logic [2:0]  pointer  [8];
@@ -89,8 +88,6 @@ module dsch_boundary_obuf (
     logic       take;
     logic       check;
     logic       still_open;
-    logic       handle_dead;
-    logic       reopen_dead;
     logic       quiet_dead;
     logic       remove_dead;
     logic [7:0] revive;
@@ -115,17 +112,15 @@ module dsch_boundary_obuf (
         .any     (dead_any)
     );
 
-    // Look up the ONU of one held-back entry
+    // Look up the ONU of one held-back entry, and show it again if open
     assign check      = check_any & ~apply & ~flush;
     assign still_open = fh_open[check_onu];
+    assign revive     = (check & still_open) ? check_pick : 8'd0;
 
-    // Act on one looked-up entry when nothing is taken
+    // Remove one closed entry when nothing is taken
     assign take        = ob_take & head_any;
-    assign handle_dead = ~take & dead_any & ~apply & ~flush;
-    assign reopen_dead = |(dead_pick & reopen);
+    assign remove_dead = ~take & dead_any & ~apply & ~flush;
     assign quiet_dead  = |(dead_pick & quiet);
-    assign remove_dead = handle_dead & (~reopen_dead | quiet_dead);
-    assign revive      = (handle_dead & reopen_dead & ~quiet_dead) ? dead_pick : 8'd0;
     assign remove      = take ? head : (remove_dead ? dead_pick : 8'd0);
 
     for (genvar i = 0; i < 8; i++) begin : g_below
@@ -227,7 +222,6 @@ module dsch_boundary_obuf (
     logic [8:0]  now_shown;
     logic [8:0]  now_dead;
     logic [8:0]  now_checked;
-    logic [8:0]  now_reopen;
     logic [8:0]  now_retire;
     logic [2:0]  now_pointer [9];
     logic [7:0]  now_onu     [9];
@@ -245,7 +239,6 @@ module dsch_boundary_obuf (
         assign now_shown[i]   = ~flush & (shown[i] | apply | revive[i]);
         assign now_dead[i]    = (dead[i] & ~revive[i]) | silenced | (valid[i] & (flush | (apply & not_later[i])));
         assign now_checked[i] = ~apply & ~flush & ~revive[i] & (checked[i] | (check & check_pick[i]));
-        assign now_reopen[i]  = (check & check_pick[i]) ? still_open : reopen[i];
         assign now_retire[i]  = retire[i] | silenced | (copy & same_onu[i]);
         assign now_pointer[i] = pointer[i];
         assign now_onu[i]     = slot_onu[i];
@@ -256,7 +249,6 @@ module dsch_boundary_obuf (
     assign now_shown[8]   = 1'b0;
     assign now_dead[8]    = 1'b0;
     assign now_checked[8] = 1'b0;
-    assign now_reopen[8]  = 1'b0;
     assign now_retire[8]  = 1'b0;
     assign now_pointer[8] = '0;
     assign now_onu[8]     = '0;
@@ -273,7 +265,6 @@ module dsch_boundary_obuf (
         logic        below_shown;
         logic        below_dead;
         logic        below_checked;
-        logic        below_reopen;
         logic        below_retire;
         logic [2:0]  below_pointer;
         logic [7:0]  below_onu;
@@ -289,7 +280,6 @@ module dsch_boundary_obuf (
             assign below_shown   = 1'b0;
             assign below_dead    = 1'b0;
             assign below_checked = 1'b0;
-            assign below_reopen  = 1'b0;
             assign below_retire  = 1'b0;
             assign below_pointer = '0;
             assign below_onu     = '0;
@@ -301,7 +291,6 @@ module dsch_boundary_obuf (
             assign below_shown   = now_shown[i-1];
             assign below_dead    = now_dead[i-1];
             assign below_checked = now_checked[i-1];
-            assign below_reopen  = now_reopen[i-1];
             assign below_retire  = now_retire[i-1];
             assign below_pointer = now_pointer[i-1];
             assign below_onu     = now_onu[i-1];
@@ -319,7 +308,6 @@ module dsch_boundary_obuf (
                 shown[i]    <= 1'b0;
                 dead[i]     <= 1'b0;
                 checked[i]  <= 1'b0;
-                reopen[i]   <= 1'b0;
                 retire[i]   <= 1'b0;
                 pointer[i]  <= '0;
                 slot_onu[i] <= '0;
@@ -329,7 +317,6 @@ module dsch_boundary_obuf (
                 shown[i]    <= copy_now;
                 dead[i]     <= copy & copy_killed;
                 checked[i]  <= 1'b0;
-                reopen[i]   <= 1'b0;
                 retire[i]   <= copy & copy_killed;
                 pointer[i]  <= free_pointer;
                 slot_onu[i] <= put_onu;
@@ -339,7 +326,6 @@ module dsch_boundary_obuf (
                 shown[i]    <= now_shown[i+1];
                 dead[i]     <= now_dead[i+1];
                 checked[i]  <= now_checked[i+1];
-                reopen[i]   <= now_reopen[i+1];
                 retire[i]   <= now_retire[i+1];
                 pointer[i]  <= now_pointer[i+1];
                 slot_onu[i] <= now_onu[i+1];
@@ -349,7 +335,6 @@ module dsch_boundary_obuf (
                 shown[i]    <= below_shown;
                 dead[i]     <= below_dead;
                 checked[i]  <= below_checked;
-                reopen[i]   <= below_reopen;
                 retire[i]   <= below_retire;
                 pointer[i]  <= below_pointer;
                 slot_onu[i] <= below_onu;
@@ -359,7 +344,6 @@ module dsch_boundary_obuf (
                 shown[i]    <= now_shown[i];
                 dead[i]     <= now_dead[i];
                 checked[i]  <= now_checked[i];
-                reopen[i]   <= now_reopen[i];
                 retire[i]   <= now_retire[i];
                 pointer[i]  <= now_pointer[i];
                 slot_onu[i] <= now_onu[i];

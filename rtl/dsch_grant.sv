@@ -195,6 +195,7 @@ module dsch_grant (
     logic         output_free;
     logic         port_held;
     logic         drop_first;
+    logic         grant_waits;
     logic         load_drop;
     logic         grant_taken;
 
@@ -268,6 +269,9 @@ module dsch_grant (
     logic [12:0]  pending_key;
     logic         pending_open_late;
     logic         pending_looked;
+    logic         pending_from_ob;
+    logic         pending_from_lane;
+    logic         pending_open_now;
     logic         pending_live;
     logic         pending_stay;
     logic         pending_stay_fronthaul;
@@ -293,6 +297,8 @@ module dsch_grant (
     logic [9:0]   transit_enter_a_flow;
     logic [12:0]  transit_enter_a_key;
     logic         transit_enter_b;
+    logic         transit_from_pending;
+    logic         transit_enter_a_open;
     logic         transit_room_one;
     logic         transit_room_two;
     logic         transit_needed;
@@ -525,6 +531,8 @@ module dsch_grant (
             root_open_flow <= '0;
             pending_open_late <= 1'b0;
             pending_looked    <= 1'b0;
+            pending_from_ob   <= 1'b0;
+            pending_from_lane <= 1'b0;
         end else begin
             any_open_late  <= any_open;
             arrival_open   <= fh_open[deq_stage_flow[0][9:2]];
@@ -542,6 +550,10 @@ module dsch_grant (
             // The last granted flow, looked up from the cycle after its commit
             pending_open_late <= fh_open[deq_pending_flow[9:2]];
             pending_looked    <= !commit;
+            if (commit) begin
+                pending_from_ob   <= pick_ob;
+                pending_from_lane <= pick_lane;
+            end
         end
     end
 
@@ -822,12 +834,16 @@ module dsch_grant (
     end
 
     // Its next head can rank ahead of every other candidate until the
-    // answer arrives, and it counts as open until its own lookup is made
-    assign pending_live = pending_valid && pending_fronthaul && (pending_open_late || !pending_looked);
+    // answer arrives. In the cycle after its commit its own lookup is not
+    // yet back, so the lookup that its candidate made in the commit cycle
+    // stands in, which already shows a window closed at the edge before.
+    assign pending_open_now = !pending_looked ? (pending_from_ob ? ob_open_late : (pending_from_lane ? lane_open_late : hold_reg_open))
+                                              : pending_open_late;
+    assign pending_live     = pending_valid && pending_fronthaul && pending_open_now;
 
     // The head's registered gate leaves out a flow whose answer arrives in
     // the next cycle, since that answer is then compared as the holding flow
-    assign pending_stay_live = pending_stay && pending_stay_fronthaul && (pending_open_late || !pending_looked);
+    assign pending_stay_live = pending_stay && pending_stay_fronthaul && pending_open_now;
 
     // ----------------------------------------------------------------------
     // Root lane
@@ -989,12 +1005,19 @@ module dsch_grant (
     // grant at once loses no cycle.
     assign output_free = !gnt_valid || gnt_ready;
     assign drop_first  = drop_valid && last_grant;
+
+    // After a drop, a grant that is ready, or the holding flow's next head
+    // that arrives in the next cycle, takes the turn. The drop behind is
+    // not loaded at the transfer, since a commit needs an empty register.
+    assign grant_waits = !last_grant && (pick_ob || pick_hold || (pick_lane && room_lane)
+                                      || (deq_stage_valid[0] && deq_stage_hold[0]));
+
     // A fronthaul flow that can lose this commit needs a transit entry
     assign transit_needed = (hold_now_valid && hold_fronthaul) || (pending_valid && pending_fronthaul);
 
     assign commit      = run && !commit_last && deq_slot_free && room_commit && (transit_room_one || !transit_needed)
                       && !gnt_valid && !drop_first && (pick_ob || pick_hold || (pick_lane && room_lane));
-    assign load_drop   = run && drop_valid && output_free && !commit;
+    assign load_drop   = run && drop_valid && output_free && !(gnt_valid && grant_waits) && !commit;
     assign drop_ready  = load_drop;
 
     always_comb begin
@@ -1603,6 +1626,17 @@ module dsch_grant (
     assign transit_enter_a_key  = pending_valid ? pending_key : hold_now_key;
     assign transit_enter_b      = lane_yield && lane_fronthaul;
 
+    // The entry cycle's lookups of these flows are read in the next cycle
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            transit_from_pending <= 1'b0;
+        end else begin
+            transit_from_pending <= pending_valid;
+        end
+    end
+
+    assign transit_enter_a_open = transit_from_pending ? pending_open_late : hold_reg_open;
+
     // A flow leaves its transit entry when it is POPped or taken into the
     // lane with its answer, which never happen in one cycle
     assign transit_pop      = pop_issue || answer_bypass;
@@ -1617,6 +1651,8 @@ module dsch_grant (
         .enter_b       (transit_enter_b),
         .enter_b_flow  (lane_flow),
         .enter_b_key   (lane_key),
+        .enter_a_open  (transit_enter_a_open),
+        .enter_b_open  (lane_open_late),
         .room_one      (transit_room_one),
         .room_two      (transit_room_two),
         .gone          (sched_clear),

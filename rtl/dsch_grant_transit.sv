@@ -13,6 +13,8 @@ module dsch_grant_transit (
     input  logic         enter_b,
     input  logic [9:0]   enter_b_flow,
     input  logic [12:0]  enter_b_key,
+    input  logic         enter_a_open,
+    input  logic         enter_b_open,
     output logic         room_one,
     output logic         room_two,
 
@@ -50,6 +52,8 @@ module dsch_grant_transit (
     logic [12:0]      entry_key [DEPTH];
     logic [DEPTH-1:0] looked;
     logic [DEPTH-1:0] open_late;
+    logic [DEPTH-1:0] from_b;
+    logic [DEPTH-1:0] open_now;
     logic [DEPTH-1:0] leave;
     logic [1:0]       recent_valid;
     logic [12:0]      recent_key [2];
@@ -135,6 +139,7 @@ module dsch_grant_transit (
         if (!rst_n) begin
             valid  <= '0;
             looked <= '0;
+            from_b <= '0;
             for (int index = 0; index < DEPTH; index++) begin
                 flow[index]      <= '0;
                 entry_key[index] <= '0;
@@ -146,11 +151,13 @@ module dsch_grant_transit (
                     flow[index]      <= enter_a_flow;
                     entry_key[index] <= enter_a_rank;
                     looked[index]    <= 1'b0;
+                    from_b[index]    <= 1'b0;
                 end else if (enter_b && slot_b[index]) begin
                     valid[index]     <= 1'b1;
                     flow[index]      <= enter_b_flow;
                     entry_key[index] <= enter_b_rank;
                     looked[index]    <= 1'b0;
+                    from_b[index]    <= 1'b1;
                 end else if (leave[index]) begin
                     valid[index] <= 1'b0;
                 end else begin
@@ -207,7 +214,8 @@ module dsch_grant_transit (
     // Open lookups
     // ----------------------------------------------------------------------
 
-    // An entry counts as open until its own lookup has been made
+    // Until its own lookup is back, an entry counts as open by the lookup
+    // that its candidate made in the entry cycle
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             open_late <= '0;
@@ -218,7 +226,13 @@ module dsch_grant_transit (
         end
     end
 
-    assign live = {recent_valid, valid & (open_late | ~looked)};
+    always_comb begin
+        for (int index = 0; index < DEPTH; index++) begin
+            open_now[index] = looked[index] ? open_late[index] : (from_b[index] ? enter_b_open : enter_a_open);
+        end
+    end
+
+    assign live = {recent_valid, valid & open_now};
 
     always_comb begin
         for (int index = 0; index < DEPTH; index++) begin
