@@ -287,10 +287,14 @@ reads the state in that cycle. Boundary peeks have their own port
 (``dsch_queue_peek``) with its own pipeline, which uses the state and
 descriptor cycles that the slot leaves free. Its ``bpk_ready`` is high
 whenever the core is out of reset and initialization, and every peek
-answers five cycles after it is taken. A peek that finds no free cycle
-answers with ``bpk_rsp_valid`` low, and the boundary engine asks again.
-The answer reads empty when a dequeue of the peeked flow is applied
-before the answer cycle.
+answers five cycles after it is taken. A peek that finds no free cycle,
+or whose flow is dequeued before the answer cycle, answers with
+``bpk_rsp_valid`` low, and the boundary engine asks again. The peeks'
+state reads go ahead of the intake's fills, so the boundary engine reads
+the state only for the first peek of a window and for a queue that the
+``ne_*`` events have reported non-empty since its last peek. A fill
+that was refused in the last cycle goes ahead of a write-back, unless the
+free lines are low or the couple is read by another request.
 
 A queue that goes from empty to non-empty is reported to the grant stage
 (``ne_*``). Only the commit that raises the event waits for ``ne_ready``,
@@ -343,7 +347,8 @@ each tick it does the following:
   edge,
 * peeks the queue of each staged window's fronthaul flow through the
   queue's boundary peek port, eight windows in tick phases 2 to 9, and
-  peeks again in phase 9 or 10 a window found empty in phase 2 or 3,
+  peeks again in phase 9 or 10 a window found empty in phase 2 or 3
+  whose queue has since become non-empty,
 * in the answer cycle, puts the head of a non-empty queue into the
   opening buffer, sorted by window end, when it can claim the flow's
   scheduled bit.
@@ -375,15 +380,20 @@ entry is shown again from the next cycle with its old key, which ranks it
 first, so a single such entry is shown from cycle 2. Otherwise it is
 removed in a later cycle and its scheduled bit cleared.
 
-After the edge, each staged flow that was found empty, whose peek was
-not answered in time, or that was skipped because its bit was set, is
-peeked again, and INSERTed with its window end as key if its queue is no
-longer empty. One that found the opening buffer full is INSERTed at
-once. The INSERT tests the scheduled bit, so a flow that has meanwhile
-been scheduled is not inserted twice, and the answer of a flow held in
-the opening buffer renews its key there instead. A late answer in the
-edge cycle is asked again, since the buffer compares its entries with
-the edge in that cycle. A descriptor that reaches an empty fronthaul
+After the edge, each staged flow whose peek was not answered in time,
+that was skipped because its bit was set, or that was found empty and
+reported non-empty by cycle 1 of the edge, is peeked again, and INSERTed
+with its window end as key if its queue is no longer empty. A later
+event goes to the enqueue INSERT, whose lookup already sees the new
+window. One that found the opening buffer full is INSERTed at once. These
+late entries are kept in two banks of eight, filled at alternate edges,
+so each has two ticks. The bank that the next edge replaces is served
+first, and no late peek is asked in phase 10, whose answer would fall in
+the edge cycle. The INSERT tests the scheduled bit, so a flow that has
+meanwhile been scheduled is not inserted twice, and the answer of a flow
+held in the opening buffer renews its key there instead. A late answer
+in the edge cycle is asked again, since the buffer compares its entries
+with the edge in that cycle. A descriptor that reaches an empty fronthaul
 queue between the peek and the edge is therefore scheduled in its
 window, although its empty-to-non-empty event came while its ONU was
 still closed.
@@ -1025,17 +1035,16 @@ Pattern                          Rate        Busiest bank,  Longest     Edge pee
                                  (M/s)       traffic        indirect    refused
                                                             read
 ===============================  ==========  =============  ==========  ===============
-one arrival and its departure    201.0 to    72.3 to 72.5%  13 cycles   7 to 8 of 72
-                                 202.7
-two arrivals from empty          212.4 to    72.5 to 73.0%  12 cycles   23 to 26 of 144
-                                 212.7
+one arrival and its departure    206.3 to    73.0 to 73.3%  12 cycles   7 to 8 of 72
+                                 207.4
+two arrivals from empty          210.9 to    80.1 to 80.3%  12 cycles   28 to 30 of 144
+                                 211.5
 ===============================  ==========  =============  ==========  ===============
 
 An indirect read goes ahead of write-backs and fills, so it stays within
-its 16 cycles. The duty from the traffic stays under 75% only
-because the intake falls behind. The rate falls below 225 M/s in both
-patterns,
-so the 75% bound is not stricter than what it protects, and no bound
+its 16 cycles. The rate falls below 225 M/s in both patterns, in the
+first with the busiest bank under 75%, so the 75% bound is not stricter
+than what it protects, and no bound
 derived from the APB wait, the peeks and the rate would accept the
 growth runs. The peeks are short for a further reason. A peek has two
 cycles for its state read, so eight peeks of one couple in eight cycles
@@ -2141,26 +2150,8 @@ Final revision size      the early window release has 6,308 cells after
                          1,670 cells
 Release burst            eight windows opening and five reached at every
                          edge, 281 M descriptors/s against the 225 that the
-                         block is specified for, makes descriptors that
-                         arrive after their window's first peek miss the
-                         window, in the base's late path. The eight staged
-                         windows take the peek slots of phases 1 to 9, so a
-                         late peek is asked in phase 10 and answers in the
-                         edge cycle, which asks it again, and its second
-                         answer falls in the edge that replaces its bank
-                         (flow 648). Keeping late peeks out of phase 10 and
-                         serving the older bank first keeps that flow in
-                         its window, but the run still fails where the
-                         descriptor intake falls up to 80 cycles behind.
-                         That is because peeks of empty queues, 13 of 15 a
-                         tick, take the queue-state couples ahead of the
-                         intake's fills, which is the queue-state duty case
-                         in another form, and a descriptor taken after its
-                         window's peeks costs an INSERT and a POP, so the
-                         backlog never drains. At 225 M/s throughout the
-                         case passes. A bitmap by ONU that answers peeks of
-                         empty queues, with a late answer in an edge cycle
-                         going to its INSERT, passes the run but drops the
-                         re-ask of section 4.5 and adds 1,125 cells, and
-                         was not laid out
+                         block is specified for, still misses windows and
+                         the five-cycle bound from about tick 20 on (23
+                         errors in the final revision's run, not traced).
+                         At 225 M/s the run passes
 =======================  ==================================================

@@ -31,6 +31,10 @@ module dsch_boundary (
     input  logic         bpk_rsp_empty,
     input  logic [63:0]  bpk_rsp_word,
 
+    // Queues that became non-empty
+    input  logic         ne_valid,
+    input  logic [9:0]   ne_flow,
+
     // Scheduled bits
     output logic         sched_claim,
     output logic [9:0]   sched_claim_flow,
@@ -114,6 +118,7 @@ module dsch_boundary (
     logic admit_open;
     logic peek_open;
     logic recheck_open;
+    logic late_open;
 
     assign apply        = (tick_phase == 4'd0);
     assign prep         = ~apply;
@@ -121,6 +126,9 @@ module dsch_boundary (
     assign admit_open   = prep & (tick_phase <= 4'd14);
     assign peek_open    = prep & (tick_phase <= 4'd9);
     assign recheck_open = (tick_phase >= 4'd8) & (tick_phase <= 4'd9);
+
+    // A late peek asked in phase 10 would answer in the edge cycle
+    assign late_open    = (tick_phase != 4'd10);
 
     // ----------------------------------------------------------------------
     // Window fetch
@@ -192,6 +200,7 @@ module dsch_boundary (
         .admit_open       (admit_open),
         .peek_open        (peek_open),
         .recheck_open     (recheck_open),
+        .late_open        (late_open),
         .apply            (apply),
         .flush            (ftc_load),
         .edge_low         (edge_tick[14:0]),
@@ -218,6 +227,8 @@ module dsch_boundary (
         .bpk_rsp_valid    (bpk_rsp_valid),
         .bpk_rsp_empty    (bpk_rsp_empty),
         .bpk_rsp_word     (bpk_rsp_word),
+        .ne_valid         (ne_valid),
+        .ne_flow          (ne_flow),
         .sched_claim      (sched_claim),
         .sched_claim_flow (sched_claim_flow),
         .sched_claim_ok   (sched_claim_ok),

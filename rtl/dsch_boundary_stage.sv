@@ -11,6 +11,7 @@ module dsch_boundary_stage (
     input  logic        admit_open,
     input  logic        peek_open,
     input  logic        recheck_open,
+    input  logic        late_open,
     input  logic        apply,
     input  logic        flush,
     input  logic [14:0] edge_low,
@@ -43,6 +44,10 @@ module dsch_boundary_stage (
     input  logic        bpk_rsp_valid,
     input  logic        bpk_rsp_empty,
     input  logic [63:0] bpk_rsp_word,
+
+    // Queues that became non-empty
+    input  logic        ne_valid,
+    input  logic [9:0]  ne_flow,
 
     // Scheduled bits and opening buffer
     output logic        sched_claim,
@@ -95,6 +100,7 @@ module dsch_boundary_stage (
     logic [1:0]  stage_admit [8];
     logic [2:0]  stage_peek  [8];
     logic [7:0]  stage_nested;
+    logic [7:0]  stage_arrived;
     logic [3:0]  admit_index;
     logic [2:0]  insert_index;
 
@@ -104,7 +110,43 @@ module dsch_boundary_stage (
     logic [14:0] late_end   [16];
     logic [1:0]  late_state [16];
     logic [15:0] late_nested;
+    logic [15:0] late_wait;
     logic        late_bank;
+
+    // ----------------------------------------------------------------------
+    // Arrivals at empty fronthaul queues
+    // ----------------------------------------------------------------------
+
+    // A queue found empty is peeked again only after an arrival at it. The
+    // event is registered ahead of its compares, which can only add a peek.
+    logic        arrival_valid;
+    logic [7:0]  arrival_onu;
+    logic [1:0]  after_edge;
+    logic [7:0]  stage_arrival;
+    logic [15:0] late_arrival;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            arrival_valid <= 1'b0;
+            arrival_onu   <= '0;
+            after_edge    <= '0;
+        end else begin
+            arrival_valid <= ne_valid & (ne_flow[1:0] == 2'b00);
+            arrival_onu   <= ne_flow[9:2];
+            after_edge    <= {after_edge[0], apply};
+        end
+    end
+
+    for (genvar i = 0; i < 8; i++) begin : g_stage_arrival
+        assign stage_arrival[i] = arrival_valid & (arrival_onu == stage_onu[i]);
+    end
+
+    // An event shown up to cycle 1 after the edge can have found the ONU
+    // closed, so it still wakes an entry of the bank filled at that edge
+    for (genvar j = 0; j < 16; j++) begin : g_late_arrival
+        assign late_arrival[j] = arrival_valid & (after_edge != 2'b00) & (late_bank != j[3]) &
+                                 (arrival_onu == late_onu[j]);
+    end
 
     // ----------------------------------------------------------------------
     // Admission into the list, one window a cycle
@@ -184,15 +226,23 @@ module dsch_boundary_stage (
     for (genvar i = 0; i < 8; i++) begin : g_candidates
         assign stage_unasked[i] = (i < stage_count) & (stage_peek[i] == UNASKED) &
                                   (stage_admit[i] != DROPPED);
-        assign stage_recheck[i] = (stage_peek[i] == RECHECK) & (stage_admit[i] != DROPPED);
+        assign stage_recheck[i] = (stage_peek[i] == RECHECK) & (stage_admit[i] != DROPPED) &
+                                  stage_arrived[i];
     end
 
     assign stage_wants = (stage_unasked != 8'd0) ? stage_unasked
                                                  : (recheck_open ? stage_recheck : 8'd0);
 
     for (genvar j = 0; j < 16; j++) begin : g_late_candidates
-        assign late_peek[j] = (late_state[j] == PEEK);
+        assign late_peek[j] = (late_state[j] == PEEK) & ~late_wait[j];
     end
+
+    // The bank that the next edge replaces goes first
+    logic [15:0] late_older;
+    logic [15:0] late_wants;
+
+    assign late_older = late_bank ? {late_peek[15:8], 8'd0} : {8'd0, late_peek[7:0]};
+    assign late_wants = (late_older != 16'd0) ? late_older : late_peek;
 
     dsch_boundary_pick #(.WIDTH(8)) u_stage_pick (
         .request (stage_wants),
@@ -201,7 +251,7 @@ module dsch_boundary_stage (
     );
 
     dsch_boundary_pick #(.WIDTH(16)) u_late_pick (
-        .request (late_peek),
+        .request (late_wants),
         .grant   (late_pick),
         .any     (late_any)
     );
@@ -237,7 +287,7 @@ module dsch_boundary_stage (
     assign stage_first  = peek_open & (stage_any | put0_valid);
     assign load_stage   = load_request & peek_open & stage_any;
     assign load_put     = load_request & peek_open & ~stage_any & put0_valid;
-    assign load_late    = load_request & ~stage_first & late_any;
+    assign load_late    = load_request & ~stage_first & late_any & late_open;
 
     // Late entries replaced at the edge
     logic [15:0] replaced;
@@ -393,8 +443,14 @@ module dsch_boundary_stage (
         assign late_insert[j] = (late_state[j] == INSERT);
     end
 
+    logic [15:0] insert_older;
+    logic [15:0] insert_wants;
+
+    assign insert_older = late_bank ? {late_insert[15:8], 8'd0} : {8'd0, late_insert[7:0]};
+    assign insert_wants = (insert_older != 16'd0) ? insert_older : late_insert;
+
     dsch_boundary_pick #(.WIDTH(16)) u_insert_pick (
-        .request (late_insert),
+        .request (insert_wants),
         .grant   (insert_pick),
         .any     (insert_any)
     );
@@ -503,6 +559,19 @@ module dsch_boundary_stage (
             end
         end
 
+        // Arrival since the last peek was asked
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                stage_arrived[i] <= 1'b0;
+            end else if (put0_here | put1_here) begin
+                stage_arrived[i] <= 1'b0;
+            end else if (load_stage & stage_pick[i]) begin
+                stage_arrived[i] <= stage_arrival[i];
+            end else if (stage_arrival[i]) begin
+                stage_arrived[i] <= 1'b1;
+            end
+        end
+
         // Staged window
         always_ff @(posedge clk) begin
             if (!rst_n) begin
@@ -575,6 +644,9 @@ module dsch_boundary_stage (
                 late_end[j]    <= stage_end[j % 8];
                 late_nested[j] <= stage_nested[j % 8] & ~(load_edge & edge_pick[j % 8]);
                 late_state[j]  <= (stage_peek[j % 8] == HELD) ? INSERT : PEEK;
+            end else if (late_wait[j] & after_edge[1] & ~late_arrival[j]) begin
+                // Later arrivals go to the enqueue INSERT
+                late_state[j] <= IDLE;
             end else if (load_late & late_pick[j]) begin
                 late_state[j] <= PEEKING;
             end else if (refused_late & (answer_index == 4'(j))) begin
@@ -584,6 +656,18 @@ module dsch_boundary_stage (
                 late_state[j] <= answer_empty ? IDLE : (apply ? PEEK : INSERT);
             end else if (load_insert & insert_pick[j]) begin
                 late_state[j] <= IDLE;
+            end
+        end
+
+        // A flow found empty before the edge waits for an arrival
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                late_wait[j] <= 1'b0;
+            end else if (replaced[j]) begin
+                late_wait[j] <= ((stage_peek[j % 8] == EMPTY) | (stage_peek[j % 8] == RECHECK)) &
+                                ~stage_arrived[j % 8] & ~stage_arrival[j % 8];
+            end else if (late_arrival[j]) begin
+                late_wait[j] <= 1'b0;
             end
         end
     end

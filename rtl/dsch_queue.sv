@@ -1267,6 +1267,7 @@ module dsch_queue #(
     logic [1:0]       writeback_grant;
     logic             intake_couple;
     logic [1:0]       couple_read;
+    logic             fill_ahead;
 
     // Write-backs start two lines before the intake would have to wait,
     // one of them for the trigger being a cycle old. Once the slot's own
@@ -1313,7 +1314,7 @@ module dsch_queue #(
         end
     end
 
-    assign writeback_blocked = couple_read[writeback_tag[1]];
+    assign writeback_blocked = couple_read[writeback_tag[1]] || fill_ahead;
     assign writeback_grant   = writeback_active && !writeback_blocked ? writeback_dirty : 2'b00;
 
     always_comb begin
@@ -1326,6 +1327,28 @@ module dsch_queue #(
     assign intake_fill_grant = intake_fill_request && !couple_read[intake_couple]
                                && !((writeback_grant != 2'b00)
                                     && (writeback_tag[1] == intake_couple));
+
+    // A fill refused in the last cycle goes ahead of a write-back that the
+    // lines do not wait for, so that write-backs behind the peeks of a
+    // window edge cannot hold the intake back. It does so only in a cycle
+    // in which it then reads, because a request of the slot that holds the
+    // couple can be waiting for the line that the write-back frees.
+    logic fill_waiting;
+    logic fill_waiting_couple;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            fill_waiting        <= 1'b0;
+            fill_waiting_couple <= 1'b0;
+        end else begin
+            fill_waiting        <= intake_fill_request && !intake_fill_grant;
+            fill_waiting_couple <= intake_couple;
+        end
+    end
+
+    assign fill_ahead = fill_waiting && (fill_waiting_couple == intake_couple)
+                        && intake_fill_request && !couple_read[intake_couple]
+                        && (writeback_tag[1] == intake_couple) && !lines_low;
 
     always_comb begin
         for (int j = 0; j < 4; j++) begin

@@ -203,10 +203,11 @@ module dsch_queue_peek (
     // ----------------------------------------------------------------------
 
     // A dequeue of the peeked flow, applied from the take to the cycle
-    // before the answer, makes the view stale. The answer is then empty,
-    // which is safe because only a scheduled flow is dequeued. A clear that
-    // follows a dequeue in the answer cycle reaches the scheduled bits only
-    // after the claim that the answer allows.
+    // before the answer, makes the view stale, and the peek is refused. It
+    // cannot answer empty, because the boundary engine peeks a queue found
+    // empty again only after an arrival at it. A clear that follows a
+    // dequeue in the answer cycle reaches the scheduled bits only after the
+    // claim that the answer allows.
     logic [4:0] dequeued;
 
     assign dequeued[0] = dequeue_valid && (dequeue_flow == bpk_flow);
@@ -295,8 +296,8 @@ module dsch_queue_peek (
     logic [52:0] answer_body;
     logic [10:0] answer_next;
 
-    assign answer_empty  = (view5.count == 12'd0) || stale5;
-    assign answer_served = !lost5 && (done5 || stale5 || (view5.count == 12'd0));
+    assign answer_empty  = (view5.count == 12'd0);
+    assign answer_served = !lost5 && !stale5 && (done5 || (view5.count == 12'd0));
     assign answer_body   = held5 ? word5 : desc_rdata[bank5][52:0];
     assign answer_next   = (view5.count == 12'd0 || view5.count == 12'd1) ? 11'd0 : view5.second;
 

@@ -418,6 +418,8 @@ module ouzel_dsch #(
         .bpk_rsp_valid       (bpk_rsp_valid),
         .bpk_rsp_empty       (bpk_rsp_empty),
         .bpk_rsp_word        (bpk_rsp_word),
+        .ne_valid            (ne_valid),
+        .ne_flow             (ne_flow),
         .sched_claim         (sched_claim),
         .sched_claim_flow    (sched_claim_flow),
         .sched_claim_ok      (sched_claim_ok),

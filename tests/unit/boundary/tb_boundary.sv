@@ -58,6 +58,9 @@ module tb_boundary;
     logic         bpk_rsp_empty;
     logic [63:0]  bpk_rsp_word;
 
+    logic         ne_valid;
+    logic [9:0]   ne_flow;
+
     logic         sched_claim;
     logic [9:0]   sched_claim_flow;
     logic         sched_claim_ok;
@@ -150,6 +153,8 @@ module tb_boundary;
         .bpk_rsp_valid       (bpk_rsp_valid),
         .bpk_rsp_empty       (bpk_rsp_empty),
         .bpk_rsp_word        (bpk_rsp_word),
+        .ne_valid            (ne_valid),
+        .ne_flow             (ne_flow),
         .sched_claim         (sched_claim),
         .sched_claim_flow    (sched_claim_flow),
         .sched_claim_ok      (sched_claim_ok),
@@ -231,6 +236,7 @@ module tb_boundary;
     bit          peek_empty [5];
     logic [63:0] peek_word  [5];
     int          peek_of    [5];
+    int          ne_pending [$];
     int          refuse_peek_percent;
     int          random_refuse;
     int          refuse_count;
@@ -799,12 +805,12 @@ module tb_boundary;
     // Stubs of the queue, the scheduled bits and the grant stage
     // ======================================================================
 
-    // A dequeue while a peek of the flow is in flight turns its answer
-    // empty, as the queue does
+    // A dequeue while a peek of the flow is in flight refuses the peek, as
+    // the queue does
     task automatic peeks_see_pop(input int flow);
         for (int s = 0; s < 5; s++) begin
             if (peek_valid[s] && peek_of[s] == flow) begin
-                peek_empty[s] = 1'b1;
+                peek_valid[s] = 1'b0;
             end
         end
     endtask
@@ -973,6 +979,9 @@ module tb_boundary;
                 work[flow] = 1'b1;
                 served.push_back(flow);
             end
+            if (fifo[flow].size() == 0) begin
+                ne_pending.push_back(flow);
+            end
             fifo[flow].push_back(arrive_word.pop_front());
         end
 
@@ -1029,6 +1038,10 @@ module tb_boundary;
         bpk_rsp_valid <= peek_valid[4];
         bpk_rsp_empty <= peek_empty[4];
         bpk_rsp_word  <= peek_word[4];
+        ne_valid      <= (ne_pending.size() != 0);
+        if (ne_pending.size() != 0) begin
+            ne_flow <= 10'(ne_pending.pop_front());
+        end
         if (lookup_random) begin
             lka_onu <= 8'($urandom_range(onu_pool - 1, 0));
             lkb_onu <= 8'($urandom_range(255, 0));
@@ -1105,6 +1118,7 @@ module tb_boundary;
         send_queue.delete();
         arrive_flow.delete();
         arrive_word.delete();
+        ne_pending.delete();
         served.delete();
         leave_flow.delete();
         leave_at.delete();
@@ -1606,23 +1620,20 @@ module tb_boundary;
         edge_at = 24'd8020;
         send(window(90, edge_at, edge_at + 10, 1'b1));
 
-        // Wait for both peeks of flow 360 before the edge, the first and the
-        // one more that an empty queue gets late in the tick
+        // Wait for the peek of flow 360 and for the recheck phases, which
+        // skip a queue that no descriptor has reached since
         wait_edge(edge_at - 1);
         found = 0;
-        while (found < 2) begin
+        while (tick_phase != 4'd11) begin
             @(negedge clk);
-            found = 0;
-            foreach (peek_flow[k]) begin
-                found += int'(peek_flow[k] == 360);
-            end
-            if (tick_phase == 4'd0) begin
-                fail($sformatf("%0d peeks of flow 360 before the edge, expected 2", found));
-                found = 2;
-            end
         end
-        wait_cycles(4);
-        if (tick_phase == 4'd0 || ftc != edge_at - 1) begin
+        foreach (peek_flow[k]) begin
+            found += int'(peek_flow[k] == 360);
+        end
+        if (found != 1) begin
+            fail($sformatf("%0d peeks of flow 360 before the edge, expected 1", found));
+        end
+        if (ftc != edge_at - 1) begin
             fail("descriptor not placed before the edge");
         end
         add_descriptor(360);
