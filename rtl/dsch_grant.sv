@@ -42,6 +42,7 @@ module dsch_grant (
     output logic         ob_take,
     input  logic [255:0] fh_open,
     input  logic         any_open,
+    input  logic [3:0]   tick_phase,
     input  logic [12:0]  rtime,
     output logic [7:0]   lka_onu,
     input  logic         lka_open,
@@ -1052,7 +1053,10 @@ module dsch_grant (
     // for. One such POP at a time waits for its clear.
     assign hint_dead      = root_valid && root_known && hint_fronthaul && !hint_open;
     assign hint_eligible  = root_valid && (hint_fronthaul ? (!root_known || hint_open) : hint_due);
-    assign root_closed    = hint_dead && !closed_valid;
+
+    // The lookups show the windows before the edge until cycle 2, so a root
+    // whose ONU opens at the edge is not shown closed in cycles 0 and 1.
+    assign root_closed    = hint_dead && !closed_valid && (tick_phase > 4'd1);
 
     // The rival is the flow that will sit in the holding register. A
     // residential rival ranks at rtime, since its next key is no earlier.

@@ -149,6 +149,7 @@ module ouzel_dsch #(
     logic [12:0]  ob_key;
     logic [63:0]  ob_word;
     logic [255:0] fh_open;
+    logic [3:0]   tick_phase;
     logic         any_open;
     logic         lka_open;
     logic [12:0]  lka_key;
@@ -445,7 +446,7 @@ module ouzel_dsch #(
         .lkb_key             (lkb_key),
         .ftc                 (ftc),
         .timebase            (timebase),
-        .tick_phase          (),
+        .tick_phase          (tick_phase),
         .rtime               (rtime),
         .open_count          (open_count),
         .ev_rej_open         (ev_rej_open)
@@ -583,6 +584,7 @@ module ouzel_dsch #(
         .ob_take          (ob_take),
         .fh_open          (fh_open),
         .any_open         (any_open),
+        .tick_phase       (tick_phase),
         .rtime            (rkey),
         .lka_onu          (lka_onu),
         .lka_open         (lka_open),

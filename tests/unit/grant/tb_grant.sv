@@ -120,6 +120,7 @@ module tb_grant;
         .ob_word          (ob_word),
         .ob_take          (ob_take),
         .fh_open          (fh_open),
+        .tick_phase       (4'd8),
         .any_open         (any_open),
         .rtime            (rtime),
         .lka_onu          (lka_onu),
