@@ -249,7 +249,11 @@ window that ends first, and the other opening windows follow in end
 order. A grant offered earlier and held by ``gnt_ready`` stays offered,
 and the first opening grant then follows two cycles after its transfer.
 Windows that open at a later edge than their start, because more than
-eight opened at it, are outside this bound.
+eight opened at it, are outside this bound. Outside the edges, while the
+grant port is free, a fronthaul flow with a descriptor queued whose ONU's
+window has been open for 96 cycles is granted within 96 cycles, and a due
+residential flow whose bucket allows its descriptor is granted within 256
+cycles while no window is open.
 
 Among the flows that may be granted, fronthaul flows go before
 residential flows. Fronthaul flows go in order of the earliest end among
