@@ -337,8 +337,9 @@ four-state: $(BENCH_SOURCES)
 # Runs of the testbench outside the sign-off list, which allows twelve: repeated protection (6.2 million
 # cycles, about 4.5 minutes), the late INSERTs of a full opening buffer behind a stalled port, and the
 # nested windows of stale_key's forms 5 to 7 (review rows 31 and 33), the random run with six ONUs
-# whose windows of up to 150 ticks nest, and edge_intake's form b, descriptors offered a tick before
-# their windows open at 225 M/s. A run
+# whose windows of up to 150 ticks nest, edge_intake's form b, descriptors offered a tick before
+# their windows open at 225 M/s, and closed_claim's every form, a closed buffer entry behind a held
+# port with its ONU's next windows staged first. A run
 # listed in signoff/pending under long-bench-NAME is a known miss that must still fail. The rows are the
 # base's, so in the final revision a listed run may pass. The final revision's list of twelve holds its
 # release run in place of the random run, which runs here, beside the release run's burst with five
@@ -348,6 +349,7 @@ LONG_BENCH := $(BENCH_LOGS)/long_bench
 LONG_RUNS  := key_wrap:+test=key_wrap short_hold:+test=heap_order+short_hold second_nested:+test=stale_key+form=5+release=6
 LONG_RUNS  += rekey_after_head:+test=stale_key+form=6+release=0 rekey_places:+test=stale_key+form=7
 LONG_RUNS  += keys_moved:+test=random+seed=16+nested=1 lookup_wait:+test=lookup_wait edge_intake_b:+test=edge_intake+form=b
+LONG_RUNS  += closed_claim:+test=closed_claim
 LONG_RUNS  += $(if $(filter final,$(REVISION)),random:+test=random+seed=19 release_five:+test=release+case=15+five=16 release_insert:+test=release+case=16)
 LONG_KEEP  := $(if $(filter final,$(REVISION)),,1)
 

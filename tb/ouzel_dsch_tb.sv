@@ -794,6 +794,7 @@ module ouzel_dsch_tb;
             "lookup_wait": ;
             "circular_wait", "closed_hold", "drop_turn", "held_edge", "row_edge": ;
             "distinct_ends", "edge_intake": ;
+            "closed_claim": ;
             default: begin
                 fail($sformatf("unknown test %s", test_name));
                 finish_run("");
@@ -848,6 +849,15 @@ module ouzel_dsch_tb;
         wait (started);
         if (test_name == "window_merge") begin
             test_window_merge();
+            test_closed_claim(0);
+            finish_run("");
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "closed_claim") begin
+            test_closed_claim(1);
             finish_run("");
         end
     end

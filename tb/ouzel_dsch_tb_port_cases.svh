@@ -279,3 +279,71 @@
         check_counters("row_edge");
         check_status("row_edge");
     endtask
+
+    // ----------------------------------------------------------------------
+    // closed_claim: an ONU claimed again while its closed entry waits
+    // ----------------------------------------------------------------------
+
+    localparam int CLAIM_ONU     = 210;
+    localparam int CLAIM_REVIVED = 200;
+    localparam int CLAIM_CLOSED  = 204;
+    localparam int CLAIM_FILLER  = 220;
+
+    // ONU 210's entry closes behind a held port, and the buffer drops it in
+    // a cycle with no take while ONUs 200 to 203 are offered again. Its
+    // three windows of the next edge are claimed around that cycle, and
+    // exactly one claim may hold the flow. With seven entries ahead of the
+    // closed one, claims from place 0 all come before the drop and leave
+    // the flow to a late entry, whose first grant misses cycle 4 of the
+    // opening, so that form runs only in closed_claim.
+    task automatic test_closed_claim(bit every_form);
+        power_up();
+        configure_windows(16'h0010, 0, 0);
+        for (int revived = 2; revived <= 4; revived++)
+            for (int closed = 0; closed <= 3; closed += 3)
+                for (int position = 0; position <= 5; position++)
+                    for (int free_cycle = 0; free_cycle <= 2; free_cycle += 2)
+                        if (every_form || position > 0 || revived + closed < 7)
+                            closed_claim_round(revived, closed, position, free_cycle);
+        check_counters("closed_claim");
+        check_status("closed_claim");
+    endtask
+
+    task automatic closed_claim_round(int revived, int closed, int position, int free_cycle);
+        int    start;
+        string what;
+
+        what  = $sformatf("closed_claim, %0d offered again, %0d closed, claims from place %0d, port released in cycle %0d",
+                          revived, closed, position, free_cycle);
+        start = ftc_now() + 20;
+
+        // One slot in start order
+        for (int i = 0; i < revived; i++)
+            send_window(CLAIM_REVIVED + i, start, start + 1, 0);
+        for (int i = 0; i < closed; i++)
+            send_window(CLAIM_CLOSED + i, start, start + 1, 0);
+        send_window(CLAIM_ONU, start, start + 1, 0);
+        for (int i = 0; i < revived; i++)
+            send_window(CLAIM_REVIVED + i, start + 1, start + 6, 0);
+        for (int i = 0; i < position; i++)
+            send_window(CLAIM_FILLER + i, start + 2, start + 4, 0);
+        for (int w = 0; w < 3; w++)
+            send_window(CLAIM_ONU, start + 2, start + 4 + w, w == 2);
+        wait_messages(500);
+        for (int i = 0; i < revived; i++)
+            void'(send_desc(flow_of(CLAIM_REVIVED + i, 0), 128));
+        for (int i = 0; i < closed; i++)
+            void'(send_desc(flow_of(CLAIM_CLOSED + i, 0), 128));
+        for (int n = 0; n < 2; n++)
+            void'(send_desc(flow_of(CLAIM_ONU, 0), 128));
+        wait_descriptors(200);
+
+        // Held from the tick before the first edge to the closing edge
+        wait_tick(start - 1);
+        u_gnt_sink.mode = MODE_STALL;
+        wait_until(crossing(start + 1) + free_cycle);
+        u_gnt_sink.mode = MODE_READY;
+        wait_tick(start + 8);
+
+        drain_case(what);
+    endtask
