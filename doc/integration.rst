@@ -11,10 +11,10 @@ ASAP7 kit. It measures 229.554 x 143.64 um, routes its signals on M2 to
 M7, carries its supply mesh on M8 and M9, and has its supply pins on M9.
 It is timed for 900 MHz at SS. The OLT carries eight copies, one for each
 50G-PON port. Unless a row says otherwise, the figures below are those of
-run 48 (``make signoff`` of commit e09f2fa from a clean checkout into an
+run 50 (``make signoff`` of commit 97d167a from a clean checkout into an
 empty build folder), in which both revisions passed every check of the
 sign-off command, and of the hand-off views written from its layouts.
-Figures that run 48 did not measure again name the run that made them.
+Figures that run 50 did not measure again name the run that made them.
 The block is not signed off as a whole while ``signoff/pending`` lists
 items of the specification. The final revision keeps the outline, the
 pins and the macro placement (section 10).
@@ -27,14 +27,14 @@ The main figures of the block are given in the following table.
 ========================  ====================================================  =======
 Figure                    Value                                                 Source
 ========================  ====================================================  =======
-Outline                   229.554 x 143.64 um, 32,973 um^2, origin at (0, 0)    run 48
-Cells                     84,355 placed and routed, with 21 SRAM macros         run 48
-Signal layers             M2 to M7 used by the router, of M1 to M7 allowed      run 48
-Supply                    VDD and VSS on M9, 21 straps each                     run 48
-Core clock                1.111 ns at SS, setup slack +52.3 ps                  run 48
-Hold                      +12.8 ps worst, at FF (section 2)                     run 48
-Power                     146.6 mW at TT, an estimate (section 7)               run 48
-Static drop               1.17% on VDD, 1.19% on VSS (section 6)                run 48
+Outline                   229.554 x 143.64 um, 32,973 um^2, origin at (0, 0)    run 50
+Cells                     85,149 placed and routed, with 21 SRAM macros         run 50
+Signal layers             M2 to M7 used by the router, of M1 to M7 allowed      run 50
+Supply                    VDD and VSS on M9, 21 straps each                     run 50
+Core clock                1.111 ns at SS, setup slack +26.6 ps                  run 50
+Hold                      +13.1 ps worst, at FF (section 2)                     run 50
+Power                     146.9 mW at TT, an estimate (section 7)               run 50
+Static drop               1.19% on the worse rail (section 6)                   run 50
 ========================  ====================================================  =======
 
 2 Pins
@@ -291,16 +291,16 @@ between ``pclk`` and ``clk`` lie inside the block and are not part of the
 views. ``scan_en`` has no arc, because the functional mode holds it at 0.
 
 The clock-to-output time of one output arc, from ``clk`` to
-``gnt_valid``, is given in the following table for each view. It is the
-late rising delay at a clock slew of 0 with no load beyond the pin's own
-12.1 fF.
+``gnt_valid``, is given in the following table for each view of run
+50's base. It is the late rising delay at a clock slew of 0 with no load
+beyond the pin's own 2.24 fF.
 
 =====  =========================
 View   ``clk`` to ``gnt_valid``
 =====  =========================
-SS     504.5 ps
-TT     356.3 ps
-FF     274.4 ps
+SS     526.1 ps
+TT     374.8 ps
+FF     290.2 ps
 =====  =========================
 
 9 Hand-off files
@@ -448,27 +448,27 @@ and orientation). On run 35's DEF against itself it passed, and on a
 copy with one macro moved by one site and one pin moved by one track it
 failed with both named.
 
-The final revision's figures from run 48 (``make signoff`` from a clean
-checkout of commit e09f2fa into an empty build folder), beside the
+The final revision's figures from run 50 (``make signoff`` from a clean
+checkout of commit 97d167a into an empty build folder), beside the
 base's of the same run, are given in the following table. Its pins keep
-the base's places, so section 2 holds for both. In run 48 the final
+the base's places, so section 2 holds for both. In run 50 the final
 revision passed every check of the sign-off command.
 
 =========================  ==========================  ==========================
 Figure                     Base revision               Final revision
 =========================  ==========================  ==========================
-Cells, placed and routed   84,355                      92,385
-Utilization outside the    58.6%                       63.9%
+Cells, placed and routed   85,149                      92,561
+Utilization outside the    58.8%                       64.1%
 macros
-Setup at SS                +52.3 ps                    +43.5 ps
-Hold at FF                 +12.8 ps                    +8.5 ps
-Static drop, VDD and VSS   1.17% and 1.19%             1.17% and 1.19%
-Power at TT                146.6 mW                    147.8 mW
-Eight copies               1,173 mW                    1,182 mW
-``clk`` to ``gnt_valid``,  503.0, 355.3 and 273.7 ps   549.9, 389.0 and 298.7 ps
-SS, TT and FF              at 12.1 fF                  at 24.9 fF
+Setup at SS                +26.6 ps                    +30.8 ps
+Hold at FF                 +13.1 ps                    +10.4 ps
+Static drop, worse rail    1.19%                       1.19%
+Power at TT                146.9 mW                    148.3 mW
+Eight copies               1,175 mW                    1,186 mW
+``clk`` to ``gnt_valid``,  526.1, 374.8 and 290.2 ps   626.5, 439.5 and 333.8 ps
+SS, TT and FF              at 2.24 fF                  at 0.24 fF
 Hand-off check             pass                        pass
 =========================  ==========================  ==========================
 
 Both revisions' hand-off views were written by ``make handoff`` from run
-47's layouts, and the check passed on each.
+50's layouts, and the check passed on each.

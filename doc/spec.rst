@@ -32,11 +32,11 @@ Flows                       1,024, four for each of 256 ONUs
 Descriptors                 2,048 in eight banks
 Heap entries                1,024, of which 1,023 in the tree
 Open windows                at most 32
-Throughput                  225 M descriptors/s goal, 258.2 measured in
-                            the base and 243.8 in the final revision
-                            (section 8, run 47)
-Cells                       70,147 after synthesis in the base (66,194 at
-                            the RTL freeze) and 76,455 in the final
+Throughput                  225 M descriptors/s goal, 255.9 measured in
+                            the base and 242.3 in the final revision
+                            (section 8, run 50)
+Cells                       71,285 after synthesis in the base (66,194 at
+                            the RTL freeze) and 77,407 in the final
                             revision, against about 48,000 planned
 Macros                      15 fakeram_256x64, 2 fakeregfile_32x46,
                             1 fakeregfile_64x64, 3 fakeregfile_128x64

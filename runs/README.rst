@@ -72,6 +72,8 @@ Run  Stage      Design state                                Outline (um)   WNS (
 48   final      commit e09f2fa, clean make signoff, base    229.6 x 143.9  +44.6     0.0       +7.2       0         0    84,355  12,156
 48f  final      final revision, mutant check passes         229.6 x 143.9  +28.1     0.0       -0.0       0         0    92,385  13,260
 49   final      commit 2ae56d4, earliest-ending re-key      229.6 x 143.9  +33.8     0.0       +11.6      4         0    84,331  n/r
+50   final      commit 97d167a, grant and intake fixes      229.6 x 143.9  +17.2     0.0       +33.0      1         0    85,149  12,213
+50f  final      final revision                              229.6 x 143.9  +21.5     0.0       +35.6      0         0    92,561  13,299
 ===  =========  ==========================================  =============  ========  ========  =========  ========  ===  ======  ==========
 
 n/a: stage not reached. n/r: not recorded by that run. A run number with f is
@@ -135,3 +137,9 @@ the grant stage's registers +73.2 and +45.2 ps.
   run 48 are excerpted in
   ``signoff_run48.txt``, and ``signoff.csv`` holds the figures that
   sign-off recorded from it, equal to run 47's.
+* ``12_grant_intake_fixes.rst``: run 50, the clean sign-off of commit
+  97d167a with the grant stage, root lane, port and intake fixes in both
+  revisions, each with the directed case that failed before it, and the
+  probes outside the sign-off list. Both revisions' reports of run 50
+  are excerpted in ``signoff_run50.txt``, and ``signoff.csv`` holds the
+  figures that sign-off recorded from it.

@@ -272,6 +272,45 @@ lookup_wait    Four fronthaul flows of one end alternate     A fronthaul grant i
                before the edge. The alternation's phase
                moves by one cycle in each of 16 rounds for
                each lead. Outside the sign-off list.
+circular_wait  ONU 106's flow granted in a row, ONU 90's in  No 96 cycles with the port free while an  none
+               the root lane, ONU 18 opening with a          open ONU has a fronthaul descriptor
+               backlog, and a descriptor reaching ONU 26's   queued. ONU 18 granted in its window, in
+               empty queue 2 to 16 cycles before its window  end order.
+               closes, in 30 rounds.
+closed_hold    ONU 10 granted in a row until its window      The first grant after the edge goes to    none
+               closes, then reopened 1 to 12 ticks later at  ONU 140, and the grants follow in end
+               the edge of ONU 140's earlier-ending window,  order.
+               with and without a residential grant
+               between.
+distinct_ends  Eight ONUs with one window each, ends 8       At least 225 M descriptors/s over 20,480  none
+               ticks apart, a 10-byte descriptor every 4     cycles, no open backlogged flow 200
+               cycles to each in turn, each to an empty      cycles without a grant, every grant in
+               queue.                                        its window.
+edge_intake    Eight windows of four ticks open at every     Each descriptor taken within 8 cycles of  none
+               edge for 32 edges, four ONUs of each get a    its offer, granted in its window, and no
+               descriptor 2 to 8 cycles after the edge       grant while an earlier end has waited 16
+               (+form=a) or a tick before the window opens   cycles.
+               (+form=b).
+drop_turn      LIMIT1 = 0 and 40 class-1 descriptors while   ONU 60's first grant two cycles after     none
+               ONU 60's window opens with four queued, a     the held drop's transfer, and no two
+               drop held by gnt_ready for 2 to 30 cycles.    drops in a row while it has grants.
+held_edge      A grant held from cycle 2 of an opening edge  ONU 71's first grant by cycle 4 of that   none
+               and released in cycle 0 to 8 of the edge, 96  edge, or two cycles after the transfer.
+               cycles later, at which ONU 71's window
+               closes and its next opens.
+row_edge       ONU 80's flow granted in a row every three    ONU 81's first grant by cycle 4 of the    none
+               cycles until its window of 2 to 4 ticks       edge.
+               closes at the edge of ONU 81's window, at 48
+               phases.
+closed_claim   ONU 210's entry closes in the opening buffer  Each descriptor of ONU 210 leaves the     none
+               behind a held port with other entries ahead,  port once, and the first opening grant
+               and three windows of ONU 210 open at the      comes by cycle 4.
+               next edge behind 0 to 5 windows of empty
+               queues, the port released in cycle 0 or 2.
+               window_merge runs every form but one, and
+               the form with seven entries ahead and ONU
+               210's windows staged first runs alone,
+               outside the sign-off list.
 =============  ============================================  ========================================  =======
 
 The design simulates at about 20,000 cycles a second in Verilator, so a
@@ -299,6 +338,15 @@ be run alone as ``+test=stale_key`` with ``+form`` and ``+release``.
 Form 4 runs with every ONU of the case moved up by 89 (``+shift=89``
 alone), so that W1 is a window of ONU 229. Forms 5 to 7 fail on the
 design (section 4), so they are run outside the list.
+
+The directed cases of the grant stage, the port and the intake also run
+inside the list: ``heap_order`` ends with ``circular_wait``,
+``closed_hold`` and ``edge_intake`` form a, ``workload`` with
+``distinct_ends``, ``stall`` with ``held_edge`` and ``row_edge``, and
+``rejects`` with ``drop_turn``, and ``window_merge`` with
+``closed_claim``. Each also runs alone by its name.
+``edge_intake`` form b and one form of ``closed_claim`` fail on the
+design (section 4) and run outside the list.
 
 4 Results on the base RTL
 =========================
@@ -732,6 +780,47 @@ intake fill of the other couple       of couple 0 has a read, since every such
                                       fill of that cycle takes the other
                                       couple's data, so the word read is never
                                       used.
+====================================  ========================================
+
+The mutant check of run 50 (run record 12, section 2)
+draws the same terms under new numbers. Its base survivors in control
+logic are 92, 99, 101, 105 and 109, of which 92, 99 and 101 are the terms
+of 92, 100 and 102 above and 105 that of 106. The final revision adds
+102 (a released bit of place 39 held at 1) and 108 (the shaper's second
+key register's valid bit inverted), which were not traced. Mutants 109
+and 105 are treated in the following table. The case for 109 was added
+after run 50, in two of the 70 rounds of window_merge's form, so it
+depends on the boundary engine's peek timing.
+
+====================================  ========================================
+109, ``dsch_boundary_obuf`` 122, a    Caught by window_merge. The scheduled
+closed entry dropped in a cycle with  bit of a closed entry is cleared in a
+a take (control)                      cycle in which another entry is taken,
+                                      and the entry stays until a cycle with
+                                      no take, which clears the bit again. A
+                                      claim of a window of its ONU in the
+                                      first cycle puts the flow into the
+                                      buffer, and the second clear frees its
+                                      bit, so the ONU's next window of the
+                                      same edge claims the flow once more.
+                                      Both entries are shown at the edge:
+                                      "grant offer of handle 729, which
+                                      already left the grant port". It fails
+                                      in the rounds with four ONUs offered
+                                      again, three closed, claims from place 1
+                                      or 2 and the port released in cycle 0.
+105, ``dsch_queue`` 1378, an extra    No output can change. This is the term
+read of ``u_qstate_ram1`` on an       of mutant 106, and its argument still
+intake fill of the other couple       holds. The fill priority of the intake
+(control)                             only withholds the write-back grant, and
+                                      the macro selection keeps every reader
+                                      of couple 0 (look miss, peek, retry,
+                                      indirect) and every write-back of its
+                                      second macro ahead of the fill. The
+                                      extra access is a read, and every reader
+                                      takes macro data only in the cycle after
+                                      its own read. The twelve runs print the
+                                      same trace with and without the mutant.
 ====================================  ========================================
 
 The mutant check on commit ``c8668ef``, after the residential key time,
