@@ -504,8 +504,9 @@ Port                ``rst_n`` low, and the       ``apb_rst_n`` low
 ``gnt_valid``       0                            running
 ``apb_ready``       1 for one cycle to end each  0
                     access, in the second cycle
-                    of its access phase once the
-                    APB side sees the core down
+                    of its access phase, once
+                    the APB side sees the core
+                    down
 ``apb_slverr``      1 with ``apb_ready``         0
 ``burst_out``       running                      running
 ==================  ===========================  ===========================

@@ -123,7 +123,10 @@ routing ended with no violation. The layout picture is
 The hand-off views of both revisions were written from run 50's
 layouts with ``make handoff`` and its check passed on each. The
 clock-to-output time from ``clk`` to ``gnt_valid`` at SS is 526.1 ps in
-the base and 626.5 ps in the final revision.
+the base and 626.5 ps in the final revision. The design-rule deck was
+also run with seeds 2 and 3 on both of run 50's layouts (``signoff run
+--only drc --seed N``, each into a folder of its own), and all four runs
+passed (3 of 3 items each).
 
 3 Probes outside the sign-off list
 ==================================
