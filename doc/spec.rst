@@ -761,7 +761,10 @@ Candidates rank by section 2.3, and ties go to the opening buffer, then
 to the root lane, then to the holding register. While ``gnt_ready`` holds
 the port, an entry waiting in the root lane goes back to the heap when an
 eligible root ranks strictly earlier, so the first grant after a stall is
-the earliest one. An entry that steps back leaves for the return queue in
+the earliest one. While a boundary INSERT waits at the issue arbiter,
+the step-back waits too, because the root can still move and the
+step-back's INSERT and POP would take the slots of an edge's late
+INSERTs. An entry that steps back leaves for the return queue in
 the same cycle when the queue has room, and the lane can take the root
 in that cycle.
 

@@ -62,6 +62,7 @@ module dsch_grant (
     output logic [9:0]   eq_flow,
     output logic [12:0]  eq_key,
     input  logic         eq_ready,
+    input  logic         bd_valid,
     output logic         sched_clear,
     output logic [9:0]   sched_clear_flow,
 
@@ -348,6 +349,7 @@ module dsch_grant (
     logic         root_ahead;
     logic         root_ahead_late;
     logic         root_ahead_front_late;
+    logic         boundary_waiting;
     logic         lane_step_back;
     logic         lane_back_push;
     logic         pop_issue;
@@ -893,10 +895,13 @@ module dsch_grant (
                      && ((hint_fronthaul && !lane_fronthaul) || ((hint_fronthaul == lane_fronthaul) && earlier(root_key, lane_key)));
 
     // With the port free it steps back only for a fronthaul root, which
-    // can only arrive there ahead of it after the POP, on its way back
-    assign lane_step_back = root_ahead_front_late && !commit_last;
+    // can only arrive there ahead of it after the POP, on its way back.
+    // A held port defers the step-back while a boundary INSERT waits, since
+    // the root can still move and the step-back's INSERT and POP would take
+    // the slots of an edge's late INSERTs.
+    assign lane_step_back = root_ahead_front_late && !commit_last && !(port_held && boundary_waiting);
     assign lane_yield     = lane_held && (!lane_fronthaul || transit_room_two || (transit_room_one && !transit_needed)) && !lane_dead && !lane_gone
-                         && ((port_held && root_ahead_late && !commit_last) || lane_step_back);
+                         && ((port_held && !boundary_waiting && root_ahead_late && !commit_last) || lane_step_back);
 
     assign lane_at_least_hold = (lane_fronthaul && !hold_fronthaul) || ((lane_fronthaul == hold_fronthaul) && !hold_before_lane);
 
@@ -1554,10 +1559,12 @@ module dsch_grant (
             root_settle           <= 1'b0;
             root_ahead_late       <= 1'b0;
             root_ahead_front_late <= 1'b0;
+            boundary_waiting      <= 1'b0;
         end else begin
             root_settle           <= pop_issue;
             root_ahead_late       <= root_ahead || root_fix_ahead;
             root_ahead_front_late <= (root_ahead && hint_fronthaul) || root_fix_ahead;
+            boundary_waiting      <= bd_valid;
 
             if (load_pop) begin
                 pop_request <= 1'b1;

@@ -602,6 +602,7 @@ module ouzel_dsch #(
         .eq_flow          (eq_flow),
         .eq_key           (eq_key),
         .eq_ready         (eq_ready),
+        .bd_valid         (bd_valid),
         .sched_clear      (sched_clear),
         .sched_clear_flow (sched_clear_flow),
         .root_valid       (root_valid),

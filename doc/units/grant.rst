@@ -436,8 +436,8 @@ lookups                ``lka_onu[7:0]``, ``lkb_onu[7:0]`` out, ``lka_open``, ``l
                        ``lkb_open``, ``lkb_key[12:0]`` in
 heap requests          ``gs_valid``, ``gs_pop``, ``gs_flow[9:0]``, ``gs_key[12:0]`` out,
                        ``gs_ready`` in, ``gs_first`` out, ``eq_valid``, ``eq_flow[9:0]``,
-                       ``eq_key[12:0]`` out, ``eq_ready`` in, ``sched_clear``,
-                       ``sched_clear_flow[9:0]`` out
+                       ``eq_key[12:0]`` out, ``eq_ready``, ``bd_valid`` in,
+                       ``sched_clear``, ``sched_clear_flow[9:0]`` out
 heap root              ``root_valid``, ``root_flow[9:0]``, ``root_key[12:0]``, ``root_surplus``,
                        ``heap_full`` in
 shaper                 ``sh_req``, ``sh_onu[7:0]``, ``sh_commit``, ``sh_len[13:0]`` out,
@@ -762,6 +762,10 @@ by its old window      granted under after a window of its ONU with    lookup an
 The step back of a lane costs one INSERT and one POP. With the port free
 it is taken only for an open fronthaul root that ranks strictly earlier,
 which can only be a flow that reached the heap after the lane's POP.
+With the port held it waits while ``bd_valid`` was high in the cycle
+before. An edge's late INSERTs each take the root in turn, and a
+step-back for each of them took every other issue slot, so that they
+went in one every four cycles.
 
 With the request slot answering two cycles after the request, seeds 3, 7
 and 9 pass. The flows that a faster grant in a row leaves empty for a

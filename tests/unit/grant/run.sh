@@ -8,7 +8,7 @@ set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit/grant}
 seed=${SEED:-1}
-tests="shaper alternate inarow boundary stall stallorder rootob returning headgate edgeroot movedkey rootkey closedroot transitkey case2 expire slow enqueue drops fulltree lookupwait random"
+tests="shaper alternate inarow boundary stall stallorder stallmove stallinserts rootob returning headgate edgeroot movedkey rootkey closedroot transitkey case2 expire slow enqueue drops fulltree lookupwait random"
 
 mkdir -p "$build"
 cd "$root"

@@ -63,6 +63,10 @@ module tb_grant;
     logic [9:0]   eq_flow;
     logic [12:0]  eq_key;
     logic         eq_ready;
+    logic         bd_valid;
+    logic [9:0]   bd_flow;
+    logic [12:0]  bd_key;
+    logic         bd_ready;
     logic         sched_clear;
     logic [9:0]   sched_clear_flow;
     logic         root_valid;
@@ -139,6 +143,7 @@ module tb_grant;
         .eq_flow          (eq_flow),
         .eq_key           (eq_key),
         .eq_ready         (eq_ready),
+        .bd_valid         (bd_valid),
         .sched_clear      (sched_clear),
         .sched_clear_flow (sched_clear_flow),
         .root_valid       (root_valid),
@@ -261,6 +266,9 @@ module tb_grant;
     int          eq_log_flow [$];
     int          eq_log_key [$];
     int          heap_peak;
+    int          bd_queue_flow [$];
+    int          bd_queue_key [$];
+    int          bd_log_cycle [$];
 
     // Boundary stub
     int          window_onu [$];
@@ -285,6 +293,7 @@ module tb_grant;
     int          edge_last_key [$];
     int          edge_seen [$];
     int          transfer_after_edge [$];
+    int          last_transfer;
 
     // Grant monitor
     bit          previous_valid;
@@ -332,13 +341,14 @@ module tb_grant;
 
     // An enqueue INSERT that has waited two cycles goes ahead of a
     // grant-stage INSERT while gs_first is low, as in the issue arbiter
-    assign eq_urgent = eq_valid && (eq_wait == 2) && !gs_first;
+    assign eq_urgent = (bd_valid || eq_valid) && (eq_wait == 2) && !gs_first;
     assign gs_ready  = slot_open && (gs_pop ? !pop_blocked : (!heap_full && !eq_urgent));
 
     // A closed fronthaul root is POPped by the arbiter after the grant
     // stage's operations and ahead of the enqueue INSERT
     assign root_expired = root_closed && slot_open && !pop_blocked && !(gs_valid && gs_ready);
-    assign eq_ready     = eq_valid && (sched[eq_flow] || (slot_open && !(gs_valid && gs_ready) && !root_expired && !heap_full));
+    assign bd_ready     = bd_valid && (sched[bd_flow] || (slot_open && !(gs_valid && gs_ready) && !root_expired && !heap_full));
+    assign eq_ready     = eq_valid && !bd_valid && (sched[eq_flow] || (slot_open && !(gs_valid && gs_ready) && !root_expired && !heap_full));
 
     function automatic int heap_minimum();
         int best;
@@ -482,6 +492,9 @@ module tb_grant;
                 end
             end
             taken = gnt_valid && gnt_ready;
+            if (taken) begin
+                last_transfer = cycle;
+            end
             for (int edge_index = 0; edge_index < edge_cycle.size(); edge_index++) begin
                 if (taken && (cycle >= edge_cycle[edge_index]) && (transfer_after_edge[edge_index] < 0)) begin
                     transfer_after_edge[edge_index] = cycle;
@@ -697,6 +710,21 @@ module tb_grant;
                     heap_key.delete(index);
                 end
                 pops++;
+            end else if (bd_valid && bd_ready) begin
+                flow = int'(bd_flow);
+                void'(bd_queue_flow.pop_front());
+                void'(bd_queue_key.pop_front());
+                if (!sched[flow]) begin
+                    sched[flow]    = 1'b1;
+                    last_issue     = cycle;
+                    last_issue_pop = 1'b0;
+                    heap_flow.push_back(flow);
+                    heap_key.push_back(int'(bd_key));
+                    inserted      = 1'b1;
+                    inserted_flow = flow;
+                    inserted_key  = int'(bd_key);
+                    bd_log_cycle.push_back(cycle);
+                end
             end else if (eq_valid && eq_ready) begin
                 flow = int'(eq_flow);
                 eq_log_flow.push_back(flow);
@@ -749,7 +777,10 @@ module tb_grant;
             root_next_flow  = (minimum >= 0) ? heap_flow[minimum] : 0;
             root_next_key   = (minimum >= 0) ? heap_key[minimum] : 0;
             heap_full <= (heap_flow.size() >= 1023);
-            if (!eq_valid || eq_ready) begin
+            bd_valid <= (bd_queue_flow.size() != 0);
+            bd_flow  <= bd_queue_flow.size() ? 10'(bd_queue_flow[0]) : 10'd0;
+            bd_key   <= bd_queue_key.size() ? 13'(bd_queue_key[0]) : 13'd0;
+            if (!(bd_valid || eq_valid) || (bd_valid ? bd_ready : eq_ready)) begin
                 eq_wait <= 0;
             end else if (eq_wait < 2) begin
                 eq_wait <= eq_wait + 1;
@@ -907,6 +938,19 @@ module tb_grant;
         fifo[flow].push_back(word);
     endfunction
 
+    // Queued with no queue event, for a flow that the boundary stub inserts
+    function automatic void preload(input int flow, input int length);
+        logic [63:0] word;
+        word = {11'(handle_next & 2047), 14'(length), 39'(handle_next)};
+        handle_next++;
+        fifo[flow].push_back(word);
+    endfunction
+
+    function automatic void boundary_insert(input int flow, input int key);
+        bd_queue_flow.push_back(flow);
+        bd_queue_key.push_back(key);
+    endfunction
+
     function automatic void set_backlog(input int flow, input int depth);
         backlog[flow] = depth;
         for (int index = backlog_list.size() - 1; index >= 0; index--) begin
@@ -1025,6 +1069,7 @@ module tb_grant;
         previous_valid  = 1'b0;
         previous_ready  = 1'b0;
         last_grant_flow = -1;
+        last_transfer   = -1;
         root_next_valid = 1'b0;
         insert_root     = 1'b0;
         sh_ind_req      = 1'b0;
@@ -1042,6 +1087,9 @@ module tb_grant;
         slot_open       = 1'b1;
         pop_blocked     = 1'b0;
         eq_wait         = 0;
+        bd_valid        = 1'b0;
+        bd_queue_flow.delete();
+        bd_queue_key.delete();
         ne_valid        = 1'b0;
         drop_valid      = 1'b0;
         pk_rsp_valid    = 1'b0;
@@ -1388,6 +1436,167 @@ module tb_grant;
             end
             step(900);
         end
+    endtask
+
+    // The root moves twice while gnt_ready holds a grant, so the lane's
+    // entry steps back twice in one hold, and the earliest flow is still
+    // offered two cycles after the transfer. The release comes two cycles
+    // or more after the second arrival reaches the root, which leaves the
+    // rank compare and the POP their cycles.
+    task automatic test_stallmove();
+        int held;
+        int lane;
+        int first;
+        int second;
+        int moved_at;
+        int release_at;
+        int transfer_at;
+        int delay;
+        int worst;
+        int round;
+        held   = 180 << 2;
+        lane   = 181 << 2;
+        first  = 182 << 2;
+        second = 183 << 2;
+        worst  = 0;
+        round  = 0;
+        for (int gap = 5; gap <= 8; gap++) begin
+            for (int lead = 2; lead <= 16; lead++) begin
+                window(180, 3000 + 40 * round, cycle + 2, 600);
+                window(181, 3030 + 40 * round, cycle + 2, 600);
+                window(182, 3020 + 40 * round, cycle + 2, 600);
+                window(183, 3010 + 40 * round, cycle + 2, 600);
+                step(10);
+                ready_mode = 1;
+                enqueue(held, 256);
+                step(20);
+                enqueue(lane, 256);
+                enqueue(lane, 256);
+                step(40);
+                if (!gnt_valid || (int'(gnt_data[63:54]) != held)) begin
+                    fail($sformatf("stallmove round %0d: the held grant is not the first flow's", round));
+                end
+
+                // Two earlier arrivals gap cycles apart, then the release
+                first_grant_cycle[lane]   = -1;
+                first_grant_cycle[first]  = -1;
+                first_grant_cycle[second] = -1;
+                enqueue(first, 256);
+                step(gap);
+                enqueue(second, 256);
+                moved_at = cycle + 40;
+                while (!(root_valid && (int'(root_flow) == second)) && (cycle < moved_at)) step(1);
+                moved_at = cycle;
+                while (cycle < moved_at + lead) step(1);
+                release_at = cycle;
+                ready_mode = 0;
+                while (last_transfer < release_at) step(1);
+                transfer_at = last_transfer;
+                step(200);
+
+                if (first_grant_cycle[second] < 0) begin
+                    fail($sformatf("stallmove round %0d: the earliest arrival was not granted after the release", round));
+                end else begin
+                    delay = first_grant_cycle[second] - transfer_at;
+                    if (delay > worst) begin
+                        worst = delay;
+                    end
+                    if (delay != 2) begin
+                        fail($sformatf("stallmove round %0d (gap %0d, release %0d cycles after the second arrival reached the root): earliest flow offered %0d cycles after the transfer",
+                                       round, gap, lead, delay));
+                    end
+                    if (((first_grant_cycle[lane] >= 0) && (first_grant_cycle[lane] < first_grant_cycle[second]))
+                        || ((first_grant_cycle[first] >= 0) && (first_grant_cycle[first] < first_grant_cycle[second]))) begin
+                        fail($sformatf("stallmove round %0d (gap %0d, release %0d cycles after the second arrival reached the root): a later flow granted first",
+                                       round, gap, lead));
+                    end
+                end
+                round++;
+                step(700);
+            end
+        end
+        $display("FIGURE stallmove_first_grant_after_transfer_worst_cycle %0d", worst);
+    endtask
+
+    // Eight boundary INSERTs, each earlier than the last, reach the heap
+    // while gnt_ready holds a grant. They go in at one every two cycles,
+    // and after the release the earliest is offered two cycles after the
+    // transfer and the others follow in end order.
+    task automatic test_stallinserts();
+        int held;
+        int lane;
+        int stream [8];
+        int release_at;
+        int transfer_at;
+        int span;
+        int worst_span;
+        int delay;
+        int previous;
+        int base;
+        held       = 185 << 2;
+        lane       = 186 << 2;
+        worst_span = 0;
+        for (int lead = 2; lead <= 10; lead++) begin
+            base = 3000 + 100 * lead;
+            window(185, base, cycle + 2, 600);
+            window(186, base + 60, cycle + 2, 600);
+            for (int index = 0; index < 8; index++) begin
+                stream[index] = (187 + index) << 2;
+                window(187 + index, base + 50 - 2 * index, cycle + 2, 600);
+            end
+            step(10);
+            ready_mode = 1;
+            enqueue(held, 256);
+            step(20);
+            enqueue(lane, 256);
+            enqueue(lane, 256);
+            step(40);
+            if (!gnt_valid || (int'(gnt_data[63:54]) != held)) begin
+                fail($sformatf("stallinserts lead %0d: the held grant is not the first flow's", lead));
+            end
+
+            first_grant_cycle[lane] = -1;
+            bd_log_cycle.delete();
+            for (int index = 0; index < 8; index++) begin
+                preload(stream[index], 256);
+                first_grant_cycle[stream[index]] = -1;
+                boundary_insert(stream[index], base + 50 - 2 * index);
+            end
+            while ((bd_log_cycle.size() < 8) && (cycle < 200000)) step(1);
+            span = bd_log_cycle[7] - bd_log_cycle[0];
+            if (span > worst_span) begin
+                worst_span = span;
+            end
+            if (span > 16) begin
+                fail($sformatf("stallinserts lead %0d: eight boundary INSERTs took %0d cycles", lead, span));
+            end
+
+            // Released from two cycles after the last INSERT reaches the root
+            while (!(root_valid && (int'(root_flow) == stream[7]))) step(1);
+            while (cycle < bd_log_cycle[7] + 2 + lead) step(1);
+            release_at = cycle;
+            ready_mode = 0;
+            while (last_transfer < release_at) step(1);
+            transfer_at = last_transfer;
+            step(200);
+
+            delay = first_grant_cycle[stream[7]] - transfer_at;
+            if ((first_grant_cycle[stream[7]] < 0) || (delay != 2)) begin
+                fail($sformatf("stallinserts lead %0d: earliest flow offered %0d cycles after the transfer", lead, delay));
+            end
+            previous = -1;
+            for (int index = 7; index >= 0; index--) begin
+                if (first_grant_cycle[stream[index]] <= previous) begin
+                    fail($sformatf("stallinserts lead %0d: flow %0d not granted in end order", lead, stream[index]));
+                end
+                previous = first_grant_cycle[stream[index]];
+            end
+            if ((first_grant_cycle[lane] >= 0) && (first_grant_cycle[lane] < previous)) begin
+                fail($sformatf("stallinserts lead %0d: the lane's later flow granted before the inserted ones", lead));
+            end
+            step(700);
+        end
+        $display("FIGURE stallinserts_boundary_span_worst_cycles %0d", worst_span);
     endtask
 
     // A heap root of an open window goes before a later opening
@@ -2251,6 +2460,22 @@ module tb_grant;
 
     initial begin
         wait (started);
+        if (test_name == "stallmove") begin
+            test_stallmove();
+            finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "stallinserts") begin
+            test_stallinserts();
+            finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (started);
         if (test_name == "rootob") begin
             test_rootob();
             finished = 1'b1;
@@ -2413,6 +2638,8 @@ module tb_grant;
             "stall":     period = 1024;
             "case2":     period = 16;
             "stallorder": period = 1024;
+            "stallmove": period = 1024;
+            "stallinserts": period = 1024;
             "rootob":    period = 1024;
             "returning": period = 1024;
             "headgate":  period = 1024;
