@@ -378,7 +378,13 @@ before it is taken is hidden at that edge, and its ONU is looked up from
 cycle 1, one such entry a cycle. When the ONU has another open window the
 entry is shown again from the next cycle with its old key, which ranks it
 first, so a single such entry is shown from cycle 2. Otherwise it is
-removed in a later cycle and its scheduled bit cleared.
+removed in a later cycle and its scheduled bit cleared. A claim that is
+refused while the ONU's only entries are such closed ones, before their
+lookup or removal, puts a hidden copy with the claimed window's end, and
+the closed entries then leave without a clear. One whose lookup still
+finds the ONU open is shown as an older entry until the copy's edge.
+Without the copy, the claims of the next edge's windows would come
+before the clear, and the flow would wait for a late entry.
 
 After the edge, each staged flow whose peek was not answered in time,
 that was skipped because its bit was set, or that was found empty and

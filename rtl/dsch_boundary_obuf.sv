@@ -52,6 +52,13 @@ module dsch_boundary_obuf (
     // offered twice. A late peek of a window that has opened renews the key
     // at once, with a shown copy. Retired and killed entries leave without
     // a clear.
+    //
+    // A claim refused while the ONU's only entries are closed ones that
+    // still wait for their lookup or removal takes the flow over with a
+    // hidden copy, and those entries retire. Their clear would come only
+    // after the claims of the next edge's windows, which would leave the
+    // flow to a late entry. A retired entry that is still looked up and
+    // found open is shown again until the edge or a take, as an older entry.
 
     logic [7:0]  valid;
     logic [7:0]  shown;
@@ -65,7 +72,7 @@ module dsch_boundary_obuf (
     logic [63:0] word     [8];
     logic [7:0]  busy;
 
-    // A retired entry that is dead leaves without a lookup or a clear
+    // A retired entry that is dead leaves without a clear
     assign quiet = dead & retire;
 
     // ----------------------------------------------------------------------
@@ -101,13 +108,13 @@ module dsch_boundary_obuf (
     );
 
     dsch_boundary_pick #(.WIDTH(8)) u_check (
-        .request (valid & dead & ~checked & ~quiet),
+        .request (valid & dead & ~checked),
         .grant   (check_pick),
         .any     (check_any)
     );
 
     dsch_boundary_pick #(.WIDTH(8)) u_dead (
-        .request (valid & dead & (checked | quiet)),
+        .request (valid & dead & checked),
         .grant   (dead_pick),
         .any     (dead_any)
     );
@@ -165,7 +172,9 @@ module dsch_boundary_obuf (
     logic [14:0] limit;
     logic [7:0]  not_later;
     logic [7:0]  same_onu;
+    logic [7:0]  closed_onu;
     logic        copy_fits;
+    logic        handover;
     logic        copy;
     logic        copy_now;
     logic        copy_killed;
@@ -180,7 +189,8 @@ module dsch_boundary_obuf (
 
         assign step         = limit - slot_end[i];
         assign not_later[i] = ~step[14];
-        assign same_onu[i]  = valid[i] & ~dead[i] & (slot_onu[i] == put_onu);
+        assign same_onu[i]   = valid[i] & ~dead[i] & (slot_onu[i] == put_onu);
+        assign closed_onu[i] = valid[i] & dead[i] & ~retire[i] & (slot_onu[i] == put_onu);
 
         // Dead entries are placed by their end too, because a retired one
         // can sit above live ones and the shift needs every staying entry
@@ -190,7 +200,8 @@ module dsch_boundary_obuf (
 
     // Copy with the earlier end when every live entry of the ONU ends later
     assign copy_fits   = (same_onu != 8'd0) & ((same_onu & not_later) == 8'd0);
-    assign copy        = (refused | renew) & copy_fits;
+    assign handover    = refused & (same_onu == 8'd0) & (closed_onu != 8'd0);
+    assign copy        = ((refused | renew) & copy_fits) | handover;
     assign copy_now    = renew & copy_fits;
     assign copy_killed = take & (head_onu == put_onu);
     assign put_new     = put | copy;
@@ -238,8 +249,9 @@ module dsch_boundary_obuf (
         assign now_valid[i]   = valid[i];
         assign now_shown[i]   = ~flush & (shown[i] | apply | revive[i]);
         assign now_dead[i]    = (dead[i] & ~revive[i]) | silenced | (valid[i] & (flush | (apply & not_later[i])));
-        assign now_checked[i] = ~apply & ~flush & ~revive[i] & (checked[i] | (check & check_pick[i]));
-        assign now_retire[i]  = retire[i] | silenced | (copy & same_onu[i]);
+        // A silenced entry needs no lookup
+        assign now_checked[i] = ~revive[i] & (silenced | (~apply & ~flush & (checked[i] | (check & check_pick[i]))));
+        assign now_retire[i]  = retire[i] | silenced | (copy & same_onu[i]) | (handover & closed_onu[i]);
         assign now_pointer[i] = pointer[i];
         assign now_onu[i]     = slot_onu[i];
         assign now_end[i]     = slot_end[i];
@@ -316,7 +328,7 @@ module dsch_boundary_obuf (
                 valid[i]    <= 1'b1;
                 shown[i]    <= copy_now;
                 dead[i]     <= copy & copy_killed;
-                checked[i]  <= 1'b0;
+                checked[i]  <= copy & copy_killed;
                 retire[i]   <= copy & copy_killed;
                 pointer[i]  <= free_pointer;
                 slot_onu[i] <= put_onu;

@@ -293,9 +293,11 @@
     // a cycle with no take while ONUs 200 to 203 are offered again. Its
     // three windows of the next edge are claimed around that cycle, and
     // exactly one claim may hold the flow. With seven entries ahead of the
-    // closed one, claims from place 0 all come before the drop and leave
-    // the flow to a late entry, whose first grant misses cycle 4 of the
-    // opening, so that form runs only in closed_claim.
+    // closed one, claims from place 0 all come before the drop, and the
+    // first grant by cycle 4 of the opening needs one of them to take the
+    // flow over from the closed entry. That form runs only in closed_claim,
+    // and so do the forms with kept set, in which ONU 210 also has a window
+    // from the closing edge, so that its closed entry is found open again.
     task automatic test_closed_claim(bit every_form);
         power_up();
         configure_windows(16'h0010, 0, 0);
@@ -304,17 +306,23 @@
                 for (int position = 0; position <= 5; position++)
                     for (int free_cycle = 0; free_cycle <= 2; free_cycle += 2)
                         if (every_form || position > 0 || revived + closed < 7)
-                            closed_claim_round(revived, closed, position, free_cycle);
+                            closed_claim_round(revived, closed, position, free_cycle, 0);
+        if (every_form)
+            for (int revived = 2; revived <= 4; revived++)
+                for (int closed = 0; closed <= 3; closed += 3)
+                    for (int position = 0; position <= 1; position++)
+                        for (int free_cycle = 0; free_cycle <= 2; free_cycle += 2)
+                            closed_claim_round(revived, closed, position, free_cycle, 1);
         check_counters("closed_claim");
         check_status("closed_claim");
     endtask
 
-    task automatic closed_claim_round(int revived, int closed, int position, int free_cycle);
+    task automatic closed_claim_round(int revived, int closed, int position, int free_cycle, bit kept);
         int    start;
         string what;
 
-        what  = $sformatf("closed_claim, %0d offered again, %0d closed, claims from place %0d, port released in cycle %0d",
-                          revived, closed, position, free_cycle);
+        what  = $sformatf("closed_claim, %0d offered again, %0d closed, claims from place %0d, port released in cycle %0d%s",
+                          revived, closed, position, free_cycle, kept ? ", ONU kept open" : "");
         start = ftc_now() + 20;
 
         // One slot in start order
@@ -325,6 +333,8 @@
         send_window(CLAIM_ONU, start, start + 1, 0);
         for (int i = 0; i < revived; i++)
             send_window(CLAIM_REVIVED + i, start + 1, start + 6, 0);
+        if (kept)
+            send_window(CLAIM_ONU, start + 1, start + 3, 0);
         for (int i = 0; i < position; i++)
             send_window(CLAIM_FILLER + i, start + 2, start + 4, 0);
         for (int w = 0; w < 3; w++)

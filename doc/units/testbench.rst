@@ -307,10 +307,12 @@ closed_claim   ONU 210's entry closes in the opening buffer  Each descriptor of 
                and three windows of ONU 210 open at the      comes by cycle 4.
                next edge behind 0 to 5 windows of empty
                queues, the port released in cycle 0 or 2.
-               window_merge runs every form but one, and
-               the form with seven entries ahead and ONU
-               210's windows staged first runs alone,
-               outside the sign-off list.
+               window_merge runs every form but one. The
+               closed_claim run adds the form with seven
+               entries ahead and ONU 210's windows staged
+               first, and 24 forms in which ONU 210 also
+               has a window from the closing edge, so that
+               its closed entry is found open again.
 =============  ============================================  ========================================  =======
 
 The design simulates at about 20,000 cycles a second in Verilator, so a
@@ -345,8 +347,8 @@ inside the list: ``heap_order`` ends with ``circular_wait``,
 ``distinct_ends``, ``stall`` with ``held_edge`` and ``row_edge``, and
 ``rejects`` with ``drop_turn``, and ``window_merge`` with
 ``closed_claim``. Each also runs alone by its name.
-``edge_intake`` form b and one form of ``closed_claim`` fail on the
-design (section 4) and run outside the list.
+``edge_intake`` form b fails on the design (section 4) and runs outside
+the list, and so does the ``closed_claim`` run with all its forms.
 
 4 Results on the base RTL
 =========================
