@@ -838,6 +838,8 @@ module ouzel_dsch_tb;
             test_stale_key(STALE_LAST, 6);
             test_stale_key(STALE_SPREAD, 6);
             test_stale_key(STALE_SEVENTH, 6, STALE_SHIFT);
+            test_stale_key(STALE_SECOND, 6);
+            test_stale_key(STALE_THIRD);
             test_circular_wait();
             test_closed_hold();
             test_edge_intake(EDGE_FORM_A, EDGE_FORM_A);
