@@ -371,25 +371,23 @@ The findings are listed in the following table.
 |      |                                    |          | specification, section 13).      |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | 32   | With the tree full and surplus     | serious  | The issue arbiter allows two     | run: grant unit bench fulltree |
-|      | entries in it, each surplus entry  |          | surplus entries at once, one for | stalls with 13 flows outside   |
-|      | keeps one more flow outside the    |          | each of two ONUs, so at most     | (as twelve surplus entries     |
-|      | tree. With six or more outside,    |          | three flows stand outside a full | allowed) and with six, and     |
-|      | the four transit entries fill with |          | tree (block specification,       | passes with two to five; it    |
-|      | returning flows, no INSERT can     |          | section 4.6).                    | runs with three                |
+|      | entries in it, each surplus entry  |          | surplus entries at once, of one  | stalls with 13 flows outside   |
+|      | keeps one more flow outside the    |          | ONU or of two, so at most three  | (as twelve surplus entries     |
+|      | tree. With six or more outside,    |          | flows stand outside a full tree  | allowed) and with six, and     |
+|      | the four transit entries fill with |          | (block specification, section    | passes with two to five; it    |
+|      | returning flows, no INSERT can     |          | 4.6).                            | runs with three                |
 |      | issue and no POP frees a place, so |          |                                  |                                |
 |      | grants stop until the root's       |          |                                  |                                |
 |      | window closes.                     |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 33   | A window that nests in an open one | moderate | None in this release. A re-key   | run: stale_key form 7 (make    |
-|      | of its ONU but ends after the      |          | only for a window that ends      | long-bench) fails on the RTL   |
-|      | ONU's earliest open end still re-  |          | before every other window of its | of commit 212ebcb, ONU 142     |
-|      | keys, and takes a surplus place. A |          | ONU, with a wait of a tick for a | (key 48) granted while ONU 140 |
-|      | re-key that finds no place is a    |          | place, left stale_key form 7     | waits with key 40; listed in   |
-|      | duplicate, and its entry keeps the |          | failing. Two surplus entries in  | signoff/pending                |
-|      | later key.                         |          | all, from one ONU or two, pass   |                                |
-|      |                                    |          | form 7 within row 32's bound,    |                                |
-|      |                                    |          | and were not laid out (section   |                                |
-|      |                                    |          | 13).                             |                                |
+| 33   | A window that nests in an open one | moderate | The issue arbiter allows two     | run: stale_key form 7 (make    |
+|      | of its ONU but ends after the      |          | surplus entries in all, of one   | long-bench) fails on the RTL   |
+|      | ONU's earliest open end still      |          | ONU or of two, within row 32's   | of commit 5a28687, ONU 142     |
+|      | re-keys, and takes a surplus       |          | bound, so a window nested in a   | (key 48) granted while ONU 140 |
+|      | place. A re-key that finds no      |          | nested one still re-keys (block  | waits with key 40, and passes  |
+|      | place is a duplicate, and its      |          | specification, section 4.6). A   | with the change                |
+|      | entry keeps the later key.         |          | third re-key while both stand is |                                |
+|      |                                    |          | a duplicate.                     |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | 34   | A lane grant at four returning     | serious  | Not changed. Neither the grant   | run: no construction reached   |
 |      | flows two cycles before an edge    |          | unit testbench (three            | it; a top-bench probe (twelve  |

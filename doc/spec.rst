@@ -407,10 +407,12 @@ still closed.
 A window is nested when another open or opening window of its ONU ends
 no earlier, which the open-window list reports as the window joins it.
 The flow of a nested window can sit in the heap with the later end as
-key, so its INSERT is marked as a re-key (section 4.6). The first nested
-window of an edge whose flow was skipped goes to the INSERT register in
-the edge cycle itself and issues from cycle 1. The others follow as late
-entries after their second peek.
+key, so its INSERT is marked as a re-key (section 4.6). Of the nested
+windows of an edge whose flows were skipped, the one that ends first goes
+to the INSERT register in the edge cycle itself and issues from cycle 1.
+The engine keeps its place and end as the peeks are answered, with one
+compare an answer. The others follow as late entries after their second
+peek.
 
 A counter load takes effect in the cycle after its pulse. It closes all
 open windows, clears ``fh_open`` and ``any_open``, empties the staging
@@ -445,9 +447,10 @@ A re-key INSERT of a flow whose bit is set issues when the flow's own
 entry is in the tree, and the old entry stays there as a surplus entry.
 The arbiter keeps an own bit for each ONU, set while the fronthaul flow's
 scheduled entry is in the tree. The surplus entries are counted in a
-table of two places, each holding an ONU, a count of one and a copy of
-that ONU's own bit. The first re-key of an ONU takes a free place, and
-the place is free again when its count falls to zero. A POP of the flow
+table of two places, each holding an ONU, a count of one or two and a
+copy of that ONU's own bit. The first re-key of an ONU takes a free
+place, a second one raises its count, and the place is free again when
+its count falls to zero. A POP of the flow
 takes its own entry whichever of its entries reaches the root first,
 since all of them name the same queue. A surplus entry that reaches the
 root with no own entry left is POPped by the arbiter itself, without a
@@ -457,13 +460,14 @@ of the other INSERTs. It shows the grant stage such a root as
 root that the grant stage shows as ``root_closed`` is POPped in the same
 way, and the grant stage clears its scheduled bit and counts it (section
 7.1). A re-key issues only
-while a place is free and its ONU has no surplus entry. Each surplus
+while the table holds fewer than two surplus entries, of one ONU or of
+two. Each surplus
 entry keeps one more flow outside a full tree, and with six flows
 outside, the grant stage's four transit entries fill with flows on their
 way back, which can only return once a POP frees a place, and no POP
 comes (the grant unit testbench's ``fulltree`` test stalls with six or
-more outside and passes with five). Two places keep at most three flows
-outside. Otherwise, and when it finds the flow outside
+more outside and passes with five). Two surplus entries keep at most
+three flows outside. Otherwise, and when it finds the flow outside
 the tree, it is taken as a duplicate and kept for a tick. A grant-stage
 INSERT of that flow in the tick takes its key when it is earlier, since
 that INSERT's key can have been looked up before the edge.
@@ -480,8 +484,9 @@ bits therefore stay, with one read at the INSERT. Only the counts, which
 were the larger part of the state, move into the table. Few ONUs have
 surplus entries at once, because a re-key needs a nested window that
 opens while its flow waits in the tree, and each surplus entry leaves
-when it reaches the root. The two places cover the nested windows of two
-ONUs that open while their flows wait in the tree. The twelve bench runs
+when it reaches the root. The two entries cover two nested windows that
+open while their flows wait in the tree, of one ONU or of two, such as
+a window nested in one that is itself nested. The twelve bench runs
 and random seeds 1 to 48 issue 8 re-keys and never use more than one
 place at once.
 
@@ -815,11 +820,11 @@ INSERTs the flow again with the new end, marked as a re-key (section
 4.5), and the arbiter issues it beside the old entry when the flow's own
 entry is in the tree (section 4.6). The new entry ranks the flow by the
 new end. The old one stays as a surplus entry, and the arbiter POPs it
-without a grant when it reaches the root with no own entry left. A
-re-key is made for at most two ONUs at once and one surplus entry of
-each (section 4.6). The grant stage never fetches a surplus
+without a grant when it reaches the root with no own entry left. At
+most two surplus entries stand in the tree at once (section 4.6). The grant stage never fetches a surplus
 root and ranks it by its heap key, because every entry behind it ranks
-no earlier. The first re-key of an edge issues from cycle 1, so with a
+no earlier. The re-key of the nested window that ends first at an edge
+issues from cycle 1, so with a
 free slot its key reaches the root in cycle 3 and holds later candidates
 back from cycle 4. A flow outside
 the tree needs no re-key, because the holding register, the lane and the
@@ -2028,22 +2033,6 @@ Late INSERTs in a stall  with the port held over four edges of eight
                          cause: the drain's windows still hold places, so
                          two windows of the case are refused as the 33rd
                          and 34th
-Second nested window     only the first re-key of an edge reaches the root
-                         by cycle 3, so a second window nested at one edge,
-                         whose flow is below the root, ranks late
-                         (stale_key form 5, outside the bench's list). Re-
-                         keying every nested window of the edge from the
-                         edge, earliest end first, passed form 5 but not
-                         forms 6 and 7, was not laid out, and was not kept.
-                         Two smaller changes pass form 5 and the bench's
-                         runs but were not laid out: the other skipped
-                         nested windows go to their INSERT at the edge
-                         without a second peek, or the edge takes the
-                         earliest-ending skipped window first. With either,
-                         one mutant that heap_order catches on the base
-                         survives the bench's runs. The second was laid out
-                         in run 49, where the base's mutant check caught 25
-                         of 30 against 85%, so it was not kept
 Re-key after the head    a re-key reaches the root in cycle 3, while the
                          opening buffer's head commits in cycle 2 or 3, so
                          a head with a later end goes first (review row
@@ -2061,19 +2050,6 @@ Re-key after the head    a re-key reaches the root in cycle 3, while the
                          edge, passes forms 5 to 7 on the base, but adds
                          891 cells and fails a check of heap_order in the
                          final revision, so it was not kept
-Re-key places            a window nested in an open one that does not end
-                         before the ONU's earliest open end still takes a
-                         surplus place, and a re-key that finds its ONU
-                         with a surplus entry or no free place is a
-                         duplicate, so its entry keeps the later key
-                         (review row 33). With three nested windows of one
-                         ONU (stale_key form 7, outside the bench's list)
-                         the second re-key is a duplicate, and other ONUs
-                         with later ends go first. Two surplus entries in
-                         all, from one ONU or two, pass form 7 within row
-                         32's bound; that change was not laid out for this
-                         release. The loan to the opening buffer of row 31
-                         also passes form 7, and was not kept
 Lane threshold           a lane grant at four returning flows just before
                          an edge could delay the first fronthaul grant to
                          cycle 5 (review row 34); neither three unit bench

@@ -464,29 +464,42 @@ module dsch_boundary_stage (
 
     // A nested window whose flow was skipped goes straight from its staged
     // entry to the INSERT register in the edge cycle, a cycle ahead of the
-    // late entries, so that its new key reaches the root by cycle 3
-    logic [7:0] edge_rekey;
-    logic [7:0] edge_pick;
-    logic       edge_any;
-    logic [2:0] edge_pick_index;
-    logic       load_edge;
+    // late entries, so that its new key reaches the root by cycle 3. Of
+    // several such windows the one that ends first goes, since the others
+    // can only be re-keyed after their second peek.
+    logic        edge_any;
+    logic [2:0]  edge_pick_index;
+    logic [12:0] edge_key;
+    logic [7:0]  edge_pick;
+    logic        load_edge;
 
-    for (genvar i = 0; i < 8; i++) begin : g_edge_rekey
-        assign edge_rekey[i] = (i < stage_count) & (stage_admit[i] == OPENS) &
-                               (stage_peek[i] == SKIPPED) & stage_nested[i];
+    // Skipped nested window, from each answer. A recheck can still answer
+    // for an entry of the tick before, which a later window will replace.
+    logic        answer_nested;
+    logic        answer_rekey;
+    logic [12:0] rekey_lead;
+
+    assign answer_nested = (insert_valid & (insert_index == answer_index[2:0])) ? insert_nested
+                                                                                : stage_nested[answer_index[2:0]];
+    assign answer_rekey  = ob_refused & answer_nested & (answer_index < stage_count);
+    assign rekey_lead    = answer_end[14:2] - edge_key;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            edge_any <= 1'b0;
+        end else if (apply | flush) begin
+            edge_any <= 1'b0;
+        end else if (answer_rekey & (~edge_any | rekey_lead[12])) begin
+            edge_any <= 1'b1;
+        end
+        if (answer_rekey & (~edge_any | rekey_lead[12])) begin
+            edge_pick_index <= answer_index[2:0];
+            edge_key        <= answer_end[14:2];
+        end
     end
 
-    dsch_boundary_pick #(.WIDTH(8)) u_edge_pick (
-        .request (edge_rekey),
-        .grant   (edge_pick),
-        .any     (edge_any)
-    );
-
-    always_comb begin
-        edge_pick_index = '0;
-        for (int i = 0; i < 8; i++) begin
-            edge_pick_index = edge_pick_index | ({3{edge_pick[i]}} & 3'(i));
-        end
+    for (genvar i = 0; i < 8; i++) begin : g_edge_pick
+        assign edge_pick[i] = edge_any & (edge_pick_index == 3'(i));
     end
 
     assign load_edge   = apply & (~bd_valid | bd_ready) & edge_any & ~flush;
@@ -501,7 +514,7 @@ module dsch_boundary_stage (
         end else if (load_edge) begin
             bd_valid <= 1'b1;
             bd_flow  <= {stage_onu[edge_pick_index], 2'b00};
-            bd_key   <= stage_end[edge_pick_index][14:2];
+            bd_key   <= edge_key;
             bd_rekey <= 1'b1;
         end else if (load_insert) begin
             bd_valid <= 1'b1;

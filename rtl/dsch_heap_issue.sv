@@ -213,11 +213,11 @@ module dsch_heap_issue (
     // same queue. A surplus entry with no own entry left is POPped here when
     // it reaches the root. The state is written a cycle after the
     // operation, and the tests see that update.
-    // Two surplus entries at most, one for each of two ONUs. Each surplus
+    // Two surplus entries at most, from one ONU or from two. Each surplus
     // entry keeps one more flow outside a full tree, and with six outside
     // the grant stage's transit entries fill and no POP can free a place.
     localparam int         SPARE_ONUS = 2;
-    localparam logic [1:0] SPARE_MOST = 2'd1;
+    localparam logic [2:0] SPARE_MOST = 3'd2;
 
     logic [255:0]          tree_own;
     logic [7:0]            spare_onu        [SPARE_ONUS];
@@ -235,7 +235,7 @@ module dsch_heap_issue (
     logic                  update_rekey;
     logic [7:0]            update_onu;
     logic                  insert_own;
-    logic [1:0]            insert_spare;
+    logic [2:0]            spare_total;
     logic                  insert_room;
     logic [SPARE_ONUS-1:0] spare_ready;
     logic [SPARE_ONUS-1:0] root_match;
@@ -287,24 +287,17 @@ module dsch_heap_issue (
     end
 
     // Test at the INSERT
+    // Under two entries in all, the ONU's own place or a free one has room
     always_comb begin
-        insert_own   = tree_own[insert_flow[9:2]];
-        insert_spare = '0;
-        insert_room  = 1'b0;
+        insert_own  = tree_own[insert_flow[9:2]];
+        spare_total = '0;
         if (update_valid && update_onu == insert_flow[9:2]) begin
             insert_own = !update_pop;
         end
         for (int i = 0; i < SPARE_ONUS; i++) begin
-            if (spare_count_next[i] != 2'd0 && spare_onu_next[i] == insert_flow[9:2]) begin
-                insert_spare = insert_spare | spare_count_next[i];
-            end
-            if (spare_count_next[i] == 2'd0) begin
-                insert_room = 1'b1;
-            end
+            spare_total = spare_total + {1'b0, spare_count_next[i]};
         end
-        if (insert_spare != 2'd0) begin
-            insert_room = insert_spare != SPARE_MOST;
-        end
+        insert_room = spare_total < SPARE_MOST;
     end
 
     // Test at the root
@@ -319,8 +312,8 @@ module dsch_heap_issue (
     end
 
     // Only the boundary engine's INSERT of an opening nested window
-    // re-keys, and only a flow with an own entry and no surplus one, while
-    // the table has a place for its ONU. A grant-stage
+    // re-keys, and only a flow with an own entry, while the table holds
+    // fewer than two surplus entries. A grant-stage
     // INSERT of the flow in the same cycle counts as its own entry, so the
     // re-key follows it in the next slot.
     logic grant_insert_same;

@@ -335,11 +335,12 @@ that fit its list go into runs that it already has. The ``workload`` run
 takes ``+seed=12``, the seed on which the five-cycle bound was missed, in
 place of seed 1, which the probe of seeds 1 to 200 still runs. The
 ``heap_order`` run ends with the ``stale_key`` case and then its forms 1
-to 4 of section 5 with the port released in cycle 6, and each can also
-be run alone as ``+test=stale_key`` with ``+form`` and ``+release``.
-Form 4 runs with every ONU of the case moved up by 89 (``+shift=89``
-alone), so that W1 is a window of ONU 229. Forms 5 to 7 fail on the
-design (section 4), so they are run outside the list.
+to 5 of section 5 with the port released in cycle 6 and form 7 with the
+release in cycle 20, and each can also be run alone as
+``+test=stale_key`` with ``+form`` and ``+release``. Form 4 runs with
+every ONU of the case moved up by 89 (``+shift=89`` alone), so that W1
+is a window of ONU 229. Form 6 fails on the design (section 4), so it is
+run outside the list.
 
 The directed cases of the grant stage, the port and the intake also run
 inside the list: ``heap_order`` ends with ``circular_wait``,
@@ -463,8 +464,9 @@ With the release in cycle 20 it passes. The interface description,
 section 3, counts W1 in the fronthaul order from cycle 5 of its edge,
 and the block specification, section 7.1, brings only the first re-key
 of an edge to the root in time, so this is a miss of the design and not
-of the bench. Like ``+short_hold`` it stays outside the sign-off list
-and is reported for the RTL.
+of the bench. The boundary engine now re-keys the skipped nested window
+that ends first at the edge, so the form passes and runs in the
+``heap_order`` run.
 
 Forms 6 and 7 of section 5, the cases of review rows 31 and 33, fail on
 the RTL of commit ``212ebcb``. In form 6 the port is released so that
@@ -494,8 +496,9 @@ with key 56 and takes place 0 for ONU 140, and at the edge of W1 the
 re-key with key 40 leaves with ``bd_dup`` set and no operation issues.
 The review row 33's fix, a re-key only for an end earlier than the
 ONU's earliest open end, would not change form 7, since each of its
-re-keys lowers that end. Both forms stay outside the sign-off list and
-are reported for the RTL.
+re-keys lowers that end. The issue arbiter now allows two surplus
+entries of one ONU, so form 7 passes and runs in the ``heap_order`` run.
+Form 6 stays outside the sign-off list and is reported for the RTL.
 
 The ``lookup_wait`` run fails on the RTL of commit ``4dfee09`` at 8 of its
 32 edges. In each, a fronthaul lane entry starts to wait in cycles -3 to 1
@@ -847,15 +850,14 @@ Form   Windows at the edge of W1, in staging order
 3      two fresh windows, W1, two fresh windows, the nested window of
        ONU 146, two fresh windows
 4      six fresh windows, then W1
-5      as form 2, with ONU 140 below the root, outside the sign-off list
+5      as form 2, with ONU 140 below the root
 6      a fresh window of ONU 154, ending 10 ticks after W1 and before ONU
        142, with two descriptors queued, then W1, with ONU 140 below the
        root, run with ``+release=0`` (review row 31), outside the sign-off
        list
 7      W1 alone, after a window of ONU 140 that opened 20 ticks earlier
        nested in W2 and ending after ONUs 142 to 145, so that three nested
-       windows of ONU 140 are open (review row 33), outside the sign-off
-       list
+       windows of ONU 140 are open (review row 33)
 =====  ===============================================================
 
 Form 6 also requires ONU 140 to be granted before ONU 154. ONU 154 had no
@@ -868,7 +870,9 @@ earlier end than the buffer's head first, and the form follows it.
 
 Without a mutant, forms 1 to 4 pass with the port released in cycle 6
 and in cycle 20, and form 2 also in cycles 3, 4, 5, 8, 10, 12 and 15.
-heap_order runs these four with the release in cycle 6. The survivors outside the issue arbiter's surplus block and the grant
+heap_order runs these four with the release in cycle 6, then form 5
+with the release in cycle 6 and form 7 with the release in cycle 20.
+The survivors outside the issue arbiter's surplus block and the grant
 stage's lane rules are listed in the following table with the check that
 catches each, or the reason why none does. Mutants 16, 92 and 100 are the
 mutants 15, 92 and 100 of the table above, at their new lines, and the
