@@ -798,7 +798,9 @@ compares show it. A ready candidate that is held back still holds back
 every candidate that ranks after it. A fronthaul key can be the end of a
 window that has closed since, so a fronthaul lane entry is committed only
 after a lookup of its own ONU, and a key that a lookup moves holds its
-candidate back for one cycle. The last granted flow and a flow that
+candidate back for one cycle. A lane key moved while the lane's own POP
+settles holds it back for two, because the next root is shown only after
+that cycle. The last granted flow and a flow that
 enters a transit entry are open by the lookup that their candidate made
 in the commit or entry cycle until their own lookup returns, so a flow
 that leaves the candidates in cycle 1 of an edge at which its window
@@ -953,11 +955,16 @@ asked again leaves its window to the late entries after the edge. The
 top-level testbench's ``heap_order`` run passes this case.
 
 A fronthaul flow that enters the heap with an earlier end than the
-buffer's head is granted first. With the lane free, its root is POPped in
-the cycle in which it is shown and peeked in the next, and its grant is
-committed three cycles after it is shown and offered in the cycle after.
-A root shown by cycle 0, that is an INSERT issued by cycle -2, therefore
-keeps the bound, and one INSERTed later misses it by the difference.
+buffer's head is granted first. An idle lane takes its entry in the cycle
+in which the heap's compare flags the INSERT at the root, one cycle
+before the root shows it, and peeks it in the next. Its grant is then
+committed three cycles after the compare and offered in the cycle after,
+so an INSERT issued by cycle -1 keeps the bound and one issued later
+misses it by the difference. A dequeue answer of a losing flow that ranks
+after such an INSERT, issued in the same cycle or reaching the root, goes
+to the return queue and leaves the lane to it. A lane that holds a later
+entry steps back first, one cycle after the root shows the INSERT, so
+there the INSERT must issue by cycle -3.
 
 At most eight windows open at one edge, from the two tables together. A
 ninth and later window with the same start opens at a later edge, since

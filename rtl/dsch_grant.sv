@@ -424,6 +424,10 @@ module dsch_grant (
     logic         hint_beats_ob;
     logic         lane_go_raw;
     logic         lane_go;
+    logic         insert_beats_last;
+    logic         insert_beats_ob;
+    logic         lane_go_insert;
+    logic         insert_before_answer;
     logic         hold_live;
     logic         hold_beats_hint;
     logic         bypass;
@@ -811,7 +815,8 @@ module dsch_grant (
             lkb_asked_onu  <= lkb_onu;
             idle_toggle    <= !idle_toggle;
             last_key_moved <= !commit && (last_refresh_a ? (lka_key != last_key) : (last_refresh_b && (lkb_key != last_key)));
-            lane_key_moved <= !lane_go && !lane_follow && !bypass && !answer_bypass && lane_refresh && (lane_refresh_key != lane_key);
+            lane_key_moved <= (!lane_go && !lane_follow && !bypass && !answer_bypass && lane_refresh && (lane_refresh_key != lane_key))
+                           || (lane_key_moved && root_settle);
 
             // A key taken from the heap or with a dequeue answer can be older
             // than the last window change of its ONU, so a fronthaul lane
@@ -965,7 +970,8 @@ module dsch_grant (
 
     // A key that a lookup has just moved waits one cycle, until the
     // registered compares with the root have seen it, and a fronthaul lane
-    // entry waits for its first lookup
+    // entry waits for its first lookup. A lane key moved while its own POP
+    // settles waits a second cycle, since the next root is only shown then.
     assign candidate_ob   = ob_ok && !block_ob && !gate_ob;
     assign candidate_lane = lane_ok && !gate_lane && !lane_step_back && !lane_key_moved && !lane_key_unsure;
     assign candidate_hold = hold_ok && !block_hold && !root_before_hold && !root_fix_before_hold && !gate_hold && !last_key_moved;
@@ -975,11 +981,12 @@ module dsch_grant (
     assign hold_beats_ob   = hold_fronthaul && earlier(last_key, ob_late_key);
     assign hold_beats_lane = (hold_fronthaul && !lane_fronthaul) || ((hold_fronthaul == lane_fronthaul) && hold_before_lane);
 
-    // A ready candidate held back by a registered gate or a moved key still
-    // holds back the candidates that rank after it, because those gates can
-    // outlast the others' by a cycle
-    assign lane_waits = lane_ok && (lane_key_moved || lane_key_unsure);
-    assign hold_waits = hold_ok && last_key_moved;
+    // A ready candidate held back by a registered gate, a moved key or a
+    // flow on its way back still holds back the candidates that rank after
+    // it, because those gates can outlast the others' by a cycle, and the
+    // head's gate sees a new transit entry only in the cycle after
+    assign lane_waits = lane_ok && (lane_key_moved || lane_key_unsure || gate_lane);
+    assign hold_waits = hold_ok && (last_key_moved || gate_hold);
 
     assign pick_ob   = candidate_ob && !((candidate_lane || lane_waits) && lane_beats_ob) && !((candidate_hold || hold_waits) && hold_beats_ob);
     assign pick_lane = candidate_lane && !(ob_ok && !lane_beats_ob) && !((candidate_hold || hold_waits) && hold_beats_lane);
@@ -1122,9 +1129,13 @@ module dsch_grant (
                          && hint_eligible && ((hint_beats_rival && hint_beats_ob) || (root_fix_go && root_known));
 
     // A losing holding flow that the heap would return next goes to the
-    // lane with its head word, which saves the round trip through the heap
+    // lane with its head word, which saves the round trip through the heap.
+    // While the lane's own POP settles, the root still shows the entry just
+    // taken and the next root is not known yet, so a fronthaul flow goes to
+    // the lane anyway and steps back if that root ranks ahead of it.
     assign hold_live       = hold_fronthaul ? hold_open : hold_due;
-    assign hold_beats_hint = !root_valid || (hold_fronthaul && !hint_fronthaul) || ((hold_fronthaul == hint_fronthaul) && hold_before_root);
+    assign hold_beats_hint = !root_valid || (root_settle && hold_fronthaul)
+                          || (hold_fronthaul && !hint_fronthaul) || ((hold_fronthaul == hint_fronthaul) && hold_before_root);
     assign bypass          = evict && lane_free && hold_live && hold_beats_hint;
 
     // A fronthaul flow that lost while its dequeue was in flight goes to a
@@ -1132,9 +1143,27 @@ module dsch_grant (
     // saves its INSERT and POP, which would otherwise come after the flows
     // that it holds back.
     assign answer_bypass  = rsp_return && rsp_fronthaul && arrival_open && lane_free && !bypass
-                         && !(hint_eligible && hint_fronthaul && earlier(root_key, deq_stage_key[1]));
+                         && !(hint_eligible && hint_fronthaul && earlier(root_key, deq_stage_key[1]))
+                         && !insert_before_answer;
 
-    assign lane_go        = lane_go_raw && !bypass && !answer_bypass;
+    // A fronthaul INSERT that reaches the root in this cycle or the next
+    // and ranks ahead of that flow takes the lane instead
+    assign insert_before_answer = (insert_root && (insert_root_flow[1:0] == 2'd0) && earlier(insert_root_key, deq_stage_key[1]))
+                               || (eq_valid && eq_ready && (eq_flow[1:0] == 2'd0) && earlier(eq_key, deq_stage_key[1]));
+
+    // An enqueue or return INSERT of a fronthaul flow that takes the root in
+    // this cycle is fetched by an idle lane at once, as if it were already
+    // shown, when it ranks ahead of the head and no later than the last
+    // granted flow.
+    // An INSERT issued in cycle -1 of an edge would otherwise be committed
+    // in cycle 4 and offered past the bound.
+    assign insert_beats_last = !earlier(last_key, insert_root_key)
+                            || (hold_now_valid ? !(hold_fronthaul && hold_open) : !(pending_valid && pending_fronthaul && loser_in_flight));
+    assign insert_beats_ob   = !ob_ok || earlier(insert_root_key, ob_late_key);
+    assign lane_go_insert    = run && (lane_state == LANE_IDLE) && !commit && !root_settle && !hint_dead
+                            && insert_root && (insert_root_flow[1:0] == 2'd0) && insert_beats_last && insert_beats_ob;
+
+    assign lane_go        = (lane_go_raw || lane_go_insert) && !bypass && !answer_bypass;
 
     // An INSERT that takes the root in this cycle's compare puts the entry
     // that the POP will find at the root. The lane takes that entry in
