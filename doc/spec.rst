@@ -293,8 +293,10 @@ or whose flow is dequeued before the answer cycle, answers with
 state reads go ahead of the intake's fills, so the boundary engine reads
 the state only for the first peek of a window and for a queue that the
 ``ne_*`` events have reported non-empty since its last peek. A fill
-that was refused in the last cycle goes ahead of a write-back, unless the
-free lines are low or the couple is read by another request.
+whose descriptor already waited for its line in the last cycle, because
+the fill was refused, the request slot allocated a line or too few lines
+were free, goes ahead of a write-back, unless the free lines are low or
+the couple is read by another request.
 
 A queue that goes from empty to non-empty is reported to the grant stage
 (``ne_*``). Only the commit that raises the event waits for ``ne_ready``,
@@ -885,7 +887,11 @@ flow whose ONU is closed is dropped, and the boundary engine finds that
 flow at its next window. An event waits while a clear of its flow's
 scheduled bit may still be on the way, that is while a dequeue of the
 flow is in flight or its clear is being issued, since the INSERT would
-otherwise be taken as a duplicate and lost.
+otherwise be taken as a duplicate and lost. The events are served in
+the order in which they arrive, and up to three wait behind the one
+being served, so that the queue manager's commits into empty queues go
+on while an enqueue INSERT waits for its issue slot behind the INSERTs of
+an edge. ``ne_ready`` is low only while all three places are taken.
 
 The output register takes a dropped descriptor in a cycle with no commit.
 After a grant, a waiting drop goes first. After a drop, a grant that is

@@ -41,6 +41,17 @@ module dsch_grant_enqueue (
     logic        event_drop;
     logic        event_done;
     logic        request_free;
+    logic        stage_free;
+    logic        event_take;
+    logic        event_bypass;
+    logic        event_push;
+
+    localparam int WAITING = 3;
+
+    logic [WAITING-1:0][9:0] waiting_flow;
+    logic [1:0]              waiting_count;
+    logic [1:0]              waiting_read;
+    logic [1:0]              waiting_write;
 
     // ----------------------------------------------------------------------
     // Event stage
@@ -54,7 +65,16 @@ module dsch_grant_enqueue (
     assign event_ready     = event_valid && event_looked && !event_blocked;
     assign event_drop      = event_ready && event_fronthaul && !lkb_open;
     assign event_done      = event_drop || (event_ready && request_free);
-    assign ne_ready        = run && (!event_valid || event_done);
+    assign stage_free      = !event_valid || event_done;
+
+    // Events queue behind one that waits for its INSERT slot, so that the
+    // queue manager's commits into empty queues do not wait for the heap
+    // while the boundary engine's INSERTs of an edge go first. The ready
+    // is taken from the count alone and stays off the heap's issue path.
+    assign ne_ready        = run && (waiting_count != 2'(WAITING));
+    assign event_take      = stage_free && (waiting_count != 2'd0);
+    assign event_bypass    = stage_free && (waiting_count == 2'd0) && ne_valid && ne_ready;
+    assign event_push      = ne_valid && ne_ready && !event_bypass;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -62,15 +82,38 @@ module dsch_grant_enqueue (
             event_flow   <= '0;
             event_looked <= 1'b0;
         end else begin
-            if (ne_valid && ne_ready) begin
+            if (event_take || event_bypass) begin
                 event_valid  <= 1'b1;
-                event_flow   <= ne_flow;
+                event_flow   <= event_take ? waiting_flow[waiting_read] : ne_flow;
                 event_looked <= !event_valid;
             end else if (event_done) begin
                 event_valid  <= 1'b0;
             end else if (event_valid) begin
                 event_looked <= 1'b1;
             end
+        end
+    end
+
+    // Waiting events
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            waiting_count <= 2'd0;
+            waiting_read  <= 2'd0;
+            waiting_write <= 2'd0;
+        end else begin
+            waiting_count <= waiting_count + {1'b0, event_push} - {1'b0, event_take};
+            if (event_push) begin
+                waiting_write <= (waiting_write == 2'(WAITING - 1)) ? 2'd0 : waiting_write + 2'd1;
+            end
+            if (event_take) begin
+                waiting_read <= (waiting_read == 2'(WAITING - 1)) ? 2'd0 : waiting_read + 2'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (event_push) begin
+            waiting_flow[waiting_write] <= ne_flow;
         end
     end
 

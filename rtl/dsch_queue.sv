@@ -1328,11 +1328,14 @@ module dsch_queue #(
                                && !((writeback_grant != 2'b00)
                                     && (writeback_tag[1] == intake_couple));
 
-    // A fill refused in the last cycle goes ahead of a write-back that the
-    // lines do not wait for, so that write-backs behind the peeks of a
-    // window edge cannot hold the intake back. It does so only in a cycle
-    // in which it then reads, because a request of the slot that holds the
-    // couple can be waiting for the line that the write-back frees.
+    // A fill whose descriptor waited for its line in the last cycle goes
+    // ahead of a write-back that the lines do not wait for, so that
+    // write-backs behind the peeks of a window edge cannot hold the intake
+    // back. A cycle lost to an allocation of the request slot, or to too
+    // few free lines, counts as waiting, or the next write-back would take
+    // the cycle after it as well. It goes ahead only in a cycle in which
+    // it then reads, because a request of the slot that holds the couple
+    // can be waiting for the line that the write-back frees.
     logic fill_waiting;
     logic fill_waiting_couple;
 
@@ -1341,7 +1344,7 @@ module dsch_queue #(
             fill_waiting        <= 1'b0;
             fill_waiting_couple <= 1'b0;
         end else begin
-            fill_waiting        <= intake_fill_request && !intake_fill_grant;
+            fill_waiting        <= intake_valid && !intake_hit_any && !intake_fill_grant;
             fill_waiting_couple <= intake_couple;
         end
     end

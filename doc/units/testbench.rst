@@ -348,8 +348,8 @@ inside the list: ``heap_order`` ends with ``circular_wait``,
 ``distinct_ends``, ``stall`` with ``held_edge`` and ``row_edge``, and
 ``rejects`` with ``drop_turn``, and ``window_merge`` with
 ``closed_claim``. Each also runs alone by its name.
-``edge_intake`` form b fails on the design (section 4) and runs outside
-the list, and so does the ``closed_claim`` run with all its forms.
+``edge_intake`` form b and the ``closed_claim`` run with all its forms
+run outside the list.
 
 4 Results on the base RTL
 =========================
