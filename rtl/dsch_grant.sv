@@ -1156,12 +1156,14 @@ module dsch_grant (
     // shown, when it ranks ahead of the head and no later than the last
     // granted flow.
     // An INSERT issued in cycle -1 of an edge would otherwise be committed
-    // in cycle 4 and offered past the bound.
+    // in cycle 4 and offered past the bound. Into an empty heap the lane
+    // waits for the root to show it, since the early POP there takes issue
+    // slots that the enqueue INSERTs of a busy intake need.
     assign insert_beats_last = !earlier(last_key, insert_root_key)
                             || (hold_now_valid ? !(hold_fronthaul && hold_open) : !(pending_valid && pending_fronthaul && loser_in_flight));
     assign insert_beats_ob   = !ob_ok || earlier(insert_root_key, ob_late_key);
     assign lane_go_insert    = run && (lane_state == LANE_IDLE) && !commit && !root_settle && !hint_dead
-                            && insert_root && (insert_root_flow[1:0] == 2'd0) && insert_beats_last && insert_beats_ob;
+                            && root_valid && insert_root && (insert_root_flow[1:0] == 2'd0) && insert_beats_last && insert_beats_ob;
 
     assign lane_go        = (lane_go_raw || lane_go_insert) && !bypass && !answer_bypass;
 
