@@ -2226,6 +2226,12 @@
         longint mark;
 
         drain(20000, what);
+
+        // Windows left by the drain keep their places until they end, and
+        // the case needs all 32
+        for (int t = 0; t < 100 && model.open_count > 0; t++)
+            wait_tick(ftc_now() + 1);
+
         for (int i = 0; i < 32; i++)
             void'(send_desc(flow_of(200 + i, 0), 200));
         base = ftc_now() + 20;
