@@ -295,9 +295,9 @@
     // exactly one claim may hold the flow. With seven entries ahead of the
     // closed one, claims from place 0 all come before the drop, and the
     // first grant by cycle 4 of the opening needs one of them to take the
-    // flow over from the closed entry. That form runs only in closed_claim,
-    // and so do the forms with kept set, in which ONU 210 also has a window
-    // from the closing edge, so that its closed entry is found open again.
+    // flow over from the closed entry. The forms with kept set run only in
+    // closed_claim. In them ONU 210 also has a window from the closing
+    // edge, so that its closed entry is found open again.
     task automatic test_closed_claim(bit every_form);
         power_up();
         configure_windows(16'h0010, 0, 0);
@@ -305,8 +305,7 @@
             for (int closed = 0; closed <= 3; closed += 3)
                 for (int position = 0; position <= 5; position++)
                     for (int free_cycle = 0; free_cycle <= 2; free_cycle += 2)
-                        if (every_form || position > 0 || revived + closed < 7)
-                            closed_claim_round(revived, closed, position, free_cycle, 0);
+                        closed_claim_round(revived, closed, position, free_cycle, 0);
         if (every_form)
             for (int revived = 2; revived <= 4; revived++)
                 for (int closed = 0; closed <= 3; closed += 3)
@@ -354,6 +353,71 @@
         wait_until(crossing(start + 1) + free_cycle);
         u_gnt_sink.mode = MODE_READY;
         wait_tick(start + 8);
+
+        drain_case(what);
+    endtask
+
+    // ----------------------------------------------------------------------
+    // full_buffer: the seventh window of an edge finds the buffer full
+    // ----------------------------------------------------------------------
+
+    localparam int FULL_AHEAD   = 170;
+    localparam int FULL_OPENING = 180;
+    localparam int FULL_ONU     = 190;
+
+    // ONUs 170 to 173 open one edge earlier behind a held port, so that the
+    // opening buffer already holds some of them when six fresh windows and
+    // then ONU 190's fill it. ONU 190 ends first and goes to the heap by an
+    // INSERT at the edge, so it is granted before the six once the port is
+    // released.
+    task automatic test_full_buffer();
+        power_up();
+        configure_windows(16'h0010, 0, 0);
+        for (int ahead = 2; ahead <= 4; ahead++)
+            for (int release_cycle = 8; release_cycle <= 12; release_cycle += 4)
+                full_buffer_round(ahead, release_cycle);
+        check_counters("full_buffer");
+        check_status("full_buffer");
+    endtask
+
+    task automatic full_buffer_round(int ahead, int release_cycle);
+        int     start;
+        string  what;
+        longint edge_cycle;
+        longint first_offer;
+        longint rival_offer;
+
+        what  = $sformatf("full_buffer, %0d open ahead, port released in cycle %0d", ahead, release_cycle);
+        start = ftc_now() + 20;
+
+        for (int i = 0; i < ahead; i++)
+            send_window(FULL_AHEAD + i, start, start + 16, 0);
+        for (int i = 0; i < 6; i++)
+            send_window(FULL_OPENING + i, start + 1, start + 9 + 2 * i, 0);
+        send_window(FULL_ONU, start + 1, start + 5, 1);
+        wait_messages(500);
+        for (int i = 0; i < ahead; i++)
+            void'(send_desc(flow_of(FULL_AHEAD + i, 0), 128));
+        for (int i = 0; i < 6; i++)
+            void'(send_desc(flow_of(FULL_OPENING + i, 0), 128));
+        for (int n = 0; n < 2; n++)
+            void'(send_desc(flow_of(FULL_ONU, 0), 128));
+        wait_descriptors(200);
+
+        wait_tick(start - 1);
+        u_gnt_sink.mode = MODE_STALL;
+        edge_cycle = crossing(start + 1);
+        wait_until(edge_cycle + release_cycle);
+        u_gnt_sink.mode = MODE_READY;
+        wait_tick(start + 18);
+
+        first_offer = model.first_grant_of(flow_of(FULL_ONU, 0), edge_cycle);
+        for (int i = 0; i < 6; i++) begin
+            rival_offer = model.first_grant_of(flow_of(FULL_OPENING + i, 0), edge_cycle);
+            if (first_offer < 0 || (rival_offer >= 0 && rival_offer < first_offer))
+                fail($sformatf("%s: ONU %0d granted at %0d cycles from the edge, ONU %0d with the earliest end at %0d",
+                               what, FULL_OPENING + i, rival_offer - edge_cycle, FULL_ONU, first_offer - edge_cycle));
+        end
 
         drain_case(what);
     endtask

@@ -2039,6 +2039,95 @@
     endtask
 
     // ----------------------------------------------------------------------
+    // rekey_pair: two nested windows of heap flows open at one edge
+    // ----------------------------------------------------------------------
+
+    localparam int PAIR_FIRST   = 160;
+    localparam int PAIR_ROOT    = 161;
+    localparam int PAIR_HELD    = 162;
+    localparam int PAIR_LANE    = 163;
+    localparam int PAIR_OPENING = 164;
+    localparam int PAIR_FILLER  = 232;
+
+    // ONUs 160 and 161 sit in the heap keyed by long windows, ONU 161 at
+    // the root, and ONU 163 in the lane, ending between ONU 161's nested
+    // end and its heap key. At one edge each of ONUs 160 and 161 opens a
+    // window nested in its own. Only ONU 160, which ends first, is
+    // re-keyed at the edge. Eight empty windows of the next edge take the
+    // peek slots of the tick, so that ONU 161's late re-key comes only in
+    // the tick after, and until then its lookup alone ranks it ahead of
+    // the lane. With opening set, ONU 164 also opens a fresh window with
+    // its flow queued, ending before ONU 163, which the design grants
+    // ahead of ONU 161.
+    task automatic test_rekey_pair(bit opening);
+        int     base;
+        string  what;
+        longint edge_cycle;
+        longint first_offer;
+        longint root_offer;
+        longint opening_offer;
+        longint lane_offer;
+
+        what = opening ? "rekey_pair with an opening" : "rekey_pair";
+        power_up();
+        configure_windows(16'h8000, 0, 0);
+
+        base = ftc_now() + 12;
+        send_window(PAIR_FIRST, base, base + 200, 0);
+        send_window(PAIR_ROOT, base, base + 184, 0);
+        send_window(PAIR_HELD, base, base + 190, 0);
+        send_window(PAIR_LANE, base, base + 150, 0);
+        send_window(PAIR_FIRST, base + 40, base + 120, 0);
+        send_window(PAIR_ROOT, base + 40, base + 128, 0);
+        if (opening)
+            send_window(PAIR_OPENING, base + 40, base + 136, 0);
+        for (int i = 0; i < 8; i++)
+            send_window(PAIR_FILLER + i, base + 41, base + 150, i == 7);
+        wait_messages(1000);
+        if (opening)
+            for (int n = 0; n < 2; n++)
+                void'(send_desc(flow_of(PAIR_OPENING, 0), 128));
+        wait_tick(base + 2);
+
+        // ONU 162 takes the held output, ONU 163 the lane
+        u_gnt_sink.mode = MODE_STALL;
+        void'(send_desc(flow_of(PAIR_HELD, 0), 128));
+        wait_cycles(40);
+        for (int n = 0; n < 2; n++)
+            void'(send_desc(flow_of(PAIR_LANE, 0), 128));
+        wait_cycles(40);
+        for (int n = 0; n < 2; n++)
+            void'(send_desc(flow_of(PAIR_ROOT, 0), 128));
+        for (int n = 0; n < 2; n++)
+            void'(send_desc(flow_of(PAIR_FIRST, 0), 128));
+        wait_descriptors(200);
+
+        edge_cycle = crossing(base + 40);
+        wait_until(edge_cycle + 4);
+        u_gnt_sink.mode = MODE_READY;
+        wait_tick(base + 60);
+
+        // Both nested ends count from cycle 4 on, ahead of ONUs 163 and 164
+        opening_offer = -1;
+        first_offer   = model.first_grant_of(flow_of(PAIR_FIRST, 0), edge_cycle);
+        root_offer    = model.first_grant_of(flow_of(PAIR_ROOT, 0), edge_cycle);
+        if (opening)
+            opening_offer = model.first_grant_of(flow_of(PAIR_OPENING, 0), edge_cycle);
+        lane_offer    = model.first_grant_of(flow_of(PAIR_LANE, 0), edge_cycle);
+        if (first_offer < 0 || root_offer < 0 || (opening_offer >= 0 && opening_offer < root_offer)
+                || (lane_offer >= 0 && lane_offer < root_offer))
+            fail($sformatf("%s: ONUs %0d and %0d granted at %0d and %0d cycles from the edge, ONUs %0d and %0d with earlier nested ends at %0d and %0d",
+                           what, PAIR_LANE, PAIR_OPENING, lane_offer - edge_cycle, opening_offer - edge_cycle,
+                           PAIR_FIRST, PAIR_ROOT, first_offer - edge_cycle, root_offer - edge_cycle));
+
+        wait_tick(base + 202);
+        drain_fronthaul(8, 60);
+        drain(20000, what);
+        check_counters(what);
+        check_status(what);
+    endtask
+
+    // ----------------------------------------------------------------------
     // key_wrap: full stretches of protection with gaps too short to
     // drain the residential backlog
     // ----------------------------------------------------------------------

@@ -307,12 +307,26 @@ closed_claim   ONU 210's entry closes in the opening buffer  Each descriptor of 
                and three windows of ONU 210 open at the      comes by cycle 4.
                next edge behind 0 to 5 windows of empty
                queues, the port released in cycle 0 or 2.
-               window_merge runs every form but one. The
-               closed_claim run adds the form with seven
-               entries ahead and ONU 210's windows staged
-               first, and 24 forms in which ONU 210 also
-               has a window from the closing edge, so that
-               its closed entry is found open again.
+               window_merge runs these 72 forms. The
+               closed_claim run adds 24 forms in which ONU
+               210 also has a window from the closing edge,
+               so that its closed entry is found open again.
+full_buffer    Two to four windows open behind a held port   ONU 190 is granted before each of the     none
+               one edge ahead of six fresh windows and then  six, as the INSERT at the edge of a flow
+               ONU 190's, which ends first, so that the      that found the buffer full (block
+               opening buffer is full when the seventh is    specification, section 4.5) requires.
+               answered. The port is released in cycle 8 or
+               12 of the edge.
+rekey_pair     ONUs 160 and 161 in the heap keyed by long    ONU 161 is granted before ONU 163, since  none
+               windows, ONU 161 at the root and ONU 163 in   its nested end counts from cycle 4 and
+               the lane, ending between ONU 161's two ends.  the root ranks by its lookup (block
+               ONUs 160 and 161 each open a nested window    specification, section 7.1). With
+               at one edge. Eight empty windows of the next  ``+opening`` also before ONU 164.
+               edge delay ONU 161's late re-key to the tick
+               after. The port is held until cycle 4. With
+               ``+opening`` ONU 164 also opens a fresh
+               window with its flow queued, ending before
+               ONU 163.
 =============  ============================================  ========================================  =======
 
 The design simulates at about 20,000 cycles a second in Verilator, so a
@@ -345,11 +359,16 @@ run outside the list.
 The directed cases of the grant stage, the port and the intake also run
 inside the list: ``heap_order`` ends with ``circular_wait``,
 ``closed_hold`` and ``edge_intake`` form a, ``workload`` with
-``distinct_ends``, ``stall`` with ``held_edge`` and ``row_edge``, and
+``distinct_ends``, ``stall`` with ``held_edge`` and ``row_edge``,
 ``rejects`` with ``drop_turn``, and ``window_merge`` with
-``closed_claim``. Each also runs alone by its name.
+``closed_claim`` and ``full_buffer``. Each also runs alone by its name.
 ``edge_intake`` form b and the ``closed_claim`` run with all its forms
-run outside the list.
+run outside the list, and so does ``rekey_pair`` in both forms, which
+fails on the design (section 4). In ``rekey_pair`` the design grants ONU 163
+from the lane in cycle 14, while ONU 161 at the root waits with the
+earlier key until cycle 18: "fronthaul grant of ONU 163 (key 48) while
+ONU 161 waits with the earlier key 42". With ``+opening`` ONU 164 goes
+from the buffer's head in cycle 14 and ONU 161 follows in cycle 23.
 
 4 Results on the base RTL
 =========================
@@ -1078,6 +1097,60 @@ With seed 19 the coverage check gives 98.8% of lines and 97.8% of
 branches, as before. The coverage points that the runs still miss are
 listed in the check's own file ``coverage/uncovered.txt``. None has been shown to be out of reach
 of the ports, so no exclusion is configured.
+
+The mutant check after the hand-over of a closed entry and the
+earliest-ending edge re-key left three survivors in control logic. Each
+was applied by hand to a copy of this revision's RTL and run with the
+case given in the following table. Line numbers are those of this
+revision.
+
+====================================  ========================================
+Mutant                                Outcome
+====================================  ========================================
+6, ``dsch_boundary_obuf`` 254, the    Caught by window_merge. A closed entry
+hand-over term of the retire flags    of the ONU of the current peek answer
+inverted (control)                    retires in every cycle without a
+                                      hand-over, so it leaves without its
+                                      clear and the flow's scheduled bit
+                                      stays set, and at a hand-over the
+                                      closed entries keep their clear:
+                                      "window of ONU 210 open for 192 cycles
+                                      gave 0 grants while its flow waited".
+                                      window_merge now also runs the two
+                                      closed_claim forms with seven entries
+                                      ahead and claims from place 0, which
+                                      are the forms that reach the hand-over.
+1, ``dsch_boundary_stage`` 560,       Caught by window_merge in full_buffer.
+staged entry 6 never takes its        The edge re-key is now taken from the
+answer                                answer itself, so a lost answer no
+                                      longer costs W1 of form 4 its re-key.
+                                      What remains is a seventh window that
+                                      finds the opening buffer full. Its
+                                      entry is not marked held, so its late
+                                      entry peeks again before the INSERT:
+                                      "full_buffer, 3 open ahead, port
+                                      released in cycle 8: ONU 180 granted at
+                                      11 cycles from the edge, ONU 190 with
+                                      the earliest end at 15". The interface
+                                      description, section 3, counts such a
+                                      flow only after cycle 24, and the check
+                                      follows the INSERT at once of the block
+                                      specification, section 4.5.
+96, ``dsch_grant`` 627, the root's    Not caught by the list. This is the
+lookup on ``lka`` never shown open    term of mutant 97 above. The edge
+(control)                             re-key now goes to the nested window
+                                      that ends first, which in form 2 is
+                                      W1, so the lookup is no longer needed
+                                      there. rekey_pair leaves the second
+                                      nested ONU at the root until its late
+                                      re-key in the tick after, and it fails
+                                      with the mutant, but it fails on the
+                                      design too with the same lines, so it
+                                      runs outside the list. A trial with
+                                      ONU 163 ending after ONU 161's heap key
+                                      passed with and without the mutant,
+                                      with ONU 161 granted in cycle 14.
+====================================  ========================================
 
 6 Limits of the model
 =====================
