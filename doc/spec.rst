@@ -2009,43 +2009,12 @@ Queue-state duty         83.3% and 87.5% of one bank for queues that grow
                          refused. The unit testbench's ``growth``,
                          ``growth_two`` and ``bank_load`` tests fail
                          (section 8)
-Random seeds             a probe of the random run over seeds 1 to 200 on
-                         the RTL of commit a1b9d3c misses the five-cycle
-                         bound on seeds 103, 116, 149, 167 and 196 and the
-                         fronthaul order on seed 102. All six were traced.
-                         In 103 and 149 a losing fronthaul holding flow is
-                         compared with the entry that a settling POP
-                         removes and goes back through the heap. In 116 and
-                         167 an enqueue INSERT issued in cycle -1 with an
-                         earlier end than a new opening head holds the head
-                         back and is offered in cycle 5. In 196 an enqueue
-                         INSERT of cycle -2 reaches the root after the lane
-                         has decided a POP of the root before it. In 102 a
-                         holding flow whose key moved at the edge is
-                         committed in the first cycle of a new, earlier
-                         root. Three attempts were taken back: the first
-                         passed 103, 116, 149 and 167 but missed the bound
-                         on four other seeds and granted a later-ending
-                         head first, and the other two traded bound misses
-                         for order errors
-Late INSERTs in a stall  with the port held over four edges of eight
-                         windows each, the last edge's late INSERTs go in
-                         one every 4 cycles, because a fronthaul lane entry
-                         steps back and POPs again for each earlier one,
-                         and a later end is granted first (heap_order
-                         +short_hold, outside the bench's list). Keeping
-                         the lane entry in place while the port is held
-                         missed the bound or the order on ten more random
-                         seeds. A lane that waits for a root shown three
-                         cycles passes the run but delays the first grant
-                         after a transfer to five cycles; waiting only
-                         after an earlier step-back in the hold keeps two
-                         cycles except when the root moves twice in one
-                         hold (six). Neither was laid out for this release.
-                         The final revision fails the run for another
-                         cause: the drain's windows still hold places, so
-                         two windows of the case are refused as the 33rd
-                         and 34th
+Random seeds             a probe of the random run over seeds 1 to 200
+                         misses the five-cycle bound on seeds 7, 105, 142
+                         and 168, and no seed misses the fronthaul order.
+                         None of the four is traced. The misses of the
+                         previous release (seeds 69, 98, 103, 116, 120 and
+                         198) were traced and fixed (sections 7.1 and 7.2)
 Re-key after the head    a re-key reaches the root in cycle 3, while the
                          opening buffer's head commits in cycle 2 or 3, so
                          a head with a later end goes first (review row
@@ -2063,6 +2032,13 @@ Re-key after the head    a re-key reaches the root in cycle 3, while the
                          edge, passes forms 5 to 7 on the base, but adds
                          891 cells and fails a check of heap_order in the
                          final revision, so it was not kept
+Re-key pair              two heap flows open nested windows at one edge,
+                         and empty windows at the next edge push the
+                         second flow's late re-key into the following tick.
+                         A later-keyed lane entry or opening head is then
+                         granted while that flow waits at the root with
+                         the earlier key (the rekey_pair case, outside the
+                         bench's list, in both its forms). Not traced
 Lane threshold           a lane grant at four returning flows just before
                          an edge could delay the first fronthaul grant to
                          cycle 5 (review row 34); neither three unit bench
@@ -2090,50 +2066,15 @@ Lane threshold           a lane grant at four returning flows just before
                          unit testbench met that cycle once, at an edge
                          that kept its bound because the head tied the
                          lane's entry
-Lane lookup wait         A fronthaul lane entry is committed only after a
-                         lookup of its own ONU, and lka serves the return
-                         queue's issue stage first and lkb the queue events
-                         first. The issue stage holds lka while its flow
-                         waits for an issue slot, and a backlog of events
-                         holds lkb, since the queue manager keeps ne_valid
-                         for the next event while one waits behind its
-                         enqueue INSERT. The top-level testbench's
-                         lookup_wait run (outside the bench's list) builds
-                         this at an opening edge. Four fronthaul flows of
-                         one end alternate through the heap, and 24 first
-                         descriptors of empty residential queues arrive 40
-                         or 50 cycles ahead. A lane entry that starts to
-                         wait in cycles -3 to 1 then waits up to 8 cycles
-                         and holds back the later opening head, so 8 of 32
-                         edges give no fronthaul grant by cycle 4. The
-                         grant unit testbench's lookupwait test fails in
-                         the same way. Lending either lookup to the waiting
-                         entry, or keeping residential users off both,
-                         removes the wait for under 90 cells, but the run
-                         still fails 4 edges, where a returning flow's
-                         INSERT waits behind enqueue INSERTs past cycle -2
-                         (section 7.2), and random seed 24 then misses the
-                         bound by an enqueue INSERT of cycle -1. None was
-                         kept
 Keys moved at an edge    the random run's form with six ONUs and windows
                          of 5 to 150 ticks (+nested=1, outside the bench's
                          list), in which windows of one ONU nest, fails
-                         seeds 11, 16, 20, 34 and 35 of 1 to 48. In 11 and
-                         20 the re-key is a duplicate, because the ONU
-                         already holds its surplus entry or both places
-                         are taken, so the entry ranks by the later end
-                         below the root. In 16 the holding flow is
-                         committed in cycle 4 with the end of a window that
-                         closed at the edge, since its ONU is looked up
-                         again only in cycle 3. In 35 the re-key's entry
-                         reaches the root in the cycle of a later commit,
-                         and only the grant stage's own INSERTs are
-                         recorded. Seed 34 misses the five-cycle bound for
-                         another cause. Three attempts were not kept: a
-                         lookup after every edge before the lane or the
-                         holding flow commits (bound misses), records of
-                         the re-keys (two other seeds fail), and a surplus
-                         table of four entries (one other seed fails)
+                         seeds 1, 28 and 36 of 1 to 48. Seeds 1 and 28
+                         grant a later end while an earlier key waits, and
+                         36 misses the five-cycle bound. None is traced on
+                         this RTL. Seed 28 was traced before to a re-key
+                         dropped as a duplicate while the ONU held a
+                         surplus entry
 Final revision size      the early window release has 6,308 cells after
                          synthesis against about 4,000 allowed, and the
                          final revision's layout fills more than the flow's
@@ -2149,7 +2090,7 @@ Final revision size      the early window release has 6,308 cells after
 Release burst            eight windows opening and five reached at every
                          edge, 281 M descriptors/s against the 225 that the
                          block is specified for, still misses windows and
-                         the five-cycle bound from about tick 20 on (23
+                         the five-cycle bound from about tick 16 on (31
                          errors in the final revision's run, not traced).
                          At 225 M/s the run passes
 =======================  ==================================================

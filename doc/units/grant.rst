@@ -575,12 +575,11 @@ fulltree       the tree filled to 1,023 entries with entries    pass with three 
                the flows outside the tree to three              former twelve allowed, four
                (``+outside=N`` for another count)               grants and then none for
                                                                 3,987 cycles
-lookupwait     four fronthaul flows of one end alternate        fails: a ready lane entry
-               through the heap, and one residential queue      waits up to 6 cycles for
-               turns non-empty every four cycles from 20        its lookup, and 8 of 32
-               cycles before an edge that opens a later-ending  rounds give the first
-               head, at 32 edge and event phases                fronthaul grant in cycles 5
-                                                                to 7
+lookupwait     four fronthaul flows of one end alternate        pass (8 of 32 rounds gave
+               through the heap, and one residential queue      the first fronthaul grant in
+               turns non-empty every four cycles from 20        cycles 5 to 7 before the
+               cycles before an edge that opens a later-ending  settle bypass and the early
+               head, at 32 edge and event phases                lane fetch)
 random         32 ONUs, windows, stalls, drops, shared slow     pass, 53 expiries, heap peak
                buckets, 6,000 rounds                            of 98 entries
 =============  ===============================================  ===========================

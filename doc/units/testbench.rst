@@ -335,8 +335,8 @@ sign-off list therefore use the short forms, and the forms with
 ``+clamp`` and ``+full`` are run outside it. The ``protection`` run takes
 ``+periods=N`` for more stretches. Row 18 has no fix in the base
 revision, so a failure of that run is a listed miss and stays in. The
-heap_order form with ``+short_hold`` is also run outside the list,
-because the base RTL fails it (section 4).
+heap_order form with ``+short_hold`` is also run outside the list, for
+its time (section 4).
 
 The ``key_wrap`` run takes 6.25 million cycles, so it is not in the
 sign-off list. ``make long-bench`` builds the bench with Verilator and
@@ -463,9 +463,13 @@ insert one every four cycles, so that ONUs 229, 230 and 231 are loaded 40
 to 48 cycles after their edge, and the port is released 49 cycles after
 it. The three are then granted in the order of their inserts. The
 interface description, section 3, puts every window in the fronthaul
-order from cycle 5 of its edge, so this is a miss of the design and not
-of the bench. It stays in the bench as the ``+short_hold`` form and is
-reported for the RTL.
+order from cycle 5 of its edge, so this was a miss of the design and not
+of the bench. The root lane now defers its step-back while a boundary
+INSERT waits behind a held port, and the form passes on both revisions.
+In the final revision it failed for another cause as well: the drain's
+windows of 60 ticks still held two places at the fourth edge, so ONUs
+230 and 231 were refused as the 33rd and 34th windows. The case now waits
+until no window is open before it opens its 32.
 
 The stale_key case with ``+form=5`` fails on the RTL of commit
 ``b1a2d4e``, in the plain build and in the mutant check's build with no
@@ -533,11 +537,9 @@ the entry otherwise ready:
     BENCH FAIL 13534.758 ns: no fronthaul grant offered by cycle 4 of the opening in cycle 12178 (earliest key 199)
     BENCH FAIL: 8 errors in lookup_wait
 
-It stays outside the sign-off list and is reported for the RTL. With the
-lookup wait removed it still fails at 4 edges, where a returning flow
-whose INSERT waits behind enqueue INSERTs until cycle 1 of the edge holds
-the opening head back (block specification, section 13). The final
-revision fails it at 4 edges.
+With the grant stage's settle bypass and early lane fetch of a fronthaul
+INSERT (block specification, sections 7.1 and 7.2) the run passes on
+both revisions. It stays outside the sign-off list for its time.
 
 The probe of the workload run over seeds 1 to 200 failed its final
 STATUS check on seeds 102 and 160, with any_open and the open windows
