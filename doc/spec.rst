@@ -2004,8 +2004,8 @@ Queue-state duty         83.3% and 87.5% of one bank for queues that grow
                          by three and by two, against 75%, which this
                          word format cannot meet. Beside an indirect read
                          every 72 cycles and a window edge on the same
-                         couple every 16 ticks, the rate falls to 201 and
-                         212 M/s even at 75%, and 7 to 26 edge peeks are
+                         couple every 16 ticks, the rate falls to 204 and
+                         212 M/s even at 75%, and 11 and 30 edge peeks are
                          refused. The unit testbench's ``growth``,
                          ``growth_two`` and ``bank_load`` tests fail
                          (section 8)

@@ -382,7 +382,7 @@ next peek's first read of the same couple. Eight peeks of one couple in
 eight cycles therefore have nine cycles for their reads, and a slot that
 misses that couple every fourth cycle takes two of them, so at least one
 peek of such an edge is refused at any load of the state macros. The
-``bank_load`` test shows 7 to 26 refusals over 9 and 18 edges.
+``bank_load`` test shows 11 and 30 refusals over 9 and 18 edges.
 
 7 Ports
 =======
