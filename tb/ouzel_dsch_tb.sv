@@ -794,7 +794,7 @@ module ouzel_dsch_tb;
             "lookup_wait": ;
             "circular_wait", "closed_hold", "drop_turn", "held_edge", "row_edge": ;
             "distinct_ends", "edge_intake": ;
-            "closed_claim", "full_buffer", "rekey_pair": ;
+            "closed_claim", "closed_first", "full_buffer", "rekey_pair": ;
             default: begin
                 fail($sformatf("unknown test %s", test_name));
                 finish_run("");
@@ -852,6 +852,7 @@ module ouzel_dsch_tb;
         if (test_name == "window_merge") begin
             test_window_merge();
             test_closed_claim(0);
+            test_closed_first();
             test_full_buffer();
             finish_run("");
         end
@@ -861,6 +862,14 @@ module ouzel_dsch_tb;
         wait (started);
         if (test_name == "closed_claim") begin
             test_closed_claim(1);
+            finish_run("");
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "closed_first") begin
+            test_closed_first();
             finish_run("");
         end
     end

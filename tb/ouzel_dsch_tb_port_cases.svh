@@ -358,6 +358,60 @@
     endtask
 
     // ----------------------------------------------------------------------
+    // closed_first: the closed entry of an ONU heads the opening buffer
+    // ----------------------------------------------------------------------
+
+    localparam int FIRST_AHEAD = 230;
+
+    // ONUs 230 to 232 open one edge before ONU 210 behind a held port and
+    // end later, so ONU 210's entry sits in the first place of the buffer
+    // when its window closes untaken. No window of the ONU opens at that
+    // edge, so the entry must leave with a clear before the claims of its
+    // next windows, which have to be granted from their opening.
+    task automatic test_closed_first();
+        power_up();
+        configure_windows(16'h0010, 0, 0);
+        for (int ahead = 1; ahead <= 3; ahead++)
+            for (int position = 0; position <= 3; position += 3)
+                for (int free_cycle = 0; free_cycle <= 9; free_cycle += 9)
+                    closed_first_round(ahead, position, free_cycle);
+        check_counters("closed_first");
+        check_status("closed_first");
+    endtask
+
+    task automatic closed_first_round(int ahead, int position, int free_cycle);
+        int    start;
+        string what;
+
+        what  = $sformatf("closed_first, %0d open ahead, claims from place %0d, port released in cycle %0d",
+                          ahead, position, free_cycle);
+        start = ftc_now() + 20;
+
+        for (int i = 0; i < ahead; i++)
+            send_window(FIRST_AHEAD + i, start - 1, start + 6, 0);
+        send_window(CLAIM_ONU, start, start + 1, 0);
+        for (int i = 0; i < position; i++)
+            send_window(CLAIM_FILLER + i, start + 2, start + 4, 0);
+        for (int w = 0; w < 3; w++)
+            send_window(CLAIM_ONU, start + 2, start + 4 + w, w == 2);
+        wait_messages(500);
+        for (int i = 0; i < ahead; i++)
+            void'(send_desc(flow_of(FIRST_AHEAD + i, 0), 128));
+        for (int n = 0; n < 2; n++)
+            void'(send_desc(flow_of(CLAIM_ONU, 0), 128));
+        wait_descriptors(200);
+
+        // Held from the tick before the first edge to the closing edge
+        wait_tick(start - 2);
+        u_gnt_sink.mode = MODE_STALL;
+        wait_until(crossing(start + 1) + free_cycle);
+        u_gnt_sink.mode = MODE_READY;
+        wait_tick(start + 8);
+
+        drain_case(what);
+    endtask
+
+    // ----------------------------------------------------------------------
     // full_buffer: the seventh window of an edge finds the buffer full
     // ----------------------------------------------------------------------
 

@@ -310,7 +310,17 @@ closed_claim   ONU 210's entry closes in the opening buffer  Each descriptor of 
                window_merge runs these 72 forms. The
                closed_claim run adds 24 forms in which ONU
                210 also has a window from the closing edge,
-               so that its closed entry is found open again.
+               so that its closed entry is found open
+               again.
+closed_first   One to three windows open behind a held port  Each descriptor of ONU 210 leaves the     none
+               one edge ahead of ONU 210's and end later,    port, and the first grant after the
+               so that ONU 210's entry is first in the       opening of its next windows comes by
+               opening buffer when its window closes. No     cycle 4.
+               window of ONU 210 opens at that edge, and
+               three open at the next, behind 0 or 3
+               windows of empty queues. The port is
+               released in cycle 0 or 9 of the closing
+               edge.
 full_buffer    Two to four windows open behind a held port   ONU 190 is granted before each of the     none
                one edge ahead of six fresh windows and then  six, as the INSERT at the edge of a flow
                ONU 190's, which ends first, so that the      that found the buffer full (block
@@ -361,7 +371,8 @@ inside the list: ``heap_order`` ends with ``circular_wait``,
 ``closed_hold`` and ``edge_intake`` form a, ``workload`` with
 ``distinct_ends``, ``stall`` with ``held_edge`` and ``row_edge``,
 ``rejects`` with ``drop_turn``, and ``window_merge`` with
-``closed_claim`` and ``full_buffer``. Each also runs alone by its name.
+``closed_claim``, ``closed_first`` and ``full_buffer``. Each also runs
+alone by its name.
 ``edge_intake`` form b and the ``closed_claim`` run with all its forms
 run outside the list, and so does ``rekey_pair`` in both forms, which
 fails on the design (section 4). In ``rekey_pair`` the design grants ONU 163
@@ -1109,19 +1120,25 @@ revision.
 ====================================  ========================================
 Mutant                                Outcome
 ====================================  ========================================
-6, ``dsch_boundary_obuf`` 254, the    Caught by window_merge. A closed entry
-hand-over term of the retire flags    of the ONU of the current peek answer
-inverted (control)                    retires in every cycle without a
-                                      hand-over, so it leaves without its
-                                      clear and the flow's scheduled bit
-                                      stays set, and at a hand-over the
-                                      closed entries keep their clear:
-                                      "window of ONU 210 open for 192 cycles
-                                      gave 0 grants while its flow waited".
-                                      window_merge now also runs the two
-                                      closed_claim forms with seven entries
-                                      ahead and claims from place 0, which
-                                      are the forms that reach the hand-over.
+6, ``dsch_boundary_obuf`` 254, the    Caught by window_merge in closed_first.
+hand-over term of the retire flags    The check inverts the term in entry 0
+inverted in entry 0                   only. A closed entry in the first place
+                                      then retires whenever the stage's
+                                      answer register holds its ONU outside a
+                                      hand-over, which it still does in cycle
+                                      1 of the closing edge when that ONU's
+                                      window was the last one peeked. The
+                                      entry leaves without its clear and the
+                                      flow's scheduled bit stays set, so the
+                                      claims of its next windows are refused:
+                                      "no fronthaul grant offered by cycle 4
+                                      of the opening" and "closed_first, 1
+                                      open ahead, claims from place 0, port
+                                      released in cycle 0: 2 descriptors
+                                      never left the grant port". The
+                                      closed_claim forms keep ONU 210's entry
+                                      behind two to seven others, so it never
+                                      reaches the first place closed.
 1, ``dsch_boundary_stage`` 560,       Caught by window_merge in full_buffer.
 staged entry 6 never takes its        The edge re-key is now taken from the
 answer                                answer itself, so a lost answer no
