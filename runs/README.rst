@@ -74,6 +74,9 @@ Run  Stage      Design state                                Outline (um)   WNS (
 49   final      commit 2ae56d4, earliest-ending re-key      229.6 x 143.9  +33.8     0.0       +11.6      4         0    84,331  n/r
 50   final      commit 97d167a, grant and intake fixes      229.6 x 143.9  +17.2     0.0       +33.0      1         0    85,149  12,213
 50f  final      final revision                              229.6 x 143.9  +21.5     0.0       +35.6      0         0    92,561  13,299
+51   final      commit 6ac25d2, base mutant check 25 of 30  229.6 x 143.9  +24.0     0.0       +37.0      0         0    86,874  n/r
+52   final      commit fe1d559, closed_first case           229.6 x 143.9  +24.0     0.0       +37.0      0         0    86,874  12,425
+52f  final      final revision                              229.6 x 143.9  +39.0     0.0       +29.3      0         0    94,522  n/r
 ===  =========  ==========================================  =============  ========  ========  =========  ========  ===  ======  ==========
 
 n/a: stage not reached. n/r: not recorded by that run. A run number with f is
@@ -143,3 +146,7 @@ the grant stage's registers +73.2 and +45.2 ps.
   probes outside the sign-off list. Both revisions' reports of run 50
   are excerpted in ``signoff_run50.txt``, and ``signoff.csv`` holds the
   figures that sign-off recorded from it.
+* ``13_order_bound_fixes.rst``: runs 51 and 52, the root lane, opening
+  buffer, nested re-key, grant-stage and intake fixes in both revisions,
+  the mutant survivors they left and the cases that catch them, and the
+  probes outside the sign-off list.
