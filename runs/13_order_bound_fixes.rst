@@ -159,6 +159,28 @@ fronthaul grant-stage INSERTs ahead of enqueue INSERTs in cycles -8 to
 5 Verdicts, not checked, and open
 =================================
 
-The hand-off views and the design-rule deck with other seeds were not
-run on run 52's layouts. The final revision's sign-off of run 52 and the
-base's second sign-off ran past the writing of this record.
+The verdicts of run 52 (the base's from its second start):
+
+::
+
+    base   SIGNOFF PASS ouzel_dsch: 28 passed; not applicable: frozen,
+           antenna, rebuilt, levels, faults, record
+    base   final-scan-shift, four-state, long-bench, cell-share (59.9%),
+           clock-report, routed-margin, image-final: PASS
+    final  SIGNOFF FAIL ouzel_dsch_final (not signed off): 28 passed;
+           failed: mutants
+    final  final-scan-shift, four-state, long-bench, cell-share (64.9%,
+           a listed miss), clock-report, routed-margin (+224.5 and
+           +163.1 ps), image-final: PASS
+    both   compare PASS
+
+The final revision's mutant check caught 25 of 30 (bar 26) and 13 of 20
+in control logic (bar 14). Against run 50 its new survivors are 21, a
+prefix bit of the open-window list's heir pick held at 0
+(``dsch_boundary_pick`` line 29, in ``u_boundary.u_list.u_heir_pick``),
+and 96, the root's lookup on lookup a never shown open, which the base
+also keeps. Neither has a catching case yet, so the final revision of
+the present RTL is not signed off. Its bench runs took 53 s together on
+the loaded machine, over the 40 s that the check advises. The hand-off
+views and the design-rule deck with other seeds were not run on run
+52's layouts.
