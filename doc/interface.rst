@@ -247,7 +247,8 @@ that tick starts), a fronthaul grant is offered by cycle 4 while the grant port 
 When no window was open before the edge, that grant goes to the opening
 window that ends first, and the other opening windows follow in end
 order. A grant offered earlier and held by ``gnt_ready`` stays offered,
-and the first opening grant then follows two cycles after its transfer.
+and the first opening grant then follows two cycles after its transfer,
+or two cycles after a dropped descriptor that takes its turn first.
 Windows that open at a later edge than their start, because more than
 eight opened at it, are outside this bound. Outside the edges, while the
 grant port is free, a fronthaul flow with a descriptor queued whose ONU's
@@ -599,7 +600,8 @@ one tick                               tables together can have sixteen. They op
 Tick edge while ``gnt_ready`` holds a  The grant stays offered unchanged until it is taken,
 grant                                  even if its window has closed or protection has
                                        begun. The first opening grant follows two cycles
-                                       after its transfer.
+                                       after its transfer, or two cycles after a dropped
+                                       descriptor that takes its turn first.
                                        Fronthaul entries of closed windows are removed in
                                        the meantime.
 Drops and grants                       They share the grant port and take it in turn when

@@ -2004,11 +2004,11 @@ Queue-state duty         83.3% and 87.5% of one bank for queues that grow
                          by three and by two, against 75%, which this
                          word format cannot meet. Beside an indirect read
                          every 72 cycles and a window edge on the same
-                         couple every 16 ticks, the rate falls to 204 and
-                         212 M/s even at 75%, and 11 and 30 edge peeks are
-                         refused. The unit testbench's ``growth``,
-                         ``growth_two`` and ``bank_load`` tests fail
-                         (section 8)
+                         couple every 16 ticks, the rate falls below
+                         225 M/s even at 75%, and edge peeks are refused,
+                         as section 8 gives. The unit testbench's
+                         ``growth``, ``growth_two`` and ``bank_load``
+                         tests fail
 Random seeds             a probe of the random run over seeds 1 to 200
                          misses the five-cycle bound on seeds 7, 105, 142
                          and 168, and no seed misses the fronthaul order.

@@ -382,7 +382,8 @@ next peek's first read of the same couple. Eight peeks of one couple in
 eight cycles therefore have nine cycles for their reads, and a slot that
 misses that couple every fourth cycle takes two of them, so at least one
 peek of such an edge is refused at any load of the state macros. The
-``bank_load`` test shows 11 and 30 refusals over 9 and 18 edges.
+``bank_load`` test counts them, and the block specification gives its
+figures in section 8 (Throughput budget).
 
 7 Ports
 =======
@@ -526,24 +527,10 @@ cycle that the one before it left, ``empty_flows`` measured 31.2 %.
 pair stays in a line, so it reads no state macro. Every duty case gives
 the same figure with the two-cycle slot as with the three-cycle one.
 
-The figures of ``bank_load`` on seed 1 are given in the following table,
-as the range over the four macros. The rate is that of the measured
-passes at 900 MHz, and the peeks are those of every pass.
-
-===============================  ============  =================  ==========  ===============
-Pattern                          Rate (M/s)    Busiest macro,     Longest     Edge peeks
-                                               traffic and with   indirect    refused
-                                               the reads          read
-===============================  ============  =================  ==========  ===============
-one arrival and its departure    201.0 to      72.3 to 72.5 %,    13 cycles   7 to 8 of 72
-                                 202.7         76.3 to 76.4 %
-two arrivals from empty          212.4 to      72.5 to 73.0 %,    12 cycles   23 to 26 of 144
-                                 212.7         76.0 to 76.8 %
-===============================  ============  =================  ==========  ===============
-
-The traffic duty of both patterns is below 75 % only because the intake
-falls behind. Seeds 2 to 5 give rates within three descriptors of these
-and up to 12 refused peeks in the first pattern.
+The figures of ``bank_load`` on seed 1 are given once, in the block
+specification, section 8 (Throughput budget). The traffic duty of both
+patterns is below 75 % only because the intake falls behind. Seeds 2 to 5
+give rates within three descriptors of those figures.
 
 After placement of the block at SS with the two-cycle request slot, the
 worst setup slack into this unit is +40.6 ps, on the limit compare of the
