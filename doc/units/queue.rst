@@ -529,8 +529,7 @@ the same figure with the two-cycle slot as with the three-cycle one.
 
 The figures of ``bank_load`` on seed 1 are given once, in the block
 specification, section 8 (Throughput budget). The traffic duty of both
-patterns is below 75 % only because the intake falls behind. Seeds 2 to 5
-give rates within three descriptors of those figures.
+patterns is below 75 % only because the intake falls behind.
 
 After placement of the block at SS with the two-cycle request slot, the
 worst setup slack into this unit is +40.6 ps, on the limit compare of the
