@@ -348,9 +348,10 @@ four-state: $(BENCH_SOURCES)
 LONG_BENCH := $(BENCH_LOGS)/long_bench
 LONG_RUNS  := key_wrap:+test=key_wrap short_hold:+test=heap_order+short_hold second_nested:+test=stale_key+form=5+release=6
 LONG_RUNS  += rekey_after_head:+test=stale_key+form=6+release=0 rekey_places:+test=stale_key+form=7
-LONG_RUNS  += keys_moved:+test=random+seed=28+nested=1 lookup_wait:+test=lookup_wait edge_intake_b:+test=edge_intake+form=b
-LONG_RUNS  += rekey_pair:+test=rekey_pair rekey_pair_opening:+test=rekey_pair+opening
+LONG_RUNS  += keys_moved:+test=random+seed=1+nested=1 lookup_wait:+test=lookup_wait edge_intake_b:+test=edge_intake+form=b
 LONG_RUNS  += closed_claim:+test=closed_claim random_settle:+test=random+seed=98 random_insert:+test=random+seed=69
+LONG_RUNS  += random_seed7:+test=random+seed=7 random_seed105:+test=random+seed=105 random_seed168:+test=random+seed=168
+LONG_RUNS  += last_place:+test=last_place
 LONG_RUNS  += $(if $(filter final,$(REVISION)),random:+test=random+seed=19 release_five:+test=release+case=15+five=16 release_insert:+test=release+case=16)
 LONG_KEEP  := $(if $(filter final,$(REVISION)),,1)
 

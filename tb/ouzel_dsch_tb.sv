@@ -763,6 +763,9 @@ module ouzel_dsch_tb;
     `include "ouzel_dsch_tb_grant_cases.svh"
     `include "ouzel_dsch_tb_port_cases.svh"
     `include "ouzel_dsch_tb_rate_cases.svh"
+    `include "ouzel_dsch_tb_lane_pop_cases.svh"
+    `include "ouzel_dsch_tb_first_after_close_cases.svh"
+    `include "ouzel_dsch_tb_list_cases.svh"
 
     // ----------------------------------------------------------------------
     // Test selection
@@ -795,6 +798,9 @@ module ouzel_dsch_tb;
             "circular_wait", "closed_hold", "drop_turn", "held_edge", "row_edge": ;
             "distinct_ends", "edge_intake": ;
             "closed_claim", "closed_first", "full_buffer", "rekey_pair": ;
+            "lane_pop_taken": ;
+            "first_after_close": ;
+            "late_heir", "last_place": ;
             default: begin
                 fail($sformatf("unknown test %s", test_name));
                 finish_run("");
@@ -840,6 +846,8 @@ module ouzel_dsch_tb;
             test_stale_key(STALE_SEVENTH, 6, STALE_SHIFT);
             test_stale_key(STALE_SECOND, 6);
             test_stale_key(STALE_THIRD);
+            test_rekey_pair(1'b0);
+            test_rekey_pair(1'b1);
             test_circular_wait();
             test_closed_hold();
             test_edge_intake(EDGE_FORM_A, EDGE_FORM_A);
@@ -854,6 +862,7 @@ module ouzel_dsch_tb;
             test_closed_claim(0);
             test_closed_first();
             test_full_buffer();
+            test_first_after_close();
             finish_run("");
         end
     end
@@ -892,10 +901,27 @@ module ouzel_dsch_tb;
 
     initial begin
         wait (started);
+        if (test_name == "late_heir") begin
+            test_late_heir();
+            finish_run("");
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "last_place") begin
+            test_last_place();
+            finish_run("");
+        end
+    end
+
+    initial begin
+        wait (started);
         if (test_name == "stall") begin
             test_stall();
             test_held_edge();
             test_row_edge();
+            test_lane_pop_taken();
             finish_run("");
         end
     end
@@ -905,6 +931,7 @@ module ouzel_dsch_tb;
         if (test_name == "rejects") begin
             test_rejects();
             test_drop_turn();
+            test_late_heir();
             finish_run("");
         end
     end
@@ -1058,6 +1085,22 @@ module ouzel_dsch_tb;
         wait (started);
         if (test_name == "row_edge") begin
             test_row_edge();
+            finish_run("");
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "lane_pop_taken") begin
+            test_lane_pop_taken();
+            finish_run("");
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "first_after_close") begin
+            test_first_after_close();
             finish_run("");
         end
     end

@@ -178,7 +178,9 @@
         port_logging = 1;
 
         // ONU 70 opens with ONU 71 and ends first. ONU 71 has two windows back to back.
-        for (int d = 0; d <= 8; d++) begin
+        // Releases in cycles 16, 17, 32 and 33 fall in cycle 0 or 1 of a later edge,
+        // at which no window opens or closes.
+        for (int d = 0; d <= 40; d++) begin
             what  = $sformatf("held_edge, port released in cycle %0d", d);
             base  = ftc_now() + 12;
             start = base + 6;
