@@ -352,6 +352,7 @@ module dsch_grant (
     logic         boundary_waiting;
     logic         lane_step_back;
     logic         lane_back_push;
+    logic         lane_lost;
     logic         pop_issue;
     logic         root_settle;
     logic         root_shown;
@@ -375,6 +376,17 @@ module dsch_grant (
     logic         root_fix_ahead;
     logic         root_fix_before_ob;
     logic         root_fix_before_hold;
+    logic         cover_set;
+    logic [12:0]  cover_set_key;
+    logic         cover_valid;
+    logic [9:0]   cover_flow;
+    logic [12:0]  cover_key;
+    logic         cover_looked;
+    logic         cover_open_late;
+    logic         cover_live;
+    logic         gate_ob_cover_late;
+    logic         cover_any_late;
+    logic         lane_uncover;
 
     // Opening buffer head
     logic         ob_open;
@@ -509,6 +521,13 @@ module dsch_grant (
     // Enqueue path
     logic [9:0]   event_flow;
     logic         event_blocked;
+
+    // Enqueue INSERT at an edge
+    logic         fresh_issue;
+    logic         fresh_valid;
+    logic [9:0]   fresh_flow;
+    logic         fresh_second;
+    logic         lane_fresh;
 
     // Residential keys outside the tree
     logic [2:0]   behind_octant;
@@ -671,6 +690,45 @@ module dsch_grant (
                                && answer_ahead_of(ob_late_key, root_open_a, lka_key, root_open_b, lkb_key, root_fix_now, root_fix_key);
             root_fix_before_hold <= root_shown && (root_flow[1:0] == 2'd0) && (!root_known || root_open_late) && hold_next_fronthaul
                                  && answer_ahead_of(last_key, root_open_a, lka_key, root_open_b, lkb_key, root_fix_now, root_fix_key);
+        end
+    end
+
+    // Root covered by a later INSERT
+    // An INSERT that takes the root from a fronthaul root ranked ahead of it
+    // by a lookup hides that rank, because the heap compares heap keys and
+    // the root's own re-key can come a tick later. The covered flow is kept
+    // with its looked-up key and holds back every candidate that ranks after
+    // it until it is POPped, its ONU closes or it leaves scheduling.
+    assign cover_set     = insert_root && root_valid && !root_settle && (root_flow[1:0] == 2'd0) && (insert_root_flow != root_flow)
+                        && answer_ahead_of(insert_root_key, root_open_a, lka_key, root_open_b, lkb_key, root_fix_now, root_fix_key);
+    assign cover_set_key = root_open_a ? lka_key : (root_open_b ? lkb_key : root_fix_key);
+    assign cover_live    = cover_valid && (!cover_looked || cover_open_late);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            cover_valid     <= 1'b0;
+            cover_flow      <= '0;
+            cover_key       <= '0;
+            cover_looked    <= 1'b0;
+            cover_open_late <= 1'b0;
+        end else begin
+            cover_open_late <= fh_open[cover_flow[9:2]];
+            if (cover_set) begin
+                cover_valid  <= 1'b1;
+                cover_flow   <= root_flow;
+                cover_key    <= cover_set_key;
+                cover_looked <= 1'b0;
+            end else if ((pop_issue && (root_flow == cover_flow)) || (sched_clear && (sched_clear_flow == cover_flow))
+                         || (cover_looked && !cover_open_late)) begin
+                cover_valid <= 1'b0;
+            end else begin
+                cover_looked <= cover_valid;
+                if ((lka_asked_onu == cover_flow[9:2]) && lka_open) begin
+                    cover_key <= lka_key;
+                end else if ((lkb_asked_onu == cover_flow[9:2]) && lkb_open) begin
+                    cover_key <= lkb_key;
+                end
+            end
         end
     end
 
@@ -920,19 +978,49 @@ module dsch_grant (
     assign ob_dead = ob_valid && ob_known && !ob_open;
 
     // ----------------------------------------------------------------------
+    // Flows backlogged at an edge
+    // ----------------------------------------------------------------------
+
+    // A fronthaul flow whose enqueue INSERT issues in cycle 0 or 1 of an
+    // edge cannot be offered by cycle 4, so in cycle 2 its lane entry holds
+    // neither the head nor the holding flow back. The first grant of the
+    // edge keeps its bound, and the flow follows it. Only cycle 2 is freed,
+    // because its root compares still show the root from before the
+    // INSERT, and an older flow that ranks ahead can wait behind the new one.
+    assign fresh_issue = eq_valid && eq_ready && (eq_flow[1:0] == 2'd0) && (tick_phase <= 4'd1);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            fresh_valid  <= 1'b0;
+            fresh_flow   <= '0;
+            fresh_second <= 1'b0;
+        end else begin
+            fresh_second <= (tick_phase == 4'd1);
+            if (fresh_issue) begin
+                fresh_valid <= 1'b1;
+                fresh_flow  <= eq_flow;
+            end else if (tick_phase == 4'd3) begin
+                fresh_valid <= 1'b0;
+            end
+        end
+    end
+
+    assign lane_fresh  = fresh_valid && fresh_second && (lane_flow == fresh_flow);
+
+    // ----------------------------------------------------------------------
     // Choice among the ready candidates
     // ----------------------------------------------------------------------
 
     // A root being fetched that ranks ahead holds back the others, so
     // that grants keep their order
-    assign block_hold = lane_preparing && lane_at_least_hold;
-    assign block_ob   = lane_preparing && lane_fronthaul && earlier(lane_key, ob_late_key);
+    assign block_hold = lane_preparing && lane_at_least_hold && !lane_fresh;
+    assign block_ob   = lane_preparing && lane_fronthaul && earlier(lane_key, ob_late_key) && !lane_fresh;
 
     // A flow on its way back, or the last granted one before its answer,
     // holds back every candidate that ranks strictly after it
     always_comb begin
-        gate_lane = behind(pending_live, pending_key, lane_fronthaul, lane_key);
-        gate_hold = behind(pending_live, pending_key, hold_fronthaul, last_key);
+        gate_lane = behind(pending_live, pending_key, lane_fronthaul, lane_key) || behind(cover_live, cover_key, lane_fronthaul, lane_key);
+        gate_hold = behind(pending_live, pending_key, hold_fronthaul, last_key) || behind(cover_live, cover_key, hold_fronthaul, last_key);
         for (int index = 0; index < 6; index++) begin
             gate_lane = gate_lane || behind(transit_live[index], transit_key[index], lane_fronthaul, lane_key);
             gate_hold = gate_hold || behind(transit_live[index], transit_key[index], hold_fronthaul, last_key);
@@ -950,6 +1038,8 @@ module dsch_grant (
             pending_any_late     <= 1'b0;
             gate_ob_transit_late <= 1'b0;
             transit_any_late     <= 1'b0;
+            gate_ob_cover_late   <= 1'b0;
+            cover_any_late       <= 1'b0;
             ob_steady            <= 1'b0;
         end else begin
             gate_ob_pending_late <= behind(pending_stay_live, pending_key, 1'b1, ob_late_key);
@@ -961,12 +1051,14 @@ module dsch_grant (
                                  || behind(transit_live[4], transit_key[4], 1'b1, ob_late_key)
                                  || behind(transit_live[5], transit_key[5], 1'b1, ob_late_key);
             transit_any_late     <= |transit_live;
+            gate_ob_cover_late   <= (cover_set && earlier(cover_set_key, ob_late_key)) || behind(cover_live, cover_key, 1'b1, ob_late_key);
+            cover_any_late       <= cover_set || cover_live;
             ob_steady            <= ob_known;
         end
     end
 
-    assign gate_ob = ob_steady ? (gate_ob_pending_late || gate_ob_transit_late || root_before_ob || root_fix_before_ob)
-                               : (pending_any_late || transit_any_late || root_open_front_late);
+    assign gate_ob = ob_steady ? (gate_ob_pending_late || gate_ob_transit_late || gate_ob_cover_late || root_before_ob || root_fix_before_ob)
+                               : (pending_any_late || transit_any_late || cover_any_late || root_open_front_late);
 
     // A key that a lookup has just moved waits one cycle, until the
     // registered compares with the root have seen it, and a fronthaul lane
@@ -1126,7 +1218,7 @@ module dsch_grant (
     // then.
     assign lane_free      = (lane_state == LANE_IDLE) || (commit && pick_lane) || lane_back_push;
     assign lane_go_raw    = run && lane_free && !root_settle && !root_surplus
-                         && hint_eligible && ((hint_beats_rival && hint_beats_ob) || (root_fix_go && root_known));
+                         && hint_eligible && ((hint_beats_rival && hint_beats_ob) || (root_fix_go && root_known) || lane_uncover);
 
     // A losing holding flow that the heap would return next goes to the
     // lane with its head word, which saves the round trip through the heap.
@@ -1167,6 +1259,11 @@ module dsch_grant (
 
     assign lane_go        = (lane_go_raw || lane_go_insert) && !bypass && !answer_bypass;
 
+    // A root that covers a flow ranked ahead of it is fetched even behind
+    // the buffer's head, which that flow holds back. The entry then waits in
+    // the lane and steps back once the covered flow is shown at the root.
+    assign lane_uncover   = cover_live && hint_fronthaul && (root_flow != cover_flow);
+
     // An INSERT that takes the root in this cycle's compare puts the entry
     // that the POP will find at the root. The lane takes that entry in
     // place of the root shown, at the choice or while it waits for the POP.
@@ -1177,6 +1274,12 @@ module dsch_grant (
 
     assign lane_go_check  = lane_go && !lane_next_fronthaul;
     assign pop_issue      = pop_request && gs_ready;
+
+    // The issue arbiter POPs a closed or surplus root without a grant, and
+    // that root is the one the waiting lane chose. The lane then gives up
+    // its choice before its POP is loaded, since that POP would take the
+    // next root, which can be a surplus entry of the holding flow.
+    assign lane_lost      = lane_wait && !pop_issue && (root_expired || root_surplus);
 
     // ----------------------------------------------------------------------
     // Shaper check
@@ -1462,6 +1565,8 @@ module dsch_grant (
                                 lane_key     <= root_rank_key;
                                 lane_word_ok <= 1'b0;
                             end
+                        end else if (lane_lost) begin
+                            lane_state <= LANE_IDLE;
                         end
                     end
                     LANE_HELD: begin
@@ -1518,7 +1623,7 @@ module dsch_grant (
     assign gs_pop        = pop_request;
     assign gs_issue      = gs_valid && gs_ready;
     assign insert_issue  = gs_issue && !pop_request;
-    assign pop_wanted    = lane_wait && !lane_loaded;
+    assign pop_wanted    = lane_wait && !lane_loaded && !lane_lost;
     assign insert_wanted = return_valid && !heap_full;
     assign load_pop      = pop_wanted && (!pop_request || pop_issue);
     assign load_insert   = insert_wanted && (!insert_request || insert_issue);
@@ -1599,7 +1704,7 @@ module dsch_grant (
 
             if (load_pop) begin
                 pop_request <= 1'b1;
-            end else if (pop_issue) begin
+            end else if (pop_issue || lane_lost) begin
                 pop_request <= 1'b0;
             end
 
