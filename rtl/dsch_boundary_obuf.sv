@@ -21,8 +21,14 @@ module dsch_boundary_obuf (
     input  logic [63:0] put_word,
     output logic        full,
 
-    // Eligibility after the edge
+    // Eligibility after the edge, and its changes for the next edge
     input  logic [255:0] fh_open,
+    input  logic        set_valid,
+    input  logic [7:0]  set_onu,
+    input  logic        clear0_valid,
+    input  logic [7:0]  clear0_onu,
+    input  logic        clear1_valid,
+    input  logic [7:0]  clear1_onu,
 
     // Head toward the grant stage
     output logic        ob_valid,
@@ -59,6 +65,14 @@ module dsch_boundary_obuf (
     // after the claims of the next edge's windows, which would leave the
     // flow to a late entry. A retired entry that is still looked up and
     // found open is shown again until the edge or a take, as an older entry.
+    //
+    // An entry shown again keeps the end of its closed window, so every
+    // later edge would hold it back and delay the grant after a held port.
+    // Such an entry stays shown through the edge when its ONU stays open.
+    // Its ONU was open at the tick's start, so only the last set or clear
+    // of the ONU since then decides. Each entry follows those changes and
+    // counts as closing if it was put during the tick, because changes
+    // before the put were not seen.
 
     logic [7:0]  valid;
     logic [7:0]  shown;
@@ -66,6 +80,8 @@ module dsch_boundary_obuf (
     logic [7:0]  checked;
     logic [7:0]  retire;
     logic [7:0]  quiet;
+    logic [7:0]  reshown;
+    logic [7:0]  closing;
     logic [2:0]  pointer  [8];
     logic [7:0]  slot_onu [8];
     logic [14:0] slot_end [8];
@@ -98,6 +114,7 @@ module dsch_boundary_obuf (
     logic       quiet_dead;
     logic       remove_dead;
     logic [7:0] revive;
+    logic [7:0] keep;
     logic [7:0] remove;
     logic [7:0] removed_below;
 
@@ -234,12 +251,24 @@ module dsch_boundary_obuf (
     logic [8:0]  now_dead;
     logic [8:0]  now_checked;
     logic [8:0]  now_retire;
+    logic [8:0]  now_reshown;
+    logic [8:0]  now_closing;
     logic [2:0]  now_pointer [9];
     logic [7:0]  now_onu     [9];
     logic [14:0] now_end     [9];
 
     for (genvar i = 0; i < 8; i++) begin : g_now
         logic silenced;
+        logic set_hit;
+        logic clear_hit;
+        logic stays_open;
+
+        // Eligibility changes of this ONU, a set winning over a clear
+        assign set_hit    = set_valid & (set_onu == slot_onu[i]);
+        assign clear_hit  = (clear0_valid & (clear0_onu == slot_onu[i])) |
+                            (clear1_valid & (clear1_onu == slot_onu[i]));
+        assign stays_open = set_hit | (~clear_hit & ~closing[i]);
+        assign keep[i]    = reshown[i] & stays_open;
 
         // Copy of a taken flow, or an entry retired at the edge or at once
         assign silenced = valid[i] & ((take & ~shown[i] & (slot_onu[i] == head_onu)) |
@@ -248,10 +277,13 @@ module dsch_boundary_obuf (
 
         assign now_valid[i]   = valid[i];
         assign now_shown[i]   = ~flush & (shown[i] | apply | revive[i]);
-        assign now_dead[i]    = (dead[i] & ~revive[i]) | silenced | (valid[i] & (flush | (apply & not_later[i])));
+        assign now_dead[i]    = (dead[i] & ~revive[i]) | silenced |
+                                (valid[i] & (flush | (apply & not_later[i] & ~keep[i])));
         // A silenced entry needs no lookup
         assign now_checked[i] = ~revive[i] & (silenced | (~apply & ~flush & (checked[i] | (check & check_pick[i]))));
         assign now_retire[i]  = retire[i] | silenced | (copy & same_onu[i]) | (handover & closed_onu[i]);
+        assign now_reshown[i] = reshown[i] | revive[i];
+        assign now_closing[i] = ~apply & ~set_hit & (clear_hit | closing[i]);
         assign now_pointer[i] = pointer[i];
         assign now_onu[i]     = slot_onu[i];
         assign now_end[i]     = slot_end[i];
@@ -262,6 +294,8 @@ module dsch_boundary_obuf (
     assign now_dead[8]    = 1'b0;
     assign now_checked[8] = 1'b0;
     assign now_retire[8]  = 1'b0;
+    assign now_reshown[8] = 1'b0;
+    assign now_closing[8] = 1'b0;
     assign now_pointer[8] = '0;
     assign now_onu[8]     = '0;
     assign now_end[8]     = '0;
@@ -278,6 +312,8 @@ module dsch_boundary_obuf (
         logic        below_dead;
         logic        below_checked;
         logic        below_retire;
+        logic        below_reshown;
+        logic        below_closing;
         logic [2:0]  below_pointer;
         logic [7:0]  below_onu;
         logic [14:0] below_end;
@@ -293,6 +329,8 @@ module dsch_boundary_obuf (
             assign below_dead    = 1'b0;
             assign below_checked = 1'b0;
             assign below_retire  = 1'b0;
+            assign below_reshown = 1'b0;
+            assign below_closing = 1'b0;
             assign below_pointer = '0;
             assign below_onu     = '0;
             assign below_end     = '0;
@@ -304,6 +342,8 @@ module dsch_boundary_obuf (
             assign below_dead    = now_dead[i-1];
             assign below_checked = now_checked[i-1];
             assign below_retire  = now_retire[i-1];
+            assign below_reshown = now_reshown[i-1];
+            assign below_closing = now_closing[i-1];
             assign below_pointer = now_pointer[i-1];
             assign below_onu     = now_onu[i-1];
             assign below_end     = now_end[i-1];
@@ -321,6 +361,8 @@ module dsch_boundary_obuf (
                 dead[i]     <= 1'b0;
                 checked[i]  <= 1'b0;
                 retire[i]   <= 1'b0;
+                reshown[i]  <= 1'b0;
+                closing[i]  <= 1'b0;
                 pointer[i]  <= '0;
                 slot_onu[i] <= '0;
                 slot_end[i] <= '0;
@@ -330,6 +372,8 @@ module dsch_boundary_obuf (
                 dead[i]     <= copy & copy_killed;
                 checked[i]  <= copy & copy_killed;
                 retire[i]   <= copy & copy_killed;
+                reshown[i]  <= 1'b0;
+                closing[i]  <= 1'b1;
                 pointer[i]  <= free_pointer;
                 slot_onu[i] <= put_onu;
                 slot_end[i] <= put_end;
@@ -339,6 +383,8 @@ module dsch_boundary_obuf (
                 dead[i]     <= now_dead[i+1];
                 checked[i]  <= now_checked[i+1];
                 retire[i]   <= now_retire[i+1];
+                reshown[i]  <= now_reshown[i+1];
+                closing[i]  <= now_closing[i+1];
                 pointer[i]  <= now_pointer[i+1];
                 slot_onu[i] <= now_onu[i+1];
                 slot_end[i] <= now_end[i+1];
@@ -348,6 +394,8 @@ module dsch_boundary_obuf (
                 dead[i]     <= below_dead;
                 checked[i]  <= below_checked;
                 retire[i]   <= below_retire;
+                reshown[i]  <= below_reshown;
+                closing[i]  <= below_closing;
                 pointer[i]  <= below_pointer;
                 slot_onu[i] <= below_onu;
                 slot_end[i] <= below_end;
@@ -357,6 +405,8 @@ module dsch_boundary_obuf (
                 dead[i]     <= now_dead[i];
                 checked[i]  <= now_checked[i];
                 retire[i]   <= now_retire[i];
+                reshown[i]  <= now_reshown[i];
+                closing[i]  <= now_closing[i];
                 pointer[i]  <= now_pointer[i];
                 slot_onu[i] <= now_onu[i];
                 slot_end[i] <= now_end[i];

@@ -44,6 +44,7 @@ module dsch_boundary_stage (
     input  logic        bpk_rsp_valid,
     input  logic        bpk_rsp_empty,
     input  logic [63:0] bpk_rsp_word,
+    input  logic        bpk_rsp_dq,
 
     // Queues that became non-empty
     input  logic        ne_valid,
@@ -341,7 +342,8 @@ module dsch_boundary_stage (
     // ----------------------------------------------------------------------
 
     // A peek that the queue refuses answers without bpk_rsp_valid and is
-    // asked again.
+    // asked again. One whose flow was dequeued on the way answers with that
+    // dequeue's result (bpk_rsp_dq).
     logic [4:0] tag_valid;
     logic [4:0] tag_late;
     logic [3:0] tag_index [5];
@@ -422,8 +424,15 @@ module dsch_boundary_stage (
 
     assign answer_lead = answer_end - edge_low;
 
+    // A flow dequeued during its peek is held by the grant stage, which can
+    // let it go a few cycles later when its ONU has closed. Its refused
+    // claim is asked again like a refused peek, while the tick leaves time.
+    logic claim_again;
+
+    assign claim_again = sched_claim & ~sched_claim_ok & bpk_rsp_dq;
+
     assign ob_put      = sched_claim & sched_claim_ok;
-    assign ob_refused  = sched_claim & ~sched_claim_ok;
+    assign ob_refused  = sched_claim & ~sched_claim_ok & ~bpk_rsp_dq;
     assign ob_renew    = answer_late_valid & ~answer_empty & ~answer_lead[14] & ~ob_full & ~apply;
     assign ob_put_onu  = answer_onu;
     assign ob_put_end  = answer_end;
@@ -558,7 +567,7 @@ module dsch_boundary_stage (
         assign put1_here   = put1_valid & (stage_count == 4'(i - 1));
         assign admit_here  = (admit | reject) & (admit_index == 4'(i));
         assign answer_here  = answer_stage & (answer_index[2:0] == 3'(i));
-        assign refused_here = refused_stage & (answer_index[2:0] == 3'(i));
+        assign refused_here = (refused_stage | claim_again) & (answer_index[2:0] == 3'(i));
 
         // A window nested in a later one of its ONU can lower the flow's
         // key while its entry sits in the heap
@@ -580,6 +589,9 @@ module dsch_boundary_stage (
                 stage_arrived[i] <= 1'b0;
             end else if (load_stage & stage_pick[i]) begin
                 stage_arrived[i] <= stage_arrival[i];
+            end else if (refused_here & (stage_peek[i] == REASKED)) begin
+                // A refused recheck is asked again like a new arrival
+                stage_arrived[i] <= 1'b1;
             end else if (stage_arrival[i]) begin
                 stage_arrived[i] <= 1'b1;
             end
@@ -605,6 +617,10 @@ module dsch_boundary_stage (
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 stage_admit[i] <= WAITING;
+            end else if (flush) begin
+                // An entry above the count keeps its state and can still
+                // be rechecked, so a load drops the entries of its tables
+                stage_admit[i] <= DROPPED;
             end else if (put0_here | put1_here) begin
                 stage_admit[i] <= WAITING;
             end else if (admit_here) begin

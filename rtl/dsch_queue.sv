@@ -38,6 +38,7 @@ module dsch_queue #(
     output logic        bpk_rsp_valid,
     output logic        bpk_rsp_empty,
     output logic [63:0] bpk_rsp_word,
+    output logic        bpk_rsp_dq,
 
     // Descriptors returned unsent
     output logic        drop_valid,
@@ -592,6 +593,7 @@ module dsch_queue #(
         .bpk_rsp_valid (bpk_rsp_valid),
         .bpk_rsp_empty (bpk_rsp_empty),
         .bpk_rsp_word  (bpk_rsp_word),
+        .bpk_rsp_dq    (bpk_rsp_dq),
         .take_hit      (peek_take_hit),
         .take_words    (peek_take_words),
         .slot_reads    (slot_couple_read),
@@ -601,6 +603,8 @@ module dsch_queue #(
         .state_index   (peek_state_index),
         .dequeue_valid (answer_valid && (answer_op == OP_DEQUEUE)),
         .dequeue_flow  (answer_flow),
+        .dequeue_empty (dq_rsp_empty),
+        .dequeue_word  (dq_rsp_word),
         .slot_banks    (fetch_bank),
         .desc_rdata    (desc_rdata),
         .bank_read     (peek_bank_read),

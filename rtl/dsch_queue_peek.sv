@@ -14,6 +14,7 @@ module dsch_queue_peek (
     output logic                   bpk_rsp_valid,
     output logic                   bpk_rsp_empty,
     output logic [63:0]            bpk_rsp_word,
+    output logic                   bpk_rsp_dq,
 
     // Pair of the offered peek in a clean line
     input  logic                   take_hit,
@@ -29,6 +30,8 @@ module dsch_queue_peek (
     // Dequeues applied by the request slot
     input  logic                   dequeue_valid,
     input  logic [9:0]             dequeue_flow,
+    input  logic                   dequeue_empty,
+    input  logic [63:0]            dequeue_word,
 
     // Descriptor banks
     input  logic [7:0]             slot_banks,
@@ -95,6 +98,7 @@ module dsch_queue_peek (
     view_t       view4;
 
     logic        valid5;
+    logic [9:0]  flow5;
     logic        lost5;
     logic        done5;
     logic        held5;
@@ -203,11 +207,13 @@ module dsch_queue_peek (
     // ----------------------------------------------------------------------
 
     // A dequeue of the peeked flow, applied from the take to the cycle
-    // before the answer, makes the view stale, and the peek is refused. It
-    // cannot answer empty, because the boundary engine peeks a queue found
-    // empty again only after an arrival at it. A clear that follows a
-    // dequeue in the answer cycle reaches the scheduled bits only after the
-    // claim that the answer allows.
+    // before the answer, makes the view stale. The peek then answers with
+    // what that dequeue returned, when it was the last dequeue of any flow,
+    // and is refused otherwise. A flow granted in a row is dequeued every
+    // three cycles, so without the dequeue's own answer every peek of it
+    // would be refused. A clear that follows a dequeue in the answer cycle
+    // reaches the scheduled bits only after the claim that the answer
+    // allows.
     logic [4:0] dequeued;
 
     assign dequeued[0] = dequeue_valid && (dequeue_flow == bpk_flow);
@@ -282,9 +288,23 @@ module dsch_queue_peek (
         view3 <= read2 ? read2_view : view2;
         flow4 <= flow3;
         view4 <= view3;
+        flow5 <= flow4;
         word4 <= desc_rdata[bank3][52:0];
         view5 <= view4;
         word5 <= held4 ? word4 : desc_rdata[bank4][52:0];
+    end
+
+    // Last dequeue answer of the request slot
+    logic        dequeue_seen_empty;
+    logic [9:0]  dequeue_seen_flow;
+    logic [63:0] dequeue_seen_word;
+
+    always_ff @(posedge clk) begin
+        if (dequeue_valid) begin
+            dequeue_seen_empty <= dequeue_empty;
+            dequeue_seen_flow  <= dequeue_flow;
+            dequeue_seen_word  <= dequeue_word;
+        end
     end
 
     // ----------------------------------------------------------------------
@@ -293,16 +313,20 @@ module dsch_queue_peek (
 
     logic        answer_empty;
     logic        answer_served;
+    logic        answer_dequeued;
     logic [52:0] answer_body;
     logic [10:0] answer_next;
 
-    assign answer_empty  = (view5.count == 12'd0);
-    assign answer_served = !lost5 && !stale5 && (done5 || (view5.count == 12'd0));
-    assign answer_body   = held5 ? word5 : desc_rdata[bank5][52:0];
-    assign answer_next   = (view5.count == 12'd0 || view5.count == 12'd1) ? 11'd0 : view5.second;
+    assign answer_dequeued = stale5 && (dequeue_seen_flow == flow5);
+    assign answer_empty    = answer_dequeued ? dequeue_seen_empty : (view5.count == 12'd0);
+    assign answer_served   = answer_dequeued || (!lost5 && !stale5 && (done5 || (view5.count == 12'd0)));
+    assign answer_body     = held5 ? word5 : desc_rdata[bank5][52:0];
+    assign answer_next     = (view5.count == 12'd0 || view5.count == 12'd1) ? 11'd0 : view5.second;
 
     assign bpk_rsp_valid = valid5 && answer_served;
     assign bpk_rsp_empty = answer_empty;
-    assign bpk_rsp_word  = {answer_next, answer_body};
+    assign bpk_rsp_word  = answer_dequeued ? dequeue_seen_word : {answer_next, answer_body};
+
+    assign bpk_rsp_dq = answer_dequeued;
 
 endmodule

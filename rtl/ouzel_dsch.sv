@@ -104,6 +104,7 @@ module ouzel_dsch #(
     logic         bpk_rsp_valid;
     logic         bpk_rsp_empty;
     logic [63:0]  bpk_rsp_word;
+    logic         bpk_rsp_dq;
     logic         drop_valid;
     logic [63:0]  drop_data;
     logic         qs_ind_ack;
@@ -341,6 +342,7 @@ module ouzel_dsch #(
         .bpk_rsp_valid (bpk_rsp_valid),
         .bpk_rsp_empty (bpk_rsp_empty),
         .bpk_rsp_word  (bpk_rsp_word),
+        .bpk_rsp_dq    (bpk_rsp_dq),
         .drop_valid    (drop_valid),
         .drop_data     (drop_data),
         .drop_ready    (drop_ready),
@@ -419,6 +421,7 @@ module ouzel_dsch #(
         .bpk_rsp_valid       (bpk_rsp_valid),
         .bpk_rsp_empty       (bpk_rsp_empty),
         .bpk_rsp_word        (bpk_rsp_word),
+        .bpk_rsp_dq          (bpk_rsp_dq),
         .ne_valid            (ne_valid),
         .ne_flow             (ne_flow),
         .sched_claim         (sched_claim),

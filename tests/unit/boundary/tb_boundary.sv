@@ -153,6 +153,7 @@ module tb_boundary;
         .bpk_rsp_valid       (bpk_rsp_valid),
         .bpk_rsp_empty       (bpk_rsp_empty),
         .bpk_rsp_word        (bpk_rsp_word),
+        .bpk_rsp_dq          (1'b0),
         .ne_valid            (ne_valid),
         .ne_flow             (ne_flow),
         .sched_claim         (sched_claim),

@@ -155,6 +155,8 @@ module tb_queue;
     int          peek_due [8];
     bit          peek_empty_ok [8];
     logic [63:0] peek_seen [8][PEEK_LATENCY];
+    bit          peek_dequeued [8];
+    logic [63:0] peek_dequeue_word [8];
     int          peek_head;
     int          peek_count;
     int          peeks_taken;
@@ -283,9 +285,8 @@ module tb_queue;
                 fail("response without request");
             end
 
-            // Boundary peek due in this cycle. It may be refused, and it may
-            // answer empty after a dequeue of its flow, which only happens to
-            // a scheduled flow.
+            // Boundary peek due in this cycle. It may be refused, and after a
+            // dequeue of its flow it may answer with that dequeue's result.
             if (peek_count != 0 && peek_due[peek_head] == cycle) begin
                 int  index;
                 bit  found;
@@ -302,6 +303,9 @@ module tb_queue;
                         if (peek_seen[index][k] == bpk_rsp_word) begin
                             found = 1'b1;
                         end
+                    end
+                    if (peek_dequeued[index] && peek_dequeue_word[index] == bpk_rsp_word) begin
+                        found = 1'b1;
                     end
                     if (!found) begin
                         fail($sformatf("boundary peek of flow %0d word %h, expected %h",
@@ -324,6 +328,10 @@ module tb_queue;
                 if (peek_view(peek_flow[index], word) || dequeue_now(peek_flow[index])) begin
                     peek_empty_ok[index] = 1'b1;
                 end
+                if (dequeue_now(peek_flow[index]) && !stage[1].empty) begin
+                    peek_dequeued[index]     = 1'b1;
+                    peek_dequeue_word[index] = stage[1].word;
+                end
                 peek_seen[index][age] = word;
             end
 
@@ -334,6 +342,8 @@ module tb_queue;
                 peek_flow[index]     = int'(bpk_flow);
                 peek_due[index]      = cycle + PEEK_LATENCY;
                 peek_empty_ok[index] = peek_view(int'(bpk_flow), word) || dequeue_now(int'(bpk_flow));
+                peek_dequeued[index] = dequeue_now(int'(bpk_flow)) && !stage[1].empty;
+                peek_dequeue_word[index] = stage[1].word;
                 for (int k = 0; k < PEEK_LATENCY; k++) begin
                     peek_seen[index][k] = word;
                 end
