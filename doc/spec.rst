@@ -287,9 +287,14 @@ reads the state in that cycle. Boundary peeks have their own port
 (``dsch_queue_peek``) with its own pipeline, which uses the state and
 descriptor cycles that the slot leaves free. Its ``bpk_ready`` is high
 whenever the core is out of reset and initialization, and every peek
-answers five cycles after it is taken. A peek that finds no free cycle,
-or whose flow is dequeued before the answer cycle, answers with
-``bpk_rsp_valid`` low, and the boundary engine asks again. The peeks'
+answers five cycles after it is taken. A peek that finds no free cycle
+answers with ``bpk_rsp_valid`` low, and the boundary engine asks again.
+A peek whose flow is dequeued before the answer cycle answers with that
+dequeue's result (empty flag and new head word) when that dequeue was
+the port's last one, and is refused otherwise. A staged claim that finds
+the flow still scheduled after such a dequeue is asked again like a
+refused peek, so a flow granted in a row, or one that leaves the holding
+register at an edge, still enters at its next window's edge. The peeks'
 state reads go ahead of the intake's fills, so the boundary engine reads
 the state only for the first peek of a window and for a queue that the
 ``ne_*`` events have reported non-empty since its last peek. A fill
@@ -761,6 +766,14 @@ and POPped there in the next free slot, whatever the candidates wait for
 (section 4.6). The grant stage then clears its scheduled bit and counts
 it in CNT_EXPIRED. The lane never fetches such a root, because a lane
 entry can wait for the buffer's head while that root holds the head back.
+A root chosen in cycle 1 of an edge is looked up again in cycle 2 and can
+then be shown closed, and the arbiter POPs it before the lane's POP is
+loaded. The lane gives up its choice whenever the arbiter POPs a closed
+or surplus root before its own POP is loaded, and it chooses again. Its
+POP would otherwise remove the next root, which can be the surplus entry
+of the flow in the holding register. Once the lane's POP is loaded, the
+arbiter POPs nothing ahead of it, because the grant stage's POP takes
+every free slot first.
 
 A grant is committed in one cycle from the candidates that are ready in
 that cycle, and eligibility (section 6.2) is tested at the commit, with
@@ -814,6 +827,16 @@ ONU is therefore looked up in every other cycle in which ``lka`` is idle,
 and an earlier answer ranks
 the root in its registered compares and in the lane's decision to POP it
 until the root changes. The lane entry then takes that key.
+
+An INSERT that takes the root from a fronthaul root ranked ahead of the
+INSERT's key by such an answer hides that rank, because the heap compares
+heap keys and the covered flow's own re-key can come a tick later. The
+covered flow is therefore kept with its answer in one more record, which
+holds back every candidate that ranks after it, as a transit entry does,
+until the flow is POPped, its ONU closes or it leaves scheduling. While
+the record is live, a free lane also fetches a fronthaul root that ranks
+after the buffer's head, so that the covered flow is shown at the root
+again. The fetched entry waits in the lane and steps back for it there.
 
 An entry below the root is corrected by a re-key. Windows of one ONU can
 nest, since the compiler tests only their start order and length, so a
@@ -965,10 +988,15 @@ buffer's head is granted first. An idle lane takes its entry in the cycle
 in which the heap's compare flags the INSERT at the root, one cycle
 before the root shows it, and peeks it in the next. Its grant is then
 committed three cycles after the compare and offered in the cycle after,
-so an INSERT issued by cycle -1 keeps the bound and one issued later
-misses it by the difference. A dequeue answer of a losing flow that ranks
-after such an INSERT, issued in the same cycle or reaching the root, goes
-to the return queue and leaves the lane to it. A lane that holds a later
+so an INSERT issued by cycle -1 keeps the bound. An enqueue INSERT of a
+fronthaul flow issued in cycle 0 or 1 cannot keep it, and in cycle 2 its
+lane entry holds neither the buffer's head nor the holding flow back, so
+the first grant of the edge is offered by cycle 4 and that flow follows
+it. The root compares of cycle 2 still show the root from before the
+INSERT, so an older flow that ranks ahead of the head keeps its place.
+A dequeue answer of a losing flow that ranks after such an INSERT, issued
+in the same cycle or reaching the root, goes to the return queue and
+leaves the lane to it. A lane that holds a later
 entry steps back first, one cycle after the root shows the INSERT, so
 there the INSERT must issue by cycle -3.
 
@@ -1062,10 +1090,10 @@ Pattern                          Rate        Busiest bank,  Longest     Edge pee
                                  (M/s)       traffic        indirect    refused
                                                             read
 ===============================  ==========  =============  ==========  ===============
-one arrival and its departure    206.3 to    73.0 to 73.3%  12 cycles   7 to 8 of 72
-                                 207.4
-two arrivals from empty          210.9 to    80.1 to 80.3%  12 cycles   28 to 30 of 144
-                                 211.5
+one arrival and its departure    203.3 to    73.6 to 73.8%  12 cycles   9 to 13 of 72
+                                 205.1
+two arrivals from empty          211.2 to    77.0 to 80.7%  13 cycles   30 to 34 of 144
+                                 211.8
 ===============================  ==========  =============  ==========  ===============
 
 An indirect read goes ahead of write-backs and fills, so it stays within
@@ -2032,13 +2060,6 @@ Re-key after the head    a re-key reaches the root in cycle 3, while the
                          edge, passes forms 5 to 7 on the base, but adds
                          891 cells and fails a check of heap_order in the
                          final revision, so it was not kept
-Re-key pair              two heap flows open nested windows at one edge,
-                         and empty windows at the next edge push the
-                         second flow's late re-key into the following tick.
-                         A later-keyed lane entry or opening head is then
-                         granted while that flow waits at the root with
-                         the earlier key (the rekey_pair case, outside the
-                         bench's list, in both its forms). Not traced
 Lane threshold           a lane grant at four returning flows just before
                          an edge could delay the first fronthaul grant to
                          cycle 5 (review row 34); neither three unit bench

@@ -367,19 +367,14 @@ is a window of ONU 229. Form 6 fails on the design (section 4), so it is
 run outside the list.
 
 The directed cases of the grant stage, the port and the intake also run
-inside the list: ``heap_order`` ends with ``circular_wait``,
+inside the list: ``heap_order`` ends with ``rekey_pair`` in both forms, ``circular_wait``,
 ``closed_hold`` and ``edge_intake`` form a, ``workload`` with
 ``distinct_ends``, ``stall`` with ``held_edge`` and ``row_edge``,
 ``rejects`` with ``drop_turn``, and ``window_merge`` with
 ``closed_claim``, ``closed_first`` and ``full_buffer``. Each also runs
 alone by its name.
 ``edge_intake`` form b and the ``closed_claim`` run with all its forms
-run outside the list, and so does ``rekey_pair`` in both forms, which
-fails on the design (section 4). In ``rekey_pair`` the design grants ONU 163
-from the lane in cycle 14, while ONU 161 at the root waits with the
-earlier key until cycle 18: "fronthaul grant of ONU 163 (key 48) while
-ONU 161 waits with the earlier key 42". With ``+opening`` ONU 164 goes
-from the buffer's head in cycle 14 and ONU 161 follows in cycle 23.
+run outside the list.
 
 4 Results on the base RTL
 =========================
