@@ -2038,11 +2038,12 @@ Queue-state duty         83.3% and 87.5% of one bank for queues that grow
                          ``growth``, ``growth_two`` and ``bank_load``
                          tests fail
 Random seeds             a probe of the random run over seeds 1 to 200
-                         misses the five-cycle bound on seeds 7, 105, 142
-                         and 168, and no seed misses the fronthaul order.
-                         None of the four is traced. The misses of the
-                         previous release (seeds 69, 98, 103, 116, 120 and
-                         198) were traced and fixed (sections 7.1 and 7.2)
+                         misses the fronthaul order on seed 7 (not
+                         traced) and the five-cycle bound on seeds 123
+                         and 142, where an enqueue INSERT issued in cycle
+                         -2 makes the lane step back in cycle 1 and commit
+                         the new flow in cycle 4. The final revision
+                         passes seed 7
 Re-key after the head    a re-key reaches the root in cycle 3, while the
                          opening buffer's head commits in cycle 2 or 3, so
                          a head with a later end goes first (review row
@@ -2090,12 +2091,15 @@ Lane threshold           a lane grant at four returning flows just before
 Keys moved at an edge    the random run's form with six ONUs and windows
                          of 5 to 150 ticks (+nested=1, outside the bench's
                          list), in which windows of one ONU nest, fails
-                         seeds 1, 28 and 36 of 1 to 48. Seeds 1 and 28
-                         grant a later end while an earlier key waits, and
-                         36 misses the five-cycle bound. None is traced on
-                         this RTL. Seed 28 was traced before to a re-key
-                         dropped as a duplicate while the ONU held a
-                         surplus entry
+                         seeds 1, 31 and 39 of 1 to 48 in the base, each
+                         granting a later end while an earlier key waits.
+                         None is traced on this RTL
+Full list at an edge     with 32 windows open, 8 closing and 8 opening at
+                         one edge (the last_place case), a descriptor is
+                         offered again after its transfer in both
+                         revisions. A recheck peeks a staged entry left
+                         from the tick before, and its answer claims the
+                         window that takes that index in the same cycle
 Final revision size      the early window release has 6,308 cells after
                          synthesis against about 4,000 allowed, and the
                          final revision's layout fills more than the flow's
