@@ -134,210 +134,225 @@ must equal the model's count of one cycle of the transfer's span.
 The runs are listed in the following table. The rows of the design review
 that each run covers are given by number.
 
-=============  ============================================  ========================================  =======
-Run            Drives                                        Checks beyond those of section 2          Covers
-=============  ============================================  ========================================  =======
-workload       192 backlogged residential flows on 64 ONUs   FIGURE mdesc_per_s over the 50-us steady  10
-               and one radio slot of 125 us with 48          window from the first window, which
-               fronthaul windows of 33 to 114 ticks, each    fails below the 225 of the
-               kept backlogged while open. The port is       specification, no drop, and counters
-               always ready.                                 and STATUS after the drain.
-heap_order     24 fronthaul flows inserted against key       Grants in key order in each pass and      1, 2, 5,
-               order under a held port and then released,    residential keys in unit order. Eight     13, 14
-               with an insert landing between the pops,      ONUs at one edge in end order, with
-               four passes, and two more after a counter     traffic and without. Each closing window
-               load that sets bits 13 and 14 of the window   stops. D0 in the first window and D1
-               ends. Five residential keys in successive     once, after D0, before the second window
-               units. Eight windows at one edge with         ends. Sixteen flows of three
-               residential traffic, then again with none,    descriptors each granted in end order
-               and four of each of two slots at one edge.    after the release. Every descriptor of
-               Four closings with backlog. Back-to-back      each overtaken flow leaves. The flow
-               windows of one ONU, once with the port held   with the earlier end goes first behind
-               across the edge between them. Sixteen         an expired root, over an opening that
-               windows on two edges in a row behind a held   beats the holding flow, and over an
-               port. A flow of 16 descriptors overtaken by   opening that beats a root just taken.
-               one with an earlier end, from each of 23      A root whose ONU opened a second window
-               slots of the list of open windows, with a     with an earlier end goes before a later
-               later flow kept backlogged. A held port       opening that ends between its two ends.
-               released in each cycle around the closing of  The thirty-two flows granted in end
-               an expired root, and before openings that     order after the release.
-               beat the holding flow or a root just taken.
-               A fronthaul root keyed by the first of two
-               windows of its ONU while two ONUs with
-               earlier ends take turns at the port, and an
-               opening with an end between its two ends.
-               Thirty-two windows on four edges in a row
-               behind a held port after the counter load,
-               each edge ending before the one ahead of it,
-               the last edge's inserts given 14 ticks. With
-               +short_hold the same before the load,
-               released three ticks after the fourth edge.
-window_merge   A long window of slot n+1 that starts before  A third slot waits for the table of slot  2, 3, 4,
-               the last window of slot n. 17 arrivals from   n and is taken once its last window       14, 15
-               40 cycles before to 8 cycles after the        opened. Every arrival is granted in its
-               opening edge. A residential flow held over    window. The residential flow resumes
-               two windows. Sixteen windows on two edges in  within 64 cycles of each closing. Each
-               a row behind a held port, one descriptor a    of the sixteen flows is granted once in
-               flow. 24 openings, one an edge, of ONUs       its window. Each of the 24 openings
-               whose class 2 or 3 flow takes a descriptor    grants its fronthaul descriptor by
-               just before the peek, with other flows in     cycle 4.
-               between.
-stall          All 1,024 flows backlogged behind a held      No loss or repeat, and CNT_EXPIRED        4, 12e
-               port. 32 windows open, and their flows are    counts at least the 32 entries of the
-               enqueued while they are open, so that 767     closed windows. Every descriptor of the
-               residential and 32 fronthaul entries stand    refill leaves.
-               in the tree. Those windows close and 224
-               more open and close before the port is
-               released. After the drain, a refill of 288
-               residential flows of ONUs with bit 5 clear,
-               one descriptor each, three cycles apart,
-               behind a held port (section 5).
-rejects        Reset values and field widths, unmapped       Each reject counter and CNT_WIN, the      5, 7, 16
-               addresses and the indirect rules. Late,       table words of two busy slots,
-               length, order, same-tick and full rejects     tmsg_ready and residential service at
-               and a 33rd open window. Counter loads with    once after a load, and STATUS after it.
-               both tables busy, backward in mid-traffic     Both tables free after slots that carry
-               and across the wrap. Slots that close with    no window. Four windows at one edge
-               no window. Four windows at one edge in each   granted in end order. The climb granted
-               table, the first message with the latest      in opening order, each second
-               end. A climb to 32 open windows, one a tick,  descriptor granted in its window, and
-               each ending before all that are open, a       32 open windows in STATUS before and
-               second descriptor for each while open, and    after the edge at which eight close and
-               an edge at which eight close and eight open.  eight open.
-shaper         One ONU with two descriptors of 16,383 bytes  The second grant comes 63 to 73 units     6
-               from an empty bucket, at 256 bytes a unit,    after the first, or 2,340 to 2,350 with
-               and two more shaped ONUs kept backlogged for  +clamp, and both other ONUs keep their
-               80 units. With +clamp the ONU runs at 7       rates.
-               bytes a unit, past the clamp of 2^11 units,
-               for 2,360 units.
-limits         LIMIT0 of 8 on a closed ONU. LIMIT1 of 16 on  The last four of twelve are returned      9, 12c,
-               a shaped flow offered far above its rate      dropped within 64 cycles, and the eight   17
-               while eight windows come and go. A held flow  kept take the eight banks in turn. The
-               taking every eighth slot. RESERVE of 256      queue state never exceeds the limit and
-               with the rest of the pool held by             the first grant of each window comes
-               residential flows during a window.            within the bound. Other flows go on with
-               Two held flows taking the first two slots of  one bank full. Reserve drops, and
-               every turn until both of their banks are      fronthaul grants from the reserve.
-               full.                                         The slot after the two full banks comes
-                                                             from the bank after them.
-single_flow    One fronthaul flow at full rate through a     Every queue-state access completes        10
-               long window, then near empty, then pairs of   within 20 APB cycles, with a count no
-               descriptors into the empty queue, the second  larger than offered. Each bucket written
-               0 to 31 cycles behind the first. Then one     in traffic reads back as written, with
-               residential flow of 8-byte descriptors, with  its time stamp moved forward only, and
-               four writes of an empty bucket with no rate   its flow is not granted while it stays
-               among its own checks.                         below zero.
-protection     768 backlogged residential flows over two     In each gap every flow keyed before the   6, 18
-               stretches of protection with 10-us gaps,      stretch goes once before any goes twice.
-               each one window of 2,000 ticks. With +full
-               each stretch chains 16 windows of 8,191
-               ticks, 2.28 ms.
-reset_traffic  A core reset of 64 cycles with windows open   slverr during the reset and in the first  6, 8
-               and traffic flowing, an APB reset cutting     APB cycle after it. STATUS, registers
-               off a write, and a core reset with a write    and counters at reset values, and
-               crossing the bridge. Before the first reset,  traffic resumes. Neither flow of the
-               two ONUs with buckets far below zero, one     buckets below zero is granted.
-               with no reciprocal and one whose lead passes
-               the clamp.
-reset_sweep    Both resets at minimum length from the        Every access completes. A descriptor and  8
-               start. A core reset of 64 cycles starting in  a timing message offered through each
-               each core cycle of an APB transfer, an APB    reset are taken after initialization and
-               reset of 8 cycles in each APB cycle of a      granted. The first access after an APB
-               transfer, and both together. An access held   reset is answered correctly.
-               through an APB reset.
-random         Random slots, ONUs, lengths, bucket rates,    The checks of section 2 under random      1, 3, 5
-               ready pattern and gaps, with random APB       stalls.
-               reads. With +nested=1 the windows go to six
-               ONUs with lengths of 5 to 150 ticks, so that
-               windows of one ONU nest.
-stale_key      ONU 140 keyed in the heap by the end of a     ONU 140 is granted before each of ONUs    20
-               long window W2, below ONU 142 in the root     142 to 145, by the run's own check and
-               lane and ONUs 143 to 145 at the root, behind  the model's fronthaul order.
-               a held port. A window W1 of ONU 140 with an
-               end before that of ONU 142 opens, and the
-               port is released 20 cycles after its edge.
-               ``+form=N`` (1 to 7) places W1 among other
-               windows at its edge and ``+release=N`` sets
-               the release cycle (section 5).
-key_wrap       720 backlogged residential flows on 240 ONUs  No flow keyed after the first stretch     18
-               over three stretches of protection of 16      began is granted while a flow keyed
-               chained windows of 8,191 ticks (2.28 ms),     before it waits. Each gap gives at least
-               with gaps of 45 ticks. Four fresh flows of    one grant in 16 cycles while flows wait.
-               ONUs 240 to 255 take one descriptor in each
-               gap. Outside the sign-off list.
-lookup_wait    Four fronthaul flows of one end alternate     A fronthaul grant is offered by cycle 4   none
-               through the heap while a later-ending window  of each opening.
-               opens, and 24 first descriptors of empty
-               residential queues arrive 40 or 50 cycles
-               before the edge. The alternation's phase
-               moves by one cycle in each of 16 rounds for
-               each lead. Outside the sign-off list.
-circular_wait  ONU 106's flow granted in a row, ONU 90's in  No 96 cycles with the port free while an  none
-               the root lane, ONU 18 opening with a          open ONU has a fronthaul descriptor
-               backlog, and a descriptor reaching ONU 26's   queued. ONU 18 granted in its window, in
-               empty queue 2 to 16 cycles before its window  end order.
-               closes, in 30 rounds.
-closed_hold    ONU 10 granted in a row until its window      The first grant after the edge goes to    none
-               closes, then reopened 1 to 12 ticks later at  ONU 140, and the grants follow in end
-               the edge of ONU 140's earlier-ending window,  order.
-               with and without a residential grant
-               between.
-distinct_ends  Eight ONUs with one window each, ends 8       At least 225 M descriptors/s over 20,480  none
-               ticks apart, a 10-byte descriptor every 4     cycles, no open backlogged flow 200
-               cycles to each in turn, each to an empty      cycles without a grant, every grant in
-               queue.                                        its window.
-edge_intake    Eight windows of four ticks open at every     Each descriptor taken within 8 cycles of  none
-               edge for 32 edges, four ONUs of each get a    its offer, granted in its window, and no
-               descriptor 2 to 8 cycles after the edge       grant while an earlier end has waited 16
-               (+form=a) or a tick before the window opens   cycles.
-               (+form=b).
-drop_turn      LIMIT1 = 0 and 40 class-1 descriptors while   ONU 60's first grant two cycles after     none
-               ONU 60's window opens with four queued, a     the held drop's transfer, and no two
-               drop held by gnt_ready for 2 to 30 cycles.    drops in a row while it has grants.
-held_edge      A grant held from cycle 2 of an opening edge  ONU 71's first grant by cycle 4 of that   none
-               and released in cycle 0 to 8 of the edge, 96  edge, or two cycles after the transfer.
-               cycles later, at which ONU 71's window
-               closes and its next opens.
-row_edge       ONU 80's flow granted in a row every three    ONU 81's first grant by cycle 4 of the    none
-               cycles until its window of 2 to 4 ticks       edge.
-               closes at the edge of ONU 81's window, at 48
-               phases.
-closed_claim   ONU 210's entry closes in the opening buffer  Each descriptor of ONU 210 leaves the     none
-               behind a held port with other entries ahead,  port once, and the first opening grant
-               and three windows of ONU 210 open at the      comes by cycle 4.
-               next edge behind 0 to 5 windows of empty
-               queues, the port released in cycle 0 or 2.
-               window_merge runs these 72 forms. The
-               closed_claim run adds 24 forms in which ONU
-               210 also has a window from the closing edge,
-               so that its closed entry is found open
-               again.
-closed_first   One to three windows open behind a held port  Each descriptor of ONU 210 leaves the     none
-               one edge ahead of ONU 210's and end later,    port, and the first grant after the
-               so that ONU 210's entry is first in the       opening of its next windows comes by
-               opening buffer when its window closes. No     cycle 4.
-               window of ONU 210 opens at that edge, and
-               three open at the next, behind 0 or 3
-               windows of empty queues. The port is
-               released in cycle 0 or 9 of the closing
-               edge.
-full_buffer    Two to four windows open behind a held port   ONU 190 is granted before each of the     none
-               one edge ahead of six fresh windows and then  six, as the INSERT at the edge of a flow
-               ONU 190's, which ends first, so that the      that found the buffer full (block
-               opening buffer is full when the seventh is    specification, section 4.5) requires.
-               answered. The port is released in cycle 8 or
-               12 of the edge.
-rekey_pair     ONUs 160 and 161 in the heap keyed by long    ONU 161 is granted before ONU 163, since  none
-               windows, ONU 161 at the root and ONU 163 in   its nested end counts from cycle 4 and
-               the lane, ending between ONU 161's two ends.  the root ranks by its lookup (block
-               ONUs 160 and 161 each open a nested window    specification, section 7.1). With
-               at one edge. Eight empty windows of the next  ``+opening`` also before ONU 164.
-               edge delay ONU 161's late re-key to the tick
-               after. The port is held until cycle 4. With
-               ``+opening`` ONU 164 also opens a fresh
-               window with its flow queued, ending before
-               ONU 163.
-=============  ============================================  ========================================  =======
+==================  ============================================  ========================================  =======
+Run                 Drives                                        Checks beyond those of section 2          Covers
+==================  ============================================  ========================================  =======
+workload            192 backlogged residential flows on 64 ONUs   FIGURE mdesc_per_s over the 50-us steady  10
+                    and one radio slot of 125 us with 48          window from the first window, which
+                    fronthaul windows of 33 to 114 ticks, each    fails below the 225 of the
+                    kept backlogged while open. The port is       specification, no drop, and counters
+                    always ready.                                 and STATUS after the drain.
+heap_order          24 fronthaul flows inserted against key       Grants in key order in each pass and      1, 2, 5,
+                    order under a held port and then released,    residential keys in unit order. Eight     13, 14
+                    with an insert landing between the pops,      ONUs at one edge in end order, with
+                    four passes, and two more after a counter     traffic and without. Each closing window
+                    load that sets bits 13 and 14 of the window   stops. D0 in the first window and D1
+                    ends. Five residential keys in successive     once, after D0, before the second window
+                    units. Eight windows at one edge with         ends. Sixteen flows of three
+                    residential traffic, then again with none,    descriptors each granted in end order
+                    and four of each of two slots at one edge.    after the release. Every descriptor of
+                    Four closings with backlog. Back-to-back      each overtaken flow leaves. The flow
+                    windows of one ONU, once with the port held   with the earlier end goes first behind
+                    across the edge between them. Sixteen         an expired root, over an opening that
+                    windows on two edges in a row behind a held   beats the holding flow, and over an
+                    port. A flow of 16 descriptors overtaken by   opening that beats a root just taken.
+                    one with an earlier end, from each of 23      A root whose ONU opened a second window
+                    slots of the list of open windows, with a     with an earlier end goes before a later
+                    later flow kept backlogged. A held port       opening that ends between its two ends.
+                    released in each cycle around the closing of  The thirty-two flows granted in end
+                    an expired root, and before openings that     order after the release.
+                    beat the holding flow or a root just taken.
+                    A fronthaul root keyed by the first of two
+                    windows of its ONU while two ONUs with
+                    earlier ends take turns at the port, and an
+                    opening with an end between its two ends.
+                    Thirty-two windows on four edges in a row
+                    behind a held port after the counter load,
+                    each edge ending before the one ahead of it,
+                    the last edge's inserts given 14 ticks. With
+                    +short_hold the same before the load,
+                    released three ticks after the fourth edge.
+window_merge        A long window of slot n+1 that starts before  A third slot waits for the table of slot  2, 3, 4,
+                    the last window of slot n. 17 arrivals from   n and is taken once its last window       14, 15
+                    40 cycles before to 8 cycles after the        opened. Every arrival is granted in its
+                    opening edge. A residential flow held over    window. The residential flow resumes
+                    two windows. Sixteen windows on two edges in  within 64 cycles of each closing. Each
+                    a row behind a held port, one descriptor a    of the sixteen flows is granted once in
+                    flow. 24 openings, one an edge, of ONUs       its window. Each of the 24 openings
+                    whose class 2 or 3 flow takes a descriptor    grants its fronthaul descriptor by
+                    just before the peek, with other flows in     cycle 4.
+                    between.
+stall               All 1,024 flows backlogged behind a held      No loss or repeat, and CNT_EXPIRED        4, 12e
+                    port. 32 windows open, and their flows are    counts at least the 32 entries of the
+                    enqueued while they are open, so that 767     closed windows. Every descriptor of the
+                    residential and 32 fronthaul entries stand    refill leaves.
+                    in the tree. Those windows close and 224
+                    more open and close before the port is
+                    released. After the drain, a refill of 288
+                    residential flows of ONUs with bit 5 clear,
+                    one descriptor each, three cycles apart,
+                    behind a held port (section 5).
+rejects             Reset values and field widths, unmapped       Each reject counter and CNT_WIN, the      5, 7, 16
+                    addresses and the indirect rules. Late,       table words of two busy slots,
+                    length, order, same-tick and full rejects     tmsg_ready and residential service at
+                    and a 33rd open window. Counter loads with    once after a load, and STATUS after it.
+                    both tables busy, backward in mid-traffic     Both tables free after slots that carry
+                    and across the wrap. Slots that close with    no window. Four windows at one edge
+                    no window. Four windows at one edge in each   granted in end order. The climb granted
+                    table, the first message with the latest      in opening order, each second
+                    end. A climb to 32 open windows, one a tick,  descriptor granted in its window, and
+                    each ending before all that are open, a       32 open windows in STATUS before and
+                    second descriptor for each while open, and    after the edge at which eight close and
+                    an edge at which eight close and eight open.  eight open.
+shaper              One ONU with two descriptors of 16,383 bytes  The second grant comes 63 to 73 units     6
+                    from an empty bucket, at 256 bytes a unit,    after the first, or 2,340 to 2,350 with
+                    and two more shaped ONUs kept backlogged for  +clamp, and both other ONUs keep their
+                    80 units. With +clamp the ONU runs at 7       rates.
+                    bytes a unit, past the clamp of 2^11 units,
+                    for 2,360 units.
+limits              LIMIT0 of 8 on a closed ONU. LIMIT1 of 16 on  The last four of twelve are returned      9, 12c,
+                    a shaped flow offered far above its rate      dropped within 64 cycles, and the eight   17
+                    while eight windows come and go. A held flow  kept take the eight banks in turn. The
+                    taking every eighth slot. RESERVE of 256      queue state never exceeds the limit and
+                    with the rest of the pool held by             the first grant of each window comes
+                    residential flows during a window.            within the bound. Other flows go on with
+                    Two held flows taking the first two slots of  one bank full. Reserve drops, and
+                    every turn until both of their banks are      fronthaul grants from the reserve.
+                    full.                                         The slot after the two full banks comes
+                                                                  from the bank after them.
+single_flow         One fronthaul flow at full rate through a     Every queue-state access completes        10
+                    long window, then near empty, then pairs of   within 20 APB cycles, with a count no
+                    descriptors into the empty queue, the second  larger than offered. Each bucket written
+                    0 to 31 cycles behind the first. Then one     in traffic reads back as written, with
+                    residential flow of 8-byte descriptors, with  its time stamp moved forward only, and
+                    four writes of an empty bucket with no rate   its flow is not granted while it stays
+                    among its own checks.                         below zero.
+protection          768 backlogged residential flows over two     In each gap every flow keyed before the   6, 18
+                    stretches of protection with 10-us gaps,      stretch goes once before any goes twice.
+                    each one window of 2,000 ticks. With +full
+                    each stretch chains 16 windows of 8,191
+                    ticks, 2.28 ms.
+reset_traffic       A core reset of 64 cycles with windows open   slverr during the reset and in the first  6, 8
+                    and traffic flowing, an APB reset cutting     APB cycle after it. STATUS, registers
+                    off a write, and a core reset with a write    and counters at reset values, and
+                    crossing the bridge. Before the first reset,  traffic resumes. Neither flow of the
+                    two ONUs with buckets far below zero, one     buckets below zero is granted.
+                    with no reciprocal and one whose lead passes
+                    the clamp.
+reset_sweep         Both resets at minimum length from the        Every access completes. A descriptor and  8
+                    start. A core reset of 64 cycles starting in  a timing message offered through each
+                    each core cycle of an APB transfer, an APB    reset are taken after initialization and
+                    reset of 8 cycles in each APB cycle of a      granted. The first access after an APB
+                    transfer, and both together. An access held   reset is answered correctly.
+                    through an APB reset.
+random              Random slots, ONUs, lengths, bucket rates,    The checks of section 2 under random      1, 3, 5
+                    ready pattern and gaps, with random APB       stalls.
+                    reads. With +nested=1 the windows go to six
+                    ONUs with lengths of 5 to 150 ticks, so that
+                    windows of one ONU nest.
+stale_key           ONU 140 keyed in the heap by the end of a     ONU 140 is granted before each of ONUs    20
+                    long window W2, below ONU 142 in the root     142 to 145, by the run's own check and
+                    lane and ONUs 143 to 145 at the root, behind  the model's fronthaul order.
+                    a held port. A window W1 of ONU 140 with an
+                    end before that of ONU 142 opens, and the
+                    port is released 20 cycles after its edge.
+                    ``+form=N`` (1 to 7) places W1 among other
+                    windows at its edge and ``+release=N`` sets
+                    the release cycle (section 5).
+key_wrap            720 backlogged residential flows on 240 ONUs  No flow keyed after the first stretch     18
+                    over three stretches of protection of 16      began is granted while a flow keyed
+                    chained windows of 8,191 ticks (2.28 ms),     before it waits. Each gap gives at least
+                    with gaps of 45 ticks. Four fresh flows of    one grant in 16 cycles while flows wait.
+                    ONUs 240 to 255 take one descriptor in each
+                    gap. Outside the sign-off list.
+lookup_wait         Four fronthaul flows of one end alternate     A fronthaul grant is offered by cycle 4   none
+                    through the heap while a later-ending window  of each opening.
+                    opens, and 24 first descriptors of empty
+                    residential queues arrive 40 or 50 cycles
+                    before the edge. The alternation's phase
+                    moves by one cycle in each of 16 rounds for
+                    each lead. Outside the sign-off list.
+circular_wait       ONU 106's flow granted in a row, ONU 90's in  No 96 cycles with the port free while an  none
+                    the root lane, ONU 18 opening with a          open ONU has a fronthaul descriptor
+                    backlog, and a descriptor reaching ONU 26's   queued. ONU 18 granted in its window, in
+                    empty queue 2 to 16 cycles before its window  end order.
+                    closes, in 30 rounds.
+closed_hold         ONU 10 granted in a row until its window      The first grant after the edge goes to    none
+                    closes, then reopened 1 to 12 ticks later at  ONU 140, and the grants follow in end
+                    the edge of ONU 140's earlier-ending window,  order.
+                    with and without a residential grant
+                    between.
+distinct_ends       Eight ONUs with one window each, ends 8       At least 225 M descriptors/s over 20,480  none
+                    ticks apart, a 10-byte descriptor every 4     cycles, no open backlogged flow 200
+                    cycles to each in turn, each to an empty      cycles without a grant, every grant in
+                    queue.                                        its window.
+edge_intake         Eight windows of four ticks open at every     Each descriptor taken within 8 cycles of  none
+                    edge for 32 edges, four ONUs of each get a    its offer, granted in its window, and no
+                    descriptor 2 to 8 cycles after the edge       grant while an earlier end has waited 16
+                    (+form=a) or a tick before the window opens   cycles.
+                    (+form=b).
+drop_turn           LIMIT1 = 0 and 40 class-1 descriptors while   ONU 60's first grant two cycles after     none
+                    ONU 60's window opens with four queued, a     the held drop's transfer, and no two
+                    drop held by gnt_ready for 2 to 30 cycles.    drops in a row while it has grants.
+held_edge           A grant held from cycle 2 of an opening edge  ONU 71's first grant by cycle 4 of that   none
+                    and released in cycle 0 to 8 of the edge, 96  edge, or two cycles after the transfer.
+                    cycles later, at which ONU 71's window
+                    closes and its next opens.
+row_edge            ONU 80's flow granted in a row every three    ONU 81's first grant by cycle 4 of the    none
+                    cycles until its window of 2 to 4 ticks       edge.
+                    closes at the edge of ONU 81's window, at 48
+                    phases.
+closed_claim        ONU 210's entry closes in the opening buffer  Each descriptor of ONU 210 leaves the     none
+                    behind a held port with other entries ahead,  port once, and the first opening grant
+                    and three windows of ONU 210 open at the      comes by cycle 4.
+                    next edge behind 0 to 5 windows of empty
+                    queues, the port released in cycle 0 or 2.
+                    window_merge runs these 72 forms. The
+                    closed_claim run adds 24 forms in which ONU
+                    210 also has a window from the closing edge,
+                    so that its closed entry is found open
+                    again.
+closed_first        One to three windows open behind a held port  Each descriptor of ONU 210 leaves the     none
+                    one edge ahead of ONU 210's and end later,    port, and the first grant after the
+                    so that ONU 210's entry is first in the       opening of its next windows comes by
+                    opening buffer when its window closes. No     cycle 4.
+                    window of ONU 210 opens at that edge, and
+                    three open at the next, behind 0 or 3
+                    windows of empty queues. The port is
+                    released in cycle 0 or 9 of the closing
+                    edge.
+full_buffer         Two to four windows open behind a held port   ONU 190 is granted before each of the     none
+                    one edge ahead of six fresh windows and then  six, as the INSERT at the edge of a flow
+                    ONU 190's, which ends first, so that the      that found the buffer full (block
+                    opening buffer is full when the seventh is    specification, section 4.5) requires.
+                    answered. The port is released in cycle 8 or
+                    12 of the edge.
+rekey_pair          ONUs 160 and 161 in the heap keyed by long    ONU 161 is granted before ONU 163, since  none
+                    windows, ONU 161 at the root and ONU 163 in   its nested end counts from cycle 4 and
+                    the lane, ending between ONU 161's two ends.  the root ranks by its lookup (block
+                    ONUs 160 and 161 each open a nested window    specification, section 7.1). With
+                    at one edge. Eight empty windows of the next  ``+opening`` also before ONU 164.
+                    edge delay ONU 161's late re-key to the tick
+                    after. The port is held until cycle 4. With
+                    ``+opening`` ONU 164 also opens a fresh
+                    window with its flow queued, ending before
+                    ONU 163.
+lane_pop_taken      ONU 89 in the holding register with a         Every handle leaves the grant port once,  none
+                    surplus entry in the heap, ONUs 234 and 50    and every descriptor of ONUs 120 and 89
+                    through the lane and the heap, both closing   is granted.
+                    at edge E, with the port released in cycles
+                    -8 to 6 of E (45 rounds).
+first_after_close   ONU 30 granted in a row in W1 until it        ONU 30's first grant by cycle 4 of W2's   none
+                    closes, W2 one tick later, ONUs 31 and 32     edge, and before ONUs 31 and 32.
+                    opening with it behind 0 to 2 windows, with
+                    stalls of 1 to 4 cycles in W1 (96 rounds).
+late_heir           ONU 120's W1 reached 12 to 32 cycles before   A descriptor of ONU 120 sent in W2 is     none
+                    the edge of W2, nested in W1 and listed in    granted in W2.
+                    place 16 or 23 behind fillers.
+last_place          32 windows open, 8 closing and 8 opening at   Each handle leaves once, and ONU 100's    fails on
+                    one edge, ONU 100 in place 39, its grant 19   later descriptor is granted in W2.        the design
+                    to 40 cycles before the edge.
+==================  ============================================  ========================================  =======
 
 The design simulates at about 20,000 cycles a second in Verilator, so a
 stretch of 2.28 ms or a lead of 2^11 units takes minutes. The runs of the
@@ -369,12 +384,13 @@ run outside the list.
 The directed cases of the grant stage, the port and the intake also run
 inside the list: ``heap_order`` ends with ``rekey_pair`` in both forms, ``circular_wait``,
 ``closed_hold`` and ``edge_intake`` form a, ``workload`` with
-``distinct_ends``, ``stall`` with ``held_edge`` and ``row_edge``,
-``rejects`` with ``drop_turn``, and ``window_merge`` with
-``closed_claim``, ``closed_first`` and ``full_buffer``. Each also runs
-alone by its name.
-``edge_intake`` form b and the ``closed_claim`` run with all its forms
-run outside the list.
+``distinct_ends``, ``stall`` with ``held_edge``, ``row_edge`` and
+``lane_pop_taken``, ``rejects`` with ``drop_turn`` and ``late_heir``,
+and ``window_merge`` with ``closed_claim``, ``closed_first``,
+``full_buffer`` and ``first_after_close``. Each also runs alone by its
+name. ``edge_intake`` form b, the ``closed_claim`` run with all its
+forms and ``last_place``, which fails on the design, run outside the
+list.
 
 4 Results on the base RTL
 =========================
