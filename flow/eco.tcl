@@ -71,6 +71,7 @@ global_route -start_incremental
 # that the port meets that gate without its buffer (desc_valid in the final revision's run 42); such
 # loads move behind the port's buffer, and their nets are routed again
 set moved {}
+set port_buffer_cell BUFx2_ASAP7_75t_R
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -88,11 +89,33 @@ foreach bterm [$block getBTerms] {
             lappend others $term
         }
     }
-    if {[llength $buffers] == 0 || [llength $others] == 0} {
+    if {[llength $others] == 0} {
         continue
     }
-    set behind [[[lindex $buffers 0] getInst] findITerm Y]
-    set target [$behind getNet]
+    if {[llength $buffers] > 0} {
+        set target [[[[lindex $buffers 0] getInst] findITerm Y] getNet]
+    } else {
+        # A timing repair can rebuild a port's fanout into inverters and logic with no buffer at all
+        # (desc_valid in the final revision's run 53), so a buffer is put in front of the logic loads,
+        # next to the first of them; inverters, which sign-off accepts there, stay on the port
+        set logic {}
+        foreach term $others {
+            if {![regexp {^INV} [[[$term getInst] getMaster] getName]]} {
+                lappend logic $term
+            }
+        }
+        set others $logic
+        if {[llength $others] == 0 || [regexp {^(clk|pclk|scan_en|rst_n|apb_rst_n)$} [$bterm getName]]} {
+            continue
+        }
+        set name     port_buffer_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+        set buffer   [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] $name]
+        set target   [odb::dbNet_create $block ${name}_net]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $target
+        $buffer setLocation {*}[[[lindex $others 0] getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+    }
     foreach term $others {
         $term disconnect
         $term connect $target
