@@ -158,3 +158,11 @@ final and GDS stages, its sign-off and its own scripts.
 
 Not run in this release: the hand-off views, DRC with other seeds, and
 ``signoff run --release`` (the pending list is not empty).
+
+Run 53b's final revision gives SIGNOFF PASS (29 passed) and passes every
+own script: setup +40.9 ps and hold +5.8 ps by sign-off, 95,008 cells,
+65.4% utilization (listed), routed margins +207.9 and +140.6 ps, mutants
+26 of 30 and 14 of 20 (survivors 9, 16, 26, 27, 92, 99, 101, 102, 106
+and 108), coverage 99.0% and 98.3%. ``make compare`` in the same folder
+passes (die, 1390 pins and 21 macros identical); it redid the base's ECO
+stages with the new script, with byte-identical output.

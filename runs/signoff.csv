@@ -23,7 +23,7 @@ ouzel_dsch_final,hold_slack_ns,0.005848
 ouzel_dsch_final,max_delays_ns,1.111
 ouzel_dsch_final,period_ns,1.111
 ouzel_dsch_final,power_mw,148.065
-ouzel_dsch_final,setup_slack_ns,0.040906
+ouzel_dsch_final,setup_slack_ns,0.040909
 ouzel_dsch_final,synth_cells,78889
 ouzel_dsch_final,timed_endpoints,65366
 ouzel_dsch_final,wire_length_um,854293
