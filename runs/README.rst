@@ -79,7 +79,7 @@ Run  Stage      Design state                                Outline (um)   WNS (
 52f  final      final revision                              229.6 x 143.9  +39.0     0.0       +29.3      0         0    94,522  n/r
 53   final      commit cda8f52, lane and peek fixes         229.6 x 143.9  +22.8     0.0       +35.6      0         0    87,792  12,548
 53f  final      final revision, desc_valid left unbuffered  229.6 x 143.9  +32.4     0.0       +27.7      5         0    95,008  n/r
-53bf final      commit 0d5e102, port buffer by the ECO      229.6 x 143.9  +32.4     0.0       +27.7      5         0    95,008  13,568
+53b  final      final revision, 0d5e102, ECO port buffer    229.6 x 143.9  +32.4     0.0       +27.7      5         0    95,008  13,568
 ===  =========  ==========================================  =============  ========  ========  =========  ========  ===  ======  ==========
 
 n/a: stage not reached. n/r: not recorded by that run. A run number with f is
