@@ -355,7 +355,9 @@ each tick it does the following:
 * peeks the queue of each staged window's fronthaul flow through the
   queue's boundary peek port, eight windows in tick phases 2 to 9, and
   peeks again in phase 9 or 10 a window found empty in phase 2 or 3
-  whose queue has since become non-empty,
+  whose queue has since become non-empty (a recheck of an entry left
+  from the tick before, at or above the staging count, is answered but
+  ignored, because a new window takes its index in that cycle),
 * in the answer cycle, puts the head of a non-empty queue into the
   opening buffer, sorted by window end, when it can claim the flow's
   scheduled bit.
@@ -807,7 +809,10 @@ stops being a candidate until its scheduled bit is cleared, it is POPped
 into the lane or its INSERT issues. An entry takes every lookup answer
 for its ONU as its key, also in the cycle in which it enters, so that a
 window that opens with an earlier end while the flow is on its way back
-ranks it by that end. Two more records keep the key of each
+ranks it by that end. A holding flow that moves into the lane takes a
+lookup answer for its ONU of that cycle as the lane's key, since the
+commit of that cycle keeps the answer out of the last granted key. Two
+more records keep the key of each
 fronthaul INSERT for the three cycles until the root and its registered
 compares show it. A ready candidate that is held back still holds back
 every candidate that ranks after it. A fronthaul key can be the end of a
@@ -828,8 +833,8 @@ and an earlier answer ranks
 the root in its registered compares and in the lane's decision to POP it
 until the root changes. The lane entry then takes that key.
 
-An INSERT that takes the root from a fronthaul root ranked ahead of the
-INSERT's key by such an answer hides that rank, because the heap compares
+An INSERT that takes the root from a fronthaul root ranked by such an
+answer ahead of the INSERT's key, or level with it, hides that rank, because the heap compares
 heap keys and the covered flow's own re-key can come a tick later. The
 covered flow is therefore kept with its answer in one more record, which
 holds back every candidate that ranks after it, as a transit entry does,
@@ -2038,12 +2043,10 @@ Queue-state duty         83.3% and 87.5% of one bank for queues that grow
                          ``growth``, ``growth_two`` and ``bank_load``
                          tests fail
 Random seeds             a probe of the random run over seeds 1 to 200
-                         misses the fronthaul order on seed 7 (not
-                         traced) and the five-cycle bound on seeds 123
-                         and 142, where an enqueue INSERT issued in cycle
-                         -2 makes the lane step back in cycle 1 and commit
-                         the new flow in cycle 4. The final revision
-                         passes seed 7
+                         misses the five-cycle bound on seeds 123 and
+                         142, where an enqueue INSERT issued in cycle -2
+                         makes the lane step back in cycle 1 and commit
+                         the new flow in cycle 4
 Re-key after the head    a re-key reaches the root in cycle 3, while the
                          opening buffer's head commits in cycle 2 or 3, so
                          a head with a later end goes first (review row
@@ -2091,15 +2094,9 @@ Lane threshold           a lane grant at four returning flows just before
 Keys moved at an edge    the random run's form with six ONUs and windows
                          of 5 to 150 ticks (+nested=1, outside the bench's
                          list), in which windows of one ONU nest, fails
-                         seeds 1, 31 and 39 of 1 to 48 in the base, each
+                         seeds 31 and 39 of 1 to 48 in the base, each
                          granting a later end while an earlier key waits.
-                         None is traced on this RTL
-Full list at an edge     with 32 windows open, 8 closing and 8 opening at
-                         one edge (the last_place case), a descriptor is
-                         offered again after its transfer in both
-                         revisions. A recheck peeks a staged entry left
-                         from the tick before, and its answer claims the
-                         window that takes that index in the same cycle
+                         Neither is traced on this RTL
 Final revision size      the early window release has 6,308 cells after
                          synthesis against about 4,000 allowed, and the
                          final revision's layout fills more than the flow's

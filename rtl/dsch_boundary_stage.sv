@@ -321,7 +321,10 @@ module dsch_boundary_stage (
                 bpk_flow      <= load_late  ? {late_onu[late_pick_index], 2'b00} :
                                  load_stage ? {stage_onu[stage_pick_index], 2'b00} :
                                               {put0_onu, 2'b00};
-                request_live  <= 1'b1;
+                // A recheck of an entry at or above the staging count is
+                // stale: the edge reset the count, and the answer would
+                // claim for the window that takes that index
+                request_live  <= ~(load_stage & ({1'b0, stage_pick_index} >= stage_count));
                 request_late  <= load_late;
                 request_index <= load_late  ? late_pick_index :
                                  load_stage ? {1'b0, stage_pick_index} :

@@ -289,6 +289,7 @@ module dsch_grant (
     logic         lane_refresh_b;
     logic         lane_refresh;
     logic [12:0]  lane_refresh_key;
+    logic [12:0]  bypass_key;
     logic         idle_toggle;
     logic         last_key_moved;
     logic         lane_key_moved;
@@ -698,10 +699,13 @@ module dsch_grant (
     // by a lookup hides that rank, because the heap compares heap keys and
     // the root's own re-key can come a tick later. The covered flow is kept
     // with its looked-up key and holds back every candidate that ranks after
-    // it until it is POPped, its ONU closes or it leaves scheduling.
-    assign cover_set     = insert_root && root_valid && !root_settle && (root_flow[1:0] == 2'd0) && (insert_root_flow != root_flow)
-                        && answer_ahead_of(insert_root_key, root_open_a, lka_key, root_open_b, lkb_key, root_fix_now, root_fix_key);
+    // it until it is POPped, its ONU closes or it leaves scheduling. An
+    // INSERT that ties with that key covers it too, because the root's
+    // answer is dropped when the root changes.
     assign cover_set_key = root_open_a ? lka_key : (root_open_b ? lkb_key : root_fix_key);
+    assign cover_set     = insert_root && root_valid && !root_settle && (root_flow[1:0] == 2'd0) && (insert_root_flow != root_flow)
+                        && (answer_ahead_of(insert_root_key, root_open_a, lka_key, root_open_b, lkb_key, root_fix_now, root_fix_key)
+                            || (root_fix_early && !earlier(insert_root_key, cover_set_key)));
     assign cover_live    = cover_valid && (!cover_looked || cover_open_late);
 
     always_ff @(posedge clk) begin
@@ -859,6 +863,11 @@ module dsch_grant (
     assign lane_refresh     = lane_refresh_a || lane_refresh_b;
     assign lane_refresh_key = lane_refresh_a ? lka_key : lkb_key;
 
+    // A holding flow that moves to the lane takes an answer of that cycle,
+    // which the commit keeps out of last_key
+    assign bypass_key = !hold_fronthaul ? hold_now_key
+                      : (last_refresh_a ? lka_key : (last_refresh_b ? lkb_key : hold_now_key));
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             last_key        <= '0;
@@ -874,6 +883,7 @@ module dsch_grant (
             idle_toggle    <= !idle_toggle;
             last_key_moved <= !commit && (last_refresh_a ? (lka_key != last_key) : (last_refresh_b && (lkb_key != last_key)));
             lane_key_moved <= (!lane_go && !lane_follow && !bypass && !answer_bypass && lane_refresh && (lane_refresh_key != lane_key))
+                           || (bypass && (bypass_key != hold_now_key))
                            || (lane_key_moved && root_settle);
 
             // A key taken from the heap or with a dequeue answer can be older
@@ -1533,7 +1543,7 @@ module dsch_grant (
                 lane_state   <= LANE_HELD;
                 lane_flow    <= hold_now_flow;
                 lane_front   <= hold_fronthaul;
-                lane_key     <= hold_now_key;
+                lane_key     <= bypass_key;
                 lane_word    <= hold_now_word;
                 lane_word_ok <= 1'b1;
             end else if (answer_bypass) begin

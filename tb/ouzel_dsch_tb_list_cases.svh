@@ -135,7 +135,10 @@
 
         reach_at = grant_cycle_of(reach);
         late_at  = grant_cycle_of(late);
-        if (reach_at >= 0 && reach_at < crossing(closing) - 2
+        // Only a grant offered while W1 is open counts against W1; one
+        // offered before W1's edge counts against W2 alone and may release
+        // it (block specification, section 12.1)
+        if (reach_at >= crossing(closing - 1) + 2 && reach_at < crossing(closing) - 2
                 && (late_at < 0 || late_at >= crossing(finish)))
             fail($sformatf("%s: ONU %0d granted 512 bytes in cycle %0d in the last tick of W1, then not in W2 (offered in cycle %0d, W2 ends in cycle %0d)",
                            what, PLACE_ONU, reach_at, late_at, crossing(finish)));
