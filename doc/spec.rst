@@ -32,12 +32,12 @@ Flows                       1,024, four for each of 256 ONUs
 Descriptors                 2,048 in eight banks
 Heap entries                1,024, of which 1,023 in the tree
 Open windows                at most 32
-Throughput                  225 M descriptors/s goal, 255.9 measured in
-                            the base and 242.3 in the final revision
-                            (section 8, run 50)
-Cells                       71,285 after synthesis in the base (66,194 at
-                            the RTL freeze) and 77,407 in the final
-                            revision, against about 48,000 planned
+Throughput                  225 M descriptors/s goal, 258.2 measured in
+                            the base and 244.3 in the final revision
+                            (section 8, run 54)
+Cells                       72,730 after synthesis in the base (66,194 at
+                            the RTL freeze) and 79,509 in the final
+                            revision (run 54), against about 48,000 planned
 Macros                      15 fakeram_256x64, 2 fakeregfile_32x46,
                             1 fakeregfile_64x64, 3 fakeregfile_128x64
 Die                         229.6 x 143.9 um (section 10.1)
@@ -2093,10 +2093,23 @@ Lane threshold           a lane grant at four returning flows just before
                          lane's entry
 Keys moved at an edge    the random run's form with six ONUs and windows
                          of 5 to 150 ticks (+nested=1, outside the bench's
-                         list), in which windows of one ONU nest, fails
-                         seeds 31 and 39 of 1 to 48 in the base, each
-                         granting a later end while an earlier key waits.
-                         Neither is traced on this RTL
+                         list), in which windows of one ONU nest, misses
+                         seeds 31 and 39 of 1 to 48 in the base and 27 of
+                         seeds 49 to 200, mostly by granting a later end
+                         while an earlier key waits. In seed 31 a boundary
+                         re-key of a flow held in a transit entry is
+                         dropped as a duplicate, and in seed 39 a lookup
+                         answer that arrives in the cycle of its holding
+                         flow's commit is lost
+Rival at the opening     in the final revision, a flow backlogged
+edge                     through two released windows whose third window
+                         opens at the edge at which another ONU's window
+                         closes, with that ONU's descriptors arriving 10
+                         or 11 cycles before the edge, gets its first
+                         grant in cycle 6, and no fronthaul grant is
+                         offered by cycle 4 (release case 19, outside the
+                         bench's list). What holds the opening buffer's
+                         head back from cycle -2 to cycle 4 is not traced
 Final revision size      the early window release has 6,308 cells after
                          synthesis against about 4,000 allowed, and the
                          final revision's layout fills more than the flow's

@@ -1361,7 +1361,7 @@ window released by its first. limits and single_flow give their windows 256 and
 ---------------
 
 ``+test=release`` works through cases 1 to 15 and 17, each from a power-up, so
-that ``+case=N`` runs one alone, and case 16 runs only alone. CPB is 1, so that no window below 64 KiB has work and
+that ``+case=N`` runs one alone, and cases 16, 18 and 19 run only alone. CPB is 1, so that no window below 64 KiB has work and
 GUARD alone sets a window's duration. Each case reads the registers it concerns
 against its own expected values and against the model, and every check of
 section 2 runs throughout. The cases are given in the following table.
@@ -1434,6 +1434,16 @@ Case  Drives                                      Checks
       earlier. One grant reaches W1 and empties   descriptor of ONU 240 not granted and
       the queue, then ten descriptors of ONU 241  CNT_EXPIRED 0 while W1 stays listed, the
       with one of ONU 240 among them.             descriptor granted in a window of the drain.
+18    ONU 250 backlogged, W1 [s, s+9) and W2      A fronthaul grant by cycle 4 of W3's edge and
+      [s+1, s+10) of 110 bytes each, reached and  W3's bytes granted in W3, in every round where
+      released by its grants, W3 at s+3 or s+4    W1 and W2 were released.
+      to s+15; none to three single-cycle stalls
+      at ten phases (80 rounds).
+19    Case 18 with W3 at s+3 beside ONU 248's     As case 18, where a grant of either ONU by cycle
+      window [s-10, s+3), five of its             4 meets the bound.
+      descriptors from cycle -9 to -12 of W3's
+      edge, and in half the rounds three at W1's
+      and W2's edges (80 rounds).
 ====  ==========================================  =================================================
 
 A release while the flow's head is shown in the opening buffer cannot be made
@@ -1476,6 +1486,20 @@ the entry is POPped as expired two cycles later, and B's late entry INSERTs the
 flow only in cycle 9 of B's edge, so its grant is offered in cycle 15. The
 probe's miss of the whole window needs the expiry to come after that late
 INSERT, which then leaves as a duplicate. It was not reproduced.
+
+Cases 18 and 19 come from the late answer of a released window, in which a
+flow backlogged through two released windows was traced without a grant in
+its third. Case 18 builds that input at the ports and passes: while the ONU
+is the only flow granted, its late peek of W2 is answered in tick s+1 in
+every round, never in tick s+2, where the trace needs it.
+``make long-bench`` of the final revision runs both. Case 19 fails in 40 of
+its 80 rounds, every round whose rival descriptors start 10 or 11 cycles
+before W3's edge, and is listed for sign-off:
+
+::
+
+    BENCH FAIL 2015.910 ns: no fronthaul grant offered by cycle 4 of the opening in cycle 1810 (earliest key 30)
+    BENCH FAIL 2241.998 ns: release case 19, round 1: W3 at s + 3, 0 drops at phase 0, 0 early rival descriptors, late ones from cycle -10: first grant of ONU 250 in cycle 6 of W3's edge, 10 grants in W3, expected a fronthaul grant by cycle 4 and 5 grants
 
 8.3 Workload
 ------------
