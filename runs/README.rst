@@ -80,6 +80,8 @@ Run  Stage      Design state                                Outline (um)   WNS (
 53   final      commit cda8f52, lane and peek fixes         229.6 x 143.9  +22.8     0.0       +35.6      0         0    87,792  12,548
 53f  final      final revision, desc_valid left unbuffered  229.6 x 143.9  +32.4     0.0       +27.7      5         0    95,008  n/r
 53b  final      final revision, 0d5e102, ECO port buffer    229.6 x 143.9  +32.4     0.0       +27.7      5         0    95,008  13,568
+54   final      commit a294564, order and recheck fixes     229.6 x 143.9  +25.8     0.0       +35.1      1         0    87,286  12,483
+54f  final      final revision                              229.6 x 143.9  +42.2     0.0       +27.0      1         0    96,115  13,662
 ===  =========  ==========================================  =============  ========  ========  =========  ========  ===  ======  ==========
 
 n/a: stage not reached. n/r: not recorded by that run. A run number with f is
@@ -153,3 +155,15 @@ the grant stage's registers +73.2 and +45.2 ps.
   buffer, nested re-key, grant-stage and intake fixes in both revisions,
   the mutant survivors they left and the cases that catch them, and the
   probes outside the sign-off list.
+* ``14_lane_peek_fixes.rst``: run 53, the clean sign-off of commit
+  cda8f52 with the lane's POP, peek and opening-buffer fixes, the final
+  revision's port buffer lost in routing repair, and run 53b, which
+  redid the final revision's ECO to GDS and sign-off with the ECO stage's
+  port buffer. Their reports are excerpted in ``signoff_run53.txt`` and
+  ``signoff_run53b.txt``.
+* ``15_order_recheck_fixes.rst``: run 54, the clean sign-off of commit
+  a294564 with the covered-root tie, the holding bypass's lookup answer
+  and the stale recheck fixed in both revisions, the hand-off views of
+  both revisions and sign-off's drc check with a second seed. Both
+  revisions' reports are excerpted in ``signoff_run54.txt``, and
+  ``signoff.csv`` holds the figures that sign-off recorded from it.

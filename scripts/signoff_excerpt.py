@@ -17,7 +17,7 @@ for log in logs:
     notes=0
     for line in open(log, errors='replace'):
         line=line.rstrip('\n')
-        line=re.sub(r'/var/cache/ouzel/run\d+', 'build', line)
+        line=re.sub(r'(?:\.\./)*(?:\.\.)?/var/cache/ouzel/run\w+', 'build', line)
         line=re.sub(r'/work/closing\d+/build', 'build', line)
         if re.match(r'^signoff \d', line) or line.startswith('figures:') or re.match(r'^(PASS|FAIL|N/A|SKIP|SIGNOFF)\b', line):
             out.append(line[:200]); notes=0
