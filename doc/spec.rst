@@ -2101,15 +2101,18 @@ Keys moved at an edge    the random run's form with six ONUs and windows
                          dropped as a duplicate, and in seed 39 a lookup
                          answer that arrives in the cycle of its holding
                          flow's commit is lost
-Rival at the opening     in the final revision, a flow backlogged
-edge                     through two released windows whose third window
-                         opens at the edge at which another ONU's window
-                         closes, with that ONU's descriptors arriving 10
-                         or 11 cycles before the edge, gets its first
-                         grant in cycle 6, and no fronthaul grant is
-                         offered by cycle 4 (release case 19, outside the
-                         bench's list). What holds the opening buffer's
-                         head back from cycle -2 to cycle 4 is not traced
+Rival at the opening     a backlogged flow whose window opens at an edge
+edge                     with an empty heap, while another ONU's window
+                         closes at that edge and that ONU's descriptors
+                         reach its empty queue 10 or 11 cycles before it,
+                         gets its first grant in cycle 6 in both
+                         revisions (rival_close, and release case 19 of
+                         the final revision, outside the bench's list).
+                         The closing ONU's INSERT takes the root with the
+                         earlier key, is known closed only in cycle 2 and
+                         is still shown in cycles 3 and 4, and the
+                         closed-root rule of section 7.1 holds the
+                         opening buffer's head back meanwhile
 Final revision size      the early window release has 6,308 cells after
                          synthesis against about 4,000 allowed, and the
                          final revision's layout fills more than the flow's

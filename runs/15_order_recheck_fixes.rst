@@ -76,9 +76,15 @@ Not fixed, each with its trace in ``signoff/pending``:
   final revision, listed as ``release_rival``): with that ONU's
   descriptors arriving 10 or 11 cycles before the edge, no fronthaul
   grant is offered by cycle 4 in 40 of 80 rounds, and the opening
-  buffer's head, claimed in cycle -2, is taken only in cycle 5. What
-  holds it back was not traced to its end. The form without the second
-  ONU is release case 18 and passes.
+  buffer's head, claimed in cycle -2, is taken only in cycle 5. The
+  second ONU's INSERT takes the empty heap's root with an earlier key,
+  is known closed only in cycle 2 and is still shown in cycles 3 and 4,
+  and the closed-root rule holds the head back meanwhile. The base
+  misses the same way without released windows (case rival_close, 40 of
+  80 rounds, a long run of both revisions). A change that ignores a
+  closed root alone in the heap passes both cases in copies and was not
+  laid out. The form without the second ONU is release case 18 and
+  passes.
 
 2 Run 54, base
 ==============

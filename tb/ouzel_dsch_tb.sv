@@ -766,6 +766,7 @@ module ouzel_dsch_tb;
     `include "ouzel_dsch_tb_lane_pop_cases.svh"
     `include "ouzel_dsch_tb_first_after_close_cases.svh"
     `include "ouzel_dsch_tb_list_cases.svh"
+    `include "ouzel_dsch_tb_rival_cases.svh"
 
     // ----------------------------------------------------------------------
     // Test selection
@@ -801,6 +802,7 @@ module ouzel_dsch_tb;
             "lane_pop_taken": ;
             "first_after_close": ;
             "late_heir", "last_place": ;
+            "rival_close": ;
             default: begin
                 fail($sformatf("unknown test %s", test_name));
                 finish_run("");
@@ -911,6 +913,14 @@ module ouzel_dsch_tb;
         wait (started);
         if (test_name == "last_place") begin
             test_last_place();
+            finish_run("");
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "rival_close") begin
+            test_rival_close();
             finish_run("");
         end
     end

@@ -352,6 +352,10 @@ late_heir           ONU 120's W1 reached 12 to 32 cycles before   A descriptor o
 last_place          32 windows open, 8 closing and 8 opening at   Each handle leaves once, and ONU 100's    none
                     one edge, ONU 100 in place 39, its grant 19   later descriptor is granted in W2 when
                     to 40 cycles before the edge.                 the grant counted against W1.
+rival_close         ONU 250 backlogged and opening at edge E      A fronthaul grant of either ONU by cycle  fails on
+                    with an empty heap, ONU 248's window closing  4 of E.                                   the design
+                    at E and five of its descriptors from cycle
+                    -9 to -12 of E (80 rounds).
 ==================  ============================================  ========================================  =======
 
 The design simulates at about 20,000 cycles a second in Verilator, so a
@@ -389,7 +393,8 @@ inside the list: ``heap_order`` ends with ``rekey_pair`` in both forms, ``circul
 and ``window_merge`` with ``closed_claim``, ``closed_first``,
 ``full_buffer`` and ``first_after_close``. Each also runs alone by its
 name. ``edge_intake`` form b, the ``closed_claim`` run with all its
-forms and ``last_place`` run outside the list. A grant of ``last_place``
+forms, ``last_place`` and ``rival_close``, which fails on the design in
+40 of its 80 rounds, run outside the list. A grant of ``last_place``
 offered before W1's edge counts against W2 alone (block specification,
 section 12.1), so the check of the later descriptor applies only to a
 grant offered while W1 is open.
@@ -1494,7 +1499,8 @@ is the only flow granted, its late peek of W2 is answered in tick s+1 in
 every round, never in tick s+2, where the trace needs it.
 ``make long-bench`` of the final revision runs both. Case 19 fails in 40 of
 its 80 rounds, every round whose rival descriptors start 10 or 11 cycles
-before W3's edge, and is listed for sign-off:
+before W3's edge, and is listed for sign-off. The base's ``rival_close``
+case, the same input without W1 and W2, fails in the same rounds:
 
 ::
 
