@@ -810,8 +810,11 @@ into the lane or its INSERT issues. An entry takes every lookup answer
 for its ONU as its key, also in the cycle in which it enters, so that a
 window that opens with an earlier end while the flow is on its way back
 ranks it by that end. A holding flow that moves into the lane takes a
-lookup answer for its ONU of that cycle as the lane's key, since the
-commit of that cycle keeps the answer out of the last granted key. Two
+lookup answer for its ONU of that cycle as the lane's key, and a commit
+of the holding flow keeps the answer of its own cycle as the last granted
+key. An entry also takes the key of a boundary re-key of its own flow,
+which the issue arbiter drops as a duplicate while the flow is outside
+the tree. Two
 more records keep the key of each
 fronthaul INSERT for the three cycles until the root and its registered
 compares show it. A ready candidate that is held back still holds back
@@ -838,10 +841,16 @@ answer ahead of the INSERT's key, or level with it, hides that rank, because the
 heap keys and the covered flow's own re-key can come a tick later. The
 covered flow is therefore kept with its answer in one more record, which
 holds back every candidate that ranks after it, as a transit entry does,
-until the flow is POPped, its ONU closes or it leaves scheduling. While
-the record is live, a free lane also fetches a fronthaul root that ranks
-after the buffer's head, so that the covered flow is shown at the root
-again. The fetched entry waits in the lane and steps back for it there.
+until the flow is POPped, its ONU closes or it leaves scheduling. The
+record asks for its ONU again after every edge, so that its key follows
+the windows that are open. While the record is live, a free lane also
+fetches a fronthaul root that ranks after the buffer's head and no later
+than the covered flow's heap key, so that the covered flow is shown at the
+root again. The fetched entry waits in the lane and steps back for it
+there. Entries with equal heap keys are not kept in order, so a lane
+entry with the covered flow's heap key also steps back when another
+fronthaul entry with that key is shown, and the lane fetches that one,
+until the covered flow comes up.
 
 An entry below the root is corrected by a re-key. Windows of one ONU can
 nest, since the compiler tests only their start order and length, so a
@@ -874,6 +883,19 @@ its lane entry is looked up, and a closed lane entry holds nothing back.
 The head therefore also waits behind any fronthaul root that ranks ahead
 of it in the cycle after its POP issues and in the first cycle in which
 the next root is shown.
+
+A root taken by an INSERT from cycle -3 to cycle 1 of an edge is an
+exception once ``fh_open`` shows its ONU closed. The grant stage keeps
+the rank of the root that the INSERT displaced and of every later
+fronthaul INSERT, and such a closed root, its
+POP and its lane entry hold the head back only while one of those ranks
+ahead of the head. A boundary INSERT, whose key the grant stage does not
+see, an INSERT that takes the root while a POP settles, and a live
+fronthaul flow granted last that ranks ahead of the head keep the hold.
+An enqueue INSERT of a window that closes at the edge, issued in cycle -2
+or -1, therefore no longer delays the first opening grant past cycle 4,
+although the lookups show it open until cycle 2 and the lane may fetch it
+in cycle 1.
 
 The holding register keeps the flow granted last. The dequeue of a
 fronthaul grant is requested in the cycle after its commit and returns
@@ -927,6 +949,10 @@ ready goes first, and so does the holding flow's next head when its
 dequeue answer arrives in the next cycle. A waiting drop is then not
 loaded when the drop ahead of it is taken, and the register stays empty
 for the commit. Grants and drops therefore alternate while both wait.
+At an edge the opening buffer's head goes ahead of a waiting drop in
+cycles 2 and 3, until the first commit under the new eligibility, and no
+drop is loaded in those cycles. A drop offered in cycle 3 or 4 would
+otherwise push the first opening grant past cycle 4.
 
 7.2 Boundary cycle table
 ------------------------
@@ -2093,26 +2119,14 @@ Lane threshold           a lane grant at four returning flows just before
                          lane's entry
 Keys moved at an edge    the random run's form with six ONUs and windows
                          of 5 to 150 ticks (+nested=1, outside the bench's
-                         list), in which windows of one ONU nest, misses
-                         seeds 31 and 39 of 1 to 48 in the base and 27 of
-                         seeds 49 to 200, mostly by granting a later end
-                         while an earlier key waits. In seed 31 a boundary
-                         re-key of a flow held in a transit entry is
-                         dropped as a duplicate, and in seed 39 a lookup
-                         answer that arrives in the cycle of its holding
-                         flow's commit is lost
-Rival at the opening     a backlogged flow whose window opens at an edge
-edge                     with an empty heap, while another ONU's window
-                         closes at that edge and that ONU's descriptors
-                         reach its empty queue 10 or 11 cycles before it,
-                         gets its first grant in cycle 6 in both
-                         revisions (rival_close, and release case 19 of
-                         the final revision, outside the bench's list).
-                         The closing ONU's INSERT takes the root with the
-                         earlier key, is known closed only in cycle 2 and
-                         is still shown in cycles 3 and 4, and the
-                         closed-root rule of section 7.1 holds the
-                         opening buffer's head back meanwhile
+                         list), in which windows of one ONU nest, passes
+                         seeds 1 to 48 in the base and misses 26 of seeds
+                         49 to 200, mostly by granting a later end while an
+                         earlier key waits. A transit entry takes the
+                         boundary re-key of its own flow, which the issue
+                         arbiter drops as a duplicate, and a commit of the
+                         holding flow keeps the lookup answer of its own
+                         cycle
 Final revision size      the early window release has 6,308 cells after
                          synthesis against about 4,000 allowed, and the
                          final revision's layout fills more than the flow's

@@ -63,6 +63,9 @@ module dsch_grant (
     output logic [12:0]  eq_key,
     input  logic         eq_ready,
     input  logic         bd_valid,
+    input  logic         bd_rekey,
+    input  logic [9:0]   bd_flow,
+    input  logic [12:0]  bd_key,
     output logic         sched_clear,
     output logic [9:0]   sched_clear_flow,
 
@@ -197,6 +200,7 @@ module dsch_grant (
     logic         output_free;
     logic         port_held;
     logic         drop_first;
+    logic         head_first;
     logic         grant_waits;
     logic         load_drop;
     logic         grant_taken;
@@ -382,8 +386,26 @@ module dsch_grant (
     logic         cover_valid;
     logic [9:0]   cover_flow;
     logic [12:0]  cover_key;
+    logic [12:0]  cover_heap_key;
     logic         cover_looked;
+    logic         cover_fresh;
+    logic         cover_ask;
+    logic         cover_dig;
     logic         cover_open_late;
+
+    // Root taken by an INSERT
+    logic         taken_valid;
+    logic [9:0]   taken_flow;
+    logic         taken_behind;
+    logic [12:0]  taken_key;
+    logic         taken_clear;
+    logic         taken_dead;
+    logic         front_insert_eq;
+    logic         front_insert_gs;
+    logic         spent_valid;
+    logic [9:0]   spent_flow;
+    logic         lane_spent;
+    logic         last_ahead_ob;
     logic         cover_live;
     logic         gate_ob_cover_late;
     logic         cover_any_late;
@@ -420,6 +442,7 @@ module dsch_grant (
     logic [9:0]   commit_flow;
     logic [52:0]  commit_word;
     logic [12:0]  commit_key;
+    logic [12:0]  commit_keep_key;
     logic         commit_fronthaul;
 
     // Root hint
@@ -625,8 +648,8 @@ module dsch_grant (
             root_open_front_late <= 1'b0;
         end else begin
             root_open_front_late <= root_shown && (root_flow[1:0] == 2'd0) && (!root_known || root_open_late);
-            root_before_ob   <= (root_valid && !root_settle && (root_flow[1:0] == 2'd0) && earlier(root_key, ob_late_key))
-                             || (root_settle && lane_beats_ob);
+            root_before_ob   <= (root_valid && !root_settle && (root_flow[1:0] == 2'd0) && earlier(root_key, ob_late_key) && !taken_dead)
+                             || (root_settle && lane_beats_ob && !spent_valid);
             root_before_hold <= (root_shown && ((root_flow[1:0] == 2'd0)
                                  ? ((!root_known || root_open_late) && (!hold_next_fronthaul || earlier(root_key, last_key)))
                                  : (hint_due && !hold_next_fronthaul && earlier(root_key, hold_next_key))))
@@ -687,7 +710,7 @@ module dsch_grant (
                         && !(last_live_fronthaul && before_root(last_key, root_key, root_open_a, lka_key, root_open_b, lkb_key, root_fix_now, root_fix_key))
                         && (!ob_valid || earlier(root_key, ob_late_key)
                             || answer_ahead_of(ob_late_key, root_open_a, lka_key, root_open_b, lkb_key, root_fix_now, root_fix_key));
-            root_fix_before_ob <= root_shown && (root_flow[1:0] == 2'd0)
+            root_fix_before_ob <= root_shown && (root_flow[1:0] == 2'd0) && !taken_dead
                                && answer_ahead_of(ob_late_key, root_open_a, lka_key, root_open_b, lkb_key, root_fix_now, root_fix_key);
             root_fix_before_hold <= root_shown && (root_flow[1:0] == 2'd0) && (!root_known || root_open_late) && hold_next_fronthaul
                                  && answer_ahead_of(last_key, root_open_a, lka_key, root_open_b, lkb_key, root_fix_now, root_fix_key);
@@ -702,26 +725,49 @@ module dsch_grant (
     // it until it is POPped, its ONU closes or it leaves scheduling. An
     // INSERT that ties with that key covers it too, because the root's
     // answer is dropped when the root changes.
+    //
+    // Heap ties are not kept in order, so entries with the covered flow's
+    // heap key can be shown ahead of it. A lane entry with that key that the
+    // record holds back steps back when another such entry is shown, and the
+    // lane fetches that one, until the covered flow comes up. A lane entry
+    // that ranks ahead of that key does not step back this way, because its
+    // INSERT would take the root again.
     assign cover_set_key = root_open_a ? lka_key : (root_open_b ? lkb_key : root_fix_key);
     assign cover_set     = insert_root && root_valid && !root_settle && (root_flow[1:0] == 2'd0) && (insert_root_flow != root_flow)
                         && (answer_ahead_of(insert_root_key, root_open_a, lka_key, root_open_b, lkb_key, root_fix_now, root_fix_key)
                             || (root_fix_early && !earlier(insert_root_key, cover_set_key)));
     assign cover_live    = cover_valid && (!cover_looked || cover_open_late);
+    assign cover_dig     = cover_live && lane_held && lane_fronthaul && earlier(cover_key, lane_key) && !earlier(lane_key, cover_heap_key)
+                        && root_shown && hint_fronthaul && (root_flow != cover_flow) && (root_flow != lane_flow)
+                        && (root_key == cover_heap_key) && !root_surplus && !hint_dead;
+
+    // The window that gave the record its key can close at any edge, so the
+    // record asks for its ONU again on the second lookup's lane turn after
+    // every edge, once the lookups show the new windows
+    assign cover_ask     = cover_valid && !cover_fresh && idle_toggle;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             cover_valid     <= 1'b0;
             cover_flow      <= '0;
             cover_key       <= '0;
+            cover_heap_key  <= '0;
             cover_looked    <= 1'b0;
+            cover_fresh     <= 1'b0;
             cover_open_late <= 1'b0;
         end else begin
             cover_open_late <= fh_open[cover_flow[9:2]];
+            if (tick_phase == 4'd2) begin
+                cover_fresh <= 1'b0;
+            end else if ((lka_asked_onu == cover_flow[9:2]) || (lkb_asked_onu == cover_flow[9:2])) begin
+                cover_fresh <= 1'b1;
+            end
             if (cover_set) begin
-                cover_valid  <= 1'b1;
-                cover_flow   <= root_flow;
-                cover_key    <= cover_set_key;
-                cover_looked <= 1'b0;
+                cover_valid    <= 1'b1;
+                cover_flow     <= root_flow;
+                cover_key      <= cover_set_key;
+                cover_heap_key <= root_key;
+                cover_looked   <= 1'b0;
             end else if ((pop_issue && (root_flow == cover_flow)) || (sched_clear && (sched_clear_flow == cover_flow))
                          || (cover_looked && !cover_open_late)) begin
                 cover_valid <= 1'b0;
@@ -735,6 +781,65 @@ module dsch_grant (
             end
         end
     end
+
+    // Root taken by an INSERT
+    // An INSERT that takes the root just before an edge can carry the key of
+    // a window that closes at the edge, which the lookups show only from
+    // cycle 2. Such a root, once fh_open shows it closed, holds the head
+    // back only through the entries behind it, so the displaced root's rank
+    // and every later fronthaul INSERT are kept as the earliest key behind
+    // it. Only a root taken from cycle -3 to cycle 1 is recorded, where the
+    // lookups cannot show it closed before the lane may fetch it. A boundary
+    // INSERT, whose key is not seen here, or a root taken while a POP
+    // settles leaves the record unusable.
+    assign front_insert_eq = eq_valid && eq_ready && (eq_flow[1:0] == 2'd0);
+    assign front_insert_gs = insert_issue && (gs_flow[1:0] == 2'd0);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            taken_valid  <= 1'b0;
+            taken_flow   <= '0;
+            taken_behind <= 1'b0;
+            taken_key    <= '0;
+        end else begin
+            if (insert_root) begin
+                taken_valid  <= ((tick_phase >= 4'd13) || (tick_phase <= 4'd1)) && !root_settle && !pop_issue && !bd_valid
+                             && !(front_insert_eq && front_insert_gs);
+                taken_flow   <= insert_root_flow;
+                taken_behind <= root_valid && (root_flow[1:0] == 2'd0);
+                taken_key    <= root_rank_key;
+            end else if (pop_issue || bd_valid || (front_insert_eq && front_insert_gs)) begin
+                taken_valid  <= 1'b0;
+            end else if (front_insert_eq || front_insert_gs) begin
+                taken_behind <= 1'b1;
+                taken_key    <= (taken_behind && !earlier(front_insert_eq ? eq_key : gs_key, taken_key))
+                              ? taken_key : (front_insert_eq ? eq_key : gs_key);
+            end
+        end
+    end
+
+    // A live fronthaul flow granted last that ranks ahead of the head keeps
+    // the hold, since the same root can hold that flow back too and the head
+    // would then pass it
+    assign last_ahead_ob = (pending_live || (hold_now_valid && hold_fronthaul && hold_open)) && earlier(last_key, ob_late_key);
+    assign taken_clear   = taken_valid && (root_flow == taken_flow) && !(taken_behind && earlier(taken_key, ob_late_key)) && !last_ahead_ob;
+    assign taken_dead    = taken_clear && hint_dead;
+
+    // A root POPped while taken_dead holds, for the cycle after its POP and
+    // in the lane until the next POP
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            spent_valid <= 1'b0;
+            spent_flow  <= '0;
+        end else if (pop_issue) begin
+            spent_valid <= taken_dead;
+            spent_flow  <= root_flow;
+        end
+    end
+
+    assign lane_spent = lane_fronthaul && lane_known && !lane_open && !last_ahead_ob
+                     && ((lane_wait && (root_flow == lane_flow) && !root_settle && taken_clear)
+                         || (spent_valid && (spent_flow == lane_flow)));
 
     // A lookup counts only for the flow it was made for. The head is used
     // only once it was shown in the cycle before, so its key and word are
@@ -868,6 +973,11 @@ module dsch_grant (
     assign bypass_key = !hold_fronthaul ? hold_now_key
                       : (last_refresh_a ? lka_key : (last_refresh_b ? lkb_key : hold_now_key));
 
+    // A commit of the holding flow keeps the answer of its own cycle, which
+    // would be lost if the commit wrote the key it was ranked with
+    assign commit_keep_key = ((commit_flow == deq_pending_flow) && last_refresh_a) ? lka_key
+                           : (((commit_flow == deq_pending_flow) && last_refresh_b) ? lkb_key : commit_key);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             last_key        <= '0;
@@ -900,7 +1010,7 @@ module dsch_grant (
             end
 
             if (commit) begin
-                last_key <= commit_key;
+                last_key <= commit_keep_key;
             end else if (last_refresh_a) begin
                 last_key <= lka_key;
             end else if (last_refresh_b) begin
@@ -1024,7 +1134,7 @@ module dsch_grant (
     // A root being fetched that ranks ahead holds back the others, so
     // that grants keep their order
     assign block_hold = lane_preparing && lane_at_least_hold && !lane_fresh;
-    assign block_ob   = lane_preparing && lane_fronthaul && earlier(lane_key, ob_late_key) && !lane_fresh;
+    assign block_ob   = lane_preparing && lane_fronthaul && earlier(lane_key, ob_late_key) && !lane_fresh && !lane_spent;
 
     // A flow on its way back, or the last granted one before its answer,
     // holds back every candidate that ranks strictly after it
@@ -1119,7 +1229,15 @@ module dsch_grant (
     // Commits come at most every two cycles, so a port that takes each
     // grant at once loses no cycle.
     assign output_free = !gnt_valid || gnt_ready;
-    assign drop_first  = drop_valid && last_grant;
+    assign drop_first  = drop_valid && last_grant && !head_first;
+
+    // Head ahead of drops at an edge
+    // A drop loaded in cycle 2 or 3 of an edge keeps the register from the
+    // opening buffer's head until cycle 5 or 6, past the bound of cycle 4.
+    // The head therefore goes first, and waiting drops are not loaded,
+    // until the first commit under the new eligibility, which comes from
+    // cycle 2 on.
+    assign head_first  = ob_ok && ((tick_phase == 4'd2) || ((tick_phase == 4'd3) && !commit_last));
 
     // After a drop, a grant that is ready, or the holding flow's next head
     // that arrives in the next cycle, takes the turn. The drop behind is
@@ -1132,7 +1250,7 @@ module dsch_grant (
 
     assign commit      = run && !commit_last && deq_slot_free && room_commit && (transit_room_one || !transit_needed)
                       && !gnt_valid && !drop_first && (pick_ob || pick_hold || (pick_lane && room_lane));
-    assign load_drop   = run && drop_valid && output_free && !(gnt_valid && grant_waits) && !commit;
+    assign load_drop   = run && drop_valid && output_free && !head_first && !(gnt_valid && grant_waits) && !commit;
     assign drop_ready  = load_drop;
 
     always_comb begin
@@ -1272,7 +1390,9 @@ module dsch_grant (
     // A root that covers a flow ranked ahead of it is fetched even behind
     // the buffer's head, which that flow holds back. The entry then waits in
     // the lane and steps back once the covered flow is shown at the root.
-    assign lane_uncover   = cover_live && hint_fronthaul && (root_flow != cover_flow);
+    // A root with a later heap key than the covered flow's own is never
+    // above it.
+    assign lane_uncover   = cover_live && hint_fronthaul && (root_flow != cover_flow) && !earlier(cover_heap_key, root_key);
 
     // An INSERT that takes the root in this cycle's compare puts the entry
     // that the POP will find at the root. The lane takes that entry in
@@ -1708,8 +1828,8 @@ module dsch_grant (
             boundary_waiting      <= 1'b0;
         end else begin
             root_settle           <= pop_issue;
-            root_ahead_late       <= root_ahead || root_fix_ahead;
-            root_ahead_front_late <= (root_ahead && hint_fronthaul) || root_fix_ahead;
+            root_ahead_late       <= root_ahead || root_fix_ahead || cover_dig;
+            root_ahead_front_late <= (root_ahead && hint_fronthaul) || root_fix_ahead || cover_dig;
             boundary_waiting      <= bd_valid;
 
             if (load_pop) begin
@@ -1819,6 +1939,9 @@ module dsch_grant (
         .insert_key    (gs_key),
         .pop           (transit_pop),
         .pop_flow      (transit_pop_flow),
+        .rekey         (bd_valid && bd_rekey),
+        .rekey_flow    (bd_flow),
+        .rekey_key     (bd_key),
         .fh_open       (fh_open),
         .answer_a_onu  (lka_asked_onu),
         .answer_a_open (lka_open),
@@ -1943,7 +2066,7 @@ module dsch_grant (
         .ne_valid      (ne_valid),
         .ne_flow       (ne_flow),
         .ne_ready      (ne_ready),
-        .idle_onu      (idle_toggle ? lane_flow[9:2] : deq_pending_flow[9:2]),
+        .idle_onu      (cover_ask ? cover_flow[9:2] : (idle_toggle ? lane_flow[9:2] : deq_pending_flow[9:2])),
         .lkb_onu       (lkb_onu),
         .lkb_open      (lkb_open),
         .lkb_key       (lkb_key),

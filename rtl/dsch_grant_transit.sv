@@ -27,6 +27,11 @@ module dsch_grant_transit (
     input  logic         pop,
     input  logic [9:0]   pop_flow,
 
+    // Boundary re-key of a nested window
+    input  logic         rekey,
+    input  logic [9:0]   rekey_flow,
+    input  logic [12:0]  rekey_key,
+
     // Window state and the lookup answers of this cycle
     input  logic [255:0] fh_open,
     input  logic [7:0]   answer_a_onu,
@@ -63,6 +68,7 @@ module dsch_grant_transit (
     logic [2:0]       held;
     logic [12:0]      enter_a_rank;
     logic [12:0]      enter_b_rank;
+    logic [DEPTH-1:0] refresh_rekey;
     logic [DEPTH-1:0] refresh_a;
     logic [DEPTH-1:0] refresh_b;
 
@@ -112,12 +118,16 @@ module dsch_grant_transit (
 
     // A window of the ONU that opens with an earlier end moves the flow's
     // rank, so an entry takes every lookup answer for its ONU, also in the
-    // cycle in which it enters
+    // cycle in which it enters. The issue arbiter drops the boundary re-key
+    // of a flow in transit as a duplicate, and the lookups can answer for
+    // the ONU only cycles later, so the entry takes the re-key's key first.
     function automatic logic [12:0] ranked(
         input logic [9:0]  entry_flow,
         input logic [12:0] entry_rank
     );
-        if (answer_a_open && (answer_a_onu == entry_flow[9:2])) begin
+        if (rekey && (rekey_flow == entry_flow)) begin
+            ranked = rekey_key;
+        end else if (answer_a_open && (answer_a_onu == entry_flow[9:2])) begin
             ranked = answer_a_key;
         end else if (answer_b_open && (answer_b_onu == entry_flow[9:2])) begin
             ranked = answer_b_key;
@@ -130,6 +140,7 @@ module dsch_grant_transit (
         enter_a_rank = ranked(enter_a_flow, enter_a_key);
         enter_b_rank = ranked(enter_b_flow, enter_b_key);
         for (int index = 0; index < DEPTH; index++) begin
+            refresh_rekey[index] = rekey && (rekey_flow == flow[index]);
             refresh_a[index] = answer_a_open && (answer_a_onu == flow[index][9:2]);
             refresh_b[index] = answer_b_open && (answer_b_onu == flow[index][9:2]);
         end
@@ -162,7 +173,9 @@ module dsch_grant_transit (
                     valid[index] <= 1'b0;
                 end else begin
                     looked[index] <= valid[index];
-                    if (refresh_a[index]) begin
+                    if (refresh_rekey[index]) begin
+                        entry_key[index] <= rekey_key;
+                    end else if (refresh_a[index]) begin
                         entry_key[index] <= answer_a_key;
                     end else if (refresh_b[index]) begin
                         entry_key[index] <= answer_b_key;

@@ -767,6 +767,8 @@ module ouzel_dsch_tb;
     `include "ouzel_dsch_tb_first_after_close_cases.svh"
     `include "ouzel_dsch_tb_list_cases.svh"
     `include "ouzel_dsch_tb_rival_cases.svh"
+    `include "ouzel_dsch_tb_cover_cases.svh"
+    `include "ouzel_dsch_tb_drop_cases.svh"
 
     // ----------------------------------------------------------------------
     // Test selection
@@ -802,7 +804,9 @@ module ouzel_dsch_tb;
             "lane_pop_taken": ;
             "first_after_close": ;
             "late_heir", "last_place": ;
-            "rival_close": ;
+            "rival_close", "rival_edge": ;
+            "cover_tie": ;
+            "drop_edge": ;
             default: begin
                 fail($sformatf("unknown test %s", test_name));
                 finish_run("");
@@ -927,6 +931,30 @@ module ouzel_dsch_tb;
 
     initial begin
         wait (started);
+        if (test_name == "cover_tie") begin
+            test_cover_tie();
+            finish_run("");
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "drop_edge") begin
+            test_drop_edge();
+            finish_run("");
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "rival_edge") begin
+            test_rival_edge();
+            finish_run("");
+        end
+    end
+
+    initial begin
+        wait (started);
         if (test_name == "stall") begin
             test_stall();
             test_held_edge();
@@ -941,6 +969,7 @@ module ouzel_dsch_tb;
         if (test_name == "rejects") begin
             test_rejects();
             test_drop_turn();
+            test_drop_edge();
             test_late_heir();
             finish_run("");
         end

@@ -88,3 +88,69 @@
         configure_windows(16'h0010, 0, 0);
         drain_case("rival_close");
     endtask
+
+    // ----------------------------------------------------------------------
+    // rival_edge: the closing ONU's INSERT just before the opening edge
+    // ----------------------------------------------------------------------
+
+    localparam int RIVAL_EDGE_CLOSE_ONU = 244;
+    localparam int RIVAL_EDGE_OPEN_ONU  = 246;
+    localparam int RIVAL_EDGE_LEAD_LOW  = 6;
+    localparam int RIVAL_EDGE_LEAD_HIGH = 19;
+
+    // ONU 246 has six descriptors of 300 bytes queued and nothing else
+    // waits. In one slot ONU 244 has [s, s+6) and ONU 246 [s+6, s+14), and
+    // five descriptors of ONU 244, 200 bytes each, are offered one every two
+    // cycles from `lead` cycles before the edge at s+6. Each lead runs with
+    // the backlog sent with the slot and sent four ticks before the edge.
+    task automatic rival_edge_round(int lead, bit late_backlog, ref int missed);
+        int     start;
+        string  backlog_form;
+        longint edge_cycle;
+        longint open_at;
+
+        start = ftc_now() + 24;
+        send_window(RIVAL_EDGE_CLOSE_ONU, start, start + 6, 0);
+        send_window(RIVAL_EDGE_OPEN_ONU, start + 6, start + 14, 1);
+        wait_messages(500);
+        edge_cycle = crossing(start + 6);
+
+        if (late_backlog)
+            wait_until(edge_cycle - 4 * TICK_CYCLES);
+        for (int n = 0; n < 6; n++)
+            void'(send_desc(flow_of(RIVAL_EDGE_OPEN_ONU, 0), 300));
+
+        for (int n = 0; n < 5; n++) begin
+            wait_until(edge_cycle - lead + 2 * n);
+            void'(send_desc(flow_of(RIVAL_EDGE_CLOSE_ONU, 0), 200));
+        end
+        wait_tick(start + 16);
+
+        backlog_form = late_backlog ? "late" : "early";
+        open_at = model.first_grant_of(flow_of(RIVAL_EDGE_OPEN_ONU, 0), edge_cycle);
+        if (open_at < 0 || open_at > edge_cycle + BOUND_CYCLES) begin
+            fail($sformatf("rival_edge, lead %0d, backlog %s: ONU %0d first offered in cycle %0d of its edge, bound %0d",
+                           lead, backlog_form, RIVAL_EDGE_OPEN_ONU,
+                           open_at < 0 ? -1 : open_at - edge_cycle, BOUND_CYCLES));
+            missed++;
+        end
+    endtask
+
+    task automatic test_rival_edge();
+        int missed;
+        int rounds;
+        power_up();
+        configure_windows(596, 0, 0);
+        missed = 0;
+        rounds = 0;
+        for (int lead = RIVAL_EDGE_LEAD_LOW; lead <= RIVAL_EDGE_LEAD_HIGH; lead++) begin
+            for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+                rival_edge_round(lead, 1'b0, missed);
+                rival_edge_round(lead, 1'b1, missed);
+                rounds += 2;
+            end
+        end
+        note($sformatf("rival_edge: %0d of %0d rounds missed the bound", missed, rounds));
+        configure_windows(16'h0010, 0, 0);
+        drain_case("rival_edge");
+    endtask

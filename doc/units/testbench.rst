@@ -291,6 +291,11 @@ edge_intake         Eight windows of four ticks open at every     Each descripto
                     descriptor 2 to 8 cycles after the edge       grant while an earlier end has waited 16
                     (+form=a) or a tick before the window opens   cycles.
                     (+form=b).
+drop_edge           LIMIT1 = 0, ONU 11 opening at edge E with four  ONU 11's first grant by cycle 4 of E.     none
+                    queued, a residential flow granted in a row
+                    until cycle 2 and a class-1 descriptor every
+                    3 cycles from 25 to 40 cycles before E, with
+                    the port free or held in cycles -6 to -1.
 drop_turn           LIMIT1 = 0 and 40 class-1 descriptors while   ONU 60's first grant two cycles after     none
                     ONU 60's window opens with four queued, a     the held drop's transfer, and no two
                     drop held by gnt_ready for 2 to 30 cycles.    drops in a row while it has grants.
@@ -352,10 +357,18 @@ late_heir           ONU 120's W1 reached 12 to 32 cycles before   A descriptor o
 last_place          32 windows open, 8 closing and 8 opening at   Each handle leaves once, and ONU 100's    none
                     one edge, ONU 100 in place 39, its grant 19   later descriptor is granted in W2 when
                     to 40 cycles before the edge.                 the grant counted against W1.
-rival_close         ONU 250 backlogged and opening at edge E      A fronthaul grant of either ONU by cycle  fails on
-                    with an empty heap, ONU 248's window closing  4 of E.                                   the design
+rival_close         ONU 250 backlogged and opening at edge E      A fronthaul grant of either ONU by cycle  none
+                    with an empty heap, ONU 248's window closing  4 of E.
                     at E and five of its descriptors from cycle
                     -9 to -12 of E (80 rounds).
+rival_edge          ONU 246 with six queued opening at edge E,    ONU 246's first grant by cycle 4 of E.    none
+                    ONU 244's window closing at E and five of
+                    its descriptors every two cycles from 6 to 19
+                    cycles before E (56 rounds).
+cover_tie           ONUs 0 to 23 with two descriptors each, eight Every descriptor granted in its window,  fails on
+                    windows opening at each of three ticks and    each flow within 96 cycles once due,      the design
+                    ONUs 0 to 7 a second, nested window each      no 96 idle cycles on a free port.
+                    from the fourth.
 ==================  ============================================  ========================================  =======
 
 The design simulates at about 20,000 cycles a second in Verilator, so a
@@ -389,12 +402,12 @@ The directed cases of the grant stage, the port and the intake also run
 inside the list: ``heap_order`` ends with ``rekey_pair`` in both forms, ``circular_wait``,
 ``closed_hold`` and ``edge_intake`` form a, ``workload`` with
 ``distinct_ends``, ``stall`` with ``held_edge``, ``row_edge`` and
-``lane_pop_taken``, ``rejects`` with ``drop_turn`` and ``late_heir``,
+``lane_pop_taken``, ``rejects`` with ``drop_turn``, ``drop_edge`` and ``late_heir``,
 and ``window_merge`` with ``closed_claim``, ``closed_first``,
 ``full_buffer`` and ``first_after_close``. Each also runs alone by its
 name. ``edge_intake`` form b, the ``closed_claim`` run with all its
-forms, ``last_place`` and ``rival_close``, which fails on the design in
-40 of its 80 rounds, run outside the list. A grant of ``last_place``
+forms, ``last_place``, ``rival_close``, ``rival_edge`` and ``cover_tie``,
+which fails on the design by the order of ONU 4, run outside the list. A grant of ``last_place``
 offered before W1's edge counts against W2 alone (block specification,
 section 12.1), so the check of the later descriptor applies only to a
 grant offered while W1 is open.
