@@ -370,23 +370,23 @@ The findings are listed in the following table.
 |      |                                    |          | not laid out (block              |                                |
 |      |                                    |          | specification, section 13).      |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 32   | With the tree full and surplus     | serious  | The issue arbiter allows two     | run: grant unit bench fulltree |
+| 32   | With the tree full and surplus     | serious  | The issue arbiter allows three   | run: grant unit bench fulltree |
 |      | entries in it, each surplus entry  |          | surplus entries at once, of one  | stalls with 13 flows outside   |
-|      | keeps one more flow outside the    |          | ONU or of two, so at most three  | (as twelve surplus entries     |
-|      | tree. With six or more outside,    |          | flows stand outside a full tree  | allowed) and with six, and     |
-|      | the four transit entries fill with |          | (block specification, section    | passes with two to five; it    |
-|      | returning flows, no INSERT can     |          | 4.6).                            | runs with three                |
+|      | keeps one more flow outside the    |          | ONU or of up to three, so at     | (as twelve surplus entries     |
+|      | tree. With six or more outside,    |          | most four flows stand outside a  | allowed) and with six, and     |
+|      | the four transit entries fill with |          | full tree (block specification,  | passes with two to five; it    |
+|      | returning flows, no INSERT can     |          | section 4.6).                    | runs with four                 |
 |      | issue and no POP frees a place, so |          |                                  |                                |
 |      | grants stop until the root's       |          |                                  |                                |
 |      | window closes.                     |          |                                  |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
-| 33   | A window that nests in an open one | moderate | The issue arbiter allows two     | run: stale_key form 7 (make    |
+| 33   | A window that nests in an open one | moderate | The issue arbiter allows three   | run: stale_key form 7 (make    |
 |      | of its ONU but ends after the      |          | surplus entries in all, of one   | long-bench) fails on the RTL   |
-|      | ONU's earliest open end still      |          | ONU or of two, within row 32's   | of commit 5a28687, ONU 142     |
-|      | re-keys, and takes a surplus       |          | bound, so a window nested in a   | (key 48) granted while ONU 140 |
-|      | place. A re-key that finds no      |          | nested one still re-keys (block  | waits with key 40, and passes  |
-|      | place is a duplicate, and its      |          | specification, section 4.6). A   | with the change                |
-|      | entry keeps the later key.         |          | third re-key while both stand is |                                |
+|      | ONU's earliest open end still      |          | ONU or of up to three, within    | of commit 5a28687, ONU 142     |
+|      | re-keys, and takes a surplus       |          | row 32's bound, so a window      | (key 48) granted while ONU 140 |
+|      | place. A re-key that finds no      |          | nested in a nested one still     | waits with key 40, and passes  |
+|      | place is a duplicate, and its      |          | re-keys (block specification,    | with the change                |
+|      | entry keeps the later key.         |          | section 4.6). A fourth re-key is |                                |
 |      |                                    |          | a duplicate.                     |                                |
 +------+------------------------------------+----------+----------------------------------+--------------------------------+
 | 34   | A lane grant at four returning     | serious  | Not changed. Neither the grant   | run: no construction reached   |

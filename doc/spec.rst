@@ -456,8 +456,8 @@ A re-key INSERT of a flow whose bit is set issues when the flow's own
 entry is in the tree, and the old entry stays there as a surplus entry.
 The arbiter keeps an own bit for each ONU, set while the fronthaul flow's
 scheduled entry is in the tree. The surplus entries are counted in a
-table of two places, each holding an ONU, a count of one or two and a
-copy of that ONU's own bit. The first re-key of an ONU takes a free
+table of three places, each holding an ONU, a count of one to three and
+a copy of that ONU's own bit. The first re-key of an ONU takes a free
 place, a second one raises its count, and the place is free again when
 its count falls to zero. A POP of the flow
 takes its own entry whichever of its entries reaches the root first,
@@ -469,14 +469,15 @@ of the other INSERTs. It shows the grant stage such a root as
 root that the grant stage shows as ``root_closed`` is POPped in the same
 way, and the grant stage clears its scheduled bit and counts it (section
 7.1). A re-key issues only
-while the table holds fewer than two surplus entries, of one ONU or of
-two. Each surplus
+while the table holds fewer than three surplus entries, of one ONU or of
+up to three. Each surplus
 entry keeps one more flow outside a full tree, and with six flows
 outside, the grant stage's four transit entries fill with flows on their
 way back, which can only return once a POP frees a place, and no POP
 comes (the grant unit testbench's ``fulltree`` test stalls with six or
-more outside and passes with five). Two surplus entries keep at most
-three flows outside. Otherwise, and when it finds the flow outside
+more outside, passes with five at 801 of 1,000 grants, and keeps the
+full grant rate with four). Three surplus entries keep at most four
+flows outside. Otherwise, and when it finds the flow outside
 the tree, it is taken as a duplicate and kept for a tick. A grant-stage
 INSERT of that flow in the tick takes its key when it is earlier, since
 that INSERT's key can have been looked up before the edge.
@@ -493,21 +494,27 @@ bits therefore stay, with one read at the INSERT. Only the counts, which
 were the larger part of the state, move into the table. Few ONUs have
 surplus entries at once, because a re-key needs a nested window that
 opens while its flow waits in the tree, and each surplus entry leaves
-when it reaches the root. The two entries cover two nested windows that
-open while their flows wait in the tree, of one ONU or of two, such as
-a window nested in one that is itself nested. The twelve bench runs
+when it reaches the root. The three entries cover three nested windows
+that open while their flows wait in the tree, of one ONU or of up to
+three, such as a window nested in one that is itself nested. A surplus
+entry can stay long after its own entry has left, because it ranks by the
+later end among entries of that key. With two places, the ``cover_tie``
+run's re-key of ONU 4 found both taken by such entries of ONUs 0 and 3
+and left as a duplicate, and ONU 4 was then ranked by its later key.
+The twelve bench runs
 and random seeds 1 to 48 issue 8 re-keys and never use more than one
 place at once.
 
 ``root_surplus`` feeds the arbiter's POP decision and the grant stage's
 lane fetch. It is computed from the heap's root register and from the
 table's registers. The root's ONU is compared with the registered ONU of
-each place, and the two results, each gated by a flag of its place
+each place, and the three results, each gated by a flag of its place
 (count not zero, no own entry, after the pending update), are ORed. A
 place that is taken in the same cycle has its own entry, so its old ONU
-matches nothing. In a synthesis of the arbiter alone this is 8 gate
-levels after the root register and 10 after the table's registers,
-against 10 after the root register through the 256-way read before.
+matches nothing. In a synthesis of the arbiter alone with two places this
+was 8 gate levels after the root register and 10 after the table's
+registers, against 10 after the root register through the 256-way read
+before.
 
 4.7 Shaper
 ----------
@@ -635,7 +642,7 @@ clear.
 
 A flow has at most one own entry. A fronthaul flow can also have one
 surplus entry in the tree, left by a re-key (section 7.1), which is
-removed without a grant. At most two ONUs have surplus entries at once,
+removed without a grant. At most three ONUs have surplus entries at once,
 as many as the arbiter's table has places (section 4.6). A
 scheduled bit for each flow covers each place where a flow waits to be
 granted: the tree, the opening buffer and,
@@ -686,8 +693,9 @@ scheduled and almost none is outside it. The heap then shows
 ``heap_full``, and all INSERTs, including the grant stage's, wait until a
 POP frees a place. The grant stage keeps issuing POPs while its INSERTs
 wait. Surplus entries (section 7.1) also take places, one for each
-re-key that issues. The arbiter's table bounds them at one for each of
-two ONUs, so at most two are in the tree at once. They can fill the
+re-key that issues. The arbiter's table bounds them at three in all,
+from up to three ONUs, so at most three are in the tree at once. They
+can fill the
 tree a little earlier. A re-key waits for a place like any
 INSERT, and the arbiter's own POPs of surplus roots free places while
 INSERTs wait. A re-key that finds the table without a place for its ONU
@@ -862,7 +870,7 @@ INSERTs the flow again with the new end, marked as a re-key (section
 entry is in the tree (section 4.6). The new entry ranks the flow by the
 new end. The old one stays as a surplus entry, and the arbiter POPs it
 without a grant when it reaches the root with no own entry left. At
-most two surplus entries stand in the tree at once (section 4.6). The grant stage never fetches a surplus
+most three surplus entries stand in the tree at once (section 4.6). The grant stage never fetches a surplus
 root and ranks it by its heap key, because every entry behind it ranks
 no earlier. The re-key of the nested window that ends first at an edge
 issues from cycle 1, so with a
@@ -2120,13 +2128,14 @@ Lane threshold           a lane grant at four returning flows just before
 Keys moved at an edge    the random run's form with six ONUs and windows
                          of 5 to 150 ticks (+nested=1, outside the bench's
                          list), in which windows of one ONU nest, passes
-                         seeds 1 to 48 in the base and misses 26 of seeds
+                         seeds 1 to 48 in the base and misses 22 of seeds
                          49 to 200, mostly by granting a later end while an
                          earlier key waits. A transit entry takes the
                          boundary re-key of its own flow, which the issue
                          arbiter drops as a duplicate, and a commit of the
                          holding flow keeps the lookup answer of its own
-                         cycle
+                         cycle. The third surplus place (section 4.6)
+                         took the misses from 26 to 22
 Final revision size      the early window release has 6,308 cells after
                          synthesis against about 4,000 allowed, and the
                          final revision's layout fills more than the flow's

@@ -207,17 +207,18 @@ module dsch_heap_issue (
     // its entry sits in the tree is INSERTed again with that end, and its
     // old entry stays as a surplus one. Each ONU keeps an own bit, set while
     // the flow's scheduled entry is in the tree. The surplus entries are
-    // counted in a table of two ONUs only, since few ONUs have them at
+    // counted in a table of three ONUs only, since few ONUs have them at
     // once. A POP of the flow takes the own entry while there is one,
     // whichever of its entries reaches the root first, since all name the
     // same queue. A surplus entry with no own entry left is POPped here when
     // it reaches the root. The state is written a cycle after the
     // operation, and the tests see that update.
-    // Two surplus entries at most, from one ONU or from two. Each surplus
+    // Three surplus entries at most, from up to three ONUs. Each surplus
     // entry keeps one more flow outside a full tree, and with six outside
     // the grant stage's transit entries fill and no POP can free a place.
-    localparam int         SPARE_ONUS = 2;
-    localparam logic [2:0] SPARE_MOST = 3'd2;
+    // Four outside still grant at the full rate, five do not.
+    localparam int         SPARE_ONUS = 3;
+    localparam logic [2:0] SPARE_MOST = 3'd3;
 
     logic [255:0]          tree_own;
     logic [7:0]            spare_onu        [SPARE_ONUS];
@@ -287,7 +288,7 @@ module dsch_heap_issue (
     end
 
     // Test at the INSERT
-    // Under two entries in all, the ONU's own place or a free one has room
+    // Under three entries in all, the ONU's own place or a free one has room
     always_comb begin
         insert_own  = tree_own[insert_flow[9:2]];
         spare_total = '0;
@@ -313,7 +314,7 @@ module dsch_heap_issue (
 
     // Only the boundary engine's INSERT of an opening nested window
     // re-keys, and only a flow with an own entry, while the table holds
-    // fewer than two surplus entries. A grant-stage
+    // fewer than three surplus entries. A grant-stage
     // INSERT of the flow in the same cycle counts as its own entry, so the
     // re-key follows it in the next slot.
     logic grant_insert_same;

@@ -568,11 +568,11 @@ enqueue        INSERT keys, closed ONU, arrival right after     pass
                the dequeue that emptied the queue
 drops          drops with grants and a random ``gnt_ready``     a drop waited behind at most
                                                                 one grant
-fulltree       the tree filled to 1,023 entries with entries    pass with three outside, as
-               that never reach the root, eight flows of one    the arbiter's two surplus
+fulltree       the tree filled to 1,023 entries with entries    pass with four outside, as
+               that never reach the root, eight flows of one    the arbiter's three surplus
                end alternating, and the flows that join         entries allow; with
                through the opening buffer at an edge bring      ``+outside=13``, as its
-               the flows outside the tree to three              former twelve allowed, four
+               the flows outside the tree to four               former twelve allowed, four
                (``+outside=N`` for another count)               grants and then none for
                                                                 3,987 cycles
 lookupwait     four fronthaul flows of one end alternate        pass (8 of 32 rounds gave
@@ -602,9 +602,9 @@ tree would bring ``R + h`` to 8 with the lane and the INSERT request
 occupied, and no commit would be possible. The stall therefore needs a
 bound on the flows that a full tree leaves outside it, which only the
 number of surplus entries sets. The test stalls with six or more flows
-outside and passes with two to five, so the issue arbiter now allows two
-surplus entries at once (block specification, section 4.6), which leave
-at most three outside.
+outside and passes with two to five, with 1,000 grants up to four and
+801 with five, so the issue arbiter allows three surplus entries at once
+(block specification, section 4.6), which leave at most four outside.
 
 The windows of ``boundary`` are 120 cycles long, which holds the 24
 grants of their eight flows at one every four cycles. With 80 cycles the

@@ -175,19 +175,18 @@ in the tree, the INSERT issues without a test and the old entry stays as
 a surplus entry. For each ONU the arbiter keeps an own bit, set by every
 INSERT of the fronthaul flow except a re-key, which finds it set, and
 cleared by its POP. The surplus entries
-are counted in a table of two places, each with an ONU, a count of 1
-and a copy of the ONU's own bit. The first re-key of an ONU takes the
-lowest free place with a count of 1, a second re-key of it is taken as
-a duplicate, and a POP with no own entry left takes the count away. A place whose count falls to
+are counted in a table of three places, each with an ONU, a count and a
+copy of the ONU's own bit. The first re-key of an ONU takes the lowest
+free place with a count of 1, a further re-key of it raises the count,
+and a POP with no own entry left takes one away. A place whose count falls to
 0 is free. A POP of the flow takes the own entry first, whichever entry
 reaches the root, since all of them name the same queue. The own bits
 and the table are written a cycle after the operation from a register,
 and the tests see that pending update, as for the scheduled bits. The
 rules in one cycle are these.
 
-* A re-key issues only while its ONU's place has a count below 3, or
-  while a place is free for an ONU that has none, and otherwise leaves as
-  a dup.
+* A re-key issues only while the table holds fewer than three surplus
+  entries in all, and otherwise leaves as a dup.
 * A grant-stage INSERT of the same flow in the same cycle counts as its
   own entry, so the re-key waits for the next slot instead of leaving as
   a dup.

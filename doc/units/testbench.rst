@@ -365,8 +365,8 @@ rival_edge          ONU 246 with six queued opening at edge E,    ONU 246's firs
                     ONU 244's window closing at E and five of
                     its descriptors every two cycles from 6 to 19
                     cycles before E (56 rounds).
-cover_tie           ONUs 0 to 23 with two descriptors each, eight Every descriptor granted in its window,  fails on
-                    windows opening at each of three ticks and    each flow within 96 cycles once due,      the design
+cover_tie           ONUs 0 to 23 with two descriptors each, eight Every descriptor granted in its window,  33
+                    windows opening at each of three ticks and    each flow within 96 cycles once due,
                     ONUs 0 to 7 a second, nested window each      no 96 idle cycles on a free port.
                     from the fourth.
 ==================  ============================================  ========================================  =======
@@ -406,8 +406,8 @@ inside the list: ``heap_order`` ends with ``rekey_pair`` in both forms, ``circul
 and ``window_merge`` with ``closed_claim``, ``closed_first``,
 ``full_buffer`` and ``first_after_close``. Each also runs alone by its
 name. ``edge_intake`` form b, the ``closed_claim`` run with all its
-forms, ``last_place``, ``rival_close``, ``rival_edge`` and ``cover_tie``,
-which fails on the design by the order of ONU 4, run outside the list. A grant of ``last_place``
+forms, ``last_place``, ``rival_close``, ``rival_edge`` and ``cover_tie``
+run outside the list. A grant of ``last_place``
 offered before W1's edge counts against W2 alone (block specification,
 section 12.1), so the check of the later descriptor applies only to a
 grant offered while W1 is open.

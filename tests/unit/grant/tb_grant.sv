@@ -9,7 +9,7 @@ module tb_grant;
     // Flows that can stand outside a full tree: the holding flow and one for
     // each surplus entry that the issue arbiter allows (block specification,
     // section 5.3)
-    localparam int MOST_OUTSIDE = 3;
+    localparam int MOST_OUTSIDE = 4;
 
     import tb_shaper_ref::*;
 
