@@ -82,6 +82,8 @@ Run  Stage      Design state                                Outline (um)   WNS (
 53b  final      final revision, 0d5e102, ECO port buffer    229.6 x 143.9  +32.4     0.0       +27.7      5         0    95,008  13,568
 54   final      commit a294564, order and recheck fixes     229.6 x 143.9  +25.8     0.0       +35.1      1         0    87,286  12,483
 54f  final      final revision                              229.6 x 143.9  +42.2     0.0       +27.0      1         0    96,115  13,662
+55   final      commit d372445, cover, drop, rival fixes    229.6 x 143.9  +51.7     0.0       +30.0      0         0    87,377  12,509
+55f  final      final revision                              229.6 x 143.9  +49.4     0.0       +23.3      0         0    96,390  13,732
 ===  =========  ==========================================  =============  ========  ========  =========  ========  ===  ======  ==========
 
 n/a: stage not reached. n/r: not recorded by that run. A run number with f is
@@ -165,5 +167,11 @@ the grant stage's registers +73.2 and +45.2 ps.
   a294564 with the covered-root tie, the holding bypass's lookup answer
   and the stale recheck fixed in both revisions, the hand-off views of
   both revisions and sign-off's drc check with a second seed. Both
-  revisions' reports are excerpted in ``signoff_run54.txt``, and
+  revisions' reports are excerpted in ``signoff_run54.txt``.
+* ``16_cover_drop_rival_fixes.rst``: run 55, the clean sign-off of commit
+  d372445 with the covered-root record, the drop turn at an edge, the
+  closing root at an opening edge, the transit re-key and the commit's
+  lookup answer fixed in both revisions, the hand-off views of both
+  revisions and sign-off's drc check with a second seed. Both
+  revisions' reports are excerpted in ``signoff_run55.txt``, and
   ``signoff.csv`` holds the figures that sign-off recorded from it.

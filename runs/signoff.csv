@@ -1,29 +1,29 @@
 name,figure,value
 ouzel_dsch,bench_mdesc_per_s,258.2
-ouzel_dsch,cell_area_um2,12483.4
+ouzel_dsch,cell_area_um2,12509.4
 ouzel_dsch,core_area_um2,32571.3
 ouzel_dsch,die_area_um2,32973.1
 ouzel_dsch,excepted_endpoints,162
 ouzel_dsch,exceptions,6
-ouzel_dsch,hold_slack_ns,0.012902
+ouzel_dsch,hold_slack_ns,0.00817
 ouzel_dsch,max_delays_ns,1.111
 ouzel_dsch,period_ns,1.111
-ouzel_dsch,power_mw,147.298
-ouzel_dsch,setup_slack_ns,0.034937
-ouzel_dsch,synth_cells,72730
-ouzel_dsch,timed_endpoints,60538
-ouzel_dsch,wire_length_um,811860
+ouzel_dsch,power_mw,146.908
+ouzel_dsch,setup_slack_ns,0.054094
+ouzel_dsch,synth_cells,73099
+ouzel_dsch,timed_endpoints,60738
+ouzel_dsch,wire_length_um,802632
 ouzel_dsch_final,bench_mdesc_per_s,244.3
-ouzel_dsch_final,cell_area_um2,13662.4
+ouzel_dsch_final,cell_area_um2,13731.9
 ouzel_dsch_final,core_area_um2,32571.3
 ouzel_dsch_final,die_area_um2,32973.1
 ouzel_dsch_final,excepted_endpoints,162
 ouzel_dsch_final,exceptions,6
-ouzel_dsch_final,hold_slack_ns,0.011435
+ouzel_dsch_final,hold_slack_ns,0.012762
 ouzel_dsch_final,max_delays_ns,1.111
 ouzel_dsch_final,period_ns,1.111
-ouzel_dsch_final,power_mw,148.606
-ouzel_dsch_final,setup_slack_ns,0.046
-ouzel_dsch_final,synth_cells,79509
-ouzel_dsch_final,timed_endpoints,65366
-ouzel_dsch_final,wire_length_um,857409
+ouzel_dsch_final,power_mw,148.922
+ouzel_dsch_final,setup_slack_ns,0.062725
+ouzel_dsch_final,synth_cells,79348
+ouzel_dsch_final,timed_endpoints,65566
+ouzel_dsch_final,wire_length_um,864438

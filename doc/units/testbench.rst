@@ -291,11 +291,12 @@ edge_intake         Eight windows of four ticks open at every     Each descripto
                     descriptor 2 to 8 cycles after the edge       grant while an earlier end has waited 16
                     (+form=a) or a tick before the window opens   cycles.
                     (+form=b).
-drop_edge           LIMIT1 = 0, ONU 11 opening at edge E with four  ONU 11's first grant by cycle 4 of E.     none
-                    queued, a residential flow granted in a row
-                    until cycle 2 and a class-1 descriptor every
-                    3 cycles from 25 to 40 cycles before E, with
-                    the port free or held in cycles -6 to -1.
+drop_edge           LIMIT1 = 0, ONU 11 opening at edge E with     ONU 11's first grant by cycle 4 of E.     none
+                    four queued, a residential flow granted in a
+                    row until cycle 2 and a class-1 descriptor
+                    every 3 cycles from 25 to 40 cycles before
+                    E, with the port free or held in cycles -6
+                    to -1.
 drop_turn           LIMIT1 = 0 and 40 class-1 descriptors while   ONU 60's first grant two cycles after     none
                     ONU 60's window opens with four queued, a     the held drop's transfer, and no two
                     drop held by gnt_ready for 2 to 30 cycles.    drops in a row while it has grants.
@@ -363,11 +364,11 @@ rival_close         ONU 250 backlogged and opening at edge E      A fronthaul gr
                     -9 to -12 of E (80 rounds).
 rival_edge          ONU 246 with six queued opening at edge E,    ONU 246's first grant by cycle 4 of E.    none
                     ONU 244's window closing at E and five of
-                    its descriptors every two cycles from 6 to 19
-                    cycles before E (56 rounds).
-cover_tie           ONUs 0 to 23 with two descriptors each, eight Every descriptor granted in its window,  33
-                    windows opening at each of three ticks and    each flow within 96 cycles once due,
-                    ONUs 0 to 7 a second, nested window each      no 96 idle cycles on a free port.
+                    its descriptors every two cycles from 6 to
+                    19 cycles before E (56 rounds).
+cover_tie           ONUs 0 to 23 with two descriptors each,       Every descriptor granted in its window,   33
+                    eight windows opening at each of three ticks  each flow within 96 cycles once due,
+                    and ONUs 0 to 7 a second, nested window each  no 96 idle cycles on a free port.
                     from the fourth.
 ==================  ============================================  ========================================  =======
 
