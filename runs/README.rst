@@ -84,6 +84,8 @@ Run  Stage      Design state                                Outline (um)   WNS (
 54f  final      final revision                              229.6 x 143.9  +42.2     0.0       +27.0      1         0    96,115  13,662
 55   final      commit d372445, cover, drop, rival fixes    229.6 x 143.9  +51.7     0.0       +30.0      0         0    87,377  12,509
 55f  final      final revision                              229.6 x 143.9  +49.4     0.0       +23.3      0         0    96,390  13,732
+56   final      commit 1fc1ef9, third surplus place         229.6 x 143.9  +30.4     0.0       +32.2      0         0    88,687  12,602
+56f  final      final revision                              229.6 x 143.9  +38.2     0.0       +29.2      0         0    95,403  13,678
 ===  =========  ==========================================  =============  ========  ========  =========  ========  ===  ======  ==========
 
 n/a: stage not reached. n/r: not recorded by that run. A run number with f is
@@ -173,5 +175,11 @@ the grant stage's registers +73.2 and +45.2 ps.
   closing root at an opening edge, the transit re-key and the commit's
   lookup answer fixed in both revisions, the hand-off views of both
   revisions and sign-off's drc check with a second seed. Both
-  revisions' reports are excerpted in ``signoff_run55.txt``, and
-  ``signoff.csv`` holds the figures that sign-off recorded from it.
+  revisions' reports are excerpted in ``signoff_run55.txt``.
+* ``17_surplus_place.rst``: run 56, the clean sign-off of commit 1fc1ef9
+  with a third place for surplus entries in the issue arbiter, the final
+  revision's sign-off run again alone after the machine's memory limit
+  stopped it, the hand-off views of both revisions and sign-off's drc
+  check with a second seed. Both revisions' reports are excerpted in
+  ``signoff_run56.txt``, and ``signoff.csv`` holds the figures that
+  sign-off recorded from it.
