@@ -769,6 +769,7 @@ module ouzel_dsch_tb;
     `include "ouzel_dsch_tb_rival_cases.svh"
     `include "ouzel_dsch_tb_cover_cases.svh"
     `include "ouzel_dsch_tb_drop_cases.svh"
+    `include "ouzel_dsch_tb_row_cases.svh"
 
     // ----------------------------------------------------------------------
     // Test selection
@@ -807,6 +808,7 @@ module ouzel_dsch_tb;
             "rival_close", "rival_edge": ;
             "cover_tie": ;
             "drop_edge": ;
+            "row_rate": ;
             default: begin
                 fail($sformatf("unknown test %s", test_name));
                 finish_run("");
@@ -947,6 +949,14 @@ module ouzel_dsch_tb;
 
     initial begin
         wait (started);
+        if (test_name == "row_rate") begin
+            test_row_rate();
+            finish_run("");
+        end
+    end
+
+    initial begin
+        wait (started);
         if (test_name == "rival_edge") begin
             test_rival_edge();
             finish_run("");
@@ -995,6 +1005,7 @@ module ouzel_dsch_tb;
         wait (started);
         if (test_name == "single_flow") begin
             test_single_flow();
+            test_row_rate();
             finish_run("");
         end
     end

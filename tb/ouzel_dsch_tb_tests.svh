@@ -1681,6 +1681,26 @@
             fail($sformatf("%s: the descriptor offered across the reset was not granted in its window", what));
     endtask
 
+    // Shaper words left by the initialization pass: a full bucket at the
+    // highest rate. The first and last ONUs and a spread between them are
+    // read, since a pass that does not start from ONU 0 leaves the lowest
+    // words as the start state left them.
+    localparam int SHAPER_READ_ONUS [16] = '{0, 1, 2, 3, 4, 5, 6, 7, 31, 64, 127, 128, 191, 200, 254, 255};
+
+    task automatic check_shaper_defaults(string what);
+        logic [63:0] expected;
+        logic [63:0] word;
+        expected = shaper_word(127 * 1024, 8191, 1, 127, 0);
+        foreach (SHAPER_READ_ONUS[i]) begin
+            ind_read(TARGET_SHAPER, SHAPER_READ_ONUS[i], word);
+            if (word !== expected) begin
+                fail($sformatf("%s: shaper word of ONU %0d reads 0x%016h, expected the full bucket 0x%016h",
+                               what, SHAPER_READ_ONUS[i], word, expected));
+                break;
+            end
+        end
+    endtask
+
     task automatic test_reset_sweep();
         longint span;
         longint start;
@@ -1691,6 +1711,7 @@
         power_up();
         reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after power-up");
         check_status("after power-up");
+        check_shaper_defaults("reset_sweep after power-up");
         reg_read(REG_ID, value);
         span = apb_last - apb_first;
 

@@ -226,7 +226,10 @@ single_flow         One fronthaul flow at full rate through a     Every queue-st
                     0 to 31 cycles behind the first. Then one     in traffic reads back as written, with
                     residential flow of 8-byte descriptors, with  its time stamp moved forward only, and
                     four writes of an empty bucket with no rate   its flow is not granted while it stays
-                    among its own checks.                         below zero.
+                    among its own checks.                         below zero. A flow granted in a row
+                    Then a fronthaul flow granted in a row        beside an open root with a later end
+                    beside an open fronthaul root with a later    takes a grant every three cycles while
+                    end, in eight forms of the root's arrival.    the port is ready.
 protection          768 backlogged residential flows over two     In each gap every flow keyed before the   6, 18
                     stretches of protection with 10-us gaps,      stretch goes once before any goes twice.
                     each one window of 2,000 ticks. With +full
@@ -243,8 +246,10 @@ reset_sweep         Both resets at minimum length from the        Every access c
                     start. A core reset of 64 cycles starting in  a timing message offered through each
                     each core cycle of an APB transfer, an APB    reset are taken after initialization and
                     reset of 8 cycles in each APB cycle of a      granted. The first access after an APB
-                    transfer, and both together. An access held   reset is answered correctly.
-                    through an APB reset.
+                    transfer, and both together. An access held   reset is answered correctly. After
+                    through an APB reset.                         power-up, 16 shaper words from ONU 0 to
+                                                                  255 read as a full bucket at the
+                                                                  highest rate.
 random              Random slots, ONUs, lengths, bucket rates,    The checks of section 2 under random      1, 3, 5
                     ready pattern and gaps, with random APB       stalls.
                     reads. With +nested=1 the windows go to six
@@ -1202,6 +1207,47 @@ lookup on ``lka`` never shown open    term of mutant 97 above. The edge
                                       passed with and without the mutant,
                                       with ONU 161 granted in cycle 14.
 ====================================  ========================================
+
+Two faults of one line each, seen at the ports, are caught by the
+checks given in the following table. Each was applied by hand to a copy
+of the RTL of commit ``7100c9d``, and the table gives the runs that fail
+with it. Line numbers are those of that commit.
+
+====================================  ========================================
+Fault                                 Outcome
+====================================  ========================================
+``dsch_shaper`` 148, the index of     Caught by the four-state reset_sweep
+the initialization pass kept over     run: "reset_sweep after power-up:
+the core reset                        shaper word of ONU 0 reads X". From
+                                      a start of all zeros the fault cannot
+                                      show, because every pass ends where the
+                                      next begins and a whole pass wraps the
+                                      index to 0. From an unknown or random
+                                      start the pass begins inside the table
+                                      and leaves the lowest words as they
+                                      started. The two-state bench with
+                                      random initial values fails with seeds
+                                      1 to 6 and passes without the fault. It
+                                      passed with every register started at
+                                      ones, which is not explained.
+``dsch_grant`` 631, the dequeue       Caught by single_flow in row_rate: "ONU
+stage's hold taken from stage 1       90 granted in cycle 28 of its opening
+instead of stage 0                    edge, 4 cycles after its grant before"
+                                      in the first form. The holding flow's
+                                      class is then stale in the cycle of a
+                                      dequeue in a row, so an open fronthaul
+                                      root with a later end holds the flow
+                                      back one cycle. Throughput is not
+                                      changed enough to show in the
+                                      workload's figure.
+====================================  ========================================
+
+The four-state simulator was also run with the design's registers started
+at random two-state values. The queue's assertion that no peek or dequeue
+is requested before its initialization is done then fires at the first
+clock edge, before the core reset has reached the queue. The assertion
+does not allow for the state before the first reset, and no output
+depends on it. It stays as it is.
 
 6 Limits of the model
 =====================
