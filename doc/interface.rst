@@ -135,7 +135,8 @@ Grants of one flow with the dropped bit clear leave in the order in
 which their descriptors were taken. A dropped descriptor is returned as
 soon as the grant port allows, so it can leave before descriptors of its
 flow that were taken earlier. When a grant and a dropped descriptor both
-wait, they take the port in turn.
+wait, they take the port in turn, except that in cycles 2 and 3 of an
+edge the first opening grant goes ahead of a waiting drop.
 
 2.4 Timing message
 ------------------
@@ -248,7 +249,8 @@ When no window was open before the edge, that grant goes to the opening
 window that ends first, and the other opening windows follow in end
 order. A grant offered earlier and held by ``gnt_ready`` stays offered,
 and the first opening grant then follows two cycles after its transfer,
-or two cycles after a dropped descriptor that takes its turn first.
+or by cycle 4 when it is taken in cycle 0 or 1 of an edge, or two cycles
+after a dropped descriptor that takes its turn first.
 Windows that open at a later edge than their start, because more than
 eight opened at it, are outside this bound. Outside the edges, while the
 grant port is free, a fronthaul flow with a descriptor queued whose ONU's
@@ -600,13 +602,16 @@ one tick                               tables together can have sixteen. They op
 Tick edge while ``gnt_ready`` holds a  The grant stays offered unchanged until it is taken,
 grant                                  even if its window has closed or protection has
                                        begun. The first opening grant follows two cycles
-                                       after its transfer, or two cycles after a dropped
-                                       descriptor that takes its turn first.
+                                       after its transfer, or by cycle 4 when it is taken
+                                       in cycle 0 or 1 of an edge, or two cycles after a
+                                       dropped descriptor that takes its turn first.
                                        Fronthaul entries of closed windows are removed in
                                        the meantime.
 Drops and grants                       They share the grant port and take it in turn when
-                                       both wait. A dropped descriptor can leave before
-                                       grants of its flow.
+                                       both wait, except that in cycles 2 and 3 of an edge
+                                       the first opening grant goes ahead of a waiting
+                                       drop. A dropped descriptor can leave before grants
+                                       of its flow.
 Counter load and pending windows       All open windows close, and all windows in the
                                        tables are discarded, whether or not they would open
                                        at a tick that the new value passes. A message taken

@@ -1015,7 +1015,8 @@ cycle 4. The return queue keeps room for the head's commit, since a grant
 from the lane leaves it at least three places (section 4.8). A grant
 already offered when a boundary passes is held until ``gnt_ready`` takes
 it, as the valid/ready rule requires, and the first opening grant then
-follows two cycles after its transfer. The boundary peeks have their own
+follows two cycles after its transfer, or by cycle 4 when it is taken in
+cycle 0 or 1 of the edge. The boundary peeks have their own
 port, which takes them whatever the grant stage does, so the heads of
 eight windows at one edge reach the opening buffer before the edge and
 are granted in end order. Only a peek that is refused too late to be

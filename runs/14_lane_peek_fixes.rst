@@ -83,7 +83,14 @@ Not fixed:
   three attempts on the order of fills and write-backs restored neither
   without failing edge_intake form b or random seed 69 (row
   ``queue-state-duty``). The peek change of this run moves them to the
-  figures of section 3.
+  figures of section 3. In the queue unit bench's bank_load test, the
+  two patterns gave 201.0 to 202.7 and 212.4 to 212.7 M/s, with 7 to 8
+  and 23 to 26 edge peeks refused, without the rule that a fill goes
+  ahead of a write-back. With the fill ahead only after a refused fill
+  they gave 206.2 to 207.4 and 210.9 to 211.5 M/s, with 7 to 8 and 28
+  to 30 refused, but edge_intake form b then took 104 and 54 of 128
+  descriptors late. These figures stood in the pending list from
+  commit d5727fd on, in row ``queue-state-duty``.
 * last_place, written for mutant 102 of the final revision, fails on
   the design in both revisions: with 32 windows open, 8 closing and 8
   opening at one edge, a descriptor is offered again after its

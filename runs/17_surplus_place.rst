@@ -84,7 +84,35 @@ registers is 13.7 ps.
 3 Run 56, final revision
 ========================
 
-FINAL_SECTION
+The final revision's sign-off gives SIGNOFF PASS (29 passed), and every
+own script passes, the cell share with its listed utilization of 65.9%
+(``final-utilization``). The figures are given in the following table,
+from the sign-off's record (``runs/signoff.csv``), the run table and the
+project's own scripts.
+
+=============================  ==================  ==================
+Figure                         Final, run 55       Final, run 56
+=============================  ==================  ==================
+Cells after synthesis          79,348              79,632
+Cells, final layout            96,390              95,403
+Utilization, final layout      66.2%               65.9%
+Setup, sign-off (worst)        +62.7 ps            +44.3 ps
+Hold, sign-off (worst)         +12.8 ps            +13.3 ps
+Setup at SS, flow's figure     +49.4 ps            +38.2 ps
+Hold, flow's figure            +23.3 ps            +29.2 ps
+Global-route overflow markers  0                   0
+Router violations              0                   0
+Routed margin, eligibility     +260.6 ps           +196.9 ps
+and grant registers            +156.0 ps           +151.7 ps
+Workload run                   244.3 M desc/s      244.3 M desc/s
+Coverage, lines and branches   98.8%, 98.1%        98.8%, 98.1%
+Mutants, all and control       26 of 30, 14 of 20  26 of 30, 14 of 20
+Power at TT                    148.9 mW            148.4 mW
+=============================  ==================  ==================
+
+The clock report's worst skew from a macro clock pin to its registers
+is 13.4 ps, and ``make compare`` passes: die, 1,390 pins and 21 macros
+identical.
 
 4 Hand-off views and DRC draws
 ==============================
