@@ -765,11 +765,13 @@ module ouzel_dsch_tb;
     `include "ouzel_dsch_tb_rate_cases.svh"
     `include "ouzel_dsch_tb_lane_pop_cases.svh"
     `include "ouzel_dsch_tb_first_after_close_cases.svh"
+    `include "ouzel_dsch_tb_close_pair_cases.svh"
     `include "ouzel_dsch_tb_list_cases.svh"
     `include "ouzel_dsch_tb_rival_cases.svh"
     `include "ouzel_dsch_tb_cover_cases.svh"
     `include "ouzel_dsch_tb_drop_cases.svh"
     `include "ouzel_dsch_tb_row_cases.svh"
+    `include "ouzel_dsch_tb_late_release_cases.svh"
 
     // ----------------------------------------------------------------------
     // Test selection
@@ -804,11 +806,13 @@ module ouzel_dsch_tb;
             "closed_claim", "closed_first", "full_buffer", "rekey_pair": ;
             "lane_pop_taken": ;
             "first_after_close": ;
+            "close_pair": ;
             "late_heir", "last_place": ;
             "rival_close", "rival_edge": ;
             "cover_tie": ;
             "drop_edge": ;
             "row_rate": ;
+            "late_release": ;
             default: begin
                 fail($sformatf("unknown test %s", test_name));
                 finish_run("");
@@ -1151,6 +1155,22 @@ module ouzel_dsch_tb;
         wait (started);
         if (test_name == "first_after_close") begin
             test_first_after_close();
+            finish_run("");
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "late_release") begin
+            test_late_release();
+            finish_run("");
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "close_pair") begin
+            test_close_pair();
             finish_run("");
         end
     end

@@ -375,6 +375,16 @@ cover_tie           ONUs 0 to 23 with two descriptors each,       Every descript
                     eight windows opening at each of three ticks  each flow within 96 cycles once due,
                     and ONUs 0 to 7 a second, nested window each  no 96 idle cycles on a free port.
                     from the fourth.
+close_pair          ONU 20 backlogged and opening at edge E,      ONU 20's first grant by cycle 4 of E.     none
+                    ONUs 140 and 200 (and 170 in one form)
+                    closing at E, with 1 to 6 descriptors each,
+                    the first offered 8 to 24 cycles before E (9
+                    forms).
+late_release        GUARD 8, ONU 30 with 80 queued and windows    A fronthaul grant by cycle 4 of W3's      none
+                    W1, W2 and W3 from one slot, W1 and W2        edge, and ONU 30 granted within 96
+                    reached by their first grants, ONU 140        cycles while W3 is open and its bytes
+                    granted between them, single-cycle stalls,    are not yet granted.
+                    s = 60, 57, 48 and 52.
 ==================  ============================================  ========================================  =======
 
 The design simulates at about 20,000 cycles a second in Verilator, so a
@@ -412,8 +422,8 @@ inside the list: ``heap_order`` ends with ``rekey_pair`` in both forms, ``circul
 and ``window_merge`` with ``closed_claim``, ``closed_first``,
 ``full_buffer`` and ``first_after_close``. Each also runs alone by its
 name. ``edge_intake`` form b, the ``closed_claim`` run with all its
-forms, ``last_place``, ``rival_close``, ``rival_edge`` and ``cover_tie``
-run outside the list. A grant of ``last_place``
+forms, ``last_place``, ``rival_close``, ``rival_edge``, ``cover_tie``,
+``close_pair`` and ``late_release`` run outside the list. A grant of ``last_place``
 offered before W1's edge counts against W2 alone (block specification,
 section 12.1), so the check of the later descriptor applies only to a
 grant offered while W1 is open.
