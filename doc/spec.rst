@@ -895,15 +895,16 @@ the next root is shown.
 A root taken by an INSERT from cycle -3 to cycle 1 of an edge is an
 exception once ``fh_open`` shows its ONU closed. The grant stage keeps
 the rank of the root that the INSERT displaced and of every later
-fronthaul INSERT, and such a closed root, its
-POP and its lane entry hold the head back only while one of those ranks
-ahead of the head. A boundary INSERT, whose key the grant stage does not
+fronthaul INSERT but an enqueue INSERT issued in cycle 0 or 1, which holds
+nothing back from cycle 2 (below). Such a closed root, its POP and its
+lane entry hold the head back only while one of those ranks ahead of the
+head. A boundary INSERT, whose key the grant stage does not
 see, an INSERT that takes the root while a POP settles, and a live
 fronthaul flow granted last that ranks ahead of the head keep the hold.
-An enqueue INSERT of a window that closes at the edge, issued in cycle -2
-or -1, therefore no longer delays the first opening grant past cycle 4,
-although the lookups show it open until cycle 2 and the lane may fetch it
-in cycle 1.
+Enqueue INSERTs of windows that close at the edge, issued from cycle -2
+to cycle 1, therefore do not delay the first opening grant past cycle 4,
+for any number of such ONUs, although the lookups show them open until
+cycle 2 and the lane may fetch one in cycle 1.
 
 The holding register keeps the flow granted last. The dequeue of a
 fronthaul grant is requested in the cycle after its commit and returns
@@ -1877,6 +1878,18 @@ revision only an entry staged for the coming edge claims its flow, and
 the window of a stale entry is covered by the late entries after its
 edge, as before (boundary unit testbench, random traffic with releases
 and crowded edges).
+
+A late entry of a reached window can still be answered after the staged
+peek of the ONU's next window has claimed the flow for the opening
+buffer with that window's end. The list reports each reach with the
+window's ONU and end, and the stage marks the late entry that holds that
+window. A marked entry's answer neither renews the buffer's entry nor
+INSERTs the flow while a staged entry of its ONU holds the claim, so the
+flow keeps the next window's key and is granted from that window's edge
+(the top-level testbench's late_release run). A marked entry's other
+answers are kept, since an empty answer costs nothing and dropping its
+peeks moves the grants of edges at which windows open at every tick
+against the intake (edge_intake form b).
 
 The counters and the data fields that every insert or byte match writes
 before they are read (the counter, ``counted``, ``same``, the staged

@@ -788,10 +788,13 @@ module dsch_grant (
     // cycle 2. Such a root, once fh_open shows it closed, holds the head
     // back only through the entries behind it, so the displaced root's rank
     // and every later fronthaul INSERT are kept as the earliest key behind
-    // it. Only a root taken from cycle -3 to cycle 1 is recorded, where the
-    // lookups cannot show it closed before the lane may fetch it. A boundary
-    // INSERT, whose key is not seen here, or a root taken while a POP
-    // settles leaves the record unusable.
+    // it. An enqueue INSERT issued in cycle 0 or 1 is left out, since it
+    // holds nothing back from cycle 2 (fresh_issue below) and it can belong
+    // to another window that closes at the edge. Only a root taken from
+    // cycle -3 to cycle 1 is recorded, where the lookups cannot show it
+    // closed before the lane may fetch it. A boundary INSERT, whose key is
+    // not seen here, or a root taken while a POP settles leaves the record
+    // unusable.
     assign front_insert_eq = eq_valid && eq_ready && (eq_flow[1:0] == 2'd0);
     assign front_insert_gs = insert_issue && (gs_flow[1:0] == 2'd0);
 
@@ -810,7 +813,7 @@ module dsch_grant (
                 taken_key    <= root_rank_key;
             end else if (pop_issue || bd_valid || (front_insert_eq && front_insert_gs)) begin
                 taken_valid  <= 1'b0;
-            end else if (front_insert_eq || front_insert_gs) begin
+            end else if ((front_insert_eq && !fresh_issue) || front_insert_gs) begin
                 taken_behind <= 1'b1;
                 taken_key    <= (taken_behind && !earlier(front_insert_eq ? eq_key : gs_key, taken_key))
                               ? taken_key : (front_insert_eq ? eq_key : gs_key);
