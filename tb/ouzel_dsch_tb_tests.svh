@@ -1817,12 +1817,20 @@
         int          nested;
         int          onu_count;
         int          length_max;
+        int          hold;
 
         // Six ONUs and windows up to 150 ticks, so that windows of one ONU nest
         if (!$value$plusargs("nested=%d", nested))
             nested = 0;
         onu_count  = nested ? 6 : 32;
         length_max = nested ? 150 : 60;
+
+        // The held form: 64 ONUs, and the grant port held low for 3 to 40
+        // ticks at a time, so that windows open and close behind a held grant
+        if (!$value$plusargs("hold=%d", hold))
+            hold = 0;
+        if (hold)
+            onu_count = 64;
 
         power_up();
         guard_ticks  = random_range(0, 8);
@@ -1868,6 +1876,19 @@
                 workload_window(random_below(onu_count), start, start + length, i == 19);
             end
             start = start + 30;
+        end
+
+        if (hold) begin
+            fork
+                while (workload_on) begin
+                    wait_cycles(random_range(100, 1200));
+                    if (!workload_on)
+                        break;
+                    u_gnt_sink.mode = MODE_STALL;
+                    wait_cycles(16 * random_range(3, 40) + random_below(16));
+                    u_gnt_sink.mode = workload_on ? MODE_RANDOM : MODE_READY;
+                end
+            join_none
         end
 
         while (cycle < end_cycle) begin

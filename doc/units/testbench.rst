@@ -254,7 +254,11 @@ random              Random slots, ONUs, lengths, bucket rates,    The checks of 
                     ready pattern and gaps, with random APB       stalls.
                     reads. With +nested=1 the windows go to six
                     ONUs with lengths of 5 to 150 ticks, so that
-                    windows of one ONU nest.
+                    windows of one ONU nest. With +hold=1 the
+                    windows go to 64 ONUs and the grant port is
+                    held low for 3 to 40 ticks at a time, every
+                    100 to 1,200 cycles, so that windows open
+                    and close behind a held grant.
 stale_key           ONU 140 keyed in the heap by the end of a     ONU 140 is granted before each of ONUs    20
                     long window W2, below ONU 142 in the root     142 to 145, by the run's own check and
                     lane and ONUs 143 to 145 at the root, behind  the model's fronthaul order.
@@ -423,7 +427,9 @@ and ``window_merge`` with ``closed_claim``, ``closed_first``,
 ``full_buffer`` and ``first_after_close``. Each also runs alone by its
 name. ``edge_intake`` form b, the ``closed_claim`` run with all its
 forms, ``last_place``, ``rival_close``, ``rival_edge``, ``cover_tie``,
-``close_pair`` and ``late_release`` run outside the list. A grant of ``last_place``
+``close_pair``, ``late_release`` and the random run's held form with
+seeds 1, 7 and 24 (``held_port``, ``held_port_7``, ``held_port_24``) run
+outside the list. A grant of ``last_place``
 offered before W1's edge counts against W2 alone (block specification,
 section 12.1), so the check of the later descriptor applies only to a
 grant offered while W1 is open.
