@@ -385,9 +385,18 @@ whose peek is answered only after its edge renews the key in the answer
 cycle, with a copy that is shown at once. An entry whose window closes
 before it is taken is hidden at that edge, and its ONU is looked up from
 cycle 1, one such entry a cycle. When the ONU has another open window the
-entry is shown again from the next cycle with its old key, which ranks it
-first, so a single such entry is shown from cycle 2. Otherwise it is
-removed in a later cycle and its scheduled bit cleared. A claim that is
+entry is shown again from the next cycle with its old key, so a single
+such entry is shown from cycle 2. The old key is a closed window's end,
+which would rank the flow ahead of flows that end before the ONU's next
+window, and a grant port held over the edge would be released to it
+first. The grant stage therefore ranks such a head by the earliest end
+among its ONU's open windows, from a lookup that it asks for in the
+cycle of the buffer's check, so that the answer comes with the head's
+first cycle, and the head is no candidate until it has that key. When
+the entry behind the head ranks strictly ahead of that key, the head
+leaves the buffer for the grant stage's return queue, which INSERTs the
+flow into the heap, and the entry behind it becomes the head. Otherwise
+it is removed in a later cycle and its scheduled bit cleared. A claim that is
 refused while the ONU's only entries are such closed ones, before their
 lookup or removal, puts a hidden copy with the claimed window's end, and
 the closed entries then leave without a clear. One whose lookup still

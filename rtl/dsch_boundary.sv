@@ -56,6 +56,11 @@ module dsch_boundary (
     output logic [12:0]  ob_key,
     output logic [63:0]  ob_word,
     input  logic         ob_take,
+    output logic         ob_stale,
+    output logic         ob_next_valid,
+    output logic [12:0]  ob_next_key,
+    output logic         ob_check_valid,
+    output logic [7:0]   ob_check_onu,
 
     // Eligibility
     output logic [255:0] fh_open,
@@ -333,6 +338,11 @@ module dsch_boundary (
         .ob_key       (ob_key),
         .ob_word      (ob_word),
         .ob_take      (ob_take),
+        .ob_stale     (ob_stale),
+        .ob_next_valid (ob_next_valid),
+        .ob_next_key  (ob_next_key),
+        .check_valid  (ob_check_valid),
+        .check_onu_out (ob_check_onu),
         .clear_valid  (bd_sched_clear),
         .clear_flow   (bd_sched_clear_flow)
     );

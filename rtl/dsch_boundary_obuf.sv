@@ -37,6 +37,14 @@ module dsch_boundary_obuf (
     output logic [63:0] ob_word,
     input  logic        ob_take,
 
+    // Head offered again with its closed window's end, and the ONU of the
+    // entry being looked up, so that the grant stage can key the head
+    output logic        ob_stale,
+    output logic        ob_next_valid,
+    output logic [12:0] ob_next_key,
+    output logic        check_valid,
+    output logic [7:0]  check_onu_out,
+
     // Scheduled bit of a dropped entry
     output logic        clear_valid,
     output logic [9:0]  clear_flow
@@ -68,6 +76,13 @@ module dsch_boundary_obuf (
     //
     // An entry shown again keeps the end of its closed window, so every
     // later edge would hold it back and delay the grant after a held port.
+    // That end would also rank it ahead of flows that end before the ONU's
+    // next window, so the head is flagged while it is such an entry, and
+    // the grant stage ranks it with a lookup of its ONU, which it asks for
+    // in the cycle of the check here. The key of the entry behind the head
+    // is shown too, and when it ranks ahead of such a head the grant stage
+    // takes the head into its return queue, which INSERTs the flow into
+    // the heap, as if it had been granted.
     // Such an entry stays shown through the edge when its ONU stays open.
     // Its ONU was open at the tick's start, so only the last set or clear
     // of the ONU since then decides. Each entry follows those changes and
@@ -124,6 +139,16 @@ module dsch_boundary_obuf (
         .any     (head_any)
     );
 
+    // The entry that follows the head
+    logic [7:0]  next;
+    logic [14:0] next_end;
+
+    dsch_boundary_pick #(.WIDTH(8)) u_next (
+        .request (valid & shown & ~dead & ~head),
+        .grant   (next),
+        .any     (ob_next_valid)
+    );
+
     dsch_boundary_pick #(.WIDTH(8)) u_check (
         .request (valid & dead & ~checked),
         .grant   (check_pick),
@@ -162,6 +187,7 @@ module dsch_boundary_obuf (
         remove_pointer = '0;
         check_onu      = '0;
         dead_onu       = '0;
+        next_end       = '0;
         for (int i = 0; i < 8; i++) begin
             head_pointer   = head_pointer   | ({3{head[i]}}       & pointer[i]);
             head_onu       = head_onu       | ({8{head[i]}}       & slot_onu[i]);
@@ -169,6 +195,7 @@ module dsch_boundary_obuf (
             remove_pointer = remove_pointer | ({3{remove[i]}}     & pointer[i]);
             check_onu      = check_onu      | ({8{check_pick[i]}} & slot_onu[i]);
             dead_onu       = dead_onu       | ({8{dead_pick[i]}}  & slot_onu[i]);
+            next_end       = next_end       | ({15{next[i]}}      & slot_end[i]);
         end
     end
 
@@ -176,6 +203,11 @@ module dsch_boundary_obuf (
     assign ob_flow  = {head_onu, 2'b00};
     assign ob_key   = head_end[14:2];
     assign ob_word  = word[head_pointer];
+    assign ob_stale    = |(head & reshown);
+    assign ob_next_key = next_end[14:2];
+
+    assign check_valid   = check;
+    assign check_onu_out = check_onu;
 
     assign clear_valid = remove_dead & ~quiet_dead;
     assign clear_flow  = {dead_onu, 2'b00};

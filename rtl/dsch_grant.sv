@@ -40,6 +40,11 @@ module dsch_grant (
     input  logic [12:0]  ob_key,
     input  logic [63:0]  ob_word,
     output logic         ob_take,
+    input  logic         ob_stale,
+    input  logic         ob_next_valid,
+    input  logic [12:0]  ob_next_key,
+    input  logic         ob_check_valid,
+    input  logic [7:0]   ob_check_onu,
     input  logic [255:0] fh_open,
     input  logic         any_open,
     input  logic [3:0]   tick_phase,
@@ -191,6 +196,7 @@ module dsch_grant (
     logic         root_open_late;
     logic [9:0]   root_open_flow;
     logic         ob_known;
+    logic         ob_seen;
     logic         root_known;
     logic         lane_known;
 
@@ -411,6 +417,24 @@ module dsch_grant (
     logic         cover_any_late;
     logic         lane_uncover;
 
+    // Opening buffer head offered again with a closed window's end
+    logic         ob_answer_a;
+    logic         ob_answer_b;
+    logic         ob_answer;
+    logic [12:0]  ob_answer_key;
+    logic         ob_fix_valid;
+    logic [7:0]   ob_fix_onu;
+    logic [12:0]  ob_fix_key;
+    logic         ob_fix_hit;
+    logic         ob_fix_fresh;
+    logic         ob_ranked;
+    logic [12:0]  ob_rank_key;
+    logic         ob_ranked_late;
+    logic         ob_stale_ask;
+    logic         ob_yield_late;
+    logic         ob_leave;
+    logic         transit_from_leave;
+
     // Opening buffer head
     logic         ob_open;
     logic         ob_ok;
@@ -591,7 +615,7 @@ module dsch_grant (
             lane_open_flow <= lane_flow;
             ob_open_late   <= fh_open[ob_flow[9:2]];
             ob_open_flow   <= ob_flow;
-            ob_late_key    <= ob_key;
+            ob_late_key    <= ob_rank_key;
             ob_late_word   <= ob_word[52:0];
             ob_open_seen   <= ob_valid;
             root_open_late <= fh_open[root_flow[9:2]];
@@ -848,7 +872,8 @@ module dsch_grant (
     // only once it was shown in the cycle before, so its key and word are
     // taken from the registered copies, which keeps the buffer's head
     // select off the compares and the choice.
-    assign ob_known   = ob_open_seen && (ob_open_flow == ob_flow);
+    assign ob_seen    = ob_open_seen && (ob_open_flow == ob_flow);
+    assign ob_known   = ob_seen && ob_ranked_late;
     assign root_known = (root_open_flow == root_flow);
     assign lane_known = (lane_open_flow == lane_flow);
 
@@ -933,7 +958,8 @@ module dsch_grant (
     // in a cycle with no commit or other return, since no later grant may
     // come to evict it, and its key would still be the closed window's end
     // when the ONU opens again
-    assign hold_leave     = hold_valid && hold_front && !arrive_slot && !hold_reg_open && !commit && !rsp_return && transit_room_one;
+    assign hold_leave     = hold_valid && hold_front && !arrive_slot && !hold_reg_open && !commit && !rsp_return && transit_room_one
+                         && !ob_leave;
 
     always_comb begin
         pending_valid     = 1'b0;
@@ -1098,7 +1124,60 @@ module dsch_grant (
     // A new head waits one cycle for its lookup
     assign ob_open = ob_open_late;
     assign ob_ok   = ob_valid && ob_known && ob_open;
-    assign ob_dead = ob_valid && ob_known && !ob_open;
+    assign ob_dead = ob_valid && ob_seen && !ob_open;
+
+    // A head that the buffer offers again after its window closed, because
+    // its ONU has another open window, still carries the closed window's
+    // end, which ranks it ahead of flows that end before the ONU's next
+    // window, and a port held over the edge would be released to it first.
+    // Such a head ranks by the earliest end that a lookup of its ONU shows
+    // after the edge, and it is no candidate until it has one. The buffer's
+    // lookup of the entry, in cycle 1 at the earliest, asks for the ONU, so
+    // the answer comes with the head's first cycle, and the head asks again
+    // while it has none. Answers in cycles 0 and 1 still show the windows
+    // before the edge. The key is kept through later edges, where, like
+    // every key here, it is one cycle late, and asked again from cycle 1,
+    // since the window whose end it holds can close there.
+    assign ob_answer_a   = (lka_asked_onu == ob_flow[9:2]) && lka_open && (tick_phase >= 4'd2);
+    assign ob_answer_b   = (lkb_asked_onu == ob_flow[9:2]) && lkb_open && (tick_phase >= 4'd2);
+    assign ob_answer     = ob_answer_a || ob_answer_b;
+    assign ob_answer_key = ob_answer_a ? lka_key : lkb_key;
+    assign ob_fix_hit    = ob_fix_valid && (ob_fix_onu == ob_flow[9:2]);
+    assign ob_stale_ask  = ob_valid && ob_stale && !(ob_fix_hit && ob_fix_fresh) && (tick_phase != 4'd0);
+    assign ob_ranked     = !ob_stale || ob_answer || ob_fix_hit;
+    assign ob_rank_key   = !ob_stale ? ob_key : (ob_answer ? ob_answer_key : ob_fix_key);
+
+    // The entry behind such a head is hidden behind it, so when it ranks
+    // strictly ahead of the head's key the head yields: the head leaves the
+    // buffer for the return queue, which INSERTs the flow with the ONU's
+    // earliest end, and it is tracked on the way like a flow that loses a
+    // commit. The leave takes the return and transit ports in a cycle with
+    // no dequeue answer to return, no commit, which it holds back for that
+    // cycle, and no expiry of the head.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            ob_fix_valid   <= 1'b0;
+            ob_fix_onu     <= '0;
+            ob_fix_key     <= '0;
+            ob_fix_fresh   <= 1'b0;
+            ob_ranked_late <= 1'b0;
+            ob_yield_late  <= 1'b0;
+        end else begin
+            ob_ranked_late <= ob_ranked;
+            ob_yield_late  <= ob_stale && ob_ranked && ob_next_valid && earlier(ob_next_key, ob_rank_key);
+            if (ob_stale && ob_answer) begin
+                ob_fix_valid <= 1'b1;
+                ob_fix_onu   <= ob_flow[9:2];
+                ob_fix_key   <= ob_answer_key;
+                ob_fix_fresh <= 1'b1;
+            end else if (tick_phase == 4'd0) begin
+                ob_fix_fresh <= 1'b0;
+            end
+        end
+    end
+
+    assign ob_leave = run && ob_valid && ob_known && ob_yield_late && !ob_dead
+                   && !(deq_stage_valid[1] && !deq_stage_hold[1]) && transit_room_two && room_lane;
 
     // ----------------------------------------------------------------------
     // Flows backlogged at an edge
@@ -1187,7 +1266,7 @@ module dsch_grant (
     // registered compares with the root have seen it, and a fronthaul lane
     // entry waits for its first lookup. A lane key moved while its own POP
     // settles waits a second cycle, since the next root is only shown then.
-    assign candidate_ob   = ob_ok && !block_ob && !gate_ob;
+    assign candidate_ob   = ob_ok && !block_ob && !gate_ob && !ob_yield_late;
     assign candidate_lane = lane_ok && !gate_lane && !lane_step_back && !lane_key_moved && !lane_key_unsure;
     assign candidate_hold = hold_ok && !block_hold && !root_before_hold && !root_fix_before_hold && !gate_hold && !last_key_moved;
 
@@ -1251,7 +1330,7 @@ module dsch_grant (
     // A fronthaul flow that can lose this commit needs a transit entry
     assign transit_needed = (hold_now_valid && hold_fronthaul) || (pending_valid && pending_fronthaul);
 
-    assign commit      = run && !commit_last && deq_slot_free && room_commit && (transit_room_one || !transit_needed)
+    assign commit      = run && !commit_last && !ob_leave && deq_slot_free && room_commit && (transit_room_one || !transit_needed)
                       && !gnt_valid && !drop_first && (pick_ob || pick_hold || (pick_lane && room_lane));
     assign load_drop   = run && drop_valid && output_free && !head_first && !(gnt_valid && grant_waits) && !commit;
     assign drop_ready  = load_drop;
@@ -1857,10 +1936,16 @@ module dsch_grant (
 
     // The first lookup serves a fronthaul root in the cycles in which the
     // second one serves the last granted flow, so the root is asked every
-    // other cycle and the last granted flow in every cycle
+    // other cycle and the last granted flow in every cycle. The opening
+    // buffer's check of an entry whose window closed goes first, and a head
+    // offered again without a key of its own goes before the lane's lookup.
     always_comb begin
-        if (peek_redirect && (insert_root_flow[1:0] == 2'd0)) begin
+        if (ob_check_valid) begin
+            lka_idle_onu = ob_check_onu;
+        end else if (peek_redirect && (insert_root_flow[1:0] == 2'd0)) begin
             lka_idle_onu = insert_root_flow[9:2];
+        end else if (ob_stale_ask) begin
+            lka_idle_onu = ob_flow[9:2];
         end else if (lane_key_unsure) begin
             lka_idle_onu = lane_flow[9:2];
         end else if (!idle_toggle && (root_flow[1:0] == 2'd0)) begin
@@ -1870,9 +1955,9 @@ module dsch_grant (
         end
     end
 
-    assign push_a      = (evict && !bypass) || (rsp_return && !answer_bypass) || hold_leave;
-    assign push_a_flow = rsp_return ? rsp_flow : hold_now_flow;
-    assign push_a_key  = rsp_return ? rsp_key : hold_now_key;
+    assign push_a      = (evict && !bypass) || (rsp_return && !answer_bypass) || hold_leave || ob_leave;
+    assign push_a_flow = ob_leave ? ob_open_flow : (rsp_return ? rsp_flow : hold_now_flow);
+    assign push_a_key  = ob_leave ? ob_late_key : (rsp_return ? rsp_key : hold_now_key);
 
     dsch_grant_return u_return (
         .clk         (clk),
@@ -1901,21 +1986,26 @@ module dsch_grant (
 
     // A fronthaul flow is tracked from the cycle it stops being a candidate
     // until the heap root shows it, so that no later flow goes first
-    assign transit_enter_a      = (commit && ((evict && hold_fronthaul && !bypass) || (pending_valid && pending_fronthaul))) || hold_leave;
-    assign transit_enter_a_flow = pending_valid ? deq_pending_flow : hold_now_flow;
-    assign transit_enter_a_key  = pending_valid ? pending_key : hold_now_key;
+    assign transit_enter_a      = (commit && ((evict && hold_fronthaul && !bypass) || (pending_valid && pending_fronthaul))) || hold_leave
+                               || ob_leave;
+    assign transit_enter_a_flow = ob_leave ? ob_open_flow : (pending_valid ? deq_pending_flow : hold_now_flow);
+    assign transit_enter_a_key  = ob_leave ? ob_late_key : (pending_valid ? pending_key : hold_now_key);
     assign transit_enter_b      = lane_yield && lane_fronthaul;
 
     // The entry cycle's lookups of these flows are read in the next cycle
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             transit_from_pending <= 1'b0;
+            transit_from_leave   <= 1'b0;
         end else begin
             transit_from_pending <= pending_valid;
+            transit_from_leave   <= ob_leave;
         end
     end
 
-    assign transit_enter_a_open = transit_from_pending ? pending_open_late : hold_reg_open;
+    // A leaving head's own lookup of the cycle after its leave stands in
+    assign transit_enter_a_open = transit_from_leave ? ob_open_late
+                                : (transit_from_pending ? pending_open_late : hold_reg_open);
 
     // A flow leaves its transit entry when it is POPped or taken into the
     // lane with its answer, which never happen in one cycle
@@ -2010,7 +2100,7 @@ module dsch_grant (
 
     // The take names the head shown in this cycle, which can change by the
     // next cycle when the boundary engine sorts a new entry in ahead of it
-    assign ob_take = (commit && pick_ob) || clear_ob;
+    assign ob_take = (commit && pick_ob) || clear_ob || ob_leave;
 
     // ----------------------------------------------------------------------
     // Grant output

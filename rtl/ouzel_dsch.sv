@@ -149,6 +149,11 @@ module ouzel_dsch #(
     logic [9:0]   ob_flow;
     logic [12:0]  ob_key;
     logic [63:0]  ob_word;
+    logic         ob_stale;
+    logic         ob_next_valid;
+    logic [12:0]  ob_next_key;
+    logic         ob_check_valid;
+    logic [7:0]   ob_check_onu;
     logic [255:0] fh_open;
     logic [3:0]   tick_phase;
     logic         any_open;
@@ -439,6 +444,11 @@ module ouzel_dsch #(
         .ob_key              (ob_key),
         .ob_word             (ob_word),
         .ob_take             (ob_take),
+        .ob_stale            (ob_stale),
+        .ob_next_valid       (ob_next_valid),
+        .ob_next_key         (ob_next_key),
+        .ob_check_valid      (ob_check_valid),
+        .ob_check_onu        (ob_check_onu),
         .fh_open             (fh_open),
         .any_open            (any_open),
         .lka_onu             (lka_onu),
@@ -585,6 +595,11 @@ module ouzel_dsch #(
         .ob_key           (ob_key),
         .ob_word          (ob_word),
         .ob_take          (ob_take),
+        .ob_stale         (ob_stale),
+        .ob_next_valid    (ob_next_valid),
+        .ob_next_key      (ob_next_key),
+        .ob_check_valid   (ob_check_valid),
+        .ob_check_onu     (ob_check_onu),
         .fh_open          (fh_open),
         .any_open         (any_open),
         .tick_phase       (tick_phase),

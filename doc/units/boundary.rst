@@ -174,9 +174,14 @@ entry leaves and its scheduled bit is cleared through
 still open the entry is offered again with its old key. This keeps a
 backlogged flow scheduled across back-to-back windows of one ONU, where
 the next window's prefetch finds the bit set and skips the flow. The old
-key is the end of a closed window and ranks the entry first, so the flow
-is granted soon after the edge, and the grant stage's lookups key it
-from then on. A counter load holds back every entry, pending ones
+key is the end of a closed window, so the buffer flags such a head
+(``ob_stale``), shows the key of the entry behind the head
+(``ob_next_valid``, ``ob_next_key``) and gives the ONU of each entry it
+checks (``ob_check_valid``, ``ob_check_onu``): the grant stage asks a
+lookup for that ONU in the same cycle and ranks the head by the ONU's
+earliest open end, and when the entry behind ranks strictly ahead of it
+the grant stage takes the head (``ob_take``) into its return queue
+instead of granting it. A counter load holds back every entry, pending ones
 included, and the empty eligibility bits then drop them all. Retiring
 entries leave without a clear.
 

@@ -145,7 +145,23 @@ returning flows, a free transit entry when a fronthaul flow can lose the
 holding register, and no drop waiting after a grant. The commit
 loads the output register, dequeues the descriptor, commits the shaper
 check of a residential grant and takes the opening buffer's head when
-it came from there (``ob_take`` in the same cycle). Waiting for an empty
+it came from there (``ob_take`` in the same cycle).
+
+A buffer head that the boundary engine offers again after its window
+closed (``ob_stale``) carries that window's end. The grant stage ranks
+it by the earliest end among its ONU's open windows: the first lookup
+is asked for the ONU of the entry that the buffer checks
+(``ob_check_valid``, ``ob_check_onu``), ahead of its other users, and
+again for the head's ONU while the head has no answer from after the
+edge; answers in cycles 0 and 1 of a tick, which show the windows before
+the edge, are not taken, and the head is no candidate without an answer.
+When the entry behind the head (``ob_next_valid``, ``ob_next_key``)
+ranks strictly ahead of that key, the head leaves: ``ob_take`` rises
+without a commit, the flow goes to the return queue, which INSERTs it
+with the looked-up key, and it enters a transit entry. The leave takes
+a cycle with no dequeue answer to return, no expiry of the head, room
+for two transit entries and fewer than four returning flows, and no
+commit issues in that cycle. Waiting for an empty
 register keeps ``gnt_ready``, which the port budget makes late, out of
 the choice. Commits come at most every two cycles, so a port that takes
 every grant at once loses no cycle. A drop can still be loaded in the
@@ -429,8 +445,9 @@ peek                   ``pk_req``, ``pk_flow[9:0]`` out, ``pk_rsp_valid``, ``pk_
                        ``pk_rsp_word[63:0]`` in
 dequeue                ``dq_req``, ``dq_flow[9:0]`` out, ``dq_rsp_valid``, ``dq_rsp_empty``,
                        ``dq_rsp_word[63:0]`` in
-opening buffer         ``ob_valid``, ``ob_flow[9:0]``, ``ob_key[12:0]``, ``ob_word[63:0]`` in,
-                       ``ob_take`` out
+opening buffer         ``ob_valid``, ``ob_flow[9:0]``, ``ob_key[12:0]``, ``ob_word[63:0]``,
+                       ``ob_stale``, ``ob_next_valid``, ``ob_next_key[12:0]``,
+                       ``ob_check_valid``, ``ob_check_onu[7:0]`` in, ``ob_take`` out
 windows                ``fh_open[255:0]``, ``any_open``, ``rtime[12:0]`` in
 lookups                ``lka_onu[7:0]``, ``lkb_onu[7:0]`` out, ``lka_open``, ``lka_key[12:0]``,
                        ``lkb_open``, ``lkb_key[12:0]`` in
@@ -464,7 +481,8 @@ Point                               Reading in this unit
 ==================================  ==============================================================
 ``sh_*`` signals                    ``sh_done`` added, and ``sh_len`` is given with the commit
 ``ob_take``                         combinational with the commit, and it names the head shown in
-                                    that cycle
+                                    that cycle; also high for a head offered again that leaves for
+                                    the return queue
 ``sched_clear``                     registered, one clear a cycle
 ``gs_ready``                        may depend on ``gs_pop``, and the root shown when it is high
                                     is the entry that a POP removes

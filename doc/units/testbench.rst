@@ -428,8 +428,11 @@ and ``window_merge`` with ``closed_claim``, ``closed_first``,
 name. ``edge_intake`` form b, the ``closed_claim`` run with all its
 forms, ``last_place``, ``rival_close``, ``rival_edge``, ``cover_tie``,
 ``close_pair``, ``late_release`` and the random run's held form with
-seeds 1, 7 and 24 (``held_port``, ``held_port_7``, ``held_port_24``) run
-outside the list. A grant of ``last_place``
+seeds 1, 7, 24, 42 and 52 (``held_port``, ``held_port_7``,
+``held_port_24``, ``held_port_42``, ``held_port_52``) run outside the
+list. Each of the five failed the fronthaul order on the RTL of commit
+``a4b719f``, and seed 52 still fails (signoff/pending,
+long-bench-held_port_52). A grant of ``last_place``
 offered before W1's edge counts against W2 alone (block specification,
 section 12.1), so the check of the later descriptor applies only to a
 grant offered while W1 is open.
