@@ -831,6 +831,9 @@ module ouzel_dsch_tb;
             end
             default:      limit_ns = 400_000;
         endcase
+        // Drawn rounds of close_pair and late_release take about 6 us each
+        if ($value$plusargs("drawn=%d", periods))
+            limit_ns = limit_ns + longint'(periods) * 20_000;
         started = 1;
         #(real'(limit_ns));
         fail($sformatf("watchdog: %s did not finish in %0d ns", test_name, limit_ns));

@@ -127,6 +127,7 @@
     task automatic test_close_pair();
         int missed;
         int forms;
+        int rounds;
         missed = 0;
 
         close_pair_form("given", '{pair_offers(PAIR_FIRST_ONU,  1, 2,  8),
@@ -142,6 +143,22 @@
             close_pair_form($sformatf("drawn %0d", i + 1),
                             '{pair_offers(PAIR_FIRST_ONU, offers[0], offers[1], offers[2]),
                               pair_offers(PAIR_SECOND_ONU, offers[3], offers[4], offers[5])}, missed);
+            forms++;
+        end
+
+        // With +drawn=N, N more rounds draw 1 to 6 descriptors for each
+        // closing ONU, one every 2 to 5 cycles, the first 1 to 30 cycles
+        // before E
+        if (!$value$plusargs("drawn=%d", rounds))
+            rounds = 0;
+        for (int round = 0; round < rounds; round++) begin
+            pair_offers_t first;
+            pair_offers_t second;
+            first  = pair_offers(PAIR_FIRST_ONU, random_range(1, 6), random_range(2, 5), random_range(1, 30));
+            second = pair_offers(PAIR_SECOND_ONU, random_range(1, 6), random_range(2, 5), random_range(1, 30));
+            close_pair_form($sformatf("round %0d (%0d/%0d/%0d, %0d/%0d/%0d)", round + 1,
+                                      first.count, first.gap, first.lead, second.count, second.gap, second.lead),
+                            '{first, second}, missed);
             forms++;
         end
 

@@ -34,7 +34,8 @@
         return $sformatf("cycle %0d", at - edge_cycle);
     endfunction
 
-    task automatic late_release_form(int tick, int message_lead, int offer_step, int lows [$]);
+    task automatic late_release_form(int tick, int message_lead, int offer_step, int lows [$],
+                                     int rival_first = LATE_RIVAL_FIRST, string label = "");
         string  what;
         int     flow;
         int     rival_flow;
@@ -49,7 +50,7 @@
         longint due_from;
         bit     missed;
 
-        what       = $sformatf("late_release, s = %0d", tick);
+        what       = $sformatf("late_release%s, s = %0d", label, tick);
         flow       = flow_of(LATE_ONU, 0);
         rival_flow = flow_of(LATE_RIVAL_ONU, 0);
         power_up();
@@ -76,7 +77,7 @@
             end
             begin
                 for (int n = 0; n < LATE_RIVAL_N; n++) begin
-                    wait_until(edge_cycle + LATE_RIVAL_FIRST + offer_step * n - 1);
+                    wait_until(edge_cycle + rival_first + offer_step * n - 1);
                     void'(send_desc(rival_flow, LATE_RIVAL_LENGTH));
                 end
             end
@@ -140,9 +141,28 @@
         check_status(what);
     endtask
 
+    // With +drawn=N, N rounds after a reset each draw s from 48 to 63, the
+    // slot's lead from 68 to 78 cycles, single-cycle drops of gnt_ready in
+    // about one of six of the 48 cycles after the edge of s, a trickle
+    // period of 4 to 9 cycles and a first offer 5 to 8 cycles before that
+    // edge, in place of the four given forms
     task automatic test_late_release();
-        late_release_form(60, 70, 6, '{7, 14, 15, 25, 37, 47});
-        late_release_form(57, 70, 6, '{7, 14, 15, 25, 37, 47});
-        late_release_form(48, 78, 4, '{3, 6, 8, 9, 19, 40, 42});
-        late_release_form(52, 68, 4, '{1, 13, 14, 15, 19, 33, 38});
+        int rounds;
+        if (!$value$plusargs("drawn=%d", rounds))
+            rounds = 0;
+        if (rounds == 0) begin
+            late_release_form(60, 70, 6, '{7, 14, 15, 25, 37, 47});
+            late_release_form(57, 70, 6, '{7, 14, 15, 25, 37, 47});
+            late_release_form(48, 78, 4, '{3, 6, 8, 9, 19, 40, 42});
+            late_release_form(52, 68, 4, '{1, 13, 14, 15, 19, 33, 38});
+        end
+        for (int round = 0; round < rounds; round++) begin
+            int lows [$];
+            for (int c = 1; c <= 48; c++) begin
+                if (random_below(6) == 0)
+                    lows.push_back(c);
+            end
+            late_release_form(random_range(48, 63), random_range(68, 78), random_range(4, 9), lows,
+                              -random_range(5, 8), $sformatf(" drawn %0d", round + 1));
+        end
     endtask

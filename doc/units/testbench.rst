@@ -383,12 +383,20 @@ close_pair          ONU 20 backlogged and opening at edge E,      ONU 20's first
                     ONUs 140 and 200 (and 170 in one form)
                     closing at E, with 1 to 6 descriptors each,
                     the first offered 8 to 24 cycles before E (9
-                    forms).
+                    forms). With +drawn=N, N more rounds draw 1
+                    to 6 descriptors for each closing ONU, one
+                    every 2 to 5 cycles, the first 1 to 30
+                    cycles before E.
 late_release        GUARD 8, ONU 30 with 80 queued and windows    A fronthaul grant by cycle 4 of W3's      none
                     W1, W2 and W3 from one slot, W1 and W2        edge, and ONU 30 granted within 96
                     reached by their first grants, ONU 140        cycles while W3 is open and its bytes
                     granted between them, single-cycle stalls,    are not yet granted.
-                    s = 60, 57, 48 and 52.
+                    s = 60, 57, 48 and 52. With +drawn=N, N
+                    rounds draw s from 48 to 63, the slot's lead
+                    from 68 to 78 cycles, stalls in about one
+                    of six of the 48 cycles after the edge of
+                    s, a trickle period of 4 to 9 cycles and a
+                    first offer 5 to 8 cycles before that edge.
 ==================  ============================================  ========================================  =======
 
 The design simulates at about 20,000 cycles a second in Verilator, so a
@@ -432,7 +440,10 @@ seeds 1, 7, 24, 42 and 52 (``held_port``, ``held_port_7``,
 ``held_port_24``, ``held_port_42``, ``held_port_52``) run outside the
 list. Each of the five failed the fronthaul order on the RTL of commit
 ``a4b719f``, and seed 52 still fails (signoff/pending,
-long-bench-held_port_52). A grant of ``last_place``
+long-bench-held_port_52). The drawn forms of ``close_pair`` and
+``late_release`` with 150 rounds each (``close_pair_drawn``,
+``late_release_drawn``) also run outside the list; the first fails
+(signoff/pending, long-bench-close_pair_drawn). A grant of ``last_place``
 offered before W1's edge counts against W2 alone (block specification,
 section 12.1), so the check of the later descriptor applies only to a
 grant offered while W1 is open.
