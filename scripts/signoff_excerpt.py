@@ -19,7 +19,7 @@ for log in logs:
         line=line.rstrip('\n')
         line=re.sub(r'(?:\.\./)*(?:\.\.)?/var/cache/ouzel/run\w+', 'build', line)
         line=re.sub(r'/work/closing\d+/build', 'build', line)
-        if re.match(r'^signoff \d', line) or line.startswith('figures:') or re.match(r'^(PASS|FAIL|N/A|SKIP|SIGNOFF)\b', line):
+        if re.match(r'^signoff \d', line) or line.startswith('figures:') or re.match(r'^(PASS|FAIL|ERROR|N/A|SKIP|SIGNOFF)\b', line):
             out.append(line[:200]); notes=0
         elif re.match(r'^\s+note:', line):
             if notes<2: out.append(line[:200])
