@@ -86,6 +86,9 @@ Run  Stage      Design state                                Outline (um)   WNS (
 55f  final      final revision                              229.6 x 143.9  +49.4     0.0       +23.3      0         0    96,390  13,732
 56   final      commit 1fc1ef9, third surplus place         229.6 x 143.9  +30.4     0.0       +32.2      0         0    88,687  12,602
 56f  final      final revision                              229.6 x 143.9  +38.2     0.0       +29.2      0         0    95,403  13,678
+57   final      commit a4b719f, base, run stopped           229.6 x 143.9  +33.9     0.0       +33.5      1         0    87,446  n/r
+58   final      commit 33ef391, buffer head offered again   229.6 x 143.9  +23.9     0.0       +33.1      0         0    89,119  12,641
+58f  final      final revision                              229.6 x 143.9  +38.5     0.0       +35.3      0         0    97,931  13,978
 ===  =========  ==========================================  =============  ========  ========  =========  ========  ===  ======  ==========
 
 n/a: stage not reached. n/r: not recorded by that run. A run number with f is
@@ -183,3 +186,11 @@ the grant stage's registers +73.2 and +45.2 ps.
   check with a second seed. Both revisions' reports are excerpted in
   ``signoff_run56.txt``, and ``signoff.csv`` holds the figures that
   sign-off recorded from it.
+* ``18_buffer_head_rank.rst``: run 57, the stopped run of commit a4b719f
+  (the closing-pair and late-answer fixes), and run 58, the clean run of
+  commit 33ef391, which adds the grant stage's ranking of a buffer head
+  offered again: the base's SIGNOFF PASS, the final revision's sign-off
+  whose four audit checks timed out, the hand-off views of both
+  revisions and the probes outside the sign-off list. Both revisions'
+  reports are excerpted in ``signoff_run58.txt``, and ``signoff.csv``
+  holds the figures that sign-off recorded from it.

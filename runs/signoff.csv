@@ -1,29 +1,25 @@
 name,figure,value
 ouzel_dsch,bench_mdesc_per_s,258.2
-ouzel_dsch,cell_area_um2,12602.1
+ouzel_dsch,cell_area_um2,12641
 ouzel_dsch,core_area_um2,32571.3
 ouzel_dsch,die_area_um2,32973.1
 ouzel_dsch,excepted_endpoints,162
 ouzel_dsch,exceptions,6
-ouzel_dsch,hold_slack_ns,0.012853
+ouzel_dsch,hold_slack_ns,0.013101
 ouzel_dsch,max_delays_ns,1.111
 ouzel_dsch,period_ns,1.111
-ouzel_dsch,power_mw,147.241
-ouzel_dsch,setup_slack_ns,0.038697
-ouzel_dsch,synth_cells,73582
-ouzel_dsch,timed_endpoints,60782
-ouzel_dsch,wire_length_um,805066
+ouzel_dsch,power_mw,147.55
+ouzel_dsch,setup_slack_ns,0.030918
+ouzel_dsch,synth_cells,73625
+ouzel_dsch,timed_endpoints,60886
+ouzel_dsch,wire_length_um,815146
 ouzel_dsch_final,bench_mdesc_per_s,244.3
-ouzel_dsch_final,cell_area_um2,13678.5
+ouzel_dsch_final,cell_area_um2,13978.3
 ouzel_dsch_final,core_area_um2,32571.3
 ouzel_dsch_final,die_area_um2,32973.1
-ouzel_dsch_final,excepted_endpoints,162
-ouzel_dsch_final,exceptions,6
-ouzel_dsch_final,hold_slack_ns,0.013283
-ouzel_dsch_final,max_delays_ns,1.111
+ouzel_dsch_final,hold_slack_ns,0.013013
 ouzel_dsch_final,period_ns,1.111
-ouzel_dsch_final,power_mw,148.412
-ouzel_dsch_final,setup_slack_ns,0.044318
-ouzel_dsch_final,synth_cells,79632
-ouzel_dsch_final,timed_endpoints,65610
-ouzel_dsch_final,wire_length_um,848117
+ouzel_dsch_final,power_mw,148.735
+ouzel_dsch_final,setup_slack_ns,0.046499
+ouzel_dsch_final,synth_cells,80877
+ouzel_dsch_final,wire_length_um,869024

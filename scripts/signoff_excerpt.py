@@ -24,7 +24,7 @@ for log in logs:
         elif re.match(r'^\s+note:', line):
             if notes<2: out.append(line[:200])
             notes+=1
-        elif re.match(r'^\s+(fail|FAIL|miss|MISS)', line):
+        elif re.match(r'^\s+(fail|FAIL|miss|MISS|error)', line):
             out.append(line[:200])
     out.append('')
 print('\n'.join(out).rstrip('\n'))
