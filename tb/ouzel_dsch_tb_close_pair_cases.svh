@@ -35,6 +35,18 @@
         '{6, 2, 18,    3, 3, 24}
     };
 
+    // Count, gap and lead of ONU 140, then of ONU 200, where the closing
+    // ONUs' enqueue INSERTs issue before cycle 0 and one of them reaches the
+    // root or the lane at the edge behind the other
+    localparam int PAIR_BEHIND = 5;
+    localparam int PAIR_BEHIND_OFFERS [PAIR_BEHIND][6] = '{
+        '{1, 2, 11,    1, 2, 13},
+        '{2, 5, 13,    3, 5, 13},
+        '{5, 2,  9,    2, 3, 16},
+        '{4, 5, 15,    4, 3, 12},
+        '{6, 2, 18,    5, 5, 16}
+    };
+
     typedef struct {
         int onu;
         int count;
@@ -141,6 +153,15 @@
             int offers [6];
             offers = PAIR_DRAWN_OFFERS[i];
             close_pair_form($sformatf("drawn %0d", i + 1),
+                            '{pair_offers(PAIR_FIRST_ONU, offers[0], offers[1], offers[2]),
+                              pair_offers(PAIR_SECOND_ONU, offers[3], offers[4], offers[5])}, missed);
+            forms++;
+        end
+
+        for (int i = 0; i < PAIR_BEHIND; i++) begin
+            int offers [6];
+            offers = PAIR_BEHIND_OFFERS[i];
+            close_pair_form($sformatf("root behind %0d", i + 1),
                             '{pair_offers(PAIR_FIRST_ONU, offers[0], offers[1], offers[2]),
                               pair_offers(PAIR_SECOND_ONU, offers[3], offers[4], offers[5])}, missed);
             forms++;
