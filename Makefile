@@ -356,7 +356,7 @@ LONG_RUNS  += random_seed123:+test=random+seed=123 random_seed142:+test=random+s
 LONG_RUNS  += close_pair:+test=close_pair late_release:+test=late_release
 LONG_RUNS  += held_port:+test=random+seed=1+hold=1 held_port_7:+test=random+seed=7+hold=1 held_port_24:+test=random+seed=24+hold=1
 LONG_RUNS  += held_port_42:+test=random+seed=42+hold=1 held_port_52:+test=random+seed=52+hold=1
-LONG_RUNS  += close_pair_drawn:+test=close_pair+drawn=150 late_release_drawn:+test=late_release+drawn=150
+LONG_RUNS  += close_pair_drawn:+test=close_pair+drawn=150 late_release_drawn:+test=late_release+drawn=150 close_pair_idle:+test=close_pair+idle=1
 LONG_RUNS  += $(if $(filter final,$(REVISION)),random:+test=random+seed=19 release_five:+test=release+case=15+five=16 release_insert:+test=release+case=16 release_after:+test=release+case=18 release_rival:+test=release+case=19)
 LONG_KEEP  := $(if $(filter final,$(REVISION)),,1)
 

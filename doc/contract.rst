@@ -296,7 +296,9 @@ Outputs toward the grant stage: ``ob_valid``, ``ob_flow[9:0]``,
 and ``ftc[23:0]``. Two lookups for fronthaul keys, ``a`` and ``b``:
 ``lka_onu[7:0]`` -> ``lka_open``, ``lka_key[12:0]`` one cycle later (the
 earliest end among the ONU's open windows), and the same for ``lkb``.
-Status: ``open_count[5:0]``, pulse ``ev_rej_open``.
+Status: ``open_count[5:0]``, pulse ``ev_rej_open``. The earliest end among
+the open windows, ``first_valid`` and ``first_key[12:0]``, valid from
+cycle 2 of each tick.
 
 The boundary engine stages the first two windows for the next edge in
 the last phase of the tick and in the edge cycle, and peeks the eight

@@ -1026,7 +1026,15 @@ from the lane leaves it at least three places (section 4.8). A grant
 already offered when a boundary passes is held until ``gnt_ready`` takes
 it, as the valid/ready rule requires, and the first opening grant then
 follows two cycles after its transfer, or by cycle 4 when it is taken in
-cycle 0 or 1 of the edge. The boundary peeks have their own
+cycle 0 or 1 of the edge. The entries of windows that close at the edge
+rank ahead of the opening head by their keys, and they can reach the
+root or the lane before the lookups show them closed, from cycle 2. So in
+cycles 2 and 3 a head whose key is the earliest end among the open
+windows, which the open-window list keeps from cycle 2 of each tick, is
+held back by no other entry: any entry that ranks ahead of it by key
+carries the end of a closed window. A head with an open window of
+another ONU ending earlier still waits behind such entries until they
+are looked up or POPped. The boundary peeks have their own
 port, which takes them whatever the grant stage does, so the heads of
 eight windows at one edge reach the opening buffer before the edge and
 are granted in end order. Only a peek that is refused too late to be

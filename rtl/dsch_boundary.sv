@@ -65,6 +65,8 @@ module dsch_boundary (
     // Eligibility
     output logic [255:0] fh_open,
     output logic         any_open,
+    output logic         first_valid,
+    output logic [12:0]  first_key,
 
     // Key lookups
     input  logic [7:0]   lka_onu,
@@ -286,7 +288,9 @@ module dsch_boundary (
         .lkb_open     (lkb_open),
         .lkb_key      (lkb_key),
         .open_count   (open_count),
-        .any_open     (any_open)
+        .any_open     (any_open),
+        .first_valid  (first_valid),
+        .first_key    (first_key)
     );
 
     // ----------------------------------------------------------------------

@@ -38,7 +38,11 @@ module dsch_boundary_list #(
 
     // Status
     output logic [5:0]  open_count,
-    output logic        any_open
+    output logic        any_open,
+
+    // Earliest end among the open windows, from cycle 2 of a tick
+    output logic        first_valid,
+    output logic [12:0] first_key
 );
 
     // Slot 0 holds the latest end and the last used slot the earliest, so
@@ -172,6 +176,32 @@ module dsch_boundary_list #(
             live       <= live_after + grow;
             tail       <= tail - advance + grow;
             scan_done  <= scan_done | ~close1 | ((tail == 6'd2) & ~insert_valid);
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Earliest open end
+    // ----------------------------------------------------------------------
+
+    // In the cycle after an edge every used slot is shown, no insert has
+    // shifted the list yet and the tail scan starts at the last used slot,
+    // so the tail scan's first end is the earliest end of the open windows,
+    // which no window changes until the next edge. It is kept from cycle 2
+    // of the tick until cycle 1 of the next one, and cleared with no open
+    // window.
+    logic after_edge;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n | flush) begin
+            after_edge  <= 1'b0;
+            first_valid <= 1'b0;
+            first_key   <= '0;
+        end else begin
+            after_edge <= apply;
+            if (after_edge) begin
+                first_valid <= (tail != 6'd0);
+                first_key   <= tail_end0[14:2];
+            end
         end
     end
 

@@ -47,6 +47,8 @@ module dsch_grant (
     input  logic [7:0]   ob_check_onu,
     input  logic [255:0] fh_open,
     input  logic         any_open,
+    input  logic         first_valid,
+    input  logic [12:0]  first_key,
     input  logic [3:0]   tick_phase,
     input  logic [12:0]  rtime,
     output logic [7:0]   lka_onu,
@@ -439,6 +441,7 @@ module dsch_grant (
     logic         ob_open;
     logic         ob_ok;
     logic         ob_dead;
+    logic         ob_earliest;
 
     // Choice
     logic         block_hold;
@@ -1126,6 +1129,18 @@ module dsch_grant (
     assign ob_ok   = ob_valid && ob_known && ob_open;
     assign ob_dead = ob_valid && ob_seen && !ob_open;
 
+    // In cycles 2 and 3 of an edge, in which a commit keeps the bound of
+    // cycle 4, a head whose key is the earliest end among the open windows
+    // ranks first: a fronthaul entry anywhere that ranks ahead of it by key
+    // carries the end of a window that has closed, so its ONU is closed or
+    // ranks no earlier than the head, and ties go to the buffer. Such a
+    // head is held back by no entry and no gate, so the entries of windows
+    // that close at the edge, which reach the root or the lane before the
+    // lookups show them closed, cannot delay it past the bound, however
+    // many there are and whenever their INSERTs issued. The earliest end
+    // is known from cycle 2 of the tick.
+    assign ob_earliest = first_valid && ((tick_phase == 4'd2) || (tick_phase == 4'd3)) && (first_key == ob_late_key);
+
     // A head that the buffer offers again after its window closed, because
     // its ONU has another open window, still carries the closed window's
     // end, which ranks it ahead of flows that end before the ONU's next
@@ -1216,7 +1231,7 @@ module dsch_grant (
     // A root being fetched that ranks ahead holds back the others, so
     // that grants keep their order
     assign block_hold = lane_preparing && lane_at_least_hold && !lane_fresh;
-    assign block_ob   = lane_preparing && lane_fronthaul && earlier(lane_key, ob_late_key) && !lane_fresh && !lane_spent;
+    assign block_ob   = lane_preparing && lane_fronthaul && earlier(lane_key, ob_late_key) && !lane_fresh && !lane_spent && !ob_earliest;
 
     // A flow on its way back, or the last granted one before its answer,
     // holds back every candidate that ranks strictly after it
@@ -1259,8 +1274,9 @@ module dsch_grant (
         end
     end
 
-    assign gate_ob = ob_steady ? (gate_ob_pending_late || gate_ob_transit_late || gate_ob_cover_late || root_before_ob || root_fix_before_ob)
-                               : (pending_any_late || transit_any_late || cover_any_late || root_open_front_late);
+    assign gate_ob = !ob_earliest
+                  && (ob_steady ? (gate_ob_pending_late || gate_ob_transit_late || gate_ob_cover_late || root_before_ob || root_fix_before_ob)
+                                : (pending_any_late || transit_any_late || cover_any_late || root_open_front_late));
 
     // A key that a lookup has just moved waits one cycle, until the
     // registered compares with the root have seen it, and a fronthaul lane
@@ -1271,8 +1287,8 @@ module dsch_grant (
     assign candidate_hold = hold_ok && !block_hold && !root_before_hold && !root_fix_before_hold && !gate_hold && !last_key_moved;
 
     // Ties go to the opening buffer, then to the root
-    assign lane_beats_ob   = lane_fronthaul && earlier(lane_key, ob_late_key);
-    assign hold_beats_ob   = hold_fronthaul && earlier(last_key, ob_late_key);
+    assign lane_beats_ob   = lane_fronthaul && earlier(lane_key, ob_late_key) && !ob_earliest;
+    assign hold_beats_ob   = hold_fronthaul && earlier(last_key, ob_late_key) && !ob_earliest;
     assign hold_beats_lane = (hold_fronthaul && !lane_fronthaul) || ((hold_fronthaul == lane_fronthaul) && hold_before_lane);
 
     // A ready candidate held back by a registered gate, a moved key or a

@@ -157,6 +157,8 @@ module ouzel_dsch #(
     logic [255:0] fh_open;
     logic [3:0]   tick_phase;
     logic         any_open;
+    logic         first_valid;
+    logic [12:0]  first_key;
     logic         lka_open;
     logic [12:0]  lka_key;
     logic         lkb_open;
@@ -451,6 +453,8 @@ module ouzel_dsch #(
         .ob_check_onu        (ob_check_onu),
         .fh_open             (fh_open),
         .any_open            (any_open),
+        .first_valid         (first_valid),
+        .first_key           (first_key),
         .lka_onu             (lka_onu),
         .lka_open            (lka_open),
         .lka_key             (lka_key),
@@ -602,6 +606,8 @@ module ouzel_dsch #(
         .ob_check_onu     (ob_check_onu),
         .fh_open          (fh_open),
         .any_open         (any_open),
+        .first_valid      (first_valid),
+        .first_key        (first_key),
         .tick_phase       (tick_phase),
         .rtime            (rkey),
         .lka_onu          (lka_onu),

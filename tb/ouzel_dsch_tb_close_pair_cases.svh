@@ -22,6 +22,9 @@
     localparam int PAIR_OPEN_LENGTH  = 300;
     localparam int PAIR_CLOSE_LENGTH = 200;
     localparam int PAIR_OFFER_SPAN   = 60;
+    localparam int PAIR_IDLE_ONU     = 230;
+    localparam int PAIR_IDLE_BYTES   = 667;
+    localparam int PAIR_IDLE_END     = 33;
     localparam int PAIR_DRAWN        = 7;
 
     // Count, gap and lead of ONU 140, then of ONU 200
@@ -59,6 +62,8 @@
     // ONU 20 holds six descriptors from before the slot. Each closing ONU
     // gets `count` descriptors, one every `gap` cycles from cycle -`lead` of
     // the edge E at tick 29.
+    // With +idle=1, ONU 230 also holds [27, 33) with no descriptor, an open
+    // window that ends before ONU 20's
     task automatic close_pair_form(string form, pair_offers_t closing [$], ref int missed);
         string  what;
         longint edge_cycle;
@@ -89,6 +94,8 @@
             if (closing[i].onu == PAIR_THIRD_ONU)
                 u_tmsg_source.push(raw_message(PAIR_THIRD_ONU, PAIR_THIRD_BYTES, PAIR_EDGE_TICK, 0));
         end
+        if ($test$plusargs("idle=1"))
+            u_tmsg_source.push(raw_message(PAIR_IDLE_ONU, PAIR_IDLE_BYTES, PAIR_IDLE_END, 0));
         u_tmsg_source.push(raw_message(PAIR_OPEN_ONU, PAIR_OPEN_BYTES, PAIR_OPEN_END, 1));
         edge_cycle = crossing(PAIR_EDGE_TICK);
 

@@ -133,6 +133,12 @@ edge. An insert clears the flag of the earlier windows of its ONU. The
 next edge's bits build up during the tick in a copy, which is loaded into
 ``fh_open`` in the edge cycle.
 
+In the cycle after an edge every used slot is shown and no insert has
+moved the list, so the tail scan's first end is the earliest end among
+the open windows. The list keeps it as ``first_key`` (``end[14:2]``) from
+cycle 2 of the tick until cycle 1 of the next, with ``first_valid`` low
+when no window is open. The grant stage reads it in cycles 2 and 3.
+
 An insert also reports whether the new window is nested, that is whether
 a slot of its ONU ends no earlier. The staging buffer keeps that flag for
 the late entries (section 5).
@@ -284,6 +290,7 @@ Port                                          Width  Dir   Use
 ``ob_take``                                   1      in    buffer head taken
 ``fh_open``                                   256    out   ONU has an open window
 ``any_open``                                  1      out   a window is open
+``first_valid``, ``first_key``                14     out   earliest open end, from cycle 2
 ``lka_onu``, ``lkb_onu``                      8      in    lookups
 ``lka_open``, ``lkb_open``                    1      out   lookups, a cycle later
 ``lka_key``, ``lkb_key``                      13     out   lookups, a cycle later

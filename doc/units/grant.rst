@@ -155,6 +155,17 @@ is asked for the ONU of the entry that the buffer checks
 again for the head's ONU while the head has no answer from after the
 edge; answers in cycles 0 and 1 of a tick, which show the windows before
 the edge, are not taken, and the head is no candidate without an answer.
+In cycles 2 and 3 of a tick, a head whose key equals the earliest end
+among the open windows (``first_key``) ranks first: every fronthaul
+entry that ranks ahead of it by key carries the end of a window that has
+closed, so its ONU is closed or ranks no earlier than the head after its
+lookup, and ties go to the buffer. Such a head is held back by no lane
+entry, root, flow on its way back or holding flow. The entries of
+windows that close at an edge reach the root or the lane before the
+lookups can show them closed, and without this rule they held the first
+grant of an opening window past cycle 4, however their INSERTs were
+timed (block specification, section 7.2).
+
 When the entry behind the head (``ob_next_valid``, ``ob_next_key``)
 ranks strictly ahead of that key, the head leaves: ``ob_take`` rises
 without a commit, the flow goes to the return queue, which INSERTs it
@@ -448,7 +459,8 @@ dequeue                ``dq_req``, ``dq_flow[9:0]`` out, ``dq_rsp_valid``, ``dq_
 opening buffer         ``ob_valid``, ``ob_flow[9:0]``, ``ob_key[12:0]``, ``ob_word[63:0]``,
                        ``ob_stale``, ``ob_next_valid``, ``ob_next_key[12:0]``,
                        ``ob_check_valid``, ``ob_check_onu[7:0]`` in, ``ob_take`` out
-windows                ``fh_open[255:0]``, ``any_open``, ``rtime[12:0]`` in
+windows                ``fh_open[255:0]``, ``any_open``, ``first_valid``, ``first_key[12:0]``,
+                       ``rtime[12:0]`` in
 lookups                ``lka_onu[7:0]``, ``lkb_onu[7:0]`` out, ``lka_open``, ``lka_key[12:0]``,
                        ``lkb_open``, ``lkb_key[12:0]`` in
 heap requests          ``gs_valid``, ``gs_pop``, ``gs_flow[9:0]``, ``gs_key[12:0]`` out,

@@ -178,6 +178,8 @@ module tb_boundary;
         .ob_check_onu        (),
         .fh_open             (fh_open),
         .any_open            (any_open),
+        .first_valid         (),
+        .first_key           (),
         .lka_onu             (lka_onu),
         .lka_open            (lka_open),
         .lka_key             (lka_key),

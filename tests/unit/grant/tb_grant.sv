@@ -131,6 +131,10 @@ module tb_grant;
         .fh_open          (fh_open),
         .tick_phase       (4'd8),
         .any_open         (any_open),
+        // No open-window list here: the earliest-end rule of cycles 2 and 3
+        // is left to the top-level bench
+        .first_valid      (1'b0),
+        .first_key        (13'd0),
         .rtime            (rtime),
         .lka_onu          (lka_onu),
         .lka_open         (lka_open),
