@@ -5,6 +5,10 @@
 include = "signoff/ouzel_dsch.limits.toml"
 design  = "design.json"
 
+# The functional timing audit of this flat design takes about 60 minutes on this machine, as long as
+# the command's own time-out; twice every tool's time-out lets each check run to its end
+patience = 2
+
 # The build folder and the layout stage that sign-off reads; -D layout_stage=route judges a routed
 # database before fill
 [vars]

@@ -5,6 +5,10 @@
 include = "signoff/ouzel_dsch.limits.toml"
 design  = "design_final.json"
 
+# The functional timing audit of this flat design takes about 60 minutes on this machine, as long as
+# the command's own time-out; twice every tool's time-out lets each check run to its end
+patience = 2
+
 # The final revision's build folder, the base's, and the layout stage that sign-off reads; the tables
 # below the start are the base's, kept equal to signoff/ouzel_dsch.toml
 [vars]
