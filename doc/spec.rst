@@ -34,10 +34,10 @@ Heap entries                1,024, of which 1,023 in the tree
 Open windows                at most 32
 Throughput                  225 M descriptors/s goal, 258.2 measured in
                             the base and 244.3 in the final revision
-                            (section 8, run 56)
-Cells                       73,582 after synthesis in the base (66,194 at
-                            the RTL freeze) and 79,632 in the final
-                            revision (run 56), against about 48,000 planned
+                            (section 8, run 59)
+Cells                       73,409 after synthesis in the base (66,194 at
+                            the RTL freeze) and 80,435 in the final
+                            revision (run 59), against about 48,000 planned
 Macros                      15 fakeram_256x64, 2 fakeregfile_32x46,
                             1 fakeregfile_64x64, 3 fakeregfile_128x64
 Die                         229.6 x 143.9 um (section 10.1)

@@ -89,6 +89,8 @@ Run  Stage      Design state                                Outline (um)   WNS (
 57   final      commit a4b719f, base, run stopped           229.6 x 143.9  +33.9     0.0       +33.5      1         0    87,446  n/r
 58   final      commit 33ef391, buffer head offered again   229.6 x 143.9  +23.9     0.0       +33.1      0         0    89,119  12,641
 58f  final      final revision                              229.6 x 143.9  +38.5     0.0       +35.3      0         0    97,931  13,978
+59   final      commit 5e12dc0, earliest open end           229.6 x 143.9  +49.1     0.0       +35.4      0         0    89,059  12,737
+59f  final      final revision                              229.6 x 143.9  +15.5     0.0       +26.1      4         0    99,172  14,054
 ===  =========  ==========================================  =============  ========  ========  =========  ========  ===  ======  ==========
 
 n/a: stage not reached. n/r: not recorded by that run. A run number with f is
@@ -194,3 +196,10 @@ the grant stage's registers +73.2 and +45.2 ps.
   revisions and the probes outside the sign-off list. Both revisions'
   reports are excerpted in ``signoff_run58.txt``, and ``signoff.csv``
   holds the figures that sign-off recorded from it.
+* ``19_earliest_end.rst``: run 59, the clean run of commit 5e12dc0, which
+  adds the earliest end among the open windows and its rule for the
+  opening buffer's head in cycles 2 and 3 of an edge, with the sign-off
+  command's patience doubled: SIGNOFF PASS on both revisions, the
+  hand-off views of both revisions and the probes outside the sign-off
+  list. Both revisions' reports are excerpted in ``signoff_run59.txt``,
+  and ``signoff.csv`` holds the figures that sign-off recorded from it.

@@ -383,10 +383,14 @@ close_pair          ONU 20 backlogged and opening at edge E,      ONU 20's first
                     ONUs 140 and 200 (and 170 in one form)
                     closing at E, with 1 to 6 descriptors each,
                     the first offered 8 to 24 cycles before E (9
-                    forms). With +drawn=N, N more rounds draw 1
+                    forms), and five forms (root behind 1 to 5)
+                    in which one closing ONU's enqueue INSERT
+                    issues before cycle 0 behind the other's
+                    root. With +drawn=N, N more rounds draw 1
                     to 6 descriptors for each closing ONU, one
                     every 2 to 5 cycles, the first 1 to 30
-                    cycles before E.
+                    cycles before E. With +idle=1, ONU 230 also
+                    holds [27, 33) and no descriptor.
 late_release        GUARD 8, ONU 30 with 80 queued and windows    A fronthaul grant by cycle 4 of W3's      none
                     W1, W2 and W3 from one slot, W1 and W2        edge, and ONU 30 granted within 96
                     reached by their first grants, ONU 140        cycles while W3 is open and its bytes
@@ -442,8 +446,9 @@ list. Each of the five failed the fronthaul order on the RTL of commit
 ``a4b719f``, and seed 52 still fails (signoff/pending,
 long-bench-held_port_52). The drawn forms of ``close_pair`` and
 ``late_release`` with 150 rounds each (``close_pair_drawn``,
-``late_release_drawn``) also run outside the list; the first fails
-(signoff/pending, long-bench-close_pair_drawn). A grant of ``last_place``
+``late_release_drawn``) and ``close_pair`` with ``+idle=1``
+(``close_pair_idle``) also run outside the list; the last fails in its
+five root-behind forms (signoff/pending, long-bench-close_pair_idle). A grant of ``last_place``
 offered before W1's edge counts against W2 alone (block specification,
 section 12.1), so the check of the later descriptor applies only to a
 grant offered while W1 is open.
