@@ -15,7 +15,8 @@ revisions. Commit 5e12dc0 sets the sign-off command's ``patience`` to 2
 for both revisions, which doubles each tool's time-out; in run 58 the
 functional timing audit took 59 min 47 s of the base's 60, and the final
 revision's ran out of time. After run 59, ``make handoff`` wrote the
-hand-off views of both revisions.
+hand-off views of both revisions, and sign-off's drc check ran alone with
+``--seed 2`` on each final layout (``--only drc``, own ``--out``).
 
 1 Case and fix
 ==============
@@ -191,7 +192,9 @@ both; the final revision's lines are the following.
 6 Not checked
 =============
 
-Sign-off's drc check with ``--seed 2`` was not run on either layout of
-this release. ``signoff run --release`` was not run, since
+Sign-off's drc check with ``--seed 2`` passed on both layouts (69 of
+the die's 345 windows each, 763 s on the base and 807 s on the final
+revision, the two side by side; SIGNOFF PARTIAL, as ``--only`` gives).
+``signoff run --release`` was not run, since
 ``signoff/pending`` holds open items. The hand-off views were not read
 into a level above.
